@@ -1,7 +1,5 @@
 // Tile writer: fills the sample banks from the frame-memory stream.
-module tpr_tile_writer
-  import tpr_pkg::*;
-#(
+module tpr_tile_writer #(
   parameter int LANES = 2
 ) (
   input  logic                  clk,
@@ -28,16 +26,172 @@ module tpr_tile_writer
   output logic                  busy          // a slot full or filling
 );
 
-  assign beat_pop = 1'b0;
-  assign intake_enable = 1'b0;
-  assign a_men = '0;
-  assign a_wen = '0;
-  assign a_addr = '0;
-  assign a_din = '0;
-  assign slot_full = '0;
-  assign slot_tile = '0;
-  assign slot_first = '0;
-  assign frame_error = 1'b0;
-  assign busy = 1'b0;
+  logic [7:0] beat_count_q;   // next beat of the filling slot, 0 at a tile boundary
+  logic       resync_q;
+  logic [1:0] write_slot_q;
+  logic [4:0] tile_index_q;   // tile of the current view last begun
+  logic       complete_q;     // beat 255 of a good tile is on the port A pins
+
+  // INTAKE
+  logic in_tile;
+  logic accept;
+
+  assign in_tile = beat_count_q != 8'd0;
+  assign accept = !bist_active && (in_tile || (run && !slot_full[write_slot_q]));
+  assign intake_enable = accept;
+
+  // FRAMING
+  logic       last_position;
+  logic       index_overflow;
+  logic       start_tile;
+  logic       write_beat;
+  logic       finish_tile;
+  logic       framing_fault;
+  logic       enter_resync;
+  logic [4:0] start_index;
+
+  assign last_position = beat_count_q == 8'd255;
+  assign index_overflow = ({1'b0, tile_index_q} + 6'd1) >= tiles;
+  assign start_index = beat_first ? 5'd0 : tile_index_q + 5'd1;
+
+  always_comb begin
+    beat_pop = 1'b0;
+    start_tile = 1'b0;
+    write_beat = 1'b0;
+    finish_tile = 1'b0;
+    framing_fault = 1'b0;
+    enter_resync = 1'b0;
+
+    if (beat_valid && accept) begin
+      beat_pop = 1'b1;
+      if (resync_q) begin
+        start_tile = beat_first && !beat_last;
+      end else if (!in_tile) begin
+        if (beat_last || (!beat_first && index_overflow)) begin
+          framing_fault = 1'b1;
+          enter_resync = 1'b1;
+        end else begin
+          start_tile = 1'b1;
+        end
+      end else if (beat_first) begin
+        // A misplaced first beat drops the tile and stays at the head, so it is
+        // taken again as beat 0 of tile 0 once RUN and a free slot allow.
+        framing_fault = 1'b1;
+        beat_pop = beat_last;
+        enter_resync = beat_last;
+      end else if (beat_last != last_position) begin
+        framing_fault = 1'b1;
+        enter_resync = 1'b1;
+      end else begin
+        write_beat = 1'b1;
+        finish_tile = last_position;
+      end
+    end
+  end
+
+  // TILE STATE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_count_q <= 8'd0;
+      resync_q <= 1'b1;
+      write_slot_q <= 2'd0;
+      tile_index_q <= 5'd0;
+    end else begin
+      if (start_tile) begin
+        beat_count_q <= 8'd1;
+        resync_q <= 1'b0;
+        tile_index_q <= start_index;
+      end else if (framing_fault) begin
+        beat_count_q <= 8'd0;
+      end else if (finish_tile) begin
+        beat_count_q <= 8'd0;
+        write_slot_q <= write_slot_q + 2'd1;
+      end else if (write_beat) begin
+        beat_count_q <= beat_count_q + 8'd1;
+      end
+
+      if (enter_resync) begin
+        resync_q <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_tile) begin
+      slot_tile[write_slot_q] <= start_index;
+      slot_first[write_slot_q] <= beat_first;
+    end
+  end
+
+  // PORT A REGISTERS
+  logic [7:0] beat_index;
+  logic       write;
+
+  assign beat_index = start_tile ? 8'd0 : beat_count_q;
+  assign write = start_tile || write_beat;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_men <= 8'h00;
+      complete_q <= 1'b0;
+    end else begin
+      a_men <= !write ? 8'h00 : beat_index[7] ? 8'hF0 : 8'h0F;
+      complete_q <= finish_tile;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write) begin
+      a_addr <= {write_slot_q, beat_index[1:0], beat_index[6:2]};
+      a_din <= beat_data;
+    end
+  end
+
+  assign a_wen = a_men;
+
+  // SLOTS
+  // A slot turns full one cycle after its last beat reaches the port A pins,
+  // on the edge that writes it, so a lane read can never overtake that write.
+  logic [3:0][LANES-1:0] lane_done_q;
+  logic [3:0][LANES-1:0] lane_done;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      for (int l = 0; l < LANES; l++) begin
+        lane_done[s][l] = lane_done_q[s][l] || (slot_full[s] && done_valid[l] && done_slot[l] == 2'(s));
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_full <= 4'b0000;
+      lane_done_q <= '0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        if (&lane_done[s]) begin
+          slot_full[s] <= 1'b0;
+          lane_done_q[s] <= '0;
+        end else begin
+          lane_done_q[s] <= lane_done[s];
+        end
+
+        if (complete_q && a_addr[8:7] == 2'(s)) begin
+          slot_full[s] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // STATUS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_error <= 1'b0;
+    end else begin
+      frame_error <= framing_fault;
+    end
+  end
+
+  assign busy = (|slot_full) || in_tile || (|a_men);
 
 endmodule
