@@ -1,0 +1,67 @@
+// Coefficient table: one 64x64 single-port macro with registered request and read data.
+module tpr_sram_64x64 (
+  input  logic        clk,
+  input  logic        clear_n,
+  input  logic        req_men,
+  input  logic        req_wen,
+  input  logic [5:0]  req_addr,
+  input  logic [63:0] req_din,
+  output logic [63:0] dout_q,
+  input  logic        bist_en,
+  input  logic        bist_men,
+  input  logic        bist_wen,
+  input  logic [5:0]  bist_addr,
+  input  logic [63:0] bist_din
+);
+
+  logic        men_q;
+  logic        wen_q;
+  logic [5:0]  addr_q;
+  logic [63:0] din_q;
+  logic [63:0] dout;
+
+  // REQUEST REGISTERS
+  // No asynchronous reset here: a reset edge inside the macro's hold window
+  // would corrupt the addressed word, so the core reset clears the enable
+  // synchronously through clear_n.
+  always_ff @(posedge clk) begin
+    if (!clear_n) begin
+      men_q <= 1'b0;
+    end else begin
+      men_q <= req_men;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wen_q <= req_wen;
+    addr_q <= req_addr;
+    din_q <= req_din;
+  end
+
+  // MACRO
+  RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (men_q),
+    .A_WEN       (wen_q),
+    .A_REN       (men_q & ~wen_q),
+    .A_ADDR      (addr_q),
+    .A_DIN       (din_q),
+    .A_DLY       (1'b1),
+    .A_DOUT      (dout),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_en),
+    .A_BIST_MEN  (bist_men),
+    .A_BIST_WEN  (bist_wen),
+    .A_BIST_REN  (bist_men & ~bist_wen),
+    .A_BIST_ADDR (bist_addr),
+    .A_BIST_DIN  (bist_din),
+    .A_BIST_BM   ({64{1'b1}})
+  );
+
+  // READ DATA REGISTER
+  always_ff @(posedge clk) begin
+    dout_q <= dout;
+  end
+
+endmodule
