@@ -124,10 +124,11 @@ module tpr_tile_writer #(
   end
 
   // PORT A REGISTERS
-  logic [7:0] beat_index;
-  logic       write;
+  // Address and data load on every offered beat and a_men alone qualifies the
+  // write, to keep the framing decision off their enables. A tile always
+  // starts with beat_count_q at 0, so the count is the beat index.
+  logic write;
 
-  assign beat_index = start_tile ? 8'd0 : beat_count_q;
   assign write = start_tile || write_beat;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -135,14 +136,14 @@ module tpr_tile_writer #(
       a_men <= 8'h00;
       complete_q <= 1'b0;
     end else begin
-      a_men <= !write ? 8'h00 : beat_index[7] ? 8'hF0 : 8'h0F;
+      a_men <= !write ? 8'h00 : beat_count_q[7] ? 8'hF0 : 8'h0F;
       complete_q <= finish_tile;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write) begin
-      a_addr <= {write_slot_q, beat_index[1:0], beat_index[6:2]};
+    if (beat_valid) begin
+      a_addr <= {write_slot_q, beat_count_q[1:0], beat_count_q[6:2]};
       a_din <= beat_data;
     end
   end
