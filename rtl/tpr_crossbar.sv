@@ -18,9 +18,8 @@ module tpr_crossbar #(
 );
 
   // CLASS MASKS AND ADDRESSES
-  // Both come from the registered heads only and settle in parallel with the
-  // grant, so the grant adds just an AND-OR and a mux select in front of the
-  // long wires to the banks.
+  // These come from the registered heads only and settle beside the grant, to
+  // keep the grant one AND-OR and a mux select away from the bank pins.
   logic [LANES-1:0][3:0]      class_used;
   logic [LANES-1:0][3:0][8:0] class_addr;
 
@@ -57,6 +56,7 @@ module tpr_crossbar #(
     assign grant[0] = contender[0];
   end
 
+  // priority flips on every collision
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane1_first_q <= 1'b0;
@@ -102,6 +102,7 @@ module tpr_crossbar #(
     end
   end
 
+  // row class of each read
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       class_q[l] <= head_row[l][1:0];

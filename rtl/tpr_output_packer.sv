@@ -72,6 +72,7 @@ module tpr_output_packer #(
     end
   end
 
+  // beat contents
   always_ff @(posedge clk) begin
     if (load) begin
       bp_tdata <= pair_word;

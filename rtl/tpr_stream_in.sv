@@ -45,12 +45,14 @@ module tpr_stream_in (
   logic [1:0]       skid_valid_q;
   logic [65:0]      head;
 
+  // head select
   assign head = skid_valid_q[0] ? skid_beat_q[0] : pin_beat_q;
   assign beat_valid = skid_valid_q[0] || arrived;
   assign beat_data = head[63:0];
   assign beat_last = head[64];
   assign beat_first = head[65];
 
+  // shift and fill
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_valid_q <= 2'b00;
@@ -77,10 +79,8 @@ module tpr_stream_in (
   end
 
   // READY
-  // A beat can still arrive on the edge that lowers fm_tready and sits one
-  // cycle in the pin register, so ready stays high only while the beats held
-  // after this cycle's pop, plus the one that may arrive next, leave room
-  // for one more.
+  // fm_tready takes effect one edge late and a beat spends a cycle in the pin
+  // register, so the count includes the beat that may still arrive.
   logic [2:0] held;
 
   always_comb begin

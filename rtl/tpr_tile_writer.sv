@@ -54,6 +54,7 @@ module tpr_tile_writer #(
   assign index_overflow = ({1'b0, tile_index_q} + 6'd1) >= tiles;
   assign start_index = beat_first ? 5'd0 : tile_index_q + 5'd1;
 
+  // beat decode
   always_comb begin
     beat_pop = 1'b0;
     start_tile = 1'b0;
@@ -65,8 +66,10 @@ module tpr_tile_writer #(
     if (beat_valid && accept) begin
       beat_pop = 1'b1;
       if (resync_q) begin
+        // discard up to a first beat
         start_tile = beat_first && !beat_last;
       end else if (!in_tile) begin
+        // beat 0
         if (beat_last || (!beat_first && index_overflow)) begin
           framing_fault = 1'b1;
           enter_resync = 1'b1;
@@ -80,6 +83,7 @@ module tpr_tile_writer #(
         beat_pop = beat_last;
         enter_resync = beat_last;
       end else if (beat_last != last_position) begin
+        // early or late fm_tlast
         framing_fault = 1'b1;
         enter_resync = 1'b1;
       end else begin
@@ -116,6 +120,7 @@ module tpr_tile_writer #(
     end
   end
 
+  // slot tags
   always_ff @(posedge clk) begin
     if (start_tile) begin
       slot_tile[write_slot_q] <= start_index;
@@ -156,6 +161,7 @@ module tpr_tile_writer #(
   logic [3:0][LANES-1:0] lane_done_q;
   logic [3:0][LANES-1:0] lane_done;
 
+  // lanes finished
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       for (int l = 0; l < LANES; l++) begin
