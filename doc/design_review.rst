@@ -1,0 +1,194 @@
+Batken-TPR design review
+========================
+
+The plan was reviewed before design work by reviewers who had the requirements
+and the plan only. They worked concrete cases through it, in ordinary operation
+(O), limits, errors and mode changes (L) and the budgets (B), and reported each
+fault with its failing case. A second review of the refined micro-architecture
+found six more cases (S). Every fix below is part of the Batken-TPR
+specification and interface.
+
+In the last column, "exists" marks a model or data set already in the
+repository, and "planned" a run or check that has not been run yet. No result is
+claimed here for a planned run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - O1
+     - serious
+     - Collisions come in runs, so the rate is a mean over rays, and
+       unrelated planes give 0.57 rays per lane per cycle, below 0.6.
+     - Lane 1 starts at plane floor(PLANES/2), and the host numbers the
+       planes so that each such pair is about two rows apart (mod 4).
+     - Arbiter cycle model and helical workload in the reference model
+       (exist). ``+test=helical`` with ``FIGURE helical_rays_per_lane_cycle``
+       at least 0.6 (planned).
+   * - O2
+     - serious
+     - A registered ``bp_tready`` reaches the output register a cycle late,
+       so a beat is sent twice or lost when ready falls.
+     - ``bp_tready`` drives the output register's load enable and the pop
+       behind it directly, within the 4.5 ns east budget.
+     - ``+test=backpressure``, scoreboard counts every beat once (planned).
+   * - O3
+     - minor
+     - A clamp at y of 15 rows or more needs r = 14 with f = 1.0, which the
+       fraction cannot hold.
+     - y saturates to 0 .. 15359 (Q.10), and the ray is flagged clipped.
+     - ``+test=rows`` at y below 0, near 14.x and above 15 against the model
+       (planned). Case data exists.
+   * - O4
+     - minor
+     - With one lane no odd channels were produced and the packer waited for
+       lane 1.
+     - One lane walks all 32 channels, alternating the tables, and the packer
+       pairs consecutive rays.
+     - Bench build with LANES = 1 against the model's expected data (expected
+       data exists, run planned).
+   * - O5
+     - minor
+     - The output order depends on the plane pairing, and the ray word had no
+       plane field.
+     - The ray word carries plane, clip, channel and tile fields, and the
+       interface gives the order.
+     - Scoreboard checks every field of every ray in each bench run
+       (planned).
+   * - L1
+     - serious
+     - BIST started mid-traffic raises ``BIST_EN`` with ``MEN`` at 1 and
+       empties slots that still emit rays, and a test reset mid-March drops
+       ``BIST_EN`` with ``BIST_MEN`` at 1.
+     - Start only with RUN = 0 and IDLE = 1, else refused. Every ``BIST_EN``
+       change is wrapped in idle cycles, also on a stop.
+     - ``+test=mbist`` with a refused start, and ``+test=reset_test`` with a
+       test reset during BIST then traffic (planned). BIST pass on the final
+       netlist (planned).
+   * - L2
+     - serious
+     - After a fabric reset a stale acknowledge completes the next request,
+       and during a core reset the fabric samples read data that is being
+       reset.
+     - Read-data holding register without reset, fabric waits for the
+       synchronized acknowledge to read 0, unacknowledged accesses in core
+       reset end in ERROR.
+     - ``+test=reset_fabric`` and ``+test=reset_core`` with an access pending
+       and one in the first cycle after release (planned).
+   * - L3
+     - serious
+     - Framing by count only lets a core reset at beat 137 or one early
+       ``fm_tlast`` misalign every later tile.
+     - A tile is accepted only with ``fm_tlast`` on beat 255, and a mismatch
+       drops the slot, sets ``FRAME_ERR`` and resynchronizes. The
+       resynchronization point is changed by S1.
+     - ``+test=framing`` with early and late ``fm_tlast``, misplaced
+       ``fm_tuser`` and a core reset mid-tile (planned).
+   * - L4
+     - serious
+     - RUN = 0 does not mean idle, because full slots keep reading the
+       single-port tables while a table write arrives.
+     - ``STATUS.IDLE``. Table access and BIST start need RUN = 0 and IDLE =
+       1, else ERROR or refused.
+     - ``+test=ahb``, table write while draining ends in ERROR and changes
+       nothing, then succeeds after IDLE (planned).
+   * - L5
+     - minor
+     - A lone high-half write commits a stale low half to another entry, and
+       a plane beyond PLANES reads unloaded words.
+     - The staged low half keeps its entry and a valid bit, and a high write
+       without a match is ERROR. PLANES and TILES are range-checked when RUN
+       is set.
+     - ``+test=ahb`` with lone halves, mismatched entries, PLANES 0 and 65,
+       TILES 0 and 33 (planned).
+   * - B1
+     - serious
+     - Banks under the coefficient SRAM share a band with the 191 um even
+       table, so the north band needs 2,595 um in a 2,520 um outline.
+     - Three horizontal bands, with the coefficient SRAM and even table
+       north, banks and lanes in the middle and odd table and control south.
+       Works down to about 2,350 um.
+     - Floorplan check in CI (positions, halos, orientations, pin sides) and
+       the layout picture (planned).
+   * - B2
+     - serious
+     - Macro input hold (0.85 to 1.05 ns slow, 0.4 ns fast) is about 0.6 ns
+       short for a flop beside the pins, and 1,500 to 2,400 hold cells were
+       in no budget.
+     - Macro clock pins about 0.5 ns early, with a written reason, and the
+       remaining hold cells carried in the cell and area budgets.
+     - Routed hold at both corners in every mode at sign-off, with a run
+       record of macro clock skew and hold cell count (planned).
+   * - B3
+     - serious
+     - An outline sized from synthesized area leaves out scan flops and about
+       4,000 placement cells, giving about 55% utilization.
+     - The outline is fixed at RTL freeze from the placed area of the first
+       full pass.
+     - Own utilization check on the routed database against 52% (planned).
+   * - B4
+     - minor
+     - The east third draws about half of the current, so the taps at 5W/6
+       carry about 31 mA at 1.25 times peak, not 23 mA.
+     - Each tap and its straps and vias are sized from the solved current of
+       its own tap.
+     - Own EM check on the sign-off currents scaled by 1.25 against 60% of
+       the LEF limits, and the clock trunk width check (planned).
+   * - S1
+     - serious
+     - Resuming at the next ``fm_tlast`` after a reset or framing error takes
+       the next tile as tile 0, so the rest of the view is shifted by one or
+       more tiles.
+     - The writer discards beats until ``fm_tuser`` and takes that beat as
+       beat 0 of tile 0. A misplaced ``fm_tuser`` beat is itself a
+       resynchronization point.
+     - ``+test=framing`` and ``+test=reset_core``, with tile and channel
+       fields checked after recovery (planned).
+   * - S2
+     - serious
+     - Lanes keep their prefetched coefficient sets across RUN = 0, so a
+       table reload without a core reset is not seen by the first planes of
+       the next run.
+     - On RUN 0 to 1 both lanes invalidate both sets and fetch them again
+       before their next ray.
+     - ``+test=ahb`` reload without reset, output checked against the model
+       with the new tables (planned).
+   * - S3
+     - serious
+     - With RUN = 0 the intake rule was open, and IDLE ignored a partly
+       written slot, so a table write could meet the lane reads of that tile
+       once it completed.
+     - A begun tile is completed and no new one begun at RUN = 0, and IDLE
+       counts a filling slot as busy but not beats in the skid buffer.
+     - ``+test=ahb`` with RUN = 0 mid-tile (planned).
+   * - S4
+     - serious
+     - A core reset asserted inside a table macro's hold window changes its
+       pins through asynchronously reset input registers and corrupts a word
+       that should survive the reset.
+     - Table and BIST pin registers have no asynchronous reset and are
+       cleared synchronously by ``clear_n``.
+     - Own table-input structure check on the netlist, and
+       ``+test=reset_core`` reading the tables after the reset (planned).
+   * - S5
+     - serious
+     - Bridge payload registers with reset go to 0 on a fabric reset while
+       the core still sees the request, so it writes 0 to ``CTRL``.
+     - Address, write flag and write data are held in registers without
+       reset, loaded only when a new request starts. Only the request flag is
+       reset.
+     - ``+test=reset_fabric`` with a write pending, registers checked
+       afterwards (planned).
+   * - S6
+     - serious
+     - A slave behind a reset synchronizer leaves reset two ``hclk`` cycles
+       after the master and misses a transfer in the first cycle.
+     - ``hresetn`` is applied directly, and the chip releases it
+       synchronously to ``hclk``, as written in the integration notes.
+     - ``+test=reset_fabric`` with an access in the first cycle after release
+       (planned).

@@ -1,0 +1,642 @@
+Batken-TPR specification
+========================
+
+Batken-TPR is the helical tilted-plane rebinner of the baggage-inspection CT
+reconstruction chip. It receives fan-beam detector tiles from the frame-memory
+controller, finds for every ray of a parallel view where each tilted
+reconstruction plane crosses the detector rows, interpolates the samples across
+rows and then across the two fan views that bracket the ray, and streams the
+results to the backprojector. The scanner has 768 channels and 16 detector rows.
+The block is built in IHP SG13G2 and must meet timing at 115.2 MHz at the slow
+corner (1.08 V, 125 C).
+
+The block is one hardened level, ``batken_tpr``, implemented flat. It contains
+about 34,000 placed cells and 11 SRAM macros. The parameter ``LANES`` (1 or 2,
+default 2) sets the number of interpolation lanes and with it the size of the
+block. What is seen at the ports and in the registers is specified in the
+Batken-TPR interface.
+
+Data flow
+---------
+
+Data moves from west to east. Tiles enter at the west edge, are written into
+eight sample banks, are read by the lanes through a crossbar and leave at the
+east edge as ray words. The host loads the plane and channel tables over
+AHB-Lite from the south edge.
+
+====================  ============  ============================================================
+Unit                  Clock         Module and function
+====================  ============  ============================================================
+Stream input          core          ``tpr_stream_in``, registered 2-entry skid buffer on ``fm_*``
+Tile writer           core          ``tpr_tile_writer``, frames tiles, writes four banks a beat, owns the four slots
+Sample banks          core          ``tpr_bank`` (8), two-port 512x16 SRAMs, port A written, port B read
+Coefficient reader    core          ``tpr_coef_reader``, fetches plane coefficient sets for both lanes
+Lane (one per lane)   core          ``tpr_lane``, sequencer, geometry unit, ray queue, interpolation, result FIFO
+Crossbar and arbiter  core          ``tpr_crossbar``, conflict check, grant, bank address select, sample routing
+Output packer         core          ``tpr_output_packer``, pairs rays into beats, output register for ``bp_*``
+Registers and bridge  fabric, core  ``tpr_ahb_slave``, ``tpr_bridge_core`` and ``tpr_regs``, AHB-Lite slave, crossing, registers, table access
+Memory BIST           core          ``tpr_mbist``, March C- test of all 11 macros through their BIST pins
+Test access port      tck           ``tpr_tap``, IEEE 1149.1 state machine, instruction and data registers
+====================  ============  ============================================================
+
+In normal operation the host loads the tables with ``CTRL.RUN`` at 0, sets
+``PLANES`` and ``TILES`` and then sets ``RUN``. The frame-memory controller sends
+each parallel view as ``TILES`` tiles of 256 beats. For every tile the block sends
+``16 * PLANES`` beats, each carrying two ray words.
+
+Tiles and banks
+---------------
+
+A tile holds 32 channels, two fan views and 16 rows of 16-bit samples, which is
+1024 samples in 256 beats of four. A view has ``TILES`` tiles (24 for the
+768-channel scanner, up to 32).
+
+Bank ``(k, v)`` holds the rows with ``row mod 4 = k`` of view ``v``. In vectors
+its index is ``4*v + k``. Its address is ``{slot[1:0], row div 4 [1:0],
+channel[4:0]}``, so four slots of 128 words fill the 512 words. Each beat writes
+the same address in the four banks of one view, so the writer does not wait for
+a bank.
+
+The writer fills four slots in the order 0, 1, 2, 3, 0 and so on, and every lane
+consumes them in the same order. A slot is free, filling or full. It becomes full
+when beat 255 is written with ``fm_tlast``, one cycle after that beat reaches the
+port A pins, so that no lane read can overtake the write. It is freed when every
+lane has finished it. A lane reports this with a done pulse carrying the slot
+number, sent when the last ray of that tile has been granted by the crossbar and
+has therefore read its samples. Each slot also carries its tile index (0 to 31)
+and a first-of-view flag.
+
+The writer only writes a free slot and the lanes only read full ones, so the two
+ports of a bank never meet on one address. The macro has no collision logic, and
+this rule is what makes the two-port use safe.
+
+Formats
+-------
+
+Every format below is bit-exact. The reference model computes the same values.
+
+Samples are unsigned 16-bit. Beat ``b`` of a tile (0 to 255) carries view
+``v = b[7]``, channel ``c = b[6:2]`` within the tile and rows ``4*b[1:0] + k``
+for ``k = 0..3``, with row ``4*b[1:0] + k`` in ``fm_tdata[16k+15:16k]``. Bank
+``(k, v)`` receives ``fm_tdata[16k+15:16k]`` at address ``{slot[1:0], b[1:0],
+b[6:2]}``.
+
+The table words are 64 bits wide. Every field is a 16-bit two's complement
+number except ``w``.
+
+==========================  =======  ================================================
+Word                        Bits     Field
+==========================  =======  ================================================
+Coefficient of plane ``p``  [15:0]   ``A``, row offset in Q5.10 (rows = value / 1024)
+\                           [31:16]  ``B``, rows per unit of ``sin``, Q5.10
+\                           [47:32]  ``C``, rows per unit of ``cos``, Q5.10
+\                           [63:48]  ``D``, rows per unit of ``g``, Q5.10
+Channel ``n``               [15:0]   ``sin``, Q1.14
+\                           [31:16]  ``cos``, Q1.14
+\                           [47:32]  ``g``, fan angle term, Q1.14
+\                           [63:48]  ``w``, unsigned view weight (weight = w / 65536)
+==========================  =======  ================================================
+
+The geometry unit computes the row position of a ray in Q.10 rows from a 36-bit
+signed accumulator, rounds it and saturates it::
+
+    acc = (A <<< 14) + B*sin + C*cos + D*g
+    y   = (acc + 8192) >>> 14
+    if y < 0:      y = 0,     clip = 1
+    if y > 15359:  y = 15359, clip = 1
+    r = y[13:10]   (0 to 14)
+    f = y[9:0]
+
+The upper bound 15359 is ``15*1024 - 1``, so ``r`` is at most 14 and row
+``r + 1`` always exists. A ray reads rows ``r`` and ``r + 1`` of both views, from
+banks ``(r mod 4, v)`` and ``((r+1) mod 4, v)`` at addresses ``{slot, r div 4,
+c}`` and ``{slot, (r+1) div 4, c}``. The four samples are ``s00`` (view 0, row
+``r``), ``s01`` (view 0, row ``r + 1``), ``s10`` and ``s11`` (view 1).
+
+The lane blends across rows and then across views. Differences are signed
+17-bit, products are signed and shifts are arithmetic::
+
+    v0    = s00 + ((f * (s01 - s00) + 512) >>> 10)
+    v1    = s10 + ((f * (s11 - s10) + 512) >>> 10)
+    value = v0  + ((w * (v1 - v0) + 32768) >>> 16)
+
+Because ``f < 1024`` and ``w < 65536``, each blend lies between its two inputs,
+so ``v0``, ``v1`` and ``value`` stay in 0 to 65535.
+
+.. table:: Ray word
+
+   =======  =====================================
+   Bits     Field
+   =======  =====================================
+   [15:0]   ``value``
+   [21:16]  plane index
+   [22]     clip flag
+   [27:23]  channel within the tile
+   [31:28]  tile index within the view, modulo 16
+   =======  =====================================
+
+An output beat carries two ray words, the first ray in ``bp_tdata[31:0]`` and
+the second in ``bp_tdata[63:32]``. ``bp_tlast`` marks the last beat of a tile and
+``bp_tuser`` the first beat of a view, which is the first beat of its tile 0.
+
+Ray order
+---------
+
+A ray is one channel of one plane. With ``P = PLANES`` (1 to 64) a tile gives
+``32*P`` rays in ``16*P`` beats. The global channel of channel ``c`` in tile
+``t`` is ``n = 32*t + c``, and its table entry lies at address ``n >> 1`` of the
+even table (``n[0] = 0``) or the odd table (``n[0] = 1``). Within a tile that
+address is ``16*t + (c >> 1)``.
+
+With two lanes each lane issues ``16*P`` rays per tile, numbered ``i`` from 0.
+
+- Ray ``i`` of lane 0 is plane ``i div 16`` and channel ``2*(i mod 16)``, read
+  from the even table.
+- Ray ``i`` of lane 1 is plane ``((i div 16) + floor(P/2)) mod P`` and channel
+  ``2*(i mod 16) + 1``, read from the odd table.
+
+Beat ``i`` of the tile is ``{lane 1 ray i, lane 0 ray i}``. Both lanes produce the
+same number of rays per tile, so a beat does not straddle two tiles.
+
+With one lane, ray ``i`` (``i`` from 0 to ``32*P - 1``) is plane ``i div 32``
+and channel ``i mod 32``, read from the table given by the channel's parity.
+Beat ``j`` is ``{ray 2j+1, ray 2j}``.
+
+Tiles leave in the order in which they were accepted.
+
+Framing and resynchronization
+-----------------------------
+
+The writer frames tiles by ``fm_tlast`` as well as by count. A tile is accepted
+only when ``fm_tlast`` comes with beat 255. ``fm_tuser`` is legal only on beat 0
+and marks tile 0 of a view. A beat 0 without ``fm_tuser`` is the next tile of
+the current view, with tile index one higher than the last tile begun. A new
+view may begin with ``fm_tuser`` before ``TILES`` tiles have arrived, and this
+is not an error.
+
+After a core reset, and after every framing error, the writer resynchronizes.
+It discards beats until one with ``fm_tuser`` set and takes that beat as beat 0
+of tile 0 of a view. Discarded beats during resynchronization are not errors.
+The writer does not resume at the next ``fm_tlast``, because it would not know
+the tile index within the view and would shift the rest of the view.
+
+.. table:: Framing errors
+
+   ======================  ============================================================
+   Case                    Handling
+   ======================  ============================================================
+   Early ``fm_tlast``      ``fm_tlast`` before beat 255. The beat is discarded.
+   Late ``fm_tlast``       No ``fm_tlast`` on beat 255. Beat 255 is discarded.
+   Misplaced ``fm_tuser``  ``fm_tuser`` on beat 1 to 255. The beat is kept and later taken as beat 0 of tile 0 of a new view.
+   Too many tiles          A beat 0 without ``fm_tuser`` whose tile index would reach ``TILES``. The beat is discarded.
+   ======================  ============================================================
+
+Every framing error returns the partial slot, if there is one, to free, sets
+the sticky ``STATUS.FRAME_ERR`` bit and starts resynchronization. The misplaced
+``fm_tuser`` beat is itself a valid resynchronization point. It stays at the
+head of the input buffer and begins the new tile as soon as ``RUN`` and a free
+slot allow. A beat that carries both ``fm_tuser`` and ``fm_tlast`` cannot be
+beat 0. It is discarded, and outside resynchronization it is an early
+``fm_tlast``. The writer compares the tile index
+with the value of ``TILES`` at each beat 0.
+
+Run and idle
+------------
+
+While ``RUN`` is 1 the writer takes beats whenever a slot is free. When ``RUN``
+is cleared, a tile already begun (at least one beat written) is completed, and
+no new tile is begun. The stream therefore stops at the next tile boundary, and
+with no tile begun ``fm_tready`` stays low, also while resynchronizing. Full
+slots drain through the lanes whatever the value of ``RUN``.
+
+``STATUS.IDLE`` is 1 when no slot is full or filling, no ray is in flight, every
+queue, FIFO and the output register are empty and the coefficient reader is
+idle. A partially written slot counts as busy, so a tile cut short by the
+controller keeps ``IDLE`` at 0 until it is completed or the core is reset.
+Beats waiting in the skid buffer do not count.
+
+Setting ``RUN`` (0 to 1) produces a one-cycle ``run_start`` pulse. On it both
+lanes invalidate both of their coefficient sets and fetch them again before
+their next ray, so a table reload made without a core reset takes effect.
+Channel terms are read from the tables for every ray and need no such step.
+
+Lanes
+-----
+
+A lane is a sequencer, a geometry unit, a ray queue, an interpolation lane and a
+result FIFO. The sequencer walks the full slots in order and, within a tile, the
+planes and channels of the ray order above. For every ray it reads the channel
+word from its table and takes the plane's set from the coefficient reader.
+
+Each lane holds the current and the next plane's coefficient set. The
+coefficient reader serves the lanes in turn from the single-port 64x64 table. A
+lane changes plane every 16 rays, so two reads are needed every 16 cycles and one
+a cycle is available.
+
+The geometry pipeline advances only on a registered credit from the lane's ray
+queue, which holds a few entries. Stalls at the crossbar therefore do not fan out
+through the pipeline. The head of the ray queue is registered and carries the
+row ``r[3:0]``, the channel ``c[4:0]``, the slot ``[1:0]`` and the tag of the ray.
+A granted ray runs without stalls to the result FIFO. A grant also needs a free
+result FIFO entry, counted with the rays in flight.
+
+The pipelines are cut for the 8.68 ns period. A stage holds at most one 16x16
+multiply, or one 32-bit add with a little logic. The three multiplies of the
+geometry unit share one stage, as do the two row blends, and the view blend has
+its own.
+
+With ``LANES = 1`` the single lane walks all 32 channels of a plane, alternating
+the even and odd tables, and the crossbar grants it whenever it has a ray and a
+credit.
+
+Crossbar and arbiter
+--------------------
+
+A ray reads four banks, rows ``r`` and ``r + 1`` of both views. Two rays use the
+same banks unless their row classes ``{r0, r0+1}`` and ``{r1, r1+1}`` (mod 4) are
+disjoint, which is the case only when ``(r1 - r0) mod 4 = 2``. The crossbar
+computes this from both registered heads. Without a collision both lanes are
+granted. On a collision one lane is granted and the other stalls, and the
+priority alternates after each collision so that neither lane starves. Lane 0
+wins the first collision after a core reset.
+
+The crossbar drives ``B_MEN`` and ``B_ADDR`` of every bank combinationally from
+the granted heads. The conflict check, the grant and the address select are
+fixed to one cycle. A granted ray reads its four samples in one cycle, and they
+reach the interpolation lane three cycles after the grant cycle (macro read,
+``b_dout_q`` and a routing register).
+
+Output packer
+-------------
+
+The packer pops both result FIFOs when both hold a ray and the output register
+can take a beat. The output register loads when ``!bp_tvalid || bp_tready`` and
+a pair is ready. ``bp_tready`` is the one stream input that is not registered
+first. It drives the load enable of the output register and the pop behind it
+directly, because a registered ready would send a beat twice or lose one. With
+``LANES = 1`` the packer pairs consecutive rays of the lane.
+
+Throughput
+----------
+
+Each lane issues one ray a cycle unless its rows collide with the other lane's.
+Rows of neighbouring channels of one plane are nearly equal, so collisions come
+in long runs and the rate is a mean over rays. If a share ``q`` of the ray pairs
+is collision-free, a lane needs ``q + 2(1 - q)`` cycles a ray, so its rate is
+``1 / (2 - q)``.
+
+=============================================  =====  =======================
+Pairing of the two lanes' planes               ``q``  Rays per lane per cycle
+=============================================  =====  =======================
+Same plane (``P = 1``)                         0      0.50
+Unrelated planes                               1/4    0.57
+Target                                         1/3    0.60
+Compatible pairs, typical                      3/4    0.80
+Rows 2 apart at every channel (peak workload)  1      1.00
+=============================================  =====  =======================
+
+Unrelated planes fall below the target, so the plane numbering is part of the
+design. The host must number the planes in the coefficient table so that planes
+``j`` and ``(j + floor(P/2)) mod P`` cross the detector about two rows apart,
+modulo 4, across the tile. For even ``P`` this is a matching of the planes into
+pairs and serves both halves of the walk. For odd ``P`` the pairs form one cycle
+of odd length, so at least one pair cannot be compatible. The reference model
+contains the numbering used by the helical workload. A poor numbering makes the
+block slower but does not change the results.
+
+The sustained target is 0.65 rays per lane per cycle, and at least 0.6 must be
+measured on the helical workload (``+test=helical``, which prints ``FIGURE
+helical_rays_per_lane_cycle``). With 48 planes a tile gives 1536 rays, which two
+lanes at 0.65 take about 1,180 cycles to issue, against 256 cycles to write the
+tile. The lanes are therefore the bottleneck whenever ``P`` is above 16, and the
+four slots keep the writer up to three tiles ahead.
+
+Memories and wrappers
+---------------------
+
+===========================  ===============================  =====  ===============  ===================
+Role                         Macro                            Count  Size (um)        Wrapper
+===========================  ===============================  =====  ===============  ===================
+Sample bank ``(k, v)``       RM_IHPSG13_2P_512x16_c2_bm_bist  8      402.61 x 219.77  ``tpr_bank``
+Channel table, even and odd  RM_IHPSG13_1P_512x64_c2_bm_bist  2      784.48 x 191.34  ``tpr_sram_512x64``
+Plane coefficients           RM_IHPSG13_1P_64x64_c2_bm_bist   1      784.48 x 64.36   ``tpr_sram_64x64``
+===========================  ===============================  =====  ===============  ===================
+
+The even table holds channel ``2a`` at address ``a`` and the odd table channel
+``2a + 1``, for up to 1024 channels. The coefficient table holds plane ``p`` at
+address ``p``. Every macro sits behind its wrapper with ``DLY`` tied to 1 and
+``BM`` to all ones. The macros' read data arrives 6.4 to 6.6 ns after the clock
+at the slow corner, so read data is registered right at the macro, with no logic
+before the first flop, and those flops are placed at the data pins.
+
+.. table:: Read latency (request in cycle t)
+
+   =================================  ===============================================
+   Port                               Registered read data valid
+   =================================  ===============================================
+   Bank port B, from the crossbar     cycle t + 2 (``b_dout_q``)
+   Samples at the interpolation lane  cycle t + 3
+   Table request port                 cycle t + 3 (input register, macro, ``dout_q``)
+   =================================  ===============================================
+
+In the bank wrapper the port A pins come straight from the tile writer's
+registers and the port B pins from the crossbar. Both read data outputs are
+registered without reset.
+
+The table wrappers capture each request in input registers that have no
+asynchronous reset. They are cleared synchronously by ``clear_n``, the
+synchronized core reset used as a data input, and drive the macro pins. An
+asynchronous reset on these registers would change the pins at an arbitrary
+time, possibly inside the macro's hold window, and corrupt the word being
+accessed. With the synchronous clear the tables keep their contents across a
+core reset asserted at any time. The BIST controller drives the BIST pins of
+every macro from registers built the same way.
+
+Clocks and crossings
+--------------------
+
+============  ================================================  ==========  =================  ================
+Clock         Functional                                        Scan shift  Setup uncertainty  Hold uncertainty
+============  ================================================  ==========  =================  ================
+``core_clk``  115.2 MHz (8.68 ns), the frame-memory read clock  20 MHz      0.26 ns            0.05 ns
+``hclk``      50 MHz (20 ns), asynchronous                      20 MHz      0.60 ns            0.05 ns
+``tck``       20 MHz (50 ns), asynchronous                      20 MHz      0.60 ns            0.05 ns
+============  ================================================  ==========  =================  ================
+
+Clock gates are instances of ``tpr_clock_gate``, one per lane (enabled while the
+lane has work or a set to fetch), one for the BIST controller and one for the
+table staging registers. Synthesis infers more from register enables. The test
+enable of every gate is ``test_mode | scan_en``.
+
+The three domains meet at these crossings:
+
+- The AHB bridge, a four-phase request and acknowledge. The payload is held
+  stable while the request is high.
+- The BIST start level from ``tck`` into the core.
+- The BIST status from the core into ``tck``. The result bits are read only when
+  the synchronized done or refused bit says that they are stable.
+- The core-in-reset flag into the fabric domain.
+
+Level synchronizers are instances of ``tpr_sync2`` and reset synchronizers of
+``tpr_reset_sync``. Each crossing path is bounded by a maximum delay of one core
+period (8.68 ns).
+
+Resets
+------
+
+``core_rst_n`` and ``trst_n`` are asserted asynchronously and released through
+``tpr_reset_sync`` after two rising edges of their own clock. ``hresetn`` is
+applied directly to the fabric flops, and the chip must release it
+synchronously to ``hclk``, as AMBA requires of every HRESETn. The slave then
+leaves reset on the same edge as the master and cannot miss an address phase in
+the first cycle. In test mode every reset comes straight from its pin.
+
+- A core reset alone clears the datapath, the slots, queues, FIFOs and counters,
+  the output register, the coefficient sets, ``CTRL``, ``PLANES``, ``TILES``,
+  ``FRAME_ERR``, the staged low word, the core side of the bridge and the BIST
+  controller. It keeps the table contents, the bridge's read-data holding
+  register, the fabric side and the TAP. A BIST run in progress is stopped.
+- A fabric reset alone clears the AHB slave and the fabric side of the bridge.
+  The core keeps running with its configuration, and a request that the core
+  has already taken completes there.
+- A test reset alone clears the TAP, including the BIST start bit. A BIST run is
+  then stopped and the macros return to functional use.
+
+No port accepts a transfer while the logic behind it is in reset. During a core
+reset ``fm_tready`` and ``bp_tvalid`` are 0 and every AHB access that the core
+has not acknowledged ends in ERROR. During a fabric reset ``ahb_hreadyout`` is 1
+and ``ahb_hresp`` is 0, and no transfer is taken. After ``trst_n`` rises the TAP
+stays in Test-Logic-Reset for the two synchronizer cycles. The effect of each
+reset on the ports, and of an access in the first cycle after the release, is
+given in the Batken-TPR interface, section Resets at the ports.
+
+Bank contents are lost on a core reset, because every slot returns to free.
+After the release the writer resynchronizes on ``fm_tuser``. The tables need no
+reload after a core reset.
+
+Modes
+-----
+
+==============  ============================================================
+Mode            Conditions
+==============  ============================================================
+``func``        All three clocks at their functional rates, ``test_mode`` and ``scan_en`` at 0.
+``scan_shift``  All three clocks at 20 MHz from their pins, ``test_mode`` at 1, ``scan_en`` timed as an input.
+``mbist``       As ``func``, with the BIST controller driving the macros' BIST pins at the core rate.
+==============  ============================================================
+
+Test
+----
+
+Full scan uses mux-D flops in 8 chains. Chains 0 to 5 hold the core domain,
+chain 6 the fabric domain and chain 7 the ``tck`` domain, so no chain crosses a
+clock. The RTL ties ``scan_out`` to 0. The flow swaps the flops after floorplan
+and stitches the chains by location after global placement. Macro contents are
+undefined after scan shifting.
+
+The BIST controller runs March C- on port A and then port B of the eight banks
+in parallel, then on the two channel tables and then on the coefficient table,
+through the macros' BIST pins. It keeps one fail bit per macro (banks 0 to 7,
+even table, odd table, coefficient table), a done bit and a refused bit. A start
+from the TAP is accepted only while ``RUN`` is 0 and ``IDLE`` is 1, and is
+otherwise refused. The datasheet asks for ``MEN`` and ``BIST_MEN`` at 0 for a
+cycle before and after every change of ``BIST_EN``, so the controller wraps each
+change in idle cycles, also when a run is stopped. While BIST is active
+``fm_tready`` stays low and table accesses end in ERROR. The tables must be
+reloaded after a BIST run.
+
+The TAP is an IEEE 1149.1 state machine with a 4-bit instruction register and
+the instructions BYPASS, IDCODE, MBIST_CTRL and MBIST_STATUS. ``tdo`` is
+registered on the rising edge of ``tck``, because the chip's TAP retimes it and
+the port budget is half the shift period.
+
+Floorplan
+---------
+
+The outline is a rectangle twice as wide as it is tall. The first floorplan is
+2,520 by 1,260 um. The outline is fixed at RTL freeze from the placed area of
+the first full pass, at 52% utilization (see Sizes and margins). Positions are
+computed from the outline by the floorplan script and snapped to the placement
+grid. The values below are for 2,520 by 1,260 um, with the origin at the
+south-west corner.
+
+The floorplan has three horizontal bands:
+
+- North band, at the north edge: the coefficient SRAM in the middle and the even
+  channel table at the east end, both at R0 with their pins facing south.
+- Middle band: the sample banks in two rows of four from the west edge. The
+  upper row (R0, pins south) holds view 0 and the lower row (MX, pins north)
+  holds view 1, each with row classes 0 to 3 from west to east. Between the rows
+  runs a channel of 220 um, centred on the mid-height of the outline. It carries the
+  bank registers under each bank's pins, the tile writer at its west end and the
+  crossbar and arbiter at its east end. East of the banks sit the two lanes,
+  lane 0 under the even table and lane 1 over the odd table, with the output
+  packer at the east edge between them.
+- South band, at the south edge: the odd channel table at the east end (MX, pins
+  north) and, west of it, the AHB slave, bridge, registers, TAP and BIST
+  controller next to their pins.
+
+.. table:: Macro positions (lower-left corner)
+
+   =========================  ======  =============  ========  ======================
+   Macro                      Orient  x (um)         y (um)    Rule
+   =========================  ======  =============  ========  ======================
+   Bank ``(k, 0)``, k = 0..3  R0      20 + 442.61 k  740.00    channel top
+   Bank ``(k, 1)``, k = 0..3  MX      20 + 442.61 k  300.23    channel bottom
+   Even channel table         R0      1,715.52       1,048.66  ``W - 20``, ``H - 20``
+   Coefficient table          R0      867.76         1,175.64  centred, ``H - 20``
+   Odd channel table          MX      1,715.52       20.00     ``W - 20``, 20
+   =========================  ======  =============  ========  ======================
+
+Every macro has a halo of at least 20 um, neighbours are at least 40 um apart,
+and no standard cells or signal wires lie over a macro except on Metal5. On a
+narrower outline the coefficient table moves east of the centre as far as needed
+to keep 40 um from the even table.
+
+.. table:: Pin edges
+
+   =====  =====================================================  ============================================================
+   Edge   Placement                                              Pins
+   =====  =====================================================  ============================================================
+   West   At the height of the channel, next to the tile writer  ``fm_*``, ``core_clk``, ``core_rst_n``
+   East   At mid-height, next to the output packer               ``bp_*``
+   South  West of the odd table, next to the control logic       ``ahb_*``, ``hclk``, ``hresetn``, ``test_mode``, ``scan_*``, ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
+   =====  =====================================================  ============================================================
+
+The order and positions of the pins are written in the pin order file, which is
+part of the hand-off.
+
+Signals route on Metal1 to Metal5. The power grid uses Metal1 rails, Metal5
+straps running east-west (which also cross each SRAM's Metal4 supply pins),
+TopMetal1 straps running north-south and TopMetal2 straps running east-west.
+Supply enters from the chip grid at five TopMetal2 taps per rail, fixed on the
+north and south edges.
+
+.. table:: Supply taps
+
+   =======  ======================  ======================
+   Rail     North edge              South edge
+   =======  ======================  ======================
+   ``VDD``  ``x = W/6, W/2, 5W/6``  ``x = W/3, 2W/3``
+   ``VSS``  ``x = W/3, 2W/3``       ``x = W/6, W/2, 5W/6``
+   =======  ======================  ======================
+
+Each tap, and the straps and via arrays that leave it, is sized from the solved
+current of its own tap, for electromigration first.
+
+The core clock enters at the west edge in the channel. Its trunk runs east along
+the channel on Metal4 and Metal5 at twice the minimum width and spacing, clear of
+the Metal5 straps over the banks, to the first branch buffers. The macro clock
+pins are planned about 0.5 ns ahead of the flops (see Sizes and margins).
+
+Sizes and margins
+-----------------
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+The macros take 1.059 mm2 (eight banks of 0.0885 mm2, two tables of 0.1501 mm2
+and the coefficient table of 0.0505 mm2). Utilization counts standard cells and
+macros over the core. The core is the outline less a margin of a few micrometres
+for the pins, which we neglect here. With about 34,000 placed cells of 0.59 mm2
+(scan flops, clock tree, hold cells and port buffers included), the core must be
+(1.059 + 0.59) / 0.52 = 3.17 mm2. With the width twice the height this gives
+``H = sqrt(3.17 / 2) = 1.26 mm``, so the first floorplan is 2,520 by 1,260 um.
+
+The synthesized area alone (about 0.49 mm2) would have understated the cell area
+by about 0.1 mm2 and given an outline of 2,440 by 1,220 um, which the placed
+design would fill to 55%. For this reason the outline is fixed from the placed
+area of the first full pass, with the same formula.
+
+Bands
+~~~~~
+
+============================  ===========================================================  ==============
+Dimension                     Sum (um)                                                     Result
+============================  ===========================================================  ==============
+North band width              20 + 784.48 + 40 + 784.48 + 20                               1,649 um
+Bank rows width               20 + 4 x 402.61 + 3 x 40                                     1,750 um
+Middle band width with lanes  1,750 + about 550 for lanes and packer                       about 2,300 um
+Height of the stack           20 + 191.34 + 40 + 219.77 + 220 + 219.77 + 40 + 191.34 + 20  1,162 um
+============================  ===========================================================  ==============
+
+The arrangement therefore works down to a width of about 2,350 um, where the
+height of 1,175 um still holds the stack of 1,162 um. At 2,520 by 1,260 um the
+lane region east of the banks is about 750 by 800 um, and the gaps between the
+bank rows and the tables are 89 um.
+
+Timing
+~~~~~~
+
+===================================================  =================================================  ============
+Path                                                 Budget                                             Available
+===================================================  =================================================  ============
+Macro read data to first flop                        8.68 - 0.26 - 1.05 x 6.6 - setup of about 0.2      about 1.3 ns
+Same, with the early macro clock                     plus 0.5                                           about 1.8 ns
+Arbiter to bank ``B_ADDR``                           8.68 - 0.5 - 0.26 plus the negative address setup  about 8 ns
+West ports (``fm_*``)                                8.68 - 5.6 - 0.26                                  2.8 ns
+East ports (``bp_*``, ``bp_tready`` to load enable)  8.68 - 3.9 - 0.26                                  4.5 ns
+AHB-Lite ports                                       20 - 8.0 - 0.6                                     11.4 ns
+Test ports                                           50 - 25 - 0.6                                      24.4 ns
+===================================================  =================================================  ============
+
+The 5% derate applies to the macro's access time and to every path delay. The
+arbiter path runs from the lanes' registered row addresses through the conflict
+check and grant to the ``B_ADDR`` pins of all eight banks, up to about 1.7 mm
+away. Its budget is ample because the macros' address setup is negative. The
+west ports leave too little for logic, so every ``fm_*`` and ``bp_*`` input goes
+straight into a flop and every output comes straight from one, except
+``bp_tready`` as described under Output packer.
+
+The macro inputs need 0.85 to 1.05 ns of hold at the slow corner and about
+0.4 ns at the fast one. A flop placed beside the pins, including the nearest
+bank's address path from the arbiter, falls about 0.6 ns short. The macro clock
+pins are therefore clocked about 0.5 ns ahead of the flops. This planned skew
+lengthens the read paths by the same amount and shortens the paths into the
+macros, which have slack to spare. The read paths have no hold risk because of
+the macros' access time. The hold cells that remain are carried in the cell and
+area budgets.
+
+Cells
+~~~~~
+
+============  ============================================================
+Cells         Unit
+============  ============================================================
+about 10,000  Each lane (three 16x16 multiplies in geometry, two row blends, one view blend, sequencer, queue, FIFO)
+about 10,000  Crossbar, writer, packer, bridge and registers, BIST, TAP
+about 30,000  Synthesized total with two lanes
+about 4,000   Added in placement (hold cells at the macro inputs, port buffers, buffer trees on scan enable, resets and BIST buses, clock tree)
+about 34,000  Placed total with two lanes
+============  ============================================================
+
+The placed total is within the specification's ceiling of 62,000 cells. One lane
+would give about 20,000 synthesized cells.
+
+Power, IR drop and electromigration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Peak power comes from both lanes issuing every cycle without collisions while
+the stream writes at full rate. The peak workload (``+test=peak``) uses 16
+planes, so a tile is consumed as fast as it is written, and pairs planes whose
+rows differ by 2 (mod 4) at every channel. We estimate the macros at about 45 mW (eight bank
+reads, four bank writes and two table reads a cycle at 1.2 V) and the logic and
+clock at about 60 mW, about 110 mW in all. These figures are estimates until the
+routed power analysis replaces them.
+
+- Rail current. At 1.25 times peak each rail carries about 115 mA, or 23 mA a
+  tap if shared evenly. The east third holds both tables and both lanes and draws
+  about half of the current, so the taps at ``5W/6`` carry about 31 mA.
+- IR drop. Static drop is linear in current, so 24 mV (2% of 1.2 V) at 1.25 times
+  peak power is 19.2 mV, or 1.6%, at peak power. The specification's limit is
+  1.6% per rail at peak power.
+- Electromigration. The LEF DC limits are derated to 60% for twelve years at a
+  125 C junction, which gives 1.2 mA/um on Metal4 and Metal5, 9.0 mA/um on
+  TopMetal1 and 9.6 mA/um on TopMetal2. A tap carrying 31 mA needs at least
+  3.3 um of TopMetal2. Our EM script takes the sign-off current of every grid
+  segment and via, scales it by 1.25 and compares it with the derated limit.
+- Clock trunk. At twice the minimum width a Metal4 or Metal5 trunk is 0.40 um
+  wide, with a derated limit of 0.48 mA. It drives about 2.3 mm of its own wire
+  and the first branch buffers, about 0.6 pF, so its mean current is about
+  2 x 0.6 pF x 1.2 V x 115.2 MHz = 0.17 mA. The trunk check on the routed
+  database confirms the width and this current.
