@@ -1,0 +1,78 @@
+source [file dirname [info script]]/load.tcl
+load_stage $::env(FLOW_BUILD)/floorplan/1_floorplan.odb
+
+# SCAN FLOPS
+# Each flop is rebuilt on its scan twin with the same name and nets, since
+# the kit's scan flops have more pins than the plain ones.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set scan_enable [[$block findBTerm $::env(SCAN_ENABLE_PORT)] getNet]
+array set scan_master {}
+foreach pair $::env(SCAN_FLOP_MAP) {
+  lassign [split $pair :] plain scan
+  set scan_master($plain) [$db findMaster $scan]
+}
+
+set swapped 0
+foreach inst [$block getInsts] {
+  set plain [[$inst getMaster] getName]
+  if {![info exists scan_master($plain)]} {
+    continue
+  }
+  set name [$inst getName]
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend connections [[$iterm getMTerm] getName] $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block $scan_master($plain) $name]
+  foreach {pin net} $connections {
+    [$flop findITerm $pin] connect $net
+  }
+  [$flop findITerm SCE] connect $scan_enable
+  incr swapped
+}
+puts "scan: $swapped flops swapped to scan flops"
+
+# CLOCK GATES
+# Gates that synthesis inferred come with SCE tied low. They take the test
+# enable of the gates written in the RTL, so every gate is open in shift.
+proc driver_cell {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  return ""
+}
+
+set test_enable NULL
+set inferred {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(SCAN_CLOCK_GATE)} {
+    continue
+  }
+  set net [[$inst findITerm SCE] getNet]
+  if {$net eq "NULL" || [string match *tie* [driver_cell $net]]} {
+    lappend inferred $inst
+  } elseif {$test_enable eq "NULL"} {
+    set test_enable $net
+  }
+}
+if {[llength $inferred] && $test_enable eq "NULL"} {
+  error "scan: no clock gate of the RTL gives the test enable"
+}
+foreach inst $inferred {
+  set sce [$inst findITerm SCE]
+  $sce disconnect
+  $sce connect $test_enable
+}
+puts "scan: [llength $inferred] inferred clock gates on [$test_enable getName]"
+
+save_stage $::env(FLOW_BUILD)/floorplan/2_scan

@@ -1,0 +1,79 @@
+# KIT
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+export SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef \
+  $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  $(SRAM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_fast_1p32V_m55C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
+export SETRC_FILE = $(PLATFORM_DIR)/setRC.tcl
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+export NUM_CORES ?= 4
+export FLOW_BUILD ?= $(CURDIR)/build/flow
+export SYNTH_NETLIST ?= $(FLOW_BUILD)/synth/batken_tpr.v
+export FLOW_SDC ?= constraints/func.sdc
+
+# FLOORPLAN
+# The outline stays 2:1. DIE_WIDTH is fixed at RTL freeze from the placed
+# area of the first full pass at 52% (floorplan.py --fit prints it).
+export DIE_WIDTH ?= 2520
+export CORE_MARGIN = 15
+export PLACE_SITE = CoreSite
+export MACRO_PLACE_HALO = 20
+export MACRO_SPACING = 40
+export BANK_CHANNEL = 220
+export CORE_UTILIZATION = 52
+export CORE_UTILIZATION_TOLERANCE = 2
+export FLOORPLAN_FRAGMENT = $(FLOW_BUILD)/floorplan/floorplan_sites.tcl
+
+# PINS
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+export PIN_ORDER = flow/pin_order.txt
+export PIN_FRAGMENT = $(FLOW_BUILD)/floorplan/pins.tcl
+
+# SCAN
+export SCAN_FLOP_MAP = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 \
+  sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
+export SCAN_CHAINS = core_clk:6 hclk:1 tck:1
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
+export SCAN_OUT_BUFFER = sg13g2_buf_2
+export SCAN_CLOCK_GATE = sg13g2_slgcp_1
+# First stages of the synchronizers (tpr_sync2, tpr_reset_sync)
+export SCAN_NO_CHAIN_END = *.meta*
+
+# POWER GRID
+# Straps come in VDD/VSS pairs whose pitch divides W/6, so a pair sits at
+# every tap position with VDD west and VSS east of it.
+export PDN_RAIL_WIDTH = 0.44
+export PDN_MACRO_STRAP_WIDTH = 2.0
+export PDN_MACRO_STRAP_PITCH = 20.0
+export PDN_TM1_WIDTH = 4.0
+export PDN_TM1_PAIRS_PER_SIXTH = 5
+export PDN_TM1_TAP_OFFSET = 4.0
+export PDN_TM2_WIDTH = 4.0
+export PDN_TM2_PITCH = 75.6
+export SUPPLY_TAP_WIDTH = 20.0
+export SUPPLY_TAP_DEPTH = 10.0
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export TIMING_DERATE = 0.05
+
+# ROUTING
+# Metal1 is left to the rails and pin access
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export TRACK_PITCH_X = 0.48
+export TRACK_PITCH_Y = 0.42
