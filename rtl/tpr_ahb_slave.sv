@@ -36,12 +36,20 @@ module tpr_ahb_slave (
   logic   word_access;
 
   // CROSSINGS
+  // The acknowledge is synchronized inverted, so that it reads high from a
+  // fabric reset until the core's real level has passed both flops. A
+  // synchronizer reset to 0 would let a new request start while a stale
+  // acknowledge is still high.
+  logic ack_low_sync;
+
   tpr_sync2 u_ack_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (bridge_ack),
-    .q     (ack_sync)
+    .d     (~bridge_ack),
+    .q     (ack_low_sync)
   );
+
+  assign ack_sync = ~ack_low_sync;
 
   tpr_sync2 u_core_reset_sync (
     .clk   (clk),
@@ -55,8 +63,7 @@ module tpr_ahb_slave (
   assign word_access = (ahb_hsize == 3'd2) & (ahb_haddr[1:0] == 2'b00);
 
   // TRANSFER CONTROL
-  // A new request is raised only once the synchronized acknowledge reads 0,
-  // so an acknowledge left over from before a fabric reset never completes it.
+  // A new request is raised only once the synchronized acknowledge reads 0.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;

@@ -52,12 +52,19 @@ module tpr_mbist (
   logic       second;
 
   // START LEVEL
+  // The inverted level is synchronized, so that a start held high across a
+  // core reset reads high from the reset on and never looks like a new start
+  // that would wipe tables reloaded since the last run.
+  logic start_low_sync;
+
   tpr_sync2 u_start_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (start),
-    .q     (start_sync)
+    .d     (~start),
+    .q     (start_low_sync)
   );
+
+  assign start_sync = ~start_low_sync;
 
   // CLOCK GATE
   // The clock also runs during core reset, so that the BIST pin registers are
