@@ -647,7 +647,7 @@ module batken_tpr
   );
 
   // REGISTERS
-  logic table_busy;
+  logic host_busy;
 
   tpr_regs #(
     .LANES (LANES)
@@ -669,7 +669,7 @@ module batken_tpr
     .run_start   (run_start),
     .planes      (planes),
     .tiles       (tiles),
-    .table_busy  (table_busy),
+    .host_busy   (host_busy),
     .even_men    (regs_even_men),
     .odd_men     (regs_odd_men),
     .coef_men    (regs_coef_men),
@@ -694,7 +694,7 @@ module batken_tpr
     .start        (mbist_start),
     .run          (run),
     .idle         (idle),
-    .table_busy   (table_busy),
+    .host_busy    (host_busy),
     .active       (bist_active),
     .done         (mbist_done),
     .refused      (mbist_refused),

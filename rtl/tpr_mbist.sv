@@ -6,7 +6,7 @@ module tpr_mbist (
   input  logic             start,
   input  logic             run,
   input  logic             idle,
-  input  logic             table_busy,
+  input  logic             host_busy,
   output logic             active,
   output logic             done,
   output logic             refused,
@@ -33,7 +33,6 @@ module tpr_mbist (
 
   typedef enum logic [2:0] {
     IDLE,
-    SETTLE,
     ENTER,
     MARCH,
     DRAIN,
@@ -90,7 +89,8 @@ module tpr_mbist (
   logic       op_read;
   logic       step_address;
   logic       element_end;
-  logic       allowed;
+  logic       decide;
+  logic       accept;
 
   assign last_address = (phase == PHASE_COEF) ? 9'd63 : 9'd511;
   assign descending = (element == 3'd3) | (element == 3'd4);
@@ -99,7 +99,11 @@ module tpr_mbist (
   assign op_read = ~op_write;
   assign step_address = (element == 3'd0) | (element == 3'd5) | second;
   assign element_end = descending ? (address == 9'd0) : (address == last_address);
-  assign allowed = ~run & idle & ~table_busy;
+
+  // A start waits while a register command is in progress, so that it never
+  // meets a write that sets RUN or a table access in the same cycle.
+  assign decide = (state == IDLE) & start_sync & armed & ~host_busy;
+  assign accept = decide & ~run & idle;
 
   // SEQUENCER
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -121,14 +125,13 @@ module tpr_mbist (
 
       case (state)
         IDLE: begin
-          if (start_sync && armed) begin
+          if (decide) begin
             armed <= 1'b0;
-            if (allowed) begin
-              state <= SETTLE;
+            if (accept) begin
+              state <= ENTER;
               done <= 1'b0;
               refused <= 1'b0;
               aborted <= 1'b0;
-              wait_count <= 2'd0;
               phase <= PHASE_BANK_A;
               element <= 3'd0;
               address <= 9'd0;
@@ -136,17 +139,6 @@ module tpr_mbist (
             end else begin
               refused <= 1'b1;
             end
-          end
-        end
-
-        // Lets a table request accepted in the same cycle as the start reach
-        // its macro before BIST_EN rises.
-        SETTLE: begin
-          wait_count <= wait_count + 2'd1;
-          if (!start_sync) begin
-            state <= IDLE;
-          end else if (wait_count == 2'd3) begin
-            state <= ENTER;
           end
         end
 
@@ -276,7 +268,7 @@ module tpr_mbist (
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= 11'd0;
-    end else if ((state == IDLE) && start_sync && armed && allowed) begin
+    end else if (accept) begin
       fail <= 11'd0;
     end else if (check[2]) begin
       case (check_phase[2])

@@ -21,7 +21,7 @@ module tpr_regs
   output logic        run_start,
   output logic [6:0]  planes,
   output logic [5:0]  tiles,
-  output logic        table_busy,
+  output logic        host_busy,
   output logic        even_men,
   output logic        odd_men,
   output logic        coef_men,
@@ -189,7 +189,7 @@ module tpr_regs
     end
   end
 
-  assign table_busy = even_men | odd_men | coef_men | (|read_pipe);
+  assign host_busy = cmd_valid | even_men | odd_men | coef_men | (|read_pipe);
 
   // RESPONSE
   // A table read answers when the read data register of the table is valid,
