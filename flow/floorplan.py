@@ -73,7 +73,9 @@ def macro_sites(settings, sizes):
     sites = {}
 
     # NORTH BAND
-    table_x = snap_down(x1 - halo - table_w, SITE_WIDTH)
+    # One site to spare at the east end: the macro placer moves a macro by
+    # up to a site to bring its pins onto the tracks.
+    table_x = snap_down(x1 - halo - table_w, SITE_WIDTH) - SITE_WIDTH
     north_y = snap_down(y1 - halo - table_h, ROW_HEIGHT)
     sites["table_even"] = (table_x, north_y, "R0")
     coef_x = min((die[2] - coef_w) / 2, table_x - spacing - coef_w)
