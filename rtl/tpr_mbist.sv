@@ -118,6 +118,7 @@ module tpr_mbist (
       second <= 1'b0;
       done <= 1'b0;
       refused <= 1'b0;
+      active <= 1'b0;
     end else begin
       if (!start_sync) begin
         armed <= 1'b1;
@@ -129,6 +130,7 @@ module tpr_mbist (
             armed <= 1'b0;
             if (accept) begin
               state <= ENTER;
+              active <= 1'b1;
               done <= 1'b0;
               refused <= 1'b0;
               aborted <= 1'b0;
@@ -188,17 +190,17 @@ module tpr_mbist (
 
         QUIET: begin
           state <= IDLE;
+          active <= 1'b0;
           done <= ~aborted;
         end
 
         default: begin
           state <= IDLE;
+          active <= 1'b0;
         end
       endcase
     end
   end
-
-  assign active = (state != IDLE);
 
   // BIST PIN REGISTERS
   // No asynchronous reset, because a reset edge inside the macros' hold window
