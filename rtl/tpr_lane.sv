@@ -52,13 +52,15 @@ module tpr_lane #(
   localparam int RESULT_DEPTH = 11;
 
   // CLOCK GATE
+  // The gate stays open during reset, so that a two-state simulation, which sees no falling
+  // reset edge at time zero, still resets the lane on a clock edge.
   logic gclk;
   logic wake;
   logic sequencer_busy;
 
   tpr_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (wake || busy),
+    .enable      (wake || busy || !rst_n),
     .test_enable (test_enable),
     .gclk        (gclk)
   );
