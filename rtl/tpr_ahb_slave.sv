@@ -63,7 +63,6 @@ module tpr_ahb_slave (
   assign word_access = (ahb_hsize == 3'd2) & (ahb_haddr[1:0] == 2'b00);
 
   // TRANSFER CONTROL
-  // A new request is raised only once the synchronized acknowledge reads 0.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -125,8 +124,8 @@ module tpr_ahb_slave (
   end
 
   // PAYLOAD REGISTERS
-  // No reset: the core samples these only while bridge_req is high, and they
-  // change only while it is low.
+  // These have no reset, because the core samples them only while bridge_req
+  // is high and they change only while it is low.
   always_ff @(posedge clk) begin
     if ((state == IDLE) && address_phase && word_access) begin
       bridge_addr <= ahb_haddr;

@@ -81,7 +81,7 @@ module tpr_mbist (
   );
 
   // MARCH C- ORDER
-  // M0 up w0, M1 up r0 w1, M2 up r1 w0, M3 down r0 w1, M4 down r1 w0, M5 up r0
+  // Elements up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0
   logic [8:0] last_address;
   logic       descending;
   logic       next_descending;
@@ -235,7 +235,6 @@ module tpr_mbist (
   end
 
   // READ CHECK
-  // Read data is in the wrappers' registers two cycles after the BIST pins.
   logic [2:0]      check;
   logic [2:0][1:0] check_phase;
   logic [2:0]      check_expect;

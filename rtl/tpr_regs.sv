@@ -63,8 +63,7 @@ module tpr_regs
   assign select_table = select_coef | select_chan;
   assign select_register = select_ctrl | select_status | select_planes | select_tiles | select_config;
 
-  // Channel n sits at byte offset 8n, so n[0] = addr[3] picks the table and
-  // n[9:1] = addr[12:4] is the entry.
+  // Channel n at byte offset 8n, table n[0], entry n[9:1]
   assign target = select_coef ? TARGET_COEF : {1'b0, cmd_addr[3]};
   assign entry = select_coef ? {3'b000, cmd_addr[8:3]} : cmd_addr[12:4];
   assign high_half = cmd_addr[2];
@@ -192,8 +191,6 @@ module tpr_regs
   assign host_busy = cmd_valid | even_men | odd_men | coef_men | (|read_pipe);
 
   // RESPONSE
-  // A table read answers when the read data register of the table is valid,
-  // three cycles after its request register.
   logic [63:0] table_word;
   logic [31:0] register_word;
 

@@ -21,9 +21,9 @@ module tpr_sram_512x64 (
   logic [63:0] dout;
 
   // REQUEST REGISTERS
-  // No asynchronous reset here: a reset edge inside the macro's hold window
-  // would corrupt the addressed word, so the core reset clears the enable
-  // synchronously through clear_n.
+  // These have no asynchronous reset, because a reset edge inside the macro's
+  // hold window would corrupt the addressed word. The core reset clears the
+  // enable synchronously through clear_n instead.
   always_ff @(posedge clk) begin
     if (!clear_n) begin
       men_q <= 1'b0;

@@ -129,8 +129,6 @@ module tpr_tap
   end
 
   // DATA REGISTERS
-  // One shift register serves every data register, with tdi entering at the
-  // top bit of the selected length.
   logic [31:0] dr_shift;
   logic [31:0] dr_capture;
   logic [31:0] dr_shifted;
@@ -145,6 +143,7 @@ module tpr_tap
     endcase
   end
 
+  // Shared shift register, tdi at the top of the selected length
   always_comb begin
     dr_shifted = {1'b0, dr_shift[31:1]};
     case (ir)
