@@ -140,19 +140,18 @@ module tpr_lane_sequencer
 
   assign odd_table = channel[0];
 
+  // The address is reset as well, because the table wrappers capture it in every cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       even_men <= 1'b0;
       odd_men <= 1'b0;
+      table_addr <= '0;
     end else begin
       even_men <= issue && !odd_table;
       odd_men <= issue && odd_table;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      table_addr <= {slot_tile[slot_q], channel[4:1]};
+      if (issue) begin
+        table_addr <= {slot_tile[slot_q], channel[4:1]};
+      end
     end
   end
 
