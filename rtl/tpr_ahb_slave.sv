@@ -140,8 +140,10 @@ module tpr_ahb_slave (
   end
 
   // READ DATA
-  always_ff @(posedge clk) begin
-    if ((state == WAIT) && ack_sync) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahb_hrdata <= 32'h0000_0000;
+    end else if ((state == WAIT) && ack_sync) begin
       ahb_hrdata <= bridge_rdata;
     end
   end
