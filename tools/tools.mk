@@ -1,0 +1,58 @@
+# SYNTHESIS
+SYNTH_DIR := $(FLOW_BUILD)/synth
+synth_INPUTS = $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc) design.json
+synth_SETTINGS = $(SLOW_LIB_FILES) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(DONT_USE_CELLS) $(shell gatesyn --version)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
+	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
+
+# LAYOUT
+# laypnr takes OpenROAD's command line and Tcl
+PNR := laypnr
+
+# SIMULATION
+# The kit's macro models need FUNCTIONAL and their behavioral cores
+SIM := poppy
+SIM_MODELS = -DFUNCTIONAL \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+BENCH_DIR := build/bench
+
+.PHONY: bench
+bench:
+	@mkdir -p $(BENCH_DIR)
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/$${run#+test=}.log; \
+	  poppy sim --cache $(BENCH_DIR)/cache --seed 1 $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
+	    --top $(BENCH_TOP) $$run +period_ns=$(CORE_PERIOD) > $$log 2>&1; \
+	  if [ $$? -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "pass $$run"; \
+	  else echo "FAIL $$run ($$log)"; failed=1; fi; \
+	done; exit $$failed
+
+# EQUIVALENCE
+# eqcheck refuses paths through symbolic links and inputs in its working
+# folder, so it runs in the real build folder with its inputs one below.
+EQUIVALENCE_DIR = $(realpath build)/flow/equivalence
+REFERENCE_LIBS = $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib))
+
+.PHONY: equivalence
+equivalence: $(PLACE_NETLIST) $(SYNTH_NETLIST)
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/in
+	gatesyn ref --top $(DESIGN) $(REFERENCE_LIBS) --remove-port scan_out -o $(EQUIVALENCE_DIR)/in/reference.v $(RTL_FILES) \
+	  > $(EQUIVALENCE_DIR)/reference.log 2>&1 || { tail -n 40 $(EQUIVALENCE_DIR)/reference.log; exit 1; }
+	cp -r $(SYNTH_DIR)/hints $(EQUIVALENCE_DIR)/in/hints
+	python3 tools/equivalence_job.py --design $(DESIGN) --netlist $(PLACE_NETLIST) --folder $(EQUIVALENCE_DIR) \
+	  --hints in/hints --clocks core_clk hclk tck --hold scan_en test_mode --resets core_rst_n hresetn trst_n --remove-port scan_out \
+	  --threads $(NUM_CORES) --libs $(SLOW_LIB_FILES)
+	cd $(EQUIVALENCE_DIR) && eqcheck --config job.yaml > equivalence.log 2>&1 \
+	  || { tail -n 40 equivalence.log; exit 1; }
+	tail -n 5 $(EQUIVALENCE_DIR)/equivalence.log
