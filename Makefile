@@ -1,0 +1,57 @@
+DESIGN := batken_tpr
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+CONFIG := signoff/$(DESIGN).toml
+CORE_PERIOD := 8.68
+BENCH_TOP := $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])")
+BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['plusargs']))")
+
+include flow/settings.mk
+PLACE_NETLIST ?= $(FLOW_BUILD)/place/$(DESIGN).v
+PLACE_DEF ?= $(FLOW_BUILD)/place/$(DESIGN).def
+include tools/tools.mk
+include flow/flow.mk
+
+.DELETE_ON_ERROR:
+
+.PHONY: all synth floorplan place cts route final signoff lint bench ci FORCE
+all: final
+
+# STAGE INPUTS
+# Each stage lists its files in STAGE_INPUTS and its other settings in
+# STAGE_SETTINGS. The hash file is rewritten only when they change, so a
+# stage that depends on it is redone only then.
+$(FLOW_BUILD)/%/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $($*_INPUTS)) && echo '$($*_SETTINGS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST)
+
+# SIGN-OFF
+signoff: final
+	signoff run $(CONFIG) -j $(NUM_CORES)
+
+# LINT
+lint:
+	verilator --lint-only -Wall -Wno-fatal --top-module $(DESIGN) $(SIM_MODELS) $(RTL_FILES)
+
+# CONTINUOUS INTEGRATION
+ci: ci-bench ci-mutants ci-place ci-equivalence ci-early ci-floorplan
+
+.PHONY: ci-bench ci-mutants ci-place ci-equivalence ci-early ci-floorplan
+ci-bench:
+	signoff run $(CONFIG) -j $(NUM_CORES) --only lock,design,bench --out build/ci/bench
+
+ci-mutants: ci-bench
+	signoff run $(CONFIG) -j $(NUM_CORES) --only mutants --out build/ci/mutants
+
+ci-place: place
+
+ci-equivalence: ci-place equivalence
+
+ci-early: ci-place
+	signoff run $(CONFIG) -j $(NUM_CORES) --early $(PLACE_DEF) --out build/ci/early
+
+ci-floorplan: ci-place floorplan-check
