@@ -207,8 +207,19 @@ def check_utilization(report, settings, design, lef):
     utilization = 100 * area / core_area
     target = float(settings["CORE_UTILIZATION"])
     tolerance = float(settings["CORE_UTILIZATION_TOLERANCE"])
+
+    # Width of the 2:1 outline that this placed area fills to the target
+    low, high = 500.0, 10000.0
+    while high - low > 0.5:
+        width = (low + high) / 2
+        _, fitted = outline({**settings, "DIE_WIDTH": str(width)})
+        if 100 * area / ((fitted[2] - fitted[0]) * (fitted[3] - fitted[1])) > target:
+            low = width
+        else:
+            high = width
     report.item("utilization", abs(utilization - target) <= tolerance,
-                f"{utilization:.1f}% of the core (cells and macros), target {target:.0f} +/- {tolerance:.0f}")
+                f"{utilization:.1f}% of the core (cells and macros), target {target:.0f} +/- {tolerance:.0f},"
+                f" met by DIE_WIDTH {math.ceil(high)}")
     return core
 
 

@@ -47,5 +47,5 @@ floorplan-check: $(PLACE_DEF)
 PICTURE_PNG ?= doc/layout_placed.png
 .PHONY: picture
 picture: $(PLACE_DEF)
-	PICTURE_DEF=$(PLACE_DEF) PICTURE_PNG=$(PICTURE_PNG) PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
+	PICTURE_DEF=$(PLACE_DEF) PICTURE_PNG=$(PICTURE_PNG) PICTURE_WIDTH=1000 PICTURE_HIDDEN_LAYERS="Metal1 Metal5 TopMetal2" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1

@@ -5,14 +5,10 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Nets/Clock" visible false
-gui::set_display_controls "Pin Markers" visible true
+set options {}
 foreach layer $::env(PICTURE_HIDDEN_LAYERS) {
-  gui::set_display_controls "Layers/$layer" visible false
+  lappend options -display_option [list Layers/$layer false]
 }
-save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+lappend options -display_option {Nets/Signal false}
+lappend options -display_option {Nets/Clock false}
+save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_PNG)

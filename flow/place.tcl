@@ -4,11 +4,62 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # GLOBAL PLACEMENT
-global_placement -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# READ REGISTERS
+# Macro read data arrives late in the cycle, so each flop that takes it is
+# moved beside its data pin, just outside the halo, in three staggered rows.
+# Buffers that timing-driven placement left on the way move with it.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set halo [expr {round($::env(MACRO_PLACE_HALO) * $dbu)}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+proc read_path {net} {
+  set cells {}
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$load getMTerm] getName] eq "D" && ![$inst isBlock]} {
+      lappend cells $inst
+    } elseif {[string match sg13g2_buf_* $master] && [$load isInputSignal]} {
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} {
+        lappend cells $inst {*}[read_path $output]
+      }
+    }
+  }
+  return $cells
+}
+
+set moved 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set box [$macro getBBox]
+  set index 0
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pins_low [expr {[$pin_box yMin] - [$box yMin] < [$box yMax] - [$pin_box yMax]}]
+    set offset [expr {$halo + ($index % 3 + 1) * $row_height}]
+    set y [expr {$pins_low ? [$box yMin] - $offset : [$box yMax] + $offset - $row_height}]
+    foreach cell [read_path $net] {
+      $cell setLocation [expr {$pin_x - [[$cell getMaster] getWidth] / 2}] $y
+      incr moved
+    }
+    incr index
+  }
+}
+puts "place: $moved read registers and buffers moved to their macro pins"
 
 # SCAN STITCH
 source [file dirname [info script]]/scan_stitch.tcl
-global_placement -incremental -density $::env(PLACE_DENSITY)
 
 # REPAIR
 estimate_parasitics -placement
