@@ -88,7 +88,8 @@ module tpr_regs
   assign stage_match = stage_valid & (stage_target == target) & (stage_entry == entry);
 
   assign run_refused = select_ctrl & cmd_write & cmd_wdata[0] & (~planes_in_range | ~tiles_in_range | bist_active);
-  assign size_refused = (select_planes | select_tiles) & cmd_write & run;
+  // Sizes change only when idle, because lanes read PLANES at every tile boundary while slots drain
+  assign size_refused = (select_planes | select_tiles) & cmd_write & (run | ~idle);
   assign table_refused = select_table & (~table_allowed | (cmd_write & high_half & ~stage_match));
   assign command_error = ~(select_register | select_table) | run_refused | size_refused | table_refused;
 
