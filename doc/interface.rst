@@ -154,7 +154,7 @@ changes nothing, except in the core reset cases under Resets at the ports.
    1  ``ahb_hsize`` other than 2, or ``ahb_haddr[1:0]`` other than 0
    2  An address outside the register map
    3  A write to ``CTRL`` that sets ``RUN`` while ``PLANES`` is not in 1 to 64, ``TILES`` is not in 1 to 32, or BIST is active
-   4  A write to ``PLANES`` or ``TILES`` while ``RUN`` is 1
+   4  A write to ``PLANES`` or ``TILES`` while ``RUN`` is 1 or ``IDLE`` is 0
    5  A table access (read or write, either half) while ``RUN`` is 1, ``IDLE`` is 0 or BIST is active
    6  A write to the high half of a table entry without a valid staged low half of the same entry
    7  Any access that the core has not acknowledged while the core is in reset
@@ -259,8 +259,9 @@ Done, refused and the fail bits hold until the next accepted start. A refused
 start is retried by clearing the start bit and setting it again. Clearing the
 start bit during a run stops it, and done stays 0. A test reset clears the start
 bit and so stops a run in the same way. A core reset stops a run at once and
-clears the status. If the start bit is still 1, a new run begins after the core
-reset is released, because the start level is seen rising again.
+clears the status. A start bit still at 1 through a core reset starts no new
+run, because a start must be seen at 0 before it counts again. A core reset
+therefore never overwrites tables that the host has reloaded.
 
 Where requests meet
 -------------------
@@ -282,8 +283,8 @@ Where requests meet
    BIST run and the input stream             ``fm_tready`` stays 0.
    ``RUN`` cleared during a tile             The tile is completed, and the stream stops at its end.
    ``RUN`` set while slots drain             Allowed. Intake resumes and the lanes fetch their sets again from unchanged tables.
-   ``PLANES`` written while slots drain      Not checked. The tiles in flight then follow no defined order, so the host changes ``PLANES`` only while ``IDLE`` is 1.
-   ``TILES`` written while slots drain       Takes effect at the next beat 0.
+   ``PLANES`` written while slots drain      ERROR, nothing changes. Sizes change only while ``IDLE`` is 1, because the lanes read ``PLANES`` at every tile boundary.
+   ``TILES`` written while slots drain       ERROR, nothing changes, as for ``PLANES``.
    Two low-half writes                       The second replaces the first.
    ========================================  ============================================================
 
