@@ -127,8 +127,12 @@ Not done
   pitch, TopMetal2 straps 4 um at 75.6 um, taps 20 by 10 um). It passes the
   connectivity check. No IR or EM analysis has been run on it.
 - The lanes are not fenced. Lane 1's registers lie around x = 1,200 um, west of
-  the odd channel table rather than over it. Timing at placement does not
-  need a fence, and the clock tree pass decides whether one is worth it.
+  the odd channel table rather than over it. We tried an inclusive region for
+  each lane's registers east of the banks (lane 0 between the channel and the
+  even table, lane 1 between the channel and the odd table). It gave a
+  ``core_clk`` WNS of -2.452 ns, a TNS of -164.7 ns and slew and capacitance
+  misses on the channel tables' pins, so the flow leaves the lanes to the
+  timing-driven placer.
 - The early sign-off run on this DEF passed the constrained and exceptions
   checks and failed the sdc check on ports that the sign-off configuration does
   not yet list (scan ports in ``func``, every port in ``scan_shift``).
