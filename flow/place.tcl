@@ -73,8 +73,6 @@ optimize_mirroring
 check_placement -verbose
 
 # PLACED TIMING
-set_timing_derate -early [expr {1.0 - $::env(TIMING_DERATE)}]
-set_timing_derate -late [expr {1.0 + $::env(TIMING_DERATE)}]
 estimate_parasitics -placement
 set reports $::env(FLOW_BUILD)/place
 file mkdir $reports
@@ -89,3 +87,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports
 
 save_stage $reports/batken_tpr
 write_verilog $reports/batken_tpr.v
+
+# CONSTRAINED
+# Stitching adds paths, so the placed netlist is checked for endpoints and
+# clocks that the constraints leave out.
+if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]} {
+  error "place: the constraints leave part of the placed design untimed"
+}

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/load.tcl
-load_stage $::env(FLOW_BUILD)/floorplan/1_floorplan.odb
+read_libraries
+read_db $::env(FLOW_BUILD)/floorplan/1_floorplan.odb
 
 # SCAN FLOPS
 # Each flop is rebuilt on its scan twin with the same name and nets, since

@@ -69,7 +69,6 @@ export SUPPLY_TAP_DEPTH = 10.0
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
-export TIMING_DERATE = 0.05
 
 # ROUTING
 # Metal1 is left to the rails and pin access
