@@ -42,6 +42,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
       "+test=helical",
       "+test=peak",

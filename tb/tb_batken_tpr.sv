@@ -1,0 +1,1715 @@
+`timescale 1ns/1ps
+
+module tb_batken_tpr;
+
+  // REGISTER MAP
+  localparam logic [15:0] ADDR_CTRL = 16'h0000;
+  localparam logic [15:0] ADDR_STATUS = 16'h0004;
+  localparam logic [15:0] ADDR_PLANES = 16'h0008;
+  localparam logic [15:0] ADDR_TILES = 16'h000C;
+  localparam logic [15:0] ADDR_CONFIG = 16'h0010;
+  localparam logic [15:0] COEF_BASE = 16'h1000;
+  localparam logic [15:0] CHAN_BASE = 16'h4000;
+  localparam logic [15:0] UNMAPPED [0:8] = '{16'h0014, 16'h0020, 16'h0FFC, 16'h1200, 16'h2000,
+                                             16'h3FFC, 16'h6000, 16'h8000, 16'hFFFC};
+  localparam int RESET_PLANES = 48;
+  localparam int RESET_TILES = 24;
+
+  // TEST ACCESS PORT
+  localparam logic [3:0] IR_IDCODE = 4'h1;
+  localparam logic [3:0] IR_MBIST_CTRL = 4'h8;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'h9;
+  localparam logic [3:0] IR_BYPASS = 4'hF;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1B7E_0001;
+
+  // CLOCKS
+  localparam real HCLK_PERIOD_NS = 20.0;
+  localparam real TCK_PERIOD_NS = 50.0;
+
+  // CASE FILE SIZES
+  localparam int MAX_INPUT_BEATS = 32768;
+  localparam int MAX_OUTPUT_BEATS = 65536;
+  localparam int ERROR_LIMIT = 20;
+
+  // PORTS
+  logic        core_clk = 1'b0;
+  logic        core_rst_n = 1'b0;
+  logic [63:0] fm_tdata = '0;
+  logic        fm_tvalid = 1'b0;
+  logic        fm_tlast = 1'b0;
+  logic        fm_tuser = 1'b0;
+  wire         fm_tready;
+  wire  [63:0] bp_tdata;
+  wire         bp_tvalid;
+  wire         bp_tlast;
+  wire         bp_tuser;
+  logic        bp_tready = 1'b0;
+  logic        hclk = 1'b0;
+  logic        hresetn = 1'b0;
+  logic        ahb_hsel = 1'b0;
+  logic        ahb_hwrite = 1'b0;
+  wire         ahb_hready;
+  logic [15:0] ahb_haddr = '0;
+  logic [1:0]  ahb_htrans = 2'b00;
+  logic [2:0]  ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = '0;
+  wire         ahb_hreadyout;
+  wire         ahb_hresp;
+  wire  [31:0] ahb_hrdata;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = '0;
+  wire  [7:0]  scan_out;
+  logic        tck = 1'b0;
+  logic        trst_n = 1'b0;
+  logic        tms = 1'b1;
+  logic        tdi = 1'b0;
+  wire         tdo;
+
+  // A single slave on the bus, so the bus ready is its own ready
+  assign ahb_hready = ahb_hreadyout;
+
+  batken_tpr dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .fm_tdata      (fm_tdata),
+    .fm_tvalid     (fm_tvalid),
+    .fm_tlast      (fm_tlast),
+    .fm_tuser      (fm_tuser),
+    .fm_tready     (fm_tready),
+    .bp_tdata      (bp_tdata),
+    .bp_tvalid     (bp_tvalid),
+    .bp_tlast      (bp_tlast),
+    .bp_tuser      (bp_tuser),
+    .bp_tready     (bp_tready),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hready    (ahb_hready),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .tck           (tck),
+    .trst_n        (trst_n),
+    .tms           (tms),
+    .tdi           (tdi),
+    .tdo           (tdo)
+  );
+
+  // RUN STATE
+  string   test_name = "";
+  real     core_period_ns = 8.68;
+  int      error_count = 0;
+  longint  core_cycle = 0;
+  bit      checks_armed = 1'b0;         // set once every reset has acted
+  int      lanes = 2;
+
+  // Register shadows follow the OKAY responses only
+  int      planes_setting = RESET_PLANES;
+  int      tiles_setting = RESET_TILES;
+  bit      run_setting = 1'b0;
+
+  logic [63:0] coef_table [0:63];
+  logic [63:0] chan_table [0:1023];
+
+  // REFERENCE ARITHMETIC
+  logic [63:0] tile_data [0:255];
+
+  // SCOREBOARD
+  typedef struct packed {
+    logic        user;
+    logic        last;
+    logic [63:0] data;
+  } beat_t;
+
+  beat_t   expected_queue [$];
+  longint  output_beats = 0;
+  longint  last_output_cycle = 0;
+
+  // FRAMING REFERENCE
+  // Follows the tile writer's rules on every beat taken at the port, so the
+  // expected output of any stream, well framed or not, comes from here.
+  bit      expect_from_model = 1'b0;
+  bit      frame_synced = 1'b0;
+  int      frame_beat = 0;
+  int      frame_tile = 0;
+  bit      frame_first = 1'b0;
+  int      frame_errors = 0;
+  int      tiles_taken = 0;
+
+  // STREAM SOURCE
+  beat_t   source_queue [$];
+  beat_t   source_beat = '0;
+  bit      source_pending = 1'b0;
+  int      source_gap_percent = 0;
+  int      source_gap_left = 0;
+  longint  source_accepted = 0;
+  longint  first_accept_cycle = -1;
+
+  // STREAM SINK
+  int      sink_mode = 0;                // 0 ready, 1 random stalls, 2 held off
+  int      sink_run_left = 0;
+  bit      sink_run_ready = 1'b1;
+  bit      sink_toggle = 1'b0;
+  logic    previous_bp_valid = 1'b0;
+  logic    previous_bp_ready = 1'b0;
+  beat_t   previous_bp_beat = '0;
+  int      core_reset_cycles = 0;
+
+  // AHB-LITE MASTER
+  bit          ahb_data_phase = 1'b0;
+  int          ahb_wait_limit = 400;
+  bit          ahb_request = 1'b0;
+  bit          ahb_request_write = 1'b0;
+  logic [15:0] ahb_request_address = '0;
+  logic [31:0] ahb_request_wdata = '0;
+  logic [2:0]  ahb_request_size = 3'd2;
+  logic [1:0]  ahb_request_trans = 2'b10;
+  bit          ahb_request_release = 1'b0;
+  real         ahb_request_cut_ns = 0.0;
+  bit          ahb_request_core_reset = 1'b0;
+  logic [31:0] ahb_result_rdata = '0;
+  bit          ahb_result_error = 1'b0;
+  int          ahb_result_waits = 0;
+
+  // TEST ACCESS PORT MASTER
+  bit      tap_tms_queue [$];
+  bit      tap_tdi_queue [$];
+  bit      tap_tdo_queue [$];
+
+  // RESET LEVELS
+  bit      core_reset_level = 1'b0;
+  bit      fabric_reset_level = 1'b0;
+  bit      test_reset_level = 1'b0;
+
+  // CASE FILES
+  logic [63:0] case_config [0:7];
+  logic [63:0] case_tiles [0:MAX_INPUT_BEATS-1];
+  logic [63:0] case_expected [0:MAX_OUTPUT_BEATS-1];
+  int case_planes;
+  int case_tiles_per_view;
+  int case_views;
+  int case_beats_per_view;
+
+  // BENCH STEPS
+  // Class methods keep each step in one place in the compiled bench rather
+  // than copied into every caller.
+  class bench_steps;
+
+    // REPORTING
+    task automatic fail(input string message);
+      error_count++;
+      $display("[%0t] ERROR %s", $realtime, message);
+      if (error_count >= ERROR_LIMIT) begin
+        $display("BENCH FAIL %0d errors, stopping", error_count);
+        $finish;
+      end
+    endtask
+
+    function automatic string ray_text(input logic [31:0] word);
+      return $sformatf("value %04h plane %0d clip %0d channel %0d tile %0d",
+                       word[15:0], word[21:16], word[22], word[27:23], word[31:28]);
+    endfunction
+
+    function automatic longint tile_sample(input int view, input int row, input int channel);
+      logic [63:0] beat;
+      beat = tile_data[view * 128 + channel * 4 + row / 4];
+      return longint'(beat[16 * (row % 4) +: 16]);
+    endfunction
+
+    function automatic logic [31:0] ray_word(input int tile_index, input int plane, input int channel);
+      logic [63:0] coef;
+      logic [63:0] terms;
+      longint acc;
+      longint y;
+      longint row;
+      longint fraction;
+      longint s00;
+      longint s01;
+      longint s10;
+      longint s11;
+      longint v0;
+      longint v1;
+      longint weight;
+      longint value;
+      logic clip;
+
+      coef = coef_table[plane];
+      terms = chan_table[32 * tile_index + channel];
+      acc = longint'($signed(coef[15:0])) * 16384
+          + longint'($signed(coef[31:16])) * longint'($signed(terms[15:0]))
+          + longint'($signed(coef[47:32])) * longint'($signed(terms[31:16]))
+          + longint'($signed(coef[63:48])) * longint'($signed(terms[47:32]));
+      y = (acc + 8192) >>> 14;
+      clip = 1'b0;
+      if (y < 0) begin
+        y = 0;
+        clip = 1'b1;
+      end else if (y > 15359) begin
+        y = 15359;
+        clip = 1'b1;
+      end
+      row = y >>> 10;
+      fraction = y & 1023;
+
+      s00 = tile_sample(0, int'(row), channel);
+      s01 = tile_sample(0, int'(row) + 1, channel);
+      s10 = tile_sample(1, int'(row), channel);
+      s11 = tile_sample(1, int'(row) + 1, channel);
+      v0 = s00 + ((fraction * (s01 - s00) + 512) >>> 10);
+      v1 = s10 + ((fraction * (s11 - s10) + 512) >>> 10);
+      weight = longint'(terms[63:48]);
+      value = v0 + ((weight * (v1 - v0) + 32768) >>> 16);
+
+      return {4'(tile_index), 5'(channel), clip, 6'(plane), 16'(value)};
+    endfunction
+
+    // Beats of the tile in tile_data, in the output order of the lane count
+    function automatic logic [63:0] tile_beat(input int tile_index, input int planes, input int beat);
+      logic [31:0] low;
+      logic [31:0] high;
+
+      if (lanes == 1) begin
+        low = ray_word(tile_index, (2 * beat) / 32, (2 * beat) % 32);
+        high = ray_word(tile_index, (2 * beat + 1) / 32, (2 * beat + 1) % 32);
+      end else begin
+        low = ray_word(tile_index, beat / 16, 2 * (beat % 16));
+        high = ray_word(tile_index, ((beat / 16) + planes / 2) % planes, 2 * (beat % 16) + 1);
+      end
+      return {high, low};
+    endfunction
+
+    task automatic push_tile_expected(input int tile_index, input bit first);
+      beat_t entry;
+      int beats;
+
+      beats = 16 * planes_setting;
+      for (int i = 0; i < beats; i++) begin
+        entry.data = tile_beat(tile_index, planes_setting, i);
+        entry.user = first && (i == 0);
+        entry.last = (i == beats - 1);
+        expected_queue.push_back(entry);
+      end
+    endtask
+
+    task automatic check_output_beat();
+      beat_t expected;
+
+      output_beats++;
+      last_output_cycle = core_cycle;
+      if (expected_queue.size() == 0) begin
+        fail($sformatf("output beat %0d not expected: %016h last %0d user %0d",
+                       output_beats, bp_tdata, bp_tlast, bp_tuser));
+        return;
+      end
+      expected = expected_queue.pop_front();
+      if (bp_tdata !== expected.data || bp_tlast !== expected.last || bp_tuser !== expected.user) begin
+        $display("    lane 0 seen     %s", ray_text(bp_tdata[31:0]));
+        $display("    lane 0 expected %s", ray_text(expected.data[31:0]));
+        $display("    lane 1 seen     %s", ray_text(bp_tdata[63:32]));
+        $display("    lane 1 expected %s", ray_text(expected.data[63:32]));
+        fail($sformatf("output beat %0d: seen %016h last %0d user %0d, expected %016h last %0d user %0d",
+                       output_beats, bp_tdata, bp_tlast, bp_tuser, expected.data, expected.last,
+                       expected.user));
+      end
+    endtask
+
+    task automatic frame_error();
+      frame_errors++;
+      frame_synced = 1'b0;
+      frame_beat = 0;
+    endtask
+
+    task automatic frame_accept(input beat_t beat);
+      // A beat with both flags cannot be beat 0
+      if (!frame_synced) begin
+        if (!beat.user || beat.last) begin
+          return;
+        end
+        frame_synced = 1'b1;
+        frame_beat = 0;
+      end else if (beat.user && beat.last) begin
+        frame_error();
+        return;
+      end
+
+      if (frame_beat == 0) begin
+        if (beat.user) begin
+          frame_tile = 0;
+          frame_first = 1'b1;
+        end else begin
+          frame_tile++;
+          frame_first = 1'b0;
+          if (frame_tile >= tiles_setting) begin
+            frame_error();
+            return;
+          end
+        end
+      end else if (beat.user) begin
+        frame_errors++;
+        frame_beat = 0;
+        frame_tile = 0;
+        frame_first = 1'b1;
+      end
+
+      if (beat.last != (frame_beat == 255)) begin
+        frame_error();
+        return;
+      end
+
+      tile_data[frame_beat] = beat.data;
+      if (frame_beat == 255) begin
+        tiles_taken++;
+        if (expect_from_model) begin
+          push_tile_expected(frame_tile, frame_first);
+        end
+        frame_beat = 0;
+      end else begin
+        frame_beat++;
+      end
+    endtask
+
+    function automatic bit sink_ready();
+      case (sink_mode)
+        0: return 1'b1;
+        2: return 1'b0;
+        default: begin
+          if (sink_run_left == 0) begin
+            case ($urandom_range(9))
+              0, 1: begin
+                sink_run_ready = 1'b0;
+                sink_toggle = 1'b0;
+                sink_run_left = $urandom_range(300, 40);
+              end
+              2, 3, 4: begin
+                sink_run_ready = 1'b0;
+                sink_toggle = 1'b0;
+                sink_run_left = $urandom_range(3, 1);
+              end
+              5, 6: begin
+                sink_toggle = 1'b1;
+                sink_run_left = $urandom_range(40, 10);
+              end
+              default: begin
+                sink_run_ready = 1'b1;
+                sink_toggle = 1'b0;
+                sink_run_left = $urandom_range(60, 1);
+              end
+            endcase
+          end
+          sink_run_left--;
+          if (sink_toggle) begin
+            return 1'(($urandom_range(1)));
+          end
+          return sink_run_ready;
+        end
+      endcase
+    endfunction
+
+    task automatic core_cycles(input int count);
+      repeat (count) @(negedge core_clk);
+    endtask
+
+    // Beats of one tile of tile_data-like source words
+    task automatic queue_tile(input logic [63:0] words [0:255], input bit user);
+      beat_t entry;
+
+      for (int b = 0; b < 256; b++) begin
+        entry.data = words[b];
+        entry.user = user && (b == 0);
+        entry.last = (b == 255);
+        source_queue.push_back(entry);
+      end
+    endtask
+
+    task automatic queue_random_tile(input bit user);
+      logic [63:0] words [0:255];
+
+      for (int b = 0; b < 256; b++) begin
+        words[b] = {$urandom, $urandom};
+      end
+      queue_tile(words, user);
+    endtask
+
+    task automatic queue_random_view(input int count);
+      for (int t = 0; t < count; t++) begin
+        queue_random_tile(t == 0);
+      end
+    endtask
+
+    task automatic queue_random_beats(input int count, input int user_at, input int last_at);
+      beat_t entry;
+
+      for (int b = 0; b < count; b++) begin
+        entry.data = {$urandom, $urandom};
+        entry.user = (b == user_at);
+        entry.last = (b == last_at);
+        source_queue.push_back(entry);
+      end
+    endtask
+
+    // Wait until the source is empty and every expected beat has left
+    task automatic wait_drained(input string label, input int limit_cycles);
+      int waited;
+
+      waited = 0;
+      while ((source_queue.size() > 0 || source_pending || expected_queue.size() > 0)
+             && waited < limit_cycles) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (waited >= limit_cycles) begin
+        fail($sformatf("%s: not drained after %0d cycles, %0d source beats and %0d expected beats left",
+                       label, limit_cycles, source_queue.size() + int'(source_pending),
+                       expected_queue.size()));
+        source_queue.delete();
+        source_pending = 1'b0;
+        expected_queue.delete();
+      end
+    endtask
+
+    // One transfer, carried out by the AHB master process. With fabric_release set
+    // the fabric reset ends at its address phase, and with cut_ns above 0 the
+    // fabric reset cuts it in its data phase. The core reset can fall just
+    // after its address phase or rise just before it.
+    task automatic ahb_transfer(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                                input logic [2:0] size, output logic [31:0] rdata, output bit error,
+                                input bit fabric_release = 1'b0, input real cut_ns = 0.0,
+                                input bit core_reset_fall = 1'b0, input bit core_reset_rise = 1'b0,
+                                input logic [1:0] trans = 2'b10);
+      @(posedge hclk);
+      #1;
+      if (core_reset_rise) begin
+        core_reset_level = 1'b1;
+      end
+      ahb_request_write = write;
+      ahb_request_address = address;
+      ahb_request_wdata = wdata;
+      ahb_request_size = size;
+      ahb_request_trans = trans;
+      ahb_request_release = fabric_release;
+      ahb_request_cut_ns = cut_ns;
+      ahb_request_core_reset = core_reset_fall;
+      ahb_request = 1'b1;
+      wait (!ahb_request);
+      rdata = ahb_result_rdata;
+      error = ahb_result_error;
+    endtask
+
+    task automatic shadow_write(input logic [15:0] address, input logic [31:0] data);
+      case (address)
+        ADDR_CTRL: run_setting = data[0];
+        ADDR_PLANES: planes_setting = int'(data[6:0]);
+        ADDR_TILES: tiles_setting = int'(data[5:0]);
+        default: ;
+      endcase
+    endtask
+
+    task automatic write_expect(input logic [15:0] address, input logic [31:0] data, input bit error_expected,
+                                input string label);
+      logic [31:0] rdata;
+      bit error;
+
+      ahb_transfer(1'b1, address, data, 3'd2, rdata, error);
+      if (error != error_expected) begin
+        fail($sformatf("%s: write %08h to %04h ended %s, expected %s", label, data, address,
+                       error ? "ERROR" : "OKAY", error_expected ? "ERROR" : "OKAY"));
+      end
+      if (!error) begin
+        shadow_write(address, data);
+      end
+    endtask
+
+    task automatic read_expect(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                               input bit error_expected, input string label);
+      logic [31:0] rdata;
+      bit error;
+
+      ahb_transfer(1'b0, address, 32'h0, 3'd2, rdata, error);
+      if (error != error_expected) begin
+        fail($sformatf("%s: read of %04h ended %s, expected %s", label, address,
+                       error ? "ERROR" : "OKAY", error_expected ? "ERROR" : "OKAY"));
+      end else if (!error && (rdata & mask) !== (expected & mask)) begin
+        fail($sformatf("%s: read of %04h gave %08h, expected %08h under mask %08h", label, address,
+                       rdata, expected, mask));
+      end
+    endtask
+
+    task automatic read_register(input logic [15:0] address, output logic [31:0] rdata);
+      bit error;
+
+      ahb_transfer(1'b0, address, 32'h0, 3'd2, rdata, error);
+      if (error) begin
+        fail($sformatf("read of %04h ended in ERROR", address));
+      end
+    endtask
+
+    // Both halves of one table entry; the shadow follows a committed high word
+    task automatic table_write(input bit channel_table, input int index, input logic [63:0] word,
+                               input bit error_expected, input string label);
+      logic [15:0] address;
+      logic [31:0] rdata;
+      bit low_error;
+      bit high_error;
+
+      address = channel_table ? CHAN_BASE + 16'(8 * index) : COEF_BASE + 16'(8 * index);
+      ahb_transfer(1'b1, address, word[31:0], 3'd2, rdata, low_error);
+      ahb_transfer(1'b1, address + 16'd4, word[63:32], 3'd2, rdata, high_error);
+      if (low_error != error_expected || high_error != error_expected) begin
+        fail($sformatf("%s: table write at %04h ended %s/%s, expected %s", label, address,
+                       low_error ? "ERROR" : "OKAY", high_error ? "ERROR" : "OKAY",
+                       error_expected ? "ERROR" : "OKAY"));
+      end
+      if (!high_error) begin
+        if (channel_table) begin
+          chan_table[index] = word;
+        end else begin
+          coef_table[index] = word;
+        end
+      end
+    endtask
+
+    task automatic table_read_expect(input bit channel_table, input int index, input string label);
+      logic [15:0] address;
+      logic [63:0] word;
+
+      address = channel_table ? CHAN_BASE + 16'(8 * index) : COEF_BASE + 16'(8 * index);
+      word = channel_table ? chan_table[index] : coef_table[index];
+      read_expect(address, word[31:0], 32'hFFFF_FFFF, 1'b0, label);
+      read_expect(address + 16'd4, word[63:32], 32'hFFFF_FFFF, 1'b0, label);
+    endtask
+
+    task automatic load_tables(input int planes, input int tiles);
+      for (int p = 0; p < planes; p++) begin
+        table_write(1'b0, p, coef_table[p], 1'b0, "coefficient load");
+      end
+      for (int n = 0; n < 32 * tiles; n++) begin
+        table_write(1'b1, n, chan_table[n], 1'b0, "channel load");
+      end
+    endtask
+
+    task automatic configure(input int planes, input int tiles);
+      write_expect(ADDR_PLANES, planes, 1'b0, "PLANES");
+      write_expect(ADDR_TILES, tiles, 1'b0, "TILES");
+    endtask
+
+    task automatic wait_idle(input string label);
+      logic [31:0] status;
+      int polls;
+
+      polls = 0;
+      status = '0;
+      while (polls < 2000) begin
+        read_register(ADDR_STATUS, status);
+        if (status[0] === 1'b1) begin
+          break;
+        end
+        polls++;
+      end
+      if (polls >= 2000) begin
+        fail($sformatf("%s: STATUS.IDLE never rose", label));
+      end
+    endtask
+
+    // Geometry that lands mostly inside the rows, with some rays clipped
+    task automatic random_tables();
+      for (int p = 0; p < 64; p++) begin
+        coef_table[p] = {16'($urandom_range(4096) - 2048), 16'($urandom_range(4096) - 2048),
+                         16'($urandom_range(4096) - 2048), 16'($urandom_range(16 * 1024))};
+      end
+      for (int n = 0; n < 1024; n++) begin
+        chan_table[n] = {16'($urandom), 16'($urandom_range(32768) - 16384),
+                         16'($urandom_range(32768) - 16384), 16'($urandom_range(32768) - 16384)};
+      end
+    endtask
+
+    // TEST ACCESS PORT MASTER
+    // Steps are queued for the TAP process, which returns the tdo seen before
+    // each rising edge.
+    task automatic tap_run(input bit tms_bits [$], input bit tdi_bits [$], output bit tdo_bits [$]);
+      tap_tdo_queue.delete();
+      foreach (tms_bits[i]) begin
+        tap_tms_queue.push_back(tms_bits[i]);
+        tap_tdi_queue.push_back(tdi_bits[i]);
+      end
+      while (tap_tdo_queue.size() < tms_bits.size()) begin
+        @(posedge tck);
+      end
+      tdo_bits = tap_tdo_queue;
+      tap_tdo_queue.delete();
+    endtask
+
+    task automatic tap_reset();
+      bit tms_bits [$];
+      bit tdi_bits [$];
+      bit tdo_bits [$];
+
+      tms_bits = '{1, 1, 1, 1, 1, 1, 0};
+      tdi_bits = '{0, 0, 0, 0, 0, 0, 0};
+      tap_run(tms_bits, tdi_bits, tdo_bits);
+    endtask
+
+    // Shift from Run-Test/Idle back to Run-Test/Idle; bit 0 goes first.
+    // tdo is loaded on the rising edge with the bit that the next rising edge
+    // shifts out, so the sample before shift edge i is bit i.
+    task automatic tap_shift(input bit instruction, input int length, input logic [63:0] data_in,
+                             output logic [63:0] data_out);
+      bit tms_bits [$];
+      bit tdi_bits [$];
+      bit tdo_bits [$];
+      int first;
+
+      tms_bits = instruction ? '{1, 1, 0, 0} : '{1, 0, 0};
+      tdi_bits = instruction ? '{0, 0, 0, 0} : '{0, 0, 0};
+      first = tms_bits.size();
+      for (int i = 0; i < length; i++) begin
+        tms_bits.push_back(i == length - 1);
+        tdi_bits.push_back(data_in[i]);
+      end
+      tms_bits.push_back(1'b1);
+      tdi_bits.push_back(1'b0);
+      tms_bits.push_back(1'b0);
+      tdi_bits.push_back(1'b0);
+      tap_run(tms_bits, tdi_bits, tdo_bits);
+      data_out = '0;
+      for (int i = 0; i < length; i++) begin
+        data_out[i] = tdo_bits[first + i];
+      end
+    endtask
+
+    task automatic tap_instruction(input logic [3:0] instruction);
+      logic [63:0] captured;
+
+      tap_shift(1'b1, 4, {60'h0, instruction}, captured);
+      if (captured[3:0] !== 4'b0001) begin
+        fail($sformatf("TAP instruction capture %04b, expected 0001", captured[3:0]));
+      end
+    endtask
+
+    task automatic tap_data(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+      tap_shift(1'b0, length, data_in, data_out);
+    endtask
+
+    task automatic tap_status(output logic [13:0] status);
+      logic [63:0] captured;
+
+      tap_instruction(IR_MBIST_STATUS);
+      tap_data(14, 64'h0, captured);
+      status = captured[13:0];
+    endtask
+
+    task automatic tap_start(input bit start);
+      logic [63:0] captured;
+
+      tap_instruction(IR_MBIST_CTRL);
+      tap_data(1, {63'h0, start}, captured);
+    endtask
+
+    task automatic tap_check_idcode(input string label);
+      logic [63:0] captured;
+
+      tap_instruction(IR_IDCODE);
+      tap_data(32, 64'h0, captured);
+      if (captured[31:0] !== IDCODE_VALUE) begin
+        fail($sformatf("%s: IDCODE %08h, expected %08h", label, captured[31:0], IDCODE_VALUE));
+      end
+    endtask
+
+    // RESETS
+    task automatic reset_all();
+      #(10 * TCK_PERIOD_NS);
+      checks_armed = 1'b1;
+      test_reset_level = 1'b1;
+      fabric_reset_level = 1'b1;
+      core_reset_level = 1'b1;
+      wait (trst_n && hresetn && core_rst_n);
+      core_cycles(4);
+    endtask
+
+    task automatic read_case(input string name);
+      string folder;
+      string expected_file;
+
+      folder = {"tests/cases/", name, "/"};
+      expected_file = (lanes == 1) ? "expected_lanes1.hex" : "expected.hex";
+      $readmemh({folder, "config.hex"}, case_config);
+      $readmemh({folder, "coef.hex"}, coef_table);
+      $readmemh({folder, "chan.hex"}, chan_table);
+      $readmemh({folder, "tiles.hex"}, case_tiles);
+      $readmemh({folder, expected_file}, case_expected);
+      case_planes = int'(case_config[0]);
+      case_tiles_per_view = int'(case_config[1]);
+      case_views = int'(case_config[2]);
+      case_beats_per_view = int'(case_config[3]);
+      if (case_planes < 1 || case_planes > 64 || case_tiles_per_view < 1 || case_tiles_per_view > 32
+          || case_views < 1 || case_beats_per_view != 16 * case_planes * case_tiles_per_view
+          || case_views * case_tiles_per_view * 256 > MAX_INPUT_BEATS
+          || case_views * case_beats_per_view > MAX_OUTPUT_BEATS) begin
+        fail($sformatf("case %s: unusable config %0d planes, %0d tiles, %0d views, %0d beats a view",
+                       name, case_planes, case_tiles_per_view, case_views, case_beats_per_view));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endtask
+
+    // The bench's own arithmetic must agree with the model's expected beats
+    task automatic cross_check_case(input string name);
+      int disagreements;
+      int beat_index;
+      int tile_beats;
+      logic [63:0] word;
+
+      disagreements = 0;
+      tile_beats = 16 * case_planes;
+      for (int t = 0; t < case_views * case_tiles_per_view; t++) begin
+        for (int b = 0; b < 256; b++) begin
+          tile_data[b] = case_tiles[256 * t + b];
+        end
+        for (int i = 0; i < tile_beats; i++) begin
+          beat_index = t * tile_beats + i;
+          word = tile_beat(t % case_tiles_per_view, case_planes, i);
+          if (word !== case_expected[beat_index]) begin
+            disagreements++;
+            if (disagreements <= 4) begin
+              $display("case %s beat %0d: bench arithmetic %016h, model %016h", name, beat_index, word,
+                       case_expected[beat_index]);
+            end
+          end
+        end
+      end
+      if (disagreements > 0) begin
+        fail($sformatf("case %s: bench arithmetic and model differ on %0d beats", name, disagreements));
+      end
+    endtask
+
+    task automatic queue_case();
+      beat_t entry;
+      int tile_beats;
+
+      tile_beats = 16 * case_planes;
+      for (int t = 0; t < case_views * case_tiles_per_view; t++) begin
+        for (int b = 0; b < 256; b++) begin
+          entry.data = case_tiles[256 * t + b];
+          entry.user = (t % case_tiles_per_view == 0) && (b == 0);
+          entry.last = (b == 255);
+          source_queue.push_back(entry);
+        end
+        for (int i = 0; i < tile_beats; i++) begin
+          entry.data = case_expected[t * tile_beats + i];
+          entry.user = (t % case_tiles_per_view == 0) && (i == 0);
+          entry.last = (i == tile_beats - 1);
+          expected_queue.push_back(entry);
+        end
+      end
+    endtask
+
+    // COMMON SETUP
+    task automatic setup_random(input int planes, input int tiles);
+      random_tables();
+      configure(planes, tiles);
+      load_tables(planes, tiles);
+      expect_from_model = 1'b1;
+      write_expect(ADDR_CTRL, 32'h1, 1'b0, "RUN set");
+    endtask
+
+    task automatic check_frame_error(input bit expected, input string label);
+      read_expect(ADDR_STATUS, {30'h0, expected, 1'b0}, 32'h2, 1'b0, label);
+    endtask
+
+    // CASE RUNS
+    // helical, peak, rows and backpressure stream a model case and check every
+    // beat against the model's file.
+    task automatic run_case(input string name, input bit stalls, input bit measure);
+      longint cycles;
+      real rate;
+      longint beats;
+
+      read_case(name);
+      cross_check_case(name);
+      configure(case_planes, case_tiles_per_view);
+      load_tables(case_planes, case_tiles_per_view);
+      expect_from_model = 1'b0;
+      if (stalls) begin
+        sink_mode = 1;
+        source_gap_percent = 20;
+      end
+      write_expect(ADDR_CTRL, 32'h1, 1'b0, "RUN set");
+
+      first_accept_cycle = -1;
+      beats = case_views * case_beats_per_view;
+      queue_case();
+      wait_drained(name, 40 * int'(beats) + 20000);
+      if (frame_errors != 0) begin
+        fail("the case stream was not framed as a well-formed stream");
+      end
+      if (output_beats != beats) begin
+        fail($sformatf("%0d output beats, expected %0d", output_beats, beats));
+      end
+
+      if (measure) begin
+        cycles = last_output_cycle - first_accept_cycle + 1;
+        rate = real'(2 * beats) / real'(lanes) / real'(cycles);
+        $display("FIGURE helical_rays_per_lane_cycle %0.4f", rate);
+        $display("%0d rays in %0d cycles", 2 * beats, cycles);
+        if (rate < 0.6) begin
+          fail($sformatf("helical rate %0.4f rays per lane per cycle is below 0.6", rate));
+        end
+      end
+
+      core_cycles(50);
+      check_frame_error(1'b0, "after the case");
+      wait_idle("after the case");
+    endtask
+
+    // FRAMING
+    task automatic run_framing();
+      int errors_before;
+
+      setup_random(2, 3);
+      check_frame_error(1'b0, "FRAME_ERR after reset");
+
+      // Framed view
+      queue_random_view(3);
+      wait_drained("framed view", 20000);
+      check_frame_error(1'b0, "framed view");
+
+      // Early fm_tlast, then tiles that must be discarded up to the next fm_tuser
+      queue_random_beats(101, 0, 100);
+      queue_random_tile(1'b0);
+      queue_random_view(3);
+      wait_drained("early fm_tlast", 30000);
+      check_frame_error(1'b1, "early fm_tlast");
+      write_expect(ADDR_STATUS, 32'h0, 1'b0, "STATUS write 0");
+      check_frame_error(1'b1, "FRAME_ERR kept by a write of 0");
+      write_expect(ADDR_STATUS, 32'h2, 1'b0, "STATUS write 1 to FRAME_ERR");
+      check_frame_error(1'b0, "FRAME_ERR cleared");
+
+      // Late fm_tlast
+      queue_random_tile(1'b1);
+      queue_random_beats(256, -1, -1);
+      queue_random_beats(10, -1, 9);
+      queue_random_view(3);
+      wait_drained("late fm_tlast", 30000);
+      check_frame_error(1'b1, "late fm_tlast");
+      write_expect(ADDR_STATUS, 32'h2, 1'b0, "FRAME_ERR clear");
+
+      // Misplaced fm_tuser starts tile 0 of a new view
+      queue_random_tile(1'b1);
+      queue_random_beats(50, -1, -1);
+      queue_random_view(3);
+      wait_drained("misplaced fm_tuser", 30000);
+      check_frame_error(1'b1, "misplaced fm_tuser");
+      write_expect(ADDR_STATUS, 32'h2, 1'b0, "FRAME_ERR clear");
+
+      // Tile index reaching TILES
+      queue_random_view(4);
+      queue_random_view(3);
+      wait_drained("tile past TILES", 30000);
+      check_frame_error(1'b1, "tile past TILES");
+      write_expect(ADDR_STATUS, 32'h2, 1'b0, "FRAME_ERR clear");
+      check_frame_error(1'b0, "FRAME_ERR cleared");
+
+      // Both flags on one beat: early fm_tlast in a tile, ignored while resynchronizing
+      queue_random_tile(1'b1);
+      queue_random_beats(31, 30, 30);
+      queue_random_beats(1, 0, 0);
+      queue_random_tile(1'b0);
+      queue_random_view(3);
+      wait_drained("fm_tuser with fm_tlast", 30000);
+      check_frame_error(1'b1, "fm_tuser with fm_tlast");
+      write_expect(ADDR_STATUS, 32'h2, 1'b0, "FRAME_ERR clear");
+
+      // A view cut short by fm_tuser is legal
+      errors_before = frame_errors;
+      queue_random_view(2);
+      queue_random_view(3);
+      wait_drained("short view", 30000);
+      check_frame_error(1'b0, "short view");
+      if (frame_errors != errors_before) begin
+        fail("bench framing reference counted an error on a short view");
+      end
+      if (frame_errors != 5) begin
+        fail($sformatf("bench framing reference saw %0d errors, expected 5", frame_errors));
+      end
+      wait_idle("framing end");
+    endtask
+
+    // AHB REGISTERS AND TABLES
+    task automatic run_ahb();
+      logic [31:0] rdata;
+      bit error;
+      logic [63:0] word;
+      logic [63:0] old_coef;
+      longint accepted_at_stop;
+      longint boundary;
+
+      // Reset values
+      read_expect(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, 1'b0, "CTRL reset");
+      read_expect(ADDR_STATUS, 32'h1, 32'hFFFF_FFFF, 1'b0, "STATUS reset");
+      read_expect(ADDR_PLANES, RESET_PLANES, 32'hFFFF_FFFF, 1'b0, "PLANES reset");
+      read_expect(ADDR_TILES, RESET_TILES, 32'hFFFF_FFFF, 1'b0, "TILES reset");
+      read_expect(ADDR_CONFIG, lanes, 32'hFFFF_FFFF, 1'b0, "CONFIG");
+
+      // Register writes
+      write_expect(ADDR_PLANES, 32'hFFFF_FF40, 1'b0, "PLANES 64");
+      read_expect(ADDR_PLANES, 32'd64, 32'hFFFF_FFFF, 1'b0, "PLANES 64");
+      write_expect(ADDR_PLANES, 32'd1, 1'b0, "PLANES 1");
+      read_expect(ADDR_PLANES, 32'd1, 32'hFFFF_FFFF, 1'b0, "PLANES 1");
+      write_expect(ADDR_TILES, 32'hFFFF_FFE0, 1'b0, "TILES 32");
+      read_expect(ADDR_TILES, 32'd32, 32'hFFFF_FFFF, 1'b0, "TILES 32");
+      write_expect(ADDR_PLANES, 32'd127, 1'b0, "PLANES 127");
+      read_expect(ADDR_PLANES, 32'd127, 32'hFFFF_FFFF, 1'b0, "PLANES 127");
+      write_expect(ADDR_TILES, 32'd63, 1'b0, "TILES 63");
+      read_expect(ADDR_TILES, 32'd63, 32'hFFFF_FFFF, 1'b0, "TILES 63");
+      write_expect(ADDR_CTRL, 32'hFFFF_FFFE, 1'b0, "CTRL upper bits");
+      read_expect(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, 1'b0, "CTRL upper bits");
+      write_expect(ADDR_TILES, 32'd1, 1'b0, "TILES 1");
+      read_expect(ADDR_TILES, 32'd1, 32'hFFFF_FFFF, 1'b0, "TILES 1");
+      write_expect(ADDR_CONFIG, 32'h0, 1'b0, "CONFIG write ignored");
+      read_expect(ADDR_CONFIG, lanes, 32'hFFFF_FFFF, 1'b0, "CONFIG after write");
+      write_expect(ADDR_STATUS, 32'hFFFF_FFFF, 1'b0, "STATUS write");
+      read_expect(ADDR_STATUS, 32'h1, 32'hFFFF_FFFF, 1'b0, "STATUS after write");
+
+      // Unmapped addresses
+      foreach (UNMAPPED[i]) begin
+        read_expect(UNMAPPED[i], 32'h0, 32'h0, 1'b1, "unmapped read");
+        write_expect(UNMAPPED[i], 32'h5, 1'b1, "unmapped write");
+      end
+      read_expect(ADDR_PLANES, planes_setting, 32'hFFFF_FFFF, 1'b0, "PLANES after unmapped writes");
+
+      // Sizes other than a word, and unaligned words
+      ahb_transfer(1'b1, ADDR_PLANES, 32'd9, 3'd0, rdata, error);
+      if (!error) fail("byte write to PLANES ended OKAY");
+      ahb_transfer(1'b1, ADDR_PLANES, 32'd9, 3'd1, rdata, error);
+      if (!error) fail("halfword write to PLANES ended OKAY");
+      ahb_transfer(1'b0, ADDR_TILES, 32'd0, 3'd1, rdata, error);
+      if (!error) fail("halfword read of TILES ended OKAY");
+      ahb_transfer(1'b0, ADDR_TILES, 32'd0, 3'd3, rdata, error);
+      if (!error) fail("doubleword read of TILES ended OKAY");
+      ahb_transfer(1'b1, ADDR_PLANES + 16'd2, 32'd9, 3'd2, rdata, error);
+      if (!error) fail("unaligned word write ended OKAY");
+      ahb_transfer(1'b0, CHAN_BASE + 16'd1, 32'd0, 3'd2, rdata, error);
+      if (!error) fail("unaligned word read ended OKAY");
+      read_expect(ADDR_PLANES, planes_setting, 32'hFFFF_FFFF, 1'b0, "PLANES after refused sizes");
+
+      // IDLE and BUSY transfers get OKAY with no wait
+    ahb_transfer(1'b0, ADDR_PLANES, 32'h0, 3'd2, rdata, error, 1'b0, 0.0, 1'b0, 1'b0, 2'b00);
+    if (error || ahb_result_waits != 0) fail("IDLE transfer not answered OKAY at once");
+    ahb_transfer(1'b1, ADDR_PLANES, 32'h0, 3'd2, rdata, error, 1'b0, 0.0, 1'b0, 1'b0, 2'b01);
+    if (error || ahb_result_waits != 0) fail("BUSY transfer not answered OKAY at once");
+    read_expect(ADDR_PLANES, planes_setting, 32'hFFFF_FFFF, 1'b0, "PLANES after IDLE and BUSY");
+
+    // Tables
+      random_tables();
+      configure(4, 2);
+      load_tables(4, 2);
+      for (int i = 0; i < 4; i++) begin
+        table_read_expect(1'b0, i, "coefficient read back");
+      end
+      for (int i = 0; i < 64; i += 13) begin
+        table_read_expect(1'b1, i, "channel read back");
+      end
+
+      // Lone high word
+      write_expect(COEF_BASE + 16'd8 * 16'd2 + 16'd4, 32'hDEAD_BEEF, 1'b1, "lone high word");
+      table_read_expect(1'b0, 2, "entry after a lone high word");
+
+      // Mismatched halves, in one table and across the tables
+      write_expect(COEF_BASE + 16'd8 * 16'd1, 32'h1111_2222, 1'b0, "staged low word");
+      write_expect(COEF_BASE + 16'd8 * 16'd3 + 16'd4, 32'h3333_4444, 1'b1, "high word of another entry");
+      table_read_expect(1'b0, 1, "staged entry after mismatch");
+      table_read_expect(1'b0, 3, "mismatched entry");
+      write_expect(COEF_BASE + 16'd8 * 16'd1 + 16'd4, 32'h9999_AAAA, 1'b0, "high word after a mismatch");
+      coef_table[1] = 64'h9999_AAAA_1111_2222;
+      table_read_expect(1'b0, 1, "entry committed after a mismatch");
+      write_expect(COEF_BASE + 16'd8 * 16'd1 + 16'd4, 32'h9999_AAAA, 1'b1, "second high word");
+      write_expect(CHAN_BASE, 32'h5555_6666, 1'b0, "staged channel low word");
+      write_expect(COEF_BASE + 16'd4, 32'h7777_8888, 1'b1, "coefficient high word");
+      table_read_expect(1'b0, 0, "coefficient entry after cross-table mismatch");
+      table_read_expect(1'b1, 0, "channel entry after cross-table mismatch");
+
+      // A read leaves the staging alone
+      write_expect(COEF_BASE + 16'd8 * 16'd2, 32'hCAFE_0002, 1'b0, "staged low word before a read");
+      table_read_expect(1'b0, 0, "read while a low word is staged");
+      write_expect(COEF_BASE + 16'd8 * 16'd2 + 16'd4, 32'hCAFE_1002, 1'b0, "high word after a read");
+      coef_table[2] = 64'hCAFE_1002_CAFE_0002;
+      table_read_expect(1'b0, 2, "entry committed after a read");
+
+      // A new low word replaces the staged one
+      write_expect(CHAN_BASE + 16'd8 * 16'd7, 32'h0BAD_0BAD, 1'b0, "first staged low word");
+      word = {$urandom, $urandom};
+      write_expect(CHAN_BASE + 16'd8 * 16'd9, word[31:0], 1'b0, "second staged low word");
+      write_expect(CHAN_BASE + 16'd8 * 16'd7 + 16'd4, 32'h0BAD_0BAD, 1'b1, "high word of the replaced entry");
+      write_expect(CHAN_BASE + 16'd8 * 16'd9 + 16'd4, word[63:32], 1'b0, "high word of the staged entry");
+      chan_table[9] = word;
+      table_read_expect(1'b1, 7, "replaced entry");
+      table_read_expect(1'b1, 9, "committed entry");
+
+      // PLANES and TILES out of range at RUN set
+      write_expect(ADDR_PLANES, 32'd0, 1'b0, "PLANES 0");
+      write_expect(ADDR_CTRL, 32'h1, 1'b1, "RUN with PLANES 0");
+      read_expect(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, 1'b0, "RUN after PLANES 0");
+      write_expect(ADDR_PLANES, 32'd65, 1'b0, "PLANES 65");
+      write_expect(ADDR_CTRL, 32'h1, 1'b1, "RUN with PLANES 65");
+      read_expect(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, 1'b0, "RUN after PLANES 65");
+      write_expect(ADDR_PLANES, 32'd4, 1'b0, "PLANES 4");
+      write_expect(ADDR_TILES, 32'd0, 1'b0, "TILES 0");
+      write_expect(ADDR_CTRL, 32'h1, 1'b1, "RUN with TILES 0");
+      read_expect(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, 1'b0, "RUN after TILES 0");
+      write_expect(ADDR_TILES, 32'd33, 1'b0, "TILES 33");
+      write_expect(ADDR_CTRL, 32'h1, 1'b1, "RUN with TILES 33");
+      read_expect(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, 1'b0, "RUN after TILES 33");
+      read_expect(ADDR_STATUS, 32'h1, 32'hFFFF_FFFF, 1'b0, "STATUS after refused RUN");
+      write_expect(ADDR_TILES, 32'd2, 1'b0, "TILES 2");
+
+      // Accesses refused while RUN is 1
+      expect_from_model = 1'b1;
+      write_expect(ADDR_CTRL, 32'h1, 1'b0, "RUN set");
+      read_expect(ADDR_CTRL, 32'h1, 32'hFFFF_FFFF, 1'b0, "RUN read");
+      write_expect(ADDR_PLANES, 32'd6, 1'b1, "PLANES write while running");
+      write_expect(ADDR_TILES, 32'd1, 1'b1, "TILES write while running");
+      read_expect(ADDR_PLANES, 32'd4, 32'hFFFF_FFFF, 1'b0, "PLANES while running");
+      read_expect(ADDR_TILES, 32'd2, 32'hFFFF_FFFF, 1'b0, "TILES while running");
+      write_expect(COEF_BASE, 32'h0, 1'b1, "table write while running");
+      read_expect(CHAN_BASE, 32'h0, 32'h0, 1'b1, "table read while running");
+
+      // Traffic on the loaded tables
+      queue_random_view(2);
+      queue_random_view(2);
+      wait_drained("first run", 20000);
+
+      // Table access while draining
+      sink_mode = 2;
+      queue_random_view(2);
+      while (tiles_taken < 6) begin
+        core_cycles(1);
+      end
+      write_expect(ADDR_CTRL, 32'h0, 1'b0, "RUN clear while draining");
+      read_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, 1'b0, "IDLE while draining");
+      old_coef = coef_table[0];
+      table_write(1'b0, 0, ~old_coef, 1'b1, "table write while draining");
+      read_expect(COEF_BASE, 32'h0, 32'h0, 1'b1, "table read while draining");
+      sink_mode = 0;
+      wait_drained("drain", 20000);
+      wait_idle("after draining");
+      table_read_expect(1'b0, 0, "entry after the refused write");
+
+      // Table reload without a core reset
+      for (int p = 0; p < 4; p++) begin
+        word = {16'($urandom_range(4096) - 2048), 16'($urandom_range(4096) - 2048),
+                16'($urandom_range(4096) - 2048), 16'($urandom_range(16 * 1024))};
+        table_write(1'b0, p, word, 1'b0, "coefficient reload");
+      end
+      for (int n = 0; n < 64; n += 3) begin
+        table_write(1'b1, n, {$urandom, 16'($urandom_range(32768) - 16384),
+                              16'($urandom_range(32768) - 16384), 16'($urandom_range(32768) - 16384)},
+                    1'b0, "channel reload");
+      end
+      write_expect(ADDR_CTRL, 32'h1, 1'b0, "RUN set after reload");
+      queue_random_view(2);
+      wait_drained("run after reload", 20000);
+
+      // RUN cleared mid-tile finishes that tile, then intake stops
+      queue_random_view(2);
+      queue_random_view(2);
+      boundary = source_accepted + 256;
+      while (source_accepted < boundary - 150) begin
+        core_cycles(1);
+      end
+      write_expect(ADDR_CTRL, 32'h0, 1'b0, "RUN clear mid-tile");
+      accepted_at_stop = source_accepted;
+      core_cycles(1500);
+      if (accepted_at_stop >= boundary) begin
+        fail("RUN clear came too late to land inside the tile");
+      end
+      if (source_accepted < boundary || source_accepted > boundary + 2) begin
+        fail($sformatf("RUN clear mid-tile: %0d beats taken, the tile ends at %0d",
+                       source_accepted, boundary));
+      end
+      if (fm_tready !== 1'b0) begin
+        fail("fm_tready high after RUN clear at a tile boundary");
+      end
+      if (expected_queue.size() != 0) begin
+        fail("the tile in progress at RUN clear did not leave");
+      end
+      wait_idle("after RUN clear");
+      write_expect(ADDR_CTRL, 32'h1, 1'b0, "RUN set again");
+      wait_drained("stream after RUN set again", 20000);
+      write_expect(ADDR_CTRL, 32'h0, 1'b0, "RUN clear");
+      wait_idle("ahb end");
+    endtask
+
+    // CORE RESET ALONE
+    task automatic run_reset_core();
+      logic [31:0] rdata;
+      bit error;
+      int polls;
+      int tiles_before_reset;
+      bit first_write_taken;
+
+      setup_random(4, 3);
+      queue_random_view(3);
+      queue_random_view(3);
+      queue_random_view(3);
+      while (output_beats < 100) begin
+        core_cycles(1);
+      end
+
+      tiles_before_reset = tiles_taken;
+
+      // Reset lands after the address phase, before the core can answer
+      ahb_transfer(1'b0, ADDR_PLANES, 32'h0, 3'd2, rdata, error, 1'b0, 0.0, 1'b1);
+      if (!error) begin
+        fail("access pending at core reset ended OKAY");
+      end
+      core_cycles(30);
+
+      // Access in the first hclk cycle after release, either refused or done
+      ahb_transfer(1'b1, ADDR_PLANES, 32'd9, 3'd2, rdata, error, 1'b0, 0.0, 1'b0, 1'b1);
+      first_write_taken = !error;
+      $display("first access after core reset ended %s", error ? "ERROR" : "OKAY");
+      polls = 0;
+      error = 1'b1;
+      while (error && polls < 20) begin
+        ahb_transfer(1'b0, ADDR_PLANES, 32'h0, 3'd2, rdata, error);
+        polls++;
+      end
+      if (error) begin
+        fail("accesses still refused long after core reset");
+      end
+
+      // Configuration cleared, tables kept
+      read_expect(ADDR_PLANES, first_write_taken ? 32'd9 : RESET_PLANES, 32'hFFFF_FFFF, 1'b0,
+                  "PLANES after core reset and the first write");
+      read_expect(ADDR_TILES, RESET_TILES, 32'hFFFF_FFFF, 1'b0, "TILES after core reset");
+      read_expect(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, 1'b0, "CTRL after core reset");
+      read_expect(ADDR_STATUS, 32'h1, 32'hFFFF_FFFF, 1'b0, "STATUS after core reset");
+      table_read_expect(1'b0, 0, "coefficient after core reset");
+      table_read_expect(1'b0, 3, "coefficient after core reset");
+      table_read_expect(1'b1, 17, "channel after core reset");
+      table_read_expect(1'b1, 95, "channel after core reset");
+      if (output_beats == 0 || expected_queue.size() != 0) begin
+        fail("core reset check lost its bearings");
+      end
+
+      // Core reset clears a staged low word
+      write_expect(COEF_BASE + 16'd8 * 16'd1, 32'h0123_4567, 1'b0, "low word staged before core reset");
+      core_reset_level = 1'b0;
+      core_cycles(12);
+      core_reset_level = 1'b1;
+      polls = 0;
+      error = 1'b1;
+      while (error && polls < 20) begin
+        ahb_transfer(1'b0, ADDR_CTRL, 32'h0, 3'd2, rdata, error);
+        polls++;
+      end
+      write_expect(COEF_BASE + 16'd8 * 16'd1 + 16'd4, 32'h89AB_CDEF, 1'b1, "high word after core reset");
+      table_read_expect(1'b0, 1, "coefficient after core reset cleared the staging");
+
+      // Stream restarts on the next fm_tuser
+      configure(4, 3);
+      write_expect(ADDR_CTRL, 32'h1, 1'b0, "RUN set after core reset");
+      wait_drained("stream after core reset", 40000);
+      if (tiles_taken < tiles_before_reset + 3) begin
+        fail($sformatf("%0d tiles taken after core reset, expected a whole view", tiles_taken - tiles_before_reset));
+      end
+      write_expect(ADDR_CTRL, 32'h0, 1'b0, "RUN clear");
+      wait_idle("reset_core end");
+    endtask
+
+    // FABRIC RESET ALONE
+    task automatic run_reset_fabric();
+      logic [31:0] rdata;
+      bit error;
+
+      setup_random(4, 3);
+      queue_random_view(3);
+      queue_random_view(3);
+      queue_random_view(3);
+      while (output_beats < 100) begin
+        core_cycles(1);
+      end
+
+      // A read cut by the reset, then a read of another register in the first cycle
+      ahb_transfer(1'b0, ADDR_PLANES, 32'h0, 3'd2, rdata, error, 1'b0, HCLK_PERIOD_NS + 4.0 * core_period_ns);
+      ahb_transfer(1'b0, ADDR_TILES, 32'h0, 3'd2, rdata, error, 1'b1);
+      if (error || rdata[5:0] !== 6'd3) begin
+        fail($sformatf("first access after fabric reset: %s, TILES %0d",
+                       error ? "ERROR" : "OKAY", rdata[5:0]));
+      end
+      read_expect(ADDR_PLANES, 32'd4, 32'hFFFF_FFFF, 1'b0, "PLANES kept over fabric reset");
+      read_expect(ADDR_CTRL, 32'h1, 32'hFFFF_FFFF, 1'b0, "RUN kept over fabric reset");
+      wait_drained("stream over fabric reset", 40000);
+      write_expect(ADDR_CTRL, 32'h0, 1'b0, "RUN clear");
+      wait_idle("before the cut write");
+
+      // A write cut by the reset still completes in the core
+      ahb_transfer(1'b1, ADDR_PLANES, 32'd7, 3'd2, rdata, error, 1'b0, HCLK_PERIOD_NS + 6.0 * core_period_ns);
+      ahb_transfer(1'b0, ADDR_PLANES, 32'h0, 3'd2, rdata, error, 1'b1);
+      if (error || rdata[6:0] !== 7'd7) begin
+        fail($sformatf("PLANES after a write cut by fabric reset: %s, %0d",
+                       error ? "ERROR" : "OKAY", rdata[6:0]));
+      end
+      planes_setting = 7;
+      read_expect(ADDR_TILES, 32'd3, 32'hFFFF_FFFF, 1'b0, "TILES kept over fabric reset");
+      table_read_expect(1'b0, 2, "coefficient after fabric reset");
+
+      // Traffic with the new configuration
+      load_tables(7, 3);
+      write_expect(ADDR_CTRL, 32'h1, 1'b0, "RUN set after fabric reset");
+      queue_random_view(3);
+      wait_drained("stream after fabric reset", 40000);
+      write_expect(ADDR_CTRL, 32'h0, 1'b0, "RUN clear");
+      wait_idle("reset_fabric end");
+    endtask
+
+    // TEST RESET ALONE
+    task automatic wait_bist_active(input bit active, input string label);
+      logic [31:0] status;
+      int polls;
+
+      polls = 0;
+      status = '0;
+      while (polls < 200) begin
+        read_register(ADDR_STATUS, status);
+        if (status[2] === active) begin
+          break;
+        end
+        polls++;
+      end
+      if (polls >= 200) begin
+        fail($sformatf("%s: STATUS.BIST_ACTIVE never became %0d", label, active));
+      end
+    endtask
+
+    task automatic run_reset_test();
+      logic [13:0] status;
+
+      tap_reset();
+      tap_check_idcode("before BIST");
+      tap_start(1'b1);
+      wait_bist_active(1'b1, "BIST start");
+      tap_status(status);
+      if (status[2] !== 1'b1 || status[0] !== 1'b0) begin
+        fail($sformatf("MBIST_STATUS %014b while running", status));
+      end
+      read_expect(CHAN_BASE, 32'h0, 32'h0, 1'b1, "table read during BIST");
+
+      // Test reset alone in mid-run
+      test_reset_level = 1'b0;
+      #(4 * TCK_PERIOD_NS);
+      test_reset_level = 1'b1;
+      wait_bist_active(1'b0, "BIST stop on test reset");
+      tap_reset();
+      tap_check_idcode("after test reset");
+      tap_status(status);
+      if (status !== 14'b0) begin
+        fail($sformatf("MBIST_STATUS %014b after test reset", status));
+      end
+
+      // Functional use with reloaded tables
+      setup_random(6, 2);
+      queue_random_view(2);
+      queue_random_view(2);
+      wait_drained("stream after test reset", 40000);
+      write_expect(ADDR_CTRL, 32'h0, 1'b0, "RUN clear");
+      wait_idle("reset_test end");
+    endtask
+
+    // MEMORY BIST
+    task automatic run_mbist();
+      logic [63:0] captured;
+      logic [13:0] status;
+      int polls;
+      longint accepted_before;
+
+      // Identification and bypass
+      tap_reset();
+      tap_data(32, 64'h0, captured);
+      if (captured[31:0] !== IDCODE_VALUE) begin
+        fail($sformatf("IDCODE after Test-Logic-Reset %08h", captured[31:0]));
+      end
+      tap_check_idcode("IDCODE instruction");
+      tap_instruction(IR_BYPASS);
+      tap_data(16, 64'hA5C3, captured);
+      if (captured[15:0] !== 16'h4B86) begin
+        fail($sformatf("BYPASS gave %04h for A5C3", captured[15:0]));
+      end
+
+      // A start while running is refused and disturbs nothing
+      setup_random(4, 2);
+      queue_random_view(2);
+      queue_random_view(2);
+      while (output_beats < 50) begin
+        core_cycles(1);
+      end
+      tap_start(1'b1);
+      tap_status(status);
+      if (status !== 14'b10) begin
+        fail($sformatf("MBIST_STATUS %014b after a start while running", status));
+      end
+      tap_start(1'b0);
+      wait_drained("stream during the refused start", 40000);
+      write_expect(ADDR_CTRL, 32'h0, 1'b0, "RUN clear");
+      wait_idle("before BIST");
+
+      // Accepted start
+      tap_start(1'b1);
+      wait_bist_active(1'b1, "BIST start");
+      tap_status(status);
+      if (status[1] !== 1'b0) begin
+        fail($sformatf("MBIST_STATUS %014b: refused not cleared by an accepted start", status));
+      end
+      read_expect(COEF_BASE, 32'h0, 32'h0, 1'b1, "table read during BIST");
+      write_expect(CHAN_BASE, 32'h0, 1'b1, "table write during BIST");
+
+      // No run and no intake while BIST runs
+      write_expect(ADDR_CTRL, 32'h1, 1'b1, "RUN set during BIST");
+      read_expect(ADDR_PLANES, 32'd4, 32'hFFFF_FFFF, 1'b0, "register read during BIST");
+      accepted_before = source_accepted;
+      queue_random_beats(8, 0, -1);
+      core_cycles(200);
+      if (source_accepted != accepted_before) begin
+        fail("beats taken while BIST runs");
+      end
+      source_queue.delete();
+
+      polls = 0;
+      status = '0;
+      while (status[0] !== 1'b1 && polls < 400) begin
+        #(2000);
+        tap_status(status);
+        polls++;
+      end
+      if (status[0] !== 1'b1) begin
+        fail($sformatf("BIST not done, MBIST_STATUS %014b", status));
+      end else if (status !== 14'b1) begin
+        fail($sformatf("BIST done with MBIST_STATUS %014b, fail bits %011b", status, status[13:3]));
+      end
+      tap_start(1'b0);
+      wait_bist_active(1'b0, "BIST end");
+      tap_status(status);
+      if (status !== 14'b1) begin
+        fail($sformatf("MBIST_STATUS %014b after the start bit fell", status));
+      end
+
+      // Functional use with reloaded tables
+      source_pending = 1'b0;
+      setup_random(4, 2);
+      queue_random_view(2);
+      wait_drained("stream after BIST", 40000);
+      write_expect(ADDR_CTRL, 32'h0, 1'b0, "RUN clear");
+      wait_idle("mbist end");
+    endtask
+
+  endclass
+
+  bench_steps steps = new;
+
+  // PIN DRIVERS
+  // Every pin is driven from a module process, never from a class method:
+  // the simulator did not evaluate the design's input logic again after a
+  // class method wrote a pin.
+
+  task automatic ahb_drive();
+    int waited;
+    bit error_pending;
+    real cut_time;
+
+    // Address phase
+    if (ahb_request_release) begin
+      hresetn = 1'b1;
+      fabric_reset_level = 1'b1;
+    end
+    ahb_hsel = 1'b1;
+    ahb_htrans = ahb_request_trans;
+    ahb_haddr = ahb_request_address;
+    ahb_hwrite = ahb_request_write;
+    ahb_hsize = ahb_request_size;
+    if (ahb_request_core_reset) begin
+      @(posedge hclk);
+      #2;
+      core_reset_level = 1'b0;
+      core_rst_n = 1'b0;
+    end
+
+    // Data phase
+    @(negedge hclk);
+    ahb_data_phase = 1'b1;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_haddr = 16'($urandom);
+    ahb_hsize = 3'd2;
+    ahb_hwdata = ahb_request_write ? ahb_request_wdata : $urandom;
+
+    // Fabric reset late enough for the core to have taken the request and
+    // before its acknowledge can return
+    if (ahb_request_cut_ns > 0.0) begin
+      cut_time = $realtime - HCLK_PERIOD_NS / 2.0 + ahb_request_cut_ns;
+      forever begin
+        if ($realtime + HCLK_PERIOD_NS / 2.0 >= cut_time) begin
+          break;
+        end
+        if (ahb_hreadyout === 1'b1) begin
+          steps.fail($sformatf("access to %04h completed before the fabric reset could cut it",
+                               ahb_request_address));
+        end
+        if ($realtime + HCLK_PERIOD_NS >= cut_time) begin
+          break;
+        end
+        @(negedge hclk);
+      end
+      #(cut_time - $realtime);
+      hresetn = 1'b0;
+      fabric_reset_level = 1'b0;
+      #1;
+      ahb_data_phase = 1'b0;
+      repeat (6) begin
+        @(negedge hclk);
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+          steps.fail("AHB outputs not OKAY during fabric reset");
+        end
+      end
+      ahb_result_error = 1'b1;
+      return;
+    end
+
+    // An ERROR response takes two cycles, the first with hreadyout low
+    waited = 0;
+    error_pending = 1'b0;
+    forever begin
+      if (error_pending) begin
+        if (ahb_hresp !== 1'b1 || ahb_hreadyout !== 1'b1) begin
+          steps.fail($sformatf("AHB %04h: ERROR response not completed in its second cycle",
+                               ahb_request_address));
+        end
+        break;
+      end
+      if (ahb_hreadyout === 1'b1) begin
+        if (ahb_hresp !== 1'b0) begin
+          steps.fail($sformatf("AHB %04h: ERROR response without its first cycle", ahb_request_address));
+        end
+        break;
+      end
+      if (ahb_hresp === 1'b1) begin
+        error_pending = 1'b1;
+      end
+      waited++;
+      if (waited >= ahb_wait_limit) begin
+        steps.fail($sformatf("AHB %04h: no response after %0d cycles", ahb_request_address, waited));
+        break;
+      end
+      @(negedge hclk);
+    end
+    ahb_result_error = (ahb_hresp === 1'b1);
+    ahb_result_rdata = ahb_hrdata;
+    ahb_result_waits = waited;
+    @(posedge hclk);
+    #1;
+    ahb_data_phase = 1'b0;
+  endtask
+
+  initial begin
+    forever begin
+      @(negedge hclk);
+      if (ahb_request) begin
+        ahb_drive();
+        ahb_request = 1'b0;
+      end else begin
+        hresetn = fabric_reset_level;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(negedge tck);
+      trst_n = test_reset_level;
+      if (tap_tms_queue.size() > 0) begin
+        tms = tap_tms_queue.pop_front();
+        tdi = tap_tdi_queue.pop_front();
+        tap_tdo_queue.push_back(tdo);
+      end
+    end
+  end
+
+  // CORE CYCLE
+  // Inputs change and outputs are sampled on the falling edge, half a period
+  // away from the edge that registers them.
+  always @(negedge core_clk) begin
+    bit ready;
+
+    core_cycle++;
+    core_rst_n = core_reset_level;
+
+    // Core reset clears the configuration, the stream state and what was in flight
+    if (!core_rst_n && core_reset_cycles == 0) begin
+      planes_setting = RESET_PLANES;
+      tiles_setting = RESET_TILES;
+      run_setting = 1'b0;
+      frame_synced = 1'b0;
+      frame_beat = 0;
+      expected_queue.delete();
+    end
+
+    // Output side
+    ready = steps.sink_ready();
+    bp_tready = ready;
+    if (!core_rst_n) begin
+      core_reset_cycles++;
+      if (checks_armed && core_reset_cycles > 1) begin
+        if (bp_tvalid !== 1'b0) begin
+          steps.fail("bp_tvalid is not low during core reset");
+        end
+        if (fm_tready !== 1'b0) begin
+          steps.fail("fm_tready is not low during core reset");
+        end
+      end
+      previous_bp_valid = 1'b0;
+    end else begin
+      core_reset_cycles = 0;
+      if (checks_armed) begin
+        if (previous_bp_valid && !previous_bp_ready) begin
+          if (bp_tvalid !== 1'b1 || {bp_tuser, bp_tlast, bp_tdata} !== previous_bp_beat) begin
+            steps.fail("bp_tvalid withdrawn or beat changed while stalled");
+          end
+        end
+        if (bp_tvalid === 1'b1 && ready) begin
+          steps.check_output_beat();
+        end
+        previous_bp_valid = (bp_tvalid === 1'b1);
+        previous_bp_ready = ready;
+        previous_bp_beat = {bp_tuser, bp_tlast, bp_tdata};
+      end
+    end
+
+    // Input side
+    if (!source_pending && source_queue.size() > 0) begin
+      if (source_gap_left > 0) begin
+        source_gap_left--;
+      end else if (source_gap_percent > 0 && $urandom_range(99) < source_gap_percent) begin
+        source_gap_left = ($urandom_range(7) == 0) ? $urandom_range(60, 10) : $urandom_range(2);
+      end else begin
+        source_beat = source_queue.pop_front();
+        source_pending = 1'b1;
+      end
+    end
+    if (source_pending) begin
+      fm_tvalid = 1'b1;
+      fm_tdata = source_beat.data;
+      fm_tlast = source_beat.last;
+      fm_tuser = source_beat.user;
+    end else begin
+      // Noise on the idle bus must be ignored
+      fm_tvalid = 1'b0;
+      fm_tdata = {$urandom, $urandom};
+      fm_tlast = 1'($urandom_range(1));
+      fm_tuser = 1'($urandom_range(1));
+    end
+    if (checks_armed && core_rst_n && source_pending && fm_tready === 1'b1) begin
+      source_pending = 1'b0;
+      source_accepted++;
+      if (first_accept_cycle < 0) begin
+        first_accept_cycle = core_cycle;
+      end
+      steps.frame_accept(source_beat);
+    end
+  end
+
+  // AHB bus checks outside transfers
+  always @(negedge hclk) begin
+    if (checks_armed && !ahb_data_phase) begin
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+        steps.fail($sformatf("AHB not OKAY with no transfer pending (hreadyout %b hresp %b, hresetn %b)",
+                       ahb_hreadyout, ahb_hresp, hresetn));
+      end
+    end
+  end
+
+  // MAIN
+  initial begin
+    real watchdog_ns;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "helical";
+    end
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_period_ns = 8.68;
+    end
+
+    fork
+      forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+      forever #(HCLK_PERIOD_NS / 2.0) hclk = ~hclk;
+      forever #(TCK_PERIOD_NS / 2.0) tck = ~tck;
+    join_none
+
+    // Watchdog
+    watchdog_ns = (test_name == "helical") ? 3.0e6 : (test_name == "mbist" || test_name == "reset_test") ? 2.0e6 : 1.5e6;
+    fork
+      begin
+        #(watchdog_ns);
+        $display("[%0t] ERROR watchdog expired", $realtime);
+        $display("BENCH FAIL watchdog");
+        $finish;
+      end
+    join_none
+
+    steps.reset_all();
+    begin
+      logic [31:0] config_word;
+      steps.read_register(ADDR_CONFIG, config_word);
+      lanes = int'(config_word[3:0]);
+      if (lanes != 1 && lanes != 2) begin
+        steps.fail($sformatf("CONFIG.LANES %0d", lanes));
+        lanes = 2;
+      end
+    end
+
+    if (test_name == "helical") begin
+      steps.run_case("helical", 1'b0, 1'b1);
+    end else if (test_name == "peak") begin
+      steps.run_case("peak", 1'b0, 1'b0);
+    end else if (test_name == "rows") begin
+      steps.run_case("rows", 1'b0, 1'b0);
+    end else if (test_name == "backpressure") begin
+      steps.run_case("small", 1'b1, 1'b0);
+    end else if (test_name == "framing") begin
+      steps.run_framing();
+    end else if (test_name == "ahb") begin
+      steps.run_ahb();
+    end else if (test_name == "reset_core") begin
+      steps.run_reset_core();
+    end else if (test_name == "reset_fabric") begin
+      steps.run_reset_fabric();
+    end else if (test_name == "reset_test") begin
+      steps.run_reset_test();
+    end else if (test_name == "mbist") begin
+      steps.run_mbist();
+    end else begin
+      steps.fail({"unknown test ", test_name});
+    end
+
+    if (expected_queue.size() != 0) begin
+      steps.fail($sformatf("%0d expected beats never left", expected_queue.size()));
+    end
+    $display("%0d output beats checked, %0d input beats taken, %0d cycles", output_beats,
+             source_accepted, core_cycle);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", error_count);
+    end
+    $finish;
+  end
+
+endmodule
