@@ -49,3 +49,4 @@ PICTURE_PNG ?= doc/layout_placed.png
 picture: $(PLACE_DEF)
 	PICTURE_DEF=$(PLACE_DEF) PICTURE_PNG=$(PICTURE_PNG) PICTURE_WIDTH=1000 PICTURE_HIDDEN_LAYERS="Metal1 Metal5 TopMetal2" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
+	convert $(PICTURE_PNG) -colors 32 $(PICTURE_PNG)
