@@ -71,6 +71,7 @@ repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
 
 # PLACED TIMING
 estimate_parasitics -placement
