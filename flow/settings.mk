@@ -17,6 +17,8 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export SETRC_FILE = $(PLATFORM_DIR)/setRC.tcl
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+# DESIGN
 export NUM_CORES ?= 4
 export FLOW_BUILD ?= $(CURDIR)/build/flow
 export SYNTH_NETLIST ?= $(FLOW_BUILD)/synth/batken_tpr.v
@@ -24,7 +26,8 @@ export FLOW_SDC ?= constraints/func.sdc
 
 # FLOORPLAN
 # The outline stays 2:1. DIE_WIDTH is fixed at RTL freeze from the placed
-# area of the first full pass at 52% (floorplan.py --fit prints it).
+# area of the first full pass at 52%, which the floorplan check converts
+# into a width.
 export DIE_WIDTH ?= 2520
 export CORE_MARGIN = 15
 export PLACE_SITE = CoreSite
