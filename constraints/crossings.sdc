@@ -42,7 +42,7 @@ set_false_path -hold -from $bist_start -to $start_sync
 
 # CORE TO TEST CLOCK
 # Done, refused and running are levels that the TAP synchronizes
-set bist_status [get_cells {u_mbist.done* u_mbist.refused* u_mbist.state*}]
+set bist_status [get_cells {u_mbist.done* u_mbist.refused* u_mbist.active*}]
 set status_sync [get_cells {u_tap.u_done_sync.meta* u_tap.u_refused_sync.meta* u_tap.u_active_sync.meta*}]
 set_max_delay 8.68 -ignore_clock_latency -from $bist_status -to $status_sync
 set_false_path -hold -from $bist_status -to $status_sync

@@ -49,7 +49,7 @@ reason = "test mode bypasses the reset synchronizers, and the tester holds both 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_slave.bridge_req", "u_bridge_core.bridge_ack", "u_core_reset_sync.release_q", "u_tap.mbist_start", "u_mbist.done", "u_mbist.refused", "u_mbist.state"]
+from = ["u_ahb_slave.bridge_req", "u_bridge_core.bridge_ack", "u_core_reset_sync.release_q", "u_tap.mbist_start", "u_mbist.done", "u_mbist.refused", "u_mbist.active"]
 reason = "bridge request and acknowledge, the released core reset and the BIST start and status are levels, each taken through a two-flop synchronizer"
 
 [[crossing]]
