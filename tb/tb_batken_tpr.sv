@@ -66,8 +66,12 @@ module tb_batken_tpr;
   logic        tdi = 1'b0;
   wire         tdo;
 
-  // A single slave on the bus, so the bus ready is its own ready
-  assign ahb_hready = ahb_hreadyout;
+  // The bus ready comes from the slave of the current data phase, which is
+  // either the design or another slave modelled by the AHB master process
+  bit other_data_phase = 1'b0;
+  bit other_ready = 1'b1;
+
+  assign ahb_hready = other_data_phase ? other_ready : ahb_hreadyout;
 
   batken_tpr dut (
     .core_clk      (core_clk),
@@ -133,6 +137,7 @@ module tb_batken_tpr;
 
   beat_t   expected_queue [$];
   longint  output_beats = 0;
+  longint  first_output_cycle = -1;
   longint  last_output_cycle = 0;
 
   // FRAMING REFERENCE
@@ -154,6 +159,7 @@ module tb_batken_tpr;
   int      source_gap_left = 0;
   longint  source_accepted = 0;
   longint  first_accept_cycle = -1;
+  longint  last_accept_cycle = 0;
 
   // STREAM SINK
   int      sink_mode = 0;                // 0 ready, 1 random stalls, 2 held off
@@ -177,6 +183,7 @@ module tb_batken_tpr;
   bit          ahb_request_release = 1'b0;
   real         ahb_request_cut_ns = 0.0;
   bit          ahb_request_core_reset = 1'b0;
+  bit          ahb_request_shared = 1'b0;     // may wait behind another slave's transfer
   logic [31:0] ahb_result_rdata = '0;
   bit          ahb_result_error = 1'b0;
   int          ahb_result_waits = 0;
@@ -220,6 +227,7 @@ module tb_batken_tpr;
                        word[15:0], word[21:16], word[22], word[27:23], word[31:28]);
     endfunction
 
+    // REFERENCE ARITHMETIC
     function automatic longint tile_sample(input int view, input int row, input int channel);
       logic [63:0] beat;
       beat = tile_data[view * 128 + channel * 4 + row / 4];
@@ -288,6 +296,7 @@ module tb_batken_tpr;
       return {high, low};
     endfunction
 
+    // SCOREBOARD
     task automatic push_tile_expected(input int tile_index, input bit first);
       beat_t entry;
       int beats;
@@ -306,6 +315,9 @@ module tb_batken_tpr;
 
       output_beats++;
       last_output_cycle = core_cycle;
+      if (first_output_cycle < 0) begin
+        first_output_cycle = core_cycle;
+      end
       if (expected_queue.size() == 0) begin
         fail($sformatf("output beat %0d not expected: %016h last %0d user %0d",
                        output_beats, bp_tdata, bp_tlast, bp_tuser));
@@ -323,6 +335,7 @@ module tb_batken_tpr;
       end
     endtask
 
+    // FRAMING REFERENCE
     task automatic frame_error();
       frame_errors++;
       frame_synced = 1'b0;
@@ -378,6 +391,7 @@ module tb_batken_tpr;
       end
     endtask
 
+    // STREAM SINK
     function automatic bit sink_ready();
       case (sink_mode)
         0: return 1'b1;
@@ -415,6 +429,7 @@ module tb_batken_tpr;
       endcase
     endfunction
 
+    // STREAM SOURCE
     task automatic core_cycles(input int count);
       repeat (count) @(negedge core_clk);
     endtask
@@ -477,6 +492,7 @@ module tb_batken_tpr;
       end
     endtask
 
+    // AHB-LITE MASTER
     // One transfer, carried out by the AHB master process. With fabric_release set
     // the fabric reset ends at its address phase, and with cut_ns above 0 the
     // fabric reset cuts it in its data phase. The core reset can fall just
@@ -499,6 +515,8 @@ module tb_batken_tpr;
       ahb_request_release = fabric_release;
       ahb_request_cut_ns = cut_ns;
       ahb_request_core_reset = core_reset_fall;
+      ahb_request_shared = !(fabric_release || core_reset_fall || core_reset_rise || cut_ns > 0.0)
+                           && trans == 2'b10;
       ahb_request = 1'b1;
       wait (!ahb_request);
       rdata = ahb_result_rdata;
@@ -553,6 +571,7 @@ module tb_batken_tpr;
       end
     endtask
 
+    // TABLES
     // Both halves of one table entry; the shadow follows a committed high word
     task automatic table_write(input bit channel_table, input int index, input logic [63:0] word,
                                input bit error_expected, input string label);
@@ -614,10 +633,12 @@ module tb_batken_tpr;
           break;
         end
         polls++;
-      end
-      if (polls >= 2000) begin
-        fail($sformatf("%s: STATUS.IDLE never rose", label));
-      end
+        end
+        if (polls >= 2000) begin
+          fail($sformatf("%s: STATUS.IDLE never rose", label));
+        end else if (expected_queue.size() != 0) begin
+          fail($sformatf("%s: STATUS.IDLE set with %0d beats still to leave", label, expected_queue.size()));
+        end
     endtask
 
     // Geometry that lands mostly inside the rows, with some rays clipped
@@ -658,21 +679,26 @@ module tb_batken_tpr;
       tap_run(tms_bits, tdi_bits, tdo_bits);
     endtask
 
-    // Shift from Run-Test/Idle back to Run-Test/Idle; bit 0 goes first.
+    // Shift from Run-Test/Idle back to Run-Test/Idle; bit 0 goes first. With
+    // pause_at above 0 the shift rests in the pause state before that bit.
     // tdo is loaded on the rising edge with the bit that the next rising edge
     // shifts out, so the sample before shift edge i is bit i.
     task automatic tap_shift(input bit instruction, input int length, input logic [63:0] data_in,
-                             output logic [63:0] data_out);
+                             output logic [63:0] data_out, input int pause_at = 0);
       bit tms_bits [$];
       bit tdi_bits [$];
       bit tdo_bits [$];
-      int first;
+      int sample_index [64];
 
       tms_bits = instruction ? '{1, 1, 0, 0} : '{1, 0, 0};
       tdi_bits = instruction ? '{0, 0, 0, 0} : '{0, 0, 0};
-      first = tms_bits.size();
       for (int i = 0; i < length; i++) begin
-        tms_bits.push_back(i == length - 1);
+        if (i == pause_at && i > 0) begin
+          tms_bits = {tms_bits, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0};
+          tdi_bits = {tdi_bits, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1};
+        end
+        sample_index[i] = tms_bits.size();
+        tms_bits.push_back(i == length - 1 || i == pause_at - 1);
         tdi_bits.push_back(data_in[i]);
       end
       tms_bits.push_back(1'b1);
@@ -682,7 +708,7 @@ module tb_batken_tpr;
       tap_run(tms_bits, tdi_bits, tdo_bits);
       data_out = '0;
       for (int i = 0; i < length; i++) begin
-        data_out[i] = tdo_bits[first + i];
+        data_out[i] = tdo_bits[sample_index[i]];
       end
     endtask
 
@@ -735,6 +761,7 @@ module tb_batken_tpr;
       core_cycles(4);
     endtask
 
+    // CASE FILES
     task automatic read_case(input string name);
       string folder;
       string expected_file;
@@ -828,7 +855,7 @@ module tb_batken_tpr;
     // CASE RUNS
     // helical, peak, rows and backpressure stream a model case and check every
     // beat against the model's file.
-    task automatic run_case(input string name, input bit stalls, input bit measure);
+    task automatic run_case(input string name, input bit stalls, input bit measure, input bit full_rate);
       longint cycles;
       real rate;
       longint beats;
@@ -845,6 +872,7 @@ module tb_batken_tpr;
       write_expect(ADDR_CTRL, 32'h1, 1'b0, "RUN set");
 
       first_accept_cycle = -1;
+      first_output_cycle = -1;
       beats = case_views * case_beats_per_view;
       queue_case();
       wait_drained(name, 40 * int'(beats) + 20000);
@@ -855,11 +883,23 @@ module tb_batken_tpr;
         fail($sformatf("%0d output beats, expected %0d", output_beats, beats));
       end
 
+      // Rate from the first beat taken to the last beat sent
+      cycles = last_output_cycle - first_accept_cycle + 1;
+      rate = real'(2 * beats) / real'(lanes) / real'(cycles);
+      $display("%0d rays in %0d cycles, %0.4f rays per lane per cycle", 2 * beats, cycles, rate);
+
+      // Both streams must run at one beat a cycle once they have started
+      if (full_rate) begin
+        if (last_accept_cycle - first_accept_cycle + 1 > source_accepted + 8) begin
+          fail($sformatf("%0d input beats took %0d cycles", source_accepted,
+                         last_accept_cycle - first_accept_cycle + 1));
+        end
+        if (last_output_cycle - first_output_cycle + 1 > beats + 8) begin
+          fail($sformatf("%0d output beats took %0d cycles", beats, last_output_cycle - first_output_cycle + 1));
+        end
+      end
       if (measure) begin
-        cycles = last_output_cycle - first_accept_cycle + 1;
-        rate = real'(2 * beats) / real'(lanes) / real'(cycles);
         $display("FIGURE helical_rays_per_lane_cycle %0.4f", rate);
-        $display("%0d rays in %0d cycles", 2 * beats, cycles);
         if (rate < 0.6) begin
           fail($sformatf("helical rate %0.4f rays per lane per cycle is below 0.6", rate));
         end
@@ -918,15 +958,20 @@ module tb_batken_tpr;
       write_expect(ADDR_STATUS, 32'h2, 1'b0, "FRAME_ERR clear");
       check_frame_error(1'b0, "FRAME_ERR cleared");
 
-      // Both flags on one beat: early fm_tlast in a tile, ignored while resynchronizing
+      // Both flags on one beat: an early fm_tlast inside a tile
       queue_random_tile(1'b1);
       queue_random_beats(31, 30, 30);
-      queue_random_beats(1, 0, 0);
-      queue_random_tile(1'b0);
-      queue_random_view(3);
       wait_drained("fm_tuser with fm_tlast", 30000);
       check_frame_error(1'b1, "fm_tuser with fm_tlast");
       write_expect(ADDR_STATUS, 32'h2, 1'b0, "FRAME_ERR clear");
+      check_frame_error(1'b0, "FRAME_ERR cleared while resynchronizing");
+
+      // Both flags on one beat while resynchronizing: discarded, no error
+      queue_random_beats(1, 0, 0);
+      queue_random_tile(1'b0);
+      queue_random_view(3);
+      wait_drained("fm_tuser with fm_tlast while resynchronizing", 30000);
+      check_frame_error(1'b0, "fm_tuser with fm_tlast while resynchronizing");
 
       // A view cut short by fm_tuser is legal
       errors_before = frame_errors;
@@ -1095,6 +1140,10 @@ module tb_batken_tpr;
       end
       write_expect(ADDR_CTRL, 32'h0, 1'b0, "RUN clear while draining");
       read_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, 1'b0, "IDLE while draining");
+      write_expect(ADDR_PLANES, 32'd5, 1'b1, "PLANES write while draining");
+      write_expect(ADDR_TILES, 32'd3, 1'b1, "TILES write while draining");
+      read_expect(ADDR_PLANES, 32'd4, 32'hFFFF_FFFF, 1'b0, "PLANES after writes while draining");
+      read_expect(ADDR_TILES, 32'd2, 32'hFFFF_FFFF, 1'b0, "TILES after writes while draining");
       old_coef = coef_table[0];
       table_write(1'b0, 0, ~old_coef, 1'b1, "table write while draining");
       read_expect(COEF_BASE, 32'h0, 32'h0, 1'b1, "table read while draining");
@@ -1263,6 +1312,18 @@ module tb_batken_tpr;
       read_expect(ADDR_TILES, 32'd3, 32'hFFFF_FFFF, 1'b0, "TILES kept over fabric reset");
       table_read_expect(1'b0, 2, "coefficient after fabric reset");
 
+      // Table reads cut at a range of points in the core's access; the access
+      // in the first cycle after each release must return its own data
+      for (int k = 0; k < 8; k++) begin
+        ahb_transfer(1'b0, COEF_BASE + 16'(8 * k), 32'h0, 3'd2, rdata, error, 1'b0,
+                     HCLK_PERIOD_NS + 4.0 + real'(k) * core_period_ns / 2.0);
+        ahb_transfer(1'b0, CHAN_BASE + 16'(8 * k + 4), 32'h0, 3'd2, rdata, error, 1'b1);
+        if (error || rdata !== chan_table[k][63:32]) begin
+          fail($sformatf("read after a cut table read: %s, %08h, expected %08h",
+                         error ? "ERROR" : "OKAY", rdata, chan_table[k][63:32]));
+        end
+      end
+
       // Traffic with the new configuration
       load_tables(7, 3);
       write_expect(ADDR_CTRL, 32'h1, 1'b0, "RUN set after fabric reset");
@@ -1292,7 +1353,8 @@ module tb_batken_tpr;
     endtask
 
     task automatic run_reset_test();
-      logic [13:0] status;
+    logic [13:0] status;
+    logic [63:0] captured;
 
       tap_reset();
       tap_check_idcode("before BIST");
@@ -1309,8 +1371,12 @@ module tb_batken_tpr;
       #(4 * TCK_PERIOD_NS);
       test_reset_level = 1'b1;
       wait_bist_active(1'b0, "BIST stop on test reset");
-      tap_reset();
-      tap_check_idcode("after test reset");
+
+      // The test reset selects IDCODE again, with no instruction loaded
+      tap_data(32, 64'h0, captured);
+      if (captured[31:0] !== IDCODE_VALUE) begin
+        fail($sformatf("IDCODE %08h after test reset", captured[31:0]));
+      end
       tap_status(status);
       if (status !== 14'b0) begin
         fail($sformatf("MBIST_STATUS %014b after test reset", status));
@@ -1339,6 +1405,16 @@ module tb_batken_tpr;
         fail($sformatf("IDCODE after Test-Logic-Reset %08h", captured[31:0]));
       end
       tap_check_idcode("IDCODE instruction");
+
+      // Shifts that rest in Pause-IR and Pause-DR
+      tap_shift(1'b1, 4, {60'h0, IR_IDCODE}, captured, 2);
+      if (captured[3:0] !== 4'b0001) begin
+        fail($sformatf("TAP instruction capture %04b with a pause", captured[3:0]));
+      end
+      tap_shift(1'b0, 32, 64'h0, captured, 13);
+      if (captured[31:0] !== IDCODE_VALUE) begin
+        fail($sformatf("IDCODE %08h with a pause", captured[31:0]));
+      end
       tap_instruction(IR_BYPASS);
       tap_data(16, 64'hA5C3, captured);
       if (captured[15:0] !== 16'h4B86) begin
@@ -1402,6 +1478,42 @@ module tb_batken_tpr;
         fail($sformatf("MBIST_STATUS %014b after the start bit fell", status));
       end
 
+      // Core reset stops a run and clears the status
+      tap_start(1'b1);
+      wait_bist_active(1'b1, "second BIST start");
+      core_reset_level = 1'b0;
+      core_cycles(20);
+      tap_status(status);
+      if (status !== 14'b0) begin
+        fail($sformatf("MBIST_STATUS %014b during core reset", status));
+      end
+
+      // A start bit held high through the reset starts no new run
+      core_reset_level = 1'b1;
+      for (int i = 0; i < 4; i++) begin
+        tap_status(status);
+        if (status !== 14'b0) begin
+          fail($sformatf("MBIST_STATUS %014b after core reset with the start bit high", status));
+        end
+      end
+      read_expect(ADDR_STATUS, 32'h1, 32'hFFFF_FFFF, 1'b0, "STATUS after core reset with the start bit high");
+
+      // A new start counts once the bit has been seen at 0, and clearing the
+      // bit stops that run with done at 0
+      tap_start(1'b0);
+      tap_start(1'b1);
+      wait_bist_active(1'b1, "BIST start after core reset");
+      tap_status(status);
+      if (status !== 14'b100) begin
+        fail($sformatf("MBIST_STATUS %014b while running after core reset", status));
+      end
+      tap_start(1'b0);
+      wait_bist_active(1'b0, "BIST stopped by the start bit");
+      tap_status(status);
+      if (status !== 14'b0) begin
+        fail($sformatf("MBIST_STATUS %014b after a stopped run", status));
+      end
+
       // Functional use with reloaded tables
       source_pending = 1'b0;
       setup_random(4, 2);
@@ -1425,6 +1537,25 @@ module tb_batken_tpr;
     bit error_pending;
     real cut_time;
 
+    // Another slave's transfer, whose wait states hold the address phase
+    if (ahb_request_shared && $urandom_range(3) == 0) begin
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b10;
+      ahb_haddr = 16'($urandom);
+      ahb_hwrite = 1'($urandom_range(1));
+      @(negedge hclk);
+      other_data_phase = 1'b1;
+      other_ready = 1'b0;
+      ahb_hwdata = $urandom;
+      ahb_hsel = 1'b1;
+      ahb_htrans = ahb_request_trans;
+      ahb_haddr = ahb_request_address;
+      ahb_hwrite = ahb_request_write;
+      ahb_hsize = ahb_request_size;
+      repeat ($urandom_range(3, 1)) @(negedge hclk);
+      other_ready = 1'b1;
+    end
+
     // Address phase
     if (ahb_request_release) begin
       hresetn = 1'b1;
@@ -1444,6 +1575,7 @@ module tb_batken_tpr;
 
     // Data phase
     @(negedge hclk);
+    other_data_phase = 1'b0;
     ahb_data_phase = 1'b1;
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
@@ -1527,6 +1659,13 @@ module tb_batken_tpr;
         ahb_request = 1'b0;
       end else begin
         hresetn = fabric_reset_level;
+
+        // Zero-wait transfers to other slaves
+        ahb_hsel = 1'b0;
+        ahb_htrans = ($urandom_range(3) == 0) ? 2'b10 : 2'b00;
+        ahb_haddr = 16'($urandom);
+        ahb_hwrite = 1'($urandom_range(1));
+        ahb_hwdata = $urandom;
       end
     end
   end
@@ -1621,7 +1760,8 @@ module tb_batken_tpr;
       source_accepted++;
       if (first_accept_cycle < 0) begin
         first_accept_cycle = core_cycle;
-      end
+        end
+        last_accept_cycle = core_cycle;
       steps.frame_accept(source_beat);
     end
   end
@@ -1676,13 +1816,13 @@ module tb_batken_tpr;
     end
 
     if (test_name == "helical") begin
-      steps.run_case("helical", 1'b0, 1'b1);
+      steps.run_case("helical", 1'b0, 1'b1, 1'b0);
     end else if (test_name == "peak") begin
-      steps.run_case("peak", 1'b0, 1'b0);
+      steps.run_case("peak", 1'b0, 1'b0, 1'b1);
     end else if (test_name == "rows") begin
-      steps.run_case("rows", 1'b0, 1'b0);
+      steps.run_case("rows", 1'b0, 1'b0, 1'b0);
     end else if (test_name == "backpressure") begin
-      steps.run_case("small", 1'b1, 1'b0);
+      steps.run_case("small", 1'b1, 1'b0, 1'b0);
     end else if (test_name == "framing") begin
       steps.run_framing();
     end else if (test_name == "ahb") begin
