@@ -912,7 +912,8 @@ module tb_batken_tpr;
 
     // FRAMING
     task automatic run_framing();
-      int errors_before;
+    int errors_before;
+    longint accepted_before;
 
       setup_random(2, 3);
       check_frame_error(1'b0, "FRAME_ERR after reset");
@@ -973,6 +974,28 @@ module tb_batken_tpr;
       wait_drained("fm_tuser with fm_tlast while resynchronizing", 30000);
       check_frame_error(1'b0, "fm_tuser with fm_tlast while resynchronizing");
 
+      // RUN cleared while the writer resynchronizes stops the intake at once
+      queue_random_beats(21, 0, 20);
+      queue_random_beats(600, -1, -1);
+      accepted_before = source_accepted;
+      while (source_accepted < accepted_before + 150) begin
+        core_cycles(1);
+      end
+      write_expect(ADDR_CTRL, 32'h0, 1'b0, "RUN clear while resynchronizing");
+      core_cycles(10);
+      accepted_before = source_accepted;
+      core_cycles(300);
+      if (source_accepted != accepted_before || fm_tready !== 1'b0) begin
+        fail($sformatf("%0d beats taken with RUN at 0 while resynchronizing",
+                       source_accepted - accepted_before));
+      end
+      source_queue.delete();
+      write_expect(ADDR_CTRL, 32'h1, 1'b0, "RUN set while resynchronizing");
+      queue_random_view(3);
+      wait_drained("RUN cleared while resynchronizing", 30000);
+      check_frame_error(1'b1, "RUN cleared while resynchronizing");
+      write_expect(ADDR_STATUS, 32'h2, 1'b0, "FRAME_ERR clear");
+
       // A view cut short by fm_tuser is legal
       errors_before = frame_errors;
       queue_random_view(2);
@@ -982,8 +1005,8 @@ module tb_batken_tpr;
       if (frame_errors != errors_before) begin
         fail("bench framing reference counted an error on a short view");
       end
-      if (frame_errors != 5) begin
-        fail($sformatf("bench framing reference saw %0d errors, expected 5", frame_errors));
+      if (frame_errors != 6) begin
+        fail($sformatf("bench framing reference saw %0d errors, expected 6", frame_errors));
       end
       wait_idle("framing end");
     endtask
