@@ -434,7 +434,7 @@ module tb_batken_tpr;
       repeat (count) @(negedge core_clk);
     endtask
 
-    // Beats of one tile of tile_data-like source words
+    // One tile of beats from 256 words
     task automatic queue_tile(input logic [63:0] words [0:255], input bit user);
       beat_t entry;
 
@@ -853,8 +853,8 @@ module tb_batken_tpr;
     endtask
 
     // CASE RUNS
-    // helical, peak, rows and backpressure stream a model case and check every
-    // beat against the model's file.
+    // The helical, peak, rows and backpressure runs stream a model case and
+    // check every beat against the model's file.
     task automatic run_case(input string name, input bit stalls, input bit measure, input bit full_rate);
       longint cycles;
       real rate;
