@@ -1248,7 +1248,7 @@ module tb_batken_tpr;
       // Access in the first hclk cycle after release, either refused or done
       ahb_transfer(1'b1, ADDR_PLANES, 32'd9, 3'd2, rdata, error, 1'b0, 0.0, 1'b0, 1'b1);
       first_write_taken = !error;
-      $display("first access after core reset ended %s", error ? "ERROR" : "OKAY");
+      $display("first access after core reset %s", error ? "refused" : "performed");
       polls = 0;
       error = 1'b1;
       while (error && polls < 20) begin
