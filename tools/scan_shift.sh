@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+netlist=${1:?netlist}
+report=${2:?stitching log with the chain lengths}
+build=build/checks/scan_shift
+sram=${SRAM_DIR:-$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram}
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+mkdir -p $build
+for file in "$netlist" "$report"; do
+  if [ ! -f "$file" ]; then
+    echo "FAIL scan shift: no file $file"
+    exit 1
+  fi
+done
+
+# CHAIN LENGTHS
+lengths=()
+for chain in 0 1 2 3 4 5 6 7; do
+  length=$(sed -n "s/^scan: chain $chain on [a-z_]*, \([0-9]*\) flops$/\1/p" "$report")
+  if [ "$(echo "$length" | wc -w)" -ne 1 ]; then
+    echo "FAIL scan shift: the report $report gives no single length for chain $chain"
+    exit 1
+  fi
+  lengths+=("+length$chain=$length")
+done
+
+# SIMULATION
+log=$build/scan_shift.log
+timeout 900 poppy sim --cache $build/cache --threads 4 --seed 1 -nospecify -DFUNCTIONAL \
+  $sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
+  $sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+  $sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  -v $cells/sg13g2_stdcell.v -v $cells/sg13g2_udp.v \
+  "$netlist" tests/scan_shift_tb.sv --top scan_shift_tb "${lengths[@]}" > $log 2>&1
+status=$?
+
+# VERDICT
+grep -E '^chain [0-9]|^ERROR' $log | head -n 20
+result=$(grep -E '^(PASS|FAIL) scan shift' $log | tail -n 1)
+if [ $status -eq 0 ] && [[ $result == PASS* ]]; then
+  echo "$result ($netlist)"
+  exit 0
+fi
+echo "${result:-FAIL scan shift: no verdict, simulator exit $status} ($netlist, $log)"
+exit 1
