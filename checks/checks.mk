@@ -1,0 +1,71 @@
+# OWN CHECKS
+# Targets that the sign-off command does not measure. Each prints one
+# PASS or FAIL line and stops make on a FAIL.
+CHECKS_BUILD = build/checks
+CHECK_DEF ?= $(FLOW_BUILD)/final/batken_tpr.def
+CHECK_NETLIST ?= $(FLOW_BUILD)/final/batken_tpr.v
+SIGNOFF_IR_DIR ?= build/signoff/$(DESIGN)/ir
+SCAN_REPORT ?= $(FLOW_BUILD)/place/place.log
+STDCELL_LIB = $(firstword $(SLOW_LIB_FILES))
+
+UTILIZATION_TARGET = 52
+UTILIZATION_TOLERANCE = 1
+EM_SCALE = 1.25
+EM_DERATE = 0.6
+CLOCK_TRUNK_MHZ = 115.2
+# Highest supply of the corners, for the largest charge a cycle
+CLOCK_TRUNK_VOLTS = 1.32
+CLOCK_TRUNK_SPEF ?=
+
+.PHONY: checks checks-placed checks-cases check-utilization check-em check-clock-trunk \
+  check-table-inputs check-xcheck check-xcheck-netlist check-scan-shift
+
+checks: check-utilization check-em check-clock-trunk check-table-inputs check-xcheck check-xcheck-netlist \
+  check-scan-shift
+
+# Before routing, on the placed and stitched database
+checks-placed:
+	$(MAKE) --no-print-directory check-utilization check-table-inputs check-xcheck check-xcheck-netlist \
+	  check-scan-shift CHECK_DEF=$(PLACE_DEF) CHECK_NETLIST=$(PLACE_NETLIST)
+
+# LAYOUT
+check-utilization:
+	python3 checks/utilization.py --def $(CHECK_DEF) --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --target $(UTILIZATION_TARGET) --tolerance $(UTILIZATION_TOLERANCE)
+
+check-em:
+	python3 checks/em_check.py --ir-dir $(SIGNOFF_IR_DIR) --def $(CHECK_DEF) --tech-lef $(TECH_LEF) \
+	  --macro-lef $(SC_LEF) $(ADDITIONAL_LEFS) --nets VDD VSS --scale $(EM_SCALE) --derate $(EM_DERATE)
+
+check-clock-trunk:
+	python3 checks/clock_trunk.py --def $(CHECK_DEF) --tech-lef $(TECH_LEF) --liberty $(SLOW_LIB_FILES) \
+	  $(if $(CLOCK_TRUNK_SPEF),--spef $(CLOCK_TRUNK_SPEF),--rc $(SETRC_FILE)) --port core_clk \
+	  --frequency-mhz $(CLOCK_TRUNK_MHZ) --volts $(CLOCK_TRUNK_VOLTS) --derate $(EM_DERATE)
+
+# NETLIST
+check-table-inputs:
+	python3 checks/table_inputs.py --netlist $(CHECK_NETLIST) --liberty $(STDCELL_LIB) --lef $(ADDITIONAL_LEFS)
+
+# SIMULATION
+check-xcheck:
+	tools/xcheck.sh
+
+check-xcheck-netlist:
+	tools/xcheck.sh $(CHECK_NETLIST)
+
+check-scan-shift:
+	tools/scan_shift.sh $(CHECK_NETLIST) $(SCAN_REPORT)
+
+# BAD INPUTS
+# Each case must fail its check for the reason given; a pass is the fault.
+checks-cases:
+	@mkdir -p $(CHECKS_BUILD)/cases
+	-python3 checks/clock_trunk.py --def tests/cases/clock_trunk_narrow.def --tech-lef $(TECH_LEF) \
+	  --liberty $(STDCELL_LIB) --rc $(SETRC_FILE) --port core_clk --frequency-mhz $(CLOCK_TRUNK_MHZ) \
+	  --volts $(CLOCK_TRUNK_VOLTS) > $(CHECKS_BUILD)/cases/clock_trunk_narrow.log
+	grep -q '^FAIL clock trunk: 2 nets, 1 segments under 2 times' $(CHECKS_BUILD)/cases/clock_trunk_narrow.log
+	-python3 checks/em_check.py --ir-dir tests/cases/em_overload --def tests/cases/em_overload/strap.def \
+	  --tech-lef $(TECH_LEF) --nets VDD --scale $(EM_SCALE) --derate $(EM_DERATE) > $(CHECKS_BUILD)/cases/em_overload.log
+	grep -q '^FAIL supply EM: worst 104.2% .* (VDD Metal5)' $(CHECKS_BUILD)/cases/em_overload.log
+	-tools/scan_shift.sh $(CHECK_NETLIST) tests/cases/scan_chains_short.log > $(CHECKS_BUILD)/cases/scan_short.log
+	grep -q '^FAIL scan shift: 1 of 8 chains wrong' $(CHECKS_BUILD)/cases/scan_short.log
