@@ -143,7 +143,7 @@ def wiring(text, scale):
         if re.search(r"\bTAPERRULE\b|\bSTYLE\b", rest):
             raise Failed(f"a wire on {layer} has a taper rule or style, which this check does not read")
         rest = re.sub(r"\bTAPER\b|\+\s+MASK\s+\d+|\bMASK\s+\d+", " ", rest)
-        rest = re.sub(r"\bRECT\s+\([^)]*\)\s*\([^)]*\)", " ", rest)
+        rest = re.sub(r"\bRECT\s*\([^)]*\)(\s*\([^)]*\))?", " ", rest)
         last = None
         for point, word in re.findall(r"\(\s*([-\d*]+\s+[-\d*]+)(?:\s+[-\d]+)?\s*\)|(\S+)", rest):
             if point:
