@@ -35,12 +35,24 @@ def needed_keys(hints):
     return keys
 
 
+def unknowns(findings):
+    """Kinds of the reference's findings under which an x of the RTL may take any value."""
+    kinds = {"x", "undriven", "full_case", "parallel_case"}
+    found = set()
+    for line in open(findings):
+        words = line.split()
+        if words and words[0] in kinds:
+            found.add(words[0])
+    return sorted(found)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--folder", required=True)
     parser.add_argument("--hints", required=True)
+    parser.add_argument("--findings", required=True)
     parser.add_argument("--clocks", nargs="+", required=True)
     parser.add_argument("--hold", nargs="*", default=[])
     parser.add_argument("--resets", nargs="*", default=[])
@@ -58,6 +70,8 @@ def main():
     reference = os.path.join("in", "reference.v")
     boxes = reference + ".boxes"
     keys = needed_keys(os.path.join(args.folder, args.hints))
+    # A read past the end of an array is x in the RTL and any value in gates
+    golden_x = "dont_care" if unknowns(args.findings) else "free"
     lines = [
         "input_paths:",
         "  - ['%s', '%s']" % (reference, boxes),
@@ -66,7 +80,7 @@ def main():
         "verilog_design2_top: '%s'" % args.design,
         "liberty_files: [%s]" % ", ".join("'%s'" % lib for lib in args.libs),
         "mode: replace",
-        "golden_x: free",
+        "golden_x: %s" % golden_x,
         "coarse_cells: true",
         "clock: [%s]" % ", ".join(args.clocks),
         # Three clocks: glitches and crossings are left to the crossing check

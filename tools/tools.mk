@@ -10,8 +10,10 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
 
 # LAYOUT
-# laypnr takes OpenROAD's command line and Tcl
+# laypnr takes OpenROAD's command line and Tcl. Its own commands stay in
+# the hooks, which the layout scripts source where they exist.
 PNR := laypnr
+export PNR_HOOKS = tools/pnr_hooks.tcl
 
 # SIMULATION
 # The kit's macro models need FUNCTIONAL and their behavioral cores
@@ -47,11 +49,12 @@ REFERENCE_LIBS = $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib))
 equivalence: $(PLACE_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQUIVALENCE_DIR)
 	mkdir -p $(EQUIVALENCE_DIR)/in
-	gatesyn ref --top $(DESIGN) $(REFERENCE_LIBS) --remove-port scan_out -o $(EQUIVALENCE_DIR)/in/reference.v $(RTL_FILES) \
+	gatesyn ref --top $(DESIGN) $(REFERENCE_LIBS) --remove-port scan_out \
+	  --findings $(EQUIVALENCE_DIR)/reference.found -o $(EQUIVALENCE_DIR)/in/reference.v $(RTL_FILES) \
 	  > $(EQUIVALENCE_DIR)/reference.log 2>&1 || { tail -n 40 $(EQUIVALENCE_DIR)/reference.log; exit 1; }
 	cp -r $(SYNTH_DIR)/hints $(EQUIVALENCE_DIR)/in/hints
 	python3 tools/equivalence_job.py --design $(DESIGN) --netlist $(PLACE_NETLIST) --folder $(EQUIVALENCE_DIR) \
-	  --hints in/hints --clocks core_clk hclk tck --hold scan_en test_mode --resets core_rst_n hresetn trst_n --remove-port scan_out \
+	  --findings $(EQUIVALENCE_DIR)/reference.found --hints in/hints --clocks core_clk hclk tck --hold scan_en test_mode --resets core_rst_n hresetn trst_n --remove-port scan_out \
 	  --threads $(NUM_CORES) --libs $(SLOW_LIB_FILES)
 	cd $(EQUIVALENCE_DIR) && eqcheck --config job.yaml > equivalence.log 2>&1 \
 	  || { tail -n 40 equivalence.log; exit 1; }
