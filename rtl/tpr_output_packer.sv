@@ -72,12 +72,21 @@ module tpr_output_packer #(
     end
   end
 
-  // beat contents
+  // Framing flags are reset so that no control output is unknown after reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bp_tlast <= 1'b0;
+      bp_tuser <= 1'b0;
+    end else if (load) begin
+      bp_tlast <= pair_last;
+      bp_tuser <= pair_first;
+    end
+  end
+
+  // beat data
   always_ff @(posedge clk) begin
     if (load) begin
       bp_tdata <= pair_word;
-      bp_tlast <= pair_last;
-      bp_tuser <= pair_first;
     end
   end
 
