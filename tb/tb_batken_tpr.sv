@@ -888,13 +888,14 @@ module tb_batken_tpr;
       rate = real'(2 * beats) / real'(lanes) / real'(cycles);
       $display("%0d rays in %0d cycles, %0.4f rays per lane per cycle", 2 * beats, cycles, rate);
 
-      // Both streams must run at one beat a cycle once they have started
+      // Both streams must run at one beat a cycle once they have started, or
+      // at one beat every two cycles with a single lane
       if (full_rate) begin
-        if (last_accept_cycle - first_accept_cycle + 1 > source_accepted + 8) begin
+        if (last_accept_cycle - first_accept_cycle + 1 > source_accepted * 2 / lanes + 8) begin
           fail($sformatf("%0d input beats took %0d cycles", source_accepted,
                          last_accept_cycle - first_accept_cycle + 1));
         end
-        if (last_output_cycle - first_output_cycle + 1 > beats + 8) begin
+        if (last_output_cycle - first_output_cycle + 1 > beats * 2 / lanes + 8) begin
           fail($sformatf("%0d output beats took %0d cycles", beats, last_output_cycle - first_output_cycle + 1));
         end
       end
