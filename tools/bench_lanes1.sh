@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+build=build/bench_lanes1
+sram=${SRAM_DIR:-$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram}
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+mkdir -p $build
+
+# ONE-LANE COPY OF THE TOP
+# The bench instantiates the top without parameters, so a copy with the
+# other default stands in for the top alone; the units are the committed ones.
+if ! grep -q 'parameter int LANES = 2' rtl/batken_tpr.sv; then
+  echo "FAIL bench_lanes1: LANES default not found in rtl/batken_tpr.sv"
+  exit 1
+fi
+sed 's/parameter int LANES = 2/parameter int LANES = 1/' rtl/batken_tpr.sv > $build/batken_tpr.sv
+mapfile -t design < <(python3 -c "import json; print('\n'.join(f for f in json.load(open('design.json'))['files'] if not f.endswith('/batken_tpr.sv')))")
+mapfile -t bench < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['files']))")
+top=$(python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])")
+models=(-DFUNCTIONAL
+  $sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v
+  $sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+  $sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
+  $sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+  $sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+  -v $cells/sg13g2_stdcell.v -v $cells/sg13g2_udp.v)
+
+# RUNS
+failed=0
+passed=0
+runs=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['plusargs']))")
+for run in "${@:-$runs}"; do
+  for test in $run; do
+    log=$build/${test#+test=}.log
+    timeout 600 poppy sim --cache $build/cache --seed 1 "${models[@]}" "${design[@]}" $build/batken_tpr.sv "${bench[@]}" \
+      --top $top $test +period_ns=8.68 > $log 2>&1
+    status=$?
+    if [ $status -eq 0 ] && [ "$(tail -n 1 $log)" = "BENCH PASS" ]; then
+      echo "pass $test (LANES = 1)"
+      passed=$((passed + 1))
+    else
+      echo "FAIL $test (LANES = 1, $log)"
+      failed=$((failed + 1))
+    fi
+  done
+done
+echo "bench_lanes1: $passed passed, $failed failed"
+[ $failed -eq 0 ]
