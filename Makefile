@@ -38,7 +38,9 @@ lint:
 	verilator --lint-only -Wall -Wno-fatal --top-module $(DESIGN) $(SIM_MODELS) $(RTL_FILES)
 
 # CONTINUOUS INTEGRATION
-ci: ci-bench ci-mutants ci-place ci-equivalence ci-early ci-floorplan
+# Every step runs even after another has failed, and any failure fails ci
+ci:
+	$(MAKE) -k ci-bench ci-mutants ci-place ci-equivalence ci-early ci-floorplan
 
 .PHONY: ci-bench ci-mutants ci-place ci-equivalence ci-early ci-floorplan
 ci-bench:
