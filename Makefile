@@ -11,6 +11,7 @@ PLACE_NETLIST ?= $(FLOW_BUILD)/place/$(DESIGN).v
 PLACE_DEF ?= $(FLOW_BUILD)/place/$(DESIGN).def
 include tools/tools.mk
 include flow/flow.mk
+include checks/checks.mk
 
 .DELETE_ON_ERROR:
 

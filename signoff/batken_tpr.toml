@@ -6,6 +6,15 @@ synth = "build/flow/synth/batken_tpr.v"
 def = "build/flow/final/batken_tpr.def"
 gds = "build/flow/final/batken_tpr.gds"
 
+# SUPPLY TAPS
+# Five TopMetal2 taps a rail, at sixths of the 2,598 um width on the north
+# (y = 1,294) and south (y = 5) edges, each at the middle of its tap
+[power]
+sources.VDD = [["TopMetal2", 433.0, 1294.0], ["TopMetal2", 1299.0, 1294.0], ["TopMetal2", 2165.0, 1294.0],
+  ["TopMetal2", 866.0, 5.0], ["TopMetal2", 1732.0, 5.0]]
+sources.VSS = [["TopMetal2", 866.0, 1294.0], ["TopMetal2", 1732.0, 1294.0],
+  ["TopMetal2", 433.0, 5.0], ["TopMetal2", 1299.0, 5.0], ["TopMetal2", 2165.0, 5.0]]
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
@@ -56,3 +65,38 @@ reason = "bridge request and acknowledge, the released core reset and the BIST s
 scheme = "qualified"
 from = ["u_ahb_slave.bridge_addr", "u_ahb_slave.bridge_write", "u_ahb_slave.bridge_wdata", "u_bridge_core.bridge_rdata", "u_bridge_core.bridge_err", "u_mbist.fail"]
 reason = "the bridge payload and response are held while the synchronized request or acknowledge that enables their capture is high, and the fail bits are read only once the synchronized done is set"
+
+# PORTS BEYOND THE SPECIFICATION'S
+# hresetn is released synchronously to hclk, so it has the AHB budget
+[[timing.port]]
+name = "hresetn"
+modes = ["func", "mbist"]
+input_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Scan ports are read only in shift; in the functional modes they get half
+# a core period, the tightest of their chains' clocks
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 4.34]
+output_ns = [0.0, 4.34]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Clock, reset and test-control pins are driven as every other port
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Functional ports in shift get half the shift period, as the test ports
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 25.0]
+output_ns = [0.0, 25.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
