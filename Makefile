@@ -40,10 +40,23 @@ lint:
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after another has failed, and any failure fails ci
-ci:
-	$(MAKE) -k ci-bench ci-mutants ci-place ci-equivalence ci-early ci-floorplan
+CI_STEPS = ci-model ci-bench ci-mutants ci-lanes1 ci-place ci-equivalence ci-early ci-floorplan ci-checks
 
-.PHONY: ci-bench ci-mutants ci-place ci-equivalence ci-early ci-floorplan
+ci:
+	@passed=0; failed=0; for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci step $$step: PASS"; \
+	  else failed=$$((failed + 1)); echo "ci step $$step: FAIL"; fi; \
+	done; echo "ci: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+.PHONY: ci-model ci-lanes1 ci-checks ci-bench ci-mutants ci-place ci-equivalence ci-early ci-floorplan
+ci-model:
+	python3 -m pytest -q tests/test_model.py
+
+ci-lanes1:
+	bash tools/bench_lanes1.sh "+test=helical +test=backpressure +test=rows +test=reset_core"
+
+ci-checks: ci-place
+	$(MAKE) --no-print-directory checks-cases checks-placed CHECK_DEF=$(PLACE_DEF) CHECK_NETLIST=$(PLACE_NETLIST)
 ci-bench:
 	signoff run $(CONFIG) -j $(NUM_CORES) --only lock,design,bench --out build/ci/bench
 
