@@ -79,6 +79,11 @@ Chains 0 to 5 are clocked by ``core_clk``, chain 6 by ``hclk`` and chain 7 by
 20 MHz. ``core_rst_n`` must stay low for at least three ``hclk`` periods (60 ns)
 so that the fabric side sees the core reset.
 
+With ``test_mode`` at 1 every reset comes straight from its pin, without the
+reset synchronizers. With the reset pins high the block then works as in
+functional operation, and a core or test reset acts as soon as its pin falls
+and ends as soon as it rises.
+
 Frame-memory stream
 -------------------
 
@@ -255,6 +260,15 @@ A BIST run is used in this order:
 4. When done reads 1, the fail bits are valid, and a 0 means the macro passed.
 5. MBIST_CTRL clears the start bit, and the host reloads the tables.
 
+A run that completes keeps running and ``STATUS.BIST_ACTIVE`` at 1 for 16,006
+core cycles, and done rises as they fall. March C- makes ten accesses a word,
+one a cycle, on port A of the banks (512 words), then port B (512 words), then
+both channel tables together (512 words) and last the coefficient table (64
+words), which gives 16,000 cycles. The idle cycles around the changes of
+``BIST_EN`` add six more. The start bit reaches the core through a two-flop synchronizer, and a start
+also waits for a register access in progress, so running rises a few core
+cycles after Update-DR.
+
 Done, refused and the fail bits hold until the next accepted start. A refused
 start is retried by clearing the start bit and setting it again. Clearing the
 start bit during a run stops it, and done stays 0. A test reset clears the start
@@ -298,6 +312,8 @@ Core reset (``core_rst_n``):
 
 - During the reset ``fm_tready`` and ``bp_tvalid`` are 0. A beat on offer at the
   east edge is withdrawn, and the tile in progress ends without ``bp_tlast``.
+- ``bp_tlast`` and ``bp_tuser`` are 0 during the reset and stay 0 until the
+  first beat after it is offered.
 - An AHB access that the core has not acknowledged ends in ERROR. A write that
   ends in ERROR this way may or may not have been performed before the reset. A table entry it wrote holds either its old or its new 64 bits,
   never a mix. The host repeats such a write, both halves for a table entry.

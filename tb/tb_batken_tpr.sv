@@ -22,9 +22,17 @@ module tb_batken_tpr;
   localparam logic [3:0] IR_BYPASS = 4'hF;
   localparam logic [31:0] IDCODE_VALUE = 32'h1B7E_0001;
 
+  // MEMORY BIST
+  // Ten March C- accesses a word over 512 words of port A, 512 of port B, 512
+  // of both channel tables and 64 of the coefficient table, and six cycles
+  // that wrap the BIST_EN changes
+  localparam int BIST_RUN_CYCLES = 10 * (512 + 512 + 512 + 64) + 6;
+  localparam int BIST_POLL_CYCLES = 40;     // STATUS poll period and synchronizers
+
   // CLOCKS
   localparam real HCLK_PERIOD_NS = 20.0;
   localparam real TCK_PERIOD_NS = 50.0;
+  localparam real SLOW_CORE_PERIOD_NS = 100.0;
 
   // CASE FILE SIZES
   localparam int MAX_INPUT_BEATS = 32768;
@@ -170,6 +178,7 @@ module tb_batken_tpr;
   logic    previous_bp_ready = 1'b0;
   beat_t   previous_bp_beat = '0;
   int      core_reset_cycles = 0;
+  bit      bp_since_reset = 1'b0;        // no beat offered since the last core reset
 
   // AHB-LITE MASTER
   bit          ahb_data_phase = 1'b0;
@@ -197,6 +206,7 @@ module tb_batken_tpr;
   bit      core_reset_level = 1'b0;
   bit      fabric_reset_level = 1'b0;
   bit      test_reset_level = 1'b0;
+  bit      test_mode_level = 1'b0;
 
   // CASE FILES
   logic [63:0] case_config [0:7];
@@ -1276,15 +1286,7 @@ module tb_batken_tpr;
 
       // Core reset clears a staged low word
       write_expect(COEF_BASE + 16'd8 * 16'd1, 32'h0123_4567, 1'b0, "low word staged before core reset");
-      core_reset_level = 1'b0;
-      core_cycles(12);
-      core_reset_level = 1'b1;
-      polls = 0;
-      error = 1'b1;
-      while (error && polls < 20) begin
-        ahb_transfer(1'b0, ADDR_CTRL, 32'h0, 3'd2, rdata, error);
-        polls++;
-      end
+      pulse_core_reset(12);
       write_expect(COEF_BASE + 16'd8 * 16'd1 + 16'd4, 32'h89AB_CDEF, 1'b1, "high word after core reset");
       table_read_expect(1'b0, 1, "coefficient after core reset cleared the staging");
 
@@ -1296,13 +1298,57 @@ module tb_batken_tpr;
         fail($sformatf("%0d tiles taken after core reset, expected a whole view", tiles_taken - tiles_before_reset));
       end
       write_expect(ADDR_CTRL, 32'h0, 1'b0, "RUN clear");
+      wait_idle("stream after core reset");
+
+      // Reset after the last beat of a tile has left
+      pulse_core_reset(12);
+
+      // Reset that withdraws the first beat of a view
+      configure(4, 3);
+      write_expect(ADDR_CTRL, 32'h1, 1'b0, "RUN set before the withdrawn beat");
+      sink_mode = 2;
+      queue_random_view(3);
+      polls = 0;
+      while (bp_tvalid !== 1'b1 && polls < 4000) begin
+        core_cycles(1);
+        polls++;
+      end
+      if (bp_tuser !== 1'b1) begin
+        fail("first beat after RUN set offered without bp_tuser");
+      end
+      pulse_core_reset(12);
+      source_queue.delete();
+      source_pending = 1'b0;
+      sink_mode = 0;
       wait_idle("reset_core end");
+    endtask
+
+    task automatic pulse_core_reset(input int cycles);
+      logic [31:0] rdata;
+      bit error;
+      int polls;
+
+      core_reset_level = 1'b0;
+      core_cycles(cycles);
+      core_reset_level = 1'b1;
+
+      // The fabric side sees the release a few cycles later
+      polls = 0;
+      error = 1'b1;
+      while (error && polls < 20) begin
+        ahb_transfer(1'b0, ADDR_CTRL, 32'h0, 3'd2, rdata, error);
+        polls++;
+      end
+      if (error) begin
+        fail("accesses still refused long after core reset");
+      end
     endtask
 
     // FABRIC RESET ALONE
     task automatic run_reset_fabric();
       logic [31:0] rdata;
       bit error;
+      real functional_period_ns;
 
       setup_random(4, 3);
       queue_random_view(3);
@@ -1347,6 +1393,33 @@ module tb_batken_tpr;
                          error ? "ERROR" : "OKAY", rdata, chan_table[k][63:32]));
         end
       end
+
+      // SLOW CORE CLOCK
+      // With the core clock slower than the fabric's, a fabric reset and the
+      // next request both fall inside one core access
+      functional_period_ns = core_period_ns;
+      core_period_ns = SLOW_CORE_PERIOD_NS;
+      core_cycles(2);
+      for (int k = 0; k < 12; k++) begin
+        ahb_transfer(1'b0, COEF_BASE + 16'(8 * k), 32'h0, 3'd2, rdata, error, 1'b0,
+                     HCLK_PERIOD_NS + 4.0 + real'(k) * SLOW_CORE_PERIOD_NS / 2.0);
+        ahb_transfer(1'b0, CHAN_BASE + 16'(8 * k + 4), 32'h0, 3'd2, rdata, error, 1'b1);
+        if (error || rdata !== chan_table[k][63:32]) begin
+          fail($sformatf("read after a table read cut on the slow core clock: %s, %08h, expected %08h",
+                         error ? "ERROR" : "OKAY", rdata, chan_table[k][63:32]));
+        end
+      end
+
+      // RUN cleared while the lanes still fetch their sets
+      write_expect(ADDR_CTRL, 32'h1, 1'b0, "RUN set on the slow core clock");
+      write_expect(ADDR_CTRL, 32'h0, 1'b0, "RUN clear on the slow core clock");
+      wait_idle("RUN set and cleared on the slow core clock");
+      for (int i = 0; i < 4; i++) begin
+        read_expect(ADDR_STATUS, 32'h1, 32'hFFFF_FFFF, 1'b0, "STATUS after RUN set and cleared");
+      end
+      table_read_expect(1'b0, 1, "coefficient after RUN set and cleared");
+      core_period_ns = functional_period_ns;
+      core_cycles(2);
 
       // Traffic with the new configuration
       load_tables(7, 3);
@@ -1412,6 +1485,25 @@ module tb_batken_tpr;
       queue_random_view(2);
       wait_drained("stream after test reset", 40000);
       write_expect(ADDR_CTRL, 32'h0, 1'b0, "RUN clear");
+      wait_idle("after test reset");
+
+      // TEST MODE
+      // Every reset comes straight from its pin, so with the reset pins high
+      // the core and the TAP work as in functional operation
+      test_mode_level = 1'b1;
+      core_cycles(4);
+      read_expect(ADDR_STATUS, 32'h1, 32'hFFFF_FFFF, 1'b0, "STATUS in test mode");
+      write_expect(ADDR_PLANES, 32'd5, 1'b0, "PLANES write in test mode");
+      read_expect(ADDR_PLANES, 32'd5, 32'hFFFF_FFFF, 1'b0, "PLANES in test mode");
+      tap_check_idcode("test mode");
+
+      // A core reset pulse in test mode
+      pulse_core_reset(8);
+      read_expect(ADDR_PLANES, RESET_PLANES, 32'hFFFF_FFFF, 1'b0, "PLANES after core reset in test mode");
+      table_read_expect(1'b0, 1, "coefficient after core reset in test mode");
+      test_mode_level = 1'b0;
+      core_cycles(4);
+      read_expect(ADDR_STATUS, 32'h1, 32'hFFFF_FFFF, 1'b0, "STATUS after test mode");
       wait_idle("reset_test end");
     endtask
 
@@ -1421,6 +1513,8 @@ module tb_batken_tpr;
       logic [13:0] status;
       int polls;
       longint accepted_before;
+      longint active_from;
+      longint active_cycles;
 
       // Identification and bypass
       tap_reset();
@@ -1465,6 +1559,7 @@ module tb_batken_tpr;
       // Accepted start
       tap_start(1'b1);
       wait_bist_active(1'b1, "BIST start");
+      active_from = core_cycle;
       tap_status(status);
       if (status[1] !== 1'b0) begin
         fail($sformatf("MBIST_STATUS %014b: refused not cleared by an accepted start", status));
@@ -1482,6 +1577,18 @@ module tb_batken_tpr;
         fail("beats taken while BIST runs");
       end
       source_queue.delete();
+
+      // Run length, each end seen by a STATUS poll
+      while (core_cycle < active_from + BIST_RUN_CYCLES - 4 * BIST_POLL_CYCLES) begin
+        core_cycles(1);
+      end
+      wait_bist_active(1'b0, "BIST done");
+      active_cycles = core_cycle - active_from;
+      $display("BIST_ACTIVE for %0d core cycles", active_cycles);
+      if (active_cycles < BIST_RUN_CYCLES - BIST_POLL_CYCLES
+          || active_cycles > BIST_RUN_CYCLES + BIST_POLL_CYCLES) begin
+        fail($sformatf("BIST_ACTIVE for %0d core cycles, expected %0d", active_cycles, BIST_RUN_CYCLES));
+      end
 
       polls = 0;
       status = '0;
@@ -1714,6 +1821,7 @@ module tb_batken_tpr;
 
     core_cycle++;
     core_rst_n = core_reset_level;
+    test_mode = test_mode_level;
 
     // Core reset clears the configuration, the stream state and what was in flight
     if (!core_rst_n && core_reset_cycles == 0) begin
@@ -1730,9 +1838,13 @@ module tb_batken_tpr;
     bp_tready = ready;
     if (!core_rst_n) begin
       core_reset_cycles++;
+      bp_since_reset = 1'b1;
       if (checks_armed && core_reset_cycles > 1) begin
         if (bp_tvalid !== 1'b0) begin
           steps.fail("bp_tvalid is not low during core reset");
+        end
+        if (bp_tlast !== 1'b0 || bp_tuser !== 1'b0) begin
+          steps.fail($sformatf("bp_tlast %b bp_tuser %b during core reset", bp_tlast, bp_tuser));
         end
         if (fm_tready !== 1'b0) begin
           steps.fail("fm_tready is not low during core reset");
@@ -1741,6 +1853,15 @@ module tb_batken_tpr;
       previous_bp_valid = 1'b0;
     end else begin
       core_reset_cycles = 0;
+
+      // Framing flags stay 0 from the reset to the first beat
+      if (bp_tvalid === 1'b1) begin
+        bp_since_reset = 1'b0;
+      end else if (checks_armed && bp_since_reset && (bp_tlast !== 1'b0 || bp_tuser !== 1'b0)) begin
+        steps.fail($sformatf("bp_tlast %b bp_tuser %b after core reset before the first beat",
+                             bp_tlast, bp_tuser));
+      end
+
       if (checks_armed) begin
         if (previous_bp_valid && !previous_bp_ready) begin
           if (bp_tvalid !== 1'b1 || {bp_tuser, bp_tlast, bp_tdata} !== previous_bp_beat) begin
