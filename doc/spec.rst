@@ -455,7 +455,12 @@ Floorplan
 
 The outline is a rectangle twice as wide as it is tall. The first floorplan is
 2,520 by 1,260 um. The outline is fixed at RTL freeze from the placed area of
-the first full pass, at 52% utilization (see Sizes and margins). Positions are
+the first full pass, at 52% utilization (see Sizes and margins). That pass
+(run record "First full pass at 2,520 um") placed 1,691,999 um2 of standard
+cells and macros after the clock tree, hold cells and port buffers. That area
+fills 2,598 by 1,299 um to 52.0%, and the outline is fixed there (a width of
+2,598 um keeps the TopMetal1 strap pitch, a thirtieth of the width, on the
+manufacturing grid). Positions are
 computed from the outline by the floorplan script and snapped to the placement
 grid. The values below are for 2,520 by 1,260 um, with the origin at the
 south-west corner.

@@ -50,3 +50,71 @@ picture: $(PLACE_DEF)
 	PICTURE_DEF=$(PLACE_DEF) PICTURE_PNG=$(PICTURE_PNG) PICTURE_WIDTH=1000 PICTURE_HIDDEN_LAYERS="Metal1 Metal5 TopMetal2" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
 	convert $(PICTURE_PNG) -colors 32 $(PICTURE_PNG)
+
+# CLOCK TREE
+CTS_DIR = $(FLOW_BUILD)/cts
+$(CTS_DIR)/batken_tpr.odb: flow/cts.tcl flow/load.tcl $(PLACE_DEF)
+	@mkdir -p $(@D)
+	$(PNR_RUN) -log $(CTS_DIR)/cts.log flow/cts.tcl > /dev/null
+	grep '^cts:' $(CTS_DIR)/cts.log
+	cat $(CTS_DIR)/summary.rpt
+
+cts: $(CTS_DIR)/batken_tpr.odb
+
+# ROUTING
+ROUTE_DIR = $(FLOW_BUILD)/route
+FINAL_DIR = $(FLOW_BUILD)/final
+$(FINAL_DIR)/batken_tpr.odb: flow/route.tcl flow/load.tcl $(CTS_DIR)/batken_tpr.odb
+	@mkdir -p $(ROUTE_DIR) $(FINAL_DIR)
+	$(PNR_RUN) -log $(ROUTE_DIR)/route.log flow/route.tcl > /dev/null
+	grep '^route:' $(ROUTE_DIR)/route.log
+	cat $(ROUTE_DIR)/summary.rpt
+
+$(FINAL_DIR)/batken_tpr.def $(FINAL_DIR)/batken_tpr.v $(FINAL_DIR)/batken_tpr.spef: $(FINAL_DIR)/batken_tpr.odb
+
+route: $(FINAL_DIR)/batken_tpr.odb
+
+# GDS
+# The layout of every cell comes from the kit's GDS, merged by KLayout
+GDS_FILE = $(FINAL_DIR)/batken_tpr.gds
+$(GDS_FILE): flow/gds.py $(FINAL_DIR)/batken_tpr.def
+	klayout -zz -r flow/gds.py -rd input_def=$(FINAL_DIR)/batken_tpr.def -rd output_gds=$@ \
+	  > $(FINAL_DIR)/gds.log 2>&1 || { tail -n 20 $(FINAL_DIR)/gds.log; exit 1; }
+	grep '^gds:' $(FINAL_DIR)/gds.log
+
+.PHONY: gds views
+gds: $(GDS_FILE)
+
+# HAND-OFF VIEWS
+# Each corner and each mode is written in a session of its own
+VIEWS_DIR = $(FLOW_BUILD)/views
+VIEW_CORNERS = slow fast
+VIEW_MODES = func scan_shift mbist
+VIEW_FILES = $(VIEWS_DIR)/batken_tpr.lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/batken_tpr_%.lib) \
+  $(VIEW_MODES:%=$(VIEWS_DIR)/batken_tpr_%.sdc) $(VIEWS_DIR)/batken_tpr.v $(VIEWS_DIR)/batken_tpr.spef
+
+$(VIEWS_DIR)/batken_tpr_%.lib: flow/views.tcl $(FINAL_DIR)/batken_tpr.odb
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* $(PNR_RUN) -log $(VIEWS_DIR)/view_$*.log flow/views.tcl > /dev/null
+
+$(VIEWS_DIR)/batken_tpr.lef: $(VIEWS_DIR)/batken_tpr_slow.lib
+
+$(VIEWS_DIR)/batken_tpr_%.sdc: flow/views.tcl $(FINAL_DIR)/batken_tpr.odb $(wildcard constraints/*.sdc)
+	@mkdir -p $(@D)
+	VIEW_CORNER=slow VIEW_MODE=$* $(PNR_RUN) -log $(VIEWS_DIR)/sdc_$*.log flow/views.tcl > /dev/null
+
+$(VIEWS_DIR)/batken_tpr.v $(VIEWS_DIR)/batken_tpr.spef: $(VIEWS_DIR)/%: $(FINAL_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(VIEW_FILES)
+
+final: $(GDS_FILE) $(VIEW_FILES)
+
+# ROUTED PICTURE
+ROUTED_PNG ?= doc/layout.png
+.PHONY: picture-routed
+picture-routed: $(FINAL_DIR)/batken_tpr.def
+	PICTURE_DEF=$< PICTURE_PNG=$(ROUTED_PNG) PICTURE_WIDTH=800 PICTURE_HIDDEN_LAYERS="Metal1 TopMetal1 TopMetal2" \
+	  PICTURE_CLOCK=1 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
+	convert $(ROUTED_PNG) -colors 32 $(ROUTED_PNG)

@@ -10,5 +10,8 @@ foreach layer $::env(PICTURE_HIDDEN_LAYERS) {
   lappend options -display_option [list Layers/$layer false]
 }
 lappend options -display_option {Nets/Signal false}
-lappend options -display_option {Nets/Clock false}
+# The routed picture shows the clock nets and no other wires
+if {![info exists ::env(PICTURE_CLOCK)]} {
+  lappend options -display_option {Nets/Clock false}
+}
 save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_PNG)

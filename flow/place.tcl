@@ -61,6 +61,37 @@ puts "place: $moved read registers and buffers moved to their macro pins"
 # SCAN STITCH
 source [file dirname [info script]]/scan_stitch.tcl
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own beside its pin. The
+# buffers leave out inputs under case analysis (scan_en and test_mode in
+# this mode), which get theirs one by one.
+buffer_ports
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial] || [lsearch $clock_ports [$bterm getName]] >= 0} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0 || [llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  # At the pin, moved into the core
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - $row_height)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $row_height)}]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name input_case -net_name input_case
+  puts "place: buffer on input [$bterm getName]"
+}
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

@@ -26,9 +26,11 @@ export FLOW_SDC ?= constraints/func.sdc
 
 # FLOORPLAN
 # The outline stays 2:1. DIE_WIDTH is fixed at RTL freeze from the placed
-# area of the first full pass at 52%, which the floorplan check converts
-# into a width.
-export DIE_WIDTH ?= 2520
+# area of the first full pass at 52%: 1,691,999 um2 of cells and macros
+# after the tree, hold cells and port buffers, routed at 2,520 um. That
+# asks for 2,600 um; 2,598 um is taken because the TopMetal1 strap pitch,
+# a thirtieth of the width, must lie on the 5 nm grid.
+export DIE_WIDTH ?= 2598
 export CORE_MARGIN = 15
 export PLACE_SITE = CoreSite
 export MACRO_PLACE_HALO = 20
@@ -73,9 +75,31 @@ export SUPPLY_TAP_DEPTH = 10.0
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 
+# CLOCK TREE
+# The kit's fanout limit of 8 holds on clock nets too
+export CTS_CLUSTER_SIZE = 8
+export CTS_MAX_SKEW = 0.15
+# Trees below the trunk are balanced to within a step by delay cells at
+# their tops, largest first; the macro branch ends the lead ahead of them.
+export CTS_BALANCE_STEP = 0.04
+export CTS_DELAY_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4 sg13g2_buf_1
+export MACRO_CLOCK_LEAD = 0.5
+# Modes timed beside func from the tree on, for hold repair
+export SHIFT_MODES = scan_shift
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.03
+export MACRO_HOLD_EXTRA = 0.07
+
 # ROUTING
 # Metal1 is left to the rails and pin access
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export TRACK_PITCH_X = 0.48
 export TRACK_PITCH_Y = 0.42
+export GRT_ADJUST_METAL2 = 0.65
+export GRT_ADJUST_METAL3 = 0.5
+export GRT_ADJUST_UPPER = 0.15
+export ANTENNA_DIODE = sg13g2_antennanp
+export ANTENNA_RATIO_MARGIN = 20
+# No decap cells: they break rule M1.b
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

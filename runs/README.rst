@@ -32,3 +32,35 @@ counts standard cells and macros.
      - 0.100 (global placement)
      - not routed
      - 1,667,835 (54.5%)
+   * - `first_full_pass <first_full_pass.rst>`_, 2,520 um
+     - detailed route
+     - +1.317 (fast +2.431)
+     - 0.000
+     - +0.048 (fast), +0.139 (slow)
+     - 0 (global route)
+     - 0
+     - 1,691,999 (55.3%)
+   * - `fixed_outline <fixed_outline.rst>`_, 2,598 um, one macro root
+     - detailed route
+     - +1.100 (fast +2.440)
+     - 0.000
+     - +0.066 (fast), +0.126 (slow)
+     - 0 (global route)
+     - 0
+     - 1,693,227 (52.1%)
+   * - `fixed_outline <fixed_outline.rst>`_, 2,598 um, west and east macro buffers
+     - detailed route
+     - +1.196 (fast +2.320)
+     - 0.000
+     - +0.095 (fast), +0.240 (slow)
+     - 0 (global route)
+     - 0
+     - 1,694,521 (52.1%)
+   * - `shift_hold <shift_hold.rst>`_, 2,598 um, scan shift timed from the tree on
+     - detailed route
+     - +1.380 (fast +2.354)
+     - 0.000
+     - +0.075 (fast), +0.192 (slow), both modes
+     - 0 (global route)
+     - 0
+     - 1,696,348 (52.2%)

@@ -1,0 +1,37 @@
+source [file dirname [info script]]/load.tcl
+set views $::env(FLOW_BUILD)/views
+set final $::env(FLOW_BUILD)/final
+file mkdir $views
+
+# ONE CORNER OR MODE A SESSION
+# With several corners loaded, a view would take the slow corner's clock
+# to output, which hides hold misses at the level above. Constraints of
+# one mode would leave case analysis behind in the next.
+set corner $::env(VIEW_CORNER)
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $final/batken_tpr.odb
+read_spef $final/batken_tpr.spef
+set ::clock_tree_built 1
+
+if {[info exists ::env(VIEW_MODE)]} {
+  # CONSTRAINTS BY MODE
+  read_sdc constraints/$::env(VIEW_MODE).sdc
+  set_propagated_clock [all_clocks]
+  write_sdc $views/batken_tpr_$::env(VIEW_MODE).sdc
+} else {
+  # TIMING MODEL
+  # The port drivers stay out of the model: the level above gives its own,
+  # and the model would count them in every arc.
+  rename set_driving_cell set_driving_cell_of_ports
+  proc set_driving_cell {args} {}
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  write_timing_model -library_name batken_tpr_$corner $views/batken_tpr_$corner.lib
+
+  # ABSTRACT
+  if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/batken_tpr.lef
+  }
+}
