@@ -70,10 +70,24 @@ The core clock reaches the flops at 1.354 to 1.507 ns and the macros at
 0.807 to 0.887 ns at the slow corner (0.561 to 0.616 and 0.344 to 0.381 ns
 at the fast corner).
 
+A second sign-off run on the same layout, of the layout checks alone, passed
+every one of them::
+
+  PASS  placement    3 of 3 items passed, 21 s
+  PASS  grid         7 of 7 items passed, 35 s
+  PASS  antenna      1 of 1 items passed, 60 s
+  PASS  macros       15 of 15 items passed, 118 s
+  PASS  routing      6 of 6 items passed, 434 s
+  PASS  lvs          12 of 12 items passed, 741 s
+  PASS  drc          3 of 3 items passed, 2438 s
+
 Not checked
 -----------
 
 - The memory BIST mode is timed by sign-off only. Its constraints are those
   of ``func``, which the flow repairs.
-- No full sign-off run: routing, antennas, grid, IR drop, DRC and LVS were not
-  run on this layout.
+- Power, IR drop and EM were not run on this layout, and DRC left out the
+  density rules (no metal fill yet). The stricter antenna deck for the SRAM
+  inputs was not run.
+- The clock trunk check fails on ten pin-access pieces of the trunk under
+  0.63 um long, which the router narrows to the width of the pins.
