@@ -15,7 +15,7 @@ EM_DERATE = 0.6
 CLOCK_TRUNK_MHZ = 115.2
 # Highest supply of the corners, for the largest charge a cycle
 CLOCK_TRUNK_VOLTS = 1.32
-CLOCK_TRUNK_SPEF ?=
+CLOCK_TRUNK_SPEF ?= $(FLOW_BUILD)/final/batken_tpr.spef
 
 .PHONY: checks checks-placed checks-cases check-utilization check-em check-clock-trunk \
   check-table-inputs check-xcheck check-xcheck-netlist check-scan-shift

@@ -237,6 +237,10 @@ def main():
     parser.add_argument("--volts", type=float, required=True)
     parser.add_argument("--derate", type=float, default=0.6, help="share of the LEF DC limit allowed")
     parser.add_argument("--width-factor", type=float, default=2.0, help="times the minimum width")
+    parser.add_argument("--pin-access-um", type=float, default=1.5,
+                        help="longest tapered piece at a pin that counts as the pin's access")
+    parser.add_argument("--trunk-layers", nargs="+", default=["Metal4", "Metal5"],
+                        help="layers the trunk is routed on; shorter pieces below them drop to pins")
     args = parser.parse_args()
     if not args.spef and not args.rc:
         parser.error("give --spef or --rc")
@@ -249,7 +253,7 @@ def main():
         capacitance = read_spef(args.spef, chain) if args.spef else {}
         per_layer = {} if args.spef else read_layer_capacitance(args.rc)[0]
 
-        narrow, worst, report = [], (0.0, ""), []
+        narrow, access, worst, report = [], [], (0.0, ""), []
         for net in chain:
             segments, vias = nets[net]["wiring"]
             if not segments:
@@ -258,12 +262,15 @@ def main():
             if nets[net]["rule"] and nets[net]["rule"] not in rules:
                 raise Failed(f"the net {net} names the unknown rule {nets[net]['rule']}")
 
-            if not args.spef:
+            # Extracted wire capacitance holds no pin loads, so they are added in both cases
+            load = 0.0
+            for instance, pin in nets[net]["terminals"]:
+                if instance != "PIN":
+                    load += cells[components[instance]][pin]["capacitance"] * 1e-12
+            if args.spef:
+                capacitance[net] += load
+            else:
                 wire = sum(length * per_layer.get(layer, 0.0) for layer, length, _, _ in segments) * 1e-12
-                load = 0.0
-                for instance, pin in nets[net]["terminals"]:
-                    if instance != "PIN":
-                        load += cells[components[instance]][pin]["capacitance"] * 1e-12
                 capacitance[net] = wire + load
             current = capacitance[net] * args.volts * args.frequency_mhz * 1e6
 
@@ -273,8 +280,17 @@ def main():
                     raise Failed(f"the layer {layer} has no minimum width in the technology LEF")
                 width = layers[layer]["width"] if taper else rule.get(layer, layers[layer]["width"])
                 lengths[layer] += length
+                # The router narrows a wire to the pin's width where it enters a pin
+                # (TAPER), and drops from the trunk layers to a pin at the least width.
+                # Such short pieces belong to the pin, are listed, and are still held
+                # to the current limit at their own width.
                 if width < args.width_factor * layers[layer]["width"] - 1e-6:
-                    narrow.append(f"{net} {layer} {width:g} um from ({start[0]:.2f}, {start[1]:.2f}), {length:.2f} um")
+                    place = f"{net} {layer} {width:g} um from ({start[0]:.2f}, {start[1]:.2f}), {length:.2f} um"
+                    drop = taper or layer not in args.trunk_layers
+                    if drop and length <= args.pin_access_um:
+                        access.append(place)
+                    else:
+                        narrow.append(place)
                 if layers[layer]["limit_ma"] is None:
                     raise Failed(f"{layer} has no DC limit in the technology LEF")
                 ratio = current / (args.derate * layers[layer]["limit_ma"] * 1e-3 * width)
@@ -297,11 +313,14 @@ def main():
     for line in report:
         print(line)
     print(f"  first branch: {len(branches)} loads of {chain[-1]}")
+    for line in access:
+        print(f"  pin access: {line}")
     for line in narrow[:20]:
         print(f"  narrow: {line}")
     passed = not narrow and worst[0] <= 1.0
     print(f"{'PASS' if passed else 'FAIL'} clock trunk: {len(chain)} nets, {len(narrow)} segments under "
-          f"{args.width_factor:g} times minimum width, worst current {100 * worst[0]:.1f}% of {100 * args.derate:g}% "
+          f"{args.width_factor:g} times minimum width ({len(access)} pin accesses of at most {args.pin_access_um:g} um "
+          f"left out), worst current {100 * worst[0]:.1f}% of {100 * args.derate:g}% "
           f"of the LEF DC limit ({worst[1]})")
     sys.exit(0 if passed else 1)
 
