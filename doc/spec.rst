@@ -462,8 +462,9 @@ fills 2,598 by 1,299 um to 52.0%, and the outline is fixed there (a width of
 2,598 um keeps the TopMetal1 strap pitch, a thirtieth of the width, on the
 manufacturing grid). Positions are
 computed from the outline by the floorplan script and snapped to the placement
-grid. The values below are for 2,520 by 1,260 um, with the origin at the
-south-west corner.
+grid. The values below are those of the routed layout at 2,598 by 1,299 um,
+with the origin at the south-west corner. The core is inset 15 um from the
+outline.
 
 The floorplan has three horizontal bands:
 
@@ -483,15 +484,15 @@ The floorplan has three horizontal bands:
 
 .. table:: Macro positions (lower-left corner)
 
-   =========================  ======  =============  ========  ======================
-   Macro                      Orient  x (um)         y (um)    Rule
-   =========================  ======  =============  ========  ======================
-   Bank ``(k, 0)``, k = 0..3  R0      20 + 442.61 k  740.00    channel top
-   Bank ``(k, 1)``, k = 0..3  MX      20 + 442.61 k  300.23    channel bottom
-   Even channel table         R0      1,715.52       1,048.66  ``W - 20``, ``H - 20``
-   Coefficient table          R0      867.76         1,175.64  centred, ``H - 20``
-   Odd channel table          MX      1,715.52       20.00     ``W - 20``, 20
-   =========================  ======  =============  ========  ======================
+   =========================  ======  ================  ========  ===================================
+   Macro                      Orient  x (um)            y (um)    Rule
+   =========================  ======  ================  ========  ===================================
+   Bank ``(k, 0)``, k = 0..3  R0      35.60 + 443.04 k  759.78    channel top
+   Bank ``(k, 1)``, k = 0..3  MX      35.60 + 443.04 k  317.52    channel bottom
+   Even channel table         R0      1,778.34          1,069.74  at the east and north core edges
+   Coefficient table          R0      907.14            1,194.48  centred, at the north core edge
+   Odd channel table          MX      1,778.34          37.80     at the east and south core edges
+   =========================  ======  ================  ========  ===================================
 
 Every macro has a halo of at least 20 um, neighbours are at least 40 um apart,
 and no standard cells or signal wires lie over a macro except on Metal5. On a
@@ -644,4 +645,8 @@ routed power analysis replaces them.
   wide, with a derated limit of 0.48 mA. It drives about 2.3 mm of its own wire
   and the first branch buffers, about 0.6 pF, so its mean current is about
   2 x 0.6 pF x 1.2 V x 115.2 MHz = 0.17 mA. The trunk check on the routed
-  database confirms the width and this current.
+  database holds every trunk piece on Metal4 and Metal5 to twice the minimum
+  width and every piece, at its own width, to this current. Where the trunk
+  drops to a pin, the router narrows the wire to the pin's width for at most
+  1.5 um. The check lists those pieces as pin access and does not count them
+  as trunk.
