@@ -100,3 +100,9 @@ input_ns = [0.0, 25.0]
 output_ns = [0.0, 25.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "an AHB-Lite slave tells an active transfer from IDLE and BUSY by HTRANS[1] alone; NONSEQ and SEQ are served alike"
