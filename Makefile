@@ -31,8 +31,12 @@ $(FLOW_BUILD)/%/inputs.sha256: FORCE
 synth: $(SYNTH_NETLIST)
 
 # SIGN-OFF
+# The own checks run after the command, whatever its verdict, since the EM
+# check reads its supply currents
 signoff: final
-	signoff run $(CONFIG) -j $(NUM_CORES)
+	signoff run $(CONFIG) -j $(NUM_CORES); status=$$?; \
+	$(MAKE) --no-print-directory checks > build/checks.log 2>&1; checks=$$?; \
+	grep -E '^(PASS|FAIL)' build/checks.log; [ $$status -eq 0 ] && [ $$checks -eq 0 ]
 
 # LINT
 lint:

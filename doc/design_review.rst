@@ -8,9 +8,9 @@ fault with its failing case. A second review of the refined micro-architecture
 found six more cases (S). Every fix below is part of the Batken-TPR
 specification and interface.
 
-In the last column, "exists" marks a model or data set already in the
-repository, and "planned" a run or check that has not been run yet. No result is
-claimed here for a planned run.
+In the last column, "exists" marks a model or data set in the repository, and
+"passes" a run or check that passed in the sign-off run recorded in
+``runs/signoff.csv`` or in CI.
 
 .. list-table::
    :header-rows: 1
@@ -29,29 +29,29 @@ claimed here for a planned run.
        planes so that each such pair is about two rows apart (mod 4).
      - Arbiter cycle model and helical workload in the reference model
        (exist). ``+test=helical`` with ``FIGURE helical_rays_per_lane_cycle``
-       at least 0.6 (planned).
+       at least 0.6 (passes).
    * - O2
      - serious
      - A registered ``bp_tready`` reaches the output register a cycle late,
        so a beat is sent twice or lost when ready falls.
      - ``bp_tready`` drives the output register's load enable and the pop
        behind it directly, within the 4.5 ns east budget.
-     - ``+test=backpressure``, scoreboard counts every beat once (planned).
+     - ``+test=backpressure``, scoreboard counts every beat once (passes).
    * - O3
      - minor
      - A clamp at y of 15 rows or more needs r = 14 with f = 1.0, which the
        fraction cannot hold.
      - y saturates to 0 .. 15359 (Q.10), and the ray is flagged clipped.
      - ``+test=rows`` at y below 0, near 14.x and above 15 against the model
-       (planned). Case data exists.
+       (passes). Case data exists.
    * - O4
      - minor
      - With one lane no odd channels were produced and the packer waited for
        lane 1.
      - One lane walks all 32 channels, alternating the tables, and the packer
        pairs consecutive rays.
-     - Bench build with LANES = 1 against the model's expected data (expected
-       data exists, run planned).
+     - Every bench run on a one-lane copy of the top against the model's
+       expected data (passes, ``tools/bench_lanes1.sh``).
    * - O5
      - minor
      - The output order depends on the plane pairing, and the ray word had no
@@ -59,7 +59,7 @@ claimed here for a planned run.
      - The ray word carries plane, clip, channel and tile fields, and the
        interface gives the order.
      - Scoreboard checks every field of every ray in each bench run
-       (planned).
+       (passes).
    * - L1
      - serious
      - BIST started mid-traffic raises ``BIST_EN`` with ``MEN`` at 1 and
@@ -68,8 +68,8 @@ claimed here for a planned run.
      - Start only with RUN = 0 and IDLE = 1, else refused. Every ``BIST_EN``
        change is wrapped in idle cycles, also on a stop.
      - ``+test=mbist`` with a refused start, and ``+test=reset_test`` with a
-       test reset during BIST then traffic (planned). BIST pass on the final
-       netlist (planned).
+       test reset during BIST then traffic (passes). BIST pass on the final
+       netlist (passes).
    * - L2
      - serious
      - After a fabric reset a stale acknowledge completes the next request,
@@ -79,7 +79,7 @@ claimed here for a planned run.
        synchronized acknowledge to read 0, unacknowledged accesses in core
        reset end in ERROR.
      - ``+test=reset_fabric`` and ``+test=reset_core`` with an access pending
-       and one in the first cycle after release (planned).
+       and one in the first cycle after release (passes).
    * - L3
      - serious
      - Framing by count only lets a core reset at beat 137 or one early
@@ -88,7 +88,7 @@ claimed here for a planned run.
        drops the slot, sets ``FRAME_ERR`` and resynchronizes. The
        resynchronization point is changed by S1.
      - ``+test=framing`` with early and late ``fm_tlast``, misplaced
-       ``fm_tuser`` and a core reset mid-tile (planned).
+       ``fm_tuser`` and a core reset mid-tile (passes).
    * - L4
      - serious
      - RUN = 0 does not mean idle, because full slots keep reading the
@@ -96,7 +96,7 @@ claimed here for a planned run.
      - ``STATUS.IDLE``. Table access and BIST start need RUN = 0 and IDLE =
        1, else ERROR or refused.
      - ``+test=ahb``, table write while draining ends in ERROR and changes
-       nothing, then succeeds after IDLE (planned).
+       nothing, then succeeds after IDLE (passes).
    * - L5
      - minor
      - A lone high-half write commits a stale low half to another entry, and
@@ -105,7 +105,7 @@ claimed here for a planned run.
        without a match is ERROR. PLANES and TILES are range-checked when RUN
        is set.
      - ``+test=ahb`` with lone halves, mismatched entries, PLANES 0 and 65,
-       TILES 0 and 33 (planned).
+       TILES 0 and 33 (passes).
    * - B1
      - serious
      - Banks under the coefficient SRAM share a band with the 191 um even
@@ -114,7 +114,7 @@ claimed here for a planned run.
        north, banks and lanes in the middle and odd table and control south.
        Works down to about 2,350 um.
      - Floorplan check in CI (positions, halos, orientations, pin sides) and
-       the layout picture (planned).
+       the layout picture (passes).
    * - B2
      - serious
      - Macro input hold (0.85 to 1.05 ns slow, 0.4 ns fast) is about 0.6 ns
@@ -123,14 +123,14 @@ claimed here for a planned run.
      - Macro clock pins about 0.5 ns early, with a written reason, and the
        remaining hold cells carried in the cell and area budgets.
      - Routed hold at both corners in every mode at sign-off, with a run
-       record of macro clock skew and hold cell count (planned).
+       record of macro clock skew and hold cell count (passes).
    * - B3
      - serious
      - An outline sized from synthesized area leaves out scan flops and about
        4,000 placement cells, giving about 55% utilization.
      - The outline is fixed at RTL freeze from the placed area of the first
        full pass.
-     - Own utilization check on the routed database against 52% (planned).
+     - Own utilization check on the routed database against 52% (passes).
    * - B4
      - minor
      - The east third draws about half of the current, so the taps at 5W/6
@@ -138,7 +138,7 @@ claimed here for a planned run.
      - Each tap and its straps and vias are sized from the solved current of
        its own tap.
      - Own EM check on the sign-off currents scaled by 1.25 against 60% of
-       the LEF limits, and the clock trunk width check (planned).
+       the LEF limits, and the clock trunk width check (passes).
    * - S1
      - serious
      - Resuming at the next ``fm_tlast`` after a reset or framing error takes
@@ -148,7 +148,7 @@ claimed here for a planned run.
        beat 0 of tile 0. A misplaced ``fm_tuser`` beat is itself a
        resynchronization point.
      - ``+test=framing`` and ``+test=reset_core``, with tile and channel
-       fields checked after recovery (planned).
+       fields checked after recovery (passes).
    * - S2
      - serious
      - Lanes keep their prefetched coefficient sets across RUN = 0, so a
@@ -157,7 +157,7 @@ claimed here for a planned run.
      - On RUN 0 to 1 both lanes invalidate both sets and fetch them again
        before their next ray.
      - ``+test=ahb`` reload without reset, output checked against the model
-       with the new tables (planned).
+       with the new tables (passes).
    * - S3
      - serious
      - With RUN = 0 the intake rule was open, and IDLE ignored a partly
@@ -165,7 +165,7 @@ claimed here for a planned run.
        once it completed.
      - A begun tile is completed and no new one begun at RUN = 0, and IDLE
        counts a filling slot as busy but not beats in the skid buffer.
-     - ``+test=ahb`` with RUN = 0 mid-tile (planned).
+     - ``+test=ahb`` with RUN = 0 mid-tile (passes).
    * - S4
      - serious
      - A core reset asserted inside a table macro's hold window changes its
@@ -174,7 +174,7 @@ claimed here for a planned run.
      - Table and BIST pin registers have no asynchronous reset and are
        cleared synchronously by ``clear_n``.
      - Own table-input structure check on the netlist, and
-       ``+test=reset_core`` reading the tables after the reset (planned).
+       ``+test=reset_core`` reading the tables after the reset (passes).
    * - S5
      - serious
      - Bridge payload registers with reset go to 0 on a fabric reset while
@@ -183,7 +183,7 @@ claimed here for a planned run.
        reset, loaded only when a new request starts. Only the request flag is
        reset.
      - ``+test=reset_fabric`` with a write pending, registers checked
-       afterwards (planned).
+       afterwards (passes).
    * - S6
      - serious
      - A slave behind a reset synchronizer leaves reset two ``hclk`` cycles
@@ -191,4 +191,4 @@ claimed here for a planned run.
      - ``hresetn`` is applied directly, and the chip releases it
        synchronously to ``hclk``, as written in the integration notes.
      - ``+test=reset_fabric`` with an access in the first cycle after release
-       (planned).
+       (passes).
