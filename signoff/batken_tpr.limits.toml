@@ -10,10 +10,14 @@ cells = 62000
 ir_drop_pct = 1.6
 
 # peak power: both lanes issue every cycle without collisions while the
-# frame-memory stream writes at full rate
+# frame-memory stream writes at full rate. Power is averaged only over that
+# interval, which the +test=peak run marks with FIGURE peak_start_ns and
+# FIGURE peak_end_ns; resets and table loads lie outside it.
 [power]
 workload = "test=peak"
 mode = "func"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
 
 # signals on Metal1 to Metal5, the grid up to TopMetal2
 [routing]
@@ -126,3 +130,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_helical_rays_per_lane_cycle"
 min = 0.6
+
+# outline fixed at RTL freeze: 2,598 by 1,299 um, from the placed area at 52%
+[[goal]]
+figure = "die_area_um2"
+min = 3374802
+max = 3374802

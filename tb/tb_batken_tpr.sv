@@ -39,6 +39,11 @@ module tb_batken_tpr;
   localparam int MAX_OUTPUT_BEATS = 65536;
   localparam int ERROR_LIMIT = 20;
 
+  // PEAK WINDOW
+  localparam int WRITER_LAG_CYCLES = 1;
+  localparam int GRANT_TO_OUTPUT_CYCLES = 11;
+  localparam int PEAK_MIN_CYCLES = 1000;
+
   // PORTS
   logic        core_clk = 1'b0;
   logic        core_rst_n = 1'b0;
@@ -168,6 +173,14 @@ module tb_batken_tpr;
   longint  source_accepted = 0;
   longint  first_accept_cycle = -1;
   longint  last_accept_cycle = 0;
+
+  // PEAK WINDOW
+  // While armed, each core cycle records whether the input and output ports
+  // passed a beat, with the time of the rising edge that took it.
+  bit      window_armed = 1'b0;
+  bit      window_accept [$];
+  bit      window_output [$];
+  real     window_edge_ns [$];
 
   // STREAM SINK
   int      sink_mode = 0;                // 0 ready, 1 random stalls, 2 held off
@@ -884,8 +897,10 @@ module tb_batken_tpr;
       first_accept_cycle = -1;
       first_output_cycle = -1;
       beats = case_views * case_beats_per_view;
+      window_armed = (name == "peak");
       queue_case();
       wait_drained(name, 40 * int'(beats) + 20000);
+      window_armed = 1'b0;
       if (frame_errors != 0) begin
         fail("the case stream was not framed as a well-formed stream");
       end
@@ -916,9 +931,63 @@ module tb_batken_tpr;
         end
       end
 
+      if (name == "peak" && lanes == 2) begin
+        peak_window();
+      end else if (name == "peak") begin
+        $display("no peak window with one lane: the peak needs both lanes granted");
+      end
+
       core_cycles(50);
       check_frame_error(1'b0, "after the case");
       wait_idle("after the case");
+    endtask
+
+    // PEAK WINDOW
+    // The bench sees the grants and the tile writer only through the ports.
+    // The writer takes a beat WRITER_LAG_CYCLES edges after the input port
+    // passed it, while the intake's skid buffer is empty, and a ray granted
+    // at an edge leaves in the output beat GRANT_TO_OUTPUT_CYCLES edges later
+    // (specification, Peak window; tb/peak_probe.sv checks both against the
+    // design's own signals). The window is the longest run of edges
+    // with both, and every edge in it is checked again before it is printed.
+    task automatic peak_window();
+      int edges;
+      int run_first;
+      int best_first;
+      int best_last;
+      bit both;
+
+      edges = window_accept.size();
+      run_first = -1;
+      best_first = -1;
+      best_last = -2;
+      for (int e = WRITER_LAG_CYCLES; e + GRANT_TO_OUTPUT_CYCLES < edges; e++) begin
+        both = window_accept[e - WRITER_LAG_CYCLES] && window_output[e + GRANT_TO_OUTPUT_CYCLES];
+        if (both) begin
+          if (run_first < 0) begin
+            run_first = e;
+          end
+          if (e - run_first > best_last - best_first) begin
+            best_first = run_first;
+            best_last = e;
+          end
+        end else begin
+          run_first = -1;
+        end
+      end
+      if (best_last - best_first + 1 < PEAK_MIN_CYCLES) begin
+        fail($sformatf("peak window of %0d cycles, below %0d", best_last - best_first + 1, PEAK_MIN_CYCLES));
+        return;
+      end
+      for (int e = best_first; e <= best_last; e++) begin
+        if (!window_accept[e - WRITER_LAG_CYCLES] || !window_output[e + GRANT_TO_OUTPUT_CYCLES]) begin
+          fail($sformatf("peak window edge %0d lacks a beat", e));
+        end
+      end
+      $display("peak window: %0d cycles, edges %0d to %0d", best_last - best_first + 1, best_first, best_last);
+      $display("FIGURE peak_start_ns %0.3f", window_edge_ns[best_first]);
+      $display("FIGURE peak_end_ns %0.3f", window_edge_ns[best_last]);
+      $display("FIGURE peak_cycles %0d", best_last - best_first + 1);
     endtask
 
     // FRAMING
@@ -1908,6 +1977,11 @@ module tb_batken_tpr;
         end
         last_accept_cycle = core_cycle;
       steps.frame_accept(source_beat);
+    end
+    if (window_armed) begin
+      window_accept.push_back(checks_armed && core_rst_n && fm_tvalid === 1'b1 && fm_tready === 1'b1);
+      window_output.push_back(checks_armed && core_rst_n && bp_tvalid === 1'b1 && ready);
+      window_edge_ns.push_back($realtime + core_period_ns / 2.0);
     end
   end
 
