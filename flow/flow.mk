@@ -1,32 +1,57 @@
 # LAYOUT STAGES
 PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(NUM_CORES)
+
+# Each stage is redone when the content of its inputs changes: its scripts,
+# the settings it reads and the hash of the stage before it (see STAGE
+# INPUTS in the Makefile). File dates alone redo nothing.
+settings_of = $(foreach name,$(1),$(name)=$($(name)))
+LOAD_SETTINGS = FAST_LIB_FILES SLOW_LIB_FILES FLOW_SDC MACRO_HOLD_EXTRA PNR_HOOKS SETRC_FILE SHIFT_MODES
+floorplan_INPUTS = flow/floorplan.tcl flow/load.tcl flow/floorplan.py flow/pins.py flow/pin_order.txt \
+  flow/scan_swap.tcl $(SYNTH_NETLIST) $(wildcard constraints/*.sdc) $(PNR_HOOKS)
+floorplan_SETTINGS = $(call settings_of,$(LOAD_SETTINGS) TECH_LEF SC_LEF ADDITIONAL_LEFS DIE_WIDTH \
+  CORE_MARGIN PLACE_SITE MACRO_PLACE_HALO MACRO_SPACING BANK_CHANNEL CORE_UTILIZATION \
+  CORE_UTILIZATION_TOLERANCE IO_PLACER_H IO_PLACER_V TRACK_PITCH_X TRACK_PITCH_Y SCAN_FLOP_MAP \
+  SCAN_CLOCK_GATE SCAN_ENABLE_PORT)
+pdn_INPUTS = flow/pdn.tcl $(FLOW_BUILD)/floorplan/inputs.sha256
+pdn_SETTINGS = $(call settings_of,$(filter-out PDN_DIR,$(filter PDN_% SUPPLY_%,$(.VARIABLES))))
+place_INPUTS = flow/place.tcl flow/scan_stitch.tcl $(FLOW_BUILD)/pdn/inputs.sha256
+place_SETTINGS = $(call settings_of,DONT_USE_CELLS PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  $(filter-out SCAN_REPORT,$(filter SCAN_%,$(.VARIABLES))))
+cts_INPUTS = flow/cts.tcl $(FLOW_BUILD)/place/inputs.sha256
+cts_SETTINGS = $(call settings_of,$(filter-out CTS_DIR,$(filter CTS_% MACRO_CLOCK_LEAD %_SLACK_MARGIN,$(.VARIABLES))))
+route_INPUTS = flow/route.tcl $(FLOW_BUILD)/cts/inputs.sha256
+route_SETTINGS = $(call settings_of,$(filter GRT_% ANTENNA_% FILL_CELLS RCX_RULES %_SLACK_MARGIN,$(.VARIABLES)))
+$(FLOW_BUILD)/floorplan/inputs.sha256: $(SYNTH_NETLIST)
+$(FLOW_BUILD)/pdn/inputs.sha256: $(FLOW_BUILD)/floorplan/inputs.sha256
+$(FLOW_BUILD)/place/inputs.sha256: $(FLOW_BUILD)/pdn/inputs.sha256
+$(FLOW_BUILD)/cts/inputs.sha256: $(FLOW_BUILD)/place/inputs.sha256
+$(FLOW_BUILD)/route/inputs.sha256: $(FLOW_BUILD)/cts/inputs.sha256
 FLOORPLAN_DIR = $(FLOW_BUILD)/floorplan
 PDN_DIR = $(FLOW_BUILD)/pdn
 PLACE_DIR = $(FLOW_BUILD)/place
 PLACE_DEF ?= $(PLACE_DIR)/batken_tpr.def
 PLACE_NETLIST ?= $(PLACE_DIR)/batken_tpr.v
 
-$(FLOORPLAN_FRAGMENT): flow/floorplan.py flow/settings.mk
+$(FLOORPLAN_FRAGMENT): $(FLOORPLAN_DIR)/inputs.sha256
 	@mkdir -p $(@D)
 	python3 flow/floorplan.py --output $@
 
-$(PIN_FRAGMENT): flow/pins.py flow/pin_order.txt flow/settings.mk $(SYNTH_NETLIST)
+$(PIN_FRAGMENT): $(FLOORPLAN_DIR)/inputs.sha256 $(SYNTH_NETLIST)
 	@mkdir -p $(@D)
 	python3 flow/pins.py --netlist $(SYNTH_NETLIST) --output $@
 
-$(FLOORPLAN_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/load.tcl $(FLOORPLAN_FRAGMENT) $(PIN_FRAGMENT) \
-  $(SYNTH_NETLIST) $(wildcard constraints/*.sdc)
+$(FLOORPLAN_DIR)/1_floorplan.odb: $(FLOORPLAN_DIR)/inputs.sha256 $(FLOORPLAN_FRAGMENT) $(PIN_FRAGMENT)
 	$(PNR_RUN) -log $(FLOORPLAN_DIR)/1_floorplan.log flow/floorplan.tcl > /dev/null
 
-$(FLOORPLAN_DIR)/2_scan.odb: flow/scan_swap.tcl $(FLOORPLAN_DIR)/1_floorplan.odb
+$(FLOORPLAN_DIR)/2_scan.odb: $(FLOORPLAN_DIR)/1_floorplan.odb
 	$(PNR_RUN) -log $(FLOORPLAN_DIR)/2_scan.log flow/scan_swap.tcl > /dev/null
 	grep '^scan:' $(FLOORPLAN_DIR)/2_scan.log
 
-$(PDN_DIR)/3_pdn.odb: flow/pdn.tcl $(FLOORPLAN_DIR)/2_scan.odb
+$(PDN_DIR)/3_pdn.odb: $(PDN_DIR)/inputs.sha256 $(FLOORPLAN_DIR)/2_scan.odb
 	@mkdir -p $(@D)
 	$(PNR_RUN) -log $(PDN_DIR)/3_pdn.log flow/pdn.tcl > /dev/null
 
-$(PLACE_DEF): flow/place.tcl flow/scan_stitch.tcl $(PDN_DIR)/3_pdn.odb
+$(PLACE_DEF): $(PLACE_DIR)/inputs.sha256 $(PDN_DIR)/3_pdn.odb
 	@mkdir -p $(@D)
 	$(PNR_RUN) -log $(PLACE_DIR)/place.log flow/place.tcl > /dev/null
 	grep '^scan:' $(PLACE_DIR)/place.log
@@ -53,7 +78,7 @@ picture: $(PLACE_DEF)
 
 # CLOCK TREE
 CTS_DIR = $(FLOW_BUILD)/cts
-$(CTS_DIR)/batken_tpr.odb: flow/cts.tcl flow/load.tcl $(PLACE_DEF)
+$(CTS_DIR)/batken_tpr.odb: $(CTS_DIR)/inputs.sha256 $(PLACE_DEF)
 	@mkdir -p $(@D)
 	$(PNR_RUN) -log $(CTS_DIR)/cts.log flow/cts.tcl > /dev/null
 	grep '^cts:' $(CTS_DIR)/cts.log
@@ -64,7 +89,7 @@ cts: $(CTS_DIR)/batken_tpr.odb
 # ROUTING
 ROUTE_DIR = $(FLOW_BUILD)/route
 FINAL_DIR = $(FLOW_BUILD)/final
-$(FINAL_DIR)/batken_tpr.odb: flow/route.tcl flow/load.tcl $(CTS_DIR)/batken_tpr.odb
+$(FINAL_DIR)/batken_tpr.odb: $(ROUTE_DIR)/inputs.sha256 $(CTS_DIR)/batken_tpr.odb
 	@mkdir -p $(ROUTE_DIR) $(FINAL_DIR)
 	$(PNR_RUN) -log $(ROUTE_DIR)/route.log flow/route.tcl > /dev/null
 	grep '^route:' $(ROUTE_DIR)/route.log
@@ -77,7 +102,7 @@ route: $(FINAL_DIR)/batken_tpr.odb
 # GDS
 # The layout of every cell comes from the kit's GDS, merged by KLayout
 GDS_FILE = $(FINAL_DIR)/batken_tpr.gds
-$(GDS_FILE): flow/gds.py $(FINAL_DIR)/batken_tpr.def
+$(GDS_FILE): flow/gds.py $(FINAL_DIR)/batken_tpr.odb
 	klayout -zz -r flow/gds.py -rd input_def=$(FINAL_DIR)/batken_tpr.def -rd output_gds=$@ \
 	  > $(FINAL_DIR)/gds.log 2>&1 || { tail -n 20 $(FINAL_DIR)/gds.log; exit 1; }
 	grep '^gds:' $(FINAL_DIR)/gds.log
