@@ -111,8 +111,15 @@ def read_def(path, macros, nets):
             raise Failed(f"the via {name} has an origin, offset or pattern, which this check does not read")
         width = cols * int(cut.group(1)) + (cols - 1) * int(spacing.group(1))
         height = rows * int(cut.group(2)) + (rows - 1) * int(spacing.group(2))
+        # The metal pads of the array carry current between its cuts
+        enclosure = re.search(r"\+\s+ENCLOSURE\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)", statement)
+        if not enclosure:
+            raise Failed(f"the via {name} has no enclosure, which this check needs for its pads")
+        bottom_x, bottom_y, top_x, top_y = (int(v) for v in enclosure.groups())
         vias[name] = {"bottom": layers.group(1), "top": layers.group(3), "cuts": rows * cols,
-                      "half": (width / 2, height / 2)}
+                      "half": (width / 2, height / 2),
+                      "pads": ((layers.group(1), width / 2 + bottom_x, height / 2 + bottom_y),
+                               (layers.group(3), width / 2 + top_x, height / 2 + top_y))}
 
     shapes = {net: defaultdict(list) for net in nets}
     placed_vias = {net: [] for net in nets}
@@ -147,6 +154,9 @@ def read_def(path, macros, nets):
                     if last is None:
                         raise Failed(f"the via {via} of {net} has no location")
                     placed_vias[net].append((last, vias[via]))
+                    for pad_layer, half_x, half_y in vias[via]["pads"]:
+                        shapes[net][pad_layer].append((last[0] - half_x, last[1] - half_y,
+                                                       last[0] + half_x, last[1] + half_y))
             if last is None:
                 raise Failed(f"the wiring '{element[:60]}' of {net} has no point")
 
