@@ -60,9 +60,21 @@ add_pdn_stripe -grid core -layer Metal1 -width $::env(PDN_RAIL_WIDTH) -followpin
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width \
   -spacing [expr {2 * $tm1_offset - $tm1_width}] -pitch $tm1_pitch \
   -offset $first_offset -starts_with POWER -extend_to_boundary
-add_pdn_stripe -grid core -layer TopMetal2 -width $::env(PDN_TM2_WIDTH) \
-  -pitch $::env(PDN_TM2_PITCH) -offset [expr {$::env(PDN_TM2_PITCH) / 4.0}]
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# TopMetal2 straps come in VSS/VDD pairs, the first and last pair at the
+# core's edges, so that each rail has a strap beside every tap. Otherwise the
+# band between a tap and its rail's first strap spreads its current sideways
+# through the Metal1 rails.
+set tm2_width $::env(PDN_TM2_WIDTH)
+set tm2_gap $::env(PDN_TM2_GAP)
+set tm2_edge $::env(PDN_TM2_EDGE)
+set core_height [expr {double([$core yMax] - [$core yMin]) / $dbu}]
+set tm2_pitch [expr {($core_height - 2 * $tm2_edge - 2 * $tm2_width - $tm2_gap) / ($::env(PDN_TM2_PAIRS) - 1)}]
+set tm2_pitch [expr {round($tm2_pitch * 100) / 100.0}]
+add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -spacing $tm2_gap \
+  -pitch $tm2_pitch -offset $tm2_edge -starts_with GROUND
+# The rail stacks keep their width under the wider TopMetal1 straps, so that
+# the Metal2 to Metal5 pads leave the routing tracks as before
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $::env(PDN_RAIL_STACK_CUTS)
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # MACRO GRIDS
