@@ -113,7 +113,7 @@ gds: $(GDS_FILE)
 # HAND-OFF VIEWS
 # Each corner and each mode is written in a session of its own
 VIEWS_DIR = $(FLOW_BUILD)/views
-VIEW_CORNERS = slow fast
+VIEW_CORNERS = slow typ fast
 VIEW_MODES = func scan_shift mbist
 VIEW_FILES = $(VIEWS_DIR)/batken_tpr.lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/batken_tpr_%.lib) \
   $(VIEW_MODES:%=$(VIEWS_DIR)/batken_tpr_%.sdc) $(VIEWS_DIR)/batken_tpr.v $(VIEWS_DIR)/batken_tpr.spef
