@@ -1099,6 +1099,7 @@ module tb_batken_tpr;
       logic [63:0] old_coef;
       longint accepted_at_stop;
       longint boundary;
+      int tiles_before;
 
       // Reset values
       read_expect(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, 1'b0, "CTRL reset");
@@ -1269,6 +1270,21 @@ module tb_batken_tpr;
       write_expect(ADDR_CTRL, 32'h1, 1'b0, "RUN set after reload");
       queue_random_view(2);
       wait_drained("run after reload", 20000);
+
+      // RUN set again while the slots drain
+      // The lanes are held mid-tile by the sink with every slot full, so each
+      // lane fetches its sets again at its own next tile boundary.
+      sink_mode = 2;
+      tiles_before = tiles_taken;
+      queue_random_view(2);
+      queue_random_view(2);
+      while (tiles_taken < tiles_before + 4) begin
+        core_cycles(1);
+      end
+      write_expect(ADDR_CTRL, 32'h0, 1'b0, "RUN clear with every slot full");
+      sink_mode = 0;
+      write_expect(ADDR_CTRL, 32'h1, 1'b0, "RUN set while the slots drain");
+      wait_drained("RUN set while the slots drain", 20000);
 
       // RUN cleared mid-tile finishes that tile, then intake stops
       queue_random_view(2);
