@@ -12,6 +12,7 @@ PLACE_DEF ?= $(FLOW_BUILD)/place/$(DESIGN).def
 include tools/tools.mk
 include flow/flow.mk
 include checks/checks.mk
+include flow/handoff.mk
 
 .DELETE_ON_ERROR:
 

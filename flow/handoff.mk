@@ -1,0 +1,75 @@
+# HAND-OFF
+# Gathers the views of the database that sign-off judged, with its reports
+# and a manifest. It builds nothing: a missing or stale input stops it, so
+# make final and make signoff come first.
+HANDOFF_DIR = build/handoff
+SIGNOFF_DIR = build/signoff/$(DESIGN)
+HANDOFF_REPORT = $(SIGNOFF_DIR)/report.json
+HANDOFF_DEF = $(FINAL_DIR)/batken_tpr.def
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(wildcard $(SIGNOFF_DIR)/parasitics/$(corner)_*.spef))
+# A stage whose scripts, settings or inputs differ from those that built it
+# would make the hand-off disagree with the tree
+HANDOFF_STAGES = synth floorplan pdn place cts route
+STAGE_HASHES = $(HANDOFF_STAGES:%=$(FLOW_BUILD)/%/inputs.sha256)
+
+HANDOFF_INPUTS = $(GDS_FILE) $(FINAL_DIR)/batken_tpr.v $(HANDOFF_DEF) $(FINAL_DIR)/batken_tpr.odb \
+  $(VIEWS_DIR)/batken_tpr.lef $(HANDOFF_CORNERS:%=$(VIEWS_DIR)/batken_tpr_%.lib) \
+  $(VIEW_MODES:%=$(VIEWS_DIR)/batken_tpr_%.sdc) $(PIN_ORDER) $(HANDOFF_REPORT) \
+  $(foreach net,VDD VSS,$(SIGNOFF_IR_DIR)/$(net).current.csv $(SIGNOFF_IR_DIR)/$(net).voltage.csv) \
+  $(STAGE_HASHES)
+
+# What the manifest says of each file
+HANDOFF_NOTES = 'batken_tpr.gds=layout of the routed database, without metal fill' \
+  'batken_tpr.v=routed netlist with the scan chains stitched' \
+  'batken_tpr.lef=abstract with pins, obstructions and the ten supply taps' \
+  'batken_tpr_slow.lib=timing model at the slow corner (1.08 V, 125 C)' \
+  'batken_tpr_typ.lib=timing model at the typical corner (1.2 V, 25 C)' \
+  'batken_tpr_fast.lib=timing model at the fast corner (1.32 V, -40 C)' \
+  'batken_tpr_slow.spef=parasitics of the slow corner (maximum RC) as sign-off timed it' \
+  'batken_tpr_typ.spef=parasitics of the typical corner as sign-off timed it' \
+  'batken_tpr_fast.spef=parasitics of the fast corner (minimum RC) as sign-off timed it' \
+  'batken_tpr_func.sdc=constraints of the functional mode with port delays resolved' \
+  'batken_tpr_scan_shift.sdc=constraints of scan shift with port delays resolved' \
+  'batken_tpr_mbist.sdc=constraints of the memory BIST mode with port delays resolved' \
+  'pin_order.txt=edge, span and order of every signal pin' \
+  'ir_report.txt=static drop per rail, worst points and current per tap' \
+  'em_report.txt=supply EM per layer at 1.25 times peak, current and width of each tap' \
+  'clock_trunk_report.txt=core clock trunk width and current on the routed database'
+
+.PHONY: handoff
+
+handoff:
+	python3 flow/handoff.py inputs --report $(HANDOFF_REPORT) --def $(HANDOFF_DEF) \
+	  --database $(FINAL_DIR)/batken_tpr.odb --view-script flow/views.tcl --constraints $(wildcard constraints/*.sdc) \
+	  --views $(filter $(VIEWS_DIR)/%,$(HANDOFF_INPUTS)) --files $(HANDOFF_INPUTS)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  set -- $(SIGNOFF_DIR)/parasitics/$${corner}_*.spef; \
+	  if [ $$# -ne 1 ] || [ ! -s "$$1" ]; then echo "handoff: no single $$corner SPEF from sign-off"; exit 1; fi; \
+	done
+	@$(foreach stage,$(HANDOFF_STAGES),{ sha256sum $(sort $($(stage)_INPUTS)) && echo '$($(stage)_SETTINGS)'; } \
+	  | cmp -s - $(FLOW_BUILD)/$(stage)/inputs.sha256 \
+	  || { echo "handoff: the $(stage) stage was built from other inputs or settings than the tree's"; exit 1; };)
+
+# FILES
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(GDS_FILE) $(FINAL_DIR)/batken_tpr.v $(VIEWS_DIR)/batken_tpr.lef $(PIN_ORDER) $(HANDOFF_DIR)/
+	cp $(HANDOFF_CORNERS:%=$(VIEWS_DIR)/batken_tpr_%.lib) $(VIEW_MODES:%=$(VIEWS_DIR)/batken_tpr_%.sdc) $(HANDOFF_DIR)/
+	for corner in $(HANDOFF_CORNERS); do cp $(SIGNOFF_DIR)/parasitics/$${corner}_*.spef $(HANDOFF_DIR)/batken_tpr_$$corner.spef; done
+
+# REPORTS
+	python3 flow/handoff.py ir --report $(HANDOFF_REPORT) --ir-dir $(SIGNOFF_IR_DIR) --def $(HANDOFF_DEF) \
+	  --scale $(EM_SCALE) > $(HANDOFF_DIR)/ir_report.txt || { cat $(HANDOFF_DIR)/ir_report.txt; exit 1; }
+	$(MAKE) -s --no-print-directory check-em CHECK_DEF=$(HANDOFF_DEF) > $(HANDOFF_DIR)/em_report.txt \
+	  || { cat $(HANDOFF_DIR)/em_report.txt; exit 1; }
+	python3 flow/handoff.py taps --def $(HANDOFF_DEF) --em-report $(HANDOFF_DIR)/em_report.txt \
+	  --tech-lef $(TECH_LEF) --derate $(EM_DERATE) >> $(HANDOFF_DIR)/em_report.txt || { tail -n 3 $(HANDOFF_DIR)/em_report.txt; exit 1; }
+	$(MAKE) -s --no-print-directory check-clock-trunk CHECK_DEF=$(HANDOFF_DEF) > $(HANDOFF_DIR)/clock_trunk_report.txt \
+	  || { cat $(HANDOFF_DIR)/clock_trunk_report.txt; exit 1; }
+	grep -h -E '^(PASS|FAIL)' $(HANDOFF_DIR)/em_report.txt $(HANDOFF_DIR)/clock_trunk_report.txt
+
+# MANIFEST
+	python3 flow/handoff.py manifest --folder $(HANDOFF_DIR) --output $(HANDOFF_DIR)/MANIFEST.tsv \
+	  --report $(HANDOFF_REPORT) --def $(HANDOFF_DEF) --stage-hashes $(STAGE_HASHES) --note $(HANDOFF_NOTES) \
+	  --spef-note "sign-off's own extraction of the final DEF, one per corner it timed: $(notdir $(HANDOFF_SPEF))"
