@@ -35,9 +35,10 @@ HANDOFF_NOTES = 'batken_tpr.gds=layout of the routed database, without metal fil
   'pin_order.txt=edge, span and order of every signal pin' \
   'ir_report.txt=static drop per rail, worst points and current per tap' \
   'em_report.txt=supply EM per layer at 1.25 times peak, current and width of each tap' \
-  'clock_trunk_report.txt=core clock trunk width and current on the routed database'
+  'clock_trunk_report.txt=core clock trunk width and current on the routed database' \
+  'views_check.txt=checks of the abstract, timing models and constraints in this folder'
 
-.PHONY: handoff
+.PHONY: handoff check-views views-cases
 
 handoff:
 	python3 flow/handoff.py inputs --report $(HANDOFF_REPORT) --def $(HANDOFF_DEF) \
@@ -69,7 +70,45 @@ handoff:
 	  || { cat $(HANDOFF_DIR)/clock_trunk_report.txt; exit 1; }
 	grep -h -E '^(PASS|FAIL)' $(HANDOFF_DIR)/em_report.txt $(HANDOFF_DIR)/clock_trunk_report.txt
 
+# VIEW CHECKS
+	$(MAKE) -s --no-print-directory check-views VIEWS_CHECK_DIR=$(HANDOFF_DIR) \
+	  > $(HANDOFF_DIR)/views_check.txt; status=$$?; cat $(HANDOFF_DIR)/views_check.txt; exit $$status
+
 # MANIFEST
 	python3 flow/handoff.py manifest --folder $(HANDOFF_DIR) --output $(HANDOFF_DIR)/MANIFEST.tsv \
 	  --report $(HANDOFF_REPORT) --def $(HANDOFF_DEF) --stage-hashes $(STAGE_HASHES) --note $(HANDOFF_NOTES) \
 	  --spef-note "sign-off's own extraction of the final DEF, one per corner it timed: $(notdir $(HANDOFF_SPEF))"
+
+# VIEW CHECKS
+# On the built views by default, on the hand-off folder from make handoff
+VIEWS_CHECK_DIR ?= $(VIEWS_DIR)
+check-views:
+	python3 checks/views_check.py --lef $(VIEWS_CHECK_DIR)/batken_tpr.lef --netlist $(VIEWS_CHECK_DIR)/batken_tpr.v \
+	  --liberty $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(VIEWS_CHECK_DIR)/batken_tpr_$(corner).lib) \
+	  --sdc $(foreach mode,$(VIEW_MODES),$(mode)=$(VIEWS_CHECK_DIR)/batken_tpr_$(mode).sdc) \
+	  --timing $(SIGNOFF_DIR)/timing/$(firstword $(VIEW_MODES))
+
+# BAD VIEWS
+# Each case must fail its check for the reason given; a pass is the fault.
+VIEW_CASES = tests/cases/views
+views-cases:
+	@mkdir -p $(CHECKS_BUILD)/cases
+	-python3 checks/views_check.py --checks pins --lef $(VIEW_CASES)/pins_moved.lef \
+	  --pin-order $(VIEW_CASES)/pin_order.txt > $(CHECKS_BUILD)/cases/views_pins.log
+	grep -q '^FAIL views pins: 4 faults' $(CHECKS_BUILD)/cases/views_pins.log
+	-python3 checks/views_check.py --checks obstructions --lef $(VIEW_CASES)/obstruction_gap.lef \
+	  > $(CHECKS_BUILD)/cases/views_obstructions.log
+	grep -q '^FAIL views obstructions: 2 faults' $(CHECKS_BUILD)/cases/views_obstructions.log
+	-python3 checks/views_check.py --checks supply --lef $(VIEW_CASES)/taps_wrong.lef \
+	  > $(CHECKS_BUILD)/cases/views_supply.log
+	grep -q '^FAIL views supply: 4 faults' $(CHECKS_BUILD)/cases/views_supply.log
+	-python3 checks/views_check.py --checks arcs --liberty slow=$(VIEW_CASES)/arcs_missing.lib \
+	  --sdc func=$(VIEW_CASES)/func.sdc > $(CHECKS_BUILD)/cases/views_arcs.log
+	grep -q '^FAIL views arcs: 3 faults' $(CHECKS_BUILD)/cases/views_arcs.log
+	-python3 checks/views_check.py --checks values --liberty slow=$(VIEW_CASES)/values_slow.lib \
+	  fast=$(VIEW_CASES)/values_fast.lib --sdc func=$(VIEW_CASES)/func.sdc --timing $(VIEW_CASES)/timing \
+	  > $(CHECKS_BUILD)/cases/views_values.log
+	grep -q '^FAIL views values: 3 faults' $(CHECKS_BUILD)/cases/views_values.log
+	-python3 checks/views_check.py --checks sdc --sdc func=$(VIEW_CASES)/unresolved.sdc \
+	  > $(CHECKS_BUILD)/cases/views_sdc.log
+	grep -q '^FAIL views sdc: 2 faults' $(CHECKS_BUILD)/cases/views_sdc.log

@@ -1,0 +1,5 @@
+create_clock -name core_clk -period 8.6800 [get_ports {core_clk}]
+create_clock -name hclk -period 20.0000 [get_ports {hclk}]
+create_clock -name tck -period 40.0000 [get_ports {tck}]
+set core_outside [at_mean_arrival core_clk]
+set_input_delay 5.6000 -clock [get_clocks {core_clk}] -max [get_ports {fm_tdata[0]}]
