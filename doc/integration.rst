@@ -121,6 +121,58 @@ EM report        Grid currents at 1.25 times peak power against 60% of the LEF l
 IR report        Static IR drop of each rail at peak power
 ===============  ===================================================================
 
+Hand-off
+--------
+
+``make handoff`` gathers the hand-off into ``build/handoff/`` from the routed
+database that sign-off judged. It builds nothing. It stops when an input is
+missing, when the DEF is not the one in the sign-off report, when a layout
+stage or view is older than its sources, or when a report or view check fails.
+
+=============================  ==========================================================
+File                           Content
+=============================  ==========================================================
+``batken_tpr.gds``             Layout of the routed database
+``batken_tpr.v``               Routed netlist with the scan chains stitched
+``batken_tpr.lef``             Abstract with the signal pins, obstructions over the whole
+                               outline from Metal1 to TopMetal2, and the ten supply taps
+``batken_tpr_slow.lib``        Timing model at the slow corner (1.08 V, 125 C)
+``batken_tpr_typ.lib``         Timing model at the typical corner (1.2 V, 25 C)
+``batken_tpr_fast.lib``        Timing model at the fast corner (1.32 V, -40 C)
+``batken_tpr_slow.spef``       Parasitics that sign-off extracted and timed at the slow
+                               corner (maximum RC)
+``batken_tpr_typ.spef``        Parasitics that sign-off extracted and timed at the
+                               typical corner
+``batken_tpr_fast.spef``       Parasitics that sign-off extracted and timed at the fast
+                               corner (minimum RC)
+``batken_tpr_func.sdc``        Constraints of the functional mode
+``batken_tpr_scan_shift.sdc``  Constraints of scan shift
+``batken_tpr_mbist.sdc``       Constraints of the memory BIST mode
+``pin_order.txt``              Edge, span and order of every signal pin, as the floorplan
+                               reads it
+``ir_report.txt``              Static drop of each rail, its worst points and the current
+                               of each tap, at the peak workload and at 1.25 times it
+``em_report.txt``              Supply EM of each layer at 1.25 times peak against 60% of
+                               the LEF DC limits, with the current and width of each tap
+``clock_trunk_report.txt``     Width and current of the core clock trunk
+``views_check.txt``            Checks of the abstract, timing models and constraints
+                               above
+``MANIFEST.tsv``               SHA-256 of every file, the commit, whether the tree was
+                               clean, and the sign-off verdict
+=============================  ==========================================================
+
+- The block ships without metal fill. Its GDS holds filler cells but no fill
+  shapes, so the chip's fill and density check must cover the block's area.
+- The constraints have every port delay resolved against a register clock
+  pin near the mean clock arrival, at the slow corner.
+- The timing models are written from the flow's nominal extraction, without
+  port drivers and with no OCV derate on the clock-to-output arcs. The level
+  above applies its own drivers and derates. ``views_check.txt`` gives, for each
+  corner, how far the models lie from sign-off's slack at the ports.
+- The check of the timing models fails when a model reads better than sign-off
+  at a port by more than 17% of the path inside the block and 50 ps, which
+  covers the RC corners, derates and the port driver that sign-off adds.
+
 What the block does not check
 -----------------------------
 
