@@ -513,8 +513,9 @@ The order and positions of the pins are written in the pin order file, which is
 part of the hand-off.
 
 Signals route on Metal1 to Metal5. The power grid uses Metal1 rails, Metal5
-straps running east-west (which also cross each SRAM's Metal4 supply pins),
-TopMetal1 straps running north-south and TopMetal2 straps running east-west.
+straps running east-west over the SRAMs (which cross each SRAM's Metal4 supply
+pins), TopMetal1 straps running north-south and TopMetal2 straps running
+east-west. Their sizes follow from the solved currents (see Grid sizes).
 Supply enters from the chip grid at five TopMetal2 taps per rail, fixed on the
 north and south edges.
 
@@ -606,18 +607,24 @@ area budgets.
 Cells
 ~~~~~
 
-============  ============================================================
-Cells         Unit
-============  ============================================================
-about 10,000  Each lane (three 16x16 multiplies in geometry, two row blends, one view blend, sequencer, queue, FIFO)
-about 10,000  Crossbar, writer, packer, bridge and registers, BIST, TAP
-about 30,000  Synthesized total with two lanes
-about 4,000   Added in placement (hold cells at the macro inputs, port buffers, buffer trees on scan enable, resets and BIST buses, clock tree)
-about 34,000  Placed total with two lanes
-============  ============================================================
+============  ===========  ============================================================
+Planned       Placed       Unit
+============  ===========  ============================================================
+about 10,000               Each lane (three 16x16 multiplies in geometry, two row blends, one view blend, sequencer, queue, FIFO)
+about 10,000               Crossbar, writer, packer, bridge and registers, BIST, TAP
+about 30,000  28,603       Synthesized cells that remain after placement (29,465 synthesized)
+about 4,000   5,850        Cells added by the repair of slew, load and setup
+\             1,061        Clock tree
+\             720          Hold cells
+\             245          Port buffers
+about 34,000  36,479       Placed total with two lanes
+============  ===========  ============================================================
 
-The placed total is within the specification's ceiling of 62,000 cells. One lane
-would give about 20,000 synthesized cells.
+The placed count is that of the routed database, without 101,797 fill cells,
+one antenna diode and the 11 macros; the kit has no tap cells. It is 18% above
+the 31,000 cells of the specification's plan and within its ceiling of 62,000.
+Most of the excess is repair buffering, which the estimate of 4,000 added cells
+did not foresee. One lane would give about 20,000 synthesized cells.
 
 Power, IR drop and electromigration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -625,22 +632,85 @@ Power, IR drop and electromigration
 Peak power comes from both lanes issuing every cycle without collisions while
 the stream writes at full rate. The peak workload (``+test=peak``) uses 16
 planes, so a tile is consumed as fast as it is written, and pairs planes whose
-rows differ by 2 (mod 4) at every channel. We estimate the macros at about 45 mW (eight bank
-reads, four bank writes and two table reads a cycle at 1.2 V) and the logic and
-clock at about 60 mW, about 110 mW in all. These figures are estimates until the
-routed power analysis replaces them.
+rows differ by 2 (mod 4) at every channel. Power is averaged over the peak
+window only, which the bench prints as ``FIGURE peak_start_ns`` and ``FIGURE
+peak_end_ns`` (see Peak window below).
 
-- Rail current. At 1.25 times peak each rail carries about 115 mA, or 23 mA a
-  tap if shared evenly. The east third holds both tables and both lanes and draws
-  about half of the current, so the taps at ``5W/6`` carry about 31 mA.
-- IR drop. Static drop is linear in current, so 24 mV (2% of 1.2 V) at 1.25 times
-  peak power is 19.2 mV, or 1.6%, at peak power. The specification's limit is
-  1.6% per rail at peak power.
+We estimated the macros at 44.8 mW (eight bank reads at 19.6 pJ, four bank
+writes at 23.5 pJ and two table reads at 68.9 pJ a cycle, from the kit's typical
+Liberty) and the logic and clock at about 60 mW. The routed analysis over the
+window gives:
+
+=======================  ========  =======================================
+Figure                   Measured  Estimate
+=======================  ========  =======================================
+Total                    90.3 mW   about 110 mW
+Macros                   41.3 mW   44.8 mW
+Sequential cells         31.1 mW
+Clock network            10.0 mW
+Combinational cells      7.9 mW
+=======================  ========  =======================================
+
+The grid is sized at 1.25 times this peak, 113 mW or 94 mA a rail.
+
+- IR drop. Static drop is linear in current, so 24 mV (2% of 1.2 V) at 1.25
+  times peak power is 19.2 mV, or 1.6%, at peak power. The specification's
+  limit is 1.6% per rail at peak power.
 - Electromigration. The LEF DC limits are derated to 60% for twelve years at a
-  125 C junction, which gives 1.2 mA/um on Metal4 and Metal5, 9.0 mA/um on
-  TopMetal1 and 9.6 mA/um on TopMetal2. A tap carrying 31 mA needs at least
-  3.3 um of TopMetal2. Our EM script takes the sign-off current of every grid
-  segment and via, scales it by 1.25 and compares it with the derated limit.
+  125 C junction, which gives 0.6 mA/um on Metal1, 1.2 mA/um on Metal2 to
+  Metal5, 9.0 mA/um on TopMetal1, 9.6 mA/um on TopMetal2, 0.24 mA a cut on
+  Via1 to Via4, 0.84 mA on TopVia1 and 6.0 mA on TopVia2. Our EM script takes
+  the sign-off current of every grid segment and via, scales it by 1.25 and
+  compares it with the derated limit.
+
+Peak window
+~~~~~~~~~~~
+
+The peak window is the longest run of core cycles in which both lanes are
+granted and the tile writer takes a beat. It must be at least 1,000 cycles
+long, and the peak case gives 1,271. The bench sees it at the ports:
+
+- The tile writer takes a beat one cycle after the input port passed it, while
+  the intake's skid buffer is empty.
+- A ray granted in cycle ``t`` leaves in the output beat that the sink takes in
+  cycle ``t + 11``, while the sink is ready. The probe below measured this lag.
+
+The bench checks both conditions in every cycle of the window and fails
+otherwise. The probe ``tb/peak_probe.sv`` finds the window from the crossbar's
+grants and the writer's pop, and CI fails if the two windows differ.
+
+Grid sizes
+~~~~~~~~~~
+
+The solved currents set the grid as follows. Each rail's five taps carry 13 to
+17 mA at peak, 21.5 mA at most at 1.25 times peak.
+
+- Taps. A tap of 24 by 10 um covers both TopMetal1 straps of its pair and joins
+  its own strap through 25 TopVia2 cuts. At 21.5 mA the cuts take 14% of their
+  limit, and 2.3 um of TopMetal2 would carry the current, so the taps are set
+  by drop and by the strap pair, not by EM.
+- TopMetal1. Straps of 10 um in VDD/VSS pairs, 12 um apart centre to centre
+  and one pair every 86.6 um (W/30), so that a pair lies under every tap. The
+  strap leaving a tap carries 24% of its limit. At 4 um the straps took the tap
+  current down to the first TopMetal2 strap with most of the drop.
+- TopMetal2. Straps of 10 um in VSS/VDD pairs at a pitch of 77.14 um, with a
+  pair at each core edge, so that every tap has a strap of its rail within
+  31 um. A crossing with TopMetal1 has 25 TopVia2 cuts.
+- Metal5. Straps of 2 um every 20 um over the SRAMs only, joined to their
+  Metal4 pins and to TopMetal1 through 11 TopVia1 cuts. The worst strap carries
+  27% of its limit. The standard cells need no Metal5 straps, because their
+  rails stay within half of the limit, and Metal5 tracks serve the trunk and
+  the bank channel.
+- Rail stacks. Metal1 rails rise to TopMetal1 at every crossing through stacks
+  of ten cuts a layer. The worst stack carries 7% of its limit. The stacks'
+  Metal2 to Metal5 pads span the strap's width.
+
+At peak the worst static drop is 5.36 mV (0.45%) on VDD and 5.73 mV (0.48%) on
+VSS, both at the west edge at mid-height, which lies furthest from the taps.
+The worst EM is 48% of the derated limit, on a VSS Metal1 rail where a cell's
+supply pin joins it. The figures are from the run recorded in Runs, Grid at the
+peak window.
+
 - Clock trunk. At twice the minimum width a Metal4 or Metal5 trunk is 0.40 um
   wide, with a derated limit of 0.48 mA. It drives about 2.3 mm of its own wire
   and the first branch buffers, about 0.6 pF, so its mean current is about
