@@ -143,3 +143,12 @@ picture-routed: $(FINAL_DIR)/batken_tpr.def
 	PICTURE_DEF=$< PICTURE_PNG=$(ROUTED_PNG) PICTURE_WIDTH=800 PICTURE_HIDDEN_LAYERS="Metal1 TopMetal1 TopMetal2" \
 	  PICTURE_CLOCK=1 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
 	convert $(ROUTED_PNG) -colors 32 $(ROUTED_PNG)
+
+# GRID PICTURE
+GRID_PNG ?= doc/grid.png
+.PHONY: picture-grid
+picture-grid: $(FINAL_DIR)/batken_tpr.odb
+	PICTURE_DEF=$(FINAL_DIR)/batken_tpr.def PICTURE_PNG=$(GRID_PNG) PICTURE_WIDTH=1000 \
+	  PICTURE_HIDDEN_LAYERS="Metal1 Metal2 Metal3 Metal4" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture_grid.log 2>&1
+	convert $(GRID_PNG) -colors 32 $(GRID_PNG)
