@@ -1,0 +1,248 @@
+Batken-TPR verification
+=======================
+
+Batken-TPR is verified at its ports. A reference model fixes every output word,
+a self-checking testbench drives the block through its ports alone and compares
+every beat with the model, and the sign-off command runs that testbench on the
+RTL, on the netlists and against mutants of the RTL. Our own scripts cover what
+the command does not measure.
+
+Reference model
+---------------
+
+The model (``model/tpr_model.py``) computes the geometry, both blends, the ray
+word and the ray order bit for bit as the Batken-TPR specification gives them.
+``model/workload.py`` builds the helical workload with the plane numbering
+rule, and ``model/cycle_model.py`` estimates the rate from a cycle model of the
+bank arbiter. ``model/make_cases.py`` writes the cases that the testbench
+streams into ``tests/cases/``: tiles, tables and the expected beats for two
+lanes and for one.
+
+``tests/test_model.py`` tests the model itself: the geometry at the clip edges,
+both blends, the word and bank layout, every ray of a tile once in both lane
+counts, the framing of the stream and the numbering rule. Its 60 tests passed
+on commit 1caa3b7.
+
+Testbench
+---------
+
+``tb/tb_batken_tpr.sv`` instantiates the top without parameters and touches
+only its ports. It models the frame-memory source, the backprojector sink, an
+AHB-Lite master that shares the bus with other slaves, and a TAP master. The
+expected beats come from the model's files in the case runs and otherwise from
+the bench's own copy of the arithmetic, fed by a framing reference that follows
+the tile writer's rules on every beat taken. In the case runs the bench's
+arithmetic is first compared with the model's file.
+
+In every cycle of every run the bench checks:
+
+- each beat taken at the east port against the expected one, with ``bp_tlast``
+  and ``bp_tuser``,
+- that a beat on offer stays unchanged until it is taken,
+- that ``fm_tready``, ``bp_tvalid``, ``bp_tlast`` and ``bp_tuser`` are low in a
+  core reset, and the framing flags low until the first beat after it,
+- that AHB answers OKAY with no transfer pending and ends ERROR in two cycles.
+
+A watchdog ends every run. The runs are those listed in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it checks
+   * - ``+test=helical``
+     - The helical case (48 planes, 24 tiles) against the model. It prints
+       ``FIGURE helical_rays_per_lane_cycle`` and fails below 0.6.
+   * - ``+test=peak``
+     - The peak case (16 planes, 6 tiles) with both streams at one beat a
+       cycle. It finds the peak window at the ports, checks every cycle of it,
+       fails below 1,000 cycles and prints its ends.
+   * - ``+test=backpressure``
+     - A small case with long, short and toggling stalls of ``bp_tready`` and
+       gaps in the input stream, so that every beat must leave exactly once.
+   * - ``+test=rows``
+     - Rays below row 0, at both ends of the fraction, in row 14, at the last
+       legal position and at or above row 15, with the view weight at its
+       extremes, against the model.
+   * - ``+test=framing``
+     - Early and late ``fm_tlast``, a misplaced ``fm_tuser``, a tile past
+       ``TILES``, both flags on one beat, ``RUN`` cleared while resynchronizing
+       and a short view. ``FRAME_ERR`` must be set, kept and cleared as written.
+   * - ``+test=ahb``
+     - Reset values, register writes, unmapped addresses, sizes, IDLE and BUSY
+       transfers, table read-back and staging, the range checks at ``RUN``,
+       refusals while running and draining, a reload without reset, ``RUN`` set
+       again while every slot is full, and ``RUN`` cleared in mid-tile.
+   * - ``+test=reset_core``
+     - A core reset in mid-traffic with an access pending, an access in the
+       first cycle after the release, configuration cleared and tables kept,
+       the staged word cleared, the restart at ``fm_tuser`` and a withdrawn beat.
+   * - ``+test=reset_fabric``
+     - Fabric resets that cut reads and writes at a range of points, the access
+       in the first cycle after each, the same on a slowed core clock, and
+       ``RUN`` set and cleared while the lanes fetch their sets.
+   * - ``+test=reset_test``
+     - A test reset during BIST, the TAP and functional use after it, and test
+       mode with the reset pins high, including a core reset pulse.
+   * - ``+test=mbist``
+     - IDCODE, BYPASS and shifts with pauses, a start refused while running, a
+       whole run of 16,006 cycles with table accesses, ``RUN`` and intake
+       refused, its pass status, a core reset during a run, a start held across
+       it and a run stopped by the start bit.
+
+The sign-off bench check (``--only lock,design,bench``) passed all ten runs on
+commit 1caa3b7 in 8.6 s, build included. It gave a helical rate of 0.9181 rays
+per lane per cycle and a peak window of 1,271 cycles.
+
+``tools/bench_lanes1.sh`` runs the same bench on a copy of the top with
+``LANES`` at 1, against the model's one-lane beats. CI runs it for
+``+test=helical``, ``+test=backpressure``, ``+test=rows`` and
+``+test=reset_core``.
+
+The power window of the peak run rests on two lags that the bench cannot see
+inside the block. The tile writer takes a beat one cycle after the input port
+while the skid buffer is empty, and a ray granted in cycle ``t`` leaves in the
+beat taken in cycle ``t + 11``. The probe ``tb/peak_probe.sv`` is bound into the top for the peak
+run only. It finds the window from the crossbar's grants and the writer's pop,
+and the CI step ``ci-peak-window`` (``tools/peak_probe.sh --self-test``) fails
+when the two windows differ. Its self-test runs a copy of the bench whose lag is
+one cycle short, which must fail. Both passed on commit 1caa3b7.
+
+Own checks and CI
+-----------------
+
+The scripts under ``checks/`` measure the targets that the sign-off command does
+not: utilization (``utilization.py``), supply EM at 1.25 times the sign-off
+currents against 60% of the LEF limits (``em_check.py``), the width and current
+of the core clock trunk (``clock_trunk.py``), that the table macros' inputs come
+from flops without asynchronous reset (``table_inputs.py``), the floorplan
+against its settings (``floorplan_check.py``) and the hand-off views
+(``views_check.py``). ``tools/xcheck.sh`` runs the short four-state simulation
+in which no control output may be unknown after reset, on the RTL and on a
+netlist, and ``tools/scan_shift.sh`` shifts through all eight stitched chains.
+Bad inputs in ``tests/cases/`` show the clock trunk, EM, scan shift and view
+checks failing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - CI step
+     - What it runs
+   * - ``ci-model``
+     - ``tests/test_model.py``
+   * - ``ci-bench``
+     - The sign-off checks lock, design and bench
+   * - ``ci-peak-window``
+     - The peak-window probe with its self-test
+   * - ``ci-mutants``
+     - The sign-off mutants check, after ``ci-bench``
+   * - ``ci-lanes1``
+     - Four bench runs on the one-lane copy
+   * - ``ci-place``
+     - The flow through global placement
+   * - ``ci-equivalence``
+     - The placed netlist proved equal to the RTL
+   * - ``ci-early``
+     - The sign-off early checks on the placed DEF
+   * - ``ci-floorplan``
+     - The floorplan check on the placed DEF
+   * - ``ci-checks``
+     - The own checks on the placed design and their bad cases
+
+Every step runs even after another has failed, and any failure fails CI.
+
+Mutants
+-------
+
+The sign-off draws 30 mutants over all modules and 20 more in control logic.
+Each inverts or sticks one bit of an operator, condition, constant or register,
+or drops a reset, and the ten runs are repeated against it. A mutant is caught
+when a run fails or hangs. The bar is 26 of 30 and 14 of 20. A mutant that a
+proof shows to change no output is replaced.
+
+Our last run was ``signoff run signoff/batken_tpr.toml -j 4 --only mutants`` on
+commit 1caa3b7. It caught 27 of 30 (90%) and 19 of 20 (95%), and proved one
+mutant of each draw equivalent (numbers 23 and 99). The same run on commit
+433b0b7, before the case of ``RUN`` set while every slot is full, gave the same
+verdict for every mutant.
+
+We applied each survivor by hand to a copy of the RTL and ran the ten runs with
+a trace of every handshake on both streams, every AHB response and ``tdo``. For
+all four survivors the traces matched those of the RTL cycle for cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 42 30
+
+   * - No.
+     - Change
+     - What we tried
+     - Why it stays
+   * - 12
+     - Coefficient reader: lane 1 always wins when both lanes wait
+       (``!waiting[0]`` stuck at 1).
+     - The order matters only where both lanes wait for their current set and
+       lane 1 was served last, as after ``RUN`` is set while the slots drain.
+       Elsewhere the set being fetched is not needed for another 16 rays. We
+       swept that case over 30 variants (0 to 200 cycles between the sink's
+       release and ``RUN``, 4, 5 and 16 planes). In 3 of them beats left up to
+       24 cycles earlier or later, with the same data in the same order. We
+       added the case to ``+test=ahb``, where the mutant moves 475 of its 1,024
+       beats by up to 20 cycles.
+     - The Batken-TPR interface (section Where requests meet) leaves this
+       order free, so only a check of the exact cycle of each beat would catch
+       it, and that check would reject a design that meets the interface.
+   * - 13
+     - Coefficient table: bit 3 of the registered address inverted, for every
+       write and read through the request port.
+     - AHB writes, AHB reads and the lanes' reads all pass the same register,
+       so the table only holds its words in another order. The BIST uses the
+       macro's own BIST address. After a BIST run stopped in the middle of its
+       coefficient phase, the words read over AHB differ (blocks of eight
+       swapped). Stopped in its last element, when every word holds 0, they
+       agree.
+     - The interface leaves the table contents after a BIST run undefined, so
+       the one place it shows is not checked.
+   * - 18
+     - Lane 1's clock gate held open.
+     - Every register of the lane that holds state is loaded only while the
+       gate's enable is set (a run start or pending run, a full slot, a set to
+       fetch, work in flight, reset). The two credit flags only reach their
+       idle value of 1 sooner after reset. The other extra edges load pipeline
+       data that is read with its valid bit.
+     - It costs power only. No port can differ.
+   * - 105
+     - BIST enable of port B of the banks (``bank_b_men``) stuck at 1.
+     - Port B then repeats port A's accesses in the port A phase and runs the
+       march in the table phases, and every bank ends at 0 as before. The
+       banks are written before a lane reads them. A probe on the bank pins
+       found ``BIST_EN`` changing next to an enabled access 8 times per bank in
+       ``+test=mbist`` and 4 in ``+test=reset_test``, and never in those runs
+       on the RTL.
+     - The kit's behavioural model ignores both the idle cycles around
+       ``BIST_EN`` and two ports on one address, and the bench may not reach the
+       pins.
+
+The case of ``RUN`` set while every slot is full still adds a check. A copy of
+the RTL in which a lane applies a new run at once, instead of at its next tile
+boundary, passed all ten runs before the case and fails ``+test=ahb`` with it.
+
+Known weaknesses
+----------------
+
+- No run checks the cycle in which a beat leaves, apart from the full-rate
+  bounds and the peak window of ``+test=peak``. The coefficient reader's order
+  moved beats by up to 24 cycles in our sweep, although the interface says that
+  it cannot be seen at the ports. That holds for the data and the order of the
+  beats only.
+- Two rules on the macro pins are checked by no run and by no CI step. The
+  datasheet asks for ``MEN`` and ``BIST_MEN`` low for a cycle on each side of a
+  change of ``BIST_EN``, and the banks have no collision logic, so both ports
+  must never meet on one address. The probe that found survivor 105 was not
+  committed.
+- Table contents after a stopped BIST run are not checked, as the interface
+  leaves them undefined.
+- No run checks that a clock gate closes, so a gate held open shows only in
+  the power figures.
