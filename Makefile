@@ -34,8 +34,10 @@ synth: $(SYNTH_NETLIST)
 # SIGN-OFF
 # The own checks run after the command, whatever its verdict, since the EM
 # check reads its supply currents
+# A release passes SIGNOFF_FLAGS="--release --record"
+SIGNOFF_FLAGS ?=
 signoff: final
-	signoff run $(CONFIG) -j $(NUM_CORES); status=$$?; \
+	signoff run $(CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory checks > build/checks.log 2>&1; checks=$$?; \
 	grep -E '^(PASS|FAIL)' build/checks.log; [ $$status -eq 0 ] && [ $$checks -eq 0 ]
 
