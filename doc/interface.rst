@@ -289,7 +289,7 @@ Where requests meet
    Both lanes on one bank                    One lane is granted and the other stalls, with the priority alternating. The ray order at the port is fixed, so only the timing is visible.
    Writer and lane on one slot               They do not meet. The writer fills only a free slot, lanes read only a full one, and a freed slot is written only after its last read.
    Port A and port B of one bank             Always on different slots, so not on one address.
-   Both lanes at the coefficient reader      Served in turn. The order is free and not visible at the ports.
+   Both lanes at the coefficient reader      Served in turn. The order is free. It can move beats by some cycles, but never changes their data or order.
    Table reload and prefetched sets          The sets are fetched again when ``RUN`` is set, so the reload takes effect at the next run. Channel terms are read for every ray.
    BIST start and traffic                    The start is refused unless ``RUN`` is 0 and ``IDLE`` is 1.
    BIST start and a write that sets ``RUN``  Whichever reaches the core first wins. Either the start is refused or the write ends in ERROR, not both taken.
