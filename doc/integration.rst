@@ -127,7 +127,8 @@ Hand-off
 ``make handoff`` gathers the hand-off into ``build/handoff/`` from the routed
 database that sign-off judged. It builds nothing. It stops when an input is
 missing, when the DEF is not the one in the sign-off report, when a layout
-stage or view is older than its sources, or when a report or view check fails.
+stage was built from other sources than the tree's, when a view is older than
+its sources, or when a report or view check fails.
 
 =============================  ==========================================================
 File                           Content
