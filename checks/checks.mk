@@ -18,7 +18,7 @@ CLOCK_TRUNK_VOLTS = 1.32
 CLOCK_TRUNK_SPEF ?= $(FLOW_BUILD)/final/batken_tpr.spef
 
 .PHONY: checks checks-placed checks-cases check-utilization check-em check-clock-trunk \
-  check-table-inputs check-xcheck check-xcheck-netlist check-scan-shift
+  check-table-inputs check-xcheck check-xcheck-netlist check-scan-shift check-antenna-strict
 
 checks: check-utilization check-em check-clock-trunk check-table-inputs check-xcheck check-xcheck-netlist \
   check-scan-shift
@@ -41,6 +41,20 @@ check-clock-trunk:
 	python3 checks/clock_trunk.py --def $(CHECK_DEF) --tech-lef $(TECH_LEF) --liberty $(SLOW_LIB_FILES) \
 	  $(if $(CLOCK_TRUNK_SPEF),--spef $(CLOCK_TRUNK_SPEF),--rc $(SETRC_FILE)) --port core_clk \
 	  --frequency-mhz $(CLOCK_TRUNK_MHZ) --volts $(CLOCK_TRUNK_VOLTS) --derate $(EM_DERATE)
+
+# The kit's deck with the diode credit taken off, on the routed GDS. It takes
+# about ten minutes, so it runs on its own, not within checks.
+ANTENNA_KIT_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_DIR = $(CHECKS_BUILD)/antenna
+CHECK_GDS ?= $(FLOW_BUILD)/final/batken_tpr.gds
+check-antenna-strict:
+	@mkdir -p $(ANTENNA_DIR)
+	python3 checks/antenna_strict.py --kit-deck $(ANTENNA_KIT_DECK) --write-deck $(ANTENNA_DIR)/strict.drc
+	rm -f $(ANTENNA_DIR)/antenna.lyrdb
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(CHECK_GDS) -rd topcell=$(DESIGN) \
+	  -rd report=$(ANTENNA_DIR)/antenna.lyrdb > $(ANTENNA_DIR)/antenna.log 2>&1 \
+	  || { tail -n 20 $(ANTENNA_DIR)/antenna.log; exit 1; }
+	python3 checks/antenna_strict.py --report $(ANTENNA_DIR)/antenna.lyrdb
 
 # NETLIST
 check-table-inputs:
@@ -69,3 +83,5 @@ checks-cases:
 	grep -q '^FAIL supply EM: worst 104.2% .* (VDD Metal5)' $(CHECKS_BUILD)/cases/em_overload.log
 	-tools/scan_shift.sh $(CHECK_NETLIST) tests/cases/scan_chains_short.log > $(CHECKS_BUILD)/cases/scan_short.log
 	grep -q '^FAIL scan shift: 1 of 8 chains wrong' $(CHECKS_BUILD)/cases/scan_short.log
+	-python3 checks/antenna_strict.py --report tests/cases/antenna_marker.lyrdb > $(CHECKS_BUILD)/cases/antenna_marker.log
+	grep -q '^FAIL strict antenna: 1 markers in 1 of 2 rules' $(CHECKS_BUILD)/cases/antenna_marker.log
