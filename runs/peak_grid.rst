@@ -23,16 +23,16 @@ sign-off's own build of the bench places it 504 ns later, at 76,189 to
 Power in the window, from the run ``signoff run --only power,ir`` on the layout
 of the first full pass rebuilt from ``a38ec29``:
 
-=================  =======  =====================================================
-Figure             mW       Note
-=================  =======  =====================================================
-``power_mw``       90.3     Before: 19.3, averaged over the whole run
-``macro_power_mw`` 41.3     Hand estimate 44.8 (8 x 19.6 + 4 x 23.5 + 2 x 68.9 pJ a cycle)
-Sequential         31.1
-Clock              10.0
-Combinational      7.9
-Leakage            0.01
-=================  =======  =====================================================
+===================  =======  =====================================================
+Figure               mW       Note
+===================  =======  =====================================================
+``power_mw``         90.3     Before: 19.3, averaged over the whole run
+``macro_power_mw``   41.3     Hand estimate 44.8 (8 x 19.6 + 4 x 23.5 + 2 x 68.9 pJ a cycle)
+Sequential           31.1
+Clock                10.0
+Combinational        7.9
+Leakage              0.01
+===================  =======  =====================================================
 
 The macro power lies 8% below the hand estimate, inside the fifth that we
 allowed. In the window every cycle has the eight bank reads, four bank writes and
