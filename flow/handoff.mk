@@ -3,6 +3,7 @@
 # and a manifest. It builds nothing: a missing or stale input stops it, so
 # make final and make signoff come first.
 HANDOFF_DIR = build/handoff
+HANDOFF_LOGS = build/handoff_logs
 SIGNOFF_DIR = build/signoff/$(DESIGN)
 HANDOFF_REPORT = $(SIGNOFF_DIR)/report.json
 HANDOFF_DEF = $(FINAL_DIR)/batken_tpr.def
@@ -14,7 +15,7 @@ HANDOFF_STAGES = synth floorplan pdn place cts route
 STAGE_HASHES = $(HANDOFF_STAGES:%=$(FLOW_BUILD)/%/inputs.sha256)
 
 HANDOFF_INPUTS = $(GDS_FILE) $(FINAL_DIR)/batken_tpr.v $(HANDOFF_DEF) $(FINAL_DIR)/batken_tpr.odb \
-  $(VIEWS_DIR)/batken_tpr.lef $(HANDOFF_CORNERS:%=$(VIEWS_DIR)/batken_tpr_%.lib) \
+  $(VIEWS_DIR)/batken_tpr.lef \
   $(VIEW_MODES:%=$(VIEWS_DIR)/batken_tpr_%.sdc) $(PIN_ORDER) $(HANDOFF_REPORT) \
   $(foreach net,VDD VSS,$(SIGNOFF_IR_DIR)/$(net).current.csv $(SIGNOFF_IR_DIR)/$(net).voltage.csv) \
   $(STAGE_HASHES)
@@ -23,9 +24,9 @@ HANDOFF_INPUTS = $(GDS_FILE) $(FINAL_DIR)/batken_tpr.v $(HANDOFF_DEF) $(FINAL_DI
 HANDOFF_NOTES = 'batken_tpr.gds=layout of the routed database, without metal fill' \
   'batken_tpr.v=routed netlist with the scan chains stitched' \
   'batken_tpr.lef=abstract with pins, obstructions and the ten supply taps' \
-  'batken_tpr_slow.lib=timing model at the slow corner (1.08 V, 125 C)' \
-  'batken_tpr_typ.lib=timing model at the typical corner (1.2 V, 25 C)' \
-  'batken_tpr_fast.lib=timing model at the fast corner (1.32 V, -40 C)' \
+  'batken_tpr_slow.lib=timing model at the slow corner (1.08 V, 125 C) from the slow SPEF' \
+  'batken_tpr_typ.lib=timing model at the typical corner (1.2 V, 25 C) from the typical SPEF' \
+  'batken_tpr_fast.lib=timing model at the fast corner (1.32 V, -40 C) from the fast SPEF' \
   'batken_tpr_slow.spef=parasitics of the slow corner (maximum RC) as sign-off timed it' \
   'batken_tpr_typ.spef=parasitics of the typical corner as sign-off timed it' \
   'batken_tpr_fast.spef=parasitics of the fast corner (minimum RC) as sign-off timed it' \
@@ -56,8 +57,19 @@ handoff:
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(GDS_FILE) $(FINAL_DIR)/batken_tpr.v $(VIEWS_DIR)/batken_tpr.lef $(PIN_ORDER) $(HANDOFF_DIR)/
-	cp $(HANDOFF_CORNERS:%=$(VIEWS_DIR)/batken_tpr_%.lib) $(VIEW_MODES:%=$(VIEWS_DIR)/batken_tpr_%.sdc) $(HANDOFF_DIR)/
+	cp $(VIEW_MODES:%=$(VIEWS_DIR)/batken_tpr_%.sdc) $(HANDOFF_DIR)/
 	for corner in $(HANDOFF_CORNERS); do cp $(SIGNOFF_DIR)/parasitics/$${corner}_*.spef $(HANDOFF_DIR)/batken_tpr_$$corner.spef; done
+
+# TIMING MODELS
+# From sign-off's extraction of each corner (maximum RC at slow, minimum at
+# fast), one corner a session
+	rm -rf $(HANDOFF_LOGS)
+	mkdir -p $(HANDOFF_LOGS)
+	for corner in $(HANDOFF_CORNERS); do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF_DIR) VIEW_SPEF=$(HANDOFF_DIR)/batken_tpr_$$corner.spef \
+	    $(PNR_RUN) -log $(HANDOFF_LOGS)/view_$$corner.log flow/views.tcl > /dev/null || exit 1; \
+	  test -s $(HANDOFF_DIR)/batken_tpr_$$corner.lib || { echo "handoff: no $$corner timing model"; exit 1; }; \
+	done
 
 # REPORTS
 	python3 flow/handoff.py ir --report $(HANDOFF_REPORT) --ir-dir $(SIGNOFF_IR_DIR) --def $(HANDOFF_DEF) \

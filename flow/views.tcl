@@ -1,6 +1,12 @@
 source [file dirname [info script]]/load.tcl
 set views $::env(FLOW_BUILD)/views
 set final $::env(FLOW_BUILD)/final
+set parasitics $final/batken_tpr.spef
+# The hand-off writes its timing models from sign-off's extraction of the corner
+if {[info exists ::env(VIEW_DIR)]} {
+  set views $::env(VIEW_DIR)
+  set parasitics $::env(VIEW_SPEF)
+}
 file mkdir $views
 
 # ONE CORNER OR MODE A SESSION
@@ -12,7 +18,7 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 read_db $final/batken_tpr.odb
-read_spef $final/batken_tpr.spef
+read_spef $parasitics
 set ::clock_tree_built 1
 
 if {[info exists ::env(VIEW_MODE)]} {
@@ -31,7 +37,7 @@ if {[info exists ::env(VIEW_MODE)]} {
   write_timing_model -library_name batken_tpr_$corner $views/batken_tpr_$corner.lib
 
   # ABSTRACT
-  if {$corner eq "slow"} {
+  if {$corner eq "slow" && ![info exists ::env(VIEW_DIR)]} {
     write_abstract_lef -bloat_occupied_layers $views/batken_tpr.lef
   }
 }
