@@ -1,0 +1,101 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+build=build/macro_probe
+sram=${SRAM_DIR:-$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram}
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+mkdir -p $build
+mapfile -t design < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))")
+mapfile -t runs < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))")
+top=$(python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])")
+models=(-DFUNCTIONAL
+  $sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v
+  $sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+  $sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
+  $sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+  $sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+  -v $cells/sg13g2_stdcell.v -v $cells/sg13g2_udp.v)
+
+# probe VARIANT RUN FILES...: simulates one run and prints one line with the
+# bench's verdict and the probe's counts; 0 when both are clean
+probe() {
+  local variant=$1 run=$2
+  shift 2
+  local log=$build/$variant/${run#+test=}.log
+  mkdir -p $build/$variant
+  timeout 600 poppy sim --threads 1 --build-threads 1 --cache $build/$variant/cache --seed 1 \
+    "${models[@]}" "$@" tb/tb_batken_tpr.sv tb/macro_probe.sv \
+    --top $top $run +period_ns=8.68 > $log 2>&1
+  local status=$?
+  python3 - "$log" "$status" "$run" <<'PY'
+import re, sys
+log, status, run = sys.argv[1], int(sys.argv[2]), sys.argv[3]
+text = open(log).read()
+bench = "PASS" if re.search(r"^BENCH PASS$", text, re.M) else "FAIL"
+probes = re.findall(r"^PROBE macro_pins (\S+) edges (\d+) bist_en_changes (\d+) busy_changes (\d+) "
+                    r"conflicts (\d+) unknown (\d+) bad_delay (\d+) violations (\d+)$", text, re.M)
+counts = [list(map(int, p[1:])) for p in probes]
+changes = sum(c[1] for c in counts)
+busy = sum(c[2] for c in counts)
+conflicts = sum(c[3] for c in counts)
+violations = sum(c[6] for c in counts)
+problems = []
+if status != 0:
+    problems.append(f"exit {status}")
+if bench != "PASS":
+    problems.append("no BENCH PASS")
+# Eight banks and three tables
+if len(probes) != 11:
+    problems.append(f"{len(probes)} macro probes reported, 11 expected")
+if any(c[0] == 0 for c in counts):
+    problems.append("a probe saw no clock edge")
+if run in ("+test=mbist", "+test=reset_test") and any(c[1] == 0 for c in counts):
+    problems.append("a macro saw no BIST_EN change")
+if violations:
+    problems.append(f"{violations} violations")
+print(f"{run}: bench {bench}, {len(probes)} macros, {changes} BIST_EN changes, "
+      f"{busy} next to an access, {conflicts} port conflicts, {violations} violations in all"
+      + (f" ({'; '.join(problems)}, {log})" if problems else ""))
+sys.exit(1 if problems else 0)
+PY
+}
+
+failed=0
+for run in "${runs[@]}"; do
+  if line=$(probe real $run "${design[@]}"); then
+    echo "pass $line"
+  else
+    echo "FAIL $line"
+    failed=1
+  fi
+done
+
+# SELF-TEST
+# Mutant 105 of the sign-off holds the BIST port B enable of the banks at 1.
+# Every bench run passes on it, and both BIST runs must fail on the probe.
+if [ "${1:-}" = "--self-test" ]; then
+  mutant=$build/m105
+  rm -rf $mutant/rtl
+  mkdir -p $mutant/rtl
+  cp "${design[@]}" $mutant/rtl/
+  sed -i "s/^\( *\)bank_b_men <= .*;$/\1bank_b_men <= 1'b1;/" $mutant/rtl/tpr_mbist.sv
+  mutated=("${design[@]/#rtl\//$mutant/rtl/}")
+  if [ "$(grep -c "bank_b_men <= 1'b1;" $mutant/rtl/tpr_mbist.sv)" -ne 2 ]; then
+    echo "FAIL self-test: mutant 105 could not be applied to the copy"
+    failed=1
+  else
+    for run in +test=mbist +test=reset_test; do
+      if line=$(probe m105 $run "${mutated[@]}"); then
+        echo "FAIL self-test: mutant 105 not caught by the probe in $line"
+        failed=1
+      elif grep -q " 0 violations in all" <<< "$line"; then
+        echo "FAIL self-test: mutant 105 fails $line, but not on the probe"
+        failed=1
+      else
+        echo "PASS self-test: mutant 105 fails $line"
+      fi
+    done
+  fi
+fi
+exit $failed
