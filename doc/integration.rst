@@ -1,11 +1,11 @@
 Batken-TPR integration notes
 ============================
 
-Batken-TPR is a hard block of 2,520 by 1,260 um in the first floorplan. Its
-outline is fixed at RTL freeze. It sits between the frame-memory controller on
-its west edge and the backprojector on its east edge, with the AHB-Lite fabric
-and the test signals on its south edge. The ports and registers are specified
-in the Batken-TPR interface.
+Batken-TPR is a hard block of 2,598 by 1,299 um, placed unrotated (north up)
+with its origin at the lower left corner. Its outline is fixed at RTL freeze. It
+sits between the frame-memory controller on its west edge and the backprojector
+on its east edge, with the AHB-Lite fabric and the test signals on its south
+edge. The ports and registers are specified in the Batken-TPR interface.
 
 Clocks
 ------
@@ -20,6 +20,19 @@ Clocks
 - In scan shift all three clocks run at 20 MHz from their pins.
 - The block generates and divides no clock. Clock gates inside it are
   transparent in test mode.
+
+The insertion delay from each clock pin to the registers is given below, as
+the sign-off reports the clock arrival at the registers in mode ``func``.
+
+.. table:: Insertion delay (ns)
+
+   =============  ======  =======  ======
+   Clock pin      Slow    Typical  Fast
+   =============  ======  =======  ======
+   ``core_clk``   1.519   1.010    0.713
+   ``hclk``       0.585   0.374    0.257
+   ``tck``        0.421   0.267    0.182
+   =============  ======  =======  ======
 
 Resets
 ------
@@ -73,59 +86,72 @@ Supply
 ------
 
 Supply enters at five TopMetal2 taps per rail on the north and south edges.
+Each tap is 24 by 10 um, centred at its ``x`` and reaching the edge.
 
-=======  =======================  =======================
-Rail     North edge               South edge
-=======  =======================  =======================
-``VDD``  ``x = W/6, W/2, 5W/6``   ``x = W/3, 2W/3``
-``VSS``  ``x = W/3, 2W/3``        ``x = W/6, W/2, 5W/6``
-=======  =======================  =======================
+.. table:: Taps and their current at 1.25 times peak power
+
+   =======  =====  ==========  ===========
+   Rail     Edge   ``x`` (um)  Current
+   =======  =====  ==========  ===========
+   ``VDD``  north  433         16.7 mA
+   ``VDD``  north  1,299       21.2 mA
+   ``VDD``  north  2,165       21.5 mA
+   ``VDD``  south  866         16.5 mA
+   ``VDD``  south  1,732       18.2 mA
+   ``VSS``  north  866         18.0 mA
+   ``VSS``  north  1,732       18.8 mA
+   ``VSS``  south  433         16.8 mA
+   ``VSS``  south  1,299       19.2 mA
+   ``VSS``  south  2,165       21.3 mA
+   =======  =====  ==========  ===========
 
 - The chip grid must connect every tap. The block is signed off with all five
-  taps of each rail connected.
-- Each rail carries about 115 mA at 1.25 times peak power. The taps at ``5W/6``
-  carry the most, about 31 mA, and the chip's straps and vias to each tap must
-  carry its current within 60% of the LEF DC limits.
-- The block's static IR drop is measured from its taps (24 mV at 1.25 times
-  peak, 1.6% at peak). The drop of the chip grid up to the taps adds to it and
-  is the chip's share of the supply budget.
-- The block uses Metal1 to Metal5 for signals and Metal5, TopMetal1 and
-  TopMetal2 for its grid. Chip signals must not route over the block.
+  taps of each rail connected as ideal sources.
+- At peak the block draws 90.3 mW, 75.2 mA a rail. At 1.25 times peak each
+  rail carries 94 mA. The chip's straps and vias to each tap must carry the
+  current above within 60% of the LEF DC limits.
+- The block's own static drop at 1.25 times peak is 7.2 mV on ``VSS`` and
+  6.7 mV on ``VDD``, against its limit of 24 mV. The drop of the chip grid up
+  to the taps adds to it, and the chip must keep the sum within its supply
+  budget.
+- The block uses Metal1 to Metal5 for signals, and Metal5 over the SRAMs,
+  TopMetal1 and TopMetal2 for its grid. The abstract obstructs Metal1 to
+  Metal5 over the whole outline, so chip signals must not route over the block.
+  They may cross it on TopMetal1 and TopMetal2 only where the chip's grid
+  leaves room between the block's straps.
+- The block ships without metal fill. The chip's fill and density check must
+  cover its area.
+
+The figures come from the sign-off run recorded in the release record, under
+Runs.
 
 Test
 ----
 
-- Scan has 8 chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 5 are
-  on ``core_clk``, chain 6 on ``hclk`` and chain 7 on ``tck``. The hand-off
-  netlist has the chains stitched. ``test_mode`` and ``scan_en`` must be 0 in
-  functional use.
-- Memory BIST is started and read through the TAP (IDCODE 0x1B7E_0001). The
-  tables must be reloaded after a BIST run and after scan test.
+- Scan has 8 chains, from ``scan_in[i]`` to ``scan_out[i]``. ``test_mode`` and
+  ``scan_en`` must be 0 in functional use. In scan shift every clock runs at
+  20 MHz from its pin.
 
-Hand-off views
---------------
+  =======  ============  =====
+  Chain    Clock         Flops
+  =======  ============  =====
+  0 to 5   ``core_clk``  893 each
+  6        ``hclk``      88
+  7        ``tck``       54
+  =======  ============  =====
 
-All views come from one clean rebuild of the block.
-
-===============  ===================================================================
-View             Content
-===============  ===================================================================
-GDS              Final layout with pins
-LEF              Abstract with pins, obstructions and supply taps
-Liberty          Timing views at the slow (1.08 V, 125 C) and fast (1.32 V) corners
-Netlist          Routed gate-level netlist with stitched scan chains
-SPEF             Extracted parasitics for each corner
-SDC              Constraints for each mode (``func``, ``scan_shift``, ``mbist``)
-Pin order        Order, layer and position of every pin
-EM report        Grid currents at 1.25 times peak power against 60% of the LEF limits
-IR report        Static IR drop of each rail at peak power
-===============  ===================================================================
+- Memory BIST is started and read through the TAP, whose instructions are
+  IDCODE (0x1, reads 0x1B7E_0001), MBIST_CTRL (0x8), MBIST_STATUS (0x9) and
+  BYPASS (0xF), as the Batken-TPR interface gives them. A run takes 16,006
+  core cycles, 139 us at 115.2 MHz, and tests all 11 macros with March C-.
+- The tables must be reloaded after a BIST run and after scan test.
 
 Hand-off
 --------
 
 ``make handoff`` gathers the hand-off into ``build/handoff/`` from the routed
-database that sign-off judged. It builds nothing. It stops when an input is
+database that sign-off judged. It builds only the timing models, from
+sign-off's own extraction of each corner. It stops when an input is
 missing, when the DEF is not the one in the sign-off report, when a layout
 stage was built from other sources than the tree's, when a view is older than
 its sources, or when a report or view check fails.
@@ -166,9 +192,9 @@ File                           Content
   shapes, so the chip's fill and density check must cover the block's area.
 - The constraints have every port delay resolved against a register clock
   pin near the mean clock arrival, at the slow corner.
-- The timing models are written from the flow's nominal extraction, without
-  port drivers and with no OCV derate on the clock-to-output arcs. The level
-  above applies its own drivers and derates. ``views_check.txt`` gives, for each
+- The timing models are written from the SPEF that sign-off timed at each
+  corner, without port drivers and with no OCV derate on the clock-to-output
+  arcs. The level above applies its own drivers and derates. ``views_check.txt`` gives, for each
   corner, how far the models lie from sign-off's slack at the ports.
 - The check of the timing models fails when a model reads better than sign-off
   at a port by more than 17% of the path inside the block and 50 ps, which
