@@ -47,7 +47,7 @@ lint:
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after another has failed, and any failure fails ci
-CI_STEPS = ci-model ci-bench ci-peak-window ci-mutants ci-lanes1 ci-place ci-equivalence ci-early ci-floorplan ci-checks
+CI_STEPS = ci-model ci-bench ci-peak-window ci-macro-pins ci-mutants ci-lanes1 ci-place ci-equivalence ci-early ci-floorplan ci-checks
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -55,7 +55,7 @@ ci:
 	  else failed=$$((failed + 1)); echo "ci step $$step: FAIL"; fi; \
 	done; echo "ci: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-.PHONY: ci-model ci-peak-window ci-lanes1 ci-checks ci-bench ci-mutants ci-place ci-equivalence ci-early ci-floorplan
+.PHONY: ci-model ci-peak-window ci-macro-pins ci-lanes1 ci-checks ci-bench ci-mutants ci-place ci-equivalence ci-early ci-floorplan
 ci-model:
 	python3 -m pytest -q tests/test_model.py
 
@@ -63,6 +63,11 @@ ci-model:
 # writer pops; the self-test feeds it a bench with the wrong lag
 ci-peak-window:
 	tools/peak_probe.sh --self-test
+
+# The SRAM datasheet's pin rules at the macros in every bench run; the
+# self-test feeds it the RTL with mutant 105
+ci-macro-pins:
+	tools/macro_probe.sh --self-test
 
 ci-lanes1:
 	bash tools/bench_lanes1.sh "+test=helical +test=backpressure +test=rows +test=reset_core"
