@@ -109,6 +109,19 @@ and the CI step ``ci-peak-window`` (``tools/peak_probe.sh --self-test``) fails
 when the two windows differ. Its self-test runs a copy of the bench whose lag is
 one cycle short, which must fail. Both passed on commit 1caa3b7.
 
+The rules that the Batken-TPR specification takes from the SRAM datasheet
+(section Test for the idle cycles around ``BIST_EN``, sections Tiles and banks
+and Memories and wrappers for the two ports of a bank and ``DLY``) hold at the
+macro pins, where the bench cannot look and the kit's behavioural model does not
+check them. The probe ``tb/macro_probe.sv`` is bound into every SRAM wrapper and
+checks them at each macro on every clock edge, with an ``$error`` for each
+violation and a count per macro at the end. The CI step ``ci-macro-pins``
+(``tools/macro_probe.sh --self-test``) runs it on all ten runs and requires
+``BENCH PASS`` and no violation. On commit ae36ce2 every run was clean, with 114
+changes of ``BIST_EN`` (counted per macro port) in ``+test=mbist`` and 38 in
+``+test=reset_test``, and the self-test caught survivor 105 as listed under
+Mutants.
+
 Own checks and CI
 -----------------
 
@@ -136,6 +149,8 @@ checks failing.
      - The sign-off checks lock, design and bench
    * - ``ci-peak-window``
      - The peak-window probe with its self-test
+   * - ``ci-macro-pins``
+     - The SRAM pin probe on all ten runs, with its self-test on survivor 105
    * - ``ci-mutants``
      - The sign-off mutants check, after ``ci-bench``
    * - ``ci-lanes1``
@@ -217,13 +232,14 @@ all four survivors the traces matched those of the RTL cycle for cycle.
      - BIST enable of port B of the banks (``bank_b_men``) stuck at 1.
      - Port B then repeats port A's accesses in the port A phase and runs the
        march in the table phases, and every bank ends at 0 as before. The
-       banks are written before a lane reads them. A probe on the bank pins
-       found ``BIST_EN`` changing next to an enabled access 8 times per bank in
-       ``+test=mbist`` and 4 in ``+test=reset_test``, and never in those runs
-       on the RTL.
-     - The kit's behavioural model ignores both the idle cycles around
-       ``BIST_EN`` and two ports on one address, and the bench may not reach the
-       pins.
+       banks are written before a lane reads them. With the mutant applied to
+       a copy of the RTL, the pin probe found per bank ``BIST_EN`` of port B
+       changing next to an enabled access 6 times in ``+test=mbist`` and 2 in
+       ``+test=reset_test``, and port B writing the word that port A writes
+       2,854 and 208 times. Both runs still end in ``BENCH PASS``.
+     - The sign-off mutant check still counts it as a survivor, because its
+       bench may not look inside the block and the kit's behavioural model
+       ignores both rules. The CI step ``ci-macro-pins`` catches it.
 
 The case of ``RUN`` set while every slot is full still adds a check. A copy of
 the RTL in which a lane applies a new run at once, instead of at its next tile
@@ -237,11 +253,10 @@ Known weaknesses
   moved beats by up to 24 cycles in our sweep, although the interface says that
   it cannot be seen at the ports. That holds for the data and the order of the
   beats only.
-- Two rules on the macro pins are checked by no run and by no CI step. The
-  datasheet asks for ``MEN`` and ``BIST_MEN`` low for a cycle on each side of a
-  change of ``BIST_EN``, and the banks have no collision logic, so both ports
-  must never meet on one address. The probe that found survivor 105 was not
-  committed.
+- The rules on the macro pins are checked only by the pin probe in CI, on the
+  RTL. The sign-off bench and its mutant check cannot see them, and no probe
+  runs on a netlist. Two reads of one bank word in the same cycle are not
+  flagged, since the datasheet says nothing on them.
 - Table contents after a stopped BIST run are not checked, as the interface
   leaves them undefined.
 - No run checks that a clock gate closes, so a gate held open shows only in
