@@ -64,3 +64,19 @@ counts standard cells and macros.
      - 0 (global route)
      - 0
      - 1,696,348 (52.2%)
+   * - `shift_hold <shift_hold.rst>`_, whole sign-off on ``127ac6c``, the first SIGNOFF PASS
+     - sign-off
+     - +1.303
+     - 0.000
+     - +0.068 (worst over modes and corners)
+     - 0 (global route)
+     - 0
+     - 1,696,348 (52.2%)
+   * - `peak_grid <peak_grid.rst>`_, grid for the peak window, whole sign-off on ``433b0b7``
+     - sign-off
+     - +1.373 (fast +2.294)
+     - 0.000
+     - +0.048 (fast), +0.300 (slow), every mode
+     - 0 (global route)
+     - 0
+     - 1,695,541 (52.2%)

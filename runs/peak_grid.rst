@@ -117,9 +117,33 @@ TopVia2    14.3%   14.2%   25 cuts at a tap
 TopMetal2  13.1%   13.0%   tap
 =========  ======  ======  =============================================
 
-Routing and timing held at the flow's own reports: no overflow at global
-route, 16 edges over the adjusted capacity with free tracks, and slack of
-+1.430 ns (setup) and +0.094 ns (hold).
+The drop over the die at peak, in mV, as the worst pin in each square of
+433 um (north at the top, west at the left):
+
+.. code-block:: text
+
+   VDD                                   VSS
+   4.02  4.32  4.46  4.34  4.65  4.39    4.67  4.71  4.80  4.88  5.06  5.27
+   5.36  4.91  4.88  4.97  4.98  5.27    5.73  5.04  4.94  4.97  5.13  5.11
+   4.57  4.56  4.61  4.71  5.01  5.22    4.54  4.56  4.62  4.63  4.69  4.75
+
+Routing and timing held. The flow's own reports gave no overflow at global
+route (16 edges over the adjusted capacity, all with free tracks). The whole
+sign-off run on ``433b0b7`` (``make signoff``, the last layout above) passed
+every check but the record, which still held the figures of the first full
+pass. Its slack:
+
+==============  =========  =========  =========  =========  =========  =========
+Mode            Setup      Setup      Setup      Hold       Hold       Hold
+                slow (ns)  typ (ns)   fast (ns)  slow (ns)  typ (ns)   fast (ns)
+==============  =========  =========  =========  =========  =========  =========
+``func``        +1.373     +2.049     +2.294     +0.300     +0.157     +0.048
+``scan_shift``  +6.483     +7.412     +7.897     +0.300     +0.157     +0.048
+``mbist``       +1.373     +2.049     +2.294     +0.300     +0.157     +0.048
+==============  =========  =========  =========  =========  =========  =========
+
+Before the grid change the first full pass had +1.303 ns of setup and
++0.068 ns of hold at worst.
 
 .. image:: ../doc/grid.png
 
