@@ -16,6 +16,7 @@ CLOCK_TRUNK_MHZ = 115.2
 # Highest supply of the corners, for the largest charge a cycle
 CLOCK_TRUNK_VOLTS = 1.32
 CLOCK_TRUNK_SPEF ?= $(FLOW_BUILD)/final/batken_tpr.spef
+CLOCK_TRUNK_FLAGS ?=
 
 .PHONY: checks checks-placed checks-cases check-utilization check-em check-clock-trunk \
   check-table-inputs check-xcheck check-xcheck-netlist check-scan-shift check-antenna-strict
@@ -40,7 +41,7 @@ check-em:
 check-clock-trunk:
 	python3 checks/clock_trunk.py --def $(CHECK_DEF) --tech-lef $(TECH_LEF) --liberty $(SLOW_LIB_FILES) \
 	  $(if $(CLOCK_TRUNK_SPEF),--spef $(CLOCK_TRUNK_SPEF),--rc $(SETRC_FILE)) --port core_clk \
-	  --frequency-mhz $(CLOCK_TRUNK_MHZ) --volts $(CLOCK_TRUNK_VOLTS) --derate $(EM_DERATE)
+	  --frequency-mhz $(CLOCK_TRUNK_MHZ) --volts $(CLOCK_TRUNK_VOLTS) --derate $(EM_DERATE) $(CLOCK_TRUNK_FLAGS)
 
 # The kit's deck with the diode credit taken off, on the routed GDS. It takes
 # about ten minutes, so it runs on its own, not within checks.

@@ -233,6 +233,7 @@ def main():
     parser.add_argument("--rc", help="layer capacitance per um (set_layer_rc), used without --spef")
     parser.add_argument("--spef")
     parser.add_argument("--port", default="core_clk")
+    parser.add_argument("--pieces", action="store_true", help="list every routed piece of the trunk")
     parser.add_argument("--frequency-mhz", type=float, required=True)
     parser.add_argument("--volts", type=float, required=True)
     parser.add_argument("--derate", type=float, default=0.6, help="share of the LEF DC limit allowed")
@@ -253,7 +254,7 @@ def main():
         capacitance = read_spef(args.spef, chain) if args.spef else {}
         per_layer = {} if args.spef else read_layer_capacitance(args.rc)[0]
 
-        narrow, access, worst, report = [], [], (0.0, ""), []
+        narrow, access, worst, report, pieces = [], [], (0.0, ""), [], []
         for net in chain:
             segments, vias = nets[net]["wiring"]
             if not segments:
@@ -295,6 +296,8 @@ def main():
                     raise Failed(f"{layer} has no DC limit in the technology LEF")
                 ratio = current / (args.derate * layers[layer]["limit_ma"] * 1e-3 * width)
                 worst = max(worst, (ratio, f"{net} {layer} {width:g} um"))
+                pieces.append(f"{net} {layer} {width:g} um wide, {length:.2f} um from ({start[0]:.2f}, "
+                              f"{start[1]:.2f}), {current * 1e3:.3f} mA, {100 * ratio:.1f}% of the derated limit")
             for via in vias:
                 entry = def_vias.get(via) or lef_vias.get(via)
                 if entry is None:
@@ -313,6 +316,9 @@ def main():
     for line in report:
         print(line)
     print(f"  first branch: {len(branches)} loads of {chain[-1]}")
+    if args.pieces:
+        for line in pieces:
+            print(f"  piece: {line}")
     for line in access:
         print(f"  pin access: {line}")
     for line in narrow[:20]:

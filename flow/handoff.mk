@@ -78,7 +78,8 @@ handoff:
 	  || { cat $(HANDOFF_DIR)/em_report.txt; exit 1; }
 	python3 flow/handoff.py taps --def $(HANDOFF_DEF) --em-report $(HANDOFF_DIR)/em_report.txt \
 	  --tech-lef $(TECH_LEF) --derate $(EM_DERATE) >> $(HANDOFF_DIR)/em_report.txt || { tail -n 3 $(HANDOFF_DIR)/em_report.txt; exit 1; }
-	$(MAKE) -s --no-print-directory check-clock-trunk CHECK_DEF=$(HANDOFF_DEF) > $(HANDOFF_DIR)/clock_trunk_report.txt \
+	$(MAKE) -s --no-print-directory check-clock-trunk CHECK_DEF=$(HANDOFF_DEF) CLOCK_TRUNK_FLAGS=--pieces \
+	  > $(HANDOFF_DIR)/clock_trunk_report.txt \
 	  || { cat $(HANDOFF_DIR)/clock_trunk_report.txt; exit 1; }
 	grep -h -E '^(PASS|FAIL)' $(HANDOFF_DIR)/em_report.txt $(HANDOFF_DIR)/clock_trunk_report.txt
 
