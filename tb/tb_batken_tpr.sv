@@ -1687,6 +1687,10 @@ module tb_batken_tpr;
       end else if (status !== 14'b1) begin
         fail($sformatf("BIST done with MBIST_STATUS %014b, fail bits %011b", status, status[13:3]));
       end
+      for (int m = 0; m < 11; m++) begin
+        $display("BIST %s: %s", (m < 8) ? $sformatf("bank %0d", m) : (m == 8) ? "even channel table"
+                 : (m == 9) ? "odd channel table" : "coefficient table", status[3 + m] ? "fail" : "pass");
+      end
       tap_start(1'b0);
       wait_bist_active(1'b0, "BIST end");
       tap_status(status);
