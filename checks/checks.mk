@@ -44,7 +44,8 @@ check-clock-trunk:
 	  --frequency-mhz $(CLOCK_TRUNK_MHZ) --volts $(CLOCK_TRUNK_VOLTS) --derate $(EM_DERATE) $(CLOCK_TRUNK_FLAGS)
 
 # The kit's deck with the diode credit taken off, on the routed GDS. It takes
-# about ten minutes, so it runs on its own, not within checks.
+# about ten minutes, so it runs on its own, not within checks. The deck reads
+# its paths from the folder of the GDS, so they are given in full.
 ANTENNA_KIT_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 ANTENNA_DIR = $(CHECKS_BUILD)/antenna
 CHECK_GDS ?= $(FLOW_BUILD)/final/batken_tpr.gds
@@ -52,8 +53,8 @@ check-antenna-strict:
 	@mkdir -p $(ANTENNA_DIR)
 	python3 checks/antenna_strict.py --kit-deck $(ANTENNA_KIT_DECK) --write-deck $(ANTENNA_DIR)/strict.drc
 	rm -f $(ANTENNA_DIR)/antenna.lyrdb
-	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(CHECK_GDS) -rd topcell=$(DESIGN) \
-	  -rd report=$(ANTENNA_DIR)/antenna.lyrdb > $(ANTENNA_DIR)/antenna.log 2>&1 \
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(CHECK_GDS)) -rd topcell=$(DESIGN) \
+	  -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb > $(ANTENNA_DIR)/antenna.log 2>&1 \
 	  || { tail -n 20 $(ANTENNA_DIR)/antenna.log; exit 1; }
 	python3 checks/antenna_strict.py --report $(ANTENNA_DIR)/antenna.lyrdb
 
