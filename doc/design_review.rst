@@ -137,8 +137,9 @@ In the last column, "exists" marks a model or data set in the repository, and
        carry about 31 mA at 1.25 times peak, not 23 mA.
      - Each tap and its straps and vias are sized from the solved current of
        its own tap.
-     - Own EM check on the sign-off currents scaled by 1.25 against 60% of
-       the LEF limits, and the clock trunk width check (passes).
+     - Own EM check on the sign-off currents over the peak window, scaled by
+       1.25, against 60% of the LEF limits, and the clock trunk width check
+       (passes). The taps at 5W/6 carry the most, 21.5 mA at 1.25 times peak.
    * - S1
      - serious
      - Resuming at the next ``fm_tlast`` after a reset or framing error takes
