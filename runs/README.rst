@@ -80,3 +80,11 @@ counts standard cells and macros.
      - 0 (global route)
      - 0
      - 1,695,541 (52.2%)
+   * - `release_1_0 <release_1_0.rst>`_, release run of ``d58e06d`` in a fresh clone
+     - sign-off (``--release``), hand-off
+     - +1.373 (fast +2.294)
+     - 0.000
+     - +0.048 (fast), +0.300 (slow), every mode
+     - 0 (global route)
+     - 0
+     - 1,695,541 (52.2%)

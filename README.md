@@ -6,35 +6,40 @@ Batken-TPR is the helical tilted-plane rebinner of the baggage-inspection CT rec
 
 ## Targets and results
 
-Figures come from the whole sign-off run `signoff run signoff/batken_tpr.toml --record` on commit `127ac6c` (verdict **SIGNOFF PASS**, 29 checks passed, figures in `runs/signoff.csv`) and from the own checks on the same database.
+Release 1.0 is commit `d58e06d`. Figures come from its release run in a fresh clone: `make signoff SIGNOFF_FLAGS=--release` (verdict **SIGNOFF PASS**, 30 checks passed, nothing open), the own checks, `make handoff` and `make check-antenna-strict` on the same database (`runs/release_1_0.rst`). The record in `runs/signoff.csv` comes from a whole run with `--record` on `e82118b`, which built the same layout, and the release run passed its comparison with it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput, helical workload | at least 0.6 rays per lane per cycle | 0.918 | bench `+test=helical` |
-| Setup, every mode, slow and fast corner | slack >= 0 | +1.303 ns | sign-off slack |
-| Hold, every mode, slow and fast corner | slack >= 0 | +0.068 ns | sign-off slack |
-| Static IR drop at peak power | 1.6% (24 mV at 1.25 times peak) | VDD 0.33%, VSS 0.36% | sign-off ir, `+test=peak` |
-| Supply EM at 1.25 times peak | within 60% of the LEF DC limits | worst 33.6% of the derated limit (VSS Metal1) | `make check-em` |
-| Core clock trunk | twice minimum width, current within the derated limit | passes, worst 18.7% | `make check-clock-trunk` |
+| Setup, every mode, slow, typical and fast corner | slack >= 0 | +1.373 ns (`func` and `mbist` slow), +6.483 ns (`scan_shift`) | sign-off slack |
+| Hold, every mode and corner | slack >= 0 | +0.048 ns (fast), +0.300 ns (slow) | sign-off slack |
+| Power in the peak window | estimate about 110 mW, macros 44.8 mW | 90.3 mW, macros 41.3 mW, over 1,271 cycles | sign-off power, `+test=peak` |
+| Static IR drop at peak power | 1.6% a rail (24 mV at 1.25 times peak) | VDD 0.45% (5.36 mV), VSS 0.48% (5.73 mV) | sign-off ir |
+| Supply EM at 1.25 times peak | within 60% of the LEF DC limits | worst 48.4% of the derated limit (VSS Metal1) | `make check-em` |
+| Tap current at 1.25 times peak | five fixed taps a rail | 16.5 to 21.5 mA a tap, 24 um of TopMetal2 each | `make check-em` |
+| Core clock trunk | twice minimum width, current within the derated limit | passes, worst 19.2% (0.046 mA) | `make check-clock-trunk` |
 | Utilization | 52% | 52.2% | `make check-utilization` |
-| Cells | about 31,000 placed (ceiling 62,000) | 29,465 synthesized | sign-off size |
-| Power at peak | estimate 110 mW in the plan | 19.3 mW | sign-off power |
-| Memory BIST on the final netlist | passes | passes (`+test=mbist` in gatesim) | sign-off gatesim |
-| DRC, LVS, antennas, routing | clean | clean, 0 markers (main and extra rules) | sign-off |
+| Outline (goal) | 2,598 by 1,299 um | 3,374,802 um2 | sign-off goals |
+| Cells | about 31,000 placed (ceiling 62,000) | 36,479 placed (29,465 synthesized) | routed database |
+| Memory BIST on the final netlist | passes | passes, 11 macros, 16,014 cycles (gatesim) | sign-off gatesim |
+| DRC, LVS, antennas, routing | clean | 0 markers | sign-off |
+| Strict antenna deck | clean | 0 markers | `make check-antenna-strict` |
 | Coverage | 90% lines and branches | 98.7% / 98.5% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | sign-off mutants |
 
-The design is one flat level, so the sign-off timing is already flat across it. The power figure is far below the plan's estimate because the plan counted macro power from a rough per-access figure; the IR and EM results rest on the simulated peak workload scaled by 1.25.
+The design is one flat level, so the sign-off timing is already flat across it. Power is averaged over the peak window that the bench marks (both lanes granted and the tile writer taking a beat in every cycle), and the grid is sized from the currents solved at that power (`runs/peak_grid.rst`). The placed count lies 18% above the plan, mostly from repair buffering; the specification's section Cells gives the breakdown.
 
 ## Status
 
-- Closed: specification and interface (`doc/`), review table (`doc/design_review.rst`), reference model and cases (`model/`, `tests/cases/`), RTL (`rtl/`), testbench (`tb/`), constraints by mode (`constraints/`), the flow to GDS and hand-off views (`flow/`, `make final`), own checks (`checks/`, `tools/xcheck.sh`, `tools/scan_shift.sh`), run records (`runs/`).
-- RTL freeze is declared at commit `127ac6c`, with the outline fixed at 2,598 by 1,299 um from the placed area of the first full pass (`runs/first_full_pass.rst`). From here an RTL change needs a reason from a report, a review or a failing test.
-- A clean rebuild in a fresh clone (`make final NUM_CORES=4`) gave the same DEF and netlist byte for byte and a GDS equal but for its time stamps.
-- Open: four mutant survivors that no port shows (coefficient reader priority, a coefficient address bit inverted on every access, lane 1's clock gate held open, BIST port-B enable stuck at 1). Metal fill and density were not checked. The SRAMs are black boxes in DRC and LVS. The stricter SRAM antenna deck of the closing notes was not run.
+- Signed off: release 1.0, commit `d58e06d`, SIGNOFF PASS at the release bars with the lock compared. The hand-off (GDS, netlist, LEF, Liberty at three corners, SPEF at three corners, SDC for each mode, pin order, IR, EM and trunk reports, manifest) comes from that one clean rebuild, and its view checks pass.
+- Closed: specification and interface (`doc/`), review table, reference model and cases (`model/`, `tests/cases/`), RTL (`rtl/`), testbench with the peak window (`tb/`), constraints by mode (`constraints/`), the flow to GDS (`flow/`), the grid sized at the peak window (`runs/peak_grid.rst`), own checks (`checks/`), the hand-off (`make handoff`), run records (`runs/`) and CI (`.ci/run`, 11 steps, all passing on `1b00731`).
+- RTL freeze holds since commit `127ac6c`, with the outline fixed at 2,598 by 1,299 um.
+- Open: three mutants of the sign-off draw (12, 13 and 18) survive, and no port shows them; a fourth (105) survives the sign-off's check but fails the SRAM pin probe in CI (`doc/verification.rst`). The block ships without metal fill, and density was not checked. The SRAMs are black boxes in DRC and LVS. Dynamic drop was not analyzed. The timing models carry no OCV derate on their clock-to-output arcs.
 
 ## Use
 
-- `make final` builds synthesis, floorplan, grid, placement with scan, clock trees, routing, GDS and the hand-off views (LEF, Liberty per corner, SDC per mode, netlist, SPEF) under `build/flow/`.
-- `make signoff` runs the sign-off command and the own checks. `bash .ci/run` (which calls `make ci`) is the test command of CI.
-- Required tools: the sign-off command `signoff`, and the four tools listed with their versions and steps in `tools/README.rst`, plus OpenROAD, KLayout and Verilator.
+- `make final` builds synthesis, floorplan, grid, placement with scan, clock trees, routing, GDS, the abstract and the constraints of each mode under `build/flow/`. Each stage is redone only when the content of its inputs changes.
+- `make signoff` runs the sign-off command and then the own checks. A release runs `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`, which gathers the hand-off views and reports into `build/handoff/` with a manifest (`doc/integration.rst`, section Hand-off), then `make check-antenna-strict`.
+- `bash .ci/run` (which calls `make ci`) is the test command of CI.
+- Required tools: the sign-off command `signoff`, the four tools listed with their versions and steps in `tools/README.rst`, and OpenROAD, KLayout and Verilator.
+- Documents: the specification (`doc/spec.rst`), the interface (`doc/interface.rst`), the integration notes (`doc/integration.rst`), the verification note (`doc/verification.rst`), the review table (`doc/design_review.rst`) and the run records (`runs/`).
