@@ -2,7 +2,7 @@ Release 1.0
 ===========
 
 Release 1.0 is commit ``d58e06d``. It was built from a fresh clone with an
-empty build folder, in one sequence on 15 cores:
+empty build folder, in one sequence on a machine of 15 cores:
 
 .. code-block:: text
 
