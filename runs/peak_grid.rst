@@ -108,7 +108,8 @@ layer, at 1.25 times peak:
 Layer      VDD     VSS     Worst element
 =========  ======  ======  =============================================
 Metal1     37.4%   48.4%   VSS rail where a cell's pin joins it
-Via1-Via4  4.6%    6.8%    rail stack beside the south VSS tap at 1,299 um
+Via1-Via3  4.6%    6.8%    rail stack beside the south VSS tap at 1,299 um
+Via4       6.1%    6.8%    SRAM pin to its Metal5 strap (VDD), rail stack (VSS)
 Metal4     19.2%   15.3%   SRAM supply pin
 Metal5     26.9%   26.4%   SRAM strap
 TopVia1    15.9%   13.6%   11 cuts to an SRAM strap
