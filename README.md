@@ -21,7 +21,7 @@ Release 1.0 is commit `d58e06d`. Figures come from its release run in a fresh cl
 | Utilization | 52% | 52.2% | `make check-utilization` |
 | Outline (goal) | 2,598 by 1,299 um | 3,374,802 um2 | sign-off goals |
 | Cells | about 31,000 placed (ceiling 62,000) | 36,479 placed (29,465 synthesized) | routed database |
-| Memory BIST on the final netlist | passes | passes, 11 macros, 16,014 cycles (gatesim) | sign-off gatesim |
+| Memory BIST on the final netlist | passes | passes, all 11 macros, 16,007 to 16,014 cycles seen in four runs | sign-off gatesim |
 | DRC, LVS, antennas, routing | clean | 0 markers | sign-off |
 | Strict antenna deck | clean | 0 markers | `make check-antenna-strict` |
 | Coverage | 90% lines and branches | 98.7% / 98.5% | sign-off coverage |
@@ -32,7 +32,7 @@ The design is one flat level, so the sign-off timing is already flat across it. 
 ## Status
 
 - Signed off: release 1.0, commit `d58e06d`, SIGNOFF PASS at the release bars with the lock compared. The hand-off (GDS, netlist, LEF, Liberty at three corners, SPEF at three corners, SDC for each mode, pin order, IR, EM and trunk reports, manifest) comes from that one clean rebuild, and its view checks pass.
-- Closed: specification and interface (`doc/`), review table, reference model and cases (`model/`, `tests/cases/`), RTL (`rtl/`), testbench with the peak window (`tb/`), constraints by mode (`constraints/`), the flow to GDS (`flow/`), the grid sized at the peak window (`runs/peak_grid.rst`), own checks (`checks/`), the hand-off (`make handoff`), run records (`runs/`) and CI (`.ci/run`, 11 steps, all passing on `1b00731`).
+- Closed: specification and interface (`doc/`), review table, reference model and cases (`model/`, `tests/cases/`), RTL (`rtl/`), testbench with the peak window (`tb/`), constraints by mode (`constraints/`), the flow to GDS (`flow/`), the grid sized at the peak window (`runs/peak_grid.rst`), own checks (`checks/`), the hand-off (`make handoff`), run records (`runs/`) and CI (`.ci/run`, 11 steps, all passing on `ac76afa`).
 - RTL freeze holds since commit `127ac6c`, with the outline fixed at 2,598 by 1,299 um.
 - Open: three mutants of the sign-off draw (12, 13 and 18) survive, and no port shows them; a fourth (105) survives the sign-off's check but fails the SRAM pin probe in CI (`doc/verification.rst`). The block ships without metal fill, and density was not checked. The SRAMs are black boxes in DRC and LVS. Dynamic drop was not analyzed. The timing models carry no OCV derate on their clock-to-output arcs.
 
