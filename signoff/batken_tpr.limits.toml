@@ -136,3 +136,10 @@ min = 0.6
 figure = "die_area_um2"
 min = 3374802
 max = 3374802
+
+# peak power in the window above: release 1.0 drew 90.3 mW, of which the
+# registers' clock pins took most of the 49 mW outside the macros; with
+# clock gating throughout, the peak is held to 82 mW
+[[goal]]
+figure = "power_mw"
+max = 82.0
