@@ -51,11 +51,3 @@ set_input_delay {*}$tap_outside -max 25.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$tap_outside -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$tap_outside -max 25.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$tap_outside -min 0.0 [get_ports {scan_out[7]}]
-
-# ASYNCHRONOUS RESETS
-# The core and test resets are asserted asynchronously and released through
-# two-flop synchronizers, so their paths are not timed to a clock. A bound
-# of one core period keeps assertion within a cycle across the die.
-set async_resets [get_ports {core_rst_n trst_n}]
-set_max_delay 8.68 -ignore_clock_latency -from $async_resets
-set_false_path -hold -from $async_resets
