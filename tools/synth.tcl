@@ -26,7 +26,7 @@ set_clock_gating -cells sg13g2_slgcp_1
 
 # DESIGN
 read_rtl -top batken_tpr {*}$rtl_files
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff constraints/synthesis.sdc
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 
 synthesize -stages $out_dir/stages
