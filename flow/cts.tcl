@@ -147,13 +147,15 @@ set macro_root [clock_buffer core_clk $inputs sg13g2_buf_16 core_clk_macro_root 
 set trunk_loads [list [$macro_root findITerm A]]
 
 # CLOCK GATES
-# Each gate of the core clock hangs on the trunk itself, on the trunk line
-# beside the flops that it clocks, so that every gated tree starts with the
-# branches. The lane gates clock about 2,000 flops each.
+# Each gate of the RTL's wrapper on the core clock hangs on the trunk
+# itself, on the trunk line beside the flops that it clocks, so that every
+# gated tree starts with the branches. The lane gates clock about 2,000
+# flops each. Gates that synthesis inferred clock a few flops each and are
+# clock pins of the branches, as flops are.
 set trunk_gates {}
 foreach iterm [$core_clock getITerms] {
   set inst [$iterm getInst]
-  if {[[$inst getMaster] getName] ne $::env(SCAN_CLOCK_GATE)} {
+  if {[[$inst getMaster] getName] ne $::env(SCAN_CLOCK_GATE) || ![string match $::env(CTS_TRUNK_GATES) [$inst getName]]} {
     continue
   }
   set gated [[[$inst findITerm GCLK] getNet] getITerms]
@@ -223,16 +225,22 @@ proc gated_nets {net_name} {
   foreach iterm [[$::block findNet $net_name] getITerms] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] eq $::env(SCAN_CLOCK_GATE) && [[$iterm getMTerm] getName] eq "CLK"} {
-      lappend nets [[[$inst findITerm GCLK] getNet] getName]
+      set gated [[[$inst findITerm GCLK] getNet] getName]
+      lappend nets $gated {*}[gated_nets $gated]
     }
   }
   return $nets
 }
 
-set tree_nets [lmap gate $trunk_gates {[[$gate findITerm GCLK] getNet] getName}]
+set tree_nets {}
+foreach gate $trunk_gates {
+  set gated [[[$gate findITerm GCLK] getNet] getName]
+  lappend tree_nets $gated {*}[gated_nets $gated]
+}
 foreach net [concat $branch_nets [[[$block findBTerm hclk] getNet] getName] [[[$block findBTerm tck] getNet] getName]] {
   lappend tree_nets $net {*}[gated_nets $net]
 }
+puts "cts: [llength $tree_nets] nets for the tree builder"
 # No buffer distance: the lanes' flops spread over most of the die, and
 # repeaters at 200 um made their trees twice as late.
 clock_tree_synthesis -clk_nets $tree_nets \

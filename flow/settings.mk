@@ -86,6 +86,8 @@ export PLACE_DENSITY = 0.60
 # The kit's fanout limit of 8 holds on clock nets too
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW = 0.15
+# Gates of the RTL's wrapper hang on the core clock trunk
+export CTS_TRUNK_GATES = *clock_gate.u_cell
 # Trees below the trunk are balanced to within a step by delay cells at
 # their tops, largest first; the macro branch ends the lead ahead of them.
 export CTS_BALANCE_STEP = 0.04
