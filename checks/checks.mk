@@ -19,15 +19,15 @@ CLOCK_TRUNK_SPEF ?= $(FLOW_BUILD)/final/batken_tpr.spef
 CLOCK_TRUNK_FLAGS ?=
 
 .PHONY: checks checks-placed checks-cases check-utilization check-em check-clock-trunk \
-  check-table-inputs check-xcheck check-xcheck-netlist check-scan-shift check-antenna-strict
+  check-table-inputs check-clock-gates check-xcheck check-xcheck-netlist check-scan-shift check-antenna-strict
 
-checks: check-utilization check-em check-clock-trunk check-table-inputs check-xcheck check-xcheck-netlist \
-  check-scan-shift
+checks: check-utilization check-em check-clock-trunk check-table-inputs check-clock-gates check-xcheck \
+  check-xcheck-netlist check-scan-shift
 
 # Before routing, on the placed and stitched database
 checks-placed:
-	$(MAKE) --no-print-directory check-utilization check-table-inputs check-xcheck check-xcheck-netlist \
-	  check-scan-shift CHECK_DEF=$(PLACE_DEF) CHECK_NETLIST=$(PLACE_NETLIST)
+	$(MAKE) --no-print-directory check-utilization check-table-inputs check-clock-gates check-xcheck \
+	  check-xcheck-netlist check-scan-shift CHECK_DEF=$(PLACE_DEF) CHECK_NETLIST=$(PLACE_NETLIST)
 
 # LAYOUT
 check-utilization:
@@ -62,6 +62,11 @@ check-antenna-strict:
 check-table-inputs:
 	python3 checks/table_inputs.py --netlist $(CHECK_NETLIST) --liberty $(STDCELL_LIB) --lef $(ADDITIONAL_LEFS)
 
+# Every gate is clocked from a clock port and clocks flops, and after the
+# scan step every gate takes the test enable of the RTL's gates
+check-clock-gates:
+	python3 checks/clock_gates.py --netlist $(CHECK_NETLIST) --liberty $(STDCELL_LIB) --test-enable
+
 # SIMULATION
 check-xcheck:
 	tools/xcheck.sh
@@ -87,3 +92,6 @@ checks-cases:
 	grep -q '^FAIL scan shift: 1 of 8 chains wrong' $(CHECKS_BUILD)/cases/scan_short.log
 	-python3 checks/antenna_strict.py --report tests/cases/antenna_marker.lyrdb > $(CHECKS_BUILD)/cases/antenna_marker.log
 	grep -q '^FAIL strict antenna: 1 markers in 1 of 2 rules' $(CHECKS_BUILD)/cases/antenna_marker.log
+	-python3 checks/clock_gates.py --netlist tests/cases/clock_gates_tied.v --liberty $(STDCELL_LIB) \
+	  --test-enable > $(CHECKS_BUILD)/cases/clock_gates_tied.log
+	grep -q '^FAIL clock gates: 2 faults' $(CHECKS_BUILD)/cases/clock_gates_tied.log
