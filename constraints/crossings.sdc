@@ -27,14 +27,6 @@ set bridge_response [get_cells {u_bridge_core.bridge_rdata* u_bridge_core.bridge
 set_max_delay 8.68 -ignore_clock_latency -from $bridge_response -to [get_clocks hclk]
 set_false_path -hold -from $bridge_response -to [get_clocks hclk]
 
-# The released core reset reaches the fabric side as a synchronized flag.
-# The core reset is its only input, so the bound is set on the flag alone.
-# An exception that starts at the release register would make synthesis
-# treat every core clear as untimed and keep the enable multiplexers.
-set core_reset_flag [get_cells u_ahb_slave.u_core_reset_sync.meta*]
-set_max_delay 8.68 -ignore_clock_latency -to $core_reset_flag
-set_false_path -hold -to $core_reset_flag
-
 # TEST CLOCK TO CORE
 # The BIST start is a level from a TAP data register, synchronized in the core
 set bist_start [get_cells u_tap.mbist_start*]

@@ -5,3 +5,11 @@
 set async_resets [get_ports {core_rst_n trst_n}]
 set_max_delay 8.68 -ignore_clock_latency -from $async_resets
 set_false_path -hold -from $async_resets
+
+# CORE RESET FLAG
+# The released core reset reaches the fabric side as a synchronized flag.
+# In test mode the flag follows the reset pin, which shift times as an input.
+set core_reset_release [get_cells u_core_reset_sync.release_q*]
+set core_reset_flag [get_cells u_ahb_slave.u_core_reset_sync.meta*]
+set_max_delay 8.68 -ignore_clock_latency -from $core_reset_release -to $core_reset_flag
+set_false_path -hold -from $core_reset_release -to $core_reset_flag

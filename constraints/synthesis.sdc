@@ -21,3 +21,8 @@ set_input_delay 0.0 -clock tck [get_ports trst_n]
 # test clock's registers. Every other path between the two clocks is a
 # crossing with a bound of its own in crossings.sdc.
 set_false_path -from [get_clocks core_clk] -to [get_clocks tck]
+
+# The core reset is the only source of the fabric side's reset flag, so its
+# bound is set on the flag's data pin. An exception that starts at the
+# release register would again leave every core clear untimed.
+set_max_delay 8.68 -ignore_clock_latency -to [get_pins u_ahb_slave.u_core_reset_sync.meta*/D]
