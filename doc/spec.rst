@@ -365,8 +365,26 @@ Clock         Functional                                        Scan shift  Setu
 
 Clock gates are instances of ``tpr_clock_gate``, one per lane (enabled while the
 lane has work or a set to fetch), one for the BIST controller and one for the
-table staging registers. Synthesis infers more from register enables. The test
-enable of every gate is ``test_mode | scan_en``.
+table staging registers. Synthesis infers the other gates from register
+enables, one gate for three to five flops that share an enable, also behind
+the lane gates. The test enable of every gate is ``test_mode | scan_en``; the
+flow's scan step connects the inferred gates to it.
+
+A register is written with an enable wherever it holds its value for a cycle,
+so that its clock can be gated. This includes the macros' request and read
+data registers, which load only with a request and in the cycle after a read.
+Synthesis keeps the enable multiplexer in these groups:
+
+- Single flags and sets of one or two bits, where a gate costs more than it
+  saves.
+- The bridge payload and response registers on both sides, whose data paths
+  are crossings with a bound of their own. They load only on a register access.
+- The intake skid buffer and the writer's slot registers, whose enables come
+  late in the cycle from the stream handshake.
+- The TAP registers, whose test clock is idle in functional operation.
+
+The flops behind a gate and the gates themselves are counted in the
+Verification and Runs documents from the netlists of each release.
 
 The three domains meet at these crossings:
 
@@ -720,3 +738,14 @@ peak window.
   drops to a pin, the router narrows the wire to the pin's width for at most
   1.5 um. The check lists those pieces as pin access and does not count them
   as trunk.
+
+Change list
+-----------
+
+Release 1.1
+  Clock gating throughout, a finding of the release 1.0 review (R6). The
+  macros' request registers (write flag, address, data) load only with a
+  request, and their read data registers only in the cycle after a
+  functional or BIST read (``tpr_bank``, ``tpr_sram_512x64``,
+  ``tpr_sram_64x64``). Before, these 548 flops loaded every cycle and could
+  not be gated. The ports and the order of events are unchanged.

@@ -22,6 +22,8 @@ module tpr_bank (
 
   logic [15:0] a_dout;
   logic [15:0] b_dout;
+  logic        a_read_q;
+  logic        b_read_q;
 
   // MACRO
   RM_IHPSG13_2P_512x16_c2_bm_bist u_macro (
@@ -62,9 +64,28 @@ module tpr_bank (
   );
 
   // READ DATA REGISTERS
+  // Each loads only in the cycle after a functional or BIST read of its
+  // port, so its clock can be gated. Readers take the word in that cycle.
   always_ff @(posedge clk) begin
-    a_dout_q <= a_dout;
-    b_dout_q <= b_dout;
+    if (bist_en) begin
+      a_read_q <= a_bist_men & ~a_bist_wen;
+      b_read_q <= b_bist_men & ~b_bist_wen;
+    end else begin
+      a_read_q <= a_men & ~a_wen;
+      b_read_q <= b_men;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (a_read_q) begin
+      a_dout_q <= a_dout;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (b_read_q) begin
+      b_dout_q <= b_dout;
+    end
   end
 
 endmodule

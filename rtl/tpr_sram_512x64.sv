@@ -19,6 +19,7 @@ module tpr_sram_512x64 (
   logic [8:0]  addr_q;
   logic [63:0] din_q;
   logic [63:0] dout;
+  logic        read_q;
 
   // REQUEST REGISTERS
   // These have no asynchronous reset, because a reset edge inside the macro's
@@ -32,10 +33,14 @@ module tpr_sram_512x64 (
     end
   end
 
+  // The macro ignores these while MEN is 0, so they load only with a
+  // request and their clock can be gated.
   always_ff @(posedge clk) begin
-    wen_q <= req_wen;
-    addr_q <= req_addr;
-    din_q <= req_din;
+    if (req_men) begin
+      wen_q <= req_wen;
+      addr_q <= req_addr;
+      din_q <= req_din;
+    end
   end
 
   // MACRO
@@ -60,8 +65,20 @@ module tpr_sram_512x64 (
   );
 
   // READ DATA REGISTER
+  // It loads only in the cycle after a functional or BIST read, so its clock
+  // can be gated. Readers take the word in that cycle or later.
   always_ff @(posedge clk) begin
-    dout_q <= dout;
+    if (bist_en) begin
+      read_q <= bist_men & ~bist_wen;
+    end else begin
+      read_q <= men_q & ~wen_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_q) begin
+      dout_q <= dout;
+    end
   end
 
 endmodule
