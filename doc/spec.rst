@@ -747,5 +747,5 @@ Release 1.1
   macros' request registers (write flag, address, data) load only with a
   request, and their read data registers only in the cycle after a
   functional or BIST read (``tpr_bank``, ``tpr_sram_512x64``,
-  ``tpr_sram_64x64``). Before, these 548 flops loaded every cycle and could
+  ``tpr_sram_64x64``). Before, these 667 flops loaded every cycle and could
   not be gated. The ports and the order of events are unchanged.
