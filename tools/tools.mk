@@ -28,6 +28,9 @@ SIM_MODELS = -DFUNCTIONAL \
   -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 BENCH_DIR := build/bench
 
+# The routed netlist in one workload, with a dump of its nets for power
+POWER_SIMULATOR = tools/power_sim.sh
+
 .PHONY: bench
 bench:
 	@mkdir -p $(BENCH_DIR)
