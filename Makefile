@@ -13,6 +13,7 @@ include tools/tools.mk
 include flow/flow.mk
 include checks/checks.mk
 include flow/handoff.mk
+include flow/power.mk
 
 .DELETE_ON_ERROR:
 

@@ -1,0 +1,60 @@
+# POWER FIGURES
+# Power by group of the routed design at the typical corner, with the
+# activity of the routed netlist in three workloads. Another layout is
+# given by its database, netlist and typical SPEF.
+POWER_DIR ?= build/power
+POWER_DB ?= $(FINAL_DIR)/batken_tpr.odb
+POWER_NETLIST ?= $(FINAL_DIR)/batken_tpr.v
+POWER_SPEF ?= build/signoff/$(DESIGN)/parasitics/typ_1p20V_25C.spef
+POWER_WORKLOADS = idle helical peak
+POWER_MIN_ANNOTATED = 99
+
+# Each step is redone when the content of its inputs changes, as the
+# layout stages are
+power_simulation_INPUTS = $(POWER_NETLIST) $(POWER_SIMULATOR) tb/tb_batken_tpr.sv tb/power_dump.sv \
+  tb/tb_power_idle.sv $(wildcard tests/cases/helical/*.hex tests/cases/peak/*.hex)
+power_simulation_SETTINGS = $(CORE_PERIOD)
+power_report_INPUTS = $(POWER_DB) $(POWER_SPEF) flow/power.tcl $(wildcard constraints/*.sdc) $(TYP_LIB_FILES)
+power_report_SETTINGS = $(FLOW_SDC)
+
+$(POWER_DIR)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(power_$*_INPUTS)) && echo '$(power_$*_SETTINGS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ACTIVITY
+$(POWER_DIR)/%.vcd $(POWER_DIR)/%.window: $(POWER_DIR)/simulation.sha256
+	$(POWER_SIMULATOR) $* $(POWER_NETLIST) $(POWER_DIR) $(CORE_PERIOD)
+
+# POWER
+$(POWER_DIR)/%.txt $(POWER_DIR)/%.annotation: $(POWER_DIR)/%.vcd $(POWER_DIR)/%.window $(POWER_DIR)/report.sha256
+	rm -f $(POWER_DIR)/$*.txt $(POWER_DIR)/$*.annotation
+	POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_VCD=$(POWER_DIR)/$*.vcd \
+	  POWER_SCOPE=$$(sed -n 's/^scope //p' $(POWER_DIR)/$*.window) \
+	  POWER_START_NS=$$(sed -n 's/^start_ns //p' $(POWER_DIR)/$*.window) \
+	  POWER_END_NS=$$(sed -n 's/^end_ns //p' $(POWER_DIR)/$*.window) \
+	  POWER_REPORT=$(POWER_DIR)/$*.txt POWER_ANNOTATION=$(POWER_DIR)/$*.annotation \
+	  $(PNR_RUN) -log $(POWER_DIR)/$*.log flow/power.tcl > /dev/null
+	test -s $(POWER_DIR)/$*.txt
+
+# SUMMARY
+$(POWER_DIR)/summary.txt: flow/power_summary.py $(POWER_WORKLOADS:%=$(POWER_DIR)/%.txt)
+	python3 flow/power_summary.py --folder $(POWER_DIR) --workloads $(POWER_WORKLOADS) \
+	  --min-annotated $(POWER_MIN_ANNOTATED) --database $(POWER_DB) --netlist $(POWER_NETLIST) \
+	  --spef $(POWER_SPEF) --output $@
+
+.PHONY: power-figures power-cases
+power-figures: $(POWER_DIR)/summary.txt
+
+# Kept between calls, so that a new database or SPEF does not rerun the simulator
+.SECONDARY: $(POWER_DIR)/simulation.sha256 $(POWER_DIR)/report.sha256 \
+  $(foreach suffix,vcd window annotation,$(POWER_WORKLOADS:%=$(POWER_DIR)/%.$(suffix)))
+
+# BAD INPUTS
+# Each report must fail the parser for the reason given
+power-cases:
+	@mkdir -p $(POWER_DIR)/cases
+	-python3 flow/power_summary.py --check tests/cases/power/macro_missing.txt > $(POWER_DIR)/cases/macro_missing.log
+	grep -q '^FAIL power report: .*macro_missing.txt: no Macro row' $(POWER_DIR)/cases/macro_missing.log
+	-python3 flow/power_summary.py --check tests/cases/power/unparsed_line.txt > $(POWER_DIR)/cases/unparsed_line.log
+	grep -q '^FAIL power report: .*unparsed_line.txt:8: unparsed line' $(POWER_DIR)/cases/unparsed_line.log
