@@ -43,8 +43,17 @@ $(POWER_DIR)/summary.txt: flow/power_summary.py $(POWER_WORKLOADS:%=$(POWER_DIR)
 	  --min-annotated $(POWER_MIN_ANNOTATED) --database $(POWER_DB) --netlist $(POWER_NETLIST) \
 	  --spef $(POWER_SPEF) --output $@
 
-.PHONY: power-figures power-cases
+.PHONY: power-figures power-registers power-cases
 power-figures: $(POWER_DIR)/summary.txt
+
+# REGISTERS BY CLOCK GATE
+# Sign-off's power of each register, by the clock gate in front of it and
+# by the kind of register that its synthesized name tells
+POWER_INSTANCES ?= build/signoff/$(DESIGN)/power/instances.tsv
+power-registers:
+	@mkdir -p $(POWER_DIR)
+	python3 flow/register_power.py --instances $(POWER_INSTANCES) --netlist $(POWER_NETLIST) \
+	  --output $(POWER_DIR)/registers.txt
 
 # Kept between calls, so that a new database or SPEF does not rerun the simulator
 .SECONDARY: $(POWER_DIR)/simulation.sha256 $(POWER_DIR)/report.sha256 \
