@@ -22,7 +22,7 @@ set_reset_inputs {core_rst_n hresetn trst_n}
 # CLOCK GATING
 # Inferred gates come out with SCE tied low; the scan step of the layout
 # flow connects them to the test enable.
-set_clock_gating -cells sg13g2_slgcp_1
+set_clock_gating -cells sg13g2_slgcp_1 -max_bits 64
 
 # DESIGN
 read_rtl -top batken_tpr {*}$rtl_files
