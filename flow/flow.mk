@@ -118,7 +118,7 @@ VIEW_MODES = func scan_shift mbist
 VIEW_FILES = $(VIEWS_DIR)/batken_tpr.lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/batken_tpr_%.lib) \
   $(VIEW_MODES:%=$(VIEWS_DIR)/batken_tpr_%.sdc) $(VIEWS_DIR)/batken_tpr.v $(VIEWS_DIR)/batken_tpr.spef
 
-$(VIEWS_DIR)/batken_tpr_%.lib: flow/views.tcl $(FINAL_DIR)/batken_tpr.odb
+$(VIEWS_DIR)/batken_tpr_%.lib: flow/views.tcl flow/model_margins.py $(FINAL_DIR)/batken_tpr.odb
 	@mkdir -p $(@D)
 	VIEW_CORNER=$* $(PNR_RUN) -log $(VIEWS_DIR)/view_$*.log flow/views.tcl > /dev/null
 

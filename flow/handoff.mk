@@ -24,9 +24,9 @@ HANDOFF_INPUTS = $(GDS_FILE) $(FINAL_DIR)/batken_tpr.v $(HANDOFF_DEF) $(FINAL_DI
 HANDOFF_NOTES = 'batken_tpr.gds=layout of the routed database, without metal fill' \
   'batken_tpr.v=routed netlist with the scan chains stitched' \
   'batken_tpr.lef=abstract with pins, obstructions and the ten supply taps' \
-  'batken_tpr_slow.lib=timing model at the slow corner (1.08 V, 125 C) from the slow SPEF' \
-  'batken_tpr_typ.lib=timing model at the typical corner (1.2 V, 25 C) from the typical SPEF' \
-  'batken_tpr_fast.lib=timing model at the fast corner (1.32 V, -40 C) from the fast SPEF' \
+  'batken_tpr_slow.lib=timing model at the slow corner (1.08 V, 125 C) from the slow SPEF, with derates and clock uncertainty' \
+  'batken_tpr_typ.lib=timing model at the typical corner (1.2 V, 25 C) from the typical SPEF, with derates and clock uncertainty' \
+  'batken_tpr_fast.lib=timing model at the fast corner (1.32 V, -40 C) from the fast SPEF, with derates and clock uncertainty' \
   'batken_tpr_slow.spef=parasitics of the slow corner (maximum RC) as sign-off timed it' \
   'batken_tpr_typ.spef=parasitics of the typical corner as sign-off timed it' \
   'batken_tpr_fast.spef=parasitics of the fast corner (minimum RC) as sign-off timed it' \
@@ -62,7 +62,8 @@ handoff:
 
 # TIMING MODELS
 # From sign-off's extraction of each corner (maximum RC at slow, minimum at
-# fast), one corner a session
+# fast), one corner a session, with the derates and clock uncertainty of the
+# functional constraints
 	rm -rf $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF_LOGS)
 	for corner in $(HANDOFF_CORNERS); do \

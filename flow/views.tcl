@@ -34,7 +34,17 @@ if {[info exists ::env(VIEW_MODE)]} {
   proc set_driving_cell {args} {}
   read_sdc $::env(FLOW_SDC)
   set_propagated_clock [all_clocks]
-  write_timing_model -library_name batken_tpr_$corner $views/batken_tpr_$corner.lib
+  set model $views/batken_tpr_$corner
+  write_timing_model -library_name batken_tpr_$corner $model.unmargined.lib
+
+  # MARGINS
+  # The model writer puts the derates into the setup and hold arcs only, and
+  # clock uncertainty into none. Both are added from this session's own
+  # constraints, so that no arc reads better than sign-off.
+  write_sdc $model.margins.sdc
+  puts [exec python3 flow/model_margins.py --sdc $model.margins.sdc --liberty $model.unmargined.lib \
+    --output $model.lib]
+  file delete $model.margins.sdc $model.unmargined.lib
 
   # ABSTRACT
   if {$corner eq "slow" && ![info exists ::env(VIEW_DIR)]} {
