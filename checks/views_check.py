@@ -15,20 +15,15 @@ CLOCKS = ("core_clk", "hclk", "tck")
 OBSTRUCTED_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 GRID = 0.005
 
-# Tables are read at the slew that sg13g2_buf_4 gives a port through 10 fF
-# at the slow corner; the slew moves these arcs by a few picoseconds only.
-PORT_SLEW = 0.05
-
-# The views are timed on the flow's nominal extraction, without port
-# drivers, and their clock-to-output arcs carry no OCV derate. Sign-off
-# times its slow and fast corners on its own extraction, with capacitance
-# 12% above or below nominal, with 5% derates and with an sg13g2_buf_4
-# before every input, clocks too. A view may therefore read better than
-# sign-off by that share of the path inside the block and by the delay of
-# one driver. The model also leaves out exceptions with -through or -to,
-# so it may read worse; that is safe and not judged.
-PATH_SHARE = 0.17
-DRIVER = 0.05
+# A model must read no better than sign-off at any budgeted port. Each port
+# is timed through the model as the level above would time it, with the
+# drivers, loads, derates and reference arrival that sign-off used. What is
+# left is rounding, which 5 ps covers: the tables are written to 0.01 ps and
+# interpolated linearly between index points (within 1 ps here), a data
+# port's driver is timed into the lumped pin capacitance (within 0.5 ps on
+# nets of a few fF), and the model writer and sign-off are different timers
+# (on one path and the same parasitics their slacks differed by up to 2 ps).
+TOLERANCE = 0.005
 
 
 class Failed(Exception):
@@ -314,21 +309,20 @@ def numbers(text):
     return [float(value) for value in text.replace("\\", "").replace(" ", "").split(",") if value]
 
 
-class View:
-    def __init__(self, path, top):
+class Library:
+    def __init__(self, path):
         self.path = path
-        library = read_liberty(path)
-        self.templates = {template.args[0]: template for template in library.find("lu_table_template")}
-        cells = [cell for cell in library.find("cell") if cell.args == [top]]
-        if not cells:
-            raise Failed(f"{path} has no cell {top}")
-        cell = cells[0]
-        self.pins = {}
-        for pin in cell.find("pin") + [pin for bus in cell.find("bus") for pin in bus.find("pin")]:
-            self.pins[pin.args[0]] = pin
+        self.group = read_liberty(path)
+        self.templates = {template.args[0]: template for template in self.group.find("lu_table_template")}
+        units = (self.group.attrs.get("time_unit", ""), self.group.attrs.get("capacitive_load_unit", [[]])[0])
+        if units[0].lower() != "1ns" or [value.lower() for value in units[1]] != ["1", "pf"]:
+            raise Failed(f"{path} is not in ns and pF")
 
-    def arcs(self, port, kind):
-        return [timing for timing in self.pins[port].find("timing") if timing.attrs.get("timing_type") == kind]
+    def cell(self, name):
+        cells = [cell for cell in self.group.find("cell") if cell.args == [name]]
+        if not cells:
+            raise Failed(f"{self.path} has no cell {name}")
+        return cells[0]
 
     def lookup(self, table, point):
         template = self.templates.get(table.args[0]) if table.args else None
@@ -351,11 +345,55 @@ class View:
         column = [interpolate(axes[1][0], row, axes[1][1]) for row in values]
         return interpolate(axes[0][0], column, axes[0][1])
 
-    def worst(self, timing, kinds, point, pick=max):
-        found = [self.lookup(table, point) for kind in kinds for table in timing.find(kind)]
-        if not found:
-            raise Failed(f"{self.path}: an arc has no {' or '.join(kinds)} table")
-        return pick(found)
+    def table(self, timing, kind, point):
+        tables = timing.find(kind)
+        if len(tables) > 1:
+            raise Failed(f"{self.path}: an arc has {len(tables)} {kind} tables")
+        return self.lookup(tables[0], point) if tables else None
+
+
+class View(Library):
+    def __init__(self, path, top):
+        super().__init__(path)
+        cell = self.cell(top)
+        self.pins = {}
+        for pin in cell.find("pin") + [pin for bus in cell.find("bus") for pin in bus.find("pin")]:
+            self.pins[pin.args[0]] = pin
+
+    def arcs(self, port, kind):
+        return [timing for timing in self.pins[port].find("timing") if timing.attrs.get("timing_type") == kind]
+
+    def capacitance(self, port, edge):
+        pin = self.pins[port].attrs
+        return float(pin.get(f"{edge}_capacitance", pin.get("capacitance", "0")))
+
+
+class Driver:
+    """The cell that sign-off puts before an input, timed into the pin's capacitance."""
+
+    def __init__(self, library, name, pin, transitions):
+        self.library = library
+        outputs = [item for item in library.cell(name).find("pin") if item.args == [pin]]
+        if not outputs:
+            raise Failed(f"{library.path}: {name} has no pin {pin}")
+        arcs = outputs[0].find("timing")
+        if len(arcs) != 1 or arcs[0].attrs.get("timing_sense") not in ("positive_unate", "negative_unate"):
+            raise Failed(f"{library.path}: {name}/{pin} is not a buffer or an inverter")
+        self.arc = arcs[0]
+        self.inverting = self.arc.attrs["timing_sense"] == "negative_unate"
+        self.transitions = transitions
+
+    def drive(self, edge, load):
+        """Delay and slew of the edge at the port. The timer counts only the
+        delay that the load adds to the driver, not the driver's own."""
+        before = {"rise": "fall", "fall": "rise"}[edge] if self.inverting else edge
+        point = {"input_net_transition": self.transitions[before], "total_output_net_capacitance": load}
+        delay = self.library.table(self.arc, f"cell_{edge}", point)
+        slew = self.library.table(self.arc, f"{edge}_transition", point)
+        if delay is None or slew is None:
+            raise Failed(f"{self.library.path}: the driver has no {edge} delay or slew")
+        unloaded = self.library.table(self.arc, f"cell_{edge}", dict(point, total_output_net_capacitance=0.0))
+        return delay - unloaded, slew
 
 
 def interpolate(axis, values, x):
@@ -370,7 +408,8 @@ def interpolate(axis, values, x):
 # SDC
 def read_sdc(path):
     text = open(path).read().replace("\\\n", " ")
-    sdc = {"periods": {}, "uncertainty": {}, "delays": {}, "loads": {}, "cases": set(), "lines": []}
+    sdc = {"periods": {}, "sources": {}, "uncertainty": {}, "delays": {}, "loads": {}, "drivers": {},
+           "derates": {"early": set(), "late": set()}, "cases": set(), "lines": []}
     for number, line in enumerate(text.splitlines(), 1):
         line = line.strip()
         if not line or line.startswith("#"):
@@ -383,6 +422,8 @@ def read_sdc(path):
             period = re.search(r"-period (\S+)", line)
             if name and period:
                 sdc["periods"][name.group(1)] = float(period.group(1))
+                if len(ports) == 1:
+                    sdc["sources"][name.group(1)] = ports[0]
         elif line.startswith("set_clock_uncertainty"):
             match = re.match(r"set_clock_uncertainty -(setup|hold) (\S+) \{?(\w+)\}?$", line)
             if match:
@@ -401,6 +442,20 @@ def read_sdc(path):
                 sdc["loads"][port] = float(value)
         elif line.startswith("set_case_analysis"):
             sdc["cases"].update(ports)
+        elif line.startswith("set_driving_cell"):
+            options = dict(re.findall(r"-(\w+) \{?([^\s{}]+)\}?", line.split("[get_ports")[0]))
+            if "lib_cell" not in options or "pin" not in options or \
+                    set(options) - {"lib_cell", "pin", "input_transition_rise", "input_transition_fall"}:
+                raise Failed(f"{path}:{number}: a driving cell of a form this check does not read")
+            for port in ports:
+                sdc["drivers"][port] = (options["lib_cell"], options["pin"],
+                                        {"rise": float(options.get("input_transition_rise", 0.0)),
+                                         "fall": float(options.get("input_transition_fall", 0.0))})
+        elif line.startswith("set_timing_derate"):
+            match = re.fullmatch(r"set_timing_derate -(early|late)((?: -cell_delay| -net_delay)*) (\S+)", line)
+            if not match:
+                raise Failed(f"{path}:{number}: a derate of a form this check does not read")
+            sdc["derates"][match.group(1)].add(float(match.group(3)))
     return sdc
 
 
@@ -428,6 +483,12 @@ def check_sdc(paths, limits):
     report("sdc", faults, f"{len(paths)} modes resolved, with the specification's clock periods")
 
 
+# An input's setup and hold arcs in the model also stand for the recovery and
+# removal checks of the registers that it resets
+SIGNOFF_KINDS = {"setup": "setup", "recovery": "setup", "hold": "hold", "removal": "hold",
+                 "output setup": "output_setup", "output hold": "output_hold"}
+
+
 def read_signoff_timing(folder):
     """Reference latency of each clock and the worst sign-off slack at each port."""
     path = os.path.join(folder, "sta.tsv")
@@ -437,10 +498,10 @@ def read_signoff_timing(folder):
         try:
             if fields[0] == "reference":
                 latency[fields[1]] = float(fields[3])
-            elif fields[0] == "slack" and fields[2] in ("setup", "hold", "output setup", "output hold"):
+            elif fields[0] == "slack" and fields[2] in SIGNOFF_KINDS:
                 value = float(fields[4])
-                port, kind = (fields[6], fields[2]) if not fields[2].startswith("output") else (fields[5], fields[2])
-                key = (port, kind.replace("output ", "output_"))
+                port = fields[5] if fields[2].startswith("output") else fields[6]
+                key = (port, SIGNOFF_KINDS[fields[2]])
                 slack[key] = min(slack.get(key, value), value)
         except (IndexError, ValueError):
             raise Failed(f"{path}:{number}: cannot read '{line.strip()[:60]}'")
@@ -479,84 +540,147 @@ def check_arcs(views, sdc, unread):
                            f"{', '.join(views)}")
 
 
-def port_slacks(view, sdc, latency):
-    """Slack at each budgeted port as the view gives it, with the path span it covers."""
-    result = {}
+KINDS = ("setup", "hold", "output_setup", "output_hold")
+
+
+def derates(sdc):
+    factors = {}
+    for side, values in sdc["derates"].items():
+        if len(values) != 1:
+            raise Failed(f"the SDC gives {len(values)} {side} derates, not one for cells and nets")
+        factors[side] = next(iter(values))
+    return factors["early"], factors["late"]
+
+
+def read_clock_drive(path, sources):
+    """Late and early delay and the slew that the driver gives each clock port, from a path report."""
+    found = {}
+    for line in open(path):
+        match = re.match(r"\s*(-?[\d.]+)\s+(-?[\d.]+)\s+-?[\d.]+\s+\^\s+(\S+) \(in\)$", line)
+        if match and match.group(3) in sources:
+            found.setdefault(match.group(3), []).append((float(match.group(2)), float(match.group(1))))
+    if not found:
+        raise Failed(f"{path} gives the driver delay of no clock port")
+    return {port: (max(delay for delay, _ in edges), min(delay for delay, _ in edges), max(slew for _, slew in edges))
+            for port, edges in found.items()}
+
+
+def port_slacks(view, cells, sdc, midway, clock_drive):
+    """Slack at each budgeted port, timed through the view with sign-off's drivers, loads and
+    derates, and the late clock to output of each output."""
+    early, late = derates(sdc)
+    drivers = {}
+
+    def drive(port, edge):
+        if port not in sdc["drivers"]:
+            raise Failed(f"the SDC gives {port} no driving cell")
+        name, pin, transitions = sdc["drivers"][port]
+        key = (name, pin, transitions["rise"], transitions["fall"])
+        if key not in drivers:
+            drivers[key] = Driver(cells, name, pin, transitions)
+        return drivers[key].drive(edge, view.capacitance(port, edge))
+
+    result, outputs = {}, {}
     for port, pin in view.pins.items():
         if (port, "max") not in sdc["delays"] or port in sdc["cases"]:
             continue
-        clock, late = sdc["delays"][(port, "max")]
-        early = sdc["delays"].get((port, "min"), (clock, 0.0))[1]
-        if clock not in latency:
+        clock, late_delay = sdc["delays"][(port, "max")]
+        if clock not in midway:
             raise Failed(f"no reference latency of {clock}")
-        if clock not in sdc["periods"] or (clock, "setup") not in sdc["uncertainty"]:
-            raise Failed(f"the SDC gives no period or uncertainty of {clock}")
+        if clock not in sdc["periods"] or clock not in sdc["sources"]:
+            raise Failed(f"the SDC gives no period or source port of {clock}")
         period = sdc["periods"][clock]
-        setup_margin = sdc["uncertainty"][(clock, "setup")]
-        hold_margin = sdc["uncertainty"].get((clock, "hold"), 0.0)
-        reference = latency[clock]
-        point = {"related_pin_transition": PORT_SLEW, "constrained_pin_transition": PORT_SLEW,
-                 "input_net_transition": PORT_SLEW, "total_output_net_capacitance": sdc["loads"].get(port, 0.0)}
-        tree = [arc for arc in view.arcs(clock, "max_clock_tree_path")]
-        insertion = view.worst(tree[0], ("cell_rise", "cell_fall"), point) if tree else 0.0
+        source = sdc["sources"][clock]
+        # The reference register's clock path carries the derates throughout,
+        # so its early and late arrivals lie the derates apart about the
+        # midway latency that sign-off gives
+        reference_late = midway[clock] * 2 * late / (early + late)
+        reference_early = midway[clock] * 2 * early / (early + late)
+        if source not in clock_drive:
+            raise Failed(f"the clock report gives no driver delay of {source}")
+        clock_late, clock_early, clock_slew = clock_drive[source]
+        # The net's load holds the model's own output pin as well
+        load = sdc["loads"].get(port, 0.0) + view.capacitance(port, "rise")
         for arc in pin.find("timing"):
-            if arc.attrs.get("related_pin") != clock:
-                continue
             kind = arc.attrs.get("timing_type")
-            if kind == "setup_rising":
-                value = view.worst(arc, ("rise_constraint", "fall_constraint"), point)
-                result[(port, "setup")] = (period - setup_margin - reference - late - value,
-                                           max(value + 2 * insertion, 0.0), value)
-            elif kind == "hold_rising":
-                value = view.worst(arc, ("rise_constraint", "fall_constraint"), point)
-                result[(port, "hold")] = (reference + early - value - hold_margin,
-                                          max(2 * insertion - value, 0.0), value)
-            elif kind == "rising_edge" and "sdf_cond" in arc.attrs:
-                value = view.worst(arc, ("cell_rise", "cell_fall"), point, min)
-                result[(port, "output_hold")] = (value - reference - early - hold_margin, value, value)
-            elif kind == "rising_edge":
-                value = view.worst(arc, ("cell_rise", "cell_fall"), point)
-                result[(port, "output_setup")] = (period - setup_margin + reference - late - value, value, value)
-    return result
+            if arc.attrs.get("related_pin") != source or kind not in ("setup_rising", "hold_rising", "rising_edge"):
+                continue
+            minimum = "sdf_cond" in arc.attrs or kind == "hold_rising"
+            if minimum and (port, "min") not in sdc["delays"]:
+                continue
+            early_delay = sdc["delays"].get((port, "min"), (clock, 0.0))[1]
+            slacks, arrivals = [], []
+            for edge in ("rise", "fall"):
+                if kind == "rising_edge":
+                    point = {"input_net_transition": clock_slew, "total_output_net_capacitance": load}
+                    value = view.table(arc, f"cell_{edge}", point)
+                    if value is None:
+                        continue
+                    if minimum:
+                        slacks.append(clock_early + value - reference_late + early_delay)
+                    else:
+                        arrivals.append(clock_late + value)
+                        slacks.append(period + reference_early - late_delay - arrivals[-1])
+                    continue
+                delay, slew = drive(port, edge)
+                point = {"related_pin_transition": clock_slew, "constrained_pin_transition": slew}
+                value = view.table(arc, f"{edge}_constraint", point)
+                if value is None:
+                    continue
+                if minimum:
+                    slacks.append(reference_early + early_delay + early * delay - clock_late - value)
+                else:
+                    slacks.append(period + clock_early - value - (reference_late + late_delay + late * delay))
+            if not slacks:
+                raise Failed(f"{view.path}: the {kind} arc of {port} has no table")
+            key = (port, {"setup_rising": "setup", "hold_rising": "hold"}.get(
+                kind, "output_hold" if minimum else "output_setup"))
+            if key in result:
+                raise Failed(f"{view.path}: {port} has two {key[1].replace('_', ' ')} arcs")
+            result[key] = min(slacks)
+            if arrivals:
+                outputs[port] = max(arrivals)
+    return result, outputs
 
 
-def check_values(views, sdc, timing_dir):
-    faults = []
-    summary = []
+def check_values(views, cells, clock_reports, sdc, timing_dir):
+    faults, summary, margins = [], [], []
     outputs = {}
     for corner, view in views.items():
+        if corner not in cells:
+            raise Failed(f"no cell library of the {corner} corner")
         folders = sorted(name for name in os.listdir(timing_dir) if name.startswith(corner + "_"))
         if len(folders) != 1:
             raise Failed(f"{timing_dir} has {len(folders)} folders of the {corner} corner, not one")
-        latency, signoff = read_signoff_timing(os.path.join(timing_dir, folders[0]))
-        slacks = port_slacks(view, sdc, latency)
+        midway, signoff = read_signoff_timing(os.path.join(timing_dir, folders[0]))
+        if corner not in clock_reports:
+            raise Failed(f"no report of the clock ports' drivers at the {corner} corner")
+        clock_drive = read_clock_drive(clock_reports[corner], set(sdc["sources"].values()))
+        slacks, arrivals = port_slacks(view, cells[corner], sdc, midway, clock_drive)
         if not slacks:
             raise Failed(f"{corner}: no budgeted port has an arc")
-        compared = 0
-        worst_gap = (-1e9, None)
-        for key, (slack, span, value) in sorted(slacks.items()):
+        for port, arrival in arrivals.items():
+            outputs.setdefault(port, {})[corner] = arrival
+        least = {}
+        for key, slack in sorted(slacks.items()):
             port, kind = key
+            name = kind.replace("_", " ")
             if slack < 0:
-                faults.append(f"{corner}: {port} misses its {kind.replace('_', ' ')} budget by {-slack:.3f} ns")
-            if kind == "output_setup":
-                outputs.setdefault(port, {})[corner] = value
+                faults.append(f"{corner}: {port} misses its {name} budget by {-slack:.3f} ns")
             if key not in signoff:
                 continue
-            compared += 1
-            gap = slack - signoff[key]
-            allowed = PATH_SHARE * span + DRIVER
-            if gap - allowed > worst_gap[0]:
-                worst_gap = (gap - allowed, f"{port} {kind.replace('_', ' ')} {gap:+.3f} ns of {allowed:.3f}")
-            if gap > allowed:
-                faults.append(f"{corner}: {port} {kind.replace('_', ' ')} reads {slack:.3f} ns in the view "
-                              f"and {signoff[key]:.3f} at sign-off, {gap:.3f} better than the {allowed:.3f} allowed")
-        kinds = {kind for _, kind in signoff} & {kind for _, kind in slacks}
-        for kind in ("setup", "hold", "output_setup", "output_hold"):
-            if kind not in kinds:
+            margin = signoff[key] - slack
+            if margin < -TOLERANCE:
+                faults.append(f"{corner}: {port} {name} reads {slack:.4f} ns in the model and {signoff[key]:.4f} "
+                              f"at sign-off, {-1e3 * margin:.1f} ps better")
+            if kind not in least or margin < least[kind][0]:
+                least[kind] = (margin, port)
+        for kind in KINDS:
+            if kind not in least:
                 faults.append(f"{corner}: no {kind.replace('_', ' ')} slack to compare with sign-off")
-        worst = min(slacks.items(), key=lambda item: item[1][0])
-        summary.append(f"{corner} {compared} compared, least {worst[1][0]:.3f} ns ({worst[0][0]} "
-                       f"{worst[0][1].replace('_', ' ')}), closest to the bound {worst_gap[1]}")
+        compared = len([key for key in slacks if key in signoff])
+        summary.append(f"{corner} {compared}")
+        margins.append((corner, least))
 
     # Clock to output falls from slow through typical to fast
     order = [corner for corner in ("slow", "typ", "fast") if corner in views]
@@ -568,7 +692,13 @@ def check_values(views, sdc, timing_dir):
             if values[faster] >= values[slower]:
                 faults.append(f"{port} clock to output is {values[faster]:.3f} ns at {faster}, "
                               f"not below {values[slower]:.3f} at {slower}")
-    report("values", faults, "; ".join(summary))
+    report("values", faults, f"{', '.join(summary)} port checks against sign-off, none better than it by "
+                             f"more than {1e3 * TOLERANCE:g} ps")
+    print("  Least margin of the models against sign-off, in ps (sign-off slack less model slack)")
+    print(("  " + f"{'corner':<8}" + "".join(f"{kind.replace('_', ' '):<24}" for kind in KINDS)).rstrip())
+    for corner, least in margins:
+        row = [f"{1e3 * least[kind][0]:+.1f} {least[kind][1]}" if kind in least else "none" for kind in KINDS]
+        print("  " + f"{corner:<8}" + "".join(f"{text:<24}" for text in row).rstrip())
 
 
 # REPORT
@@ -600,6 +730,10 @@ def main():
     parser.add_argument("--liberty", nargs="*", default=[], metavar="CORNER=FILE")
     parser.add_argument("--sdc", nargs="*", default=[], metavar="MODE=FILE")
     parser.add_argument("--timing", help="sign-off timing folder of the main mode, with one folder a corner")
+    parser.add_argument("--cells", nargs="*", default=[], metavar="CORNER=FILE",
+                        help="standard-cell Liberty of each corner, for the port drivers")
+    parser.add_argument("--clock-drive", nargs="*", default=[], metavar="CORNER=FILE",
+                        help="path report of each corner with the driver delay of every clock port")
     args = parser.parse_args()
 
     checks = args.checks.split(",")
@@ -637,7 +771,9 @@ def main():
         if "values" in checks:
             if not args.timing:
                 raise Failed("no sign-off timing folder given")
-            check_values(views, main_sdc, args.timing)
+            cells = {corner: Library(path) for corner, _, path in (item.partition("=") for item in args.cells)}
+            reports = dict(item.partition("=")[::2] for item in args.clock_drive)
+            check_values(views, cells, reports, main_sdc, args.timing)
         if "sdc" in checks:
             if not sdcs:
                 raise Failed("no SDC given")

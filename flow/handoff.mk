@@ -63,13 +63,15 @@ handoff:
 # TIMING MODELS
 # From sign-off's extraction of each corner (maximum RC at slow, minimum at
 # fast), one corner a session, with the derates and clock uncertainty of the
-# functional constraints
+# functional constraints. The report of the clock ports' drivers is for the
+# view check and stays with the logs.
 	rm -rf $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF_LOGS)
 	for corner in $(HANDOFF_CORNERS); do \
 	  VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF_DIR) VIEW_SPEF=$(HANDOFF_DIR)/batken_tpr_$$corner.spef \
 	    $(PNR_RUN) -log $(HANDOFF_LOGS)/view_$$corner.log flow/views.tcl > /dev/null || exit 1; \
 	  test -s $(HANDOFF_DIR)/batken_tpr_$$corner.lib || { echo "handoff: no $$corner timing model"; exit 1; }; \
+	  mv $(HANDOFF_DIR)/batken_tpr_$$corner.clocks.rpt $(HANDOFF_LOGS)/ || exit 1; \
 	done
 
 # REPORTS
@@ -94,17 +96,24 @@ handoff:
 	  --spef-note "sign-off's own extraction of the final DEF, one per corner it timed: $(notdir $(HANDOFF_SPEF))"
 
 # VIEW CHECKS
-# On the built views by default, on the hand-off folder from make handoff
-VIEWS_CHECK_DIR ?= $(VIEWS_DIR)
+# On the hand-off folder. The flow's own models come from the nominal
+# extraction, so they read better than sign-off and fail the comparison.
+VIEWS_CHECK_DIR ?= $(HANDOFF_DIR)
+VIEWS_CHECK_CLOCKS ?= $(HANDOFF_LOGS)
+VIEW_CELLS = slow=$(firstword $(SLOW_LIB_FILES)) typ=$(firstword $(TYP_LIB_FILES)) fast=$(firstword $(FAST_LIB_FILES))
 check-views:
 	python3 checks/views_check.py --lef $(VIEWS_CHECK_DIR)/batken_tpr.lef --netlist $(VIEWS_CHECK_DIR)/batken_tpr.v \
 	  --liberty $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(VIEWS_CHECK_DIR)/batken_tpr_$(corner).lib) \
 	  --sdc $(foreach mode,$(VIEW_MODES),$(mode)=$(VIEWS_CHECK_DIR)/batken_tpr_$(mode).sdc) \
-	  --timing $(SIGNOFF_DIR)/timing/$(firstword $(VIEW_MODES))
+	  --timing $(SIGNOFF_DIR)/timing/$(firstword $(VIEW_MODES)) --cells $(VIEW_CELLS) \
+	  --clock-drive $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(VIEWS_CHECK_CLOCKS)/batken_tpr_$(corner).clocks.rpt)
 
 # BAD VIEWS
 # Each case must fail its check for the reason given; a pass is the fault.
+# The optimistic model reads one output 10 ps better than sign-off, which
+# only the 5 ps bound of the view check catches.
 VIEW_CASES = tests/cases/views
+VIEW_CASES_CLOCKS = slow=$(VIEW_CASES)/clocks_slow.rpt fast=$(VIEW_CASES)/clocks_fast.rpt
 views-cases:
 	@mkdir -p $(CHECKS_BUILD)/cases
 	-python3 checks/views_check.py --checks pins --lef $(VIEW_CASES)/pins_moved.lef \
@@ -121,8 +130,13 @@ views-cases:
 	grep -q '^FAIL views arcs: 3 faults' $(CHECKS_BUILD)/cases/views_arcs.log
 	-python3 checks/views_check.py --checks values --liberty slow=$(VIEW_CASES)/values_slow.lib \
 	  fast=$(VIEW_CASES)/values_fast.lib --sdc func=$(VIEW_CASES)/func.sdc --timing $(VIEW_CASES)/timing \
-	  > $(CHECKS_BUILD)/cases/views_values.log
+	  --cells $(VIEW_CELLS) --clock-drive $(VIEW_CASES_CLOCKS) > $(CHECKS_BUILD)/cases/views_values.log
 	grep -q '^FAIL views values: 3 faults' $(CHECKS_BUILD)/cases/views_values.log
+	-python3 checks/views_check.py --checks values --liberty slow=$(VIEW_CASES)/optimistic_slow.lib \
+	  fast=$(VIEW_CASES)/optimistic_fast.lib --sdc func=$(VIEW_CASES)/func.sdc --timing $(VIEW_CASES)/timing_optimistic \
+	  --cells $(VIEW_CELLS) --clock-drive $(VIEW_CASES_CLOCKS) > $(CHECKS_BUILD)/cases/views_optimistic.log
+	grep -q '^  slow: bp_tdata\[0\] output setup reads .* 10.0 ps better' $(CHECKS_BUILD)/cases/views_optimistic.log
+	grep -q '^FAIL views values: 1 fault$$' $(CHECKS_BUILD)/cases/views_optimistic.log
 	-python3 checks/views_check.py --checks sdc --sdc func=$(VIEW_CASES)/unresolved.sdc \
 	  > $(CHECKS_BUILD)/cases/views_sdc.log
 	grep -q '^FAIL views sdc: 2 faults' $(CHECKS_BUILD)/cases/views_sdc.log

@@ -29,9 +29,13 @@ if {[info exists ::env(VIEW_MODE)]} {
 } else {
   # TIMING MODEL
   # The port drivers stay out of the model: the level above gives its own,
-  # and the model would count them in every arc.
+  # and the model would count them in every arc. They are kept aside for the
+  # clock report below.
   rename set_driving_cell set_driving_cell_of_ports
-  proc set_driving_cell {args} {}
+  set ::port_drivers {}
+  proc set_driving_cell {args} {
+    lappend ::port_drivers $args
+  }
   read_sdc $::env(FLOW_SDC)
   set_propagated_clock [all_clocks]
   set model $views/batken_tpr_$corner
@@ -45,6 +49,20 @@ if {[info exists ::env(VIEW_MODE)]} {
   puts [exec python3 flow/model_margins.py --sdc $model.margins.sdc --liberty $model.unmargined.lib \
     --output $model.lib]
   file delete $model.margins.sdc $model.unmargined.lib
+
+  # CLOCK PORT DRIVERS
+  # The view check times the ports with sign-off's drivers. The clock ports'
+  # nets are long enough that a driver's delay depends on their resistance,
+  # which the model's lumped pin capacitance hides. The worst path of each
+  # clock shows that delay as this timer splits it from the model's arcs.
+  foreach driver $::port_drivers {
+    set_driving_cell_of_ports {*}$driver
+  }
+  file delete $model.clocks.rpt
+  foreach clock [all_clocks] {
+    report_checks -path_delay max -from $clock -to $clock -format full_clock_expanded -fields slew \
+      -digits 6 >> $model.clocks.rpt
+  }
 
   # ABSTRACT
   if {$corner eq "slow" && ![info exists ::env(VIEW_DIR)]} {

@@ -16,3 +16,9 @@ set_input_delay 0.0000 -clock [get_clocks {tck}] -min -add_delay [get_ports {tdi
 set_input_delay 25.0000 -clock [get_clocks {tck}] -max -add_delay [get_ports {tdi}]
 set_case_analysis 0 [get_ports {test_mode}]
 set_load -pin_load 0.0100 [get_ports {bp_tdata[0]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {core_clk}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {fm_tdata[0]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {tdi}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {tck}]
+set_timing_derate -early 0.9500
+set_timing_derate -late 1.0500
