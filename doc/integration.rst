@@ -193,12 +193,71 @@ File                           Content
 - The constraints have every port delay resolved against a register clock
   pin near the mean clock arrival, at the slow corner.
 - The timing models are written from the SPEF that sign-off timed at each
-  corner, without port drivers and with no OCV derate on the clock-to-output
-  arcs. The level above applies its own drivers and derates. ``views_check.txt`` gives, for each
-  corner, how far the models lie from sign-off's slack at the ports.
-- The check of the timing models fails when a model reads better than sign-off
-  at a port by more than 17% of the path inside the block and 50 ps, which
-  covers the RC corners, derates and the port driver that sign-off adds.
+  corner, without port drivers, so the level above applies its own.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each timing model carries the on-chip variation and clock uncertainty of the
+functional constraints, so that a chip closing against it sees what sign-off
+saw. The model writer derates the setup and hold arcs itself but leaves the
+clock-to-output arcs nominal and puts the uncertainty into no arc.
+``flow/model_margins.py`` adds the rest in the same session, from the SDC that
+the model was timed with, and records it in the library's ``comment``.
+
+.. table:: What the arcs of each model contain
+
+   ==========================  =============================  ===============================
+   Arc                         Derate                         Clock uncertainty
+   ==========================  =============================  ===============================
+   Input setup                 Data late, clock early         Setup uncertainty added
+   Input hold                  Data early, clock late         Hold uncertainty added
+   Clock to output, late       Whole arc late (1.05)          Setup uncertainty added
+   Clock to output, early      Whole arc early (0.95)         Hold uncertainty subtracted
+   Pulse width, period         As the model writer gives      None
+   Clock insertion delay       None (nominal)                 None
+   ==========================  =============================  ===============================
+
+- The chip must not derate the block's cell again or add the uncertainty of
+  the same clocks at the block's pins. Doing so counts them twice, which is
+  safe but pessimistic.
+- The insertion delays stay nominal, because the chip's clock tree balances
+  against them.
+- The models give the total capacitance of each pin. The ``tck`` net inside the
+  block holds 55 fF, and a chip timer that drives it as a lumped load from
+  ``sg13g2_buf_4`` finds about 6 ps more driver delay than sign-off did on the
+  extracted net. The setup of ``tms``, ``tdi`` and ``scan_in[7]`` and the
+  output hold of ``tdo`` then read up to 6 ps better than sign-off.
+
+``views_check.txt`` times every budgeted port of the functional mode through
+each model as the level above would, with sign-off's drivers, loads, derates
+and reference arrival, and compares the slack with sign-off's. The check fails
+when a model reads better than sign-off by more than 5 ps at any port and
+corner, for input setup, input hold, output setup or output hold. The 5 ps
+cover table interpolation, the lumped load of a data port's driver and the
+difference between the model writer's timer and sign-off's. A model without
+the uncertainty reads at least 50 ps better and fails.
+
+The least margin of the models against sign-off (sign-off slack less model
+slack) is below, from ``make handoff`` on commit ce68c2e over the routed
+database of release 1.0. A negative margin is a model that reads better.
+
+.. table:: Least margin of the models against sign-off (ps)
+
+   =======  =====================  ==================  =======================  ===============
+   Corner   Input setup            Input hold          Output setup             Output hold
+   =======  =====================  ==================  =======================  ===============
+   Slow     -3.4 (``scan_in[7]``)  -2.1 (``hresetn``)  +46.7 (``tdo``)          +39.0 (``tdo``)
+   Typical  -2.4 (``scan_in[7]``)  -1.3 (``hresetn``)  +29.2 (``tdo``)          +24.9 (``tdo``)
+   Fast     -1.3 (``scan_in[7]``)  -0.8 (``hresetn``)  +19.2 (``scan_out[7]``)  +17.4 (``tdo``)
+   =======  =====================  ==================  =======================  ===============
+
+The output margins are positive mainly because sign-off credits the clock path
+that the launching register shares with the reference register (28 ps at
+``tdo`` at the slow corner), which a model cannot. The release 1.0 models fail
+this check at 1,382 port checks. With their missing uncertainty allowed for,
+their clock-to-output arcs still read up to 34 ps better than sign-off at the
+slow corner.
 
 What the block does not check
 -----------------------------
