@@ -63,9 +63,9 @@ check-table-inputs:
 	python3 checks/table_inputs.py --netlist $(CHECK_NETLIST) --liberty $(STDCELL_LIB) --lef $(ADDITIONAL_LEFS)
 
 # Every gate is clocked from a clock port and clocks flops, and after the
-# scan step every gate takes the test enable of the RTL's gates
+# scan step every inferred gate takes the scan enable
 check-clock-gates:
-	python3 checks/clock_gates.py --netlist $(CHECK_NETLIST) --liberty $(STDCELL_LIB) --test-enable
+	python3 checks/clock_gates.py --netlist $(CHECK_NETLIST) --liberty $(STDCELL_LIB) --scan-enable scan_en
 
 # SIMULATION
 check-xcheck:
@@ -93,5 +93,5 @@ checks-cases:
 	-python3 checks/antenna_strict.py --report tests/cases/antenna_marker.lyrdb > $(CHECKS_BUILD)/cases/antenna_marker.log
 	grep -q '^FAIL strict antenna: 1 markers in 1 of 2 rules' $(CHECKS_BUILD)/cases/antenna_marker.log
 	-python3 checks/clock_gates.py --netlist tests/cases/clock_gates_tied.v --liberty $(STDCELL_LIB) \
-	  --test-enable > $(CHECKS_BUILD)/cases/clock_gates_tied.log
+	  --scan-enable scan_en > $(CHECKS_BUILD)/cases/clock_gates_tied.log
 	grep -q '^FAIL clock gates: 2 faults' $(CHECKS_BUILD)/cases/clock_gates_tied.log

@@ -59,8 +59,8 @@ def main():
     parser.add_argument("--rtl-gates", default="*clock_gate.u_cell",
                         help="instance names of the gates that the RTL instantiates")
     parser.add_argument("--clocks", nargs="+", default=["core_clk", "hclk", "tck"])
-    parser.add_argument("--test-enable", action="store_true",
-                        help="every gate's SCE must share the source of the RTL gates' SCE")
+    parser.add_argument("--scan-enable",
+                        help="after scan: the RTL's gates share one SCE source, and inferred gates take this port")
     args = parser.parse_args()
 
     try:
@@ -81,15 +81,16 @@ def main():
             if root not in args.clocks:
                 faults.append(f"gate {name} is clocked from {root}, not a clock port")
 
-        if args.test_enable:
+        if args.scan_enable:
             sources = {graph.trace(gates[name]["SCE"][0])[0] for name in rtl}
             if len(sources) != 1:
                 raise Failed(f"the RTL's gates take SCE from {len(sources)} sources")
-            enable = sources.pop()
+            if sources & set(args.clocks) or not graph.source(sources.pop()) in graph.drivers:
+                raise Failed("the RTL's gates take SCE from no logic")
             for name, pins in sorted(gates.items()):
                 source, _ = graph.trace(pins["SCE"][0])
-                if source != enable:
-                    faults.append(f"gate {name} takes SCE from {source}, not the test enable {enable}")
+                if name not in rtl and source != args.scan_enable:
+                    faults.append(f"gate {name} takes SCE from {source}, not {args.scan_enable}")
 
         flops = Counter()
         behind = Counter()

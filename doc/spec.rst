@@ -366,9 +366,12 @@ Clock         Functional                                        Scan shift  Setu
 Clock gates are instances of ``tpr_clock_gate``, one per lane (enabled while the
 lane has work or a set to fetch), one for the BIST controller and one for the
 table staging registers. Synthesis infers the other gates from register
-enables, one gate for three to five flops that share an enable, also behind
-the lane gates. The test enable of every gate is ``test_mode | scan_en``; the
-flow's scan step connects the inferred gates to it.
+enables, one gate for each group of up to 64 flops that share an enable, also
+behind the lane gates. The test enable of the wrapper's gates is
+``test_mode | scan_en``. The inferred gates take ``scan_en`` alone, which the
+flow's scan step connects. So every gate is open in shift, and in test mode
+with ``scan_en`` at 0 the inferred gates still act as their registers'
+enables, and the core works as in functional operation.
 
 A register is written with an enable wherever it holds its value for a cycle,
 so that its clock can be gated. This includes the macros' request and read

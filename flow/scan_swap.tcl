@@ -39,8 +39,10 @@ foreach inst [$block getInsts] {
 puts "scan: $swapped flops swapped to scan flops"
 
 # CLOCK GATES
-# Gates that synthesis inferred come with SCE tied low. They take the test
-# enable of the gates written in the RTL, so every gate is open in shift.
+# Gates that synthesis inferred come with SCE tied low. They take the scan
+# enable, so they are open in shift and keep their registers' enables in
+# capture and in test mode, where the core must work as in functional
+# operation. The RTL's gates keep the test enable, test_mode | scan_en.
 proc driver_cell {net} {
   if {$net eq "NULL"} {
     return ""
@@ -53,7 +55,6 @@ proc driver_cell {net} {
   return ""
 }
 
-set test_enable NULL
 set inferred {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::env(SCAN_CLOCK_GATE)} {
@@ -62,18 +63,13 @@ foreach inst [$block getInsts] {
   set net [[$inst findITerm SCE] getNet]
   if {$net eq "NULL" || [string match *tie* [driver_cell $net]]} {
     lappend inferred $inst
-  } elseif {$test_enable eq "NULL"} {
-    set test_enable $net
   }
-}
-if {[llength $inferred] && $test_enable eq "NULL"} {
-  error "scan: no clock gate of the RTL gives the test enable"
 }
 foreach inst $inferred {
   set sce [$inst findITerm SCE]
   $sce disconnect
-  $sce connect $test_enable
+  $sce connect $scan_enable
 }
-puts "scan: [llength $inferred] inferred clock gates on [$test_enable getName]"
+puts "scan: [llength $inferred] inferred clock gates on [$scan_enable getName]"
 
 save_stage $::env(FLOW_BUILD)/floorplan/2_scan
