@@ -27,8 +27,10 @@ for chain in 0 1 2 3 4 5 6 7; do
 done
 
 # SIMULATION
+# The cells' own specify delays stay in: without them a flop behind a deeper
+# gated clock tree takes its neighbour's new bit in the same step.
 log=$build/scan_shift.log
-timeout 900 poppy sim --cache $build/cache --threads 4 --seed 1 -nospecify -DFUNCTIONAL \
+timeout 900 poppy sim --cache $build/cache --threads 4 --seed 1 -DFUNCTIONAL \
   $sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
   $sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   $sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
