@@ -3,6 +3,7 @@ load_stage_corners $::env(FLOW_BUILD)/place/batken_tpr.odb
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
+set spare_cells [spare_census]
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -362,10 +363,17 @@ read_constraints
 estimate_parasitics -placement
 set reports $::env(FLOW_BUILD)/cts
 report_stage $reports
+report_spares $reports/summary.rpt
 set macro_pins [concat {*}[lmap macro $macros {get_pins [$macro getName]/*}]]
 report_checks -from $macro_clock_pins -path_delay max -group_path_count 5 \
   -format full_clock_expanded -digits 3 > $reports/macro_read.rpt
 report_checks -to $macro_pins -path_delay min -group_path_count 5 \
   -format full_clock_expanded -digits 3 > $reports/macro_hold.rpt
+
+# SPARE FIELD
+# Every spare must come through the tree and repair with its own cell
+if {[spare_census] ne $spare_cells} {
+  error "cts: the spare field changed from {$spare_cells} to {[spare_census]}"
+}
 
 save_stage $reports/batken_tpr

@@ -14,9 +14,9 @@ floorplan_SETTINGS = $(call settings_of,$(LOAD_SETTINGS) TECH_LEF SC_LEF ADDITIO
   SCAN_CLOCK_GATE SCAN_ENABLE_PORT)
 pdn_INPUTS = flow/pdn.tcl $(FLOW_BUILD)/floorplan/inputs.sha256
 pdn_SETTINGS = $(call settings_of,$(filter-out PDN_DIR,$(filter PDN_% SUPPLY_%,$(.VARIABLES))))
-place_INPUTS = flow/place.tcl flow/scan_stitch.tcl $(FLOW_BUILD)/pdn/inputs.sha256
+place_INPUTS = flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(FLOW_BUILD)/pdn/inputs.sha256
 place_SETTINGS = $(call settings_of,DONT_USE_CELLS PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-  $(filter-out SCAN_REPORT,$(filter SCAN_%,$(.VARIABLES))))
+  $(filter-out SCAN_REPORT,$(filter SCAN_%,$(.VARIABLES))) $(sort $(filter SPARE_%,$(.VARIABLES))))
 cts_INPUTS = flow/cts.tcl $(FLOW_BUILD)/place/inputs.sha256
 cts_SETTINGS = $(call settings_of,$(filter-out CTS_DIR,$(filter CTS_% MACRO_CLOCK_LEAD %_SLACK_MARGIN,$(.VARIABLES))))
 route_INPUTS = flow/route.tcl $(FLOW_BUILD)/cts/inputs.sha256
@@ -55,6 +55,7 @@ $(PLACE_DEF): $(PLACE_DIR)/inputs.sha256 $(PDN_DIR)/3_pdn.odb
 	@mkdir -p $(@D)
 	$(PNR_RUN) -log $(PLACE_DIR)/place.log flow/place.tcl > /dev/null
 	grep '^scan:' $(PLACE_DIR)/place.log
+	grep '^spares:' $(PLACE_DIR)/place.log
 	cat $(PLACE_DIR)/summary.rpt
 
 $(PLACE_NETLIST): $(PLACE_DEF)

@@ -145,3 +145,41 @@ proc report_clock_arrivals {path} {
   }
   close $out
 }
+
+# SPARE FIELD
+# Spare cells go by their names: spare_TYPE_COLUMN_ROW, and
+# spare_tie_COLUMN_ROW_INDEX for the tie cells of each cluster
+proc spare_census {} {
+  set census {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare_([a-z0-9]+)_[0-9]+_[0-9]+} [$inst getName] -> kind]} {
+      dict incr census "$kind [[$inst getMaster] getName]"
+    }
+  }
+  return [lsort -stride 2 -index 0 $census]
+}
+
+proc report_spares {path} {
+  set placed 0
+  set field 0
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} {
+      continue
+    }
+    incr placed
+    if {[string match spare_* [$inst getName]]} {
+      incr field
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  set dbu [[ord::get_db_block] getDefUnits]
+  set out [open $path a]
+  foreach {key count} [spare_census] {
+    puts $out [format "spare %-6s %-18s %5d" {*}$key $count]
+  }
+  puts $out [format "spare field %d cells, ties included, %.0f um^2" $field [expr {$area / $dbu / $dbu}]]
+  puts $out "placed cells $placed, [expr {$placed - $field}] without the spare field"
+  close $out
+}

@@ -98,6 +98,11 @@ repair_design
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 
+# SPARE CELLS
+# After the stitch, so that no spare flop joins a chain, and after repair,
+# which would otherwise give every spare input a tie cell of its own
+source [file dirname [info script]]/spares.tcl
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
@@ -116,13 +121,24 @@ report_tns -digits 3 >> $reports/summary.rpt
 report_worst_slack -min -digits 3 >> $reports/summary.rpt
 report_design_area >> $reports/summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/summary.rpt
+report_spares $reports/summary.rpt
 
 save_stage $reports/batken_tpr
 write_verilog $reports/batken_tpr.v
 
 # CONSTRAINED
 # Stitching adds paths, so the placed netlist is checked for endpoints and
-# clocks that the constraints leave out.
-if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]} {
+# clocks that the constraints leave out. Spare flops have their clock pins
+# tied, so registers without a clock are sought apart, the spares left out.
+if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_clocks]} {
   error "place: the constraints leave part of the placed design untimed"
+}
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  if {![llength [get_property $pin clocks]] && ![string match spare_* [get_full_name $pin]]} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+if {[llength $unclocked]} {
+  error "place: [llength $unclocked] register clock pins have no clock, such as [lindex $unclocked 0]"
 }

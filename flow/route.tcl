@@ -4,6 +4,7 @@ load_stage_corners $::env(FLOW_BUILD)/cts/batken_tpr.odb
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
+set spare_cells [spare_census]
 set reports $::env(FLOW_BUILD)/route
 file mkdir $reports
 
@@ -59,6 +60,12 @@ detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer Metal1 \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 check_antennas -report_file $reports/antenna.rpt
 
+# SPARE FIELD
+# Every spare must come through repair, antenna diodes and fill with its own cell
+if {[spare_census] ne $spare_cells} {
+  error "route: the spare field changed from {$spare_cells} to {[spare_census]}"
+}
+
 # FINAL DATABASE
 # Written before extraction, which drops the router's patches
 set final $::env(FLOW_BUILD)/final
@@ -73,3 +80,4 @@ write_spef $final/batken_tpr.spef
 read_constraints
 read_spef $final/batken_tpr.spef
 report_stage $reports
+report_spares $reports/summary.rpt

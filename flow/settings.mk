@@ -82,6 +82,22 @@ export SUPPLY_TAP_DEPTH = 10.0
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 
+# SPARE CELLS
+# A cluster holds one cell of each type. Every tile of the pitch gets one,
+# and so does every half-pitch tile that holds SPARE_DENSE_SHARE percent of
+# the registers of a busy unit.
+export SPARE_PITCH = 260
+export SPARE_CELLS = inv:sg13g2_inv_2 nand2:sg13g2_nand2_1 nor2:sg13g2_nor2_1 aoi:sg13g2_a21oi_1 \
+  mux:sg13g2_mux2_1 buf:sg13g2_buf_2 flop:sg13g2_sdfrbpq_1
+export SPARE_DENSE_UNITS = u_lane_0.* gen_lane_1.u_lane_1.* u_crossbar.* u_tile_writer.*
+export SPARE_DENSE_SHARE = 4
+export SPARE_MIN_FREE = 0.25
+export SPARE_TIE_LOW = sg13g2_tielo
+export SPARE_TIE_HIGH = sg13g2_tiehi
+export SPARE_TIE_FANOUT = 8
+# Held high: the flop's reset, so that it stays inactive
+export SPARE_HIGH_PINS = RESET_B
+
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too
 export CTS_CLUSTER_SIZE = 8
