@@ -19,15 +19,16 @@ CLOCK_TRUNK_SPEF ?= $(FLOW_BUILD)/final/batken_tpr.spef
 CLOCK_TRUNK_FLAGS ?=
 
 .PHONY: checks checks-placed checks-cases check-utilization check-em check-clock-trunk \
-  check-table-inputs check-xcheck check-xcheck-netlist check-scan-shift check-antenna-strict
+  check-table-inputs check-xcheck check-xcheck-netlist check-scan-shift check-antenna-strict \
+  check-spares spares-cases
 
 checks: check-utilization check-em check-clock-trunk check-table-inputs check-xcheck check-xcheck-netlist \
-  check-scan-shift
+  check-scan-shift check-spares
 
 # Before routing, on the placed and stitched database
 checks-placed:
 	$(MAKE) --no-print-directory check-utilization check-table-inputs check-xcheck check-xcheck-netlist \
-	  check-scan-shift CHECK_DEF=$(PLACE_DEF) CHECK_NETLIST=$(PLACE_NETLIST)
+	  check-scan-shift check-spares CHECK_DEF=$(PLACE_DEF) CHECK_NETLIST=$(PLACE_NETLIST)
 
 # LAYOUT
 check-utilization:
@@ -58,6 +59,17 @@ check-antenna-strict:
 	  || { tail -n 20 $(ANTENNA_DIR)/antenna.log; exit 1; }
 	python3 checks/antenna_strict.py --report $(ANTENNA_DIR)/antenna.lyrdb
 
+# SPARE FIELD
+# Each type must lie within SPARES_REACH of every point of the rows. The
+# pitch of 260 um alone gives 260 um from a tile's corner to its centre, and
+# clusters that the macros push off the centre take the rest.
+SPARES_REACH = 320
+SPARES_ARGS = --lef $(SC_LEF) $(ADDITIONAL_LEFS) --cells $(SPARE_CELLS) --tie-low $(SPARE_TIE_LOW) \
+  --tie-high $(SPARE_TIE_HIGH) --high-pins $(SPARE_HIGH_PINS) --units $(foreach unit,$(SPARE_DENSE_UNITS),'$(unit)') \
+  --reach $(SPARES_REACH)
+check-spares:
+	python3 checks/spares_check.py --def $(CHECK_DEF) $(SPARES_ARGS)
+
 # NETLIST
 check-table-inputs:
 	python3 checks/table_inputs.py --netlist $(CHECK_NETLIST) --liberty $(STDCELL_LIB) --lef $(ADDITIONAL_LEFS)
@@ -74,7 +86,7 @@ check-scan-shift:
 
 # BAD INPUTS
 # Each case must fail its check for the reason given; a pass is the fault.
-checks-cases:
+checks-cases: spares-cases
 	@mkdir -p $(CHECKS_BUILD)/cases
 	-python3 checks/clock_trunk.py --def tests/cases/clock_trunk_narrow.def --tech-lef $(TECH_LEF) \
 	  --liberty $(STDCELL_LIB) --rc $(SETRC_FILE) --port core_clk --frequency-mhz $(CLOCK_TRUNK_MHZ) \
@@ -87,3 +99,12 @@ checks-cases:
 	grep -q '^FAIL scan shift: 1 of 8 chains wrong' $(CHECKS_BUILD)/cases/scan_short.log
 	-python3 checks/antenna_strict.py --report tests/cases/antenna_marker.lyrdb > $(CHECKS_BUILD)/cases/antenna_marker.log
 	grep -q '^FAIL strict antenna: 1 markers in 1 of 2 rules' $(CHECKS_BUILD)/cases/antenna_marker.log
+
+# A cluster whose NAND2 takes an input from logic and whose inverter drives it
+spares-cases:
+	@mkdir -p $(CHECKS_BUILD)/cases
+	-python3 checks/spares_check.py --def tests/cases/spares/signal_net.def $(SPARES_ARGS) \
+	  > $(CHECKS_BUILD)/cases/spares_signal_net.log
+	grep -q '^FAIL spares: 2 faults in 7 spare cells' $(CHECKS_BUILD)/cases/spares_signal_net.log
+	grep -q '^  spare_nand2_0_0/B: input on _201_, which no tie cell alone drives' $(CHECKS_BUILD)/cases/spares_signal_net.log
+	grep -q '^  spare_inv_0_0/Y: output drives _202_' $(CHECKS_BUILD)/cases/spares_signal_net.log
