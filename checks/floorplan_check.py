@@ -462,15 +462,19 @@ def check_scan(report, settings, design, lef):
         report.item(f"scan chain {index}", problem is None and chain,
                     problem or f"{len(chain)} flops on {clock}")
 
-    off_chain = [name for name, c in components.items() if c["master"] in scan_masters and name not in on_chain]
+    # Spare flops stay off the chains, with their scan pins tied
+    spares = {name for name, c in components.items() if c["master"] in scan_masters and name.startswith("spare_")}
+    off_chain = [name for name, c in components.items()
+                 if c["master"] in scan_masters and name not in on_chain and name not in spares]
     report.item("scan coverage", not off_chain,
-                f"{len(on_chain)} flops on chains" + (f", {len(off_chain)} off, such as {off_chain[0]}" if off_chain else ""))
+                f"{len(on_chain)} flops on chains, {len(spares)} spare flops left out"
+                + (f", {len(off_chain)} off, such as {off_chain[0]}" if off_chain else ""))
 
     enable = settings["SCAN_ENABLE_PORT"]
-    wrong_enable = [name for name, c in components.items() if c["master"] in scan_masters
+    wrong_enable = [name for name, c in components.items() if c["master"] in scan_masters and name not in spares
                     and root_port(pins_of.get((name, "SCE")), lambda m: ["A"] if is_buffer(m) else []) != enable]
     report.item("scan enable", not wrong_enable,
-                f"SCE of every scan flop from {enable}" if not wrong_enable else
+                f"SCE of every chained scan flop from {enable}" if not wrong_enable else
                 f"{len(wrong_enable)} flops not on {enable}, such as {wrong_enable[0]}")
 
     core_chains = [lengths[i] for i, clock in enumerate(expected) if clock == expected[0]]

@@ -61,7 +61,7 @@ def read_def(path):
         if not parts:
             raise Failed(f"cannot read the component '{statement[:60]}'")
         placed = re.search(r"\+\s+(PLACED|FIXED|COVER)\b", parts.group(3))
-        components.append((parts.group(1), parts.group(2), bool(placed)))
+        components.append((parts.group(1).replace("\\", ""), parts.group(2), bool(placed)))
     return core, components
 
 
@@ -82,6 +82,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--target", type=float, required=True, help="percent")
     parser.add_argument("--tolerance", type=float, required=True, help="percentage points")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare field and its ties")
     args = parser.parse_args()
 
     try:
@@ -94,10 +95,14 @@ def main():
         if unplaced:
             raise Failed(f"{len(unplaced)} components are not placed, the first {unplaced[0]}")
 
-        cell_area = macro_area = 0.0
-        cells = macros = fill = 0
-        for _, master, _ in components:
+        cell_area = macro_area = spare_area = 0.0
+        cells = macros = fill = spares = ties = 0
+        for name, master, _ in components:
             entry = masters[master]
+            if entry["class"] == "CORE" and name.startswith(args.spare_prefix):
+                spare_area += entry["area"]
+                spares += 1
+                ties += name.startswith(args.spare_prefix + "tie_")
             if entry["class"] == "BLOCK":
                 macro_area += entry["area"]
                 macros += 1
@@ -119,9 +124,12 @@ def main():
     passed = abs(utilization - args.target) <= args.tolerance
     print(f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, {core_area:.0f} um2")
     print(f"standard cells {cells}, {cell_area:.0f} um2 (fill and decap left out: {fill})")
+    print(f"spare field {spares} cells ({spares - ties} spares, {ties} tie cells), {spare_area:.0f} um2 "
+          f"({100 * spare_area / core_area:.2f}% of the core); without it {cells - spares} cells, "
+          f"{100 * (cell_area - spare_area + macro_area) / core_area:.2f}%")
     print(f"macros {macros}, {macro_area:.0f} um2")
     print(f"{'PASS' if passed else 'FAIL'} utilization {utilization:.2f}% of the core, "
-          f"target {args.target:g}% +/- {args.tolerance:g}, {cells} cells")
+          f"target {args.target:g}% +/- {args.tolerance:g}, {cells} cells, {spares} of them in the spare field")
     sys.exit(0 if passed else 1)
 
 
