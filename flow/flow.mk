@@ -145,6 +145,15 @@ picture-routed: $(FINAL_DIR)/batken_tpr.def
 	  PICTURE_CLOCK=1 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
 	convert $(ROUTED_PNG) -colors 32 $(ROUTED_PNG)
 
+# SPARE FIELD PICTURE
+SPARES_PNG ?= doc/spares.png
+.PHONY: picture-spares
+picture-spares: $(FINAL_DIR)/batken_tpr.def
+	klayout -zz -r flow/spares_map.py -rd input_def=$< -rd output_png=$(SPARES_PNG) > $(FINAL_DIR)/spares_map.log 2>&1 \
+	  || { tail -n 20 $(FINAL_DIR)/spares_map.log; exit 1; }
+	grep '^spares map:' $(FINAL_DIR)/spares_map.log
+	convert $(SPARES_PNG) -colors 32 $(SPARES_PNG)
+
 # GRID PICTURE
 GRID_PNG ?= doc/grid.png
 .PHONY: picture-grid
