@@ -450,6 +450,41 @@ the instructions BYPASS, IDCODE, MBIST_CTRL and MBIST_STATUS. ``tdo`` is
 registered on the rising edge of ``tck``, because the chip's TAP retimes it and
 the port budget is half the shift period.
 
+Spare cells
+-----------
+
+The layout carries a field of spare cells, so that a fix after tape-out needs
+only new metal and via masks. Each cluster holds an inverter, a NAND2, a NOR2,
+an AOI21, a 2-input multiplexer, a buffer and a scan flop with reset, with
+their inputs tied and their outputs open. The Batken-TPR integration notes, section Spare cells,
+give the cells and their count by region.
+
+A spare is named ``spare_TYPE_COLUMN_ROW``, with ``TYPE`` one of ``inv``,
+``nand2``, ``nor2``, ``aoi``, ``mux``, ``buf`` and ``flop``. ``COLUMN`` and
+``ROW`` count 130 um tiles, half the cluster pitch of 260 um, from the lower
+left corner of the core at (15.36, 15.12) um. The cluster lies in that tile,
+or at its edge where legalization moved it. The tie cells of a cluster are
+``spare_tie_COLUMN_ROW_INDEX``, and they drive the nets
+``spare_low_COLUMN_ROW_INDEX`` and ``spare_high_COLUMN_ROW``.
+
+A metal-only change uses the spares as follows:
+
+- For each cell that the change needs, it takes the nearest unused spare of
+  that type. The type comes from the name, and the distance from the spare's
+  placed location (or, roughly, from its tile) to the logic being changed.
+- It takes each used input off its tie net and connects the spare's pins to
+  the functional nets by changing wires and vias only, Metal1 to Metal5 and
+  Via1 to Via4. No cell is added, moved, resized or removed.
+- The tie cells stay where they are, also when a change leaves them with no
+  load, because removing one would change the base layers.
+- A spare flop that becomes a register gets its clock from the nearest clock
+  net on metal, and its ``RESET_B`` from the reset net where the register
+  needs one. The clock tree is not rebuilt, so the new sink's clock arrival,
+  setup and hold must be timed in the change's own sign-off.
+
+A used spare fails the spare check, which holds the base layout to an unused
+field, so the change lists the spares that it took.
+
 Floorplan
 ---------
 
