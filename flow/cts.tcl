@@ -359,6 +359,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 
 # HOLD REPAIR
 set macro_clock_pins [set_macro_hold_margin]
+set_port_hold_margin
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # DETAILED PLACEMENT

@@ -5,7 +5,7 @@ PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(NUM_CORES)
 # the settings it reads and the hash of the stage before it (see STAGE
 # INPUTS in the Makefile). File dates alone redo nothing.
 settings_of = $(foreach name,$(1),$(name)=$($(name)))
-LOAD_SETTINGS = FAST_LIB_FILES SLOW_LIB_FILES FLOW_SDC MACRO_HOLD_EXTRA PNR_HOOKS SETRC_FILE SHIFT_MODES
+LOAD_SETTINGS = FAST_LIB_FILES SLOW_LIB_FILES FLOW_SDC MACRO_HOLD_EXTRA PORT_HOLD_PORTS PORT_HOLD_EXTRA PNR_HOOKS SETRC_FILE SHIFT_MODES
 floorplan_INPUTS = flow/floorplan.tcl flow/load.tcl flow/floorplan.py flow/pins.py flow/pin_order.txt \
   flow/scan_swap.tcl $(SYNTH_NETLIST) $(wildcard constraints/*.sdc) $(PNR_HOOKS)
 floorplan_SETTINGS = $(call settings_of,$(LOAD_SETTINGS) TECH_LEF SC_LEF ADDITIONAL_LEFS DIE_WIDTH \

@@ -81,6 +81,58 @@ proc set_macro_hold_margin {} {
   return $pins
 }
 
+# The input ports' hold budgets count from the registers' mean clock
+# arrival, which the tree and extraction move. A register that takes a port
+# directly is repaired with more hold in hand, by a larger hold uncertainty
+# on its clock pin until the constraints are read again.
+proc port_registers {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[$inst findITerm CLK] ne "NULL" && ![$inst isBlock]} {
+      lappend registers $inst
+    } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} {
+        lappend registers {*}[port_registers $output]
+      }
+    }
+  }
+  return $registers
+}
+
+proc set_port_hold_margin {} {
+  set pins {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set matched 0
+    foreach pattern $::env(PORT_HOLD_PORTS) {
+      if {[string match $pattern [$bterm getName]]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
+      continue
+    }
+    foreach inst [port_registers $net] {
+      lappend pins [get_pins [string map {\\ {}} [$inst getName]]/CLK]
+    }
+  }
+  foreach mode [concat func $::env(SHIFT_MODES)] {
+    set_mode $mode
+    set_clock_uncertainty -hold [expr {0.05 + $::env(PORT_HOLD_EXTRA)}] $pins
+  }
+  set_mode func
+  puts "hold: [llength $pins] registers behind input ports repaired with $::env(PORT_HOLD_EXTRA) ns more"
+  return $pins
+}
+
 proc report_stage {folder} {
   file mkdir $folder
   set scenes {slow fast}

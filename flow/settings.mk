@@ -114,6 +114,10 @@ export SHIFT_MODES = scan_shift
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.03
 export MACRO_HOLD_EXTRA = 0.07
+# Registers that take an input port directly; a scan chain's first flop
+# may sit deep in a gated tree, 0.2 ns after the mean arrival
+export PORT_HOLD_PORTS = scan_in* fm_* bp_tready ahb_* tms tdi
+export PORT_HOLD_EXTRA = 0.05
 
 # ROUTING
 # Metal1 is left to the rails and pin access
