@@ -130,12 +130,14 @@ not: utilization (``utilization.py``), supply EM at 1.25 times the sign-off
 currents against 60% of the LEF limits (``em_check.py``), the width and current
 of the core clock trunk (``clock_trunk.py``), that the table macros' inputs come
 from flops without asynchronous reset (``table_inputs.py``), the floorplan
-against its settings (``floorplan_check.py``) and the hand-off views
-(``views_check.py``). ``tools/xcheck.sh`` runs the short four-state simulation
+against its settings (``floorplan_check.py``), the hand-off views
+(``views_check.py``), the clock gates and the flops behind them
+(``clock_gates.py``, which also requires ``scan_en`` on every inferred gate)
+and the spare field (``spares_check.py``). ``tools/xcheck.sh`` runs the short four-state simulation
 in which no control output may be unknown after reset, on the RTL and on a
 netlist, and ``tools/scan_shift.sh`` shifts through all eight stitched chains.
-Bad inputs in ``tests/cases/`` show the clock trunk, EM, scan shift and view
-checks failing.
+Bad inputs in ``tests/cases/`` show the clock trunk, EM, scan shift, view,
+clock gate, spare and power report checks failing.
 
 .. list-table::
    :header-rows: 1
