@@ -58,6 +58,7 @@ styles = [
     ("macros", 0x404040, 0x606060),
     ("cells", 0x2a2a2a, 0x2a2a2a),
     *[(unit, colour, colour) for unit, colour in zip(units, [0x3060c0, 0x30a0a0, 0xc05050, 0xa060c0])],
+    ("gates", 0xff40ff, 0xff40ff),
     ("spares", 0xffe000, 0xffffff),
 ]
 picture = pya.Layout()
@@ -71,7 +72,9 @@ marker = float(os.environ.get("PICTURE_MARKER_UM", "14"))
 canvas.shapes(layers["outline"]).insert(pya.DPath([die.p1, pya.DPoint(die.right, die.bottom), die.p2,
                                                    pya.DPoint(die.left, die.top), die.p1], marker / 2))
 
+gate_cell = os.environ["SCAN_CLOCK_GATE"]
 spares = 0
+gates = 0
 for instance in top.each_inst():
     name = instance.property("name")
     master = instance.cell.name
@@ -80,14 +83,17 @@ for instance in top.each_inst():
     box = instance.dcplx_trans * pya.DBox(0, 0, *sizes[master])
     if master.startswith("RM_"):
         canvas.shapes(layers["macros"]).insert(box)
+    elif master == gate_cell:
+        canvas.shapes(layers["gates"]).insert(pya.DBox(box.center(), box.center()).enlarged(marker / 4, marker / 4))
+        gates += 1
     elif name.startswith("spare_") and not name.startswith("spare_tie_"):
         canvas.shapes(layers["spares"]).insert(pya.DBox(box.center(), box.center()).enlarged(marker / 2, marker / 2))
         spares += 1
     elif "fill" not in master:
         unit = next((unit for unit in units if fnmatch.fnmatchcase(name, unit)), "cells")
         canvas.shapes(layers[unit]).insert(box)
-if not spares:
-    fail(f"no spare cell in {input_def}")
+if not spares or not gates:
+    fail(f"no spare cell or clock gate in {input_def}")
 
 # RENDERING
 view = pya.LayoutView()
@@ -108,4 +114,4 @@ view.zoom_box(die.enlarged(marker, marker))
 width = int(os.environ.get("PICTURE_WIDTH", "1000"))
 height = round(width * die.height() / die.width())
 view.save_image(output_png, width, height)
-print(f"spares map: {output_png} with {spares} spares")
+print(f"spares map: {output_png} with {spares} spares and {gates} clock gates")
