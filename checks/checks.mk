@@ -100,7 +100,8 @@ checks-cases: spares-cases
 	-python3 checks/em_check.py --ir-dir tests/cases/em_overload --def tests/cases/em_overload/strap.def \
 	  --tech-lef $(TECH_LEF) --nets VDD --scale $(EM_SCALE) --derate $(EM_DERATE) > $(CHECKS_BUILD)/cases/em_overload.log
 	grep -q '^FAIL supply EM: worst 104.2% .* (VDD Metal5)' $(CHECKS_BUILD)/cases/em_overload.log
-	-tools/scan_shift.sh $(CHECK_NETLIST) tests/cases/scan_chains_short.log > $(CHECKS_BUILD)/cases/scan_short.log
+	awk '/^scan: chain 3 on / { $$6 = $$6 - 1 } { print }' $(SCAN_REPORT) > $(CHECKS_BUILD)/cases/scan_chains_short.log
+	-tools/scan_shift.sh $(CHECK_NETLIST) $(CHECKS_BUILD)/cases/scan_chains_short.log > $(CHECKS_BUILD)/cases/scan_short.log
 	grep -q '^FAIL scan shift: 1 of 8 chains wrong' $(CHECKS_BUILD)/cases/scan_short.log
 	-python3 checks/antenna_strict.py --report tests/cases/antenna_marker.lyrdb > $(CHECKS_BUILD)/cases/antenna_marker.log
 	grep -q '^FAIL strict antenna: 1 markers in 1 of 2 rules' $(CHECKS_BUILD)/cases/antenna_marker.log

@@ -59,6 +59,8 @@ def main():
     parser.add_argument("--rtl-gates", default="*clock_gate.u_cell",
                         help="instance names of the gates that the RTL instantiates")
     parser.add_argument("--clocks", nargs="+", default=["core_clk", "hclk", "tck"])
+    parser.add_argument("--spares", default="spare_*",
+                        help="instance names of spare cells, whose flops have their clocks tied off")
     parser.add_argument("--scan-enable",
                         help="after scan: the RTL's gates share one SCE source, and inferred gates take this port")
     args = parser.parse_args()
@@ -92,6 +94,7 @@ def main():
                 if name not in rtl and source != args.scan_enable:
                     faults.append(f"gate {name} takes SCE from {source}, not {args.scan_enable}")
 
+        spares = 0
         flops = Counter()
         behind = Counter()
         behind_inferred = Counter()
@@ -99,6 +102,9 @@ def main():
         for name, (master, pins) in netlist.instances.items():
             cell = cells.get(master)
             if cell is None or not cell["flop"] or "CLK" not in pins:
+                continue
+            if fnmatch.fnmatchcase(name, args.spares):
+                spares += 1
                 continue
             root, passed = graph.trace(pins["CLK"][0])
             if root not in args.clocks:
@@ -126,7 +132,7 @@ def main():
         print(f"{clock:<10} {flops[clock]:>6} {behind[clock]:>6} {behind_inferred[clock]:>9}")
     print(f"{'total':<10} {sum(flops.values()):>6} {sum(behind.values()):>6} {sum(behind_inferred.values()):>9}")
     sizes = sorted(loads[name] for name in inferred)
-    print(f"gates: {len(rtl)} from the RTL, {len(inferred)} inferred")
+    print(f"gates: {len(rtl)} from the RTL, {len(inferred)} inferred; {spares} spare flops left out")
     if sizes:
         print(f"flops behind an inferred gate: {sizes[0]} to {sizes[-1]}, {sum(sizes)} in all")
     for fault in faults[:20]:
