@@ -72,28 +72,28 @@ for run in "${runs[@]}"; do
 done
 
 # SELF-TEST
-# Mutant 105 of the sign-off holds the BIST port B enable of the banks at 1.
+# Mutant 106 of the sign-off (105 before release 1.1) holds the BIST port B enable of the banks at 1.
 # Every bench run passes on it, and both BIST runs must fail on the probe.
 if [ "${1:-}" = "--self-test" ]; then
-  mutant=$build/m105
+  mutant=$build/m106
   rm -rf $mutant/rtl
   mkdir -p $mutant/rtl
   cp "${design[@]}" $mutant/rtl/
   sed -i "s/^\( *\)bank_b_men <= .*;$/\1bank_b_men <= 1'b1;/" $mutant/rtl/tpr_mbist.sv
   mutated=("${design[@]/#rtl\//$mutant/rtl/}")
   if [ "$(grep -c "bank_b_men <= 1'b1;" $mutant/rtl/tpr_mbist.sv)" -ne 2 ]; then
-    echo "FAIL self-test: mutant 105 could not be applied to the copy"
+    echo "FAIL self-test: mutant 106 could not be applied to the copy"
     failed=1
   else
     for run in +test=mbist +test=reset_test; do
-      if line=$(probe m105 $run "${mutated[@]}"); then
-        echo "FAIL self-test: mutant 105 not caught by the probe in $line"
+      if line=$(probe m106 $run "${mutated[@]}"); then
+        echo "FAIL self-test: mutant 106 not caught by the probe in $line"
         failed=1
       elif grep -q " 0 violations in all" <<< "$line"; then
-        echo "FAIL self-test: mutant 105 fails $line, but not on the probe"
+        echo "FAIL self-test: mutant 106 fails $line, but not on the probe"
         failed=1
       else
-        echo "PASS self-test: mutant 105 fails $line"
+        echo "PASS self-test: mutant 106 fails $line"
       fi
     done
   fi
