@@ -668,19 +668,22 @@ Planned       Placed       Unit
 ============  ===========  ============================================================
 about 10,000               Each lane (three 16x16 multiplies in geometry, two row blends, one view blend, sequencer, queue, FIFO)
 about 10,000               Crossbar, writer, packer, bridge and registers, BIST, TAP
-about 30,000  28,603       Synthesized cells that remain after placement (29,465 synthesized)
-about 4,000   5,850        Cells added by the repair of slew, load and setup
-\             1,061        Clock tree
-\             720          Hold cells
+about 30,000  23,812       Synthesized cells that remain after placement (24,632 synthesized)
+about 4,000   6,434        Cells added by the repair of slew, load and setup
+\             1,514        Clock tree
+\             968          Hold cells
 \             245          Port buffers
-about 34,000  36,479       Placed total with two lanes
+\             490          Spare field (343 spares and 147 tie cells)
+about 34,000  33,463       Placed total with two lanes
 ============  ===========  ============================================================
 
-The placed count is that of the routed database, without 101,797 fill cells,
-one antenna diode and the 11 macros; the kit has no tap cells. It is 18% above
-the 31,000 cells of the specification's plan and within its ceiling of 62,000.
-Most of the excess is repair buffering, which the estimate of 4,000 added cells
-did not foresee. One lane would give about 20,000 synthesized cells.
+The placed count is that of the routed database of release 1.1, without
+100,340 fill cells and the 11 macros; the kit has no tap cells. Without the
+spare field it is 32,973, 6% above the 31,000 cells of the specification's
+plan and within its ceiling of 62,000. Most of the excess is repair
+buffering, which the estimate of 4,000 added cells did not foresee. Release
+1.0 placed 36,479 cells from 29,465 synthesized ones; the clock gates took out
+the enable multiplexers.
 
 Power, IR drop and electromigration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -697,17 +700,19 @@ writes at 23.5 pJ and two table reads at 68.9 pJ a cycle, from the kit's typical
 Liberty) and the logic and clock at about 60 mW. The routed analysis over the
 window gives:
 
-=======================  ========  =======================================
-Figure                   Measured  Estimate
-=======================  ========  =======================================
-Total                    90.3 mW   about 110 mW
-Macros                   41.3 mW   44.8 mW
-Sequential cells         31.1 mW
-Clock network            10.0 mW
-Combinational cells      7.9 mW
-=======================  ========  =======================================
+=======================  ============  ============  ============
+Figure                   Release 1.1   Release 1.0   Estimate
+=======================  ============  ============  ============
+Total                    81.2 mW       90.3 mW       about 110 mW
+Macros                   41.3 mW       41.3 mW       44.8 mW
+Sequential cells         22.9 mW       31.1 mW
+Clock network            9.4 mW        10.0 mW
+Combinational cells      7.6 mW        7.9 mW
+=======================  ============  ============  ============
 
-The grid is sized at 1.25 times this peak, 113 mW or 94 mA a rail.
+The specification's goal for release 1.1 is at most 82.0 mW. The grid was
+sized at 1.25 times the peak of release 1.0, 113 mW or 94 mA a rail, and is
+kept.
 
 - IR drop. Static drop is linear in current, so 24 mV (2% of 1.2 V) at 1.25
   times peak power is 19.2 mV, or 1.6%, at peak power. The specification's

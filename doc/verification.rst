@@ -119,7 +119,7 @@ violation and a count per macro at the end. The CI step ``ci-macro-pins``
 (``tools/macro_probe.sh --self-test``) runs it on all ten runs and requires
 ``BENCH PASS`` and no violation. On commit ae36ce2 every run was clean, with 114
 changes of ``BIST_EN`` (counted per macro port) in ``+test=mbist`` and 38 in
-``+test=reset_test``, and the self-test caught survivor 105 as listed under
+``+test=reset_test``, and the self-test caught survivor 106 (105 in release 1.0) as listed under
 Mutants.
 
 Own checks and CI
@@ -152,7 +152,7 @@ clock gate, spare and power report checks failing.
    * - ``ci-peak-window``
      - The peak-window probe with its self-test
    * - ``ci-macro-pins``
-     - The SRAM pin probe on all ten runs, with its self-test on survivor 105
+     - The SRAM pin probe on all ten runs, with its self-test on survivor 106
    * - ``ci-mutants``
      - The sign-off mutants check, after ``ci-bench``
    * - ``ci-lanes1``
@@ -179,15 +179,22 @@ or drops a reset, and the ten runs are repeated against it. A mutant is caught
 when a run fails or hangs. The bar is 26 of 30 and 14 of 20. A mutant that a
 proof shows to change no output is replaced.
 
-Our last run was ``signoff run signoff/batken_tpr.toml -j 4 --only mutants`` on
-commit 1caa3b7. It caught 27 of 30 (90%) and 19 of 20 (95%), and proved one
-mutant of each draw equivalent (numbers 23 and 99). The same run on commit
-433b0b7, before the case of ``RUN`` set while every slot is full, gave the same
-verdict for every mutant.
+The draw follows the RTL, so the read-data enables of release 1.1 changed it.
+Our last run was the whole sign-off with ``--record`` on commit 3b3080b. It
+caught 27 of 30 (90%) and 18 of 20 (90%), and set aside 16 mutants by rule
+(each changes only a RAM's idle pins, unused reads, the order of words or scan
+mode) and drew others in their place. The survivors are 8, 14 and 20 of the
+first draw and 104 and 106 of the control draw.
 
-We applied each survivor by hand to a copy of the RTL and ran the ten runs with
-a trace of every handshake on both streams, every AHB response and ``tdo``. For
-all four survivors the traces matched those of the RTL cycle for cycle.
+Release 1.0's run on commit 1caa3b7 caught 27 of 30 and 19 of 20. Its
+survivors 12, 18 and 105 are 14, 20 and 106 of the new draw, and its survivor
+13 was not drawn again. For the release 1.0 survivors we applied each by hand
+to a copy of the RTL and ran the ten runs with a trace of every handshake on
+both streams, every AHB response and ``tdo``, and the traces matched those of
+the RTL cycle for cycle. Survivors 8 and 104 are new. They stick the enable of
+a read data register, which only decides whether the register loads a word
+that nobody reads, so they change the clock gates' activity and no value at a
+port or at the BIST's compare. We did not run them by hand.
 
 .. list-table::
    :header-rows: 1
@@ -197,7 +204,14 @@ all four survivors the traces matched those of the RTL cycle for cycle.
      - Change
      - What we tried
      - Why it stays
-   * - 12
+   * - 8
+     - Bank wrapper: the BIST write enable of port B reads as 0 in the read
+       flag (``~b_bist_wen`` stuck at 1), so ``b_dout_q`` also loads after a
+       BIST write of port B.
+     - The BIST compares port B's read data only in the cycle after a read,
+       and every other reader takes it only after a functional read.
+     - It changes when the register's gate opens, which costs power only.
+   * - 14
      - Coefficient reader: lane 1 always wins when both lanes wait
        (``!waiting[0]`` stuck at 1).
      - The order matters only where both lanes wait for their current set and
@@ -211,18 +225,7 @@ all four survivors the traces matched those of the RTL cycle for cycle.
      - The Batken-TPR interface (section Where requests meet) leaves this
        order free, so only a check of the exact cycle of each beat would catch
        it, and that check would reject a design that meets the interface.
-   * - 13
-     - Coefficient table: bit 3 of the registered address inverted, for every
-       write and read through the request port.
-     - AHB writes, AHB reads and the lanes' reads all pass the same register,
-       so the table only holds its words in another order. The BIST uses the
-       macro's own BIST address. After a BIST run stopped in the middle of its
-       coefficient phase, the words read over AHB differ (blocks of eight
-       swapped). Stopped in its last element, when every word holds 0, they
-       agree.
-     - The interface leaves the table contents after a BIST run undefined, so
-       the one place it shows is not checked.
-   * - 18
+   * - 20
      - Lane 1's clock gate held open.
      - Every register of the lane that holds state is loaded only while the
        gate's enable is set (a run start or pending run, a full slot, a set to
@@ -230,7 +233,13 @@ all four survivors the traces matched those of the RTL cycle for cycle.
        idle value of 1 sooner after reset. The other extra edges load pipeline
        data that is read with its valid bit.
      - It costs power only. No port can differ.
-   * - 105
+   * - 104
+     - Odd channel table: the read flag stuck at 1, so ``dout_q`` loads in
+       every cycle.
+     - The macro holds its read data between reads, so the register takes the
+       same word again.
+     - It costs power only. No port can differ.
+   * - 106
      - BIST enable of port B of the banks (``bank_b_men``) stuck at 1.
      - Port B then repeats port A's accesses in the port A phase and runs the
        march in the table phases, and every bank ends at 0 as before. The
