@@ -88,3 +88,19 @@ counts standard cells and macros.
      - 0 (global route)
      - 0
      - 1,695,541 (52.2%)
+   * - `power_1_0 <power_1_0.rst>`_, project power figures of release 1.0 (idle, helical, peak)
+     - power report on the release database
+     - as release 1.0
+     - 0.000
+     - as release 1.0
+     - 0 (global route)
+     - 0
+     - 1,695,541 (52.2%)
+   * - `clock_gating <clock_gating.rst>`_, whole sign-off with ``--record`` on ``3b3080b``
+     - sign-off
+     - +0.857 (fast +2.317)
+     - 0.000
+     - +0.048 (fast), +0.167 (slow), every mode
+     - 0 (global route)
+     - 0
+     - 1,685,021 (51.8%)
