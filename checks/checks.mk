@@ -25,10 +25,13 @@ CLOCK_TRUNK_FLAGS ?=
 checks: check-utilization check-em check-clock-trunk check-table-inputs check-clock-gates check-xcheck \
   check-xcheck-netlist check-scan-shift check-spares
 
-# Before routing, on the placed and stitched database
+# Before routing, on the placed and stitched database. The clock tree, hold
+# cells and repair on global routes add about 1.2 points of utilization
+# later (50.7% placed, 51.8% routed in release 1.1), so the band is wider.
 checks-placed:
 	$(MAKE) --no-print-directory check-utilization check-table-inputs check-clock-gates check-xcheck \
-	  check-xcheck-netlist check-scan-shift check-spares CHECK_DEF=$(PLACE_DEF) CHECK_NETLIST=$(PLACE_NETLIST)
+	  check-xcheck-netlist check-scan-shift check-spares CHECK_DEF=$(PLACE_DEF) CHECK_NETLIST=$(PLACE_NETLIST) \
+	  UTILIZATION_TOLERANCE=2
 
 # LAYOUT
 check-utilization:
