@@ -30,9 +30,9 @@ the sign-off reports the clock arrival at the registers in mode ``func``.
    =============  ======  =======  ======
    Clock pin      Slow    Typical  Fast
    =============  ======  =======  ======
-   ``core_clk``   1.519   1.010    0.713
-   ``hclk``       0.585   0.374    0.257
-   ``tck``        0.421   0.267    0.182
+   ``core_clk``   1.710   1.128    0.793
+   ``hclk``       0.587   0.381    0.266
+   ``tck``        0.649   0.414    0.287
    =============  ======  =======  ======
 
 Resets
@@ -94,25 +94,25 @@ Each tap is 24 by 10 um, centred at its ``x`` and reaching the edge.
    =======  =====  ==========  ===========
    Rail     Edge   ``x`` (um)  Current
    =======  =====  ==========  ===========
-   ``VDD``  north  433         16.7 mA
-   ``VDD``  north  1,299       21.2 mA
-   ``VDD``  north  2,165       21.5 mA
-   ``VDD``  south  866         16.5 mA
-   ``VDD``  south  1,732       18.2 mA
-   ``VSS``  north  866         18.0 mA
-   ``VSS``  north  1,732       18.8 mA
-   ``VSS``  south  433         16.8 mA
-   ``VSS``  south  1,299       19.2 mA
-   ``VSS``  south  2,165       21.3 mA
+   ``VDD``  north  433         15.1 mA
+   ``VDD``  north  1,299       19.0 mA
+   ``VDD``  north  2,165       19.4 mA
+   ``VDD``  south  866         14.8 mA
+   ``VDD``  south  1,732       16.3 mA
+   ``VSS``  north  866         16.2 mA
+   ``VSS``  north  1,732       16.8 mA
+   ``VSS``  south  433         15.2 mA
+   ``VSS``  south  1,299       17.2 mA
+   ``VSS``  south  2,165       19.1 mA
    =======  =====  ==========  ===========
 
 - The chip grid must connect every tap. The block is signed off with all five
   taps of each rail connected as ideal sources.
-- At peak the block draws 90.3 mW, 75.2 mA a rail. At 1.25 times peak each
-  rail carries 94 mA. The chip's straps and vias to each tap must carry the
+- At peak the block draws 81.2 mW, 67.7 mA a rail. At 1.25 times peak each
+  rail carries 85 mA. The chip's straps and vias to each tap must carry the
   current above within 60% of the LEF DC limits.
-- The block's own static drop at 1.25 times peak is 7.2 mV on ``VSS`` and
-  6.7 mV on ``VDD``, against its limit of 24 mV. The drop of the chip grid up
+- The block's own static drop at 1.25 times peak is 6.5 mV on ``VSS`` and
+  6.1 mV on ``VDD``, against its limit of 24 mV. The drop of the chip grid up
   to the taps adds to it, and the chip must keep the sum within its supply
   budget.
 - The block uses Metal1 to Metal5 for signals, and Metal5 over the SRAMs,
@@ -131,12 +131,14 @@ Test
 
 - Scan has 8 chains, from ``scan_in[i]`` to ``scan_out[i]``. ``test_mode`` and
   ``scan_en`` must be 0 in functional use. In scan shift every clock runs at
-  20 MHz from its pin.
+  20 MHz from its pin, and ``scan_en`` opens every clock gate. The 49 spare
+  flops are on no chain.
 
   =======  ============  =====
   Chain    Clock         Flops
   =======  ============  =====
-  0 to 5   ``core_clk``  893 each
+  0 to 4   ``core_clk``  896 each
+  5        ``core_clk``  897
   6        ``hclk``      88
   7        ``tck``       54
   =======  ============  =====

@@ -770,7 +770,10 @@ At peak the worst static drop is 5.36 mV (0.45%) on VDD and 5.73 mV (0.48%) on
 VSS, both at the west edge at mid-height, which lies furthest from the taps.
 The worst EM is 48% of the derated limit, on a VSS Metal1 rail where a cell's
 supply pin joins it. The figures are from the run recorded in Runs, Grid at the
-peak window.
+peak window. With clock gating, release 1.1 draws 81.2 mW at peak on the same
+grid. Its drop is 4.91 mV (0.41%) on VDD and 5.23 mV (0.44%) on VSS, its worst
+EM 38.9% on a VSS Metal1 rail, and its taps carry 14.8 to 19.4 mA at 1.25
+times peak, by the release record.
 
 - Clock trunk. At twice the minimum width a Metal4 or Metal5 trunk is 0.40 um
   wide, with a derated limit of 0.48 mA. It drives about 2.3 mm of its own wire

@@ -104,3 +104,11 @@ counts standard cells and macros.
      - 0 (global route)
      - 0
      - 1,685,021 (51.8%)
+   * - `release_1_1 <release_1_1.rst>`_, release run of ``b61d309`` in a fresh clone
+     - sign-off (``--release``), hand-off
+     - +0.857 (fast +2.317)
+     - 0.000
+     - +0.048 (fast), +0.167 (slow), every mode
+     - 0 (global route)
+     - 0
+     - 1,685,021 (51.8%)
