@@ -36,7 +36,7 @@ The design is one flat level, so the sign-off timing is already flat across it. 
 ## Status
 
 - Signed off: release 1.1, commit `b61d309`, SIGNOFF PASS at the release bars with the lock compared. The hand-off (GDS, netlist, LEF, Liberty at three corners with the sign-off's derates and uncertainty, SPEF at three corners, SDC for each mode, pin order, IR, EM and trunk reports, manifest) comes from that one clean rebuild, and its view checks pass. Release 1.0 stays buildable from tag `v1.0`.
-- Closed: clock gating throughout (synthesis constraints that let synthesis gate the core's enables, the macros' request and read registers written with enables, one gate per enable group, inferred gates on `scan_en`), the spare field with its check and map, timing models no better than sign-off, and the power goal of 82.0 mW. Also closed as in release 1.0: specification and interface (`doc/`), reference model and cases, RTL, testbench, constraints by mode, the flow to GDS, own checks, hand-off, run records and CI (`.ci/run`, 11 steps).
+- Closed: clock gating throughout (synthesis constraints that let synthesis gate the core's enables, the macros' request and read registers written with enables, one gate per enable group, inferred gates on `scan_en`), the spare field with its check and map, timing models no better than sign-off, and the power goal of 82.0 mW. Also closed as in release 1.0: specification and interface (`doc/`), reference model and cases, RTL, testbench, constraints by mode, the flow to GDS, own checks, hand-off, run records and CI (`.ci/run`, 11 steps, all passing on `fcb052d` in a fresh clone with an empty HOME).
 - Open:
   - Five mutants of the sign-off draw survive (8, 14, 20, 104 and 106). No port shows them, and 106 fails the SRAM pin probe in CI (`doc/verification.rst`).
   - Some enable groups keep their multiplexer: the intake skid buffer and the writer's slots (late enables), the bridge payload and response registers, the TAP registers and sets of one or two flops (specification, section Clocks and crossings).
