@@ -111,6 +111,7 @@ module batken_tpr
   logic [LANES-1:0]      done_valid;
   logic [LANES-1:0][1:0] done_slot;
   logic                  frame_error;
+  logic                  tlast_error;
   logic                  writer_busy;
 
   tpr_tile_writer #(
@@ -137,6 +138,7 @@ module batken_tpr
     .done_valid    (done_valid),
     .done_slot     (done_slot),
     .frame_error   (frame_error),
+    .tlast_error   (tlast_error),
     .busy          (writer_busy)
   );
 
@@ -665,6 +667,7 @@ module batken_tpr
     .idle        (idle),
     .bist_active (bist_active),
     .frame_error (frame_error),
+    .tlast_error (tlast_error),
     .run         (run),
     .run_start   (run_start),
     .planes      (planes),

@@ -17,6 +17,7 @@ module tpr_regs
   input  logic        idle,
   input  logic        bist_active,
   input  logic        frame_error,
+  input  logic        tlast_error,
   output logic        run,
   output logic        run_start,
   output logic [6:0]  planes,
@@ -38,6 +39,7 @@ module tpr_regs
   localparam logic [1:0] TARGET_COEF = 2'd2;
 
   logic        frame_err;
+  logic        tlast_err;
 
   // DECODE
   logic        select_ctrl;
@@ -120,6 +122,7 @@ module tpr_regs
       planes <= 7'(RESET_PLANES);
       tiles <= 6'(RESET_TILES);
       frame_err <= 1'b0;
+      tlast_err <= 1'b0;
     end else begin
       run_start <= write_ctrl & cmd_wdata[0] & ~run;
       if (write_ctrl) begin
@@ -135,6 +138,11 @@ module tpr_regs
         frame_err <= 1'b1;
       end else if (write_status && cmd_wdata[1]) begin
         frame_err <= 1'b0;
+      end
+      if (tlast_error) begin
+        tlast_err <= 1'b1;
+      end else if (write_status && cmd_wdata[3]) begin
+        tlast_err <= 1'b0;
       end
     end
   end
@@ -209,7 +217,7 @@ module tpr_regs
       register_word[0] = run;
     end
     if (select_status) begin
-      register_word[2:0] = {bist_active, frame_err, idle};
+      register_word[3:0] = {tlast_err, bist_active, frame_err, idle};
     end
     if (select_planes) begin
       register_word[6:0] = planes;

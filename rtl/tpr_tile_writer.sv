@@ -23,6 +23,7 @@ module tpr_tile_writer #(
   input  logic [LANES-1:0]      done_valid,
   input  logic [LANES-1:0][1:0] done_slot,
   output logic                  frame_error,  // one-cycle pulse
+  output logic                  tlast_error,  // one-cycle pulse, early or late fm_tlast
   output logic                  busy          // a slot full or filling
 );
 
@@ -47,6 +48,7 @@ module tpr_tile_writer #(
   logic       write_beat;
   logic       finish_tile;
   logic       framing_fault;
+  logic       tlast_fault;
   logic       enter_resync;
   logic [4:0] start_index;
 
@@ -61,6 +63,7 @@ module tpr_tile_writer #(
     write_beat = 1'b0;
     finish_tile = 1'b0;
     framing_fault = 1'b0;
+    tlast_fault = 1'b0;
     enter_resync = 1'b0;
 
     if (beat_valid && accept) begin
@@ -72,6 +75,7 @@ module tpr_tile_writer #(
         // beat 0
         if (beat_last || (!beat_first && index_overflow)) begin
           framing_fault = 1'b1;
+          tlast_fault = beat_last;
           enter_resync = 1'b1;
         end else begin
           start_tile = 1'b1;
@@ -79,12 +83,15 @@ module tpr_tile_writer #(
       end else if (beat_first) begin
         // A misplaced first beat drops the tile and stays at the head, so it is
         // taken again as beat 0 of tile 0 once RUN and a free slot allow.
+        // With fm_tlast as well it is an early fm_tlast.
         framing_fault = 1'b1;
+        tlast_fault = beat_last;
         beat_pop = beat_last;
         enter_resync = beat_last;
       end else if (beat_last != last_position) begin
         // early or late fm_tlast
         framing_fault = 1'b1;
+        tlast_fault = 1'b1;
         enter_resync = 1'b1;
       end else begin
         write_beat = 1'b1;
@@ -191,11 +198,15 @@ module tpr_tile_writer #(
   end
 
   // STATUS
+  // tlast_error marks the framing errors that are early or late fm_tlast, in
+  // the same cycle as frame_error.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_error <= 1'b0;
+      tlast_error <= 1'b0;
     end else begin
       frame_error <= framing_fault;
+      tlast_error <= tlast_fault;
     end
   end
 
