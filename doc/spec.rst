@@ -176,29 +176,37 @@ is not an error.
 
 After a core reset, and after every framing error, the writer resynchronizes.
 It discards beats until one with ``fm_tuser`` set and takes that beat as beat 0
-of tile 0 of a view. Discarded beats during resynchronization are not errors.
-The writer does not resume at the next ``fm_tlast``, because it would not know
-the tile index within the view and would shift the rest of the view.
+of tile 0 of a view. Discarded beats during resynchronization are not errors
+and set neither status bit. The writer does not resume at the next
+``fm_tlast``, because it would not know the tile index within the view and
+would shift the rest of the view.
 
 .. table:: Framing errors
 
-   ======================  ============================================================
-   Case                    Handling
-   ======================  ============================================================
-   Early ``fm_tlast``      ``fm_tlast`` before beat 255. The beat is discarded.
-   Late ``fm_tlast``       No ``fm_tlast`` on beat 255. Beat 255 is discarded.
-   Misplaced ``fm_tuser``  ``fm_tuser`` on beat 1 to 255. The beat is kept and later taken as beat 0 of tile 0 of a new view.
-   Too many tiles          A beat 0 without ``fm_tuser`` whose tile index would reach ``TILES``. The beat is discarded.
-   ======================  ============================================================
+   ======================  ==============================  ============================================================
+   Case                    Sets                            Handling
+   ======================  ==============================  ============================================================
+   Early ``fm_tlast``      ``FRAME_ERR``, ``TLAST_ERR``    ``fm_tlast`` before beat 255. The beat is discarded.
+   Late ``fm_tlast``       ``FRAME_ERR``, ``TLAST_ERR``    No ``fm_tlast`` on beat 255. Beat 255 is discarded.
+   Misplaced ``fm_tuser``  ``FRAME_ERR``                   ``fm_tuser`` on beat 1 to 255. The beat is kept and later taken as beat 0 of tile 0 of a new view.
+   Too many tiles          ``FRAME_ERR``                   A beat 0 without ``fm_tuser`` whose tile index would reach ``TILES``. The beat is discarded.
+   ======================  ==============================  ============================================================
 
 Every framing error returns the partial slot, if there is one, to free, sets
-the sticky ``STATUS.FRAME_ERR`` bit and starts resynchronization. The misplaced
-``fm_tuser`` beat is itself a valid resynchronization point. It stays at the
-head of the input buffer and begins the new tile as soon as ``RUN`` and a free
-slot allow. A beat that carries both ``fm_tuser`` and ``fm_tlast`` cannot be
-beat 0. It is discarded, and outside resynchronization it is an early
-``fm_tlast``. The writer compares the tile index
-with the value of ``TILES`` at each beat 0.
+the sticky ``STATUS.FRAME_ERR`` bit and starts resynchronization. An early or
+late ``fm_tlast`` also sets the sticky ``STATUS.TLAST_ERR`` bit, in the same
+cycle as ``FRAME_ERR``. The host can therefore tell a tile of the wrong length
+from a view that starts early or runs over ``TILES``, because those two errors
+set ``FRAME_ERR`` alone.
+
+The misplaced ``fm_tuser`` beat is itself a valid resynchronization point. It
+stays at the head of the input buffer and begins the new tile as soon as
+``RUN`` and a free slot allow. A beat that carries both ``fm_tuser`` and
+``fm_tlast`` cannot be beat 0. It is discarded, and outside resynchronization
+it is an early ``fm_tlast``, so it sets ``TLAST_ERR``. A beat 0 with
+``fm_tlast`` whose tile index would also reach ``TILES`` is an early
+``fm_tlast`` as well. The writer compares the tile index with the value of
+``TILES`` at each beat 0.
 
 Run and idle
 ------------
@@ -414,8 +422,8 @@ the first cycle. In test mode every reset comes straight from its pin.
 
 - A core reset alone clears the datapath, the slots, queues, FIFOs and counters,
   the output register, the coefficient sets, ``CTRL``, ``PLANES``, ``TILES``,
-  ``FRAME_ERR``, the staged low word, the core side of the bridge and the BIST
-  controller. It keeps the table contents, the bridge's read-data holding
+  ``FRAME_ERR``, ``TLAST_ERR``, the staged low word, the core side of the
+  bridge and the BIST controller. It keeps the table contents, the bridge's read-data holding
   register, the fabric side and the TAP. A BIST run in progress is stopped.
 - A fabric reset alone clears the AHB slave and the fabric side of the bridge.
   The core keeps running with its configuration, and a request that the core
