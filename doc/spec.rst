@@ -803,3 +803,13 @@ Release 1.1
   functional or BIST read (``tpr_bank``, ``tpr_sram_512x64``,
   ``tpr_sram_64x64``). Before, these 667 flops loaded every cycle and could
   not be gated. The ports and the order of events are unchanged.
+
+Release 1.2
+  ``STATUS.TLAST_ERR`` (bit 3), sticky and cleared by writing 1, as
+  ``FRAME_ERR`` is. An early or late ``fm_tlast`` sets it in the same cycle as
+  ``FRAME_ERR``. Before, every framing error set ``FRAME_ERR`` alone, and the
+  host could not tell a tile of the wrong length from a view that starts early
+  or runs over ``TILES``. ``FRAME_ERR`` keeps its meaning. The change is made
+  on the layout of release 1.1 from its spare field, so only the metal and via
+  masks are new. The ports, the other registers, the reset value of ``STATUS``
+  and the timing of the streams are unchanged.
