@@ -173,11 +173,14 @@ writes.
 
 .. table:: Registers
 
-   ===========  ===========  =======  ===========  ============================================================
+   ===========  ===========  =======  ===========  ============================================================================
    Address      Name         Access   Reset        Fields
-   ===========  ===========  =======  ===========  ============================================================
+   ===========  ===========  =======  ===========  ============================================================================
    0x0000       ``CTRL``     RW       0x0000_0000  [0] ``RUN``
-   0x0004       ``STATUS``   RO, W1C  0x0000_0001  [0] ``IDLE``, [1] ``FRAME_ERR`` (sticky, write 1 to clear), [2] ``BIST_ACTIVE``
+   0x0004       ``STATUS``   RO, W1C  0x0000_0001  [0] ``IDLE``
+   \                                               [1] ``FRAME_ERR``, any framing error, sticky, write 1 to clear
+   \                                               [2] ``BIST_ACTIVE``
+   \                                               [3] ``TLAST_ERR``, early or late ``fm_tlast``, sticky, write 1 to clear
    0x0008       ``PLANES``   RW       0x0000_0030  [6:0] number of planes (reset 48)
    0x000C       ``TILES``    RW       0x0000_0018  [5:0] tiles per view (reset 24)
    0x0010       ``CONFIG``   RO       ``LANES``    [3:0] ``LANES`` (2 in the planned build)
@@ -185,7 +188,7 @@ writes.
    0x1004 + 8p  ``COEF[p]``  RW       kept         High half ``{D, C}``
    0x4000 + 8n  ``CHAN[n]``  RW       kept         Low half ``{cos, sin}``, n = 0 to 1023 (global channel)
    0x4004 + 8n  ``CHAN[n]``  RW       kept         High half ``{w, g}``
-   ===========  ===========  =======  ===========  ============================================================
+   ===========  ===========  =======  ===========  ============================================================================
 
 The coefficient entries fill 0x1000 to 0x11FF and the channel entries 0x4000 to
 0x5FFF. Table contents are undefined after power-up and after a BIST run, and are
@@ -197,9 +200,11 @@ kept across every reset. The host must load them before setting ``RUN``.
   drain (the specification, section Run and idle).
 - ``PLANES`` and ``TILES`` can hold any value of their width. The range is
   checked only when ``RUN`` is set.
-- Writes to ``STATUS`` bits other than ``FRAME_ERR``, and writes to ``CONFIG``,
-  are ignored and answered with OKAY. A framing error in the same cycle as a
-  write that clears ``FRAME_ERR`` leaves the bit set.
+- Writing 1 to ``STATUS`` bit 1 clears ``FRAME_ERR`` alone, and writing 1 to
+  bit 3 clears ``TLAST_ERR`` alone. Writes to the other ``STATUS`` bits, and
+  writes to ``CONFIG``, are ignored and answered with OKAY. A framing error in
+  the same cycle as a write that clears ``FRAME_ERR`` or ``TLAST_ERR`` leaves
+  each bit that it sets at 1.
 
 Table access
 ------------
