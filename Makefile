@@ -14,6 +14,7 @@ include flow/flow.mk
 include checks/checks.mk
 include flow/handoff.mk
 include flow/power.mk
+include flow/eco.mk
 
 .DELETE_ON_ERROR:
 

@@ -5,7 +5,10 @@ CHECKS_BUILD = build/checks
 CHECK_DEF ?= $(FLOW_BUILD)/final/batken_tpr.def
 CHECK_NETLIST ?= $(FLOW_BUILD)/final/batken_tpr.v
 SIGNOFF_IR_DIR ?= build/signoff/$(DESIGN)/ir
-SCAN_REPORT ?= $(FLOW_BUILD)/place/place.log
+# The patch of release 1.2 puts its new registers on two chains and lists
+# the spares that it took
+SCAN_REPORT ?= $(FLOW_BUILD)/eco/patch.log
+SPARES_TAKEN ?= $(FLOW_BUILD)/eco/spares_taken.txt
 STDCELL_LIB = $(firstword $(SLOW_LIB_FILES))
 
 UTILIZATION_TARGET = 52
@@ -31,7 +34,7 @@ checks: check-utilization check-em check-clock-trunk check-table-inputs check-cl
 checks-placed:
 	$(MAKE) --no-print-directory check-utilization check-table-inputs check-clock-gates check-xcheck \
 	  check-xcheck-netlist check-scan-shift check-spares CHECK_DEF=$(PLACE_DEF) CHECK_NETLIST=$(PLACE_NETLIST) \
-	  UTILIZATION_TOLERANCE=2
+	  UTILIZATION_TOLERANCE=2 SCAN_REPORT=$(PLACE_DIR)/place.log SPARES_TAKEN=
 
 # LAYOUT
 check-utilization:
@@ -71,7 +74,7 @@ SPARES_ARGS = --lef $(SC_LEF) $(ADDITIONAL_LEFS) --cells $(SPARE_CELLS) --tie-lo
   --tie-high $(SPARE_TIE_HIGH) --high-pins $(SPARE_HIGH_PINS) --units $(foreach unit,$(SPARE_DENSE_UNITS),'$(unit)') \
   --reach $(SPARES_REACH)
 check-spares:
-	python3 checks/spares_check.py --def $(CHECK_DEF) $(SPARES_ARGS)
+	python3 checks/spares_check.py --def $(CHECK_DEF) $(SPARES_ARGS) $(if $(SPARES_TAKEN),--used $(SPARES_TAKEN))
 
 # NETLIST
 check-table-inputs:
@@ -120,3 +123,9 @@ spares-cases:
 	grep -q '^FAIL spares: 2 faults in 7 spare cells' $(CHECKS_BUILD)/cases/spares_signal_net.log
 	grep -q '^  spare_nand2_0_0/B: input on _201_, which no tie cell alone drives' $(CHECKS_BUILD)/cases/spares_signal_net.log
 	grep -q '^  spare_inv_0_0/Y: output drives _202_' $(CHECKS_BUILD)/cases/spares_signal_net.log
+	-python3 checks/spares_check.py --def tests/cases/spares/signal_net.def $(SPARES_ARGS) \
+	  --used tests/cases/eco/spares_taken.txt > $(CHECKS_BUILD)/cases/spares_taken.log
+	grep -q '^FAIL spares: 3 faults in 7 spare cells' $(CHECKS_BUILD)/cases/spares_taken.log
+	grep -q '^  spare_nand2_0_0: listed as taken, but its output or every input is still unused' $(CHECKS_BUILD)/cases/spares_taken.log
+	grep -q '^  spare_nor2_0_0: listed as taken' $(CHECKS_BUILD)/cases/spares_taken.log
+	grep -q '^  spare_inv_0_0/Y: output drives _202_' $(CHECKS_BUILD)/cases/spares_taken.log

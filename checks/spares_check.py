@@ -87,7 +87,7 @@ def read_def(path):
 
 
 # FIELD
-def check_field(args, masters, components, nets):
+def check_field(args, masters, components, nets, used):
     mix = dict(entry.split(":") for entry in args.cells)
     tie_masters = {args.tie_low: "low", args.tie_high: "high"}
     for master in list(mix.values()) + list(tie_masters):
@@ -144,7 +144,22 @@ def check_field(args, masters, components, nets):
         others = [f"{i}/{p}" if i != "PIN" else p for i, p in terminals if (i, p) != drivers[0] and i not in spares]
         tie_nets[net] = (tie_masters[components[inst]["master"]], others)
 
+    # A spare that a change took drives a net and has an input off the ties
+    for name in sorted(used):
+        if name not in spares:
+            faults.append(f"{name}: listed as taken, but no such spare")
+            continue
+        pins = masters[spares[name]["master"]]["pins"]
+        driving = [pin for pin, pin_direction in pins.items()
+                   if pin_direction == "OUTPUT" and pin_net.get((name, pin)) is not None]
+        inputs = [pin for pin, pin_direction in pins.items() if pin_direction != "OUTPUT"
+                  and pin_net.get((name, pin)) is not None and pin_net[(name, pin)] not in tie_nets]
+        if not driving or not inputs:
+            faults.append(f"{name}: listed as taken, but its output or every input is still unused")
+
     for name, spare in sorted(spares.items()):
+        if name in used:
+            continue
         for pin, pin_direction in masters[spare["master"]]["pins"].items():
             net = pin_net.get((name, pin))
             if pin_direction == "OUTPUT":
@@ -167,7 +182,9 @@ def check_field(args, masters, components, nets):
     for name in sorted(ties):
         outputs = [pin for pin, pin_direction in masters[ties[name]["master"]]["pins"].items() if pin_direction == "OUTPUT"]
         loads = [inst for pin in outputs for inst, _ in nets.get(pin_net.get((name, pin)), []) if inst != name]
-        if not loads or any(inst not in spares for inst in loads):
+        cluster = NAME.match(name).groups()[1:3]
+        emptied = not loads and any(NAME.match(spare).groups()[1:3] == cluster for spare in used)
+        if (not loads and not emptied) or any(inst not in spares for inst in loads):
             faults.append(f"{name}: a tie cell that ties {'no spare' if not loads else 'other cells'}")
 
     for key, kinds in sorted(clusters.items()):
@@ -241,6 +258,7 @@ def main():
     parser.add_argument("--units", nargs="+", required=True, help="patterns of the busy units' registers")
     parser.add_argument("--reach", type=float, required=True, help="um from any row to each type")
     parser.add_argument("--step", type=float, default=10.0, help="um between sample points")
+    parser.add_argument("--used", help="file with the spares that a change took, one a line")
     args = parser.parse_args()
 
     try:
@@ -249,11 +267,20 @@ def main():
         unknown = sorted({c["master"] for c in components.values() if c["master"] not in masters})
         if unknown:
             raise Failed(f"no LEF for {' '.join(unknown[:5])}")
-        mix, spares, ties, clusters, faults = check_field(args, masters, components, nets)
+        used = set()
+        if args.used:
+            used = {line.strip() for line in open(args.used) if line.strip() and not line.startswith("#")}
+            if not used:
+                raise Failed(f"{args.used} lists no spare")
+        mix, spares, ties, clusters, faults = check_field(args, masters, components, nets, used)
         if not spares:
             raise Failed("the DEF holds no spare cell")
         regions = regions_of(args, masters, components, spares)
+        # The reach is judged on the field as placed; what a change left is
+        # printed beside it
         worst, samples = reach(rows, spares, mix, args.step)
+        free = {name: spare for name, spare in spares.items() if name not in used}
+        left = reach(rows, free, mix, args.step)[0] if used else None
     except (Failed, OSError, ValueError) as error:
         print(f"FAIL spares: could not run: {error}")
         sys.exit(1)
@@ -270,6 +297,8 @@ def main():
     totals = [sum(table[(key, kind)] for key in keys) for kind in mix]
     print(f"{'total':<{width}}" + "".join(f"{count:>7}" for count in totals) + f"{sum(totals):>7}")
     print(f"{'reach (um)':<{width}}" + "".join(f"{worst[kind][0]:>7.0f}" for kind in mix))
+    if left:
+        print(f"{'reach left':<{width}}" + "".join(f"{left[kind][0]:>7.0f}" for kind in mix))
     tie_counts = Counter(tie["master"] for tie in ties.values())
     print(f"tie cells {len(ties)} ({', '.join(f'{m} {n}' for m, n in sorted(tie_counts.items()))}), "
           f"{len(clusters)} clusters, reach sampled at {samples} points every {args.step:g} um")
@@ -279,13 +308,18 @@ def main():
         if distance > args.reach:
             where = f" at ({point[0]:.0f}, {point[1]:.0f})" if point else ""
             faults.append(f"{kind}: {distance:.0f} um from the nearest{where}, over {args.reach:g} um")
+    if used:
+        print(f"taken by the change: {len(used)} spares, {len(free)} left")
+        for name in sorted(used):
+            print(f"  {name}")
     if faults:
         print(f"FAIL spares: {len(faults)} faults in {len(spares)} spare cells")
         for fault in faults[:40]:
             print(f"  {fault}")
         sys.exit(1)
-    print(f"PASS spares: {len(spares)} cells of {len(mix)} types in {len(clusters)} clusters, every input tied, "
-          f"no output connected, each type within {max(w[0] for w in worst.values()):.0f} um of every row "
+    taken = f", {len(used)} taken as listed" if used else ""
+    print(f"PASS spares: {len(spares)} cells of {len(mix)} types in {len(clusters)} clusters{taken}, every other "
+          f"input tied and output open, each type within {max(w[0] for w in worst.values()):.0f} um of every row "
           f"(limit {args.reach:g})")
 
 

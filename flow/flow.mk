@@ -88,17 +88,19 @@ $(CTS_DIR)/batken_tpr.odb: $(CTS_DIR)/inputs.sha256 $(PLACE_DEF)
 cts: $(CTS_DIR)/batken_tpr.odb
 
 # ROUTING
+# The whole flow of this RTL ends here. The released layout is the patch
+# of release 1.2 on the base of release 1.1 (flow/eco.mk).
 ROUTE_DIR = $(FLOW_BUILD)/route
 FINAL_DIR = $(FLOW_BUILD)/final
-$(FINAL_DIR)/batken_tpr.odb: $(ROUTE_DIR)/inputs.sha256 $(CTS_DIR)/batken_tpr.odb
-	@mkdir -p $(ROUTE_DIR) $(FINAL_DIR)
+$(ROUTE_DIR)/batken_tpr.odb: $(ROUTE_DIR)/inputs.sha256 $(CTS_DIR)/batken_tpr.odb
+	@mkdir -p $(ROUTE_DIR)
 	$(PNR_RUN) -log $(ROUTE_DIR)/route.log flow/route.tcl > /dev/null
 	grep '^route:' $(ROUTE_DIR)/route.log
 	cat $(ROUTE_DIR)/summary.rpt
 
-$(FINAL_DIR)/batken_tpr.def $(FINAL_DIR)/batken_tpr.v $(FINAL_DIR)/batken_tpr.spef: $(FINAL_DIR)/batken_tpr.odb
+$(ROUTE_DIR)/batken_tpr.def $(ROUTE_DIR)/batken_tpr.v $(ROUTE_DIR)/batken_tpr.spef: $(ROUTE_DIR)/batken_tpr.odb
 
-route: $(FINAL_DIR)/batken_tpr.odb
+route: $(ROUTE_DIR)/batken_tpr.odb
 
 # GDS
 # The layout of every cell comes from the kit's GDS, merged by KLayout

@@ -67,10 +67,9 @@ if {[spare_census] ne $spare_cells} {
   error "route: the spare field changed from {$spare_cells} to {[spare_census]}"
 }
 
-# FINAL DATABASE
+# ROUTED DATABASE
 # Written before extraction, which drops the router's patches
-set final $::env(FLOW_BUILD)/final
-file mkdir $final
+set final $reports
 write_db $final/batken_tpr.odb
 write_def $final/batken_tpr.def
 write_verilog $final/batken_tpr.v

@@ -106,3 +106,14 @@ load_ff = 10
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "an AHB-Lite slave tells an active transfer from IDLE and BUSY by HTRANS[1] alone; NONSEQ and SEQ are served alike"
+
+# METAL-ONLY CHANGE
+# Release 1.2 is release 1.1's routed layout with spare cells connected on
+# Metal1 to Metal5 and Via1 to Via4. The layers named here are held, so the
+# grid's TopMetal1, TopMetal2 and their vias stay as they are; base_layers
+# holds every cell, fill included
+[frozen]
+start = "build/base/src/build/flow/final/batken_tpr.def"
+keep = ["ports", "base_layers", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a change of function after the base masks of release 1.1, made from its spare field on metal and via masks only"

@@ -1,0 +1,63 @@
+# RELEASE 1.1 BASE
+# Release 1.2 is a metal-only change on the routed database of release 1.1.
+# That database is built from release 1.1's own commit, at the thread count
+# of its release run, and must give the DEF of that run.
+BASE_COMMIT = b61d3097300d7c11824342b172a93797f8e69a01
+BASE_DEF_SHA256 = b3a3924b820d299001e14a29ae4342089b24c894560e643615784fbd4fb5dcc9
+BASE_CORES = 8
+BASE_DIR = build/base
+BASE_SRC = $(BASE_DIR)/src
+BASE_FINAL = $(BASE_SRC)/build/flow/final
+BASE_ENV = env -i HOME=$(HOME) PATH=$(PATH) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON_EXE) LANG=C.UTF-8
+
+$(BASE_DIR)/commit: FORCE
+	@mkdir -p $(@D)
+	@echo $(BASE_COMMIT) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BASE_SRC)/Makefile: $(BASE_DIR)/commit
+	rm -rf $(BASE_SRC)
+	mkdir -p $(BASE_SRC)
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_SRC)
+	touch $@
+
+$(BASE_FINAL)/batken_tpr.odb: $(BASE_SRC)/Makefile
+	$(BASE_ENV) $(MAKE) -C $(BASE_SRC) route NUM_CORES=$(BASE_CORES)
+	sha256sum $(BASE_FINAL)/batken_tpr.def | grep -q '^$(BASE_DEF_SHA256) ' \
+	  || { echo "base: the DEF differs from release 1.1's"; exit 1; }
+	@echo "base: release 1.1 rebuilt, DEF sha256 $(BASE_DEF_SHA256)..."
+
+$(BASE_FINAL)/batken_tpr.def $(BASE_FINAL)/batken_tpr.v: $(BASE_FINAL)/batken_tpr.odb
+
+.PHONY: base
+base: $(BASE_FINAL)/batken_tpr.odb
+
+# PATCH
+# The changed registers' cones from the synthesis of this RTL, mapped onto
+# the base's spare cells and routed on Metal1 to Metal5
+ECO_DIR = $(FLOW_BUILD)/eco
+export ECO_BASE_DB = $(abspath $(BASE_FINAL))/batken_tpr.odb
+export ECO_EDITS = $(ECO_DIR)/edits.tcl
+STDCELL_SLOW_LIB = $(firstword $(SLOW_LIB_FILES))
+eco_INPUTS = flow/eco_patch.py flow/eco_netlist.py flow/eco.tcl flow/load.tcl $(SYNTH_NETLIST) $(BASE_DIR)/commit
+eco_SETTINGS = $(call settings_of,$(LOAD_SETTINGS) DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER RCX_RULES STDCELL_SLOW_LIB)
+$(ECO_DIR)/inputs.sha256: $(SYNTH_NETLIST)
+
+$(ECO_EDITS): $(ECO_DIR)/inputs.sha256 $(BASE_FINAL)/batken_tpr.odb
+	python3 flow/eco_patch.py --base-netlist $(BASE_FINAL)/batken_tpr.v --base-def $(BASE_FINAL)/batken_tpr.def \
+	  --new-netlist $(SYNTH_NETLIST) --liberty $(STDCELL_SLOW_LIB) --tcl $@ --record $(ECO_DIR)/patch.json \
+	  --taken $(ECO_DIR)/spares_taken.txt \
+	  > $(ECO_DIR)/patch.log 2>&1 || { cat $(ECO_DIR)/patch.log; exit 1; }
+	grep '^eco:' $(ECO_DIR)/patch.log
+
+$(FINAL_DIR)/batken_tpr.odb: $(ECO_EDITS)
+	@mkdir -p $(FINAL_DIR)
+	$(PNR_RUN) -log $(ECO_DIR)/eco.log flow/eco.tcl > /dev/null
+	grep '^eco:' $(ECO_DIR)/eco.log
+	cat $(ECO_DIR)/summary.rpt
+
+$(FINAL_DIR)/batken_tpr.def $(FINAL_DIR)/batken_tpr.v $(FINAL_DIR)/batken_tpr.spef: $(FINAL_DIR)/batken_tpr.odb
+
+.PHONY: eco
+eco: $(FINAL_DIR)/batken_tpr.odb

@@ -1,0 +1,800 @@
+"""Metal-only patch of release 1.2: finds the registers whose next state
+differs between the routed base netlist and a synthesis of the new RTL,
+takes their fan-in cones back to nets the base already has, maps the cones
+onto the spare types and writes the connections for the router."""
+
+import argparse
+import itertools
+import json
+import math
+import os
+import re
+import subprocess
+import sys
+import tempfile
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco_netlist import ALL_ONES, Netlist, Simulator, parse_function, parse_liberty  # noqa: E402
+
+WORDS = 1024
+SPARE_TYPES = {'inv': 'sg13g2_inv_2', 'nand2': 'sg13g2_nand2_1', 'nor2': 'sg13g2_nor2_1',
+               'aoi': 'sg13g2_a21oi_1', 'mux': 'sg13g2_mux2_1', 'buf': 'sg13g2_buf_2',
+               'flop': 'sg13g2_sdfrbpq_1'}
+CLOCK_PATH_PREFIXES = ('sg13g2_buf', 'sg13g2_inv', 'sg13g2_dlygate')
+
+
+# PLACEMENT
+
+def read_placement(path):
+    """Instance locations in um from the DEF's components."""
+    places = {}
+    units = 1000.0
+    inside = False
+    for line in open(path):
+        if line.startswith('UNITS DISTANCE MICRONS'):
+            units = float(line.split()[3])
+        elif line.startswith('COMPONENTS'):
+            inside = True
+        elif line.startswith('END COMPONENTS'):
+            break
+        elif inside:
+            match = re.match(r'\s*- (\S+) (\S+) .*?\( (-?\d+) (-?\d+) \)', line)
+            if match:
+                name = match.group(1).replace('\\', '')
+                places[name] = (int(match.group(3)) / units, int(match.group(4)) / units)
+    return places
+
+
+def distance(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+# SATISFIABILITY
+
+class Cnf:
+    """Tseitin clauses for cones of one or two netlists over shared sources."""
+
+    def __init__(self):
+        self.clauses = []
+        self.count = 0
+        self.sources = {}
+
+    def variable(self):
+        self.count += 1
+        return self.count
+
+    def source(self, key):
+        if key not in self.sources:
+            self.sources[key] = self.variable()
+        return self.sources[key]
+
+    def constant(self, value):
+        literal = self.source('constant')
+        if ('constant',) not in self.sources:
+            self.clauses.append([-literal])
+            self.sources[('constant',)] = True
+        return literal if value else -literal
+
+    def tree(self, node, pins):
+        kind = node[0]
+        if kind == 'pin':
+            return pins[node[1]]
+        if kind == 'const':
+            return self.constant(node[1])
+        if kind == 'not':
+            return -self.tree(node[1], pins)
+        left = self.tree(node[1], pins)
+        right = self.tree(node[2], pins)
+        out = self.variable()
+        if kind == 'and':
+            self.clauses += [[-out, left], [-out, right], [out, -left, -right]]
+        elif kind == 'or':
+            self.clauses += [[out, -left], [out, -right], [-out, left, right]]
+        else:
+            self.clauses += [[-out, left, right], [-out, -left, -right], [out, -left, right], [out, left, -right]]
+        return out
+
+
+class Cone:
+    """Literals of nets of one netlist in a Cnf, built on demand."""
+
+    def __init__(self, cnf, simulator, rename=None):
+        self.cnf = cnf
+        self.sim = simulator
+        self.literals = {}
+        self.rename = rename or {}
+
+    def literal(self, net):
+        netlist = self.sim.netlist
+        net = netlist.resolve(net)
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.literals:
+                stack.pop()
+                continue
+            if current in ("1'b0", "1'h0", "1'b1", "1'h1"):
+                self.literals[current] = self.cnf.constant(current.endswith('1'))
+                stack.pop()
+                continue
+            key = self.sim.source_key(current)
+            if key is not None:
+                key = self.rename.get(key, key)
+                port = key[len('port:'):] if key.startswith('port:') else None
+                if port in self.sim.held:
+                    self.literals[current] = self.cnf.constant(self.sim.held[port])
+                else:
+                    self.literals[current] = self.cnf.source(key)
+                stack.pop()
+                continue
+            name, pin = netlist.drivers[current]
+            master, pins = netlist.instances[name]
+            if master.startswith('sg13g2_tiehi') or master.startswith('sg13g2_tielo'):
+                self.literals[current] = self.cnf.constant(master.startswith('sg13g2_tiehi'))
+                stack.pop()
+                continue
+            tree, used = self.sim._tree(master, pin)
+            inputs = [netlist.resolve(pins[used_pin]) for used_pin in used]
+            missing = [other for other in inputs if other not in self.literals]
+            if missing:
+                stack.extend(missing)
+                continue
+            self.literals[current] = self.cnf.tree(tree, {used_pin: self.literals[other]
+                                                          for used_pin, other in zip(used, inputs)})
+            stack.pop()
+        return self.literals[net]
+
+
+def solve(cnf, first, second, inverted=False):
+    """True when the two literals are equal (or complementary) for every
+    value of the sources; z3 decides the miter."""
+    out = cnf.variable()
+    second = -second if inverted else second
+    clauses = cnf.clauses + [[-out, first, second], [-out, -first, -second], [out, -first, second],
+                             [out, first, -second], [out]]
+    with tempfile.NamedTemporaryFile('w', suffix='.cnf', delete=False) as handle:
+        handle.write(f'p cnf {cnf.count} {len(clauses)}\n')
+        for clause in clauses:
+            handle.write(' '.join(map(str, clause)) + ' 0\n')
+        path = handle.name
+    try:
+        result = subprocess.run(['z3', '-dimacs', '-T:60', path], capture_output=True, text=True)
+    finally:
+        os.unlink(path)
+    answer = result.stdout.split('\n', 1)[0].strip()
+    if answer == 's UNSATISFIABLE':
+        return True
+    if answer == 's SATISFIABLE':
+        return False
+    raise RuntimeError(f'eco: undecided proof ({answer or result.stderr.strip()})')
+
+
+# REGISTERS
+
+def flops(netlist, cells):
+    return sorted(name for name, (master, _) in netlist.instances.items()
+                  if master in cells and cells[master]['kind'] == 'flop')
+
+
+def clock_root(netlist, cells, net):
+    """The clock port behind a clock pin, with the enables of the gates on
+    the way."""
+    enables = []
+    inversions = 0
+    for _ in range(500):
+        net = netlist.resolve(net)
+        driver = netlist.drivers.get(net)
+        if driver is None:
+            return net, enables, inversions % 2
+        master, pins = netlist.instances[driver[0]]
+        if cells[master]['kind'] == 'gate':
+            enables.append(pins['GATE'])
+            net = pins['CLK']
+        elif master.startswith(CLOCK_PATH_PREFIXES):
+            inversions += master.startswith('sg13g2_inv')
+            net = pins['A']
+        else:
+            raise RuntimeError(f'eco: {master} on the clock path of {net}')
+    raise RuntimeError('eco: clock path too long')
+
+
+def data_net(pins):
+    return pins['D']
+
+
+def next_state_value(simulator, cells, name):
+    netlist = simulator.netlist
+    master, pins = netlist.instances[name]
+    data = simulator.value(pins['D'])
+    if 'SCE' in pins:
+        select = simulator.value(pins['SCE'])
+        data = (select & simulator.value(pins['SCD'])) | (~select & data)
+    _, enables, _ = clock_root(netlist, cells, pins['CLK'])
+    enable = np.full(simulator.words, ALL_ONES, dtype=np.uint64)
+    for net in enables:
+        enable &= simulator.value(net)
+    state = simulator.value(pins['Q'])
+    return (enable & data) | (~enable & state)
+
+
+def next_state_literal(cone, cells, name):
+    netlist = cone.sim.netlist
+    master, pins = netlist.instances[name]
+    cnf = cone.cnf
+    data = cone.literal(pins['D'])
+    if 'SCE' in pins:
+        select = cone.literal(pins['SCE'])
+        data = cnf.tree(parse_function('(S*B)+(!S*A)'), {'S': select, 'A': data, 'B': cone.literal(pins['SCD'])})
+    _, enables, _ = clock_root(netlist, cells, pins['CLK'])
+    state = cone.literal(pins['Q'])
+    for net in enables:
+        data = cnf.tree(parse_function('(S*B)+(!S*A)'), {'S': cone.literal(net), 'A': state, 'B': data})
+    return data
+
+
+def cone_nets(netlist, cells, start):
+    """Every net in the combinational fan-in of the given nets."""
+    seen = set()
+    stack = [netlist.resolve(net) for net in start]
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        driver = netlist.drivers.get(net)
+        if driver is None:
+            continue
+        master, pins = netlist.instances[driver[0]]
+        if master not in cells or cells[master]['kind'] != 'comb':
+            continue
+        for pin in cells[master]['inputs']:
+            if pin in pins:
+                stack.append(netlist.resolve(pins[pin]))
+    return seen
+
+
+# MAPPING ONTO THE SPARE TYPES
+
+class Mapper:
+    """Covers a network of leaf, and, or, xor, mux and not nodes with
+    inverters, NAND2, NOR2, AOI21 and 2-input multiplexers, choosing for each
+    node and polarity the cover with the fewest cells."""
+
+    def __init__(self):
+        self.cost_memo = {}
+        self.built = {}
+        self.cells = []
+        self.count = 0
+
+    def cost(self, node, inverted):
+        key = (id(node), inverted)
+        if key not in self.cost_memo:
+            self.cost_memo[key] = min(option[0] for option in self.options(node, inverted))
+        return self.cost_memo[key]
+
+    def options(self, node, inverted):
+        """(cost, kind, pins as (node, inverted)) for every cover; kind None
+        passes a leaf or a not straight through."""
+        found = self.options_direct(node, inverted)
+        if node[0] in ('and', 'or', 'xor', 'mux'):
+            other = self.direct_cost(node, not inverted)
+            found = found + [(other + 1, 'inv', {'A': (node, not inverted, 'direct')})]
+        return found
+
+    def options_direct(self, node, inverted):
+        kind = node[0]
+        if kind == 'leaf':
+            if inverted:
+                return [(1, 'inv', {'A': (node, False)})]
+            return [(0, None, node)]
+        if kind == 'not':
+            return [(self.cost(node[1], not inverted), None, (node[1], not inverted))]
+        found = []
+        if kind == 'xor':
+            first, second = node[1], node[2]
+            found.append((1 + self.cost(first, False) + self.cost(second, inverted) + self.cost(second, not inverted),
+                          'mux', {'S': (first, False), 'A0': (second, inverted), 'A1': (second, not inverted)}))
+        elif kind == 'mux':
+            found.append((1 + self.cost(node[1], False) + self.cost(node[2], inverted) + self.cost(node[3], inverted),
+                          'mux', {'S': (node[1], False), 'A0': (node[2], inverted), 'A1': (node[3], inverted)}))
+        elif kind == 'and':
+            left, right = node[1], node[2]
+            if inverted:
+                found.append((1 + self.cost(left, False) + self.cost(right, False), 'nand2',
+                              {'A': (left, False), 'B': (right, False)}))
+            else:
+                found.append((1 + self.cost(left, True) + self.cost(right, True), 'nor2',
+                              {'A': (left, True), 'B': (right, True)}))
+        else:
+            left, right = node[1], node[2]
+            if inverted:
+                found.append((1 + self.cost(left, False) + self.cost(right, False), 'nor2',
+                              {'A': (left, False), 'B': (right, False)}))
+                for first, second in ((left, right), (right, left)):
+                    if first[0] == 'and':
+                        found.append((1 + self.cost(first[1], False) + self.cost(first[2], False) +
+                                      self.cost(second, False), 'aoi',
+                                      {'A1': (first[1], False), 'A2': (first[2], False), 'B1': (second, False)}))
+            else:
+                found.append((1 + self.cost(left, True) + self.cost(right, True), 'nand2',
+                              {'A': (left, True), 'B': (right, True)}))
+        return found
+
+    def direct_cost(self, node, inverted):
+        key = (id(node), inverted, 'direct')
+        if key not in self.cost_memo:
+            self.cost_memo[key] = min(option[0] for option in self.options_direct(node, inverted))
+        return self.cost_memo[key]
+
+    def build(self, node, inverted, direct=False):
+        """The signal of a node in a polarity: ('leaf', key) or ('cell', index)."""
+        key = (id(node), inverted, direct)
+        if key in self.built:
+            return self.built[key]
+        options = self.options_direct(node, inverted) if direct else self.options(node, inverted)
+        cost, kind, pins = min(options, key=lambda option: option[0])
+        if kind is None:
+            if node[0] == 'leaf':
+                result = ('leaf', node[1])
+            else:
+                result = self.build(pins[0], pins[1])
+        else:
+            built_pins = {pin: self.build(*value) if len(value) == 2 else self.build(value[0], value[1], True)
+                          for pin, value in pins.items()}
+            self.cells.append((kind, built_pins))
+            result = ('cell', len(self.cells) - 1)
+        self.built[key] = result
+        return result
+
+
+# MAIN
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--base-netlist', required=True)
+    parser.add_argument('--base-def', required=True)
+    parser.add_argument('--new-netlist', required=True)
+    parser.add_argument('--liberty', required=True)
+    parser.add_argument('--clock', default='core_clk')
+    parser.add_argument('--scan-enable', default='scan_en')
+    parser.add_argument('--hold', nargs='*', default=['scan_en=0', 'test_mode=0'])
+    parser.add_argument('--tcl', required=True)
+    parser.add_argument('--record', required=True)
+    parser.add_argument('--taken', required=True, help='file for the spares taken, one a line')
+    args = parser.parse_args()
+
+    cells = parse_liberty(args.liberty)
+    held = {item.split('=')[0]: int(item.split('=')[1]) for item in args.hold}
+    base = Netlist(args.base_netlist)
+    base.index(cells)
+    new = Netlist(args.new_netlist)
+    new.index(cells)
+    places = read_placement(args.base_def)
+    base_sim = Simulator(base, cells, WORDS, held)
+    new_sim = Simulator(new, cells, WORDS, held)
+
+    # CHANGED REGISTERS
+    base_flops = set(flops(base, cells))
+    new_flops = flops(new, cells)
+    added = [name for name in new_flops if name not in base_flops]
+    removed = [name for name in base_flops if name not in new_flops and not name.startswith('spare_')]
+    if removed:
+        raise SystemExit(f'eco: registers removed by the new RTL: {removed[:5]}')
+    added_keys = {f'flop:{name}:Q' for name in added}
+    touched = set()
+    for name in new_flops:
+        if name in added:
+            continue
+        master, pins = new.instances[name]
+        sources = {new_sim.source_key(net) for net in cone_nets(new, cells, [pins['D']] +
+                   clock_root(new, cells, pins['CLK'])[1])}
+        if sources & added_keys:
+            touched.add(name)
+        elif not np.array_equal(next_state_value(new_sim, cells, name), next_state_value(base_sim, cells, name)):
+            touched.add(name)
+    changed = []
+    for name in sorted(touched):
+        cnf = Cnf()
+        equal = solve(cnf, next_state_literal(Cone(cnf, base_sim), cells, name),
+                      next_state_literal(Cone(cnf, new_sim), cells, name))
+        if not equal:
+            changed.append(name)
+    print(f'eco: {len(added)} registers added, {len(changed)} changed: {added + changed}')
+    if not added and not changed:
+        raise SystemExit('eco: the new netlist changes no register')
+
+    # BASE NETS BY VALUE
+    clock_pins = {net for net, loads in base.loads.items() if any(pin == 'CLK' for _, pin in loads)}
+    by_value = {}
+    for net, (name, _) in base.drivers.items():
+        master = base.instances[name][0]
+        if name.startswith('spare_') or net in clock_pins or master not in cells:
+            continue
+        if cells[master]['kind'] == 'gate' or master.startswith(('sg13g2_tie', 'sg13g2_dlygate')):
+            continue
+        by_value.setdefault(base_sim.value(net).tobytes(), []).append(net)
+
+    def driver_place(net):
+        driver = base.drivers.get(base.resolve(net))
+        return places.get(driver[0]) if driver else None
+
+    def module_centroid(name):
+        prefix = name.rsplit('.', 1)[0] + '.'
+        points = [places[other] for other in base_flops if other.startswith(prefix) and other in places]
+        return (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
+
+    # CONES BACK TO BASE NETS
+    nodes = {}
+    proofs = {'proved': 0, 'refuted': 0}
+
+    def leaf(key):
+        return ('leaf', key)
+
+    def node_for(net, anchor):
+        net = new.resolve(net)
+        if net in nodes:
+            return nodes[net]
+        key = new_sim.source_key(net)
+        if key is not None:
+            kind, name, pin = key.split(':', 2) if key.count(':') >= 2 else (key.split(':')[0], key.split(':', 1)[1], None)
+            if kind == 'port':
+                node = leaf(('base', name))
+            elif kind == 'flop' and name in added:
+                node = leaf(('flop', name))
+            elif kind in ('flop', 'macro'):
+                node = leaf(('base', base.resolve(base.instances[name][1][pin])))
+            else:
+                raise SystemExit(f'eco: no base net for source {key}')
+            nodes[net] = node
+            return node
+        value = new_sim.value(net)
+        for candidates, inverted in ((by_value.get(value.tobytes(), []), False),
+                                     (by_value.get((~value).tobytes(), []), True)):
+            ranked = sorted(candidates, key=lambda other: distance(driver_place(other) or (1e9, 1e9), anchor))
+            for other in ranked[:6]:
+                cnf = Cnf()
+                if solve(cnf, Cone(cnf, base_sim).literal(other), Cone(cnf, new_sim).literal(net), inverted):
+                    proofs['proved'] += 1
+                    node = leaf(('base', other))
+                    nodes[net] = ('not', node) if inverted else node
+                    return nodes[net]
+                proofs['refuted'] += 1
+        name, pin = new.drivers[net]
+        master, pins = new.instances[name]
+        if master.startswith('sg13g2_mux2'):
+            node = ('mux', node_for(pins['S'], anchor), node_for(pins['A0'], anchor), node_for(pins['A1'], anchor))
+        else:
+            node = convert(parse_function(cells[master]['outputs'][pin]), pins, anchor)
+        nodes[net] = node
+        return node
+
+    def convert(tree, pins, anchor):
+        if tree[0] == 'pin':
+            return node_for(pins[tree[1]], anchor)
+        if tree[0] == 'const':
+            raise SystemExit('eco: a constant in a patch cone')
+        return (tree[0],) + tuple(convert(child, pins, anchor) for child in tree[1:])
+
+    def leaves_of(node, found):
+        if node[0] == 'leaf':
+            found.add(node)
+        else:
+            for child in node[1:]:
+                leaves_of(child, found)
+        return found
+
+    def leaf_value(node):
+        kind, name = node[1]
+        if kind == 'flop':
+            return new_sim.value(new.instances[name][1]['Q'])
+        return base_sim.value(name)
+
+    def difference_patch(name, data):
+        """The old data net of a changed register with an or of one cube of
+        at most three literals, where that covers the change; such a patch
+        keeps the old cone and adds two to four gates."""
+        old = base_pin = base.resolve(base.instances[name][1]['D'])
+        new_value = new_sim.value(new.instances[name][1]['D'])
+        old_value = base_sim.value(old)
+        if np.any(old_value & ~new_value):
+            return None
+        literals = []
+        for node in sorted(leaves_of(data, set()), key=str):
+            value = leaf_value(node)
+            literals += [(node, value), (('not', node), ~value)]
+        needed = new_value & ~old_value
+        for size in (1, 2, 3):
+            for cube in itertools.combinations(literals, size):
+                value = cube[0][1].copy()
+                for _, other in cube[1:]:
+                    value &= other
+                if not np.array_equal((value | old_value), new_value):
+                    continue
+                patch = cube[0][0]
+                for node, _ in cube[1:]:
+                    patch = ('and', patch, node)
+                candidate = ('or', leaf(('base', base_pin)), patch)
+                cnf = Cnf()
+                base_cone = Cone(cnf, base_sim)
+                new_cone = Cone(cnf, new_sim)
+                if solve(cnf, node_literal(candidate, cnf, base_cone, new_cone),
+                         next_state_data(cnf, new_cone, name)):
+                    print(f'eco: {name.split("$")[0]} is its old data or a cube of {size}')
+                    return candidate
+        return None
+
+    def node_literal(node, cnf, base_cone, new_cone):
+        if node[0] == 'leaf':
+            kind, name = node[1]
+            if kind == 'flop':
+                return new_cone.literal(new.instances[name][1]['Q'])
+            return base_cone.literal(name)
+        if node[0] == 'not':
+            return -node_literal(node[1], cnf, base_cone, new_cone)
+        children = [node_literal(child, cnf, base_cone, new_cone) for child in node[1:]]
+        if node[0] == 'mux':
+            return cnf.tree(parse_function('(!S*A)+(S*B)'), dict(zip('SAB', children)))
+        function = {'and': 'A*B', 'or': 'A+B', 'xor': 'A^B'}[node[0]]
+        return cnf.tree(parse_function(function), dict(zip('AB', children)))
+
+    def next_state_data(cnf, cone, name):
+        return cone.literal(new.instances[name][1]['D'])
+
+    targets = []
+    for name in added + changed:
+        master, pins = new.instances[name]
+        anchor = module_centroid(name) if name in added else places[name]
+        _, enables, _ = clock_root(new, cells, pins['CLK'])
+        data = node_for(pins['D'], anchor)
+        if name in added:
+            for enable in enables:
+                data = ('mux', node_for(enable, anchor), leaf(('flop', name)), data)
+        else:
+            cnf = Cnf()
+            base_enable = Cone(cnf, base_sim)
+            new_enable = Cone(cnf, new_sim)
+            first = cnf.tree(parse_function('A'), {'A': cnf.constant(1)})
+            second = first
+            for enable in clock_root(base, cells, base.instances[name][1]['CLK'])[1]:
+                first = cnf.tree(parse_function('A*B'), {'A': first, 'B': base_enable.literal(enable)})
+            for enable in enables:
+                second = cnf.tree(parse_function('A*B'), {'A': second, 'B': new_enable.literal(enable)})
+            if not solve(cnf, first, second):
+                raise SystemExit(f'eco: the clock enable of {name} changed')
+            data = difference_patch(name, data) or data
+        targets.append((name, anchor, data))
+    print(f'eco: cut points {proofs["proved"]} proved, {proofs["refuted"]} candidates refuted')
+
+    # MAPPING
+    mapper = Mapper()
+    outputs = {}
+    owner = {}
+    for name, anchor, data in targets:
+        before = len(mapper.cells)
+        outputs[name] = mapper.build(data, False)
+        for index in range(before, len(mapper.cells)):
+            owner[index] = name
+    print(f'eco: {len(mapper.cells)} gates: ' + ', '.join(
+        f'{sum(1 for kind, _ in mapper.cells if kind == spare)} {spare}' for spare in SPARE_TYPES if spare != 'flop'))
+
+    # SPARES
+    free = {}
+    for name, (master, _) in base.instances.items():
+        match = re.match(r'spare_(\w+?)_\d+_\d+$', name)
+        if match and match.group(1) in SPARE_TYPES:
+            if master != SPARE_TYPES[match.group(1)]:
+                raise SystemExit(f'eco: {name} is a {master}')
+            free.setdefault(match.group(1), []).append(name)
+
+    def take(kind, point):
+        if not free.get(kind):
+            raise SystemExit(f'eco: no spare {kind} left')
+        best = min(free[kind], key=lambda other: (distance(places[other], point), other))
+        free[kind].remove(best)
+        return best
+
+    flop_spares = {}
+    for name, anchor, _ in targets:
+        if name in added:
+            flop_spares[name] = take('flop', anchor)
+    target_place = {name: places[flop_spares.get(name, name)] for name, _, _ in targets}
+
+    def signal_place(signal, spares):
+        if signal[0] == 'cell':
+            return places[spares[signal[1]]]
+        kind, name = signal[1]
+        if kind == 'flop':
+            return places[flop_spares[name]]
+        return driver_place(name)
+
+    gate_spares = {}
+    for index, (kind, pins) in enumerate(mapper.cells):
+        points = [signal_place(signal, gate_spares) for signal in pins.values()]
+        points = [point for point in points if point]
+        inputs = (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
+        consumer = target_place[owner[index]]
+        gate_spares[index] = take(kind, ((inputs[0] + consumer[0]) / 2, (inputs[1] + consumer[1]) / 2))
+
+    # NETS AND CONNECTIONS
+    connections = []
+    new_nets = []
+    touched = set()
+
+    def base_pin_net(instance, pin):
+        return base.resolve(base.instances[instance][1][pin])
+
+    def connect(instance, pin, net):
+        old = base.instances[instance][1].get(pin)
+        if old is not None:
+            touched.add(base.resolve(old))
+        touched.add(net)
+        connections.append((instance, pin, net))
+
+    flop_nets = {}
+    for name in added:
+        register = name.split('$')[0]
+        flop_nets[name] = register
+        new_nets.append(register)
+    cell_nets = {}
+    for index, (kind, _) in enumerate(mapper.cells):
+        cell_nets[index] = f'eco_{gate_spares[index]}'
+        new_nets.append(cell_nets[index])
+
+    def signal_net(signal):
+        if signal[0] == 'cell':
+            return cell_nets[signal[1]]
+        kind, name = signal[1]
+        return flop_nets[name] if kind == 'flop' else name
+
+    spare_pins = {'inv': ('A', 'Y'), 'nand2': ('Y',), 'nor2': ('Y',), 'aoi': ('Y',), 'mux': ('X',), 'buf': ('X',)}
+    for index, (kind, pins) in enumerate(mapper.cells):
+        spare = gate_spares[index]
+        for pin, signal in pins.items():
+            connect(spare, pin, signal_net(signal))
+        connect(spare, spare_pins[kind][-1], cell_nets[index])
+
+    # REGISTERS
+    base_reset = {}
+    for name, _, _ in targets:
+        if name not in added:
+            connect(name, 'D', signal_net(outputs[name]))
+    chains = trace_chains(base, cells)
+    scan_flops = {flop: (chain, position) for chain, members in chains.items()
+                  for position, flop in enumerate(members['flops'])}
+    insertions = []
+    for name in added:
+        spare = flop_spares[name]
+        point = places[spare]
+        master, pins = new.instances[name]
+        clock, enables, inversions = clock_root(new, cells, pins['CLK'])
+        if clock != args.clock or enables or inversions:
+            raise SystemExit(f'eco: {name} is not on the free {args.clock} tree')
+        nearby = sorted((flop for flop in base_flops if not flop.startswith('spare_') and flop in places),
+                        key=lambda flop: (distance(places[flop], point), flop))
+        clock_net = reset_net = None
+        for flop in nearby:
+            root, flop_enables, flop_inversions = clock_root(base, cells, base.instances[flop][1]['CLK'])
+            if root == args.clock and not flop_enables and not flop_inversions:
+                clock_net = base_pin_net(flop, 'CLK')
+                clock_flop = flop
+                break
+        new_reset = new.resolve(pins['RESET_B'])
+        for flop in nearby[:200]:
+            candidate = base_pin_net(flop, 'RESET_B')
+            if base_sim.value(candidate).tobytes() != new_sim.value(new_reset).tobytes():
+                continue
+            cnf = Cnf()
+            if solve(cnf, Cone(cnf, base_sim).literal(candidate), Cone(cnf, new_sim).literal(new_reset)):
+                reset_net = candidate
+                reset_flop = flop
+                break
+        if clock_net is None or reset_net is None:
+            raise SystemExit(f'eco: no clock or reset net near {spare}')
+        base_reset[name] = (reset_net, reset_flop)
+        chain_flop = next(flop for flop in nearby if flop in scan_flops
+                          and chains[scan_flops[flop][0]]['clock'] == args.clock)
+        chain, position = scan_flops[chain_flop]
+        successor_pin = chains[chain]['pins'][position + 1]
+        successor_net = base_pin_net(*successor_pin) if successor_pin[0] != 'port' else successor_pin[1]
+        scan_enable_net = base_pin_net(chain_flop, 'SCE')
+        connect(spare, 'CLK', clock_net)
+        connect(spare, 'RESET_B', reset_net)
+        connect(spare, 'D', signal_net(outputs[name]))
+        connect(spare, 'SCE', scan_enable_net)
+        connect(spare, 'SCD', successor_net)
+        connect(spare, 'Q', flop_nets[name])
+        if successor_pin[0] == 'port':
+            raise SystemExit('eco: a chain that ends at its port directly')
+        connect(successor_pin[0], successor_pin[1], flop_nets[name])
+        chains[chain]['flops'].insert(position + 1, spare)
+        insertions.append({'register': name, 'spare': spare, 'place': point, 'clock_net': clock_net,
+                           'clock_from': clock_flop, 'reset_net': reset_net, 'reset_from': reset_flop,
+                           'chain': chain, 'after': chain_flop, 'before': successor_pin[0],
+                           'scan_enable_net': scan_enable_net})
+
+    # OUTPUTS
+    with open(args.tcl, 'w') as handle:
+        handle.write('# Generated by flow/eco_patch.py\n')
+        handle.write('set eco_new_nets {\n' + ''.join(f'  {{{net}}}\n' for net in new_nets) + '}\n')
+        handle.write('set eco_connections {\n' + ''.join(f'  {{{instance}}} {pin} {{{net}}}\n'
+                                                       for instance, pin, net in connections) + '}\n')
+        handle.write('set eco_touched_nets {\n' + ''.join(f'  {{{net}}}\n' for net in sorted(touched)) + '}\n')
+    record = {
+        'added': added, 'changed': changed,
+        'cells': [{'spare': gate_spares[index], 'type': kind, 'for': owner[index].split('$')[0],
+                   'place': places[gate_spares[index]],
+                   'inputs': {pin: signal_net(signal) for pin, signal in pins.items()},
+                   'output': cell_nets[index]} for index, (kind, pins) in enumerate(mapper.cells)],
+        'registers': insertions,
+        'spares': sorted(list(gate_spares.values()) + list(flop_spares.values())),
+        'touched_nets': sorted(touched),
+        'chains': {chain: {'clock': members['clock'], 'flops': len(members['flops'])}
+                   for chain, members in sorted(chains.items())},
+    }
+    json.dump(record, open(args.record, 'w'), indent=1)
+    with open(args.taken, 'w') as handle:
+        handle.write(''.join(f'{name}\n' for name in record['spares']))
+    for chain, members in sorted(chains.items()):
+        print(f'scan: chain {chain} on {members["clock"]}, {len(members["flops"])} flops')
+    for item in insertions:
+        print(f'eco: {item["register"].split("$")[0]} on {item["spare"]}, clock {item["clock_net"]}, '
+              f'reset {item["reset_net"]}, chain {item["chain"]} after {item["after"]}')
+    for entry in record['cells']:
+        print(f'eco: {entry["spare"]} {entry["type"]} for {entry["for"]}')
+    print(f'eco: {len(record["spares"])} spares taken, {len(touched)} nets touched')
+
+
+def trace_chains(netlist, cells):
+    """Scan chains from scan_in[k] to scan_out[k]: their flops in order and
+    the scan pins that follow each flop."""
+    chains = {}
+    for port in netlist.inputs:
+        match = re.match(r'scan_in\[(\d+)\]$', port)
+        if not match:
+            continue
+        chain = int(match.group(1))
+        flops_in_chain = []
+        pins = []
+        net = netlist.resolve(port)
+        clock = None
+        scan_out = f'scan_out[{chain}]'
+        for _ in range(100000):
+            found = []
+            frontier = [net]
+            seen = set()
+            while frontier:
+                current = frontier.pop()
+                if current in seen:
+                    continue
+                seen.add(current)
+                if scan_out in netlist.outputs and netlist.resolve(scan_out) == current:
+                    found.append(('port', scan_out))
+                for name, pin in netlist.loads.get(current, []):
+                    master, own = netlist.instances[name]
+                    kind = cells.get(master, {}).get('kind')
+                    if pin == 'SCD' or (pin == 'D' and kind == 'latch'):
+                        found.append((name, pin))
+                    elif pin == 'A' and master.startswith(('sg13g2_buf', 'sg13g2_dlygate')):
+                        frontier.append(netlist.resolve(own['X']))
+            if len(found) != 1:
+                raise SystemExit(f'eco: chain {chain} has {len(found)} successors at {net}')
+            name, pin = found[0]
+            pins.append((name, pin))
+            if name == 'port':
+                break
+            master, own = netlist.instances[name]
+            if cells[master]['kind'] == 'flop':
+                flops_in_chain.append(name)
+                if clock is None:
+                    clock = clock_root(netlist, cells, own['CLK'])[0]
+            net = netlist.resolve(own['Q'])
+        chains[chain] = {'clock': clock, 'flops': flops_in_chain, 'pins': pins}
+    if not chains:
+        raise SystemExit('eco: no scan chain found')
+    return chains
+
+
+if __name__ == '__main__':
+    main()
