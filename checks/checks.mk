@@ -83,7 +83,8 @@ check-table-inputs:
 # Every gate is clocked from a clock port and clocks flops, and after the
 # scan step every inferred gate takes the scan enable
 check-clock-gates:
-	python3 checks/clock_gates.py --netlist $(CHECK_NETLIST) --liberty $(STDCELL_LIB) --scan-enable scan_en
+	python3 checks/clock_gates.py --netlist $(CHECK_NETLIST) --liberty $(STDCELL_LIB) --scan-enable scan_en \
+	  $(if $(SPARES_TAKEN),--taken $(SPARES_TAKEN))
 
 # SIMULATION
 check-xcheck:

@@ -61,6 +61,7 @@ def main():
     parser.add_argument("--clocks", nargs="+", default=["core_clk", "hclk", "tck"])
     parser.add_argument("--spares", default="spare_*",
                         help="instance names of spare cells, whose flops have their clocks tied off")
+    parser.add_argument("--taken", help="file with the spares that a change took and that are counted as flops")
     parser.add_argument("--scan-enable",
                         help="after scan: the RTL's gates share one SCE source, and inferred gates take this port")
     args = parser.parse_args()
@@ -94,6 +95,9 @@ def main():
                 if name not in rtl and source != args.scan_enable:
                     faults.append(f"gate {name} takes SCE from {source}, not {args.scan_enable}")
 
+        taken = set()
+        if args.taken:
+            taken = {line.strip() for line in open(args.taken) if line.strip()}
         spares = 0
         flops = Counter()
         behind = Counter()
@@ -103,7 +107,7 @@ def main():
             cell = cells.get(master)
             if cell is None or not cell["flop"] or "CLK" not in pins:
                 continue
-            if fnmatch.fnmatchcase(name, args.spares):
+            if fnmatch.fnmatchcase(name, args.spares) and name not in taken:
                 spares += 1
                 continue
             root, passed = graph.trace(pins["CLK"][0])

@@ -61,3 +61,14 @@ $(FINAL_DIR)/batken_tpr.def $(FINAL_DIR)/batken_tpr.v $(FINAL_DIR)/batken_tpr.sp
 
 .PHONY: eco
 eco: $(FINAL_DIR)/batken_tpr.odb
+
+# PATCH PICTURE
+# Taken spares in yellow, the new registers in red and the patch's nets in
+# green, over the cells, the macros and the spares left
+ECO_PNG ?= doc/eco_1_2.png
+.PHONY: picture-eco
+picture-eco: $(FINAL_DIR)/batken_tpr.def
+	klayout -zz -r flow/eco_map.py -rd input_def=$< -rd patch=$(ECO_DIR)/patch.json -rd output_png=$(ECO_PNG) \
+	  > $(ECO_DIR)/eco_map.log 2>&1 || { tail -n 20 $(ECO_DIR)/eco_map.log; exit 1; }
+	grep '^eco map:' $(ECO_DIR)/eco_map.log
+	convert $(ECO_PNG) -colors 32 $(ECO_PNG)

@@ -359,6 +359,7 @@ def main():
     parser.add_argument('--liberty', required=True)
     parser.add_argument('--clock', default='core_clk')
     parser.add_argument('--scan-enable', default='scan_en')
+    parser.add_argument('--max-fanout', type=int, default=8, help="the Liberty's fanout limit")
     parser.add_argument('--hold', nargs='*', default=['scan_en=0', 'test_mode=0'])
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--record', required=True)
@@ -664,6 +665,26 @@ def main():
     scan_flops = {flop: (chain, position) for chain, members in chains.items()
                   for position, flop in enumerate(members['flops'])}
     insertions = []
+    extra_loads = {}
+
+    def fanout(net):
+        return len(base.loads.get(net, [])) + extra_loads.get(net, 0)
+
+    def driven_from(net, port):
+        inversions = 0
+        for _ in range(100):
+            if net == port:
+                return inversions % 2 == 0
+            driver = base.drivers.get(net)
+            if driver is None:
+                return False
+            master, own = base.instances[driver[0]]
+            if not master.startswith(CLOCK_PATH_PREFIXES):
+                return False
+            inversions += master.startswith('sg13g2_inv')
+            net = base.resolve(own['A'])
+        return False
+
     for name in added:
         spare = flop_spares[name]
         point = places[spare]
@@ -673,42 +694,64 @@ def main():
             raise SystemExit(f'eco: {name} is not on the free {args.clock} tree')
         nearby = sorted((flop for flop in base_flops if not flop.startswith('spare_') and flop in places),
                         key=lambda flop: (distance(places[flop], point), flop))
-        clock_net = reset_net = None
+
+        # Clock, reset and scan enable come from the nearest net of each
+        # that can take one more load within the Liberty's fanout limit
+        clock_net = reset_net = scan_enable_net = None
         for flop in nearby:
             root, flop_enables, flop_inversions = clock_root(base, cells, base.instances[flop][1]['CLK'])
-            if root == args.clock and not flop_enables and not flop_inversions:
-                clock_net = base_pin_net(flop, 'CLK')
+            candidate = base_pin_net(flop, 'CLK')
+            if root == args.clock and not flop_enables and not flop_inversions and fanout(candidate) < args.max_fanout:
+                clock_net = candidate
                 clock_flop = flop
                 break
         new_reset = new.resolve(pins['RESET_B'])
-        for flop in nearby[:200]:
+        for flop in nearby[:400]:
             candidate = base_pin_net(flop, 'RESET_B')
-            if base_sim.value(candidate).tobytes() != new_sim.value(new_reset).tobytes():
+            if fanout(candidate) >= args.max_fanout or \
+                    base_sim.value(candidate).tobytes() != new_sim.value(new_reset).tobytes():
                 continue
             cnf = Cnf()
             if solve(cnf, Cone(cnf, base_sim).literal(candidate), Cone(cnf, new_sim).literal(new_reset)):
                 reset_net = candidate
                 reset_flop = flop
                 break
-        if clock_net is None or reset_net is None:
-            raise SystemExit(f'eco: no clock or reset net near {spare}')
-        base_reset[name] = (reset_net, reset_flop)
-        chain_flop = next(flop for flop in nearby if flop in scan_flops
-                          and chains[scan_flops[flop][0]]['clock'] == args.clock)
-        chain, position = scan_flops[chain_flop]
-        successor_pin = chains[chain]['pins'][position + 1]
-        successor_net = base_pin_net(*successor_pin) if successor_pin[0] != 'port' else successor_pin[1]
-        scan_enable_net = base_pin_net(chain_flop, 'SCE')
+        for flop in nearby:
+            candidate = base_pin_net(flop, 'SCE') if 'SCE' in base.instances[flop][1] else None
+            if candidate and fanout(candidate) < args.max_fanout and driven_from(candidate, args.scan_enable):
+                scan_enable_net = candidate
+                break
+        if clock_net is None or reset_net is None or scan_enable_net is None:
+            raise SystemExit(f'eco: no clock, reset or scan enable net near {spare}')
+
+        # The nearest chain place whose next flop hangs on the same clock
+        # net, so that the shift into it sees no skew
+        chain_flop = None
+        for flop in nearby:
+            if flop not in scan_flops or chains[scan_flops[flop][0]]['clock'] != args.clock:
+                continue
+            chain, _ = scan_flops[flop]
+            order = chains[chain]['pins']
+            index = order.index((flop, 'SCD'))
+            successor_pin = order[index + 1]
+            if successor_pin[0] != 'port' and base_pin_net(successor_pin[0], 'CLK') == clock_net:
+                chain_flop = flop
+                break
+        if chain_flop is None:
+            raise SystemExit(f'eco: no chain place on {clock_net}')
+        successor_net = base_pin_net(*successor_pin)
         connect(spare, 'CLK', clock_net)
         connect(spare, 'RESET_B', reset_net)
         connect(spare, 'D', signal_net(outputs[name]))
         connect(spare, 'SCE', scan_enable_net)
         connect(spare, 'SCD', successor_net)
         connect(spare, 'Q', flop_nets[name])
-        if successor_pin[0] == 'port':
-            raise SystemExit('eco: a chain that ends at its port directly')
         connect(successor_pin[0], successor_pin[1], flop_nets[name])
-        chains[chain]['flops'].insert(position + 1, spare)
+        for net in (clock_net, reset_net, scan_enable_net):
+            extra_loads[net] = extra_loads.get(net, 0) + 1
+        members = chains[chain]
+        members['flops'].insert(members['flops'].index(chain_flop) + 1, spare)
+        members['pins'].insert(index + 1, (spare, 'SCD'))
         insertions.append({'register': name, 'spare': spare, 'place': point, 'clock_net': clock_net,
                            'clock_from': clock_flop, 'reset_net': reset_net, 'reset_from': reset_flop,
                            'chain': chain, 'after': chain_flop, 'before': successor_pin[0],
