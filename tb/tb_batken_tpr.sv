@@ -162,6 +162,7 @@ module tb_batken_tpr;
   int      frame_tile = 0;
   bit      frame_first = 1'b0;
   int      frame_errors = 0;
+  int      tlast_errors = 0;             // the early and late fm_tlast among them
   int      tiles_taken = 0;
 
   // STREAM SOURCE
@@ -359,8 +360,9 @@ module tb_batken_tpr;
     endtask
 
     // FRAMING REFERENCE
-    task automatic frame_error();
+    task automatic frame_error(input bit tlast = 1'b0);
       frame_errors++;
+      tlast_errors += int'(tlast);
       frame_synced = 1'b0;
       frame_beat = 0;
     endtask
@@ -374,7 +376,7 @@ module tb_batken_tpr;
         frame_synced = 1'b1;
         frame_beat = 0;
       end else if (beat.user && beat.last) begin
-        frame_error();
+        frame_error(1'b1);
         return;
       end
 
@@ -386,7 +388,7 @@ module tb_batken_tpr;
           frame_tile++;
           frame_first = 1'b0;
           if (frame_tile >= tiles_setting) begin
-            frame_error();
+            frame_error(beat.last);
             return;
           end
         end
@@ -398,7 +400,7 @@ module tb_batken_tpr;
       end
 
       if (beat.last != (frame_beat == 255)) begin
-        frame_error();
+        frame_error(1'b1);
         return;
       end
 
