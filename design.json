@@ -48,6 +48,7 @@
       "+test=peak",
       "+test=backpressure",
       "+test=framing",
+      "+test=tlast",
       "+test=ahb",
       "+test=reset_core",
       "+test=reset_fabric",

@@ -165,6 +165,15 @@ module tb_batken_tpr;
   int      tlast_errors = 0;             // the early and late fm_tlast among them
   int      tiles_taken = 0;
 
+  // SET AGAINST CLEAR
+  localparam int SWEEP_OFFSETS = 16;
+  longint  trial_phase_ps = -1;         // core rising edge after a rising edge of hclk
+  longint  trial_core_edge = 0;
+  longint  trial_hclk_edge = 0;
+  longint  hclk_edges = 0;
+  int      frame_errors_marked = 0;
+  int      tlast_errors_marked = 0;
+
   // STREAM SOURCE
   beat_t   source_queue [$];
   beat_t   source_beat = '0;
@@ -207,6 +216,7 @@ module tb_batken_tpr;
   real         ahb_request_cut_ns = 0.0;
   bit          ahb_request_core_reset = 1'b0;
   bit          ahb_request_shared = 1'b0;     // may wait behind another slave's transfer
+  bit          ahb_sharing = 1'b1;            // other slaves' transfers with wait states allowed
   logic [31:0] ahb_result_rdata = '0;
   bit          ahb_result_error = 1'b0;
   int          ahb_result_waits = 0;
@@ -540,7 +550,7 @@ module tb_batken_tpr;
       ahb_request_release = fabric_release;
       ahb_request_cut_ns = cut_ns;
       ahb_request_core_reset = core_reset_fall;
-      ahb_request_shared = !(fabric_release || core_reset_fall || core_reset_rise || cut_ns > 0.0)
+      ahb_request_shared = ahb_sharing && !(fabric_release || core_reset_fall || core_reset_rise || cut_ns > 0.0)
                            && trans == 2'b10;
       ahb_request = 1'b1;
       wait (!ahb_request);
@@ -1091,6 +1101,339 @@ module tb_batken_tpr;
         fail($sformatf("bench framing reference saw %0d errors, expected 6", frame_errors));
       end
       wait_idle("framing end");
+    endtask
+
+    // TLAST_ERR
+    task automatic check_error_bits(input bit frame_expected, input bit tlast_expected, input string label);
+      read_expect(ADDR_STATUS, {28'h0, tlast_expected, 1'b0, frame_expected, 1'b0}, 32'hA, 1'b0, label);
+    endtask
+
+    // The framing reference must have counted these errors since the last call
+    task automatic check_reference_errors(input int frame_added, input int tlast_added, input string label);
+      if (frame_errors - frame_errors_marked != frame_added || tlast_errors - tlast_errors_marked != tlast_added) begin
+        fail($sformatf("%s: framing reference counted %0d framing and %0d fm_tlast errors, expected %0d and %0d",
+                       label, frame_errors - frame_errors_marked, tlast_errors - tlast_errors_marked, frame_added,
+                       tlast_added));
+      end
+      frame_errors_marked = frame_errors;
+      tlast_errors_marked = tlast_errors;
+    endtask
+
+    task automatic clear_error_bits(input logic [31:0] data, input bit frame_expected, input bit tlast_expected,
+                                    input string label);
+      write_expect(ADDR_STATUS, data, 1'b0, label);
+      check_error_bits(frame_expected, tlast_expected, label);
+    endtask
+
+    // Waits for a core rising edge at the trial phase, which the first call
+    // picks 2 to 6 ns after a rising edge of hclk, clear of both hclk edges.
+    // The time passes through a real variable, because in Verilator
+    // $realtime inside the cast gave whole nanoseconds. The clock edges
+    // counted since the first trial must span the same time on both clocks.
+    task automatic align_phase();
+      longint hclk_period_ps;
+      real now_ns;
+      longint phase_ps;
+      int waited;
+      real core_span_ns;
+      real hclk_span_ns;
+
+      // hclk rises half a period after time 0
+      hclk_period_ps = longint'(HCLK_PERIOD_NS * 1000.0);
+      waited = 0;
+      forever begin
+        @(posedge core_clk);
+        now_ns = $realtime;
+        phase_ps = (longint'(now_ns * 1000.0) + hclk_period_ps / 2) % hclk_period_ps;
+        if (trial_phase_ps < 0 && phase_ps >= 2000 && phase_ps < 6000) begin
+          trial_phase_ps = phase_ps;
+          trial_core_edge = core_cycle;
+          trial_hclk_edge = hclk_edges;
+        end
+        if (phase_ps == trial_phase_ps) begin
+          break;
+        end
+        waited++;
+        if (waited > 5000) begin
+          fail("no core edge at the trial phase within 5000 cycles");
+          break;
+        end
+      end
+      core_span_ns = real'(core_cycle - trial_core_edge) * core_period_ns;
+      hclk_span_ns = real'(hclk_edges - trial_hclk_edge) * HCLK_PERIOD_NS;
+      if (core_span_ns - hclk_span_ns > 0.001 || hclk_span_ns - core_span_ns > 0.001) begin
+        fail($sformatf("trial phase not held: %0.3f ns of core cycles against %0.3f ns of hclk cycles",
+                       core_span_ns, hclk_span_ns));
+      end
+    endtask
+
+    // One trial: the writer waits in mid-tile, a STATUS access starts at the
+    // trial phase, and an early fm_tlast is offered offset core cycles later
+    task automatic tlast_trial(input bit write, input logic [31:0] data, input int offset,
+                               output logic [31:0] status, output int waits);
+      logic [31:0] rdata;
+      bit error;
+      longint aligned_cycle;
+      longint accepted_before;
+
+      queue_random_beats(20, 0, -1);
+      wait_drained("trial tile", 2000);
+      core_cycles(6);
+
+      align_phase();
+      aligned_cycle = core_cycle;
+      accepted_before = source_accepted;
+      fork
+        ahb_transfer(write, ADDR_STATUS, data, 3'd2, rdata, error);
+        begin
+          repeat (offset) @(posedge core_clk);
+          queue_random_beats(1, -1, 0);
+        end
+      join
+      waits = ahb_result_waits;
+      core_cycles(8);
+      if (error) begin
+        fail($sformatf("trial at offset %0d: STATUS access ended in ERROR", offset));
+      end
+      if (source_accepted != accepted_before + 1 || last_accept_cycle != aligned_cycle + offset + 1) begin
+        fail($sformatf("trial at offset %0d: error beat taken %0d cycles after the aligned edge", offset,
+                       last_accept_cycle - aligned_cycle));
+      end
+
+      if (write) begin
+        read_register(ADDR_STATUS, status);
+      end else begin
+        status = rdata;
+      end
+      check_reference_errors(1, 1, $sformatf("trial at offset %0d", offset));
+      clear_error_bits(32'hA, 1'b0, 1'b0, "clear after a trial");
+    endtask
+
+    // Trials at offsets 0 to SWEEP_OFFSETS-1. The bits that the access can
+    // move must change once, at edge_offset, and the others must stay set.
+    // A read sees an error set before it, and a write clears one set before it.
+    task automatic tlast_sweep(input bit write, input logic [31:0] data, input string label,
+                               output int edge_offset);
+      logic [31:0] status;
+      logic [3:0] moving;
+      bit early_value;
+      bit bad;
+      int waits;
+      int first_waits;
+      string frame_text;
+      string tlast_text;
+      bit frame_seen [SWEEP_OFFSETS];
+      bit tlast_seen [SWEEP_OFFSETS];
+
+      moving = write ? (data[3:0] & 4'hA) : 4'hA;
+      early_value = !write;
+      first_waits = 0;
+      for (int k = 0; k < SWEEP_OFFSETS; k++) begin
+        tlast_trial(write, data, k, status, waits);
+        frame_seen[k] = status[1];
+        tlast_seen[k] = status[3];
+        if (k == 0) begin
+          first_waits = waits;
+        end else if (waits != first_waits) begin
+          fail($sformatf("%s: trial %0d took %0d wait states, trial 0 took %0d, so the phase was not held",
+                         label, k, waits, first_waits));
+        end
+      end
+
+      edge_offset = SWEEP_OFFSETS;
+      for (int k = SWEEP_OFFSETS - 1; k >= 0; k--) begin
+        if ((moving[1] ? frame_seen[k] : tlast_seen[k]) != early_value) begin
+          edge_offset = k;
+        end
+      end
+      bad = (edge_offset == 0 || edge_offset == SWEEP_OFFSETS);
+      frame_text = "";
+      tlast_text = "";
+      for (int k = 0; k < SWEEP_OFFSETS; k++) begin
+        frame_text = {frame_text, frame_seen[k] ? "1" : "0"};
+        tlast_text = {tlast_text, tlast_seen[k] ? "1" : "0"};
+        if (frame_seen[k] != (moving[1] ? ((k < edge_offset) == early_value) : 1'b1)) begin
+          bad = 1'b1;
+        end
+        if (tlast_seen[k] != (moving[3] ? ((k < edge_offset) == early_value) : 1'b1)) begin
+          bad = 1'b1;
+        end
+      end
+      $display("%s: FRAME_ERR %s TLAST_ERR %s over offsets 0 to %0d, change at %0d", label, frame_text,
+               tlast_text, SWEEP_OFFSETS - 1, edge_offset);
+      if (bad) begin
+        fail($sformatf("%s: bits at offsets 0 to %0d are FRAME_ERR %s TLAST_ERR %s", label, SWEEP_OFFSETS - 1,
+                       frame_text, tlast_text));
+      end
+    endtask
+
+    task automatic run_tlast();
+      int read_edge;
+      int both_edge;
+      int tlast_edge;
+      int frame_edge;
+
+      read_expect(ADDR_STATUS, 32'h1, 32'hFFFF_FFFF, 1'b0, "STATUS reset");
+      setup_random(2, 3);
+
+      // Beats discarded after the reset
+      queue_random_beats(40, -1, 20);
+      queue_random_beats(1, 0, 0);
+      queue_random_beats(30, -1, 29);
+      queue_random_view(3);
+      wait_drained("discarded after reset", 30000);
+      check_error_bits(1'b0, 1'b0, "fm_tlast discarded after reset");
+      check_reference_errors(0, 0, "fm_tlast discarded after reset");
+
+      // Early fm_tlast in mid-tile
+      queue_random_tile(1'b1);
+      queue_random_beats(100, -1, 99);
+      queue_random_beats(50, -1, 49);
+      queue_random_view(3);
+      wait_drained("early fm_tlast in mid-tile", 30000);
+      check_error_bits(1'b1, 1'b1, "early fm_tlast in mid-tile");
+      check_reference_errors(1, 1, "early fm_tlast in mid-tile");
+
+      // Each bit cleared alone
+      clear_error_bits(32'h0, 1'b1, 1'b1, "STATUS write 0");
+      clear_error_bits(32'hFFFF_FFF5, 1'b1, 1'b1, "STATUS write 1 to the other bits");
+      clear_error_bits(32'h2, 1'b0, 1'b1, "write 1 to FRAME_ERR alone");
+      clear_error_bits(32'h8, 1'b0, 1'b0, "write 1 to TLAST_ERR after FRAME_ERR");
+
+      // Early fm_tlast on beat 0
+      queue_random_tile(1'b1);
+      queue_random_beats(1, -1, 0);
+      queue_random_view(3);
+      wait_drained("early fm_tlast on beat 0", 30000);
+      check_error_bits(1'b1, 1'b1, "early fm_tlast on beat 0");
+      check_reference_errors(1, 1, "early fm_tlast on beat 0");
+      clear_error_bits(32'h8, 1'b1, 1'b0, "write 1 to TLAST_ERR alone");
+      clear_error_bits(32'h2, 1'b0, 1'b0, "write 1 to FRAME_ERR after TLAST_ERR");
+
+      // Both flags on beat 0, in mid-tile and on beat 255
+      queue_random_tile(1'b1);
+      queue_random_beats(1, 0, 0);
+      queue_random_view(3);
+      wait_drained("both flags on beat 0", 30000);
+      check_error_bits(1'b1, 1'b1, "both flags on beat 0");
+      check_reference_errors(1, 1, "both flags on beat 0");
+      clear_error_bits(32'hA, 1'b0, 1'b0, "write 1 to both");
+
+      queue_random_tile(1'b1);
+      queue_random_beats(31, 30, 30);
+      queue_random_view(3);
+      wait_drained("both flags in mid-tile", 30000);
+      check_error_bits(1'b1, 1'b1, "both flags in mid-tile");
+      check_reference_errors(1, 1, "both flags in mid-tile");
+      clear_error_bits(32'hA, 1'b0, 1'b0, "write 1 to both");
+
+      queue_random_beats(255, 0, -1);
+      queue_random_beats(1, 0, 0);
+      queue_random_view(3);
+      wait_drained("both flags on beat 255", 30000);
+      check_error_bits(1'b1, 1'b1, "both flags on beat 255");
+      check_reference_errors(1, 1, "both flags on beat 255");
+      clear_error_bits(32'hA, 1'b0, 1'b0, "write 1 to both");
+
+      // Late fm_tlast
+      queue_random_tile(1'b1);
+      queue_random_beats(256, -1, -1);
+      queue_random_beats(10, -1, 9);
+      queue_random_view(3);
+      wait_drained("late fm_tlast", 30000);
+      check_error_bits(1'b1, 1'b1, "late fm_tlast");
+      check_reference_errors(1, 1, "late fm_tlast");
+      clear_error_bits(32'hA, 1'b0, 1'b0, "write 1 to both");
+
+      // Tile-length errors set FRAME_ERR alone
+      queue_random_tile(1'b1);
+      queue_random_beats(50, -1, -1);
+      queue_random_view(3);
+      wait_drained("misplaced fm_tuser", 30000);
+      check_error_bits(1'b1, 1'b0, "misplaced fm_tuser");
+      check_reference_errors(1, 0, "misplaced fm_tuser");
+      clear_error_bits(32'h2, 1'b0, 1'b0, "write 1 to FRAME_ERR");
+
+      queue_random_view(4);
+      queue_random_view(3);
+      wait_drained("tile past TILES", 30000);
+      check_error_bits(1'b1, 1'b0, "tile past TILES");
+      check_reference_errors(1, 0, "tile past TILES");
+      clear_error_bits(32'h2, 1'b0, 1'b0, "write 1 to FRAME_ERR");
+
+      // A tile past TILES whose beat 0 carries fm_tlast is also an early fm_tlast
+      queue_random_view(3);
+      queue_random_beats(1, -1, 0);
+      queue_random_view(3);
+      wait_drained("tile past TILES with fm_tlast", 30000);
+      check_error_bits(1'b1, 1'b1, "tile past TILES with fm_tlast on beat 0");
+      check_reference_errors(1, 1, "tile past TILES with fm_tlast on beat 0");
+
+      // Beats discarded while resynchronizing after an error, with both bits
+      // cleared first
+      queue_random_tile(1'b1);
+      queue_random_beats(10, -1, 9);
+      wait_drained("error before resynchronization", 30000);
+      check_reference_errors(1, 1, "error before resynchronization");
+      clear_error_bits(32'hA, 1'b0, 1'b0, "write 1 to both while resynchronizing");
+      queue_random_beats(300, -1, 150);
+      queue_random_beats(1, 0, 0);
+      queue_random_beats(1, -1, 0);
+      queue_random_beats(256, -1, 255);
+      wait_drained("beats discarded while resynchronizing", 30000);
+      check_error_bits(1'b0, 1'b0, "beats discarded while resynchronizing");
+      queue_random_view(3);
+      wait_drained("view after resynchronization", 30000);
+      check_error_bits(1'b0, 1'b0, "view after resynchronization");
+      check_reference_errors(0, 0, "beats discarded while resynchronizing");
+
+      // SET AGAINST CLEAR
+      // The bench cannot look inside the block, so it finds the cycle of the
+      // clear from the ports. Every trial starts its STATUS access at one
+      // phase of core_clk against hclk, with no other slave on the bus, so
+      // the access reaches the register file in the same core cycle each
+      // time, while the error beat moves by one core cycle a trial (its
+      // intake cycle and the wait states are checked). A read then sees the
+      // error up to one offset and not after it, and both bits must turn
+      // there together, which shows them rising in one cycle. A read and a
+      // write of STATUS take the same path through the bridge and act in the
+      // same core cycle, so at the read's offset a write's clear meets the
+      // set in its own cycle. The set must win there, for each bit cleared
+      // alone and for both at once, so every write sweep must change at the
+      // read's offset.
+      ahb_sharing = 1'b0;
+      tlast_sweep(1'b0, 32'h0, "STATUS read", read_edge);
+      tlast_sweep(1'b1, 32'hA, "write 1 to both", both_edge);
+      tlast_sweep(1'b1, 32'h8, "write 1 to TLAST_ERR", tlast_edge);
+      tlast_sweep(1'b1, 32'h2, "write 1 to FRAME_ERR", frame_edge);
+      ahb_sharing = 1'b1;
+      if (both_edge != read_edge || tlast_edge != read_edge || frame_edge != read_edge) begin
+        fail($sformatf({"set against clear: reads change at offset %0d, writes to both at %0d, ",
+                        "to TLAST_ERR at %0d, to FRAME_ERR at %0d"}, read_edge, both_edge, tlast_edge, frame_edge));
+      end
+
+      // Core reset clears TLAST_ERR
+      queue_random_tile(1'b1);
+      queue_random_beats(10, -1, 9);
+      wait_drained("error before core reset", 30000);
+      check_reference_errors(1, 1, "error before core reset");
+      write_expect(ADDR_CTRL, 32'h0, 1'b0, "RUN clear before core reset");
+      wait_idle("before core reset");
+      read_expect(ADDR_STATUS, 32'hB, 32'hFFFF_FFFF, 1'b0, "STATUS with both errors");
+      pulse_core_reset(12);
+      read_expect(ADDR_STATUS, 32'h1, 32'hFFFF_FFFF, 1'b0, "STATUS after core reset");
+
+      // Mid-tile beats after the core reset are discarded
+      configure(2, 3);
+      write_expect(ADDR_CTRL, 32'h1, 1'b0, "RUN set after core reset");
+      queue_random_beats(60, -1, 30);
+      queue_random_beats(1, 0, 0);
+      queue_random_view(3);
+      wait_drained("discarded after core reset", 30000);
+      check_error_bits(1'b0, 1'b0, "fm_tlast discarded after core reset");
+      check_reference_errors(0, 0, "fm_tlast discarded after core reset");
+      write_expect(ADDR_CTRL, 32'h0, 1'b0, "RUN clear");
+      wait_idle("tlast end");
     endtask
 
     // AHB REGISTERS AND TABLES
@@ -2007,6 +2350,10 @@ module tb_batken_tpr;
     end
   end
 
+  always @(posedge hclk) begin
+    hclk_edges++;
+  end
+
   // AHB bus checks outside transfers
   always @(negedge hclk) begin
     if (checks_armed && !ahb_data_phase) begin
@@ -2066,6 +2413,8 @@ module tb_batken_tpr;
       steps.run_case("small", 1'b1, 1'b0, 1'b0);
     end else if (test_name == "framing") begin
       steps.run_framing();
+    end else if (test_name == "tlast") begin
+      steps.run_tlast();
     end else if (test_name == "ahb") begin
       steps.run_ahb();
     end else if (test_name == "reset_core") begin
