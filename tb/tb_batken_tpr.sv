@@ -1408,8 +1408,8 @@ module tb_batken_tpr;
       tlast_sweep(1'b1, 32'h2, "write 1 to FRAME_ERR", frame_edge);
       ahb_sharing = 1'b1;
       if (both_edge != read_edge || tlast_edge != read_edge || frame_edge != read_edge) begin
-        fail($sformatf({"set against clear: reads change at offset %0d, writes to both at %0d, ",
-                        "to TLAST_ERR at %0d, to FRAME_ERR at %0d"}, read_edge, both_edge, tlast_edge, frame_edge));
+        fail($sformatf("set against clear: reads change at offset %0d, writes to both, bit 3 and bit 1 at %0d, %0d, %0d",
+                       read_edge, both_edge, tlast_edge, frame_edge));
       end
 
       // Core reset clears TLAST_ERR
