@@ -69,6 +69,15 @@ A watchdog ends every run. The runs are those listed in ``design.json``.
      - Early and late ``fm_tlast``, a misplaced ``fm_tuser``, a tile past
        ``TILES``, both flags on one beat, ``RUN`` cleared while resynchronizing
        and a short view. ``FRAME_ERR`` must be set, kept and cleared as written.
+   * - ``+test=tlast``
+     - ``TLAST_ERR`` beside ``FRAME_ERR``. Early ``fm_tlast`` on beat 0 and in
+       mid-tile, late ``fm_tlast``, both flags on beat 0, in mid-tile and on
+       beat 255, and a beat 0 with ``fm_tlast`` past ``TILES`` set both bits.
+       A misplaced ``fm_tuser`` and a tile past ``TILES`` set ``FRAME_ERR``
+       alone, and beats discarded after a reset, after an error and after a
+       core reset set neither. Each bit is cleared alone, ``STATUS`` reads
+       0x0000_0001 after reset, and a core reset clears both. Four sweeps time
+       the rise of both bits and a set against a clear (below).
    * - ``+test=ahb``
      - Reset values, register writes, unmapped addresses, sizes, IDLE and BUSY
        transfers, table read-back and staging, the range checks at ``RUN``,
@@ -91,9 +100,35 @@ A watchdog ends every run. The runs are those listed in ``design.json``.
        refused, its pass status, a core reset during a run, a start held across
        it and a run stopped by the start bit.
 
+The bench sees the block only at its ports, so ``+test=tlast`` finds the core
+cycle of a STATUS access from them. Each of its four sweeps has 16 trials. A
+trial leaves the writer in mid-tile, starts a STATUS access on a core clock
+edge at one fixed phase against ``hclk``, with no other slave on the bus, and
+offers an early ``fm_tlast`` 0 to 15 core cycles later. The run fails unless
+the phase was held and the beat was taken in its planned cycle, so the access
+acts in the same core cycle in every trial while the error moves by one cycle
+a trial. Reads see the error up to one offset and not after it, and both bits
+must turn there together, which shows that they rise in the same cycle. A read
+and a write of STATUS are the same command on the core side of the bridge and
+act in the same cycle, so at that offset the clear of a write meets the set.
+Writes of 1 to bit 1, to bit 3 and to both must all change at the read's
+offset, which holds only where the set wins. On this RTL every sweep changes
+at offset 7.
+
+We applied one fault at a time to copies of the RTL: ``TLAST_ERR`` set by a
+misplaced ``fm_tuser`` or by a beat discarded while resynchronizing, not set by
+a late ``fm_tlast`` or by both flags on beat 0, a write to bit 3 that does not
+clear it, a write to bit 1 that clears it too, a clear that wins over the set
+(of ``TLAST_ERR`` alone and of both bits), ``TLAST_ERR`` one cycle after
+``FRAME_ERR``, and the bit left out of the core reset. Each copy fails
+``+test=tlast`` in Verilator and in the simulator, and passes the ten other
+runs in Verilator.
+
 The sign-off bench check (``--only lock,design,bench``) passed all ten runs on
 commit 1caa3b7 in 8.6 s, build included. It gave a helical rate of 0.9181 rays
-per lane per cycle and a peak window of 1,271 cycles.
+per lane per cycle and a peak window of 1,271 cycles. With ``+test=tlast`` it
+passed all eleven runs on commit f48627c in 12 s, with the same rate and peak
+window, and coverage stayed at 807 of 817 lines and 412 of 418 branches.
 
 ``tools/bench_lanes1.sh`` runs the same bench on a copy of the top with
 ``LANES`` at 1, against the model's one-lane beats. CI runs it for
@@ -152,7 +187,7 @@ clock gate, spare and power report checks failing.
    * - ``ci-peak-window``
      - The peak-window probe with its self-test
    * - ``ci-macro-pins``
-     - The SRAM pin probe on all ten runs, with its self-test on survivor 106
+     - The SRAM pin probe on every run, with its self-test on survivor 106
    * - ``ci-mutants``
      - The sign-off mutants check, after ``ci-bench``
    * - ``ci-lanes1``
@@ -175,7 +210,7 @@ Mutants
 
 The sign-off draws 30 mutants over all modules and 20 more in control logic.
 Each inverts or sticks one bit of an operator, condition, constant or register,
-or drops a reset, and the ten runs are repeated against it. A mutant is caught
+or drops a reset, and every run is repeated against it. A mutant is caught
 when a run fails or hangs. The bar is 26 of 30 and 14 of 20. A mutant that a
 proof shows to change no output is replaced.
 
@@ -184,7 +219,10 @@ Our last run was the whole sign-off with ``--record`` on commit 3b3080b. It
 caught 27 of 30 (90%) and 18 of 20 (90%), and set aside 16 mutants by rule
 (each changes only a RAM's idle pins, unused reads, the order of words or scan
 mode) and drew others in their place. The survivors are 8, 14 and 20 of the
-first draw and 104 and 106 of the control draw.
+first draw and 104 and 106 of the control draw. With ``+test=tlast`` added,
+the check on commit f48627c caught 27 of 30 and 18 of 20 again, with the same
+survivors. No mutant of that draw lies in the ``TLAST_ERR`` logic, which the
+faulty copies under Testbench cover instead.
 
 Release 1.0's run on commit 1caa3b7 caught 27 of 30 and 19 of 20. Its
 survivors 12, 18 and 105 are 14, 20 and 106 of the new draw, and its survivor
@@ -272,3 +310,11 @@ Known weaknesses
   leaves them undefined.
 - No run checks that a clock gate closes, so a gate held open shows only in
   the power figures.
+- The set-against-clear sweeps of ``+test=tlast`` rest on a read and a write
+  of STATUS acting in the same core cycle, which the bench cannot see. Were a
+  read taken one cycle after a write, a correct block would fail there and a
+  clear that wins for both bits would pass. A clear that wins for
+  ``TLAST_ERR`` alone still fails against ``FRAME_ERR``.
+- A beat 255 with ``fm_tuser`` and without ``fm_tlast`` is taken as a
+  misplaced ``fm_tuser``. The specification does not say whether it is also a
+  late ``fm_tlast``, so no run checks ``TLAST_ERR`` on it.
