@@ -205,7 +205,9 @@ stays at the head of the input buffer and begins the new tile as soon as
 ``fm_tlast`` cannot be beat 0. It is discarded, and outside resynchronization
 it is an early ``fm_tlast``, so it sets ``TLAST_ERR``. A beat 0 with
 ``fm_tlast`` whose tile index would also reach ``TILES`` is an early
-``fm_tlast`` as well. The writer compares the tile index with the value of
+``fm_tlast`` as well. Beat 255 with ``fm_tuser`` and without ``fm_tlast`` is a
+misplaced ``fm_tuser`` and sets ``FRAME_ERR`` alone, since the beat is kept and
+not discarded as a late ``fm_tlast`` would be. The writer compares the tile index with the value of
 ``TILES`` at each beat 0.
 
 Run and idle
