@@ -8,11 +8,11 @@ batken_tpr,core_area_um2,3.25125e+06
 batken_tpr,die_area_um2,3.3748e+06
 batken_tpr,excepted_endpoints,628
 batken_tpr,exceptions,21
-batken_tpr,hold_slack_ns,0.047774
+batken_tpr,hold_slack_ns,0.047773
 batken_tpr,max_delays_ns,8.68
 batken_tpr,period_ns,8.68
-batken_tpr,power_mw,81.1986
-batken_tpr,setup_slack_ns,0.857249
-batken_tpr,synth_cells,24632
-batken_tpr,timed_endpoints,45497
-batken_tpr,wire_length_um,2.26918e+06
+batken_tpr,power_mw,81.2148
+batken_tpr,setup_slack_ns,0.856818
+batken_tpr,synth_cells,24572
+batken_tpr,timed_endpoints,45517
+batken_tpr,wire_length_um,2.27454e+06
