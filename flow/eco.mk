@@ -39,8 +39,8 @@ ECO_DIR = $(FLOW_BUILD)/eco
 export ECO_BASE_DB = $(abspath $(BASE_FINAL))/batken_tpr.odb
 export ECO_EDITS = $(ECO_DIR)/edits.tcl
 STDCELL_SLOW_LIB = $(firstword $(SLOW_LIB_FILES))
-eco_INPUTS = flow/eco_patch.py flow/eco_netlist.py flow/eco.tcl flow/load.tcl $(SYNTH_NETLIST) $(BASE_DIR)/commit
-eco_SETTINGS = $(call settings_of,$(LOAD_SETTINGS) DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+eco_INPUTS = flow/eco_patch.py flow/eco_netlist.py flow/eco.tcl flow/load.tcl $(SYNTH_NETLIST)
+eco_SETTINGS = $(call settings_of,BASE_COMMIT BASE_DEF_SHA256 $(LOAD_SETTINGS) DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER RCX_RULES STDCELL_SLOW_LIB)
 $(ECO_DIR)/inputs.sha256: $(SYNTH_NETLIST)
 
