@@ -75,7 +75,8 @@ ci-lanes1:
 	bash tools/bench_lanes1.sh "+test=helical +test=backpressure +test=rows +test=reset_core"
 
 ci-checks: ci-place
-	$(MAKE) --no-print-directory checks-cases views-cases power-cases checks-placed CHECK_DEF=$(PLACE_DEF) CHECK_NETLIST=$(PLACE_NETLIST)
+	$(MAKE) --no-print-directory checks-cases views-cases power-cases checks-placed CHECK_DEF=$(PLACE_DEF) CHECK_NETLIST=$(PLACE_NETLIST) \
+	  SCAN_REPORT=$(PLACE_DIR)/place.log SPARES_TAKEN=
 ci-bench:
 	signoff run $(CONFIG) -j $(NUM_CORES) --only lock,design,bench --out build/ci/bench
 
