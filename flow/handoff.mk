@@ -10,8 +10,9 @@ HANDOFF_DEF = $(FINAL_DIR)/batken_tpr.def
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(wildcard $(SIGNOFF_DIR)/parasitics/$(corner)_*.spef))
 # A stage whose scripts, settings or inputs differ from those that built it
-# would make the hand-off disagree with the tree
-HANDOFF_STAGES = synth floorplan pdn place cts route
+# would make the hand-off disagree with the tree. The layout is the patch on
+# the base of release 1.1, whose DEF the base rule and the frozen check hold
+HANDOFF_STAGES = synth eco
 STAGE_HASHES = $(HANDOFF_STAGES:%=$(FLOW_BUILD)/%/inputs.sha256)
 
 HANDOFF_INPUTS = $(GDS_FILE) $(FINAL_DIR)/batken_tpr.v $(HANDOFF_DEF) $(FINAL_DIR)/batken_tpr.odb \
