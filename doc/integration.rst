@@ -131,17 +131,18 @@ Test
 
 - Scan has 8 chains, from ``scan_in[i]`` to ``scan_out[i]``. ``test_mode`` and
   ``scan_en`` must be 0 in functional use. In scan shift every clock runs at
-  20 MHz from its pin, and ``scan_en`` opens every clock gate. The 49 spare
-  flops are on no chain.
+  20 MHz from its pin, and ``scan_en`` opens every clock gate. The two spare
+  flops that release 1.2 made into registers are on chains 0 and 3, and the
+  other 47 spare flops are on no chain.
 
-  =======  ============  =====
-  Chain    Clock         Flops
-  =======  ============  =====
-  0 to 4   ``core_clk``  896 each
-  5        ``core_clk``  897
-  6        ``hclk``      88
-  7        ``tck``       54
-  =======  ============  =====
+  ==========  ============  =====
+  Chain       Clock         Flops
+  ==========  ============  =====
+  0, 3 and 5  ``core_clk``  897 each
+  1, 2 and 4  ``core_clk``  896 each
+  6           ``hclk``      88
+  7           ``tck``       54
+  ==========  ============  =====
 
 - Memory BIST is started and read through the TAP, whose instructions are
   IDCODE (0x1, reads 0x1B7E_0001), MBIST_CTRL (0x8), MBIST_STATUS (0x9) and
@@ -193,8 +194,16 @@ the routed database of release 1.1.
    Total                     49   49     49    49   49   49   49    343
    ========================  ===  =====  ====  ===  ===  ===  ====  =====
 
-Every point of the rows lies within 291 um (Manhattan) of a spare of each
-type. The check fails above 320 um. With its ties the field takes 490 cells and
+Release 1.2 took 16 spares for its change of ``STATUS``: five inverters,
+three NAND2, four NOR2, two AOI21 and two flops (the release record lists
+them with their places). 327 spares are left. Every tie cell stays in
+place, also where the change left it with no load.
+
+As placed, every point of the rows lies within 291 um (Manhattan) of a spare
+of each type. The check fails above 320 um. Of the spares left, the nearest
+inverter can be up to 447 um away and the nearest NOR2 327 um, around the
+tile writer and the register file where the change took them; the other
+types still reach every point within 291 um. With its ties the field takes 490 cells and
 7,024 um2, 0.22% of the core. The placed cell count and utilization of the
 release, with and without the field, are in the release record.
 

@@ -168,11 +168,24 @@ from flops without asynchronous reset (``table_inputs.py``), the floorplan
 against its settings (``floorplan_check.py``), the hand-off views
 (``views_check.py``), the clock gates and the flops behind them
 (``clock_gates.py``, which also requires ``scan_en`` on every inferred gate)
-and the spare field (``spares_check.py``). ``tools/xcheck.sh`` runs the short four-state simulation
+and the spare field (``spares_check.py``, which after a metal-only change
+takes the list of spares that the change took, requires each of them in use
+and holds every other spare to its ties). ``tools/xcheck.sh`` runs the short four-state simulation
 in which no control output may be unknown after reset, on the RTL and on a
 netlist, and ``tools/scan_shift.sh`` shifts through all eight stitched chains.
 Bad inputs in ``tests/cases/`` show the clock trunk, EM, scan shift, view,
-clock gate, spare and power report checks failing.
+clock gate, spare (also with a list of taken spares) and power report checks
+failing.
+
+The patched netlist of release 1.2 is proved by the sign-off's own ``equiv``
+(against the synthesis of the changed RTL) and ``rtl`` (against the RTL)
+checks, and its bench runs, ``+test=tlast`` among them, pass on it in the
+sign-off's ``gatesim``. The project's own equivalence job (``make
+equivalence``) proves the placed netlist of the changed RTL in CI. On the
+patched netlist it ended inconclusive within its 1,800 s budget, with no
+relation found for most registers, both with the hints of the new synthesis
+and with those of release 1.1's. The patched netlist follows neither
+synthesis alone, and its two new registers keep their spare names.
 
 .. list-table::
    :header-rows: 1
@@ -315,6 +328,7 @@ Known weaknesses
   read taken one cycle after a write, a correct block would fail there and a
   clear that wins for both bits would pass. A clear that wins for
   ``TLAST_ERR`` alone still fails against ``FRAME_ERR``.
-- A beat 255 with ``fm_tuser`` and without ``fm_tlast`` is taken as a
-  misplaced ``fm_tuser``. The specification does not say whether it is also a
-  late ``fm_tlast``, so no run checks ``TLAST_ERR`` on it.
+- A beat 255 with ``fm_tuser`` and without ``fm_tlast`` is a misplaced
+  ``fm_tuser`` and sets ``FRAME_ERR`` alone (specification, section Framing
+  and resynchronization). No run sends that beat, so nothing checks that
+  ``TLAST_ERR`` stays 0 on it.

@@ -112,3 +112,11 @@ counts standard cells and macros.
      - 0 (global route)
      - 0
      - 1,685,021 (51.8%)
+   * - `release_1_2 <release_1_2.rst>`_, release run of the metal-only patch in a fresh clone
+     - sign-off (``--release``), hand-off
+     - +0.857 (fast +2.317)
+     - 0.000
+     - +0.048 (fast), +0.167 (slow), every mode
+     - incremental global route of 48 nets, no overflow reported
+     - 0
+     - 1,685,021 (51.8%)
