@@ -55,7 +55,7 @@ The patch of release 1.2 on the routed layout: the 14 spare gates it took in yel
 ## Status
 
 - Signed off: release 1.2, commit `dabe1d8`, SIGNOFF PASS at the release bars with the lock compared, the frozen check included. The hand-off (GDS, netlist, LEF, Liberty at three corners, SPEF at three corners, SDC for each mode, pin order, IR, EM and trunk reports, manifest) comes from that one clean rebuild, and its view checks pass. Releases 1.1 and 1.0 stay buildable from their commits.
-- Closed in release 1.2: `STATUS.TLAST_ERR` in the RTL, the specification, the interface's register map and the bench (`+test=tlast`), and the metal-only patch on release 1.1's routed database with its record. The bit takes two spare flops, the writer's pulse beside `frame_error` and the sticky bit, so that it sets in the same cycle as `FRAME_ERR` (`runs/release_1_2.rst`). Closed before: clock gating throughout, the spare field, timing models no better than sign-off and the power goal (release 1.1); specification and interface (`doc/`), reference model and cases, RTL, testbench, constraints by mode, the flow to GDS, own checks, hand-off, run records and CI (`.ci/run`, 11 steps).
+- Closed in release 1.2: `STATUS.TLAST_ERR` in the RTL, the specification, the interface's register map and the bench (`+test=tlast`), and the metal-only patch on release 1.1's routed database with its record. The bit takes two spare flops, the writer's pulse beside `frame_error` and the sticky bit, so that it sets in the same cycle as `FRAME_ERR` (`runs/release_1_2.rst`). Closed before: clock gating throughout, the spare field, timing models no better than sign-off and the power goal (release 1.1); specification and interface (`doc/`), reference model and cases, RTL, testbench, constraints by mode, the flow to GDS, own checks, hand-off, run records and CI (`.ci/run`, 11 steps, all passing in 4.5 min on `cd581c7` in a fresh clone with an empty HOME; the commit after it changes only this line).
 - Open:
   - After the patch the nearest spare inverter can be 447 um from a point of the rows, and the nearest NOR2 327 um, against the field's 320 um as placed.
   - The project's own equivalence job ended inconclusive on the patched netlist (`doc/verification.rst`); the sign-off's `equiv` and `rtl` checks prove it.
