@@ -12,7 +12,7 @@ Batken-TPR is the helical tilted-plane rebinner of the baggage-inspection CT rec
 | 1.1 | `b61d309` | Clock gating throughout, the spare field, timing models with the sign-off's derates | `make base` at main (in `build/base/`), or `make final` in a checkout of `b61d309` |
 | 1.0 | `d58e06d` | First release | `make final` in a checkout of `d58e06d` |
 
-A fresh clone of main may hold no tags, so the commits above name the releases (tags `v1.0` and `v1.1` were set on them in the working repository). Every release layout is built with `NUM_CORES=8`, since the tools repeat a layout exactly at a fixed thread count; release 1.1's DEF has sha256 `b3a3924b820d...` at that count.
+A fresh clone of main may hold no tags, so the commits above name the releases (tags `v1.0`, `v1.1` and `v1.2` were set on them in the working repository). Every release layout is built with `NUM_CORES=8`, since the tools repeat a layout exactly at a fixed thread count; release 1.1's DEF has sha256 `b3a3924b820d...` at that count.
 
 `make final` at main builds release 1.2: it rebuilds release 1.1's routed database from that commit's own files (`make base`, which fails unless the DEF has release 1.1's sha256), synthesizes the RTL of main, finds the registers whose next state changed, maps their cones onto the spare cells and routes the changed nets on Metal1 to Metal5 (`make eco`, `flow/eco.mk`). No cell is added, removed, moved or resized. The whole flow of main's RTL through placement, tree and routing (`make route`, into `build/flow/route/`) is what a base-layer change would build; it is not a release and CI runs it only through placement.
 
