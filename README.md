@@ -55,10 +55,11 @@ The patch of release 1.2 on the routed layout: the 14 spare gates it took in yel
 ## Status
 
 - Signed off: release 1.2, commit `dabe1d8`, SIGNOFF PASS at the release bars with the lock compared, the frozen check included. The hand-off (GDS, netlist, LEF, Liberty at three corners, SPEF at three corners, SDC for each mode, pin order, IR, EM and trunk reports, manifest) comes from that one clean rebuild, and its view checks pass. Releases 1.1 and 1.0 stay buildable from their commits.
-- Closed in release 1.2: `STATUS.TLAST_ERR` in the RTL, the specification, the interface's register map and the bench (`+test=tlast`), and the metal-only patch on release 1.1's routed database with its record. The bit takes two spare flops, the writer's pulse beside `frame_error` and the sticky bit, so that it sets in the same cycle as `FRAME_ERR` (`runs/release_1_2.rst`). Closed before: clock gating throughout, the spare field, timing models no better than sign-off and the power goal (release 1.1); specification and interface (`doc/`), reference model and cases, RTL, testbench, constraints by mode, the flow to GDS, own checks, hand-off, run records and CI (`.ci/run`, 11 steps, all passing in 4.5 min on `cd581c7` in a fresh clone with an empty HOME; the commit after it changes only this line).
+- Closed in release 1.2: `STATUS.TLAST_ERR` in the RTL, the specification, the interface's register map and the bench (`+test=tlast`), and the metal-only patch on release 1.1's routed database with its record. The bit takes two spare flops, the writer's pulse beside `frame_error` and the sticky bit, so that it sets in the same cycle as `FRAME_ERR` (`runs/release_1_2.rst`). Closed before: clock gating throughout, the spare field, timing models no better than sign-off and the power goal (release 1.1); specification and interface (`doc/`), reference model and cases, RTL, testbench, constraints by mode, the flow to GDS, own checks, hand-off, run records and CI (`.ci/run`, 11 steps, all passing in 4.5 min on `cd581c7` in a fresh clone with an empty HOME; the commits after it change only this README).
 - Open:
   - After the patch the nearest spare inverter can be 447 um from a point of the rows, and the nearest NOR2 327 um, against the field's 320 um as placed.
   - The project's own equivalence job ended inconclusive on the patched netlist (`doc/verification.rst`); the sign-off's `equiv` and `rtl` checks prove it.
+  - None of the sign-off's drawn mutants falls in the new logic. Ten faulty copies of the RTL, made by hand in that logic, each fail `+test=tlast` (`doc/verification.rst`).
   - Five mutants of the sign-off draw survive (8, 14, 20, 104 and 106). No port shows them, and 106 fails the SRAM pin probe in CI (`doc/verification.rst`).
   - Some enable groups keep their multiplexer: the intake skid buffer and the writer's slots (late enables), the bridge payload and response registers, the TAP registers and sets of one or two flops (specification, section Clocks and crossings).
   - The project's power report reads the registers about 2.5 uW a clocked flop lower than sign-off does, and the cause was not found.
