@@ -1,4 +1,5 @@
 set constraints [file dirname [info script]]
+source [file join $constraints period.sdc]
 source [file join $constraints clocks.sdc]
 source [file join $constraints margins.sdc]
 

@@ -39,9 +39,9 @@ set_output_delay {*}$tap_outside -min 0.0 [get_ports tdo]
 # functional modes each scan port gets half a cycle of its chain's clock.
 set core_scan [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_input_delay {*}$core_outside -max 4.34 $core_scan
+set_input_delay {*}$core_outside -max [expr {$core_period / 2.0}] $core_scan
 set_input_delay {*}$core_outside -min 0.0 $core_scan
-set_output_delay {*}$core_outside -max 4.34 $core_scan_out
+set_output_delay {*}$core_outside -max [expr {$core_period / 2.0}] $core_scan_out
 set_output_delay {*}$core_outside -min 0.0 $core_scan_out
 set_input_delay {*}$fabric_outside -max 10.0 [get_ports {scan_in[6]}]
 set_input_delay {*}$fabric_outside -min 0.0 [get_ports {scan_in[6]}]

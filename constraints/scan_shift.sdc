@@ -5,6 +5,8 @@ create_clock -name hclk -period 50.0 [get_ports hclk]
 create_clock -name tck -period 50.0 [get_ports tck]
 
 set constraints [file dirname [info script]]
+# for the crossing bounds
+source [file join $constraints period.sdc]
 source [file join $constraints margins.sdc]
 
 # MODE

@@ -1,4 +1,5 @@
 set constraints [file dirname [info script]]
+source [file join $constraints period.sdc]
 source [file join $constraints clocks.sdc]
 source [file join $constraints margins.sdc]
 
@@ -25,4 +26,4 @@ set_false_path -from [get_clocks core_clk] -to [get_clocks tck]
 # The core reset is the only source of the fabric side's reset flag, so its
 # bound is set on the flag's data pin. An exception that starts at the
 # release register would again leave every core clear untimed.
-set_max_delay 8.68 -ignore_clock_latency -to [get_pins u_ahb_slave.u_core_reset_sync.meta*/D]
+set_max_delay $core_period -ignore_clock_latency -to [get_pins u_ahb_slave.u_core_reset_sync.meta*/D]
