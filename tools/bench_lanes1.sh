@@ -6,6 +6,8 @@ build=build/bench_lanes1
 sram=${SRAM_DIR:-$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p $build
+# Every run at the core period of each grade
+read -r -a periods <<< "${BENCH_PERIODS:-8.68 7.5}"
 
 # ONE-LANE COPY OF THE TOP
 # The bench instantiates the top without parameters, so a copy with the
@@ -30,19 +32,21 @@ models=(-DFUNCTIONAL
 failed=0
 passed=0
 runs=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['plusargs']))")
-for run in "${@:-$runs}"; do
-  for test in $run; do
-    log=$build/${test#+test=}.log
-    timeout 600 poppy sim --cache $build/cache --seed 1 "${models[@]}" "${design[@]}" $build/batken_tpr.sv "${bench[@]}" \
-      --top $top $test +period_ns=8.68 > $log 2>&1
-    status=$?
-    if [ $status -eq 0 ] && [ "$(tail -n 1 $log)" = "BENCH PASS" ]; then
-      echo "pass $test (LANES = 1)"
-      passed=$((passed + 1))
-    else
-      echo "FAIL $test (LANES = 1, $log)"
-      failed=$((failed + 1))
-    fi
+for period in "${periods[@]}"; do
+  for run in "${@:-$runs}"; do
+    for test in $run; do
+      log=$build/${test#+test=}_$period.log
+      timeout 600 poppy sim --cache $build/cache --seed 1 "${models[@]}" "${design[@]}" $build/batken_tpr.sv "${bench[@]}" \
+        --top $top $test +period_ns=$period > $log 2>&1
+      status=$?
+      if [ $status -eq 0 ] && [ "$(tail -n 1 $log)" = "BENCH PASS" ]; then
+        echo "pass $test at $period ns (LANES = 1)"
+        passed=$((passed + 1))
+      else
+        echo "FAIL $test at $period ns (LANES = 1, $log)"
+        failed=$((failed + 1))
+      fi
+    done
   done
 done
 echo "bench_lanes1: $passed passed, $failed failed"

@@ -6,6 +6,8 @@ build=build/macro_probe
 sram=${SRAM_DIR:-$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p $build
+# Every run at the core period of each grade
+read -r -a periods <<< "${BENCH_PERIODS:-8.68 7.5}"
 mapfile -t design < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))")
 mapfile -t runs < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))")
 top=$(python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])")
@@ -17,20 +19,20 @@ models=(-DFUNCTIONAL
   $sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
   -v $cells/sg13g2_stdcell.v -v $cells/sg13g2_udp.v)
 
-# probe VARIANT RUN FILES...: simulates one run and prints one line with the
-# bench's verdict and the probe's counts; 0 when both are clean
+# probe VARIANT PERIOD RUN FILES...: simulates one run and prints one line
+# with the bench's verdict and the probe's counts; 0 when both are clean
 probe() {
-  local variant=$1 run=$2
-  shift 2
-  local log=$build/$variant/${run#+test=}.log
+  local variant=$1 period=$2 run=$3
+  shift 3
+  local log=$build/$variant/${run#+test=}_$period.log
   mkdir -p $build/$variant
   timeout 600 poppy sim --threads 1 --build-threads 1 --cache $build/$variant/cache --seed 1 \
     "${models[@]}" "$@" tb/tb_batken_tpr.sv tb/macro_probe.sv \
-    --top $top $run +period_ns=8.68 > $log 2>&1
+    --top $top $run +period_ns=$period > $log 2>&1
   local status=$?
-  python3 - "$log" "$status" "$run" <<'PY'
+  python3 - "$log" "$status" "$run" "$period" <<'PY'
 import re, sys
-log, status, run = sys.argv[1], int(sys.argv[2]), sys.argv[3]
+log, status, run, period = sys.argv[1], int(sys.argv[2]), sys.argv[3], sys.argv[4]
 text = open(log).read()
 bench = "PASS" if re.search(r"^BENCH PASS$", text, re.M) else "FAIL"
 probes = re.findall(r"^PROBE macro_pins (\S+) edges (\d+) bist_en_changes (\d+) busy_changes (\d+) "
@@ -54,7 +56,7 @@ if run in ("+test=mbist", "+test=reset_test") and any(c[1] == 0 for c in counts)
     problems.append("a macro saw no BIST_EN change")
 if violations:
     problems.append(f"{violations} violations")
-print(f"{run}: bench {bench}, {len(probes)} macros, {changes} BIST_EN changes, "
+print(f"{run} at {period} ns: bench {bench}, {len(probes)} macros, {changes} BIST_EN changes, "
       f"{busy} next to an access, {conflicts} port conflicts, {violations} violations in all"
       + (f" ({'; '.join(problems)}, {log})" if problems else ""))
 sys.exit(1 if problems else 0)
@@ -62,13 +64,15 @@ PY
 }
 
 failed=0
-for run in "${runs[@]}"; do
-  if line=$(probe real $run "${design[@]}"); then
-    echo "pass $line"
-  else
-    echo "FAIL $line"
-    failed=1
-  fi
+for period in "${periods[@]}"; do
+  for run in "${runs[@]}"; do
+    if line=$(probe real $period $run "${design[@]}"); then
+      echo "pass $line"
+    else
+      echo "FAIL $line"
+      failed=1
+    fi
+  done
 done
 
 # SELF-TEST
@@ -86,7 +90,7 @@ if [ "${1:-}" = "--self-test" ]; then
     failed=1
   else
     for run in +test=mbist +test=reset_test; do
-      if line=$(probe m106 $run "${mutated[@]}"); then
+      if line=$(probe m106 ${periods[0]} $run "${mutated[@]}"); then
         echo "FAIL self-test: mutant 106 not caught by the probe in $line"
         failed=1
       elif grep -q " 0 violations in all" <<< "$line"; then

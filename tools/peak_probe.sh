@@ -3,7 +3,8 @@
 # compares the window that the bench finds at the ports with the one that the
 # probe finds on the grants and the tile writer's pop. With --self-test it
 # also runs a copy of the bench whose grant-to-output lag is one cycle short,
-# which must fail.
+# which must fail. Each run is made at the core period of each grade
+# (BENCH_PERIODS, 8.68 and 7.5 ns by default).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -11,6 +12,7 @@ build=build/peak_probe
 sram=${SRAM_DIR:-$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p $build
+read -r -a periods <<< "${BENCH_PERIODS:-8.68 7.5}"
 mapfile -t design < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))")
 top=$(python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])")
 models=(-DFUNCTIONAL
@@ -21,11 +23,11 @@ models=(-DFUNCTIONAL
   $sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
   -v $cells/sg13g2_stdcell.v -v $cells/sg13g2_udp.v)
 
-# compare BENCH LOG: 0 when the bench passed and both windows agree
+# compare BENCH LOG PERIOD: 0 when the bench passed and both windows agree
 compare() {
-  local bench=$1 log=$2
+  local bench=$1 log=$2 period=$3
   timeout 300 poppy sim --cache $build/cache --seed 1 "${models[@]}" "${design[@]}" $bench tb/peak_probe.sv \
-    --top $top +test=peak +period_ns=8.68 > $log 2>&1
+    --top $top +test=peak +period_ns=$period > $log 2>&1
   local status=$?
   if [ $status -ne 0 ] || ! grep -qx 'BENCH PASS' $log; then
     echo "peak run did not pass (exit $status, $log)"
@@ -51,19 +53,21 @@ PY
 }
 
 failed=0
-if compare tb/tb_batken_tpr.sv $build/peak.log; then
-  echo "PASS peak window: the bench's window is the design's"
-else
-  echo "FAIL peak window"
-  failed=1
-fi
+for period in "${periods[@]}"; do
+  if compare tb/tb_batken_tpr.sv $build/peak_$period.log $period; then
+    echo "PASS peak window at $period ns: the bench's window is the design's"
+  else
+    echo "FAIL peak window at $period ns"
+    failed=1
+  fi
+done
 
 if [ "${1:-}" = "--self-test" ]; then
   sed 's/GRANT_TO_OUTPUT_CYCLES = [0-9]*;/GRANT_TO_OUTPUT_CYCLES = 10;/' tb/tb_batken_tpr.sv > $build/tb_short_lag.sv
   if cmp -s tb/tb_batken_tpr.sv $build/tb_short_lag.sv; then
     echo "FAIL self-test: the lag could not be changed in the copy"
     failed=1
-  elif compare $build/tb_short_lag.sv $build/short_lag.log > $build/short_lag.out; then
+  elif compare $build/tb_short_lag.sv $build/short_lag.log ${periods[0]} > $build/short_lag.out; then
     echo "FAIL self-test: a bench one cycle short of the lag was not caught"
     failed=1
   else

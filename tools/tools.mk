@@ -1,7 +1,7 @@
 # SYNTHESIS
 SYNTH_DIR := $(FLOW_BUILD)/synth
 synth_INPUTS = $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc) design.json
-synth_SETTINGS = $(SLOW_LIB_FILES) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(DONT_USE_CELLS) $(shell gatesyn --version)
+synth_SETTINGS = CORE_PERIOD=$(CORE_PERIOD) $(SLOW_LIB_FILES) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(DONT_USE_CELLS) $(shell gatesyn --version)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
@@ -34,13 +34,13 @@ POWER_SIMULATOR = tools/power_sim.sh
 .PHONY: bench
 bench:
 	@mkdir -p $(BENCH_DIR)
-	@failed=0; for run in $(BENCH_RUNS); do \
-	  log=$(BENCH_DIR)/$${run#+test=}.log; \
+	@failed=0; for period in $(GRADE_PERIODS); do for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/$${run#+test=}_$$period.log; \
 	  poppy sim --cache $(BENCH_DIR)/cache --seed 1 $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
-	    --top $(BENCH_TOP) $$run +period_ns=$(CORE_PERIOD) > $$log 2>&1; \
-	  if [ $$? -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "pass $$run"; \
-	  else echo "FAIL $$run ($$log)"; failed=1; fi; \
-	done; exit $$failed
+	    --top $(BENCH_TOP) $$run +period_ns=$$period > $$log 2>&1; \
+	  if [ $$? -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "pass $$run at $$period ns"; \
+	  else echo "FAIL $$run at $$period ns ($$log)"; failed=1; fi; \
+	done; done; exit $$failed
 
 # EQUIVALENCE
 # eqcheck refuses paths through symbolic links and inputs in its working
