@@ -1,7 +1,13 @@
 DESIGN := batken_tpr
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-CONFIG := signoff/$(DESIGN).toml
-CORE_PERIOD := 8.68
+# GRADES
+# One layout serves the specification's grade (core clock 8.68 ns) and the
+# 133 MHz grade (7.5 ns). It is closed at the faster one, and the constraints
+# take the core period from CORE_PERIOD.
+GRADE_PERIODS = 8.68 7.5
+export CORE_PERIOD ?= 7.5
+# A configuration of the sign-off for each grade, the specification's first
+CONFIGS = signoff/$(DESIGN).toml signoff/$(DESIGN)_133.toml
 BENCH_TOP := $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])")
 BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['plusargs']))")
@@ -34,14 +40,26 @@ $(FLOW_BUILD)/%/inputs.sha256: FORCE
 synth: $(SYNTH_NETLIST)
 
 # SIGN-OFF
-# The own checks run after the command, whatever its verdict, since the EM
-# check reads its supply currents
-# A release passes SIGNOFF_FLAGS="--release --record"
+# Both grades in turn, one whole run at a time. The own checks run after
+# the command, whatever its verdicts, since the EM check reads the supply
+# currents of the 133 MHz grade's run.
+# A release passes SIGNOFF_FLAGS=--release; a record, SIGNOFF_FLAGS=--record
 SIGNOFF_FLAGS ?=
 signoff: final
-	signoff run $(CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS); status=$$?; \
+	status=0; for config in $(CONFIGS); do \
+	  signoff run $$config -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
 	$(MAKE) --no-print-directory checks > build/checks.log 2>&1; checks=$$?; \
 	grep -E '^(PASS|FAIL)' build/checks.log; [ $$status -eq 0 ] && [ $$checks -eq 0 ]
+
+# GRADE DESIGN FILE
+# The 133 MHz grade's design file is design.json with the core clock at
+# 7.5 ns, so that the sign-off runs its bench at that period. make
+# design_133.json writes it; the CI step compares the committed one, and
+# must find the stale case under tests/cases/grades different.
+GRADE_DESIGN = sed 's/{"port": "core_clk", "period_ns": 8.68, "target_ns": 8.68}/{"port": "core_clk", "period_ns": 7.5, "target_ns": 7.5}/'
+design_133.json: design.json
+	$(GRADE_DESIGN) $< > $@
 
 # LINT
 lint:
@@ -49,7 +67,7 @@ lint:
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after another has failed, and any failure fails ci
-CI_STEPS = ci-model ci-bench ci-peak-window ci-macro-pins ci-mutants ci-lanes1 ci-place ci-equivalence ci-early ci-floorplan ci-checks
+CI_STEPS = ci-model ci-grades ci-bench ci-peak-window ci-macro-pins ci-mutants ci-lanes1 ci-place ci-equivalence ci-early ci-floorplan ci-checks
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -57,7 +75,7 @@ ci:
 	  else failed=$$((failed + 1)); echo "ci step $$step: FAIL"; fi; \
 	done; echo "ci: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-.PHONY: ci-model ci-peak-window ci-macro-pins ci-lanes1 ci-checks ci-bench ci-mutants ci-place ci-equivalence ci-early ci-floorplan
+.PHONY: ci-model ci-grades ci-peak-window ci-macro-pins ci-lanes1 ci-checks ci-bench ci-mutants ci-place ci-equivalence ci-early ci-floorplan
 ci-model:
 	python3 -m pytest -q tests/test_model.py
 
@@ -75,19 +93,27 @@ ci-lanes1:
 	bash tools/bench_lanes1.sh "+test=helical +test=backpressure +test=rows +test=reset_core"
 
 ci-checks: ci-place
-	$(MAKE) --no-print-directory checks-cases views-cases power-cases checks-placed CHECK_DEF=$(PLACE_DEF) CHECK_NETLIST=$(PLACE_NETLIST) \
-	  SCAN_REPORT=$(PLACE_DIR)/place.log SPARES_TAKEN=
+	$(MAKE) --no-print-directory checks-cases views-cases power-cases checks-placed CHECK_DEF=$(PLACE_DEF) CHECK_NETLIST=$(PLACE_NETLIST)
 ci-bench:
-	signoff run $(CONFIG) -j $(NUM_CORES) --only lock,design,bench --out build/ci/bench
+	status=0; for config in $(CONFIGS); do \
+	  signoff run $$config -j $(NUM_CORES) --only lock,design,bench --out build/ci/bench_$$(basename $$config .toml) || status=1; \
+	done; exit $$status
+
+ci-grades:
+	$(GRADE_DESIGN) design.json | cmp -s - design_133.json \
+	  || { echo "FAIL grades: design_133.json is not design.json with the core clock at 7.5 ns"; exit 1; }
+	if $(GRADE_DESIGN) design.json | cmp -s - tests/cases/grades/design_133_stale.json; then \
+	  echo "FAIL grades: the stale case passes"; exit 1; fi
+	@echo "PASS grades: design_133.json is design.json with the core clock at 7.5 ns"
 
 ci-mutants: ci-bench
-	signoff run $(CONFIG) -j $(NUM_CORES) --only mutants --out build/ci/mutants
+	signoff run $(firstword $(CONFIGS)) -j $(NUM_CORES) --only mutants --out build/ci/mutants
 
 ci-place: place
 
 ci-equivalence: ci-place equivalence
 
 ci-early: ci-place
-	signoff run $(CONFIG) -j $(NUM_CORES) --early $(PLACE_DEF) --out build/ci/early
+	signoff run $(lastword $(CONFIGS)) -j $(NUM_CORES) --early $(PLACE_DEF) --out build/ci/early
 
 ci-floorplan: ci-place floorplan-check

@@ -1,0 +1,32 @@
+# THE 133 MHZ GRADE
+# Core clock 7.5 ns (133.3 MHz) at the slow corner, with the grade's locked
+# limits, on the layout that is closed at this grade
+include = ["signoff/batken_tpr_133.limits.toml", "signoff/batken_tpr_layout.toml"]
+design = "design_133.json"
+
+# MODES
+# The constraints take the core period from CORE_PERIOD
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "7.5" }
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+vars = { CORE_PERIOD = "7.5" }
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+vars = { CORE_PERIOD = "7.5" }
+
+# Scan ports are read only in shift; in the functional modes they get half
+# a core period, the tightest of their chains' clocks
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.75]
+output_ns = [0.0, 3.75]
+driver = "sg13g2_buf_4"
+load_ff = 10

@@ -1,0 +1,101 @@
+# THE LAYOUT OF BOTH GRADES
+# What the configurations of the specification's grade (batken_tpr.toml)
+# and of the 133 MHz grade (batken_tpr_133.toml) share: one layout, its
+# supply taps, macros, scan, crossings, the ports beyond the
+# specification's and the drop-in check against release 1.1's layout. Each
+# grade adds its limits, its design file with its core period, its modes
+# with that period and the scan ports' budgets that follow from it.
+
+[files]
+synth = "build/flow/synth/batken_tpr.v"
+def = "build/flow/final/batken_tpr.def"
+gds = "build/flow/final/batken_tpr.gds"
+
+# SUPPLY TAPS
+# Five TopMetal2 taps a rail, at sixths of the 2,598 um width on the north
+# (y = 1,294) and south (y = 5) edges, each at the middle of its tap
+[power]
+sources.VDD = [["TopMetal2", 433.0, 1294.0], ["TopMetal2", 1299.0, 1294.0], ["TopMetal2", 2165.0, 1294.0],
+  ["TopMetal2", 866.0, 5.0], ["TopMetal2", 1732.0, 5.0]]
+sources.VSS = [["TopMetal2", 866.0, 1294.0], ["TopMetal2", 1732.0, 1294.0],
+  ["TopMetal2", 433.0, 5.0], ["TopMetal2", 1299.0, 5.0], ["TopMetal2", 2165.0, 5.0]]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into eight chains after global placement, where inferred clock gates also get the test enable; both test inputs are held low so that the netlists are compared in functional operation"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "trst_n"]
+modes = ["func", "mbist"]
+reason = "the core and test resets are asserted asynchronously and released through a two-flop synchronizer in their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "trst_n"]
+modes = ["scan_shift"]
+reason = "test mode bypasses the reset synchronizers, and the tester holds both resets high while it shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.bridge_req", "u_bridge_core.bridge_ack", "u_core_reset_sync.release_q", "u_tap.mbist_start", "u_mbist.done", "u_mbist.refused", "u_mbist.active"]
+reason = "bridge request and acknowledge, the released core reset and the BIST start and status are levels, each taken through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.bridge_addr", "u_ahb_slave.bridge_write", "u_ahb_slave.bridge_wdata", "u_bridge_core.bridge_rdata", "u_bridge_core.bridge_err", "u_mbist.fail"]
+reason = "the bridge payload and response are held while the synchronized request or acknowledge that enables their capture is high, and the fail bits are read only once the synchronized done is set"
+
+# PORTS BEYOND THE SPECIFICATION'S
+# hresetn is released synchronously to hclk, so it has the AHB budget
+[[timing.port]]
+name = "hresetn"
+modes = ["func", "mbist"]
+input_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Clock, reset and test-control pins are driven as every other port
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Functional ports in shift get half the shift period, as the test ports
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 25.0]
+output_ns = [0.0, 25.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "an AHB-Lite slave tells an active transfer from IDLE and BUSY by HTRANS[1] alone; NONSEQ and SEQ are served alike"
+
+# DROP-IN
+# The layout is built whole from this RTL, and keeps the outline, the pin
+# shapes and the pin order of release 1.2. Release 1.2's own frozen check
+# proved those equal to release 1.1's routed layout, which make base
+# rebuilds, so that layout is the start here.
+[frozen]
+start = "build/base/src/build/flow/final/batken_tpr.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 is a drop-in for release 1.2 at both grades: the same outline, ports, pin shapes and pin order, with every cell placed and routed anew"
