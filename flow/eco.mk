@@ -51,23 +51,24 @@ $(ECO_EDITS): $(ECO_DIR)/inputs.sha256 $(BASE_FINAL)/batken_tpr.odb
 	  > $(ECO_DIR)/patch.log 2>&1 || { cat $(ECO_DIR)/patch.log; exit 1; }
 	grep '^eco:' $(ECO_DIR)/patch.log
 
-$(FINAL_DIR)/batken_tpr.odb: $(ECO_EDITS)
-	@mkdir -p $(FINAL_DIR)
+export ECO_FINAL = $(ECO_DIR)/final
+$(ECO_FINAL)/batken_tpr.odb: $(ECO_EDITS)
+	@mkdir -p $(ECO_FINAL)
 	$(PNR_RUN) -log $(ECO_DIR)/eco.log flow/eco.tcl > /dev/null
 	grep '^eco:' $(ECO_DIR)/eco.log
 	cat $(ECO_DIR)/summary.rpt
 
-$(FINAL_DIR)/batken_tpr.def $(FINAL_DIR)/batken_tpr.v $(FINAL_DIR)/batken_tpr.spef: $(FINAL_DIR)/batken_tpr.odb
+$(ECO_FINAL)/batken_tpr.def $(ECO_FINAL)/batken_tpr.v $(ECO_FINAL)/batken_tpr.spef: $(ECO_FINAL)/batken_tpr.odb
 
 .PHONY: eco
-eco: $(FINAL_DIR)/batken_tpr.odb
+eco: $(ECO_FINAL)/batken_tpr.odb
 
 # PATCH PICTURE
 # Taken spares in yellow, the new registers in red and the patch's nets in
 # green, over the cells, the macros and the spares left
 ECO_PNG ?= doc/eco_1_2.png
 .PHONY: picture-eco
-picture-eco: $(FINAL_DIR)/batken_tpr.def
+picture-eco: $(ECO_FINAL)/batken_tpr.def
 	klayout -zz -r flow/eco_map.py -rd input_def=$< -rd patch=$(ECO_DIR)/patch.json -rd output_png=$(ECO_PNG) \
 	  > $(ECO_DIR)/eco_map.log 2>&1 || { tail -n 20 $(ECO_DIR)/eco_map.log; exit 1; }
 	grep '^eco map:' $(ECO_DIR)/eco_map.log

@@ -71,7 +71,7 @@ if {[spare_census] ne $spare_cells || [llength [$block getInsts]] != $instance_c
 }
 
 # FINAL DATABASE
-set final $::env(FLOW_BUILD)/final
+set final $::env(ECO_FINAL)
 file mkdir $final
 write_db $final/batken_tpr.odb
 write_def $final/batken_tpr.def

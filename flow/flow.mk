@@ -5,7 +5,7 @@ PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(NUM_CORES)
 # the settings it reads and the hash of the stage before it (see STAGE
 # INPUTS in the Makefile). File dates alone redo nothing.
 settings_of = $(foreach name,$(1),$(name)=$($(name)))
-LOAD_SETTINGS = FAST_LIB_FILES SLOW_LIB_FILES FLOW_SDC MACRO_HOLD_EXTRA PORT_HOLD_PORTS PORT_HOLD_EXTRA PNR_HOOKS SETRC_FILE SHIFT_MODES
+LOAD_SETTINGS = CORE_PERIOD FAST_LIB_FILES SLOW_LIB_FILES FLOW_SDC MACRO_HOLD_EXTRA PORT_HOLD_PORTS PORT_HOLD_EXTRA PNR_HOOKS SETRC_FILE SHIFT_MODES
 floorplan_INPUTS = flow/floorplan.tcl flow/load.tcl flow/floorplan.py flow/pins.py flow/pin_order.txt \
   flow/scan_swap.tcl $(SYNTH_NETLIST) $(wildcard constraints/*.sdc) $(PNR_HOOKS)
 floorplan_SETTINGS = $(call settings_of,$(LOAD_SETTINGS) TECH_LEF SC_LEF ADDITIONAL_LEFS DIE_WIDTH \
@@ -88,8 +88,8 @@ $(CTS_DIR)/batken_tpr.odb: $(CTS_DIR)/inputs.sha256 $(PLACE_DEF)
 cts: $(CTS_DIR)/batken_tpr.odb
 
 # ROUTING
-# The whole flow of this RTL ends here. The released layout is the patch
-# of release 1.2 on the base of release 1.1 (flow/eco.mk).
+# The whole flow of this RTL ends in the released layout. A metal-only patch
+# on a routed base is built apart from it (flow/eco.mk).
 ROUTE_DIR = $(FLOW_BUILD)/route
 FINAL_DIR = $(FLOW_BUILD)/final
 $(ROUTE_DIR)/batken_tpr.odb: $(ROUTE_DIR)/inputs.sha256 $(CTS_DIR)/batken_tpr.odb
@@ -101,6 +101,15 @@ $(ROUTE_DIR)/batken_tpr.odb: $(ROUTE_DIR)/inputs.sha256 $(CTS_DIR)/batken_tpr.od
 $(ROUTE_DIR)/batken_tpr.def $(ROUTE_DIR)/batken_tpr.v $(ROUTE_DIR)/batken_tpr.spef: $(ROUTE_DIR)/batken_tpr.odb
 
 route: $(ROUTE_DIR)/batken_tpr.odb
+
+# FINAL DATABASE
+# The routed database as it is released
+FINAL_FILES = batken_tpr.odb batken_tpr.def batken_tpr.v batken_tpr.spef
+$(FINAL_DIR)/batken_tpr.odb: $(ROUTE_DIR)/batken_tpr.odb
+	@mkdir -p $(FINAL_DIR)
+	cp $(FINAL_FILES:%=$(ROUTE_DIR)/%) $(FINAL_DIR)/
+
+$(FINAL_DIR)/batken_tpr.def $(FINAL_DIR)/batken_tpr.v $(FINAL_DIR)/batken_tpr.spef: $(FINAL_DIR)/batken_tpr.odb
 
 # GDS
 # The layout of every cell comes from the kit's GDS, merged by KLayout

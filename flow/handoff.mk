@@ -1,54 +1,70 @@
 # HAND-OFF
-# Gathers the views of the database that sign-off judged, with its reports
-# and a manifest. It builds nothing: a missing or stale input stops it, so
-# make final and make signoff come first.
+# Gathers the views of the database that sign-off judged at both grades,
+# with its reports and a manifest. It builds nothing: a missing or stale
+# input stops it, so make final and make signoff come first.
 HANDOFF_DIR = build/handoff
 HANDOFF_LOGS = build/handoff_logs
-SIGNOFF_DIR = build/signoff/$(DESIGN)
+# Each grade by its configuration's name and core period. The specification's
+# grade keeps the file names of release 1.2; the 133 MHz grade's timing
+# models and constraints carry its name.
+HANDOFF_GRADES = $(DESIGN):8.68 $(DESIGN)_133:7.5
+HANDOFF_NAMES = $(foreach grade,$(HANDOFF_GRADES),$(firstword $(subst :, ,$(grade))))
+HANDOFF_REPORTS = $(HANDOFF_NAMES:%=build/signoff/%/report.json)
+# Parasitics, supply currents and the clock trunk come from the 133 MHz
+# grade's run, whose currents are the higher
+SIGNOFF_DIR = build/signoff/$(EM_GRADE)
 HANDOFF_REPORT = $(SIGNOFF_DIR)/report.json
 HANDOFF_DEF = $(FINAL_DIR)/batken_tpr.def
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(wildcard $(SIGNOFF_DIR)/parasitics/$(corner)_*.spef))
 # A stage whose scripts, settings or inputs differ from those that built it
-# would make the hand-off disagree with the tree. The layout is the patch on
-# the base of release 1.1, whose DEF the base rule and the frozen check hold
-HANDOFF_STAGES = synth eco
+# would make the hand-off disagree with the tree
+HANDOFF_STAGES = synth floorplan pdn place cts route
 STAGE_HASHES = $(HANDOFF_STAGES:%=$(FLOW_BUILD)/%/inputs.sha256)
+# The abstract must be release 1.2's but for the antenna figures of the
+# pins, which describe each layout's own wires. Release 1.2 kept release
+# 1.1's abstract, whose database make base rebuilds.
+HANDOFF_BASE_DB = $(BASE_FINAL)/batken_tpr.odb
 
 HANDOFF_INPUTS = $(GDS_FILE) $(FINAL_DIR)/batken_tpr.v $(HANDOFF_DEF) $(FINAL_DIR)/batken_tpr.odb \
-  $(VIEWS_DIR)/batken_tpr.lef \
-  $(VIEW_MODES:%=$(VIEWS_DIR)/batken_tpr_%.sdc) $(PIN_ORDER) $(HANDOFF_REPORT) \
+  $(VIEWS_DIR)/batken_tpr.lef $(PIN_ORDER) $(HANDOFF_REPORTS) \
   $(foreach net,VDD VSS,$(SIGNOFF_IR_DIR)/$(net).current.csv $(SIGNOFF_IR_DIR)/$(net).voltage.csv) \
-  $(STAGE_HASHES)
+  $(STAGE_HASHES) $(HANDOFF_BASE_DB)
 
 # What the manifest says of each file
 HANDOFF_NOTES = 'batken_tpr.gds=layout of the routed database, without metal fill' \
   'batken_tpr.v=routed netlist with the scan chains stitched' \
-  'batken_tpr.lef=abstract with pins, obstructions and the ten supply taps' \
-  'batken_tpr_slow.lib=timing model at the slow corner (1.08 V, 125 C) from the slow SPEF, with derates and clock uncertainty' \
-  'batken_tpr_typ.lib=timing model at the typical corner (1.2 V, 25 C) from the typical SPEF, with derates and clock uncertainty' \
-  'batken_tpr_fast.lib=timing model at the fast corner (1.32 V, -40 C) from the fast SPEF, with derates and clock uncertainty' \
-  'batken_tpr_slow.spef=parasitics of the slow corner (maximum RC) as sign-off timed it' \
-  'batken_tpr_typ.spef=parasitics of the typical corner as sign-off timed it' \
-  'batken_tpr_fast.spef=parasitics of the fast corner (minimum RC) as sign-off timed it' \
-  'batken_tpr_func.sdc=constraints of the functional mode with port delays resolved' \
-  'batken_tpr_scan_shift.sdc=constraints of scan shift with port delays resolved' \
-  'batken_tpr_mbist.sdc=constraints of the memory BIST mode with port delays resolved' \
+  'batken_tpr.lef=abstract with pins, obstructions and the ten supply taps; release 1.2's but for the pins' antenna figures' \
   'pin_order.txt=edge, span and order of every signal pin' \
-  'ir_report.txt=static drop per rail, worst points and current per tap' \
-  'em_report.txt=supply EM per layer at 1.25 times peak, current and width of each tap' \
-  'clock_trunk_report.txt=core clock trunk width and current on the routed database' \
-  'views_check.txt=checks of the abstract, timing models and constraints in this folder'
+  'batken_tpr_slow.spef=parasitics of the slow corner (maximum RC) as sign-off timed it at both grades' \
+  'batken_tpr_typ.spef=parasitics of the typical corner as sign-off timed it at both grades' \
+  'batken_tpr_fast.spef=parasitics of the fast corner (minimum RC) as sign-off timed it at both grades' \
+  $(foreach name,$(HANDOFF_NAMES),$(call grade_notes,$(name))) \
+  'ir_report.txt=static drop per rail at each grade, worst points and current per tap' \
+  'em_report.txt=supply EM per layer at 1.25 times the 133 MHz grade's peak, current and width of each tap' \
+  'clock_trunk_report.txt=core clock trunk width and current at 133.3 MHz on the routed database' \
+  'views_check.txt=checks of the abstract, and of each grade's timing models and constraints in this folder'
+GRADE_LABEL = $(if $(filter $(DESIGN)_133,$(1)),133 MHz grade (7.5 ns),specification's grade (8.68 ns))
+grade_notes = '$(1)_slow.lib=timing model of the $(GRADE_LABEL) at the slow corner (1.08 V, 125 C) from the slow SPEF, with derates and clock uncertainty' \
+  '$(1)_typ.lib=timing model of the $(GRADE_LABEL) at the typical corner (1.2 V, 25 C) from the typical SPEF, with derates and clock uncertainty' \
+  '$(1)_fast.lib=timing model of the $(GRADE_LABEL) at the fast corner (1.32 V, -40 C) from the fast SPEF, with derates and clock uncertainty' \
+  '$(1)_func.sdc=constraints of the functional mode of the $(GRADE_LABEL), port delays resolved' \
+  '$(1)_scan_shift.sdc=constraints of scan shift, with the crossing bounds of the $(GRADE_LABEL), port delays resolved' \
+  '$(1)_mbist.sdc=constraints of the memory BIST mode of the $(GRADE_LABEL), port delays resolved'
 
 .PHONY: handoff check-views views-cases
 
 handoff:
-	python3 flow/handoff.py inputs --report $(HANDOFF_REPORT) --def $(HANDOFF_DEF) \
-	  --database $(FINAL_DIR)/batken_tpr.odb --view-script flow/views.tcl --constraints $(wildcard constraints/*.sdc) \
-	  --views $(filter $(VIEWS_DIR)/%,$(HANDOFF_INPUTS)) --files $(HANDOFF_INPUTS)
+	python3 flow/handoff.py inputs --report $(HANDOFF_REPORTS) --def $(HANDOFF_DEF) \
+	  --database $(FINAL_DIR)/batken_tpr.odb --view-script flow/views.tcl \
+	  --views $(VIEWS_DIR)/batken_tpr.lef --files $(HANDOFF_INPUTS)
 	@for corner in $(HANDOFF_CORNERS); do \
 	  set -- $(SIGNOFF_DIR)/parasitics/$${corner}_*.spef; \
 	  if [ $$# -ne 1 ] || [ ! -s "$$1" ]; then echo "handoff: no single $$corner SPEF from sign-off"; exit 1; fi; \
+	  for name in $(HANDOFF_NAMES); do \
+	    cmp -s "$$1" build/signoff/$$name/parasitics/$$(basename $$1) \
+	      || { echo "handoff: the $$corner SPEF of $$name differs from $(EM_GRADE)'s"; exit 1; }; \
+	  done; \
 	done
 	@$(foreach stage,$(HANDOFF_STAGES),{ sha256sum $(sort $($(stage)_INPUTS)) && echo '$($(stage)_SETTINGS)'; } \
 	  | cmp -s - $(FLOW_BUILD)/$(stage)/inputs.sha256 \
@@ -58,26 +74,47 @@ handoff:
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(GDS_FILE) $(FINAL_DIR)/batken_tpr.v $(VIEWS_DIR)/batken_tpr.lef $(PIN_ORDER) $(HANDOFF_DIR)/
-	cp $(VIEW_MODES:%=$(VIEWS_DIR)/batken_tpr_%.sdc) $(HANDOFF_DIR)/
 	for corner in $(HANDOFF_CORNERS); do cp $(SIGNOFF_DIR)/parasitics/$${corner}_*.spef $(HANDOFF_DIR)/batken_tpr_$$corner.spef; done
 
-# TIMING MODELS
-# From sign-off's extraction of each corner (maximum RC at slow, minimum at
-# fast), one corner a session, with the derates and clock uncertainty of the
-# functional constraints. The report of the clock ports' drivers is for the
-# view check and stays with the logs.
+# ABSTRACT
+# Against release 1.1's, without the pins' antenna figures
 	rm -rf $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF_LOGS)
-	for corner in $(HANDOFF_CORNERS); do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF_DIR) VIEW_SPEF=$(HANDOFF_DIR)/batken_tpr_$$corner.spef \
-	    $(PNR_RUN) -log $(HANDOFF_LOGS)/view_$$corner.log flow/views.tcl > /dev/null || exit 1; \
-	  test -s $(HANDOFF_DIR)/batken_tpr_$$corner.lib || { echo "handoff: no $$corner timing model"; exit 1; }; \
-	  mv $(HANDOFF_DIR)/batken_tpr_$$corner.clocks.rpt $(HANDOFF_LOGS)/ || exit 1; \
+	VIEW_CORNER=slow VIEW_DB=$(abspath $(HANDOFF_BASE_DB)) VIEW_LEF=$(HANDOFF_LOGS)/base.lef \
+	  $(PNR_RUN) -log $(HANDOFF_LOGS)/base_lef.log flow/views.tcl > /dev/null
+	grep -v ANTENNA $(HANDOFF_LOGS)/base.lef > $(HANDOFF_LOGS)/base_geometry.lef
+	grep -v ANTENNA $(HANDOFF_DIR)/batken_tpr.lef | cmp -s - $(HANDOFF_LOGS)/base_geometry.lef \
+	  || { echo "handoff: the abstract differs from release 1.1's beyond the antenna figures"; exit 1; }
+	@echo "handoff: the abstract is release 1.1's and 1.2's but for the pins' antenna figures"
+
+# TIMING MODELS AND CONSTRAINTS
+# For each grade, from sign-off's extraction of each corner (maximum RC at
+# slow, minimum at fast), one corner a session, with the derates and clock
+# uncertainty of the functional constraints; then each mode's constraints
+# with port delays resolved. The report of the clock ports' drivers is for
+# the view check and stays with the logs.
+	for grade in $(HANDOFF_GRADES); do name=$${grade%%:*}; period=$${grade##*:}; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    CORE_PERIOD=$$period VIEW_NAME=$$name VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF_DIR) \
+	      VIEW_SPEF=$(HANDOFF_DIR)/batken_tpr_$$corner.spef \
+	      $(PNR_RUN) -log $(HANDOFF_LOGS)/view_$${name}_$$corner.log flow/views.tcl > /dev/null || exit 1; \
+	    test -s $(HANDOFF_DIR)/$${name}_$$corner.lib || { echo "handoff: no $$corner timing model of $$name"; exit 1; }; \
+	    mv $(HANDOFF_DIR)/$${name}_$$corner.clocks.rpt $(HANDOFF_LOGS)/ || exit 1; \
+	  done; \
+	  for mode in $(VIEW_MODES); do \
+	    CORE_PERIOD=$$period VIEW_NAME=$$name VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_DIR=$(HANDOFF_DIR) \
+	      VIEW_SPEF=$(HANDOFF_DIR)/batken_tpr_slow.spef \
+	      $(PNR_RUN) -log $(HANDOFF_LOGS)/sdc_$${name}_$$mode.log flow/views.tcl > /dev/null || exit 1; \
+	    test -s $(HANDOFF_DIR)/$${name}_$$mode.sdc || { echo "handoff: no $$mode constraints of $$name"; exit 1; }; \
+	  done; \
 	done
 
 # REPORTS
-	python3 flow/handoff.py ir --report $(HANDOFF_REPORT) --ir-dir $(SIGNOFF_IR_DIR) --def $(HANDOFF_DEF) \
-	  --scale $(EM_SCALE) > $(HANDOFF_DIR)/ir_report.txt || { cat $(HANDOFF_DIR)/ir_report.txt; exit 1; }
+	for name in $(HANDOFF_NAMES); do \
+	  python3 flow/handoff.py ir --report build/signoff/$$name/report.json --ir-dir build/signoff/$$name/ir \
+	    --def $(HANDOFF_DEF) --scale $(EM_SCALE) >> $(HANDOFF_DIR)/ir_report.txt \
+	    || { cat $(HANDOFF_DIR)/ir_report.txt; exit 1; }; echo >> $(HANDOFF_DIR)/ir_report.txt; \
+	done
 	$(MAKE) -s --no-print-directory check-em CHECK_DEF=$(HANDOFF_DEF) > $(HANDOFF_DIR)/em_report.txt \
 	  || { cat $(HANDOFF_DIR)/em_report.txt; exit 1; }
 	python3 flow/handoff.py taps --def $(HANDOFF_DEF) --em-report $(HANDOFF_DIR)/em_report.txt \
@@ -88,26 +125,31 @@ handoff:
 	grep -h -E '^(PASS|FAIL)' $(HANDOFF_DIR)/em_report.txt $(HANDOFF_DIR)/clock_trunk_report.txt
 
 # VIEW CHECKS
-	$(MAKE) -s --no-print-directory check-views VIEWS_CHECK_DIR=$(HANDOFF_DIR) \
-	  > $(HANDOFF_DIR)/views_check.txt; status=$$?; cat $(HANDOFF_DIR)/views_check.txt; exit $$status
+	status=0; for name in $(HANDOFF_NAMES); do \
+	  echo "$$name" >> $(HANDOFF_DIR)/views_check.txt; \
+	  $(MAKE) -s --no-print-directory check-views VIEWS_CHECK_DIR=$(HANDOFF_DIR) VIEWS_GRADE=$$name \
+	    >> $(HANDOFF_DIR)/views_check.txt || status=1; \
+	done; cat $(HANDOFF_DIR)/views_check.txt; exit $$status
 
 # MANIFEST
 	python3 flow/handoff.py manifest --folder $(HANDOFF_DIR) --output $(HANDOFF_DIR)/MANIFEST.tsv \
-	  --report $(HANDOFF_REPORT) --def $(HANDOFF_DEF) --stage-hashes $(STAGE_HASHES) --note $(HANDOFF_NOTES) \
-	  --spef-note "sign-off's own extraction of the final DEF, one per corner it timed: $(notdir $(HANDOFF_SPEF))"
+	  --report $(HANDOFF_REPORTS) --def $(HANDOFF_DEF) --stage-hashes $(STAGE_HASHES) --note $(HANDOFF_NOTES) \
+	  --spef-note "sign-off's own extraction of the final DEF, one per corner it timed, the same at both grades: $(notdir $(HANDOFF_SPEF))"
 
 # VIEW CHECKS
 # On the hand-off folder. The flow's own models come from the nominal
 # extraction, so they read better than sign-off and fail the comparison.
 VIEWS_CHECK_DIR ?= $(HANDOFF_DIR)
 VIEWS_CHECK_CLOCKS ?= $(HANDOFF_LOGS)
+VIEWS_GRADE ?= $(DESIGN)
 VIEW_CELLS = slow=$(firstword $(SLOW_LIB_FILES)) typ=$(firstword $(TYP_LIB_FILES)) fast=$(firstword $(FAST_LIB_FILES))
 check-views:
 	python3 checks/views_check.py --lef $(VIEWS_CHECK_DIR)/batken_tpr.lef --netlist $(VIEWS_CHECK_DIR)/batken_tpr.v \
-	  --liberty $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(VIEWS_CHECK_DIR)/batken_tpr_$(corner).lib) \
-	  --sdc $(foreach mode,$(VIEW_MODES),$(mode)=$(VIEWS_CHECK_DIR)/batken_tpr_$(mode).sdc) \
-	  --timing $(SIGNOFF_DIR)/timing/$(firstword $(VIEW_MODES)) --cells $(VIEW_CELLS) \
-	  --clock-drive $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(VIEWS_CHECK_CLOCKS)/batken_tpr_$(corner).clocks.rpt)
+	  --liberty $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(VIEWS_CHECK_DIR)/$(VIEWS_GRADE)_$(corner).lib) \
+	  --sdc $(foreach mode,$(VIEW_MODES),$(mode)=$(VIEWS_CHECK_DIR)/$(VIEWS_GRADE)_$(mode).sdc) \
+	  --limits signoff/$(VIEWS_GRADE).limits.toml \
+	  --timing build/signoff/$(VIEWS_GRADE)/timing/$(firstword $(VIEW_MODES)) --cells $(VIEW_CELLS) \
+	  --clock-drive $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(VIEWS_CHECK_CLOCKS)/$(VIEWS_GRADE)_$(corner).clocks.rpt)
 
 # BAD VIEWS
 # Each case must fail its check for the reason given; a pass is the fault.

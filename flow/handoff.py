@@ -44,18 +44,26 @@ def check_inputs(args):
     for path in args.files:
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             faults.append(f"{path} is missing or empty")
-    report = read_report(args.report)
-    judged = {os.path.relpath(path): digest for path, digest in report["inputs"].items()}
-    if os.path.relpath(args.def_path) not in judged:
-        faults.append(f"sign-off did not judge {args.def_path}")
-    for path, digest in sorted(judged.items()):
-        if not os.path.isfile(path):
-            faults.append(f"{path}, which sign-off judged, is missing")
-        elif sha256(path) != digest:
-            if path.startswith(("build/", "constraints/")):
-                faults.append(f"{path} has changed since sign-off judged it")
-            else:
-                print(f"handoff: note: {path} has changed since sign-off judged it")
+    verdicts = []
+    layouts = set()
+    for path in args.report:
+        report = read_report(path)
+        judged = {os.path.relpath(name): digest for name, digest in report["inputs"].items()}
+        if os.path.relpath(args.def_path) not in judged:
+            faults.append(f"sign-off of {report['name']} did not judge {args.def_path}")
+        else:
+            layouts.add(judged[os.path.relpath(args.def_path)])
+        for name, digest in sorted(judged.items()):
+            if not os.path.isfile(name):
+                faults.append(f"{name}, which sign-off of {report['name']} judged, is missing")
+            elif sha256(name) != digest:
+                if name.startswith(("build/", "constraints/")):
+                    faults.append(f"{name} has changed since sign-off of {report['name']} judged it")
+                else:
+                    print(f"handoff: note: {name} has changed since sign-off of {report['name']} judged it")
+        verdicts.append(f"{report['name']} {report['verdict']}")
+    if len(layouts) > 1:
+        faults.append("the sign-off runs judged different DEFs")
     for view in args.views:
         sources = [args.database, args.view_script] + (args.constraints if view.endswith(".sdc") else [])
         newer = [source for source in sources if os.path.getmtime(source) > os.path.getmtime(view)]
@@ -65,7 +73,7 @@ def check_inputs(args):
         print(f"handoff: {fault}")
     if faults:
         raise Failed(f"{len(faults)} inputs missing or stale")
-    print(f"handoff: inputs present, DEF as judged by sign-off ({report['verdict']})")
+    print(f"handoff: inputs present, DEF as judged by sign-off ({', '.join(verdicts)})")
 
 
 # SUPPLY TAPS
@@ -271,11 +279,15 @@ def provenance(stage_hashes, report):
 
 
 def manifest(args):
-    report = read_report(args.report)
+    reports = [read_report(path) for path in args.report]
     commit = git("rev-parse", "HEAD").strip()
     modified = [line[3:] for line in git("status", "--porcelain", "--untracked-files=no").splitlines()]
     untracked = [line[3:] for line in git("status", "--porcelain").splitlines() if line.startswith("??")]
-    count, differ = provenance(args.stage_hashes, report)
+    count, differ = 0, []
+    for report in reports:
+        named, changed = provenance(args.stage_hashes, report)
+        count = max(count, named)
+        differ += [path for path in changed if path not in differ]
     notes = dict(item.partition("=")[::2] for item in args.note)
 
     rows = []
@@ -291,22 +303,25 @@ def manifest(args):
         raise Failed(f"{' '.join(missing)} not in {args.folder}")
 
     with open(args.output, "w") as out:
-        out.write(f"# {report['name']} hand-off\n")
+        out.write(f"# {reports[0]['name']} hand-off\n")
         out.write(f"# commit\t{commit}\n")
         out.write(f"# tree\t{'clean' if not modified else 'modified: ' + ' '.join(modified)}\n")
         if untracked:
             out.write(f"# untracked\t{' '.join(untracked)}\n")
         out.write(f"# sources\t{count} files named by the stage hashes and sign-off, "
                   f"{'all as in the commit' if not differ else 'differing from the commit: ' + ' '.join(differ)}\n")
-        judged = {os.path.relpath(path): digest for path, digest in report["inputs"].items()}
-        out.write(f"# sign-off\tverdict {report['verdict']} on {os.path.relpath(args.def_path)} "
-                  f"(sha256 {judged[os.path.relpath(args.def_path)]})\n")
+        for report in reports:
+            judged = {os.path.relpath(path): digest for path, digest in report["inputs"].items()}
+            period = report["figures"].get("period_ns")
+            out.write(f"# sign-off\t{report['name']} at {period:g} ns: verdict {report['verdict']} on "
+                      f"{os.path.relpath(args.def_path)} (sha256 {judged[os.path.relpath(args.def_path)]})\n")
         out.write(f"# spef\t{args.spef_note}\n")
         out.write("file\tsha256\tbytes\tcontent\n")
         for row in rows:
             out.write("\t".join(str(value) for value in row) + "\n")
     print(f"handoff: {len(rows)} files in {args.output}, commit {commit[:12]}, "
-          f"tree {'clean' if not modified else 'modified'}, sign-off {report['verdict']}")
+          f"tree {'clean' if not modified else 'modified'}, sign-off "
+          + ", ".join(f"{report['name']} {report['verdict']}" for report in reports))
 
 
 def main():
@@ -314,7 +329,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
 
     inputs = commands.add_parser("inputs")
-    inputs.add_argument("--report", required=True)
+    inputs.add_argument("--report", nargs="+", required=True)
     inputs.add_argument("--def", dest="def_path", required=True)
     inputs.add_argument("--database", required=True)
     inputs.add_argument("--view-script", required=True)
@@ -340,7 +355,7 @@ def main():
     listing = commands.add_parser("manifest")
     listing.add_argument("--folder", required=True)
     listing.add_argument("--output", required=True)
-    listing.add_argument("--report", required=True)
+    listing.add_argument("--report", nargs="+", required=True)
     listing.add_argument("--def", dest="def_path", required=True)
     listing.add_argument("--stage-hashes", nargs="+", required=True)
     listing.add_argument("--spef-note", required=True)

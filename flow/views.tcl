@@ -1,11 +1,17 @@
 source [file dirname [info script]]/load.tcl
 set views $::env(FLOW_BUILD)/views
-set final $::env(FLOW_BUILD)/final
-set parasitics $final/batken_tpr.spef
-# The hand-off writes its timing models from sign-off's extraction of the corner
+set database $::env(FLOW_BUILD)/final/batken_tpr.odb
+set parasitics $::env(FLOW_BUILD)/final/batken_tpr.spef
+# The hand-off writes its timing models from sign-off's extraction of the
+# corner, and names each grade's views after it
 if {[info exists ::env(VIEW_DIR)]} {
   set views $::env(VIEW_DIR)
   set parasitics $::env(VIEW_SPEF)
+}
+set name [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : "batken_tpr"}]
+# The abstract of another routed database, to compare with this one's
+if {[info exists ::env(VIEW_DB)]} {
+  set database $::env(VIEW_DB)
 }
 file mkdir $views
 
@@ -17,15 +23,20 @@ set corner $::env(VIEW_CORNER)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
-read_db $final/batken_tpr.odb
-read_spef $parasitics
+read_db $database
+if {![info exists ::env(VIEW_LEF)]} {
+  read_spef $parasitics
+}
 set ::clock_tree_built 1
 
-if {[info exists ::env(VIEW_MODE)]} {
+if {[info exists ::env(VIEW_LEF)]} {
+  # ABSTRACT ALONE
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+} elseif {[info exists ::env(VIEW_MODE)]} {
   # CONSTRAINTS BY MODE
   read_sdc constraints/$::env(VIEW_MODE).sdc
   set_propagated_clock [all_clocks]
-  write_sdc $views/batken_tpr_$::env(VIEW_MODE).sdc
+  write_sdc $views/${name}_$::env(VIEW_MODE).sdc
 } else {
   # TIMING MODEL
   # The port drivers stay out of the model: the level above gives its own,
@@ -38,8 +49,8 @@ if {[info exists ::env(VIEW_MODE)]} {
   }
   read_sdc $::env(FLOW_SDC)
   set_propagated_clock [all_clocks]
-  set model $views/batken_tpr_$corner
-  write_timing_model -library_name batken_tpr_$corner $model.unmargined.lib
+  set model $views/${name}_$corner
+  write_timing_model -library_name ${name}_$corner $model.unmargined.lib
 
   # MARGINS
   # The model writer puts the derates into the setup and hold arcs only, and
