@@ -4,18 +4,22 @@
 CHECKS_BUILD = build/checks
 CHECK_DEF ?= $(FLOW_BUILD)/final/batken_tpr.def
 CHECK_NETLIST ?= $(FLOW_BUILD)/final/batken_tpr.v
-SIGNOFF_IR_DIR ?= build/signoff/$(DESIGN)/ir
-# The patch of release 1.2 puts its new registers on two chains and lists
-# the spares that it took
-SCAN_REPORT ?= $(FLOW_BUILD)/eco/patch.log
-SPARES_TAKEN ?= $(FLOW_BUILD)/eco/spares_taken.txt
+# Supply EM and the clock trunk are judged at the 133 MHz grade, whose
+# currents are the higher of the two grades' on the one layout
+EM_GRADE ?= $(DESIGN)_133
+SIGNOFF_IR_DIR ?= build/signoff/$(EM_GRADE)/ir
+EM_REPORT ?= build/signoff/$(EM_GRADE)/report.json
+# The chains as the placement stage stitched them, and no spare taken. A
+# metal-only patch (flow/eco.mk) gives its own log and list of spares.
+SCAN_REPORT ?= $(PLACE_DIR)/place.log
+SPARES_TAKEN ?=
 STDCELL_LIB = $(firstword $(SLOW_LIB_FILES))
 
 UTILIZATION_TARGET = 52
 UTILIZATION_TOLERANCE = 1
 EM_SCALE = 1.25
 EM_DERATE = 0.6
-CLOCK_TRUNK_MHZ = 115.2
+CLOCK_TRUNK_MHZ = 133.3
 # Highest supply of the corners, for the largest charge a cycle
 CLOCK_TRUNK_VOLTS = 1.32
 CLOCK_TRUNK_SPEF ?= $(FLOW_BUILD)/final/batken_tpr.spef
@@ -43,7 +47,7 @@ check-utilization:
 
 check-em:
 	python3 checks/em_check.py --ir-dir $(SIGNOFF_IR_DIR) --def $(CHECK_DEF) --tech-lef $(TECH_LEF) \
-	  --macro-lef $(SC_LEF) $(ADDITIONAL_LEFS) --nets VDD VSS --scale $(EM_SCALE) --derate $(EM_DERATE)
+	  --macro-lef $(SC_LEF) $(ADDITIONAL_LEFS) --nets VDD VSS --scale $(EM_SCALE) --derate $(EM_DERATE) --report $(EM_REPORT)
 
 check-clock-trunk:
 	python3 checks/clock_trunk.py --def $(CHECK_DEF) --tech-lef $(TECH_LEF) --liberty $(SLOW_LIB_FILES) \

@@ -327,7 +327,7 @@ def main():
     print(f"{'PASS' if passed else 'FAIL'} clock trunk: {len(chain)} nets, {len(narrow)} segments under "
           f"{args.width_factor:g} times minimum width ({len(access)} pin accesses of at most {args.pin_access_um:g} um "
           f"left out), worst current {100 * worst[0]:.1f}% of {100 * args.derate:g}% "
-          f"of the LEF DC limit ({worst[1]})")
+          f"of the LEF DC limit ({worst[1]}) at {args.frequency_mhz:g} MHz and {args.volts:g} V")
     sys.exit(0 if passed else 1)
 
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import json
 import os
 import re
 import sys
@@ -338,7 +339,19 @@ def main():
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--scale", type=float, default=1.25, help="activity factor on the sign-off currents")
     parser.add_argument("--derate", type=float, default=0.6, help="share of the LEF DC limit allowed")
+    parser.add_argument("--report", help="the sign-off report of the run whose currents are judged")
     args = parser.parse_args()
+
+    source = f"the currents in {args.ir_dir}"
+    if args.report:
+        try:
+            with open(args.report) as handle:
+                report = json.load(handle)
+            period = float(report["figures"]["period_ns"])
+            source = f"the sign-off run of {report['name']} at {1e3 / period:.1f} MHz ({period:g} ns)"
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            print(f"FAIL supply EM: could not run: the report {args.report}: {error}")
+            sys.exit(1)
 
     try:
         layers = read_layers(args.tech_lef)
@@ -359,7 +372,7 @@ def main():
     ratio, layer = results[net]
     passed = ratio <= 1.0
     print(f"{'PASS' if passed else 'FAIL'} supply EM: worst {100 * ratio:.1f}% of {100 * args.derate:g}% of the "
-          f"LEF DC limit at {args.scale:g} times the sign-off current ({net} {layer})")
+          f"LEF DC limit at {args.scale:g} times the current of {source} ({net} {layer})")
     sys.exit(0 if passed else 1)
 
 

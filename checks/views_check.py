@@ -723,7 +723,8 @@ def main():
     parser.add_argument("--top", default="batken_tpr")
     parser.add_argument("--settings", default="flow/settings.mk")
     parser.add_argument("--pin-order", help="default: the settings' PIN_ORDER")
-    parser.add_argument("--config", default="signoff/batken_tpr.toml", help="sign-off configuration, for [power]")
+    parser.add_argument("--config", default="signoff/batken_tpr_layout.toml",
+                        help="the sign-off configuration that holds [power] sources and [[allow]]")
     parser.add_argument("--limits", default="signoff/batken_tpr.limits.toml", help="for the clocks of each mode")
     parser.add_argument("--lef")
     parser.add_argument("--netlist")
