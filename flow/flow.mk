@@ -173,3 +173,17 @@ picture-grid: $(FINAL_DIR)/batken_tpr.odb
 	  PICTURE_HIDDEN_LAYERS="Metal1 Metal2 Metal3 Metal4" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture_grid.log 2>&1
 	convert $(GRID_PNG) -colors 32 $(GRID_PNG)
+
+# PATHS
+# The worst path at each pin of PATHS_LIST ("to PIN" or "from PIN" a
+# line), on a routed database with sign-off's slow extraction, for the run
+# records. Give PATHS_DB and PATHS_SPEF to read another layout.
+PATHS_LIST ?= runs/paths_7_5.txt
+PATHS_DB ?= $(FINAL_DIR)/batken_tpr.odb
+PATHS_SPEF ?= build/signoff/$(DESIGN)_133/parasitics/slow_1p08V_125C.spef
+PATHS_REPORT ?= build/paths.rpt
+.PHONY: paths
+paths:
+	PATHS_DB=$(abspath $(PATHS_DB)) PATHS_SPEF=$(abspath $(PATHS_SPEF)) PATHS_LIST=$(PATHS_LIST) \
+	  PATHS_REPORT=$(PATHS_REPORT) $(PNR_RUN) -log $(PATHS_REPORT:.rpt=.log) flow/paths.tcl > /dev/null
+	grep -E '^(Startpoint|Endpoint)|slack' $(PATHS_REPORT)
