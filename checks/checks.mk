@@ -111,6 +111,10 @@ checks-cases: spares-cases
 	-python3 checks/em_check.py --ir-dir tests/cases/em_overload --def tests/cases/em_overload/strap.def \
 	  --tech-lef $(TECH_LEF) --nets VDD --scale $(EM_SCALE) --derate $(EM_DERATE) > $(CHECKS_BUILD)/cases/em_overload.log
 	grep -q '^FAIL supply EM: worst 104.2% .* (VDD Metal5)' $(CHECKS_BUILD)/cases/em_overload.log
+	-python3 checks/em_check.py --ir-dir tests/cases/em_overload --def tests/cases/em_overload/strap.def \
+	  --tech-lef $(TECH_LEF) --nets VDD --report tests/cases/grades/report_no_period.json \
+	  > $(CHECKS_BUILD)/cases/em_no_period.log
+	grep -q '^FAIL supply EM: could not run: the report .*period_ns' $(CHECKS_BUILD)/cases/em_no_period.log
 	awk '/^scan: chain 3 on / { $$6 = $$6 - 1 } { print }' $(SCAN_REPORT) > $(CHECKS_BUILD)/cases/scan_chains_short.log
 	-tools/scan_shift.sh $(CHECK_NETLIST) $(CHECKS_BUILD)/cases/scan_chains_short.log > $(CHECKS_BUILD)/cases/scan_short.log
 	grep -q '^FAIL scan shift: 1 of 8 chains wrong' $(CHECKS_BUILD)/cases/scan_short.log
