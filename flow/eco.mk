@@ -1,10 +1,14 @@
-# RELEASE 1.1 BASE
-# Release 1.2 is a metal-only change on the routed database of release 1.1.
-# That database is built from release 1.1's own commit, at the thread count
-# of its release run, and must give the DEF of that run.
+# BASE
+# A metal-only change is made on a released routed database, rebuilt from
+# its release's own commit at the thread count of its release run, which
+# must give the DEF of that run. Release 1.2 was made on release 1.1's, which
+# is also the start of the frozen check of release 2.0's pins and outline.
 BASE_COMMIT = b61d3097300d7c11824342b172a93797f8e69a01
 BASE_DEF_SHA256 = b3a3924b820d299001e14a29ae4342089b24c894560e643615784fbd4fb5dcc9
 BASE_CORES = 8
+# The base's own target that ends in its routed database: route at release
+# 1.1, final from release 2.0 on
+BASE_TARGET = route
 BASE_DIR = build/base
 BASE_SRC = $(BASE_DIR)/src
 BASE_FINAL = $(BASE_SRC)/build/flow/final
@@ -22,7 +26,7 @@ $(BASE_SRC)/Makefile: $(BASE_DIR)/commit
 	touch $@
 
 $(BASE_FINAL)/batken_tpr.odb: $(BASE_SRC)/Makefile
-	$(BASE_ENV) $(MAKE) -C $(BASE_SRC) route NUM_CORES=$(BASE_CORES)
+	$(BASE_ENV) $(MAKE) -C $(BASE_SRC) $(BASE_TARGET) NUM_CORES=$(BASE_CORES)
 	sha256sum $(BASE_FINAL)/batken_tpr.def | grep -q '^$(BASE_DEF_SHA256) ' \
 	  || { echo "base: the DEF differs from release 1.1's"; exit 1; }
 	@echo "base: release 1.1 rebuilt, DEF sha256 $(BASE_DEF_SHA256)..."
