@@ -43,8 +43,15 @@ $(POWER_DIR)/summary.txt: flow/power_summary.py $(POWER_WORKLOADS:%=$(POWER_DIR)
 	  --min-annotated $(POWER_MIN_ANNOTATED) --database $(POWER_DB) --netlist $(POWER_NETLIST) \
 	  --spef $(POWER_SPEF) --output $@
 
-.PHONY: power-figures power-registers power-cases
-power-figures: $(POWER_DIR)/summary.txt
+# Each grade in a folder of its own, with its workloads run at its period
+POWER_GRADES = $(DESIGN):8.68 $(DESIGN)_133:7.5
+.PHONY: power-figures power-summary power-registers power-cases
+power-figures:
+	for grade in $(POWER_GRADES); do \
+	  $(MAKE) --no-print-directory power-summary POWER_DIR=build/power/$${grade%%:*} CORE_PERIOD=$${grade##*:} || exit 1; \
+	  echo "$${grade%%:*} at $${grade##*:} ns:"; cat build/power/$${grade%%:*}/summary.txt; \
+	done
+power-summary: $(POWER_DIR)/summary.txt
 
 # REGISTERS BY CLOCK GATE
 # Sign-off's power of each register, by the clock gate in front of it and
