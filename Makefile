@@ -43,9 +43,10 @@ synth: $(SYNTH_NETLIST)
 # Both grades in turn, one whole run at a time. The own checks run after
 # the command, whatever its verdicts, since the EM check reads the supply
 # currents of the 133 MHz grade's run.
-# A release passes SIGNOFF_FLAGS=--release; a record, SIGNOFF_FLAGS=--record
+# A release passes SIGNOFF_FLAGS=--release; a record, SIGNOFF_FLAGS=--record.
+# The frozen check starts from release 1.1's routed DEF (make base).
 SIGNOFF_FLAGS ?=
-signoff: final
+signoff: final base
 	status=0; for config in $(CONFIGS); do \
 	  signoff run $$config -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
