@@ -11,7 +11,8 @@ HANDOFF_GRADES = $(DESIGN):8.68 $(DESIGN)_133:7.5
 HANDOFF_NAMES = $(foreach grade,$(HANDOFF_GRADES),$(firstword $(subst :, ,$(grade))))
 HANDOFF_REPORTS = $(HANDOFF_NAMES:%=build/signoff/%/report.json)
 # Parasitics, supply currents and the clock trunk come from the 133 MHz
-# grade's run, whose currents are the higher
+# grade's run, whose currents are the higher. Each run writes its own date
+# into the SPEF, which the comparison of the two runs' extractions leaves out.
 SIGNOFF_DIR = build/signoff/$(EM_GRADE)
 HANDOFF_REPORT = $(SIGNOFF_DIR)/report.json
 HANDOFF_DEF = $(FINAL_DIR)/batken_tpr.def
@@ -32,25 +33,25 @@ HANDOFF_INPUTS = $(GDS_FILE) $(FINAL_DIR)/batken_tpr.v $(HANDOFF_DEF) $(FINAL_DI
   $(STAGE_HASHES) $(HANDOFF_BASE_DB)
 
 # What the manifest says of each file
-HANDOFF_NOTES = 'batken_tpr.gds=layout of the routed database, without metal fill' \
-  'batken_tpr.v=routed netlist with the scan chains stitched' \
-  'batken_tpr.lef=abstract with pins, obstructions and the ten supply taps; release 1.2's but for the pins' antenna figures' \
-  'pin_order.txt=edge, span and order of every signal pin' \
-  'batken_tpr_slow.spef=parasitics of the slow corner (maximum RC) as sign-off timed it at both grades' \
-  'batken_tpr_typ.spef=parasitics of the typical corner as sign-off timed it at both grades' \
-  'batken_tpr_fast.spef=parasitics of the fast corner (minimum RC) as sign-off timed it at both grades' \
+HANDOFF_NOTES = "batken_tpr.gds=layout of the routed database, without metal fill" \
+  "batken_tpr.v=routed netlist with the scan chains stitched" \
+  "batken_tpr.lef=abstract with pins, obstructions and the ten supply taps; release 1.2's but for the pins' antenna figures" \
+  "pin_order.txt=edge, span and order of every signal pin" \
+  "batken_tpr_slow.spef=parasitics of the slow corner (maximum RC) as sign-off timed it at both grades" \
+  "batken_tpr_typ.spef=parasitics of the typical corner as sign-off timed it at both grades" \
+  "batken_tpr_fast.spef=parasitics of the fast corner (minimum RC) as sign-off timed it at both grades" \
   $(foreach name,$(HANDOFF_NAMES),$(call grade_notes,$(name))) \
-  'ir_report.txt=static drop per rail at each grade, worst points and current per tap' \
-  'em_report.txt=supply EM per layer at 1.25 times the 133 MHz grade's peak, current and width of each tap' \
-  'clock_trunk_report.txt=core clock trunk width and current at 133.3 MHz on the routed database' \
-  'views_check.txt=checks of the abstract, and of each grade's timing models and constraints in this folder'
+  "ir_report.txt=static drop per rail at each grade, worst points and current per tap" \
+  "em_report.txt=supply EM per layer at 1.25 times the 133 MHz grade's peak, current and width of each tap" \
+  "clock_trunk_report.txt=core clock trunk width and current at 133.3 MHz on the routed database" \
+  "views_check.txt=checks of the abstract, and of each grade's timing models and constraints in this folder"
 GRADE_LABEL = $(if $(filter $(DESIGN)_133,$(1)),133 MHz grade (7.5 ns),specification's grade (8.68 ns))
-grade_notes = '$(1)_slow.lib=timing model of the $(GRADE_LABEL) at the slow corner (1.08 V, 125 C) from the slow SPEF, with derates and clock uncertainty' \
-  '$(1)_typ.lib=timing model of the $(GRADE_LABEL) at the typical corner (1.2 V, 25 C) from the typical SPEF, with derates and clock uncertainty' \
-  '$(1)_fast.lib=timing model of the $(GRADE_LABEL) at the fast corner (1.32 V, -40 C) from the fast SPEF, with derates and clock uncertainty' \
-  '$(1)_func.sdc=constraints of the functional mode of the $(GRADE_LABEL), port delays resolved' \
-  '$(1)_scan_shift.sdc=constraints of scan shift, with the crossing bounds of the $(GRADE_LABEL), port delays resolved' \
-  '$(1)_mbist.sdc=constraints of the memory BIST mode of the $(GRADE_LABEL), port delays resolved'
+grade_notes = "$(1)_slow.lib=timing model of the $(GRADE_LABEL) at the slow corner (1.08 V, 125 C) from the slow SPEF, with derates and clock uncertainty" \
+  "$(1)_typ.lib=timing model of the $(GRADE_LABEL) at the typical corner (1.2 V, 25 C) from the typical SPEF, with derates and clock uncertainty" \
+  "$(1)_fast.lib=timing model of the $(GRADE_LABEL) at the fast corner (1.32 V, -40 C) from the fast SPEF, with derates and clock uncertainty" \
+  "$(1)_func.sdc=constraints of the functional mode of the $(GRADE_LABEL), port delays resolved" \
+  "$(1)_scan_shift.sdc=constraints of scan shift, with the crossing bounds of the $(GRADE_LABEL), port delays resolved" \
+  "$(1)_mbist.sdc=constraints of the memory BIST mode of the $(GRADE_LABEL), port delays resolved"
 
 .PHONY: handoff check-views views-cases
 
@@ -62,8 +63,9 @@ handoff:
 	  set -- $(SIGNOFF_DIR)/parasitics/$${corner}_*.spef; \
 	  if [ $$# -ne 1 ] || [ ! -s "$$1" ]; then echo "handoff: no single $$corner SPEF from sign-off"; exit 1; fi; \
 	  for name in $(HANDOFF_NAMES); do \
-	    cmp -s "$$1" build/signoff/$$name/parasitics/$$(basename $$1) \
-	      || { echo "handoff: the $$corner SPEF of $$name differs from $(EM_GRADE)'s"; exit 1; }; \
+	    [ "$$(grep -v '^\*DATE' build/signoff/$$name/parasitics/$$(basename $$1) | sha256sum)" = \
+	      "$$(grep -v '^\*DATE' "$$1" | sha256sum)" ] \
+	      || { echo "handoff: the $$corner SPEF of $$name differs from $(EM_GRADE)'s beyond its date"; exit 1; }; \
 	  done; \
 	done
 	@$(foreach stage,$(HANDOFF_STAGES),{ sha256sum $(sort $($(stage)_INPUTS)) && echo '$($(stage)_SETTINGS)'; } \
