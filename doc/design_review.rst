@@ -5,8 +5,8 @@ The plan was reviewed before design work by reviewers who had the requirements
 and the plan only. They worked concrete cases through it, in ordinary operation
 (O), limits, errors and mode changes (L) and the budgets (B), and reported each
 fault with its failing case. A second review of the refined micro-architecture
-found six more cases (S). Every fix below is part of the Batken-TPR
-specification and interface.
+found six more cases (S), and the plan of the 133 MHz grade three more (G).
+Every fix below is part of the Batken-TPR specification and interface.
 
 In the last column, "exists" marks a model or data set in the repository, and
 "passes" a run or check that passed in the sign-off run recorded in
@@ -193,3 +193,42 @@ In the last column, "exists" marks a model or data set in the repository, and
        synchronously to ``hclk``, as written in the integration notes.
      - ``+test=reset_fabric`` with an access in the first cycle after release
        (passes).
+   * - G1
+     - serious
+     - The power goals of the two grades (82 mW at 8.68 ns, 94.9 mW at
+       7.5 ns) are one bound of about 712 pJ a cycle, and release 1.2 leaves
+       6.9 pJ a cycle under it. Splitting the geometry and interpolation
+       multiplies over two stages adds at least 372 flops and fails both.
+     - The 7.5 ns closure adds no stage. Paths are mended by synthesis,
+       placement, sizing and the clock tree first, and every change is
+       costed with the power check of both grades.
+     - The power checks of both configurations in the release run of
+       release 2.0: 94.33 mW of 94.9 at 7.5 ns and 81.55 mW of 82.0 at
+       8.68 ns, with no RTL change (passes).
+   * - G2
+     - serious
+     - The ray queue (9 entries) and result FIFO (11) are sized to the
+       11-cycle round trip from grant to output. One more stage in a lane
+       drops the credit one cycle in twelve, and the peak window of
+       ``+test=peak`` disappears.
+     - Each added stage gets one more queue or FIFO entry, and a change of
+       the 11-cycle lag is listed as open.
+     - No stage was added, so the queues and the lag are unchanged.
+       ``+test=peak`` and ``+test=helical`` at 8.68 and 7.5 ns in the
+       sign-off's bench and gatesim checks of both grades, and the
+       peak-window probe in CI at both periods (passes).
+   * - G3
+     - medium
+     - The sign-off runs the bench at the first clock period of the design
+       file and holds the power check to the constraints' period, so one
+       design file fails the 133 MHz grade's power check. The core period
+       was written out in the clock, crossing and reset constraints, and the
+       EM and trunk checks read the slower grade's currents at 115.2 MHz.
+     - The 133 MHz grade names its own design file with ``core_clk`` at
+       7.5 ns. Both grades read one set of constraints, with the core period
+       as a mode variable. EM and the clock trunk are judged on the 133 MHz
+       grade's currents at 133.3 MHz.
+     - The power check of each configuration, which states the period of
+       its workload and of its mode. The CI step ``ci-grades`` compares the
+       design files. The EM and trunk lines name the run and the frequency
+       they judged (passes).

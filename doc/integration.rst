@@ -10,7 +10,8 @@ edge. The ports and registers are specified in the Batken-TPR interface.
 Clocks
 ------
 
-- ``core_clk`` runs at 115.2 MHz and is the frame-memory read clock. The
+- ``core_clk`` runs at 115.2 MHz, or at 133.3 MHz in the 133 MHz grade, and
+  is the frame-memory read clock. The
   memory controller and the backprojector must use the same clock, balanced at
   their registers against the block's. Port delays count from the mean clock
   arrival at the block's registers, and the block's insertion delay is in its
@@ -22,17 +23,22 @@ Clocks
   shift. The four gates of the RTL are also open in test mode, while the
   gates that synthesis inferred keep acting as register enables there.
 
+Both grades are the same layout. A chip that runs the block at 133.3 MHz uses
+the 133 MHz grade's timing models and constraints (``batken_tpr_133_*``), and
+one at 115.2 MHz those of the specification's grade (``batken_tpr_*``).
+
 The insertion delay from each clock pin to the registers is given below, as
-the sign-off reports the clock arrival at the registers in mode ``func``.
+the sign-off reports the clock arrival at the registers in mode ``func``. It
+is the same at both grades.
 
 .. table:: Insertion delay (ns)
 
    =============  ======  =======  ======
    Clock pin      Slow    Typical  Fast
    =============  ======  =======  ======
-   ``core_clk``   1.710   1.128    0.793
-   ``hclk``       0.587   0.381    0.266
-   ``tck``        0.649   0.414    0.287
+   ``core_clk``   1.555   1.040    0.741
+   ``hclk``       0.561   0.369    0.263
+   ``tck``        0.590   0.376    0.259
    =============  ======  =======  ======
 
 Resets
@@ -56,15 +62,18 @@ Resets
 Port timing and drive
 ---------------------
 
-=========================  =================  ===========  ======================================================
-Interface                  External share     Left inside  Note
-=========================  =================  ===========  ======================================================
-``fm_*``                   5.6 ns in and out  2.8 ns       Every pin goes straight to or from a flop
-``bp_*``                   3.9 ns in and out  4.5 ns       ``bp_tready`` drives the output register's load enable
-``ahb_*``                  8.0 ns in and out  11.4 ns      Timed against ``hclk``
-``tms``, ``tdi``, ``tdo``  25 ns in and out   24.4 ns      Half the shift period, in every mode
-``scan_*``                 25 ns in and out   24.4 ns      In ``scan_shift`` only
-=========================  =================  ===========  ======================================================
+=========================  =================  ===========  ===========  ======================================================
+Interface                  External share     Left inside  At 7.5 ns    Note
+=========================  =================  ===========  ===========  ======================================================
+``fm_*``                   5.6 ns in and out  2.8 ns       1.64 ns      Every pin goes straight to or from a flop
+``bp_*``                   3.9 ns in and out  4.5 ns       3.34 ns      ``bp_tready`` drives the output register's load enable
+``ahb_*``                  8.0 ns in and out  11.4 ns      11.4 ns      Timed against ``hclk``
+``tms``, ``tdi``, ``tdo``  25 ns in and out   24.4 ns      24.4 ns      Half the shift period, in every mode
+``scan_*``                 25 ns in and out   24.4 ns      24.4 ns      In ``scan_shift`` only
+=========================  =================  ===========  ===========  ======================================================
+
+The external shares are the same in both grades, so the 133 MHz grade leaves
+less inside the block for the core clock's ports.
 
 The views are timed with every input driven by ``sg13g2_buf_4`` and every
 output loaded with 10 fF. A weaker driver or a heavier load must be timed again
@@ -89,30 +98,32 @@ Supply
 Supply enters at five TopMetal2 taps per rail on the north and south edges.
 Each tap is 24 by 10 um, centred at its ``x`` and reaching the edge.
 
-.. table:: Taps and their current at 1.25 times peak power
+.. table:: Taps and their current at 1.25 times peak power of the 133 MHz grade
 
    =======  =====  ==========  ===========
    Rail     Edge   ``x`` (um)  Current
    =======  =====  ==========  ===========
-   ``VDD``  north  433         15.1 mA
-   ``VDD``  north  1,299       19.0 mA
-   ``VDD``  north  2,165       19.4 mA
-   ``VDD``  south  866         14.8 mA
-   ``VDD``  south  1,732       16.3 mA
-   ``VSS``  north  866         16.2 mA
-   ``VSS``  north  1,732       16.8 mA
-   ``VSS``  south  433         15.2 mA
-   ``VSS``  south  1,299       17.2 mA
-   ``VSS``  south  2,165       19.1 mA
+   ``VDD``  north  433         17.6 mA
+   ``VDD``  north  1,299       22.0 mA
+   ``VDD``  north  2,165       22.4 mA
+   ``VDD``  south  866         17.4 mA
+   ``VDD``  south  1,732       18.8 mA
+   ``VSS``  north  866         18.9 mA
+   ``VSS``  north  1,732       19.5 mA
+   ``VSS``  south  433         17.7 mA
+   ``VSS``  south  1,299       20.0 mA
+   ``VSS``  south  2,165       22.1 mA
    =======  =====  ==========  ===========
 
 - The chip grid must connect every tap. The block is signed off with all five
   taps of each rail connected as ideal sources.
-- At peak the block draws 81.2 mW, 67.7 mA a rail. At 1.25 times peak each
-  rail carries 85 mA. The chip's straps and vias to each tap must carry the
-  current above within 60% of the LEF DC limits.
-- The block's own static drop at 1.25 times peak is 6.5 mV on ``VSS`` and
-  6.1 mV on ``VDD``, against its limit of 24 mV. The drop of the chip grid up
+- At peak the block draws 94.3 mW at 133.3 MHz, 78.6 mA a rail, and 81.6 mW
+  at 115.2 MHz. At 1.25 times the higher peak each rail carries 98 mA. The
+  chip's straps and vias to each tap must carry the current above within 60%
+  of the LEF DC limits.
+- The block's own static drop at 1.25 times peak is 7.8 mV on ``VSS`` and
+  7.5 mV on ``VDD`` at 133.3 MHz (6.7 and 6.5 mV at 115.2 MHz), against its
+  limit of 24 mV. The drop of the chip grid up
   to the taps adds to it, and the chip must keep the sum within its supply
   budget.
 - The block uses Metal1 to Metal5 for signals, and Metal5 over the SRAMs,
@@ -131,15 +142,14 @@ Test
 
 - Scan has 8 chains, from ``scan_in[i]`` to ``scan_out[i]``. ``test_mode`` and
   ``scan_en`` must be 0 in functional use. In scan shift every clock runs at
-  20 MHz from its pin, and ``scan_en`` opens every clock gate. The two spare
-  flops that release 1.2 made into registers are on chains 0 and 3, and the
-  other 47 spare flops are on no chain.
+  20 MHz from its pin, and ``scan_en`` opens every clock gate. The 53 spare
+  flops are on no chain.
 
   ==========  ============  =====
   Chain       Clock         Flops
   ==========  ============  =====
-  0, 3 and 5  ``core_clk``  897 each
-  1, 2 and 4  ``core_clk``  896 each
+  1, 3 and 5  ``core_clk``  897 each
+  0, 2 and 4  ``core_clk``  896 each
   6           ``hclk``      88
   7           ``tck``       54
   ==========  ============  =====
@@ -147,13 +157,14 @@ Test
 - Memory BIST is started and read through the TAP, whose instructions are
   IDCODE (0x1, reads 0x1B7E_0001), MBIST_CTRL (0x8), MBIST_STATUS (0x9) and
   BYPASS (0xF), as the Batken-TPR interface gives them. A run takes 16,006
-  core cycles, 139 us at 115.2 MHz, and tests all 11 macros with March C-.
+  core cycles, 139 us at 115.2 MHz or 120 us at 133.3 MHz, and tests all 11
+  macros with March C-.
 - The tables must be reloaded after a BIST run and after scan test.
 
 Spare cells
 -----------
 
-The block contains 343 spare cells for metal-only changes, in 49 clusters over
+The block contains 371 spare cells for metal-only changes, in 53 clusters over
 the standard-cell rows. A cluster holds one cell of each type below, two
 ``sg13g2_tielo`` and one ``sg13g2_tiehi``. Every spare input is on a tie net of
 its own cluster and no spare output is connected. The flop has its clock, data
@@ -179,33 +190,30 @@ One cluster stands on each 260 um tile of the core, and one more on each
 130 um tile that holds at least 4% of the registers of a lane, the crossbar or
 the tile writer. The table below counts each spare with the unit whose named
 register lies nearest. It comes from the spare check (``make check-spares``) on
-the routed database of release 1.1.
+the routed database of release 2.0.
 
 .. table:: Spares by region
 
    ========================  ===  =====  ====  ===  ===  ===  ====  =====
    Region                    inv  nand2  nor2  aoi  mux  buf  flop  Total
    ========================  ===  =====  ====  ===  ===  ===  ====  =====
-   Lane 0                    16   17     16    16   17   16   15    113
-   Lane 1                    13   12     12    13   12   12   13    87
-   Crossbar                  1    1      2     2    2    2    2     12
-   Tile writer               4    4      4     4    4    4    5     29
-   Rest of the block         15   15     15    14   14   15   14    102
-   Total                     49   49     49    49   49   49   49    343
+   Lane 0                    15   14     15    15   15   13   14    101
+   Lane 1                    15   17     17    17   17   18   18    119
+   Crossbar                  2    2      3     3    2    3    3     18
+   Tile writer               6    5      5     4    4    3    3     30
+   Rest of the block         15   15     13    14   15   16   15    103
+   Total                     53   53     53    53   53   53   53    371
    ========================  ===  =====  ====  ===  ===  ===  ====  =====
 
-Release 1.2 took 16 spares for its change of ``STATUS``: five inverters,
-three NAND2, four NOR2, two AOI21 and two flops (the release record lists
-them with their places). 327 spares are left. Every tie cell stays in
-place, also where the change left it with no load.
+None of them is in use. Release 1.2 was made on the spare field of release
+1.1, and the field was placed again by the same rules for release 2.0's
+layout, so its patch scripts serve the next metal-only change on this
+database.
 
 As placed, every point of the rows lies within 291 um (Manhattan) of a spare
-of each type. The check fails above 320 um. Of the spares left, the nearest
-inverter can be up to 447 um away and the nearest NOR2 327 um, around the
-tile writer and the register file where the change took them; the other
-types still reach every point within 291 um. With its ties the field takes 490 cells and
-7,024 um2, 0.22% of the core. The placed cell count and utilization of the
-release, with and without the field, are in the release record.
+of each type. The check fails above 320 um. With its ties the field takes 530
+cells and 7,597 um2, 0.23% of the core. The placed cell count and utilization
+of the release, with and without the field, are in the release record.
 
 .. figure:: spares.png
 
@@ -232,29 +240,37 @@ File                           Content
 ``batken_tpr.v``               Routed netlist with the scan chains stitched
 ``batken_tpr.lef``             Abstract with the signal pins, obstructions over the whole
                                outline from Metal1 to TopMetal2, and the ten supply taps
-``batken_tpr_slow.lib``        Timing model at the slow corner (1.08 V, 125 C)
-``batken_tpr_typ.lib``         Timing model at the typical corner (1.2 V, 25 C)
-``batken_tpr_fast.lib``        Timing model at the fast corner (1.32 V, -40 C)
+``batken_tpr_slow.lib``        Timing model at the slow corner (1.08 V, 125 C), at
+                               8.68 ns
+``batken_tpr_typ.lib``         Timing model at the typical corner (1.2 V, 25 C), at
+                               8.68 ns
+``batken_tpr_fast.lib``        Timing model at the fast corner (1.32 V, -40 C), at
+                               8.68 ns
+``batken_tpr_133_*.lib``       The same three models of the 133 MHz grade, at 7.5 ns
 ``batken_tpr_slow.spef``       Parasitics that sign-off extracted and timed at the slow
                                corner (maximum RC)
 ``batken_tpr_typ.spef``        Parasitics that sign-off extracted and timed at the
                                typical corner
 ``batken_tpr_fast.spef``       Parasitics that sign-off extracted and timed at the fast
                                corner (minimum RC)
-``batken_tpr_func.sdc``        Constraints of the functional mode
-``batken_tpr_scan_shift.sdc``  Constraints of scan shift
-``batken_tpr_mbist.sdc``       Constraints of the memory BIST mode
+``batken_tpr_func.sdc``        Constraints of the functional mode, at 8.68 ns
+``batken_tpr_scan_shift.sdc``  Constraints of scan shift, with the crossing bounds at
+                               8.68 ns
+``batken_tpr_mbist.sdc``       Constraints of the memory BIST mode, at 8.68 ns
+``batken_tpr_133_*.sdc``       The same three modes of the 133 MHz grade, at 7.5 ns
 ``pin_order.txt``              Edge, span and order of every signal pin, as the floorplan
                                reads it
 ``ir_report.txt``              Static drop of each rail, its worst points and the current
-                               of each tap, at the peak workload and at 1.25 times it
-``em_report.txt``              Supply EM of each layer at 1.25 times peak against 60% of
-                               the LEF DC limits, with the current and width of each tap
-``clock_trunk_report.txt``     Width and current of the core clock trunk
+                               of each tap, at the peak workload and at 1.25 times it,
+                               for each grade
+``em_report.txt``              Supply EM of each layer at 1.25 times the 133 MHz grade's
+                               peak against 60% of the LEF DC limits, with the current
+                               and width of each tap
+``clock_trunk_report.txt``     Width and current of the core clock trunk at 133.3 MHz
 ``views_check.txt``            Checks of the abstract, timing models and constraints
                                above
 ``MANIFEST.tsv``               SHA-256 of every file, the commit, whether the tree was
-                               clean, and the sign-off verdict
+                               clean, and the sign-off verdict of each grade
 =============================  ==========================================================
 
 - The block ships without metal fill. Its GDS holds filler cells but no fill
@@ -308,22 +324,24 @@ difference between the model writer's timer and sign-off's. A model without
 the uncertainty reads at least 50 ps better and fails.
 
 The least margin of the models against sign-off (sign-off slack less model
-slack) is below, from ``make handoff`` on commit ce68c2e over the routed
-database of release 1.0. A negative margin is a model that reads better.
+slack) is below, from ``make handoff`` in the release run of release 2.0. It
+is the same for both grades' models. A negative margin is a model that reads
+better.
 
 .. table:: Least margin of the models against sign-off (ps)
 
-   =======  =====================  ==================  =======================  ===============
-   Corner   Input setup            Input hold          Output setup             Output hold
-   =======  =====================  ==================  =======================  ===============
-   Slow     -3.4 (``scan_in[7]``)  -2.1 (``hresetn``)  +46.7 (``tdo``)          +39.0 (``tdo``)
-   Typical  -2.4 (``scan_in[7]``)  -1.3 (``hresetn``)  +29.2 (``tdo``)          +24.9 (``tdo``)
-   Fast     -1.3 (``scan_in[7]``)  -0.8 (``hresetn``)  +19.2 (``scan_out[7]``)  +17.4 (``tdo``)
-   =======  =====================  ==================  =======================  ===============
+   =======  ======================  ==================  ===========================  =========================
+   Corner   Input setup             Input hold          Output setup                 Output hold
+   =======  ======================  ==================  ===========================  =========================
+   Slow     -1.7 (``tms``)          -1.6 (``hresetn``)  +46.0 (``ahb_hrdata[22]``)   +45.3 (``ahb_hrdata[14]``)
+   Typical  -1.4 (``scan_in[3]``)   -1.2 (``hresetn``)  +30.6 (``ahb_hrdata[22]``)   +30.1 (``ahb_hrdata[16]``)
+   Fast     -0.8 (``scan_in[0]``)   -0.5 (``hresetn``)  +22.6 (``scan_out[6]``)      +22.0 (``ahb_hresp``)
+   =======  ======================  ==================  ===========================  =========================
 
 The output margins are positive mainly because sign-off credits the clock path
-that the launching register shares with the reference register (28 ps at
-``tdo`` at the slow corner), which a model cannot. The release 1.0 models fail
+that the launching register shares with the reference register, which a
+model cannot (28 ps at ``tdo`` at the slow corner on release 1.0's layout).
+The release 1.0 models fail
 this check at 1,382 port checks. With their missing uncertainty allowed for,
 their clock-to-output arcs still read up to 34 ps better than sign-off at the
 slow corner.

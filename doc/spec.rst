@@ -8,10 +8,11 @@ reconstruction plane crosses the detector rows, interpolates the samples across
 rows and then across the two fan views that bracket the ray, and streams the
 results to the backprojector. The scanner has 768 channels and 16 detector rows.
 The block is built in IHP SG13G2 and must meet timing at 115.2 MHz at the slow
-corner (1.08 V, 125 C).
+corner (1.08 V, 125 C). The same layout is also offered as a 133 MHz grade,
+with the core clock at 7.5 ns (133.3 MHz) at the slow corner.
 
 The block is one hardened level, ``batken_tpr``, implemented flat. It contains
-about 34,000 placed cells and 11 SRAM macros. The parameter ``LANES`` (1 or 2,
+about 33,000 placed cells and 11 SRAM macros. The parameter ``LANES`` (1 or 2,
 default 2) sets the number of interpolation lanes and with it the size of the
 block. What is seen at the ports and in the registers is specified in the
 Batken-TPR interface.
@@ -250,7 +251,8 @@ row ``r[3:0]``, the channel ``c[4:0]``, the slot ``[1:0]`` and the tag of the ra
 A granted ray runs without stalls to the result FIFO. A grant also needs a free
 result FIFO entry, counted with the rays in flight.
 
-The pipelines are cut for the 8.68 ns period. A stage holds at most one 16x16
+The pipelines are cut for the 8.68 ns period, and the same cut meets 7.5 ns in
+the 133 MHz grade. A stage holds at most one 16x16
 multiply, or one 32-bit add with a little logic. The three multiplies of the
 geometry unit share one stage, as do the two row blends, and the view blend has
 its own.
@@ -373,6 +375,13 @@ Clock         Functional                                        Scan shift  Setu
 ``tck``       20 MHz (50 ns), asynchronous                      20 MHz      0.60 ns            0.05 ns
 ============  ================================================  ==========  =================  ================
 
+In the 133 MHz grade ``core_clk`` runs at 133.3 MHz (7.5 ns). The other clocks,
+scan shift, the uncertainties and the port budgets in nanoseconds are the same
+in both grades. The grade is set by the macros' read access at the slow corner,
+6.4 to 6.6 ns for the 512-word macros and 6.7 to 6.9 ns with the 5% derate,
+which leaves a read-data flop beside the pins a few tenths of a nanosecond at
+7.5 ns with the macro clock about 0.5 ns early.
+
 Clock gates are instances of ``tpr_clock_gate``, one per lane (enabled while the
 lane has work or a set to fetch), one for the BIST controller and one for the
 table staging registers. Synthesis infers the other gates from register
@@ -410,7 +419,7 @@ The three domains meet at these crossings:
 
 Level synchronizers are instances of ``tpr_sync2`` and reset synchronizers of
 ``tpr_reset_sync``. Each crossing path is bounded by a maximum delay of one core
-period (8.68 ns).
+period (8.68 ns, or 7.5 ns in the 133 MHz grade).
 
 Resets
 ------
@@ -641,17 +650,17 @@ bank rows and the tables are 89 um.
 Timing
 ~~~~~~
 
-===================================================  =================================================  ============
-Path                                                 Budget                                             Available
-===================================================  =================================================  ============
-Macro read data to first flop                        8.68 - 0.26 - 1.05 x 6.6 - setup of about 0.2      about 1.3 ns
-Same, with the early macro clock                     plus 0.5                                           about 1.8 ns
-Arbiter to bank ``B_ADDR``                           8.68 - 0.5 - 0.26 plus the negative address setup  about 8 ns
-West ports (``fm_*``)                                8.68 - 5.6 - 0.26                                  2.8 ns
-East ports (``bp_*``, ``bp_tready`` to load enable)  8.68 - 3.9 - 0.26                                  4.5 ns
-AHB-Lite ports                                       20 - 8.0 - 0.6                                     11.4 ns
-Test ports                                           50 - 25 - 0.6                                      24.4 ns
-===================================================  =================================================  ============
+===================================================  =================================================  ============  ============
+Path                                                 Budget at 8.68 ns                                  Available     At 7.5 ns
+===================================================  =================================================  ============  ============
+Macro read data to first flop                        8.68 - 0.26 - 1.05 x 6.6 - setup of about 0.2      about 1.3 ns  about 0.1 ns
+Same, with the early macro clock                     plus 0.5                                           about 1.8 ns  about 0.6 ns
+Arbiter to bank ``B_ADDR``                           8.68 - 0.5 - 0.26 plus the negative address setup  about 8 ns    about 6.8 ns
+West ports (``fm_*``)                                8.68 - 5.6 - 0.26                                  2.8 ns        1.64 ns
+East ports (``bp_*``, ``bp_tready`` to load enable)  8.68 - 3.9 - 0.26                                  4.5 ns        3.34 ns
+AHB-Lite ports                                       20 - 8.0 - 0.6                                     11.4 ns       11.4 ns
+Test ports                                           50 - 25 - 0.6                                      24.4 ns       24.4 ns
+===================================================  =================================================  ============  ============
 
 The 5% derate applies to the macro's access time and to every path delay. The
 arbiter path runs from the lanes' registered row addresses through the conflict
@@ -788,8 +797,8 @@ times peak, by the release record.
 - Clock trunk. At twice the minimum width a Metal4 or Metal5 trunk is 0.40 um
   wide, with a derated limit of 0.48 mA. It drives about 2.3 mm of its own wire
   and the first branch buffers, about 0.6 pF, so its mean current is about
-  2 x 0.6 pF x 1.2 V x 115.2 MHz = 0.17 mA. The trunk check on the routed
-  database holds every trunk piece on Metal4 and Metal5 to twice the minimum
+  2 x 0.6 pF x 1.2 V x 115.2 MHz = 0.17 mA, and 0.19 mA at 133.3 MHz. The
+  trunk check on the routed database holds every trunk piece on Metal4 and Metal5 to twice the minimum
   width and every piece, at its own width, to this current. Where the trunk
   drops to a pin, the router narrows the wire to the pin's width for at most
   1.5 um. The check lists those pieces as pin access and does not count them
@@ -815,3 +824,12 @@ Release 1.2
   on the layout of release 1.1 from its spare field, so only the metal and via
   masks are new. The ports, the other registers, the reset value of ``STATUS``
   and the timing of the streams are unchanged.
+
+Release 2.0
+  The 133 MHz grade: the core clock at 7.5 ns (133.3 MHz) at the slow corner,
+  on one new layout that also serves the 115.2 MHz grade. The RTL, ports,
+  registers, modes, outline, pin shapes and pin order are those of release
+  1.2, so the block is a drop-in for it. The constraints take the core period
+  and the crossing and reset bounds derived from it as a parameter, and the
+  grade has its own power goal of 94.9 mW in the peak window, the energy a
+  cycle of the 82 mW goal at 8.68 ns. No RTL change was needed to close it.

@@ -130,10 +130,18 @@ per lane per cycle and a peak window of 1,271 cycles. With ``+test=tlast`` it
 passed all eleven runs on commit f48627c in 12 s, with the same rate and peak
 window, and coverage stayed at 807 of 817 lines and 412 of 418 branches.
 
+Release 2.0 runs the testbench, which is held fixed for it, at both grades.
+The sign-off configuration of each grade runs every bench run at the core
+period of its design file: 8.68 ns in ``design.json`` and 7.5 ns in
+``design_133.json``. Both passed all eleven runs on commit ecf4f39 in CI, and
+at 7.5 ns they gave the same helical rate of 0.9181 and the same peak window of
+1,271 cycles, since the bench counts in core cycles. ``make bench``, the
+one-lane runs and the two probes below also run at both periods.
+
 ``tools/bench_lanes1.sh`` runs the same bench on a copy of the top with
 ``LANES`` at 1, against the model's one-lane beats. CI runs it for
 ``+test=helical``, ``+test=backpressure``, ``+test=rows`` and
-``+test=reset_core``.
+``+test=reset_core`` at both periods.
 
 The power window of the peak run rests on two lags that the bench cannot see
 inside the block. The tile writer takes a beat one cycle after the input port
@@ -162,8 +170,9 @@ Own checks and CI
 
 The scripts under ``checks/`` measure the targets that the sign-off command does
 not: utilization (``utilization.py``), supply EM at 1.25 times the sign-off
-currents against 60% of the LEF limits (``em_check.py``), the width and current
-of the core clock trunk (``clock_trunk.py``), that the table macros' inputs come
+currents of the 133 MHz grade against 60% of the LEF limits (``em_check.py``,
+whose line names the run and its frequency), the width and current of the
+core clock trunk at 133.3 MHz (``clock_trunk.py``), that the table macros' inputs come
 from flops without asynchronous reset (``table_inputs.py``), the floorplan
 against its settings (``floorplan_check.py``), the hand-off views
 (``views_check.py``), the clock gates and the flops behind them
@@ -173,9 +182,12 @@ takes the list of spares that the change took, requires each of them in use
 and holds every other spare to its ties). ``tools/xcheck.sh`` runs the short four-state simulation
 in which no control output may be unknown after reset, on the RTL and on a
 netlist, and ``tools/scan_shift.sh`` shifts through all eight stitched chains.
-Bad inputs in ``tests/cases/`` show the clock trunk, EM, scan shift, view,
-clock gate, spare (also with a list of taken spares) and power report checks
-failing.
+Bad inputs in ``tests/cases/`` show the clock trunk, EM (also with a sign-off
+report that gives no period), scan shift, view, clock gate, spare (also with
+a list of taken spares) and power report checks failing. The CI step
+``ci-grades`` requires ``design_133.json`` to be ``design.json`` with the core
+clock at 7.5 ns, and must find the stale case in ``tests/cases/grades``
+different.
 
 The patched netlist of release 1.2 is proved by the sign-off's own ``equiv``
 (against the synthesis of the changed RTL) and ``rtl`` (against the RTL)
@@ -187,6 +199,14 @@ relation found for most registers, both with the hints of the new synthesis
 and with those of release 1.1's. The patched netlist follows neither
 synthesis alone, and its two new registers keep their spare names.
 
+Release 2.0's netlist comes from the whole flow again. The sign-off's
+``equiv`` check proves the routed netlist equal to its synthesis in both
+grades' runs. Its ``rtl`` check matches it to the RTL, with 258 of 18,984
+compare points left to 20,000 random cycles, which the check reports as not
+a full proof. The points it names are products of lane 1's geometry unit. The project's
+equivalence job proves the placed netlist in CI, and passed on commit
+ecf4f39.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 78
@@ -195,14 +215,18 @@ synthesis alone, and its two new registers keep their spare names.
      - What it runs
    * - ``ci-model``
      - ``tests/test_model.py``
+   * - ``ci-grades``
+     - The 133 MHz grade's design file against ``design.json``, with its
+       stale case
    * - ``ci-bench``
-     - The sign-off checks lock, design and bench
+     - The sign-off checks lock, design and bench of both grades
    * - ``ci-peak-window``
      - The peak-window probe with its self-test
    * - ``ci-macro-pins``
      - The SRAM pin probe on every run, with its self-test on survivor 106
    * - ``ci-mutants``
-     - The sign-off mutants check, after ``ci-bench``
+     - The sign-off mutants check of the specification's grade, after
+       ``ci-bench``
    * - ``ci-lanes1``
      - Four bench runs on the one-lane copy
    * - ``ci-place``
@@ -210,7 +234,7 @@ synthesis alone, and its two new registers keep their spare names.
    * - ``ci-equivalence``
      - The placed netlist proved equal to the RTL
    * - ``ci-early``
-     - The sign-off early checks on the placed DEF
+     - The sign-off early checks of the 133 MHz grade on the placed DEF
    * - ``ci-floorplan``
      - The floorplan check on the placed DEF
    * - ``ci-checks``
