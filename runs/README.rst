@@ -120,3 +120,19 @@ counts standard cells and macros.
      - incremental global route of 48 nets, no overflow reported
      - 0
      - 1,685,021 (51.8%)
+   * - `release_2_0 <release_2_0.rst>`_, release 1.2's layout rebuilt from ``dabe1d8`` and timed at 7.5 ns
+     - sign-off timing and power only
+     - -0.323 (27 endpoints, fast +1.137)
+     - -3.914
+     - +0.048 (fast), +0.167 (slow), every mode
+     - as release 1.2
+     - 0
+     - 1,685,021 (51.8%)
+   * - `release_2_0 <release_2_0.rst>`_, release run of the whole flow at 7.5 ns in a fresh clone, both grades
+     - sign-off (``--release``) of both grades, hand-off
+     - +0.461 at 7.5 ns, +1.641 at 8.68 ns (fast +1.129 and +2.309)
+     - 0.000
+     - +0.040 (fast), +0.120 (slow), every mode
+     - 1 gcell edge 1 track over the adjusted capacity, with free tracks (global route)
+     - 0
+     - 1,683,519 (51.8%)

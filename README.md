@@ -1,65 +1,69 @@
 # Batken-TPR
 
-Batken-TPR is the helical tilted-plane rebinner of the baggage-inspection CT reconstruction chip. It takes fan-beam detector tiles from the frame-memory controller on a 64-bit AXI4-Stream, finds for every ray where each tilted reconstruction plane crosses the detector rows, interpolates across rows and then across the two bracketing fan views, and streams two rays per beat to the backprojector. Tables are loaded over AHB-Lite. It is one flat hardened level, `batken_tpr`, in IHP SG13G2 at 115.2 MHz (slow corner, 1.08 V, 125 C), with two lanes and 11 SRAM macros on a 2,598 by 1,299 um outline.
+Batken-TPR is the helical tilted-plane rebinner of the baggage-inspection CT reconstruction chip. It takes fan-beam detector tiles from the frame-memory controller on a 64-bit AXI4-Stream, finds for every ray where each tilted reconstruction plane crosses the detector rows, interpolates across rows and then across the two bracketing fan views, and streams two rays per beat to the backprojector. Tables are loaded over AHB-Lite. It is one flat hardened level, `batken_tpr`, in IHP SG13G2, with two lanes and 11 SRAM macros on a 2,598 by 1,299 um outline. One layout serves two grades: the specification's 115.2 MHz and a 133 MHz grade (slow corner, 1.08 V, 125 C).
 
 ![Routed layout](doc/layout.png)
+
+## Grades
+
+| Grade | Core clock | Sign-off configuration | Power goal in the peak window | Setup, `func` and `mbist`, slow / typical / fast | Hold, every mode | Power | Static drop, VDD / VSS | Verdict |
+|---|---|---|---|---|---|---|---|---|
+| Specification's | 8.68 ns (115.2 MHz) | `signoff/batken_tpr.toml`, design file `design.json` | 82.0 mW | +1.641 / +2.083 / +2.309 ns | +0.120 / +0.090 / +0.040 ns | 81.55 mW | 0.43% / 0.45% | SIGNOFF PASS (`--release`) |
+| 133 MHz | 7.5 ns (133.3 MHz) | `signoff/batken_tpr_133.toml`, design file `design_133.json` | 94.9 mW | +0.461 / +0.903 / +1.129 ns | +0.120 / +0.090 / +0.040 ns | 94.33 mW | 0.50% / 0.52% | SIGNOFF PASS (`--release`) |
+
+Both configurations include the layout's shared settings (`signoff/batken_tpr_layout.toml`) and read the same constraint files, with the core period as the mode variable `CORE_PERIOD`; the crossing and reset bounds follow it. The 133 MHz grade has its own locked limits (`signoff/batken_tpr_133.limits.toml`) and its own design file with `core_clk` at 7.5 ns, so that the sign-off runs the bench at that period. Uncertainties, derates and the port budgets in nanoseconds are the same in both. The layout is closed at 7.5 ns.
 
 ## Releases
 
 | Release | Commit | What it is | How to rebuild |
 |---|---|---|---|
-| 1.2 | `dabe1d8` | `STATUS.TLAST_ERR`, made as a metal-only patch from the spare field on the routed database of release 1.1 | `make final` at that commit or at main |
+| 2.0 | `75b7968` | The 133 MHz grade: one new layout from the whole flow of release 1.2's RTL, closed at 7.5 ns and signed off at both grades, with release 1.2's outline, pin shapes and pin order | `make final NUM_CORES=8` at that commit or at main |
+| 1.2 | `dabe1d8` | `STATUS.TLAST_ERR`, made as a metal-only patch from the spare field on the routed database of release 1.1 | `make final NUM_CORES=8` in a checkout of `dabe1d8` |
 | 1.1 | `b61d309` | Clock gating throughout, the spare field, timing models with the sign-off's derates | `make base` at main (in `build/base/`), or `make final` in a checkout of `b61d309` |
 | 1.0 | `d58e06d` | First release | `make final` in a checkout of `d58e06d` |
 
-A fresh clone of main may hold no tags, so the commits above name the releases (tags `v1.0`, `v1.1` and `v1.2` were set on them in the working repository). Every release layout is built with `NUM_CORES=8`, since the tools repeat a layout exactly at a fixed thread count; release 1.1's DEF has sha256 `b3a3924b820d...` at that count.
-
-`make final` at main builds release 1.2: it rebuilds release 1.1's routed database from that commit's own files (`make base`, which fails unless the DEF has release 1.1's sha256), synthesizes the RTL of main, finds the registers whose next state changed, maps their cones onto the spare cells and routes the changed nets on Metal1 to Metal5 (`make eco`, `flow/eco.mk`). No cell is added, removed, moved or resized. The whole flow of main's RTL through placement, tree and routing (`make route`, into `build/flow/route/`) is what a base-layer change would build; it is not a release and CI runs it only through placement.
+A fresh clone of main may hold no tags, so the commits above name the releases (tags `v1.0`, `v1.1`, `v1.2` and `v2.0` were set on them in the working repository). Every release layout is built with `NUM_CORES=8`, since the tools repeat a layout exactly at a fixed thread count. Release 1.1's DEF has sha256 `b3a3924b820d...` at that count, release 1.2's `4433dd19ad43...` and release 2.0's `ee72533ae335...`; the first two were rebuilt so for release 2.0.
 
 ## Targets and results
 
-Release 1.2's figures come from its release run in a fresh clone of `dabe1d8`: `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` (verdict **SIGNOFF PASS**), the own checks, `make handoff`, `make check-antenna-strict` and `make power-figures` on the same database (`runs/release_1_2.rst`). The record in `runs/signoff.csv` comes from a whole run with `--record` on `406b65c`, which built the same layout. Releases 1.1 and 1.0 are recorded in `runs/release_1_1.rst` and `runs/release_1_0.rst`.
+Release 2.0's figures come from its release run in a fresh clone of `75b7968` (`runs/release_2_0.rst`): `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` with both configurations, the own checks, `make handoff`, `make check-antenna-strict` and `make power-figures`. Release 1.2's come from its own release run (`runs/release_1_2.rst`); releases 1.1 and 1.0 are recorded in `runs/release_1_1.rst` and `runs/release_1_0.rst`. `runs/signoff.csv` holds a record for each grade (`batken_tpr` and `batken_tpr_133`), from whole runs with `--record` on the same DEF, started on `ecf4f39` (8.68 ns) and `f64e630` (7.5 ns), which the release run compared and passed.
 
-| Target | Specification | Release 1.2 | Release 1.1 | Release 1.0 | Source |
+| Target | Specification | Release 2.0 at 8.68 ns | Release 2.0 at 7.5 ns | Release 1.2 (8.68 ns) | Source |
 |---|---|---|---|---|---|
 | Throughput, helical workload | at least 0.6 rays per lane per cycle | 0.918 | 0.918 | 0.918 | bench `+test=helical` |
-| Setup, `func` and `mbist`, slow / typical / fast | slack >= 0 | +0.857 / +2.060 / +2.317 ns | +0.857 / +2.060 / +2.317 ns | +1.373 / +2.049 / +2.294 ns | sign-off slack |
-| Setup, `scan_shift`, slow / typical / fast | slack >= 0 | +7.169 / +7.736 / +8.074 ns | +7.168 / +7.736 / +8.073 ns | +6.483 / +7.412 / +7.897 ns | sign-off slack |
-| Hold, every mode, slow / typical / fast | slack >= 0 | +0.167 / +0.107 / +0.048 ns | +0.167 / +0.107 / +0.048 ns | +0.300 / +0.157 / +0.048 ns | sign-off slack |
-| Hold at the two new registers, slow / typical / fast | slack >= 0 | +0.562 / +0.333 / +0.197 ns | | | sign-off timing tables |
-| Power in the peak window | goal at most 82.0 mW | 81.21 mW | 81.20 mW | 90.28 mW | sign-off power, `+test=peak`, 1,271 cycles |
-| of which macros / registers / clock network / logic | | 41.27 / 22.93 / 9.43 / 7.59 mW | 41.27 / 22.92 / 9.42 / 7.58 mW | 41.27 / 31.13 / 10.04 / 7.84 mW | sign-off power |
-| Power, idle / helical (project figures, not sign-off) | | 5.03 / 60.84 mW | 5.02 / 60.83 mW | 8.43 / 66.24 mW | `make power-figures` |
-| Clock gates and the flops behind them | clock gating throughout | 414 gates (410 inferred), 4,978 of 5,521 flops | 414 gates (410 inferred), 4,978 of 5,519 flops | 11 gates (7 inferred), 4,037 of 5,500 flops | `make check-clock-gates` |
-| Static IR drop at peak power | 1.6% a rail | VDD 0.41% (4.92 mV), VSS 0.44% (5.23 mV) | VDD 0.41% (4.91 mV), VSS 0.44% (5.23 mV) | VDD 0.45% (5.36 mV), VSS 0.48% (5.73 mV) | sign-off ir |
-| Supply EM at 1.25 times peak | within 60% of the LEF DC limits | worst 38.9% (VSS Metal1) | worst 38.9% (VSS Metal1) | worst 48.4% (VSS Metal1) | `make check-em` |
-| Core clock trunk | twice minimum width, current within the derated limit | passes, worst 19.4% | passes, worst 19.4% | passes, worst 19.2% | `make check-clock-trunk` |
-| Metal-only change | no cell added, removed, resized or moved; grid, pins and outline held | 0 / 0 / 0 / 0 cells, 53 nets rerouted, TopMetal1, TopMetal2 and their vias unchanged | | | sign-off frozen |
-| Utilization | 52% | 51.8% | 51.8% | 52.2% | `make check-utilization` |
-| Cells | about 31,000 placed (ceiling 62,000) | 33,463 placed, as 1.1 (24,572 synthesized from the changed RTL) | 33,463 placed, 490 of them spare field (24,632 synthesized) | 36,479 placed (29,465 synthesized) | routed database |
-| Spare cells | | 16 taken, 327 left, 147 tie cells | 343 in 49 clusters, 147 tie cells | none | `make check-spares` |
-| Scan chains | full scan | 8 chains, 897 flops on chains 0, 3 and 5 | 8 chains, 897 flops on chain 5 | 8 chains | `make check-scan-shift` |
-| Timing models against sign-off | no port better than sign-off by more than 5 ps | worst 2.1 ps better (hold of `hresetn`, slow) | worst 2.1 ps better (hold of `hresetn`, slow) | up to 33.7 ps better (clock to output, slow) | `make handoff` view check |
-| Memory BIST and every bench run on the final netlist | passes | passes, all 11 macros, and `+test=tlast` | passes, all 11 macros | passes, all 11 macros | sign-off gatesim |
+| Setup, `func` and `mbist`, slow / typical / fast | slack >= 0 | +1.641 / +2.083 / +2.309 ns | +0.461 / +0.903 / +1.129 ns | +0.857 / +2.060 / +2.317 ns (-0.323 ns slow at 7.5 ns) | sign-off slack |
+| Setup, `scan_shift`, slow / typical / fast | slack >= 0 | +7.083 / +7.727 / +8.074 ns | +5.903 / +6.547 / +6.894 ns | +7.169 / +7.736 / +8.074 ns | sign-off slack |
+| Hold, every mode, slow / typical / fast | slack >= 0 | +0.120 / +0.090 / +0.040 ns | +0.120 / +0.090 / +0.040 ns | +0.167 / +0.107 / +0.048 ns | sign-off slack |
+| Power in the peak window | at most 82.0 mW (8.68 ns), 94.9 mW (7.5 ns) | 81.55 mW | 94.33 mW | 81.21 mW (93.94 mW at 7.5 ns) | sign-off power, `+test=peak`, 1,271 cycles |
+| of which macros / registers / clock network / logic | | 41.27 / 22.99 / 9.52 / 7.77 mW | 47.76 / 26.58 / 11.00 / 8.99 mW | 41.27 / 22.93 / 9.43 / 7.59 mW | sign-off power |
+| Power, idle / helical (project figures, not sign-off) | | 5.12 / 61.12 mW | 5.90 / 70.69 mW | 5.03 / 60.84 mW | `make power-figures` |
+| Static IR drop at peak power | 1.6% a rail | VDD 0.43% (5.21 mV), VSS 0.45% (5.37 mV) | VDD 0.50% (6.03 mV), VSS 0.52% (6.22 mV) | VDD 0.41%, VSS 0.44% | sign-off ir |
+| Supply EM at 1.25 times peak | within 60% of the LEF DC limits, at the 133 MHz grade's currents | | worst 51.6% (VDD Metal1) | worst 38.9% (VSS Metal1), at 115.2 MHz | `make check-em` |
+| Core clock trunk | twice minimum width, current within the derated limit, at 133.3 MHz | | passes, worst 22.2% | passes, worst 19.4%, at 115.2 MHz | `make check-clock-trunk` |
+| Drop-in for release 1.2 | ports, pins, pin order and outline unchanged | | 0 changes in each (against release 1.1's DEF) | metal-only patch | sign-off frozen |
+| Clock gates and the flops behind them | clock gating throughout | 414 gates (410 inferred), 4,978 of 5,521 flops | the same | the same | `make check-clock-gates` |
+| Utilization | 52% +/- 1 | 51.8% | 51.8% | 51.8% | `make check-utilization` |
+| Cells | about 31,000 placed (ceiling 62,000) | 33,054 placed, 530 of them the spare field (24,575 synthesized) | the same | 33,463 placed | routed database |
+| Spare cells | every type within 320 um of every row | 371 in 53 clusters, 159 tie cells, within 291 um | the same | 16 taken, 327 left | `make check-spares` |
+| Scan chains | full scan, 8 chains, balanced | 897 flops on chains 1, 3 and 5, 896 on 0, 2 and 4, 88 and 54 | the same | 897 on chains 0, 3 and 5 | `make check-scan-shift` |
+| Timing models against sign-off, each grade | no port better than sign-off by more than 5 ps | worst 1.7 ps better (setup of `tms`, slow) | the same | worst 2.1 ps better | `make handoff` view check |
+| Memory BIST and every bench run on the final netlist | passes | passes, all 11 macros | passes at 7.5 ns | passes | sign-off gatesim |
 | DRC, LVS, antennas, routing | clean | 0 markers | 0 markers | 0 markers | sign-off |
-| Strict antenna deck | clean | 0 markers | 0 markers | 0 markers | `make check-antenna-strict` |
-| Coverage | 90% lines and branches | 98.8% / 98.6% | 98.8% / 98.6% | 98.7% / 98.5% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
+| Strict antenna deck | clean | 0 markers in 31 rules | the same GDS | 0 markers | `make check-antenna-strict` |
+| Coverage | 90% lines and branches | 98.8% / 98.6% | 98.8% / 98.6% | 98.8% / 98.6% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | sign-off mutants |
 
-The design is one flat level, so the sign-off timing is already flat across it. Power is averaged over the peak window that the bench marks (both lanes granted and the tile writer taking a beat in every cycle). The grid was sized at release 1.0's peak and is kept (`runs/peak_grid.rst`). The idle and helical figures come from the layout tool's power report with the activity of gate-level runs, at the typical corner; on the peak window that report reads less than the sign-off, all of the difference in the registers' internal power (`runs/power_1_0.rst`). How the gates were found is in `runs/clock_gating.rst`; the patch, its spares and its nets are in `runs/release_1_2.rst`.
-
-![Patch of release 1.2](doc/eco_1_2.png)
-
-The patch of release 1.2 on the routed layout: the 14 spare gates it took in yellow, the two spare flops that became registers in red and its 48 nets in green (`make picture-eco`).
+The design is one flat level, so the sign-off timing is already flat across it. Power is averaged over the peak window that the bench marks (both lanes granted and the tile writer taking a beat in every cycle), with the bench run at the grade's period. The grid was sized at release 1.0's peak and is kept (`runs/peak_grid.rst`). The idle and helical figures come from the layout tool's power report with the activity of gate-level runs, at the typical corner; on the peak window that report reads less than the sign-off, all of the difference in the registers' internal power (`runs/power_1_0.rst`).
 
 ## Status
 
-- Signed off: release 1.2, commit `dabe1d8`, SIGNOFF PASS at the release bars with the lock compared, the frozen check included. The hand-off (GDS, netlist, LEF, Liberty at three corners, SPEF at three corners, SDC for each mode, pin order, IR, EM and trunk reports, manifest) comes from that one clean rebuild, and its view checks pass. Releases 1.1 and 1.0 stay buildable from their commits.
-- Closed in release 1.2: `STATUS.TLAST_ERR` in the RTL, the specification, the interface's register map and the bench (`+test=tlast`), and the metal-only patch on release 1.1's routed database with its record. The bit takes two spare flops, the writer's pulse beside `frame_error` and the sticky bit, so that it sets in the same cycle as `FRAME_ERR` (`runs/release_1_2.rst`). Closed before: clock gating throughout, the spare field, timing models no better than sign-off and the power goal (release 1.1); specification and interface (`doc/`), reference model and cases, RTL, testbench, constraints by mode, the flow to GDS, own checks, hand-off, run records and CI (`.ci/run`, 11 steps, all passing in 4.5 min on `cd581c7` in a fresh clone with an empty HOME; the commits after it change only this README).
+- Signed off: release 2.0, commit `75b7968`, SIGNOFF PASS at the release bars in both configurations, the lock, the record of each grade and the frozen check included. The hand-off (GDS, netlist, LEF, SPEF at three corners, and for each grade Liberty at three corners and the SDC of each mode, with the pin order, IR, EM and trunk reports and a manifest) comes from that one clean rebuild, and its view checks pass at both grades. Releases 1.2, 1.1 and 1.0 stay buildable from their commits.
+- Closed in release 2.0: the 133 MHz grade. The 27 endpoints that release 1.2's layout misses at 7.5 ns closed on the new layout with no RTL change, no new stage, no exception and the locked margins (`runs/release_2_0.rst`). The power goals hold at both grades, the constraints take the core period as a parameter, the 133 MHz grade has its own design file, CI runs the lock, design and bench checks of both, and EM and the trunk are judged at 133.3 MHz. Closed before: `STATUS.TLAST_ERR` (release 1.2), clock gating throughout, the spare field, timing models no better than sign-off and the power goal (release 1.1); specification and interface (`doc/`), reference model and cases, RTL, testbench, constraints by mode, the flow to GDS, own checks, hand-off, run records and CI (`.ci/run`, 12 steps, all passing in 4.5 min on `ecf4f39` in a fresh clone with an empty HOME).
 - Open:
-  - After the patch the nearest spare inverter can be 447 um from a point of the rows, and the nearest NOR2 327 um, against the field's 320 um as placed.
-  - The project's own equivalence job ended inconclusive on the patched netlist (`doc/verification.rst`); the sign-off's `equiv` and `rtl` checks prove it.
-  - None of the sign-off's drawn mutants falls in the new logic. Ten faulty copies of the RTL, made by hand in that logic, each fail `+test=tlast` (`doc/verification.rst`).
+  - Release 2.0 leaves 3.9 to 4.3 pJ a cycle of the energy bound of the two power goals (94.33 of 94.9 mW at 7.5 ns, 81.55 of 82.0 mW at 8.68 ns), less than release 1.2's 6.9 pJ. A later change has little power to spend.
+  - The worst path at 7.5 ns is the direct `bp_tready` into the result FIFO's head, at +0.461 ns. The registered ready behind a skid buffer was not needed and was not built.
+  - The patch scripts of release 1.2 (`make eco`) still start from release 1.1's base. A metal-only change on release 2.0 needs `BASE_COMMIT`, `BASE_DEF_SHA256` and `BASE_TARGET = final` set to release 2.0's; that has not been tried.
+  - The sign-off's `rtl` check leaves 258 of 18,984 compare points to random cycles (products of lane 1's geometry unit), and reports it as not a full proof; `equiv` proves the routed netlist against its synthesis.
   - Five mutants of the sign-off draw survive (8, 14, 20, 104 and 106). No port shows them, and 106 fails the SRAM pin probe in CI (`doc/verification.rst`).
   - Some enable groups keep their multiplexer: the intake skid buffer and the writer's slots (late enables), the bridge payload and response registers, the TAP registers and sets of one or two flops (specification, section Clocks and crossings).
   - The project's power report reads the registers about 2.5 uW a clocked flop lower than sign-off does, and the cause was not found.
@@ -67,8 +71,9 @@ The patch of release 1.2 on the routed layout: the 14 spare gates it took in yel
 
 ## Use
 
-- `make final` builds release 1.2 under `build/`: the base (`build/base/`), the synthesis of main's RTL, the patch and its routing, GDS, the abstract and the constraints of each mode (`build/flow/final/`, `build/flow/views/`). Each stage is redone only when the content of its inputs changes. Give `NUM_CORES=8` for the release layout.
-- `make signoff` runs the sign-off command and then the own checks. A release runs `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`, which gathers the hand-off views and reports into `build/handoff/` with a manifest (`doc/integration.rst`, section Hand-off), then `make check-antenna-strict` and `make power-figures`.
+- `make final` builds release 2.0 under `build/`: synthesis of main's RTL at `CORE_PERIOD=7.5`, scan, floorplan, grid, placement, spare field, tree, routing (`build/flow/route/`, copied to `build/flow/final/`), GDS, the abstract and the views. Each stage is redone only when the content of its inputs or settings changes. Give `NUM_CORES=8` for the release layout.
+- `make signoff` runs the sign-off command on both configurations in turn, the specification's grade first, one whole run at a time, and then the own checks, which judge supply EM and the clock trunk on the 133 MHz grade's currents at 133.3 MHz. A release runs `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`, which gathers the hand-off views and reports of both grades into `build/handoff/` with a manifest (`doc/integration.rst`, section Hand-off), then `make check-antenna-strict` and `make power-figures`. `SIGNOFF_FLAGS=--record` rewrites each grade's record in `runs/signoff.csv`.
+- `make base` rebuilds release 1.1's routed database, the start of the frozen check of ports, pins, pin order and outline. `make eco` and `make picture-eco` are the metal-only patch of release 1.2 on it, kept for the next metal-only change; `make paths` reports the worst paths at the pins of `runs/paths_7_5.txt`.
 - `bash .ci/run` (which calls `make ci`) is the test command of CI.
 - Required tools: the sign-off command `signoff`, the four tools listed with their versions and steps in `tools/README.rst`, and OpenROAD, KLayout, z3 and Verilator.
 - Documents: the specification (`doc/spec.rst`), the interface (`doc/interface.rst`), the integration notes (`doc/integration.rst`), the verification note (`doc/verification.rst`), the review table (`doc/design_review.rst`) and the run records (`runs/`).
