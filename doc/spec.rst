@@ -792,7 +792,10 @@ supply pin joins it. The figures are from the run recorded in Runs, Grid at the
 peak window. With clock gating, release 1.1 draws 81.2 mW at peak on the same
 grid. Its drop is 4.91 mV (0.41%) on VDD and 5.23 mV (0.44%) on VSS, its worst
 EM 38.9% on a VSS Metal1 rail, and its taps carry 14.8 to 19.4 mA at 1.25
-times peak, by the release record.
+times peak, by the release record. Release 2.0 draws 94.3 mW at peak in the 133 MHz
+grade on the same grid. Its drop is 6.03 mV (0.50%) on VDD and 6.22 mV
+(0.52%) on VSS, its worst EM 51.6% on a VDD Metal1 rail, and its taps carry
+17.4 to 22.4 mA at 1.25 times that peak, by its release record.
 
 - Clock trunk. At twice the minimum width a Metal4 or Metal5 trunk is 0.40 um
   wide, with a derated limit of 0.48 mA. It drives about 2.3 mm of its own wire
