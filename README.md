@@ -58,7 +58,7 @@ The design is one flat level, so the sign-off timing is already flat across it. 
 ## Status
 
 - Signed off: release 2.0, commit `75b7968`, SIGNOFF PASS at the release bars in both configurations, the lock, the record of each grade and the frozen check included. The hand-off (GDS, netlist, LEF, SPEF at three corners, and for each grade Liberty at three corners and the SDC of each mode, with the pin order, IR, EM and trunk reports and a manifest) comes from that one clean rebuild, and its view checks pass at both grades. Releases 1.2, 1.1 and 1.0 stay buildable from their commits.
-- Closed in release 2.0: the 133 MHz grade. The 27 endpoints that release 1.2's layout misses at 7.5 ns closed on the new layout with no RTL change, no new stage, no exception and the locked margins (`runs/release_2_0.rst`). The power goals hold at both grades, the constraints take the core period as a parameter, the 133 MHz grade has its own design file, CI runs the lock, design and bench checks of both, and EM and the trunk are judged at 133.3 MHz. Closed before: `STATUS.TLAST_ERR` (release 1.2), clock gating throughout, the spare field, timing models no better than sign-off and the power goal (release 1.1); specification and interface (`doc/`), reference model and cases, RTL, testbench, constraints by mode, the flow to GDS, own checks, hand-off, run records and CI (`.ci/run`, 12 steps, all passing in 5.1 min on `3813c41` in a fresh clone with an empty HOME; the commit after it changes only this README).
+- Closed in release 2.0: the 133 MHz grade. The 27 endpoints that release 1.2's layout misses at 7.5 ns closed on the new layout with no RTL change, no new stage, no exception and the locked margins (`runs/release_2_0.rst`). The power goals hold at both grades, the constraints take the core period as a parameter, the 133 MHz grade has its own design file, CI runs the lock, design and bench checks of both, and EM and the trunk are judged at 133.3 MHz. Closed before: `STATUS.TLAST_ERR` (release 1.2), clock gating throughout, the spare field, timing models no better than sign-off and the power goal (release 1.1); specification and interface (`doc/`), reference model and cases, RTL, testbench, constraints by mode, the flow to GDS, own checks, hand-off, run records and CI (`.ci/run`, 12 steps, all passing in 5.1 min on `3813c41` in a fresh clone with an empty HOME; the commits after it change only the README and the specification).
 - Open:
   - Release 2.0 leaves 3.9 to 4.3 pJ a cycle of the energy bound of the two power goals (94.33 of 94.9 mW at 7.5 ns, 81.55 of 82.0 mW at 8.68 ns), less than release 1.2's 6.9 pJ. A later change has little power to spend.
   - The worst path at 7.5 ns is the direct `bp_tready` into the result FIFO's head, at +0.461 ns. The registered ready behind a skid buffer was not needed and was not built.
