@@ -31,6 +31,11 @@ to_ns = "peak_end_ns"
 top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
+# the block ships filled: the kit's density rules, global and in windows,
+# hold on the GDS as delivered
+[decks]
+density = true
+
 # crossings and asynchronous inputs are bounded by one core period
 [timing]
 max_delay_ns = 7.5
