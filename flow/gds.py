@@ -67,5 +67,8 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         layout.delete_cell_rec(cell.cell_index())
 
-layout.write(output_gds)
+# Without a write date the same layout gives the same file
+save = pya.SaveLayoutOptions()
+save.write_timestamps = False
+layout.write(output_gds, save)
 print(f"gds: {output_gds} with {layout.cells()} cells")

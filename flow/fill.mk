@@ -1,0 +1,78 @@
+# FILL
+# Release 2.0's GDS with Activ and metal fill and the no-fill markers. The
+# released DEF and GDS are read where they lie and are never remade here,
+# so they are inputs by content alone: build them with make gds first.
+FILL_DIR = $(FLOW_BUILD)/fill
+FILL_WINDOW_DIR = $(FLOW_BUILD)/fill_window
+FILL_WORKERS = 4
+# One 800 um window across the east ends of both bank rows, the crossbar
+# and both lanes (lower left corner in um), filled alone so that its
+# capacitance can be extracted before the whole block is filled
+FILL_WINDOW = 1600 250
+FILL_DEF = $(FINAL_DIR)/batken_tpr.def
+FILL_SOURCE = $(FINAL_DIR)/batken_tpr.gds
+fill_INPUTS = flow/fill.py flow/fill_keepouts.tcl $(FILL_SOURCE) $(FILL_DEF) $(wildcard constraints/*.sdc)
+fill_SETTINGS = $(call settings_of,FILL_WORKERS CORE_MARGIN FLOW_SDC TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES)
+fill_window_INPUTS = $(fill_INPUTS)
+fill_window_SETTINGS = $(fill_SETTINGS) FILL_WINDOW=$(FILL_WINDOW)
+
+.PHONY: fill fill-window density fill-pictures fill-cases
+fill: $(FILL_DIR)/batken_tpr.gds
+fill-window: $(FILL_WINDOW_DIR)/batken_tpr.gds
+
+# Wires of the clock network, supply wires, ports and component outlines
+# from the DEF. Either grade's core period gives the same clock network.
+$(FILL_DIR)/keepouts.txt: $(FILL_DIR)/inputs.sha256 | $(FILL_SOURCE)
+	FILL_DEF=$(FILL_DEF) FILL_KEEPOUTS=$@ CORE_PERIOD=8.68 \
+	  $(PNR) -no_init -no_splash -exit flow/fill_keepouts.tcl > $(FILL_DIR)/keepouts.log 2>&1 \
+	  || { tail -n 20 $(FILL_DIR)/keepouts.log; exit 1; }
+	grep '^fill keep-outs:' $(FILL_DIR)/keepouts.log
+
+$(FILL_DIR)/batken_tpr.gds: $(FILL_DIR)/keepouts.txt
+	python3 flow/fill.py --gds $(FILL_SOURCE) --keepouts $< --output $@ --workers $(FILL_WORKERS) --core-margin $(CORE_MARGIN) \
+	  > $(FILL_DIR)/fill.log 2>&1 || { tail -n 20 $(FILL_DIR)/fill.log; exit 1; }
+	grep '^fill:' $(FILL_DIR)/fill.log
+
+$(FILL_WINDOW_DIR)/batken_tpr.gds: $(FILL_WINDOW_DIR)/inputs.sha256 $(FILL_DIR)/keepouts.txt
+	python3 flow/fill.py --gds $(FILL_SOURCE) --keepouts $(FILL_DIR)/keepouts.txt --output $@ \
+	  --workers $(FILL_WORKERS) --core-margin $(CORE_MARGIN) --window "$(FILL_WINDOW)" > $(FILL_WINDOW_DIR)/fill.log 2>&1 \
+	  || { tail -n 20 $(FILL_WINDOW_DIR)/fill.log; exit 1; }
+	grep '^fill:' $(FILL_WINDOW_DIR)/fill.log
+
+# DENSITY
+# The project's own table of global and 800 um window densities. Give
+# DENSITY_GDS to read another layout, such as the unfilled one.
+DENSITY_GDS ?= $(FILL_DIR)/batken_tpr.gds
+DENSITY_REPORT ?= $(FILL_DIR)/density.rpt
+# Only the filled layout is built here, any other is read as it lies
+density: $(filter $(FILL_DIR)/batken_tpr.gds,$(DENSITY_GDS))
+	python3 flow/density.py $(DENSITY_GDS) --workers $(FILL_WORKERS) --report $(DENSITY_REPORT)
+
+# The report must fail a layout with one window below the minimum and one
+# layer missing, and a layout that is not there
+FILL_CASES_DIR = $(FILL_DIR)/cases
+fill-cases:
+	@mkdir -p $(FILL_CASES_DIR)
+	python3 tests/cases/fill/make_case.py --case good --output $(FILL_CASES_DIR)/good.gds
+	python3 tests/cases/fill/make_case.py --case low_window --output $(FILL_CASES_DIR)/low_window.gds
+	python3 flow/density.py $(FILL_CASES_DIR)/good.gds --workers 1 > $(FILL_CASES_DIR)/good.rpt \
+	  || { cat $(FILL_CASES_DIR)/good.rpt; echo "FAIL fill-cases: the good case fails"; exit 1; }
+	if python3 flow/density.py $(FILL_CASES_DIR)/low_window.gds --workers 1 > $(FILL_CASES_DIR)/low_window.rpt; then \
+	  echo "FAIL fill-cases: the low window case passes"; exit 1; fi
+	grep -q '^Metal3 .*FAIL window below' $(FILL_CASES_DIR)/low_window.rpt \
+	  || { echo "FAIL fill-cases: the low Metal3 window is not found"; exit 1; }
+	grep -q '^TopMetal2 .*FAIL no shapes' $(FILL_CASES_DIR)/low_window.rpt \
+	  || { echo "FAIL fill-cases: the missing TopMetal2 is not found"; exit 1; }
+	if python3 flow/density.py $(FILL_CASES_DIR)/missing.gds --workers 1 > $(FILL_CASES_DIR)/missing.rpt; then \
+	  echo "FAIL fill-cases: a missing layout passes"; exit 1; fi
+	@echo "PASS fill-cases: the low window, the missing layer and the missing layout fail, the good case passes"
+
+# PICTURES
+# The fill on Metal3 and on Activ at the west end of the bank channel: the
+# core margin with the frame-memory ports, a macro halo and cell rows
+FILL_PICTURE_AREA = 0 510 240 630
+fill-pictures: $(FILL_DIR)/batken_tpr.gds
+	python3 flow/fill_picture.py --gds $< --layer Metal3 --area "$(FILL_PICTURE_AREA)" --output doc/fill_metal3.png
+	python3 flow/fill_picture.py --gds $< --layer Activ --area "$(FILL_PICTURE_AREA)" --output doc/fill_activ.png
+	convert doc/fill_metal3.png -colors 16 doc/fill_metal3.png
+	convert doc/fill_activ.png -colors 16 doc/fill_activ.png
