@@ -1,0 +1,1 @@
+{"figures": {"power_mw": 81.9, "period_ns": 8.68}}
