@@ -21,6 +21,10 @@ include checks/checks.mk
 include flow/handoff.mk
 include flow/power.mk
 include flow/eco.mk
+include flow/fill.mk
+include flow/fill_rc.mk
+include flow/fill_sta.mk
+include flow/fill_probe.mk
 
 .DELETE_ON_ERROR:
 
@@ -44,9 +48,10 @@ synth: $(SYNTH_NETLIST)
 # the command, whatever its verdicts, since the EM check reads the supply
 # currents of the 133 MHz grade's run.
 # A release passes SIGNOFF_FLAGS=--release; a record, SIGNOFF_FLAGS=--record.
-# The frozen check starts from release 1.1's routed DEF (make base).
+# The sign-off reads the filled GDS, and its frozen check starts from
+# release 2.0's routed DEF (make base).
 SIGNOFF_FLAGS ?=
-signoff: final base
+signoff: final fill base
 	status=0; for config in $(CONFIGS); do \
 	  signoff run $$config -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	done; \

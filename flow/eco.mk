@@ -1,14 +1,16 @@
 # BASE
 # A metal-only change is made on a released routed database, rebuilt from
 # its release's own commit at the thread count of its release run, which
-# must give the DEF of that run. Release 1.2 was made on release 1.1's, which
-# is also the start of the frozen check of release 2.0's pins and outline.
-BASE_COMMIT = b61d3097300d7c11824342b172a93797f8e69a01
-BASE_DEF_SHA256 = b3a3924b820d299001e14a29ae4342089b24c894560e643615784fbd4fb5dcc9
+# must give the DEF of that run. Release 1.2 was made on release 1.1's.
+# From release 2.1 on the base is release 2.0's layout, which is also the
+# start of the frozen check.
+BASE_RELEASE = 2.0
+BASE_COMMIT = 75b7968aa8c2a39faef708fec523978cf94d1137
+BASE_DEF_SHA256 = ee72533ae335a9cce02cf8367c14d3454bb6f05adf1d3e6f3535a93b0f21eaac
 BASE_CORES = 8
-# The base's own target that ends in its routed database: route at release
-# 1.1, final from release 2.0 on
-BASE_TARGET = route
+# The base's final database, as a path in its own tree. Its Makefile names
+# that file by its physical path, which build/ may reach through a link.
+BASE_TARGET = build/flow/final/batken_tpr.odb
 BASE_DIR = build/base
 BASE_SRC = $(BASE_DIR)/src
 BASE_FINAL = $(BASE_SRC)/build/flow/final
@@ -26,10 +28,10 @@ $(BASE_SRC)/Makefile: $(BASE_DIR)/commit
 	touch $@
 
 $(BASE_FINAL)/batken_tpr.odb: $(BASE_SRC)/Makefile
-	$(BASE_ENV) $(MAKE) -C $(BASE_SRC) $(BASE_TARGET) NUM_CORES=$(BASE_CORES)
+	$(BASE_ENV) $(MAKE) -C $(BASE_SRC) $$(cd $(BASE_SRC) && pwd -P)/$(BASE_TARGET) NUM_CORES=$(BASE_CORES)
 	sha256sum $(BASE_FINAL)/batken_tpr.def | grep -q '^$(BASE_DEF_SHA256) ' \
-	  || { echo "base: the DEF differs from release 1.1's"; exit 1; }
-	@echo "base: release 1.1 rebuilt, DEF sha256 $(BASE_DEF_SHA256)..."
+	  || { echo "base: the DEF differs from release $(BASE_RELEASE)'s"; exit 1; }
+	@echo "base: release $(BASE_RELEASE) rebuilt, DEF sha256 $(BASE_DEF_SHA256)"
 
 $(BASE_FINAL)/batken_tpr.def $(BASE_FINAL)/batken_tpr.v: $(BASE_FINAL)/batken_tpr.odb
 
