@@ -6,10 +6,17 @@
 # grade adds its limits, its design file with its core period, its modes
 # with that period and the scan ports' budgets that follow from it.
 
+# The routed database is release 2.0's, and the GDS is its stream with the
+# fill added. layout_def may name a copy of the DEF with the fill in the
+# database (make fill-probe).
+[vars]
+layout_def = "build/flow/final/batken_tpr.def"
+layout_gds = "build/flow/fill/batken_tpr.gds"
+
 [files]
 synth = "build/flow/synth/batken_tpr.v"
-def = "build/flow/final/batken_tpr.def"
-gds = "build/flow/final/batken_tpr.gds"
+def = "$layout_def"
+gds = "$layout_gds"
 
 # SUPPLY TAPS
 # Five TopMetal2 taps a rail, at sixths of the 2,598 um width on the north
@@ -91,11 +98,12 @@ names = ["ahb_htrans[0]"]
 reason = "an AHB-Lite slave tells an active transfer from IDLE and BUSY by HTRANS[1] alone; NONSEQ and SEQ are served alike"
 
 # DROP-IN
-# The layout is built whole from this RTL, and keeps the outline, the pin
-# shapes and the pin order of release 1.2. Release 1.2's own frozen check
-# proved those equal to release 1.1's routed layout, which make base
-# rebuilds, so that layout is the start here.
+# The fill is added to the GDS alone, so the routed database stays release
+# 2.0's: every cell, wire and via in place, with release 1.2's outline,
+# pin shapes and pin order, which release 2.0's own frozen check kept.
+# make base rebuilds release 2.0's layout as the start.
 [frozen]
 start = "build/base/src/build/flow/final/batken_tpr.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.0 is a drop-in for release 1.2 at both grades: the same outline, ports, pin shapes and pin order, with every cell placed and routed anew"
+keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 2.1 is release 2.0's layout with fill added to the GDS alone, a drop-in for releases 1.2 and 2.0 at both grades"
