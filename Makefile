@@ -56,7 +56,23 @@ signoff: final fill base
 	  signoff run $$config -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory checks > build/checks.log 2>&1; checks=$$?; \
-	grep -E '^(PASS|FAIL)' build/checks.log; [ $$status -eq 0 ] && [ $$checks -eq 0 ]
+	grep -E '^(PASS|FAIL)' build/checks.log; \
+	$(MAKE) --no-print-directory fill-checks; fills=$$?; \
+	[ $$status -eq 0 ] && [ $$checks -eq 0 ] && [ $$fills -eq 0 ]
+
+# FILL CHECKS
+# On the sign-off's own runs, since the sign-off's extraction does not see
+# the fill: the density report, the probe of that extraction, the filled
+# layout's extraction, and its timing and peak power at both grades
+FILL_CHECKS = density fill-probe fill-rc fill-timing fill-power
+FILL_CHECKS_LOGS = build/fill_checks
+.PHONY: fill-checks
+fill-checks:
+	@mkdir -p $(FILL_CHECKS_LOGS)
+	@status=0; for step in $(FILL_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$step > $(FILL_CHECKS_LOGS)/$$step.log 2>&1; then echo "PASS $$step"; \
+	  else echo "FAIL $$step ($(FILL_CHECKS_LOGS)/$$step.log)"; status=1; fi; \
+	done; exit $$status
 
 # GRADE DESIGN FILE
 # The 133 MHz grade's design file is design.json with the core clock at
@@ -73,7 +89,7 @@ lint:
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after another has failed, and any failure fails ci
-CI_STEPS = ci-model ci-grades ci-bench ci-peak-window ci-macro-pins ci-mutants ci-lanes1 ci-place ci-equivalence ci-early ci-floorplan ci-checks
+CI_STEPS = ci-model ci-grades ci-bench ci-peak-window ci-macro-pins ci-mutants ci-lanes1 ci-place ci-equivalence ci-early ci-floorplan ci-checks ci-fill
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -81,7 +97,7 @@ ci:
 	  else failed=$$((failed + 1)); echo "ci step $$step: FAIL"; fi; \
 	done; echo "ci: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-.PHONY: ci-model ci-grades ci-peak-window ci-macro-pins ci-lanes1 ci-checks ci-bench ci-mutants ci-place ci-equivalence ci-early ci-floorplan
+.PHONY: ci-model ci-grades ci-peak-window ci-macro-pins ci-lanes1 ci-checks ci-bench ci-mutants ci-place ci-equivalence ci-early ci-floorplan ci-fill
 ci-model:
 	python3 -m pytest -q tests/test_model.py
 
@@ -123,3 +139,9 @@ ci-early: ci-place
 	signoff run $(lastword $(CONFIGS)) -j $(NUM_CORES) --early $(PLACE_DEF) --out build/ci/early
 
 ci-floorplan: ci-place floorplan-check
+
+# The fill's own checks on their bad inputs. CI builds no routed layout, so
+# the fill, the density rules of the sign-off's drc check and the filled
+# layout's timing and power are left to make signoff.
+ci-fill:
+	$(MAKE) --no-print-directory fill-cases fill-rc-cases fill-sta-cases fill-probe-cases

@@ -18,37 +18,43 @@ HANDOFF_REPORT = $(SIGNOFF_DIR)/report.json
 HANDOFF_DEF = $(FINAL_DIR)/batken_tpr.def
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(wildcard $(SIGNOFF_DIR)/parasitics/$(corner)_*.spef))
+# The shipped parasitics and the timing models are those of the filled
+# layout, which the sign-off's extraction does not see (make fill-probe)
+HANDOFF_FILL_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(wildcard $(FILL_RC_DIR)/$(corner)_*.spef))
+# Reports of make fill-checks, which make signoff runs
+HANDOFF_FILL_REPORTS = $(DENSITY_REPORT) $(FILL_STA_DIR)/fill_timing.txt $(HANDOFF_NAMES:%=$(FILL_POWER_DIR)/%/summary.txt)
 # A stage whose scripts, settings or inputs differ from those that built it
 # would make the hand-off disagree with the tree
-HANDOFF_STAGES = synth floorplan pdn place cts route
+HANDOFF_STAGES = synth floorplan pdn place cts route fill
 STAGE_HASHES = $(HANDOFF_STAGES:%=$(FLOW_BUILD)/%/inputs.sha256)
-# The abstract must be release 1.2's but for the antenna figures of the
-# pins, which describe each layout's own wires. Release 1.2 kept release
-# 1.1's abstract, whose database make base rebuilds.
+# The abstract must be release 2.0's, whose database make base rebuilds
 HANDOFF_BASE_DB = $(BASE_FINAL)/batken_tpr.odb
 
-HANDOFF_INPUTS = $(GDS_FILE) $(FINAL_DIR)/batken_tpr.v $(HANDOFF_DEF) $(FINAL_DIR)/batken_tpr.odb \
+HANDOFF_INPUTS = $(FILL_GDS) $(FINAL_DIR)/batken_tpr.v $(HANDOFF_DEF) $(FINAL_DIR)/batken_tpr.odb \
   $(VIEWS_DIR)/batken_tpr.lef $(PIN_ORDER) $(HANDOFF_REPORTS) \
   $(foreach net,VDD VSS,$(SIGNOFF_IR_DIR)/$(net).current.csv $(SIGNOFF_IR_DIR)/$(net).voltage.csv) \
-  $(STAGE_HASHES) $(HANDOFF_BASE_DB)
+  $(STAGE_HASHES) $(HANDOFF_BASE_DB) $(HANDOFF_FILL_SPEF) $(HANDOFF_FILL_REPORTS)
 
 # What the manifest says of each file
-HANDOFF_NOTES = "batken_tpr.gds=layout of the routed database, without metal fill" \
+HANDOFF_NOTES = "batken_tpr.gds=layout of release 2.0's routed database with Activ and metal fill, and no-fill markers over the outline" \
   "batken_tpr.v=routed netlist with the scan chains stitched" \
-  "batken_tpr.lef=abstract with pins, obstructions and the ten supply taps; release 1.2's but for the pins' antenna figures" \
+  "batken_tpr.lef=abstract with pins, obstructions and the ten supply taps; release 2.0's, which is release 1.2's but for the pins' antenna figures" \
   "pin_order.txt=edge, span and order of every signal pin" \
-  "batken_tpr_slow.spef=parasitics of the slow corner (maximum RC) as sign-off timed it at both grades" \
-  "batken_tpr_typ.spef=parasitics of the typical corner as sign-off timed it at both grades" \
-  "batken_tpr_fast.spef=parasitics of the fast corner (minimum RC) as sign-off timed it at both grades" \
+  "batken_tpr_slow.spef=parasitics of the filled layout at the slow corner (maximum RC), the fill's added capacitance to ground" \
+  "batken_tpr_typ.spef=parasitics of the filled layout at the typical corner, the fill's added capacitance to ground" \
+  "batken_tpr_fast.spef=parasitics of the filled layout at the fast corner (minimum RC), the fill's added capacitance to ground" \
   $(foreach name,$(HANDOFF_NAMES),$(call grade_notes,$(name))) \
   "ir_report.txt=static drop per rail at each grade, worst points and current per tap" \
   "em_report.txt=supply EM per layer at 1.25 times the 133 MHz grade's peak, current and width of each tap" \
   "clock_trunk_report.txt=core clock trunk width and current at 133.3 MHz on the routed database" \
-  "views_check.txt=checks of the abstract, and of each grade's timing models and constraints in this folder"
+  "views_check.txt=checks of the abstract, and of each grade's timing models and constraints in this folder" \
+  "density_report.txt=global and 800 um window density of each layer of the GDS against the kit's limits" \
+  "fill_timing_report.txt=slack of every mode and corner at both grades on the filled layout's SPEFs, against the sign-off's" \
+  "fill_power_report.txt=peak power of each grade with the switching power that the fill adds, net by net"
 GRADE_LABEL = $(if $(filter $(DESIGN)_133,$(1)),133 MHz grade (7.5 ns),specification's grade (8.68 ns))
-grade_notes = "$(1)_slow.lib=timing model of the $(GRADE_LABEL) at the slow corner (1.08 V, 125 C) from the slow SPEF, with derates and clock uncertainty" \
-  "$(1)_typ.lib=timing model of the $(GRADE_LABEL) at the typical corner (1.2 V, 25 C) from the typical SPEF, with derates and clock uncertainty" \
-  "$(1)_fast.lib=timing model of the $(GRADE_LABEL) at the fast corner (1.32 V, -40 C) from the fast SPEF, with derates and clock uncertainty" \
+grade_notes = "$(1)_slow.lib=timing model of the $(GRADE_LABEL) at the slow corner (1.08 V, 125 C) from batken_tpr_slow.spef (filled layout), with derates and clock uncertainty" \
+  "$(1)_typ.lib=timing model of the $(GRADE_LABEL) at the typical corner (1.2 V, 25 C) from batken_tpr_typ.spef (filled layout), with derates and clock uncertainty" \
+  "$(1)_fast.lib=timing model of the $(GRADE_LABEL) at the fast corner (1.32 V, -40 C) from batken_tpr_fast.spef (filled layout), with derates and clock uncertainty" \
   "$(1)_func.sdc=constraints of the functional mode of the $(GRADE_LABEL), port delays resolved" \
   "$(1)_scan_shift.sdc=constraints of scan shift, with the crossing bounds of the $(GRADE_LABEL), port delays resolved" \
   "$(1)_mbist.sdc=constraints of the memory BIST mode of the $(GRADE_LABEL), port delays resolved"
@@ -75,23 +81,31 @@ handoff:
 # FILES
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	cp $(GDS_FILE) $(FINAL_DIR)/batken_tpr.v $(VIEWS_DIR)/batken_tpr.lef $(PIN_ORDER) $(HANDOFF_DIR)/
-	for corner in $(HANDOFF_CORNERS); do cp $(SIGNOFF_DIR)/parasitics/$${corner}_*.spef $(HANDOFF_DIR)/batken_tpr_$$corner.spef; done
+	cp $(FILL_GDS) $(FINAL_DIR)/batken_tpr.v $(VIEWS_DIR)/batken_tpr.lef $(PIN_ORDER) $(HANDOFF_DIR)/
+	for corner in $(HANDOFF_CORNERS); do \
+	  set -- $(FILL_RC_DIR)/$${corner}_*.spef; \
+	  if [ $$# -ne 1 ] || [ ! -s "$$1" ]; then echo "handoff: no single $$corner SPEF of the filled layout"; exit 1; fi; \
+	  cp "$$1" $(HANDOFF_DIR)/batken_tpr_$$corner.spef; \
+	done
+	cp $(DENSITY_REPORT) $(HANDOFF_DIR)/density_report.txt
+	cp $(FILL_STA_DIR)/fill_timing.txt $(HANDOFF_DIR)/fill_timing_report.txt
+	for name in $(HANDOFF_NAMES); do echo "$$name"; cat $(FILL_POWER_DIR)/$$name/summary.txt; echo; done \
+	  > $(HANDOFF_DIR)/fill_power_report.txt
 
 # ABSTRACT
-# Against release 1.1's, without the pins' antenna figures
+# Equal to release 2.0's, which was release 1.2's but for the pins' antenna
+# figures
 	rm -rf $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF_LOGS)
 	VIEW_CORNER=slow VIEW_DB=$(abspath $(HANDOFF_BASE_DB)) VIEW_LEF=$(HANDOFF_LOGS)/base.lef \
 	  $(PNR_RUN) -log $(HANDOFF_LOGS)/base_lef.log flow/views.tcl > /dev/null
-	grep -v ANTENNA $(HANDOFF_LOGS)/base.lef > $(HANDOFF_LOGS)/base_geometry.lef
-	grep -v ANTENNA $(HANDOFF_DIR)/batken_tpr.lef | cmp -s - $(HANDOFF_LOGS)/base_geometry.lef \
-	  || { echo "handoff: the abstract differs from release 1.1's beyond the antenna figures"; exit 1; }
-	@echo "handoff: the abstract is release 1.1's and 1.2's but for the pins' antenna figures"
+	cmp -s $(HANDOFF_DIR)/batken_tpr.lef $(HANDOFF_LOGS)/base.lef \
+	  || { echo "handoff: the abstract differs from release $(BASE_RELEASE)'s"; exit 1; }
+	@echo "handoff: the abstract is release $(BASE_RELEASE)'s"
 
 # TIMING MODELS AND CONSTRAINTS
-# For each grade, from sign-off's extraction of each corner (maximum RC at
-# slow, minimum at fast), one corner a session, with the derates and clock
+# For each grade, from the filled layout's parasitics of each corner
+# (maximum RC at slow, minimum at fast), one corner a session, with the derates and clock
 # uncertainty of the functional constraints; then each mode's constraints
 # with port delays resolved. The report of the clock ports' drivers is for
 # the view check and stays with the logs.
@@ -136,7 +150,7 @@ handoff:
 # MANIFEST
 	python3 flow/handoff.py manifest --folder $(HANDOFF_DIR) --output $(HANDOFF_DIR)/MANIFEST.tsv \
 	  --report $(HANDOFF_REPORTS) --def $(HANDOFF_DEF) --stage-hashes $(STAGE_HASHES) --note $(HANDOFF_NOTES) \
-	  --spef-note "sign-off's own extraction of the final DEF, one per corner it timed, the same at both grades: $(notdir $(HANDOFF_SPEF))"
+	  --spef-note "extraction of the filled layout, each fill piece a floating conductor, with the rules, cut resistances and corners of the sign-off's own extraction of the final DEF ($(notdir $(HANDOFF_SPEF))), which does not see the fill; the rules couple no piece to a signal wire, so the added capacitance is to ground, an upper bound: $(notdir $(HANDOFF_FILL_SPEF))"
 
 # VIEW CHECKS
 # On the hand-off folder. The flow's own models come from the nominal
