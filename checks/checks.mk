@@ -59,7 +59,8 @@ check-clock-trunk:
 # its paths from the folder of the GDS, so they are given in full.
 ANTENNA_KIT_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 ANTENNA_DIR = $(CHECKS_BUILD)/antenna
-CHECK_GDS ?= $(FLOW_BUILD)/final/batken_tpr.gds
+# The GDS as delivered, with the fill
+CHECK_GDS ?= $(FLOW_BUILD)/fill/batken_tpr.gds
 check-antenna-strict:
 	@mkdir -p $(ANTENNA_DIR)
 	python3 checks/antenna_strict.py --kit-deck $(ANTENNA_KIT_DECK) --write-deck $(ANTENNA_DIR)/strict.drc
