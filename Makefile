@@ -49,9 +49,10 @@ synth: $(SYNTH_NETLIST)
 # currents of the 133 MHz grade's run.
 # A release passes SIGNOFF_FLAGS=--release; a record, SIGNOFF_FLAGS=--record.
 # The sign-off reads the filled GDS, and its frozen check starts from
-# release 2.0's routed DEF (make base).
+# release 1.1's routed DEF (make frozen-start). The hand-off compares the
+# abstract with release 2.0's (make base).
 SIGNOFF_FLAGS ?=
-signoff: final fill base
+signoff: final fill base frozen-start
 	status=0; for config in $(CONFIGS); do \
 	  signoff run $$config -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	done; \

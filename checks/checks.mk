@@ -25,11 +25,11 @@ CLOCK_TRUNK_VOLTS = 1.32
 CLOCK_TRUNK_SPEF ?= $(FLOW_BUILD)/final/batken_tpr.spef
 CLOCK_TRUNK_FLAGS ?=
 
-.PHONY: checks checks-placed checks-cases check-utilization check-em check-clock-trunk \
+.PHONY: checks checks-placed checks-cases check-database check-utilization check-em check-clock-trunk \
   check-table-inputs check-clock-gates check-xcheck check-xcheck-netlist check-scan-shift check-antenna-strict \
   check-spares spares-cases
 
-checks: check-utilization check-em check-clock-trunk check-table-inputs check-clock-gates check-xcheck \
+checks: check-database check-utilization check-em check-clock-trunk check-table-inputs check-clock-gates check-xcheck \
   check-xcheck-netlist check-scan-shift check-spares
 
 # Before routing, on the placed and stitched database. The clock tree, hold
@@ -39,6 +39,16 @@ checks-placed:
 	$(MAKE) --no-print-directory check-utilization check-table-inputs check-clock-gates check-xcheck \
 	  check-xcheck-netlist check-scan-shift check-spares CHECK_DEF=$(PLACE_DEF) CHECK_NETLIST=$(PLACE_NETLIST) \
 	  UTILIZATION_TOLERANCE=2 SCAN_REPORT=$(PLACE_DIR)/place.log SPARES_TAKEN=
+
+# DATABASE
+# The fill goes into the GDS alone, so the routed DEF must be the base
+# release's byte for byte. This stands in for the sign-off's frozen check,
+# which refuses a start equal to the final layout.
+check-database:
+	@sha=$$(sha256sum < $(CHECK_DEF) | cut -d' ' -f1); \
+	if [ "$$sha" = "$(BASE_DEF_SHA256)" ]; then \
+	  echo "PASS database: $(notdir $(CHECK_DEF)) is release $(BASE_RELEASE)'s DEF byte for byte (sha256 $(BASE_DEF_SHA256))"; \
+	else echo "FAIL database: $(CHECK_DEF) has sha256 $$sha, not release $(BASE_RELEASE)'s $(BASE_DEF_SHA256)"; exit 1; fi
 
 # LAYOUT
 check-utilization:
@@ -105,6 +115,9 @@ check-scan-shift:
 # Each case must fail its check for the reason given; a pass is the fault.
 checks-cases: spares-cases
 	@mkdir -p $(CHECKS_BUILD)/cases
+	-$(MAKE) -s --no-print-directory check-database CHECK_DEF=tests/cases/clock_trunk_narrow.def \
+	  > $(CHECKS_BUILD)/cases/database_other.log
+	grep -q '^FAIL database: tests/cases/clock_trunk_narrow.def has sha256 ' $(CHECKS_BUILD)/cases/database_other.log
 	-python3 checks/clock_trunk.py --def tests/cases/clock_trunk_narrow.def --tech-lef $(TECH_LEF) \
 	  --liberty $(STDCELL_LIB) --rc $(SETRC_FILE) --port core_clk --frequency-mhz $(CLOCK_TRUNK_MHZ) \
 	  --volts $(CLOCK_TRUNK_VOLTS) > $(CHECKS_BUILD)/cases/clock_trunk_narrow.log
