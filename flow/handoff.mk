@@ -43,6 +43,9 @@ HANDOFF_NOTES = "batken_tpr.gds=layout of release 2.0's routed database with Act
   "batken_tpr_slow.spef=parasitics of the filled layout at the slow corner (maximum RC), the fill's added capacitance to ground" \
   "batken_tpr_typ.spef=parasitics of the filled layout at the typical corner, the fill's added capacitance to ground" \
   "batken_tpr_fast.spef=parasitics of the filled layout at the fast corner (minimum RC), the fill's added capacitance to ground" \
+  "batken_tpr_slow_unfilled.spef=sign-off's own extraction of the routed database at the slow corner (maximum RC), without the fill" \
+  "batken_tpr_typ_unfilled.spef=sign-off's own extraction of the routed database at the typical corner, without the fill" \
+  "batken_tpr_fast_unfilled.spef=sign-off's own extraction of the routed database at the fast corner (minimum RC), without the fill" \
   $(foreach name,$(HANDOFF_NAMES),$(call grade_notes,$(name))) \
   "ir_report.txt=static drop per rail at each grade, worst points and current per tap" \
   "em_report.txt=supply EM per layer at 1.25 times the 133 MHz grade's peak, current and width of each tap" \
@@ -52,9 +55,9 @@ HANDOFF_NOTES = "batken_tpr.gds=layout of release 2.0's routed database with Act
   "fill_timing_report.txt=slack of every mode and corner at both grades on the filled layout's SPEFs, against the sign-off's" \
   "fill_power_report.txt=peak power of each grade with the switching power that the fill adds, net by net"
 GRADE_LABEL = $(if $(filter $(DESIGN)_133,$(1)),133 MHz grade (7.5 ns),specification's grade (8.68 ns))
-grade_notes = "$(1)_slow.lib=timing model of the $(GRADE_LABEL) at the slow corner (1.08 V, 125 C) from batken_tpr_slow.spef (filled layout), with derates and clock uncertainty" \
-  "$(1)_typ.lib=timing model of the $(GRADE_LABEL) at the typical corner (1.2 V, 25 C) from batken_tpr_typ.spef (filled layout), with derates and clock uncertainty" \
-  "$(1)_fast.lib=timing model of the $(GRADE_LABEL) at the fast corner (1.32 V, -40 C) from batken_tpr_fast.spef (filled layout), with derates and clock uncertainty" \
+grade_notes = "$(1)_slow.lib=timing model of the $(GRADE_LABEL) at the slow corner (1.08 V, 125 C), setup arcs from batken_tpr_slow.spef (filled layout) and hold arcs from batken_tpr_slow_unfilled.spef, with derates and clock uncertainty" \
+  "$(1)_typ.lib=timing model of the $(GRADE_LABEL) at the typical corner (1.2 V, 25 C), setup arcs from batken_tpr_typ.spef (filled layout) and hold arcs from batken_tpr_typ_unfilled.spef, with derates and clock uncertainty" \
+  "$(1)_fast.lib=timing model of the $(GRADE_LABEL) at the fast corner (1.32 V, -40 C), setup arcs from batken_tpr_fast.spef (filled layout) and hold arcs from batken_tpr_fast_unfilled.spef, with derates and clock uncertainty" \
   "$(1)_func.sdc=constraints of the functional mode of the $(GRADE_LABEL), port delays resolved" \
   "$(1)_scan_shift.sdc=constraints of scan shift, with the crossing bounds of the $(GRADE_LABEL), port delays resolved" \
   "$(1)_mbist.sdc=constraints of the memory BIST mode of the $(GRADE_LABEL), port delays resolved"
@@ -86,6 +89,7 @@ handoff:
 	  set -- $(FILL_RC_DIR)/$${corner}_*.spef; \
 	  if [ $$# -ne 1 ] || [ ! -s "$$1" ]; then echo "handoff: no single $$corner SPEF of the filled layout"; exit 1; fi; \
 	  cp "$$1" $(HANDOFF_DIR)/batken_tpr_$$corner.spef; \
+	  cp $(SIGNOFF_DIR)/parasitics/$${corner}_*.spef $(HANDOFF_DIR)/batken_tpr_$${corner}_unfilled.spef; \
 	done
 	cp $(DENSITY_REPORT) $(HANDOFF_DIR)/density_report.txt
 	cp $(FILL_STA_DIR)/fill_timing.txt $(HANDOFF_DIR)/fill_timing_report.txt
@@ -104,15 +108,17 @@ handoff:
 	@echo "handoff: the abstract is release $(BASE_RELEASE)'s"
 
 # TIMING MODELS AND CONSTRAINTS
-# For each grade, from the filled layout's parasitics of each corner
-# (maximum RC at slow, minimum at fast), one corner a session, with the derates and clock
+# For each grade, from the parasitics of each corner (maximum RC at slow,
+# minimum at fast), one corner a session: the filled layout's for setup,
+# which count the fill's capacitance to ground, and the unfilled layout's
+# for hold, the two ends between which the floating fill lies, with the derates and clock
 # uncertainty of the functional constraints; then each mode's constraints
 # with port delays resolved. The report of the clock ports' drivers is for
 # the view check and stays with the logs.
 	for grade in $(HANDOFF_GRADES); do name=$${grade%%:*}; period=$${grade##*:}; \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    CORE_PERIOD=$$period VIEW_NAME=$$name VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF_DIR) \
-	      VIEW_SPEF=$(HANDOFF_DIR)/batken_tpr_$$corner.spef \
+	      VIEW_SPEF=$(HANDOFF_DIR)/batken_tpr_$$corner.spef VIEW_SPEF_MIN=$(HANDOFF_DIR)/batken_tpr_$${corner}_unfilled.spef \
 	      $(PNR_RUN) -log $(HANDOFF_LOGS)/view_$${name}_$$corner.log flow/views.tcl > /dev/null || exit 1; \
 	    test -s $(HANDOFF_DIR)/$${name}_$$corner.lib || { echo "handoff: no $$corner timing model of $$name"; exit 1; }; \
 	    mv $(HANDOFF_DIR)/$${name}_$$corner.clocks.rpt $(HANDOFF_LOGS)/ || exit 1; \
@@ -150,7 +156,7 @@ handoff:
 # MANIFEST
 	python3 flow/handoff.py manifest --folder $(HANDOFF_DIR) --output $(HANDOFF_DIR)/MANIFEST.tsv \
 	  --report $(HANDOFF_REPORTS) --def $(HANDOFF_DEF) --stage-hashes $(STAGE_HASHES) --note $(HANDOFF_NOTES) \
-	  --spef-note "extraction of the filled layout, each fill piece a floating conductor, with the rules, cut resistances and corners of the sign-off's own extraction of the final DEF ($(notdir $(HANDOFF_SPEF))), which does not see the fill; the rules couple no piece to a signal wire, so the added capacitance is to ground, an upper bound: $(notdir $(HANDOFF_FILL_SPEF))"
+	  --spef-note "batken_tpr_CORNER.spef: extraction of the filled layout, each fill piece a floating conductor, with the rules, cut resistances and corners of the sign-off's own extraction of the final DEF, which does not see the fill; the rules couple no piece to a signal wire, so the added capacitance is to ground, an upper bound ($(notdir $(HANDOFF_FILL_SPEF))). batken_tpr_CORNER_unfilled.spef: the sign-off's own extraction, the same at both grades ($(notdir $(HANDOFF_SPEF)))"
 
 # VIEW CHECKS
 # On the hand-off folder. The flow's own models come from the nominal

@@ -24,7 +24,14 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 read_db $database
-if {![info exists ::env(VIEW_LEF)]} {
+# The filled layout's parasitics count the fill's capacitance to ground, the
+# most it can add, which is pessimistic for setup and optimistic for hold.
+# With VIEW_SPEF_MIN, hold takes the unfilled layout's instead, so that
+# each arc is bounded from its own side.
+if {[info exists ::env(VIEW_SPEF_MIN)]} {
+  read_spef -max $parasitics
+  read_spef -min $::env(VIEW_SPEF_MIN)
+} elseif {![info exists ::env(VIEW_LEF)]} {
   read_spef $parasitics
 }
 set ::clock_tree_built 1
