@@ -64,14 +64,15 @@ signoff: final fill base frozen-start
 # FILL CHECKS
 # On the sign-off's own runs, since the sign-off's extraction does not see
 # the fill: the density report, the probe of that extraction, the filled
-# layout's extraction, and its timing and peak power at both grades
+# layout's extraction, and its timing and peak power at both grades. Each
+# session holds one thread, so NUM_CORES of them run side by side.
 FILL_CHECKS = density fill-probe fill-rc fill-timing fill-power
 FILL_CHECKS_LOGS = build/fill_checks
 .PHONY: fill-checks
 fill-checks:
 	@mkdir -p $(FILL_CHECKS_LOGS)
 	@status=0; for step in $(FILL_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$step > $(FILL_CHECKS_LOGS)/$$step.log 2>&1; then echo "PASS $$step"; \
+	  if $(MAKE) -j $(NUM_CORES) --no-print-directory $$step > $(FILL_CHECKS_LOGS)/$$step.log 2>&1; then echo "PASS $$step"; \
 	  else echo "FAIL $$step ($(FILL_CHECKS_LOGS)/$$step.log)"; status=1; fi; \
 	done; exit $$status
 
