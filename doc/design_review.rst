@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had the requirements
 and the plan only. They worked concrete cases through it, in ordinary operation
 (O), limits, errors and mode changes (L) and the budgets (B), and reported each
 fault with its failing case. A second review of the refined micro-architecture
-found six more cases (S), and the plan of the 133 MHz grade three more (G).
+found six more cases (S), the plan of the 133 MHz grade three more (G), and
+the plan of the fill four more (D).
 Every fix below is part of the Batken-TPR specification and interface.
 
 In the last column, "exists" marks a model or data set in the repository, and
@@ -232,3 +233,55 @@ In the last column, "exists" marks a model or data set in the repository, and
        its workload and of its mode. The CI step ``ci-grades`` compares the
        design files. The EM and trunk lines name the run and the frequency
        they judged (passes).
+   * - D1
+     - serious
+     - Metal5 is 9.5% of the die against a 35% minimum. The macros (31% of
+       the die) hold no Metal5, so without fill over them the rest of the
+       die would need 42% Metal5, more than a fill pattern gives after its
+       spacing to wires, clock and port channels.
+     - Metal5, TopMetal1 and TopMetal2 are filled over the macros too,
+       clear of the straps, their via arrays and the Metal5 signals. Only
+       Activ and Metal1 to Metal4 stay off the macros.
+     - The density rules in the sign-off's drc check of both grades, and
+       the density report of the release record: Metal5 41.2% over the
+       die, 34.4% in its emptiest window (passes).
+   * - D2
+     - serious
+     - The energy left under the power goals is 3.9 pJ a cycle at 8.68 ns,
+       about 2.7 pF switched every cycle. The clock tree has 20.5 pF of
+       wire, and fill near every net commonly adds 5 to 15%.
+     - Keep-outs are a capacitance budget from the start: the clock network
+       is 3 um clear of fill on its own layer and 2 um on the layers above
+       and below, signal wires keep 1 um, and the fill goes first into open
+       areas. One 800 um window is filled and extracted alone.
+     - ``make fill-window fill-rc-window``: clock 1.1% and data 4.9% more
+       capacitance inside the window, 2.1 pJ a cycle estimated for the
+       block. ``make fill-power`` on the whole fill: 81.72 mW of 82.0 at
+       8.68 ns and 94.53 mW of 94.9 at 7.5 ns (passes).
+   * - D3
+     - serious
+     - Activ needs 0.16 mm2 more for 35%. Outside the pin-access strips and
+       port channels the free room would need 46% coverage, more than the
+       kit's fill pattern gives.
+     - Activ fill also goes into the pin-access strips and port channels,
+       which it does not block, in dense squares of 1 to 3 um at the
+       0.42 um minimum space. GatPoly gets no fill.
+     - The density rules in the sign-off's drc check, and the release
+       record: Activ 39.7% over the die, 35.9% in its emptiest window
+       (passes).
+   * - D4
+     - serious
+     - With the fill in the GDS alone, the sign-off's timing, power, IR and
+       EM keep reading the unfilled layout, and the hand-off SPEF and timing
+       models leave the fill out. Hold is set by skew, and fill moves clock
+       arrivals.
+     - ``make fill-probe`` shows that the sign-off's extraction does not
+       read fill in the database. The project extracts the whole filled
+       layout at three corners with the same rules, times every endpoint in
+       every mode at both grades on it, adds the fill's switching power net
+       by net, and ships those parasitics with the timing models made from
+       them.
+     - ``make fill-probe``, ``make fill-timing`` (every mode and corner at
+       both grades, worst hold +0.040 ns at the fast corner) and
+       ``make fill-power`` in the release run, and the hand-off manifest
+       (passes).

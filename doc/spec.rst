@@ -836,3 +836,11 @@ Release 2.0
   and the crossing and reset bounds derived from it as a parameter, and the
   grade has its own power goal of 94.9 mW in the peak window, the energy a
   cycle of the 82 mW goal at 8.68 ns. No RTL change was needed to close it.
+
+Release 2.1
+  The block ships filled. Its GDS carries Activ and metal fill and the kit's
+  no-fill markers over the outline, and passes the kit's density rules over
+  the die and in every 800 um window. The routed database, the RTL, ports,
+  registers, modes, outline, pin shapes and pin order are release 2.0's,
+  unchanged. The hand-off's parasitics and timing models are those of the
+  filled layout, whose timing and peak power meet the goals of both grades.

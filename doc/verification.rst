@@ -199,6 +199,22 @@ relation found for most registers, both with the hints of the new synthesis
 and with those of release 1.1's. The patched netlist follows neither
 synthesis alone, and its two new registers keep their spare names.
 
+Release 2.1 adds the fill to release 2.0's GDS and leaves the database as it
+was. The sign-off's drc check runs the kit's density rules on the filled GDS,
+and its frozen check holds every item of release 2.0's DEF. The sign-off's
+extraction does not read the fill (``make fill-probe`` shows it), so
+``make signoff`` ends with the fill checks: our own density report
+(``flow/density.py``), the extraction of the filled layout
+(``flow/fill_parasitics.py``, whose unfilled SPEFs must equal the sign-off's
+net for net), the timing of every endpoint in every mode, corner and grade on
+it (``flow/fill_timing.py``, whose sessions on the sign-off's SPEFs must first
+reproduce the sign-off's slack items), and the peak power with the fill's
+switching power added net by net (``flow/fill_power.py``). Bad inputs in
+``tests/cases/fill``, ``fill_rc``, ``fill_sta`` and ``fill_probe`` show each
+of them failing, in the CI step ``ci-fill``. The extraction rules couple no
+fill piece to a signal wire, so the figures count the fill as grounded, which
+bounds the floating fill from above.
+
 Release 2.0's netlist comes from the whole flow again. The sign-off's
 ``equiv`` check proves the routed netlist equal to its synthesis in both
 grades' runs. Its ``rtl`` check matches it to the RTL, with 258 of 18,984
@@ -239,6 +255,9 @@ ecf4f39.
      - The floorplan check on the placed DEF
    * - ``ci-checks``
      - The own checks on the placed design and their bad cases
+   * - ``ci-fill``
+     - The bad cases of the density report, the fill extraction, the fill
+       timing and power, and the fill probe
 
 Every step runs even after another has failed, and any failure fails CI.
 
