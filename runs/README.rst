@@ -136,3 +136,11 @@ counts standard cells and macros.
      - 1 gcell edge 1 track over the adjusted capacity, with free tracks (global route)
      - 0
      - 1,683,519 (51.8%)
+   * - `release_2_1 <release_2_1.rst>`_, release 2.0's layout filled, release run in a fresh clone, both grades
+     - sign-off (``--release``) of both grades with the density rules, fill checks, hand-off
+     - +0.461 at 7.5 ns, +1.641 at 8.68 ns; with the fill +0.447 and +1.627
+     - 0.000
+     - +0.040 (fast), +0.120 (slow), every mode; the same with the fill
+     - as release 2.0
+     - 0, density rules included
+     - 1,683,519 (51.8%)
