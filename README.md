@@ -63,7 +63,7 @@ The design is one flat level, so the sign-off timing is already flat across it. 
 ## Status
 
 - Signed off: release 2.1, commit `1f9193d`, SIGNOFF PASS at the release bars in both configurations, the lock, the record of each grade, the frozen check and the kit's density rules included, with the own checks and the fill checks passing. The hand-off (filled GDS, netlist, LEF, the filled and the unfilled layout's SPEF at three corners, and for each grade Liberty at three corners, with setup arcs from the filled SPEF and hold arcs from the unfilled one, and the SDC of each mode, with the pin order, IR, EM, trunk, density, fill timing and fill power reports and a manifest) comes from that one clean rebuild, and its view checks pass at both grades. Releases 2.0, 1.2, 1.1 and 1.0 stay buildable from their commits.
-- Closed in release 2.1: the fill. Activ and metal fill with no-fill markers, set from a capacitance budget and checked on one 800 um window, bring every layer within the kit's density rules, which the sign-off's drc check now runs at both grades. The sign-off's extraction does not read fill in the database (`make fill-probe`), so the project extracts the filled layout and times every endpoint and the peak power on it at both grades: all slacks stay positive and both power goals hold, with no recovery. The database is release 2.0's byte for byte. Closed before: the 133 MHz grade (release 2.0), `STATUS.TLAST_ERR` (release 1.2), clock gating throughout, the spare field, timing models no better than sign-off and the power goal (release 1.1); specification and interface (`doc/`), reference model and cases, RTL, testbench, constraints by mode, the flow to GDS, own checks, hand-off, run records and CI (`.ci/run`, 13 steps, all passing in CI_TIME on `CI_COMMIT` in a fresh clone with an empty HOME).
+- Closed in release 2.1: the fill. Activ and metal fill with no-fill markers, set from a capacitance budget and checked on one 800 um window, bring every layer within the kit's density rules, which the sign-off's drc check now runs at both grades. The sign-off's extraction does not read fill in the database (`make fill-probe`), so the project extracts the filled layout and times every endpoint and the peak power on it at both grades: all slacks stay positive and both power goals hold, with no recovery. The database is release 2.0's byte for byte. Closed before: the 133 MHz grade (release 2.0), `STATUS.TLAST_ERR` (release 1.2), clock gating throughout, the spare field, timing models no better than sign-off and the power goal (release 1.1); specification and interface (`doc/`), reference model and cases, RTL, testbench, constraints by mode, the flow to GDS, own checks, hand-off, run records and CI (`.ci/run`, 13 steps, all passing in 4.5 min on `c668e9c` in a fresh clone with an empty HOME; the commits after it change only the run index and this README).
 - Open:
   - The fill's figures count its capacitance to ground. The extraction rules couple no fill piece to a wire 1 um or more away, so the floating fill can only be bounded: its true cost lies between release 2.0's figures and those with the fill. Coupling from the fill to the cells' own Metal1 is not extracted.
   - With the fill, the energy left under the bound of the two power goals is 2.4 pJ a cycle at 8.68 ns (81.72 of 82.0 mW) and 2.8 pJ at 7.5 ns (94.53 of 94.9 mW). A later change has little power to spend.
