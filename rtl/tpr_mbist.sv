@@ -1,5 +1,8 @@
-// Memory BIST: March C- on every port of the eleven macros through their BIST pins.
-module tpr_mbist (
+// Memory BIST: March C- on every port of the sample banks and tables through their BIST pins.
+module tpr_mbist #(
+  parameter int BANKS = 8,
+  parameter int BANK_WIDTH = 16
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_enable,
@@ -10,7 +13,7 @@ module tpr_mbist (
   output logic             active,
   output logic             done,
   output logic             refused,
-  output logic [10:0]      fail,
+  output logic [BANKS+2:0] fail,
   output logic             bist_en,
   output logic             bank_a_men,
   output logic             bank_b_men,
@@ -19,8 +22,8 @@ module tpr_mbist (
   output logic             wen,
   output logic [8:0]       addr,
   output logic             data,
-  input  logic [7:0][15:0] a_dout_q,
-  input  logic [7:0][15:0] b_dout_q,
+  input  logic [BANKS-1:0][BANK_WIDTH-1:0] a_dout_q,
+  input  logic [BANKS-1:0][BANK_WIDTH-1:0] b_dout_q,
   input  logic [63:0]      even_dout_q,
   input  logic [63:0]      odd_dout_q,
   input  logic [63:0]      coef_dout_q
@@ -238,8 +241,8 @@ module tpr_mbist (
   logic [2:0]      check;
   logic [2:0][1:0] check_phase;
   logic [2:0]      check_expect;
-  logic [7:0]      a_mismatch;
-  logic [7:0]      b_mismatch;
+  logic [BANKS-1:0] a_mismatch;
+  logic [BANKS-1:0] b_mismatch;
   logic            even_mismatch;
   logic            odd_mismatch;
   logic            coef_mismatch;
@@ -256,9 +259,9 @@ module tpr_mbist (
     end
   end
 
-  for (genvar k = 0; k < 8; k++) begin : gen_bank_compare
-    assign a_mismatch[k] = (a_dout_q[k] != {16{check_expect[2]}});
-    assign b_mismatch[k] = (b_dout_q[k] != {16{check_expect[2]}});
+  for (genvar k = 0; k < BANKS; k++) begin : gen_bank_compare
+    assign a_mismatch[k] = (a_dout_q[k] != {BANK_WIDTH{check_expect[2]}});
+    assign b_mismatch[k] = (b_dout_q[k] != {BANK_WIDTH{check_expect[2]}});
   end
 
   assign even_mismatch = (even_dout_q != {64{check_expect[2]}});
@@ -268,15 +271,15 @@ module tpr_mbist (
   // FAIL BITS
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      fail <= 11'd0;
+      fail <= '0;
     end else if (accept) begin
-      fail <= 11'd0;
+      fail <= '0;
     end else if (check[2]) begin
       case (check_phase[2])
-        PHASE_BANK_A: fail[7:0] <= fail[7:0] | a_mismatch;
-        PHASE_BANK_B: fail[7:0] <= fail[7:0] | b_mismatch;
-        PHASE_CHANNEL: fail[9:8] <= fail[9:8] | {odd_mismatch, even_mismatch};
-        default: fail[10] <= fail[10] | coef_mismatch;
+        PHASE_BANK_A: fail[BANKS-1:0] <= fail[BANKS-1:0] | a_mismatch;
+        PHASE_BANK_B: fail[BANKS-1:0] <= fail[BANKS-1:0] | b_mismatch;
+        PHASE_CHANNEL: fail[BANKS+1:BANKS] <= fail[BANKS+1:BANKS] | {odd_mismatch, even_mismatch};
+        default: fail[BANKS+2] <= fail[BANKS+2] | coef_mismatch;
       endcase
     end
   end

@@ -2,7 +2,8 @@
 module tpr_regs
   import tpr_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter int LANES = 2,
+  parameter int BANK_ORG = 0  // 0: eight 512x16 banks, 1: four 512x32 banks
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -227,6 +228,7 @@ module tpr_regs
     end
     if (select_config) begin
       register_word[3:0] = 4'(LANES);
+      register_word[7:4] = 4'(BANK_ORG);
     end
   end
 

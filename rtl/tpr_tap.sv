@@ -1,7 +1,10 @@
 // Test access port: IEEE 1149.1 controller with the memory BIST registers.
 module tpr_tap
   import tpr_pkg::*;
-(
+#(
+  parameter int          FAIL_BITS = 11,
+  parameter logic [31:0] IDCODE = IDCODE_VALUE
+) (
   input  logic        tck,
   input  logic        rst_n,
   input  logic        tms,
@@ -11,7 +14,7 @@ module tpr_tap
   input  logic        mbist_done,
   input  logic        mbist_refused,
   input  logic        mbist_active,
-  input  logic [10:0] mbist_fail
+  input  logic [FAIL_BITS-1:0] mbist_fail
 );
 
   typedef enum logic [3:0] {
@@ -74,8 +77,10 @@ module tpr_tap
   logic        done_sync;
   logic        refused_sync;
   logic        active_sync;
-  logic [10:0] fail_stable;
-  logic [13:0] status_word;
+  localparam int STATUS_BITS = FAIL_BITS + 3;
+
+  logic [FAIL_BITS-1:0]   fail_stable;
+  logic [STATUS_BITS-1:0] status_word;
 
   tpr_sync2 u_done_sync (
     .clk   (tck),
@@ -98,7 +103,7 @@ module tpr_tap
     .q     (active_sync)
   );
 
-  assign fail_stable = done_sync ? mbist_fail : 11'd0;
+  assign fail_stable = done_sync ? mbist_fail : '0;
   assign status_word = {fail_stable, active_sync, refused_sync, done_sync};
 
   // INSTRUCTION REGISTER
@@ -136,9 +141,9 @@ module tpr_tap
 
   always_comb begin
     case (ir)
-      IR_IDCODE: dr_capture = IDCODE_VALUE;
+      IR_IDCODE: dr_capture = IDCODE;
       IR_MBIST_CTRL: dr_capture = {31'd0, mbist_start};
-      IR_MBIST_STATUS: dr_capture = {18'd0, status_word};
+      IR_MBIST_STATUS: dr_capture = 32'(status_word);
       default: dr_capture = 32'd0;
     endcase
   end
@@ -148,7 +153,7 @@ module tpr_tap
     dr_shifted = {1'b0, dr_shift[31:1]};
     case (ir)
       IR_IDCODE: dr_shifted[31] = tdi;
-      IR_MBIST_STATUS: dr_shifted[13] = tdi;
+      IR_MBIST_STATUS: dr_shifted[STATUS_BITS-1] = tdi;
       default: dr_shifted[0] = tdi;
     endcase
   end
