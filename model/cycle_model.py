@@ -81,6 +81,16 @@ def peak_rows():
                                workload.PEAK_PLANES, workload.PEAK_TILES, 2)
 
 
+def helical_rows_lanes1():
+    return tpr_model.lane_rows(workload.helical_planes(), workload.helical_channels(), workload.PLANES,
+                               workload.TILES, 1)
+
+
+def peak_1l_rows():
+    return tpr_model.lane_rows(workload.peak_1l_planes(), workload.peak_1l_channels(),
+                               workload.PEAK_1L_PLANES, workload.PEAK_1L_TILES, 1)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--depth", type=int, default=RESULT_DEPTH)
@@ -101,6 +111,8 @@ def main():
     print(f"{'helical, random order':34s} {np.mean(rates):.3f} rays per lane per cycle, "
           f"mean of {len(rates)} orders, {min(rates):.3f} to {max(rates):.3f}")
     report("peak", run(peak_rows()))
+    report("helical, one lane", run(helical_rows_lanes1()))
+    report("peak of the one-lane derivative", run(peak_1l_rows()))
 
 
 if __name__ == "__main__":

@@ -80,9 +80,20 @@ def peak_case():
             workload.peak_channels(), workload.peak_samples())
 
 
+def peak_1l_case():
+    planes, tiles = workload.PEAK_1L_PLANES, workload.PEAK_1L_TILES
+    coefs, chans = workload.peak_1l_planes(), workload.peak_1l_channels()
+    even = [(p, n) for p in range(planes) for n in range(tiles * TILE_CHANNELS)
+            if tpr_model.geometry(coefs[p], chans[n])[0] % 2 == 0]
+    if even:
+        raise ValueError(f"peak_1l: {len(even)} rays on an even row, the first at plane and channel {even[0]}")
+    return planes, tiles, coefs, chans, workload.peak_1l_samples()
+
+
 CASES = {
     "helical": (helical_case, True),
     "peak": (peak_case, True),
+    "peak_1l": (peak_1l_case, False),
     "rows": (rows_case, False),
     "small": (small_case, False),
 }

@@ -132,6 +132,57 @@ def ray_samples(banks, slot, row, channel):
     return samples
 
 
+# FOUR-BANK ORGANIZATION
+# Bank 2v + k holds the row pairs {4j + 2k, 4j + 2k + 1} of view v as one
+# 32-bit word, the lower row in bits 15:0, at the address of group j.
+
+WIDE_BANKS = 4
+
+
+def wide_bank(view, pair_class):
+    return 2 * view + pair_class
+
+
+def word_address(slot, group, channel):
+    return slot << 7 | group << 5 | channel
+
+
+def wide_write_tile(banks, slot, beats):
+    """Each beat writes both banks of its view at one address, bank k from bits 32k + 31 to 32k."""
+    for b, word in enumerate(beats):
+        view = b >> 7
+        address = bank_address(slot, b)
+        for k in range(2):
+            banks[wide_bank(view, k)][address] = (word >> (32 * k)) & 0xFFFFFFFF
+
+
+def wide_reads(slot, row, channel):
+    """Bank words that a ray at row index r reads, as {bank: address}; other banks stay idle."""
+    pair_class = (row >> 1) & 1
+    group = row >> 2
+    reads = {}
+    for view in (0, 1):
+        reads[wide_bank(view, pair_class)] = word_address(slot, group, channel)
+        if row & 1:
+            reads[wide_bank(view, 1 - pair_class)] = word_address(slot, group + pair_class, channel)
+    return reads
+
+
+def wide_samples(banks, slot, row, channel):
+    """Samples s00, s01, s10, s11 of a ray at row index r from the four wide banks."""
+    pair_class = (row >> 1) & 1
+    reads = wide_reads(slot, row, channel)
+    samples = []
+    for view in (0, 1):
+        own = banks[wide_bank(view, pair_class)][reads[wide_bank(view, pair_class)]]
+        if row & 1:
+            other = banks[wide_bank(view, 1 - pair_class)][reads[wide_bank(view, 1 - pair_class)]]
+            samples += [own >> 16, other & 0xFFFF]
+        else:
+            samples += [own & 0xFFFF, own >> 16]
+    return samples
+
+
 # RAY ORDER
 
 def lane_order(planes, lanes, lane):

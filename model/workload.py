@@ -196,3 +196,36 @@ def peak_planes():
 def peak_samples(seed=3):
     angles = np.array([fan_angle(8 * (n // 2) + 4 + n % 2) for n in range(PEAK_TILES * TILE_CHANNELS)])
     return attenuation_tiles(PEAK_TILES, 1, seed, angles)
+
+
+# PEAK WORKLOAD OF THE ONE-LANE DERIVATIVE
+
+PEAK_1L_PLANES = 8
+PEAK_1L_TILES = 6
+
+# Odd rows of both pair classes (r mod 4 = 1 and 3), so that every ray reads
+# four bank words and the second word is taken one group up as well as in the
+# same group. Each plane tilts across the fan by less than half a row.
+PEAK_1L_ROWS = (1, 3, 5, 7, 9, 11, 13, 7)
+PEAK_1L_SLOPES = (0.7, -0.6, 0.5, -0.8, 0.8, -0.5, 0.6, 0.3)   # rows per unit sine
+
+
+def peak_1l_angles():
+    """Every fourth detector channel, so that the six tiles span the whole fan."""
+    return [fan_angle(4 * n + 2) for n in range(PEAK_1L_TILES * TILE_CHANNELS)]
+
+
+def peak_1l_channels():
+    terms = [channel_terms(fan_angle(4 * n + 2), fan_weight(4 * n + 2))
+             for n in range(PEAK_1L_TILES * TILE_CHANNELS)]
+    return channel_table(terms)
+
+
+def peak_1l_planes():
+    coefs = [coef_word(round((row + 0.5) * COEF_SCALE), round(slope * COEF_SCALE), 0, 0)
+             for row, slope in zip(PEAK_1L_ROWS, PEAK_1L_SLOPES)]
+    return coefs + [0] * (64 - PEAK_1L_PLANES)
+
+
+def peak_1l_samples(seed=4):
+    return attenuation_tiles(PEAK_1L_TILES, 1, seed, np.array(peak_1l_angles()))

@@ -126,11 +126,27 @@ endmodule
 
 // BINDINGS
 // Bound for the probe runs only, since the sign-off bench sees the ports
-// alone. The rules are those of the SG13G2 SRAM datasheets of the three macros
-// (RM_IHPSG13_2P_512x16_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist and
-// RM_IHPSG13_1P_64x64_c2_bm_bist), which agree on them. Port B of the
-// single-port tables is tied off and left unchecked.
+// alone. The rules are those of the SG13G2 SRAM datasheets of the four macros
+// (RM_IHPSG13_2P_512x16_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist,
+// RM_IHPSG13_1P_512x64_c2_bm_bist and RM_IHPSG13_1P_64x64_c2_bm_bist), which
+// agree on them. Port B of the single-port tables is tied off and left
+// unchecked. Each level has one of the two bank wrappers, and the simulator
+// warns about the binding of the other.
 bind tpr_bank tpr_macro_probe #(.PORTS(2), .ADDR_WIDTH(9)) u_macro_probe (
+  .clk       (u_macro.A_CLK),
+  .dly       ({u_macro.B_DLY, u_macro.A_DLY}),
+  .men       ({u_macro.B_MEN, u_macro.A_MEN}),
+  .wen       ({u_macro.B_WEN, u_macro.A_WEN}),
+  .ren       ({u_macro.B_REN, u_macro.A_REN}),
+  .addr      ({u_macro.B_ADDR, u_macro.A_ADDR}),
+  .bist_en   ({u_macro.B_BIST_EN, u_macro.A_BIST_EN}),
+  .bist_men  ({u_macro.B_BIST_MEN, u_macro.A_BIST_MEN}),
+  .bist_wen  ({u_macro.B_BIST_WEN, u_macro.A_BIST_WEN}),
+  .bist_ren  ({u_macro.B_BIST_REN, u_macro.A_BIST_REN}),
+  .bist_addr ({u_macro.B_BIST_ADDR, u_macro.A_BIST_ADDR})
+);
+
+bind tpr_bank_512x32 tpr_macro_probe #(.PORTS(2), .ADDR_WIDTH(9)) u_macro_probe (
   .clk       (u_macro.A_CLK),
   .dly       ({u_macro.B_DLY, u_macro.A_DLY}),
   .men       ({u_macro.B_MEN, u_macro.A_MEN}),

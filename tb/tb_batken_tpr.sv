@@ -1,5 +1,21 @@
 `timescale 1ns/1ps
 
+// DESIGN UNDER TEST
+// The design file's bench defines name the top and the identification it
+// must report. Without them the bench tests the two-lane block.
+`ifndef TPR_DUT
+`define TPR_DUT batken_tpr
+`endif
+`ifndef TPR_IDCODE
+`define TPR_IDCODE 1B7E0001
+`endif
+`ifndef TPR_CONFIG
+`define TPR_CONFIG 00000002
+`endif
+`ifndef TPR_BANKS
+`define TPR_BANKS 8
+`endif
+
 module tb_batken_tpr;
 
   // REGISTER MAP
@@ -14,15 +30,22 @@ module tb_batken_tpr;
                                              16'h3FFC, 16'h6000, 16'h8000, 16'hFFFC};
   localparam int RESET_PLANES = 48;
   localparam int RESET_TILES = 24;
+  localparam logic [31:0] CONFIG_VALUE = 32'h`TPR_CONFIG;
 
   // TEST ACCESS PORT
   localparam logic [3:0] IR_IDCODE = 4'h1;
   localparam logic [3:0] IR_MBIST_CTRL = 4'h8;
   localparam logic [3:0] IR_MBIST_STATUS = 4'h9;
   localparam logic [3:0] IR_BYPASS = 4'hF;
-  localparam logic [31:0] IDCODE_VALUE = 32'h1B7E_0001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h`TPR_IDCODE;
 
   // MEMORY BIST
+  // MBIST_STATUS holds done, refused and running, then a fail bit for each
+  // bank and for the even, odd and coefficient tables
+  localparam int BANKS = `TPR_BANKS;
+  localparam int MACROS = BANKS + 3;
+  localparam int STATUS_BITS = MACROS + 3;
+
   // Ten March C- accesses a word over 512 words of port A, 512 of port B, 512
   // of both channel tables and 64 of the coefficient table, and six cycles
   // that wrap the BIST_EN changes
@@ -86,7 +109,7 @@ module tb_batken_tpr;
 
   assign ahb_hready = other_data_phase ? other_ready : ahb_hreadyout;
 
-  batken_tpr dut (
+  `TPR_DUT dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .fm_tdata      (fm_tdata),
@@ -128,7 +151,7 @@ module tb_batken_tpr;
   int      error_count = 0;
   longint  core_cycle = 0;
   bit      checks_armed = 1'b0;         // set once every reset has acted
-  int      lanes = 2;
+  int      lanes = int'(CONFIG_VALUE[3:0]);
 
   // Register shadows follow the OKAY responses only
   int      planes_setting = RESET_PLANES;
@@ -268,22 +291,13 @@ module tb_batken_tpr;
       return longint'(beat[16 * (row % 4) +: 16]);
     endfunction
 
-    function automatic logic [31:0] ray_word(input int tile_index, input int plane, input int channel);
+    // Row position in Q.10 rows, held to the detector
+    function automatic longint ray_position(input int tile_index, input int plane, input int channel,
+                                            output logic clip);
       logic [63:0] coef;
       logic [63:0] terms;
       longint acc;
       longint y;
-      longint row;
-      longint fraction;
-      longint s00;
-      longint s01;
-      longint s10;
-      longint s11;
-      longint v0;
-      longint v1;
-      longint weight;
-      longint value;
-      logic clip;
 
       coef = coef_table[plane];
       terms = chan_table[32 * tile_index + channel];
@@ -300,6 +314,26 @@ module tb_batken_tpr;
         y = 15359;
         clip = 1'b1;
       end
+      return y;
+    endfunction
+
+    function automatic logic [31:0] ray_word(input int tile_index, input int plane, input int channel);
+      logic [63:0] terms;
+      longint y;
+      longint row;
+      longint fraction;
+      longint s00;
+      longint s01;
+      longint s10;
+      longint s11;
+      longint v0;
+      longint v1;
+      longint weight;
+      longint value;
+      logic clip;
+
+      terms = chan_table[32 * tile_index + channel];
+      y = ray_position(tile_index, plane, channel, clip);
       row = y >>> 10;
       fraction = y & 1023;
 
@@ -760,12 +794,12 @@ module tb_batken_tpr;
       tap_shift(1'b0, length, data_in, data_out);
     endtask
 
-    task automatic tap_status(output logic [13:0] status);
+    task automatic tap_status(output logic [STATUS_BITS-1:0] status);
       logic [63:0] captured;
 
       tap_instruction(IR_MBIST_STATUS);
-      tap_data(14, 64'h0, captured);
-      status = captured[13:0];
+      tap_data(STATUS_BITS, 64'h0, captured);
+      status = captured[STATUS_BITS-1:0];
     endtask
 
     task automatic tap_start(input bit start);
@@ -889,8 +923,9 @@ module tb_batken_tpr;
 
     // CASE RUNS
     // The helical, peak, rows and backpressure runs stream a model case and
-    // check every beat against the model's file.
-    task automatic run_case(input string name, input bit stalls, input bit measure, input bit full_rate);
+    // check every beat against the model's file. The peak run also checks
+    // the rate of both streams and finds the peak window.
+    task automatic run_case(input string name, input bit stalls, input bit measure, input bit peak);
       longint cycles;
       real rate;
       longint beats;
@@ -909,7 +944,7 @@ module tb_batken_tpr;
       first_accept_cycle = -1;
       first_output_cycle = -1;
       beats = case_views * case_beats_per_view;
-      window_armed = (name == "peak");
+      window_armed = peak;
       queue_case();
       wait_drained(name, 40 * int'(beats) + 20000);
       window_armed = 1'b0;
@@ -927,7 +962,7 @@ module tb_batken_tpr;
 
       // Both streams must run at one beat a cycle once they have started, or
       // at one beat every two cycles with a single lane
-      if (full_rate) begin
+      if (peak) begin
         if (last_accept_cycle - first_accept_cycle + 1 > source_accepted * 2 / lanes + 8) begin
           fail($sformatf("%0d input beats took %0d cycles", source_accepted,
                          last_accept_cycle - first_accept_cycle + 1));
@@ -943,10 +978,11 @@ module tb_batken_tpr;
         end
       end
 
-      if (name == "peak" && lanes == 2) begin
+      if (peak) begin
         peak_window();
-      end else if (name == "peak") begin
-        $display("no peak window with one lane: the peak needs both lanes granted");
+      end
+      if (peak && lanes == 1) begin
+        odd_row_share();
       end
 
       core_cycles(50);
@@ -962,19 +998,37 @@ module tb_batken_tpr;
     // (specification, Peak window; tb/peak_probe.sv checks both against the
     // design's own signals). The window is the longest run of edges
     // with both, and every edge in it is checked again before it is printed.
+    //
+    // A single lane pairs consecutive rays into a beat. The later ray of a
+    // pair leaves GRANT_TO_OUTPUT_CYCLES edges after its grant and the
+    // earlier one an edge after that, and with the lane granted at every edge
+    // a beat leaves at every second edge. An edge of its window therefore
+    // has a beat at exactly one of those two edges.
+    function automatic bit peak_edge(input int e);
+      if (!window_accept[e - WRITER_LAG_CYCLES]) begin
+        return 1'b0;
+      end
+      if (lanes == 2) begin
+        return window_output[e + GRANT_TO_OUTPUT_CYCLES];
+      end
+      return window_output[e + GRANT_TO_OUTPUT_CYCLES] != window_output[e + GRANT_TO_OUTPUT_CYCLES + 1];
+    endfunction
+
     task automatic peak_window();
       int edges;
+      int reach;
       int run_first;
       int best_first;
       int best_last;
       bit both;
 
       edges = window_accept.size();
+      reach = (lanes == 1) ? GRANT_TO_OUTPUT_CYCLES + 1 : GRANT_TO_OUTPUT_CYCLES;
       run_first = -1;
       best_first = -1;
       best_last = -2;
-      for (int e = WRITER_LAG_CYCLES; e + GRANT_TO_OUTPUT_CYCLES < edges; e++) begin
-        both = window_accept[e - WRITER_LAG_CYCLES] && window_output[e + GRANT_TO_OUTPUT_CYCLES];
+      for (int e = WRITER_LAG_CYCLES; e + reach < edges; e++) begin
+        both = peak_edge(e);
         if (both) begin
           if (run_first < 0) begin
             run_first = e;
@@ -992,7 +1046,7 @@ module tb_batken_tpr;
         return;
       end
       for (int e = best_first; e <= best_last; e++) begin
-        if (!window_accept[e - WRITER_LAG_CYCLES] || !window_output[e + GRANT_TO_OUTPUT_CYCLES]) begin
+        if (!peak_edge(e)) begin
           fail($sformatf("peak window edge %0d lacks a beat", e));
         end
       end
@@ -1000,6 +1054,27 @@ module tb_batken_tpr;
       $display("FIGURE peak_start_ns %0.3f", window_edge_ns[best_first]);
       $display("FIGURE peak_end_ns %0.3f", window_edge_ns[best_last]);
       $display("FIGURE peak_cycles %0d", best_last - best_first + 1);
+    endtask
+
+    // Rays on an odd row read four bank words in the four-bank organization
+    task automatic odd_row_share();
+      int rays;
+      int odd;
+      longint row;
+      logic clip;
+
+      odd = 0;
+      for (int t = 0; t < case_tiles_per_view; t++) begin
+        for (int p = 0; p < case_planes; p++) begin
+          for (int c = 0; c < 32; c++) begin
+            row = ray_position(t, p, c, clip) >>> 10;
+            odd += int'(row % 2);
+          end
+        end
+      end
+      rays = 32 * case_planes * case_tiles_per_view;
+      $display("%0d of %0d rays of a view on an odd row", odd, rays);
+      $display("FIGURE peak_odd_row_share %0.3f", real'(odd) / real'(rays));
     endtask
 
     // FRAMING
@@ -1451,7 +1526,7 @@ module tb_batken_tpr;
       read_expect(ADDR_STATUS, 32'h1, 32'hFFFF_FFFF, 1'b0, "STATUS reset");
       read_expect(ADDR_PLANES, RESET_PLANES, 32'hFFFF_FFFF, 1'b0, "PLANES reset");
       read_expect(ADDR_TILES, RESET_TILES, 32'hFFFF_FFFF, 1'b0, "TILES reset");
-      read_expect(ADDR_CONFIG, lanes, 32'hFFFF_FFFF, 1'b0, "CONFIG");
+      read_expect(ADDR_CONFIG, CONFIG_VALUE, 32'hFFFF_FFFF, 1'b0, "CONFIG");
 
       // Register writes
       write_expect(ADDR_PLANES, 32'hFFFF_FF40, 1'b0, "PLANES 64");
@@ -1469,7 +1544,7 @@ module tb_batken_tpr;
       write_expect(ADDR_TILES, 32'd1, 1'b0, "TILES 1");
       read_expect(ADDR_TILES, 32'd1, 32'hFFFF_FFFF, 1'b0, "TILES 1");
       write_expect(ADDR_CONFIG, 32'h0, 1'b0, "CONFIG write ignored");
-      read_expect(ADDR_CONFIG, lanes, 32'hFFFF_FFFF, 1'b0, "CONFIG after write");
+      read_expect(ADDR_CONFIG, CONFIG_VALUE, 32'hFFFF_FFFF, 1'b0, "CONFIG after write");
       write_expect(ADDR_STATUS, 32'hFFFF_FFFF, 1'b0, "STATUS write");
       read_expect(ADDR_STATUS, 32'h1, 32'hFFFF_FFFF, 1'b0, "STATUS after write");
 
@@ -1880,7 +1955,7 @@ module tb_batken_tpr;
     endtask
 
     task automatic run_reset_test();
-    logic [13:0] status;
+    logic [STATUS_BITS-1:0] status;
     logic [63:0] captured;
 
       tap_reset();
@@ -1889,7 +1964,7 @@ module tb_batken_tpr;
       wait_bist_active(1'b1, "BIST start");
       tap_status(status);
       if (status[2] !== 1'b1 || status[0] !== 1'b0) begin
-        fail($sformatf("MBIST_STATUS %014b while running", status));
+        fail($sformatf("MBIST_STATUS %b while running", status));
       end
       read_expect(CHAN_BASE, 32'h0, 32'h0, 1'b1, "table read during BIST");
 
@@ -1905,8 +1980,8 @@ module tb_batken_tpr;
         fail($sformatf("IDCODE %08h after test reset", captured[31:0]));
       end
       tap_status(status);
-      if (status !== 14'b0) begin
-        fail($sformatf("MBIST_STATUS %014b after test reset", status));
+      if (status !== '0) begin
+        fail($sformatf("MBIST_STATUS %b after test reset", status));
       end
 
       // Functional use with reloaded tables
@@ -1940,11 +2015,27 @@ module tb_batken_tpr;
     // MEMORY BIST
     task automatic run_mbist();
       logic [63:0] captured;
-      logic [13:0] status;
+      logic [STATUS_BITS-1:0] status;
       int polls;
       longint accepted_before;
       longint active_from;
       longint active_cycles;
+      logic [MACROS-1:0] fail_expected;
+      logic [STATUS_BITS-1:0] done_status;
+      int fault;
+
+      // A fault planted in one macro from outside the bench (tb/bist_fault.sv)
+      // must set that macro's fail bit alone
+      fail_expected = '0;
+      if ($value$plusargs("bist_fault=%d", fault)) begin
+        if (fault < 0 || fault >= MACROS) begin
+          fail($sformatf("+bist_fault=%0d names no macro", fault));
+        end else begin
+          fail_expected[fault] = 1'b1;
+          $display("BIST expects a fail of macro %0d alone", fault);
+        end
+      end
+      done_status = {fail_expected, 3'b001};
 
       // Identification and bypass
       tap_reset();
@@ -1978,8 +2069,8 @@ module tb_batken_tpr;
       end
       tap_start(1'b1);
       tap_status(status);
-      if (status !== 14'b10) begin
-        fail($sformatf("MBIST_STATUS %014b after a start while running", status));
+      if (status !== STATUS_BITS'(3'b010)) begin
+        fail($sformatf("MBIST_STATUS %b after a start while running", status));
       end
       tap_start(1'b0);
       wait_drained("stream during the refused start", 40000);
@@ -1992,7 +2083,7 @@ module tb_batken_tpr;
       active_from = core_cycle;
       tap_status(status);
       if (status[1] !== 1'b0) begin
-        fail($sformatf("MBIST_STATUS %014b: refused not cleared by an accepted start", status));
+        fail($sformatf("MBIST_STATUS %b: refused not cleared by an accepted start", status));
       end
       read_expect(COEF_BASE, 32'h0, 32'h0, 1'b1, "table read during BIST");
       write_expect(CHAN_BASE, 32'h0, 1'b1, "table write during BIST");
@@ -2028,19 +2119,20 @@ module tb_batken_tpr;
         polls++;
       end
       if (status[0] !== 1'b1) begin
-        fail($sformatf("BIST not done, MBIST_STATUS %014b", status));
-      end else if (status !== 14'b1) begin
-        fail($sformatf("BIST done with MBIST_STATUS %014b, fail bits %011b", status, status[13:3]));
+        fail($sformatf("BIST not done, MBIST_STATUS %b", status));
+      end else if (status !== done_status) begin
+        fail($sformatf("BIST done with MBIST_STATUS %b, fail bits %b, expected %b", status,
+                       status[STATUS_BITS-1:3], done_status[STATUS_BITS-1:3]));
       end
-      for (int m = 0; m < 11; m++) begin
-        $display("BIST %s: %s", (m < 8) ? $sformatf("bank %0d", m) : (m == 8) ? "even channel table"
-                 : (m == 9) ? "odd channel table" : "coefficient table", status[3 + m] ? "fail" : "pass");
+      for (int m = 0; m < MACROS; m++) begin
+        $display("BIST %s: %s", (m < BANKS) ? $sformatf("bank %0d", m) : (m == BANKS) ? "even channel table"
+                 : (m == BANKS + 1) ? "odd channel table" : "coefficient table", status[3 + m] ? "fail" : "pass");
       end
       tap_start(1'b0);
       wait_bist_active(1'b0, "BIST end");
       tap_status(status);
-      if (status !== 14'b1) begin
-        fail($sformatf("MBIST_STATUS %014b after the start bit fell", status));
+      if (status !== done_status) begin
+        fail($sformatf("MBIST_STATUS %b after the start bit fell", status));
       end
 
       // Core reset stops a run and clears the status
@@ -2049,16 +2141,16 @@ module tb_batken_tpr;
       core_reset_level = 1'b0;
       core_cycles(20);
       tap_status(status);
-      if (status !== 14'b0) begin
-        fail($sformatf("MBIST_STATUS %014b during core reset", status));
+      if (status !== '0) begin
+        fail($sformatf("MBIST_STATUS %b during core reset", status));
       end
 
       // A start bit held high through the reset starts no new run
       core_reset_level = 1'b1;
       for (int i = 0; i < 4; i++) begin
         tap_status(status);
-        if (status !== 14'b0) begin
-          fail($sformatf("MBIST_STATUS %014b after core reset with the start bit high", status));
+        if (status !== '0) begin
+          fail($sformatf("MBIST_STATUS %b after core reset with the start bit high", status));
         end
       end
       read_expect(ADDR_STATUS, 32'h1, 32'hFFFF_FFFF, 1'b0, "STATUS after core reset with the start bit high");
@@ -2069,14 +2161,14 @@ module tb_batken_tpr;
       tap_start(1'b1);
       wait_bist_active(1'b1, "BIST start after core reset");
       tap_status(status);
-      if (status !== 14'b100) begin
-        fail($sformatf("MBIST_STATUS %014b while running after core reset", status));
+      if (status !== STATUS_BITS'(3'b100)) begin
+        fail($sformatf("MBIST_STATUS %b while running after core reset", status));
       end
       tap_start(1'b0);
       wait_bist_active(1'b0, "BIST stopped by the start bit");
       tap_status(status);
-      if (status !== 14'b0) begin
-        fail($sformatf("MBIST_STATUS %014b after a stopped run", status));
+      if (status !== '0) begin
+        fail($sformatf("MBIST_STATUS %b after a stopped run", status));
       end
 
       // Functional use with reloaded tables
@@ -2086,6 +2178,15 @@ module tb_batken_tpr;
       wait_drained("stream after BIST", 40000);
       write_expect(ADDR_CTRL, 32'h0, 1'b0, "RUN clear");
       wait_idle("mbist end");
+
+      // MBIST_STATUS length, after the stopped run: ones shifted in come out
+      // right behind its zeros
+      tap_instruction(IR_MBIST_STATUS);
+      tap_data(STATUS_BITS + 4, '1, captured);
+      if (captured[STATUS_BITS-1:0] !== '0 || captured[STATUS_BITS +: 4] !== 4'hF) begin
+        fail($sformatf("MBIST_STATUS shifted %b, expected %0d zeros before the ones", captured[STATUS_BITS+3:0],
+                       STATUS_BITS));
+      end
     endtask
 
   endclass
@@ -2396,17 +2497,15 @@ module tb_batken_tpr;
     begin
       logic [31:0] config_word;
       steps.read_register(ADDR_CONFIG, config_word);
-      lanes = int'(config_word[3:0]);
-      if (lanes != 1 && lanes != 2) begin
-        steps.fail($sformatf("CONFIG.LANES %0d", lanes));
-        lanes = 2;
+      if (config_word !== CONFIG_VALUE) begin
+        steps.fail($sformatf("CONFIG %08h, expected %08h", config_word, CONFIG_VALUE));
       end
     end
 
     if (test_name == "helical") begin
       steps.run_case("helical", 1'b0, 1'b1, 1'b0);
     end else if (test_name == "peak") begin
-      steps.run_case("peak", 1'b0, 1'b0, 1'b1);
+      steps.run_case((lanes == 1) ? "peak_1l" : "peak", 1'b0, 1'b0, 1'b1);
     end else if (test_name == "rows") begin
       steps.run_case("rows", 1'b0, 1'b0, 1'b0);
     end else if (test_name == "backpressure") begin

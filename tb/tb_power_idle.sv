@@ -1,6 +1,11 @@
 // Idle run for power: the design configured and running, with no stream.
 `timescale 1ns/1ps
 
+// The design file's bench define TPR_DUT names another level's top
+`ifndef TPR_DUT
+`define TPR_DUT batken_tpr
+`endif
+
 module tb_power_idle;
 
   // REGISTER MAP
@@ -58,7 +63,7 @@ module tb_power_idle;
   // The design is the only slave on the bus
   assign ahb_hready = ahb_hreadyout;
 
-  batken_tpr dut (
+  `TPR_DUT dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .fm_tdata      (fm_tdata),

@@ -1,5 +1,6 @@
 """Tests of the reference model, the helical workload and the arbiter cycle model."""
 
+import random
 import sys
 from pathlib import Path
 
@@ -122,6 +123,84 @@ def test_tile_beats_and_bank_reads():
                                tile[1][channel][row], tile[1][channel][row + 1]]
 
 
+# FOUR-BANK ORGANIZATION
+
+def wide_mismatches():
+    """Samples read through the four wide banks that differ from the tiles written, over every ray position."""
+    rng = random.Random(11)
+    narrow = [[0] * 512 for _ in range(8)]
+    wide = [[0] * 512 for _ in range(tpr_model.WIDE_BANKS)]
+    tiles = []
+    for slot in range(tpr_model.SLOTS):
+        tile = [[[rng.randrange(65536) for _ in range(16)] for _ in range(32)] for _ in range(2)]
+        beats = tpr_model.tile_beats(tile)
+        tpr_model.write_tile(narrow, slot, beats)
+        tpr_model.wide_write_tile(wide, slot, beats)
+        tiles.append(tile)
+    mismatches = 0
+    for slot, tile in enumerate(tiles):
+        for row in range(15):
+            for channel in range(32):
+                expected = [tile[0][channel][row], tile[0][channel][row + 1],
+                            tile[1][channel][row], tile[1][channel][row + 1]]
+                assert tpr_model.ray_samples(narrow, slot, row, channel) == expected
+                mismatches += tpr_model.wide_samples(wide, slot, row, channel) != expected
+    return mismatches
+
+
+def test_wide_map_reads_the_rows_written():
+    assert wide_mismatches() == 0
+
+
+def test_wide_reads_per_ray():
+    for row in range(15):
+        reads = tpr_model.wide_reads(2, row, 9)
+        assert len(reads) == (4 if row % 2 else 2)
+        groups = {bank: (address >> 5) & 3 for bank, address in reads.items()}
+        assert all(address >> 7 == 2 and address & 31 == 9 for address in reads.values())
+        own = (row >> 1) & 1
+        assert groups[own] == groups[2 + own] == row // 4
+        if row % 2:
+            assert groups[1 - own] == groups[3 - own] == row // 4 + own
+
+
+def test_wide_write_halves():
+    word = 0x4444_3333_2222_1111
+    beats = [0] * 256
+    beats[128 + 4 * 7 + 2] = word
+    banks = [[0] * 512 for _ in range(tpr_model.WIDE_BANKS)]
+    tpr_model.wide_write_tile(banks, 1, beats)
+    address = tpr_model.word_address(1, 2, 7)
+    assert banks[2][address] == 0x2222_1111 and banks[3][address] == 0x4444_3333
+    assert sum(word != 0 for bank in banks for word in bank) == 2
+
+
+def other_group_kept(slot, row, channel):
+    """A wrong map: the lower half of an odd row is always taken in the same group."""
+    reads = {}
+    for view in (0, 1):
+        for k in ({(row >> 1) & 1, 1 - ((row >> 1) & 1)} if row & 1 else {(row >> 1) & 1}):
+            reads[2 * view + k] = tpr_model.word_address(slot, row >> 2, channel)
+    return reads
+
+
+def next_group_for_the_other_class(slot, row, channel):
+    """A wrong map: the lower half of an odd row taken one group up when r[1] is 0."""
+    pair_class = (row >> 1) & 1
+    reads = {}
+    for view in (0, 1):
+        reads[2 * view + pair_class] = tpr_model.word_address(slot, row >> 2, channel)
+        if row & 1:
+            reads[2 * view + 1 - pair_class] = tpr_model.word_address(slot, (row >> 2) + 1 - pair_class, channel)
+    return reads
+
+
+@pytest.mark.parametrize("wrong_map", [other_group_kept, next_group_for_the_other_class])
+def test_wrong_wide_map_is_caught(monkeypatch, wrong_map):
+    monkeypatch.setattr(tpr_model, "wide_reads", wrong_map)
+    assert wide_mismatches() > 0
+
+
 # RAY ORDER
 
 @pytest.mark.parametrize("planes", [1, 2, 5, 16, 48, 64])
@@ -216,6 +295,26 @@ def test_peak_issues_every_cycle():
     result = cycle_model.simulate(cycle_model.peak_rows())
     assert result["cycles"] == workload.PEAK_PLANES * workload.PEAK_TILES * 16
     assert result["rate"] == 1.0
+
+
+def test_peak_1l_issues_every_cycle():
+    result = cycle_model.simulate(cycle_model.peak_1l_rows())
+    assert result["cycles"] == workload.PEAK_1L_PLANES * workload.PEAK_1L_TILES * 32
+    assert result["rate"] == 1.0
+
+
+def test_peak_1l_rays_on_odd_rows():
+    rows = cycle_model.peak_1l_rows()[0]
+    assert all(row % 2 for row in rows)
+    assert {row % 4 for row in rows} == {1, 3}
+    assert 32 * workload.PEAK_1L_PLANES == tpr_model.TILE_BEATS
+
+
+def test_peak_1l_case_refuses_an_even_row(monkeypatch):
+    coefs = workload.peak_1l_planes()
+    monkeypatch.setattr(workload, "peak_1l_planes", lambda: [coefs[0] - 512] + coefs[1:])
+    with pytest.raises(ValueError, match="even row"):
+        make_cases.peak_1l_case()
 
 
 def test_arbiter_alternates_priority():
