@@ -2,7 +2,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/bench_lanes1
+build=${BUILD_ROOT:-build}/bench_lanes1
 sram=${SRAM_DIR:-$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p $build
@@ -12,6 +12,7 @@ read -r -a periods <<< "${BENCH_PERIODS:-8.68 7.5}"
 # ONE-LANE COPY OF THE TOP
 # The bench instantiates the top without parameters, so a copy with the
 # other default stands in for the top alone; the units are the committed ones.
+# The copy reports one lane and the eight-bank organization in CONFIG.
 if ! grep -q 'parameter int LANES = 2' rtl/batken_tpr.sv; then
   echo "FAIL bench_lanes1: LANES default not found in rtl/batken_tpr.sv"
   exit 1
@@ -36,7 +37,8 @@ for period in "${periods[@]}"; do
   for run in "${@:-$runs}"; do
     for test in $run; do
       log=$build/${test#+test=}_$period.log
-      timeout 600 poppy sim --cache $build/cache --seed 1 "${models[@]}" "${design[@]}" $build/batken_tpr.sv "${bench[@]}" \
+      timeout 600 poppy sim --cache $build/cache --seed 1 "${models[@]}" -DTPR_CONFIG=00000001 "${design[@]}" \
+        $build/batken_tpr.sv "${bench[@]}" \
         --top $top $test +period_ns=$period > $log 2>&1
       status=$?
       if [ $status -eq 0 ] && [ "$(tail -n 1 $log)" = "BENCH PASS" ]; then

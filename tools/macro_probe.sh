@@ -2,20 +2,54 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/macro_probe
+# --design FILE picks the level (design.json by default)
+design_file=design.json
+self_test=0
+while [ $# -gt 0 ]; do
+  case $1 in
+    --design) design_file=$2; shift 2 ;;
+    --self-test) self_test=1; shift ;;
+    *) echo "FAIL macro probe: unknown option $1"; exit 1 ;;
+  esac
+done
+if [ ! -f "$design_file" ]; then
+  echo "FAIL macro probe: no design file $design_file"
+  exit 1
+fi
+
+# DESIGN FILE
+level=$(basename "$design_file" .json)
+build=${BUILD_ROOT:-build}/macro_probe
+[ "$level" = design ] || build=$build/$level
 sram=${SRAM_DIR:-$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p $build
-# Every run at the core period of each grade
-read -r -a periods <<< "${BENCH_PERIODS:-8.68 7.5}"
-mapfile -t design < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))")
-mapfile -t runs < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))")
-top=$(python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])")
-models=(-DFUNCTIONAL
-  $sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v
-  $sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
-  $sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
-  $sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+field() {
+  python3 -c "import json, sys; d = json.load(open(sys.argv[1])); print(eval(sys.argv[2]))" "$design_file" "$1"
+}
+mapfile -t design < <(field "'\n'.join(d['files'])")
+mapfile -t runs < <(field "'\n'.join(d['bench']['plusargs'])")
+mapfile -t macros < <(field "'\n'.join(d['macros'])")
+read -r -a defines <<< "$(field "' '.join('-D' + x for x in d['bench'].get('defines', []))")"
+top=$(field "d['bench']['top']")
+
+# Every run at the core period of each grade of the two-lane block, or at
+# the design file's own core period for another level
+if [ "$level" = design ]; then
+  default_periods="8.68 7.5"
+else
+  default_periods=$(field "d['clocks'][0]['period_ns']")
+fi
+read -r -a periods <<< "${BENCH_PERIODS:-$default_periods}"
+
+# The banks and the three tables, one probe each
+banks=$(field "next((int(x.split('=')[1]) for x in d['bench'].get('defines', []) if x.startswith('TPR_BANKS=')), 8)")
+export PROBES_EXPECTED=$((banks + 3))
+models=(-DFUNCTIONAL)
+for macro in "${macros[@]}"; do
+  models+=($sram/verilog/$macro.v)
+done
+models+=($sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
   $sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
   -v $cells/sg13g2_stdcell.v -v $cells/sg13g2_udp.v)
 
@@ -27,11 +61,11 @@ probe() {
   local log=$build/$variant/${run#+test=}_$period.log
   mkdir -p $build/$variant
   timeout 600 poppy sim --threads 1 --build-threads 1 --cache $build/$variant/cache --seed 1 \
-    "${models[@]}" "$@" tb/tb_batken_tpr.sv tb/macro_probe.sv \
+    "${models[@]}" "${defines[@]}" "$@" tb/tb_batken_tpr.sv tb/macro_probe.sv \
     --top $top $run +period_ns=$period > $log 2>&1
   local status=$?
   python3 - "$log" "$status" "$run" "$period" <<'PY'
-import re, sys
+import os, re, sys
 log, status, run, period = sys.argv[1], int(sys.argv[2]), sys.argv[3], sys.argv[4]
 text = open(log).read()
 bench = "PASS" if re.search(r"^BENCH PASS$", text, re.M) else "FAIL"
@@ -47,9 +81,9 @@ if status != 0:
     problems.append(f"exit {status}")
 if bench != "PASS":
     problems.append("no BENCH PASS")
-# Eight banks and three tables
-if len(probes) != 11:
-    problems.append(f"{len(probes)} macro probes reported, 11 expected")
+expected = int(os.environ["PROBES_EXPECTED"])
+if len(probes) != expected:
+    problems.append(f"{len(probes)} macro probes reported, {expected} expected")
 if any(c[0] == 0 for c in counts):
     problems.append("a probe saw no clock edge")
 if run in ("+test=mbist", "+test=reset_test") and any(c[1] == 0 for c in counts):
@@ -78,7 +112,7 @@ done
 # SELF-TEST
 # Mutant 106 of the sign-off (105 before release 1.1) holds the BIST port B enable of the banks at 1.
 # Every bench run passes on it, and both BIST runs must fail on the probe.
-if [ "${1:-}" = "--self-test" ]; then
+if [ $self_test -eq 1 ]; then
   mutant=$build/m106
   rm -rf $mutant/rtl
   mkdir -p $mutant/rtl
