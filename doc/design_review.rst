@@ -6,7 +6,8 @@ and the plan only. They worked concrete cases through it, in ordinary operation
 (O), limits, errors and mode changes (L) and the budgets (B), and reported each
 fault with its failing case. A second review of the refined micro-architecture
 found six more cases (S), the plan of the 133 MHz grade three more (G), and
-the plan of the fill four more (D).
+the plan of the fill four more (D). The review of the one-lane derivative is
+in its own section below.
 Every fix below is part of the Batken-TPR specification and interface.
 
 In the last column, "exists" marks a model or data set in the repository, and
@@ -285,3 +286,98 @@ In the last column, "exists" marks a model or data set in the repository, and
        both grades, worst hold +0.040 ns at the fast corner) and
        ``make fill-power`` in the release run, and the hand-off manifest
        (passes).
+
+One-lane derivative
+-------------------
+
+One reviewer read the requirements, the plan with its section on the one-lane
+derivative, the derivative's proposed limits beside the two-lane block's, the
+specification, the RTL of the top, crossbar, packer and interpolation lane,
+the testbench and its peak probe, the floorplan settings, the power figures of
+releases 2.0 and 2.1, and the kit's Liberty and LEF for the 512x16, 512x32 and
+512x64 macros. It worked cases in ordinary operation, at limits and mode
+changes, and against the budgets (P). The fixes are in the plan and in the
+Batken-TPR specification, section One-lane derivative, and the derivative's
+limits were set after them. The last column names the runs that cover each
+finding. None of them carries a mark yet, because the derivative has no
+sign-off run so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - serious
+     - The bench instantiates the two-lane top with no parameters, compares
+       the whole ``CONFIG`` word with the lane count and expects one fixed
+       IDCODE. On ``batken_tpr_1l`` its netlist runs do not elaborate, and
+       with the two-lane top in the file list its RTL runs test the two-lane
+       block. ``+test=ahb`` fails at ``CONFIG``, and ``+test=mbist`` and
+       ``+test=reset_test`` at IDCODE.
+     - The bench takes the design under test, the expected IDCODE and the
+       expected ``CONFIG`` word from the design file's bench settings. Every
+       two-lane run keeps its checks.
+     - Every bench run on the derivative's RTL and routed netlist (the
+       sign-off's bench and gatesim checks of ``signoff/batken_tpr_1l.toml``),
+       and every two-lane run with release 2.1's results.
+   * - P2
+     - serious
+     - ``+test=peak`` with one lane prints no window, so the power check, and
+       IR and EM at 1.25 times peak, cannot run. The peak case has 16 planes,
+       so one lane reads in 512 cycles a tile that is written in 256, and the
+       writer cannot take a beat every cycle. The window rule asks for a beat
+       every cycle, which one lane gives every second cycle.
+     - The derivative's peak case has 8 planes (256 rays for the 256 beats of
+       a tile). Its window has the lane granted and the writer taking a beat
+       in every cycle and a beat leaving every second cycle, for at least
+       1,000 cycles, with the lag from grant to beat measured by the probe.
+       The bench selects the case and the rule by the design under test.
+     - ``+test=peak`` on the derivative prints a window of at least 1,000
+       cycles, equal to the window of the peak probe
+       (``tools/peak_probe.sh``), and the sign-off power check runs on it.
+   * - P3
+     - medium
+     - At the kit's typical figures, the sign-off's power corner, the banks
+       draw 3 x 36.0 + 2 x 42.3 pJ, about 193 pJ a cycle (22.2 mW), not
+       19 mW, and the estimate was about 56 mW, not 52. With every ray on an
+       odd row the banks read four words a ray (26.3 mW), and the block draws
+       about 60.6 mW, above the proposed goal of 60 mW.
+     - The peak case puts every ray on an odd row, so that each ray reads
+       four words, the most a ray can draw. The estimate is about 61 mW, and
+       the goal is 64 mW.
+     - Sign-off power on the derivative's peak run, with the share of odd
+       rows that the bench prints.
+   * - P4
+     - medium
+     - At 2.6 mm2 and 2:1 the outline is 2,280 by 1,140 um. With the
+       floorplan rules (15 um margin, 20 um halos, 40 um between macros) the
+       second bank ends 12.9 um from the east tables instead of 40 um, and
+       stacking the banks between the tables needs 1,162 um of core height
+       in a 1,107 um core. The fit needs about 2,307 um of width, and
+       0.42 mm2 of placed cells at 52% give about 2,337 um.
+     - The plan states the fit: about 1,160 um of core height with a 220 um
+       bank channel (1,100 um with 160 um) and about 2,310 um of width. If
+       the area at 52% cannot hold both, the bank channel narrows first and
+       then the arrangement changes. The utilization does not.
+     - The floorplan check in CI and the utilization check on the routed
+       database.
+   * - P5
+     - minor
+     - The 512x32 bank reads in 6.56 to 6.86 ns at the slow corner, 0.2 ns
+       later than the 512x16 bank at every table point, not in the same time.
+     - The budget is about 1.1 ns after the macro at 8.68 ns, and 1.6 ns with
+       the early macro clock.
+     - Sign-off setup at the slow corner on the bank read-data registers.
+
+The reviewer found sound the bank map (one word per view for an even row, two
+banks at ``j`` or ``j + 1`` for an odd row, with ``j + 1`` at most 3), the two
+32-bit writes a beat, the packer and the 11-entry result FIFO with one lane,
+the absence of an arbiter, the BIST run length (every macro keeps its
+depth), the macro area (0.603 against 0.708 mm2), and the cell estimate and
+ceiling. It did not read the tile writer, BIST or lane RTL in full, the
+constraints, or the IR and EM scripts.

@@ -5,7 +5,9 @@ Batken-TPR is a hard block of 2,598 by 1,299 um, placed unrotated (north up)
 with its origin at the lower left corner. Its outline is fixed at RTL freeze. It
 sits between the frame-memory controller on its west edge and the backprojector
 on its east edge, with the AHB-Lite fabric and the test signals on its south
-edge. The ports and registers are specified in the Batken-TPR interface.
+edge. The ports and registers are specified in the Batken-TPR interface. The
+one-lane derivative ``batken_tpr_1l`` is a separate hard block with the same
+ports, described in section One-lane derivative.
 
 Clocks
 ------
@@ -272,52 +274,52 @@ missing, when the DEF is not the one in the sign-off report, when a layout
 stage was built from other sources than the tree's, when a view is older than
 its sources, or when a report or view check fails.
 
-=============================  ==========================================================
-File                           Content
-=============================  ==========================================================
-``batken_tpr.gds``             Layout of the routed database, with the fill and the
-                               no-fill markers
-``batken_tpr.v``               Routed netlist with the scan chains stitched
-``batken_tpr.lef``             Abstract with the signal pins, obstructions over the whole
-                               outline from Metal1 to TopMetal2, and the ten supply taps
-``batken_tpr_slow.lib``        Timing model at the slow corner (1.08 V, 125 C), at
-                               8.68 ns
-``batken_tpr_typ.lib``         Timing model at the typical corner (1.2 V, 25 C), at
-                               8.68 ns
-``batken_tpr_fast.lib``        Timing model at the fast corner (1.32 V, -40 C), at
-                               8.68 ns
-``batken_tpr_133_*.lib``       The same three models of the 133 MHz grade, at 7.5 ns
-``batken_tpr_slow.spef``       Parasitics of the filled layout at the slow corner
-                               (maximum RC)
-``batken_tpr_typ.spef``        Parasitics of the filled layout at the typical corner
-``batken_tpr_fast.spef``       Parasitics of the filled layout at the fast corner
-                               (minimum RC)
-``batken_tpr_*_unfilled.spef`` The sign-off's own parasitics of the three corners,
-                               without the fill
-``batken_tpr_func.sdc``        Constraints of the functional mode, at 8.68 ns
-``batken_tpr_scan_shift.sdc``  Constraints of scan shift, with the crossing bounds at
-                               8.68 ns
-``batken_tpr_mbist.sdc``       Constraints of the memory BIST mode, at 8.68 ns
-``batken_tpr_133_*.sdc``       The same three modes of the 133 MHz grade, at 7.5 ns
-``pin_order.txt``              Edge, span and order of every signal pin, as the floorplan
-                               reads it
-``ir_report.txt``              Static drop of each rail, its worst points and the current
-                               of each tap, at the peak workload and at 1.25 times it,
-                               for each grade
-``em_report.txt``              Supply EM of each layer at 1.25 times the 133 MHz grade's
-                               peak against 60% of the LEF DC limits, with the current
-                               and width of each tap
-``clock_trunk_report.txt``     Width and current of the core clock trunk at 133.3 MHz
-``views_check.txt``            Checks of the abstract, timing models and constraints
-                               above
-``density_report.txt``         Global and 800 um window density of each layer against
-                               the kit's limits
-``fill_timing_report.txt``     Slack of every mode and corner of both grades on the
-                               filled layout, against the sign-off's
-``fill_power_report.txt``      Peak power of each grade with the fill's switching power
-``MANIFEST.tsv``               SHA-256 of every file, the commit, whether the tree was
-                               clean, and the sign-off verdict of each grade
-=============================  ==========================================================
+==============================  ==========================================================
+File                            Content
+==============================  ==========================================================
+``batken_tpr.gds``              Layout of the routed database, with the fill and the
+                                no-fill markers
+``batken_tpr.v``                Routed netlist with the scan chains stitched
+``batken_tpr.lef``              Abstract with the signal pins, obstructions over the whole
+                                outline from Metal1 to TopMetal2, and the ten supply taps
+``batken_tpr_slow.lib``         Timing model at the slow corner (1.08 V, 125 C), at
+                                8.68 ns
+``batken_tpr_typ.lib``          Timing model at the typical corner (1.2 V, 25 C), at
+                                8.68 ns
+``batken_tpr_fast.lib``         Timing model at the fast corner (1.32 V, -40 C), at
+                                8.68 ns
+``batken_tpr_133_*.lib``        The same three models of the 133 MHz grade, at 7.5 ns
+``batken_tpr_slow.spef``        Parasitics of the filled layout at the slow corner
+                                (maximum RC)
+``batken_tpr_typ.spef``         Parasitics of the filled layout at the typical corner
+``batken_tpr_fast.spef``        Parasitics of the filled layout at the fast corner
+                                (minimum RC)
+``batken_tpr_*_unfilled.spef``  The sign-off's own parasitics of the three corners,
+                                without the fill
+``batken_tpr_func.sdc``         Constraints of the functional mode, at 8.68 ns
+``batken_tpr_scan_shift.sdc``   Constraints of scan shift, with the crossing bounds at
+                                8.68 ns
+``batken_tpr_mbist.sdc``        Constraints of the memory BIST mode, at 8.68 ns
+``batken_tpr_133_*.sdc``        The same three modes of the 133 MHz grade, at 7.5 ns
+``pin_order.txt``               Edge, span and order of every signal pin, as the floorplan
+                                reads it
+``ir_report.txt``               Static drop of each rail, its worst points and the current
+                                of each tap, at the peak workload and at 1.25 times it,
+                                for each grade
+``em_report.txt``               Supply EM of each layer at 1.25 times the 133 MHz grade's
+                                peak against 60% of the LEF DC limits, with the current
+                                and width of each tap
+``clock_trunk_report.txt``      Width and current of the core clock trunk at 133.3 MHz
+``views_check.txt``             Checks of the abstract, timing models and constraints
+                                above
+``density_report.txt``          Global and 800 um window density of each layer against
+                                the kit's limits
+``fill_timing_report.txt``      Slack of every mode and corner of both grades on the
+                                filled layout, against the sign-off's
+``fill_power_report.txt``       Peak power of each grade with the fill's switching power
+``MANIFEST.tsv``                SHA-256 of every file, the commit, whether the tree was
+                                clean, and the sign-off verdict of each grade
+==============================  ==========================================================
 
 - The GDS holds Activ and metal fill and the no-fill markers (section Fill).
   The database and DEF behind it are release 2.0's, unchanged.
@@ -424,3 +426,44 @@ What the block does not check
   accepted without error.
 - The backprojector's handling of a tile cut short by a core reset. The next
   beat after the reset carries ``bp_tuser``, where it can realign.
+
+One-lane derivative
+-------------------
+
+``batken_tpr_1l`` has one lane, half the ray rate of ``batken_tpr``, and four
+512x32 sample banks in place of eight 512x16 banks. It is a hard block of its
+own, placed unrotated with its origin at the lower left corner. Its outline is
+fixed at RTL freeze from the first full pass. Everything above applies to it
+except what this section gives.
+
+- Ports and pins. The ports, their budgets, drivers and loads are the two-lane
+  block's. Every interface is on the same edge: ``fm_*``, ``core_clk`` and
+  ``core_rst_n`` on the west edge at the height of the bank channel, ``bp_*``
+  on the east edge at mid-height, and the AHB-Lite, fabric clock and reset,
+  scan and TAP pins on the south edge, west of the odd channel table. The pin
+  order file in its hand-off gives the order, layer and position of every
+  pin.
+- Clocks and constraints. The derivative has one grade, with ``core_clk`` at
+  115.2 MHz. It reads the same constraint files as the two-lane block, with the
+  core period at 8.68 ns only, and its hand-off has no 133 MHz models or
+  constraints. Its insertion delays come from its own sign-off.
+- Supply. Each rail enters at five TopMetal2 taps on the north and south edges
+  at sixths of the derivative's own width ``W``. ``VDD`` is at ``W/6``,
+  ``W/2`` and ``5W/6`` on the north edge and at ``W/3`` and ``2W/3`` on the
+  south edge, and ``VSS`` has the edges swapped. The taps are sized from the
+  derivative's solved currents at 1.25 times its own peak, and the figures in
+  section Supply are not its figures.
+- Identification. IDCODE reads 0x1B7E_1001 and ``CONFIG`` 0x0000_0011, where
+  the two-lane block reads 0x1B7E_0001 and 0x0000_0002. Test programs and
+  software tell the two blocks apart by either.
+- Test. Scan has 8 balanced chains, six on ``core_clk``, one on ``hclk`` and
+  one on ``tck``. BIST runs through the same TAP instructions, tests the
+  seven macros in 16,006 core cycles (139 us at 115.2 MHz), and reports a
+  10-bit ``MBIST_STATUS``. The tables must be reloaded after a BIST run and
+  after scan test.
+- Fill. The derivative ships filled by the same stage with the same
+  keep-outs, and every filled layer carries the kit's no-fill marker over its
+  whole outline, as described in section Fill. The chip's fill must honour the
+  markers or exclude the instance.
+- Hand-off. ``make LEVEL=1l handoff`` gathers the same files, named after
+  ``batken_tpr_1l``, with the timing models and constraints of the one grade.

@@ -7,6 +7,10 @@ on ``hclk``, scan ports and a test access port on ``tck``. The data formats, the
 ray order and the framing rules are given in the Batken-TPR specification,
 sections Formats, Ray order and Framing and resynchronization.
 
+The one-lane derivative ``batken_tpr_1l`` has the same ports, registers and
+behaviour at them. Where its values differ (``CONFIG``, IDCODE,
+``MBIST_STATUS`` and the output rate), this document gives both.
+
 Port delays count from the mean clock arrival at the registers. Every input is
 driven by ``sg13g2_buf_4`` and every output is loaded with 10 fF.
 
@@ -109,8 +113,8 @@ taken is therefore written to a bank, discarded by the framing rules, or lost in
 a core reset.
 
 The writer takes one beat a cycle, so a tile can arrive in 256 cycles. With more
-than 16 planes the lanes are slower than the stream, and ``fm_tready`` is low for
-part of the time once all four slots are full.
+than 16 planes (8 on the derivative) the lanes are slower than the stream, and
+``fm_tready`` is low for part of the time once all four slots are full.
 
 Backprojector stream
 --------------------
@@ -120,9 +124,10 @@ The output register drives ``bp_tdata``, ``bp_tvalid``, ``bp_tlast`` and
 ``bp_tready`` are both 1. Once ``bp_tvalid`` is 1 it stays 1, and the other
 outputs stay unchanged, until that edge. The only exception is a core reset,
 which drops ``bp_tvalid`` at once. A new beat can follow in the next cycle, so
-the stream can run at one beat a cycle. ``bp_tready`` may change in any cycle and
-may stay low for any time. Nothing is lost while it is low, and the block stops
-taking tiles once its slots are full.
+the stream can run at one beat a cycle. The derivative pairs consecutive rays
+of its one lane and offers a beat at most every second cycle. ``bp_tready``
+may change in any cycle and may stay low for any time. Nothing is lost while it
+is low, and the block stops taking tiles once its slots are full.
 
 Each tile gives ``16 * PLANES`` beats in the ray order of the specification.
 ``bp_tlast`` is 1 on beat ``16 * PLANES - 1`` of every tile, and ``bp_tuser`` is
@@ -183,7 +188,8 @@ writes.
    \                                               [3] ``TLAST_ERR``, early or late ``fm_tlast``, sticky, write 1 to clear
    0x0008       ``PLANES``   RW       0x0000_0030  [6:0] number of planes (reset 48)
    0x000C       ``TILES``    RW       0x0000_0018  [5:0] tiles per view (reset 24)
-   0x0010       ``CONFIG``   RO       ``LANES``    [3:0] ``LANES`` (2 in the planned build)
+   0x0010       ``CONFIG``   RO       by level     [3:0] ``LANES``, number of lanes
+   \                                               [7:4] bank organization, 0 = eight 512x16 banks, 1 = four 512x32 banks
    0x1000 + 8p  ``COEF[p]``  RW       kept         Low half ``{B, A}``, p = 0 to 63
    0x1004 + 8p  ``COEF[p]``  RW       kept         High half ``{D, C}``
    0x4000 + 8n  ``CHAN[n]``  RW       kept         Low half ``{cos, sin}``, n = 0 to 1023 (global channel)
@@ -200,6 +206,9 @@ kept across every reset. The host must load them before setting ``RUN``.
   drain (the specification, section Run and idle).
 - ``PLANES`` and ``TILES`` can hold any value of their width. The range is
   checked only when ``RUN`` is set.
+- ``CONFIG`` reads 0x0000_0002 on ``batken_tpr`` (two lanes, eight banks) and
+  0x0000_0011 on ``batken_tpr_1l`` (one lane, four banks). Software can tell
+  the two levels apart by it or by the IDCODE.
 - Writing 1 to ``STATUS`` bit 1 clears ``FRAME_ERR`` alone, and writing 1 to
   bit 3 clears ``TLAST_ERR`` alone. Writes to the other ``STATUS`` bits, and
   writes to ``CONFIG``, are ignored and answered with OKAY. A framing error in
@@ -236,13 +245,13 @@ the usual falling-edge output. The chip's TAP retimes it.
    ====  ============  =========  ============================================================
    Code  Instruction   DR length  Data register
    ====  ============  =========  ============================================================
-   0x1   IDCODE        32         Captures 0x1B7E_0001
+   0x1   IDCODE        32         Captures 0x1B7E_0001 on ``batken_tpr`` and 0x1B7E_1001 on ``batken_tpr_1l``
    0x8   MBIST_CTRL    1          Start bit. Capture-DR loads its value and Update-DR sets it.
-   0x9   MBIST_STATUS  14         Capture only, fields below
+   0x9   MBIST_STATUS  14 or 10   Capture only, fields below (10 bits on the derivative)
    0xF   BYPASS        1          Captures 0
    ====  ============  =========  ============================================================
 
-.. table:: MBIST_STATUS
+.. table:: MBIST_STATUS of ``batken_tpr``
 
    ======  ============================================================
    Bits    Field
@@ -256,6 +265,24 @@ the usual falling-edge output. The chip's TAP retimes it.
    [13]    fail of the coefficient table
    ======  ============================================================
 
+The two IDCODEs differ only in the part number, bits [27:12], which is 0xB7E0
+on the two-lane block and 0xB7E1 on the derivative. The derivative has seven
+macros and one fail bit for each.
+
+.. table:: MBIST_STATUS of ``batken_tpr_1l``
+
+   ======  ============================================================
+   Bits    Field
+   ======  ============================================================
+   [0]     done, the last run completed
+   [1]     refused, the last start was refused
+   [2]     running, a run is in progress
+   [6:3]   fail of banks 0 to 3 (bank index ``2*v + k``), valid when done is 1, else 0
+   [7]     fail of the even channel table
+   [8]     fail of the odd channel table
+   [9]     fail of the coefficient table
+   ======  ============================================================
+
 A BIST run is used in this order:
 
 1. The host clears ``RUN`` and waits for ``IDLE``.
@@ -266,10 +293,10 @@ A BIST run is used in this order:
 5. MBIST_CTRL clears the start bit, and the host reloads the tables.
 
 A run that completes keeps running and ``STATUS.BIST_ACTIVE`` at 1 for 16,006
-core cycles, and done rises as they fall. March C- makes ten accesses a word,
-one a cycle, on port A of the banks (512 words), then port B (512 words), then
-both channel tables together (512 words) and last the coefficient table (64
-words), which gives 16,000 cycles. The idle cycles around the changes of
+core cycles on both levels, and done rises as they fall. March C- makes ten
+accesses a word, one a cycle, on port A of the banks (512 words), then port B
+(512 words), then both channel tables together (512 words) and last the
+coefficient table (64 words), which gives 16,000 cycles. The idle cycles around the changes of
 ``BIST_EN`` add six more. The start bit reaches the core through a two-flop synchronizer, and a start
 also waits for a register access in progress, so running rises a few core
 cycles after Update-DR.
@@ -291,7 +318,7 @@ Where requests meet
    Requests                                  Outcome
    ========================================  ============================================================
    Table access and a lane's table read      They never meet. A table access needs ``RUN`` at 0 and ``IDLE`` at 1 and is otherwise ERROR, and the bridge carries one access at a time, so no write to ``CTRL`` overlaps it.
-   Both lanes on one bank                    One lane is granted and the other stalls, with the priority alternating. The ray order at the port is fixed, so only the timing is visible.
+   Both lanes on one bank                    One lane is granted and the other stalls, with the priority alternating. The ray order at the port is fixed, so only the timing is visible. The derivative has one lane and no such collision.
    Writer and lane on one slot               They do not meet. The writer fills only a free slot, lanes read only a full one, and a freed slot is written only after its last read.
    Port A and port B of one bank             Always on different slots, so not on one address.
    Both lanes at the coefficient reader      Served in turn. The order is free. It can move beats by some cycles, but never changes their data or order.

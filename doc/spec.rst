@@ -15,7 +15,9 @@ The block is one hardened level, ``batken_tpr``, implemented flat. It contains
 about 33,000 placed cells and 11 SRAM macros. The parameter ``LANES`` (1 or 2,
 default 2) sets the number of interpolation lanes and with it the size of the
 block. What is seen at the ports and in the registers is specified in the
-Batken-TPR interface.
+Batken-TPR interface. A derivative with one lane and four wider sample banks,
+``batken_tpr_1l``, is a hardened level of its own and is described in section
+One-lane derivative.
 
 Data flow
 ---------
@@ -807,6 +809,240 @@ grade on the same grid. Its drop is 6.03 mV (0.50%) on VDD and 6.22 mV
   1.5 um. The check lists those pieces as pin access and does not count them
   as trunk.
 
+One-lane derivative
+-------------------
+
+``batken_tpr_1l`` is a derivative for the lower-cost scanner line, which needs
+half the ray rate. It has one lane (``LANES = 1``), four two-port 512x32
+sample banks in place of the eight 512x16 banks, and an outline of its own.
+Its ports, clocks, modes, port budgets, registers, table map and ray function
+are those of the two-lane block. For the same tiles and tables it sends the
+same beats as the two-lane RTL built with ``LANES = 1`` (section Ray order).
+It is a hardened level of its own, signed off at 115.2 MHz only. The two-lane
+block keeps its RTL configuration, netlist and layout.
+
+.. table:: What differs from the two-lane block
+
+   ============  ===================================  ==============================================================
+   Unit          ``batken_tpr``                       ``batken_tpr_1l``
+   ============  ===================================  ==============================================================
+   Sample banks  ``tpr_bank`` (8), 512x16             ``tpr_bank_512x32`` (4), 512x32, ``u_bank_0`` to ``u_bank_3``
+   Bank access   ``tpr_crossbar``, arbiter, routing   ``tpr_bank_reader`` (``u_bank_reader``), grant, port B select, half select
+   Lanes         Two                                  One, ``u_lane_0``
+   Memory BIST   11 macros                            7 macros (``BANKS = 4``, ``BANK_WIDTH = 32``)
+   TAP           IDCODE 0x1B7E_0001                   IDCODE 0x1B7E_1001 (part number 0xB7E1), 7 fail bits
+   ``CONFIG``    0x0000_0002                          0x0000_0011 (``BANK_ORG = 1``)
+   ============  ===================================  ==============================================================
+
+The fields of ``CONFIG``, IDCODE and ``MBIST_STATUS`` are given in the
+Batken-TPR interface.
+
+Why four banks
+~~~~~~~~~~~~~~
+
+One lane reads four samples a ray, rows ``r`` and ``r + 1`` of both views, and
+the writer writes four samples a beat. Eight 16-bit banks would be idle half
+of the time. Four RM_IHPSG13_2P_512x32_c2_bm_bist macros (685.49 x 219.77 um)
+take 0.603 mm2 against 0.708 mm2 for eight 512x16 banks, and they remove four
+macros with their halos, BIST wiring and supply pins. The price is power,
+since a 32-bit word is read where 16 bits would do, about 2 to 6 mW in the
+peak window. A 1024x16 or 1024x64 macro reads in 7.2 to 7.4 ns at the slow
+corner and is not used.
+
+The channel tables stay as they are. The lane reads the even and the odd table
+in turn, so the table map and the programming model do not change.
+
+Bank map
+~~~~~~~~
+
+Bank ``(k, v)``, with ``k`` 0 or 1 and view ``v``, has index ``2v + k``. It
+holds rows ``4j + 2k`` and ``4j + 2k + 1`` of view ``v`` as one 32-bit word,
+the lower row in bits [15:0], at address ``{slot[1:0], j[1:0],
+channel[4:0]}``. Four slots of 128 words fill the 512 words, as before.
+
+.. table:: Banks of the derivative
+
+   =====  ============  ========  ====================  ====================
+   Index  Instance      Bank      Bits [15:0]           Bits [31:16]
+   =====  ============  ========  ====================  ====================
+   0      ``u_bank_0``  (0, 0)    row ``4j``, view 0    row ``4j+1``, view 0
+   1      ``u_bank_1``  (1, 0)    row ``4j+2``, view 0  row ``4j+3``, view 0
+   2      ``u_bank_2``  (0, 1)    row ``4j``, view 1    row ``4j+1``, view 1
+   3      ``u_bank_3``  (1, 1)    row ``4j+2``, view 1  row ``4j+3``, view 1
+   =====  ============  ========  ====================  ====================
+
+Beat ``b`` carries rows ``4j`` to ``4j + 3`` of view ``b[7]``, with ``j =
+b[1:0]``. It writes both banks of that view at the same address ``{slot,
+b[1:0], b[6:2]}``, and bank ``(k, v)`` receives ``fm_tdata[32k+31:32k]``. The
+writer therefore never waits for a bank.
+
+A ray at row ``r`` (0 to 14) reads the same banks at the same addresses in both
+views, with ``j = r[3:2]``. For an even row, rows ``r`` and ``r + 1`` are the
+two halves of one word of bank ``(r[1], v)``. For an odd row, row ``r`` is the
+upper half of bank ``(r[1], v)`` at ``j``, and row ``r + 1`` the lower half of
+bank ``(!r[1], v)``, at ``j + 1`` when ``r[1]`` is 1 and at ``j`` otherwise.
+Since ``r`` is at most 14, ``j + 1`` never leaves the slot. A bank that holds
+no needed row is not read, and its ``B_MEN`` and ``B_REN`` stay low.
+
+.. table:: Reads of a ray (both views alike)
+
+   ===========  =============  =============  ===================  ============================
+   ``r mod 4``  Bank ``k=0``   Bank ``k=1``   Row ``r``            Row ``r + 1``
+   ===========  =============  =============  ===================  ============================
+   0            at ``j``       not read       bank 0, [15:0]       bank 0, [31:16]
+   1            at ``j``       at ``j``       bank 0, [31:16]      bank 1, [15:0]
+   2            not read       at ``j``       bank 1, [15:0]       bank 1, [31:16]
+   3            at ``j + 1``   at ``j``       bank 1, [31:16]      bank 0, [15:0]
+   ===========  =============  =============  ===================  ============================
+
+An even row reads two words and an odd row four, so a ray reads three on
+average when rows are evenly spread.
+
+Bank reader
+~~~~~~~~~~~
+
+With one lane there is no collision and no arbiter. The bank reader grants the
+head of the ray queue in every cycle in which the queue holds a ray and the
+result FIFO has a free entry, counted with the rays in flight. It drives
+``B_MEN`` and ``B_ADDR`` of the four banks from the registered head and the
+grant, and banks ``(k, 0)`` and ``(k, 1)`` get the same enable and address.
+
+The read data of each bank is registered at its pins in the wrapper
+(``b_dout_q``), with no logic before the flop. The half select follows that
+register. It picks the 16-bit halves of each view by ``r[1:0]``, which is
+carried along with the read, and loads them into the bank reader's sample
+register. The samples reach the interpolation lane three cycles after the
+grant cycle (macro read, ``b_dout_q`` and the sample register), as they do
+through the crossbar. The rest of the lane is unchanged, so the ray queue
+(9 entries) and the result FIFO (11) keep their sizes. The second ray of a
+beat, granted in cycle ``t``, leaves in the beat that the sink takes in cycle
+``t + 11`` while the sink is ready.
+
+The packer holds the first ray of each pair in a register until the second
+arrives, so a beat leaves at most every second cycle. The writer's slot rule
+and the slot handshake are unchanged. The writer writes only a free slot and
+the lane reads only a full one, which it frees once the last ray of the tile
+has been granted, so the two ports of a bank never meet on one address.
+
+Throughput
+~~~~~~~~~~
+
+The lane issues one ray a cycle whenever it has a ray and a credit. A tile of
+``P`` planes gives ``32 * P`` rays against 256 cycles to write it, so the lane
+is the bottleneck above 8 planes, and at 48 planes a tile takes about 1,536
+cycles. The specification's target of at least 0.6 rays per lane per cycle on
+the helical workload applies to the derivative as well.
+
+BIST and test
+~~~~~~~~~~~~~
+
+The BIST controller runs March C- on port A of the four banks in parallel,
+then on their port B, then on both channel tables and last on the coefficient
+table. Every macro keeps its depth, so a completed run takes 16,006 core
+cycles, as in the two-lane block. One fail bit is kept per macro, seven in
+all. Scan has 8 balanced chains with the same split by clock, and clock gating
+is used throughout. The rest of section Test applies unchanged.
+
+Peak window
+~~~~~~~~~~~
+
+The derivative's peak window is the longest run of core cycles in which the
+lane is granted and the tile writer takes a beat in every cycle, while a beat
+leaves every second cycle. It must be at least 1,000 cycles long. The peak
+case has 8 planes, so a tile of 256 beats gives 256 rays and is read as fast
+as it is written. Its planes put every ray on an odd row, so that each ray
+reads four bank words, the most a ray can draw. The two-lane peak case (16
+planes, both lanes granted, a beat every cycle) cannot give a window with one
+lane, so the testbench selects the case and the rule by the design under test.
+
+The bench sees the window at the ports with the lags of section Peak window.
+The writer takes a beat one cycle after the input port passed it, and a beat
+taken in cycle ``t + 11`` holds the rays granted in cycles ``t - 1`` and ``t``.
+The bench prints ``FIGURE peak_start_ns`` and ``FIGURE peak_end_ns`` and the share of
+rays on odd rows. The peak probe finds the window from the grant of
+``u_bank_reader`` and the writer's pop. Power is averaged over the window, and
+IR drop and EM are judged at 1.25 times that power.
+
+Floorplan and area
+~~~~~~~~~~~~~~~~~~
+
+Data still flows west to east. The four banks stand in two rows of two from
+the west edge, view 0 above at R0 with pins south and view 1 below at MX with
+pins north. The channel between them carries the bank registers under the
+pins, the tile writer at its west end and the half select at its east end. The
+lane sits east of the banks, between the even table (north band, R0, pins
+south) and the odd table (south band, MX, pins north), with the packer at the
+east edge. The coefficient table is in the north band, and the AHB slave,
+bridge, registers, TAP and BIST controller are in the south band next to their
+pins. The margin, halos and spacing are those of the two-lane block.
+
+.. table:: Fit of the derivative's floorplan
+
+   ================================  ============================================================  ========
+   Dimension                         Sum                                                           Result
+   ================================  ============================================================  ========
+   Width with banks clear of tables  15 + 20 + 685.49 + 40 + 685.49 + 40 + 784.48 + 20 + 15 um     2,305 um
+   Core height of the macro stack    20 + 191.34 + 40 + 219.77 + 220 + 219.77 + 40 + 191.34 + 20   1,162 um
+   Same with a 160 um channel        1,162 - 60 um                                                 1,102 um
+   Core area at 52%                  (0.603 + 0.300 + 0.050 + 0.42 of placed cells) / 0.52 mm2     2.64 mm2
+   ================================  ============================================================  ========
+
+The outline is fixed at RTL freeze from the placed area of the first full
+pass at 52% utilization. With the planned 0.42 mm2 of placed cells, a 2:1
+outline is about 2,340 by 1,170 um. Its core of about 1,140 um in height holds
+the stack with a channel of about 200 um. The outline must hold both figures.
+Where the area at 52% cannot, the bank channel is narrowed first, since four
+banks need far fewer registers under their pins than eight. The arrangement
+changes next, and the utilization does not.
+
+Budgets
+~~~~~~~
+
+These figures are estimates. The macro figures come from the kit's Liberty
+and the rest is scaled from the two-lane block's sign-off.
+
+.. table:: Timing budget of the derivative
+
+   ===================================  ===================================================  ============
+   Path                                 Budget at 8.68 ns                                    Available
+   ===================================  ===================================================  ============
+   Bank read data to ``b_dout_q``       8.68 - 0.26 - 1.05 x 6.8 - setup of about 0.2        about 1.1 ns
+   Same, with the early macro clock     plus 0.5                                             about 1.6 ns
+   ``b_dout_q`` to the sample register  one 2:1 multiplexer in a whole cycle
+   Ray queue head to bank ``B_ADDR``    8.68 - 0.5 - 0.26 plus the negative address setup    about 8 ns
+   ===================================  ===================================================  ============
+
+The 512x32 bank reads in 6.56 to 6.86 ns at the slow corner, about 0.2 ns
+later than the 512x16 bank at every table point. For comparison, the two-lane
+block's worst macro read-data capture keeps +1.74 ns. The other paths are
+those of the two-lane block.
+
+The two-lane block synthesizes 5,521 registers, 1,921 to 1,977 of them in each
+lane, and places 33,054 cells. One lane gives about 22,000 placed cells, and
+the specification's ceiling is 44,000.
+
+.. table:: Peak power at the typical corner (estimate)
+
+   ================================  ====================================================  =============
+   Part                              Basis                                                 Power
+   ================================  ====================================================  =============
+   Banks                             4 reads at 36.0 pJ and 2 writes at 42.3 pJ a cycle    26.3 mW
+   Channel tables                    one read a cycle, 8.0 mW a table in the two-lane      about 8 mW
+                                     block's peak window
+   Registers, clock and logic        about 64% of the two-lane block's registers           about 26 mW
+   Total                                                                                   about 61 mW
+   ================================  ====================================================  =============
+
+The specification's goal is 64 mW in the peak window. With three bank words
+read a ray, the average over rows, the banks would draw 22.2 mW. A 512x16
+bank takes 19.6 pJ a read and 23.5 pJ a write, which is where the cost of the
+wider banks in section Why four banks comes from.
+
+IR drop, EM and the clock trunk are judged as for the two-lane block, at 1.25
+times the derivative's own peak, on a grid built the same way with each tap
+sized from its own solved current. The derivative ships filled by the same
+stage with the same keep-outs and must pass the kit's density rules.
+
 Change list
 -----------
 
@@ -844,3 +1080,18 @@ Release 2.1
   registers, modes, outline, pin shapes and pin order are release 2.0's,
   unchanged. The hand-off's parasitics and timing models are those of the
   filled layout, whose timing and peak power meet the goals of both grades.
+
+One-lane derivative (after release 2.1)
+  A second hardened level, ``batken_tpr_1l``, for the lower-cost scanner
+  line, which needs half the ray rate (section One-lane derivative). It has
+  one lane and four 512x32 sample banks behind the new wrapper
+  ``tpr_bank_512x32``, read by the new ``tpr_bank_reader`` in place of the
+  crossbar. ``tpr_mbist`` takes the bank count and width as parameters
+  (``BANKS``, ``BANK_WIDTH``), ``tpr_tap`` the number of fail bits and the
+  IDCODE (``FAIL_BITS``, ``IDCODE``), and ``tpr_regs`` the bank organization
+  (``BANK_ORG``), which ``CONFIG[7:4]`` reports. Their defaults are the
+  two-lane block's values, so the two-lane block's netlist and layout stay
+  those of release 2.1, and its ``CONFIG`` still reads 0x0000_0002. The
+  derivative has its own IDCODE part number, a 10-bit ``MBIST_STATUS`` and its
+  own peak case and window rule. Its review findings (P1 to P5) are in the
+  Batken-TPR design review.

@@ -26,8 +26,8 @@ on commit 1caa3b7.
 Testbench
 ---------
 
-``tb/tb_batken_tpr.sv`` instantiates the top without parameters and touches
-only its ports. It models the frame-memory source, the backprojector sink, an
+``tb/tb_batken_tpr.sv`` instantiates the top of the level under test without
+parameters and touches only its ports. It models the frame-memory source, the backprojector sink, an
 AHB-Lite master that shares the bus with other slaves, and a TAP master. The
 expected beats come from the model's files in the case runs and otherwise from
 the bench's own copy of the arithmetic, fed by a framing reference that follows
@@ -43,7 +43,8 @@ In every cycle of every run the bench checks:
   core reset, and the framing flags low until the first beat after it,
 - that AHB answers OKAY with no transfer pending and ends ERROR in two cycles.
 
-A watchdog ends every run. The runs are those listed in ``design.json``.
+A watchdog ends every run. The runs are those listed in ``design.json``, and
+``design_1l.json`` lists the same runs for the derivative.
 
 .. list-table::
    :header-rows: 1
@@ -349,6 +350,58 @@ port or at the BIST's compare. We did not run them by hand.
 The case of ``RUN`` set while every slot is full still adds a check. A copy of
 the RTL in which a lane applies a new run at once, instead of at its next tile
 boundary, passed all ten runs before the case and fails ``+test=ahb`` with it.
+
+One-lane derivative
+-------------------
+
+One testbench checks both levels. ``design_1l.json`` names the top
+``batken_tpr_1l`` with its own file list, and the same bench top, files and
+runs as ``design.json``. Its bench defines select the design under test
+(``TPR_DUT``) and give the expected IDCODE (``TPR_IDCODE``, 0x1B7E_1001), the
+expected ``CONFIG`` word (``TPR_CONFIG``, 0x0000_0011) and the bank count of
+the ``MBIST_STATUS`` layout (``TPR_BANKS``, 4). Without those defines the
+bench is release 2.1's and checks the two-lane block as before, so the
+two-lane runs keep their results. On either level the bench sets no parameter
+of the top and does not look inside it.
+
+The derivative sends the beats of the two-lane RTL built with ``LANES = 1``.
+The case runs therefore compare its output with the one-lane expected beats of
+the locked cases, the files that ``tools/bench_lanes1.sh`` uses for the
+one-lane copy.
+
+Most runs are the same on both levels. These differ on the derivative:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it checks on the derivative
+   * - ``+test=peak``
+     - A case of its own in ``tests/cases/peak_1l``, written by
+       ``model/make_cases.py``, with 8 planes and every ray on an odd row. The
+       window follows the derivative's rule in the Batken-TPR specification,
+       section One-lane derivative, and must last at least 1,000 cycles. The
+       run prints the window's ends and the share of rays on odd rows.
+   * - ``+test=mbist``
+     - IDCODE 0x1B7E_1001 and the 10-bit ``MBIST_STATUS``. The fault-free run
+       must end with every fail bit at 0. A fault is also planted from outside
+       the bench in each of the seven macros in turn, and the run, told the
+       macro's index with ``+bist_fault=N`` (0 to 3 for the banks, 4 and 5
+       for the even and odd table, 6 for the coefficient table), must find
+       its fail bit set and no other.
+   * - ``+test=ahb``
+     - ``CONFIG`` reads 0x0000_0011 and ignores writes.
+   * - ``+test=reset_test``
+     - IDCODE 0x1B7E_1001 after a test reset.
+
+The peak probe is bound into the derivative for the peak run as into the
+two-lane block. It takes the grant from ``u_bank_reader``, finds the window
+from it and the writer's pop, and measures the lag from the grant of a beat's
+later ray to the beat. ``tools/peak_probe.sh`` fails when the probe's window
+and the bench's differ. The sign-off configuration
+``signoff/batken_tpr_1l.toml`` runs every bench run on the derivative's RTL and
+netlists at 8.68 ns, and its power check averages over the peak window.
 
 Known weaknesses
 ----------------
