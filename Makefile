@@ -1,5 +1,20 @@
+# LEVELS
+# The two-lane block by default. LEVEL=1l builds the one-lane derivative
+# from its own design file, with its settings read after the block's and
+# its own build folder.
+LEVEL ?=
+ifeq ($(LEVEL),1l)
+DESIGN := batken_tpr_1l
+DESIGN_FILE := design_1l.json
+else ifeq ($(LEVEL),)
 DESIGN := batken_tpr
-RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+DESIGN_FILE := design.json
+else
+$(error LEVEL=$(LEVEL) is no level; leave it empty for batken_tpr or give 1l)
+endif
+export DESIGN
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_FILE)'))['files']))")
+
 # GRADES
 # One layout serves the specification's grade (core clock 8.68 ns) and the
 # 133 MHz grade (7.5 ns). It is closed at the faster one, and the constraints
@@ -7,12 +22,15 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 GRADE_PERIODS = 8.68 7.5
 export CORE_PERIOD ?= 7.5
 # A configuration of the sign-off for each grade, the specification's first
-CONFIGS = signoff/$(DESIGN).toml signoff/$(DESIGN)_133.toml
-BENCH_TOP := $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])")
-BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
-BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['plusargs']))")
+CONFIGS = signoff/$(DESIGN).toml $(if $(LEVEL),,signoff/$(DESIGN)_133.toml)
+BENCH_TOP := $(shell python3 -c "import json; print(json.load(open('$(DESIGN_FILE)'))['bench']['top'])")
+BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_FILE)'))['bench']['files']))")
+BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_FILE)'))['bench']['plusargs']))")
 
 include flow/settings.mk
+ifneq ($(LEVEL),)
+include flow/settings_$(LEVEL).mk
+endif
 PLACE_NETLIST ?= $(FLOW_BUILD)/place/$(DESIGN).v
 PLACE_DEF ?= $(FLOW_BUILD)/place/$(DESIGN).def
 include tools/tools.mk

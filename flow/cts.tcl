@@ -1,5 +1,5 @@
 source [file dirname [info script]]/load.tcl
-load_stage_corners $::env(FLOW_BUILD)/place/batken_tpr.odb
+load_stage_corners $::env(FLOW_BUILD)/place/$::design.odb
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
@@ -385,4 +385,4 @@ if {[spare_census] ne $spare_cells} {
   error "cts: the spare field changed from {$spare_cells} to {[spare_census]}"
 }
 
-save_stage $reports/batken_tpr
+save_stage $reports/$::design

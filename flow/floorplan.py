@@ -8,7 +8,6 @@ import sys
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 
-BANK = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 CHANNEL_TABLE = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 COEFFICIENT_TABLE = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
@@ -42,6 +41,14 @@ def lef_sizes(paths):
     return sizes
 
 
+def bank_master(sizes):
+    """The sample bank is the one two-port macro of the level's LEF list."""
+    banks = [name for name in sizes if name.startswith("RM_IHPSG13_2P_")]
+    if len(banks) != 1:
+        sys.exit(f"floorplan: {len(banks)} two-port macros in the LEF list, one bank expected")
+    return banks[0]
+
+
 def snap_up(value, grid):
     return math.ceil(round(value / grid, 6)) * grid
 
@@ -67,7 +74,9 @@ def macro_sites(settings, sizes):
     halo = float(settings["MACRO_PLACE_HALO"])
     spacing = float(settings["MACRO_SPACING"])
     channel = float(settings["BANK_CHANNEL"])
-    bank_w, bank_h = sizes[BANK]
+    columns = int(settings["BANK_COLUMNS"])
+    bank = bank_master(sizes)
+    bank_w, bank_h = sizes[bank]
     table_w, table_h = sizes[CHANNEL_TABLE]
     coef_w, coef_h = sizes[COEFFICIENT_TABLE]
     sites = {}
@@ -93,13 +102,13 @@ def macro_sites(settings, sizes):
     upper_y = snap_up(lower_y + bank_h + channel, ROW_HEIGHT)
     for view, (y, orientation) in enumerate(((upper_y, "R0"), (lower_y, "MX"))):
         x = snap_up(x0 + halo, SITE_WIDTH)
-        for row_class in range(4):
-            sites[f"bank_{4 * view + row_class}"] = (x, y, orientation)
+        for column in range(columns):
+            sites[f"bank_{columns * view + column}"] = (x, y, orientation)
             x = snap_up(x + bank_w + spacing, SITE_WIDTH)
 
     boxes = {}
     for role, (x, y, orientation) in sites.items():
-        master = BANK if role.startswith("bank") else (
+        master = bank if role.startswith("bank") else (
             COEFFICIENT_TABLE if role == "coef_table" else CHANNEL_TABLE)
         w, h = sizes[master]
         boxes[role] = (x, y, x + w, y + h)
@@ -135,6 +144,7 @@ def main():
     settings = read_settings(args.settings)
     sizes = lef_sizes(settings["ADDITIONAL_LEFS"].split())
     die, core, sites, boxes = macro_sites(settings, sizes)
+    masters = {"bank": bank_master(sizes), "table": CHANNEL_TABLE, "coef": COEFFICIENT_TABLE}
 
     with open(args.output, "w") as out:
         out.write("set die_area {%s}\n" % " ".join(f"{v:.2f}" for v in die))
@@ -143,6 +153,10 @@ def main():
         for role in sorted(sites):
             x, y, orientation = sites[role]
             out.write(f"  {role} {{{x:.2f} {y:.2f} {orientation}}}\n")
+        out.write("}\n")
+        out.write("array set role_master {\n")
+        for role in sorted(masters):
+            out.write(f"  {role} {masters[role]}\n")
         out.write("}\n")
     for role in sorted(boxes):
         print("%-11s %8.2f %8.2f %8.2f %8.2f" % (role, *boxes[role]))

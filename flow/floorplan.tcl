@@ -8,7 +8,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_libraries
 read_verilog $::env(SYNTH_NETLIST)
-link_design batken_tpr
+link_design $::design
 read_sdc $::env(FLOW_SDC)
 
 # OUTLINE
@@ -26,11 +26,6 @@ make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # MACROS
-array set role_master {
-  bank RM_IHPSG13_2P_512x16_c2_bm_bist
-  table RM_IHPSG13_1P_512x64_c2_bm_bist
-  coef RM_IHPSG13_1P_64x64_c2_bm_bist
-}
 set block [ord::get_db_block]
 set placed {}
 foreach inst [$block getInsts] {
@@ -39,7 +34,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  if {[regexp {(^|\.)u_bank_([0-7])\.} $name -> _ index]} {
+  if {[regexp {(^|\.)u_bank_([0-9]+)\.} $name -> _ index]} {
     set role bank_$index
   } elseif {[regexp {(^|\.)u_table_(even|odd)\.} $name -> _ parity]} {
     set role table_$parity

@@ -9,7 +9,7 @@ LOAD_SETTINGS = CORE_PERIOD FAST_LIB_FILES SLOW_LIB_FILES FLOW_SDC MACRO_HOLD_EX
 floorplan_INPUTS = flow/floorplan.tcl flow/load.tcl flow/floorplan.py flow/pins.py flow/pin_order.txt \
   flow/scan_swap.tcl $(SYNTH_NETLIST) $(wildcard constraints/*.sdc) $(PNR_HOOKS)
 floorplan_SETTINGS = $(call settings_of,$(LOAD_SETTINGS) TECH_LEF SC_LEF ADDITIONAL_LEFS DIE_WIDTH \
-  CORE_MARGIN PLACE_SITE MACRO_PLACE_HALO MACRO_SPACING BANK_CHANNEL CORE_UTILIZATION \
+  CORE_MARGIN PLACE_SITE MACRO_PLACE_HALO MACRO_SPACING BANK_CHANNEL BANK_COLUMNS CORE_UTILIZATION \
   CORE_UTILIZATION_TOLERANCE IO_PLACER_H IO_PLACER_V TRACK_PITCH_X TRACK_PITCH_Y SCAN_FLOP_MAP \
   SCAN_CLOCK_GATE SCAN_ENABLE_PORT)
 pdn_INPUTS = flow/pdn.tcl $(FLOW_BUILD)/floorplan/inputs.sha256
@@ -29,8 +29,8 @@ $(FLOW_BUILD)/route/inputs.sha256: $(FLOW_BUILD)/cts/inputs.sha256
 FLOORPLAN_DIR = $(FLOW_BUILD)/floorplan
 PDN_DIR = $(FLOW_BUILD)/pdn
 PLACE_DIR = $(FLOW_BUILD)/place
-PLACE_DEF ?= $(PLACE_DIR)/batken_tpr.def
-PLACE_NETLIST ?= $(PLACE_DIR)/batken_tpr.v
+PLACE_DEF ?= $(PLACE_DIR)/$(DESIGN).def
+PLACE_NETLIST ?= $(PLACE_DIR)/$(DESIGN).v
 
 $(FLOORPLAN_FRAGMENT): $(FLOORPLAN_DIR)/inputs.sha256
 	@mkdir -p $(@D)
@@ -79,43 +79,43 @@ picture: $(PLACE_DEF)
 
 # CLOCK TREE
 CTS_DIR = $(FLOW_BUILD)/cts
-$(CTS_DIR)/batken_tpr.odb: $(CTS_DIR)/inputs.sha256 $(PLACE_DEF)
+$(CTS_DIR)/$(DESIGN).odb: $(CTS_DIR)/inputs.sha256 $(PLACE_DEF)
 	@mkdir -p $(@D)
 	$(PNR_RUN) -log $(CTS_DIR)/cts.log flow/cts.tcl > /dev/null
 	grep '^cts:' $(CTS_DIR)/cts.log
 	cat $(CTS_DIR)/summary.rpt
 
-cts: $(CTS_DIR)/batken_tpr.odb
+cts: $(CTS_DIR)/$(DESIGN).odb
 
 # ROUTING
 # The whole flow of this RTL ends in the released layout. A metal-only patch
 # on a routed base is built apart from it (flow/eco.mk).
 ROUTE_DIR = $(FLOW_BUILD)/route
 FINAL_DIR = $(FLOW_BUILD)/final
-$(ROUTE_DIR)/batken_tpr.odb: $(ROUTE_DIR)/inputs.sha256 $(CTS_DIR)/batken_tpr.odb
+$(ROUTE_DIR)/$(DESIGN).odb: $(ROUTE_DIR)/inputs.sha256 $(CTS_DIR)/$(DESIGN).odb
 	@mkdir -p $(ROUTE_DIR)
 	$(PNR_RUN) -log $(ROUTE_DIR)/route.log flow/route.tcl > /dev/null
 	grep '^route:' $(ROUTE_DIR)/route.log
 	cat $(ROUTE_DIR)/summary.rpt
 
-$(ROUTE_DIR)/batken_tpr.def $(ROUTE_DIR)/batken_tpr.v $(ROUTE_DIR)/batken_tpr.spef: $(ROUTE_DIR)/batken_tpr.odb
+$(ROUTE_DIR)/$(DESIGN).def $(ROUTE_DIR)/$(DESIGN).v $(ROUTE_DIR)/$(DESIGN).spef: $(ROUTE_DIR)/$(DESIGN).odb
 
-route: $(ROUTE_DIR)/batken_tpr.odb
+route: $(ROUTE_DIR)/$(DESIGN).odb
 
 # FINAL DATABASE
 # The routed database as it is released
-FINAL_FILES = batken_tpr.odb batken_tpr.def batken_tpr.v batken_tpr.spef
-$(FINAL_DIR)/batken_tpr.odb: $(ROUTE_DIR)/batken_tpr.odb
+FINAL_FILES = $(DESIGN).odb $(DESIGN).def $(DESIGN).v $(DESIGN).spef
+$(FINAL_DIR)/$(DESIGN).odb: $(ROUTE_DIR)/$(DESIGN).odb
 	@mkdir -p $(FINAL_DIR)
 	cp $(FINAL_FILES:%=$(ROUTE_DIR)/%) $(FINAL_DIR)/
 
-$(FINAL_DIR)/batken_tpr.def $(FINAL_DIR)/batken_tpr.v $(FINAL_DIR)/batken_tpr.spef: $(FINAL_DIR)/batken_tpr.odb
+$(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).spef: $(FINAL_DIR)/$(DESIGN).odb
 
 # GDS
 # The layout of every cell comes from the kit's GDS, merged by KLayout
-GDS_FILE = $(FINAL_DIR)/batken_tpr.gds
-$(GDS_FILE): flow/gds.py $(FINAL_DIR)/batken_tpr.odb
-	klayout -zz -r flow/gds.py -rd input_def=$(FINAL_DIR)/batken_tpr.def -rd output_gds=$@ \
+GDS_FILE = $(FINAL_DIR)/$(DESIGN).gds
+$(GDS_FILE): flow/gds.py $(FINAL_DIR)/$(DESIGN).odb
+	klayout -zz -r flow/gds.py -rd input_def=$(FINAL_DIR)/$(DESIGN).def -rd output_gds=$@ \
 	  > $(FINAL_DIR)/gds.log 2>&1 || { tail -n 20 $(FINAL_DIR)/gds.log; exit 1; }
 	grep '^gds:' $(FINAL_DIR)/gds.log
 
@@ -127,20 +127,20 @@ gds: $(GDS_FILE)
 VIEWS_DIR = $(FLOW_BUILD)/views
 VIEW_CORNERS = slow typ fast
 VIEW_MODES = func scan_shift mbist
-VIEW_FILES = $(VIEWS_DIR)/batken_tpr.lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/batken_tpr_%.lib) \
-  $(VIEW_MODES:%=$(VIEWS_DIR)/batken_tpr_%.sdc) $(VIEWS_DIR)/batken_tpr.v $(VIEWS_DIR)/batken_tpr.spef
+VIEW_FILES = $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN)_%.lib) \
+  $(VIEW_MODES:%=$(VIEWS_DIR)/$(DESIGN)_%.sdc) $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef
 
-$(VIEWS_DIR)/batken_tpr_%.lib: flow/views.tcl flow/model_margins.py $(FINAL_DIR)/batken_tpr.odb
+$(VIEWS_DIR)/$(DESIGN)_%.lib: flow/views.tcl flow/model_margins.py $(FINAL_DIR)/$(DESIGN).odb
 	@mkdir -p $(@D)
 	VIEW_CORNER=$* $(PNR_RUN) -log $(VIEWS_DIR)/view_$*.log flow/views.tcl > /dev/null
 
-$(VIEWS_DIR)/batken_tpr.lef: $(VIEWS_DIR)/batken_tpr_slow.lib
+$(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/$(DESIGN)_slow.lib
 
-$(VIEWS_DIR)/batken_tpr_%.sdc: flow/views.tcl $(FINAL_DIR)/batken_tpr.odb $(wildcard constraints/*.sdc)
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: flow/views.tcl $(FINAL_DIR)/$(DESIGN).odb $(wildcard constraints/*.sdc)
 	@mkdir -p $(@D)
 	VIEW_CORNER=slow VIEW_MODE=$* $(PNR_RUN) -log $(VIEWS_DIR)/sdc_$*.log flow/views.tcl > /dev/null
 
-$(VIEWS_DIR)/batken_tpr.v $(VIEWS_DIR)/batken_tpr.spef: $(VIEWS_DIR)/%: $(FINAL_DIR)/%
+$(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef: $(VIEWS_DIR)/%: $(FINAL_DIR)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -151,7 +151,7 @@ final: $(GDS_FILE) $(VIEW_FILES)
 # ROUTED PICTURE
 ROUTED_PNG ?= doc/layout.png
 .PHONY: picture-routed
-picture-routed: $(FINAL_DIR)/batken_tpr.def
+picture-routed: $(FINAL_DIR)/$(DESIGN).def
 	PICTURE_DEF=$< PICTURE_PNG=$(ROUTED_PNG) PICTURE_WIDTH=800 PICTURE_HIDDEN_LAYERS="Metal1 TopMetal1 TopMetal2" \
 	  PICTURE_CLOCK=1 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
 	convert $(ROUTED_PNG) -colors 32 $(ROUTED_PNG)
@@ -159,7 +159,7 @@ picture-routed: $(FINAL_DIR)/batken_tpr.def
 # SPARE FIELD PICTURE
 SPARES_PNG ?= doc/spares.png
 .PHONY: picture-spares
-picture-spares: $(FINAL_DIR)/batken_tpr.def
+picture-spares: $(FINAL_DIR)/$(DESIGN).def
 	klayout -zz -r flow/spares_map.py -rd input_def=$< -rd output_png=$(SPARES_PNG) > $(FINAL_DIR)/spares_map.log 2>&1 \
 	  || { tail -n 20 $(FINAL_DIR)/spares_map.log; exit 1; }
 	grep '^spares map:' $(FINAL_DIR)/spares_map.log
@@ -168,8 +168,8 @@ picture-spares: $(FINAL_DIR)/batken_tpr.def
 # GRID PICTURE
 GRID_PNG ?= doc/grid.png
 .PHONY: picture-grid
-picture-grid: $(FINAL_DIR)/batken_tpr.odb
-	PICTURE_DEF=$(FINAL_DIR)/batken_tpr.def PICTURE_PNG=$(GRID_PNG) PICTURE_WIDTH=1000 \
+picture-grid: $(FINAL_DIR)/$(DESIGN).odb
+	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_PNG=$(GRID_PNG) PICTURE_WIDTH=1000 \
 	  PICTURE_HIDDEN_LAYERS="Metal1 Metal2 Metal3 Metal4" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture_grid.log 2>&1
 	convert $(GRID_PNG) -colors 32 $(GRID_PNG)
@@ -179,7 +179,7 @@ picture-grid: $(FINAL_DIR)/batken_tpr.odb
 # line), on a routed database with sign-off's slow extraction, for the run
 # records. Give PATHS_DB and PATHS_SPEF to read another layout.
 PATHS_LIST ?= runs/paths_7_5.txt
-PATHS_DB ?= $(FINAL_DIR)/batken_tpr.odb
+PATHS_DB ?= $(FINAL_DIR)/$(DESIGN).odb
 PATHS_SPEF ?= build/signoff/$(DESIGN)_133/parasitics/slow_1p08V_125C.spef
 PATHS_REPORT ?= build/paths.rpt
 .PHONY: paths

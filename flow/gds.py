@@ -35,9 +35,10 @@ lefdef.macro_resolution_mode = 2
 
 layout = pya.Layout()
 layout.read(input_def, options)
+design = os.environ.get("DESIGN", "batken_tpr")
 top = layout.top_cell()
-if top is None or top.name != os.environ.get("DESIGN", "batken_tpr"):
-    fail(f"the DEF {input_def} gives no top cell batken_tpr")
+if top is None or top.name != design:
+    fail(f"the DEF {input_def} gives no top cell {design}")
 
 # CELL LAYOUTS
 cell_gds = [

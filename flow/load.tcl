@@ -1,3 +1,6 @@
+# The level that the flow builds
+set ::design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "batken_tpr"}]
+
 proc read_libraries {} {
   foreach lib $::env(SLOW_LIB_FILES) {
     read_liberty $lib

@@ -80,11 +80,13 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 # MACRO GRIDS
 # The SRAMs take VDD!, VDDARRAY! and VSS! upright on Metal4. Metal5 straps
 # cross them and rise to the TopMetal1 straps.
-define_pdn_grid -name sram -macro -cells {
-  RM_IHPSG13_2P_512x16_c2_bm_bist
-  RM_IHPSG13_1P_512x64_c2_bm_bist
-  RM_IHPSG13_1P_64x64_c2_bm_bist
-} -grid_over_boundary
+set sram_masters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend sram_masters [[$inst getMaster] getName]
+  }
+}
+define_pdn_grid -name sram -macro -cells [lsort -unique $sram_masters] -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width $::env(PDN_MACRO_STRAP_WIDTH) \
   -pitch $::env(PDN_MACRO_STRAP_PITCH) -offset [expr {$::env(PDN_MACRO_STRAP_PITCH) / 4.0}]
 add_pdn_connect -grid sram -layers {Metal4 Metal5}

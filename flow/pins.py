@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 
@@ -60,7 +61,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--settings", default="flow/settings.mk")
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--top", default="batken_tpr")
+    parser.add_argument("--top", default=os.environ.get("DESIGN", "batken_tpr"))
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 

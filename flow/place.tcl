@@ -123,8 +123,8 @@ report_design_area >> $reports/summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/summary.rpt
 report_spares $reports/summary.rpt
 
-save_stage $reports/batken_tpr
-write_verilog $reports/batken_tpr.v
+save_stage $reports/$::design
+write_verilog $reports/$::design.v
 
 # CONSTRAINED
 # Stitching adds paths, so the placed netlist is checked for endpoints and

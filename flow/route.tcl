@@ -1,6 +1,6 @@
 source [file dirname [info script]]/load.tcl
 set ::clock_tree_built 1
-load_stage_corners $::env(FLOW_BUILD)/cts/batken_tpr.odb
+load_stage_corners $::env(FLOW_BUILD)/cts/$::design.odb
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
@@ -70,14 +70,14 @@ if {[spare_census] ne $spare_cells} {
 # ROUTED DATABASE
 # Written before extraction, which drops the router's patches
 set final $reports
-write_db $final/batken_tpr.odb
-write_def $final/batken_tpr.def
-write_verilog $final/batken_tpr.v
+write_db $final/$::design.odb
+write_def $final/$::design.def
+write_verilog $final/$::design.v
 
 # EXTRACTED TIMING
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $final/batken_tpr.spef
+write_spef $final/$::design.spef
 read_constraints
-read_spef $final/batken_tpr.spef
+read_spef $final/$::design.spef
 report_stage $reports
 report_spares $reports/summary.rpt

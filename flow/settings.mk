@@ -25,7 +25,7 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 # DESIGN
 export NUM_CORES ?= 4
 export FLOW_BUILD ?= $(CURDIR)/build/flow
-export SYNTH_NETLIST ?= $(FLOW_BUILD)/synth/batken_tpr.v
+export SYNTH_NETLIST ?= $(FLOW_BUILD)/synth/$(DESIGN).v
 export FLOW_SDC ?= constraints/func.sdc
 
 # FLOORPLAN
@@ -40,6 +40,7 @@ export PLACE_SITE = CoreSite
 export MACRO_PLACE_HALO = 20
 export MACRO_SPACING = 40
 export BANK_CHANNEL = 220
+export BANK_COLUMNS = 4
 export CORE_UTILIZATION = 52
 export CORE_UTILIZATION_TOLERANCE = 2
 export FLOORPLAN_FRAGMENT = $(FLOW_BUILD)/floorplan/floorplan_sites.tcl

@@ -1,14 +1,14 @@
 source [file dirname [info script]]/load.tcl
 set views $::env(FLOW_BUILD)/views
-set database $::env(FLOW_BUILD)/final/batken_tpr.odb
-set parasitics $::env(FLOW_BUILD)/final/batken_tpr.spef
+set database $::env(FLOW_BUILD)/final/$::design.odb
+set parasitics $::env(FLOW_BUILD)/final/$::design.spef
 # The hand-off writes its timing models from sign-off's extraction of the
 # corner, and names each grade's views after it
 if {[info exists ::env(VIEW_DIR)]} {
   set views $::env(VIEW_DIR)
   set parasitics $::env(VIEW_SPEF)
 }
-set name [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : "batken_tpr"}]
+set name [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : $::design}]
 # The abstract of another routed database, to compare with this one's
 if {[info exists ::env(VIEW_DB)]} {
   set database $::env(VIEW_DB)
@@ -84,6 +84,6 @@ if {[info exists ::env(VIEW_LEF)]} {
 
   # ABSTRACT
   if {$corner eq "slow" && ![info exists ::env(VIEW_DIR)]} {
-    write_abstract_lef -bloat_occupied_layers $views/batken_tpr.lef
+    write_abstract_lef -bloat_occupied_layers $views/$::design.lef
   }
 }

@@ -1,0 +1,88 @@
+# THE DERIVATIVE'S LAYOUT
+# Its own outline, supply taps and macros; scan, crossings and the ports
+# beyond the specification's as in the two-lane block, whose instance names
+# it keeps.
+
+[files]
+synth = "build/flow_1l/synth/batken_tpr_1l.v"
+def = "build/flow_1l/final/batken_tpr_1l.def"
+gds = "build/flow_1l/fill/batken_tpr_1l.gds"
+
+# SUPPLY TAPS
+# Five TopMetal2 taps a rail, at sixths of the 2,325 um width on the north
+# (y = 1,157.5) and south (y = 5) edges, each at the middle of its tap
+[power]
+sources.VDD = [["TopMetal2", 387.5, 1157.5], ["TopMetal2", 1162.5, 1157.5], ["TopMetal2", 1937.5, 1157.5],
+  ["TopMetal2", 775.0, 5.0], ["TopMetal2", 1550.0, 5.0]]
+sources.VSS = [["TopMetal2", 775.0, 1157.5], ["TopMetal2", 1550.0, 1157.5],
+  ["TopMetal2", 387.5, 5.0], ["TopMetal2", 1162.5, 5.0], ["TopMetal2", 1937.5, 5.0]]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into eight chains after global placement, where inferred clock gates also get the test enable; both test inputs are held low so that the netlists are compared in functional operation"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "trst_n"]
+modes = ["func", "mbist"]
+reason = "the core and test resets are asserted asynchronously and released through a two-flop synchronizer in their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "trst_n"]
+modes = ["scan_shift"]
+reason = "test mode bypasses the reset synchronizers, and the tester holds both resets high while it shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.bridge_req", "u_bridge_core.bridge_ack", "u_core_reset_sync.release_q", "u_tap.mbist_start", "u_mbist.done", "u_mbist.refused", "u_mbist.active"]
+reason = "bridge request and acknowledge, the released core reset and the BIST start and status are levels, each taken through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.bridge_addr", "u_ahb_slave.bridge_write", "u_ahb_slave.bridge_wdata", "u_bridge_core.bridge_rdata", "u_bridge_core.bridge_err", "u_mbist.fail"]
+reason = "the bridge payload and response are held while the synchronized request or acknowledge that enables their capture is high, and the fail bits are read only once the synchronized done is set"
+
+# PORTS BEYOND THE SPECIFICATION'S
+# hresetn is released synchronously to hclk, so it has the AHB budget
+[[timing.port]]
+name = "hresetn"
+modes = ["func", "mbist"]
+input_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Clock, reset and test-control pins are driven as every other port
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Functional ports in shift get half the shift period, as the test ports
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 25.0]
+output_ns = [0.0, 25.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "an AHB-Lite slave tells an active transfer from IDLE and BUSY by HTRANS[1] alone; NONSEQ and SEQ are served alike"
