@@ -25,7 +25,8 @@ set_reset_inputs {core_rst_n hresetn trst_n}
 set_clock_gating -cells sg13g2_slgcp_1 -max_bits 64
 
 # DESIGN
-read_rtl -top batken_tpr {*}$rtl_files
+set design [expr {[info exists env(DESIGN)] ? $env(DESIGN) : "batken_tpr"}]
+read_rtl -top $design {*}$rtl_files
 read_sdc -read_dir /opt/signoff constraints/synthesis.sdc
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 
@@ -38,5 +39,5 @@ report_cell_usage > $out_dir/cell_usage.txt
 report_checks -path_count 20 > $out_dir/paths.txt
 
 # RESULTS
-write_netlist -flat -paths $out_dir/batken_tpr.v
+write_netlist -flat -paths $out_dir/$design.v
 write_hints $out_dir/hints

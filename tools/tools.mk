@@ -1,6 +1,6 @@
 # SYNTHESIS
 SYNTH_DIR := $(FLOW_BUILD)/synth
-synth_INPUTS = $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc) design.json
+synth_INPUTS = $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc) $(DESIGN_FILE)
 synth_SETTINGS = CORE_PERIOD=$(CORE_PERIOD) $(SLOW_LIB_FILES) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(DONT_USE_CELLS) $(shell gatesyn --version)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
@@ -19,9 +19,7 @@ export PNR_HOOKS = tools/pnr_hooks.tcl
 # The kit's macro models need FUNCTIONAL and their behavioral cores
 SIM := poppy
 SIM_MODELS = -DFUNCTIONAL \
-  $(SRAM_DIR)/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
-  $(SRAM_DIR)/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-  $(SRAM_DIR)/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+  $(patsubst $(SRAM_DIR)/lef/%.lef,$(SRAM_DIR)/verilog/%.v,$(ADDITIONAL_LEFS)) \
   $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -45,7 +43,7 @@ bench:
 # EQUIVALENCE
 # eqcheck refuses paths through symbolic links and inputs in its working
 # folder, so it runs in the real build folder with its inputs one below.
-EQUIVALENCE_DIR = $(realpath build)/flow/equivalence
+EQUIVALENCE_DIR = $(realpath $(dir $(FLOW_BUILD)))/$(notdir $(FLOW_BUILD))/equivalence
 REFERENCE_LIBS = $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib))
 
 .PHONY: equivalence
