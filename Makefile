@@ -69,15 +69,30 @@ synth: $(SYNTH_NETLIST)
 # The sign-off reads the filled GDS, and its frozen check starts from
 # release 1.1's routed DEF (make frozen-start). The hand-off compares the
 # abstract with release 2.0's (make base).
+# The one-lane derivative follows as a level of its own (make LEVEL=1l
+# signoff): its layout, fill, configuration, own checks and fill checks.
 SIGNOFF_FLAGS ?=
+CHECKS_LOG = build/checks$(if $(LEVEL),_$(LEVEL)).log
+ifeq ($(LEVEL),)
 signoff: final fill base frozen-start
 	status=0; for config in $(CONFIGS); do \
 	  signoff run $$config -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
-	$(MAKE) --no-print-directory checks > build/checks.log 2>&1; checks=$$?; \
-	grep -E '^(PASS|FAIL)' build/checks.log; \
+	$(MAKE) --no-print-directory checks > $(CHECKS_LOG) 2>&1; checks=$$?; \
+	grep -E '^(PASS|FAIL)' $(CHECKS_LOG); \
+	$(MAKE) --no-print-directory fill-checks; fills=$$?; \
+	$(MAKE) --no-print-directory LEVEL=1l signoff; derivative=$$?; \
+	[ $$status -eq 0 ] && [ $$checks -eq 0 ] && [ $$fills -eq 0 ] && [ $$derivative -eq 0 ]
+else
+signoff: final fill
+	status=0; for config in $(CONFIGS); do \
+	  signoff run $$config -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory checks > $(CHECKS_LOG) 2>&1; checks=$$?; \
+	grep -E '^(PASS|FAIL)' $(CHECKS_LOG); \
 	$(MAKE) --no-print-directory fill-checks; fills=$$?; \
 	[ $$status -eq 0 ] && [ $$checks -eq 0 ] && [ $$fills -eq 0 ]
+endif
 
 # FILL CHECKS
 # On the sign-off's own runs, since the sign-off's extraction does not see
@@ -85,7 +100,7 @@ signoff: final fill base frozen-start
 # layout's extraction, and its timing and peak power at both grades. Each
 # session holds one thread, so NUM_CORES of them run side by side.
 FILL_CHECKS = density fill-probe fill-rc fill-timing fill-power
-FILL_CHECKS_LOGS = build/fill_checks
+FILL_CHECKS_LOGS = build/fill_checks$(if $(LEVEL),_$(LEVEL))
 .PHONY: fill-checks
 fill-checks:
 	@mkdir -p $(FILL_CHECKS_LOGS)
@@ -108,8 +123,13 @@ lint:
 	verilator --lint-only -Wall -Wno-fatal --top-module $(DESIGN) $(SIM_MODELS) $(RTL_FILES)
 
 # CONTINUOUS INTEGRATION
-# Every step runs even after another has failed, and any failure fails ci
-CI_STEPS = ci-model ci-grades ci-bench ci-peak-window ci-macro-pins ci-mutants ci-lanes1 ci-place ci-equivalence ci-early ci-floorplan ci-checks ci-fill
+# Every step runs even after another has failed, and any failure fails ci.
+# The steps of the one-lane derivative (ci-*-1l) run its bench, probes,
+# mutants and placement under LEVEL=1l.
+CI_STEPS = ci-model ci-grades ci-bench ci-peak-window ci-macro-pins ci-bist-faults ci-mutants ci-lanes1 ci-place \
+  ci-equivalence ci-early ci-floorplan ci-checks ci-fill \
+  ci-bench-1l ci-mutants-1l ci-place-1l ci-equivalence-1l ci-early-1l ci-floorplan-1l ci-checks-1l
+DERIVATIVE_CONFIG = signoff/batken_tpr_1l.toml
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -117,19 +137,29 @@ ci:
 	  else failed=$$((failed + 1)); echo "ci step $$step: FAIL"; fi; \
 	done; echo "ci: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-.PHONY: ci-model ci-grades ci-peak-window ci-macro-pins ci-lanes1 ci-checks ci-bench ci-mutants ci-place ci-equivalence ci-early ci-floorplan ci-fill
+.PHONY: ci-model ci-grades ci-peak-window ci-macro-pins ci-bist-faults ci-lanes1 ci-checks ci-bench ci-mutants ci-place \
+  ci-equivalence ci-early ci-floorplan ci-fill ci-bench-1l ci-mutants-1l ci-place-1l ci-equivalence-1l ci-early-1l \
+  ci-floorplan-1l ci-checks-1l
 ci-model:
 	python3 -m pytest -q tests/test_model.py
 
 # The peak run's window at the ports against the design's own grants and
-# writer pops; the self-test feeds it a bench with the wrong lag
+# writer pops, on both levels; the self-test feeds it a bench with the
+# wrong lag
 ci-peak-window:
 	tools/peak_probe.sh --self-test
+	tools/peak_probe.sh --design design_1l.json --self-test
 
-# The SRAM datasheet's pin rules at the macros in every bench run; the
-# self-test feeds it the RTL with mutant 105
+# The SRAM datasheet's pin rules at the macros in every bench run, on both
+# levels; the self-test feeds it the RTL with mutant 105
 ci-macro-pins:
 	tools/macro_probe.sh --self-test
+	tools/macro_probe.sh --design design_1l.json --self-test
+
+# A stuck read bit planted in each macro in turn must raise its own fail bit
+ci-bist-faults:
+	tools/bist_faults.sh --self-test
+	tools/bist_faults.sh --design design_1l.json --self-test
 
 ci-lanes1:
 	bash tools/bench_lanes1.sh "+test=helical +test=backpressure +test=rows +test=reset_core"
@@ -156,7 +186,7 @@ ci-place: place
 ci-equivalence: ci-place equivalence
 
 ci-early: ci-place
-	signoff run $(lastword $(CONFIGS)) -j $(NUM_CORES) --early $(PLACE_DEF) --out build/ci/early
+	signoff run $(lastword $(CONFIGS)) -j $(NUM_CORES) --early $(PLACE_DEF) --out build/ci/early$(if $(LEVEL),_$(LEVEL))
 
 ci-floorplan: ci-place floorplan-check
 
@@ -165,3 +195,26 @@ ci-floorplan: ci-place floorplan-check
 # layout's timing and power are left to make signoff.
 ci-fill:
 	$(MAKE) --no-print-directory fill-cases fill-rc-cases fill-sta-cases fill-probe-cases
+
+# THE ONE-LANE DERIVATIVE IN CI
+ci-bench-1l:
+	signoff run $(DERIVATIVE_CONFIG) -j $(NUM_CORES) --only lock,design,bench --out build/ci/bench_batken_tpr_1l
+
+ci-mutants-1l: ci-bench-1l
+	signoff run $(DERIVATIVE_CONFIG) -j $(NUM_CORES) --only mutants --out build/ci/mutants_1l
+
+ci-place-1l:
+	$(MAKE) --no-print-directory LEVEL=1l place
+
+ci-equivalence-1l: ci-place-1l
+	$(MAKE) --no-print-directory LEVEL=1l equivalence
+
+ci-early-1l: ci-place-1l
+	$(MAKE) --no-print-directory LEVEL=1l ci-early
+
+ci-floorplan-1l: ci-place-1l
+	$(MAKE) --no-print-directory LEVEL=1l floorplan-check
+
+ci-checks-1l: ci-place-1l
+	$(MAKE) --no-print-directory LEVEL=1l checks-placed CHECK_DEF=build/flow_1l/place/batken_tpr_1l.def \
+	  CHECK_NETLIST=build/flow_1l/place/batken_tpr_1l.v

@@ -20,6 +20,9 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 # The derivative is signed off at 115.2 MHz alone, so it is closed at that
 # period and not at the two-lane block's 133 MHz grade.
 export FLOW_BUILD = $(CURDIR)/build/flow_1l
+# Set here, not by default, because a make of the two-lane block that calls
+# this level passes its own netlist in the environment
+export SYNTH_NETLIST = $(FLOW_BUILD)/synth/$(DESIGN).v
 export CORE_PERIOD = 8.68
 
 # FLOORPLAN
