@@ -144,3 +144,19 @@ counts standard cells and macros.
      - as release 2.0
      - 0, density rules included
      - 1,683,519 (51.8%)
+   * - `derivative_first_pass <derivative_first_pass.rst>`_, ``batken_tpr_1l`` at 2,400 um, whole sign-off
+     - sign-off of the derivative, unfilled GDS
+     - +1.052 (fast +2.366)
+     - 0.000
+     - +0.043 (fast), +0.199 (slow), every mode
+     - 0 (global route)
+     - 53, density rules only (no fill yet)
+     - 1,349,147 (48.8%)
+   * - `derivative_first_pass <derivative_first_pass.rst>`_, ``batken_tpr_1l`` at the fixed outline, 2,325 um, whole sign-off, then ``--record``
+     - sign-off of the derivative with the fill stage's GDS
+     - +1.073 (fast +2.409)
+     - 0.000
+     - +0.027 (fast), +0.109 (slow), every mode
+     - 0 (global route)
+     - 0, density rules included
+     - 1,347,469 (52.0%)

@@ -33,3 +33,21 @@ batken_tpr_133,setup_slack_ns,0.460998
 batken_tpr_133,synth_cells,24575
 batken_tpr_133,timed_endpoints,45517
 batken_tpr_133,wire_length_um,2.2902e+06
+batken_tpr_1l,bench_helical_rays_per_lane_cycle,0.9925
+batken_tpr_1l,bench_peak_cycles,1271
+batken_tpr_1l,bench_peak_end_ns,84495.5
+batken_tpr_1l,bench_peak_odd_row_share,1
+batken_tpr_1l,bench_peak_start_ns,73471.9
+batken_tpr_1l,cell_area_um2,394175
+batken_tpr_1l,core_area_um2,2.59318e+06
+batken_tpr_1l,die_area_um2,2.70281e+06
+batken_tpr_1l,excepted_endpoints,604
+batken_tpr_1l,exceptions,21
+batken_tpr_1l,hold_slack_ns,0.027066
+batken_tpr_1l,max_delays_ns,8.68
+batken_tpr_1l,period_ns,8.68
+batken_tpr_1l,power_mw,49.7596
+batken_tpr_1l,setup_slack_ns,1.0734
+batken_tpr_1l,synth_cells,14341
+batken_tpr_1l,timed_endpoints,30225
+batken_tpr_1l,wire_length_um,1.47726e+06
