@@ -216,5 +216,5 @@ ci-floorplan-1l: ci-place-1l
 	$(MAKE) --no-print-directory LEVEL=1l floorplan-check
 
 ci-checks-1l: ci-place-1l
-	$(MAKE) --no-print-directory LEVEL=1l checks-placed CHECK_DEF=build/flow_1l/place/batken_tpr_1l.def \
+	$(MAKE) --no-print-directory LEVEL=1l checks-cases checks-placed CHECK_DEF=build/flow_1l/place/batken_tpr_1l.def \
 	  CHECK_NETLIST=build/flow_1l/place/batken_tpr_1l.v

@@ -2,13 +2,8 @@
 # Targets that the sign-off command does not measure. Each prints one
 # PASS or FAIL line and stops make on a FAIL.
 CHECKS_BUILD = build/checks
-CHECK_DEF ?= $(FLOW_BUILD)/final/batken_tpr.def
-CHECK_NETLIST ?= $(FLOW_BUILD)/final/batken_tpr.v
-# Supply EM and the clock trunk are judged at the 133 MHz grade, whose
-# currents are the higher of the two grades' on the one layout
-EM_GRADE ?= $(DESIGN)_133
-SIGNOFF_IR_DIR ?= build/signoff/$(EM_GRADE)/ir
-EM_REPORT ?= build/signoff/$(EM_GRADE)/report.json
+CHECK_DEF ?= $(FLOW_BUILD)/final/$(DESIGN).def
+CHECK_NETLIST ?= $(FLOW_BUILD)/final/$(DESIGN).v
 # The chains as the placement stage stitched them, and no spare taken. A
 # metal-only patch (flow/eco.mk) gives its own log and list of spares.
 SCAN_REPORT ?= $(PLACE_DIR)/place.log
@@ -19,18 +14,41 @@ UTILIZATION_TARGET = 52
 UTILIZATION_TOLERANCE = 1
 EM_SCALE = 1.25
 EM_DERATE = 0.6
-CLOCK_TRUNK_MHZ = 133.3
 # Highest supply of the corners, for the largest charge a cycle
 CLOCK_TRUNK_VOLTS = 1.32
-CLOCK_TRUNK_SPEF ?= $(FLOW_BUILD)/final/batken_tpr.spef
+CLOCK_TRUNK_SPEF ?= $(FLOW_BUILD)/final/$(DESIGN).spef
 CLOCK_TRUNK_FLAGS ?=
+CHECK_TARGETS = check-utilization check-em check-clock-trunk check-table-inputs check-clock-gates check-xcheck \
+  check-xcheck-netlist check-scan-shift check-spares
+
+# LEVELS
+ifeq ($(DESIGN),batken_tpr_1l)
+# The derivative is signed off at 115.2 MHz alone, so supply EM and the
+# clock trunk are judged on the currents of that one run. The database
+# check holds the two-lane block to release 2.0's DEF; the derivative is a
+# new layout with no released DEF, so its list leaves that check out.
+CHECKS_BUILD = build/checks_1l
+EM_GRADE ?= batken_tpr_1l
+CLOCK_TRUNK_MHZ = 115.2
+else
+# Supply EM and the clock trunk are judged at the 133 MHz grade, whose
+# currents are the higher of the two grades' on the one layout
+EM_GRADE ?= $(DESIGN)_133
+CLOCK_TRUNK_MHZ = 133.3
+CHECK_TARGETS := check-database $(CHECK_TARGETS)
+endif
+SIGNOFF_IR_DIR ?= build/signoff/$(EM_GRADE)/ir
+EM_REPORT ?= build/signoff/$(EM_GRADE)/report.json
+
+# The simulations read the level's design file for its top, sources and
+# macros, and keep their build folders apart
+SIMULATION_ENV = DESIGN_FILE=$(DESIGN_FILE) CHECKS_BUILD=$(CHECKS_BUILD)
 
 .PHONY: checks checks-placed checks-cases check-database check-utilization check-em check-clock-trunk \
   check-table-inputs check-clock-gates check-xcheck check-xcheck-netlist check-scan-shift check-antenna-strict \
   check-spares spares-cases
 
-checks: check-database check-utilization check-em check-clock-trunk check-table-inputs check-clock-gates check-xcheck \
-  check-xcheck-netlist check-scan-shift check-spares
+checks: $(CHECK_TARGETS)
 
 # Before routing, on the placed and stitched database. The clock tree, hold
 # cells and repair on global routes add about 1.2 points of utilization
@@ -70,7 +88,7 @@ check-clock-trunk:
 ANTENNA_KIT_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 ANTENNA_DIR = $(CHECKS_BUILD)/antenna
 # The GDS as delivered, with the fill
-CHECK_GDS ?= $(FLOW_BUILD)/fill/batken_tpr.gds
+CHECK_GDS ?= $(FLOW_BUILD)/fill/$(DESIGN).gds
 check-antenna-strict:
 	@mkdir -p $(ANTENNA_DIR)
 	python3 checks/antenna_strict.py --kit-deck $(ANTENNA_KIT_DECK) --write-deck $(ANTENNA_DIR)/strict.drc
@@ -93,26 +111,29 @@ check-spares:
 
 # NETLIST
 check-table-inputs:
-	python3 checks/table_inputs.py --netlist $(CHECK_NETLIST) --liberty $(STDCELL_LIB) --lef $(ADDITIONAL_LEFS)
+	python3 checks/table_inputs.py --netlist $(CHECK_NETLIST) --top $(DESIGN) --liberty $(STDCELL_LIB) \
+	  --lef $(ADDITIONAL_LEFS)
 
 # Every gate is clocked from a clock port and clocks flops, and after the
 # scan step every inferred gate takes the scan enable
 check-clock-gates:
-	python3 checks/clock_gates.py --netlist $(CHECK_NETLIST) --liberty $(STDCELL_LIB) --scan-enable scan_en \
-	  $(if $(SPARES_TAKEN),--taken $(SPARES_TAKEN))
+	python3 checks/clock_gates.py --netlist $(CHECK_NETLIST) --top $(DESIGN) --liberty $(STDCELL_LIB) \
+	  --scan-enable scan_en $(if $(SPARES_TAKEN),--taken $(SPARES_TAKEN))
 
 # SIMULATION
 check-xcheck:
-	tools/xcheck.sh
+	$(SIMULATION_ENV) tools/xcheck.sh
 
 check-xcheck-netlist:
-	tools/xcheck.sh $(CHECK_NETLIST)
+	$(SIMULATION_ENV) tools/xcheck.sh $(CHECK_NETLIST)
 
 check-scan-shift:
-	tools/scan_shift.sh $(CHECK_NETLIST) $(SCAN_REPORT)
+	$(SIMULATION_ENV) tools/scan_shift.sh $(CHECK_NETLIST) $(SCAN_REPORT)
 
 # BAD INPUTS
 # Each case must fail its check for the reason given; a pass is the fault.
+# The floorplan check gets the level's placed layout with its first bank
+# flipped.
 checks-cases: spares-cases
 	@mkdir -p $(CHECKS_BUILD)/cases
 	-$(MAKE) -s --no-print-directory check-database CHECK_DEF=tests/cases/clock_trunk_narrow.def \
@@ -130,13 +151,16 @@ checks-cases: spares-cases
 	  > $(CHECKS_BUILD)/cases/em_no_period.log
 	grep -q '^FAIL supply EM: could not run: the report .*period_ns' $(CHECKS_BUILD)/cases/em_no_period.log
 	awk '/^scan: chain 3 on / { $$6 = $$6 - 1 } { print }' $(SCAN_REPORT) > $(CHECKS_BUILD)/cases/scan_chains_short.log
-	-tools/scan_shift.sh $(CHECK_NETLIST) $(CHECKS_BUILD)/cases/scan_chains_short.log > $(CHECKS_BUILD)/cases/scan_short.log
+	-$(SIMULATION_ENV) tools/scan_shift.sh $(CHECK_NETLIST) $(CHECKS_BUILD)/cases/scan_chains_short.log > $(CHECKS_BUILD)/cases/scan_short.log
 	grep -q '^FAIL scan shift: 1 of 8 chains wrong' $(CHECKS_BUILD)/cases/scan_short.log
 	-python3 checks/antenna_strict.py --report tests/cases/antenna_marker.lyrdb > $(CHECKS_BUILD)/cases/antenna_marker.log
 	grep -q '^FAIL strict antenna: 1 markers in 1 of 2 rules' $(CHECKS_BUILD)/cases/antenna_marker.log
 	-python3 checks/clock_gates.py --netlist tests/cases/clock_gates_tied.v --liberty $(STDCELL_LIB) \
 	  --scan-enable scan_en > $(CHECKS_BUILD)/cases/clock_gates_tied.log
 	grep -q '^FAIL clock gates: 2 faults' $(CHECKS_BUILD)/cases/clock_gates_tied.log
+	sed '/^ *- u_bank_0\.u_macro /s/ N ;$$/ FS ;/' $(PLACE_DEF) > $(CHECKS_BUILD)/cases/bank_flipped.def
+	-python3 checks/floorplan_check.py --def $(CHECKS_BUILD)/cases/bank_flipped.def > $(CHECKS_BUILD)/cases/bank_flipped.log
+	grep -q '^FAIL  macro bank_0 .*, FS, pins north$$' $(CHECKS_BUILD)/cases/bank_flipped.log
 
 # A cluster whose NAND2 takes an input from logic and whose inverter drives it
 spares-cases:

@@ -12,10 +12,8 @@ from floorplan import outline, read_settings  # noqa: E402
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 CLOCK_PORTS = ("core_clk", "hclk", "tck")
 
-# Macro roles of the floorplan: master, orientation, side that the pins face
-ROLES = {
-    **{f"bank_{k}": ("RM_IHPSG13_2P_512x16_c2_bm_bist", "N", "south") for k in range(4)},
-    **{f"bank_{k}": ("RM_IHPSG13_2P_512x16_c2_bm_bist", "FS", "north") for k in range(4, 8)},
+# Macro roles of the tables: master, orientation, side that the pins face
+TABLE_ROLES = {
     "coef_table": ("RM_IHPSG13_1P_64x64_c2_bm_bist", "N", "south"),
     "table_even": ("RM_IHPSG13_1P_512x64_c2_bm_bist", "N", "south"),
     "table_odd": ("RM_IHPSG13_1P_512x64_c2_bm_bist", "FS", "north"),
@@ -184,6 +182,23 @@ def edge_of(box, die, tolerance=0.01):
     return None
 
 
+# ROLES
+# The banks stand in two rows of BANK_COLUMNS, view 0 above at N with pins
+# south and view 1 below at FS with pins north, bank index columns * view
+# + column. The bank is the one two-port macro of the level's LEF list.
+def macro_roles(settings, lef):
+    additional = read_lef(settings["ADDITIONAL_LEFS"].split())
+    banks = [name for name in additional if name.startswith("RM_IHPSG13_2P_")]
+    if len(banks) != 1:
+        raise Failed(f"{len(banks)} two-port macros in ADDITIONAL_LEFS, one bank expected")
+    columns = int(settings["BANK_COLUMNS"])
+    roles = dict(TABLE_ROLES)
+    for view, (orient, side) in enumerate((("N", "south"), ("FS", "north"))):
+        for column in range(columns):
+            roles[f"bank_{columns * view + column}"] = (banks[0], orient, side)
+    return roles, columns
+
+
 # CHECKS
 class Report:
     def __init__(self):
@@ -223,13 +238,13 @@ def check_utilization(report, settings, design, lef):
     return core
 
 
-def find_macros(report, design, lef):
+def find_macros(report, design, lef, roles):
     macros = {}
     for name, component in design["components"].items():
         if lef[component["master"]]["class"] != "BLOCK":
             continue
         role = None
-        match = re.search(r"(?:^|\.)u_bank_([0-7])\.", name)
+        match = re.search(r"(?:^|\.)u_bank_(\d+)\.", name)
         if match:
             role = f"bank_{match.group(1)}"
         match = re.search(r"(?:^|\.)u_table_(even|odd)\.", name)
@@ -241,19 +256,22 @@ def find_macros(report, design, lef):
             report.item("macro names", False, f"{name} ({component['master']}) has no place of its own")
             continue
         macros[role] = (name, component)
-    missing = sorted(set(ROLES) - set(macros))
-    report.item("macros", not missing, f"{len(macros)} of {len(ROLES)} found"
+    missing = sorted(set(roles) - set(macros))
+    report.item("macros", not missing, f"{len(macros)} of {len(roles)} found"
                 + (f", missing {' '.join(missing)}" if missing else ""))
     return macros
 
 
-def check_macros(report, settings, design, lef, macros, core):
+def check_macros(report, settings, design, lef, macros, core, roles, columns):
     halo = float(settings["MACRO_PLACE_HALO"])
     spacing = float(settings["MACRO_SPACING"])
     channel = float(settings["BANK_CHANNEL"])
     boxes = {}
     for role, (name, component) in sorted(macros.items()):
-        master, orient, side = ROLES[role]
+        if role not in roles:
+            report.item("macro " + role, False, f"{name} ({component['master']}) is no macro of the floorplan")
+            continue
+        master, orient, side = roles[role]
         if not component["placed"]:
             report.item("macro placement", False, f"{name} is not placed")
             continue
@@ -274,15 +292,16 @@ def check_macros(report, settings, design, lef, macros, core):
                 f"closest pair {closest[1]} and {closest[2]} at {closest[0]:.2f} um, at least {spacing}")
 
     # Bands and rows
-    if len(boxes) == len(ROLES):
+    if set(boxes) == set(roles):
         problems = []
+        lower = f"bank_{columns}"
         for view in (0, 1):
-            row = [boxes[f"bank_{4 * view + k}"] for k in range(4)]
-            if any(row[k][0] >= row[k + 1][0] for k in range(3)):
+            row = [boxes[f"bank_{columns * view + k}"] for k in range(columns)]
+            if any(row[k][0] >= row[k + 1][0] for k in range(columns - 1)):
                 problems.append(f"view {view} banks not west to east by row class")
-        if not boxes["bank_0"][1] > boxes["bank_4"][3]:
+        if not boxes["bank_0"][1] > boxes[lower][3]:
             problems.append("view 0 row not above view 1 row")
-        gap = boxes["bank_0"][1] - boxes["bank_4"][3]
+        gap = boxes["bank_0"][1] - boxes[lower][3]
         if abs(gap - channel) > 0.1 * channel:
             problems.append(f"bank channel {gap:.1f} um, planned {channel}")
         if boxes["bank_0"][0] - core[0] > halo + 1:
@@ -294,7 +313,7 @@ def check_macros(report, settings, design, lef, macros, core):
         for role in ("table_even", "table_odd"):
             if core[2] - boxes[role][2] > halo + 1:
                 problems.append(f"{role} not at the east end")
-        bank_east = max(boxes[f"bank_{k}"][2] for k in range(8))
+        bank_east = max(boxes[f"bank_{k}"][2] for k in range(2 * columns))
         if not (boxes["table_even"][0] > boxes["coef_table"][2] and boxes["coef_table"][0] < bank_east):
             problems.append("coefficient table not in the middle of the north band")
         report.item("bands", not problems, "; ".join(problems) or
@@ -498,9 +517,10 @@ def main():
         unknown = sorted({c["master"] for c in design["components"].values()} - set(lef))
         if unknown:
             raise Failed(f"no LEF for {' '.join(unknown)}")
+        roles, columns = macro_roles(settings, lef)
         core = check_utilization(report, settings, design, lef)
-        macros = find_macros(report, design, lef)
-        check_macros(report, settings, design, lef, macros, core)
+        macros = find_macros(report, design, lef, roles)
+        check_macros(report, settings, design, lef, macros, core, roles, columns)
         check_pins(report, design)
         check_layers(report, settings, design)
         check_scan(report, settings, design, lef)

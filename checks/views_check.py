@@ -701,6 +701,27 @@ def check_values(views, cells, clock_reports, sdc, timing_dir):
         print("  " + f"{corner:<8}" + "".join(f"{text:<24}" for text in row).rstrip())
 
 
+# CONFIGURATION
+# The files that a sign-off configuration includes add up: tables join and
+# lists are appended
+def read_config(path):
+    config = tomllib.load(open(path, "rb"))
+    included = config.pop("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        merge(config, read_config(name))
+    return config
+
+
+def merge(config, other):
+    for key, value in other.items():
+        if isinstance(config.get(key), dict) and isinstance(value, dict):
+            merge(config[key], value)
+        elif isinstance(config.get(key), list) and isinstance(value, list):
+            config[key] = config[key] + value
+        elif key not in config:
+            config[key] = value
+
+
 # REPORT
 def report(name, faults, passed):
     if faults:
@@ -743,7 +764,7 @@ def main():
         if unknown:
             raise Failed(f"unknown checks {' '.join(sorted(unknown))}")
         settings = read_settings(args.settings)
-        config = tomllib.load(open(args.config, "rb"))
+        config = read_config(args.config)
         views = {}
         for item in args.liberty:
             corner, _, path = item.partition("=")

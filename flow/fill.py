@@ -306,6 +306,7 @@ def main():
     global LAYOUT, TOP, DATA
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True)
+    parser.add_argument("--top", default="batken_tpr")
     parser.add_argument("--keepouts", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--workers", type=int, required=True)
@@ -317,8 +318,8 @@ def main():
     LAYOUT = db.Layout()
     LAYOUT.read(arguments.gds)
     TOP = LAYOUT.top_cell()
-    if TOP is None or TOP.name != "batken_tpr":
-        sys.exit(f"fill: {arguments.gds} has no single top cell batken_tpr")
+    if TOP is None or TOP.name != arguments.top:
+        sys.exit(f"fill: {arguments.gds} has no single top cell {arguments.top}")
     if abs(LAYOUT.dbu - 0.001) > 1e-9:
         sys.exit(f"fill: {arguments.gds} has a database unit of {LAYOUT.dbu} um, not 1 nm")
     for layer in LAYERS.values():

@@ -5,8 +5,12 @@
 # there, so the fill's parasitics come from the project's own extraction
 # (make fill-rc). A difference fails the probe, since the hand-off would
 # then have to take the fill through the database instead.
+ifeq ($(DESIGN),batken_tpr_1l)
+FILL_PROBE_DIR = build/fill_probe_1l
+else
 FILL_PROBE_DIR = build/fill_probe
-FILL_GDS ?= $(FLOW_BUILD)/fill/batken_tpr.gds
+endif
+FILL_GDS ?= $(FLOW_BUILD)/fill/$(DESIGN).gds
 FILL_PROBE_CONFIG = signoff/$(DESIGN).toml
 FILL_PROBE_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 SPEF_BEYOND_DATE = grep -v '^\*DATE' $(1) | sha256sum
@@ -14,12 +18,12 @@ SPEF_BEYOND_DATE = grep -v '^\*DATE' $(1) | sha256sum
 .PHONY: fill-probe fill-probe-cases
 fill-probe: $(FILL_GDS)
 	@mkdir -p $(FILL_PROBE_DIR)
-	python3 flow/fill_probe.py --gds $(FILL_GDS) --def $(FINAL_DIR)/batken_tpr.def \
-	  --output $(FILL_PROBE_DIR)/batken_tpr.def
+	python3 flow/fill_probe.py --gds $(FILL_GDS) --def $(FINAL_DIR)/$(DESIGN).def \
+	  --output $(FILL_PROBE_DIR)/$(DESIGN).def
 	signoff run $(FILL_PROBE_CONFIG) -j $(NUM_CORES) --only parasitics --out $(FILL_PROBE_DIR)/plain \
 	  > $(FILL_PROBE_DIR)/plain.log
 	signoff run $(FILL_PROBE_CONFIG) -j $(NUM_CORES) --only parasitics --out $(FILL_PROBE_DIR)/filled \
-	  -D layout_def=$(FILL_PROBE_DIR)/batken_tpr.def > $(FILL_PROBE_DIR)/filled.log
+	  -D layout_def=$(FILL_PROBE_DIR)/$(DESIGN).def > $(FILL_PROBE_DIR)/filled.log
 	grep -q '^FILLS [1-9]' $(FILL_PROBE_DIR)/filled/layout/final.def \
 	  || { echo "FAIL fill probe: the sign-off's database of the filled DEF holds no fill"; exit 1; }
 	@for corner in $(FILL_PROBE_CORNERS); do \

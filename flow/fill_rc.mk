@@ -2,7 +2,11 @@
 # The released layout with the fill's boxes from its GDS, each piece a
 # floating conductor, extracted at the sign-off's three corners. The
 # sign-off's own extraction reads no fill from the database.
+ifeq ($(DESIGN),batken_tpr_1l)
+FILL_RC_DIR ?= build/fill_rc_1l
+else
 FILL_RC_DIR ?= build/fill_rc
+endif
 FILL_GDS ?= $(FLOW_BUILD)/fill/$(DESIGN).gds
 FILL_WINDOW_GDS ?= $(FLOW_BUILD)/fill_window/$(DESIGN).gds
 export FILL_RC_DEF ?= $(FINAL_DIR)/$(DESIGN).def

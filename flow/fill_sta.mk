@@ -2,10 +2,16 @@
 # The sign-off's extraction does not see the metal fill, so the released
 # DEF is timed here on the filled layout's parasitics, beside the same
 # sessions on the sign-off's own extraction of each grade.
-FILL_SPEF_DIR ?= build/fill_rc
+FILL_SPEF_DIR ?= $(FILL_RC_DIR)
+FILL_STA_DEF = $(FINAL_DIR)/$(DESIGN).def
+# The derivative has one grade, 115.2 MHz
+ifeq ($(DESIGN),batken_tpr_1l)
+FILL_STA_DIR = build/fill_sta_1l
+FILL_STA_GRADES = $(DESIGN):8.68
+else
 FILL_STA_DIR = build/fill_sta
-FILL_STA_DEF = $(FINAL_DIR)/batken_tpr.def
 FILL_STA_GRADES = $(DESIGN):8.68 $(DESIGN)_133:7.5
+endif
 FILL_STA_MODES = func scan_shift mbist
 FILL_STA_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 # The sign-off times in OpenROAD. The router's own timer gave slacks up to
@@ -102,11 +108,14 @@ fill-power: $(foreach name,$(FILL_STA_NAMES),$(FILL_POWER_DIR)/$(name)/unfilled/
 # session pair must pass
 FILL_STA_CASES = tests/cases/fill_sta
 FILL_CASE_LOGS = $(FILL_STA_DIR)/cases
-FILL_CASE_SESSION = --grades $(DESIGN) --corners slow_1p08V_125C
+# The cases hold figures of the two-lane block at the specification's
+# grade, whose name they carry at either level
+FILL_CASE_GRADE = batken_tpr
+FILL_CASE_SESSION = --grades $(FILL_CASE_GRADE) --corners slow_1p08V_125C
 # A grade 0.1 mW under its goal, with 1 pF of fill on a clock net
-FILL_POWER_CASE = --grade $(DESIGN) --activity $(FILL_STA_CASES)/power_over_goal/activity.tsv \
+FILL_POWER_CASE = --grade $(FILL_CASE_GRADE) --activity $(FILL_STA_CASES)/power_over_goal/activity.tsv \
   --drivers $(FILL_STA_CASES)/power_over_goal/drivers.tsv --report $(FILL_STA_CASES)/power_over_goal/report.json \
-  --limits signoff/$(DESIGN).limits.toml --liberty $(firstword $(TYP_LIB_FILES)) \
+  --limits signoff/$(FILL_CASE_GRADE).limits.toml --liberty $(firstword $(TYP_LIB_FILES)) \
   --unfilled $(FILL_STA_CASES)/power_over_goal/unfilled --filled $(FILL_STA_CASES)/power_over_goal/filled
 fill-sta-cases:
 	@mkdir -p $(FILL_CASE_LOGS)
@@ -117,15 +126,15 @@ fill-sta-cases:
 	-python3 flow/fill_timing.py check $(FILL_STA_CASES)/truncated > $(FILL_CASE_LOGS)/truncated.log
 	grep -q "^FAIL fill timing: .*truncated/result.tsv: no closing 'end' line" $(FILL_CASE_LOGS)/truncated.log
 	-python3 flow/fill_timing.py check $(FILL_STA_CASES)/unannotated \
-	  --reference $(FILL_STA_CASES)/timing/reference/$(DESIGN)/func/slow_1p08V_125C > $(FILL_CASE_LOGS)/unannotated.log
+	  --reference $(FILL_STA_CASES)/timing/reference/$(FILL_CASE_GRADE)/func/slow_1p08V_125C > $(FILL_CASE_LOGS)/unannotated.log
 	grep -q '^FAIL fill timing: .*unannotated: 1 drivers without parasitics' $(FILL_CASE_LOGS)/unannotated.log
 	-python3 flow/fill_timing.py summary --sessions $(FILL_STA_CASES)/timing/fill --reference $(FILL_STA_CASES)/timing/reference \
 	  $(FILL_CASE_SESSION) --modes func scan_shift --output $(FILL_CASE_LOGS)/missing.txt > $(FILL_CASE_LOGS)/missing.log
-	grep -q '^FAIL fill timing: .*fill/$(DESIGN)/scan_shift/slow_1p08V_125C: no result.tsv' $(FILL_CASE_LOGS)/missing.log
+	grep -q '^FAIL fill timing: .*fill/$(FILL_CASE_GRADE)/scan_shift/slow_1p08V_125C: no result.tsv' $(FILL_CASE_LOGS)/missing.log
 	-python3 flow/fill_timing.py signoff --sessions $(FILL_STA_CASES)/timing/reference \
-	  --reports $(DESIGN)=$(FILL_STA_CASES)/report_differs.json --modes func --corners slow_1p08V_125C \
+	  --reports $(FILL_CASE_GRADE)=$(FILL_STA_CASES)/report_differs.json --modes func --corners slow_1p08V_125C \
 	  --output $(FILL_CASE_LOGS)/signoff_differs.txt > $(FILL_CASE_LOGS)/signoff_differs.log
-	grep -q "^FAIL fill timing reference: $(DESIGN) setup/func/slow_1p08V_125C: 1.640998 ns against the sign-off's 1.646000" \
+	grep -q "^FAIL fill timing reference: $(FILL_CASE_GRADE) setup/func/slow_1p08V_125C: 1.640998 ns against the sign-off's 1.646000" \
 	  $(FILL_CASE_LOGS)/signoff_differs.log
 	-python3 flow/fill_power.py activity --input $(FILL_STA_CASES)/activity_unparsed.tcl \
 	  --output $(FILL_CASE_LOGS)/activity.tsv > $(FILL_CASE_LOGS)/activity_unparsed.log
@@ -135,6 +144,6 @@ fill-sta-cases:
 	grep -q '^FAIL fill power: .*capacitance_unparsed.tsv:3: unparsed line' $(FILL_CASE_LOGS)/capacitance_unparsed.log
 	-python3 flow/fill_power.py summary $(FILL_POWER_CASE) --capacitance $(FILL_STA_CASES)/power_over_goal/capacitance.tsv \
 	  > $(FILL_CASE_LOGS)/power_over_goal.log
-	grep -q '^FAIL fill power: $(DESIGN) 82.066 mW with the fill (81.900 mW signed off), goal at most 82 mW' \
+	grep -q '^FAIL fill power: $(FILL_CASE_GRADE) 82.066 mW with the fill (81.900 mW signed off), goal at most 82 mW' \
 	  $(FILL_CASE_LOGS)/power_over_goal.log
 	@echo "PASS fill cases: 8 bad inputs fail, the good session pair passes"

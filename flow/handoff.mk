@@ -2,20 +2,32 @@
 # Gathers the views of the database that sign-off judged at both grades,
 # with its reports and a manifest. It builds nothing: a missing or stale
 # input stops it, so make final and make signoff come first.
-HANDOFF_DIR = build/handoff
-HANDOFF_LOGS = build/handoff_logs
 # Each grade by its configuration's name and core period. The specification's
 # grade keeps the file names of release 1.2; the 133 MHz grade's timing
-# models and constraints carry its name.
+# models and constraints carry its name. The derivative has one grade and
+# a layout of its own, with no released abstract to keep.
+ifeq ($(DESIGN),batken_tpr_1l)
+HANDOFF_DIR = build/handoff_1l
+HANDOFF_LOGS = build/handoff_logs_1l
+HANDOFF_GRADES = $(DESIGN):8.68
+HANDOFF_BASE_DB =
+VIEWS_CONFIG = signoff/$(DESIGN).toml
+else
+HANDOFF_DIR = build/handoff
+HANDOFF_LOGS = build/handoff_logs
 HANDOFF_GRADES = $(DESIGN):8.68 $(DESIGN)_133:7.5
+# The abstract must be release 2.0's, whose database make base rebuilds
+HANDOFF_BASE_DB = $(BASE_FINAL)/batken_tpr.odb
+VIEWS_CONFIG =
+endif
 HANDOFF_NAMES = $(foreach grade,$(HANDOFF_GRADES),$(firstword $(subst :, ,$(grade))))
 HANDOFF_REPORTS = $(HANDOFF_NAMES:%=build/signoff/%/report.json)
-# Parasitics, supply currents and the clock trunk come from the 133 MHz
-# grade's run, whose currents are the higher. Each run writes its own date
-# into the SPEF, which the comparison of the two runs' extractions leaves out.
+# Parasitics, supply currents and the clock trunk come from the run of
+# EM_GRADE, whose currents are the higher. Each run writes its own date
+# into the SPEF, which the comparison of the runs' extractions leaves out.
 SIGNOFF_DIR = build/signoff/$(EM_GRADE)
 HANDOFF_REPORT = $(SIGNOFF_DIR)/report.json
-HANDOFF_DEF = $(FINAL_DIR)/batken_tpr.def
+HANDOFF_DEF = $(FINAL_DIR)/$(DESIGN).def
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(wildcard $(SIGNOFF_DIR)/parasitics/$(corner)_*.spef))
 # The shipped parasitics and the timing models are those of the filled
@@ -27,37 +39,48 @@ HANDOFF_FILL_REPORTS = $(DENSITY_REPORT) $(FILL_STA_DIR)/fill_timing.txt $(HANDO
 # would make the hand-off disagree with the tree
 HANDOFF_STAGES = synth floorplan pdn place cts route fill
 STAGE_HASHES = $(HANDOFF_STAGES:%=$(FLOW_BUILD)/%/inputs.sha256)
-# The abstract must be release 2.0's, whose database make base rebuilds
-HANDOFF_BASE_DB = $(BASE_FINAL)/batken_tpr.odb
 
-HANDOFF_INPUTS = $(FILL_GDS) $(FINAL_DIR)/batken_tpr.v $(HANDOFF_DEF) $(FINAL_DIR)/batken_tpr.odb \
-  $(VIEWS_DIR)/batken_tpr.lef $(PIN_ORDER) $(HANDOFF_REPORTS) \
+HANDOFF_INPUTS = $(FILL_GDS) $(FINAL_DIR)/$(DESIGN).v $(HANDOFF_DEF) $(FINAL_DIR)/$(DESIGN).odb \
+  $(VIEWS_DIR)/$(DESIGN).lef $(PIN_ORDER) $(HANDOFF_REPORTS) \
   $(foreach net,VDD VSS,$(SIGNOFF_IR_DIR)/$(net).current.csv $(SIGNOFF_IR_DIR)/$(net).voltage.csv) \
   $(STAGE_HASHES) $(HANDOFF_BASE_DB) $(HANDOFF_FILL_SPEF) $(HANDOFF_FILL_REPORTS)
 
 # What the manifest says of each file
-HANDOFF_NOTES = "batken_tpr.gds=layout of release 2.0's routed database with Activ and metal fill, and no-fill markers over the outline" \
-  "batken_tpr.v=routed netlist with the scan chains stitched" \
-  "batken_tpr.lef=abstract with pins, obstructions and the ten supply taps; release 2.0's, which is release 1.2's but for the pins' antenna figures" \
-  "pin_order.txt=edge, span and order of every signal pin" \
-  "batken_tpr_slow.spef=parasitics of the filled layout at the slow corner (maximum RC), the fill's added capacitance to ground" \
-  "batken_tpr_typ.spef=parasitics of the filled layout at the typical corner, the fill's added capacitance to ground" \
-  "batken_tpr_fast.spef=parasitics of the filled layout at the fast corner (minimum RC), the fill's added capacitance to ground" \
-  "batken_tpr_slow_unfilled.spef=sign-off's own extraction of the routed database at the slow corner (maximum RC), without the fill" \
-  "batken_tpr_typ_unfilled.spef=sign-off's own extraction of the routed database at the typical corner, without the fill" \
-  "batken_tpr_fast_unfilled.spef=sign-off's own extraction of the routed database at the fast corner (minimum RC), without the fill" \
-  $(foreach name,$(HANDOFF_NAMES),$(call grade_notes,$(name))) \
+ifeq ($(DESIGN),batken_tpr_1l)
+HANDOFF_LAYOUT_NOTES = "$(DESIGN).gds=layout of the one-lane derivative's routed database with Activ and metal fill, and no-fill markers over the outline" \
+  "$(DESIGN).lef=abstract with pins, obstructions and the ten supply taps" \
+  "ir_report.txt=static drop per rail, worst points and current per tap" \
+  "em_report.txt=supply EM per layer at 1.25 times the derivative's peak at 115.2 MHz, current and width of each tap" \
+  "fill_timing_report.txt=slack of every mode and corner on the filled layout's SPEFs, against the sign-off's" \
+  "fill_power_report.txt=peak power with the switching power that the fill adds, net by net"
+GRADE_LABEL = one-lane derivative (8.68 ns)
+HANDOFF_UNFILLED_NOTE = the sign-off's own extraction
+else
+HANDOFF_LAYOUT_NOTES = "$(DESIGN).gds=layout of release 2.0's routed database with Activ and metal fill, and no-fill markers over the outline" \
+  "$(DESIGN).lef=abstract with pins, obstructions and the ten supply taps; release 2.0's, which is release 1.2's but for the pins' antenna figures" \
   "ir_report.txt=static drop per rail at each grade, worst points and current per tap" \
   "em_report.txt=supply EM per layer at 1.25 times the 133 MHz grade's peak, current and width of each tap" \
-  "clock_trunk_report.txt=core clock trunk width and current at 133.3 MHz on the routed database" \
-  "views_check.txt=checks of the abstract, and of each grade's timing models and constraints in this folder" \
-  "density_report.txt=global and 800 um window density of each layer of the GDS against the kit's limits" \
   "fill_timing_report.txt=slack of every mode and corner at both grades on the filled layout's SPEFs, against the sign-off's" \
   "fill_power_report.txt=peak power of each grade with the switching power that the fill adds, net by net"
 GRADE_LABEL = $(if $(filter $(DESIGN)_133,$(1)),133 MHz grade (7.5 ns),specification's grade (8.68 ns))
-grade_notes = "$(1)_slow.lib=timing model of the $(GRADE_LABEL) at the slow corner (1.08 V, 125 C), setup arcs from batken_tpr_slow.spef (filled layout) and hold arcs from batken_tpr_slow_unfilled.spef, with derates and clock uncertainty" \
-  "$(1)_typ.lib=timing model of the $(GRADE_LABEL) at the typical corner (1.2 V, 25 C), setup arcs from batken_tpr_typ.spef (filled layout) and hold arcs from batken_tpr_typ_unfilled.spef, with derates and clock uncertainty" \
-  "$(1)_fast.lib=timing model of the $(GRADE_LABEL) at the fast corner (1.32 V, -40 C), setup arcs from batken_tpr_fast.spef (filled layout) and hold arcs from batken_tpr_fast_unfilled.spef, with derates and clock uncertainty" \
+HANDOFF_UNFILLED_NOTE = the sign-off's own extraction, the same at both grades
+endif
+HANDOFF_NOTES = $(HANDOFF_LAYOUT_NOTES) \
+  "$(DESIGN).v=routed netlist with the scan chains stitched" \
+  "pin_order.txt=edge, span and order of every signal pin" \
+  "$(DESIGN)_slow.spef=parasitics of the filled layout at the slow corner (maximum RC), the fill's added capacitance to ground" \
+  "$(DESIGN)_typ.spef=parasitics of the filled layout at the typical corner, the fill's added capacitance to ground" \
+  "$(DESIGN)_fast.spef=parasitics of the filled layout at the fast corner (minimum RC), the fill's added capacitance to ground" \
+  "$(DESIGN)_slow_unfilled.spef=sign-off's own extraction of the routed database at the slow corner (maximum RC), without the fill" \
+  "$(DESIGN)_typ_unfilled.spef=sign-off's own extraction of the routed database at the typical corner, without the fill" \
+  "$(DESIGN)_fast_unfilled.spef=sign-off's own extraction of the routed database at the fast corner (minimum RC), without the fill" \
+  $(foreach name,$(HANDOFF_NAMES),$(call grade_notes,$(name))) \
+  "clock_trunk_report.txt=core clock trunk width and current at $(CLOCK_TRUNK_MHZ) MHz on the routed database" \
+  "views_check.txt=checks of the abstract, and of each grade's timing models and constraints in this folder" \
+  "density_report.txt=global and 800 um window density of each layer of the GDS against the kit's limits"
+grade_notes = "$(1)_slow.lib=timing model of the $(GRADE_LABEL) at the slow corner (1.08 V, 125 C), setup arcs from $(DESIGN)_slow.spef (filled layout) and hold arcs from $(DESIGN)_slow_unfilled.spef, with derates and clock uncertainty" \
+  "$(1)_typ.lib=timing model of the $(GRADE_LABEL) at the typical corner (1.2 V, 25 C), setup arcs from $(DESIGN)_typ.spef (filled layout) and hold arcs from $(DESIGN)_typ_unfilled.spef, with derates and clock uncertainty" \
+  "$(1)_fast.lib=timing model of the $(GRADE_LABEL) at the fast corner (1.32 V, -40 C), setup arcs from $(DESIGN)_fast.spef (filled layout) and hold arcs from $(DESIGN)_fast_unfilled.spef, with derates and clock uncertainty" \
   "$(1)_func.sdc=constraints of the functional mode of the $(GRADE_LABEL), port delays resolved" \
   "$(1)_scan_shift.sdc=constraints of scan shift, with the crossing bounds of the $(GRADE_LABEL), port delays resolved" \
   "$(1)_mbist.sdc=constraints of the memory BIST mode of the $(GRADE_LABEL), port delays resolved"
@@ -66,8 +89,8 @@ grade_notes = "$(1)_slow.lib=timing model of the $(GRADE_LABEL) at the slow corn
 
 handoff:
 	python3 flow/handoff.py inputs --report $(HANDOFF_REPORTS) --def $(HANDOFF_DEF) \
-	  --database $(FINAL_DIR)/batken_tpr.odb --view-script flow/views.tcl \
-	  --views $(VIEWS_DIR)/batken_tpr.lef --files $(HANDOFF_INPUTS)
+	  --database $(FINAL_DIR)/$(DESIGN).odb --view-script flow/views.tcl \
+	  --views $(VIEWS_DIR)/$(DESIGN).lef --files $(HANDOFF_INPUTS)
 	@for corner in $(HANDOFF_CORNERS); do \
 	  set -- $(SIGNOFF_DIR)/parasitics/$${corner}_*.spef; \
 	  if [ $$# -ne 1 ] || [ ! -s "$$1" ]; then echo "handoff: no single $$corner SPEF from sign-off"; exit 1; fi; \
@@ -84,12 +107,12 @@ handoff:
 # FILES
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	cp $(FILL_GDS) $(FINAL_DIR)/batken_tpr.v $(VIEWS_DIR)/batken_tpr.lef $(PIN_ORDER) $(HANDOFF_DIR)/
+	cp $(FILL_GDS) $(FINAL_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).lef $(PIN_ORDER) $(HANDOFF_DIR)/
 	for corner in $(HANDOFF_CORNERS); do \
 	  set -- $(FILL_RC_DIR)/$${corner}_*.spef; \
 	  if [ $$# -ne 1 ] || [ ! -s "$$1" ]; then echo "handoff: no single $$corner SPEF of the filled layout"; exit 1; fi; \
-	  cp "$$1" $(HANDOFF_DIR)/batken_tpr_$$corner.spef; \
-	  cp $(SIGNOFF_DIR)/parasitics/$${corner}_*.spef $(HANDOFF_DIR)/batken_tpr_$${corner}_unfilled.spef; \
+	  cp "$$1" $(HANDOFF_DIR)/$(DESIGN)_$$corner.spef; \
+	  cp $(SIGNOFF_DIR)/parasitics/$${corner}_*.spef $(HANDOFF_DIR)/$(DESIGN)_$${corner}_unfilled.spef; \
 	done
 	cp $(DENSITY_REPORT) $(HANDOFF_DIR)/density_report.txt
 	cp $(FILL_STA_DIR)/fill_timing.txt $(HANDOFF_DIR)/fill_timing_report.txt
@@ -98,14 +121,16 @@ handoff:
 
 # ABSTRACT
 # Equal to release 2.0's, which was release 1.2's but for the pins' antenna
-# figures
+# figures. The derivative has no released abstract to compare with.
 	rm -rf $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF_LOGS)
+ifneq ($(HANDOFF_BASE_DB),)
 	VIEW_CORNER=slow VIEW_DB=$(abspath $(HANDOFF_BASE_DB)) VIEW_LEF=$(HANDOFF_LOGS)/base.lef \
 	  $(PNR_RUN) -log $(HANDOFF_LOGS)/base_lef.log flow/views.tcl > /dev/null
-	cmp -s $(HANDOFF_DIR)/batken_tpr.lef $(HANDOFF_LOGS)/base.lef \
+	cmp -s $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_LOGS)/base.lef \
 	  || { echo "handoff: the abstract differs from release $(BASE_RELEASE)'s"; exit 1; }
 	@echo "handoff: the abstract is release $(BASE_RELEASE)'s"
+endif
 
 # TIMING MODELS AND CONSTRAINTS
 # For each grade, from the parasitics of each corner (maximum RC at slow,
@@ -118,14 +143,14 @@ handoff:
 	for grade in $(HANDOFF_GRADES); do name=$${grade%%:*}; period=$${grade##*:}; \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    CORE_PERIOD=$$period VIEW_NAME=$$name VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF_DIR) \
-	      VIEW_SPEF=$(HANDOFF_DIR)/batken_tpr_$$corner.spef VIEW_SPEF_MIN=$(HANDOFF_DIR)/batken_tpr_$${corner}_unfilled.spef \
+	      VIEW_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$$corner.spef VIEW_SPEF_MIN=$(HANDOFF_DIR)/$(DESIGN)_$${corner}_unfilled.spef \
 	      $(PNR_RUN) -log $(HANDOFF_LOGS)/view_$${name}_$$corner.log flow/views.tcl > /dev/null || exit 1; \
 	    test -s $(HANDOFF_DIR)/$${name}_$$corner.lib || { echo "handoff: no $$corner timing model of $$name"; exit 1; }; \
 	    mv $(HANDOFF_DIR)/$${name}_$$corner.clocks.rpt $(HANDOFF_LOGS)/ || exit 1; \
 	  done; \
 	  for mode in $(VIEW_MODES); do \
 	    CORE_PERIOD=$$period VIEW_NAME=$$name VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_DIR=$(HANDOFF_DIR) \
-	      VIEW_SPEF=$(HANDOFF_DIR)/batken_tpr_slow.spef \
+	      VIEW_SPEF=$(HANDOFF_DIR)/$(DESIGN)_slow.spef \
 	      $(PNR_RUN) -log $(HANDOFF_LOGS)/sdc_$${name}_$$mode.log flow/views.tcl > /dev/null || exit 1; \
 	    test -s $(HANDOFF_DIR)/$${name}_$$mode.sdc || { echo "handoff: no $$mode constraints of $$name"; exit 1; }; \
 	  done; \
@@ -156,7 +181,7 @@ handoff:
 # MANIFEST
 	python3 flow/handoff.py manifest --folder $(HANDOFF_DIR) --output $(HANDOFF_DIR)/MANIFEST.tsv \
 	  --report $(HANDOFF_REPORTS) --def $(HANDOFF_DEF) --stage-hashes $(STAGE_HASHES) --note $(HANDOFF_NOTES) \
-	  --spef-note "batken_tpr_CORNER.spef: extraction of the filled layout, each fill piece a floating conductor, with the rules, cut resistances and corners of the sign-off's own extraction of the final DEF, which does not see the fill; the rules couple no piece to a signal wire, so the added capacitance is to ground, an upper bound ($(notdir $(HANDOFF_FILL_SPEF))). batken_tpr_CORNER_unfilled.spef: the sign-off's own extraction, the same at both grades ($(notdir $(HANDOFF_SPEF)))"
+	  --spef-note "$(DESIGN)_CORNER.spef: extraction of the filled layout, each fill piece a floating conductor, with the rules, cut resistances and corners of the sign-off's own extraction of the final DEF, which does not see the fill; the rules couple no piece to a signal wire, so the added capacitance is to ground, an upper bound ($(notdir $(HANDOFF_FILL_SPEF))). $(DESIGN)_CORNER_unfilled.spef: $(HANDOFF_UNFILLED_NOTE) ($(notdir $(HANDOFF_SPEF)))"
 
 # VIEW CHECKS
 # On the hand-off folder. The flow's own models come from the nominal
@@ -166,7 +191,8 @@ VIEWS_CHECK_CLOCKS ?= $(HANDOFF_LOGS)
 VIEWS_GRADE ?= $(DESIGN)
 VIEW_CELLS = slow=$(firstword $(SLOW_LIB_FILES)) typ=$(firstword $(TYP_LIB_FILES)) fast=$(firstword $(FAST_LIB_FILES))
 check-views:
-	python3 checks/views_check.py --lef $(VIEWS_CHECK_DIR)/batken_tpr.lef --netlist $(VIEWS_CHECK_DIR)/batken_tpr.v \
+	python3 checks/views_check.py --top $(DESIGN) $(if $(VIEWS_CONFIG),--config $(VIEWS_CONFIG)) \
+	  --lef $(VIEWS_CHECK_DIR)/$(DESIGN).lef --netlist $(VIEWS_CHECK_DIR)/$(DESIGN).v \
 	  --liberty $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(VIEWS_CHECK_DIR)/$(VIEWS_GRADE)_$(corner).lib) \
 	  --sdc $(foreach mode,$(VIEW_MODES),$(mode)=$(VIEWS_CHECK_DIR)/$(VIEWS_GRADE)_$(mode).sdc) \
 	  --limits signoff/$(VIEWS_GRADE).limits.toml \
@@ -179,9 +205,11 @@ check-views:
 # only the 5 ps bound of the view check catches.
 VIEW_CASES = tests/cases/views
 VIEW_CASES_CLOCKS = slow=$(VIEW_CASES)/clocks_slow.rpt fast=$(VIEW_CASES)/clocks_fast.rpt
+# The cases' abstract has the two-lane block's outline at either level
+VIEW_CASES_WIDTH = 2598
 views-cases:
 	@mkdir -p $(CHECKS_BUILD)/cases
-	-python3 checks/views_check.py --checks pins --lef $(VIEW_CASES)/pins_moved.lef \
+	-DIE_WIDTH=$(VIEW_CASES_WIDTH) python3 checks/views_check.py --checks pins --lef $(VIEW_CASES)/pins_moved.lef \
 	  --pin-order $(VIEW_CASES)/pin_order.txt > $(CHECKS_BUILD)/cases/views_pins.log
 	grep -q '^FAIL views pins: 4 faults' $(CHECKS_BUILD)/cases/views_pins.log
 	-python3 checks/views_check.py --checks obstructions --lef $(VIEW_CASES)/obstruction_gap.lef \

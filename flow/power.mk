@@ -2,17 +2,29 @@
 # Power by group of the routed design at the typical corner, with the
 # activity of the routed netlist in three workloads. Another layout is
 # given by its database, netlist and typical SPEF.
-POWER_DIR ?= build/power
-POWER_DB ?= $(FINAL_DIR)/batken_tpr.odb
-POWER_NETLIST ?= $(FINAL_DIR)/batken_tpr.v
+POWER_DB ?= $(FINAL_DIR)/$(DESIGN).odb
+POWER_NETLIST ?= $(FINAL_DIR)/$(DESIGN).v
 POWER_SPEF ?= build/signoff/$(DESIGN)/parasitics/typ_1p20V_25C.spef
 POWER_WORKLOADS = idle helical peak
 POWER_MIN_ANNOTATED = 99
 
+# LEVELS
+# Each grade in a folder of its own, with its workloads run at its period.
+# The derivative has one grade, 115.2 MHz, with its own peak case.
+ifeq ($(DESIGN),batken_tpr_1l)
+POWER_DIR ?= build/power/$(DESIGN)
+POWER_GRADES = $(DESIGN):8.68
+POWER_CASES = tests/cases/helical tests/cases/peak_1l
+else
+POWER_DIR ?= build/power
+POWER_GRADES = $(DESIGN):8.68 $(DESIGN)_133:7.5
+POWER_CASES = tests/cases/helical tests/cases/peak
+endif
+
 # Each step is redone when the content of its inputs changes, as the
 # layout stages are
-power_simulation_INPUTS = $(POWER_NETLIST) $(POWER_SIMULATOR) tb/tb_batken_tpr.sv tb/power_dump.sv \
-  tb/tb_power_idle.sv $(wildcard tests/cases/helical/*.hex tests/cases/peak/*.hex)
+power_simulation_INPUTS = $(POWER_NETLIST) $(POWER_SIMULATOR) $(DESIGN_FILE) tb/tb_batken_tpr.sv tb/power_dump.sv \
+  tb/tb_power_idle.sv $(wildcard $(POWER_CASES:%=%/*.hex))
 power_simulation_SETTINGS = $(CORE_PERIOD)
 power_report_INPUTS = $(POWER_DB) $(POWER_SPEF) flow/power.tcl $(wildcard constraints/*.sdc) $(TYP_LIB_FILES)
 power_report_SETTINGS = $(FLOW_SDC)
@@ -24,7 +36,7 @@ $(POWER_DIR)/%.sha256: FORCE
 
 # ACTIVITY
 $(POWER_DIR)/%.vcd $(POWER_DIR)/%.window: $(POWER_DIR)/simulation.sha256
-	$(POWER_SIMULATOR) $* $(POWER_NETLIST) $(POWER_DIR) $(CORE_PERIOD)
+	DESIGN_FILE=$(DESIGN_FILE) $(POWER_SIMULATOR) $* $(POWER_NETLIST) $(POWER_DIR) $(CORE_PERIOD)
 
 # POWER
 $(POWER_DIR)/%.txt $(POWER_DIR)/%.annotation: $(POWER_DIR)/%.vcd $(POWER_DIR)/%.window $(POWER_DIR)/report.sha256
@@ -43,8 +55,6 @@ $(POWER_DIR)/summary.txt: flow/power_summary.py $(POWER_WORKLOADS:%=$(POWER_DIR)
 	  --min-annotated $(POWER_MIN_ANNOTATED) --database $(POWER_DB) --netlist $(POWER_NETLIST) \
 	  --spef $(POWER_SPEF) --output $@
 
-# Each grade in a folder of its own, with its workloads run at its period
-POWER_GRADES = $(DESIGN):8.68 $(DESIGN)_133:7.5
 .PHONY: power-figures power-summary power-registers power-cases
 power-figures:
 	for grade in $(POWER_GRADES); do \

@@ -3,10 +3,17 @@
 # beyond the specification's as in the two-lane block, whose instance names
 # it keeps.
 
+# The routed database is the derivative's, and the GDS is its stream with
+# the fill added. layout_def may name a copy of the DEF with the fill in
+# the database (make LEVEL=1l fill-probe).
+[vars]
+layout_def = "build/flow_1l/final/batken_tpr_1l.def"
+layout_gds = "build/flow_1l/fill/batken_tpr_1l.gds"
+
 [files]
 synth = "build/flow_1l/synth/batken_tpr_1l.v"
-def = "build/flow_1l/final/batken_tpr_1l.def"
-gds = "build/flow_1l/fill/batken_tpr_1l.gds"
+def = "$layout_def"
+gds = "$layout_gds"
 
 # SUPPLY TAPS
 # Five TopMetal2 taps a rail, at sixths of the 2,325 um width on the north
