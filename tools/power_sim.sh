@@ -6,13 +6,37 @@ workload=${1:?workload: idle, helical or peak}
 netlist=${2:?routed netlist}
 folder=${3:?output folder}
 period=${4:?core clock period in ns}
+design_file=${DESIGN_FILE:-design.json}
 sram=${SRAM_DIR:-$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p $folder
-if [ ! -f "$netlist" ]; then
-  echo "FAIL power simulation: no netlist $netlist"
+for file in "$netlist" "$design_file"; do
+  if [ ! -f "$file" ]; then
+    echo "FAIL power simulation: no file $file"
+    exit 1
+  fi
+done
+
+# DESIGN
+# Macros and the bench's defines of the level's design file. The defines
+# tell both benches which design they test and what it must report.
+design_key() {
+  python3 -c "import json, sys
+value = json.load(open(sys.argv[1]))
+for key in sys.argv[2].split('.'):
+    value = value.get(key) or []
+print('\n'.join(value))" "$design_file" "$1"
+}
+mapfile -t macros < <(design_key macros)
+mapfile -t defines < <(design_key bench.defines | sed '/^$/d; s/^/-D/')
+if [ ${#macros[@]} -eq 0 ]; then
+  echo "FAIL power simulation: $design_file gives no macros"
   exit 1
 fi
+models=()
+for macro in "${macros[@]}"; do
+  models+=("$sram/verilog/$macro.v")
+done
 
 # WORKLOAD
 # The bench has no idle stretch of a few hundred cycles, so idle runs on
@@ -54,10 +78,7 @@ log=$folder/$workload.sim.log
 window=$folder/$workload.window
 rm -f $vcd $window
 timeout 1800 poppy sim --cache $folder/cache_$workload --threads 4 --build-threads 4 --seed 1 -nospecify \
-  -DFUNCTIONAL \
-  $sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
-  $sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-  $sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+  -DFUNCTIONAL "${defines[@]}" "${models[@]}" \
   $sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   -v $cells/sg13g2_stdcell.v -v $cells/sg13g2_udp.v \

@@ -4,16 +4,27 @@ cd "$(dirname "$0")/.."
 
 netlist=${1:?netlist}
 report=${2:?stitching log with the chain lengths}
-build=build/checks/scan_shift
+design_file=${DESIGN_FILE:-design.json}
+build=${CHECKS_BUILD:-build/checks}/scan_shift
 sram=${SRAM_DIR:-$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p $build
-for file in "$netlist" "$report"; do
+for file in "$netlist" "$report" "$design_file"; do
   if [ ! -f "$file" ]; then
     echo "FAIL scan shift: no file $file"
     exit 1
   fi
 done
+design_key() {
+  python3 -c "import json, sys; value = json.load(open(sys.argv[1]))[sys.argv[2]]; \
+print('\n'.join(value) if isinstance(value, list) else value)" "$design_file" "$1"
+}
+top=$(design_key top)
+mapfile -t macros < <(design_key macros)
+if [ -z "$top" ] || [ ${#macros[@]} -eq 0 ]; then
+  echo "FAIL scan shift: $design_file gives no top or no macros"
+  exit 1
+fi
 
 # CHAIN LENGTHS
 lengths=()
@@ -26,18 +37,32 @@ for chain in 0 1 2 3 4 5 6 7; do
   lengths+=("+length$chain=$length")
 done
 
+# BENCH
+# The bench instantiates the two-lane top; another level's top takes its
+# place in a copy
+bench=tests/scan_shift_tb.sv
+if [ "$top" != batken_tpr ]; then
+  bench=$build/scan_shift_tb.sv
+  sed "s/^\( *\)batken_tpr dut (/\1$top dut (/" tests/scan_shift_tb.sv > $bench
+  if cmp -s tests/scan_shift_tb.sv $bench; then
+    echo "FAIL scan shift: tests/scan_shift_tb.sv has no instance of batken_tpr to put $top in"
+    exit 1
+  fi
+fi
+
 # SIMULATION
 # The cells' own specify delays stay in: without them a flop behind a deeper
 # gated clock tree takes its neighbour's new bit in the same step.
+models=()
+for macro in "${macros[@]}"; do
+  models+=("$sram/verilog/$macro.v")
+done
 log=$build/scan_shift.log
-timeout 900 poppy sim --cache $build/cache --threads 4 --seed 1 -DFUNCTIONAL \
-  $sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
-  $sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-  $sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+timeout 900 poppy sim --cache $build/cache --threads 4 --seed 1 -DFUNCTIONAL "${models[@]}" \
   $sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   -v $cells/sg13g2_stdcell.v -v $cells/sg13g2_udp.v \
-  "$netlist" tests/scan_shift_tb.sv --top scan_shift_tb "${lengths[@]}" > $log 2>&1
+  "$netlist" $bench --top scan_shift_tb "${lengths[@]}" > $log 2>&1
 status=$?
 
 # VERDICT

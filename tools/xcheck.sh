@@ -3,17 +3,32 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 netlist=${1:-}
-build=build/checks/xcheck
+design_file=${DESIGN_FILE:-design.json}
+build=${CHECKS_BUILD:-build/checks}/xcheck
 sram=${SRAM_DIR:-$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p $build
+if [ ! -f "$design_file" ]; then
+  echo "FAIL xcheck: no design file $design_file"
+  exit 1
+fi
+design_key() {
+  python3 -c "import json, sys; value = json.load(open(sys.argv[1]))[sys.argv[2]]; \
+print('\n'.join(value) if isinstance(value, list) else value)" "$design_file" "$1"
+}
+top=$(design_key top)
+mapfile -t macros < <(design_key macros)
+if [ -z "$top" ] || [ ${#macros[@]} -eq 0 ]; then
+  echo "FAIL xcheck: $design_file gives no top or no macros"
+  exit 1
+fi
 
 # SOURCES
-models=(-DFUNCTIONAL
-  $sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v
-  $sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
-  $sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
-  $sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+models=(-DFUNCTIONAL)
+for macro in "${macros[@]}"; do
+  models+=("$sram/verilog/$macro.v")
+done
+models+=($sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
   $sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
   -v $cells/sg13g2_stdcell.v -v $cells/sg13g2_udp.v)
 if [ -n "$netlist" ]; then
@@ -25,14 +40,27 @@ if [ -n "$netlist" ]; then
   options=(-nospecify)
   log=$build/netlist.log
 else
-  mapfile -t design < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))")
+  mapfile -t design < <(design_key files)
   options=()
   log=$build/rtl.log
 fi
 
+# BENCH
+# The bench instantiates the two-lane top; another level's top takes its
+# place in a copy
+bench=tests/xcheck_tb.sv
+if [ "$top" != batken_tpr ]; then
+  bench=$build/xcheck_tb.sv
+  sed "s/^\( *\)batken_tpr dut (/\1$top dut (/" tests/xcheck_tb.sv > $bench
+  if cmp -s tests/xcheck_tb.sv $bench; then
+    echo "FAIL xcheck: tests/xcheck_tb.sv has no instance of batken_tpr to put $top in"
+    exit 1
+  fi
+fi
+
 # SIMULATION
 timeout 900 poppy sim --cache $build/cache --threads 4 --seed 1 "${options[@]}" "${models[@]}" \
-  "${design[@]}" tests/xcheck_tb.sv --top xcheck_tb > $log 2>&1
+  "${design[@]}" $bench --top xcheck_tb > $log 2>&1
 status=$?
 
 # VERDICT
