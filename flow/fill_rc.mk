@@ -9,7 +9,9 @@ FILL_RC_DIR ?= build/fill_rc
 endif
 FILL_GDS ?= $(FLOW_BUILD)/fill/$(DESIGN).gds
 FILL_WINDOW_GDS ?= $(FLOW_BUILD)/fill_window/$(DESIGN).gds
-export FILL_RC_DEF ?= $(FINAL_DIR)/$(DESIGN).def
+# Set, not defaulted, because a make of the block that calls the derivative
+# would pass the block's DEF in the environment
+export FILL_RC_DEF = $(FINAL_DIR)/$(DESIGN).def
 
 # The sign-off's rules, cut resistances and corners, whose RC is the
 # nominal capacitance scaled by C_UNIT
