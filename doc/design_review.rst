@@ -299,8 +299,7 @@ releases 2.0 and 2.1, and the kit's Liberty and LEF for the 512x16, 512x32 and
 changes, and against the budgets (P). The fixes are in the plan and in the
 Batken-TPR specification, section One-lane derivative, and the derivative's
 limits were set after them. The last column names the runs that cover each
-finding. None of them carries a mark yet, because the derivative has no
-sign-off run so far.
+finding and what release 3.0's release run gave (``runs/release_3_0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -324,7 +323,9 @@ sign-off run so far.
        two-lane run keeps its checks.
      - Every bench run on the derivative's RTL and routed netlist (the
        sign-off's bench and gatesim checks of ``signoff/batken_tpr_1l.toml``),
-       and every two-lane run with release 2.1's results.
+       and every two-lane run with release 2.1's results. Passed: 16 of 16
+       bench items and 22 of 22 gatesim items on the derivative, and both
+       configurations of ``batken_tpr`` with their records.
    * - P2
      - serious
      - ``+test=peak`` with one lane prints no window, so the power check, and
@@ -340,6 +341,8 @@ sign-off run so far.
      - ``+test=peak`` on the derivative prints a window of at least 1,000
        cycles, equal to the window of the peak probe
        (``tools/peak_probe.sh``), and the sign-off power check runs on it.
+       Passed: 1,271 cycles, equal to the probe's in CI (``ci-peak-window``),
+       and the power check averages over it.
    * - P3
      - medium
      - At the kit's typical figures, the sign-off's power corner, the banks
@@ -351,7 +354,8 @@ sign-off run so far.
        four words, the most a ray can draw. The estimate is about 61 mW, and
        the goal is 64 mW.
      - Sign-off power on the derivative's peak run, with the share of odd
-       rows that the bench prints.
+       rows that the bench prints. Passed: 49.76 mW with an odd-row share of
+       1.000 (49.83 mW with the fill), against 64 mW.
    * - P4
      - medium
      - At 2.6 mm2 and 2:1 the outline is 2,280 by 1,140 um. With the
@@ -365,7 +369,9 @@ sign-off run so far.
        the area at 52% cannot hold both, the bank channel narrows first and
        then the arrangement changes. The utilization does not.
      - The floorplan check in CI and the utilization check on the routed
-       database.
+       database. Passed: the outline is 2,325 by 1,162.5 um from the first
+       pass's placed area at 52%; the 220 um channel stays, because the banks
+       end 58 um west of the channel tables; routed utilization 51.96%.
    * - P5
      - minor
      - The 512x32 bank reads in 6.56 to 6.86 ns at the slow corner, 0.2 ns
@@ -373,6 +379,10 @@ sign-off run so far.
      - The budget is about 1.1 ns after the macro at 8.68 ns, and 1.6 ns with
        the early macro clock.
      - Sign-off setup at the slow corner on the bank read-data registers.
+       Passed: the sign-off's worst setup slack over every endpoint is
+       +1.073 ns at the slow corner; our path report gives +1.642 ns at the
+       worst bank read-data register, with the macro clocked 0.5 ns early and
+       without the 5% derate.
 
 The reviewer found sound the bank map (one word per view for an even row, two
 banks at ``j`` or ``j + 1`` for an odd row, with ``j + 1`` at most 3), the two

@@ -432,8 +432,8 @@ One-lane derivative
 
 ``batken_tpr_1l`` has one lane, half the ray rate of ``batken_tpr``, and four
 512x32 sample banks in place of eight 512x16 banks. It is a hard block of its
-own, placed unrotated with its origin at the lower left corner. Its outline is
-fixed at RTL freeze from the first full pass. Everything above applies to it
+own, placed unrotated with its origin at the lower left corner. Its outline,
+2,325 by 1,162.5 um, was fixed at RTL freeze from the first full pass. Everything above applies to it
 except what this section gives.
 
 - Ports and pins. The ports, their budgets, drivers and loads are the two-lane
@@ -450,9 +450,12 @@ except what this section gives.
 - Supply. Each rail enters at five TopMetal2 taps on the north and south edges
   at sixths of the derivative's own width ``W``. ``VDD`` is at ``W/6``,
   ``W/2`` and ``5W/6`` on the north edge and at ``W/3`` and ``2W/3`` on the
-  south edge, and ``VSS`` has the edges swapped. The taps are sized from the
-  derivative's solved currents at 1.25 times its own peak, and the figures in
-  section Supply are not its figures.
+  south edge, and ``VSS`` has the edges swapped (``W`` is 2,325 um). The taps
+  and the straps that leave them keep the two-lane block's sizes, 24 um taps
+  and 10 um straps. At 1.25 times the derivative's own peak the busiest tap
+  carries 11.7 mA, which loads its 25 TopVia2 cuts to 7.8% of the derated
+  limit, so the sizes are set by the straps of the pair that each tap must
+  cover, not by current. The figures in section Supply are not its figures.
 - Identification. IDCODE reads 0x1B7E_1001 and ``CONFIG`` 0x0000_0011, where
   the two-lane block reads 0x1B7E_0001 and 0x0000_0002. Test programs and
   software tell the two blocks apart by either.

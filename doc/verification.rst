@@ -403,6 +403,41 @@ and the bench's differ. The sign-off configuration
 ``signoff/batken_tpr_1l.toml`` runs every bench run on the derivative's RTL and
 netlists at 8.68 ns, and its power check averages over the peak window.
 
+The sign-off's mutant check draws its own mutants from the derivative's RTL.
+The whole run with ``--record`` on the derivative's fixed outline (and CI's
+``ci-mutants-1l``) caught 28 of 30 (93%) and 18 of 20 (90%), with line and
+branch coverage of 98.8% and 98.6%. The four survivors match survivors of the
+two-lane block or change no port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 54
+
+   * - No.
+     - Change
+     - Why it stays
+   * - 4
+     - Bank wrapper: ``~b_bist_wen`` read as 1 in the read flag, so ``b_dout_q``
+       also loads after a BIST write of port B (survivor 8 of the two-lane
+       block).
+     - The BIST compares port B's data only in the cycle after a read. It
+       costs power only.
+   * - 5
+     - Lane sequencer: ``odd_men`` loses its reset.
+     - The register is loaded in every cycle, so the lost reset only keeps the
+       odd table enabled while the core is held in reset, when the table's
+       read data register is cleared and every AHB access ends in ERROR. The
+       first edge after the reset clears it. No port can differ.
+   * - 107
+     - Odd channel table: the read flag stuck at 1, so ``dout_q`` loads in
+       every cycle (survivor 104 of the two-lane block).
+     - The macro holds its read data between reads. It costs power only.
+   * - 109
+     - BIST enable of port B of the banks stuck at 1 (survivor 106 of the
+       two-lane block).
+     - The sign-off's bench cannot see the macro pins. ``ci-macro-pins`` runs
+       the pin probe on the derivative with this mutant applied and fails it.
+
 Known weaknesses
 ----------------
 

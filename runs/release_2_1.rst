@@ -28,7 +28,7 @@ and the GDS, fill and rebuild steps printed:
 
 .. code-block:: text
 
-   gds: /work/release_2_1/build/flow/final/batken_tpr.gds with 605 cells
+   gds: build/flow/final/batken_tpr.gds with 605 cells
    fill: 32 tiles on 4 workers in 43.1 s
    base: release 2.0 rebuilt, DEF sha256 ee72533ae335a9cce02cf8367c14d3454bb6f05adf1d3e6f3535a93b0f21eaac
    frozen-start: release 1.1 rebuilt, DEF sha256 b3a3924b820d299001e14a29ae4342089b24c894560e643615784fbd4fb5dcc9
