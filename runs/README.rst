@@ -160,8 +160,16 @@ counts standard cells and macros.
      - 0 (global route)
      - 0, density rules included
      - 1,347,469 (52.0%)
-   * - `release_3_0 <release_3_0.rst>`_, release run in a fresh clone, three configurations (first attempt on ``b766254``)
-     - sign-off (``--release``) of both levels, own and fill checks
+   * - `release_3_0 <release_3_0.rst>`_, first release run on ``b766254``, three configurations
+     - sign-off (``--release``) of both levels; three fill checks of the derivative failed (make fault)
+     - +0.461 at 7.5 ns and +1.641 at 8.68 ns (block), +1.073 (derivative)
+     - 0.000
+     - +0.040 and +0.027 (fast), every mode
+     - 0 (global route)
+     - 0, density rules included
+     - 1,683,519 (51.8%) and 1,347,469 (52.0%)
+   * - `release_3_0 <release_3_0.rst>`_, release run of ``4d39d61`` in a fresh clone, three configurations
+     - sign-off (``--release``) of both levels, own and fill checks, hand-off of both levels
      - +0.461 at 7.5 ns and +1.641 at 8.68 ns (block), +1.073 (derivative)
      - 0.000
      - +0.040 and +0.027 (fast), every mode

@@ -17,7 +17,7 @@ The derivative's routed layout is in `doc/layout_1l.png`.
 |---|---|---|---|---|---|---|---|---|
 | `batken_tpr`, specification's | 8.68 ns (115.2 MHz) | `signoff/batken_tpr.toml`, design file `design.json` | 82.0 mW | +1.641 / +2.083 / +2.309 ns; with the fill +1.627 / +2.079 / +2.307 ns | +0.120 / +0.090 / +0.040 ns; with the fill +0.122 / +0.091 / +0.040 ns | 81.55 mW; with the fill 81.72 mW | 0.43% / 0.45% | SIGNOFF PASS (`--release`) |
 | `batken_tpr`, 133 MHz | 7.5 ns (133.3 MHz) | `signoff/batken_tpr_133.toml`, design file `design_133.json` | 94.9 mW | +0.461 / +0.903 / +1.129 ns; with the fill +0.447 / +0.899 / +1.127 ns | +0.120 / +0.090 / +0.040 ns; with the fill +0.122 / +0.091 / +0.040 ns | 94.33 mW; with the fill 94.53 mW | 0.50% / 0.52% | SIGNOFF PASS (`--release`) |
-| `batken_tpr_1l`, one lane | 8.68 ns (115.2 MHz) | `signoff/batken_tpr_1l.toml`, design file `design_1l.json` | 64.0 mW | +1.073 / +2.196 / +2.409 ns; with the fill +1.065 slow | +0.109 / +0.062 / +0.027 ns; with the fill +0.028 fast | 49.76 mW; with the fill 49.83 mW | 0.30% (worst rail) | SIGNOFF PASS (`--release`) on `b766254`; the release run of `4d39d61` had not ended |
+| `batken_tpr_1l`, one lane | 8.68 ns (115.2 MHz) | `signoff/batken_tpr_1l.toml`, design file `design_1l.json` | 64.0 mW | +1.073 / +2.196 / +2.409 ns; with the fill +1.065 slow | +0.109 / +0.062 / +0.027 ns; with the fill +0.028 fast | 49.76 mW; with the fill 49.83 mW | 0.30% (worst rail) | SIGNOFF PASS (`--release`) |
 
 The two configurations of `batken_tpr` include the layout's shared settings (`signoff/batken_tpr_layout.toml`) and read the same constraint files, with the core period as the mode variable `CORE_PERIOD`; the crossing and reset bounds follow it. The 133 MHz grade has its own locked limits (`signoff/batken_tpr_133.limits.toml`) and its own design file with `core_clk` at 7.5 ns, so that the sign-off runs the bench at that period. Uncertainties, derates and the port budgets in nanoseconds are the same in both. The layout is closed at 7.5 ns. The derivative has its own locked limits (`signoff/batken_tpr_1l.limits.toml`), layout include (`signoff/batken_tpr_1l_layout.toml`) and design file, whose bench defines give the bench its top, IDCODE, `CONFIG` and bank count; it reads the same constraint files with `CORE_PERIOD` at 8.68 ns and is closed there.
 
@@ -27,7 +27,7 @@ The sign-off's extraction reads the routed database, which holds no fill, so its
 
 | Release | Commit | What it is | How to rebuild |
 |---|---|---|---|
-| 3.0 (being signed off) | `4d39d61` | The one-lane derivative `batken_tpr_1l` as a second hardened level, filled and signed off; `batken_tpr` unchanged from release 2.1 (the same netlist and DEF) and signed off again at both grades | `make final fill NUM_CORES=8` and `make LEVEL=1l final fill NUM_CORES=8` at that commit or at main |
+| 3.0 | `4d39d61` | The one-lane derivative `batken_tpr_1l` as a second hardened level, filled and signed off; `batken_tpr` unchanged from release 2.1 (the same netlist and DEF) and signed off again at both grades | `make final fill NUM_CORES=8` and `make LEVEL=1l final fill NUM_CORES=8` at that commit or at main |
 | 2.1 | `1f9193d` | Release 2.0's layout with Activ and metal fill and no-fill markers, passing the kit's density rules at both grades; the hand-off's parasitics and timing models are those of the filled layout | `make final fill NUM_CORES=8` at that commit or at main |
 | 2.0 | `75b7968` | The 133 MHz grade: one new layout from the whole flow of release 1.2's RTL, closed at 7.5 ns and signed off at both grades, with release 1.2's outline, pin shapes and pin order | `make final NUM_CORES=8` at that commit or at main, or `make base` at main (in `build/base/`) |
 | 1.2 | `dabe1d8` | `STATUS.TLAST_ERR`, made as a metal-only patch from the spare field on the routed database of release 1.1 | `make final NUM_CORES=8` in a checkout of `dabe1d8` |
@@ -38,11 +38,11 @@ A fresh clone of main may hold no tags, so the commits above name the releases (
 
 ## Targets and results
 
-Release 3.0's figures are to come from its release run in a fresh clone of `4d39d61` with an empty build folder and an empty HOME (`runs/release_3_0.rst`); until it ends, the derivative's figures are those of the first release run on `b766254` and of its record run, on the same DEF: `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`, which runs both configurations of `batken_tpr`, its own checks and fill checks, then the derivative's layout, fill, sign-off, own checks and fill checks, followed by `make handoff` and `make check-antenna-strict` at each level and `make power-figures`. `runs/signoff.csv` holds a record for each configuration, from whole runs with `--record`: `batken_tpr` and `batken_tpr_133` on the same DEF as release 2.1 (started on `ecf4f39` and `f64e630`), `batken_tpr_1l` on the derivative's fixed-outline layout (`runs/derivative_first_pass.rst`), which the release run rebuilt byte for byte (DEF sha256 `0f0089058b46...`) and whose record it compared and passed.
+Release 3.0's figures come from its release run in a fresh clone of `4d39d61` with an empty build folder and an empty HOME (`runs/release_3_0.rst`): `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`, which runs both configurations of `batken_tpr`, its own checks and fill checks, then the derivative's layout, fill, sign-off, own checks and fill checks, followed by `make handoff`, `make check-antenna-strict` and `make power-figures` at each level. `runs/signoff.csv` holds a record for each configuration, from whole runs with `--record`: `batken_tpr` and `batken_tpr_133` on the same DEF as release 2.1 (started on `ecf4f39` and `f64e630`), `batken_tpr_1l` on the derivative's fixed-outline layout (`runs/derivative_first_pass.rst`), which the release run rebuilt byte for byte (DEF sha256 `0f0089058b46...`) and whose record it compared and passed.
 
 ### `batken_tpr`
 
-The block's RTL parameters, netlist and layout are release 2.1's: its synthesized netlist is the same byte for byte, and the release run rebuilt release 2.0's DEF (`make check-database`). Every figure below is release 2.1's, and release 3.0's release run gave the same verdicts. Release 1.2's come from its own release run (`runs/release_1_2.rst`); releases 1.1 and 1.0 are recorded in `runs/release_1_1.rst` and `runs/release_1_0.rst`.
+The block's RTL parameters, netlist and layout are release 2.1's: its synthesized netlist is the same byte for byte, and the release run rebuilt release 2.0's DEF (`make check-database`). Every figure below is release 2.1's, and release 3.0's release run gave the same figures and verdicts. Release 1.2's come from its own release run (`runs/release_1_2.rst`); releases 1.1 and 1.0 are recorded in `runs/release_1_1.rst` and `runs/release_1_0.rst`.
 
 | Target | Specification | Releases 2.1 and 3.0 at 8.68 ns | Releases 2.1 and 3.0 at 7.5 ns | Release 1.2 (8.68 ns) | Source |
 |---|---|---|---|---|---|
@@ -94,9 +94,12 @@ The derivative's own limits are the block's port budgets and uncertainties at 11
 | Outline | 2:1, fixed at RTL freeze from the first pass at 52% | 2,325 by 1,162.5 um (2,702,812.5 um2), 220 um bank channel | sign-off goals, `runs/derivative_first_pass.rst` |
 | Utilization | 52% +/- 1 | 51.96% | `make LEVEL=1l check-utilization` |
 | Cells | under 44,000 placed (estimate about 22,000) | 20,388 placed (14,348 synthesized, 3,541 registers) | routed database |
-| Clock gates and the flops behind them | clock gating throughout | 274 gates, 3,022 of 3,541 flops (placed netlist) | `make LEVEL=1l check-clock-gates` |
+| Clock gates and the flops behind them | clock gating throughout | 274 gates, 3,022 of 3,541 flops | `make LEVEL=1l check-clock-gates` |
 | Scan chains | full scan, 8 chains, balanced | 567 flops on chains 1, 3 and 5, 566 on 0, 2 and 4, 88 (`hclk`) and 54 (`tck`) | `make LEVEL=1l check-scan-shift` |
 | Spare cells | every type within 320 um of every row | 329 in 47 clusters, within 296 um | `make LEVEL=1l check-spares` |
+| Timing models against sign-off | no port better than sign-off by more than 5 ps | worst 1.0 ps better (setup of `fm_tdata[16]`, slow); setup arcs from the filled layout, hold arcs from the unfilled one | `make LEVEL=1l handoff` view check |
+| Strict antenna deck | clean | 0 markers in 31 rules, on the filled GDS | `make LEVEL=1l check-antenna-strict` |
+| Power, idle / helical (project figures, not sign-off) | | 4.35 / 32.13 mW | `make LEVEL=1l power-figures` |
 | Memory BIST and every bench run on the final netlist | passes | passes, all 7 macros; a stuck bit planted in each macro in turn raises its own fail bit alone (RTL) | sign-off gatesim, `ci-bist-faults` |
 | DRC, LVS, antennas, routing | clean | 0 markers on the filled GDS, LVS 12 of 12 | sign-off |
 | Coverage | 90% lines and branches | 98.8% / 98.6% | sign-off coverage |
@@ -104,7 +107,7 @@ The derivative's own limits are the block's port budgets and uncertainties at 11
 
 ## Status
 
-- Release 3.0 is being signed off on commit `4d39d61`; its release run from a fresh clone had not ended when this README was written, so nothing of release 3.0 is signed off yet. A first release run on `b766254` gave SIGNOFF PASS at the release bars in all three configurations (`batken_tpr`, `batken_tpr_133`, `batken_tpr_1l`) with the lock, each record and the density rules, and every own check of both levels passed, but three of the derivative's fill checks failed through a make fault (`runs/release_3_0.rst`), which `4d39d61` mends. The derivative's figures below come from that run and from its record run on the same DEF. The last signed-off release is 2.1 (`1f9193d`), whose hand-off and figures stand for `batken_tpr`.
+- Signed off: release 3.0, commit `4d39d61`. One clean rebuild from a fresh clone (81.5 min) gave SIGNOFF PASS at the release bars in all three configurations (`batken_tpr`, `batken_tpr_133`, `batken_tpr_1l`), with the lock, each configuration's record and the kit's density rules, and the own checks and fill checks of both levels passing. `batken_tpr` is release 2.1's netlist and layout (the DEF byte for byte, with the frozen check against release 1.1's DEF as before). The hand-off of each level (filled GDS, netlist, LEF, the filled and the unfilled SPEF at three corners, Liberty at three corners for each grade, the SDC of each mode, pin order, IR, EM, trunk, density, fill timing and fill power reports and a manifest) comes from that run, and its view checks pass. A first release run on `b766254` failed three of the derivative's fill checks through a make fault, which `4d39d61` mends (`runs/release_3_0.rst`). Releases 2.1 to 1.0 stay buildable from their commits.
 - Closed in release 3.0: the one-lane derivative `batken_tpr_1l`. RTL with four two-port 512x32 banks and a bank reader in place of the crossbar, from one RTL with the block (parameters of the BIST, TAP and register file whose defaults keep the block); one testbench for both levels, selected by the design file's bench defines, with the derivative's peak case and window rule, BIST faults in each of its seven macros and the reference model's bank map; the specification's chapter, interface, integration notes and review table (P1 to P5, `doc/design_review.rst`); the flow under `make LEVEL=1l` with its own floorplan (banks in two rows of two, the lane between the tables), outline fixed from the first pass at 52%, grid, early macro clocks, scan in 8 chains, clock gating, trunk, spare field, routing, fill and GDS; CI with the derivative's bench, mutants, probes, placement, equivalence, early sign-off, floorplan and placed checks (`.ci/run`, 21 steps, all passing in 8.6 min on `4d39d61` in a fresh clone with an empty HOME; the commits after it change only documents and records). Closed before: the fill (release 2.1), the 133 MHz grade (2.0), `STATUS.TLAST_ERR` (1.2), clock gating, the spare field and the power goal (1.1), and the block itself (1.0).
 - Open:
   - The derivative's supply taps and the straps that leave them keep the block's sizes (24 um taps, 10 um straps). The derivative's solved currents were checked against them (busiest tap 11.7 mA at 1.25 times peak, its TopVia2 array at 7.8% and its TopMetal2 at 7.1% of the derated limit; worst element 41.5%, a Metal1 rail), but the taps were not redrawn smaller, since each must cover both straps of its pair.
