@@ -2,7 +2,11 @@
 # Core clock 8.68 ns (115.2 MHz) at the slow corner, with the specification's
 # limits, on the layout that is closed at the 133 MHz grade
 include = ["signoff/batken_tpr.limits.toml", "signoff/batken_tpr_layout.toml"]
-design = "design.json"
+design = "$design_file"
+
+# Revision 2 by default; -D design_file=design.json runs the released RTL
+[vars]
+design_file = "design_r2.json"
 
 # MODES
 # The constraints take the core period from CORE_PERIOD

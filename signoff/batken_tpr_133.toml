@@ -2,7 +2,11 @@
 # Core clock 7.5 ns (133.3 MHz) at the slow corner, with the grade's locked
 # limits, on the layout that is closed at this grade
 include = ["signoff/batken_tpr_133.limits.toml", "signoff/batken_tpr_layout.toml"]
-design = "design_133.json"
+design = "$design_file"
+
+# Revision 2 by default; -D design_file=design_133.json runs the released RTL
+[vars]
+design_file = "design_133_r2.json"
 
 # MODES
 # The constraints take the core period from CORE_PERIOD

@@ -1,7 +1,11 @@
 # THE ONE-LANE DERIVATIVE
 # One lane and four 512x32 sample banks, at 115.2 MHz at the slow corner
 include = ["signoff/batken_tpr_1l.limits.toml", "signoff/batken_tpr_1l_layout.toml"]
-design = "design_1l.json"
+design = "$design_file"
+
+# Revision 2 by default; -D design_file=design_1l.json runs the released RTL
+[vars]
+design_file = "design_1l_r2.json"
 
 # OUTLINE
 # Fixed at RTL freeze, 2,325 by 1,162.5 um, from the placed area of the
