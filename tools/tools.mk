@@ -9,6 +9,17 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	  || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
 
+# The patched copy of revision 2, with the same script and settings
+revision_synth_INPUTS = $(REVISION_RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc) $(REVISION_DESIGN_FILE)
+revision_synth_SETTINGS = $(synth_SETTINGS)
+$(REVISION_SYNTH_DIR)/inputs.sha256: $(REVISION_DIR)/applied
+
+$(REVISION_SYNTH_NETLIST): $(REVISION_SYNTH_DIR)/inputs.sha256
+	rm -rf $(REVISION_SYNTH_DIR)/stages $(REVISION_SYNTH_DIR)/hints
+	gatesyn --run-record $(REVISION_SYNTH_DIR)/run.json tools/synth.tcl $(REVISION_SYNTH_DIR) $(REVISION_RTL_FILES) \
+	  > $(REVISION_SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(REVISION_SYNTH_DIR)/synth.log; exit 1; }
+	grep -h 'FLOW-040' $(REVISION_SYNTH_DIR)/synth.log
+
 # LAYOUT
 # laypnr takes OpenROAD's command line and Tcl. Its own commands stay in
 # the hooks, which the layout scripts source where they exist.
