@@ -64,19 +64,18 @@ $(FLOW_BUILD)/%/inputs.sha256: FORCE
 synth: $(SYNTH_NETLIST)
 
 # SIGN-OFF
-# Both grades in turn, one whole run at a time. The own checks run after
-# the command, whatever its verdicts, since the EM check reads the supply
+# Revision 2 of each level: its released database rebuilt and checked by
+# hash (make base), the patch and the refill (make revision), then both
+# grades in turn, one whole run at a time. The own checks run after the
+# command, whatever its verdicts, since the EM check reads the supply
 # currents of the 133 MHz grade's run.
 # A release passes SIGNOFF_FLAGS=--release; a record, SIGNOFF_FLAGS=--record.
-# The sign-off reads the filled GDS, and its frozen check starts from
-# release 1.1's routed DEF (make frozen-start). The hand-off compares the
-# abstract with release 2.0's (make base).
 # The one-lane derivative follows as a level of its own (make LEVEL=1l
-# signoff): its layout, fill, configuration, own checks and fill checks.
+# signoff): its base, patch, refill, configuration, own and fill checks.
 SIGNOFF_FLAGS ?=
 CHECKS_LOG = build/checks$(if $(LEVEL),_$(LEVEL)).log
 ifeq ($(LEVEL),)
-signoff: final fill base frozen-start
+signoff: revision
 	status=0; for config in $(CONFIGS); do \
 	  signoff run $$config -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
@@ -86,7 +85,7 @@ signoff: final fill base frozen-start
 	$(MAKE) --no-print-directory LEVEL=1l signoff; derivative=$$?; \
 	[ $$status -eq 0 ] && [ $$checks -eq 0 ] && [ $$fills -eq 0 ] && [ $$derivative -eq 0 ]
 else
-signoff: final fill
+signoff: revision
 	status=0; for config in $(CONFIGS); do \
 	  signoff run $$config -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
@@ -98,10 +97,11 @@ endif
 
 # FILL CHECKS
 # On the sign-off's own runs, since the sign-off's extraction does not see
-# the fill: the density report, the probe of that extraction, the filled
-# layout's extraction, and its timing and peak power at both grades. Each
-# session holds one thread, so NUM_CORES of them run side by side.
-FILL_CHECKS = density fill-probe fill-rc fill-timing fill-power
+# the fill: the comparison of the revised GDS with the released one, the
+# density report, the probe of that extraction, the filled layout's
+# extraction, and its timing and peak power at both grades. Each session
+# holds one thread, so NUM_CORES of them run side by side.
+FILL_CHECKS = gds-compare density fill-probe fill-rc fill-timing fill-power
 FILL_CHECKS_LOGS = build/fill_checks$(if $(LEVEL),_$(LEVEL))
 .PHONY: fill-checks
 fill-checks:
@@ -128,7 +128,7 @@ lint:
 # Every step runs even after another has failed, and any failure fails ci.
 # The steps of the one-lane derivative (ci-*-1l) run its bench, probes,
 # mutants and placement under LEVEL=1l.
-CI_STEPS = ci-model ci-grades ci-bench ci-peak-window ci-macro-pins ci-bist-faults ci-mutants ci-lanes1 ci-place \
+CI_STEPS = ci-model ci-grades ci-revision ci-bench ci-peak-window ci-macro-pins ci-bist-faults ci-mutants ci-lanes1 ci-place \
   ci-equivalence ci-early ci-floorplan ci-checks ci-fill \
   ci-bench-1l ci-mutants-1l ci-place-1l ci-equivalence-1l ci-early-1l ci-floorplan-1l ci-checks-1l
 DERIVATIVE_CONFIG = signoff/batken_tpr_1l.toml
@@ -139,7 +139,7 @@ ci:
 	  else failed=$$((failed + 1)); echo "ci step $$step: FAIL"; fi; \
 	done; echo "ci: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-.PHONY: ci-model ci-grades ci-peak-window ci-macro-pins ci-bist-faults ci-lanes1 ci-checks ci-bench ci-mutants ci-place \
+.PHONY: ci-model ci-grades ci-revision ci-peak-window ci-macro-pins ci-bist-faults ci-lanes1 ci-checks ci-bench ci-mutants ci-place \
   ci-equivalence ci-early ci-floorplan ci-fill ci-bench-1l ci-mutants-1l ci-place-1l ci-equivalence-1l ci-early-1l \
   ci-floorplan-1l ci-checks-1l
 ci-model:
@@ -168,10 +168,24 @@ ci-lanes1:
 
 ci-checks: ci-place
 	$(MAKE) --no-print-directory checks-cases views-cases power-cases checks-placed CHECK_DEF=$(PLACE_DEF) CHECK_NETLIST=$(PLACE_NETLIST)
-ci-bench:
-	status=0; for config in $(CONFIGS); do \
-	  signoff run $$config -j $(NUM_CORES) --only lock,design,bench --out build/ci/bench_$$(basename $$config .toml) || status=1; \
+# Revision 2 by default, then the released RTL with its own design file
+ci-bench: revision-rtl
+	status=0; for config in $(CONFIGS); do name=$$(basename $$config .toml); \
+	  signoff run $$config -j $(NUM_CORES) --only lock,design,bench --out build/ci/bench_$$name || status=1; \
+	  signoff run $$config -j $(NUM_CORES) --only design,bench -D design_file=design$${name#batken_tpr}.json \
+	    --out build/ci/bench_released_$$name || status=1; \
 	done; exit $$status
+
+# The committed design files of revision 2 are those that make writes, and
+# a stale one (release 1's IDCODE) must differ
+ci-revision: revision-rtl
+	for file in $(REVISION_DESIGN_FILES); do \
+	  python3 flow/revision_design.py $${file%_r2.json}.json | cmp -s - $$file \
+	    || { echo "FAIL revision: $$file is not what make design-files writes"; exit 1; }; \
+	done
+	if python3 flow/revision_design.py design.json | cmp -s - tests/cases/revision/design_r2_stale.json; then \
+	  echo "FAIL revision: the stale design file passes"; exit 1; fi
+	@echo "PASS revision: the patch applies and the design files of revision 2 are current"
 
 ci-grades:
 	$(GRADE_DESIGN) design.json | cmp -s - design_133.json \
@@ -181,7 +195,7 @@ ci-grades:
 	@echo "PASS grades: design_133.json is design.json with the core clock at 7.5 ns"
 
 ci-mutants: ci-bench
-	signoff run $(firstword $(CONFIGS)) -j $(NUM_CORES) --only mutants --out build/ci/mutants
+	signoff run $(firstword $(CONFIGS)) -j $(NUM_CORES) --only coverage,mutants --out build/ci/mutants
 
 ci-place: place
 
@@ -199,11 +213,13 @@ ci-fill:
 	$(MAKE) --no-print-directory fill-cases fill-rc-cases fill-sta-cases fill-probe-cases
 
 # THE ONE-LANE DERIVATIVE IN CI
-ci-bench-1l:
+ci-bench-1l: revision-rtl
 	signoff run $(DERIVATIVE_CONFIG) -j $(NUM_CORES) --only lock,design,bench --out build/ci/bench_batken_tpr_1l
+	signoff run $(DERIVATIVE_CONFIG) -j $(NUM_CORES) --only design,bench -D design_file=design_1l.json \
+	  --out build/ci/bench_released_batken_tpr_1l
 
 ci-mutants-1l: ci-bench-1l
-	signoff run $(DERIVATIVE_CONFIG) -j $(NUM_CORES) --only mutants --out build/ci/mutants_1l
+	signoff run $(DERIVATIVE_CONFIG) -j $(NUM_CORES) --only coverage,mutants --out build/ci/mutants_1l
 
 ci-place-1l:
 	$(MAKE) --no-print-directory LEVEL=1l place

@@ -2,12 +2,12 @@
 # Targets that the sign-off command does not measure. Each prints one
 # PASS or FAIL line and stops make on a FAIL.
 CHECKS_BUILD = build/checks
-CHECK_DEF ?= $(FLOW_BUILD)/final/$(DESIGN).def
-CHECK_NETLIST ?= $(FLOW_BUILD)/final/$(DESIGN).v
-# The chains as the placement stage stitched them, and no spare taken. A
-# metal-only patch (flow/eco.mk) gives its own log and list of spares.
-SCAN_REPORT ?= $(PLACE_DIR)/place.log
-SPARES_TAKEN ?=
+CHECK_DEF ?= $(REVISION_FINAL)/$(DESIGN).def
+CHECK_NETLIST ?= $(REVISION_FINAL)/$(DESIGN).v
+# The chains and spares as the revision-2 patch left them (flow/eco.mk);
+# checks-placed gives the placement stage's chains and no spare taken
+SCAN_REPORT ?= $(FLOW_BUILD)/eco/patch.log
+SPARES_TAKEN ?= $(FLOW_BUILD)/eco/spares_taken.txt
 STDCELL_LIB = $(firstword $(SLOW_LIB_FILES))
 
 UTILIZATION_TARGET = 52
@@ -16,17 +16,15 @@ EM_SCALE = 1.25
 EM_DERATE = 0.6
 # Highest supply of the corners, for the largest charge a cycle
 CLOCK_TRUNK_VOLTS = 1.32
-CLOCK_TRUNK_SPEF ?= $(FLOW_BUILD)/final/$(DESIGN).spef
+CLOCK_TRUNK_SPEF ?= $(REVISION_FINAL)/$(DESIGN).spef
 CLOCK_TRUNK_FLAGS ?=
-CHECK_TARGETS = check-utilization check-em check-clock-trunk check-table-inputs check-clock-gates check-xcheck \
+CHECK_TARGETS = check-database check-utilization check-em check-clock-trunk check-table-inputs check-clock-gates check-xcheck \
   check-xcheck-netlist check-scan-shift check-spares
 
 # LEVELS
 ifeq ($(DESIGN),batken_tpr_1l)
 # The derivative is signed off at 115.2 MHz alone, so supply EM and the
-# clock trunk are judged on the currents of that one run. The database
-# check holds the two-lane block to release 2.0's DEF; the derivative is a
-# new layout with no released DEF, so its list leaves that check out.
+# clock trunk are judged on the currents of that one run.
 CHECKS_BUILD = build/checks_1l
 EM_GRADE ?= batken_tpr_1l
 CLOCK_TRUNK_MHZ = 115.2
@@ -35,7 +33,6 @@ else
 # currents are the higher of the two grades' on the one layout
 EM_GRADE ?= $(DESIGN)_133
 CLOCK_TRUNK_MHZ = 133.3
-CHECK_TARGETS := check-database $(CHECK_TARGETS)
 endif
 SIGNOFF_IR_DIR ?= build/signoff/$(EM_GRADE)/ir
 EM_REPORT ?= build/signoff/$(EM_GRADE)/report.json
@@ -59,14 +56,14 @@ checks-placed:
 	  UTILIZATION_TOLERANCE=2 SCAN_REPORT=$(PLACE_DIR)/place.log SPARES_TAKEN=
 
 # DATABASE
-# The fill goes into the GDS alone, so the routed DEF must be the base
-# release's byte for byte. This stands in for the sign-off's frozen check,
-# which refuses a start equal to the final layout.
+# The start of the sign-off's frozen check must be the released DEF byte
+# for byte, as make base found when it rebuilt it
+DATABASE_DEF ?= $(BASE_FINAL)/$(DESIGN).def
 check-database:
-	@sha=$$(sha256sum < $(CHECK_DEF) | cut -d' ' -f1); \
+	@sha=$$(sha256sum < $(DATABASE_DEF) | cut -d' ' -f1); \
 	if [ "$$sha" = "$(BASE_DEF_SHA256)" ]; then \
-	  echo "PASS database: $(notdir $(CHECK_DEF)) is release $(BASE_RELEASE)'s DEF byte for byte (sha256 $(BASE_DEF_SHA256))"; \
-	else echo "FAIL database: $(CHECK_DEF) has sha256 $$sha, not release $(BASE_RELEASE)'s $(BASE_DEF_SHA256)"; exit 1; fi
+	  echo "PASS database: $(notdir $(DATABASE_DEF)) is release $(BASE_RELEASE)'s DEF byte for byte (sha256 $(BASE_DEF_SHA256))"; \
+	else echo "FAIL database: $(DATABASE_DEF) has sha256 $$sha, not release $(BASE_RELEASE)'s $(BASE_DEF_SHA256)"; exit 1; fi
 
 # LAYOUT
 check-utilization:
@@ -88,7 +85,7 @@ check-clock-trunk:
 ANTENNA_KIT_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 ANTENNA_DIR = $(CHECKS_BUILD)/antenna
 # The GDS as delivered, with the fill
-CHECK_GDS ?= $(FLOW_BUILD)/fill/$(DESIGN).gds
+CHECK_GDS ?= $(REVISION_GDS)
 check-antenna-strict:
 	@mkdir -p $(ANTENNA_DIR)
 	python3 checks/antenna_strict.py --kit-deck $(ANTENNA_KIT_DECK) --write-deck $(ANTENNA_DIR)/strict.drc
@@ -136,7 +133,7 @@ check-scan-shift:
 # flipped.
 checks-cases: spares-cases
 	@mkdir -p $(CHECKS_BUILD)/cases
-	-$(MAKE) -s --no-print-directory check-database CHECK_DEF=tests/cases/clock_trunk_narrow.def \
+	-$(MAKE) -s --no-print-directory check-database DATABASE_DEF=tests/cases/clock_trunk_narrow.def \
 	  > $(CHECKS_BUILD)/cases/database_other.log
 	grep -q '^FAIL database: tests/cases/clock_trunk_narrow.def has sha256 ' $(CHECKS_BUILD)/cases/database_other.log
 	-python3 checks/clock_trunk.py --def tests/cases/clock_trunk_narrow.def --tech-lef $(TECH_LEF) \

@@ -53,12 +53,13 @@ $(FILL_WINDOW_DIR)/$(DESIGN).gds: $(FILL_WINDOW_DIR)/inputs.sha256 $(FILL_DIR)/k
 	grep '^fill:' $(FILL_WINDOW_DIR)/fill.log
 
 # DENSITY
-# The project's own table of global and 800 um window densities. Give
-# DENSITY_GDS to read another layout, such as the unfilled one.
-DENSITY_GDS ?= $(FILL_DIR)/$(DESIGN).gds
-DENSITY_REPORT ?= $(FILL_DIR)/density.rpt
-# Only the filled layout is built here, any other is read as it lies
-density: $(filter $(FILL_DIR)/$(DESIGN).gds,$(DENSITY_GDS))
+# The project's own table of global and 800 um window densities of the
+# revised, filled GDS. Give DENSITY_GDS to read another layout, such as the
+# released or the unfilled one.
+DENSITY_GDS ?= $(REVISION_GDS)
+DENSITY_REPORT ?= $(REVISION_FILL_DIR)/density.rpt
+# Only the revised layout is built here, any other is read as it lies
+density: $(filter $(REVISION_GDS),$(DENSITY_GDS))
 	python3 flow/density.py $(DENSITY_GDS) --workers $(FILL_WORKERS) --report $(DENSITY_REPORT)
 
 # The report must fail a layout with one window below the minimum and one

@@ -3,7 +3,7 @@
 # DEF is timed here on the filled layout's parasitics, beside the same
 # sessions on the sign-off's own extraction of each grade.
 FILL_SPEF_DIR ?= $(FILL_RC_DIR)
-FILL_STA_DEF = $(FINAL_DIR)/$(DESIGN).def
+FILL_STA_DEF = $(REVISION_FINAL)/$(DESIGN).def
 # The derivative has one grade, 115.2 MHz
 ifeq ($(DESIGN),batken_tpr_1l)
 FILL_STA_DIR = build/fill_sta_1l

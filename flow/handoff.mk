@@ -1,25 +1,26 @@
 # HAND-OFF
-# Gathers the views of the database that sign-off judged at both grades,
-# with its reports and a manifest. It builds nothing: a missing or stale
-# input stops it, so make final and make signoff come first.
+# Gathers the views of the revised database that sign-off judged at each
+# grade, with its reports and a manifest. It builds nothing but the
+# abstract: a missing or stale input stops it, so make signoff comes first.
 # Each grade by its configuration's name and core period. The specification's
 # grade keeps the file names of release 1.2; the 133 MHz grade's timing
-# models and constraints carry its name. The derivative has one grade and
-# a layout of its own, with no released abstract to keep.
+# models and constraints carry its name. The derivative has one grade.
+# A metal-only change keeps the abstract, which must equal that of the
+# released database that make base rebuilds.
 ifeq ($(DESIGN),batken_tpr_1l)
 HANDOFF_DIR = build/handoff_1l
 HANDOFF_LOGS = build/handoff_logs_1l
 HANDOFF_GRADES = $(DESIGN):8.68
-HANDOFF_BASE_DB =
 VIEWS_CONFIG = signoff/$(DESIGN).toml
 else
 HANDOFF_DIR = build/handoff
 HANDOFF_LOGS = build/handoff_logs
 HANDOFF_GRADES = $(DESIGN):8.68 $(DESIGN)_133:7.5
-# The abstract must be release 2.0's, whose database make base rebuilds
-HANDOFF_BASE_DB = $(BASE_FINAL)/batken_tpr.odb
 VIEWS_CONFIG =
 endif
+HANDOFF_BASE_DB = $(BASE_FINAL)/$(DESIGN).odb
+HANDOFF_DB = $(REVISION_FINAL)/$(DESIGN).odb
+HANDOFF_LEF = $(FLOW_BUILD)/eco/views/$(DESIGN).lef
 HANDOFF_NAMES = $(foreach grade,$(HANDOFF_GRADES),$(firstword $(subst :, ,$(grade))))
 HANDOFF_REPORTS = $(HANDOFF_NAMES:%=build/signoff/%/report.json)
 # Parasitics, supply currents and the clock trunk come from the run of
@@ -27,7 +28,7 @@ HANDOFF_REPORTS = $(HANDOFF_NAMES:%=build/signoff/%/report.json)
 # into the SPEF, which the comparison of the runs' extractions leaves out.
 SIGNOFF_DIR = build/signoff/$(EM_GRADE)
 HANDOFF_REPORT = $(SIGNOFF_DIR)/report.json
-HANDOFF_DEF = $(FINAL_DIR)/$(DESIGN).def
+HANDOFF_DEF = $(REVISION_FINAL)/$(DESIGN).def
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(wildcard $(SIGNOFF_DIR)/parasitics/$(corner)_*.spef))
 # The shipped parasitics and the timing models are those of the filled
@@ -36,19 +37,20 @@ HANDOFF_FILL_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(wildcard $(FILL_RC_DIR
 # Reports of make fill-checks, which make signoff runs
 HANDOFF_FILL_REPORTS = $(DENSITY_REPORT) $(FILL_STA_DIR)/fill_timing.txt $(HANDOFF_NAMES:%=$(FILL_POWER_DIR)/%/summary.txt)
 # A stage whose scripts, settings or inputs differ from those that built it
-# would make the hand-off disagree with the tree
-HANDOFF_STAGES = synth floorplan pdn place cts route fill
+# would make the hand-off disagree with the tree. The base's own stages are
+# held by its commit and DEF hash.
+HANDOFF_STAGES = revision_synth eco revision_fill
 STAGE_HASHES = $(HANDOFF_STAGES:%=$(FLOW_BUILD)/%/inputs.sha256)
 
-HANDOFF_INPUTS = $(FILL_GDS) $(FINAL_DIR)/$(DESIGN).v $(HANDOFF_DEF) $(FINAL_DIR)/$(DESIGN).odb \
-  $(VIEWS_DIR)/$(DESIGN).lef $(PIN_ORDER) $(HANDOFF_REPORTS) \
+HANDOFF_INPUTS = $(FILL_GDS) $(REVISION_FINAL)/$(DESIGN).v $(HANDOFF_DEF) $(HANDOFF_DB) \
+  $(HANDOFF_LEF) $(PIN_ORDER) $(HANDOFF_REPORTS) \
   $(foreach net,VDD VSS,$(SIGNOFF_IR_DIR)/$(net).current.csv $(SIGNOFF_IR_DIR)/$(net).voltage.csv) \
   $(STAGE_HASHES) $(HANDOFF_BASE_DB) $(HANDOFF_FILL_SPEF) $(HANDOFF_FILL_REPORTS)
 
 # What the manifest says of each file
 ifeq ($(DESIGN),batken_tpr_1l)
-HANDOFF_LAYOUT_NOTES = "$(DESIGN).gds=layout of the one-lane derivative's routed database with Activ and metal fill, and no-fill markers over the outline" \
-  "$(DESIGN).lef=abstract with pins, obstructions and the ten supply taps" \
+HANDOFF_LAYOUT_NOTES = "$(DESIGN).gds=layout of revision 2: release 3.0's filled layout of the one-lane derivative with the patch's metal and the metal fill redone around it, no date records" \
+  "$(DESIGN).lef=abstract with pins, obstructions and the ten supply taps; release 3.0's" \
   "ir_report.txt=static drop per rail, worst points and current per tap" \
   "em_report.txt=supply EM per layer at 1.25 times the derivative's peak at 115.2 MHz, current and width of each tap" \
   "fill_timing_report.txt=slack of every mode and corner on the filled layout's SPEFs, against the sign-off's" \
@@ -56,8 +58,8 @@ HANDOFF_LAYOUT_NOTES = "$(DESIGN).gds=layout of the one-lane derivative's routed
 GRADE_LABEL = one-lane derivative (8.68 ns)
 HANDOFF_UNFILLED_NOTE = the sign-off's own extraction
 else
-HANDOFF_LAYOUT_NOTES = "$(DESIGN).gds=layout of release 2.0's routed database with Activ and metal fill, and no-fill markers over the outline" \
-  "$(DESIGN).lef=abstract with pins, obstructions and the ten supply taps; release 2.0's, which is release 1.2's but for the pins' antenna figures" \
+HANDOFF_LAYOUT_NOTES = "$(DESIGN).gds=layout of revision 2: release 2.1's filled layout with the patch's metal and the metal fill redone around it, no date records" \
+  "$(DESIGN).lef=abstract with pins, obstructions and the ten supply taps; releases 2.0 to 3.0's, which is release 1.2's but for the pins' antenna figures" \
   "ir_report.txt=static drop per rail at each grade, worst points and current per tap" \
   "em_report.txt=supply EM per layer at 1.25 times the 133 MHz grade's peak, current and width of each tap" \
   "fill_timing_report.txt=slack of every mode and corner at both grades on the filled layout's SPEFs, against the sign-off's" \
@@ -87,10 +89,16 @@ grade_notes = "$(1)_slow.lib=timing model of the $(GRADE_LABEL) at the slow corn
 
 .PHONY: handoff check-views views-cases
 
-handoff:
+# The revised database's abstract
+$(HANDOFF_LEF): flow/views.tcl $(HANDOFF_DB)
+	@mkdir -p $(@D)
+	VIEW_CORNER=slow VIEW_DB=$(abspath $(HANDOFF_DB)) VIEW_LEF=$@ \
+	  $(PNR_RUN) -log $(@D)/abstract.log flow/views.tcl > /dev/null
+
+handoff: $(HANDOFF_LEF)
 	python3 flow/handoff.py inputs --report $(HANDOFF_REPORTS) --def $(HANDOFF_DEF) \
-	  --database $(FINAL_DIR)/$(DESIGN).odb --view-script flow/views.tcl \
-	  --views $(VIEWS_DIR)/$(DESIGN).lef --files $(HANDOFF_INPUTS)
+	  --database $(HANDOFF_DB) --view-script flow/views.tcl \
+	  --views $(HANDOFF_LEF) --files $(HANDOFF_INPUTS)
 	@for corner in $(HANDOFF_CORNERS); do \
 	  set -- $(SIGNOFF_DIR)/parasitics/$${corner}_*.spef; \
 	  if [ $$# -ne 1 ] || [ ! -s "$$1" ]; then echo "handoff: no single $$corner SPEF from sign-off"; exit 1; fi; \
@@ -107,7 +115,7 @@ handoff:
 # FILES
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	cp $(FILL_GDS) $(FINAL_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).lef $(PIN_ORDER) $(HANDOFF_DIR)/
+	cp $(FILL_GDS) $(REVISION_FINAL)/$(DESIGN).v $(HANDOFF_LEF) $(PIN_ORDER) $(HANDOFF_DIR)/
 	for corner in $(HANDOFF_CORNERS); do \
 	  set -- $(FILL_RC_DIR)/$${corner}_*.spef; \
 	  if [ $$# -ne 1 ] || [ ! -s "$$1" ]; then echo "handoff: no single $$corner SPEF of the filled layout"; exit 1; fi; \
@@ -120,17 +128,14 @@ handoff:
 	  > $(HANDOFF_DIR)/fill_power_report.txt
 
 # ABSTRACT
-# Equal to release 2.0's, which was release 1.2's but for the pins' antenna
-# figures. The derivative has no released abstract to compare with.
+# Equal to the released database's at each level
 	rm -rf $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF_LOGS)
-ifneq ($(HANDOFF_BASE_DB),)
 	VIEW_CORNER=slow VIEW_DB=$(abspath $(HANDOFF_BASE_DB)) VIEW_LEF=$(HANDOFF_LOGS)/base.lef \
 	  $(PNR_RUN) -log $(HANDOFF_LOGS)/base_lef.log flow/views.tcl > /dev/null
 	cmp -s $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_LOGS)/base.lef \
 	  || { echo "handoff: the abstract differs from release $(BASE_RELEASE)'s"; exit 1; }
 	@echo "handoff: the abstract is release $(BASE_RELEASE)'s"
-endif
 
 # TIMING MODELS AND CONSTRAINTS
 # For each grade, from the parasitics of each corner (maximum RC at slow,
@@ -142,14 +147,14 @@ endif
 # the view check and stays with the logs.
 	for grade in $(HANDOFF_GRADES); do name=$${grade%%:*}; period=$${grade##*:}; \
 	  for corner in $(HANDOFF_CORNERS); do \
-	    CORE_PERIOD=$$period VIEW_NAME=$$name VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF_DIR) \
+	    CORE_PERIOD=$$period VIEW_NAME=$$name VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF_DIR) VIEW_DB=$(abspath $(HANDOFF_DB)) \
 	      VIEW_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$$corner.spef VIEW_SPEF_MIN=$(HANDOFF_DIR)/$(DESIGN)_$${corner}_unfilled.spef \
 	      $(PNR_RUN) -log $(HANDOFF_LOGS)/view_$${name}_$$corner.log flow/views.tcl > /dev/null || exit 1; \
 	    test -s $(HANDOFF_DIR)/$${name}_$$corner.lib || { echo "handoff: no $$corner timing model of $$name"; exit 1; }; \
 	    mv $(HANDOFF_DIR)/$${name}_$$corner.clocks.rpt $(HANDOFF_LOGS)/ || exit 1; \
 	  done; \
 	  for mode in $(VIEW_MODES); do \
-	    CORE_PERIOD=$$period VIEW_NAME=$$name VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_DIR=$(HANDOFF_DIR) \
+	    CORE_PERIOD=$$period VIEW_NAME=$$name VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_DIR=$(HANDOFF_DIR) VIEW_DB=$(abspath $(HANDOFF_DB)) \
 	      VIEW_SPEF=$(HANDOFF_DIR)/$(DESIGN)_slow.spef \
 	      $(PNR_RUN) -log $(HANDOFF_LOGS)/sdc_$${name}_$$mode.log flow/views.tcl > /dev/null || exit 1; \
 	    test -s $(HANDOFF_DIR)/$${name}_$$mode.sdc || { echo "handoff: no $$mode constraints of $$name"; exit 1; }; \

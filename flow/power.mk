@@ -2,8 +2,8 @@
 # Power by group of the routed design at the typical corner, with the
 # activity of the routed netlist in three workloads. Another layout is
 # given by its database, netlist and typical SPEF.
-POWER_DB ?= $(FINAL_DIR)/$(DESIGN).odb
-POWER_NETLIST ?= $(FINAL_DIR)/$(DESIGN).v
+POWER_DB ?= $(REVISION_FINAL)/$(DESIGN).odb
+POWER_NETLIST ?= $(REVISION_FINAL)/$(DESIGN).v
 POWER_SPEF ?= build/signoff/$(DESIGN)/parasitics/typ_1p20V_25C.spef
 POWER_WORKLOADS = idle helical peak
 POWER_MIN_ANNOTATED = 99

@@ -37,3 +37,14 @@ REVISION_DESIGN_FILES = design_r2.json design_133_r2.json design_1l_r2.json
 
 .PHONY: design-files
 design-files: $(REVISION_DESIGN_FILES)
+
+# THE REVISED LAYOUT
+# What the sign-off, the own checks, the fill checks, the power figures and
+# the hand-off read at each level: the patched routed database and the
+# released filled GDS with the patch's metal and its fill redone
+REVISION_FINAL = $(FLOW_BUILD)/eco/final
+REVISION_FILL_DIR = $(FLOW_BUILD)/revision_fill
+REVISION_GDS = $(REVISION_FILL_DIR)/$(DESIGN).gds
+
+.PHONY: revision
+revision: eco refill

@@ -3,15 +3,16 @@
 # beyond the specification's as in the two-lane block, whose instance names
 # it keeps.
 
-# The routed database is the derivative's, and the GDS is its stream with
-# the fill added. layout_def may name a copy of the DEF with the fill in
-# the database (make LEVEL=1l fill-probe).
+# Revision 2: the routed database is release 3.0's with the metal-only
+# patch, and the GDS is release 3.0's filled stream with the patch's metal
+# and the metal fill redone around it. layout_def may name a copy of the
+# DEF with the fill in the database (make LEVEL=1l fill-probe).
 [vars]
-layout_def = "build/flow_1l/final/batken_tpr_1l.def"
-layout_gds = "build/flow_1l/fill/batken_tpr_1l.gds"
+layout_def = "build/flow_1l/eco/final/batken_tpr_1l.def"
+layout_gds = "build/flow_1l/revision_fill/batken_tpr_1l.gds"
 
 [files]
-synth = "build/flow_1l/synth/batken_tpr_1l.v"
+synth = "build/flow_1l/revision_synth/batken_tpr_1l.v"
 def = "$layout_def"
 gds = "$layout_gds"
 
@@ -93,3 +94,14 @@ load_ff = 10
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "an AHB-Lite slave tells an active transfer from IDLE and BUSY by HTRANS[1] alone; NONSEQ and SEQ are served alike"
+
+# METAL-ONLY CHANGE
+# Revision 2 may change Metal1 to Metal5 and Via1 to Via4 alone, against
+# release 3.0's DEF, which make LEVEL=1l base rebuilds and checks by its
+# hash. The fill lies in the GDS alone, so make LEVEL=1l gds-compare holds
+# its layers against the released GDS.
+[frozen]
+start = "build/base/src/build/flow_1l/final/batken_tpr_1l.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
+reason = "revision 2 is a metal-only change on the released layout: every cell and its place, the ports, pin shapes, pin order, outline and the supply grid's top metals stay as released"

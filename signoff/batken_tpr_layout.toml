@@ -6,15 +6,16 @@
 # grade adds its limits, its design file with its core period, its modes
 # with that period and the scan ports' budgets that follow from it.
 
-# The routed database is release 2.0's, and the GDS is its stream with the
-# fill added. layout_def may name a copy of the DEF with the fill in the
-# database (make fill-probe).
+# Revision 2: the routed database is release 2.0's with the metal-only
+# patch, and the GDS is release 2.1's filled stream with the patch's metal
+# and the metal fill redone around it. layout_def may name a copy of the
+# DEF with the fill in the database (make fill-probe).
 [vars]
-layout_def = "build/flow/final/batken_tpr.def"
-layout_gds = "build/flow/fill/batken_tpr.gds"
+layout_def = "build/flow/eco/final/batken_tpr.def"
+layout_gds = "build/flow/revision_fill/batken_tpr.gds"
 
 [files]
-synth = "build/flow/synth/batken_tpr.v"
+synth = "build/flow/revision_synth/batken_tpr.v"
 def = "$layout_def"
 gds = "$layout_gds"
 
@@ -97,14 +98,13 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "an AHB-Lite slave tells an active transfer from IDLE and BUSY by HTRANS[1] alone; NONSEQ and SEQ are served alike"
 
-# DROP-IN
-# The fill is added to the GDS alone, so the routed database stays release
-# 2.0's byte for byte, which make check-database proves. The frozen check
-# refuses release 2.0's DEF as its start, since it is the final layout
-# itself, so it starts from release 1.1's routed layout, as at release
-# 2.0, and keeps the outline, pin shapes and pin order of release 1.2.
-# make frozen-start rebuilds that layout.
+# METAL-ONLY CHANGE
+# Revision 2 may change Metal1 to Metal5 and Via1 to Via4 alone. The start
+# is the released DEF (releases 2.0 to 3.0), which make base rebuilds from
+# release 3.0's commit and checks by its hash. The fill lies in the GDS
+# alone, so make gds-compare holds its layers against the released GDS.
 [frozen]
-start = "build/frozen_start/src/build/flow/final/batken_tpr.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.1 is release 2.0's layout with fill added to the GDS alone, a drop-in for releases 1.2 and 2.0 at both grades: the same outline, ports, pin shapes and pin order"
+start = "build/base/src/build/flow/final/batken_tpr.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
+reason = "revision 2 is a metal-only change on the released layout: every cell and its place, the ports, pin shapes, pin order, outline and the supply grid's top metals stay as released"
