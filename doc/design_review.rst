@@ -6,8 +6,8 @@ and the plan only. They worked concrete cases through it, in ordinary operation
 (O), limits, errors and mode changes (L) and the budgets (B), and reported each
 fault with its failing case. A second review of the refined micro-architecture
 found six more cases (S), the plan of the 133 MHz grade three more (G), and
-the plan of the fill four more (D). The review of the one-lane derivative is
-in its own section below.
+the plan of the fill four more (D). The reviews of the one-lane derivative
+and of revision 2 are in their own sections below.
 Every fix below is part of the Batken-TPR specification and interface.
 
 In the last column, "exists" marks a model or data set in the repository, and
@@ -391,3 +391,91 @@ the absence of an arbiter, the BIST run length (every macro keeps its
 depth), the macro area (0.603 against 0.708 mm2), and the cell estimate and
 ceiling. It did not read the tile writer, BIST or lane RTL in full, the
 constraints, or the IR and EM scripts.
+
+Revision 2
+----------
+
+One reviewer read the requirements, the plan with its section on revision 2,
+the specification's sections on spare cells and registers, the interface, the
+RTL of the register file, TAP, output packer and both tops, the records of
+releases 1.2, 2.1 and 3.0, the patch, fill, GDS and spare scripts, and the
+sign-off configurations. It worked cases in operation, at limits and mode
+changes, and against the budgets (R), and found no serious fault. The fixes
+are in the plan and in the Batken-TPR specification, section Revision 2. The
+last column names the runs and tests that cover each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - medium
+     - Release 1.2's patch puts an added register on the spare flop nearest
+       its module's flops and taps a port input on the port net itself. Its
+       sticky bit landed at (1513, 605) um, about 1.1 mm from the ``bp_*``
+       pins.
+       Made the same way, the set gate of ``OUT_WAIT`` lands about 0.55 mm
+       from the pins and adds about 95 fF to ``bp_tready`` (3.97 fF today).
+       That net feeds the block's worst path at 7.5 ns (+0.461 ns, +0.447 ns
+       with the fill), and the port's driver model and first buffer lose
+       about 0.2 ns of it.
+     - A spare flop within about 150 um of the ``bp_*`` pins registers the
+       wait condition, and the sticky bit is set from it a cycle later. The
+       patch names an anchor for each added register and reports, before
+       routing, the load that it adds to a port net and that port's slack at
+       7.5 ns.
+     - Sign-off setup at 7.5 ns on the ``bp_tready`` paths, and the patch's
+       pre-route port report.
+   * - R2
+     - minor
+     - The patch script unroutes and reroutes the whole of every net it
+       touches. The clock net that gains a spare flop would move for every
+       sink and could take Metal5, where the frozen TopMetal1 fill keeps
+       2 um from clock wires. The fill's keep-outs (1 um from signals, 3 um
+       from clock wires on their layer, 2 um above and below) reach beyond
+       the wires, so clearing only the fill that a new wire meets leaves
+       fill inside them.
+     - A clock net keeps its wires and gains only the new branch, on Metal2
+       to Metal4, with the setup and hold of its sinks reported before and
+       after. Metal1 to Metal5 fill is cleared and refilled by the fill
+       stage's rules around every rerouted net, the neighbours that the
+       router moved included.
+     - The layer-by-layer comparison of the revised GDS with the release,
+       hold at the fast corner with the fill at both levels, the density
+       rules on the revised GDS, and the patch's check of the clock wires.
+   * - R3
+     - minor
+     - A beat of the derivative leaves at most every other cycle. A
+       backprojector that holds ``bp_tready`` low for one cycle after each
+       beat leaves the rate as it is but sets ``OUT_WAIT``, and one held
+       beat in a whole run sets it too. The bit cannot mean that the
+       backprojector limited the rate.
+     - ``OUT_WAIT`` means that a beat waited at the east port at least once
+       since the bit was cleared, and the specification and interface say
+       so.
+     - The bench's runs with ``bp_tready`` held for one cycle and for many,
+       at both levels.
+   * - R4
+     - minor
+     - The IDCODE can be read only through the TAP. A driver on the AHB port
+       that reads ``STATUS[4]`` at 0 cannot tell a revision-2 part that saw
+       no backpressure from a part of the first revision.
+     - ``CONFIG[11:8]`` ``REVISION`` reads 2 on revision 2 and 0 on the
+       first revision.
+     - The bench's ``CONFIG`` and IDCODE checks on the revised RTL and
+       netlists of both levels, and on the released RTL.
+
+The reviewer found no fault in the energy margin (0.28 mW at 8.68 ns and
+0.37 mW at 7.5 ns with the fill, against about 6 uW a flop, since
+``bp_tready`` is held at 1 in both peak windows), in the 3.6 ns left to
+``bp_tready`` at 7.5 ns, in the balance of the scan chains with one more
+flop, in the reset, write-1-to-clear and read-back pattern taken over from
+release 1.2, in the use of a spare cluster about 155 um from the ``bp_*``
+pins, or in the IDCODE values. It read no routed database and inferred the
+positions on the released layouts from release 1.1's, so it could not show
+either way how a rerouted clock leaf moves hold.

@@ -7,7 +7,8 @@ sits between the frame-memory controller on its west edge and the backprojector
 on its east edge, with the AHB-Lite fabric and the test signals on its south
 edge. The ports and registers are specified in the Batken-TPR interface. The
 one-lane derivative ``batken_tpr_1l`` is a separate hard block with the same
-ports, described in section One-lane derivative.
+ports, described in section One-lane derivative. Revision 2 of both blocks is
+a metal-only change, described in section Revision 2.
 
 Clocks
 ------
@@ -145,7 +146,8 @@ Test
 - Scan has 8 chains, from ``scan_in[i]`` to ``scan_out[i]``. ``test_mode`` and
   ``scan_en`` must be 0 in functional use. In scan shift every clock runs at
   20 MHz from its pin, and ``scan_en`` opens every clock gate. The 53 spare
-  flops are on no chain.
+  flops are on no chain. The table gives the chains of the first revision,
+  and revision 2 adds two flops to the core chains (section Revision 2).
 
   ==========  ============  =====
   Chain       Clock         Flops
@@ -157,10 +159,10 @@ Test
   ==========  ============  =====
 
 - Memory BIST is started and read through the TAP, whose instructions are
-  IDCODE (0x1, reads 0x1B7E_0001), MBIST_CTRL (0x8), MBIST_STATUS (0x9) and
-  BYPASS (0xF), as the Batken-TPR interface gives them. A run takes 16,006
-  core cycles, 139 us at 115.2 MHz or 120 us at 133.3 MHz, and tests all 11
-  macros with March C-.
+  IDCODE (0x1), MBIST_CTRL (0x8), MBIST_STATUS (0x9) and BYPASS (0xF), as
+  the Batken-TPR interface gives them with the IDCODE of each part. A run
+  takes 16,006 core cycles, 139 us at 115.2 MHz or 120 us at 133.3 MHz, and
+  tests all 11 macros with March C-.
 - The tables must be reloaded after a BIST run and after scan test.
 
 Spare cells
@@ -207,10 +209,10 @@ the routed database of release 2.0.
    Total                     53   53     53    53   53   53   53    371
    ========================  ===  =====  ====  ===  ===  ===  ====  =====
 
-None of them is in use. Release 1.2 was made on the spare field of release
-1.1, and the field was placed again by the same rules for release 2.0's
-layout, so its patch scripts serve the next metal-only change on this
-database.
+On the first revision none of them is in use. Release 1.2 was made on the
+spare field of release 1.1, and the field was placed again by the same rules
+for release 2.0's layout. Revision 2 takes spares from this field and from the
+derivative's (section Revision 2).
 
 As placed, every point of the rows lies within 291 um (Manhattan) of a spare
 of each type. The check fails above 320 um. With its ties the field takes 530
@@ -323,6 +325,9 @@ File                            Content
 
 - The GDS holds Activ and metal fill and the no-fill markers (section Fill).
   The database and DEF behind it are release 2.0's, unchanged.
+- The GDS of revision 2 is written without date records, so its bytes repeat
+  from one build to the next. ``MANIFEST.tsv`` gives its SHA-256, and a
+  rebuild can be checked against the delivered file by that hash alone.
 - The sign-off's extraction reads the routed database, which holds no fill.
   The SPEFs in the hand-off are the project's own extraction of the filled
   layout, with the sign-off's rules and corners, and the timing models are
@@ -456,9 +461,11 @@ except what this section gives.
   carries 11.7 mA, which loads its 25 TopVia2 cuts to 7.8% of the derated
   limit, so the sizes are set by the straps of the pair that each tap must
   cover, not by current. The figures in section Supply are not its figures.
-- Identification. IDCODE reads 0x1B7E_1001 and ``CONFIG`` 0x0000_0011, where
-  the two-lane block reads 0x1B7E_0001 and 0x0000_0002. Test programs and
-  software tell the two blocks apart by either.
+- Identification. On the first revision the IDCODE reads 0x1B7E_1001 and
+  ``CONFIG`` 0x0000_0011, where the two-lane block reads 0x1B7E_0001 and
+  0x0000_0002. Test programs and software tell the two blocks apart by
+  either. The values of revision 2 are in the Batken-TPR interface, section
+  Identification.
 - Test. Scan has 8 balanced chains, six on ``core_clk``, one on ``hclk`` and
   one on ``tck``. BIST runs through the same TAP instructions, tests the
   seven macros in 16,006 core cycles (139 us at 115.2 MHz), and reports a
@@ -470,3 +477,53 @@ except what this section gives.
   markers or exclude the instance.
 - Hand-off. ``make LEVEL=1l handoff`` gathers the same files, named after
   ``batken_tpr_1l``, with the timing models and constraints of the one grade.
+
+Revision 2
+----------
+
+Revision 2 is a metal-only change of both blocks, made on their released,
+filled layouts. It adds ``STATUS.OUT_WAIT``, which records that a beat waited
+at the east port, and ``CONFIG.REVISION``, and raises the IDCODE version to 2
+(Batken-TPR specification, section Revision 2). For the chip it is a drop-in
+for the first revision. The outline, pins, pin order, supply taps, port
+budgets and stream timing are unchanged, and so are the cells and their
+places. Only Metal1 to Metal5, Via1 to Via4 and their fill differ. The
+netlist, GDS, parasitics and timing models follow the new wires, so the chip
+takes those of the revision that it builds with.
+
+The fill around the rerouted nets is cleared and made again by the fill
+stage's rules. The no-fill markers and the rules of section Fill apply
+unchanged.
+
+Telling the revisions apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A test program reads the IDCODE through the TAP. Its version, bits
+  [31:28], reads 2 on revision 2 and 1 on the first revision.
+- A driver reads ``CONFIG`` over AHB-Lite. ``REVISION``, bits [11:8], reads 2
+  on revision 2 and 0 on the first revision.
+- A driver checks ``REVISION`` before it relies on ``OUT_WAIT``. On the first
+  revision ``STATUS[4]`` reads 0, as it does on a revision-2 part that saw no
+  backpressure.
+
+The values of both levels at both revisions are in the Batken-TPR interface,
+section Identification.
+
+Spares taken
+~~~~~~~~~~~~
+
+Revision 2 takes spare cells at each level for the logic that it adds,
+including two registers. The wait register is a spare flop within about
+150 um of the ``bp_*`` pins, beside the output register. Each flop that
+becomes a register takes its clock from the nearest ungated ``core_clk`` net
+and joins the nearest core scan chain. The spares left keep their ties. The
+table lists every spare taken, at both levels, from the patch's record.
+
+.. Rows: one per spare taken, from each level's patch record.
+
+.. table:: Spares taken by revision 2
+
+   ====  ====  ==========  ====  =====
+   Name  Type  Place (um)  Role  Level
+   ====  ====  ==========  ====  =====
+   ====  ====  ==========  ====  =====

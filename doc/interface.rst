@@ -11,6 +11,11 @@ The one-lane derivative ``batken_tpr_1l`` has the same ports, registers and
 behaviour at them. Where its values differ (``CONFIG``, IDCODE,
 ``MBIST_STATUS`` and the output rate), this document gives both.
 
+Revision 2 of both levels adds the sticky flag ``STATUS.OUT_WAIT`` and the
+field ``CONFIG.REVISION`` and raises the IDCODE version from 1 to 2. The
+ports, the stream timing and every other register are those of the first
+revision. Section Identification gives the values of each level and revision.
+
 Port delays count from the mean clock arrival at the registers. Every input is
 driven by ``sg13g2_buf_4`` and every output is loaded with 10 fF.
 
@@ -127,7 +132,8 @@ which drops ``bp_tvalid`` at once. A new beat can follow in the next cycle, so
 the stream can run at one beat a cycle. The derivative pairs consecutive rays
 of its one lane and offers a beat at most every second cycle. ``bp_tready``
 may change in any cycle and may stay low for any time. Nothing is lost while it
-is low, and the block stops taking tiles once its slots are full.
+is low, and the block stops taking tiles once its slots are full. On revision 2
+a beat held this way sets ``STATUS.OUT_WAIT`` (section Register map).
 
 Each tile gives ``16 * PLANES`` beats in the ray order of the specification.
 ``bp_tlast`` is 1 on beat ``16 * PLANES - 1`` of every tile, and ``bp_tuser`` is
@@ -182,14 +188,10 @@ writes.
    Address      Name         Access   Reset        Fields
    ===========  ===========  =======  ===========  ============================================================================
    0x0000       ``CTRL``     RW       0x0000_0000  [0] ``RUN``
-   0x0004       ``STATUS``   RO, W1C  0x0000_0001  [0] ``IDLE``
-   \                                               [1] ``FRAME_ERR``, any framing error, sticky, write 1 to clear
-   \                                               [2] ``BIST_ACTIVE``
-   \                                               [3] ``TLAST_ERR``, early or late ``fm_tlast``, sticky, write 1 to clear
+   0x0004       ``STATUS``   RO, W1C  0x0000_0001  [0] ``IDLE``, [1] ``FRAME_ERR``, [2] ``BIST_ACTIVE``, [3] ``TLAST_ERR``, [4] ``OUT_WAIT`` (table STATUS)
    0x0008       ``PLANES``   RW       0x0000_0030  [6:0] number of planes (reset 48)
    0x000C       ``TILES``    RW       0x0000_0018  [5:0] tiles per view (reset 24)
-   0x0010       ``CONFIG``   RO       by level     [3:0] ``LANES``, number of lanes
-   \                                               [7:4] bank organization, 0 = eight 512x16 banks, 1 = four 512x32 banks
+   0x0010       ``CONFIG``   RO       by part      [3:0] ``LANES``, [7:4] bank organization, [11:8] ``REVISION`` (table CONFIG)
    0x1000 + 8p  ``COEF[p]``  RW       kept         Low half ``{B, A}``, p = 0 to 63
    0x1004 + 8p  ``COEF[p]``  RW       kept         High half ``{D, C}``
    0x4000 + 8n  ``CHAN[n]``  RW       kept         Low half ``{cos, sin}``, n = 0 to 1023 (global channel)
@@ -206,14 +208,60 @@ kept across every reset. The host must load them before setting ``RUN``.
   drain (the specification, section Run and idle).
 - ``PLANES`` and ``TILES`` can hold any value of their width. The range is
   checked only when ``RUN`` is set.
-- ``CONFIG`` reads 0x0000_0002 on ``batken_tpr`` (two lanes, eight banks) and
-  0x0000_0011 on ``batken_tpr_1l`` (one lane, four banks). Software can tell
-  the two levels apart by it or by the IDCODE.
-- Writing 1 to ``STATUS`` bit 1 clears ``FRAME_ERR`` alone, and writing 1 to
-  bit 3 clears ``TLAST_ERR`` alone. Writes to the other ``STATUS`` bits, and
-  writes to ``CONFIG``, are ignored and answered with OKAY. A framing error in
-  the same cycle as a write that clears ``FRAME_ERR`` or ``TLAST_ERR`` leaves
-  each bit that it sets at 1.
+- Writing 1 to ``STATUS`` bit 1, 3 or 4 clears that flag alone. Writes to the
+  other ``STATUS`` bits, and writes to ``CONFIG``, are ignored and answered
+  with OKAY. A framing error in the same cycle as a write that clears
+  ``FRAME_ERR`` or ``TLAST_ERR`` leaves each bit that it sets at 1.
+  ``OUT_WAIT`` follows the same rule one cycle later (section Where requests
+  meet).
+
+.. table:: STATUS
+
+   ======  ===============  ===========  =====  ==============================================================
+   Bits    Field            Access       Reset  Meaning
+   ======  ===============  ===========  =====  ==============================================================
+   [0]     ``IDLE``         RO           1      Nothing in flight (the specification, section Run and idle)
+   [1]     ``FRAME_ERR``    W1C, sticky  0      A framing error of any kind
+   [2]     ``BIST_ACTIVE``  RO           0      A BIST run holds the macros
+   [3]     ``TLAST_ERR``    W1C, sticky  0      An early or late ``fm_tlast``
+   [4]     ``OUT_WAIT``     W1C, sticky  0      A beat waited at the east port, revision 2 only (reads 0 and ignores writes on the first revision)
+   ======  ===============  ===========  =====  ==============================================================
+
+Every core cycle in which ``bp_tvalid`` is 1 and ``bp_tready`` is 0 sets
+``OUT_WAIT``. The bit says that a beat waited at the east port at least once
+since the bit was last cleared. It does not say that the backprojector
+lowered the rate: one held beat in a whole run sets it, and so can a
+derivative's beat that is held and still leaves within its every-other-cycle
+slot.
+
+The wait condition is first registered beside the output register (the wait
+register, ``u_output_packer.out_wait`` in the RTL), and the sticky bit is set
+from that register. ``OUT_WAIT`` therefore rises one core cycle later than a
+flag set directly from the port would.
+
+.. table:: OUT_WAIT after a beat held in cycle N (core cycles)
+
+   =======  ===================================  =============  ==============
+   Cycle    Port                                 Wait register  ``STATUS[4]``
+   =======  ===================================  =============  ==============
+   N        ``bp_tvalid`` 1, ``bp_tready`` 0     as before      as before
+   N + 1    any                                  1              as before
+   N + 2    any                                  any            1
+   =======  ===================================  =============  ==============
+
+A ``STATUS`` read that the core takes in cycle N + 2 or later returns
+``OUT_WAIT`` at 1 until a clear removes it. A read taken in cycle N + 1 does
+not yet show cycle N.
+
+.. table:: CONFIG
+
+   ======  =================  ============================================================
+   Bits    Field              Value
+   ======  =================  ============================================================
+   [3:0]   ``LANES``          Number of lanes, 2 on ``batken_tpr`` and 1 on ``batken_tpr_1l``
+   [7:4]   bank organization  0 = eight 512x16 banks, 1 = four 512x32 banks
+   [11:8]  ``REVISION``       2 on revision 2, 0 on the first revision
+   ======  =================  ============================================================
 
 Table access
 ------------
@@ -245,7 +293,7 @@ the usual falling-edge output. The chip's TAP retimes it.
    ====  ============  =========  ============================================================
    Code  Instruction   DR length  Data register
    ====  ============  =========  ============================================================
-   0x1   IDCODE        32         Captures 0x1B7E_0001 on ``batken_tpr`` and 0x1B7E_1001 on ``batken_tpr_1l``
+   0x1   IDCODE        32         Captures the IDCODE of the part (section Identification)
    0x8   MBIST_CTRL    1          Start bit. Capture-DR loads its value and Update-DR sets it.
    0x9   MBIST_STATUS  14 or 10   Capture only, fields below (10 bits on the derivative)
    0xF   BYPASS        1          Captures 0
@@ -265,9 +313,7 @@ the usual falling-edge output. The chip's TAP retimes it.
    [13]    fail of the coefficient table
    ======  ============================================================
 
-The two IDCODEs differ only in the part number, bits [27:12], which is 0xB7E0
-on the two-lane block and 0xB7E1 on the derivative. The derivative has seven
-macros and one fail bit for each.
+The derivative has seven macros and one fail bit for each.
 
 .. table:: MBIST_STATUS of ``batken_tpr_1l``
 
@@ -309,6 +355,30 @@ clears the status. A start bit still at 1 through a core reset starts no new
 run, because a start must be seen at 0 before it counts again. A core reset
 therefore never overwrites tables that the host has reloaded.
 
+Identification
+--------------
+
+A tester reads the IDCODE through the TAP, and a driver reads ``CONFIG`` over
+AHB-Lite. Both tell the level and the revision apart. ``CONFIG`` is the only
+way on the AHB port to tell a revision-2 part whose ``OUT_WAIT`` has stayed 0
+from a part of the first revision. The same values hold at both grades of
+``batken_tpr``.
+
+.. table:: IDCODE and CONFIG
+
+   =================  ==============  ===========  ===========
+   Level              Revision        IDCODE       ``CONFIG``
+   =================  ==============  ===========  ===========
+   ``batken_tpr``     first           0x1B7E_0001  0x0000_0002
+   ``batken_tpr``     2               0x2B7E_0001  0x0000_0202
+   ``batken_tpr_1l``  first           0x1B7E_1001  0x0000_0011
+   ``batken_tpr_1l``  2               0x2B7E_1001  0x0000_0211
+   =================  ==============  ===========  ===========
+
+The IDCODE carries the version in bits [31:28] (1 on the first revision, 2 on
+revision 2), the part number in bits [27:12] (0xB7E0 on the two-lane block,
+0xB7E1 on the derivative) and 0x001 in bits [11:0].
+
 Where requests meet
 -------------------
 
@@ -332,6 +402,7 @@ Where requests meet
    ``PLANES`` written while slots drain      ERROR, nothing changes. Sizes change only while ``IDLE`` is 1, because the lanes read ``PLANES`` at every tile boundary.
    ``TILES`` written while slots drain       ERROR, nothing changes, as for ``PLANES``.
    Two low-half writes                       The second replaces the first.
+   ``OUT_WAIT`` set and cleared together     The set wins, and the bit stays 1. The set comes from the wait register, so a beat held in cycle N meets a clear that the core takes in cycle N + 1. A clear taken in cycle N + 1 or earlier keeps that beat in the bit, and one taken in cycle N + 2 or later removes it.
    ========================================  ============================================================
 
 Resets at the ports
@@ -346,6 +417,9 @@ Core reset (``core_rst_n``):
   east edge is withdrawn, and the tile in progress ends without ``bp_tlast``.
 - ``bp_tlast`` and ``bp_tuser`` are 0 during the reset and stay 0 until the
   first beat after it is offered.
+- On revision 2 the reset clears ``OUT_WAIT`` and the wait register, so a beat
+  held just before the reset does not show in ``STATUS`` after it. Fabric and
+  test resets leave ``OUT_WAIT`` as it is.
 - An AHB access that the core has not acknowledged ends in ERROR. A write that
   ends in ERROR this way may or may not have been performed before the reset. A table entry it wrote holds either its old or its new 64 bits,
   never a mix. The host repeats such a write, both halves for a table entry.

@@ -17,7 +17,9 @@ default 2) sets the number of interpolation lanes and with it the size of the
 block. What is seen at the ports and in the registers is specified in the
 Batken-TPR interface. A derivative with one lane and four wider sample banks,
 ``batken_tpr_1l``, is a hardened level of its own and is described in section
-One-lane derivative.
+One-lane derivative. Revision 2 of both levels, made with new metal and via
+masks only, adds a status flag for beats held at the east port and a revision
+field (section Revision 2).
 
 Data flow
 ---------
@@ -288,7 +290,9 @@ can take a beat. The output register loads when ``!bp_tvalid || bp_tready`` and
 a pair is ready. ``bp_tready`` is the one stream input that is not registered
 first. It drives the load enable of the output register and the pop behind it
 directly, because a registered ready would send a beat twice or lose one. With
-``LANES = 1`` the packer pairs consecutive rays of the lane.
+``LANES = 1`` the packer pairs consecutive rays of the lane. On revision 2 the
+packer also registers the wait condition for ``STATUS.OUT_WAIT`` beside the
+output register.
 
 Throughput
 ----------
@@ -435,8 +439,9 @@ the first cycle. In test mode every reset comes straight from its pin.
 
 - A core reset alone clears the datapath, the slots, queues, FIFOs and counters,
   the output register, the coefficient sets, ``CTRL``, ``PLANES``, ``TILES``,
-  ``FRAME_ERR``, ``TLAST_ERR``, the staged low word, the core side of the
-  bridge and the BIST controller. It keeps the table contents, the bridge's read-data holding
+  ``FRAME_ERR``, ``TLAST_ERR``, ``OUT_WAIT`` and its wait register (revision
+  2), the staged low word, the core side of the bridge and the BIST
+  controller. It keeps the table contents, the bridge's read-data holding
   register, the fabric side and the TAP. A BIST run in progress is stopped.
 - A fabric reset alone clears the AHB slave and the fabric side of the bridge.
   The core keeps running with its configuration, and a request that the core
@@ -525,7 +530,9 @@ A metal-only change uses the spares as follows:
   setup and hold must be timed in the change's own sign-off.
 
 A used spare fails the spare check, which holds the base layout to an unused
-field, so the change lists the spares that it took.
+field, so the change lists the spares that it took. Revision 2 adds rules for
+the spare that an added register takes and for the wiring of its clock
+(section Revision 2).
 
 Floorplan
 ---------
@@ -834,7 +841,8 @@ block keeps its RTL configuration, netlist and layout.
    ``CONFIG``    0x0000_0002                          0x0000_0011 (``BANK_ORG = 1``)
    ============  ===================================  ==============================================================
 
-The fields of ``CONFIG``, IDCODE and ``MBIST_STATUS`` are given in the
+The values are those of the first revision. The fields of ``CONFIG``, IDCODE
+and ``MBIST_STATUS``, and the values of revision 2, are given in the
 Batken-TPR interface.
 
 Why four banks
@@ -1043,6 +1051,135 @@ times the derivative's own peak, on a grid built the same way with each tap
 sized from its own solved current. The derivative ships filled by the same
 stage with the same keep-outs and must pass the kit's density rules.
 
+Revision 2
+----------
+
+From release 3.0 on, both parts are treated as taped out, so a change of
+function is made with new metal and via masks only. Revision 2 is such a
+change. The same patch is made on both released, filled layouts: the two-lane
+block's (releases 2.0 to 3.0, one layout for both grades, DEF sha256
+``ee72533ae335...``) and the derivative's (release 3.0, DEF sha256
+``0f0089058b46...``).
+
+What changes
+~~~~~~~~~~~~
+
+- ``STATUS[4]`` ``OUT_WAIT``, a sticky flag, is set when a beat offered on
+  the east port (``bp_tvalid`` at 1) is held by ``bp_tready`` at 0, and is
+  cleared by writing 1 to it or by a core reset. ``STATUS`` still resets to
+  0x0000_0001.
+- The IDCODE version, bits [31:28], goes from 1 to 2 at both levels.
+- ``CONFIG[11:8]`` ``REVISION`` reads 2. On the first revision these bits
+  read 0.
+
+Nothing else changes. The other registers, the ports, the timing of both
+streams, the BIST results, the pins, the outline and every cell and its place
+are those of the first revision. The Batken-TPR interface gives the fields,
+the values of each level and revision, the cycle timing of ``OUT_WAIT`` and
+its outcome when a set and a clear meet.
+
+``OUT_WAIT`` tells software that a beat waited at the east port at least once
+since the bit was cleared. It is not a measure of rate. One held beat in a
+whole run sets it, and so can a held beat of the derivative that still leaves
+within its every-other-cycle slot.
+
+A tester tells the two revisions apart by the IDCODE. A driver on the AHB
+port cannot reach the TAP, and a revision-2 part that saw no backpressure
+reads ``OUT_WAIT`` at 0 just as a first-revision part does, so the driver
+reads ``CONFIG.REVISION`` instead.
+
+The wait register
+~~~~~~~~~~~~~~~~~
+
+The wait condition is registered first, in a spare flop beside the output
+register and within about 150 um of the ``bp_*`` pins
+(``u_output_packer.out_wait``). The sticky bit in the register file
+(``u_regs.out_wait_seen``) is set from that register, so ``OUT_WAIT`` rises
+one core cycle later than a set straight from the port would make it.
+
+We register the condition at the port because of the load on ``bp_tready``.
+Release 1.2's patch put an added register on the spare flop nearest its own
+module's flops and tapped a port input on the port net itself. A sticky bit
+made that way would have its set gate about 0.55 mm from the ``bp_*`` pins
+and would add about 95 fF to ``bp_tready``, whose load is 3.97 fF today. That
+net feeds the block's worst path at 7.5 ns (+0.461 ns, +0.447 ns with the
+fill), and the port's driver model and first buffer would lose about 0.2 ns
+of it.
+
+How it is made
+~~~~~~~~~~~~~~
+
+The method is that of release 1.2, with rules added for registers, clock nets
+and fill.
+
+- The released RTL and scripts stay as they are, so ``make base`` rebuilds
+  each level's released database and filled GDS at release 3.0's commit and
+  checks the DEF against the release run's hash.
+- Make applies ``eco/revision2.patch`` to a copy of the RTL in
+  ``build/revision2/rtl``, which both levels read. The design files
+  ``design_r2.json``, ``design_133_r2.json`` and ``design_1l_r2.json`` name
+  that copy and give the bench the IDCODE and ``CONFIG`` of revision 2.
+- The copy is synthesized with the released script and settings. The patch
+  script compares that netlist with the base's routed netlist, maps the
+  difference onto the nearest unused spares (section Spare cells) and
+  reroutes only the nets that it touches.
+- The patch names an anchor for each added register, which takes the unused
+  spare flop nearest to that anchor. The wait register is anchored at the output register.
+  Before routing, the patch reports the load that it adds to each port net
+  and the slack of that port's paths at 7.5 ns.
+- A spare flop takes its clock from the nearest ungated ``core_clk`` net,
+  without a rebuilt tree, and joins the nearest core scan chain. That clock
+  net keeps its wires and gains only the new branch, on Metal2 to Metal4. The
+  whole net is not rerouted, because that would move the wires of every sink
+  and could take Metal5, where the frozen TopMetal1 fill must keep 2 um from
+  clock wires. The setup and hold of every sink of the net are reported
+  before and after.
+- Metal fill on Metal1 to Metal5 is cleared and refilled around every
+  rerouted net, with the neighbours that the router moved, by the fill
+  stage's rules. Fill keeps 1 um from signal wires and 3 um from clock
+  wires on their own layer, and 2 um from clock wires on the layers above and
+  below.
+
+Only Metal1 to Metal5, Via1 to Via4 and their fill may change. Every other
+layer of the GDS stays as released, shape for shape: Activ, GatPoly, the
+wells, implants, Cont and the cells, the grid's TopMetal1, TopMetal2, TopVia1
+and TopVia2, and the fill on Activ and the top metals.
+
+Each configuration's sign-off (``batken_tpr`` at both grades and
+``batken_tpr_1l``) holds the base layers, ports, pins, pin order, outline and
+the top metals against its base DEF. The fill exists only in the GDS, where
+that check cannot see it. We therefore compare the released and the revised
+GDS layer by layer. The difference must be empty on every layer except Metal1
+to Metal5 and Via1 to Via4, and lie around the patch's nets on those. The
+density rules run on the revised GDS. The revised GDS is written without date
+records, so that its bytes repeat from build to build and the hand-off
+manifest can give its hash.
+
+Budgets
+~~~~~~~
+
+``bp_tready`` is held at 1 in both peak windows, so the wait register loads 0
+in every cycle and the sticky bit does not change. Revision 2 then adds mostly
+the clock power of its two flops, about 6 uW each, on ungated clock nets.
+
+.. table:: Budgets of revision 2
+
+   ==========================================  =============================================================  ================================
+   Budget                                      Left on the first revision                                     Revision 2 adds
+   ==========================================  =============================================================  ================================
+   Peak power of ``batken_tpr`` at 8.68 ns     0.28 mW with the fill (81.72 of 82.0 mW)                       about 12 uW
+   Peak power of ``batken_tpr`` at 7.5 ns      0.37 mW with the fill (94.53 of 94.9 mW)                       about 12 uW
+   Peak power of ``batken_tpr_1l``             14.2 mW with the fill (49.83 of 64 mW)                         about 12 uW
+   ``bp_tready`` at 7.5 ns                     3.6 ns after the 3.9 ns input delay, before uncertainty and    one short branch beside the pins
+                                               derate, worst path +0.461 ns (+0.447 ns with the fill)
+   Hold at the fast corner, with the fill      +0.040 ns on ``batken_tpr``, +0.028 ns on ``batken_tpr_1l``    a new branch on each clock net
+                                                                                                              that gains a flop
+   ==========================================  =============================================================  ================================
+
+Peak power and hold are checked again with the fill at both grades of the
+block and on the derivative. The two new registers add two flops to the core
+scan chains in all.
+
 Change list
 -----------
 
@@ -1095,3 +1232,13 @@ One-lane derivative (after release 2.1)
   derivative has its own IDCODE part number, a 10-bit ``MBIST_STATUS`` and its
   own peak case and window rule. Its review findings (P1 to P5) are in the
   Batken-TPR design review.
+
+Revision 2 (after release 3.0)
+  ``STATUS.OUT_WAIT`` (bit 4), sticky and cleared by writing 1, set when a beat
+  offered on the east port is held by ``bp_tready``. ``CONFIG.REVISION``
+  (bits 11:8) reads 2, and the IDCODE version goes from 1 to 2. The change is
+  made at both levels on the released, filled layouts from their spare fields,
+  so only the Metal1 to Metal5 and Via1 to Via4 masks and their fill are new.
+  The ports, the other registers, the reset value of ``STATUS``, the timing of
+  the streams, the BIST results, the pins and the outline are unchanged. Its
+  review findings (R1 to R4) are in the Batken-TPR design review.
