@@ -71,3 +71,11 @@ equivalence: $(PLACE_NETLIST) $(SYNTH_NETLIST)
 	cd $(EQUIVALENCE_DIR) && eqcheck --config job.yaml > equivalence.log 2>&1 \
 	  || { tail -n 40 equivalence.log; exit 1; }
 	tail -n 5 $(EQUIVALENCE_DIR)/equivalence.log
+
+# MACRO ACCESSES
+# The peak window's accesses at every macro's pins in the simulator, priced
+# with the typical Liberty by joint state and by independent pins; the
+# self-test must fail a window that reads three bank words in one edge
+.PHONY: macro-access
+macro-access:
+	tools/macro_access.sh --design $(DESIGN_FILE) --self-test
