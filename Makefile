@@ -128,7 +128,7 @@ lint:
 # Every step runs even after another has failed, and any failure fails ci.
 # The steps of the one-lane derivative (ci-*-1l) run its bench, probes,
 # mutants and placement under LEVEL=1l.
-CI_STEPS = ci-model ci-grades ci-revision ci-bench ci-peak-window ci-macro-pins ci-bist-faults ci-mutants ci-lanes1 ci-place \
+CI_STEPS = ci-model ci-grades ci-revision ci-bench ci-peak-window ci-macro-pins ci-macro-access ci-bist-faults ci-mutants ci-lanes1 ci-place \
   ci-equivalence ci-early ci-floorplan ci-checks ci-fill \
   ci-bench-1l ci-mutants-1l ci-place-1l ci-equivalence-1l ci-early-1l ci-floorplan-1l ci-checks-1l
 DERIVATIVE_CONFIG = signoff/batken_tpr_1l.toml
@@ -139,7 +139,7 @@ ci:
 	  else failed=$$((failed + 1)); echo "ci step $$step: FAIL"; fi; \
 	done; echo "ci: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-.PHONY: ci-model ci-grades ci-revision ci-peak-window ci-macro-pins ci-bist-faults ci-lanes1 ci-checks ci-bench ci-mutants ci-place \
+.PHONY: ci-model ci-grades ci-revision ci-peak-window ci-macro-pins ci-macro-access ci-bist-faults ci-lanes1 ci-checks ci-bench ci-mutants ci-place \
   ci-equivalence ci-early ci-floorplan ci-fill ci-bench-1l ci-mutants-1l ci-place-1l ci-equivalence-1l ci-early-1l \
   ci-floorplan-1l ci-checks-1l
 ci-model:
@@ -157,6 +157,13 @@ ci-peak-window:
 ci-macro-pins:
 	tools/macro_probe.sh --self-test
 	tools/macro_probe.sh --design design_1l.json --self-test
+
+# The peak run's accesses at the macro pins on both levels: four bank words
+# a ray, one beat a cycle into the banks and one table word a ray, from
+# which the configurations' added macro power is counted
+ci-macro-access:
+	$(MAKE) --no-print-directory macro-access
+	$(MAKE) --no-print-directory LEVEL=1l macro-access
 
 # A stuck read bit planted in each macro in turn must raise its own fail bit
 ci-bist-faults:

@@ -15,6 +15,18 @@ figure = "die_area_um2"
 min = 2702812
 max = 2702813
 
+# MACRO POWER
+# The power analysis weighs each macro state by the product of its pins'
+# duties. A port whose enable and write enable rise together in half the
+# cycles is then charged its write in a quarter of them, and a table read in
+# every other cycle in a quarter. Each instance gets the power that its
+# counted accesses in the peak window leave out (tools/macro_access.sh,
+# record Macro power of the derivative's peak window), at 115.2 MHz.
+[power]
+macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 1.20
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 1.98
+macro_mw.RM_IHPSG13_1P_64x64_c2_bm_bist = 0.14
+
 # MODES
 # The constraints of the two-lane block, with the core period from
 # CORE_PERIOD
