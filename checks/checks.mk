@@ -37,9 +37,11 @@ endif
 SIGNOFF_IR_DIR ?= build/signoff/$(EM_GRADE)/ir
 EM_REPORT ?= build/signoff/$(EM_GRADE)/report.json
 
-# The simulations read the level's design file for its top, sources and
-# macros, and keep their build folders apart
-SIMULATION_ENV = DESIGN_FILE=$(DESIGN_FILE) CHECKS_BUILD=$(CHECKS_BUILD)
+# The simulations read the level's design file of revision 2 for its top,
+# sources, macros and bench settings, and keep their build folders apart;
+# checks-placed gives the released one with the released netlist
+SIMULATION_DESIGN_FILE ?= $(REVISION_DESIGN_FILE)
+SIMULATION_ENV = DESIGN_FILE=$(SIMULATION_DESIGN_FILE) CHECKS_BUILD=$(CHECKS_BUILD)
 
 .PHONY: checks checks-placed checks-cases check-database check-utilization check-em check-clock-trunk \
   check-table-inputs check-clock-gates check-xcheck check-xcheck-netlist check-scan-shift check-antenna-strict \
@@ -53,7 +55,7 @@ checks: $(CHECK_TARGETS)
 checks-placed:
 	$(MAKE) --no-print-directory check-utilization check-table-inputs check-clock-gates check-xcheck \
 	  check-xcheck-netlist check-scan-shift check-spares CHECK_DEF=$(PLACE_DEF) CHECK_NETLIST=$(PLACE_NETLIST) \
-	  UTILIZATION_TOLERANCE=2 SCAN_REPORT=$(PLACE_DIR)/place.log SPARES_TAKEN=
+	  UTILIZATION_TOLERANCE=2 SCAN_REPORT=$(PLACE_DIR)/place.log SPARES_TAKEN= SIMULATION_DESIGN_FILE=$(DESIGN_FILE)
 
 # DATABASE
 # The start of the sign-off's frozen check must be the released DEF byte
@@ -133,6 +135,7 @@ check-scan-shift:
 # flipped.
 checks-cases: spares-cases
 	@mkdir -p $(CHECKS_BUILD)/cases
+	$(SIMULATION_ENV) tools/xcheck.sh --self-test
 	-$(MAKE) -s --no-print-directory check-database DATABASE_DEF=tests/cases/clock_trunk_narrow.def \
 	  > $(CHECKS_BUILD)/cases/database_other.log
 	grep -q '^FAIL database: tests/cases/clock_trunk_narrow.def has sha256 ' $(CHECKS_BUILD)/cases/database_other.log

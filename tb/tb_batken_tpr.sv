@@ -15,6 +15,9 @@
 `ifndef TPR_BANKS
 `define TPR_BANKS 8
 `endif
+`ifndef TPR_REVISION
+`define TPR_REVISION 1
+`endif
 
 module tb_batken_tpr;
 
@@ -31,6 +34,13 @@ module tb_batken_tpr;
   localparam int RESET_PLANES = 48;
   localparam int RESET_TILES = 24;
   localparam logic [31:0] CONFIG_VALUE = 32'h`TPR_CONFIG;
+  localparam logic [31:0] STATUS_OUT_WAIT = 32'h10;
+
+  // REVISION
+  // The first revision reads 0 in CONFIG.REVISION and has no OUT_WAIT bit
+  localparam int REVISION = `TPR_REVISION;
+  localparam logic [3:0] CONFIG_REVISION = (REVISION >= 2) ? 4'(REVISION) : 4'h0;
+  localparam bit HAS_OUT_WAIT = (REVISION >= 2);
 
   // TEST ACCESS PORT
   localparam logic [3:0] IR_IDCODE = 4'h1;
@@ -191,6 +201,7 @@ module tb_batken_tpr;
   // SET AGAINST CLEAR
   localparam int SWEEP_OFFSETS = 16;
   longint  trial_phase_ps = -1;         // core rising edge after a rising edge of hclk
+  int      wait_trial_waits = -1;
   longint  trial_core_edge = 0;
   longint  trial_hclk_edge = 0;
   longint  hclk_edges = 0;
@@ -216,7 +227,8 @@ module tb_batken_tpr;
   real     window_edge_ns [$];
 
   // STREAM SINK
-  int      sink_mode = 0;                // 0 ready, 1 random stalls, 2 held off
+  int      sink_mode = 0;                // 0 ready, 1 random stalls, 2 held off, 3 low only between
+                                         // beats, 4 hold offered beats for sink_hold_left cycles
   int      sink_run_left = 0;
   bit      sink_run_ready = 1'b1;
   bit      sink_toggle = 1'b0;
@@ -225,6 +237,21 @@ module tb_batken_tpr;
   beat_t   previous_bp_beat = '0;
   int      core_reset_cycles = 0;
   bit      bp_since_reset = 1'b0;        // no beat offered since the last core reset
+  int      sink_hold_left = 0;           // mode 4: held cycles still to give
+
+  // OUT_WAIT REFERENCE
+  // A cycle with a beat offered and bp_tready low sets the bit at the second
+  // rising edge after it. Clears and core resets set a floor value from
+  // their time on; a value of 2 there means either.
+  int      held_cycles = 0;
+  longint  held_cycle_last = 0;
+  bit      held_previous = 1'b0;
+  real     hold_run_from_ns = -1.0;
+  real     wait_set_first_ns = -1.0;     // first set after the floor
+  real     wait_set_last_ns = -1.0;
+  real     wait_floor_ns = 0.0;
+  int      wait_floor_value = 0;
+  bit      wait_judged = 1'b0;           // the last STATUS read was judged
 
   // AHB-LITE MASTER
   bit          ahb_data_phase = 1'b0;
@@ -465,6 +492,14 @@ module tb_batken_tpr;
       case (sink_mode)
         0: return 1'b1;
         2: return 1'b0;
+        3: return (bp_tvalid === 1'b1) ? 1'b1 : 1'($urandom_range(1));
+        4: begin
+          if (bp_tvalid === 1'b1 && sink_hold_left > 0) begin
+            sink_hold_left--;
+            return 1'b0;
+          end
+          return 1'b1;
+        end
         default: begin
           if (sink_run_left == 0) begin
             case ($urandom_range(9))
@@ -561,6 +596,115 @@ module tb_batken_tpr;
       end
     endtask
 
+    // OUT_WAIT REFERENCE
+    // Called at each falling core edge out of reset, with the ready just driven
+    task automatic wait_cycle(input bit ready);
+      real effective_ns;
+
+      if (bp_tvalid !== 1'b1 || ready) begin
+        held_previous = 1'b0;
+        hold_run_from_ns = -1.0;
+        return;
+      end
+      held_cycles++;
+      held_cycle_last = core_cycle;
+      if (!held_previous) begin
+        hold_run_from_ns = $realtime;
+      end
+      held_previous = 1'b1;
+
+      // The wait register takes the held cycle at the next rising edge and
+      // the sticky bit the one after
+      effective_ns = $realtime + 1.5 * core_period_ns;
+      if (wait_set_first_ns < 0.0) begin
+        wait_set_first_ns = effective_ns;
+      end
+      wait_set_last_ns = effective_ns;
+    endtask
+
+    task automatic wait_floor(input int value, input real from_ns);
+      wait_floor_ns = from_ns;
+      wait_floor_value = value;
+      wait_set_first_ns = -1.0;
+      wait_set_last_ns = -1.0;
+    endtask
+
+    function automatic int wait_value(input real at_ns);
+      if (wait_set_first_ns >= 0.0 && wait_set_first_ns <= at_ns) begin
+        return 1;
+      end
+      return wait_floor_value;
+    endfunction
+
+    // A STATUS access acts in some core cycle between its address phase and
+    // its response, so a change inside that span leaves either value.
+    task automatic wait_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                               input logic [31:0] rdata, input real from_ns, input real to_ns);
+      int expected;
+      real pending_ns;
+
+      if (address != ADDR_STATUS) begin
+        return;
+      end
+
+      if (!write) begin
+        wait_judged = 1'b0;
+        if (!HAS_OUT_WAIT) begin
+          wait_judged = 1'b1;
+          if (rdata[4] !== 1'b0) begin
+            fail($sformatf("STATUS %08h: bit 4 set on the first revision", rdata));
+          end
+          return;
+        end
+        if (wait_floor_ns > from_ns
+            || (wait_set_first_ns > from_ns && wait_set_first_ns <= to_ns)) begin
+          return;
+        end
+        expected = wait_value(from_ns);
+        if (expected > 1) begin
+          return;
+        end
+        wait_judged = 1'b1;
+        if (rdata[4] !== 1'(expected)) begin
+          fail($sformatf("STATUS %08h: OUT_WAIT %b, expected %0d", rdata, rdata[4], expected));
+        end
+        return;
+      end
+
+      // A clear meets a set that lands in its span. Where the beat was held
+      // from before the span to its end, the set wins in the cycle of the clear.
+      if (!wdata[4]) begin
+        return;
+      end
+      if (wait_set_last_ns < from_ns) begin
+        wait_floor(0, to_ns);
+        return;
+      end
+      pending_ns = wait_set_last_ns;
+      if (held_previous && hold_run_from_ns >= 0.0 && hold_run_from_ns + 1.5 * core_period_ns < from_ns) begin
+        wait_floor(1, to_ns);
+      end else begin
+        wait_floor(2, to_ns);
+      end
+      if (pending_ns > to_ns) begin
+        wait_set_first_ns = pending_ns;
+        wait_set_last_ns = pending_ns;
+      end
+    endtask
+
+    task automatic expect_out_wait(input bit expected, input string label);
+      logic [31:0] status;
+      bit value;
+
+      value = HAS_OUT_WAIT && expected;
+      read_register(ADDR_STATUS, status);
+      if (!wait_judged) begin
+        fail($sformatf("%s: the bench could not tell OUT_WAIT at this read", label));
+      end else if (status[4] !== value) begin
+        fail($sformatf("%s: OUT_WAIT %b, expected %b", label, status[4], value));
+      end
+    endtask
+
     // AHB-LITE MASTER
     // One transfer, carried out by the AHB master process. With fabric_release set
     // the fabric reset ends at its address phase, and with cut_ns above 0 the
@@ -621,6 +765,10 @@ module tb_batken_tpr;
       logic [31:0] rdata;
       bit error;
 
+      // The reference judges OUT_WAIT on every STATUS read
+      if (address == ADDR_STATUS) begin
+        mask &= ~STATUS_OUT_WAIT;
+      end
       ahb_transfer(1'b0, address, 32'h0, 3'd2, rdata, error);
       if (error != error_expected) begin
         fail($sformatf("%s: read of %04h ended %s, expected %s", label, address,
@@ -988,6 +1136,13 @@ module tb_batken_tpr;
       core_cycles(50);
       check_frame_error(1'b0, "after the case");
       wait_idle("after the case");
+
+      // Only stalls hold a beat; a sink that is ready, or low only between
+      // beats, leaves OUT_WAIT at 0
+      if (!stalls && held_cycles != 0) begin
+        fail($sformatf("the sink held beats in %0d cycles without stalls", held_cycles));
+      end
+      expect_out_wait(held_cycles > 0, "after the case");
     endtask
 
     // PEAK WINDOW
@@ -1075,6 +1230,82 @@ module tb_batken_tpr;
       rays = 32 * case_planes * case_tiles_per_view;
       $display("%0d of %0d rays of a view on an odd row", odd, rays);
       $display("FIGURE peak_odd_row_share %0.3f", real'(odd) / real'(rays));
+    endtask
+
+    // OUT_WAIT
+    // Runs on the small case's tables after its stalls, with the bench's
+    // arithmetic for the beats
+    task automatic held_cycles_expect(input int held_from, input int added, input string label);
+      if (held_cycles - held_from != added) begin
+        fail($sformatf("%s: the sink held beats in %0d cycles, expected %0d", label, held_cycles - held_from,
+                       added));
+      end
+    endtask
+
+    task automatic wait_offered(input string label);
+      int polls;
+
+      polls = 0;
+      while (bp_tvalid !== 1'b1 && polls < 4000) begin
+        core_cycles(1);
+        polls++;
+      end
+      if (bp_tvalid !== 1'b1) begin
+        fail($sformatf("%s: no beat offered within %0d cycles", label, polls));
+      end
+    endtask
+
+    task automatic run_out_wait();
+      int held_before;
+
+      // Stalls of the case, then a clear with no beat on offer
+      expect_out_wait(1'b1, "after random stalls");
+      sink_mode = 0;
+      write_expect(ADDR_STATUS, 32'h0, 1'b0, "STATUS write 0");
+      expect_out_wait(1'b1, "OUT_WAIT kept by a write of 0");
+      write_expect(ADDR_STATUS, 32'hFFFF_FFEF, 1'b0, "STATUS write 1 to the other bits");
+      expect_out_wait(1'b1, "OUT_WAIT kept by writes to the other bits");
+      write_expect(ADDR_STATUS, STATUS_OUT_WAIT, 1'b0, "OUT_WAIT clear");
+      expect_out_wait(1'b0, "OUT_WAIT cleared with no beat held");
+      expect_from_model = 1'b1;
+
+      // bp_tready low only while bp_tvalid is low
+      held_before = held_cycles;
+      sink_mode = 3;
+      queue_random_view(tiles_setting);
+      wait_drained("ready low between beats", 40000);
+      held_cycles_expect(held_before, 0, "ready low between beats");
+      expect_out_wait(1'b0, "bp_tready low only between beats");
+
+      // One beat held for one cycle
+      held_before = held_cycles;
+      sink_mode = 4;
+      sink_hold_left = 1;
+      queue_random_view(tiles_setting);
+      wait_drained("one held beat", 40000);
+      held_cycles_expect(held_before, 1, "one held beat");
+      expect_out_wait(1'b1, "one held beat");
+      sink_mode = 0;
+      write_expect(ADDR_STATUS, STATUS_OUT_WAIT, 1'b0, "OUT_WAIT clear after one held beat");
+      expect_out_wait(1'b0, "OUT_WAIT cleared after one held beat");
+
+      // Long hold, with reads and a clear while the beat waits. The beat is
+      // held over the whole write, so its cycle meets a set.
+      sink_mode = 2;
+      queue_random_view(tiles_setting);
+      wait_offered("long hold");
+      core_cycles(300);
+      expect_out_wait(1'b1, "long hold");
+      write_expect(ADDR_STATUS, STATUS_OUT_WAIT, 1'b0, "OUT_WAIT clear while a beat waits");
+      sink_mode = 0;
+      expect_out_wait(1'b1, "clear against a held beat");
+      wait_drained("long hold", 40000);
+      expect_out_wait(1'b1, "after the long hold");
+      write_expect(ADDR_STATUS, STATUS_OUT_WAIT, 1'b0, "OUT_WAIT clear after the long hold");
+      expect_out_wait(1'b0, "OUT_WAIT cleared after the long hold");
+      write_expect(ADDR_CTRL, 32'h0, 1'b0, "RUN clear");
+      wait_idle("out_wait end");
+      expect_out_wait(1'b0, "out_wait end");
     endtask
 
     // FRAMING
@@ -1342,6 +1573,184 @@ module tb_batken_tpr;
       end
     endtask
 
+    // OUT_WAIT AGAINST A CLEAR
+    // One trial: the sink takes every beat of a full-rate stream, a STATUS
+    // access starts at the trial phase, and the first beat offered offset
+    // core cycles later is held for one cycle. held_offset gives the cycle
+    // that was held; its set lands two rising edges later.
+    task automatic wait_trial(input bit write, input int offset, output bit value, output int held_offset);
+      logic [31:0] rdata;
+      bit error;
+      longint aligned_cycle;
+      int held_before;
+
+      if (source_queue.size() < 2 * 256 * tiles_setting) begin
+        queue_random_view(tiles_setting);
+      end
+      if (lanes == 1) begin
+        wait_cadence(offset);
+      end
+      sink_mode = 0;
+      write_expect(ADDR_STATUS, STATUS_OUT_WAIT, 1'b0, "OUT_WAIT clear before a trial");
+      held_before = held_cycles;
+      align_phase();
+      aligned_cycle = core_cycle;
+      fork
+        ahb_transfer(write, ADDR_STATUS, write ? STATUS_OUT_WAIT : 32'h0, 3'd2, rdata, error);
+        begin
+          repeat (offset) @(posedge core_clk);
+          sink_hold_left = 1;
+          sink_mode = 4;
+        end
+      join
+      if (error) begin
+        fail($sformatf("OUT_WAIT trial at offset %0d: STATUS access ended in ERROR", offset));
+      end
+      if (wait_trial_waits < 0) begin
+        wait_trial_waits = ahb_result_waits;
+      end else if (ahb_result_waits != wait_trial_waits) begin
+        fail($sformatf("OUT_WAIT trial at offset %0d took %0d wait states, the first took %0d", offset,
+                       ahb_result_waits, wait_trial_waits));
+      end
+      core_cycles(8);
+      held_cycles_expect(held_before, 1, $sformatf("OUT_WAIT trial at offset %0d", offset));
+      held_offset = int'(held_cycle_last - aligned_cycle) - 1;
+      sink_mode = 0;
+
+      if (write) begin
+        read_register(ADDR_STATUS, rdata);
+      end
+      value = rdata[4];
+    endtask
+
+    // One lane offers a beat every second cycle, and aligned edges are 500
+    // core cycles apart, so a trial at an odd offset would never find a beat.
+    // A long hold can move that cadence by a cycle, so holds of growing
+    // length are tried until the beats fall on the offset of the trial.
+    task automatic wait_cadence(input int offset);
+      bit matched;
+      int offered;
+
+      for (int attempt = 0; attempt < 12; attempt++) begin
+        core_cycles(60);
+        matched = 1'b1;
+        offered = 0;
+        repeat (20) begin
+          @(negedge core_clk);
+          #0.1;
+          if (bp_tvalid === 1'b1) begin
+            offered++;
+            matched &= ((core_cycle - trial_core_edge - 1 - longint'(offset)) % 2 == 0);
+          end
+        end
+        if (matched && offered >= 8) begin
+          return;
+        end
+        sink_hold_left = 30 + attempt;
+        sink_mode = 4;
+        while (sink_hold_left > 0) begin
+          core_cycles(1);
+        end
+        sink_mode = 0;
+      end
+      fail($sformatf("no beat cadence for a trial at offset %0d", offset));
+    endtask
+
+    // Reads see the set up to one held cycle and not after it. A write's
+    // clear acts in the read's cycle, so it must leave the bit set from that
+    // same held cycle on, which holds only where the set wins.
+    task automatic wait_sweep(input bit write, input string label, output int edge_offset);
+      int seen [SWEEP_OFFSETS + 4];
+      bit value;
+      int held_offset;
+      bit early_value;
+      bit bad;
+      string text;
+
+      foreach (seen[h]) begin
+        seen[h] = -1;
+      end
+      for (int k = 0; k < SWEEP_OFFSETS; k++) begin
+        wait_trial(write, k, value, held_offset);
+        if (held_offset < k || held_offset >= SWEEP_OFFSETS + 4) begin
+          fail($sformatf("%s: beat held at offset %0d for a trial at %0d", label, held_offset, k));
+        end else if (seen[held_offset] >= 0 && seen[held_offset] != int'(value)) begin
+          fail($sformatf("%s: two trials held at offset %0d disagree", label, held_offset));
+        end else begin
+          seen[held_offset] = int'(value);
+        end
+      end
+
+      early_value = !write;
+      edge_offset = -1;
+      for (int h = 0; h < SWEEP_OFFSETS + 4; h++) begin
+        if (edge_offset < 0 && seen[h] >= 0 && seen[h] != int'(early_value)) begin
+          edge_offset = h;
+        end
+      end
+      text = "";
+      bad = (edge_offset <= 0 || seen[edge_offset - 1] < 0);
+      for (int h = 0; h < SWEEP_OFFSETS + 4; h++) begin
+        text = {text, (seen[h] < 0) ? "-" : (seen[h] > 0) ? "1" : "0"};
+        if (seen[h] >= 0 && edge_offset > 0 && seen[h] != int'((h < edge_offset) == early_value)) begin
+          bad = 1'b1;
+        end
+      end
+      $display("%s: OUT_WAIT %s over held offsets 0 to %0d, change at %0d", label, text, SWEEP_OFFSETS + 3,
+               edge_offset);
+      if (!HAS_OUT_WAIT) begin
+        foreach (seen[h]) begin
+          if (seen[h] > 0) begin
+            fail($sformatf("%s: OUT_WAIT %s on the first revision", label, text));
+            break;
+          end
+        end
+        return;
+      end
+      if (bad) begin
+        fail($sformatf("%s: OUT_WAIT %s over held offsets, with no single change", label, text));
+      end
+    endtask
+
+    // Tables of the peak case, so that a beat is offered in every cycle
+    // (every second cycle with one lane)
+    task automatic run_wait_sweeps();
+      int read_edge;
+      int write_edge;
+      string name;
+
+      name = (lanes == 1) ? "peak_1l" : "peak";
+      read_case(name);
+      configure(case_planes, case_tiles_per_view);
+      load_tables(case_planes, case_tiles_per_view);
+      expect_from_model = 1'b1;
+      write_expect(ADDR_CTRL, 32'h1, 1'b0, "RUN set for the OUT_WAIT sweeps");
+      queue_random_view(tiles_setting);
+      queue_random_view(tiles_setting);
+      wait_offered("OUT_WAIT sweeps");
+      core_cycles(200);
+      if (trial_phase_ps < 0) begin
+        align_phase();
+      end
+
+      ahb_sharing = 1'b0;
+      wait_trial_waits = -1;
+      wait_sweep(1'b0, "STATUS read", read_edge);
+      wait_sweep(1'b1, "write 1 to OUT_WAIT", write_edge);
+      ahb_sharing = 1'b1;
+      if (HAS_OUT_WAIT && write_edge != read_edge) begin
+        fail($sformatf("OUT_WAIT set against clear: reads change at held offset %0d, writes at %0d",
+                       read_edge, write_edge));
+      end
+
+      sink_mode = 0;
+      wait_drained("OUT_WAIT sweeps", 40000);
+      write_expect(ADDR_STATUS, STATUS_OUT_WAIT, 1'b0, "OUT_WAIT clear after the sweeps");
+      write_expect(ADDR_CTRL, 32'h0, 1'b0, "RUN clear");
+      wait_idle("OUT_WAIT sweeps end");
+      expect_out_wait(1'b0, "after the OUT_WAIT sweeps");
+    endtask
+
     task automatic run_tlast();
       int read_edge;
       int both_edge;
@@ -1509,6 +1918,7 @@ module tb_batken_tpr;
       check_reference_errors(0, 0, "fm_tlast discarded after core reset");
       write_expect(ADDR_CTRL, 32'h0, 1'b0, "RUN clear");
       wait_idle("tlast end");
+      run_wait_sweeps();
     endtask
 
     // AHB REGISTERS AND TABLES
@@ -1527,6 +1937,7 @@ module tb_batken_tpr;
       read_expect(ADDR_PLANES, RESET_PLANES, 32'hFFFF_FFFF, 1'b0, "PLANES reset");
       read_expect(ADDR_TILES, RESET_TILES, 32'hFFFF_FFFF, 1'b0, "TILES reset");
       read_expect(ADDR_CONFIG, CONFIG_VALUE, 32'hFFFF_FFFF, 1'b0, "CONFIG");
+      read_expect(ADDR_CONFIG, {20'h0, CONFIG_REVISION, 8'h0}, 32'h0000_0F00, 1'b0, "CONFIG.REVISION");
 
       // Register writes
       write_expect(ADDR_PLANES, 32'hFFFF_FF40, 1'b0, "PLANES 64");
@@ -1664,6 +2075,10 @@ module tb_batken_tpr;
       end
       write_expect(ADDR_CTRL, 32'h0, 1'b0, "RUN clear while draining");
       read_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, 1'b0, "IDLE while draining");
+      wait_offered("beat held while draining");
+      core_cycles(4);
+      write_expect(ADDR_STATUS, 32'hA, 1'b0, "write 1 to FRAME_ERR and TLAST_ERR while a beat waits");
+      expect_out_wait(1'b1, "OUT_WAIT kept by a clear of bits 1 and 3");
       write_expect(ADDR_PLANES, 32'd5, 1'b1, "PLANES write while draining");
       write_expect(ADDR_TILES, 32'd3, 1'b1, "TILES write while draining");
       read_expect(ADDR_PLANES, 32'd4, 32'hFFFF_FFFF, 1'b0, "PLANES after writes while draining");
@@ -1675,6 +2090,9 @@ module tb_batken_tpr;
       wait_drained("drain", 20000);
       wait_idle("after draining");
       table_read_expect(1'b0, 0, "entry after the refused write");
+      write_expect(ADDR_STATUS, STATUS_OUT_WAIT, 1'b0, "OUT_WAIT clear after draining");
+      read_expect(ADDR_STATUS, 32'h1, 32'hFFFF_FFFF, 1'b0, "STATUS after the OUT_WAIT clear");
+      expect_out_wait(1'b0, "OUT_WAIT cleared after draining");
 
       // Table reload without a core reset
       for (int p = 0; p < 4; p++) begin
@@ -1745,12 +2163,14 @@ module tb_batken_tpr;
       bit first_write_taken;
 
       setup_random(4, 3);
+      sink_mode = 1;
       queue_random_view(3);
       queue_random_view(3);
       queue_random_view(3);
-      while (output_beats < 100) begin
+      while (output_beats < 100 || held_cycles == 0) begin
         core_cycles(1);
       end
+      expect_out_wait(1'b1, "OUT_WAIT in traffic before core reset");
 
       tiles_before_reset = tiles_taken;
 
@@ -1760,6 +2180,8 @@ module tb_batken_tpr;
         fail("access pending at core reset ended OKAY");
       end
       core_cycles(30);
+
+      sink_mode = 0;
 
       // Access in the first hclk cycle after release, either refused or done
       ahb_transfer(1'b1, ADDR_PLANES, 32'd9, 3'd2, rdata, error, 1'b0, 0.0, 1'b0, 1'b1);
@@ -1781,6 +2203,7 @@ module tb_batken_tpr;
       read_expect(ADDR_TILES, RESET_TILES, 32'hFFFF_FFFF, 1'b0, "TILES after core reset");
       read_expect(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, 1'b0, "CTRL after core reset");
       read_expect(ADDR_STATUS, 32'h1, 32'hFFFF_FFFF, 1'b0, "STATUS after core reset");
+      expect_out_wait(1'b0, "OUT_WAIT after core reset");
       table_read_expect(1'b0, 0, "coefficient after core reset");
       table_read_expect(1'b0, 3, "coefficient after core reset");
       table_read_expect(1'b1, 17, "channel after core reset");
@@ -1821,7 +2244,24 @@ module tb_batken_tpr;
       if (bp_tuser !== 1'b1) begin
         fail("first beat after RUN set offered without bp_tuser");
       end
-      pulse_core_reset(12);
+      core_cycles(4);
+      expect_out_wait(1'b1, "beat held before core reset");
+
+      // STATUS read in the first hclk cycle after release
+      core_reset_level = 1'b0;
+      core_cycles(12);
+      ahb_transfer(1'b0, ADDR_STATUS, 32'h0, 3'd2, rdata, error, 1'b0, 0.0, 1'b0, 1'b1);
+      $display("first STATUS read after core reset %s", error ? "refused" : "performed");
+      if (!error && rdata !== 32'h1) begin
+        fail($sformatf("first STATUS read after core reset gave %08h, expected 00000001", rdata));
+      end
+      polls = 0;
+      error = 1'b1;
+      while (error && polls < 20) begin
+        ahb_transfer(1'b0, ADDR_STATUS, 32'h0, 3'd2, rdata, error);
+        polls++;
+      end
+      expect_out_wait(1'b0, "OUT_WAIT after a core reset that withdrew a held beat");
       source_queue.delete();
       source_pending = 1'b0;
       sink_mode = 0;
@@ -2202,6 +2642,7 @@ module tb_batken_tpr;
     int waited;
     bit error_pending;
     real cut_time;
+    real address_ns;
 
     // Another slave's transfer, whose wait states hold the address phase
     if (ahb_request_shared && $urandom_range(3) == 0) begin
@@ -2241,6 +2682,7 @@ module tb_batken_tpr;
 
     // Data phase
     @(negedge hclk);
+    address_ns = $realtime - HCLK_PERIOD_NS / 2.0;
     other_data_phase = 1'b0;
     ahb_data_phase = 1'b1;
     ahb_hsel = 1'b0;
@@ -2312,6 +2754,10 @@ module tb_batken_tpr;
     ahb_result_error = (ahb_hresp === 1'b1);
     ahb_result_rdata = ahb_hrdata;
     ahb_result_waits = waited;
+    if (!ahb_result_error && ahb_request_trans[1]) begin
+      steps.wait_access(ahb_request_write, ahb_request_address, ahb_request_wdata, ahb_hrdata, address_ns,
+                        $realtime);
+    end
     @(posedge hclk);
     #1;
     ahb_data_phase = 1'b0;
@@ -2398,6 +2844,7 @@ module tb_batken_tpr;
       end
 
       if (checks_armed) begin
+        steps.wait_cycle(ready);
         if (previous_bp_valid && !previous_bp_ready) begin
           if (bp_tvalid !== 1'b1 || {bp_tuser, bp_tlast, bp_tdata} !== previous_bp_beat) begin
             steps.fail("bp_tvalid withdrawn or beat changed while stalled");
@@ -2455,6 +2902,13 @@ module tb_batken_tpr;
     hclk_edges++;
   end
 
+  // A core reset clears OUT_WAIT and the wait register behind it
+  always @(negedge core_rst_n) begin
+    held_previous = 1'b0;
+    hold_run_from_ns = -1.0;
+    steps.wait_floor(0, $realtime);
+  end
+
   // AHB bus checks outside transfers
   always @(negedge hclk) begin
     if (checks_armed && !ahb_data_phase) begin
@@ -2493,6 +2947,12 @@ module tb_batken_tpr;
       end
     join_none
 
+    // The design file's identification must name one revision
+    if (IDCODE_VALUE[31:28] != 4'(REVISION) || CONFIG_VALUE[11:8] != CONFIG_REVISION) begin
+      steps.fail($sformatf("bench defines: IDCODE %08h and CONFIG %08h do not both give revision %0d",
+                           IDCODE_VALUE, CONFIG_VALUE, REVISION));
+    end
+
     steps.reset_all();
     begin
       logic [31:0] config_word;
@@ -2507,9 +2967,11 @@ module tb_batken_tpr;
     end else if (test_name == "peak") begin
       steps.run_case((lanes == 1) ? "peak_1l" : "peak", 1'b0, 1'b0, 1'b1);
     end else if (test_name == "rows") begin
+      sink_mode = 3;
       steps.run_case("rows", 1'b0, 1'b0, 1'b0);
     end else if (test_name == "backpressure") begin
       steps.run_case("small", 1'b1, 1'b0, 1'b0);
+      steps.run_out_wait();
     end else if (test_name == "framing") begin
       steps.run_framing();
     end else if (test_name == "tlast") begin

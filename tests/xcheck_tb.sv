@@ -59,6 +59,7 @@ module xcheck_tb;
   string phase = "power-up";
   int    samples = 0;
   int    unknown = 0;
+  int    status_faults = 0;
 
   // Sampled on both edges of the fastest clock
   always @(core_clk) begin
@@ -77,6 +78,30 @@ module xcheck_tb;
 
   task automatic wait_tck(int cycles);
     repeat (cycles) @(posedge tck);
+  endtask
+
+  // STATUS READ
+  // Every STATUS bit, OUT_WAIT among them, must read its reset value
+  task automatic check_status();
+    int waited;
+
+    @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = 16'h0004;
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    waited = 0;
+    while (ahb_hreadyout !== 1'b1 && waited < 200) begin
+      @(negedge hclk);
+      waited++;
+    end
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== 32'h0000_0001) begin
+      status_faults++;
+      $error("%s: STATUS read gave hreadyout %b hresp %b hrdata %h, expected 00000001", phase, ahb_hreadyout,
+             ahb_hresp, ahb_hrdata);
+    end
   endtask
 
   // RESETS
@@ -114,6 +139,7 @@ module xcheck_tb;
       2: release_test();
     endcase
     wait_tck(WATCH_CYCLES);
+    check_status();
   endtask
 
   // SEQUENCE
@@ -129,16 +155,19 @@ module xcheck_tb;
       release_test();
     join
     wait_tck(WATCH_CYCLES);
+    check_status();
 
     watch_reset("core reset", 0);
     watch_reset("fabric reset", 1);
     watch_reset("test reset", 2);
 
     watching = 1'b0;
-    if (unknown == 0 && samples > 0) begin
-      $display("PASS xcheck: no unknown control output in %0d samples over 4 reset phases", samples);
+    if (unknown == 0 && samples > 0 && status_faults == 0) begin
+      $display("PASS xcheck: no unknown control output in %0d samples over 4 reset phases, STATUS 00000001 after each",
+               samples);
     end else begin
-      $display("FAIL xcheck: %0d unknown control outputs in %0d samples", unknown, samples);
+      $display("FAIL xcheck: %0d unknown control outputs in %0d samples, %0d STATUS reads wrong", unknown, samples,
+               status_faults);
       $error("xcheck failed");
     end
     $finish;
