@@ -37,7 +37,8 @@ for period in "${periods[@]}"; do
   for run in "${@:-$runs}"; do
     for test in $run; do
       log=$build/${test#+test=}_$period.log
-      timeout 600 poppy sim --cache $build/cache --seed 1 "${models[@]}" -DTPR_CONFIG=00000001 "${design[@]}" \
+      timeout 600 poppy sim --threads 4 --build-threads 4 --cache $build/cache --seed 1 "${models[@]}" \
+        -DTPR_CONFIG=00000001 "${design[@]}" \
         $build/batken_tpr.sv "${bench[@]}" \
         --top $top $test +period_ns=$period > $log 2>&1
       status=$?

@@ -3,6 +3,11 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 netlist=${1:-}
+self_test=0
+if [ "$netlist" = --self-test ]; then
+  self_test=1
+  netlist=
+fi
 design_file=${DESIGN_FILE:-design.json}
 build=${CHECKS_BUILD:-build/checks}/xcheck
 sram=${SRAM_DIR:-$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram}
@@ -59,12 +64,53 @@ if [ "$top" != batken_tpr ]; then
 fi
 
 # SIMULATION
-timeout 900 poppy sim --cache $build/cache --threads 4 --seed 1 "${options[@]}" "${models[@]}" \
-  "${design[@]}" $bench --top xcheck_tb > $log 2>&1
-status=$?
+simulate() {
+  local log=$1
+  shift
+  timeout 900 poppy sim --cache $build/cache --threads 4 --seed 1 "${options[@]}" "${models[@]}" \
+    "$@" $bench --top xcheck_tb > $log 2>&1
+  status=$?
+  result=$(grep -E '^(PASS|FAIL) xcheck' $log | tail -n 1)
+}
+
+# BAD CASES
+# Copies of the RTL with one reset taken out, each of which must fail for
+# its own reason: bp_tvalid is a control output, and FRAME_ERR shows in STATUS
+if [ $self_test -eq 1 ]; then
+  failed=0
+  for bad in "tpr_output_packer.sv bp_tvalid [1-9][0-9]* unknown control outputs" \
+    "tpr_regs.sv frame_err [1-9][0-9]* STATUS reads wrong"; do
+    read -r file register reason <<< "$bad"
+    folder=$build/cases/$register
+    rm -rf $folder
+    mkdir -p $folder
+    copies=()
+    for source in "${design[@]}"; do
+      if [ "$(basename $source)" = "$file" ]; then
+        sed "0,/^ *$register <= 1'b0;\$/{//d}" $source > $folder/$file
+        copies+=("$folder/$file")
+      else
+        copies+=("$source")
+      fi
+    done
+    if [ ! -f $folder/$file ] || cmp -s $folder/$file $(dirname ${design[0]})/$file; then
+      echo "FAIL xcheck self-test: no reset of $register found in $file"
+      exit 1
+    fi
+    simulate $folder/xcheck.log "${copies[@]}"
+    if [ $status -ne 0 ] && [[ $result =~ ^FAIL\ xcheck:.*\ $reason ]]; then
+      echo "PASS xcheck self-test: $file without the reset of $register fails ($result)"
+    else
+      echo "FAIL xcheck self-test: $file without the reset of $register gave '${result:-no verdict}' ($folder/xcheck.log)"
+      failed=$((failed + 1))
+    fi
+  done
+  exit $failed
+fi
+
+simulate $log "${design[@]}"
 
 # VERDICT
-result=$(grep -E '^(PASS|FAIL) xcheck' $log | tail -n 1)
 grep -E '^ERROR' $log | head -n 10
 if [ $status -eq 0 ] && [[ $result == PASS* ]]; then
   echo "$result (${netlist:-RTL})"
