@@ -438,6 +438,82 @@ two-lane block or change no port:
      - The sign-off's bench cannot see the macro pins. ``ci-macro-pins`` runs
        the pin probe on the derivative with this mutant applied and fails it.
 
+Revision 2
+----------
+
+The bench checks both revisions. The design files of revision 2
+(``design_r2.json``, ``design_133_r2.json``, ``design_1l_r2.json``) list the
+patched copy of the RTL and add ``TPR_REVISION=2`` with the IDCODE and
+``CONFIG`` of revision 2. The released design files define no revision, and
+the bench then takes the first: ``STATUS[4]`` and ``CONFIG[11:8]`` must read 0.
+At start the bench checks that the IDCODE's version field and
+``CONFIG.REVISION`` from the defines agree with the revision. Each sign-off
+configuration runs revision 2 by default, and CI runs every bench run on both
+revisions of the three configurations.
+
+The bench keeps a model of ``OUT_WAIT`` from the ports alone: a cycle with a
+beat on offer and ``bp_tready`` low sets it from two cycles later, a write of 1
+to bit 4 and a core reset clear it, and a set wins. Every STATUS read that ends
+OKAY is checked against it, and where a change falls inside the access's time
+window either value is taken. The runs add these cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it checks of ``OUT_WAIT``
+   * - ``+test=helical``, ``+test=peak``
+     - The sink is always ready, no beat waits, and the bit reads 0 at the end.
+   * - ``+test=rows``
+     - ``bp_tready`` falls only while no beat is offered, so the bit stays 0.
+   * - ``+test=backpressure``
+     - Set after the random stalls; kept by a write of 0 and by writes to the
+       other bits; cleared with nothing held; set by one beat held for one
+       cycle; then a long hold, read while held, a clear written while the beat
+       is held over the whole write (the bit stays 1), and a last clear.
+   * - ``+test=ahb``
+     - ``CONFIG.REVISION``; a write of 1 to bits 1 and 3 while a beat waits
+       keeps the bit; a clear after the drain reads 0x0000_0001.
+   * - ``+test=reset_core``
+     - Set in mid-traffic and cleared by a core reset; a second reset withdraws
+       a held beat, and a STATUS read in the first cycle after the release ends
+       ERROR or reads 0x0000_0001.
+   * - ``+test=tlast``
+     - Two sweeps of 16 trials, as those of ``TLAST_ERR``, with a held beat in
+       place of the error. Reads see the bit from one offset on, and a write of
+       1 to bit 4 must change at the same offset, which holds only where the set
+       wins. On this RTL they change at offset 8, one later than ``TLAST_ERR``,
+       as the wait register adds a cycle.
+
+IDCODE is read through the TAP in ``+test=mbist`` and ``+test=reset_test``, and
+``CONFIG`` in ``+test=ahb``. The bench still has eleven runs, which took 0.5 to
+0.8 s of simulation a configuration. All passed on the revision-2 and released
+design files of the three configurations, with the helical rate (0.9181, and
+0.9925 on the derivative) and peak window (1,271 cycles) unchanged.
+
+We applied one fault at a time to copies of the revision-2 RTL, at both
+levels: a set without ``bp_tvalid`` (caught by ``backpressure``,
+``reset_core`` and ``rows``), a clear that wins over the set (``tlast``
+alone), no reset of the sticky bit or of the wait register (``reset_core``),
+a clear by bit 3 instead of bit 4 (``backpressure``, ``tlast``, ``ahb``) and
+``REVISION`` at 0 (every run).
+
+Coverage and mutants on revision 2, default draw: 98.8% of lines (819 of 829)
+and 98.6% of branches (417 of 423) on ``batken_tpr`` with 27 of 30 and 18 of
+20 mutants caught; 98.8% and 98.6% on ``batken_tpr_1l`` with 28 of 30 and 18
+of 20. The survivors are those listed above for each level. No mutant of the
+default draw lands in the new logic; a draw with ``--seed 2`` on the block also
+passed, and its survivors lie outside the change.
+
+The four-state bench now also reads STATUS after each reset phase, so a
+register of the register file that keeps no reset shows as an unknown read.
+``tools/xcheck.sh --self-test`` (in ``checks-cases``) runs it on two copies of
+the RTL, one without the reset of ``bp_tvalid`` and one without that of
+``FRAME_ERR``, and both must fail. The scan-shift run reads the chains that the
+patch left, including the two that took a spare flop (898 flops each on the
+block).
+
 Known weaknesses
 ----------------
 
@@ -463,3 +539,8 @@ Known weaknesses
   ``fm_tuser`` and sets ``FRAME_ERR`` alone (specification, section Framing
   and resynchronization). No run sends that beat, so nothing checks that
   ``TLAST_ERR`` stays 0 on it.
+- The cycle in which ``OUT_WAIT`` rises cannot be seen at the ports, since the
+  core cycle in which an access acts crosses the bridge. The sweeps of
+  ``+test=tlast`` show reads changing one offset later than for
+  ``TLAST_ERR`` and rest on the same assumption that a read and a write of
+  STATUS act in the same core cycle.
