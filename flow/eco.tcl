@@ -1,20 +1,26 @@
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/eco_reports.tcl
 set ::clock_tree_built 1
 load_stage_corners $::env(ECO_BASE_DB)
-set_dont_use $::env(DONT_USE_CELLS)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
-set spare_cells [spare_census]
-set instance_count [llength [$block getInsts]]
-set reports $::env(FLOW_BUILD)/eco
+set reports $::env(ECO_DIR)
 file mkdir $reports
 source $::env(ECO_EDITS)
+set spare_cells [spare_census]
+set instance_count [llength [$block getInsts]]
 
-# BASE ROUTES
-set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
-set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
-set_global_routing_layer_adjustment Metal4-Metal5 $::env(GRT_ADJUST_UPPER)
-global_route -start_incremental
+# PORTS AND CLOCK SINKS
+set eco_ports [patch_ports $block $eco_connections]
+set eco_sink_pins [branch_sink_pins $block $eco_clock_branches]
+file delete $reports/ports.rpt
+start_sink_table $reports/clock_sinks_base.tsv
+
+# BEFORE THE PATCH
+read_spef $::env(ECO_BASE_SPEF)
+report_ports "base, extracted"
+report_sinks base $reports/clock_sinks_base.tsv
+estimate_parasitics -placement
+report_ports "base, placement estimate"
 
 # NETLIST EDIT
 # Spare pins leave their tie nets for the patch's nets. No cell is added,
@@ -46,41 +52,38 @@ foreach {instance pin net} $eco_connections {
   }
 }
 
-# Every net that gained or lost a pin is routed again
+# AFTER THE PATCH, BEFORE ROUTING
+estimate_parasitics -placement
+report_ports "patched, placement estimate"
+
+# UNROUTED NETS
+# Every net that gained or lost a pin loses its wires, but a clock net that
+# gains a spare flop keeps them and gets only the new branch
+set clock_nets {}
+foreach {spare net sink} $eco_clock_branches {
+  lappend clock_nets $net
+}
+set route_nets {}
 foreach name $eco_touched_nets {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "eco: net $name is missing"
   }
+  if {$name in $clock_nets} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  lappend route_nets $name
 }
-global_route -end_incremental
-puts "eco: [llength $eco_touched_nets] nets unrouted, [expr {[llength $eco_connections] / 3}] pins connected"
+puts "eco: [llength $route_nets] nets unrouted, [llength $clock_nets] clock nets kept, [expr {[llength $eco_connections] / 3}] pins connected"
 
-# DETAILED ROUTE
-detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer Metal1 \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-check_antennas -report_file $reports/antenna.rpt
-
-# CELLS
 if {[spare_census] ne $spare_cells || [llength [$block getInsts]] != $instance_count} {
   error "eco: the cells changed"
 }
-
-# FINAL DATABASE
-set final $::env(ECO_FINAL)
-file mkdir $final
-write_db $final/batken_tpr.odb
-write_def $final/batken_tpr.def
-write_verilog $final/batken_tpr.v
-
-# EXTRACTED TIMING
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $final/batken_tpr.spef
-read_constraints
-read_spef $final/batken_tpr.spef
-report_stage $reports
-report_spares $reports/summary.rpt
+set out [open $reports/route_nets.txt w]
+puts $out [join $route_nets \n]
+close $out
+write_def $reports/patched.def

@@ -1,5 +1,5 @@
 """Gate-level netlists, cell functions and bit-parallel simulation for the
-metal-only change of release 1.2."""
+metal-only patch."""
 
 import hashlib
 import re

@@ -1,4 +1,4 @@
-"""Metal-only patch of release 1.2: finds the registers whose next state
+"""Metal-only patch: finds the registers whose next state
 differs between the routed base netlist and a synthesis of the new RTL,
 takes their fan-in cones back to nets the base already has, maps the cones
 onto the spare types and writes the connections for the router."""
@@ -45,6 +45,59 @@ def read_placement(path):
                 name = match.group(1).replace('\\', '')
                 places[name] = (int(match.group(3)) / units, int(match.group(4)) / units)
     return places
+
+
+def read_pins(path):
+    """Port locations in um from the DEF's pins."""
+    pins = {}
+    units = 1000.0
+    name = None
+    inside = False
+    for line in open(path):
+        if line.startswith('UNITS DISTANCE MICRONS'):
+            units = float(line.split()[3])
+        elif line.startswith('PINS'):
+            inside = True
+        elif line.startswith('END PINS'):
+            break
+        elif inside:
+            match = re.match(r'\s*- (\S+) ', line)
+            if match:
+                name = match.group(1).replace('\\', '')
+            match = re.search(r'\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)', line)
+            if match and name not in pins:
+                pins[name] = (int(match.group(1)) / units, int(match.group(2)) / units)
+    return pins
+
+
+def read_anchors(path):
+    """Register, anchor kind and target, one a line."""
+    anchors = {}
+    for line in open(path):
+        fields = line.split('#', 1)[0].split()
+        if not fields:
+            continue
+        if len(fields) != 3 or fields[1] not in ('instance', 'module', 'ports'):
+            raise SystemExit(f'eco: unparsed anchor line: {line.strip()}')
+        anchors[fields[0]] = (fields[1], fields[2])
+    return anchors
+
+
+def pin_capacitances(path):
+    """Input pin capacitance in pF of every cell of a Liberty file."""
+    text = open(path).read()
+    capacitances = {}
+    for cell in re.finditer(r'\n\s*cell\s*\(\s*"?(\w+)"?\s*\)', text):
+        end = text.find('\n  cell', cell.end())
+        body = text[cell.end():end if end > 0 else len(text)]
+        for pin in re.finditer(r'\n\s*pin\s*\(\s*"?(\w+)"?\s*\)\s*\{', body):
+            rest = body[pin.end():]
+            following = re.search(r'\n\s*pin\s*\(', rest)
+            own = rest[:following.start()] if following else rest
+            value = re.search(r'\n\s*capacitance\s*:\s*([\d.eE+-]+)', own)
+            if value and re.search(r'direction\s*:\s*"?input', own):
+                capacitances[(cell.group(1), pin.group(1))] = float(value.group(1))
+    return capacitances
 
 
 def distance(first, second):
@@ -364,6 +417,8 @@ def main():
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--record', required=True)
     parser.add_argument('--taken', required=True, help='file for the spares taken, one a line')
+    parser.add_argument('--anchors', required=True)
+    parser.add_argument('--port-prefix', default='bp_', help='ports whose distance to each new register is reported')
     args = parser.parse_args()
 
     cells = parse_liberty(args.liberty)
@@ -373,6 +428,9 @@ def main():
     new = Netlist(args.new_netlist)
     new.index(cells)
     places = read_placement(args.base_def)
+    ports = read_pins(args.base_def)
+    anchors = read_anchors(args.anchors)
+    capacitances = pin_capacitances(args.liberty)
     base_sim = Simulator(base, cells, WORDS, held)
     new_sim = Simulator(new, cells, WORDS, held)
 
@@ -428,15 +486,17 @@ def main():
 
     # CONES BACK TO BASE NETS
     nodes = {}
+    own_nodes = {}
     proofs = {'proved': 0, 'refuted': 0}
 
     def leaf(key):
         return ('leaf', key)
 
-    def node_for(net, anchor):
+    def node_for(net, anchor, own=False):
         net = new.resolve(net)
-        if net in nodes:
-            return nodes[net]
+        cache = own_nodes if own else nodes
+        if net in cache:
+            return cache[net]
         key = new_sim.source_key(net)
         if key is not None:
             kind, name, pin = key.split(':', 2) if key.count(':') >= 2 else (key.split(':')[0], key.split(':', 1)[1], None)
@@ -448,11 +508,13 @@ def main():
                 node = leaf(('base', base.resolve(base.instances[name][1][pin])))
             else:
                 raise SystemExit(f'eco: no base net for source {key}')
-            nodes[net] = node
+            cache[net] = node
             return node
         value = new_sim.value(net)
+        # An own cone starts at registers and ports, so that its gates are
+        # spares beside the new register and no existing net gains a load
         for candidates, inverted in ((by_value.get(value.tobytes(), []), False),
-                                     (by_value.get((~value).tobytes(), []), True)):
+                                     (by_value.get((~value).tobytes(), []), True)) if not own else ():
             ranked = sorted(candidates, key=lambda other: distance(driver_place(other) or (1e9, 1e9), anchor))
             for other in ranked[:6]:
                 cnf = Cnf()
@@ -465,18 +527,19 @@ def main():
         name, pin = new.drivers[net]
         master, pins = new.instances[name]
         if master.startswith('sg13g2_mux2'):
-            node = ('mux', node_for(pins['S'], anchor), node_for(pins['A0'], anchor), node_for(pins['A1'], anchor))
+            node = ('mux', node_for(pins['S'], anchor, own), node_for(pins['A0'], anchor, own),
+                    node_for(pins['A1'], anchor, own))
         else:
-            node = convert(parse_function(cells[master]['outputs'][pin]), pins, anchor)
-        nodes[net] = node
+            node = convert(parse_function(cells[master]['outputs'][pin]), pins, anchor, own)
+        cache[net] = node
         return node
 
-    def convert(tree, pins, anchor):
+    def convert(tree, pins, anchor, own=False):
         if tree[0] == 'pin':
-            return node_for(pins[tree[1]], anchor)
+            return node_for(pins[tree[1]], anchor, own)
         if tree[0] == 'const':
             raise SystemExit('eco: a constant in a patch cone')
-        return (tree[0],) + tuple(convert(child, pins, anchor) for child in tree[1:])
+        return (tree[0],) + tuple(convert(child, pins, anchor, own) for child in tree[1:])
 
     def leaves_of(node, found):
         if node[0] == 'leaf':
@@ -491,6 +554,53 @@ def main():
         if kind == 'flop':
             return new_sim.value(new.instances[name][1]['Q'])
         return base_sim.value(name)
+
+    def single_net_patch(name, anchor):
+        """The old data net of a changed register joined by one gate with one
+        net of the base or of the new data cone, where simulation and a proof
+        show that this gives the new data. The cheapest such patch is kept."""
+        old = base.resolve(base.instances[name][1]['D'])
+        new_data = new.instances[name][1]['D']
+        new_value = new_sim.value(new_data)
+        old_value = base_sim.value(old)
+        forms = []
+        for function in ('or', 'and'):
+            for inverted in (False, True):
+                forms.append((function, inverted))
+
+        def fits(value):
+            for function, inverted in forms:
+                other = ~value if inverted else value
+                joined = (old_value | other) if function == 'or' else (old_value & other)
+                if np.array_equal(joined, new_value):
+                    return function, inverted
+            return None
+
+        candidates = []
+        for key, nets in by_value.items():
+            form = fits(np.frombuffer(key, dtype=np.uint64))
+            if form:
+                nearest = min(nets, key=lambda other: (distance(driver_place(other) or (1e9, 1e9), anchor), other))
+                candidates.append((form, leaf(('base', nearest))))
+        for net in sorted(cone_nets(new, cells, [new_data])):
+            if new.resolve(net) == new.resolve(new_data):
+                continue
+            form = fits(new_sim.value(net))
+            if form:
+                candidates.append((form, ('net', net)))
+        ranked = []
+        for (function, inverted), source in candidates:
+            node = node_for(source[1], anchor) if source[0] == 'net' else source
+            node = ('not', node) if inverted else node
+            patch = (function, leaf(('base', old)), node)
+            ranked.append((Mapper().cost(patch, False), str(patch), patch))
+        for cost, _, patch in sorted(ranked)[:8]:
+            cnf = Cnf()
+            if solve(cnf, node_literal(patch, cnf, Cone(cnf, base_sim), Cone(cnf, new_sim)),
+                     next_state_data(cnf, Cone(cnf, new_sim), name)):
+                print(f'eco: {name.split("$")[0]} is its old data with one {patch[0]} gate, {cost} cells')
+                return patch
+        return None
 
     def difference_patch(name, data):
         """The old data net of a changed register with an or of one cube of
@@ -543,15 +653,45 @@ def main():
     def next_state_data(cnf, cone, name):
         return cone.literal(new.instances[name][1]['D'])
 
+    # ANCHORS
+    # An added register goes to the spare flop nearest its anchor: the ports
+    # of a prefix, an instance of the base, or by default the centre of its
+    # own module's flops. Behind a port or instance anchor the whole cone is
+    # built of spares beside the flop.
+    anchor_of = {}
+    for name in added:
+        register = name.split('$')[0]
+        kind, target = anchors.get(register, ('module', register.rsplit('.', 1)[0]))
+        if kind == 'ports':
+            points = [point for port, point in ports.items() if port.startswith(target)]
+            if not points:
+                raise SystemExit(f'eco: anchor {target} of {register} names no port')
+            point = (sum(item[0] for item in points) / len(points), sum(item[1] for item in points) / len(points))
+        elif kind == 'instance':
+            matches = [other for other in places if other.split('$')[0] == target]
+            if len(matches) != 1:
+                raise SystemExit(f'eco: anchor {target} of {register} matches {len(matches)} instances')
+            point = places[matches[0]]
+        else:
+            points = [places[other] for other in base_flops if other.startswith(target + '.') and other in places]
+            if not points:
+                raise SystemExit(f'eco: anchor {target} of {register} has no flops')
+            point = (sum(item[0] for item in points) / len(points), sum(item[1] for item in points) / len(points))
+        anchor_of[name] = {'register': register, 'kind': kind, 'target': target, 'point': point}
+    unused = set(anchors) - {item['register'] for item in anchor_of.values()}
+    if unused:
+        raise SystemExit(f'eco: anchors name no added register: {sorted(unused)}')
+
     targets = []
     for name in added + changed:
         master, pins = new.instances[name]
-        anchor = module_centroid(name) if name in added else places[name]
+        anchor = anchor_of[name]['point'] if name in added else places[name]
+        own = name in added and anchor_of[name]['kind'] in ('instance', 'ports')
         _, enables, _ = clock_root(new, cells, pins['CLK'])
-        data = node_for(pins['D'], anchor)
+        data = node_for(pins['D'], anchor, own)
         if name in added:
             for enable in enables:
-                data = ('mux', node_for(enable, anchor), leaf(('flop', name)), data)
+                data = ('mux', node_for(enable, anchor, own), leaf(('flop', name)), data)
         else:
             cnf = Cnf()
             base_enable = Cone(cnf, base_sim)
@@ -564,7 +704,9 @@ def main():
                 second = cnf.tree(parse_function('A*B'), {'A': second, 'B': new_enable.literal(enable)})
             if not solve(cnf, first, second):
                 raise SystemExit(f'eco: the clock enable of {name} changed')
-            data = difference_patch(name, data) or data
+            options = [data] + [patch for patch in (single_net_patch(name, anchor), difference_patch(name, data))
+                                if patch is not None]
+            data = min(options, key=lambda option: Mapper().cost(option, False))
         targets.append((name, anchor, data))
     print(f'eco: cut points {proofs["proved"]} proved, {proofs["refuted"]} candidates refuted')
 
@@ -598,7 +740,14 @@ def main():
 
     flop_spares = {}
     for name, anchor, _ in targets:
-        if name in added:
+        if name in added and anchor_of[name]['kind'] == 'ports':
+            points = [point for port, point in ports.items() if port.startswith(anchor_of[name]['target'])]
+            nearest = min(free.get('flop', []), key=lambda spare: (min(distance(places[spare], point) for point in points),
+                                                                   spare))
+            free['flop'].remove(nearest)
+            flop_spares[name] = nearest
+            anchor_of[name]['point'] = min(points, key=lambda point: distance(places[nearest], point))
+        elif name in added:
             flop_spares[name] = take('flop', anchor)
     target_place = {name: places[flop_spares.get(name, name)] for name, _, _ in targets}
 
@@ -616,7 +765,10 @@ def main():
         points = [point for point in points if point]
         inputs = (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
         consumer = target_place[owner[index]]
-        gate_spares[index] = take(kind, ((inputs[0] + consumer[0]) / 2, (inputs[1] + consumer[1]) / 2))
+        if owner[index] in anchor_of and anchor_of[owner[index]]['kind'] in ('instance', 'ports'):
+            gate_spares[index] = take(kind, consumer)
+        else:
+            gate_spares[index] = take(kind, ((inputs[0] + consumer[0]) / 2, (inputs[1] + consumer[1]) / 2))
 
     # NETS AND CONNECTIONS
     connections = []
@@ -665,6 +817,7 @@ def main():
     scan_flops = {flop: (chain, position) for chain, members in chains.items()
                   for position, flop in enumerate(members['flops'])}
     insertions = []
+    branches = []
     extra_loads = {}
 
     def fanout(net):
@@ -752,10 +905,59 @@ def main():
         members = chains[chain]
         members['flops'].insert(members['flops'].index(chain_flop) + 1, spare)
         members['pins'].insert(index + 1, (spare, 'SCD'))
+        # The new clock branch is routed to the nearest sink's clock pin
+        sinks = [instance for instance, pin in base.loads.get(clock_net, []) if pin == 'CLK' and instance in places]
+        sink = min(sinks, key=lambda instance: (distance(places[instance], point), instance))
+        branches.append((spare, clock_net, sink))
         insertions.append({'register': name, 'spare': spare, 'place': point, 'clock_net': clock_net,
+                           'clock_sinks': len(base.loads.get(clock_net, [])), 'branch_to': sink,
                            'clock_from': clock_flop, 'reset_net': reset_net, 'reset_from': reset_flop,
                            'chain': chain, 'after': chain_flop, 'before': successor_pin[0],
                            'scan_enable_net': scan_enable_net})
+
+    # ANCHOR REPORT
+    port_places = {name: point for name, point in ports.items() if name.startswith(args.port_prefix)}
+    anchor_report = []
+    for name in added:
+        item = anchor_of[name]
+        point = places[flop_spares[name]]
+        nearest_port = min(port_places, key=lambda port: (distance(port_places[port], point), port)) if port_places else None
+        entry = {'register': item['register'], 'spare': flop_spares[name], 'place': point, 'anchor': item['kind'],
+                 'target': item['target'], 'anchor_place': [round(value, 2) for value in item['point']],
+                 'distance': round(distance(point, item['point']), 1),
+                 'port': nearest_port,
+                 'port_distance': round(distance(point, port_places[nearest_port]), 1) if nearest_port else None}
+        entry['gates'] = [gate_spares[index] for index in owner if owner[index] == name]
+        anchor_report.append(entry)
+        print(f'eco: anchor {entry["register"]} on {entry["spare"]} at ({point[0]:.1f}, {point[1]:.1f}), '
+              f'{entry["anchor"]} {entry["target"]} at ({item["point"][0]:.1f}, {item["point"][1]:.1f}), '
+              f'{entry["distance"]:.1f} um from it, {entry["port_distance"]} um from {entry["port"]}')
+        for spare in entry['gates']:
+            print(f'eco: anchor {entry["register"]} gate {spare} at ({places[spare][0]:.1f}, {places[spare][1]:.1f}), '
+                  f'{distance(places[spare], point):.1f} um from its flop')
+
+    # PORT LOADS
+    # Liberty pin capacitance of every pin that a patch connects to an
+    # input port's net, beside the load that the net has in the base
+    port_loads = []
+    input_ports = set(base.inputs)
+    for port in sorted({net for _, _, net in connections if net in input_ports}):
+        before = [(instance, pin) for instance, pin in base.loads.get(port, [])]
+        gained = [(instance, pin) for instance, pin, net in connections if net == port]
+
+        def load(pins):
+            total = 0.0
+            for instance, pin in pins:
+                master = base.instances[instance][0]
+                if (master, pin) not in capacitances:
+                    raise SystemExit(f'eco: no Liberty capacitance for {master}/{pin}')
+                total += capacitances[(master, pin)]
+            return total * 1000.0
+        entry = {'port': port, 'loads_before': len(before), 'load_before_ff': round(load(before), 2),
+                 'loads_added': [f'{instance}/{pin}' for instance, pin in gained], 'load_added_ff': round(load(gained), 2)}
+        port_loads.append(entry)
+        print(f'eco: port {port} gains {len(gained)} load of {entry["load_added_ff"]:.2f} fF '
+              f'({", ".join(entry["loads_added"])}), {len(before)} load of {entry["load_before_ff"]:.2f} fF before')
 
     # OUTPUTS
     with open(args.tcl, 'w') as handle:
@@ -764,6 +966,8 @@ def main():
         handle.write('set eco_connections {\n' + ''.join(f'  {{{instance}}} {pin} {{{net}}}\n'
                                                        for instance, pin, net in connections) + '}\n')
         handle.write('set eco_touched_nets {\n' + ''.join(f'  {{{net}}}\n' for net in sorted(touched)) + '}\n')
+        handle.write('set eco_clock_branches {\n' + ''.join(f'  {{{spare}}} {{{net}}} {{{sink}}}\n'
+                                                         for spare, net, sink in branches) + '}\n')
     record = {
         'added': added, 'changed': changed,
         'cells': [{'spare': gate_spares[index], 'type': kind, 'for': owner[index].split('$')[0],
@@ -771,6 +975,8 @@ def main():
                    'inputs': {pin: signal_net(signal) for pin, signal in pins.items()},
                    'output': cell_nets[index]} for index, (kind, pins) in enumerate(mapper.cells)],
         'registers': insertions,
+        'anchors': anchor_report,
+        'port_loads': port_loads,
         'spares': sorted(list(gate_spares.values()) + list(flop_spares.values())),
         'touched_nets': sorted(touched),
         'chains': {chain: {'clock': members['clock'], 'flops': len(members['flops'])}
@@ -805,22 +1011,26 @@ def trace_chains(netlist, cells):
         scan_out = f'scan_out[{chain}]'
         for _ in range(100000):
             found = []
-            frontier = [net]
+            frontier = [(net, 0)]
             seen = set()
             while frontier:
-                current = frontier.pop()
-                if current in seen:
+                current, inversions = frontier.pop()
+                if (current, inversions) in seen:
                     continue
-                seen.add(current)
-                if scan_out in netlist.outputs and netlist.resolve(scan_out) == current:
+                seen.add((current, inversions))
+                if scan_out in netlist.outputs and netlist.resolve(scan_out) == current and not inversions:
                     found.append(('port', scan_out))
                 for name, pin in netlist.loads.get(current, []):
                     master, own = netlist.instances[name]
                     kind = cells.get(master, {}).get('kind')
-                    if pin == 'SCD' or (pin == 'D' and kind == 'latch'):
+                    if (pin == 'SCD' or (pin == 'D' and kind == 'latch')) and not inversions:
                         found.append((name, pin))
                     elif pin == 'A' and master.startswith(('sg13g2_buf', 'sg13g2_dlygate')):
-                        frontier.append(netlist.resolve(own['X']))
+                        frontier.append((netlist.resolve(own['X']), inversions))
+                    # Timing repair shares inverter pairs between the chain
+                    # and the logic that a flop drives
+                    elif pin == 'A' and master.startswith('sg13g2_inv') and inversions < 2:
+                        frontier.append((netlist.resolve(own['Y']), inversions ^ 1))
             if len(found) != 1:
                 raise SystemExit(f'eco: chain {chain} has {len(found)} successors at {net}')
             name, pin = found[0]
