@@ -8,9 +8,10 @@ export ECO_BASE_SPEF = $(abspath $(BASE_FINAL))/$(DESIGN).spef
 export ECO_EDITS = $(ECO_DIR)/edits.tcl
 export ECO_FINAL = $(ECO_DIR)/final
 ECO_ANCHORS = eco/anchors.txt
+ECO_AVOIDED = eco/avoided_spares.txt
 STDCELL_SLOW_LIB = $(firstword $(SLOW_LIB_FILES))
 eco_INPUTS = flow/eco_patch.py flow/eco_netlist.py flow/eco.tcl flow/eco_route.tcl flow/eco_final.tcl flow/eco_splice.py \
-  flow/eco_record.py flow/eco_def.py flow/eco_clock_check.py flow/eco_reports.tcl flow/eco_timing.tcl flow/load.tcl $(ECO_ANCHORS) $(REVISION_SYNTH_NETLIST) $(wildcard constraints/*.sdc)
+  flow/eco_record.py flow/eco_def.py flow/eco_clock_check.py flow/eco_reports.tcl flow/eco_timing.tcl flow/load.tcl $(ECO_ANCHORS) $(ECO_AVOIDED) $(REVISION_SYNTH_NETLIST) $(wildcard constraints/*.sdc)
 eco_SETTINGS = $(call settings_of,BASE_COMMIT BASE_DEF_SHA256 $(LOAD_SETTINGS) DONT_USE_CELLS MIN_ROUTING_LAYER \
   MAX_ROUTING_LAYER ECO_CLOCK_LAYERS GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER RCX_RULES STDCELL_SLOW_LIB)
 # The clock branch keeps off Metal5, where the frozen TopMetal1 fill keeps
@@ -24,7 +25,7 @@ $(ECO_EDITS): $(ECO_DIR)/inputs.sha256
 	sha256sum $(ECO_BASE_DEF) | grep -q '^$(BASE_DEF_SHA256) ' \
 	  || { echo "eco: $(ECO_BASE_DEF) is missing or not release $(BASE_RELEASE)'s; run make base"; exit 1; }
 	python3 flow/eco_patch.py --base-netlist $(BASE_FINAL)/$(DESIGN).v --base-def $(ECO_BASE_DEF) \
-	  --new-netlist $(REVISION_SYNTH_NETLIST) --liberty $(STDCELL_SLOW_LIB) --anchors $(ECO_ANCHORS) --tcl $@ \
+	  --new-netlist $(REVISION_SYNTH_NETLIST) --liberty $(STDCELL_SLOW_LIB) --anchors $(ECO_ANCHORS) --avoid $(ECO_AVOIDED) --design $(DESIGN) --tcl $@ \
 	  --record $(ECO_DIR)/mapping.json --taken $(ECO_DIR)/spares_taken.txt \
 	  > $(ECO_DIR)/mapping.log 2>&1 || { cat $(ECO_DIR)/mapping.log; exit 1; }
 	grep '^eco:' $(ECO_DIR)/mapping.log

@@ -23,6 +23,10 @@ SPARE_TYPES = {'inv': 'sg13g2_inv_2', 'nand2': 'sg13g2_nand2_1', 'nor2': 'sg13g2
                'aoi': 'sg13g2_a21oi_1', 'mux': 'sg13g2_mux2_1', 'buf': 'sg13g2_buf_2',
                'flop': 'sg13g2_sdfrbpq_1'}
 CLOCK_PATH_PREFIXES = ('sg13g2_buf', 'sg13g2_inv', 'sg13g2_dlygate')
+# A patch cube with one gate more is preferred where it saves this much wire
+# to its literals, because long patch wires break the antenna rules
+CELL_WIRE = 100.0
+COMPLEMENT_REACH = 50.0
 
 
 # PLACEMENT
@@ -81,6 +85,20 @@ def read_anchors(path):
             raise SystemExit(f'eco: unparsed anchor line: {line.strip()}')
         anchors[fields[0]] = (fields[1], fields[2])
     return anchors
+
+
+def read_avoided(path, design):
+    """Spares of one design that the patch never takes."""
+    avoided = set()
+    for line in open(path):
+        fields = line.split('#', 1)[0].split()
+        if not fields:
+            continue
+        if len(fields) != 2:
+            raise SystemExit(f'eco: unparsed avoided spare line: {line.strip()}')
+        if fields[0] == design:
+            avoided.add(fields[1])
+    return avoided
 
 
 def pin_capacitances(path):
@@ -200,9 +218,10 @@ class Cone:
         return self.literals[net]
 
 
-def solve(cnf, first, second, inverted=False):
-    """True when the two literals are equal (or complementary) for every
-    value of the sources; z3 decides the miter."""
+def counterexample(cnf, first, second, inverted=False):
+    """None when the two literals are equal (or complementary) for every
+    value of the sources, else the set of variables true in a model where
+    they differ; z3 decides the miter."""
     out = cnf.variable()
     second = -second if inverted else second
     clauses = cnf.clauses + [[-out, first, second], [-out, -first, -second], [out, -first, second],
@@ -216,12 +235,20 @@ def solve(cnf, first, second, inverted=False):
         result = subprocess.run(['z3', '-dimacs', '-T:60', path], capture_output=True, text=True)
     finally:
         os.unlink(path)
-    answer = result.stdout.split('\n', 1)[0].strip()
+    lines = result.stdout.split('\n')
+    answer = lines[0].strip()
     if answer == 's UNSATISFIABLE':
-        return True
+        return None
     if answer == 's SATISFIABLE':
-        return False
+        return {int(value) for line in lines[1:] if line.startswith('v ')
+                for value in line.split()[1:] if int(value) > 0}
     raise RuntimeError(f'eco: undecided proof ({answer or result.stderr.strip()})')
+
+
+def solve(cnf, first, second, inverted=False):
+    """True when the two literals are equal (or complementary) for every
+    value of the sources."""
+    return counterexample(cnf, first, second, inverted) is None
 
 
 # REGISTERS
@@ -313,9 +340,12 @@ def cone_nets(netlist, cells, start):
 class Mapper:
     """Covers a network of leaf, and, or, xor, mux and not nodes with
     inverters, NAND2, NOR2, AOI21 and 2-input multiplexers, choosing for each
-    node and polarity the cover with the fewest cells."""
+    node and polarity the cover with the fewest cells. A leaf whose
+    complement the base already has (through inverters and buffers) is
+    taken in either polarity without a cell."""
 
-    def __init__(self):
+    def __init__(self, complements=None):
+        self.complements = complements or {}
         self.cost_memo = {}
         self.built = {}
         self.cells = []
@@ -339,6 +369,8 @@ class Mapper:
     def options_direct(self, node, inverted):
         kind = node[0]
         if kind == 'leaf':
+            if inverted and node[1] in self.complements:
+                return [(0, None, (('leaf', self.complements[node[1]]), False))]
             if inverted:
                 return [(1, 'inv', {'A': (node, False)})]
             return [(0, None, node)]
@@ -389,7 +421,7 @@ class Mapper:
         options = self.options_direct(node, inverted) if direct else self.options(node, inverted)
         cost, kind, pins = min(options, key=lambda option: option[0])
         if kind is None:
-            if node[0] == 'leaf':
+            if pins is node:
                 result = ('leaf', node[1])
             else:
                 result = self.build(pins[0], pins[1])
@@ -418,6 +450,8 @@ def main():
     parser.add_argument('--record', required=True)
     parser.add_argument('--taken', required=True, help='file for the spares taken, one a line')
     parser.add_argument('--anchors', required=True)
+    parser.add_argument('--avoid', help='design and spare, one a line: spares that are never taken')
+    parser.add_argument('--design', help='the design whose avoided spares apply')
     parser.add_argument('--port-prefix', default='bp_', help='ports whose distance to each new register is reported')
     args = parser.parse_args()
 
@@ -479,6 +513,38 @@ def main():
         driver = base.drivers.get(base.resolve(net))
         return places.get(driver[0]) if driver else None
 
+    usable_nets = {net for nets in by_value.values() for net in nets}
+    input_ports = set(base.inputs)
+
+    # COMPLEMENTS
+    # Nets on one chain of inverters and buffers, by polarity; each net's
+    # complement is the one of the other polarity nearest its own driver,
+    # if that lies within COMPLEMENT_REACH, and ports keep their own net
+    chain_of = {}
+    for net in usable_nets:
+        root, parity = net, 0
+        for _ in range(50):
+            driver = base.drivers.get(root)
+            master = base.instances[driver[0]][0] if driver else ''
+            if not master.startswith(('sg13g2_inv', 'sg13g2_buf')):
+                break
+            parity ^= master.startswith('sg13g2_inv')
+            root = base.resolve(base.instances[driver[0]][1]['A'])
+        chain_of.setdefault(root, []).append((net, parity))
+        if root in usable_nets and root != net:
+            chain_of[root].append((root, 0))
+    complements = {}
+    for members in chain_of.values():
+        members = sorted(set(members))
+        for net, parity in members:
+            others = [other for other, own in members if own != parity]
+            here = driver_place(net)
+            if not others or here is None or net in input_ports:
+                continue
+            nearest = min(others, key=lambda other: (distance(driver_place(other) or (1e9, 1e9), here), other))
+            if distance(driver_place(nearest) or (1e9, 1e9), here) <= COMPLEMENT_REACH:
+                complements[('base', net)] = ('base', nearest)
+
     def module_centroid(name):
         prefix = name.rsplit('.', 1)[0] + '.'
         points = [places[other] for other in base_flops if other.startswith(prefix) and other in places]
@@ -492,6 +558,15 @@ def main():
     def leaf(key):
         return ('leaf', key)
 
+    # A port meets its input buffer first, as the sign-off requires, so the
+    # patch taps the buffer's output and not the port's own net
+    def buffered(port):
+        net = base.resolve(port)
+        loads = base.loads.get(net, [])
+        if len(loads) == 1 and loads[0][1] == 'A' and base.instances[loads[0][0]][0].startswith('sg13g2_buf'):
+            return base.resolve(base.instances[loads[0][0]][1]['X'])
+        return net
+
     def node_for(net, anchor, own=False):
         net = new.resolve(net)
         cache = own_nodes if own else nodes
@@ -501,7 +576,7 @@ def main():
         if key is not None:
             kind, name, pin = key.split(':', 2) if key.count(':') >= 2 else (key.split(':')[0], key.split(':', 1)[1], None)
             if kind == 'port':
-                node = leaf(('base', name))
+                node = leaf(('base', buffered(name)))
             elif kind == 'flop' and name in added:
                 node = leaf(('flop', name))
             elif kind in ('flop', 'macro'):
@@ -593,7 +668,7 @@ def main():
             node = node_for(source[1], anchor) if source[0] == 'net' else source
             node = ('not', node) if inverted else node
             patch = (function, leaf(('base', old)), node)
-            ranked.append((Mapper().cost(patch, False), str(patch), patch))
+            ranked.append((Mapper(complements).cost(patch, False), str(patch), patch))
         for cost, _, patch in sorted(ranked)[:8]:
             cnf = Cnf()
             if solve(cnf, node_literal(patch, cnf, Cone(cnf, base_sim), Cone(cnf, new_sim)),
@@ -602,38 +677,112 @@ def main():
                 return patch
         return None
 
+    def net_reach(net, point):
+        """Distance from a point to the nearest pin of a base net."""
+        pins = [base.drivers.get(net)] + base.loads.get(net, [])
+        points = [places[pin[0]] for pin in pins if pin and pin[0] in places]
+        return min(distance(other, point) for other in points) if points else 1e9
+
     def difference_patch(name, data):
         """The old data net of a changed register with an or of one cube of
         at most three literals, where that covers the change; such a patch
-        keeps the old cone and adds two to four gates."""
-        old = base_pin = base.resolve(base.instances[name][1]['D'])
+        keeps the old cone and adds two to five gates. The literals are the
+        cut points of the new data cone and the base nets of the decode that
+        feeds the register's own bus, and cubes are proved cheapest cover
+        and shortest wires first."""
+        old = base.resolve(base.instances[name][1]['D'])
+        point = places[name]
         new_value = new_sim.value(new.instances[name][1]['D'])
         old_value = base_sim.value(old)
         if np.any(old_value & ~new_value):
             return None
-        literals = []
-        for node in sorted(leaves_of(data, set()), key=str):
-            value = leaf_value(node)
-            literals += [(node, value), (('not', node), ~value)]
         needed = new_value & ~old_value
-        for size in (1, 2, 3):
-            for cube in itertools.combinations(literals, size):
-                value = cube[0][1].copy()
-                for _, other in cube[1:]:
-                    value &= other
-                if not np.array_equal((value | old_value), new_value):
+        pool = leaves_of(data, set())
+        bus = name.split('$')[0].split('[')[0] + '['
+        siblings = [other for other in base_flops if other.startswith(bus)]
+        for net in cone_nets(base, cells, [base.instances[other][1]['D'] for other in siblings]):
+            if net in usable_nets:
+                pool.add(leaf(('base', net)))
+        literals = []
+        for node in sorted(pool, key=str):
+            kind, source = node[1]
+            reach = distance(anchor_of[source]['point'], point) if kind == 'flop' else net_reach(source, point)
+            value = leaf_value(node)
+            for inverted in (False, True):
+                own = ~value if inverted else value
+                if not np.any(needed & ~own):
+                    outside = own & ~new_value
+                    literals.append((int(np.unpackbits(outside.view(np.uint8)).sum()), reach, str(node), inverted,
+                                     ('not', node) if inverted else node, own))
+        literals.sort(key=lambda item: item[:4])
+        outside = np.array([item[5] & ~new_value for item in literals]).reshape(len(literals), -1)
+
+        # Cubes that simulation leaves, as index tuples
+        cubes = [(index,) for index, item in enumerate(literals) if item[0] == 0]
+        for first in range(min(100, len(literals))):
+            rest = np.nonzero(~(outside[first + 1:] & outside[first]).any(axis=1))[0] + first + 1
+            cubes += [(first, int(second)) for second in rest]
+        for first in range(min(40, len(literals))):
+            for second in range(first + 1, min(150, len(literals))):
+                common = outside[first] & outside[second]
+                if not common.any():
                     continue
-                patch = cube[0][0]
-                for node, _ in cube[1:]:
-                    patch = ('and', patch, node)
-                candidate = ('or', leaf(('base', base_pin)), patch)
-                cnf = Cnf()
-                base_cone = Cone(cnf, base_sim)
-                new_cone = Cone(cnf, new_sim)
-                if solve(cnf, node_literal(candidate, cnf, base_cone, new_cone),
-                         next_state_data(cnf, new_cone, name)):
-                    print(f'eco: {name.split("$")[0]} is its old data or a cube of {size}')
-                    return candidate
+                rest = np.nonzero(~(outside[second + 1:] & common).any(axis=1))[0] + second + 1
+                cubes += [(first, second, int(third)) for third in rest]
+        ranked = []
+        for cube in cubes:
+            # Every order of the product is costed, because a literal with a
+            # complement in the base saves its inverter only beside the right
+            # partner
+            groupings = []
+            for order in itertools.permutations(cube):
+                product = literals[order[0]][4]
+                for index in order[1:]:
+                    product = ('and', product, literals[index][4])
+                candidate = ('or', leaf(('base', old)), product)
+                mapper = Mapper(complements)
+                mapper.build(candidate, False)
+                used = {signal[1] for _, pins in mapper.cells for signal in pins.values() if signal[0] == 'leaf'}
+                reach = sum(distance(anchor_of[source]['point'], point) if kind == 'flop' else net_reach(source, point)
+                            for kind, source in used)
+                groupings.append((len(mapper.cells) * CELL_WIRE + reach, len(mapper.cells), reach, str(candidate),
+                                  candidate))
+            score, cost, reach, _, candidate = min(groupings)
+            ranked.append((score, cost, reach, cube, candidate))
+        ranked.sort(key=lambda item: item[:4])
+
+        # Random values seldom meet a wide address decode, so a refuted
+        # cube's counterexample is kept and rules out every other cube
+        # that it refutes
+        cnf = Cnf()
+        base_cone = Cone(cnf, base_sim)
+        new_cone = Cone(cnf, new_sim)
+        target = next_state_data(cnf, new_cone, name)
+        old_literal = base_cone.literal(old)
+        literal_of = [node_literal(item[4], cnf, base_cone, new_cone) for item in literals]
+        models = []
+
+        def holds(literal, model):
+            return (abs(literal) in model) == (literal > 0)
+
+        def consistent(cube, model):
+            product = all(holds(literal_of[index], model) for index in cube)
+            return (holds(old_literal, model) or product) == holds(target, model)
+
+        tried = 0
+        for _, cost, reach, cube, candidate in ranked:
+            if not all(consistent(cube, model) for model in models):
+                continue
+            if tried == 200:
+                break
+            tried += 1
+            model = counterexample(cnf, node_literal(candidate, cnf, base_cone, new_cone), target)
+            if model is None:
+                print(f'eco: {name.split("$")[0]} is its old data or a cube of {len(cube)}, '
+                      f'{cost} cells, {reach:.0f} um to its literals, {tried} proofs')
+                return candidate
+            models.append(model)
+        print(f'eco: {name.split("$")[0]} has no cube of its decode, {tried} refuted')
         return None
 
     def node_literal(node, cnf, base_cone, new_cone):
@@ -706,12 +855,12 @@ def main():
                 raise SystemExit(f'eco: the clock enable of {name} changed')
             options = [data] + [patch for patch in (single_net_patch(name, anchor), difference_patch(name, data))
                                 if patch is not None]
-            data = min(options, key=lambda option: Mapper().cost(option, False))
+            data = min(options, key=lambda option: Mapper(complements).cost(option, False))
         targets.append((name, anchor, data))
     print(f'eco: cut points {proofs["proved"]} proved, {proofs["refuted"]} candidates refuted')
 
     # MAPPING
-    mapper = Mapper()
+    mapper = Mapper(complements)
     outputs = {}
     owner = {}
     for name, anchor, data in targets:
@@ -730,6 +879,11 @@ def main():
             if master != SPARE_TYPES[match.group(1)]:
                 raise SystemExit(f'eco: {name} is a {master}')
             free.setdefault(match.group(1), []).append(name)
+    avoided = read_avoided(args.avoid, args.design) if args.avoid else set()
+    for kind in free:
+        free[kind] = [name for name in free[kind] if name not in avoided]
+    if avoided:
+        print(f'eco: spares left out: {" ".join(sorted(avoided))}')
 
     def take(kind, point):
         if not free.get(kind):
@@ -938,12 +1092,18 @@ def main():
 
     # PORT LOADS
     # Liberty pin capacitance of every pin that a patch connects to an
-    # input port's net, beside the load that the net has in the base
+    # input port's net or to the net of its input buffer, beside the load
+    # that the net has in the base
     port_loads = []
     input_ports = set(base.inputs)
-    for port in sorted({net for _, _, net in connections if net in input_ports}):
-        before = [(instance, pin) for instance, pin in base.loads.get(port, [])]
-        gained = [(instance, pin) for instance, pin, net in connections if net == port]
+    port_nets = {}
+    for port in input_ports:
+        for net in {base.resolve(port), buffered(port)}:
+            port_nets[net] = port
+    for net_name in sorted({net for _, _, net in connections if net in port_nets}):
+        port = port_nets[net_name]
+        before = [(instance, pin) for instance, pin in base.loads.get(net_name, [])]
+        gained = [(instance, pin) for instance, pin, net in connections if net == net_name]
 
         def load(pins):
             total = 0.0
@@ -953,10 +1113,11 @@ def main():
                     raise SystemExit(f'eco: no Liberty capacitance for {master}/{pin}')
                 total += capacitances[(master, pin)]
             return total * 1000.0
-        entry = {'port': port, 'loads_before': len(before), 'load_before_ff': round(load(before), 2),
+        entry = {'port': port, 'net': net_name, 'loads_before': len(before), 'load_before_ff': round(load(before), 2),
                  'loads_added': [f'{instance}/{pin}' for instance, pin in gained], 'load_added_ff': round(load(gained), 2)}
         port_loads.append(entry)
-        print(f'eco: port {port} gains {len(gained)} load of {entry["load_added_ff"]:.2f} fF '
+        where = 'its own net' if net_name == base.resolve(port) else f'its input buffer\'s net {net_name}'
+        print(f'eco: port {port} gains on {where} {len(gained)} load of {entry["load_added_ff"]:.2f} fF '
               f'({", ".join(entry["loads_added"])}), {len(before)} load of {entry["load_before_ff"]:.2f} fF before')
 
     # OUTPUTS

@@ -26,13 +26,29 @@ proc report_sinks {label path} {
   close $out
 }
 
-# Input ports that the patch connects to
+# Input ports that the patch connects to, on their own net or behind
+# their input buffer
 proc patch_ports {block connections} {
   set ports {}
   foreach {instance pin net} $connections {
-    set bterm [$block findBTerm $net]
-    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && $net ni $ports} {
-      lappend ports $net
+    set name $net
+    set object [$block findNet $net]
+    if {$object ne "NULL"} {
+      foreach iterm [$object getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal] && [string match sg13g2_buf* [$master getName]]} {
+          set input [[[$iterm getInst] findITerm A] getNet]
+          if {$input ne "NULL"} {
+            set name [$input getName]
+          }
+        }
+      }
+    }
+    foreach candidate [list $net $name] {
+      set bterm [$block findBTerm $candidate]
+      if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && $candidate ni $ports} {
+        lappend ports $candidate
+      }
     }
   }
   return $ports
