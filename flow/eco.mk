@@ -10,21 +10,38 @@ export ECO_FINAL = $(ECO_DIR)/final
 ECO_ANCHORS = eco/anchors.txt
 ECO_AVOIDED = eco/avoided_spares.txt
 STDCELL_SLOW_LIB = $(firstword $(SLOW_LIB_FILES))
-eco_INPUTS = flow/eco_patch.py flow/eco_netlist.py flow/eco.tcl flow/eco_route.tcl flow/eco_final.tcl flow/eco_splice.py \
+eco_INPUTS = flow/eco_patch.py flow/eco_netlist.py flow/eco_base_timing.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_final.tcl flow/eco_splice.py \
   flow/eco_record.py flow/eco_def.py flow/eco_clock_check.py flow/eco_reports.tcl flow/eco_timing.tcl flow/load.tcl $(ECO_ANCHORS) $(ECO_AVOIDED) $(REVISION_SYNTH_NETLIST) $(wildcard constraints/*.sdc)
 eco_SETTINGS = $(call settings_of,BASE_COMMIT BASE_DEF_SHA256 $(LOAD_SETTINGS) DONT_USE_CELLS MIN_ROUTING_LAYER \
-  MAX_ROUTING_LAYER ECO_CLOCK_LAYERS GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER RCX_RULES STDCELL_SLOW_LIB)
+  MAX_ROUTING_LAYER ECO_CLOCK_LAYERS ECO_MIN_SLACK GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER RCX_RULES STDCELL_SLOW_LIB)
 # The clock branch keeps off Metal5, where the frozen TopMetal1 fill keeps
 # clear of clock wires
 export ECO_CLOCK_LAYERS = Metal2-Metal4
 $(ECO_DIR)/inputs.sha256: $(REVISION_SYNTH_NETLIST)
 
-# Netlist difference and spare mapping. The base is named by its DEF's
-# hash, which make base checks, and is not rebuilt from here.
-$(ECO_EDITS): $(ECO_DIR)/inputs.sha256
+# The base's arrival, slack and loads of every net, extracted, slow corner.
+# The base is named by its DEF's hash, which make base checks, and is not
+# rebuilt from here.
+export ECO_BASE_TIMING = $(ECO_DIR)/base_timing.tsv
+$(ECO_BASE_TIMING): $(ECO_DIR)/inputs.sha256
 	sha256sum $(ECO_BASE_DEF) | grep -q '^$(BASE_DEF_SHA256) ' \
 	  || { echo "eco: $(ECO_BASE_DEF) is missing or not release $(BASE_RELEASE)'s; run make base"; exit 1; }
-	python3 flow/eco_patch.py --base-netlist $(BASE_FINAL)/$(DESIGN).v --base-def $(ECO_BASE_DEF) \
+	$(PNR_RUN) -log $(ECO_DIR)/base_timing.log flow/eco_base_timing.tcl > /dev/null
+	grep '^eco:' $(ECO_DIR)/base_timing.log
+
+# Netlist difference and spare mapping. A base net that takes a load of the
+# patch needs this much setup slack in the base: two or three spare gates of
+# the smallest drive and their wires add up to about 2.5 ns at the slow
+# corner, which the derivative's decode nets can give at 8.68 ns. At 7.5 ns
+# no decode net of the block has 3 ns, so it takes 0.8 ns; its inverters of
+# base nets sit beside their drivers, which keeps the loads short.
+ifeq ($(DESIGN),batken_tpr_1l)
+ECO_MIN_SLACK = 3.0
+else
+ECO_MIN_SLACK = 0.8
+endif
+$(ECO_EDITS): $(ECO_BASE_TIMING)
+	python3 flow/eco_patch.py --base-timing $(ECO_BASE_TIMING) --min-slack $(ECO_MIN_SLACK) --base-netlist $(BASE_FINAL)/$(DESIGN).v --base-def $(ECO_BASE_DEF) \
 	  --new-netlist $(REVISION_SYNTH_NETLIST) --liberty $(STDCELL_SLOW_LIB) --anchors $(ECO_ANCHORS) --avoid $(ECO_AVOIDED) --design $(DESIGN) --tcl $@ \
 	  --record $(ECO_DIR)/mapping.json --taken $(ECO_DIR)/spares_taken.txt \
 	  > $(ECO_DIR)/mapping.log 2>&1 || { cat $(ECO_DIR)/mapping.log; exit 1; }

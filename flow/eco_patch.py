@@ -88,14 +88,14 @@ def read_anchors(path):
 
 
 def read_avoided(path, design):
-    """Spares of one design that the patch never takes."""
+    """Spares or base nets of one design that the patch never takes."""
     avoided = set()
     for line in open(path):
         fields = line.split('#', 1)[0].split()
         if not fields:
             continue
         if len(fields) != 2:
-            raise SystemExit(f'eco: unparsed avoided spare line: {line.strip()}')
+            raise SystemExit(f'eco: unparsed line in {path}: {line.strip()}')
         if fields[0] == design:
             avoided.add(fields[1])
     return avoided
@@ -451,8 +451,12 @@ def main():
     parser.add_argument('--taken', required=True, help='file for the spares taken, one a line')
     parser.add_argument('--anchors', required=True)
     parser.add_argument('--avoid', help='design and spare, one a line: spares that are never taken')
-    parser.add_argument('--design', help='the design whose avoided spares apply')
+    parser.add_argument('--avoid-nets', help='design and net, one a line: base nets that never take a load of the patch')
+    parser.add_argument('--design', help='the design whose avoided spares and nets apply')
     parser.add_argument('--port-prefix', default='bp_', help='ports whose distance to each new register is reported')
+    parser.add_argument('--base-timing', required=True, help="the base's latest arrival, slack and loads of each net")
+    parser.add_argument('--min-slack', type=float, default=0.8,
+                        help='setup slack in ns that a base net must have in the base to take a load of the patch')
     args = parser.parse_args()
 
     cells = parse_liberty(args.liberty)
@@ -512,6 +516,30 @@ def main():
     def driver_place(net):
         driver = base.drivers.get(base.resolve(net))
         return places.get(driver[0]) if driver else None
+
+    # TIMING OF THE BASE
+    # A base net that takes a load of the patch must keep its own paths and
+    # still reach the patched register, so nets with little setup slack in
+    # the base, or at the fanout limit, are left out
+    base_slack = {}
+    with open(args.base_timing) as handle:
+        next(handle)
+        for line in handle:
+            net, _, slack, _ = line.rstrip('\n').split('\t')
+            base_slack[net] = float(slack) if slack not in ('', 'INF', 'none') else 1e9
+    late = set()
+    avoided_nets = read_avoided(args.avoid_nets, args.design) if args.avoid_nets else set()
+    for key in list(by_value):
+        kept = [net for net in by_value[key]
+                if base_slack.get(net, 1e9) >= args.min_slack and len(base.loads.get(net, [])) < args.max_fanout
+                and net not in avoided_nets]
+        late.update(set(by_value[key]) - set(kept))
+        if kept:
+            by_value[key] = kept
+        else:
+            del by_value[key]
+    print(f'eco: {len(late)} base nets left out for slack under {args.min_slack} ns, {args.max_fanout} loads or by name'
+          + (f' ({" ".join(sorted(avoided_nets))})' if avoided_nets else ''))
 
     usable_nets = {net for nets in by_value.values() for net in nets}
     input_ports = set(base.inputs)
@@ -913,16 +941,42 @@ def main():
             return places[flop_spares[name]]
         return driver_place(name)
 
+    # Each gate goes between its latest input and its consumer, so that
+    # the path with the least slack in the base gets the short wires. An
+    # inverter of a base net goes beside that net's driver, so that a weak
+    # driver of the base sees a short wire and the spare drives the long one.
+    def signal_slack(signal):
+        if signal[0] == 'cell':
+            return cell_slack[signal[1]]
+        kind, name = signal[1]
+        return 1e9 if kind == 'flop' else base_slack.get(name, 1e9)
+
     gate_spares = {}
-    for index, (kind, pins) in enumerate(mapper.cells):
-        points = [signal_place(signal, gate_spares) for signal in pins.values()]
-        points = [point for point in points if point]
-        inputs = (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
+    cell_slack = {}
+
+    def place(index):
+        if index in gate_spares:
+            return
+        kind, pins = mapper.cells[index]
+        for signal in pins.values():
+            if signal[0] == 'cell':
+                place(signal[1])
+        signals = [signal for signal in pins.values() if signal_place(signal, gate_spares)]
+        latest = min(signals, key=lambda signal: signal_slack(signal))
+        cell_slack[index] = min(signal_slack(signal) for signal in pins.values())
+        inputs = signal_place(latest, gate_spares)
         consumer = target_place[owner[index]]
         if owner[index] in anchor_of and anchor_of[owner[index]]['kind'] in ('instance', 'ports'):
             gate_spares[index] = take(kind, consumer)
+        elif len(pins) == 1 and latest[0] == 'leaf':
+            gate_spares[index] = take(kind, inputs)
         else:
             gate_spares[index] = take(kind, ((inputs[0] + consumer[0]) / 2, (inputs[1] + consumer[1]) / 2))
+
+    # The changed registers, whose paths the base has already timed, take
+    # the spares nearest them before the added registers do
+    for index in sorted(range(len(mapper.cells)), key=lambda index: (owner[index] in added, index)):
+        place(index)
 
     # NETS AND CONNECTIONS
     connections = []
