@@ -212,7 +212,7 @@ def fill_pass(region, width, height, half):
     return boxes, remaining
 
 
-def fill_layer(name, tile, area):
+def fill_layer(name, tile, area, limit=None, kept=None):
     die, clock, supply, channels, cells, macros = DATA
     layer = (LAYERS[name], 0)
     over_macros = name in TOP_METALS or name == "Metal5"
@@ -255,9 +255,20 @@ def fill_layer(name, tile, area):
             blocked += near(clock, neighbour, search).sized(nm(CLOCK_NEIGHBOUR_SPACE))
     free -= blocked
 
+    # REFILL
+    # Around a patch the fill goes only where the old fill was cleared
+    # (limit), clear of the fill that stays (kept), which counts towards the
+    # tile's target
+    if limit is not None:
+        free &= limit
+    if kept is not None:
+        free -= kept.sized(nm(PIECES[name][1]))
+
     # TARGET
     target = TARGETS[name]
     have = (metal & part).area() if target is not None else 0
+    if kept is not None and target is not None:
+        have += (kept & part).area()
     wanted = target * part.area() if target is not None else None
 
     # PASSES
@@ -369,7 +380,7 @@ def main():
         lines.append(f"fill: {name:<10} {count:>8} pieces, {100.0 * (open_area + near_area) / die_area:5.1f}% of the die,"
                      f" {100.0 * near_area / die_area:4.1f}% within {OPEN_SPACE:.0f} um of a signal wire")
     save = db.SaveLayoutOptions()
-    save.write_timestamps = False
+    save.gds2_write_timestamps = False
     LAYOUT.write(arguments.output, save)
 
     print("\n".join(lines))

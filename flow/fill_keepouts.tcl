@@ -127,5 +127,74 @@ foreach inst [$block getInsts] {
 }
 close $out
 
+# NETS OF A PATCH
+# Given FILL_NETS, a list of net names one a line (# starts a comment),
+# the wires of those nets go to FILL_NET_SHAPES, each shape marked clock
+# or signal, for the refill around a metal-only patch. Unlike the path
+# iterator above, the shape iterator also gives the short rectangles that
+# the router adds at pins. A via is written on its cut and both metal
+# layers with its outline and its name, since a via of another kind can
+# take the place of one with the same outline. A name that this DEF lacks
+# is written as absent, since a patch may add or remove a net.
+set patch_nets 0
+if {[info exists ::env(FILL_NETS)] && $::env(FILL_NETS) ne ""} {
+  set list [open $::env(FILL_NETS)]
+  set names {}
+  foreach line [split [read $list] "\n"] {
+    set line [string trim [lindex [split $line "#"] 0]]
+    if {$line ne ""} {
+      lappend names $line
+    }
+  }
+  set names [lsort -unique $names]
+  close $list
+  set out [open $::env(FILL_NET_SHAPES) w]
+  set absent 0
+  set net_shapes 0
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      puts $out "absent $name"
+      incr absent
+      continue
+    }
+    set kind [expr {[dict exists $clock_nets $name] ? "clock" : "signal"}]
+    incr patch_nets
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      puts $out "unrouted $name"
+      continue
+    }
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      set box [$shape getBox]
+      set corners "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set via_name [$via getName]
+        foreach via_box [$via getBoxes] {
+          set layer [$via_box getTechLayer]
+          if {$layer ne "NULL" && [$layer getType] eq "CUT"} {
+            puts $out "$kind [$layer getName] $corners $name $via_name"
+            break
+          }
+        }
+        puts $out "$kind [[$via getBottomLayer] getName] $corners $name $via_name"
+        puts $out "$kind [[$via getTopLayer] getName] $corners $name $via_name"
+      } else {
+        puts $out "$kind [[$shape getTechLayer] getName] $corners $name"
+      }
+      incr net_shapes
+    }
+  }
+  close $out
+  puts "fill keep-outs: [llength $names] patch nets listed, $patch_nets in this DEF with $net_shapes shapes, $absent absent"
+}
+
 puts "fill keep-outs: [dict size $clock_nets] clock nets, $timed in the timer's clock network, $marked marked USE CLOCK in the DEF, $marked_only marked but outside that network"
 puts "fill keep-outs: $clock_shapes clock shapes ($unrouted clock nets without wires), $supply_shapes supply shapes, $ports ports, $cells cells, $macros macros"

@@ -68,8 +68,10 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         layout.delete_cell_rec(cell.cell_index())
 
-# Without a write date the same layout gives the same file
+# Without write dates the same layout gives the same bytes. The option
+# is the GDS writer's own: an unknown attribute name is taken without
+# an error and leaves the dates in.
 save = pya.SaveLayoutOptions()
-save.write_timestamps = False
+save.gds2_write_timestamps = False
 layout.write(output_gds, save)
 print(f"gds: {output_gds} with {layout.cells()} cells")
