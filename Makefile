@@ -42,6 +42,7 @@ include flow/handoff.mk
 include flow/power.mk
 include flow/eco.mk
 include flow/fill.mk
+include flow/revision_fill.mk
 include flow/fill_rc.mk
 include flow/fill_sta.mk
 include flow/fill_probe.mk
@@ -213,11 +214,13 @@ ci-early: ci-place
 
 ci-floorplan: ci-place floorplan-check
 
-# The fill's own checks on their bad inputs. CI builds no routed layout, so
-# the fill, the density rules of the sign-off's drc check and the filled
+# The fill's, the refill's, the GDS comparison's and the patch's clock-wire
+# checks on their bad inputs. CI builds no routed layout, so the fill, the
+# patch, the density rules of the sign-off's drc check and the filled
 # layout's timing and power are left to make signoff.
 ci-fill:
-	$(MAKE) --no-print-directory fill-cases fill-rc-cases fill-sta-cases fill-probe-cases
+	$(MAKE) --no-print-directory fill-cases fill-rc-cases fill-sta-cases fill-probe-cases gds-compare-small-cases refill-cases \
+	  eco-check-cases
 
 # THE ONE-LANE DERIVATIVE IN CI
 ci-bench-1l: revision-rtl

@@ -47,4 +47,4 @@ REVISION_FILL_DIR = $(FLOW_BUILD)/revision_fill
 REVISION_GDS = $(REVISION_FILL_DIR)/$(DESIGN).gds
 
 .PHONY: revision
-revision: eco refill
+revision: base eco refill
