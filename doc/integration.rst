@@ -519,11 +519,51 @@ becomes a register takes its clock from the nearest ungated ``core_clk`` net
 and joins the nearest core scan chain. The spares left keep their ties. The
 table lists every spare taken, at both levels, from the patch's record.
 
-.. Rows: one per spare taken, from each level's patch record.
-
 .. table:: Spares taken by revision 2
 
-   ====  ====  ==========  ====  =====
-   Name  Type  Place (um)  Role  Level
-   ====  ====  ==========  ====  =====
-   ====  ====  ==========  ====  =====
+   ================  =====  =============  ======================================  ==========
+   Name              Type   Place (um)     Role                                    Level
+   ================  =====  =============  ======================================  ==========
+   spare_flop_18_5   flop   2471.0, 665.3  wait register, chain 5                  block
+   spare_flop_13_5   flop   1708.3, 665.3  ``STATUS.OUT_WAIT``, chain 3            block
+   spare_inv_18_5    inv    2455.7, 665.3  gate of the wait register               block
+   spare_nor2_18_5   nor2   2459.5, 665.3  gate of the wait register               block
+   spare_inv_18_3    inv    2405.8, 472.5  gate of ``STATUS.OUT_WAIT``             block
+   spare_nand2_13_5  nand2  1694.4, 665.3  gate of ``STATUS.OUT_WAIT``             block
+   spare_nand2_14_4  nand2  1888.8, 601.0  gate of ``STATUS.OUT_WAIT``             block
+   spare_nand2_15_5  nand2  1955.0, 661.5  gate of ``STATUS.OUT_WAIT``             block
+   spare_inv_11_4    inv    1494.7, 604.8  gate of read data bit 4                 block
+   spare_nor2_11_1   nor2   1506.2, 211.7  gate of read data bit 4                 block
+   spare_aoi_13_0    aoi    1697.8, 143.6  gate of read data bit 4                 block
+   spare_inv_13_0    inv    1692.0, 143.6  gate of read data bit 4                 block
+   spare_nand2_11_1  nand2  1499.5, 215.5  gate of read data bit 9 (``REVISION``)  block
+   spare_nor2_13_0   nor2   1695.8, 143.6  gate of read data bit 9 (``REVISION``)  block
+   spare_inv_11_1    inv    1497.6, 215.5  gate of read data bit 9 (``REVISION``)  block
+   spare_nand2_13_0  nand2  1693.9, 143.6  gate of read data bit 9 (``REVISION``)  block
+   spare_inv_9_1     inv    1235.5, 215.5  gate of IDCODE bit 28                   block
+   spare_inv_9_0     inv    1170.7, 143.6  gate of IDCODE bit 29                   block
+   spare_nand2_9_0   nand2  1172.2, 139.9  gate of IDCODE bit 29                   block
+   spare_flop_16_5   flop   2204.6, 665.3  wait register, chain 5                  derivative
+   spare_flop_11_4   flop   1515.8, 601.0  ``STATUS.OUT_WAIT``, chain 3            derivative
+   spare_inv_16_5    inv    2189.3, 665.3  gate of the wait register               derivative
+   spare_nor2_16_5   nor2   2193.1, 665.3  gate of the wait register               derivative
+   spare_inv_16_4    inv    2142.7, 601.0  gate of ``STATUS.OUT_WAIT``             derivative
+   spare_inv_7_0     inv    912.0, 143.6   gate of ``STATUS.OUT_WAIT``             derivative
+   spare_nor2_9_4    nor2   1240.3, 601.0  gate of ``STATUS.OUT_WAIT``             derivative
+   spare_nand2_10_4  nand2  1371.8, 601.0  gate of ``STATUS.OUT_WAIT``             derivative
+   spare_inv_11_3    inv    1497.1, 468.7  gate of ``STATUS.OUT_WAIT``             derivative
+   spare_nor2_11_4   nor2   1501.0, 597.2  gate of ``STATUS.OUT_WAIT``             derivative
+   spare_nand2_11_4  nand2  1498.6, 597.2  gate of ``STATUS.OUT_WAIT``             derivative
+   spare_nand2_11_5  nand2  1435.7, 661.5  gate of ``STATUS.OUT_WAIT``             derivative
+   spare_nand2_11_3  nand2  1499.0, 468.7  gate of ``STATUS.OUT_WAIT``             derivative
+   spare_nand2_11_2  nand2  1474.6, 404.5  gate of read data bit 4                 derivative
+   spare_nor2_11_0   nor2   1432.8, 143.6  gate of read data bit 4                 derivative
+   spare_nor2_9_0    nor2   1176.0, 143.6  gate of read data bit 4                 derivative
+   spare_inv_9_0     inv    1172.2, 143.6  gate of read data bit 4                 derivative
+   spare_nor2_11_2   nor2   1476.5, 408.2  gate of read data bit 9 (``REVISION``)  derivative
+   spare_aoi_11_0    aoi    1437.6, 147.4  gate of read data bit 9 (``REVISION``)  derivative
+   spare_inv_11_0    inv    1430.9, 139.9  gate of read data bit 9 (``REVISION``)  derivative
+   spare_inv_9_5     inv    1169.8, 657.7  gate of IDCODE bit 28                   derivative
+   spare_inv_9_4     inv    1236.5, 601.0  gate of IDCODE bit 29                   derivative
+   spare_nand2_9_5   nand2  1171.7, 657.7  gate of IDCODE bit 29                   derivative
+   ================  =====  =============  ======================================  ==========
