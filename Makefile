@@ -175,7 +175,8 @@ ci-lanes1:
 	bash tools/bench_lanes1.sh "+test=helical +test=backpressure +test=rows +test=reset_core"
 
 ci-checks: ci-place
-	$(MAKE) --no-print-directory checks-cases views-cases power-cases checks-placed CHECK_DEF=$(PLACE_DEF) CHECK_NETLIST=$(PLACE_NETLIST)
+	$(MAKE) --no-print-directory checks-cases views-cases power-cases checks-placed CHECK_DEF=$(PLACE_DEF) CHECK_NETLIST=$(PLACE_NETLIST) \
+	  SCAN_REPORT=$(PLACE_DIR)/place.log SIMULATION_DESIGN_FILE=$(DESIGN_FILE)
 # Revision 2 by default, then the released RTL with its own design file
 ci-bench: revision-rtl
 	status=0; for config in $(CONFIGS); do name=$$(basename $$config .toml); \
@@ -245,4 +246,4 @@ ci-floorplan-1l: ci-place-1l
 
 ci-checks-1l: ci-place-1l
 	$(MAKE) --no-print-directory LEVEL=1l checks-cases checks-placed CHECK_DEF=build/flow_1l/place/batken_tpr_1l.def \
-	  CHECK_NETLIST=build/flow_1l/place/batken_tpr_1l.v
+	  CHECK_NETLIST=build/flow_1l/place/batken_tpr_1l.v SCAN_REPORT=build/flow_1l/place/place.log SIMULATION_DESIGN_FILE=design_1l.json
