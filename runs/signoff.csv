@@ -11,11 +11,11 @@ batken_tpr,exceptions,21
 batken_tpr,hold_slack_ns,0.039522
 batken_tpr,max_delays_ns,8.68
 batken_tpr,period_ns,8.68
-batken_tpr,power_mw,81.5507
-batken_tpr,setup_slack_ns,1.641
-batken_tpr,synth_cells,24575
-batken_tpr,timed_endpoints,45517
-batken_tpr,wire_length_um,2.2902e+06
+batken_tpr,power_mw,87.3555
+batken_tpr,setup_slack_ns,1.43394
+batken_tpr,synth_cells,24631
+batken_tpr,timed_endpoints,45537
+batken_tpr,wire_length_um,2.29762e+06
 batken_tpr_133,bench_helical_rays_per_lane_cycle,0.9181
 batken_tpr_133,bench_peak_cycles,1271
 batken_tpr_133,bench_peak_end_ns,85781.2
@@ -28,11 +28,11 @@ batken_tpr_133,exceptions,21
 batken_tpr_133,hold_slack_ns,0.039522
 batken_tpr_133,max_delays_ns,7.5
 batken_tpr_133,period_ns,7.5
-batken_tpr_133,power_mw,94.3274
-batken_tpr_133,setup_slack_ns,0.460998
-batken_tpr_133,synth_cells,24575
-batken_tpr_133,timed_endpoints,45517
-batken_tpr_133,wire_length_um,2.2902e+06
+batken_tpr_133,power_mw,101.086
+batken_tpr_133,setup_slack_ns,0.253938
+batken_tpr_133,synth_cells,24631
+batken_tpr_133,timed_endpoints,45537
+batken_tpr_133,wire_length_um,2.29762e+06
 batken_tpr_1l,bench_helical_rays_per_lane_cycle,0.9925
 batken_tpr_1l,bench_peak_cycles,1271
 batken_tpr_1l,bench_peak_end_ns,84495.5
@@ -46,7 +46,7 @@ batken_tpr_1l,exceptions,21
 batken_tpr_1l,hold_slack_ns,0.027066
 batken_tpr_1l,max_delays_ns,8.68
 batken_tpr_1l,period_ns,8.68
-batken_tpr_1l,power_mw,49.7596
+batken_tpr_1l,power_mw,58.6874
 batken_tpr_1l,setup_slack_ns,1.0734
 batken_tpr_1l,synth_cells,14341
 batken_tpr_1l,timed_endpoints,30225
