@@ -133,7 +133,7 @@ handoff: $(HANDOFF_LEF)
 	mkdir -p $(HANDOFF_LOGS)
 	VIEW_CORNER=slow VIEW_DB=$(abspath $(HANDOFF_BASE_DB)) VIEW_LEF=$(HANDOFF_LOGS)/base.lef \
 	  $(PNR_RUN) -log $(HANDOFF_LOGS)/base_lef.log flow/views.tcl > /dev/null
-	cmp -s $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_LOGS)/base.lef \
+	python3 flow/handoff.py abstract $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_LOGS)/base.lef \
 	  || { echo "handoff: the abstract differs from release $(BASE_RELEASE)'s"; exit 1; }
 	@echo "handoff: the abstract is release $(BASE_RELEASE)'s"
 
@@ -214,6 +214,10 @@ VIEW_CASES_CLOCKS = slow=$(VIEW_CASES)/clocks_slow.rpt fast=$(VIEW_CASES)/clocks
 VIEW_CASES_WIDTH = 2598
 views-cases:
 	@mkdir -p $(CHECKS_BUILD)/cases
+	python3 flow/handoff.py abstract $(VIEW_CASES)/pins_moved.lef $(VIEW_CASES)/pins_moved.lef > $(CHECKS_BUILD)/cases/abstract_same.log
+	-python3 flow/handoff.py abstract $(VIEW_CASES)/pins_moved.lef $(VIEW_CASES)/obstruction_gap.lef \
+	  > $(CHECKS_BUILD)/cases/abstract_other.log
+	grep -q '^handoff: abstract failed: .* differ in ' $(CHECKS_BUILD)/cases/abstract_other.log
 	-DIE_WIDTH=$(VIEW_CASES_WIDTH) python3 checks/views_check.py --checks pins --lef $(VIEW_CASES)/pins_moved.lef \
 	  --pin-order $(VIEW_CASES)/pin_order.txt > $(CHECKS_BUILD)/cases/views_pins.log
 	grep -q '^FAIL views pins: 4 faults' $(CHECKS_BUILD)/cases/views_pins.log

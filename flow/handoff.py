@@ -324,6 +324,43 @@ def manifest(args):
           + ", ".join(f"{report['name']} {report['verdict']}" for report in reports))
 
 
+# ABSTRACT
+# Two abstracts are the same when every pin, every obstruction and the
+# header are; the writer orders the pins as the database holds them, which
+# a database read from DEF changes for the supply pins.
+def lef_blocks(path):
+    pins = {}
+    rest = []
+    current = None
+    for line in open(path):
+        if current is None and line.startswith("  PIN "):
+            current = line.split()[1]
+            pins[current] = [line]
+        elif current is not None:
+            pins[current].append(line)
+            if line.strip() == f"END {current}":
+                current = None
+        else:
+            rest.append(line)
+    if current is not None:
+        raise Failed(f"{path}: pin {current} has no end")
+    return pins, rest
+
+
+def abstract_equal(args):
+    first_pins, first_rest = lef_blocks(args.first)
+    second_pins, second_rest = lef_blocks(args.second)
+    faults = [f"pin {name} differs" for name in sorted(set(first_pins) | set(second_pins))
+              if first_pins.get(name) != second_pins.get(name)]
+    if first_rest != second_rest:
+        faults.append("the header or the obstructions differ")
+    for fault in faults[:10]:
+        print(f"handoff: {fault}")
+    if faults:
+        raise Failed(f"{args.first} and {args.second} differ in {len(faults)} places")
+    print(f"handoff: {args.first} equals {args.second}, {len(first_pins)} pins in any order")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -352,6 +389,10 @@ def main():
     ir.add_argument("--scale", type=float, default=1.25)
     ir.add_argument("--points", type=int, default=10)
 
+    abstract = commands.add_parser("abstract")
+    abstract.add_argument("first")
+    abstract.add_argument("second")
+
     listing = commands.add_parser("manifest")
     listing.add_argument("--folder", required=True)
     listing.add_argument("--output", required=True)
@@ -363,7 +404,8 @@ def main():
 
     args = parser.parse_args()
     try:
-        {"inputs": check_inputs, "taps": tap_widths, "ir": ir_report, "manifest": manifest}[args.command](args)
+        {"inputs": check_inputs, "taps": tap_widths, "ir": ir_report, "abstract": abstract_equal,
+         "manifest": manifest}[args.command](args)
     except (Failed, OSError, KeyError, ValueError, json.JSONDecodeError, subprocess.CalledProcessError) as error:
         print(f"handoff: {args.command} failed: {error}")
         sys.exit(1)

@@ -16,6 +16,9 @@ KEEPOUT_RUN = CORE_PERIOD=8.68 FILL_NETS=$(REROUTED_NETS) $(PNR) -no_init -no_sp
 REFILL_INPUTS = flow/gds.py flow/fill.py flow/refill.py flow/fill_keepouts.tcl $(BASE_GDS) $(BASE_FINAL)/$(DESIGN).def \
   $(REVISION_DEF) $(REROUTED_NETS) $(wildcard constraints/*.sdc)
 REFILL_SETTINGS = $(call settings_of,REFILL_WORKERS CORE_MARGIN FLOW_SDC TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES)
+# The same under the stage's name, which the hand-off holds to the tree
+revision_fill_INPUTS = $(REFILL_INPUTS)
+revision_fill_SETTINGS = $(REFILL_SETTINGS)
 $(REVISION_FILL_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(sort $(REFILL_INPUTS)) && echo '$(REFILL_SETTINGS)'; } > $@.new
