@@ -149,8 +149,9 @@ estimate was 2.3 mW high, in the registers, clock and logic (22.8 mW against abo
 The block carries 5.78 mW more at 8.68 ns and 6.68 mW more at 7.5 ns. That puts
 release 2.1's peak at about 87.3 mW (87.5 mW with the fill) against 82.0 mW, and
 about 101.0 mW (101.2 mW) against 94.9 mW at the 133 MHz grade. Its supply
-EM, judged at the 133 MHz grade, rises from 51.6% to at most 58.8% by the
-bound below (macros 54.44 over 47.76 mW).
+EM, judged at the 133 MHz grade, would rise from 51.6% to at most 58.8% if
+every segment were scaled by the macros' ratio (54.44 over 47.76 mW); the
+solved figure follows below.
 
 The BIST write enables of every macro rest at 1 outside a BIST run, so each
 BIST clock pin is charged its disabled state with ``WEN`` high at every edge.
@@ -164,25 +165,41 @@ Supply EM at the counted macro power
 
 ``make LEVEL=1l check-em`` multiplies the current of every grid segment and
 via in the sign-off's ``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` by one
-factor (``EM_SCALE``, 1.25). Those files hold one current a segment with no
-share by source, so the macros' share cannot be scaled alone. Two figures
-stand in:
+factor (``EM_SCALE``, 1.25), and those files hold no share by source, so the
+macros' share cannot be scaled alone. A first bound scaled every segment by
+the ratio of the macros' power (35.87 over 26.97 mW, 1.330): release 3.0's
+worst element, 41.5% of the derated limit on a VSS Metal1 rail, would become
+at most 55.2% (``EM_SCALE=1.663``), and 52.8% at the estimate's figures.
 
-- A bound. Scaling every segment by the ratio of the macros' power, 35.87 over
-  26.97 mW or 1.330, covers any mix of macro and cell current. Release 3.0's
-  worst element, 41.5% of the derated limit on a VSS Metal1 rail, becomes at
-  most 55.2%, and the busiest tap at most 15.6 mA. This is ``make LEVEL=1l
-  check-em EM_SCALE=1.663``. At the estimate's figures (34.34 mW, ratio 1.273)
-  the bound is 52.8% (``EM_SCALE=1.592``).
-- An exact figure. A sign-off run of power and IR whose configuration adds the
-  missing power to each macro instance (``[power] macro_mw``, 1.20 mW for each
-  512x32 bank, 1.97 mW for each 512x64 table and 0.14 mW for the 64x64
-  table), in its own output folder, and then the EM check on its currents at
-  1.25. That run's power would read about 58.7 mW.
+The sign-off's own setting ``[power] macro_mw`` adds a given power to each
+instance of a macro, in its power, its supply currents and its drop. Each
+configuration now adds the power that the independent pricing leaves out of
+its counted accesses, at its own period:
 
-The worst element is a Metal1 rail, which feeds cells and carries little macro
-current, so the exact figure should lie near 41.5% there. Static drop scales
-the same way, from 0.30% to at most 0.40% against 1.6%.
+====================================  =================  ===================  ===================
+Added to each instance (mW)           ``batken_tpr_1l``  ``batken_tpr`` 8.68  ``batken_tpr`` 7.5
+====================================  =================  ===================  ===================
+Bank (512x32 or 512x16)               1.20               0.66                 0.77
+Channel table (512x64)                1.98               none                 none
+Coefficient table (64x64)             0.14               0.50                 0.57
+====================================  =================  ===================  ===================
+
+A power run of release 3.0's derivative layout with these figures read
+58.66 mW, against 49.76 mW without, and one of the block's base layout at
+8.68 ns read 87.33 mW, against 81.55 mW. On revision 2's layouts the
+sign-off runs read 58.69 mW for the derivative and 87.36 and 101.09 mW for
+the block at 8.68 and 7.5 ns (records of revision 2, ``runs/signoff.csv``).
+The derivative stays under its goal of 64 mW. The block misses its goals of
+82.0 and 94.9 mW, which it had met only under the independent pricing; both
+misses stand in ``signoff/pending``, since a metal-only revision has no
+lever on the power of the macros, registers or clock.
+
+At these currents the project's EM check reads 42.1% on the derivative
+(VSS Metal1, against 41.5% before) and 53.2% on the block at 7.5 ns (VDD
+Metal1, against 51.6%), each at 1.25 times the sign-off's currents, in the
+whole sign-off runs on revision 2's layouts that preceded the release run.
+The worst elements are Metal1 rails, which feed cells and carry little macro
+current, so the bounds above were far from the solved figures.
 
 What was run
 ------------
@@ -191,17 +208,22 @@ What was run
   ``design.json`` and ``design_133.json``, on the RTL, each at its design
   file's core period, with the bench as committed at ``b037622``
   (``BENCH_FILE``, because the working copy of the bench was being edited).
-  Each took a few seconds and passed.
+  Each took a few seconds and passed. CI runs it on both levels
+  (``ci-macro-access``).
 - ``tools/macro_access.sh --self-test``, which fails the case in
   ``tests/cases/macro_access`` as shown above.
+- The sign-off's power check, with and without the added macro power, on
+  release 3.0's layouts (``--only power``), and whole sign-off runs with it on
+  revision 2's layouts.
 
 Not run:
 
-- No sign-off run exists on this machine, so neither EM figure was run, and the
-  IR drop was not solved again. The figures above are the release's scaled by
-  hand.
 - The counts come from the RTL, and the sign-off simulates the routed netlist.
   The sign-off's macro figures agree with the independent pricing of these
   counts within 0.15%, so the macro pins see the same activity.
 - The 1,271 edges of the window are divided by 1,271 periods. The sign-off
   averages over 1,270 periods, 0.08% more power.
+- The added power is a constant a cycle for each instance, right for the
+  peak window that the power goal judges; the idle and helical figures of
+  ``make power-figures`` come from the router's power report, which keeps
+  the independent pricing.
