@@ -4,6 +4,8 @@
 # given by its database, netlist and typical SPEF.
 POWER_DB ?= $(REVISION_FINAL)/$(DESIGN).odb
 POWER_NETLIST ?= $(REVISION_FINAL)/$(DESIGN).v
+# The bench settings of the netlist's revision
+POWER_DESIGN_FILE ?= $(REVISION_DESIGN_FILE)
 POWER_SPEF ?= build/signoff/$(DESIGN)/parasitics/typ_1p20V_25C.spef
 POWER_WORKLOADS = idle helical peak
 POWER_MIN_ANNOTATED = 99
@@ -23,7 +25,7 @@ endif
 
 # Each step is redone when the content of its inputs changes, as the
 # layout stages are
-power_simulation_INPUTS = $(POWER_NETLIST) $(POWER_SIMULATOR) $(DESIGN_FILE) tb/tb_batken_tpr.sv tb/power_dump.sv \
+power_simulation_INPUTS = $(POWER_NETLIST) $(POWER_SIMULATOR) $(POWER_DESIGN_FILE) tb/tb_batken_tpr.sv tb/power_dump.sv \
   tb/tb_power_idle.sv $(wildcard $(POWER_CASES:%=%/*.hex))
 power_simulation_SETTINGS = $(CORE_PERIOD)
 power_report_INPUTS = $(POWER_DB) $(POWER_SPEF) flow/power.tcl $(wildcard constraints/*.sdc) $(TYP_LIB_FILES)
@@ -36,7 +38,7 @@ $(POWER_DIR)/%.sha256: FORCE
 
 # ACTIVITY
 $(POWER_DIR)/%.vcd $(POWER_DIR)/%.window: $(POWER_DIR)/simulation.sha256
-	DESIGN_FILE=$(DESIGN_FILE) $(POWER_SIMULATOR) $* $(POWER_NETLIST) $(POWER_DIR) $(CORE_PERIOD)
+	DESIGN_FILE=$(POWER_DESIGN_FILE) $(POWER_SIMULATOR) $* $(POWER_NETLIST) $(POWER_DIR) $(CORE_PERIOD)
 
 # POWER
 $(POWER_DIR)/%.txt $(POWER_DIR)/%.annotation: $(POWER_DIR)/%.vcd $(POWER_DIR)/%.window $(POWER_DIR)/report.sha256
