@@ -402,7 +402,8 @@ releases 1.2, 2.1 and 3.0, the patch, fill, GDS and spare scripts, and the
 sign-off configurations. It worked cases in operation, at limits and mode
 changes, and against the budgets (R), and found no serious fault. The fixes
 are in the plan and in the Batken-TPR specification, section Revision 2. The
-last column names the runs and tests that cover each finding.
+last column names the runs and tests that cover each finding and what
+release 3.1's release run gave (``runs/release_3_1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -430,7 +431,13 @@ last column names the runs and tests that cover each finding.
        routing, the load that it adds to a port net and that port's slack at
        7.5 ns.
      - Sign-off setup at 7.5 ns on the ``bp_tready`` paths, and the patch's
-       pre-route port report.
+       pre-route port report. Passed: the wait register is a spare flop
+       127.3 um from the pins on the block (120.3 um on the derivative), its
+       gate beside it, and ``bp_tready`` gains one 2.84 fF input behind its
+       input buffer, which the sign-off wants before any gate. The sign-off
+       reads the ``bp_tready`` paths at +0.412 ns at 7.5 ns (+0.461 ns
+       released); the flow's own timing gave +0.586 ns before the patch and
+       +0.536 ns after.
    * - R2
      - minor
      - The patch script unroutes and reroutes the whole of every net it
@@ -448,6 +455,11 @@ last column names the runs and tests that cover each finding.
      - The layer-by-layer comparison of the revised GDS with the release,
        hold at the fast corner with the fill at both levels, the density
        rules on the revised GDS, and the patch's check of the clock wires.
+       Passed at both levels: only Metal1 to Metal5 and Via1 to Via4 differ
+       from the release; hold with the fill +0.040 ns on the block and
+       +0.030 ns on the derivative at the fast corner; density passes; each
+       clock net that gained a flop keeps every base wire and via, and its
+       branch lies on Metal2, Metal3, Via1 and Via2.
    * - R3
      - minor
      - A beat of the derivative leaves at most every other cycle. A
@@ -459,7 +471,8 @@ last column names the runs and tests that cover each finding.
        since the bit was cleared, and the specification and interface say
        so.
      - The bench's runs with ``bp_tready`` held for one cycle and for many,
-       at both levels.
+       at both levels. Passed on the revised RTL and on both netlists of
+       each revised layout (sign-off bench and gatesim).
    * - R4
      - minor
      - The IDCODE can be read only through the TAP. A driver on the AHB port
@@ -468,7 +481,9 @@ last column names the runs and tests that cover each finding.
      - ``CONFIG[11:8]`` ``REVISION`` reads 2 on revision 2 and 0 on the
        first revision.
      - The bench's ``CONFIG`` and IDCODE checks on the revised RTL and
-       netlists of both levels, and on the released RTL.
+       netlists of both levels, and on the released RTL. Passed: the
+       sign-off's bench and gatesim on revision 2, and CI's bench runs of
+       each configuration with the released design file.
 
 The reviewer found no fault in the energy margin (0.28 mW at 8.68 ns and
 0.37 mW at 7.5 ns with the fill, against about 6 uW a flop, since

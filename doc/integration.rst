@@ -146,8 +146,9 @@ Test
 - Scan has 8 chains, from ``scan_in[i]`` to ``scan_out[i]``. ``test_mode`` and
   ``scan_en`` must be 0 in functional use. In scan shift every clock runs at
   20 MHz from its pin, and ``scan_en`` opens every clock gate. The 53 spare
-  flops are on no chain. The table gives the chains of the first revision,
-  and revision 2 adds two flops to the core chains (section Revision 2).
+  flops are on no chain. The table gives the chains of the first revision.
+  Revision 2 adds one flop each to chains 3 and 5 at both levels, which then
+  hold 898 flops on the block and 568 on the derivative (section Revision 2).
 
   ==========  ============  =====
   Chain       Clock         Flops
@@ -248,6 +249,11 @@ marker.
   touches no supply net.
 - The fill is floating. It carries no current, so the IR and EM figures
   stand as signed off.
+
+Revision 2 changes the metal fill only around the patch. Its densities
+differ from release 2.1's by at most 0.2 points in any window (block Metal3
+emptiest window 28.8%, Metal4 30.9%; every other figure below as given), and
+every rule passes at both levels.
 
 .. table:: Density of the GDS as delivered (percent of the die, release 2.1)
 

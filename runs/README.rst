@@ -176,3 +176,11 @@ counts standard cells and macros.
      - 0 (global route)
      - 0, density rules included
      - 1,683,519 (51.8%) and 1,347,469 (52.0%)
+   * - `release_3_1 <release_3_1.rst>`_, revision 2, release run of ``8d8a714`` in a fresh clone, three configurations
+     - bases rebuilt, metal-only patch and refill, sign-off (``--release``) of both levels, own and fill checks, hand-off of both levels; block fails its power goal alone (pending)
+     - +0.254 at 7.5 ns and +1.434 at 8.68 ns (block), +1.073 (derivative)
+     - 0.000
+     - +0.040 and +0.0295 (fast), every mode
+     - 0 (patch route)
+     - 0, density rules included
+     - 1,683,519 (51.8%) and 1,347,469 (52.0%)

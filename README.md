@@ -3,130 +3,125 @@
 Batken-TPR is the helical tilted-plane rebinner of the baggage-inspection CT reconstruction chip. It takes fan-beam detector tiles from the frame-memory controller on a 64-bit AXI4-Stream, finds for every ray where each tilted reconstruction plane crosses the detector rows, interpolates across rows and then across the two bracketing fan views, and streams two rays per beat to the backprojector. Tables are loaded over AHB-Lite. It is built in IHP SG13G2 as two hardened levels, each one flat layout from one RTL:
 
 - `batken_tpr`, the block: two lanes and 11 SRAM macros on a 2,598 by 1,299 um outline. One layout serves two grades, the specification's 115.2 MHz and a 133 MHz grade (slow corner, 1.08 V, 125 C).
-- `batken_tpr_1l`, the one-lane derivative for the lower-cost scanner line: one lane, four two-port 512x32 sample banks in place of eight 512x16, 7 macros in all, on a 2,325 by 1,162.5 um outline, at 115.2 MHz. Ports, clocks, modes, port budgets, the table map and the ray function are the block's. It reports itself by its IDCODE (0x1B7E_1001) and `CONFIG` (0x0000_0011).
+- `batken_tpr_1l`, the one-lane derivative for the lower-cost scanner line: one lane, four two-port 512x32 sample banks in place of eight 512x16, 7 macros in all, on a 2,325 by 1,162.5 um outline, at 115.2 MHz. Ports, clocks, modes, port budgets, the table map and the ray function are the block's.
 
-Both ship filled: their GDS passes the kit's density rules as delivered.
+Both parts are in revision 2, a metal-only change on their released, filled layouts: `STATUS.OUT_WAIT` tells software that a beat waited at the east port, `CONFIG.REVISION` reads 2, and the IDCODE's version is 2 (0x2B7E_0001 on `batken_tpr`, 0x2B7E_1001 on `batken_tpr_1l`; `CONFIG` reads 0x0000_0202 and 0x0000_0211). Only Metal1 to Metal5 and Via1 to Via4 differ from the release, with the metal fill around the patch. Both ship filled: their GDS passes the kit's density rules as delivered.
 
 ![Routed layout of the block](doc/layout.png)
 
-The derivative's routed layout is in `doc/layout_1l.png`.
+The derivative's routed layout is in `doc/layout_1l.png`, and revision 2's patch of each level in `doc/eco_r2.png` and `doc/eco_r2_1l.png` (taken spares yellow, new registers red, patch nets green).
 
 ## Levels and grades
 
+Revision 2, release 3.1, from its release run (`runs/release_3_1.rst`):
+
 | Level and grade | Core clock | Sign-off configuration | Power goal in the peak window | Setup, `func` and `mbist`, slow / typical / fast | Hold, every mode | Power | Static drop, VDD / VSS | Verdict |
 |---|---|---|---|---|---|---|---|---|
-| `batken_tpr`, specification's | 8.68 ns (115.2 MHz) | `signoff/batken_tpr.toml`, design file `design.json` | 82.0 mW | +1.641 / +2.083 / +2.309 ns; with the fill +1.627 / +2.079 / +2.307 ns | +0.120 / +0.090 / +0.040 ns; with the fill +0.122 / +0.091 / +0.040 ns | 81.55 mW; with the fill 81.72 mW | 0.43% / 0.45% | SIGNOFF PASS (`--release`) |
-| `batken_tpr`, 133 MHz | 7.5 ns (133.3 MHz) | `signoff/batken_tpr_133.toml`, design file `design_133.json` | 94.9 mW | +0.461 / +0.903 / +1.129 ns; with the fill +0.447 / +0.899 / +1.127 ns | +0.120 / +0.090 / +0.040 ns; with the fill +0.122 / +0.091 / +0.040 ns | 94.33 mW; with the fill 94.53 mW | 0.50% / 0.52% | SIGNOFF PASS (`--release`) |
-| `batken_tpr_1l`, one lane | 8.68 ns (115.2 MHz) | `signoff/batken_tpr_1l.toml`, design file `design_1l.json` | 64.0 mW | +1.073 / +2.196 / +2.409 ns; with the fill +1.065 slow | +0.109 / +0.062 / +0.027 ns; with the fill +0.028 fast | 49.76 mW; with the fill 49.83 mW | 0.30% (worst rail) | SIGNOFF PASS (`--release`) |
+| `batken_tpr`, specification's | 8.68 ns (115.2 MHz) | `signoff/batken_tpr.toml`, design file `design_r2.json` | 82.0 mW | +1.434 / +2.083 / +2.309 ns; with the fill +1.311 / +2.079 / +2.307 ns | +0.120 / +0.090 / +0.040 ns; with the fill +0.122 / +0.091 / +0.040 ns | 87.36 mW; with the fill 87.53 mW | 0.46% / 0.48% | not signed off: power goal missed (pending), every other check passes |
+| `batken_tpr`, 133 MHz | 7.5 ns (133.3 MHz) | `signoff/batken_tpr_133.toml`, design file `design_133_r2.json` | 94.9 mW | +0.254 / +0.903 / +1.129 ns; with the fill +0.131 / +0.899 / +1.127 ns | as at 8.68 ns | 101.09 mW; with the fill 101.29 mW | 0.54% / 0.55% | not signed off: power goal missed (pending), every other check passes |
+| `batken_tpr_1l`, one lane | 8.68 ns (115.2 MHz) | `signoff/batken_tpr_1l.toml`, design file `design_1l_r2.json` | 64.0 mW | +1.073 / +2.195 / +2.405 ns; with the fill +0.985 ns slow | +0.115 / +0.066 / +0.0295 ns; with the fill +0.030 ns fast | 58.69 mW; with the fill 58.76 mW | 0.32% / 0.33% | SIGNOFF PASS (`--release`) |
 
-The two configurations of `batken_tpr` include the layout's shared settings (`signoff/batken_tpr_layout.toml`) and read the same constraint files, with the core period as the mode variable `CORE_PERIOD`; the crossing and reset bounds follow it. The 133 MHz grade has its own locked limits (`signoff/batken_tpr_133.limits.toml`) and its own design file with `core_clk` at 7.5 ns, so that the sign-off runs the bench at that period. Uncertainties, derates and the port budgets in nanoseconds are the same in both. The layout is closed at 7.5 ns. The derivative has its own locked limits (`signoff/batken_tpr_1l.limits.toml`), layout include (`signoff/batken_tpr_1l_layout.toml`) and design file, whose bench defines give the bench its top, IDCODE, `CONFIG` and bank count; it reads the same constraint files with `CORE_PERIOD` at 8.68 ns and is closed there.
+The configurations take the design file from the variable `design_file`, revision 2's by default; `-D design_file=design.json` (or `design_133.json`, `design_1l.json`) runs the released RTL, as CI does. The two configurations of `batken_tpr` include the layout's shared settings (`signoff/batken_tpr_layout.toml`) and read the same constraint files, with the core period as the mode variable `CORE_PERIOD`. The derivative has its own layout include (`signoff/batken_tpr_1l_layout.toml`). Each configuration holds base layers, ports, pins, pin order, outline, TopMetal1, TopMetal2, TopVia1 and TopVia2 against its released DEF (`[frozen]`), and adds to each macro instance the power that the sign-off's pricing of independent enables leaves out of the counted accesses (`[power] macro_mw`, `runs/derivative_power_estimate.rst`). With that power the block misses its power goals at both grades, which it had met only under that pricing since release 1.1; both misses stand in `signoff/pending`.
 
-The sign-off's extraction reads the routed database, which holds no fill, so its timing, power, IR and EM figures are those of the unfilled layout (`make fill-probe` shows that fill placed in the database does not change them). The figures "with the fill" come from the project's own extraction of the filled GDS with the sign-off's rules and corners, timed endpoint by endpoint in every mode, and from the sign-off's peak power plus the switching power that the fill adds, net by net (`make fill-checks`, which `make signoff` runs). The fill is floating and carries no current, so the drop and EM figures stand. The same holds for the derivative.
+The sign-off's extraction reads the routed database, which holds no fill, so its timing, power, IR and EM figures are those of the unfilled layout. The figures "with the fill" come from the project's own extraction of the filled GDS with the sign-off's rules and corners, timed endpoint by endpoint in every mode, and from the sign-off's peak power plus the switching power that the fill adds (`make fill-checks`, which `make signoff` runs). The fill is floating and carries no current, so the drop and EM figures stand.
 
 ## Releases
 
 | Release | Commit | What it is | How to rebuild |
 |---|---|---|---|
-| 3.0 | `4d39d61` | The one-lane derivative `batken_tpr_1l` as a second hardened level, filled and signed off; `batken_tpr` unchanged from release 2.1 (the same netlist and DEF) and signed off again at both grades | `make final fill NUM_CORES=8` and `make LEVEL=1l final fill NUM_CORES=8` at that commit or at main |
-| 2.1 | `1f9193d` | Release 2.0's layout with Activ and metal fill and no-fill markers, passing the kit's density rules at both grades; the hand-off's parasitics and timing models are those of the filled layout | `make final fill NUM_CORES=8` at that commit or at main |
-| 2.0 | `75b7968` | The 133 MHz grade: one new layout from the whole flow of release 1.2's RTL, closed at 7.5 ns and signed off at both grades, with release 1.2's outline, pin shapes and pin order | `make final NUM_CORES=8` at that commit or at main, or `make base` at main (in `build/base/`) |
+| 3.1 | `8d8a714` | Revision 2 of both levels (`STATUS.OUT_WAIT`, `CONFIG.REVISION`, IDCODE version 2) as a metal-only patch on the released, filled layouts: Metal1 to Metal5 and Via1 to Via4 and their fill changed, every other layer as released; GDS without dates | `make revision NUM_CORES=8` and `make LEVEL=1l revision NUM_CORES=8` at that commit or at main |
+| 3.0 | `4d39d61` | The one-lane derivative `batken_tpr_1l` as a second hardened level, filled and signed off; `batken_tpr` unchanged from release 2.1 (the same netlist and DEF) and signed off again at both grades | `make base` and `make LEVEL=1l base` at main (in `build/base/`), or `make final fill NUM_CORES=8` at that commit |
+| 2.1 | `1f9193d` | Release 2.0's layout with Activ and metal fill and no-fill markers, passing the kit's density rules at both grades | `make final fill NUM_CORES=8` at that commit |
+| 2.0 | `75b7968` | The 133 MHz grade: one new layout from the whole flow of release 1.2's RTL, closed at 7.5 ns and signed off at both grades | `make final NUM_CORES=8` at that commit or at main |
 | 1.2 | `dabe1d8` | `STATUS.TLAST_ERR`, made as a metal-only patch from the spare field on the routed database of release 1.1 | `make final NUM_CORES=8` in a checkout of `dabe1d8` |
 | 1.1 | `b61d309` | Clock gating throughout, the spare field, timing models with the sign-off's derates | `make frozen-start` at main (in `build/frozen_start/`), or `make final` in a checkout of `b61d309` |
 | 1.0 | `d58e06d` | First release | `make final` in a checkout of `d58e06d` |
 
-A fresh clone of main may hold no tags, so the commits above name the releases (tags `v1.0`, `v1.1`, `v1.2`, `v2.0`, `v2.1` and `v3.0` were set on them in the working repository). Every release layout is built with `NUM_CORES=8`, since the tools repeat a layout exactly at a fixed thread count. Release 1.1's DEF has sha256 `b3a3924b820d...` at that count, release 1.2's `4433dd19ad43...`, and releases 2.0, 2.1 and 3.0 share `ee72533ae335...` for `batken_tpr`; release 2.1's release run rebuilt release 1.1 (`make frozen-start`) and release 2.0 (`make base`) from their commits and found those hashes.
+A fresh clone of main may hold no tags, so the commits above name the releases (tags `v1.0` to `v3.0` and `v3.1` were set on them in the working repository). Every release layout is built with `NUM_CORES=8`, since the tools repeat a layout exactly at a fixed thread count. Releases 2.0, 2.1 and 3.0 share the DEF `ee72533ae335...` for `batken_tpr`, and release 3.0's derivative has `0f0089058b46...`; release 3.1's release run rebuilt both from release 3.0's commit and found those hashes. Main's own `make final` still builds the released layout of the block from the released RTL.
 
 ## Targets and results
 
-Release 3.0's figures come from its release run in a fresh clone of `4d39d61` with an empty build folder and an empty HOME (`runs/release_3_0.rst`): `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`, which runs both configurations of `batken_tpr`, its own checks and fill checks, then the derivative's layout, fill, sign-off, own checks and fill checks, followed by `make handoff`, `make check-antenna-strict` and `make power-figures` at each level. `runs/signoff.csv` holds a record for each configuration, from whole runs with `--record`: `batken_tpr` and `batken_tpr_133` on the same DEF as release 2.1 (started on `ecf4f39` and `f64e630`), `batken_tpr_1l` on the derivative's fixed-outline layout (`runs/derivative_first_pass.rst`), which the release run rebuilt byte for byte (DEF sha256 `0f0089058b46...`) and whose record it compared and passed.
+Release 3.1's figures come from its release run in a fresh clone of `8d8a714` with an empty build folder and an empty HOME (`runs/release_3_1.rst`): `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`, which rebuilds each level's base, applies the patch and the refill, runs the sign-off of each configuration, the own checks and the fill checks (the GDS comparison among them), block first, followed by `make handoff` and `make check-antenna-strict` at each level. `make power-figures` stopped there on a make fault (the revised netlist's bench read the released design file); it was run again in the same clone on `412f254`, which mends it and changes nothing else. Each configuration's record in `runs/signoff.csv` was renewed before it on revision 2's layouts (`--record --only` with the checks whose figures the patch and the added macro power moved), and the release run compared and passed it.
+
+### Revision 2
+
+| Target | Bar | `batken_tpr` | `batken_tpr_1l` | Source |
+|---|---|---|---|---|
+| Setup and hold, every mode and corner, with the fill | slack >= 0 | as in the table above, every figure >= 0 at both grades | every figure >= 0; with the fill setup +0.985 ns, hold +0.030 ns at worst | sign-off slack, `make fill-timing` |
+| `bp_tready` paths at 7.5 ns, before and after | reported | sign-off +0.461 ns released, +0.412 ns revised; the flow's own timing +0.586 and +0.536 ns | 8.68 ns only: +1.913 and +1.829 ns (the flow's own timing) | sign-off slack, patch report |
+| Peak power with the fill | 82.0 / 94.9 / 64 mW | 87.53 / 101.29 mW, missed (pending) | 58.76 mW | `make fill-power` |
+| IR at peak, EM at 1.25 times peak, trunk | as released | drop 0.55% worst rail at 7.5 ns; EM worst 53.2% (VDD Metal1) at the 133 MHz grade's currents; trunk 22.2% | drop 0.33% worst rail; EM worst 42.1% (VSS Metal1); trunk 16.4% | sign-off ir, `make check-em`, `make check-clock-trunk` |
+| Frozen against the base | 0 changes, cells added, removed, resized and moved all 0 | 0 in each of 9 items at both grades; 62 nets rerouted | 0 in each of 9 items; 65 nets rerouted | sign-off frozen |
+| GDS against the release | empty but on Metal1 to Metal5 and Via1 to Via4 | passes: 14 layer and datatype pairs differ, all on those layers | passes: 14 layer and datatype pairs differ, all on those layers | `make gds-compare` |
+| Density | the kit's rules, globally and in every 800 um window | every layer passes; tightest window Metal2 26.7% | every layer passes; tightest window Metal2 30.1% | sign-off drc, `make density` |
+| DRC, LVS, antennas, equivalence, gate-level runs | clean or passing | pass at both grades; strict antenna deck 0 markers in 31 rules | pass; strict antenna deck 0 markers in 31 rules | sign-off, `make check-antenna-strict` |
+| Spares | taken ones listed, the rest within the spare rules | 19 taken (`doc/integration.rst`, section Revision 2), the other 352 tied, each type within 291 um of every row | 23 taken, the other 306 tied, within 296 um | `make check-spares` |
+| Clock nets that gained a flop | existing wires kept, branch on Metal2 to Metal4 | 2 nets, 0 base pieces lost, 21 added on Metal2, Metal3, Via1, Via2 | 2 nets, 0 lost, 14 added on the same layers | patch clock check |
+| Scan shift through every chain, four-state run, BIST on the final netlists | passes | 8 chains, longest 898 flops (chains 3 and 5 took a flop); four-state passes on RTL and netlist; BIST passes in gatesim | 8 chains, longest 568 flops (chains 3 and 5 took a flop); four-state and BIST pass | `make check-scan-shift`, `make check-xcheck-netlist`, sign-off gatesim |
+| Coverage, mutants on revision 2 | 90% lines and branches; 26 of 30, 14 of 20 | 98.8% / 98.6%; 27 of 30, 18 of 20 | 98.8% / 98.6%; 28 of 30, 18 of 20 | sign-off coverage, mutants |
+| Hand-off view checks | no port better than sign-off by more than 5 ps | pass at both grades (462 port checks a corner) | pass (459 to 461 port checks a corner) | `make handoff` |
+
+The patch of each level: two registers added (the wait register `u_output_packer.out_wait` and the sticky `u_regs.out_wait_seen`), four changed (bits 4 and 9 of the bridge's read data, bits 28 and 29 of the TAP's data register), each mapped onto the nearest suitable spares with the base's timing in view. The wait register is 127.3 um from the `bp_*` pins on the block (120.3 um on the derivative), and `bp_tready` gains one gate input (2.84 fF) behind its input buffer.
 
 ### `batken_tpr`
 
-The block's RTL parameters, netlist and layout are release 2.1's: its synthesized netlist is the same byte for byte, and the release run rebuilt release 2.0's DEF (`make check-database`). Every figure below is release 2.1's, and release 3.0's release run gave the same figures and verdicts. Release 1.2's come from its own release run (`runs/release_1_2.rst`); releases 1.1 and 1.0 are recorded in `runs/release_1_1.rst` and `runs/release_1_0.rst`.
-
-| Target | Specification | Releases 2.1 and 3.0 at 8.68 ns | Releases 2.1 and 3.0 at 7.5 ns | Release 1.2 (8.68 ns) | Source |
+| Target | Specification | Release 3.1 at 8.68 ns | Release 3.1 at 7.5 ns | Releases 2.1 and 3.0, 8.68 / 7.5 ns | Source |
 |---|---|---|---|---|---|
 | Throughput, helical workload | at least 0.6 rays per lane per cycle | 0.918 | 0.918 | 0.918 | bench `+test=helical` |
-| Setup, `func` and `mbist`, slow / typical / fast | slack >= 0 | +1.641 / +2.083 / +2.309 ns; with the fill +1.627 / +2.079 / +2.307 ns | +0.461 / +0.903 / +1.129 ns; with the fill +0.447 / +0.899 / +1.127 ns | +0.857 / +2.060 / +2.317 ns (-0.323 ns slow at 7.5 ns) | sign-off slack |
-| Setup, `scan_shift`, slow / typical / fast | slack >= 0 | +7.083 / +7.727 / +8.074 ns; with the fill +7.057 / +7.721 / +8.071 ns | +5.903 / +6.547 / +6.894 ns; with the fill +5.877 / +6.541 / +6.891 ns | +7.169 / +7.736 / +8.074 ns | sign-off slack |
-| Hold, every mode, slow / typical / fast | slack >= 0 | +0.120 / +0.090 / +0.040 ns; with the fill +0.122 / +0.091 / +0.040 ns | the same | +0.167 / +0.107 / +0.048 ns | sign-off slack |
-| Power in the peak window | at most 82.0 mW (8.68 ns), 94.9 mW (7.5 ns) | 81.55 mW; with the fill 81.72 mW | 94.33 mW; with the fill 94.53 mW | 81.21 mW (93.94 mW at 7.5 ns) | sign-off power, `+test=peak`, 1,271 cycles |
-| of which macros / registers / clock network / logic | | 41.27 / 22.99 / 9.52 / 7.77 mW | 47.76 / 26.58 / 11.00 / 8.99 mW | 41.27 / 22.93 / 9.43 / 7.59 mW | sign-off power |
-| Capacitance that the fill adds, typical corner | within the energy left (about 2.7 pF switched a cycle) | clock nets +0.148 pF (0.76%), data nets +12.50 pF (4.17%), 1.09 pF switched a cycle | the same | no fill | `make fill-rc` |
-| Density, over the die and in every 800 um window | the kit's rules, as delivered | every layer passes; Metal1 to Metal5 39.1 to 41.2%, Activ 39.7%, TopMetal 32.0%; tightest window Metal2 26.7% | the same GDS | not filled (Metal5 9.5%) | sign-off drc, `make density` |
-| Power, idle / helical (project figures, not sign-off) | | 5.12 / 61.12 mW | 5.90 / 70.69 mW | 5.03 / 60.84 mW | `make power-figures` |
-| Static IR drop at peak power | 1.6% a rail | VDD 0.43% (5.21 mV), VSS 0.45% (5.37 mV) | VDD 0.50% (6.03 mV), VSS 0.52% (6.22 mV) | VDD 0.41%, VSS 0.44% | sign-off ir |
-| Supply EM at 1.25 times peak | within 60% of the LEF DC limits, at the 133 MHz grade's currents | | worst 51.6% (VDD Metal1) | worst 38.9% (VSS Metal1), at 115.2 MHz | `make check-em` |
-| Core clock trunk | twice minimum width, current within the derated limit, at 133.3 MHz | | passes, worst 22.2% | passes, worst 19.4%, at 115.2 MHz | `make check-clock-trunk` |
-| Drop-in for releases 1.2 and 2.0 | ports, pins, pin order and outline unchanged | | 0 changes in each (against release 1.1's DEF); the DEF is release 2.0's byte for byte | metal-only patch | sign-off frozen, `make check-database` |
-| Clock gates and the flops behind them | clock gating throughout | 414 gates (410 inferred), 4,978 of 5,521 flops | the same | the same | `make check-clock-gates` |
+| Setup, `scan_shift`, slow / typical / fast | slack >= 0 | +7.083 / +7.726 / +8.074 ns; with the fill +7.057 / +7.721 / +8.071 ns | +5.903 / +6.546 / +6.894 ns; with the fill +5.877 / +6.541 / +6.891 ns | +7.083 / +5.903 ns slow | sign-off slack |
+| Power in the peak window | at most 82.0 mW (8.68 ns), 94.9 mW (7.5 ns) | 87.36 mW, missed | 101.09 mW, missed | 81.55 / 94.33 mW, without the correlated macro states | sign-off power, `+test=peak`, 1,271 cycles |
+| of which macros / registers / clock network / logic | | 47.05 / 23.00 / 9.53 / 7.77 mW | 54.49 / 26.59 / 11.01 / 8.99 mW | 41.27 / 22.99 / 9.52 / 7.77 mW at 8.68 ns | sign-off power |
+| Capacitance that the fill adds, typical corner | | clock nets +0.147 pF (0.75%), data nets +12.48 pF (4.14%), 1.09 pF switched a cycle | the same | +0.148 pF, +12.50 pF | `make fill-rc` |
+| Density, over the die and in every 800 um window | the kit's rules, as delivered | every layer passes; Metal1 to Metal5 38.5 to 41.2%, Activ 39.7%, TopMetal 32.0%; tightest window Metal2 26.7% | the same GDS | the same, Metal2 26.7% | sign-off drc, `make density` |
+| Static IR drop at peak power | 1.6% a rail | VDD 0.46% (5.55 mV), VSS 0.48% (5.73 mV) | VDD 0.54% (6.42 mV), VSS 0.55% (6.63 mV) | 0.45% / 0.52% worst rail | sign-off ir |
+| Supply EM at 1.25 times peak | within 60% of the LEF DC limits, at the 133 MHz grade's currents | | worst 53.2% (VDD Metal1) | 51.6% | `make check-em` |
+| Core clock trunk | twice minimum width, current within the derated limit, at 133.3 MHz | | passes, worst 22.2% | 22.2% | `make check-clock-trunk` |
 | Utilization | 52% +/- 1 | 51.8% | 51.8% | 51.8% | `make check-utilization` |
-| Cells | about 31,000 placed (ceiling 62,000) | 33,054 placed, 530 of them the spare field (24,575 synthesized) | the same | 33,463 placed | routed database |
-| Spare cells | every type within 320 um of every row | 371 in 53 clusters, 159 tie cells, within 291 um | the same | 16 taken, 327 left | `make check-spares` |
-| Scan chains | full scan, 8 chains, balanced | 897 flops on chains 1, 3 and 5, 896 on 0, 2 and 4, 88 and 54 | the same | 897 on chains 0, 3 and 5 | `make check-scan-shift` |
-| Timing models against sign-off, each grade | no port better than sign-off by more than 5 ps | worst 1.4 ps better (hold of `hresetn`, slow); setup arcs from the filled layout, hold arcs from the unfilled one | the same | worst 2.1 ps better | `make handoff` view check |
+| Cells | about 31,000 placed (ceiling 62,000) | 33,054 placed, 530 of them the spare field (24,631 synthesized, revision 2) | the same | 33,054 | routed database |
+| Clock gates and the flops behind them | clock gating throughout | 414 gates, 4,978 of 5,523 flops | the same | 4,978 of 5,521 | `make check-clock-gates` |
+| Scan chains | full scan, 8 chains, balanced | 898 flops on chains 3 and 5, 897 on 1, 896 on 0, 2 and 4, 88 and 54 | the same | 897 and 896 | `make check-scan-shift` |
 | Memory BIST and every bench run on the final netlist | passes | passes, all 11 macros | passes at 7.5 ns | passes | sign-off gatesim |
-| DRC, LVS, antennas, routing | clean | 0 markers, on the filled GDS | 0 markers | 0 markers | sign-off |
-| Strict antenna deck | clean | 0 markers in 31 rules | the same GDS | 0 markers | `make check-antenna-strict` |
-| Coverage | 90% lines and branches | 98.8% / 98.6% | 98.8% / 98.6% | 98.8% / 98.6% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | sign-off mutants |
-
-The design is one flat level, so the sign-off timing is already flat across it. Power is averaged over the peak window that the bench marks (both lanes granted and the tile writer taking a beat in every cycle), with the bench run at the grade's period. The grid was sized at release 1.0's peak and is kept (`runs/peak_grid.rst`). The idle and helical figures come from the layout tool's power report with the activity of gate-level runs, at the typical corner; on the peak window that report reads less than the sign-off, all of the difference in the registers' internal power (`runs/power_1_0.rst`).
+| Power, idle / helical (project figures, not sign-off) | | 5.14 / 61.14 mW | 5.91 / 70.72 mW | 5.12 / 61.12 mW at 8.68 ns | `make power-figures` |
 
 ### `batken_tpr_1l`
 
-The derivative's own limits are the block's port budgets and uncertainties at 115.2 MHz, with cells under 44,000, static drop 1.6% at peak, the density rules, throughput at least 0.6 and peak power at most 64 mW. Its outline joined them as the goal `die_area_um2` at RTL freeze.
-
-| Target | Specification or limit | Release 3.0 | Source |
-|---|---|---|---|
-| Throughput, helical workload | at least 0.6 rays per lane per cycle | 0.9925 | bench `+test=helical` |
-| Setup, `func` and `mbist`, slow / typical / fast | slack >= 0 | +1.073 / +2.196 / +2.409 ns; with the fill +1.065 ns slow | sign-off slack, `make fill-timing` |
-| Setup at the bank read-data registers (512x32, design review P5) | about 1.1 ns after the macro, 1.6 ns with the early macro clock | +1.642 ns at the worst bank register, slow, without the 5% derate; the sign-off's worst over all endpoints is +1.073 ns | `make LEVEL=1l paths` (`runs/paths_1l.txt`), sign-off slack |
-| Setup, `scan_shift`, slow / typical / fast | slack >= 0 | +7.289 / +7.806 / +8.121 ns | sign-off slack |
-| Hold, every mode, slow / typical / fast | slack >= 0 | +0.109 / +0.062 / +0.027 ns; with the fill +0.028 ns fast | sign-off slack, `make fill-timing` |
-| Power in the peak window | at most 64 mW | 49.76 mW; with the fill 49.83 mW | sign-off power, `+test=peak` on `tests/cases/peak_1l`, 1,271 cycles, every ray on an odd row (share 1.000) |
-| of which macros / registers / clock network / logic | | 26.97 / 13.26 / 6.30 / 3.23 mW | sign-off power |
-| Capacitance that the fill adds, typical corner | | clock nets +0.096 pF (0.73%), data nets +8.59 pF (4.49%), 0.47 pF switched a cycle | `make LEVEL=1l fill-rc` |
-| Density, over the die and in every 800 um window | the kit's rules, as delivered | every layer passes; Metal1 to Metal5 39.3 to 42.3%, Activ 39.7%, TopMetal 32.0 and 32.1%; tightest window Metal2 30.2% | sign-off drc, `make LEVEL=1l density` |
-| Static IR drop at peak power | 1.6% a rail | 0.30% (3.57 mV), worst rail | sign-off ir |
-| Supply EM at 1.25 times peak | within 60% of the LEF DC limits | worst 41.5% (VSS Metal1); busiest tap 11.7 mA scaled | `make LEVEL=1l check-em` |
-| Core clock trunk | twice minimum width, current within the derated limit, at 115.2 MHz | passes, worst 16.4% | `make LEVEL=1l check-clock-trunk` |
-| Outline | 2:1, fixed at RTL freeze from the first pass at 52% | 2,325 by 1,162.5 um (2,702,812.5 um2), 220 um bank channel | sign-off goals, `runs/derivative_first_pass.rst` |
-| Utilization | 52% +/- 1 | 51.96% | `make LEVEL=1l check-utilization` |
-| Cells | under 44,000 placed (estimate about 22,000) | 20,388 placed (14,348 synthesized, 3,541 registers) | routed database |
-| Clock gates and the flops behind them | clock gating throughout | 274 gates, 3,022 of 3,541 flops | `make LEVEL=1l check-clock-gates` |
-| Scan chains | full scan, 8 chains, balanced | 567 flops on chains 1, 3 and 5, 566 on 0, 2 and 4, 88 (`hclk`) and 54 (`tck`) | `make LEVEL=1l check-scan-shift` |
-| Spare cells | every type within 320 um of every row | 329 in 47 clusters, within 296 um | `make LEVEL=1l check-spares` |
-| Timing models against sign-off | no port better than sign-off by more than 5 ps | worst 1.0 ps better (setup of `fm_tdata[16]`, slow); setup arcs from the filled layout, hold arcs from the unfilled one | `make LEVEL=1l handoff` view check |
-| Strict antenna deck | clean | 0 markers in 31 rules, on the filled GDS | `make LEVEL=1l check-antenna-strict` |
-| Power, idle / helical (project figures, not sign-off) | | 4.35 / 32.13 mW | `make LEVEL=1l power-figures` |
-| Memory BIST and every bench run on the final netlist | passes | passes, all 7 macros; a stuck bit planted in each macro in turn raises its own fail bit alone (RTL) | sign-off gatesim, `ci-bist-faults` |
-| DRC, LVS, antennas, routing | clean | 0 markers on the filled GDS, LVS 12 of 12 | sign-off |
-| Coverage | 90% lines and branches | 98.8% / 98.6% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | sign-off mutants |
+| Target | Specification or limit | Release 3.1 | Release 3.0 | Source |
+|---|---|---|---|---|
+| Throughput, helical workload | at least 0.6 rays per lane per cycle | 0.9925 | 0.9925 | bench `+test=helical` |
+| Setup, `scan_shift`, slow / typical / fast | slack >= 0 | +7.289 / +7.806 / +8.121 ns | +7.289 / +7.806 / +8.121 ns | sign-off slack |
+| Power in the peak window | at most 64 mW | 58.69 mW; with the fill 58.76 mW | 49.76 mW, without the correlated macro states | sign-off power, `+test=peak` on `tests/cases/peak_1l` |
+| of which macros / registers / clock network / logic | | 35.87 / 13.27 / 6.32 / 3.23 mW | 26.97 / 13.26 / 6.30 / 3.23 mW | sign-off power |
+| Density, over the die and in every 800 um window | the kit's rules, as delivered | every layer passes; Metal1 to Metal5 39.3 to 42.1%, Activ 39.7%, TopMetal 32.0 and 32.1%; tightest window Metal2 30.1% | Metal2 30.2% tightest | sign-off drc, `make LEVEL=1l density` |
+| Supply EM at 1.25 times peak | within 60% of the LEF DC limits | worst 42.1% (VSS Metal1) | 41.5% | `make LEVEL=1l check-em` |
+| Core clock trunk | twice minimum width, current within the derated limit | passes, worst 16.4% | 16.4% | `make LEVEL=1l check-clock-trunk` |
+| Utilization, cells | 52% +/- 1, under 44,000 | 51.96%, 20,388 placed (14,341 synthesized, revision 2) | 51.96%, 20,388 | `make LEVEL=1l check-utilization` |
+| Scan chains | full scan, 8 chains, balanced | 568 flops on chains 3 and 5, 567 on 1, 566 on 0, 2 and 4, 88 and 54 | 567 and 566 | `make LEVEL=1l check-scan-shift` |
+| Power, idle / helical (project figures, not sign-off) | | 4.36 / 32.15 mW | 4.35 / 32.13 mW | `make LEVEL=1l power-figures` |
 
 ## Status
 
-- Signed off: release 3.0, commit `4d39d61`. One clean rebuild from a fresh clone (81.5 min) gave SIGNOFF PASS at the release bars in all three configurations (`batken_tpr`, `batken_tpr_133`, `batken_tpr_1l`), with the lock, each configuration's record and the kit's density rules, and the own checks and fill checks of both levels passing. `batken_tpr` is release 2.1's netlist and layout (the DEF byte for byte, with the frozen check against release 1.1's DEF as before). The hand-off of each level (filled GDS, netlist, LEF, the filled and the unfilled SPEF at three corners, Liberty at three corners for each grade, the SDC of each mode, pin order, IR, EM, trunk, density, fill timing and fill power reports and a manifest) comes from that run, and its view checks pass. A first release run on `b766254` failed three of the derivative's fill checks through a make fault, which `4d39d61` mends (`runs/release_3_0.rst`). Releases 2.1 to 1.0 stay buildable from their commits.
-- Closed in release 3.0: the one-lane derivative `batken_tpr_1l`. RTL with four two-port 512x32 banks and a bank reader in place of the crossbar, from one RTL with the block (parameters of the BIST, TAP and register file whose defaults keep the block); one testbench for both levels, selected by the design file's bench defines, with the derivative's peak case and window rule, BIST faults in each of its seven macros and the reference model's bank map; the specification's chapter, interface, integration notes and review table (P1 to P5, `doc/design_review.rst`); the flow under `make LEVEL=1l` with its own floorplan (banks in two rows of two, the lane between the tables), outline fixed from the first pass at 52%, grid, early macro clocks, scan in 8 chains, clock gating, trunk, spare field, routing, fill and GDS; CI with the derivative's bench, mutants, probes, placement, equivalence, early sign-off, floorplan and placed checks (`.ci/run`, 21 steps, all passing in 8.6 min on `4d39d61` in a fresh clone with an empty HOME; the commits after it change only documents and records). Closed before: the fill (release 2.1), the 133 MHz grade (2.0), `STATUS.TLAST_ERR` (1.2), clock gating, the spare field and the power goal (1.1), and the block itself (1.0).
+- Release 3.1, commit `8d8a714`. One clean rebuild from a fresh clone (83 min) gave, at the release bars: `batken_tpr_1l` SIGNOFF PASS (31 checks passed, frozen among them); `batken_tpr` and `batken_tpr_133` SIGNOFF FAIL on the power goal alone, which stands in `signoff/pending` (30 checks passed each, the lock and the record among them). The own checks of both levels pass, the fill checks pass but the block's fill power (the same goal), and the GDS comparison passes at both levels. The hand-off of each level (filled GDS with its hash in the manifest, netlist, LEF, the filled and the unfilled SPEF at three corners, Liberty at three corners for each grade, the SDC of each mode, pin order, IR, EM, trunk, density, fill timing and fill power reports) comes from that run, and its view checks pass. CI (`.ci/run`, 23 steps) passes on `8d8a714` in 9.1 min in a fresh clone with an empty HOME; the commits after it change only documents and records.
+- Closed in release 3.1:
+  - Revision 2 at both levels as a metal-only patch: the RTL change as `eco/revision2.patch` on a copy, `make base` rebuilding both released databases byte for byte from release 3.0's commit, the patch flow with anchors, port-load and clock-sink reports, clock nets kept with a new branch, timing-aware mapping, the refill around every rerouted net, the layer-by-layer comparison with the released GDS, the frozen tables, the bench's checks of `OUT_WAIT`, `CONFIG` and IDCODE on both revisions, and the specification, interface, integration notes and review table (R1 to R4, `doc/design_review.rst`).
+  - GDS bytes: the writers had set a KLayout option that does not exist, so every cell carried the time of writing. They now write no dates, two builds give the same bytes, and the manifest gives the GDS's hash.
+  - The derivative's power estimate: the peak case reads four bank words a ray, and the Liberty's energies are the estimate's. The sign-off had priced the macro states as if each port's enables were independent, which charged a bank write or a table read in a quarter of the cycles where it happens in half; the estimate was right and the sign-off read 8.9 mW low (`runs/derivative_power_estimate.rst`). Each configuration now adds that power to each macro instance. Macro power thus comes from the kit's Liberty with the counted accesses; the derivative's supply EM at that power is 42.1% of the derated limit (VSS Metal1), solved by the sign-off at that power, against 41.5% before.
+  - The `rtl` check's count: on one netlist and one sign-off version it varies from run to run. The block leaves 258 to 277 of its compare points (of 18,984 released, 18,990 in revision 2) to random cycles: 258 in release 2.0's run, 275 and 276 here on release 2.0's DEF, and 258 and 277 in the two grades of release 3.1's release run on the same netlist. The derivative leaves 129 of 12,826.
+  - Closed before: the one-lane derivative (3.0), the fill (2.1), the 133 MHz grade (2.0), `STATUS.TLAST_ERR` (1.2), clock gating and the spare field (1.1), and the block itself (1.0).
 - Open:
-  - The derivative's supply taps and the straps that leave them keep the block's sizes (24 um taps, 10 um straps). The derivative's solved currents were checked against them (busiest tap 11.7 mA at 1.25 times peak, its TopVia2 array at 7.8% and its TopMetal2 at 7.1% of the derated limit; worst element 41.5%, a Metal1 rail), but the taps were not redrawn smaller, since each must cover both straps of its pair.
-  - The derivative's power, 49.8 mW, lies 11 mW under the plan's estimate of about 61 mW, mostly in the macros (27.0 mW against about 34 mW from the kit's typical figures). We did not look further into the estimate.
-  - Four of the derivative's mutants survive (4, 5, 107 and 109, `doc/verification.rst`). No port shows them; 109 fails the SRAM pin probe in CI.
-  - The sign-off's `rtl` check leaves 129 of the derivative's 12,820 compare points (and 258 of the block's 18,984) to random cycles, products of the geometry unit, and reports it as not a full proof; `equiv` proves each routed netlist against its synthesis.
-  - The fill's figures, at both levels, count its capacitance to ground (an upper bound of the floating fill), and its coupling to the cells' own Metal1 is not extracted. A chip that times either block flat with the filled SPEFs must take hold from the unfilled ones, as the timing models do. Slew, capacitance and fanout limits were judged by the sign-off on the unfilled extraction only.
-  - The block's energy left under its power goals is 2.4 pJ a cycle at 8.68 ns and 2.8 pJ at 7.5 ns.
-  - The block's GDS repeats its geometry exactly from one build to the next, but not its bytes: the kit's cells carry their own date records into the merged file. The release checks the DEF.
-  - The block's frozen check keeps only ports, pins, pin order and outline against release 1.1's DEF; `make check-database` stands in for the rest. `make base` rebuilds release 2.0 for a later metal-only patch, which has not been tried.
-  - Carried over from the block: five surviving mutants (8, 14, 20, 104, 106), enable groups that keep their multiplexer, the project's power report reading registers lower than the sign-off, SRAMs as black boxes in DRC and LVS, and no dynamic drop analysis. The four-state and scan-shift benches (`tests/`) instantiate `batken_tpr`, and their scripts run a copy with the derivative's top.
+  - The block's peak power, 87.36 mW against 82.0 at 8.68 ns and 101.09 mW against 94.9 at 7.5 ns (pending). The goals were met only under the sign-off's independent pricing of the macro enables; a metal-only revision has no lever on them. The BIST write enables that rest at 1 outside a run cost about 1.4 mW, which an RTL revision could save.
+  - The project's idle and helical power figures come from the router's power report, which keeps the independent pricing of the macros.
+  - The derivative's supply taps keep the block's sizes (checked against its currents, not redrawn).
+  - The fill's figures count its capacitance to ground (an upper bound); hold at chip level must come from the unfilled SPEF; slew, capacitance and fanout limits were judged on the unfilled extraction only.
+  - The cycle in which `OUT_WAIT` rises is not visible at the ports; the bench's sweeps rest on a read and a write of STATUS acting in the same core cycle.
+  - The patch's avoided spare (`eco/avoided_spares.txt`) is kept by hand.
+  - Carried over: surviving mutants (block 8, 14, 20, 104, 106; derivative 4, 5, 107, 109; `doc/verification.rst`), enable groups with a multiplexer, the project's power report reading registers lower than the sign-off, SRAMs as black boxes in DRC and LVS, no dynamic drop analysis.
 
 ## Use
 
-- `make final` builds the block's layout (release 2.0's) under `build/`: synthesis of main's RTL at `CORE_PERIOD=7.5`, scan, floorplan, grid, placement, spare field, tree, routing (`build/flow/route/`, copied to `build/flow/final/`), GDS, the abstract and the views. Each stage is redone only when the content of its inputs or settings changes. Give `NUM_CORES=8` for the release layout.
-- `make LEVEL=1l TARGET` runs any stage, check, fill step or hand-off for the one-lane derivative, from `design_1l.json` and `flow/settings_1l.mk`, in `build/flow_1l/`; `make LEVEL=1l paths` reports at the pins of `runs/paths_1l.txt`.
-- `make signoff` runs the sign-off command on both configurations of the block in turn, the specification's grade first, one whole run at a time, then the block's own checks, which judge supply EM and the clock trunk on the 133 MHz grade's currents at 133.3 MHz, and its fill checks, and then `make LEVEL=1l signoff` for the derivative (its layout, fill, sign-off, own checks at 115.2 MHz and fill checks). A release runs `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`, which gathers the hand-off views and reports of both grades into `build/handoff/` with a manifest (`doc/integration.rst`, section Hand-off), then `make check-antenna-strict` and `make power-figures`, and the same three with `LEVEL=1l`. `SIGNOFF_FLAGS=--record` rewrites each grade's record in `runs/signoff.csv`.
-- `make fill` adds the fill to the GDS (`build/flow/fill/`), which the sign-off reads; `make density` reports its densities, `make fill-pictures` draws `doc/fill_metal3.png` and `doc/fill_activ.png`, and `make fill-window` fills one 800 um window alone. `make fill-checks`, which `make signoff` runs, gives the fill probe, the filled layout's extraction (`make fill-rc`), its timing (`make fill-timing`) and its peak power (`make fill-power`).
-- `make frozen-start` rebuilds release 1.1's routed database, the start of the frozen check of ports, pins, pin order and outline. `make base` rebuilds release 2.0's, which the final DEF must equal and the hand-off's abstract must match, and on which `make eco` would make the next metal-only patch (`make eco` and `make picture-eco` hold the scripts of release 1.2's patch); `make paths` reports the worst paths at the pins of `runs/paths_7_5.txt`.
+- `make revision` builds revision 2 of the block under `build/`: `make base` (release 3.0's commit in `build/base/`, its routed database and filled GDS, the DEF's hash checked), `make revision-rtl` (the patched copy in `build/revision2/`), `make revision-synth`, `make eco` (the patch, in `build/flow/eco/`, with its record `patch.json` and `patch.log`) and `make refill` (the filled GDS in `build/flow/revision_fill/`). `make gds-compare` compares it with the released GDS, and `make picture-eco` draws the patch. Give `NUM_CORES=8` for the release layout.
+- `make LEVEL=1l TARGET` runs any stage, check, fill step or hand-off for the one-lane derivative, in `build/flow_1l/`.
+- `make signoff` runs, at each level, `make revision`, the sign-off of each configuration (the block's specification's grade first, one whole run at a time), the own checks (EM and trunk on the 133 MHz grade's currents for the block) and the fill checks, then the same for the derivative. A release runs `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`, `make check-antenna-strict` and `make power-figures` at each level. Records are renewed in runs of their own (`SIGNOFF_FLAGS=--record`).
+- `make final` still builds the released layout of the block from main's released RTL, and `make frozen-start` release 1.1's. `make macro-access` counts the peak window's macro accesses.
 - `bash .ci/run` (which calls `make ci`) is the test command of CI.
-- Required tools: the sign-off command `signoff`, the four tools listed with their versions and steps in `tools/README.rst`, and OpenROAD, KLayout, z3 and Verilator.
+- Required tools: the sign-off command `signoff`, the four tools listed with their versions and steps in `tools/README.rst`, and OpenROAD, KLayout, z3, Verilator and patch.
 - Documents: the specification (`doc/spec.rst`), the interface (`doc/interface.rst`), the integration notes (`doc/integration.rst`), the verification note (`doc/verification.rst`), the review table (`doc/design_review.rst`) and the run records (`runs/`).
