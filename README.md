@@ -100,7 +100,7 @@ The patch of each level: two registers added (the wait register `u_output_packer
 
 ## Status
 
-- Release 3.1, commit `8d8a714`. One clean rebuild from a fresh clone (83 min) gave, at the release bars: `batken_tpr_1l` SIGNOFF PASS (31 checks passed, frozen among them); `batken_tpr` and `batken_tpr_133` SIGNOFF FAIL on the power goal alone, which stands in `signoff/pending` (30 checks passed each, the lock and the record among them). The own checks of both levels pass, the fill checks pass but the block's fill power (the same goal), and the GDS comparison passes at both levels. The hand-off of each level (filled GDS with its hash in the manifest, netlist, LEF, the filled and the unfilled SPEF at three corners, Liberty at three corners for each grade, the SDC of each mode, pin order, IR, EM, trunk, density, fill timing and fill power reports) comes from that run, and its view checks pass. CI (`.ci/run`, 23 steps) passes on `8d8a714` in 9.1 min in a fresh clone with an empty HOME; the commits after it change only documents and records.
+- Release 3.1, commit `8d8a714`. One clean rebuild from a fresh clone (83 min) gave, at the release bars: `batken_tpr_1l` SIGNOFF PASS (31 checks passed, frozen among them); `batken_tpr` and `batken_tpr_133` SIGNOFF FAIL on the power goal alone, which stands in `signoff/pending` (30 checks passed each, the lock and the record among them). The own checks of both levels pass, the fill checks pass but the block's fill power (the same goal), and the GDS comparison passes at both levels. The hand-off of each level (filled GDS with its hash in the manifest, netlist, LEF, the filled and the unfilled SPEF at three corners, Liberty at three corners for each grade, the SDC of each mode, pin order, IR, EM, trunk, density, fill timing and fill power reports) comes from that run, and its view checks pass. CI (`.ci/run`, 23 steps) passes on `8d8a714` in 9.1 min and on `51e6ce5` in 10.5 min, each in a fresh clone with an empty HOME; after `8d8a714` only `412f254` (the power figures' design file) changes the flow, and the rest are documents and records.
 - Closed in release 3.1:
   - Revision 2 at both levels as a metal-only patch: the RTL change as `eco/revision2.patch` on a copy, `make base` rebuilding both released databases byte for byte from release 3.0's commit, the patch flow with anchors, port-load and clock-sink reports, clock nets kept with a new branch, timing-aware mapping, the refill around every rerouted net, the layer-by-layer comparison with the released GDS, the frozen tables, the bench's checks of `OUT_WAIT`, `CONFIG` and IDCODE on both revisions, and the specification, interface, integration notes and review table (R1 to R4, `doc/design_review.rst`).
   - GDS bytes: the writers had set a KLayout option that does not exist, so every cell carried the time of writing. They now write no dates, two builds give the same bytes, and the manifest gives the GDS's hash.
