@@ -33,11 +33,11 @@ include flow/settings_$(LEVEL).mk
 endif
 PLACE_NETLIST ?= $(FLOW_BUILD)/place/$(DESIGN).v
 PLACE_DEF ?= $(FLOW_BUILD)/place/$(DESIGN).def
+include flow/base.mk
 include flow/revision.mk
 include tools/tools.mk
 include flow/flow.mk
 include checks/checks.mk
-include flow/base.mk
 include flow/handoff.mk
 include flow/power.mk
 include flow/eco.mk

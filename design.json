@@ -43,6 +43,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
+    "defines": ["TPR_IDCODE=3B7E0001", "TPR_CONFIG=00000302", "TPR_REVISION=3"],
     "plusargs": [
       "+test=helical",
       "+test=peak",

@@ -34,6 +34,9 @@ BASE_FINAL = $(BASE_FLOW)/final
 export BASE_GDS = $(abspath $(BASE_FLOW))/fill/$(DESIGN).gds
 $(eval $(call release_source,BASE))
 
+# The derivative's sources are those of release 3.0, read from its commit
+$(filter $(BASE_DIR)/src/%,$(RTL_FILES)): $(BASE_DIR)/src/Makefile
+
 $(BASE_FINAL)/$(DESIGN).odb: $(BASE_DIR)/src/Makefile
 	$(RELEASE_ENV) $(MAKE) -C $(BASE_DIR)/src $(if $(LEVEL),LEVEL=$(LEVEL)) final fill NUM_CORES=$(BASE_CORES)
 	sha256sum $(BASE_FINAL)/$(DESIGN).def | grep -q '^$(BASE_DEF_SHA256)' \

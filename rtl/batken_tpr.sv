@@ -481,6 +481,7 @@ module batken_tpr
 
   // OUTPUT PACKER
   logic packer_busy;
+  logic out_wait;
 
   tpr_output_packer #(
     .LANES (LANES)
@@ -497,7 +498,8 @@ module batken_tpr
     .bp_tlast     (bp_tlast),
     .bp_tuser     (bp_tuser),
     .bp_tready    (bp_tready),
-    .busy         (packer_busy)
+    .busy         (packer_busy),
+    .out_wait     (out_wait)
   );
 
   // IDLE
@@ -668,6 +670,7 @@ module batken_tpr
     .bist_active (bist_active),
     .frame_error (frame_error),
     .tlast_error (tlast_error),
+    .out_wait    (out_wait),
     .run         (run),
     .run_start   (run_start),
     .planes      (planes),

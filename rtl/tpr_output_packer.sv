@@ -14,7 +14,8 @@ module tpr_output_packer #(
   output logic                   bp_tlast,
   output logic                   bp_tuser,
   input  logic                   bp_tready,
-  output logic                   busy          // output or holding register full
+  output logic                   busy,         // output or holding register full
+  output logic                   out_wait      // a beat waited in the last cycle
 );
 
   // PAIRING
@@ -69,6 +70,17 @@ module tpr_output_packer #(
       bp_tvalid <= 1'b0;
     end else if (room) begin
       bp_tvalid <= load;
+    end
+  end
+
+  // WAIT AT THE PORT
+  // Registered here, beside the output register and the bp_* pins, so that
+  // bp_tready gains one short load; STATUS.OUT_WAIT is set a cycle later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_wait <= 1'b0;
+    end else begin
+      out_wait <= bp_tvalid && !bp_tready;
     end
   end
 

@@ -42,6 +42,6 @@ package tpr_pkg;
   localparam logic [3:0] IR_MBIST_CTRL = 4'h8;
   localparam logic [3:0] IR_MBIST_STATUS = 4'h9;
   localparam logic [3:0] IR_BYPASS = 4'hF;
-  localparam logic [31:0] IDCODE_VALUE = 32'h1B7E_0001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h3B7E_0001;
 
 endpackage

@@ -19,6 +19,7 @@ module tpr_regs
   input  logic        bist_active,
   input  logic        frame_error,
   input  logic        tlast_error,
+  input  logic        out_wait,
   output logic        run,
   output logic        run_start,
   output logic [6:0]  planes,
@@ -38,9 +39,11 @@ module tpr_regs
   localparam logic [1:0] TARGET_EVEN = 2'd0;
   localparam logic [1:0] TARGET_ODD = 2'd1;
   localparam logic [1:0] TARGET_COEF = 2'd2;
+  localparam logic [3:0] REVISION = 4'd3;
 
   logic        frame_err;
   logic        tlast_err;
+  logic        out_wait_seen;
 
   // DECODE
   logic        select_ctrl;
@@ -124,6 +127,7 @@ module tpr_regs
       tiles <= 6'(RESET_TILES);
       frame_err <= 1'b0;
       tlast_err <= 1'b0;
+      out_wait_seen <= 1'b0;
     end else begin
       run_start <= write_ctrl & cmd_wdata[0] & ~run;
       if (write_ctrl) begin
@@ -144,6 +148,11 @@ module tpr_regs
         tlast_err <= 1'b1;
       end else if (write_status && cmd_wdata[3]) begin
         tlast_err <= 1'b0;
+      end
+      if (out_wait) begin
+        out_wait_seen <= 1'b1;
+      end else if (write_status && cmd_wdata[4]) begin
+        out_wait_seen <= 1'b0;
       end
     end
   end
@@ -218,7 +227,7 @@ module tpr_regs
       register_word[0] = run;
     end
     if (select_status) begin
-      register_word[3:0] = {tlast_err, bist_active, frame_err, idle};
+      register_word[4:0] = {out_wait_seen, tlast_err, bist_active, frame_err, idle};
     end
     if (select_planes) begin
       register_word[6:0] = planes;
@@ -229,6 +238,7 @@ module tpr_regs
     if (select_config) begin
       register_word[3:0] = 4'(LANES);
       register_word[7:4] = 4'(BANK_ORG);
+      register_word[11:8] = REVISION;
     end
   end
 
