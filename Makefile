@@ -65,44 +65,36 @@ $(FLOW_BUILD)/%/inputs.sha256: FORCE
 synth: $(SYNTH_NETLIST)
 
 # SIGN-OFF
-# Revision 2 of each level: its released database rebuilt and checked by
-# hash (make base), the patch and the refill (make revision), then both
-# grades in turn, one whole run at a time. The own checks run after the
-# command, whatever its verdicts, since the EM check reads the supply
-# currents of the 133 MHz grade's run.
+# Each level's signed-off layout (flow/revision.mk) and the start of its
+# frozen check, checked by hash, then both grades in turn, one whole run at
+# a time. The block is revision 3 from the whole flow (make final fill),
+# and its frozen check starts from release 3.1's revised DEF (make base
+# eco). The own checks run after the command, whatever its verdicts, since
+# the EM check reads the supply currents of the 133 MHz grade's run.
 # A release passes SIGNOFF_FLAGS=--release; a record, SIGNOFF_FLAGS=--record.
 # The one-lane derivative follows as a level of its own (make LEVEL=1l
-# signoff): its base, patch, refill, configuration, own and fill checks.
+# signoff): revision 2 from its base, patch and refill, its configuration,
+# own and fill checks.
 SIGNOFF_FLAGS ?=
 CHECKS_LOG = build/checks$(if $(LEVEL),_$(LEVEL)).log
-ifeq ($(LEVEL),)
-signoff: revision
+signoff: $(LAYOUT_TARGETS) layout-start
 	status=0; for config in $(CONFIGS); do \
 	  signoff run $$config -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory checks > $(CHECKS_LOG) 2>&1; checks=$$?; \
 	grep -E '^(PASS|FAIL)' $(CHECKS_LOG); \
 	$(MAKE) --no-print-directory fill-checks; fills=$$?; \
-	$(MAKE) --no-print-directory LEVEL=1l signoff; derivative=$$?; \
+	derivative=0; $(if $(LEVEL),,$(MAKE) --no-print-directory LEVEL=1l signoff || derivative=1;) \
 	[ $$status -eq 0 ] && [ $$checks -eq 0 ] && [ $$fills -eq 0 ] && [ $$derivative -eq 0 ]
-else
-signoff: revision
-	status=0; for config in $(CONFIGS); do \
-	  signoff run $$config -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	done; \
-	$(MAKE) --no-print-directory checks > $(CHECKS_LOG) 2>&1; checks=$$?; \
-	grep -E '^(PASS|FAIL)' $(CHECKS_LOG); \
-	$(MAKE) --no-print-directory fill-checks; fills=$$?; \
-	[ $$status -eq 0 ] && [ $$checks -eq 0 ] && [ $$fills -eq 0 ]
-endif
 
 # FILL CHECKS
 # On the sign-off's own runs, since the sign-off's extraction does not see
-# the fill: the comparison of the revised GDS with the released one, the
-# density report, the probe of that extraction, the filled layout's
-# extraction, and its timing and peak power at both grades. Each session
-# holds one thread, so NUM_CORES of them run side by side.
-FILL_CHECKS = gds-compare density fill-probe fill-rc fill-timing fill-power
+# the fill: the density report, the probe of that extraction, the filled
+# layout's extraction, and its timing and peak power at both grades. A
+# metal-only revision (the derivative) first compares its GDS with the
+# released one. Each session holds one thread, so NUM_CORES of them run
+# side by side.
+FILL_CHECKS = $(if $(LEVEL),gds-compare) density fill-probe fill-rc fill-timing fill-power
 FILL_CHECKS_LOGS = build/fill_checks$(if $(LEVEL),_$(LEVEL))
 .PHONY: fill-checks
 fill-checks:
@@ -177,22 +169,23 @@ ci-lanes1:
 ci-checks: ci-place
 	$(MAKE) --no-print-directory checks-cases views-cases power-cases checks-placed CHECK_DEF=$(PLACE_DEF) CHECK_NETLIST=$(PLACE_NETLIST) \
 	  SCAN_REPORT=$(PLACE_DIR)/place.log SIMULATION_DESIGN_FILE=$(DESIGN_FILE)
-# Revision 2 by default, then the released RTL with its own design file
+# Revision 3 by default, then revision 2 on the patched copy of release
+# 3.0's RTL with its own design file
 ci-bench: revision-rtl
 	status=0; for config in $(CONFIGS); do name=$$(basename $$config .toml); \
 	  signoff run $$config -j $(NUM_CORES) --only lock,design,bench --out build/ci/bench_$$name || status=1; \
-	  signoff run $$config -j $(NUM_CORES) --only design,bench -D design_file=design$${name#batken_tpr}.json \
-	    --out build/ci/bench_released_$$name || status=1; \
+	  signoff run $$config -j $(NUM_CORES) --only design,bench -D design_file=design$${name#batken_tpr}_r2.json \
+	    --out build/ci/bench_r2_$$name || status=1; \
 	done; exit $$status
 
-# The committed design files of revision 2 are those that make writes, and
-# a stale one (release 1's IDCODE) must differ
+# The committed design files of revision 2 are those that make writes from
+# release 3.0's, and a stale one (release 1's IDCODE) must differ
 ci-revision: revision-rtl
 	for file in $(REVISION_DESIGN_FILES); do \
-	  python3 flow/revision_design.py $${file%_r2.json}.json | cmp -s - $$file \
+	  $(call revision_design,$${file%_r2.json}) | cmp -s - $$file \
 	    || { echo "FAIL revision: $$file is not what make design-files writes"; exit 1; }; \
 	done
-	if python3 flow/revision_design.py design.json | cmp -s - tests/cases/revision/design_r2_stale.json; then \
+	if $(call revision_design,design) | cmp -s - tests/cases/revision/design_r2_stale.json; then \
 	  echo "FAIL revision: the stale design file passes"; exit 1; fi
 	@echo "PASS revision: the patch applies and the design files of revision 2 are current"
 

@@ -2,12 +2,12 @@
 # Targets that the sign-off command does not measure. Each prints one
 # PASS or FAIL line and stops make on a FAIL.
 CHECKS_BUILD = build/checks
-CHECK_DEF ?= $(REVISION_FINAL)/$(DESIGN).def
-CHECK_NETLIST ?= $(REVISION_FINAL)/$(DESIGN).v
-# The chains and spares as the revision-2 patch left them (flow/eco.mk);
+CHECK_DEF ?= $(LAYOUT_FINAL)/$(DESIGN).def
+CHECK_NETLIST ?= $(LAYOUT_FINAL)/$(DESIGN).v
+# The chains and spares of the level's signed-off layout (flow/revision.mk);
 # checks-placed gives the placement stage's chains and no spare taken
-SCAN_REPORT ?= $(FLOW_BUILD)/eco/patch.log
-SPARES_TAKEN ?= $(FLOW_BUILD)/eco/spares_taken.txt
+SCAN_REPORT ?= $(LAYOUT_SCAN_REPORT)
+SPARES_TAKEN ?= $(LAYOUT_SPARES_TAKEN)
 STDCELL_LIB = $(firstword $(SLOW_LIB_FILES))
 
 UTILIZATION_TARGET = 52
@@ -16,7 +16,7 @@ EM_SCALE = 1.25
 EM_DERATE = 0.6
 # Highest supply of the corners, for the largest charge a cycle
 CLOCK_TRUNK_VOLTS = 1.32
-CLOCK_TRUNK_SPEF ?= $(REVISION_FINAL)/$(DESIGN).spef
+CLOCK_TRUNK_SPEF ?= $(LAYOUT_FINAL)/$(DESIGN).spef
 CLOCK_TRUNK_FLAGS ?=
 CHECK_TARGETS = check-database check-utilization check-em check-clock-trunk check-table-inputs check-clock-gates check-xcheck \
   check-xcheck-netlist check-scan-shift check-spares
@@ -37,10 +37,10 @@ endif
 SIGNOFF_IR_DIR ?= build/signoff/$(EM_GRADE)/ir
 EM_REPORT ?= build/signoff/$(EM_GRADE)/report.json
 
-# The simulations read the level's design file of revision 2 for its top,
-# sources, macros and bench settings, and keep their build folders apart;
-# checks-placed gives the released one with the released netlist
-SIMULATION_DESIGN_FILE ?= $(REVISION_DESIGN_FILE)
+# The simulations read the design file of the signed-off layout for its
+# top, sources, macros and bench settings, and keep their build folders
+# apart; checks-placed gives the level's own with the placed netlist
+SIMULATION_DESIGN_FILE ?= $(LAYOUT_DESIGN_FILE)
 SIMULATION_ENV = DESIGN_FILE=$(SIMULATION_DESIGN_FILE) CHECKS_BUILD=$(CHECKS_BUILD)
 
 .PHONY: checks checks-placed checks-cases check-database check-utilization check-em check-clock-trunk \
@@ -58,14 +58,14 @@ checks-placed:
 	  UTILIZATION_TOLERANCE=2 SCAN_REPORT=$(PLACE_DIR)/place.log SPARES_TAKEN= SIMULATION_DESIGN_FILE=$(DESIGN_FILE)
 
 # DATABASE
-# The start of the sign-off's frozen check must be the released DEF byte
-# for byte, as make base found when it rebuilt it
-DATABASE_DEF ?= $(BASE_FINAL)/$(DESIGN).def
+# The start of the sign-off's frozen check must be the release run's DEF
+# byte for byte, as make layout-start found before the sign-off
+DATABASE_DEF ?= $(LAYOUT_START_DEF)
 check-database:
 	@sha=$$(sha256sum < $(DATABASE_DEF) | cut -d' ' -f1); \
-	if [ "$$sha" = "$(BASE_DEF_SHA256)" ]; then \
-	  echo "PASS database: $(notdir $(DATABASE_DEF)) is release $(BASE_RELEASE)'s DEF byte for byte (sha256 $(BASE_DEF_SHA256))"; \
-	else echo "FAIL database: $(DATABASE_DEF) has sha256 $$sha, not release $(BASE_RELEASE)'s $(BASE_DEF_SHA256)"; exit 1; fi
+	if [ "$$sha" = "$(LAYOUT_START_SHA256)" ]; then \
+	  echo "PASS database: $(notdir $(DATABASE_DEF)) is release $(LAYOUT_START_RELEASE)'s DEF byte for byte (sha256 $(LAYOUT_START_SHA256))"; \
+	else echo "FAIL database: $(DATABASE_DEF) has sha256 $$sha, not release $(LAYOUT_START_RELEASE)'s $(LAYOUT_START_SHA256)"; exit 1; fi
 
 # LAYOUT
 check-utilization:
@@ -87,7 +87,7 @@ check-clock-trunk:
 ANTENNA_KIT_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 ANTENNA_DIR = $(CHECKS_BUILD)/antenna
 # The GDS as delivered, with the fill
-CHECK_GDS ?= $(REVISION_GDS)
+CHECK_GDS ?= $(LAYOUT_GDS)
 check-antenna-strict:
 	@mkdir -p $(ANTENNA_DIR)
 	python3 checks/antenna_strict.py --kit-deck $(ANTENNA_KIT_DECK) --write-deck $(ANTENNA_DIR)/strict.drc

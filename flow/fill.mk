@@ -1,7 +1,7 @@
 # FILL
-# Release 2.0's GDS with Activ and metal fill and the no-fill markers. The
-# released DEF and GDS are read where they lie and are never remade here,
-# so they are inputs by content alone: build them with make gds first.
+# The whole flow's GDS with Activ and metal fill and the no-fill markers.
+# The final DEF and GDS are inputs by content alone. A missing GDS is built
+# first, but an existing one is never remade from here.
 FILL_DIR = $(FLOW_BUILD)/fill
 FILL_WINDOW_DIR = $(FLOW_BUILD)/fill_window
 FILL_WORKERS = 4
@@ -28,6 +28,7 @@ fill_INPUTS = flow/fill.py flow/fill_keepouts.tcl $(FILL_SOURCE) $(FILL_DEF) $(w
 fill_SETTINGS = $(call settings_of,FILL_WORKERS CORE_MARGIN FLOW_SDC TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES)
 fill_window_INPUTS = $(fill_INPUTS)
 fill_window_SETTINGS = $(fill_SETTINGS) FILL_WINDOW=$(FILL_WINDOW)
+$(FILL_DIR)/inputs.sha256 $(FILL_WINDOW_DIR)/inputs.sha256: | $(FILL_SOURCE)
 
 .PHONY: fill fill-window density fill-pictures fill-cases
 fill: $(FILL_DIR)/$(DESIGN).gds
@@ -54,12 +55,12 @@ $(FILL_WINDOW_DIR)/$(DESIGN).gds: $(FILL_WINDOW_DIR)/inputs.sha256 $(FILL_DIR)/k
 
 # DENSITY
 # The project's own table of global and 800 um window densities of the
-# revised, filled GDS. Give DENSITY_GDS to read another layout, such as the
-# released or the unfilled one.
-DENSITY_GDS ?= $(REVISION_GDS)
-DENSITY_REPORT ?= $(REVISION_FILL_DIR)/density.rpt
-# Only the revised layout is built here, any other is read as it lies
-density: $(filter $(REVISION_GDS),$(DENSITY_GDS))
+# signed-off, filled GDS. Give DENSITY_GDS to read another layout, such as
+# the released or the unfilled one.
+DENSITY_GDS ?= $(LAYOUT_GDS)
+DENSITY_REPORT ?= $(dir $(LAYOUT_GDS))density.rpt
+# Only the signed-off layout is built here, any other is read as it lies
+density: $(filter $(LAYOUT_GDS),$(DENSITY_GDS))
 	python3 flow/density.py $(DENSITY_GDS) --workers $(FILL_WORKERS) --report $(DENSITY_REPORT)
 
 # The report must fail a layout with one window below the minimum and one

@@ -1,5 +1,5 @@
 # FILL IN THE DATABASE
-# The sign-off's extraction is run on the revised DEF as it is, and on a
+# The sign-off's extraction is run on the signed-off DEF as it is, and on a
 # copy with the GDS's metal fill added to the database as FILLS. Equal
 # parasitics but for the date mean that the extraction does not read fill
 # there, so the fill's parasitics come from the project's own extraction
@@ -10,7 +10,7 @@ FILL_PROBE_DIR = build/fill_probe_1l
 else
 FILL_PROBE_DIR = build/fill_probe
 endif
-FILL_GDS ?= $(REVISION_GDS)
+FILL_GDS ?= $(LAYOUT_GDS)
 FILL_PROBE_CONFIG = signoff/$(DESIGN).toml
 FILL_PROBE_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 SPEF_BEYOND_DATE = grep -v '^\*DATE' $(1) | sha256sum
@@ -18,7 +18,7 @@ SPEF_BEYOND_DATE = grep -v '^\*DATE' $(1) | sha256sum
 .PHONY: fill-probe fill-probe-cases
 fill-probe: $(FILL_GDS)
 	@mkdir -p $(FILL_PROBE_DIR)
-	python3 flow/fill_probe.py --gds $(FILL_GDS) --def $(REVISION_FINAL)/$(DESIGN).def \
+	python3 flow/fill_probe.py --gds $(FILL_GDS) --def $(LAYOUT_FINAL)/$(DESIGN).def \
 	  --output $(FILL_PROBE_DIR)/$(DESIGN).def
 	signoff run $(FILL_PROBE_CONFIG) -j $(NUM_CORES) --only parasitics --out $(FILL_PROBE_DIR)/plain \
 	  > $(FILL_PROBE_DIR)/plain.log

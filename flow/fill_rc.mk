@@ -1,5 +1,5 @@
 # FILL EXTRACTION
-# The revised layout with the fill's boxes from its GDS, each piece a
+# The signed-off layout with the fill's boxes from its GDS, each piece a
 # floating conductor, extracted at the sign-off's three corners. The
 # sign-off's own extraction reads no fill from the database.
 ifeq ($(DESIGN),batken_tpr_1l)
@@ -7,11 +7,11 @@ FILL_RC_DIR ?= build/fill_rc_1l
 else
 FILL_RC_DIR ?= build/fill_rc
 endif
-FILL_GDS ?= $(REVISION_GDS)
+FILL_GDS ?= $(LAYOUT_GDS)
 FILL_WINDOW_GDS ?= $(FLOW_BUILD)/fill_window/$(DESIGN).gds
 # Set, not defaulted, because a make of the block that calls the derivative
 # would pass the block's DEF in the environment
-export FILL_RC_DEF = $(REVISION_FINAL)/$(DESIGN).def
+export FILL_RC_DEF = $(LAYOUT_FINAL)/$(DESIGN).def
 
 # The sign-off's rules, cut resistances and corners, whose RC is the
 # nominal capacitance scaled by C_UNIT

@@ -1,9 +1,9 @@
 # TIMING WITH THE FILL
-# The sign-off's extraction does not see the metal fill, so the released
+# The sign-off's extraction does not see the metal fill, so the signed-off
 # DEF is timed here on the filled layout's parasitics, beside the same
 # sessions on the sign-off's own extraction of each grade.
 FILL_SPEF_DIR ?= $(FILL_RC_DIR)
-FILL_STA_DEF = $(REVISION_FINAL)/$(DESIGN).def
+FILL_STA_DEF = $(LAYOUT_FINAL)/$(DESIGN).def
 # The derivative has one grade, 115.2 MHz
 ifeq ($(DESIGN),batken_tpr_1l)
 FILL_STA_DIR = build/fill_sta_1l

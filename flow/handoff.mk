@@ -1,26 +1,37 @@
 # HAND-OFF
-# Gathers the views of the revised database that sign-off judged at each
+# Gathers the views of the signed-off database that sign-off judged at each
 # grade, with its reports and a manifest. It builds nothing but the
-# abstract: a missing or stale input stops it, so make signoff comes first.
+# derivative's abstract: a missing or stale input stops it, so make signoff
+# comes first.
 # Each grade by its configuration's name and core period. The specification's
 # grade keeps the file names of release 1.2; the 133 MHz grade's timing
 # models and constraints carry its name. The derivative has one grade.
-# A metal-only change keeps the abstract, which must equal that of the
-# released database that make base rebuilds.
+# The block's revision 3 is a new layout in release 3.1's place, so its
+# abstract keeps release 3.1's pins and outline. The derivative's metal-only
+# change keeps the whole abstract of release 3.0.
 ifeq ($(DESIGN),batken_tpr_1l)
 HANDOFF_DIR = build/handoff_1l
 HANDOFF_LOGS = build/handoff_logs_1l
 HANDOFF_GRADES = $(DESIGN):8.68
 VIEWS_CONFIG = signoff/$(DESIGN).toml
+HANDOFF_LEF = $(FLOW_BUILD)/eco/views/$(DESIGN).lef
+HANDOFF_STAGES = revision_synth eco revision_fill
+HANDOFF_ABSTRACT_FLAGS =
+HANDOFF_ABSTRACT_KEPT = is release $(LAYOUT_START_RELEASE)'s
 else
 HANDOFF_DIR = build/handoff
 HANDOFF_LOGS = build/handoff_logs
 HANDOFF_GRADES = $(DESIGN):8.68 $(DESIGN)_133:7.5
 VIEWS_CONFIG =
+# Written by make final
+HANDOFF_LEF = $(VIEWS_DIR)/$(DESIGN).lef
+HANDOFF_STAGES = synth floorplan pdn place cts route fill
+HANDOFF_ABSTRACT_FLAGS = --pins-outline
+HANDOFF_ABSTRACT_KEPT = has release $(LAYOUT_START_RELEASE)'s pins and outline
 endif
-HANDOFF_BASE_DB = $(BASE_FINAL)/$(DESIGN).odb
-HANDOFF_DB = $(REVISION_FINAL)/$(DESIGN).odb
-HANDOFF_LEF = $(FLOW_BUILD)/eco/views/$(DESIGN).lef
+HANDOFF_DB = $(LAYOUT_FINAL)/$(DESIGN).odb
+HANDOFF_DEF = $(LAYOUT_FINAL)/$(DESIGN).def
+HANDOFF_RELEASED_DB = $(LAYOUT_START_DEF:.def=.odb)
 HANDOFF_NAMES = $(foreach grade,$(HANDOFF_GRADES),$(firstword $(subst :, ,$(grade))))
 HANDOFF_REPORTS = $(HANDOFF_NAMES:%=build/signoff/%/report.json)
 # Parasitics, supply currents and the clock trunk come from the run of
@@ -28,7 +39,6 @@ HANDOFF_REPORTS = $(HANDOFF_NAMES:%=build/signoff/%/report.json)
 # into the SPEF, which the comparison of the runs' extractions leaves out.
 SIGNOFF_DIR = build/signoff/$(EM_GRADE)
 HANDOFF_REPORT = $(SIGNOFF_DIR)/report.json
-HANDOFF_DEF = $(REVISION_FINAL)/$(DESIGN).def
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(wildcard $(SIGNOFF_DIR)/parasitics/$(corner)_*.spef))
 # The shipped parasitics and the timing models are those of the filled
@@ -37,15 +47,15 @@ HANDOFF_FILL_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(wildcard $(FILL_RC_DIR
 # Reports of make fill-checks, which make signoff runs
 HANDOFF_FILL_REPORTS = $(DENSITY_REPORT) $(FILL_STA_DIR)/fill_timing.txt $(HANDOFF_NAMES:%=$(FILL_POWER_DIR)/%/summary.txt)
 # A stage whose scripts, settings or inputs differ from those that built it
-# would make the hand-off disagree with the tree. The base's own stages are
-# held by its commit and DEF hash.
-HANDOFF_STAGES = revision_synth eco revision_fill
+# would make the hand-off disagree with the tree (HANDOFF_STAGES). A
+# released database that is compared with is held by its commit and DEF
+# hash instead.
 STAGE_HASHES = $(HANDOFF_STAGES:%=$(FLOW_BUILD)/%/inputs.sha256)
 
-HANDOFF_INPUTS = $(FILL_GDS) $(REVISION_FINAL)/$(DESIGN).v $(HANDOFF_DEF) $(HANDOFF_DB) \
+HANDOFF_INPUTS = $(FILL_GDS) $(LAYOUT_FINAL)/$(DESIGN).v $(HANDOFF_DEF) $(HANDOFF_DB) \
   $(HANDOFF_LEF) $(PIN_ORDER) $(HANDOFF_REPORTS) \
   $(foreach net,VDD VSS,$(SIGNOFF_IR_DIR)/$(net).current.csv $(SIGNOFF_IR_DIR)/$(net).voltage.csv) \
-  $(STAGE_HASHES) $(HANDOFF_BASE_DB) $(HANDOFF_FILL_SPEF) $(HANDOFF_FILL_REPORTS)
+  $(STAGE_HASHES) $(HANDOFF_RELEASED_DB) $(HANDOFF_FILL_SPEF) $(HANDOFF_FILL_REPORTS)
 
 # What the manifest says of each file
 ifeq ($(DESIGN),batken_tpr_1l)
@@ -58,8 +68,8 @@ HANDOFF_LAYOUT_NOTES = "$(DESIGN).gds=layout of revision 2: release 3.0's filled
 GRADE_LABEL = one-lane derivative (8.68 ns)
 HANDOFF_UNFILLED_NOTE = the sign-off's own extraction
 else
-HANDOFF_LAYOUT_NOTES = "$(DESIGN).gds=layout of revision 2: release 2.1's filled layout with the patch's metal and the metal fill redone around it, no date records" \
-  "$(DESIGN).lef=abstract with pins, obstructions and the ten supply taps; releases 2.0 to 3.0's, which is release 1.2's but for the pins' antenna figures" \
+HANDOFF_LAYOUT_NOTES = "$(DESIGN).gds=layout of revision 3: a new layout of the whole flow with Activ and metal fill and no-fill markers over the outline, no date records" \
+  "$(DESIGN).lef=abstract with pins, obstructions and the ten supply taps; pins and outline as in release 3.1" \
   "ir_report.txt=static drop per rail at each grade, worst points and current per tap" \
   "em_report.txt=supply EM per layer at 1.25 times the 133 MHz grade's peak, current and width of each tap" \
   "fill_timing_report.txt=slack of every mode and corner at both grades on the filled layout's SPEFs, against the sign-off's" \
@@ -89,13 +99,17 @@ grade_notes = "$(1)_slow.lib=timing model of the $(GRADE_LABEL) at the slow corn
 
 .PHONY: handoff check-views views-cases
 
-# The revised database's abstract
+# Abstract of the derivative's revised database
+ifeq ($(DESIGN),batken_tpr_1l)
 $(HANDOFF_LEF): flow/views.tcl $(HANDOFF_DB)
 	@mkdir -p $(@D)
 	VIEW_CORNER=slow VIEW_DB=$(abspath $(HANDOFF_DB)) VIEW_LEF=$@ \
 	  $(PNR_RUN) -log $(@D)/abstract.log flow/views.tcl > /dev/null
 
 handoff: $(HANDOFF_LEF)
+endif
+
+handoff:
 	python3 flow/handoff.py inputs --report $(HANDOFF_REPORTS) --def $(HANDOFF_DEF) \
 	  --database $(HANDOFF_DB) --view-script flow/views.tcl \
 	  --views $(HANDOFF_LEF) --files $(HANDOFF_INPUTS)
@@ -115,7 +129,7 @@ handoff: $(HANDOFF_LEF)
 # FILES
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	cp $(FILL_GDS) $(REVISION_FINAL)/$(DESIGN).v $(HANDOFF_LEF) $(PIN_ORDER) $(HANDOFF_DIR)/
+	cp $(FILL_GDS) $(LAYOUT_FINAL)/$(DESIGN).v $(HANDOFF_LEF) $(PIN_ORDER) $(HANDOFF_DIR)/
 	for corner in $(HANDOFF_CORNERS); do \
 	  set -- $(FILL_RC_DIR)/$${corner}_*.spef; \
 	  if [ $$# -ne 1 ] || [ ! -s "$$1" ]; then echo "handoff: no single $$corner SPEF of the filled layout"; exit 1; fi; \
@@ -128,14 +142,17 @@ handoff: $(HANDOFF_LEF)
 	  > $(HANDOFF_DIR)/fill_power_report.txt
 
 # ABSTRACT
-# Equal to the released database's at each level
+# Against the released database of the frozen check's start, checked by
+# its DEF hash
 	rm -rf $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF_LOGS)
-	VIEW_CORNER=slow VIEW_DB=$(abspath $(HANDOFF_BASE_DB)) VIEW_LEF=$(HANDOFF_LOGS)/base.lef \
-	  $(PNR_RUN) -log $(HANDOFF_LOGS)/base_lef.log flow/views.tcl > /dev/null
-	python3 flow/handoff.py abstract $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_LOGS)/base.lef \
-	  || { echo "handoff: the abstract differs from release $(BASE_RELEASE)'s"; exit 1; }
-	@echo "handoff: the abstract is release $(BASE_RELEASE)'s"
+	sha256sum $(LAYOUT_START_DEF) | grep -q '^$(LAYOUT_START_SHA256) ' \
+	  || { echo "handoff: $(LAYOUT_START_DEF) is not release $(LAYOUT_START_RELEASE)'s DEF"; exit 1; }
+	VIEW_CORNER=slow VIEW_DB=$(abspath $(HANDOFF_RELEASED_DB)) VIEW_LEF=$(HANDOFF_LOGS)/released.lef \
+	  $(PNR_RUN) -log $(HANDOFF_LOGS)/released_lef.log flow/views.tcl > /dev/null
+	python3 flow/handoff.py abstract $(HANDOFF_ABSTRACT_FLAGS) $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_LOGS)/released.lef \
+	  || { echo "handoff: the abstract differs from release $(LAYOUT_START_RELEASE)'s"; exit 1; }
+	@echo "handoff: the abstract $(HANDOFF_ABSTRACT_KEPT)"
 
 # TIMING MODELS AND CONSTRAINTS
 # For each grade, from the parasitics of each corner (maximum RC at slow,
@@ -206,6 +223,9 @@ check-views:
 
 # BAD VIEWS
 # Each case must fail its check for the reason given; a pass is the fault.
+# The abstract of a new layout, with other antenna figures and
+# obstructions, must pass the comparison of pins and outline and fail the
+# whole one, and a moved pin or another size must fail both.
 # The optimistic model reads one output 10 ps better than sign-off, which
 # only the 5 ps bound of the view check catches.
 VIEW_CASES = tests/cases/views
@@ -218,6 +238,25 @@ views-cases:
 	-python3 flow/handoff.py abstract $(VIEW_CASES)/pins_moved.lef $(VIEW_CASES)/obstruction_gap.lef \
 	  > $(CHECKS_BUILD)/cases/abstract_other.log
 	grep -q '^handoff: abstract failed: .* differ in ' $(CHECKS_BUILD)/cases/abstract_other.log
+	awk 'FNR == NR { if (/^  OBS/) obstruction = 1; if (obstruction) kept = kept $$0 "\n"; if (/^  END$$/) obstruction = 0; next } \
+	  /^END batken_tpr$$/ { printf "%s", kept } { print } /^    USE SIGNAL ;$$/ { print "    ANTENNAGATEAREA 0.1807 LAYER Metal2 ;" }' \
+	  $(VIEW_CASES)/obstruction_gap.lef $(VIEW_CASES)/pins_moved.lef > $(CHECKS_BUILD)/cases/new_layout.lef
+	sed 's/RECT  0 571.52 1 571.72/RECT  0 575.52 1 575.72/' $(CHECKS_BUILD)/cases/new_layout.lef > $(CHECKS_BUILD)/cases/pin_moved.lef
+	sed 's/SIZE 2598 BY 1299/SIZE 2600 BY 1299/' $(CHECKS_BUILD)/cases/new_layout.lef > $(CHECKS_BUILD)/cases/outline_other.lef
+	python3 flow/handoff.py abstract --pins-outline $(CHECKS_BUILD)/cases/new_layout.lef $(VIEW_CASES)/pins_moved.lef \
+	  > $(CHECKS_BUILD)/cases/abstract_new_layout.log
+	-python3 flow/handoff.py abstract $(CHECKS_BUILD)/cases/new_layout.lef $(VIEW_CASES)/pins_moved.lef \
+	  > $(CHECKS_BUILD)/cases/abstract_new_layout_whole.log
+	grep -q '^handoff: abstract failed: .* differ in 7 places' $(CHECKS_BUILD)/cases/abstract_new_layout_whole.log
+	-python3 flow/handoff.py abstract --pins-outline $(CHECKS_BUILD)/cases/pin_moved.lef $(VIEW_CASES)/pins_moved.lef \
+	  > $(CHECKS_BUILD)/cases/abstract_pin_moved.log
+	grep -q '^handoff: pin fm_tdata\[0\] differs' $(CHECKS_BUILD)/cases/abstract_pin_moved.log
+	-python3 flow/handoff.py abstract --pins-outline $(CHECKS_BUILD)/cases/outline_other.lef $(VIEW_CASES)/pins_moved.lef \
+	  > $(CHECKS_BUILD)/cases/abstract_outline_other.log
+	grep -q '^handoff: the outline differs' $(CHECKS_BUILD)/cases/abstract_outline_other.log
+	-python3 flow/handoff.py abstract --pins-outline $(VIEW_CASES)/pins_moved.lef $(VIEW_CASES)/obstruction_gap.lef \
+	  > $(CHECKS_BUILD)/cases/abstract_no_pin.log
+	grep -q '^handoff: abstract failed: .*obstruction_gap.lef has no pin' $(CHECKS_BUILD)/cases/abstract_no_pin.log
 	-DIE_WIDTH=$(VIEW_CASES_WIDTH) python3 checks/views_check.py --checks pins --lef $(VIEW_CASES)/pins_moved.lef \
 	  --pin-order $(VIEW_CASES)/pin_order.txt > $(CHECKS_BUILD)/cases/views_pins.log
 	grep -q '^FAIL views pins: 4 faults' $(CHECKS_BUILD)/cases/views_pins.log

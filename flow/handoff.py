@@ -327,7 +327,12 @@ def manifest(args):
 # ABSTRACT
 # Two abstracts are the same when every pin, every obstruction and the
 # header are; the writer orders the pins as the database holds them, which
-# a database read from DEF changes for the supply pins.
+# a database read from DEF changes for the supply pins. A new layout in the
+# place of a released one keeps only the pins and the outline: the pins'
+# antenna figures and the obstructions follow the cells and wires inside.
+OUTLINE_KEYS = ("MACRO", "FOREIGN", "CLASS", "ORIGIN", "SIZE", "SYMMETRY", "SITE")
+
+
 def lef_blocks(path):
     pins = {}
     rest = []
@@ -347,18 +352,42 @@ def lef_blocks(path):
     return pins, rest
 
 
+def pin_shape(lines):
+    return [line for line in lines if not line.strip().startswith("ANTENNA")]
+
+
+def outline(path, rest):
+    lines = [line.split() for line in rest if line.split() and line.split()[0] in OUTLINE_KEYS]
+    if not [line for line in lines if line[0] == "SIZE"]:
+        raise Failed(f"{path} has no SIZE")
+    return lines
+
+
 def abstract_equal(args):
     first_pins, first_rest = lef_blocks(args.first)
     second_pins, second_rest = lef_blocks(args.second)
+    if args.pins_outline:
+        for path, pins in ((args.first, first_pins), (args.second, second_pins)):
+            if not pins:
+                raise Failed(f"{path} has no pin")
+        first_pins = {name: pin_shape(lines) for name, lines in first_pins.items()}
+        second_pins = {name: pin_shape(lines) for name, lines in second_pins.items()}
     faults = [f"pin {name} differs" for name in sorted(set(first_pins) | set(second_pins))
               if first_pins.get(name) != second_pins.get(name)]
-    if first_rest != second_rest:
+    if args.pins_outline:
+        if outline(args.first, first_rest) != outline(args.second, second_rest):
+            faults.append("the outline differs")
+    elif first_rest != second_rest:
         faults.append("the header or the obstructions differ")
     for fault in faults[:10]:
         print(f"handoff: {fault}")
     if faults:
         raise Failed(f"{args.first} and {args.second} differ in {len(faults)} places")
-    print(f"handoff: {args.first} equals {args.second}, {len(first_pins)} pins in any order")
+    if args.pins_outline:
+        print(f"handoff: {args.first} has the pins and outline of {args.second}, {len(first_pins)} pins in any order; "
+              "antenna figures and obstructions not compared")
+    else:
+        print(f"handoff: {args.first} equals {args.second}, {len(first_pins)} pins in any order")
 
 
 def main():
@@ -392,6 +421,7 @@ def main():
     abstract = commands.add_parser("abstract")
     abstract.add_argument("first")
     abstract.add_argument("second")
+    abstract.add_argument("--pins-outline", action="store_true")
 
     listing = commands.add_parser("manifest")
     listing.add_argument("--folder", required=True)

@@ -33,19 +33,57 @@ revision-synth: $(REVISION_SYNTH_NETLIST)
 # CONFIG.REVISION 2. make design-files writes them; the committed ones must
 # be equal.
 REVISION_DESIGN_FILES = design_r2.json design_133_r2.json design_1l_r2.json
+revision_design = python3 flow/revision_design.py $(BASE_DIR)/src/$(1).json
 %_r2.json: $(BASE_DIR)/src/Makefile flow/revision_design.py
-	python3 flow/revision_design.py $(BASE_DIR)/src/$*.json > $@
+	$(call revision_design,$*) > $@
 
 .PHONY: design-files
 design-files: $(REVISION_DESIGN_FILES)
 
 # THE REVISED LAYOUT
-# What the sign-off, the own checks, the fill checks, the power figures and
-# the hand-off read at each level: the patched routed database and the
-# released filled GDS with the patch's metal and its fill redone
+# Release 3.1 at each level: the patched routed database and the released
+# filled GDS with the patch's metal and its fill redone
 REVISION_FINAL = $(FLOW_BUILD)/eco/final
 REVISION_FILL_DIR = $(FLOW_BUILD)/revision_fill
 REVISION_GDS = $(REVISION_FILL_DIR)/$(DESIGN).gds
 
 .PHONY: revision
 revision: base eco refill
+
+# THE SIGNED-OFF LAYOUT
+# What the sign-off, the own checks, the fill checks, the power figures and
+# the hand-off read at each level. The block is revision 3, a new layout of
+# the whole flow that drops into release 3.1's place, so the frozen check
+# starts from release 3.1's revised DEF. The derivative stays at revision 2
+# on release 3.0's layout.
+ifeq ($(DESIGN),batken_tpr_1l)
+LAYOUT_TARGETS = revision
+LAYOUT_FINAL = $(REVISION_FINAL)
+LAYOUT_GDS = $(REVISION_GDS)
+LAYOUT_DESIGN_FILE = $(REVISION_DESIGN_FILE)
+LAYOUT_SCAN_REPORT = $(FLOW_BUILD)/eco/patch.log
+LAYOUT_SPARES_TAKEN = $(FLOW_BUILD)/eco/spares_taken.txt
+LAYOUT_START_TARGETS = base
+LAYOUT_START_RELEASE = $(BASE_RELEASE)
+LAYOUT_START_DEF = $(BASE_FINAL)/$(DESIGN).def
+LAYOUT_START_SHA256 = $(BASE_DEF_SHA256)
+else
+LAYOUT_TARGETS = final fill
+LAYOUT_FINAL = $(FINAL_DIR)
+LAYOUT_GDS = $(FLOW_BUILD)/fill/$(DESIGN).gds
+LAYOUT_DESIGN_FILE = $(DESIGN_FILE)
+LAYOUT_SCAN_REPORT = $(FLOW_BUILD)/place/place.log
+LAYOUT_SPARES_TAKEN =
+LAYOUT_START_TARGETS = base eco
+LAYOUT_START_RELEASE = 3.1
+LAYOUT_START_DEF = $(REVISION_FINAL)/$(DESIGN).def
+LAYOUT_START_SHA256 = d1aad86df9a14d0803c8a7b4e37b3d9c7ac0a06ee90cb17ff69ebce1fc8f54f9
+endif
+
+# The start must be the release run's DEF byte for byte before the
+# sign-off reads it
+.PHONY: layout-start
+layout-start: $(LAYOUT_START_TARGETS)
+	sha256sum $(LAYOUT_START_DEF) | grep -q '^$(LAYOUT_START_SHA256) ' \
+	  || { echo "layout-start: $(LAYOUT_START_DEF) is not release $(LAYOUT_START_RELEASE)'s DEF"; exit 1; }
+	@echo "layout-start: release $(LAYOUT_START_RELEASE) of $(DESIGN), DEF sha256 $(LAYOUT_START_SHA256)"

@@ -4,9 +4,9 @@
 include = ["signoff/batken_tpr.limits.toml", "signoff/batken_tpr_layout.toml"]
 design = "$design_file"
 
-# Revision 2 by default; -D design_file=design.json runs the released RTL
+# Revision 3 by default; -D design_file=design_r2.json runs revision 2
 [vars]
-design_file = "design_r2.json"
+design_file = "design.json"
 
 # MACRO POWER
 # The power analysis weighs each macro state by the product of its pins'

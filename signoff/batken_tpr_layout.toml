@@ -2,20 +2,19 @@
 # What the configurations of the specification's grade (batken_tpr.toml)
 # and of the 133 MHz grade (batken_tpr_133.toml) share: one layout, its
 # supply taps, macros, scan, crossings, the ports beyond the
-# specification's and the drop-in check against release 1.1's layout. Each
+# specification's and the drop-in check against release 3.1's layout. Each
 # grade adds its limits, its design file with its core period, its modes
 # with that period and the scan ports' budgets that follow from it.
 
-# Revision 2: the routed database is release 2.0's with the metal-only
-# patch, and the GDS is release 2.1's filled stream with the patch's metal
-# and the metal fill redone around it. layout_def may name a copy of the
-# DEF with the fill in the database (make fill-probe).
+# Revision 3: the routed database of the whole flow and its filled GDS.
+# layout_def may name a copy of the DEF with the fill in the database
+# (make fill-probe).
 [vars]
-layout_def = "build/flow/eco/final/batken_tpr.def"
-layout_gds = "build/flow/revision_fill/batken_tpr.gds"
+layout_def = "build/flow/final/batken_tpr.def"
+layout_gds = "build/flow/fill/batken_tpr.gds"
 
 [files]
-synth = "build/flow/revision_synth/batken_tpr.v"
+synth = "build/flow/synth/batken_tpr.v"
 def = "$layout_def"
 gds = "$layout_gds"
 
@@ -98,13 +97,11 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "an AHB-Lite slave tells an active transfer from IDLE and BUSY by HTRANS[1] alone; NONSEQ and SEQ are served alike"
 
-# METAL-ONLY CHANGE
-# Revision 2 may change Metal1 to Metal5 and Via1 to Via4 alone. The start
-# is the released DEF (releases 2.0 to 3.0), which make base rebuilds from
-# release 3.0's commit and checks by its hash. The fill lies in the GDS
-# alone, so make gds-compare holds its layers against the released GDS.
+# DROP-IN
+# The start is release 3.1's revised DEF, which make eco rebuilds from
+# release 3.0's base and make layout-start checks by its hash.
 [frozen]
-start = "build/base/src/build/flow/final/batken_tpr.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+start = "build/flow/eco/final/batken_tpr.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-reason = "revision 2 is a metal-only change on the released layout: every cell and its place, the ports, pin shapes, pin order, outline and the supply grid's top metals stay as released"
+reason = "revision 3 is a new layout of the whole flow that drops into release 3.1's place: the ports, pin shapes, pin order, outline and the supply grid's top metals stay as released, while the cells and Metal1 to Metal5 are free"
