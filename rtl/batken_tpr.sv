@@ -87,6 +87,7 @@ module batken_tpr
   tpr_stream_in u_stream_in (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .test_enable   (test_enable),
     .fm_tdata      (fm_tdata),
     .fm_tvalid     (fm_tvalid),
     .fm_tlast      (fm_tlast),
@@ -103,8 +104,8 @@ module batken_tpr
   // TILE WRITER
   logic [7:0]            a_men;
   logic [7:0]            a_wen;
-  logic [8:0]            a_addr;
-  logic [3:0][15:0]      a_din;
+  logic [1:0][8:0]       a_addr;
+  logic [1:0][3:0][15:0] a_din;
   logic [3:0]            slot_full;
   logic [3:0][4:0]       slot_tile;
   logic [3:0]            slot_first;
@@ -119,6 +120,7 @@ module batken_tpr
   ) u_tile_writer (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .test_enable   (test_enable),
     .run           (run),
     .tiles         (tiles),
     .bist_active   (bist_active),
@@ -167,8 +169,8 @@ module batken_tpr
     .clk         (core_clk),
     .a_men       (a_men[0]),
     .a_wen       (a_wen[0]),
-    .a_addr      (a_addr),
-    .a_din       (a_din[0]),
+    .a_addr      (a_addr[0]),
+    .a_din       (a_din[0][0]),
     .a_dout_q    (a_dout_q[0]),
     .b_men       (b_men[0]),
     .b_addr      (b_addr[0]),
@@ -188,8 +190,8 @@ module batken_tpr
     .clk         (core_clk),
     .a_men       (a_men[1]),
     .a_wen       (a_wen[1]),
-    .a_addr      (a_addr),
-    .a_din       (a_din[1]),
+    .a_addr      (a_addr[0]),
+    .a_din       (a_din[0][1]),
     .a_dout_q    (a_dout_q[1]),
     .b_men       (b_men[1]),
     .b_addr      (b_addr[1]),
@@ -209,8 +211,8 @@ module batken_tpr
     .clk         (core_clk),
     .a_men       (a_men[2]),
     .a_wen       (a_wen[2]),
-    .a_addr      (a_addr),
-    .a_din       (a_din[2]),
+    .a_addr      (a_addr[0]),
+    .a_din       (a_din[0][2]),
     .a_dout_q    (a_dout_q[2]),
     .b_men       (b_men[2]),
     .b_addr      (b_addr[2]),
@@ -230,8 +232,8 @@ module batken_tpr
     .clk         (core_clk),
     .a_men       (a_men[3]),
     .a_wen       (a_wen[3]),
-    .a_addr      (a_addr),
-    .a_din       (a_din[3]),
+    .a_addr      (a_addr[0]),
+    .a_din       (a_din[0][3]),
     .a_dout_q    (a_dout_q[3]),
     .b_men       (b_men[3]),
     .b_addr      (b_addr[3]),
@@ -251,8 +253,8 @@ module batken_tpr
     .clk         (core_clk),
     .a_men       (a_men[4]),
     .a_wen       (a_wen[4]),
-    .a_addr      (a_addr),
-    .a_din       (a_din[0]),
+    .a_addr      (a_addr[1]),
+    .a_din       (a_din[1][0]),
     .a_dout_q    (a_dout_q[4]),
     .b_men       (b_men[4]),
     .b_addr      (b_addr[4]),
@@ -272,8 +274,8 @@ module batken_tpr
     .clk         (core_clk),
     .a_men       (a_men[5]),
     .a_wen       (a_wen[5]),
-    .a_addr      (a_addr),
-    .a_din       (a_din[1]),
+    .a_addr      (a_addr[1]),
+    .a_din       (a_din[1][1]),
     .a_dout_q    (a_dout_q[5]),
     .b_men       (b_men[5]),
     .b_addr      (b_addr[5]),
@@ -293,8 +295,8 @@ module batken_tpr
     .clk         (core_clk),
     .a_men       (a_men[6]),
     .a_wen       (a_wen[6]),
-    .a_addr      (a_addr),
-    .a_din       (a_din[2]),
+    .a_addr      (a_addr[1]),
+    .a_din       (a_din[1][2]),
     .a_dout_q    (a_dout_q[6]),
     .b_men       (b_men[6]),
     .b_addr      (b_addr[6]),
@@ -314,8 +316,8 @@ module batken_tpr
     .clk         (core_clk),
     .a_men       (a_men[7]),
     .a_wen       (a_wen[7]),
-    .a_addr      (a_addr),
-    .a_din       (a_din[3]),
+    .a_addr      (a_addr[1]),
+    .a_din       (a_din[1][3]),
     .a_dout_q    (a_dout_q[7]),
     .b_men       (b_men[7]),
     .b_addr      (b_addr[7]),

@@ -231,8 +231,10 @@ module tpr_mbist #(
     end
   end
 
+  // The write enable rests at 0 outside the march, because the macros charge
+  // every BIST clock edge that sees BIST_WEN high, enabled or not.
   always_ff @(posedge gclk) begin
-    wen <= op_write;
+    wen <= march_op & op_write;
     addr <= address;
     data <= element[0];
   end

@@ -33,12 +33,17 @@ module tpr_sram_64x64 (
     end
   end
 
-  // The macro ignores these while MEN is 0, so they load only with a
-  // request and their clock can be gated.
+  // The macro ignores these while MEN is 0, and the data while WEN is 0, so
+  // they load only with a request or a write and their clocks can be gated.
   always_ff @(posedge clk) begin
     if (req_men) begin
       wen_q <= req_wen;
       addr_q <= req_addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (req_men && req_wen) begin
       din_q <= req_din;
     end
   end
@@ -47,7 +52,7 @@ module tpr_sram_64x64 (
   RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (men_q),
-    .A_WEN       (wen_q),
+    .A_WEN       (men_q & wen_q),
     .A_REN       (men_q & ~wen_q),
     .A_ADDR      (addr_q),
     .A_DIN       (din_q),

@@ -2,6 +2,7 @@
 module tpr_stream_in (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic [63:0] fm_tdata,
   input  logic        fm_tvalid,
   input  logic        fm_tlast,
@@ -65,17 +66,39 @@ module tpr_stream_in (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_pop && skid_valid_q[0]) begin
-      skid_beat_q[0] <= skid_valid_q[1] ? skid_beat_q[1] : pin_beat_q;
-      skid_beat_q[1] <= pin_beat_q;
-    end else if (!beat_pop && arrived) begin
-      if (!skid_valid_q[0]) begin
-        skid_beat_q[0] <= pin_beat_q;
-      end else begin
-        skid_beat_q[1] <= pin_beat_q;
-      end
-    end
+  // An entry loads only when it holds a beat after the edge. Its clock gate is
+  // instantiated, because synthesis leaves an enable as late as the writer's
+  // pop ungated and would clock both entries in every cycle.
+  logic        head_load;
+  logic        tail_load;
+  logic [65:0] head_next;
+  logic        head_clk;
+  logic        tail_clk;
+
+  assign head_load = beat_pop ? skid_valid_q[0] && (skid_valid_q[1] || arrived) : arrived && !skid_valid_q[0];
+  assign tail_load = arrived && (beat_pop ? skid_valid_q[1] : skid_valid_q[0]);
+  assign head_next = skid_valid_q[1] ? skid_beat_q[1] : pin_beat_q;
+
+  tpr_clock_gate u_head_clock_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (test_enable),
+    .gclk        (head_clk)
+  );
+
+  tpr_clock_gate u_tail_clock_gate (
+    .clk         (clk),
+    .enable      (tail_load),
+    .test_enable (test_enable),
+    .gclk        (tail_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    skid_beat_q[0] <= head_next;
+  end
+
+  always_ff @(posedge tail_clk) begin
+    skid_beat_q[1] <= pin_beat_q;
   end
 
   // READY

@@ -4,6 +4,7 @@ module tpr_tile_writer #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
   input  logic                  run,
   input  logic [5:0]            tiles,
   input  logic                  bist_active,
@@ -15,8 +16,8 @@ module tpr_tile_writer #(
   output logic                  intake_enable,
   output logic [7:0]            a_men,
   output logic [7:0]            a_wen,
-  output logic [8:0]            a_addr,
-  output logic [3:0][15:0]      a_din,        // class k data to banks k and 4 + k
+  output logic [1:0][8:0]       a_addr,       // view v to banks 4 * v to 4 * v + 3
+  output logic [1:0][3:0][15:0] a_din,        // view v, class k to bank 4 * v + k
   output logic [3:0]            slot_full,
   output logic [3:0][4:0]       slot_tile,
   output logic [3:0]            slot_first,
@@ -106,12 +107,10 @@ module tpr_tile_writer #(
       beat_count_q <= 8'd0;
       resync_q <= 1'b1;
       write_slot_q <= 2'd0;
-      tile_index_q <= 5'd0;
     end else begin
       if (start_tile) begin
         beat_count_q <= 8'd1;
         resync_q <= 1'b0;
-        tile_index_q <= start_index;
       end else if (framing_fault) begin
         beat_count_q <= 8'd0;
       end else if (finish_tile) begin
@@ -127,18 +126,36 @@ module tpr_tile_writer #(
     end
   end
 
-  // slot tags
-  always_ff @(posedge clk) begin
-    if (start_tile) begin
-      slot_tile[write_slot_q] <= start_index;
-      slot_first[write_slot_q] <= beat_first;
+  // TILE TAGS
+  // These load only at a tile start. Their clock gate is instantiated,
+  // because synthesis leaves an enable as late as start_tile ungated.
+  logic tag_clk;
+
+  tpr_clock_gate u_tag_clock_gate (
+    .clk         (clk),
+    .enable      (start_tile),
+    .test_enable (test_enable),
+    .gclk        (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_index_q <= 5'd0;
+    end else begin
+      tile_index_q <= start_index;
     end
+  end
+
+  always_ff @(posedge tag_clk) begin
+    slot_tile[write_slot_q] <= start_index;
+    slot_first[write_slot_q] <= beat_first;
   end
 
   // PORT A REGISTERS
   // Address and data load on every offered beat and a_men alone qualifies the
   // write, to keep the framing decision off their enables. A tile always
-  // starts with beat_count_q at 0, so the count is the beat index.
+  // starts with beat_count_q at 0, so the count is the beat index. Each view
+  // has its own set, so that the pins of the banks not written hold.
   logic write;
 
   assign write = start_tile || write_beat;
@@ -154,9 +171,11 @@ module tpr_tile_writer #(
   end
 
   always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      a_addr <= {write_slot_q, beat_count_q[1:0], beat_count_q[6:2]};
-      a_din <= beat_data;
+    for (int v = 0; v < 2; v++) begin
+      if (beat_valid && beat_count_q[7] == 1'(v)) begin
+        a_addr[v] <= {write_slot_q, beat_count_q[1:0], beat_count_q[6:2]};
+        a_din[v] <= beat_data;
+      end
     end
   end
 
@@ -190,7 +209,8 @@ module tpr_tile_writer #(
           lane_done_q[s] <= lane_done[s];
         end
 
-        if (complete_q && a_addr[8:7] == 2'(s)) begin
+        // beat 255 is in view 1
+        if (complete_q && a_addr[1][8:7] == 2'(s)) begin
           slot_full[s] <= 1'b1;
         end
       end
