@@ -2,14 +2,22 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# --design FILE picks the level (design.json by default), and --case DIR
-# judges a trace folder made by hand in place of a simulation
+# --design FILE picks the level (design.json by default), --workload the
+# run (peak by default, helical or idle), --period a core period other than
+# the design file's, --folder where the traces go, and --case DIR judges a
+# trace folder made by hand in place of a simulation
 design_file=design.json
+workload=peak
+period=
+folder=
 case_folder=
 self_test=0
 while [ $# -gt 0 ]; do
   case $1 in
     --design) design_file=$2; shift 2 ;;
+    --workload) workload=$2; shift 2 ;;
+    --period) period=$2; shift 2 ;;
+    --folder) folder=$2; shift 2 ;;
     --case) case_folder=$2; shift 2 ;;
     --self-test) self_test=1; shift ;;
     *) echo "FAIL macro access: unknown option $1"; exit 1 ;;
@@ -19,10 +27,13 @@ if [ ! -f "$design_file" ]; then
   echo "FAIL macro access: no design file $design_file"
   exit 1
 fi
+case $workload in
+  peak|helical|idle) ;;
+  *) echo "FAIL macro access: unknown workload $workload"; exit 1 ;;
+esac
 
 # DESIGN FILE
 level=$(basename "$design_file" .json)
-build=${BUILD_ROOT:-build}/macro_access/$level
 sram=${SRAM_DIR:-$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 field() {
@@ -32,7 +43,16 @@ mapfile -t design < <(field "'\n'.join(d['files'])")
 mapfile -t macros < <(field "'\n'.join(d['macros'])")
 read -r -a defines <<< "$(field "' '.join('-D' + x for x in d['bench'].get('defines', []))")"
 top=$(field "d['bench']['top']")
-period=$(field "d['clocks'][0]['period_ns']")
+design_period=$(field "d['clocks'][0]['period_ns']")
+period=${period:-$design_period}
+
+# The peak window at the design file's own period keeps the level's folder,
+# which the records name; other runs get one below it
+build=${BUILD_ROOT:-build}/macro_access/$level
+if [ "$workload" != peak ] || [ "$period" != "$design_period" ]; then
+  build=$build/${workload}_$period
+fi
+build=${folder:-$build}
 banks=$(field "next((int(x.split('=')[1]) for x in d['bench'].get('defines', []) if x.startswith('TPR_BANKS=')), 8)")
 models=(-DFUNCTIONAL)
 for macro in "${macros[@]}"; do
@@ -44,10 +64,11 @@ models+=($sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 # judge FOLDER LOG: counts, energies and the verdict of one trace folder
 judge() {
-  python3 - "$1" "$2" "$sram/lib" "$banks" "$period" <<'PY'
+  python3 - "$1" "$2" "$sram/lib" "$banks" "$period" "$workload" "$design_file" <<'PY'
 import glob, os, re, sys
 
 folder, log, lib_dir, banks, period = sys.argv[1], sys.argv[2], sys.argv[3], int(sys.argv[4]), float(sys.argv[5])
+workload, design_file = sys.argv[6], sys.argv[7]
 lanes = 1 if banks == 4 else 2
 
 # Figures of the derivative's power estimate. Its channel table is about
@@ -180,18 +201,36 @@ def read_liberty(path):
 
 
 # LOG
+# The window lines of each workload, as the power figures take them
+WINDOW_LINES = {
+    "peak": ("FIGURE peak_start_ns", "FIGURE peak_end_ns", "FIGURE peak_cycles"),
+    "helical": ("POWER stream_start_ns", "POWER stream_end_ns", None),
+    "idle": ("FIGURE idle_start_ns", "FIGURE idle_end_ns", "FIGURE idle_cycles"),
+}
 if not os.path.isfile(log):
     fail(f"no log {log}")
 text = open(log).read()
 if not re.search(r"^BENCH PASS$", text, re.M):
-    fail(f"the peak run did not pass ({log})")
-window = {}
-for name in ("peak_start_ns", "peak_end_ns", "peak_cycles"):
-    found = re.findall(rf"^FIGURE {name} (\S+)$", text, re.M)
+    fail(f"the {workload} run did not pass ({log})")
+window = []
+for line in WINDOW_LINES[workload]:
+    if line is None:
+        window.append(None)
+        continue
+    found = re.findall(rf"^{line} (\S+)$", text, re.M)
     if len(found) != 1:
-        fail(f"{len(found)} lines 'FIGURE {name}' in {log}")
-    window[name] = float(found[0])
-start, end, cycles = window["peak_start_ns"], window["peak_end_ns"], int(window["peak_cycles"])
+        fail(f"{len(found)} lines '{line}' in {log}")
+    window.append(float(found[0]))
+start, end = window[0], window[1]
+
+# Both edges of the window count, so it holds one edge more than periods.
+# The peak run counts its edges, and the idle run its periods.
+cycles = round((end - start) / period) + 1
+if abs((end - start) / period - (cycles - 1)) > 1e-3:
+    fail(f"window {start} to {end} ns is no whole number of {period:g} ns periods")
+bench_cycles = {"peak": window[2], "idle": None if window[2] is None else window[2] + 1, "helical": None}[workload]
+if bench_cycles is not None and int(bench_cycles) != cycles:
+    fail(f"window {start} to {end} ns holds {cycles} edges at {period:g} ns, the bench counts {int(bench_cycles)}")
 
 # TRACES
 traces = sorted(glob.glob(os.path.join(folder, "*.trace")))
@@ -206,6 +245,7 @@ for path in traces:
         fail(f"{path} has no header")
     macro, instance = head.groups()
     instance = re.sub(r"\.u_access_probe$", "", instance)
+    instance = re.sub(r"^[^.]+\.dut\.", "", instance)
     names = lines[1][2:].split()
     if macro not in liberty:
         lib = os.path.join(lib_dir, f"{macro}_typ_1p20V_25C.lib")
@@ -218,19 +258,30 @@ for path in traces:
     pins = liberty[macro]
     ports = sorted({name[0] for name in names[1:]})
 
-    # Edges of the window, each pin as an integer
+    # Edges of the window, each pin as an integer. Address and data bits
+    # that were never written are unknown in the simulation, and are held
+    # at their last known value (0 at first), so they toggle nowhere.
     edges = []
+    last = {name: 0 for name in names[1:]}
+    held = 0
     for number, line in enumerate(lines[2:], 3):
         values = line.split()
         if len(values) != len(names):
             fail(f"{path}:{number} has {len(values)} fields, {len(names)} expected")
         time = float(values[0])
-        if start - 1e-3 <= time <= end + 1e-3:
-            if re.search(r"[xXzZ]", line):
-                fail(f"{path}:{number} has an unknown pin in the window")
-            edges.append({name: int(value, 16) for name, value in zip(names[1:], values[1:])})
+        unknown = {name for name, value in zip(names[1:], values[1:]) if re.search(r"[xXzZ]", value)}
+        if not start - 1e-3 <= time <= end + 1e-3:
+            if time < start:
+                last.update({name: int(value, 16) for name, value in zip(names[1:], values[1:]) if name not in unknown})
+            continue
+        if any(not re.search(r"_(ADDR|DIN)$", name) for name in unknown):
+            fail(f"{path}:{number} has an unknown enable in the window")
+        held += bool(unknown)
+        edge = {name: last[name] if name in unknown else int(value, 16) for name, value in zip(names[1:], values[1:])}
+        last = edge
+        edges.append(edge)
     if len(edges) != cycles:
-        fail(f"{instance}: {len(edges)} edges in the window, the bench counts {cycles}")
+        fail(f"{instance}: {len(edges)} edges in the window, {cycles} expected")
     widths = {name: max(1, max(edge[name] for edge in edges).bit_length()) for name in names[1:]}
 
     # Accesses as the datasheet's operation table names them
@@ -290,7 +341,7 @@ for path in traces:
     writes = sum(counts[f"{p}_write"] for p in ports)
     if (not reads or figures.get("read")) and (not writes or figures.get("write")):
         estimate = reads * (figures.get("read") or 0.0) + writes * (figures.get("write") or 0.0)
-    results.append({"instance": instance, "macro": macro, "counts": counts, "ports": ports,
+    results.append({"instance": instance, "macro": macro, "counts": counts, "ports": ports, "held": held,
                     "joint": joint / cycles, "weighted": weighted / cycles,
                     "clock_joint": clock_joint / cycles, "clock_weighted": clock_weighted / cycles,
                     "estimate": None if estimate is None else estimate / cycles, "duty": duty})
@@ -298,19 +349,24 @@ for path in traces:
 # REPORT
 # Power is the energy of the window's edges over as many periods
 mhz = 1e3 / period
+print(f"design {design_file}, {workload} window")
 print(f"window {start:.3f} to {end:.3f} ns, {cycles} edges at {period:g} ns, {lanes} lane(s), {banks} banks")
 print("Accesses a cycle at the macro pins, enable duty of each port, and energy a cycle in pJ: the clock")
-print("pins by joint state and with independent pins, the other inputs, and the estimate's figures")
+print("pins by joint state and with independent pins, the other inputs, and the estimate's figures; the")
+print("power in mW that the independent pins leave out of the joint states")
 print(f"{'instance':20s} {'reads':>6s} {'writes':>6s} {'enable duty':>13s} {'clk joint':>9s} {'clk indep':>9s} "
-      f"{'inputs':>6s} {'estimate':>8s}")
+      f"{'inputs':>6s} {'estimate':>8s} {'left out':>8s}")
 for r in results:
     c = r["counts"]
     reads = sum(c[f"{p}_read"] for p in r["ports"]) / cycles
     writes = sum(c[f"{p}_write"] for p in r["ports"]) / cycles
     duty = " ".join(f"{p} {r['duty'][p + '_MEN']:.3f}" for p in r["ports"])
     estimate = f"{r['estimate']:8.2f}" if r["estimate"] is not None else f"{'-':>8s}"
+    r["left_out_mw"] = round((r["joint"] - r["weighted"]) * mhz * 1e-3, 4) + 0.0
     print(f"{r['instance'].split('.')[-1]:20s} {reads:6.3f} {writes:6.3f} {duty:>13s} {r['clock_joint']:9.2f} "
-          f"{r['clock_weighted']:9.2f} {r['joint'] - r['clock_joint']:6.2f} {estimate}")
+          f"{r['clock_weighted']:9.2f} {r['joint'] - r['clock_joint']:6.2f} {estimate} {r['left_out_mw']:8.4f}")
+    if r["held"]:
+        print(f"  {r['held']} edges with unknown address or data bits, held at their last known value")
     for p in r["ports"]:
         if c[p + "_write_through"] or c[p + "_none"]:
             print(f"  port {p}: {c[p + '_write_through']} write-through and {c[p + '_none']} enabled edges without an operation")
@@ -330,9 +386,21 @@ for kind, label in (("joint", "counts x Liberty, joint states"), ("weighted", "L
                     ("estimate", "counts x estimate's figures")):
     print(f"FIGURE macro_power_mw {kind} {total(kind):.2f} {label}")
 
+# What the sign-off adds to each instance of a macro is the mean of its
+# instances, since one figure serves them all
+for r in results:
+    print(f"FIGURE macro_left_out_mw {r['instance']} {r['macro']} {r['left_out_mw']:.4f}")
+for macro in sorted({r["macro"] for r in results}):
+    shares = [r["left_out_mw"] for r in results if r["macro"] == macro]
+    print(f"FIGURE macro_mw {macro} {round(sum(shares) / len(shares), 4) + 0.0:.4f} over {len(shares)} instances "
+          f"at {period:g} ns")
+
 # CHECK
-# Every ray of the window reads rows r and r+1 of both views, four bank
-# words, and the stream writes one beat into the banks of one view
+# Every ray of the peak window reads rows r and r+1 of both views, four
+# bank words, and the stream writes one beat into the banks of one view
+if workload != "peak":
+    print(f"PASS macro access: {cycles} edges of the {workload} window at every macro, every enable known")
+    sys.exit(0)
 bank_reads = sum(r["counts"]["B_read"] for r in results if bank(r))
 bank_writes = sum(r["counts"]["A_write"] for r in results if bank(r))
 table_reads = sum(r["counts"]["A_read"] for r in results if table(r))
@@ -357,15 +425,22 @@ if [ -n "$case_folder" ]; then
   judge $case_folder $case_folder/peak.log || failed=1
 else
   # SIMULATION
-  # BENCH_FILE runs another copy of the bench, such as a committed one
+  # BENCH_FILE runs another copy of the bench, such as a committed one. The
+  # helical window comes from the power dump module, which needs a dump
+  # file, and idle runs on its own top as in the power figures.
   bench=${BENCH_FILE:-tb/tb_batken_tpr.sv}
+  case $workload in
+    peak) run=(--top $top +test=peak $bench) ;;
+    helical) run=(--top $top --top tpr_power_dump +test=helical +vcd=$build/helical.vcd $bench tb/power_dump.sv) ;;
+    idle) run=(--top tb_power_idle tb/tb_power_idle.sv) ;;
+  esac
   rm -rf $build/trace
   mkdir -p $build/trace
-  log=$build/peak.log
-  timeout 600 poppy sim --threads 4 --build-threads 4 --cache $build/cache --seed 1 "${models[@]}" "${defines[@]}" \
-    "${design[@]}" $bench tb/macro_access_probe.sv --top $top +test=peak +period_ns=$period \
-    +access_trace=$build/trace > $log 2>&1
+  log=$build/$workload.log
+  timeout 1200 poppy sim --threads 4 --build-threads 4 --cache $build/cache --seed 1 "${models[@]}" "${defines[@]}" \
+    "${design[@]}" tb/macro_access_probe.sv "${run[@]}" +period_ns=$period +access_trace=$build/trace > $log 2>&1
   status=$?
+  rm -f $build/helical.vcd
   if [ $status -ne 0 ]; then
     echo "FAIL macro access: the simulator ended with $status ($log)"
     failed=1

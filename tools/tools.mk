@@ -79,3 +79,42 @@ equivalence: $(PLACE_NETLIST) $(SYNTH_NETLIST)
 .PHONY: macro-access
 macro-access:
 	tools/macro_access.sh --design $(DESIGN_FILE) --self-test
+
+# The counted accesses of each workload for the power figures
+MACRO_ACCESS = tools/macro_access.sh
+
+# ADDED MACRO POWER
+# Every configuration's [power] macro_mw against the count of the peak
+# window of the design file that it runs by default, at its own grade
+MACRO_MW_CONFIGS = signoff/batken_tpr.toml signoff/batken_tpr_133.toml signoff/batken_tpr_1l.toml
+MACRO_MW_DIR ?= build/macro_mw
+
+.PHONY: check-macro-mw macro-mw-cases
+check-macro-mw: revision-rtl
+	@mkdir -p $(MACRO_MW_DIR)
+	@failed=0; for config in $(MACRO_MW_CONFIGS); do \
+	  count=$(MACRO_MW_DIR)/$$(basename $$config .toml).count; rm -f $$count; \
+	  design=$$(python3 checks/macro_mw.py --config $$config --design-of) \
+	    && BUILD_ROOT=$(MACRO_MW_DIR) $(MACRO_ACCESS) --design $$design > $$count 2>&1; \
+	  python3 checks/macro_mw.py --config $$config --count $$count || failed=1; \
+	done; exit $$failed
+
+# The derivative's values with the coefficient table 0.10 mW high, without
+# the channel tables, and under a 7.5 ns mode must each fail on the count
+# of its design file, and the right values must fail without a count
+MACRO_MW_CASES = wrong_value:'RM_IHPSG13_1P_64x64_c2_bm_bist is 0.24, 0.1' \
+  missing_macro:'RM_IHPSG13_1P_512x64_c2_bm_bist has no value' \
+  other_grade:"the configuration's grade is 7.5 ns, the count is at 8.68 ns"
+macro-mw-cases: revision-rtl
+	@mkdir -p $(MACRO_MW_DIR)/cases
+	@BUILD_ROOT=$(MACRO_MW_DIR)/cases $(MACRO_ACCESS) --design design_1l_r2.json > $(MACRO_MW_DIR)/cases/design_1l_r2.count 2>&1 \
+	  || { tail -n 1 $(MACRO_MW_DIR)/cases/design_1l_r2.count; exit 1; }
+	@failed=0; for case in $(MACRO_MW_CASES) 'signoff/batken_tpr_1l:cannot read the count'; do \
+	  name=$${case%%:*}; reason=$${case#*:}; config=tests/cases/macro_mw/$$name.toml; \
+	  count=$(MACRO_MW_DIR)/cases/design_1l_r2.count; \
+	  case $$name in signoff/*) config=$$name.toml; count=$(MACRO_MW_DIR)/cases/none.count ;; esac; \
+	  if out=$$(python3 checks/macro_mw.py --config $$config --count $$count); then \
+	    echo "FAIL macro_mw cases: $$config passed: $$out"; failed=1; \
+	  elif echo "$$out" | grep -qF "$$reason"; then echo "PASS macro_mw cases: $$out"; \
+	  else echo "FAIL macro_mw cases: $$config failed for another reason: $$out"; failed=1; fi; \
+	done; exit $$failed
