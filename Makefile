@@ -121,7 +121,7 @@ lint:
 # Every step runs even after another has failed, and any failure fails ci.
 # The steps of the one-lane derivative (ci-*-1l) run its bench, probes,
 # mutants and placement under LEVEL=1l.
-CI_STEPS = ci-model ci-grades ci-revision ci-bench ci-peak-window ci-macro-pins ci-macro-access ci-bist-faults ci-mutants ci-lanes1 ci-place \
+CI_STEPS = ci-model ci-grades ci-revision ci-bench ci-peak-window ci-macro-pins ci-macro-access ci-macro-mw ci-bist-faults ci-mutants ci-lanes1 ci-place \
   ci-equivalence ci-early ci-floorplan ci-checks ci-fill \
   ci-bench-1l ci-mutants-1l ci-place-1l ci-equivalence-1l ci-early-1l ci-floorplan-1l ci-checks-1l
 DERIVATIVE_CONFIG = signoff/batken_tpr_1l.toml
@@ -132,7 +132,7 @@ ci:
 	  else failed=$$((failed + 1)); echo "ci step $$step: FAIL"; fi; \
 	done; echo "ci: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-.PHONY: ci-model ci-grades ci-revision ci-peak-window ci-macro-pins ci-macro-access ci-bist-faults ci-lanes1 ci-checks ci-bench ci-mutants ci-place \
+.PHONY: ci-model ci-grades ci-revision ci-peak-window ci-macro-pins ci-macro-access ci-macro-mw ci-bist-faults ci-lanes1 ci-checks ci-bench ci-mutants ci-place \
   ci-equivalence ci-early ci-floorplan ci-fill ci-bench-1l ci-mutants-1l ci-place-1l ci-equivalence-1l ci-early-1l \
   ci-floorplan-1l ci-checks-1l
 ci-model:
@@ -157,6 +157,11 @@ ci-macro-pins:
 ci-macro-access:
 	$(MAKE) --no-print-directory macro-access
 	$(MAKE) --no-print-directory LEVEL=1l macro-access
+
+# Each configuration's added macro power against the count of its own
+# design file and grade, and the bad values that must fail
+ci-macro-mw: revision-rtl
+	$(MAKE) --no-print-directory check-macro-mw macro-mw-cases
 
 # A stuck read bit planted in each macro in turn must raise its own fail bit
 ci-bist-faults:

@@ -3,11 +3,30 @@ foreach lib $::env(TYP_LIB_FILES) {
   read_liberty $lib
 }
 
-# ROUTED DESIGN
+# DATABASE
 read_db $::env(POWER_DB)
+
+# A stage database has no netlist of its own, so the simulation gets one
+# written here
+if {[info exists ::env(POWER_NETLIST_OUT)]} {
+  write_verilog $::env(POWER_NETLIST_OUT)
+  exit
+}
+
 read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(POWER_SPEF)
+if {$::env(POWER_STAGE) ne "place"} {
+  set_propagated_clock [all_clocks]
+}
+
+# PARASITICS
+# A placed or clock-tree database has no SPEF, so its wires are estimated
+# from placement with the kit's layer resistance and capacitance
+if {$::env(POWER_SPEF) ne ""} {
+  read_spef $::env(POWER_SPEF)
+} else {
+  source $::env(SETRC_FILE)
+  estimate_parasitics -placement
+}
 
 # ACTIVITY
 # read_vcd counts its window in the dump's own time steps, which the

@@ -83,7 +83,36 @@ def parse_window(path):
         raise ReportError(f"{path}: no window ({error})")
 
 
+# Counted macro accesses of one workload: its window and, for each macro
+# instance, the power in mW that independent pins leave out
+def parse_access(path):
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        raise ReportError(f"cannot read {path}: {error.strerror}")
+    failed = re.findall(r"^FAIL .*$", text, re.M)
+    if failed:
+        raise ReportError(f"{path}: {failed[0]}")
+    if not re.search(r"^PASS macro access: ", text, re.M):
+        raise ReportError(f"{path}: no PASS line of the count")
+    window = re.findall(rf"^window ({NUMBER}) to ({NUMBER}) ns, \d+ edges at ({NUMBER}) ns,", text, re.M)
+    if len(window) != 1:
+        raise ReportError(f"{path}: no single window line")
+    instances = re.findall(rf"^FIGURE macro_left_out_mw (\S+) (\S+) ({NUMBER})$", text, re.M)
+    if not instances:
+        raise ReportError(f"{path}: no FIGURE macro_left_out_mw line")
+    pricing = dict(re.findall(rf"^FIGURE macro_power_mw (joint|weighted) ({NUMBER}) ", text, re.M))
+    if set(pricing) != {"joint", "weighted"}:
+        raise ReportError(f"{path}: no FIGURE macro_power_mw lines of both pricings")
+    start, end, period = (float(value) for value in window[0])
+    return {"start": start, "end": end, "period": period,
+            "instances": [(name, macro, float(value)) for name, macro, value in instances],
+            "joint": float(pricing["joint"]), "independent": float(pricing["weighted"])}
+
+
 def summarize(args):
+    if bool(args.spef) == args.placement:
+        raise ReportError("give either the SPEF or --placement")
     rows = []
     for workload in args.workloads:
         folder = Path(args.folder)
@@ -94,19 +123,56 @@ def summarize(args):
         if share < args.min_annotated:
             raise ReportError(f"{workload}: {share:.2f}% of pins take their activity from the dump, "
                               f"below {args.min_annotated}%")
-        rows.append((workload, start, end, share, table))
+
+        # The count must be of the window that the report averages over
+        access = parse_access(folder / f"{workload}.access")
+        if abs(access["start"] - start) > 1e-3 or abs(access["end"] - end) > 1e-3:
+            raise ReportError(f"{workload}: the accesses are counted from {access['start']:.3f} to "
+                              f"{access['end']:.3f} ns, the report's window is {start:.3f} to {end:.3f} ns")
+        added = sum(value for _, _, value in access["instances"])
+        rows.append((workload, start, end, share, table, access, added))
 
     lines = ["Power by group at the typical corner (1.2 V, 25 C) in mW, over each window", ""]
-    lines += [f"database    {args.database}", f"netlist     {args.netlist}", f"parasitics  {args.spef}", ""]
+    parasitics = args.spef if args.spef else "estimated from placement (no SPEF)"
+    stage = {"place": "placement, ideal clocks", "cts": "clock tree, propagated clocks",
+             "route": "routed, propagated clocks"}[args.stage]
+    lines += [f"database    {args.database}", f"stage       {stage}", f"netlist     {args.netlist}",
+              f"parasitics  {parasitics}",
+              f"accesses    counted at the macro pins in the RTL simulation of {args.design_file}", ""]
     header = f"{'workload':10s} {'window (ns)':>26s} {'length (ns)':>12s}"
-    header += "".join(f" {name:>13s}" for name, _ in COLUMNS) + f" {'pins from dump':>15s}"
+    header += "".join(f" {name:>13s}" for name, _ in COLUMNS[:2]) + f" {'added':>13s}"
+    header += "".join(f" {name:>13s}" for name, _ in COLUMNS[2:]) + f" {'pins from dump':>15s}"
     lines += [header, "-" * len(header)]
-    for workload, start, end, share, table in rows:
+    for workload, start, end, share, table, access, added in rows:
         line = f"{workload:10s} {start:12.1f} to {end:10.1f} {end - start:12.1f}"
-        line += "".join(f" {table[group][3]:13.3f}" for _, group in COLUMNS) + f" {share:14.2f}%"
+        line += f" {table['Total'][3] + added:13.3f} {table['Macro'][3] + added:13.3f} {added:13.3f}"
+        line += "".join(f" {table[group][3]:13.3f}" for _, group in COLUMNS[2:]) + f" {share:14.2f}%"
         lines.append(line)
-    lines += ["", "registers = Sequential, clock network = Clock (with the clock gates), "
-              "logic = Combinational, macros = Macro; the total includes Pad"]
+    lines += ["",
+              "The router's report weighs each macro state by the product of its pins' duties. For every macro",
+              "instance, added is the power that this pricing leaves out of the workload's counted accesses",
+              "(the joint states at the pins less the same counts with independent pins), as the sign-off adds",
+              "it in the peak window with [power] macro_mw. Total and macros include added; the report's own",
+              "figures are those less added. registers = Sequential, clock network = Clock (with the clock",
+              "gates), logic = Combinational, macros = Macro; the total includes Pad."]
+    if not args.spef:
+        lines += ["The wires are estimated from placement, so these figures serve to compare one stage with",
+                  "itself, not with routed or sign-off figures."]
+    if args.stage == "place":
+        lines += ["With no clock tree, the clock pins see an ideal edge and the tree's power is missing."]
+
+    # Macro power by pricing, and added power a macro instance
+    macros = sorted({macro for *_, access, _ in rows for _, macro, _ in access["instances"]})
+    lines += ["", "Macros in mW: the report, the counts priced with independent pins and by joint states, and the",
+              "mean added power an instance of each macro", ""]
+    header = f"{'workload':10s} {'report':>9s} {'indep':>9s} {'joint':>9s}" + "".join(f" {macro:>32s}" for macro in macros)
+    lines += [header, "-" * len(header)]
+    for workload, _, _, _, table, access, _ in rows:
+        line = f"{workload:10s} {table['Macro'][3]:9.3f} {access['independent']:9.2f} {access['joint']:9.2f}"
+        for macro in macros:
+            shares = [value for _, name, value in access["instances"] if name == macro]
+            line += f" {sum(shares) / len(shares):32.4f}" if shares else f" {'-':>32s}"
+        lines.append(line)
     Path(args.output).write_text("\n".join(lines) + "\n")
 
 
@@ -119,6 +185,9 @@ def main():
     parser.add_argument("--database")
     parser.add_argument("--netlist")
     parser.add_argument("--spef")
+    parser.add_argument("--placement", action="store_true", help="parasitics estimated from placement")
+    parser.add_argument("--design-file")
+    parser.add_argument("--stage", choices=("place", "cts", "route"), default="route")
     parser.add_argument("--output")
     args = parser.parse_args()
     try:
