@@ -156,7 +156,7 @@ set trunk_loads [list [$macro_root findITerm A]]
 set trunk_gates {}
 foreach iterm [$core_clock getITerms] {
   set inst [$iterm getInst]
-  if {[[$inst getMaster] getName] ne $::env(SCAN_CLOCK_GATE) || ![string match $::env(CTS_TRUNK_GATES) [$inst getName]]} {
+  if {[[$inst getMaster] getName] ne $::env(SCAN_CLOCK_GATE) || [lsearch -exact $::env(CTS_TRUNK_GATES) [$inst getName]] < 0} {
     continue
   }
   set gated [[[$inst findITerm GCLK] getNet] getITerms]
@@ -217,17 +217,75 @@ if {[llength [info commands trunk_layers]]} {
 }
 puts "cts: trunk [lindex $trunk_nets 1] from x = [format %.1f $port_x] um with [llength $trunk_loads] loads"
 
+# SMALL GATES
+# A gate that synthesis inferred clocks 3 to 8 flops. Its own drive meets
+# the clock slew limit only on a short net with few loads, so it drives the
+# flops through one buffer at their centre instead of the tree builder's
+# pair of inverters. Flops spread too far for one buffer keep a tree. The
+# net's capacitance is foretold from its span and loads (0.174 fF/um and
+# 3.3 fF a load, fitted on an earlier tree).
+proc span_um {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [box_um [$iterm getBBox]] x0 y0 x1 y1
+    lappend xs [expr {($x0 + $x1) / 2}]
+    lappend ys [expr {($y0 + $y1) / 2}]
+  }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}
+}
+
+set gate_buffers 0
+set direct_gates 0
+set ::spread_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(SCAN_CLOCK_GATE) || [lsearch $trunk_gates $inst] >= 0} {
+    continue
+  }
+  set output [$inst findITerm GCLK]
+  set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] > $::env(CTS_CLUSTER_SIZE)} {
+    continue
+  }
+  set load_ff [expr {0.174 * [span_um [concat [list $output] $loads]] + 3.3 * [llength $loads]}]
+  if {$load_ff <= $::env(CTS_GATE_DIRECT_FF)} {
+    incr direct_gates
+    continue
+  }
+  if {$load_ff > $::env(CTS_GATE_BUFFER_FF)} {
+    lappend ::spread_gates [$output getNet]
+    continue
+  }
+  set cell [expr {$load_ff <= $::env(CTS_GATE_SMALL_BUFFER_FF) ? "sg13g2_buf_2" : "sg13g2_buf_4"}]
+  lassign [centre $loads] x y
+  clock_buffer [[$output getNet] getName] $loads $cell clock_gate_buffer $x $y
+  incr gate_buffers
+}
+puts "cts: $gate_buffers small gates drive their flops through one buffer, $direct_gates directly,\
+  [llength $::spread_gates] through a tree"
+
 # TREES
 # The tree builder works on the listed nets alone: the flop branches of the
 # core clock, the fabric and test clocks from their pins, and the output of
 # every clock gate below them.
+# A gate net with more loads than the fanout limit, or spread too far for
+# one buffer, gets a tree.
+proc input_count {net} {
+  llength [lsearch -all [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]
+}
+
 proc gated_nets {net_name} {
   set nets {}
   foreach iterm [[$::block findNet $net_name] getITerms] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] eq $::env(SCAN_CLOCK_GATE) && [[$iterm getMTerm] getName] eq "CLK"} {
-      set gated [[[$inst findITerm GCLK] getNet] getName]
-      lappend nets $gated {*}[gated_nets $gated]
+      set gated [[$inst findITerm GCLK] getNet]
+      if {[input_count $gated] > $::env(CTS_CLUSTER_SIZE) || [lsearch $::spread_gates $gated] >= 0} {
+        lappend nets [$gated getName]
+      }
+      lappend nets {*}[gated_nets [$gated getName]]
     }
   }
   return $nets
@@ -247,7 +305,53 @@ puts "cts: [llength $tree_nets] nets for the tree builder"
 clock_tree_synthesis -clk_nets $tree_nets \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -max_skew $::env(CTS_MAX_SKEW) \
+  -max_slew $::env(CTS_MAX_SLEW) \
+  -buf_list $::env(CTS_BUF_LIST) \
   -apply_ndr none
+
+# FANOUT
+# The tree builder can leave clock gates whose branches end late on a net
+# near the root, over the fanout limit. Their pins are shared out by place
+# among buffers of their own, at most the limit on each.
+proc clock_tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set output [expr {[regexp {^sg13g2_(buf|dlygate)} $master] ? "X" : [string match sg13g2_inv_* $master] ? "Y" \
+      : $master eq $::env(SCAN_CLOCK_GATE) && [[$iterm getMTerm] getName] eq "CLK" ? "GCLK" : ""}]
+    if {$output ne "" && [$inst findITerm $output] ne "NULL" && [[$inst findITerm $output] getNet] ne "NULL"} {
+      lappend nets {*}[clock_tree_nets [[$inst findITerm $output] getNet]]
+    }
+  }
+  return $nets
+}
+
+set limit $::env(CTS_CLUSTER_SIZE)
+foreach net [clock_tree_nets $core_clock] {
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] <= $limit} {
+    continue
+  }
+  set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+  if {$groups > $limit} {
+    error "cts: [$net getName] has [llength $loads] loads, more than one level of buffers can share out"
+  }
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  set loads [lsort -command {apply {{a b} {
+    expr {[lindex [box_um [$a getBBox]] 0] < [lindex [box_um [$b getBBox]] 0] ? -1 : 1}
+  }}} $loads]
+  set name [$net getName]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    lassign [centre $group] x y
+    clock_buffer $name $group sg13g2_buf_4 clock_fanout $x $y
+  }
+  puts "cts: [llength $loads] loads of $name shared out among $groups buffers"
+}
 
 # CONSTRAINTS AFTER THE TREE
 # Port delays count from the mean clock arrival at the registers, which the

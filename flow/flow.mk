@@ -87,6 +87,20 @@ $(CTS_DIR)/$(DESIGN).odb: $(CTS_DIR)/inputs.sha256 $(PLACE_DEF)
 
 cts: $(CTS_DIR)/$(DESIGN).odb
 
+# CLOCK TREE REPORT
+# Tree cells, wire capacitance, insertion delay, spread and depth of the
+# core clock, by tree below the trunk. Give CLOCK_REPORT_DB and
+# CLOCK_REPORT_SPEF to read another stage or layout.
+CLOCK_REPORT_DB ?= $(CTS_DIR)/$(DESIGN).odb
+CLOCK_REPORT_SPEF ?=
+CLOCK_REPORT ?= $(CTS_DIR)/clock_tree.rpt
+.PHONY: clock-report
+clock-report:
+	@mkdir -p $(dir $(CLOCK_REPORT))
+	CLOCK_REPORT_DB=$(abspath $(CLOCK_REPORT_DB)) CLOCK_REPORT_SPEF=$(if $(CLOCK_REPORT_SPEF),$(abspath $(CLOCK_REPORT_SPEF))) \
+	  CLOCK_REPORT=$(abspath $(CLOCK_REPORT)) $(PNR_RUN) -log $(CLOCK_REPORT:.rpt=.log) flow/clock_report.tcl > /dev/null
+	cat $(CLOCK_REPORT)
+
 # ROUTING
 # The whole flow of this RTL ends in the released layout. A metal-only patch
 # on a routed base is built apart from it (flow/eco.mk).

@@ -102,9 +102,23 @@ export SPARE_HIGH_PINS = RESET_B
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too
 export CTS_CLUSTER_SIZE = 8
+# A small gate drives its flops directly up to this load (about 110 ps of
+# slew at the typical corner), through a buffer of drive 2 up to the next
+# (about 95 ps), through one of drive 4 up to the last, and through a tree
+# above it
+export CTS_GATE_DIRECT_FF = 20
+export CTS_GATE_SMALL_BUFFER_FF = 42
+export CTS_GATE_BUFFER_FF = 70
+# Inverters alone, none over drive 8, aiming at 150 ps at the registers at
+# the slow corner (about 100 ps typical, against the limit of 150): the
+# stock aim of 84 ps and its drive-16 cells took 1.9 mW more.
+export CTS_BUF_LIST = sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8
+export CTS_MAX_SLEW = 0.15
 export CTS_MAX_SKEW = 0.15
-# Gates of the RTL's wrapper hang on the core clock trunk
-export CTS_TRUNK_GATES = *clock_gate.u_cell
+# The RTL's gates of the lanes, the register stage and the BIST hang on the
+# core clock trunk
+export CTS_TRUNK_GATES = u_lane_0.u_clock_gate.u_cell gen_lane_1.u_lane_1.u_clock_gate.u_cell \
+  u_regs.u_stage_clock_gate.u_cell u_mbist.u_clock_gate.u_cell
 # Trees below the trunk are balanced to within a step by delay cells at
 # their tops, largest first; the macro branch ends the lead ahead of them.
 export CTS_BALANCE_STEP = 0.04
