@@ -7,7 +7,7 @@ and the plan only. They worked concrete cases through it, in ordinary operation
 fault with its failing case. A second review of the refined micro-architecture
 found six more cases (S), the plan of the 133 MHz grade three more (G), and
 the plan of the fill four more (D). The reviews of the one-lane derivative
-and of revision 2 are in their own sections below.
+and of revisions 2 and 3 are in their own sections below.
 Every fix below is part of the Batken-TPR specification and interface.
 
 In the last column, "exists" marks a model or data set in the repository, and
@@ -494,3 +494,105 @@ release 1.2, in the use of a spare cluster about 155 um from the ``bp_*``
 pins, or in the IDCODE values. It read no routed database and inferred the
 positions on the released layouts from release 1.1's, so it could not show
 either way how a rerouted clock leaf moves hold.
+
+Revision 3
+----------
+
+One reviewer read the requirements and the plan with its section on
+revision 3, the records of release 3.1, of the derivative's macro power and
+of clock gating, the RTL, the clock-tree script, the flow settings and the
+sign-off configurations, release 3.1's sign-off power by instance at
+8.68 ns, its routed DEF and SPEF, and the kit's Liberty. It worked the
+plan's levers against its budgets (energy, timing at 7.5 ns, hold,
+utilization and the drop-in) and through the test modes (W). It did not read
+the specification, the interface or the README, and it had no instance
+report at 7.5 ns, so its figures at that grade are scaled by the period. The
+fixes are in the plan and in the Batken-TPR specification, section
+Revision 3. The last column names the runs that cover each finding and what
+release 4.0's release run gave.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - W1
+     - serious
+     - The clock lever assumed leaf drivers of 20 to 30 sinks. The kit's
+       Liberty sets a maximum fanout of 8, which the sign-off's electrical
+       check holds on the propagated tree. Every one of release 3.1's 1,911
+       clock nets drives at most 8 loads (253 drive exactly 8), so a leaf
+       of 25 sinks fails at both grades. That was 2.5 mW of the plan's
+       6.1 mW.
+     - No clock driver takes more than 8 sinks. The clock-tree script
+       drives the flops of each small inferred gate directly, or through one
+       buffer of drive 2 or 4 chosen by the net's foretold load, in place of
+       the tree builder's pair of inverters. A gate whose flops lie too far
+       apart for one buffer keeps a tree. The trees are built of inverters up
+       to drive 8 and aimed at 150 ps of slew, and a last step shares the
+       loads of any clock net above 8 among buffers of its own.
+       ``make clock-report`` gives the tree's cells, wire capacitance,
+       insertion delay, spread and depth by tree.
+     - The sign-off's electrical check at both grades, the clock report
+       before and after, and the power by group at the clock-tree stage.
+       TBD-FIGURE (tree cells, wire capacitance, insertion delay and skew
+       before and after, clock network power, and the electrical check's
+       verdicts).
+   * - W2
+     - serious
+     - Removing a buffer saves only its own internal power and its input
+       pin, since the wire and loads it drove remain. On that count the
+       4,853 repair and fanout buffers take 0.30 mW in all, and the 459 logic
+       cells above minimum drive 0.17 mW. With levers 1 to 3 as planned and
+       0.3 mW here, the block would end at 81.83 mW at 8.68 ns and 94.69 mW
+       at 7.5 ns, within 0.2 mW of the goals, and only with all of the
+       clock lever of W1.
+     - The buffer and sizing lever is carried at 0.3 mW at most, and the
+       rest of the cut is sought in the registers (W4). Revision 3 adds no
+       stage of its own for buffers or sizing.
+     - Power by group after each lever at 8.68 and 7.5 ns. TBD-FIGURE
+       (power by group of the release run at both grades, with the fill).
+   * - W3
+     - medium
+     - Utilization is 51.78% against a floor of 51.0%, which leaves about
+       25,000 um2 of cells. Removing the gates' inverters (10,870 um2) and
+       half of the buffers (14,900 um2) gives 50.99%.
+     - Each lever carries an area figure. Removals are ranked by power saved
+       per um2, the area of the new registers is counted back, and
+       utilization stays at or above 51.2%. No cell is added only to hold
+       the area.
+     - The own utilization check on the routed database of every run that
+       is judged. TBD-FIGURE (utilization and placed cells of the release
+       run).
+   * - W4
+     - minor
+     - In the peak window every lane is granted at every edge, so gating the
+       geometry tags on their load condition saves nothing there. Their
+       stages load in every cycle (208 flops, 1.36 mW, nearly all of it clock
+       power).
+     - The tags are written once into a small queue with as many entries as
+       the stages they span, for the geometry tags, the interpolation tags
+       (170 flops, 0.89 mW) and the lanes' sample tags (258 flops,
+       1.73 mW). TBD-FIGURE (tag queues, to be described from their
+       commit). The table write data loads only with a write, behind its own
+       inferred gates. Each entry of the intake skid buffer and the tile
+       writer's tile tags load through an instantiated clock gate, because
+       synthesis leaves an enable as late as the writer's pop ungated.
+     - Power by instance of the lanes before and after, the locked bench
+       and peak window, and the equivalence of the revised RTL with its
+       netlists. TBD-FIGURE (power of the lanes and the intake before and
+       after, and the verdicts of the bench, the peak probe and the
+       equivalence checks).
+
+The reviewer found the rest of the macro pins a real saving under both
+pricings of the macros (1.41 mW), and the enable paths of the skid buffer's
+recirculating group at +2.53 ns at 8.68 ns. From the release's figures it
+could show 4.25 mW of the levers, which would leave the block at 83.3 mW
+and 96.4 mW with the fill. It judged the goals reachable within the drop-in
+only if the lanes' tag pipelines (636 flops, about 4.0 mW) and the lane
+trees give the missing 1.3 to 1.5 mW, and the plan's first aim of 1 mW below
+each goal was withdrawn.

@@ -8,7 +8,10 @@ on its east edge, with the AHB-Lite fabric and the test signals on its south
 edge. The ports and registers are specified in the Batken-TPR interface. The
 one-lane derivative ``batken_tpr_1l`` is a separate hard block with the same
 ports, described in section One-lane derivative. Revision 2 of both blocks is
-a metal-only change, described in section Revision 2.
+a metal-only change, described in section Revision 2. Revision 3 of
+``batken_tpr`` is a new layout that drops into the place of revision 2,
+described in section Revision 3. The figures in the sections before it are
+those of revision 2.
 
 Clocks
 ------
@@ -573,3 +576,89 @@ table lists every spare taken, at both levels, from the patch's record.
    spare_inv_9_4     inv    1236.5, 601.0  gate of IDCODE bit 29                   derivative
    spare_nand2_9_5   nand2  1171.7, 657.7  gate of IDCODE bit 29                   derivative
    ================  =====  =============  ======================================  ==========
+
+Revision 3
+----------
+
+Revision 3 is a new layout of ``batken_tpr`` from its whole flow. It has the
+function of revision 2 and a lower peak power (Batken-TPR specification,
+section Revision 3). For the chip it is a drop-in for release 3.1 at both
+grades. The derivative stays at revision 2, and its hand-off is release
+3.1's.
+
+What stays as in release 3.1:
+
+- the outline of 2,598 by 1,299 um, the ports, pin shapes and places, and
+  the pin order,
+- the five TopMetal2 taps of each rail and the TopMetal1 and TopMetal2 grid,
+- the macro places and orientations,
+- the port budgets, drivers and loads, the clocks and modes of both grades,
+  and the no-fill markers and fill rules of section Fill.
+
+The sign-off's frozen check holds these against release 3.1's revised DEF
+(sha256 ``d1aad86df9a1...``), and the hand-off compares the abstract's pins
+and outline with release 3.1's.
+
+What is new:
+
+- every standard cell and its place, Metal1 to Metal5 with Via1 to Via4, and
+  the fill, which the fill stage makes again on the new layout,
+- the clock tree, and with it the insertion delays,
+- the timing models, the SPEFs, and the hand-off constraints, whose port
+  delays are resolved against the new tree,
+- the power, IR drop, EM and trunk figures, and the scan chains and spare
+  field, which the flow places and stitches again by the same rules.
+
+Every hand-off view of revision 3 is a new file of this layout: the GDS,
+netlist, abstract, Liberty models of both grades, SPEFs, constraints and
+reports. The chip must take them as one set and must not combine them with
+release 3.1's. The cells and nets inside the block are not release 3.1's, so
+parasitics, activity or constraints written for the old netlist do not apply.
+The abstract keeps release 3.1's pins and outline, but its obstructions and the
+antenna figures of its pins come from the new layout, so the chip's antenna
+check reads the new abstract.
+
+.. table:: Figures of revision 3
+
+   =================================================  ==========================================
+   Figure                                             Revision 3
+   =================================================  ==========================================
+   Peak power at 115.2 MHz, with the fill             (figure from the release run) TBD-FIGURE
+   Peak power at 133.3 MHz, with the fill             (figure from the release run) TBD-FIGURE
+   Current a rail at 1.25 times the higher peak       (figure from the release run) TBD-FIGURE
+   Busiest tap at 1.25 times the higher peak          (figure from the release run) TBD-FIGURE
+   Static drop at 1.25 times peak, worst rail         (figure from the release run) TBD-FIGURE
+   ``core_clk`` insertion delay, slow / typ / fast    (figure from the release run) TBD-FIGURE
+   ``hclk`` insertion delay, slow / typ / fast        (figure from the release run) TBD-FIGURE
+   ``tck`` insertion delay, slow / typ / fast         (figure from the release run) TBD-FIGURE
+   Flops in scan chains 0 to 5, 6 and 7               (figure from the release run) TBD-FIGURE
+   Spare cells and clusters                           (figure from the release run) TBD-FIGURE
+   Emptiest 800 um window, by layer                   (figure from the release run) TBD-FIGURE
+   =================================================  ==========================================
+
+The figures come from the release run of release 4.0, recorded under Runs.
+
+BIST and clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Outside a BIST run the BIST write enable of every BIST port of the 11
+macros now stays at 0. On earlier revisions it rested at 1, and the macros
+charge every BIST clock edge that sees it high. The BIST is started and read
+through the same TAP instructions, a run still takes 16,006 core cycles and
+tests all 11 macros with March C-, and its results are unchanged. A chip
+power analysis that reads the macro pins from the block's netlist sees the
+enable low between runs.
+
+The RTL now has seven clock gates of its own, which are open in scan shift
+and in test mode like the four of revision 2. The gates that synthesis
+inferred behave as before.
+
+Telling revision 3 apart
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A test program reads the IDCODE version, which is 3 (0x3B7E_0001), and a
+driver reads ``CONFIG.REVISION``, which is 3 (``CONFIG`` 0x0000_0302).
+Nothing else at the ports or in the registers tells revision 3 from
+revision 2, so a driver that relies on ``OUT_WAIT`` accepts a ``REVISION``
+of 2 or more. The values of every level and revision are in the
+Batken-TPR interface, section Identification.

@@ -14,7 +14,9 @@ behaviour at them. Where its values differ (``CONFIG``, IDCODE,
 Revision 2 of both levels adds the sticky flag ``STATUS.OUT_WAIT`` and the
 field ``CONFIG.REVISION`` and raises the IDCODE version from 1 to 2. The
 ports, the stream timing and every other register are those of the first
-revision. Section Identification gives the values of each level and revision.
+revision. Revision 3 of ``batken_tpr`` behaves at every port and register as
+revision 2 and differs only in its identification. Section Identification
+gives the values of each level and revision.
 
 Port delays count from the mean clock arrival at the registers. Every input is
 driven by ``sg13g2_buf_4`` and every output is loaded with 10 fF.
@@ -132,8 +134,9 @@ which drops ``bp_tvalid`` at once. A new beat can follow in the next cycle, so
 the stream can run at one beat a cycle. The derivative pairs consecutive rays
 of its one lane and offers a beat at most every second cycle. ``bp_tready``
 may change in any cycle and may stay low for any time. Nothing is lost while it
-is low, and the block stops taking tiles once its slots are full. On revision 2
-a beat held this way sets ``STATUS.OUT_WAIT`` (section Register map).
+is low, and the block stops taking tiles once its slots are full. From
+revision 2 on a beat held this way sets ``STATUS.OUT_WAIT`` (section Register
+map).
 
 Each tile gives ``16 * PLANES`` beats in the ray order of the specification.
 ``bp_tlast`` is 1 on beat ``16 * PLANES - 1`` of every tile, and ``bp_tuser`` is
@@ -224,7 +227,7 @@ kept across every reset. The host must load them before setting ``RUN``.
    [1]     ``FRAME_ERR``    W1C, sticky  0      A framing error of any kind
    [2]     ``BIST_ACTIVE``  RO           0      A BIST run holds the macros
    [3]     ``TLAST_ERR``    W1C, sticky  0      An early or late ``fm_tlast``
-   [4]     ``OUT_WAIT``     W1C, sticky  0      A beat waited at the east port, revision 2 only (reads 0 and ignores writes on the first revision)
+   [4]     ``OUT_WAIT``     W1C, sticky  0      A beat waited at the east port, from revision 2 on (reads 0 and ignores writes on the first revision)
    ======  ===============  ===========  =====  ==============================================================
 
 Every core cycle in which ``bp_tvalid`` is 1 and ``bp_tready`` is 0 sets
@@ -260,7 +263,7 @@ not yet show cycle N.
    ======  =================  ============================================================
    [3:0]   ``LANES``          Number of lanes, 2 on ``batken_tpr`` and 1 on ``batken_tpr_1l``
    [7:4]   bank organization  0 = eight 512x16 banks, 1 = four 512x32 banks
-   [11:8]  ``REVISION``       2 on revision 2, 0 on the first revision
+   [11:8]  ``REVISION``       3 on revision 3, 2 on revision 2, 0 on the first revision
    ======  =================  ============================================================
 
 Table access
@@ -361,8 +364,10 @@ Identification
 A tester reads the IDCODE through the TAP, and a driver reads ``CONFIG`` over
 AHB-Lite. Both tell the level and the revision apart. ``CONFIG`` is the only
 way on the AHB port to tell a revision-2 part whose ``OUT_WAIT`` has stayed 0
-from a part of the first revision. The same values hold at both grades of
-``batken_tpr``.
+from a part of the first revision. Revision 3 of ``batken_tpr`` behaves as
+revision 2 at every port and in every other register, so software tells the
+two apart only by the IDCODE or ``CONFIG.REVISION``. The same values hold at
+both grades of ``batken_tpr``. The derivative has no revision 3.
 
 .. table:: IDCODE and CONFIG
 
@@ -371,13 +376,14 @@ from a part of the first revision. The same values hold at both grades of
    =================  ==============  ===========  ===========
    ``batken_tpr``     first           0x1B7E_0001  0x0000_0002
    ``batken_tpr``     2               0x2B7E_0001  0x0000_0202
+   ``batken_tpr``     3               0x3B7E_0001  0x0000_0302
    ``batken_tpr_1l``  first           0x1B7E_1001  0x0000_0011
    ``batken_tpr_1l``  2               0x2B7E_1001  0x0000_0211
    =================  ==============  ===========  ===========
 
 The IDCODE carries the version in bits [31:28] (1 on the first revision, 2 on
-revision 2), the part number in bits [27:12] (0xB7E0 on the two-lane block,
-0xB7E1 on the derivative) and 0x001 in bits [11:0].
+revision 2 and 3 on revision 3), the part number in bits [27:12] (0xB7E0 on the
+two-lane block, 0xB7E1 on the derivative) and 0x001 in bits [11:0].
 
 Where requests meet
 -------------------
@@ -417,7 +423,7 @@ Core reset (``core_rst_n``):
   east edge is withdrawn, and the tile in progress ends without ``bp_tlast``.
 - ``bp_tlast`` and ``bp_tuser`` are 0 during the reset and stay 0 until the
   first beat after it is offered.
-- On revision 2 the reset clears ``OUT_WAIT`` and the wait register, so a beat
+- From revision 2 on the reset clears ``OUT_WAIT`` and the wait register, so a beat
   held just before the reset does not show in ``STATUS`` after it. Fabric and
   test resets leave ``OUT_WAIT`` as it is.
 - An AHB access that the core has not acknowledged ends in ERROR. A write that

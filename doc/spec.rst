@@ -19,7 +19,9 @@ Batken-TPR interface. A derivative with one lane and four wider sample banks,
 ``batken_tpr_1l``, is a hardened level of its own and is described in section
 One-lane derivative. Revision 2 of both levels, made with new metal and via
 masks only, adds a status flag for beats held at the east port and a revision
-field (section Revision 2).
+field (section Revision 2). Revision 3 of ``batken_tpr`` is a new layout with
+the same function, made to lower its peak power, and the derivative stays at
+revision 2 (section Revision 3).
 
 Data flow
 ---------
@@ -290,9 +292,9 @@ can take a beat. The output register loads when ``!bp_tvalid || bp_tready`` and
 a pair is ready. ``bp_tready`` is the one stream input that is not registered
 first. It drives the load enable of the output register and the pop behind it
 directly, because a registered ready would send a beat twice or lose one. With
-``LANES = 1`` the packer pairs consecutive rays of the lane. On revision 2 the
-packer also registers the wait condition for ``STATUS.OUT_WAIT`` beside the
-output register.
+``LANES = 1`` the packer pairs consecutive rays of the lane. From revision 2
+on the packer also registers the wait condition for ``STATUS.OUT_WAIT`` beside
+the output register.
 
 Throughput
 ----------
@@ -439,8 +441,8 @@ the first cycle. In test mode every reset comes straight from its pin.
 
 - A core reset alone clears the datapath, the slots, queues, FIFOs and counters,
   the output register, the coefficient sets, ``CTRL``, ``PLANES``, ``TILES``,
-  ``FRAME_ERR``, ``TLAST_ERR``, ``OUT_WAIT`` and its wait register (revision
-  2), the staged low word, the core side of the bridge and the BIST
+  ``FRAME_ERR``, ``TLAST_ERR``, ``OUT_WAIT`` and its wait register (from
+  revision 2 on), the staged low word, the core side of the bridge and the BIST
   controller. It keeps the table contents, the bridge's read-data holding
   register, the fabric side and the TAP. A BIST run in progress is stopped.
 - A fabric reset alone clears the AHB slave and the fabric side of the bridge.
@@ -1180,6 +1182,44 @@ Peak power and hold are checked again with the fill at both grades of the
 block and on the derivative. The two new registers add two flops to the core
 scan chains in all.
 
+Revision 3
+----------
+
+Revision 3 is a new layout of ``batken_tpr`` from its whole flow, made to
+bring the block's peak power under the specification's goals (82.0 mW at
+8.68 ns and 94.9 mW at 7.5 ns), which release 3.1 missed once each macro was
+charged for its counted accesses. It drops into the place of release 3.1.
+The outline, ports, pin shapes and places, pin order, supply taps, the
+TopMetal1 and TopMetal2 grid and the macro places stay, while the cells and
+Metal1 to Metal5 are new. The function at the ports and in the registers is
+that of revision 2, ``OUT_WAIT`` included. Only the identification changes.
+The IDCODE version reads 3 (0x3B7E_0001) and ``CONFIG.REVISION`` reads 3
+(``CONFIG`` 0x0000_0302). The derivative stays at revision 2, built from
+release 3.0's RTL as before.
+
+The power is recovered inside the block, where no port can see it:
+
+- Macro pins at rest. Outside a BIST run the BIST write enable of all 19
+  BIST ports of the 11 macros stays at 0, and so does the functional
+  ``A_WEN`` of the tables between their accesses. The tile writer has a set
+  of port A address and data registers for each view, so the pins of the
+  four banks not being written hold their values.
+- Registers that load only when needed. The table write data loads only
+  with a write. Each entry of the intake skid buffer and the tile writer's
+  tile tags load through an instance of ``tpr_clock_gate`` of their own,
+  because synthesis leaves an enable as late as the writer's pop ungated.
+  The intake skid buffer therefore no longer keeps its enable multiplexer
+  (section Clocks and crossings), and the RTL has seven clock gates of its
+  own.
+- TBD-FIGURE (tag queues): the lanes' tag queues, to be described from
+  their commit.
+- Clock tree. A gate that synthesis inferred for at most 8 flops drives
+  them directly, or through one buffer sized by the net's load, in place of
+  the tree builder's pair of inverters. The clock trees are built of
+  inverters of drive 8 at most, aimed at 150 ps of slew at the registers,
+  and no clock net drives more than 8 loads, the kit's fanout limit. The
+  macro clock lead and the trunk are planned as before.
+
 Change list
 -----------
 
@@ -1242,3 +1282,16 @@ Revision 2 (after release 3.0)
   The ports, the other registers, the reset value of ``STATUS``, the timing of
   the streams, the BIST results, the pins and the outline are unchanged. Its
   review findings (R1 to R4) are in the Batken-TPR design review.
+
+Revision 3 (release 4.0)
+  A new layout of ``batken_tpr`` from its whole flow, with the function of
+  revision 2, to lower its peak power (section Revision 3). The IDCODE version
+  goes to 3 and ``CONFIG.REVISION`` reads 3. The macro pins rest between
+  accesses, the table write data, the intake skid buffer and the tile tags load
+  only when needed, the lanes' tags are held in queues (TBD-FIGURE, from their
+  commit), and the small inferred clock gates drive their flops without the
+  tree builder's pairs of inverters. The outline, ports, pins, pin order,
+  supply taps, top-metal grid and macro places are those of release 3.1. The
+  ports, the registers, the timing of the streams and the BIST results are
+  unchanged. The derivative stays at revision 2. The review findings (W1 to W4)
+  are in the Batken-TPR design review.

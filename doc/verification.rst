@@ -236,11 +236,23 @@ ecf4f39.
      - The 133 MHz grade's design file against ``design.json``, with its
        stale case
    * - ``ci-bench``
-     - The sign-off checks lock, design and bench of both grades
+     - The sign-off checks lock, design and bench of both grades, on
+       revision 3 and on revision 2
+   * - ``ci-revision``
+     - The design files of revision 2 against those that make writes, with
+       the stale case
    * - ``ci-peak-window``
      - The peak-window probe with its self-test
    * - ``ci-macro-pins``
      - The SRAM pin probe on every run, with its self-test on survivor 106
+   * - ``ci-macro-access``
+     - The macro access count of the peak run at both levels, with its
+       self-test
+   * - ``ci-macro-mw``
+     - The added macro power of each configuration against the count, and
+       its bad cases
+   * - ``ci-bist-faults``
+     - A stuck read bit in each macro in turn, at both levels
    * - ``ci-mutants``
      - The sign-off mutants check of the specification's grade, after
        ``ci-bench``
@@ -514,6 +526,130 @@ the RTL, one without the reset of ``bp_tvalid`` and one without that of
 patch left, including the two that took a spare flop (898 flops each on the
 block).
 
+Revision 3
+----------
+
+Revision 3 of ``batken_tpr`` keeps the function of revision 2 and changes
+registers, clock gates and the rest states of the macro pins inside the
+block (Batken-TPR specification, section Revision 3). We verify it at the
+ports as before, and the probes look at the macro pins, where most of the
+changes act.
+
+``design.json`` and ``design_133.json`` now list revision 3's RTL and
+define ``TPR_REVISION=3`` with the IDCODE 0x3B7E_0001 and ``CONFIG``
+0x0000_0302. The locked bench takes revision 3 as it takes revision 2, with
+every ``OUT_WAIT`` case, and at start both values must give revision 3. The
+design files of revision 2 now list the patched copy of release 3.0's RTL,
+which make takes from that release's commit with the base. Both block
+configurations run revision 3 by default. ``ci-bench`` runs the lock, design
+and bench checks of each grade on revision 3, and the design and bench checks
+on revision 2 (``-D design_file=design_r2.json`` and ``design_133_r2.json``).
+The expected beats come from the model and the bench's own arithmetic, the
+same for both revisions, so a pass on both shows the same function at the
+ports. The derivative's runs stay on revision 2 and its first revision.
+
+The bench on revision 3: TBD-FIGURE (runs passed at each grade, helical
+rate and peak window, from CI).
+
+Probes
+~~~~~~
+
+Each probe runs on the level's design file, so on revision 3 for the block,
+and on ``design_1l.json`` for the derivative, with its self-test.
+
+- The macro pin probe (``ci-macro-pins``) holds the datasheet's rules at
+  every macro pin in every run. The BIST write enable at rest, the table
+  ``A_WEN`` that now follows ``A_MEN``, and the port A registers split by
+  view all act at these pins.
+- The peak window probe (``ci-peak-window``) finds the window from the
+  crossbar's grants and the writer's pop and must agree with the bench. It
+  shows that the lags the bench relies on, one cycle from the input port to
+  the writer and 11 cycles from grant to beat, hold with the skid buffer and
+  the tile tags behind their own clock gates.
+- The BIST fault runs (``ci-bist-faults``) plant a stuck read bit in each
+  macro in turn and require its own fail bit alone. The BIST write enable
+  now rises only inside the march, so these runs show that the march still
+  writes every macro.
+- The macro access count (``ci-macro-access``) counts the peak window's
+  accesses at every macro's pins. Every ray must read four bank words, one
+  beat a cycle must be written into the banks of one view, and every ray must
+  read one channel table word. Its self-test must fail a window that reads
+  three bank words in one edge. The count also gives the power that the
+  sign-off's pricing leaves out of each macro, which the check below uses.
+
+The probes on revision 3: TBD-FIGURE (each probe's verdict and the BIST
+changes counted by the pin probe, from CI).
+
+Added macro power
+~~~~~~~~~~~~~~~~~
+
+Each configuration adds to every macro instance the power that the
+sign-off's pricing of independent enables leaves out of its counted
+accesses (``[power] macro_mw``). Revision 3 changes the pin states, so these
+values are counted again for it at each grade.
+
+``checks/macro_mw.py`` reads a configuration with its included files, finds
+its design file and the core period of its power mode, and compares every
+``macro_mw`` value with the count of that design file's peak window at that
+period. It fails on:
+
+- a value more than 0.01 mW from the count,
+- a counted macro without a value, unless its count rounds to 0.00 mW,
+- a value for a macro that the design does not have,
+- a count of another design file or at another period,
+- a count that is missing, failed or has no ``FIGURE macro_mw`` line.
+
+``make check-macro-mw`` counts and checks the three configurations:
+``batken_tpr`` and ``batken_tpr_133`` on revision 3 at 8.68 and 7.5 ns, and
+``batken_tpr_1l`` on revision 2 at 8.68 ns. ``make macro-mw-cases`` runs the
+check on the cases in ``tests/cases/macro_mw`` against a count of the
+derivative's revision 2, and each must fail for its own reason:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Fault
+   * - ``wrong_value.toml``
+     - The coefficient table 0.10 mW above the count
+   * - ``missing_macro.toml``
+     - No value for the channel tables
+   * - ``other_grade.toml``
+     - A power mode at 7.5 ns against a count at 8.68 ns
+   * - ``signoff/batken_tpr_1l.toml``
+     - The right values without a count
+
+CI runs both in ``ci-macro-mw``. The folder ``power_window`` holds a peak
+window whose accesses were counted from another start than the power
+report's, which the power summary must refuse (``make power-cases``).
+
+The check on revision 3: TBD-FIGURE (the counted values of both grades and
+the check's verdict on each configuration, from CI).
+
+Equivalence
+~~~~~~~~~~~
+
+The sign-off proves revision 3's netlists at both grades with its ``equiv``
+check (the routed netlist against its synthesis) and its ``rtl`` check
+(against the RTL), and CI's equivalence job proves the placed netlist. No
+proof ties revision 3's RTL to revision 2's. The port A registers split by
+view, like the other registers that revision 3 replaces, hold other state
+than revision 2's, so the two revisions are compared at the ports, by the
+bench on both.
+
+Equivalence on revision 3: TBD-FIGURE (the sign-off's verdicts, the compare
+points left to random cycles, and CI's job).
+
+Mutants and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off draws its mutants from the RTL of the design file that a
+configuration runs, so ``ci-mutants`` now draws from revision 3.
+
+Coverage and mutants on revision 3: TBD-FIGURE (lines, branches, mutants
+caught of each draw, and the survivors with their reasons).
+
 Known weaknesses
 ----------------
 
@@ -544,3 +680,8 @@ Known weaknesses
   ``+test=tlast`` show reads changing one offset later than for
   ``TLAST_ERR`` and rest on the same assumption that a read and a write of
   STATUS act in the same core cycle.
+- The rest states of revision 3 (the BIST write enable at 0 outside a run,
+  the table ``A_WEN`` at 0 between accesses, the bank pins that hold) change
+  no port and break no rule of the pin probe. A fault that undoes one of
+  them passes every bench run and probe, and can show only as a change of
+  the counted macro power and of the power figures.
