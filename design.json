@@ -13,6 +13,7 @@
     "rtl/tpr_tile_writer.sv",
     "rtl/tpr_crossbar.sv",
     "rtl/tpr_coef_reader.sv",
+    "rtl/tpr_tag_queue.sv",
     "rtl/tpr_lane_sequencer.sv",
     "rtl/tpr_geometry.sv",
     "rtl/tpr_interp_lane.sv",

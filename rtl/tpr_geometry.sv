@@ -37,9 +37,19 @@ module tpr_geometry
   assign term_cos = channel_terms[31:16];
   assign term_g = channel_terms[47:32];
 
+  // TAG
+  tpr_tag_queue #(
+    .WIDTH (TAG_WIDTH),
+    .DEPTH (3)           // stages 1 to 3
+  ) u_tag_queue (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .in_tag  (in_tag),
+    .out_tag (out_tag)
+  );
+
   // STAGE 1: PRODUCTS
   logic                        valid_1;
-  logic [TAG_WIDTH-1:0]        tag_1;
   logic signed [ACC_WIDTH-1:0] offset_1;
   logic signed [31:0]          product_b_1;
   logic signed [31:0]          product_c_1;
@@ -55,7 +65,6 @@ module tpr_geometry
 
   // The rounding constant 8192 fills bit 13 of A <<< 14, whose low bits are zero, so it costs no adder.
   always_ff @(posedge clk) begin
-    tag_1 <= in_tag;
     offset_1 <= {{(ACC_WIDTH - 30){coef_a[15]}}, coef_a, 1'b1, 13'd0};
     product_b_1 <= coef_b * term_sin;
     product_c_1 <= coef_c * term_cos;
@@ -64,7 +73,6 @@ module tpr_geometry
 
   // STAGE 2: SUM
   logic                        valid_2;
-  logic [TAG_WIDTH-1:0]        tag_2;
   logic signed [ACC_WIDTH-1:0] sum;
   logic signed [Y_WIDTH-1:0]   position_2;
 
@@ -79,7 +87,6 @@ module tpr_geometry
   end
 
   always_ff @(posedge clk) begin
-    tag_2 <= tag_1;
     position_2 <= sum[ACC_WIDTH-1:TERM_FRACTION_BITS];
   end
 
@@ -110,7 +117,6 @@ module tpr_geometry
   end
 
   always_ff @(posedge clk) begin
-    out_tag <= tag_2;
     out_row <= clipped[13:10];
     out_fraction <= clipped[9:0];
     out_clip <= below | above;

@@ -1,25 +1,24 @@
 // Interpolation lane: row blend in both views, then view blend into a ray word.
-module tpr_interp_lane (
+module tpr_interp_lane
+  import tpr_pkg::*;
+(
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             in_valid,
+  input  logic [9:0]       grant_fraction,
+  input  logic [15:0]      grant_weight,
+  input  logic [5:0]       grant_plane,
+  input  logic             grant_clip,
+  input  logic [4:0]       grant_channel,
+  input  logic [3:0]       grant_tile,
+  input  logic             grant_first,
+  input  logic             grant_last,
+  input  logic             in_valid,       // SAMPLE_LATENCY cycles after the grant
   input  logic [3:0][15:0] samples,        // {s11, s10, s01, s00}
-  input  logic [9:0]       fraction,
-  input  logic [15:0]      weight,
-  input  logic [5:0]       plane,
-  input  logic             clip,
-  input  logic [4:0]       channel,
-  input  logic [3:0]       tile,
-  input  logic             first,
-  input  logic             last,
   output logic             out_valid,
   output logic [31:0]      out_word,
   output logic             out_first,
   output logic             out_last
 );
-
-  // Ray fields that ride along unchanged: {tile, channel, clip, plane, first, last}
-  localparam int TAG_WIDTH = 18;
 
   logic [5:0] valid;
 
@@ -31,19 +30,55 @@ module tpr_interp_lane (
     end
   end
 
+  // RAY FIELDS
+  // Each field is written at the grant and read in the stage that takes it in. The fraction
+  // and the weight are read one stage before their products and registered, so that the
+  // multiplies start from flops and not from a queue's read multiplexer.
+  localparam int TAG_WIDTH = 18;   // {tile, channel, clip, plane, first, last}
+
+  logic [9:0]           fraction;
+  logic [15:0]          weight;
+  logic [TAG_WIDTH-1:0] tag;
+
+  tpr_tag_queue #(
+    .WIDTH (10),
+    .DEPTH (SAMPLE_LATENCY)       // into stage 1
+  ) u_fraction_queue (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .in_tag  (grant_fraction),
+    .out_tag (fraction)
+  );
+
+  tpr_tag_queue #(
+    .WIDTH (16),
+    .DEPTH (SAMPLE_LATENCY + 3)   // into stage 4
+  ) u_weight_queue (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .in_tag  (grant_weight),
+    .out_tag (weight)
+  );
+
+  tpr_tag_queue #(
+    .WIDTH (TAG_WIDTH),
+    .DEPTH (SAMPLE_LATENCY + 5)   // into the ray word
+  ) u_tag_queue (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .in_tag  ({grant_tile, grant_channel, grant_clip, grant_plane, grant_first, grant_last}),
+    .out_tag (tag)
+  );
+
   // STAGE 1: ROW DIFFERENCES
-  logic [TAG_WIDTH-1:0] tag_1;
   logic [9:0]           fraction_1;
-  logic [15:0]          weight_1;
   logic [15:0]          view0_row0_1;
   logic [15:0]          view1_row0_1;
   logic signed [16:0]   view0_step_1;
   logic signed [16:0]   view1_step_1;
 
   always_ff @(posedge clk) begin
-    tag_1 <= {tile, channel, clip, plane, first, last};
     fraction_1 <= fraction;
-    weight_1 <= weight;
     view0_row0_1 <= samples[0];
     view1_row0_1 <= samples[2];
     view0_step_1 <= $signed({1'b0, samples[1]}) - $signed({1'b0, samples[0]});
@@ -51,16 +86,12 @@ module tpr_interp_lane (
   end
 
   // STAGE 2: ROW PRODUCTS
-  logic [TAG_WIDTH-1:0] tag_2;
-  logic [15:0]          weight_2;
   logic [15:0]          view0_row0_2;
   logic [15:0]          view1_row0_2;
   logic signed [27:0]   view0_product_2;
   logic signed [27:0]   view1_product_2;
 
   always_ff @(posedge clk) begin
-    tag_2 <= tag_1;
-    weight_2 <= weight_1;
     view0_row0_2 <= view0_row0_1;
     view1_row0_2 <= view1_row0_1;
     view0_product_2 <= $signed({1'b0, fraction_1}) * view0_step_1;
@@ -71,8 +102,6 @@ module tpr_interp_lane (
   // The rounding constant 512 sits in the zero low bits of s00 << 10, so each blend is one add.
   logic signed [27:0]   view0_sum;
   logic signed [27:0]   view1_sum;
-  logic [TAG_WIDTH-1:0] tag_3;
-  logic [15:0]          weight_3;
   logic [15:0]          view0_3;
   logic [15:0]          view1_3;
 
@@ -80,32 +109,26 @@ module tpr_interp_lane (
   assign view1_sum = $signed({2'b00, view1_row0_2, 10'd512}) + view1_product_2;
 
   always_ff @(posedge clk) begin
-    tag_3 <= tag_2;
-    weight_3 <= weight_2;
     view0_3 <= view0_sum[25:10];
     view1_3 <= view1_sum[25:10];
   end
 
   // STAGE 4: VIEW DIFFERENCE
-  logic [TAG_WIDTH-1:0] tag_4;
   logic [15:0]          weight_4;
   logic [15:0]          view0_4;
   logic signed [16:0]   view_step_4;
 
   always_ff @(posedge clk) begin
-    tag_4 <= tag_3;
-    weight_4 <= weight_3;
+    weight_4 <= weight;
     view0_4 <= view0_3;
     view_step_4 <= $signed({1'b0, view1_3}) - $signed({1'b0, view0_3});
   end
 
   // STAGE 5: VIEW PRODUCT
-  logic [TAG_WIDTH-1:0] tag_5;
   logic [15:0]          view0_5;
   logic signed [33:0]   view_product_5;
 
   always_ff @(posedge clk) begin
-    tag_5 <= tag_4;
     view0_5 <= view0_4;
     view_product_5 <= $signed({1'b0, weight_4}) * view_step_4;
   end
@@ -118,9 +141,9 @@ module tpr_interp_lane (
   assign out_valid = valid[5];
 
   always_ff @(posedge clk) begin
-    out_word <= {tag_5[17:2], view_sum[31:16]};
-    out_first <= tag_5[1];
-    out_last <= tag_5[0];
+    out_word <= {tag[17:2], view_sum[31:16]};
+    out_first <= tag[1];
+    out_last <= tag[0];
   end
 
 endmodule

@@ -68,15 +68,10 @@ module tpr_lane #(
   // SEQUENCER
   logic        ray_credit_q;
   logic        issue;
+  logic [18:0] issue_tag;
   logic        ray_valid;
   logic [63:0] ray_coefficients;
   logic [63:0] ray_terms;
-  logic [5:0]  ray_plane;
-  logic [4:0]  ray_channel;
-  logic [1:0]  ray_slot;
-  logic [3:0]  ray_tile;
-  logic        ray_first;
-  logic        ray_last;
   logic        head_last;
 
   tpr_lane_sequencer #(
@@ -102,15 +97,10 @@ module tpr_lane #(
     .coef_plane       (coef_plane),
     .coef_valid       (coef_valid),
     .coef_data        (coef_data),
+    .issue_tag        (issue_tag),
     .ray_valid        (ray_valid),
     .ray_coefficients (ray_coefficients),
     .ray_terms        (ray_terms),
-    .ray_plane        (ray_plane),
-    .ray_channel      (ray_channel),
-    .ray_slot         (ray_slot),
-    .ray_tile         (ray_tile),
-    .ray_first        (ray_first),
-    .ray_last         (ray_last),
     .grant            (grant),
     .grant_slot       (head_slot),
     .grant_last       (head_last),
@@ -138,29 +128,44 @@ module tpr_lane #(
     end
   end
 
-  // GEOMETRY
-  localparam int GEOMETRY_TAG_WIDTH = 35;   // {weight, plane, channel, slot, tile, first, last}
+  // RAY TAG
+  // The ray's fields are written at issue and read as its row enters the ray queue.
+  localparam int RAY_TAG_DEPTH = 1 + tpr_pkg::TABLE_READ_LATENCY + 3;   // request, table read, geometry
 
-  logic                          row_valid;
-  logic [3:0]                    row;
-  logic [9:0]                    fraction;
-  logic                          clip;
-  logic [GEOMETRY_TAG_WIDTH-1:0] row_tag;
+  logic [18:0] row_tag;   // {plane, channel, slot, tile, first, last}
+
+  tpr_tag_queue #(
+    .WIDTH (19),
+    .DEPTH (RAY_TAG_DEPTH)
+  ) u_ray_tag_queue (
+    .clk     (gclk),
+    .rst_n   (rst_n),
+    .in_tag  (issue_tag),
+    .out_tag (row_tag)
+  );
+
+  // GEOMETRY
+  // The weight, the fourth field of the channel word, rides through the geometry as its tag.
+  logic        row_valid;
+  logic [3:0]  row;
+  logic [9:0]  fraction;
+  logic        clip;
+  logic [15:0] row_weight;
 
   tpr_geometry #(
-    .TAG_WIDTH (GEOMETRY_TAG_WIDTH)
+    .TAG_WIDTH (16)
   ) u_geometry (
     .clk           (gclk),
     .rst_n         (rst_n),
     .in_valid      (ray_valid),
     .coefficients  (ray_coefficients),
     .channel_terms (ray_terms[47:0]),
-    .in_tag        ({ray_terms[63:48], ray_plane, ray_channel, ray_slot, ray_tile, ray_first, ray_last}),
+    .in_tag        (ray_terms[63:48]),
     .out_valid     (row_valid),
     .out_row       (row),
     .out_fraction  (fraction),
     .out_clip      (clip),
-    .out_tag       (row_tag)
+    .out_tag       (row_weight)
   );
 
   // RAY QUEUE
@@ -182,7 +187,7 @@ module tpr_lane #(
     .clk        (gclk),
     .rst_n      (rst_n),
     .push       (row_valid),
-    .push_data  ({row, fraction, clip, row_tag}),
+    .push_data  ({row, fraction, clip, row_weight, row_tag}),
     .pop        (grant),
     .head_valid (head_valid),
     .head_data  (head)
@@ -191,28 +196,6 @@ module tpr_lane #(
   assign {head_row, head_fraction, head_clip, head_weight, head_plane, head_channel, head_slot, head_tile,
           head_first, head_last} = head;
 
-  // SAMPLE ALIGNMENT
-  // The ray fields wait for the samples that arrive a fixed number of cycles after the grant.
-  localparam int SAMPLE_TAG_WIDTH = 44;   // {fraction, clip, weight, plane, channel, tile, first, last}
-
-  logic [tpr_pkg::SAMPLE_LATENCY-1:0][SAMPLE_TAG_WIDTH-1:0] sample_tag_q;
-  logic [9:0]  sample_fraction;
-  logic        sample_clip;
-  logic [15:0] sample_weight;
-  logic [5:0]  sample_plane;
-  logic [4:0]  sample_channel;
-  logic [3:0]  sample_tile;
-  logic        sample_first;
-  logic        sample_last;
-
-  always_ff @(posedge gclk) begin
-    sample_tag_q <= {sample_tag_q[tpr_pkg::SAMPLE_LATENCY-2:0],
-                     head_fraction, head_clip, head_weight, head_plane, head_channel, head_tile, head_first, head_last};
-  end
-
-  assign {sample_fraction, sample_clip, sample_weight, sample_plane, sample_channel, sample_tile, sample_first,
-          sample_last} = sample_tag_q[tpr_pkg::SAMPLE_LATENCY-1];
-
   // INTERPOLATION
   logic        blend_valid;
   logic [31:0] blend_word;
@@ -220,22 +203,22 @@ module tpr_lane #(
   logic        blend_last;
 
   tpr_interp_lane u_interp (
-    .clk       (gclk),
-    .rst_n     (rst_n),
-    .in_valid  (sample_valid),
-    .samples   (samples),
-    .fraction  (sample_fraction),
-    .weight    (sample_weight),
-    .plane     (sample_plane),
-    .clip      (sample_clip),
-    .channel   (sample_channel),
-    .tile      (sample_tile),
-    .first     (sample_first),
-    .last      (sample_last),
-    .out_valid (blend_valid),
-    .out_word  (blend_word),
-    .out_first (blend_first),
-    .out_last  (blend_last)
+    .clk            (gclk),
+    .rst_n          (rst_n),
+    .grant_fraction (head_fraction),
+    .grant_weight   (head_weight),
+    .grant_plane    (head_plane),
+    .grant_clip     (head_clip),
+    .grant_channel  (head_channel),
+    .grant_tile     (head_tile),
+    .grant_first    (head_first),
+    .grant_last     (head_last),
+    .in_valid       (sample_valid),
+    .samples        (samples),
+    .out_valid      (blend_valid),
+    .out_word       (blend_word),
+    .out_first      (blend_first),
+    .out_last       (blend_last)
   );
 
   // RESULT FIFO

@@ -29,15 +29,10 @@ module tpr_lane_sequencer
   input  logic            coef_valid,
   input  logic [63:0]     coef_data,
 
+  output logic [18:0]     issue_tag,       // {plane, channel, slot, tile, first, last}
   output logic            ray_valid,
   output logic [63:0]     ray_coefficients,
   output logic [63:0]     ray_terms,
-  output logic [5:0]      ray_plane,
-  output logic [4:0]      ray_channel,
-  output logic [1:0]      ray_slot,
-  output logic [3:0]      ray_tile,
-  output logic            ray_first,
-  output logic            ray_last,
 
   input  logic            grant,
   input  logic [1:0]      grant_slot,
@@ -157,13 +152,15 @@ module tpr_lane_sequencer
 
   // RAY TOKENS
   // Four stages carry each ray from its table request to the cycle its channel word arrives.
-  localparam int TOKEN_WIDTH = 21;   // {odd table, set, plane, channel, slot, tile, first, last}
+  // Only the operand selects ride in flops here, because the set select starts the geometry's
+  // longest paths and a queue's read multiplexer would lengthen them. The lane holds the ray's
+  // other fields, given as issue_tag, in a tag queue.
+  localparam int TOKEN_WIDTH = 2;   // {odd table, set}
 
   logic [3:0]                  token_valid_q;
   logic [3:0][TOKEN_WIDTH-1:0] token_q;
-  logic [TOKEN_WIDTH-1:0]      new_token;
 
-  assign new_token = {odd_table, current_set_q, plane_q, channel, slot_q, slot_tile[slot_q][3:0],
+  assign issue_tag = {plane_q, channel, slot_q, slot_tile[slot_q][3:0],
                       tile_start_q && slot_first[slot_q], tile_end};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -175,14 +172,14 @@ module tpr_lane_sequencer
   end
 
   always_ff @(posedge clk) begin
-    token_q <= {token_q[2:0], new_token};
+    token_q <= {token_q[2:0], odd_table, current_set_q};
   end
 
   logic ray_odd_table;
   logic ray_set;
 
   assign ray_valid = token_valid_q[3];
-  assign {ray_odd_table, ray_set, ray_plane, ray_channel, ray_slot, ray_tile, ray_first, ray_last} = token_q[3];
+  assign {ray_odd_table, ray_set} = token_q[3];
   assign ray_terms = ray_odd_table ? odd_dout_q : even_dout_q;
   assign ray_coefficients = set_q[ray_set];
 
