@@ -12,13 +12,13 @@ design_file = "design.json"
 # The power analysis weighs each macro state by the product of its pins'
 # duties. A bank port whose enable and write enable rise together in half
 # the cycles is then charged its write in a quarter of them. Each instance
-# gets the power that its counted accesses in the peak window leave out
-# (tools/macro_access.sh, record Macro power of the derivative's peak
-# window), at 115.2 MHz. The channel tables read in every cycle and lose
-# nothing.
+# gets the power that its counted accesses in the peak window of this
+# design file leave out, at 115.2 MHz; make check-macro-mw holds each value
+# to the count within 0.01 mW. The channel tables read in every cycle and
+# lose nothing.
 [power]
 macro_mw.RM_IHPSG13_2P_512x16_c2_bm_bist = 0.66
-macro_mw.RM_IHPSG13_1P_64x64_c2_bm_bist = 0.50
+macro_mw.RM_IHPSG13_1P_64x64_c2_bm_bist = 0.49
 
 # MODES
 # The constraints take the core period from CORE_PERIOD
