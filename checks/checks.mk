@@ -176,3 +176,21 @@ spares-cases:
 	grep -q '^  spare_nand2_0_0: listed as taken, but its output or every input is still unused' $(CHECKS_BUILD)/cases/spares_taken.log
 	grep -q '^  spare_nor2_0_0: listed as taken' $(CHECKS_BUILD)/cases/spares_taken.log
 	grep -q '^  spare_inv_0_0/Y: output drives _202_' $(CHECKS_BUILD)/cases/spares_taken.log
+
+# EQUIVALENT MUTANT
+# The sign-off's mutant of one stored bit of the six-entry weight queue
+# changes no output once every entry has been written: the bit toggles on
+# the five edges between its write and its read and is inverted again where
+# it is read. The proof must pass at the depth of six and fail at seven.
+MUTANT_PROOF_DIR = $(abspath build/mutant_proof)
+.PHONY: mutant-proof
+mutant-proof:
+	@rm -rf $(MUTANT_PROOF_DIR)
+	@mkdir -p $(MUTANT_PROOF_DIR)
+	@cd tests/cases/mutants && sby -f -d $(MUTANT_PROOF_DIR)/depth_6 queue_bit_6.sby > $(MUTANT_PROOF_DIR)/depth_6.log 2>&1 \
+	  || { echo "FAIL mutant proof: the queue bit mutant differs at the depth of six ($(MUTANT_PROOF_DIR)/depth_6.log)"; exit 1; }
+	@cd tests/cases/mutants && if sby -f -d $(MUTANT_PROOF_DIR)/depth_7 queue_bit_7.sby > $(MUTANT_PROOF_DIR)/depth_7.log 2>&1; then \
+	  echo "FAIL mutant proof: the bad case at the depth of seven passes"; exit 1; fi
+	@grep -q 'DONE (FAIL' $(MUTANT_PROOF_DIR)/depth_7.log \
+	  || { echo "FAIL mutant proof: the bad case did not run to a failed proof"; exit 1; }
+	@echo "PASS mutant proof: one inverted bit of a six-entry tag queue changes no output once every entry is written; at seven entries it does"
