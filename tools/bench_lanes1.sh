@@ -21,6 +21,15 @@ sed 's/parameter int LANES = 2/parameter int LANES = 1/' rtl/batken_tpr.sv > $bu
 mapfile -t design < <(python3 -c "import json; print('\n'.join(f for f in json.load(open('design.json'))['files'] if not f.endswith('/batken_tpr.sv')))")
 mapfile -t bench < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['files']))")
 top=$(python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])")
+# The design file's identification, with CONFIG's lane count at 1
+mapfile -t defines < <(python3 -c "
+import json
+for item in json.load(open('design.json'))['bench'].get('defines', []):
+    key, value = item.split('=', 1)
+    if key == 'TPR_CONFIG':
+        value = f'{(int(value, 16) & ~0xF) | 1:08X}'
+    print(f'-D{key}={value}')")
+grep -q -- '-DTPR_CONFIG=' <<< "${defines[*]}" || defines+=(-DTPR_CONFIG=00000001)
 models=(-DFUNCTIONAL
   $sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v
   $sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
@@ -38,7 +47,7 @@ for period in "${periods[@]}"; do
     for test in $run; do
       log=$build/${test#+test=}_$period.log
       timeout 600 poppy sim --threads 4 --build-threads 4 --cache $build/cache --seed 1 "${models[@]}" \
-        -DTPR_CONFIG=00000001 "${design[@]}" \
+        "${defines[@]}" "${design[@]}" \
         $build/batken_tpr.sv "${bench[@]}" \
         --top $top $test +period_ns=$period > $log 2>&1
       status=$?

@@ -118,7 +118,10 @@ if [ $self_test -eq 1 ]; then
   mkdir -p $mutant/rtl
   cp "${design[@]}" $mutant/rtl/
   sed -i "s/^\( *\)bank_b_men <= .*;$/\1bank_b_men <= 1'b1;/" $mutant/rtl/tpr_mbist.sv
-  mutated=("${design[@]/#rtl\//$mutant/rtl/}")
+  mutated=()
+  for file in "${design[@]}"; do
+    mutated+=("$mutant/rtl/$(basename "$file")")
+  done
   if [ "$(grep -c "bank_b_men <= 1'b1;" $mutant/rtl/tpr_mbist.sv)" -ne 2 ]; then
     echo "FAIL self-test: mutant 106 could not be applied to the copy"
     failed=1
