@@ -100,21 +100,15 @@ The patch of each level: two registers added (the wait register `u_output_packer
 
 ## Status
 
-- Release 3.1, commit `8d8a714`. One clean rebuild from a fresh clone (83 min) gave, at the release bars: `batken_tpr_1l` SIGNOFF PASS (31 checks passed, frozen among them); `batken_tpr` and `batken_tpr_133` SIGNOFF FAIL on the power goal alone, which stands in `signoff/pending` (30 checks passed each, the lock and the record among them). The own checks of both levels pass, the fill checks pass but the block's fill power (the same goal), and the GDS comparison passes at both levels. The hand-off of each level (filled GDS with its hash in the manifest, netlist, LEF, the filled and the unfilled SPEF at three corners, Liberty at three corners for each grade, the SDC of each mode, pin order, IR, EM, trunk, density, fill timing and fill power reports) comes from that run, and its view checks pass. CI (`.ci/run`, 23 steps) passes on `8d8a714` in 9.1 min and on `51e6ce5` in 10.5 min, each in a fresh clone with an empty HOME; after `8d8a714` only `412f254` (the power figures' design file) changes the flow, and the rest are documents and records.
-- Closed in release 3.1:
-  - Revision 2 at both levels as a metal-only patch: the RTL change as `eco/revision2.patch` on a copy, `make base` rebuilding both released databases byte for byte from release 3.0's commit, the patch flow with anchors, port-load and clock-sink reports, clock nets kept with a new branch, timing-aware mapping, the refill around every rerouted net, the layer-by-layer comparison with the released GDS, the frozen tables, the bench's checks of `OUT_WAIT`, `CONFIG` and IDCODE on both revisions, and the specification, interface, integration notes and review table (R1 to R4, `doc/design_review.rst`).
-  - GDS bytes: the writers had set a KLayout option that does not exist, so every cell carried the time of writing. They now write no dates, two builds give the same bytes, and the manifest gives the GDS's hash.
-  - The derivative's power estimate: the peak case reads four bank words a ray, and the Liberty's energies are the estimate's. The sign-off had priced the macro states as if each port's enables were independent, which charged a bank write or a table read in a quarter of the cycles where it happens in half; the estimate was right and the sign-off read 8.9 mW low (`runs/derivative_power_estimate.rst`). Each configuration now adds that power to each macro instance. Macro power thus comes from the kit's Liberty with the counted accesses; the derivative's supply EM at that power is 42.1% of the derated limit (VSS Metal1), solved by the sign-off at that power, against 41.5% before.
-  - The `rtl` check's count: on one netlist and one sign-off version it varies from run to run. The block leaves 258 to 277 of its compare points (of 18,984 released, 18,990 in revision 2) to random cycles: 258 in release 2.0's run, 275 and 276 here on release 2.0's DEF, and 258 and 277 in the two grades of release 3.1's release run on the same netlist. The derivative leaves 129 of 12,826.
-  - Closed before: the one-lane derivative (3.0), the fill (2.1), the 133 MHz grade (2.0), `STATUS.TLAST_ERR` (1.2), clock gating and the spare field (1.1), and the block itself (1.0).
+- Release 4.0 (revision 3 of the block), release commit `f869b0c`, run from a fresh clone with an empty build folder and an empty HOME on this project's 15-core machine: `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` took 81 min, and with the hand-off, the strict antenna deck and the power figures at both levels 103 min. The block's DEF (sha256 `a68f4aa2d21e...`) equals that of the development run. Figures below the tables of this README are still release 3.1's where not named otherwise; revision 3's are in `runs/revision_3_power.rst`.
+  - `batken_tpr` and `batken_tpr_133`: SIGNOFF FAIL on the mutants check alone (30 passed each; frozen against release 3.1's revised DEF passes). Peak power 80.43 mW at 8.68 ns and 93.01 mW at 7.5 ns (80.60 and 93.21 mW with the fill) against 82.0 and 94.9 mW: the power goals are met. Setup +1.365 / +0.185 ns slow, +0.180 ns at 7.5 ns with the fill; hold +0.046 ns fast. Utilization 52.42%, 35,051 cells placed. EM 52.3% of the derated limit, trunk 23.2%, drop 0.45% / 0.52%.
+  - `batken_tpr_1l`: SIGNOFF PASS (31 checks), unchanged at revision 2.
 - Open:
-  - The block's peak power, 87.36 mW against 82.0 at 8.68 ns and 101.09 mW against 94.9 at 7.5 ns (pending). The goals were met only under the sign-off's independent pricing of the macro enables; a metal-only revision has no lever on them. The BIST write enables that rest at 1 outside a run cost about 1.4 mW, which an RTL revision could save.
-  - The project's idle and helical power figures come from the router's power report, which keeps the independent pricing of the macros.
-  - The derivative's supply taps keep the block's sizes (checked against its currents, not redrawn).
-  - The fill's figures count its capacitance to ground (an upper bound); hold at chip level must come from the unfilled SPEF; slew, capacitance and fanout limits were judged on the unfilled extraction only.
-  - The cycle in which `OUT_WAIT` rises is not visible at the ports; the bench's sweeps rest on a read and a write of STATUS acting in the same core cycle.
-  - The patch's avoided spare (`eco/avoided_spares.txt`) is kept by hand.
-  - Carried over: surviving mutants (block 8, 14, 20, 104, 106; derivative 4, 5, 107, 109; `doc/verification.rst`), enable groups with a multiplexer, the project's power report reading registers lower than the sign-off, SRAMs as black boxes in DRC and LVS, no dynamic drop analysis.
+  - Mutants of revision 3's draw: 25 of 30 caught against 26 (`signoff/pending`, a fault of the check). Three survivors change no output or only power: a stored bit of the six-entry weight queue (proved equivalent by `make mutant-proof`, which CI runs), an address bit of the coefficient table inverted at every access, and the lane clock gate held open. The locked bench cannot catch them.
+  - CI on `f869b0c` failed two steps (the one-lane bench's CONFIG and the macro pin probe's mutant copy on the derivative), both mended in `8a0e8d2`; CI has not yet been run on the final commit.
+  - The README's tables, `runs/release_4_0.rst` and the `TBD-FIGURE` marks in `doc/` still have to take release 4.0's figures; the power recovery stage on the routed database (lever 4) was not added.
+  - The `rtl` check leaves 129 to 158 of the derivative's 12,826 compare points to random cycles (129 in these runs), and 258 to 277 of the block's.
+  - Carried over from release 3.1: the derivative's taps not redrawn, the fill counted to ground, OUT_WAIT's exact cycle not visible at the ports, the avoided spare list kept by hand.
 
 ## Use
 
