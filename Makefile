@@ -204,6 +204,7 @@ ci-grades:
 ci-mutants: ci-bench
 	signoff run $(firstword $(CONFIGS)) -j $(NUM_CORES) --only coverage,mutants --out build/ci/mutants
 	$(MAKE) --no-print-directory mutant-proof
+	$(MAKE) --no-print-directory coef-order
 
 ci-place: place
 

@@ -194,3 +194,26 @@ mutant-proof:
 	@grep -q 'DONE (FAIL' $(MUTANT_PROOF_DIR)/depth_7.log \
 	  || { echo "FAIL mutant proof: the bad case did not run to a failed proof"; exit 1; }
 	@echo "PASS mutant proof: one inverted bit of a six-entry tag queue changes no output once every entry is written; at seven entries it does"
+
+# COEFFICIENT READER ORDER
+# The reader must serve its two lanes in turn. The proof passes on the reader
+# and must fail on a copy in which lane 1 wins whenever both lanes wait, which
+# breaks the turn at step 10, within the depth of 16. Induction closes at a
+# depth of 4.
+COEF_ORDER_DIR = $(abspath build/coef_order)
+COEF_ORDER_MUTANT = (1'b1 || !lane1_last_q)
+.PHONY: coef-order
+coef-order:
+	@rm -rf $(COEF_ORDER_DIR)
+	@mkdir -p $(COEF_ORDER_DIR)
+	@sed "s/(!waiting\[0\] || !lane1_last_q)/$(COEF_ORDER_MUTANT)/" rtl/tpr_coef_reader.sv > $(COEF_ORDER_DIR)/tpr_coef_reader_mutant.sv \
+	  && ! cmp -s rtl/tpr_coef_reader.sv $(COEF_ORDER_DIR)/tpr_coef_reader_mutant.sv \
+	  || { echo "FAIL coef order: the lane select of rtl/tpr_coef_reader.sv could not be mutated"; exit 1; }
+	@cd tests/cases/coef_order && sby -f -d $(COEF_ORDER_DIR)/reader coef_order.sby > $(COEF_ORDER_DIR)/reader.log 2>&1 \
+	  || { echo "FAIL coef order: the reader's proof does not pass ($(COEF_ORDER_DIR)/reader.log)"; exit 1; }
+	@cd tests/cases/coef_order && if sby -f -d $(COEF_ORDER_DIR)/mutant coef_order_mutant.sby > $(COEF_ORDER_DIR)/mutant.log 2>&1; then \
+	  echo "FAIL coef order: the bad case where lane 1 always wins passes"; exit 1; fi
+	@grep -q 'DONE (FAIL' $(COEF_ORDER_DIR)/mutant.log \
+	  && grep -Eq 'failed assertion coef_order_check\.(turn|no_second_pass) .* step [0-9]+$$' $(COEF_ORDER_DIR)/mutant.log \
+	  || { echo "FAIL coef order: the bad case did not end in a counterexample to the turn ($(COEF_ORDER_DIR)/mutant.log)"; exit 1; }
+	@echo "PASS coef order: the coefficient reader serves its two lanes in turn; with lane 1 winning every tie it does not"
