@@ -84,7 +84,9 @@ changed lines drew a new set. The five survivors of the first draw:
        differs from the design only when lane 1 was served last and both
        lanes then wait together. It is a real difference that no run of the
        locked bench shows; we did not trace whether the bench reaches that
-       state. A further bench run would close it, and the bench is locked.
+       state. ``make coef-order`` proves that the reader serves the lanes in
+       turn, as the specification says, and fails on this mutant; CI runs
+       it. It does not count in the sign-off's check.
    * - 15
      - one stored bit of the interpolation weight queue inverted
      - The bit toggles on each of the five edges between its write and its
@@ -108,7 +110,8 @@ A run of the mutants check alone with the sign-off's ``patience`` raised to
 4 gave the same 25 of 30: its proofs stop at a count of frames, not at a
 time. Four of the five survivors are of kinds that the check itself says it
 proves or sets aside, which is why the rows start with ``tool:``. Survivor 14
-is a gap of the locked bench and is listed as such.
+is a gap of the locked bench, which the proof of the reader's order now
+closes outside the sign-off.
 
 Power by lever
 --------------
@@ -294,6 +297,7 @@ What failed, was not run or stays open
   alone on top of revision 3, and the 7.5 ns figures of each step come from
   the layout closed for both grades.
 - The power by lever was taken on the routed database, not at placement.
-- Mutant 14's state was not traced in the bench.
+- Mutant 14's state was not traced in the bench. Its proof
+  (``make coef-order``) was added after the release commit.
 - The derivative's hand-off was run again in this run and its views checks
   passed; its files were not compared with release 3.1's.

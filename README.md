@@ -67,7 +67,7 @@ Release 4.0's figures come from its release run in a fresh clone of `f869b0c` wi
 | Power, idle / helical (project figures, not sign-off) | | 2.90 / 61.35 mW at 8.68 ns, 3.33 / 70.96 mW at 7.5 ns | `make power-figures` |
 | Capacitance that the fill adds, typical corner | | clock nets +0.176 pF (0.73%), data nets +11.73 pF (3.70%), 1.09 pF switched a cycle | `make fill-rc` |
 
-Of the five surviving mutants, four are of kinds that the check says it proves or sets aside but leaves undecided at this size (a stored bit of the six-entry weight queue, which `make mutant-proof` proves changes no output; port B's read data register of a bank loading after BIST writes, which the BIST never compares; an address bit of the coefficient table inverted at every access; the lane clock gate held open). The fifth gives lane 1 the coefficient table whenever both lanes wait, a real difference that no run of the locked bench shows. A run with the sign-off's `patience` raised to 4 gave the same result. The reasons are in `runs/release_4_0.rst`.
+Of the five surviving mutants, four are of kinds that the check says it proves or sets aside but leaves undecided at this size (a stored bit of the six-entry weight queue, which `make mutant-proof` proves changes no output; port B's read data register of a bank loading after BIST writes, which the BIST never compares; an address bit of the coefficient table inverted at every access; the lane clock gate held open). The fifth gives lane 1 the coefficient table whenever both lanes wait, a real difference that no run of the locked bench shows; `make coef-order` proves that the reader serves the lanes in turn and fails on that mutant (CI runs it). A run with the sign-off's `patience` raised to 4 gave the same result. The reasons are in `runs/release_4_0.rst`.
 
 ### Revision 2, release 3.1
 
@@ -130,19 +130,19 @@ Release 4.0 rebuilt and signed off the derivative's revision 2 with the same fig
 
 ## Status
 
-Figures and verdicts are from release 4.0's release run of `f869b0c`. The commits after it add `make mutant-proof`, mend two CI scripts and renew documents and records, with no change to the RTL, the flow or the constraints. CI passed on `d1b8d19` in 546 s.
+Figures and verdicts are from release 4.0's release run of `f869b0c`. The commits after it add `make mutant-proof` and `make coef-order`, mend two CI scripts and renew documents and records, with no change to the RTL, the flow or the constraints. CI passed on `d1b8d19` in 546 s.
 
 - Release 4.0 ran from a fresh clone with an empty build folder and an empty HOME on this project's machine (15 cores, 8 threads a run): `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` took 81 min, and with the hand-off, the strict antenna deck and the power figures at both levels 103 min. A rebuild of release 3.1 from a fresh clone on another 15-core machine took 152 min for the sign-off alone, so plan a release run for up to two and a half hours. The block's DEF (sha256 `a68f4aa2d21e...`) equals that of the development build.
 - Closed in release 4.0: revision 3 of the block with its power goals met at both grades, with the fill too (80.60 and 93.21 mW); timing, frozen, supply, density, DRC, LVS, antennas, equivalence, gate-level runs, scan, BIST and hand-off as the targets above; `macro_mw` counted for revision 3 and held by `make check-macro-mw`; idle and helical figures with the same pricing; the derivative signed off at revision 2 (SIGNOFF PASS, 31 checks).
 - Open:
-  - `batken_tpr` and `batken_tpr_133` are not signed off: SIGNOFF FAIL on the mutants check alone, 25 of 30 against 26 (both rows in `signoff/pending`, a fault of the check for four survivors and a gap of the locked bench for one, above). 30 checks pass in each.
+  - `batken_tpr` and `batken_tpr_133` are not signed off: SIGNOFF FAIL on the mutants check alone, 25 of 30 against 26 (both rows in `signoff/pending`, a fault of the check for four survivors and a gap of the locked bench for one, which `make coef-order` now catches, above). 30 checks pass in each.
   - The `rtl` check leaves 129 to 158 of the derivative's 12,826 compare points to random cycles (129 in release 4.0's run) and 258 to 277 of the block's 19,287 (277).
   - Not done: a power recovery stage on the routed database (not needed for the goals), and a measurement of each lever alone on top of revision 3 (they were measured cumulatively).
   - Carried over from release 3.1: the derivative's taps not redrawn, the fill counted to ground, OUT_WAIT's exact cycle not visible at the ports, the avoided spare list kept by hand.
 
 ## Use
 
-- `make final fill NUM_CORES=8` builds revision 3 of the block from `rtl/` through the whole flow (`build/flow/`), the layout that `make signoff` signs off. `make clock-report` summarizes its clock tree, `make paths` times the paths listed in `runs/paths_7_5.txt`, and `make mutant-proof` runs the tag queue's proof.
+- `make final fill NUM_CORES=8` builds revision 3 of the block from `rtl/` through the whole flow (`build/flow/`), the layout that `make signoff` signs off. `make clock-report` summarizes its clock tree, `make paths` times the paths listed in `runs/paths_7_5.txt`, `make mutant-proof` runs the tag queue's proof and `make coef-order` the coefficient reader's.
 - `make revision` builds revision 2 of each level under `build/`: `make base` (release 3.0's commit in `build/base/`, its routed database and filled GDS, the DEF's hash checked), `make revision-rtl` (the patched copy in `build/revision2/`), `make revision-synth`, `make eco` (the patch, in `build/flow/eco/`, with its record `patch.json` and `patch.log`) and `make refill` (the filled GDS in `build/flow/revision_fill/`). `make gds-compare` compares it with the released GDS, and `make picture-eco` draws the patch. Give `NUM_CORES=8` for the release layout.
 - `make LEVEL=1l TARGET` runs any stage, check, fill step or hand-off for the one-lane derivative, in `build/flow_1l/`.
 - `make signoff` runs, for the block, `make final fill` and `make layout-start` (release 3.1's revised DEF, the start of the frozen check), and for the derivative `make revision`, then the sign-off of each configuration (the block's specification's grade first, one whole run at a time), the own checks (EM and trunk on the 133 MHz grade's currents for the block) and the fill checks, then the same for the derivative. A release runs `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`, `make check-antenna-strict` and `make power-figures` at each level. Records are renewed in runs of their own (`SIGNOFF_FLAGS=--record`).
