@@ -539,9 +539,16 @@ release 4.0's release run gave.
        insertion delay, spread and depth by tree.
      - The sign-off's electrical check at both grades, the clock report
        before and after, and the power by group at the clock-tree stage.
-       TBD-FIGURE (tree cells, wire capacitance, insertion delay and skew
-       before and after, clock network power, and the electrical check's
-       verdicts).
+       In release 4.0 the core clock tree has 1,215 cells (13,882 um2) and
+       24.7 pF of wire, against 1,428 cells (21,414 um2) and 20.9 pF for
+       revision 2's function built by release 3.1's flow. Its insertion
+       delay (min, mean, max) went from 1.17, 1.56 and 2.20 ns to 2.12, 2.42
+       and 3.33 ns, and its spread at the registers from 1.03 to 1.21 ns. The
+       clock network fell from 9.44 to 7.72 mW at 8.68 ns and from 10.90 to
+       8.92 mW at 7.5 ns. The electrical check passed at both grades, with
+       no net above 8 loads, and the clock slew at the registers is 139 ps
+       at the typical corner. The power was measured on the routed database
+       of each step, not at the clock-tree stage.
    * - W2
      - serious
      - Removing a buffer saves only its own internal power and its input
@@ -554,8 +561,12 @@ release 4.0's release run gave.
      - The buffer and sizing lever is carried at 0.3 mW at most, and the
        rest of the cut is sought in the registers (W4). Revision 3 adds no
        stage of its own for buffers or sizing.
-     - Power by group after each lever at 8.68 and 7.5 ns. TBD-FIGURE
-       (power by group of the release run at both grades, with the fill).
+     - Power by group after each lever at 8.68 and 7.5 ns. In release 4.0's
+       release run the block reads 80.43 mW at 8.68 ns (macros 45.50,
+       registers 18.47, clock network 7.72, logic 8.74) and 93.01 mW at
+       7.5 ns (52.63, 21.35, 8.92 and 10.11), or 80.60 and 93.21 mW with the
+       fill, against 82.0 and 94.9 mW. The goals were met without a buffer
+       or sizing stage.
    * - W3
      - medium
      - Utilization is 51.78% against a floor of 51.0%, which leaves about
@@ -566,8 +577,10 @@ release 4.0's release run gave.
        utilization stays at or above 51.2%. No cell is added only to hold
        the area.
      - The own utilization check on the routed database of every run that
-       is judged. TBD-FIGURE (utilization and placed cells of the release
-       run).
+       is judged. Release 4.0's release run places 35,051 cells at 52.42%
+       of the core, 540 of them in the spare field (34,511 cells and 52.18%
+       without it). Each step of the levers stayed within 51.2 to 53%, the
+       lowest at 51.43% after the clock tree.
    * - W4
      - minor
      - In the peak window every lane is granted at every edge, so gating the
@@ -577,16 +590,35 @@ release 4.0's release run gave.
      - The tags are written once into a small queue with as many entries as
        the stages they span, for the geometry tags, the interpolation tags
        (170 flops, 0.89 mW) and the lanes' sample tags (258 flops,
-       1.73 mW). TBD-FIGURE (tag queues, to be described from their
-       commit). The table write data loads only with a write, behind its own
-       inferred gates. Each entry of the intake skid buffer and the tile
-       writer's tile tags load through an instantiated clock gate, because
-       synthesis leaves an enable as late as the writer's pop ungated.
+       1.73 mW). Each queue (``tpr_tag_queue``) has a pointer that steps on
+       every edge of the lane's gated clock. The entry read in a cycle is
+       the one written as many edges before as the queue has entries, and it
+       takes the next tag at the following edge. A tag therefore leaves when
+       it would have left the shift register, and the stall and credit
+       behaviour is unchanged. A lane's queues hold the ray's plane,
+       channel, slot, tile and first and last flags from issue to the ray
+       queue (19 bits, 7 entries), the weight through the geometry (16
+       bits, 3 entries), and from the grant the fraction (10 bits, 3), the
+       weight (16 bits, 6) and the ray word's tag (18 bits, 8). The
+       sequencer's tokens keep only the table and set select. The table
+       write data loads only with a write, behind its own inferred gates.
+       Each entry of the intake skid buffer and the tile writer's tile tags
+       load through an instantiated clock gate, because synthesis leaves an
+       enable as late as the writer's pop ungated.
      - Power by instance of the lanes before and after, the locked bench
        and peak window, and the equivalence of the revised RTL with its
-       netlists. TBD-FIGURE (power of the lanes and the intake before and
-       after, and the verdicts of the bench, the peak probe and the
-       equivalence checks).
+       netlists. By the sign-off's power by instance at 8.68 ns, the
+       registers of both lanes fell from 15.45 mW in release 3.1's release
+       run to 11.88 mW in release 4.0's, and those of the intake from 1.25
+       to 0.92 mW. The bench passed its eleven runs at both grades on the
+       RTL and both netlists, with the helical rate (0.9181) and the peak
+       window (1,271 cycles) unchanged. The peak probe in CI found the
+       bench's window at both grades. The sign-off's ``equiv`` and ``rtl``
+       checks passed at both grades (277 of 19,287 compare points on random
+       cycles), and CI's equivalence job proved the placed netlist. The
+       mutants check fails at both grades (25 of 30 against 26), and
+       survivor 15 lies in a weight queue. ``make mutant-proof`` proves
+       that it changes no output.
 
 The reviewer found the rest of the macro pins a real saving under both
 pricings of the macros (1.41 mW), and the enable paths of the skid buffer's

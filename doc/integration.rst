@@ -623,20 +623,30 @@ check reads the new abstract.
    =================================================  ==========================================
    Figure                                             Revision 3
    =================================================  ==========================================
-   Peak power at 115.2 MHz, with the fill             (figure from the release run) TBD-FIGURE
-   Peak power at 133.3 MHz, with the fill             (figure from the release run) TBD-FIGURE
-   Current a rail at 1.25 times the higher peak       (figure from the release run) TBD-FIGURE
-   Busiest tap at 1.25 times the higher peak          (figure from the release run) TBD-FIGURE
-   Static drop at 1.25 times peak, worst rail         (figure from the release run) TBD-FIGURE
-   ``core_clk`` insertion delay, slow / typ / fast    (figure from the release run) TBD-FIGURE
-   ``hclk`` insertion delay, slow / typ / fast        (figure from the release run) TBD-FIGURE
-   ``tck`` insertion delay, slow / typ / fast         (figure from the release run) TBD-FIGURE
-   Flops in scan chains 0 to 5, 6 and 7               (figure from the release run) TBD-FIGURE
-   Spare cells and clusters                           (figure from the release run) TBD-FIGURE
-   Emptiest 800 um window, by layer                   (figure from the release run) TBD-FIGURE
+   Peak power at 115.2 MHz, with the fill             80.60 mW (goal 82.0 mW)
+   Peak power at 133.3 MHz, with the fill             93.21 mW (goal 94.9 mW)
+   Current a rail at 1.25 times the higher peak       96.9 mA (77.5 mA at peak)
+   Busiest tap at 1.25 times the higher peak          22.0 mA, ``VDD`` north at ``x`` = 1,299 um
+   Static drop at 1.25 times peak, worst rail         7.7 mV on ``VSS`` at 133.3 MHz (6.7 mV at
+                                                      115.2 MHz), limit 24 mV
+   ``core_clk`` insertion delay, slow / typ / fast    2.554 / 1.614 / 1.082 ns
+   ``hclk`` insertion delay, slow / typ / fast        0.879 / 0.530 / 0.336 ns
+   ``tck`` insertion delay, slow / typ / fast         1.357 / 0.815 / 0.518 ns
+   Flops in scan chains 0 to 5, 6 and 7               913 or 914 (914 in chains 2 and 5), 88
+                                                      and 54
+   Spare cells and clusters                           378 in 54 clusters, 540 cells with ties
+   Emptiest 800 um window, by layer                   Activ 36.0, GatPoly 17.3, Metal1 36.6,
+                                                      Metal2 26.6, Metal3 27.6, Metal4 28.7,
+                                                      Metal5 34.2, TopMetal1 30.5, TopMetal2
+                                                      31.3 (percent)
    =================================================  ==========================================
 
 The figures come from the release run of release 4.0, recorded under Runs.
+The insertion delays are the mean clock arrival at the registers in mode
+``func``, as in section Clocks, and are the same at both grades. Every clock
+now arrives later than on revision 2 (``core_clk`` by 1.0 ns at the slow
+corner), so the chip's clock tree must be balanced against the new figures,
+which the Liberty views of revision 3 carry.
 
 BIST and clock gates
 ~~~~~~~~~~~~~~~~~~~~

@@ -1211,14 +1211,54 @@ The power is recovered inside the block, where no port can see it:
   The intake skid buffer therefore no longer keeps its enable multiplexer
   (section Clocks and crossings), and the RTL has seven clock gates of its
   own.
-- TBD-FIGURE (tag queues): the lanes' tag queues, to be described from
-  their commit.
+- Tag queues. The fields that ride beside a ray through a lane's fixed
+  stages are no longer shifted from register to register in every cycle.
+  Each group is written once into a small queue (``tpr_tag_queue``) with as
+  many entries as the stages it spans, and read where it leaves. The
+  sequencer's ray tokens keep only the table and set select in flops,
+  because the set select starts the geometry's longest paths.
 - Clock tree. A gate that synthesis inferred for at most 8 flops drives
   them directly, or through one buffer sized by the net's load, in place of
   the tree builder's pair of inverters. The clock trees are built of
   inverters of drive 8 at most, aimed at 150 ps of slew at the registers,
   and no clock net drives more than 8 loads, the kit's fanout limit. The
   macro clock lead and the trunk are planned as before.
+
+Tag queues
+~~~~~~~~~~
+
+A queue of depth N has N entries and a pointer that steps on every edge of
+the lane's gated clock and wraps after N edges. In each cycle the entry
+under the pointer is read, and the same entry takes the new tag at the next
+edge. A tag therefore leaves exactly N edges after it was written, as from a
+shift register of N stages, and a closed lane gate stops the pointer with
+the rest of the pipeline. The queues need no valid bit of their own, the
+valid bits of the stages stay as they were, and the ray queue, the credits
+and the grant are untouched. The stall and credit behaviour of a lane is
+therefore that of revision 2. The pointer is reset and the entries are not.
+
+Each entry loads once in N cycles, through clock gates that synthesis
+infers from its write enable. The fraction and the weight leave their queues
+one stage before their multiplies and are registered there, so that the
+multiplies start from flops and not from a queue's read multiplexer.
+
+.. table:: Tag queues of a lane
+
+   ==============================  ==========================================  =====  =====  ==========================  ================================
+   Instance                        Holds                                       Bits   Depth  Written                     Read
+   ==============================  ==========================================  =====  =====  ==========================  ================================
+   ``u_ray_tag_queue``             plane, channel, slot, tile, first, last     19     7      at issue                    as the row enters the ray queue
+   ``u_geometry.u_tag_queue``      weight (fourth field of the channel word)   16     3      into stage 1                with the row, after stage 3
+   ``u_interp.u_fraction_queue``   row fraction                                10     3      at the grant                into stage 1, with the samples
+   ``u_interp.u_weight_queue``     view weight                                 16     6      at the grant                into stage 4
+   ``u_interp.u_tag_queue``        tile, channel, clip, plane, first, last     18     8      at the grant                into the ray word (stage 6)
+   ==============================  ==========================================  =====  =====  ==========================  ================================
+
+The depth of the ray tag queue is one cycle of request, three of table read
+and three of geometry, and the interpolation lane's queues count from the
+grant, three cycles before the samples arrive. A lane holds 451 entry bits
+and 13 pointer flops in its queues, and 79 of the entry bits load in a
+cycle.
 
 Change list
 -----------
@@ -1288,10 +1328,10 @@ Revision 3 (release 4.0)
   revision 2, to lower its peak power (section Revision 3). The IDCODE version
   goes to 3 and ``CONFIG.REVISION`` reads 3. The macro pins rest between
   accesses, the table write data, the intake skid buffer and the tile tags load
-  only when needed, the lanes' tags are held in queues (TBD-FIGURE, from their
-  commit), and the small inferred clock gates drive their flops without the
-  tree builder's pairs of inverters. The outline, ports, pins, pin order,
-  supply taps, top-metal grid and macro places are those of release 3.1. The
-  ports, the registers, the timing of the streams and the BIST results are
-  unchanged. The derivative stays at revision 2. The review findings (W1 to W4)
-  are in the Batken-TPR design review.
+  only when needed, the lanes' tags are written once into small queues
+  instead of shift registers, and the small inferred clock gates drive their
+  flops without the tree builder's pairs of inverters. The outline, ports,
+  pins, pin order, supply taps, top-metal grid and macro places are those of
+  release 3.1. The ports, the registers, the timing of the streams and the
+  BIST results are unchanged. The derivative stays at revision 2. The review
+  findings (W1 to W4) are in the Batken-TPR design review.

@@ -548,8 +548,19 @@ The expected beats come from the model and the bench's own arithmetic, the
 same for both revisions, so a pass on both shows the same function at the
 ports. The derivative's runs stay on revision 2 and its first revision.
 
-The bench on revision 3: TBD-FIGURE (runs passed at each grade, helical
-rate and peak window, from CI).
+CI on the release commit ``f869b0c`` passed ``ci-bench``. All eleven runs
+passed at both grades on revision 3 and on revision 2, each with a helical
+rate of 0.9181 rays per lane per cycle and a peak window of 1,271 cycles.
+Release 4.0's release run gave the same figures in the sign-off's bench at
+both grades, and its ``gatesim`` passed the eleven runs on the synthesized
+and the final netlist.
+
+On the same commit ``ci-lanes1`` failed all eight runs, because
+``tools/bench_lanes1.sh`` still expected the first revision's ``CONFIG``
+from the one-lane copy, which reads 0x0000_0301 on revision 3. The script
+was then changed to take the identification from the design file, and
+``+test=rows`` passed with it at both grades.
+CI passed as a whole on ``d1b8d19``, after both mended scripts, in 546 s.
 
 Probes
 ~~~~~~
@@ -577,8 +588,27 @@ and on ``design_1l.json`` for the derivative, with its self-test.
   three bank words in one edge. The count also gives the power that the
   sign-off's pricing leaves out of each macro, which the check below uses.
 
-The probes on revision 3: TBD-FIGURE (each probe's verdict and the BIST
-changes counted by the pin probe, from CI).
+The probes on revision 3, in CI on ``f869b0c``:
+
+- ``ci-peak-window`` passed. The probe's window equals the bench's at both
+  grades (1,271 cycles, 11 cycles from grant to beat for every beat), and
+  the self-test's bench one cycle short failed.
+- ``ci-macro-pins`` passed every run of the block at both grades with
+  ``BENCH PASS`` and no violation. ``BIST_EN`` changed 114 times (counted
+  per macro port) in ``+test=mbist`` and 38 times in ``+test=reset_test``,
+  as on revision 2, never next to an access and in no other run. The
+  self-test caught the banks' port B BIST enable held at 1 in both runs
+  (22,880 and 1,680 violations). The step failed on the derivative's
+  self-test, whose mutant copy left unchanged the sources that make now takes
+  from release 3.0's commit. The probe script was changed afterwards to
+  take every source by its name.
+- ``ci-bist-faults`` passed. A stuck read bit in each of the 19 BIST ports
+  of the block, and in each of the 11 of the derivative, set the fail bit of
+  its own macro alone, and the self-tests of both levels failed.
+- ``ci-macro-access`` passed. Every ray of the peak window read four bank
+  words, each bank was written in half of the cycles, each channel table
+  was read in every cycle and the coefficient table in 0.124 of them. The
+  self-test's window of 15 bank reads for 4 rays failed.
 
 Added macro power
 ~~~~~~~~~~~~~~~~~
@@ -624,8 +654,23 @@ CI runs both in ``ci-macro-mw``. The folder ``power_window`` holds a peak
 window whose accesses were counted from another start than the power
 report's, which the power summary must refuse (``make power-cases``).
 
-The check on revision 3: TBD-FIGURE (the counted values of both grades and
-the check's verdict on each configuration, from CI).
+The check on revision 3 passed on all three configurations in CI on
+``f869b0c``, and each case failed for its own reason. The counts below
+match those of ``make power-figures`` in release 4.0's release run.
+
+.. table:: Added macro power an instance in mW, value and count
+
+   ============================  ===========  ===============  ===============  ===============
+   Configuration                 Design file  Banks            Coefficient      Channel tables
+   ============================  ===========  ===============  ===============  ===============
+   ``batken_tpr``, 8.68 ns       revision 3   0.66 (0.6603)    0.49 (0.4922)    none (0.0000)
+   ``batken_tpr_133``, 7.5 ns    revision 3   0.76 (0.7642)    0.57 (0.5696)    none (0.0000)
+   ``batken_tpr_1l``, 8.68 ns    revision 2   1.20 (1.2032)    0.14 (0.1354)    1.98 (1.9743)
+   ============================  ===========  ===============  ===============  ===============
+
+On revision 3 the channel tables carry no value. Their enable is high in
+every cycle of the window and they are never written there, so the pricing
+of independent pins leaves nothing out.
 
 Equivalence
 ~~~~~~~~~~~
@@ -638,8 +683,17 @@ view, like the other registers that revision 3 replaces, hold other state
 than revision 2's, so the two revisions are compared at the ports, by the
 bench on both.
 
-Equivalence on revision 3: TBD-FIGURE (the sign-off's verdicts, the compare
-points left to random cycles, and CI's job).
+Equivalence on revision 3, in release 4.0's release run: the ``equiv``
+check passed at both grades, with 103 of 103 outputs, every one of the 5,622
+registers' next states, clocks and resets, and 2,318 of 2,318 macro inputs
+proved equal to the synthesized netlist. The ``rtl`` check passed with the
+same outputs, clocks, resets and macro inputs proved equal to the RTL, and
+5,345 of the 5,622 next states. It left 277 of 19,287 compare points to
+20,000 random cycles at both grades (258 at 8.68 ns in our development run of
+revision 3), and found no difference in 64 random runs. The points are the
+products of both lanes' geometry and interpolation multipliers and one bit
+of a result FIFO's head. CI's equivalence job proved the placed netlist
+equal to the RTL on ``f869b0c``.
 
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
@@ -647,8 +701,69 @@ Mutants and coverage
 The sign-off draws its mutants from the RTL of the design file that a
 configuration runs, so ``ci-mutants`` now draws from revision 3.
 
-Coverage and mutants on revision 3: TBD-FIGURE (lines, branches, mutants
-caught of each draw, and the survivors with their reasons).
+Coverage on revision 3, in release 4.0's release run at both grades, is
+98.8% of lines (818 of 828) and 98.6% of branches (421 of 427).
+
+The draw follows the text of each expression, so revision 3's new and
+changed lines drew a new set. The first draw caught 25 of 30 against the bar
+of 26, and one more mutant of it was proved equivalent and replaced. The
+control draw caught 18 of 20 against 14. The mutants check therefore fails,
+and each block configuration ends SIGNOFF FAIL on it alone, with its row in
+``signoff/pending`` starting with ``tool:``. ``ci-mutants`` on ``f869b0c``
+drew the same set with the same verdicts. A run of the check alone with the
+sign-off's ``patience`` raised to 4 also caught 25 of 30, since its proofs
+stop at a count of frames and not at a time. The two proofs named below,
+``make mutant-proof`` and ``make coef-order``, were added after the release
+commit.
+
+Survivors 105 and 107 of the control draw are 104 and 106 of revision 2's
+draw (the odd table's read flag and the banks' port B BIST enable, both
+stuck at 1), and stay for the reasons given under Mutants. ``ci-macro-pins``
+catches 107. The survivors of the first draw:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 58
+
+   * - No.
+     - Change
+     - Why it stays
+   * - 8
+     - Bank wrapper: ``b_bist_wen`` stuck at 0 in the BIST read flag, so in
+       a BIST run ``b_dout_q`` of port B also loads after a BIST write.
+     - The BIST compares that register only in the cycle after a read, when
+       the read has loaded it again, so no output changes. The check's proof
+       stopped undecided at its frame limit.
+   * - 14
+     - Coefficient reader: lane 1 always wins the table when both lanes wait
+       (``!waiting[0]`` stuck at 1).
+     - The order differs only when lane 1 was served last and both lanes
+       then wait together. When they wait together with lane 0 served last,
+       lane 1 wins in both designs. The locked bench's runs show no
+       difference, and we did not trace whether they reach that state. It is
+       a real difference under other inputs, so it is a gap of the locked
+       bench. ``make coef-order`` proves that the reader serves the two
+       lanes in turn, as the specification says, and finds a counterexample
+       on this mutant at step 10. CI runs it in ``ci-mutants``, and it does
+       not count in the sign-off's check.
+   * - 15
+     - Tag queue: the top bit of one entry of lane 0's six-entry weight
+       queue inverted where it is stored.
+     - The bit toggles on each of the five edges between its write and its
+       read and is inverted again where it is read, so no output changes.
+       ``make mutant-proof`` proves this by k-induction on the queue
+       (``tests/cases/mutants``) and fails, as it must, for a queue of seven
+       entries. CI runs it in ``ci-mutants``. The check's own proof stopped
+       undecided.
+   * - 19
+     - Coefficient table wrapper: address bit 3 inverted at every access.
+     - Every write and read of the table goes to the same other word, so
+       the table returns what was written. The check sets this kind aside
+       only when its analysis finishes, which it does not at this size.
+   * - 21
+     - Lane 0's clock gate held open.
+     - Only power changes, as for survivor 20 of revision 2's draw. The
+       check sets this kind aside, too, only when its analysis finishes.
 
 Known weaknesses
 ----------------
