@@ -37,7 +37,11 @@ patch, the refill and its sign-off. The block's DEF (sha256
 commit. The commits after it add the queue proof and its make target, mend
 two scripts of the bench and probe steps of CI, and change records and
 documents. None of them changes the RTL, the flow's scripts or settings, or
-the constraints. CI passed on ``d1b8d19`` in 546 s.
+the constraints. CI passed on ``d1b8d19`` in 546 s and on ``3cc2084`` in
+656 s. After the release run, ``make revision NUM_CORES=4`` and
+``make gds-compare`` in the same clone rebuilt release 3.1's revision 2 of
+the block (release 3.0's base, the patch and the refill) and passed: only
+Metal1 to Metal5 and Via1 to Via4 differ from the released GDS.
 
 Verdicts
 --------

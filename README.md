@@ -130,7 +130,7 @@ Release 4.0 rebuilt and signed off the derivative's revision 2 with the same fig
 
 ## Status
 
-Figures and verdicts are from release 4.0's release run of `f869b0c`. The commits after it add `make mutant-proof` and `make coef-order`, mend two CI scripts and renew documents and records, with no change to the RTL, the flow or the constraints. CI passed on `d1b8d19` in 546 s.
+Figures and verdicts are from release 4.0's release run of `f869b0c`. The commits after it add `make mutant-proof` and `make coef-order`, mend two CI scripts and renew documents and records, with no change to the RTL, the flow or the constraints. CI passed on `d1b8d19` in 546 s and on `3cc2084` in 656 s (24 steps). Release 3.1's revision 2 of the block still builds at the release commit (`make revision`, `make gds-compare` passed after the release run).
 
 - Release 4.0 ran from a fresh clone with an empty build folder and an empty HOME on this project's machine (15 cores, 8 threads a run): `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` took 81 min, and with the hand-off, the strict antenna deck and the power figures at both levels 103 min. A rebuild of release 3.1 from a fresh clone on another 15-core machine took 152 min for the sign-off alone, so plan a release run for up to two and a half hours. The block's DEF (sha256 `a68f4aa2d21e...`) equals that of the development build.
 - Closed in release 4.0: revision 3 of the block with its power goals met at both grades, with the fill too (80.60 and 93.21 mW); timing, frozen, supply, density, DRC, LVS, antennas, equivalence, gate-level runs, scan, BIST and hand-off as the targets above; `macro_mw` counted for revision 3 and held by `make check-macro-mw`; idle and helical figures with the same pricing; the derivative signed off at revision 2 (SIGNOFF PASS, 31 checks).
