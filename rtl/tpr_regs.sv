@@ -3,7 +3,8 @@ module tpr_regs
   import tpr_pkg::*;
 #(
   parameter int LANES = 2,
-  parameter int BANK_ORG = 0  // 0: eight 512x16 banks, 1: four 512x32 banks
+  parameter int BANK_ORG = 0,  // 0: eight 512x16 banks, 1: four 512x32 banks
+  parameter logic [3:0] REVISION = 4'd3
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -39,7 +40,6 @@ module tpr_regs
   localparam logic [1:0] TARGET_EVEN = 2'd0;
   localparam logic [1:0] TARGET_ODD = 2'd1;
   localparam logic [1:0] TARGET_COEF = 2'd2;
-  localparam logic [3:0] REVISION = 4'd3;
 
   logic        frame_err;
   logic        tlast_err;

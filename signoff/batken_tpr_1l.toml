@@ -3,9 +3,9 @@
 include = ["signoff/batken_tpr_1l.limits.toml", "signoff/batken_tpr_1l_layout.toml"]
 design = "$design_file"
 
-# Revision 2 by default; -D design_file=design_1l.json runs the released RTL
+# Revision 2, from rtl_1l/ and the modules that it shares with rtl/
 [vars]
-design_file = "design_1l_r2.json"
+design_file = "design_1l.json"
 
 # OUTLINE
 # Fixed at RTL freeze, 2,325 by 1,162.5 um, from the placed area of the
