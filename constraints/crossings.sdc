@@ -41,8 +41,11 @@ set status_sync [get_cells {u_tap.u_done_sync.meta* u_tap.u_refused_sync.meta* u
 set_max_delay $core_period -ignore_clock_latency -from $bist_status -to $status_sync
 set_false_path -hold -from $bist_status -to $status_sync
 
-# The fail bits are stable once done is set, and the TAP captures them
-# only while its synchronized done reads 1
+# The TAP captures the fail bits only while its synchronized done reads 1.
+# They change only when the core accepts a start, which clears done at the
+# same edge, and the TAP's own Update-DR that gives that start is followed
+# by an IR scan before MBIST_STATUS can be captured again, far longer than
+# the start and done take to cross. A core reset clears done and keeps them.
 set bist_fail [get_cells u_mbist.fail*]
 set_max_delay $core_period -ignore_clock_latency -from $bist_fail -to [get_clocks tck]
 set_false_path -hold -from $bist_fail -to [get_clocks tck]

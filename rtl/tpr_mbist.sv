@@ -271,10 +271,12 @@ module tpr_mbist #(
   assign coef_mismatch = (coef_dout_q != {64{check_expect[2]}});
 
   // FAIL BITS
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      fail <= '0;
-    end else if (accept) begin
+  // No reset: a core reset clears done and leaves these as the last run left
+  // them, so that the TAP, which takes them only while its synchronized done
+  // reads 1, never sees done at 1 with bits that the run did not give. They
+  // clear only when a run is accepted, which clears done at the same edge.
+  always_ff @(posedge gclk) begin
+    if (accept) begin
       fail <= '0;
     end else if (check[2]) begin
       case (check_phase[2])

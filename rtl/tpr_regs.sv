@@ -185,8 +185,13 @@ module tpr_regs
 
   // TABLE REQUESTS
   // Address and write data come straight from the command and staging
-  // registers, which hold until the response has been acknowledged.
+  // registers, which hold until the response has been acknowledged. A
+  // commit reaches the macro two edges after its command: these request
+  // registers, then the table's own. Its response follows it down
+  // write_pipe, so that it leaves in the cycle whose closing edge writes the
+  // macro, and a core reset that drops the write drops the response too.
   logic [3:0] read_pipe;
+  logic [1:0] write_pipe;
 
   assign table_addr = entry;
   assign table_din = {cmd_wdata, stage_low};
@@ -198,12 +203,14 @@ module tpr_regs
       coef_men <= 1'b0;
       table_wen <= 1'b0;
       read_pipe <= 4'b0000;
+      write_pipe <= 2'b00;
     end else begin
       even_men <= (commit | read_issue) & (target == TARGET_EVEN);
       odd_men <= (commit | read_issue) & (target == TARGET_ODD);
       coef_men <= (commit | read_issue) & (target == TARGET_COEF);
       table_wen <= commit;
       read_pipe <= {read_pipe[2:0], read_issue};
+      write_pipe <= {write_pipe[0], commit};
     end
   end
 
@@ -242,7 +249,9 @@ module tpr_regs
     end
   end
 
-  assign rsp_valid = (cmd_valid & ~read_issue) | read_pipe[3];
+  // Every other command takes effect at the edge that closes its own cycle,
+  // the edge that takes its response.
+  assign rsp_valid = (cmd_valid & ~read_issue & ~commit) | write_pipe[1] | read_pipe[3];
   assign rsp_err = cmd_valid & command_error;
   assign rsp_rdata = read_pipe[3] ? (high_half ? table_word[63:32] : table_word[31:0]) : register_word;
 

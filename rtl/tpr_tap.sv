@@ -71,9 +71,12 @@ module tpr_tap
   end
 
   // BIST STATUS
-  // Fail bits are taken only while the synchronized done is 1. They cannot
-  // change until a new run has written a whole macro, long after done has
-  // fallen here.
+  // Fail bits are taken only while the synchronized done is 1. A core reset
+  // clears done in the core and keeps the fail bits, so until done has fallen
+  // here they are still the run's. They change only when the core accepts a
+  // new start, which clears done at the same edge; that start comes from an
+  // Update-DR of MBIST_CTRL, and selecting MBIST_STATUS again takes an IR
+  // scan of more tck edges than the start and done need to cross.
   logic        done_sync;
   logic        refused_sync;
   logic        active_sync;
@@ -182,10 +185,12 @@ module tpr_tap
 
   // TEST DATA OUTPUT
   // tdo is loaded on the rising edge with the bit that the next rising edge
-  // shifts out, half a cycle ahead of the usual falling-edge output.
+  // shifts out, half a cycle ahead of the usual falling-edge output. The
+  // instruction path is chosen by the state being entered, so that Shift-IR
+  // entered from Exit2-IR resumes with the instruction register's next bit.
   logic ir_path;
 
-  assign ir_path = (state == CAPTURE_IR) | (state == SHIFT_IR);
+  assign ir_path = (next_state == SHIFT_IR);
 
   always_ff @(posedge tck or negedge rst_n) begin
     if (!rst_n) begin

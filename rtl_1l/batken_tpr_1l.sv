@@ -50,7 +50,10 @@ module batken_tpr_1l
   logic test_rst_sync_n;
   logic test_enable;
 
-  assign test_enable = test_mode | scan_en;
+  // The instantiated clock gates open on scan_en alone, as the inferred ones
+  // do, so that with test_mode at 1 and scan_en at 0 every register loads as
+  // in functional operation.
+  assign test_enable = scan_en;
 
   tpr_reset_sync u_core_reset_sync (
     .clk       (core_clk),
