@@ -34,15 +34,13 @@ endif
 PLACE_NETLIST ?= $(FLOW_BUILD)/place/$(DESIGN).v
 PLACE_DEF ?= $(FLOW_BUILD)/place/$(DESIGN).def
 include flow/base.mk
-include flow/revision.mk
+include flow/layout.mk
 include tools/tools.mk
 include flow/flow.mk
 include checks/checks.mk
 include flow/handoff.mk
 include flow/power.mk
-include flow/eco.mk
 include flow/fill.mk
-include flow/revision_fill.mk
 include flow/fill_rc.mk
 include flow/fill_sta.mk
 include flow/fill_probe.mk
@@ -65,16 +63,13 @@ $(FLOW_BUILD)/%/inputs.sha256: FORCE
 synth: $(SYNTH_NETLIST)
 
 # SIGN-OFF
-# Each level's signed-off layout (flow/revision.mk) and the start of its
+# Each level's signed-off layout (flow/layout.mk) and the start of its
 # frozen check, checked by hash, then both grades in turn, one whole run at
-# a time. The block is revision 3 from the whole flow (make final fill),
-# and its frozen check starts from release 3.1's revised DEF (make base
-# eco). The own checks run after the command, whatever its verdicts, since
+# a time. The own checks run after the command, whatever its verdicts, since
 # the EM check reads the supply currents of the 133 MHz grade's run.
 # A release passes SIGNOFF_FLAGS=--release; a record, SIGNOFF_FLAGS=--record.
 # The one-lane derivative follows as a level of its own (make LEVEL=1l
-# signoff): revision 2 from its base, patch and refill, its configuration,
-# own and fill checks.
+# signoff): its layout, configuration, own and fill checks.
 SIGNOFF_FLAGS ?=
 CHECKS_LOG = build/checks$(if $(LEVEL),_$(LEVEL)).log
 signoff: $(LAYOUT_TARGETS) layout-start
@@ -90,11 +85,10 @@ signoff: $(LAYOUT_TARGETS) layout-start
 # FILL CHECKS
 # On the sign-off's own runs, since the sign-off's extraction does not see
 # the fill: the density report, the probe of that extraction, the filled
-# layout's extraction, and its timing and peak power at both grades. A
-# metal-only revision (the derivative) first compares its GDS with the
-# released one. Each session holds one thread, so NUM_CORES of them run
+# layout's extraction, and its timing and peak power at both grades. Each
+# session holds one thread, so NUM_CORES of them run
 # side by side.
-FILL_CHECKS = $(if $(LEVEL),gds-compare) density fill-probe fill-rc fill-timing fill-power
+FILL_CHECKS = density fill-probe fill-rc fill-timing fill-power
 FILL_CHECKS_LOGS = build/fill_checks$(if $(LEVEL),_$(LEVEL))
 .PHONY: fill-checks
 fill-checks:
@@ -121,7 +115,7 @@ lint:
 # Every step runs even after another has failed, and any failure fails ci.
 # The steps of the one-lane derivative (ci-*-1l) run its bench, probes,
 # mutants and placement under LEVEL=1l.
-CI_STEPS = ci-model ci-grades ci-revision ci-bench ci-peak-window ci-macro-pins ci-macro-access ci-macro-mw ci-bist-faults ci-mutants ci-lanes1 ci-place \
+CI_STEPS = ci-model ci-grades ci-bench ci-peak-window ci-macro-pins ci-macro-access ci-macro-mw ci-bist-faults ci-mutants ci-lanes1 ci-place \
   ci-equivalence ci-early ci-floorplan ci-checks ci-fill \
   ci-bench-1l ci-mutants-1l ci-place-1l ci-equivalence-1l ci-early-1l ci-floorplan-1l ci-checks-1l
 DERIVATIVE_CONFIG = signoff/batken_tpr_1l.toml
@@ -132,7 +126,7 @@ ci:
 	  else failed=$$((failed + 1)); echo "ci step $$step: FAIL"; fi; \
 	done; echo "ci: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-.PHONY: ci-model ci-grades ci-revision ci-peak-window ci-macro-pins ci-macro-access ci-macro-mw ci-bist-faults ci-lanes1 ci-checks ci-bench ci-mutants ci-place \
+.PHONY: ci-model ci-grades ci-peak-window ci-macro-pins ci-macro-access ci-macro-mw ci-bist-faults ci-lanes1 ci-checks ci-bench ci-mutants ci-place \
   ci-equivalence ci-early ci-floorplan ci-fill ci-bench-1l ci-mutants-1l ci-place-1l ci-equivalence-1l ci-early-1l \
   ci-floorplan-1l ci-checks-1l
 ci-model:
@@ -160,7 +154,7 @@ ci-macro-access:
 
 # Each configuration's added macro power against the count of its own
 # design file and grade, and the bad values that must fail
-ci-macro-mw: revision-rtl
+ci-macro-mw:
 	$(MAKE) --no-print-directory check-macro-mw macro-mw-cases
 
 # A stuck read bit planted in each macro in turn must raise its own fail bit
@@ -174,25 +168,10 @@ ci-lanes1:
 ci-checks: ci-place
 	$(MAKE) --no-print-directory checks-cases views-cases power-cases checks-placed CHECK_DEF=$(PLACE_DEF) CHECK_NETLIST=$(PLACE_NETLIST) \
 	  SCAN_REPORT=$(PLACE_DIR)/place.log SIMULATION_DESIGN_FILE=$(DESIGN_FILE)
-# Revision 3 by default, then revision 2 on the patched copy of release
-# 3.0's RTL with its own design file
-ci-bench: revision-rtl
+ci-bench:
 	status=0; for config in $(CONFIGS); do name=$$(basename $$config .toml); \
 	  signoff run $$config -j $(NUM_CORES) --only lock,design,bench --out build/ci/bench_$$name || status=1; \
-	  signoff run $$config -j $(NUM_CORES) --only design,bench -D design_file=design$${name#batken_tpr}_r2.json \
-	    --out build/ci/bench_r2_$$name || status=1; \
 	done; exit $$status
-
-# The committed design files of revision 2 are those that make writes from
-# release 3.0's, and a stale one (release 1's IDCODE) must differ
-ci-revision: revision-rtl
-	for file in $(REVISION_DESIGN_FILES); do \
-	  $(call revision_design,$${file%_r2.json}) | cmp -s - $$file \
-	    || { echo "FAIL revision: $$file is not what make design-files writes"; exit 1; }; \
-	done
-	if $(call revision_design,design) | cmp -s - tests/cases/revision/design_r2_stale.json; then \
-	  echo "FAIL revision: the stale design file passes"; exit 1; fi
-	@echo "PASS revision: the patch applies and the design files of revision 2 are current"
 
 ci-grades:
 	$(GRADE_DESIGN) design.json | cmp -s - design_133.json \
@@ -215,19 +194,15 @@ ci-early: ci-place
 
 ci-floorplan: ci-place floorplan-check
 
-# The fill's, the refill's, the GDS comparison's and the patch's clock-wire
-# checks on their bad inputs. CI builds no routed layout, so the fill, the
-# patch, the density rules of the sign-off's drc check and the filled
+# The fill's checks on their bad inputs. CI builds no routed layout, so the
+# fill, the density rules of the sign-off's drc check and the filled
 # layout's timing and power are left to make signoff.
 ci-fill:
-	$(MAKE) --no-print-directory fill-cases fill-rc-cases fill-sta-cases fill-probe-cases gds-compare-small-cases refill-cases \
-	  eco-check-cases
+	$(MAKE) --no-print-directory fill-cases fill-rc-cases fill-sta-cases fill-probe-cases
 
 # THE ONE-LANE DERIVATIVE IN CI
-ci-bench-1l: revision-rtl
+ci-bench-1l:
 	signoff run $(DERIVATIVE_CONFIG) -j $(NUM_CORES) --only lock,design,bench --out build/ci/bench_batken_tpr_1l
-	signoff run $(DERIVATIVE_CONFIG) -j $(NUM_CORES) --only design,bench -D design_file=design_1l.json \
-	  --out build/ci/bench_released_batken_tpr_1l
 
 ci-mutants-1l: ci-bench-1l
 	signoff run $(DERIVATIVE_CONFIG) -j $(NUM_CORES) --only coverage,mutants --out build/ci/mutants_1l

@@ -17,9 +17,9 @@ $$($(1)_DIR)/src/Makefile: $$($(1)_DIR)/commit
 endef
 
 # BASE
-# Revision 2 is a metal-only patch on the released, filled layouts of both
-# levels: release 3.0's, whose commit holds the two-lane block's layout of
-# releases 2.0 and 2.1 (one DEF for both grades) and the one-lane
+# Release 3.0's layouts of both levels, rebuilt from its commit: the start
+# of each level's frozen check. The commit holds the two-lane block's layout
+# of releases 2.0 and 2.1 (one DEF for both grades) and the one-lane
 # derivative's. make base rebuilds the level's routed database and its
 # filled GDS there, and checks the DEF against the release run's.
 BASE_RELEASE = 3.0
@@ -33,9 +33,6 @@ BASE_FLOW = $(BASE_DIR)/src/build/flow$(if $(LEVEL),_$(LEVEL))
 BASE_FINAL = $(BASE_FLOW)/final
 export BASE_GDS = $(abspath $(BASE_FLOW))/fill/$(DESIGN).gds
 $(eval $(call release_source,BASE))
-
-# The derivative's sources are those of release 3.0, read from its commit
-$(filter $(BASE_DIR)/src/%,$(RTL_FILES)): $(BASE_DIR)/src/Makefile
 
 $(BASE_FINAL)/$(DESIGN).odb: $(BASE_DIR)/src/Makefile
 	$(RELEASE_ENV) $(MAKE) -C $(BASE_DIR)/src $(if $(LEVEL),LEVEL=$(LEVEL)) final fill NUM_CORES=$(BASE_CORES)

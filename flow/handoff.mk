@@ -6,29 +6,24 @@
 # Each grade by its configuration's name and core period. The specification's
 # grade keeps the file names of release 1.2; the 133 MHz grade's timing
 # models and constraints carry its name. The derivative has one grade.
-# The block's revision 3 is a new layout in release 3.1's place, so its
-# abstract keeps release 3.1's pins and outline. The derivative's metal-only
-# change keeps the whole abstract of release 3.0.
+# Each level is a new layout in the released place, so its abstract keeps
+# the pins and outline of the frozen check's start.
 ifeq ($(DESIGN),batken_tpr_1l)
 HANDOFF_DIR = build/handoff_1l
 HANDOFF_LOGS = build/handoff_logs_1l
 HANDOFF_GRADES = $(DESIGN):8.68
 VIEWS_CONFIG = signoff/$(DESIGN).toml
-HANDOFF_LEF = $(FLOW_BUILD)/eco/views/$(DESIGN).lef
-HANDOFF_STAGES = revision_synth eco revision_fill
-HANDOFF_ABSTRACT_FLAGS =
-HANDOFF_ABSTRACT_KEPT = is release $(LAYOUT_START_RELEASE)'s
 else
 HANDOFF_DIR = build/handoff
 HANDOFF_LOGS = build/handoff_logs
 HANDOFF_GRADES = $(DESIGN):8.68 $(DESIGN)_133:7.5
 VIEWS_CONFIG =
+endif
 # Written by make final
 HANDOFF_LEF = $(VIEWS_DIR)/$(DESIGN).lef
 HANDOFF_STAGES = synth floorplan pdn place cts route fill
 HANDOFF_ABSTRACT_FLAGS = --pins-outline
 HANDOFF_ABSTRACT_KEPT = has release $(LAYOUT_START_RELEASE)'s pins and outline
-endif
 HANDOFF_DB = $(LAYOUT_FINAL)/$(DESIGN).odb
 HANDOFF_DEF = $(LAYOUT_FINAL)/$(DESIGN).def
 HANDOFF_RELEASED_DB = $(LAYOUT_START_DEF:.def=.odb)
@@ -59,8 +54,8 @@ HANDOFF_INPUTS = $(FILL_GDS) $(LAYOUT_FINAL)/$(DESIGN).v $(HANDOFF_DEF) $(HANDOF
 
 # What the manifest says of each file
 ifeq ($(DESIGN),batken_tpr_1l)
-HANDOFF_LAYOUT_NOTES = "$(DESIGN).gds=layout of revision 2: release 3.0's filled layout of the one-lane derivative with the patch's metal and the metal fill redone around it, no date records" \
-  "$(DESIGN).lef=abstract with pins, obstructions and the ten supply taps; release 3.0's" \
+HANDOFF_LAYOUT_NOTES = "$(DESIGN).gds=layout of the one-lane derivative: a new layout of the whole flow with Activ and metal fill and no-fill markers over the outline, no date records" \
+  "$(DESIGN).lef=abstract with pins, obstructions and the ten supply taps; pins and outline as in release 3.0" \
   "ir_report.txt=static drop per rail, worst points and current per tap" \
   "em_report.txt=supply EM per layer at 1.25 times the derivative's peak at 115.2 MHz, current and width of each tap" \
   "fill_timing_report.txt=slack of every mode and corner on the filled layout's SPEFs, against the sign-off's" \
@@ -69,7 +64,7 @@ GRADE_LABEL = one-lane derivative (8.68 ns)
 HANDOFF_UNFILLED_NOTE = the sign-off's own extraction
 else
 HANDOFF_LAYOUT_NOTES = "$(DESIGN).gds=layout of revision 3: a new layout of the whole flow with Activ and metal fill and no-fill markers over the outline, no date records" \
-  "$(DESIGN).lef=abstract with pins, obstructions and the ten supply taps; pins and outline as in release 3.1" \
+  "$(DESIGN).lef=abstract with pins, obstructions and the ten supply taps; pins and outline as in release 3.0" \
   "ir_report.txt=static drop per rail at each grade, worst points and current per tap" \
   "em_report.txt=supply EM per layer at 1.25 times the 133 MHz grade's peak, current and width of each tap" \
   "fill_timing_report.txt=slack of every mode and corner at both grades on the filled layout's SPEFs, against the sign-off's" \
@@ -98,16 +93,6 @@ grade_notes = "$(1)_slow.lib=timing model of the $(GRADE_LABEL) at the slow corn
   "$(1)_mbist.sdc=constraints of the memory BIST mode of the $(GRADE_LABEL), port delays resolved"
 
 .PHONY: handoff check-views views-cases
-
-# Abstract of the derivative's revised database
-ifeq ($(DESIGN),batken_tpr_1l)
-$(HANDOFF_LEF): flow/views.tcl $(HANDOFF_DB)
-	@mkdir -p $(@D)
-	VIEW_CORNER=slow VIEW_DB=$(abspath $(HANDOFF_DB)) VIEW_LEF=$@ \
-	  $(PNR_RUN) -log $(@D)/abstract.log flow/views.tcl > /dev/null
-
-handoff: $(HANDOFF_LEF)
-endif
 
 handoff:
 	python3 flow/handoff.py inputs --report $(HANDOFF_REPORTS) --def $(HANDOFF_DEF) \

@@ -134,6 +134,6 @@ power-cases:
 	-python3 flow/power_summary.py --check tests/cases/power/unparsed_line.txt > $(POWER_DIR)/cases/unparsed_line.log
 	grep -q '^FAIL power report: .*unparsed_line.txt:8: unparsed line' $(POWER_DIR)/cases/unparsed_line.log
 	-python3 flow/power_summary.py --folder tests/cases/macro_mw/power_window --workloads peak --database none.odb \
-	  --netlist none.v --spef none.spef --design-file design_1l_r2.json --output $(POWER_DIR)/cases/power_window.txt \
+	  --netlist none.v --spef none.spef --design-file design_1l.json --output $(POWER_DIR)/cases/power_window.txt \
 	  > $(POWER_DIR)/cases/power_window.log
 	grep -q '^FAIL power report: peak: the accesses are counted from 72916.340' $(POWER_DIR)/cases/power_window.log

@@ -4,7 +4,7 @@
 include = ["signoff/batken_tpr.limits.toml", "signoff/batken_tpr_layout.toml"]
 design = "$design_file"
 
-# Revision 3 by default; -D design_file=design_r2.json runs revision 2
+# Revision 3, from rtl/
 [vars]
 design_file = "design.json"
 

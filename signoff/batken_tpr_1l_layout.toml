@@ -3,16 +3,15 @@
 # beyond the specification's as in the two-lane block, whose instance names
 # it keeps.
 
-# Revision 2: the routed database is release 3.0's with the metal-only
-# patch, and the GDS is release 3.0's filled stream with the patch's metal
-# and the metal fill redone around it. layout_def may name a copy of the
-# DEF with the fill in the database (make LEVEL=1l fill-probe).
+# The routed database of the whole flow and its filled GDS. layout_def may
+# name a copy of the DEF with the fill in the database (make LEVEL=1l
+# fill-probe).
 [vars]
-layout_def = "build/flow_1l/eco/final/batken_tpr_1l.def"
-layout_gds = "build/flow_1l/revision_fill/batken_tpr_1l.gds"
+layout_def = "build/flow_1l/final/batken_tpr_1l.def"
+layout_gds = "build/flow_1l/fill/batken_tpr_1l.gds"
 
 [files]
-synth = "build/flow_1l/revision_synth/batken_tpr_1l.v"
+synth = "build/flow_1l/synth/batken_tpr_1l.v"
 def = "$layout_def"
 gds = "$layout_gds"
 
@@ -62,7 +61,7 @@ reason = "bridge request and acknowledge, the released core reset and the BIST s
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_slave.bridge_addr", "u_ahb_slave.bridge_write", "u_ahb_slave.bridge_wdata", "u_bridge_core.bridge_rdata", "u_bridge_core.bridge_err", "u_mbist.fail"]
-reason = "the bridge payload and response are held while the synchronized request or acknowledge that enables their capture is high, and the fail bits are read only once the synchronized done is set"
+reason = "the bridge payload and response are held while the synchronized request or acknowledge that enables their capture is high, and the fail bits are read only while the synchronized done is set and change only when a run is accepted, which clears done, so a core reset keeps them"
 
 # PORTS BEYOND THE SPECIFICATION'S
 # hresetn is released synchronously to hclk, so it has the AHB budget
@@ -95,13 +94,11 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "an AHB-Lite slave tells an active transfer from IDLE and BUSY by HTRANS[1] alone; NONSEQ and SEQ are served alike"
 
-# METAL-ONLY CHANGE
-# Revision 2 may change Metal1 to Metal5 and Via1 to Via4 alone, against
-# release 3.0's DEF, which make LEVEL=1l base rebuilds and checks by its
-# hash. The fill lies in the GDS alone, so make LEVEL=1l gds-compare holds
-# its layers against the released GDS.
+# DROP-IN
+# The start is release 3.0's DEF, which make LEVEL=1l base rebuilds from
+# its commit and make LEVEL=1l layout-start checks by its hash.
 [frozen]
 start = "build/base/src/build/flow_1l/final/batken_tpr_1l.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-reason = "revision 2 is a metal-only change on the released layout: every cell and its place, the ports, pin shapes, pin order, outline and the supply grid's top metals stay as released"
+reason = "the layout is a new one of the whole flow that drops into the released place: the ports, pin shapes, pin order, outline and the supply grid's top metals stay as in release 3.0, which release 3.1 kept, while the cells and Metal1 to Metal5 are free"

@@ -2,11 +2,11 @@
 # What the configurations of the specification's grade (batken_tpr.toml)
 # and of the 133 MHz grade (batken_tpr_133.toml) share: one layout, its
 # supply taps, macros, scan, crossings, the ports beyond the
-# specification's and the drop-in check against release 3.1's layout. Each
+# specification's and the drop-in check against the released layout. Each
 # grade adds its limits, its design file with its core period, its modes
 # with that period and the scan ports' budgets that follow from it.
 
-# Revision 3: the routed database of the whole flow and its filled GDS.
+# The routed database of the whole flow and its filled GDS.
 # layout_def may name a copy of the DEF with the fill in the database
 # (make fill-probe).
 [vars]
@@ -64,7 +64,7 @@ reason = "bridge request and acknowledge, the released core reset and the BIST s
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_slave.bridge_addr", "u_ahb_slave.bridge_write", "u_ahb_slave.bridge_wdata", "u_bridge_core.bridge_rdata", "u_bridge_core.bridge_err", "u_mbist.fail"]
-reason = "the bridge payload and response are held while the synchronized request or acknowledge that enables their capture is high, and the fail bits are read only once the synchronized done is set"
+reason = "the bridge payload and response are held while the synchronized request or acknowledge that enables their capture is high, and the fail bits are read only while the synchronized done is set and change only when a run is accepted, which clears done, so a core reset keeps them"
 
 # PORTS BEYOND THE SPECIFICATION'S
 # hresetn is released synchronously to hclk, so it has the AHB budget
@@ -98,10 +98,10 @@ names = ["ahb_htrans[0]"]
 reason = "an AHB-Lite slave tells an active transfer from IDLE and BUSY by HTRANS[1] alone; NONSEQ and SEQ are served alike"
 
 # DROP-IN
-# The start is release 3.1's revised DEF, which make eco rebuilds from
-# release 3.0's base and make layout-start checks by its hash.
+# The start is release 3.0's DEF, which make base rebuilds from its commit
+# and make layout-start checks by its hash.
 [frozen]
-start = "build/flow/eco/final/batken_tpr.def"
+start = "build/base/src/build/flow/final/batken_tpr.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-reason = "revision 3 is a new layout of the whole flow that drops into release 3.1's place: the ports, pin shapes, pin order, outline and the supply grid's top metals stay as released, while the cells and Metal1 to Metal5 are free"
+reason = "the layout is a new one of the whole flow that drops into the released place: the ports, pin shapes, pin order, outline and the supply grid's top metals stay as in release 3.0, which every later release kept, while the cells and Metal1 to Metal5 are free"
