@@ -9,17 +9,6 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	  || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
 
-# The patched copy of revision 2, with the same script and settings
-revision_synth_INPUTS = $(REVISION_RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc) $(REVISION_DESIGN_FILE)
-revision_synth_SETTINGS = $(synth_SETTINGS)
-$(REVISION_SYNTH_DIR)/inputs.sha256: $(REVISION_DIR)/applied
-
-$(REVISION_SYNTH_NETLIST): $(REVISION_SYNTH_DIR)/inputs.sha256
-	rm -rf $(REVISION_SYNTH_DIR)/stages $(REVISION_SYNTH_DIR)/hints
-	gatesyn --run-record $(REVISION_SYNTH_DIR)/run.json tools/synth.tcl $(REVISION_SYNTH_DIR) $(REVISION_RTL_FILES) \
-	  > $(REVISION_SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(REVISION_SYNTH_DIR)/synth.log; exit 1; }
-	grep -h 'FLOW-040' $(REVISION_SYNTH_DIR)/synth.log
-
 # LAYOUT
 # laypnr takes OpenROAD's command line and Tcl. Its own commands stay in
 # the hooks, which the layout scripts source where they exist.
@@ -90,7 +79,7 @@ MACRO_MW_CONFIGS = signoff/batken_tpr.toml signoff/batken_tpr_133.toml signoff/b
 MACRO_MW_DIR ?= build/macro_mw
 
 .PHONY: check-macro-mw macro-mw-cases
-check-macro-mw: revision-rtl
+check-macro-mw:
 	@mkdir -p $(MACRO_MW_DIR)
 	@failed=0; for config in $(MACRO_MW_CONFIGS); do \
 	  count=$(MACRO_MW_DIR)/$$(basename $$config .toml).count; rm -f $$count; \
@@ -105,13 +94,13 @@ check-macro-mw: revision-rtl
 MACRO_MW_CASES = wrong_value:'RM_IHPSG13_1P_64x64_c2_bm_bist is 0.24, 0.1' \
   missing_macro:'RM_IHPSG13_1P_512x64_c2_bm_bist has no value' \
   other_grade:"the configuration's grade is 7.5 ns, the count is at 8.68 ns"
-macro-mw-cases: revision-rtl
+macro-mw-cases:
 	@mkdir -p $(MACRO_MW_DIR)/cases
-	@BUILD_ROOT=$(MACRO_MW_DIR)/cases $(MACRO_ACCESS) --design design_1l_r2.json > $(MACRO_MW_DIR)/cases/design_1l_r2.count 2>&1 \
-	  || { tail -n 1 $(MACRO_MW_DIR)/cases/design_1l_r2.count; exit 1; }
+	@BUILD_ROOT=$(MACRO_MW_DIR)/cases $(MACRO_ACCESS) --design design_1l.json > $(MACRO_MW_DIR)/cases/design_1l.count 2>&1 \
+	  || { tail -n 1 $(MACRO_MW_DIR)/cases/design_1l.count; exit 1; }
 	@failed=0; for case in $(MACRO_MW_CASES) 'signoff/batken_tpr_1l:cannot read the count'; do \
 	  name=$${case%%:*}; reason=$${case#*:}; config=tests/cases/macro_mw/$$name.toml; \
-	  count=$(MACRO_MW_DIR)/cases/design_1l_r2.count; \
+	  count=$(MACRO_MW_DIR)/cases/design_1l.count; \
 	  case $$name in signoff/*) config=$$name.toml; count=$(MACRO_MW_DIR)/cases/none.count ;; esac; \
 	  if out=$$(python3 checks/macro_mw.py --config $$config --count $$count); then \
 	    echo "FAIL macro_mw cases: $$config passed: $$out"; failed=1; \
