@@ -25,9 +25,9 @@ Clocks
 - ``hclk`` runs at 50 MHz, asynchronous to ``core_clk``.
 - ``tck`` runs at up to 20 MHz, asynchronous to both.
 - In scan shift all three clocks run at 20 MHz from their pins.
-- The block generates and divides no clock. Its clock gates are open in
-  shift. The four gates of the RTL are also open in test mode, while the
-  gates that synthesis inferred keep acting as register enables there.
+- The block generates and divides no clock. Every clock gate opens on
+  ``scan_en`` alone, so with ``test_mode`` at 1 and ``scan_en`` at 0 the
+  registers load as in functional operation.
 
 Both grades are the same layout. A chip that runs the block at 133.3 MHz uses
 the 133 MHz grade's timing models and constraints (``batken_tpr_133_*``), and
@@ -659,9 +659,9 @@ tests all 11 macros with March C-, and its results are unchanged. A chip
 power analysis that reads the macro pins from the block's netlist sees the
 enable low between runs.
 
-The RTL now has seven clock gates of its own, which are open in scan shift
-and in test mode like the four of revision 2. The gates that synthesis
-inferred behave as before.
+The RTL now has seven clock gates of its own, which open on ``scan_en``
+alone as the inferred gates do, so with ``test_mode`` at 1 and ``scan_en`` at
+0 every register loads as in functional operation.
 
 Telling revision 3 apart
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -114,10 +114,10 @@ and ``fm_tready`` are both 1. The source follows the AXI4-Stream rules, and
 With ``RUN`` at 1 and a slot free, ``fm_tready`` is 1, including while the writer
 discards beats to resynchronize. When ``RUN`` is cleared in the middle of a tile,
 ``fm_tready`` stays 1 until that tile is complete. Because it is registered,
-``fm_tready`` falls one cycle after its cause. The input buffer keeps the beats
-taken in that cycle, and they are written once the cause has gone. Every beat
-taken is therefore written to a bank, discarded by the framing rules, or lost in
-a core reset.
+``fm_tready`` falls one cycle after its cause, and up to two beats past that
+point are taken. The input buffer keeps them, and they are written once the
+cause has gone. Every beat taken is therefore written to a bank, discarded by
+the framing rules, or lost in a core reset.
 
 The writer takes one beat a cycle, so a tile can arrive in 256 cycles. With more
 than 16 planes (8 on the derivative) the lanes are slower than the stream, and
@@ -153,8 +153,10 @@ no wait state. The write data is taken in the data phase.
 
 Every other transfer is carried to the core domain by the bridge, and
 ``ahb_hreadyout`` is 0 until the core answers. The number of wait states depends
-on the phase of the two clocks and on the target, and is not fixed. A transfer
-ends in one of two ways:
+on the phase of the two clocks and on the target, and is not fixed. At the
+rated clocks a transfer ends within 12 ``hclk`` cycles of its address phase
+(11 wait states), also when it follows another at once, and within 14 when a
+core reset ends it in ERROR. A transfer ends in one of two ways:
 
 - OKAY, with ``ahb_hreadyout`` 1 and ``ahb_hresp`` 0 for one cycle. A read
   returns its data on ``ahb_hrdata`` in that cycle.
@@ -261,7 +263,7 @@ not yet show cycle N.
    ======  =================  ============================================================
    Bits    Field              Value
    ======  =================  ============================================================
-   [3:0]   ``LANES``          Number of lanes, 2 on ``batken_tpr`` and 1 on ``batken_tpr_1l``
+   [3:0]   ``LANES``          Number of lanes, the parameter ``LANES`` (2 on ``batken_tpr`` as delivered, 1 on ``batken_tpr_1l``)
    [7:4]   bank organization  0 = eight 512x16 banks, 1 = four 512x32 banks
    [11:8]  ``REVISION``       3 on revision 3, 2 on revision 2, 0 on the first revision
    ======  =================  ============================================================
@@ -353,10 +355,15 @@ cycles after Update-DR.
 Done, refused and the fail bits hold until the next accepted start. A refused
 start is retried by clearing the start bit and setting it again. Clearing the
 start bit during a run stops it, and done stays 0. A test reset clears the start
-bit and so stops a run in the same way. A core reset stops a run at once and
-clears the status. A start bit still at 1 through a core reset starts no new
-run, because a start must be seen at 0 before it counts again. A core reset
-therefore never overwrites tables that the host has reloaded.
+bit and so stops a run in the same way. ``STATUS.BIST_ACTIVE`` falls within 9
+core cycles of the rising ``tck`` edge in Update-DR that clears the start bit,
+or of ``trst_n`` falling. A core reset stops a run at once and clears done, refused and running.
+It keeps the fail bits, which clear only when a run is accepted, and the TAP
+takes them only while its synchronized done reads 1, so a capture just after a
+core reset gives either the last run's status or the cleared status. A start
+bit still at 1 through a core reset starts no new run, because a start must be
+seen at 0 before it counts again. A core reset therefore never overwrites
+tables that the host has reloaded.
 
 Identification
 --------------
@@ -368,6 +375,8 @@ from a part of the first revision. Revision 3 of ``batken_tpr`` behaves as
 revision 2 at every port and in every other register, so software tells the
 two apart only by the IDCODE or ``CONFIG.REVISION``. The same values hold at
 both grades of ``batken_tpr``. The derivative has no revision 3.
+``batken_tpr`` built with ``LANES = 1`` keeps the IDCODE and ``MBIST_STATUS``
+of ``batken_tpr`` and reads ``CONFIG`` 0x0000_0301.
 
 .. table:: IDCODE and CONFIG
 
@@ -403,6 +412,7 @@ Where requests meet
    BIST start and a write that sets ``RUN``  Whichever reaches the core first wins. Either the start is refused or the write ends in ERROR, not both taken.
    BIST run and AHB                          Table accesses and setting ``RUN`` end in ERROR. Register accesses are served.
    BIST run and the input stream             ``fm_tready`` stays 0.
+   Start bit cleared as a run ends           The run either completes with done 1 or stops with done 0.
    ``RUN`` cleared during a tile             The tile is completed, and the stream stops at its end.
    ``RUN`` set while slots drain             Allowed. Intake resumes and the lanes fetch their sets again from unchanged tables.
    ``PLANES`` written while slots drain      ERROR, nothing changes. Sizes change only while ``IDLE`` is 1, because the lanes read ``PLANES`` at every tile boundary.

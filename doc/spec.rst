@@ -195,7 +195,7 @@ would shift the rest of the view.
    ======================  ==============================  ============================================================
    Early ``fm_tlast``      ``FRAME_ERR``, ``TLAST_ERR``    ``fm_tlast`` before beat 255. The beat is discarded.
    Late ``fm_tlast``       ``FRAME_ERR``, ``TLAST_ERR``    No ``fm_tlast`` on beat 255. Beat 255 is discarded.
-   Misplaced ``fm_tuser``  ``FRAME_ERR``                   ``fm_tuser`` on beat 1 to 255. The beat is kept and later taken as beat 0 of tile 0 of a new view.
+   Misplaced ``fm_tuser``  ``FRAME_ERR``                   ``fm_tuser`` without ``fm_tlast`` on beat 1 to 255. The beat is kept and later taken as beat 0 of tile 0 of a new view.
    Too many tiles          ``FRAME_ERR``                   A beat 0 without ``fm_tuser`` whose tile index would reach ``TILES``. The beat is discarded.
    ======================  ==============================  ============================================================
 
@@ -209,13 +209,17 @@ set ``FRAME_ERR`` alone.
 The misplaced ``fm_tuser`` beat is itself a valid resynchronization point. It
 stays at the head of the input buffer and begins the new tile as soon as
 ``RUN`` and a free slot allow. A beat that carries both ``fm_tuser`` and
-``fm_tlast`` cannot be beat 0. It is discarded, and outside resynchronization
-it is an early ``fm_tlast``, so it sets ``TLAST_ERR``. A beat 0 with
+``fm_tlast`` cannot be beat 0. It is discarded on any beat, beat 255 included,
+and outside resynchronization it counts as an early ``fm_tlast``, so it sets
+``FRAME_ERR`` and ``TLAST_ERR``. A beat 0 with
 ``fm_tlast`` whose tile index would also reach ``TILES`` is an early
 ``fm_tlast`` as well. Beat 255 with ``fm_tuser`` and without ``fm_tlast`` is a
 misplaced ``fm_tuser`` and sets ``FRAME_ERR`` alone, since the beat is kept and
-not discarded as a late ``fm_tlast`` would be. The writer compares the tile index with the value of
-``TILES`` at each beat 0.
+not discarded as a late ``fm_tlast`` would be. The writer compares the tile
+index with the value of ``TILES`` at each beat 0.
+
+A beat is judged when the writer takes it, so a beat held in the input buffer
+while ``RUN`` is 0 is judged once ``RUN`` is set.
 
 Run and idle
 ------------
@@ -230,7 +234,8 @@ slots drain through the lanes whatever the value of ``RUN``.
 queue, FIFO and the output register are empty and the coefficient reader is
 idle. A partially written slot counts as busy, so a tile cut short by the
 controller keeps ``IDLE`` at 0 until it is completed or the core is reset.
-Beats waiting in the skid buffer do not count.
+Beats waiting in the skid buffer do not count. Once the last tile begun has
+been sent, ``IDLE`` rises within one core cycle after its last beat has left.
 
 Setting ``RUN`` (0 to 1) produces a one-cycle ``run_start`` pulse. On it both
 lanes invalidate both of their coefficient sets and fetch them again before
@@ -394,11 +399,10 @@ Clock gates are instances of ``tpr_clock_gate``, one per lane (enabled while the
 lane has work or a set to fetch), one for the BIST controller and one for the
 table staging registers. Synthesis infers the other gates from register
 enables, one gate for each group of up to 64 flops that share an enable, also
-behind the lane gates. The test enable of the wrapper's gates is
-``test_mode | scan_en``. The inferred gates take ``scan_en`` alone, which the
-flow's scan step connects. So every gate is open in shift, and in test mode
-with ``scan_en`` at 0 the inferred gates still act as their registers'
-enables, and the core works as in functional operation.
+behind the lane gates. Every clock gate opens on ``scan_en`` alone, which the
+flow's scan step connects to the inferred gates. So every gate is open in
+shift, and with ``test_mode`` at 1 and ``scan_en`` at 0 the registers load as
+in functional operation.
 
 A register is written with an enable wherever it holds its value for a cycle,
 so that its clock can be gated. This includes the macros' request and read
@@ -421,8 +425,10 @@ The three domains meet at these crossings:
 - The AHB bridge, a four-phase request and acknowledge. The payload is held
   stable while the request is high.
 - The BIST start level from ``tck`` into the core.
-- The BIST status from the core into ``tck``. The result bits are read only when
-  the synchronized done or refused bit says that they are stable.
+- The BIST status from the core into ``tck``. The TAP takes the fail bits only
+  while its synchronized done reads 1. They change only when a run is
+  accepted, which clears done at the same edge, and a core reset clears done
+  and keeps them.
 - The core-in-reset flag into the fabric domain.
 
 Level synchronizers are instances of ``tpr_sync2`` and reset synchronizers of
@@ -443,8 +449,9 @@ the first cycle. In test mode every reset comes straight from its pin.
   the output register, the coefficient sets, ``CTRL``, ``PLANES``, ``TILES``,
   ``FRAME_ERR``, ``TLAST_ERR``, ``OUT_WAIT`` and its wait register (from
   revision 2 on), the staged low word, the core side of the bridge and the BIST
-  controller. It keeps the table contents, the bridge's read-data holding
-  register, the fabric side and the TAP. A BIST run in progress is stopped.
+  controller with its done, refused and running bits. It keeps the table
+  contents, the BIST fail bits, the bridge's read-data holding register, the
+  fabric side and the TAP. A BIST run in progress is stopped.
 - A fabric reset alone clears the AHB slave and the fabric side of the bridge.
   The core keeps running with its configuration, and a request that the core
   has already taken completes there.
