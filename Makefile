@@ -163,7 +163,7 @@ ci-bist-faults:
 	tools/bist_faults.sh --design design_1l.json --self-test
 
 ci-lanes1:
-	bash tools/bench_lanes1.sh "+test=helical +test=backpressure +test=rows +test=reset_core"
+	bash tools/bench_lanes1.sh "+test=helical +test=backpressure +test=rows +test=reset_core +test=corner_cases"
 
 ci-checks: ci-place
 	$(MAKE) --no-print-directory checks-cases views-cases power-cases checks-placed CHECK_DEF=$(PLACE_DEF) CHECK_NETLIST=$(PLACE_NETLIST) \

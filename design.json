@@ -56,7 +56,8 @@
       "+test=reset_fabric",
       "+test=reset_test",
       "+test=mbist",
-      "+test=rows"
+      "+test=rows",
+      "+test=corner_cases"
     ]
   },
   "spec": "doc/spec.rst",

@@ -62,6 +62,17 @@ module tb_batken_tpr;
   localparam int BIST_RUN_CYCLES = 10 * (512 + 512 + 512 + 64) + 6;
   localparam int BIST_POLL_CYCLES = 40;     // STATUS poll period and synchronizers
 
+  // Core reset leads before the capture edge of MBIST_STATUS, up to two and a
+  // half tck periods and never on a tck edge
+  localparam int BIST_SWEEP_STEPS = 20;
+  localparam real BIST_SWEEP_STEP_NS = 6.0;
+
+  // TABLE WRITE AGAINST CORE RESET
+  localparam int COMMIT_ENTRY = 1;
+  localparam logic [63:0] COMMIT_NEW_WORD = 64'h3A02_4F8A_A570_F950;
+  localparam logic [63:0] COMMIT_OLD_WORD = 64'h61D7_0B3E_9C48_2E15;
+  localparam real COMMIT_STEP_NS = 0.5;
+
   // CLOCKS
   localparam real HCLK_PERIOD_NS = 20.0;
   localparam real TCK_PERIOD_NS = 50.0;
@@ -208,6 +219,13 @@ module tb_batken_tpr;
   int      frame_errors_marked = 0;
   int      tlast_errors_marked = 0;
 
+  // TABLE WRITE AGAINST CORE RESET
+  int      commit_trials = 0;
+  int      commit_okay = 0;                // OKAY with the reset inside the data phase
+  int      commit_errors = 0;
+  int      commit_performed = 0;           // ERROR with the new entry
+  int      commit_lost = 0;                // OKAY with the old entry
+
   // STREAM SOURCE
   beat_t   source_queue [$];
   beat_t   source_beat = '0;
@@ -265,16 +283,28 @@ module tb_batken_tpr;
   bit          ahb_request_release = 1'b0;
   real         ahb_request_cut_ns = 0.0;
   bit          ahb_request_core_reset = 1'b0;
+  real         ahb_request_reset_ns = 0.0;        // core reset this long after the address phase
   bit          ahb_request_shared = 1'b0;     // may wait behind another slave's transfer
   bit          ahb_sharing = 1'b1;            // other slaves' transfers with wait states allowed
   logic [31:0] ahb_result_rdata = '0;
   bit          ahb_result_error = 1'b0;
   int          ahb_result_waits = 0;
+  real         ahb_result_address_ns = 0.0;
+  real         ahb_result_end_ns = 0.0;           // the rising edge that completed the transfer
 
   // TEST ACCESS PORT MASTER
   bit      tap_tms_queue [$];
   bit      tap_tdi_queue [$];
   bit      tap_tdo_queue [$];
+  real     tap_reset_lead_ns = 0.0;     // core reset this long before the third rising edge of a scan
+
+  // TIMED CORE RESET
+  // A pulse on core_rst_n that starts pulse_delay_ns after its request
+  event    pulse_request;
+  real     pulse_delay_ns = 0.0;
+  real     pulse_low_ns = 80.0;
+  int      core_reset_falls = 0;
+  real     core_reset_fall_ns = 0.0;
 
   // RESET LEVELS
   bit      core_reset_level = 1'b0;
@@ -709,12 +739,13 @@ module tb_batken_tpr;
     // One transfer, carried out by the AHB master process. With fabric_release set
     // the fabric reset ends at its address phase, and with cut_ns above 0 the
     // fabric reset cuts it in its data phase. The core reset can fall just
-    // after its address phase or rise just before it.
+    // after its address phase or rise just before it, or with reset_ns above
+    // 0 pulse low from that time after the rising edge of its address phase.
     task automatic ahb_transfer(input bit write, input logic [15:0] address, input logic [31:0] wdata,
                                 input logic [2:0] size, output logic [31:0] rdata, output bit error,
                                 input bit fabric_release = 1'b0, input real cut_ns = 0.0,
                                 input bit core_reset_fall = 1'b0, input bit core_reset_rise = 1'b0,
-                                input logic [1:0] trans = 2'b10);
+                                input logic [1:0] trans = 2'b10, input real reset_ns = 0.0);
       @(posedge hclk);
       #1;
       if (core_reset_rise) begin
@@ -728,8 +759,9 @@ module tb_batken_tpr;
       ahb_request_release = fabric_release;
       ahb_request_cut_ns = cut_ns;
       ahb_request_core_reset = core_reset_fall;
-      ahb_request_shared = ahb_sharing && !(fabric_release || core_reset_fall || core_reset_rise || cut_ns > 0.0)
-                           && trans == 2'b10;
+      ahb_request_reset_ns = reset_ns;
+      ahb_request_shared = ahb_sharing && !(fabric_release || core_reset_fall || core_reset_rise || cut_ns > 0.0
+                                            || reset_ns > 0.0) && trans == 2'b10;
       ahb_request = 1'b1;
       wait (!ahb_request);
       rdata = ahb_result_rdata;
@@ -2269,15 +2301,34 @@ module tb_batken_tpr;
     endtask
 
     task automatic pulse_core_reset(input int cycles);
+      core_reset_level = 1'b0;
+      core_cycles(cycles);
+      core_reset_level = 1'b1;
+      wait_core_access();
+    endtask
+
+    // Waits for the end of a pulse that falls after the count of falls
+    // given, then for accesses to be served again
+    task automatic wait_reset_pulse(input int falls);
+      int waited;
+
+      waited = 0;
+      while ((core_reset_falls == falls || core_rst_n !== 1'b1) && waited < 400) begin
+        core_cycles(1);
+        waited++;
+      end
+      if (waited >= 400) begin
+        fail("no timed core reset pulse within 400 core cycles");
+      end
+      wait_core_access();
+    endtask
+
+    // The fabric side sees the release a few cycles later
+    task automatic wait_core_access();
       logic [31:0] rdata;
       bit error;
       int polls;
 
-      core_reset_level = 1'b0;
-      core_cycles(cycles);
-      core_reset_level = 1'b1;
-
-      // The fabric side sees the release a few cycles later
       polls = 0;
       error = 1'b1;
       while (error && polls < 20) begin
@@ -2452,6 +2503,356 @@ module tb_batken_tpr;
       wait_idle("reset_test end");
     endtask
 
+    // TAP PAUSE STATES
+    // A scan that rests in Pause-IR or Pause-DR resumes with the next bit of
+    // its own register. A data scan of ones comes before each instruction
+    // scan, and the instruction register holds 0001 before each data scan, so
+    // a bit taken from the other register shows.
+    function automatic string bits_text(input logic [63:0] bits, input int length);
+      string text;
+
+      text = "";
+      for (int i = 0; i < length; i++) begin
+        text = {text, $sformatf("%b", bits[i])};
+      end
+      return text;
+    endfunction
+
+    task automatic run_tap_pause();
+      logic [63:0] captured;
+      int errors_before;
+
+      errors_before = error_count;
+      tap_reset();
+      for (int pause = 1; pause <= 3; pause++) begin
+        tap_instruction(IR_IDCODE);
+        tap_data(32, '1, captured);
+        tap_shift(1'b1, 12, 64'h0, captured, pause);
+        if (captured[11:0] !== 12'h001) begin
+          fail($sformatf("instruction scan resumed after %0d bits in Pause-IR: tdo %s, expected %s", pause,
+                         bits_text(captured, 12), bits_text(64'h001, 12)));
+        end
+      end
+      for (int pause = 1; pause <= 3; pause++) begin
+        tap_instruction(IR_IDCODE);
+        tap_shift(1'b0, 12, 64'h0, captured, pause);
+        if (captured[11:0] !== IDCODE_VALUE[11:0]) begin
+          fail($sformatf("IDCODE scan resumed after %0d bits in Pause-DR: tdo %s, expected %s", pause,
+                         bits_text(captured, 12), bits_text(64'(IDCODE_VALUE), 12)));
+        end
+      end
+      if (error_count == errors_before) begin
+        $display("TAP scans resumed from Pause-IR and Pause-DR after 1 to 3 bits");
+      end
+    endtask
+
+    // TABLE WRITE AGAINST CORE RESET
+    // The phase of a rising hclk edge is the time to the next rising core
+    // edge. It is measured at one edge, and the edge k hclk periods on has
+    // that phase less 20k ns, modulo the core period.
+    task automatic measure_hclk_phase(output real edge_ns, output real phase_ns);
+      @(posedge hclk);
+      edge_ns = $realtime;
+      @(posedge core_clk);
+      phase_ns = $realtime - edge_ns;
+    endtask
+
+    function automatic real phase_after(input real phase_ns, input int periods);
+      real phase;
+
+      phase = phase_ns - HCLK_PERIOD_NS * real'(periods);
+      return phase - core_period_ns * $floor(phase / core_period_ns);
+    endfunction
+
+    // Up to count phases spread over a core period, each the nearest one
+    // that an hclk edge takes
+    task automatic address_phases(input int count, output real phases [$]);
+      real edge_ns;
+      real measured_ns;
+      real best;
+      real distance;
+      real target;
+      bit repeated;
+
+      measure_hclk_phase(edge_ns, measured_ns);
+      phases.delete();
+      for (int i = 0; i < count; i++) begin
+        target = core_period_ns * real'(i) / real'(count);
+        best = measured_ns;
+        for (int k = 0; k < 500; k++) begin
+          distance = phase_after(measured_ns, k) - target;
+          if (distance * distance < (best - target) * (best - target)) begin
+            best = phase_after(measured_ns, k);
+          end
+        end
+        repeated = 1'b0;
+        foreach (phases[j]) begin
+          repeated |= (best - phases[j] < 0.002 && phases[j] - best < 0.002);
+        end
+        if (!repeated) begin
+          phases.push_back(best);
+        end
+      end
+    endtask
+
+    // Waits so that the next transfer takes its address phase at an hclk edge
+    // of the phase. The transfer starts at the next rising hclk edge and
+    // takes its address phase at the edge after that.
+    task automatic align_address_phase(input real phase_ns);
+      real edge_ns;
+      real measured_ns;
+      real phase;
+
+      measure_hclk_phase(edge_ns, measured_ns);
+      for (int k = 2; k < 2 + 500; k++) begin
+        phase = phase_after(measured_ns, k);
+        if (phase - phase_ns < 0.002 && phase_ns - phase < 0.002) begin
+          repeat (k - 2) @(posedge hclk);
+          return;
+        end
+      end
+      fail($sformatf("no address phase at a core phase of %0.3f ns", phase_ns));
+    endtask
+
+    // One trial: the old entry and the new low word are written, then the
+    // high word at the phase, with core_rst_n falling reset_ns after its
+    // address phase. The entry is read back once accesses are served again.
+    // An OKAY write must have been performed, and one that ends in ERROR
+    // leaves the old or the new entry whole.
+    task automatic commit_trial(input real phase_ns, input real reset_ns, output bit error);
+      logic [15:0] address;
+      logic [31:0] rdata;
+      logic [31:0] low;
+      logic [31:0] high;
+      logic [63:0] word;
+      int falls;
+
+      address = COEF_BASE + 16'(8 * COMMIT_ENTRY);
+      table_write(1'b0, COMMIT_ENTRY, COMMIT_OLD_WORD, 1'b0, "entry before a trial");
+      write_expect(address, COMMIT_NEW_WORD[31:0], 1'b0, "low word of a trial");
+      align_address_phase(phase_ns);
+      falls = core_reset_falls;
+      ahb_transfer(1'b1, address + 16'd4, COMMIT_NEW_WORD[63:32], 3'd2, rdata, error, 1'b0, 0.0, 1'b0, 1'b0,
+                   2'b10, reset_ns);
+      wait_reset_pulse(falls);
+      read_register(address, low);
+      read_register(address + 16'd4, high);
+      word = {high, low};
+      coef_table[COMMIT_ENTRY] = word;
+
+      commit_trials++;
+      if (word !== COMMIT_NEW_WORD && word !== COMMIT_OLD_WORD) begin
+        fail($sformatf("table write %s at core phase %0.2f ns, core reset %0.2f ns after its address phase: entry %016h",
+                       error ? "ERROR" : "OKAY", phase_ns, reset_ns, word));
+      end else if (!error && word !== COMMIT_NEW_WORD) begin
+        commit_lost++;
+        $display("[%0t] table write OKAY at core phase %0.2f ns, core reset %0.2f ns after its address phase: old entry",
+                 $realtime, phase_ns, reset_ns);
+      end
+      if (error) begin
+        commit_errors++;
+        commit_performed += int'(word === COMMIT_NEW_WORD);
+      end else begin
+        commit_okay += int'(core_reset_fall_ns < ahb_result_end_ns);
+      end
+    endtask
+
+    // The fabric side takes the acknowledge at a rising hclk edge, and the
+    // write ends OKAY when the reset falls after that edge. For each core
+    // phase at the address phase a coarse pass finds that edge, and the fine
+    // pass sweeps the reset over the core period after it, where a write that
+    // ends OKAY was acknowledged most recently.
+    task automatic run_commit_sweep();
+      bit error;
+      real phases [$];
+      real span_ns;
+      real edge_ns;
+
+      address_phases(8, phases);
+      table_write(1'b0, COMMIT_ENTRY, COMMIT_OLD_WORD, 1'b0, "entry before the reference write");
+      table_write(1'b0, COMMIT_ENTRY, COMMIT_NEW_WORD, 1'b0, "reference write");
+      span_ns = ahb_result_end_ns - ahb_result_address_ns;
+      table_read_expect(1'b0, COMMIT_ENTRY, "reference write");
+      $display("table write without a reset: data phase of %0.1f ns, %0d phases of core_clk", span_ns,
+               phases.size());
+
+      foreach (phases[p]) begin
+        // Coarse pass
+        edge_ns = -1.0;
+        for (real start_ns = HCLK_PERIOD_NS; start_ns < span_ns && edge_ns < 0.0; start_ns += HCLK_PERIOD_NS) begin
+          commit_trial(phases[p], start_ns + 2.0, error);
+          if (!error) begin
+            edge_ns = start_ns;
+          end
+        end
+        if (edge_ns < 0.0) begin
+          fail($sformatf("table write at core phase %0.2f ns: every reset in the data phase gave ERROR", phases[p]));
+          continue;
+        end
+
+        // Fine pass
+        for (real reset_ns = edge_ns + COMMIT_STEP_NS; reset_ns <= edge_ns + core_period_ns;
+             reset_ns += COMMIT_STEP_NS) begin
+          pulse_low_ns = 60.0 + 12.0 * real'(commit_trials % 4);
+          commit_trial(phases[p], reset_ns, error);
+        end
+        pulse_low_ns = 80.0;
+      end
+
+      $display("table write against core reset: %0d trials, %0d OKAY with the reset in the data phase, %0d ERROR",
+               commit_trials, commit_okay, commit_errors);
+      $display("%0d of the writes that ended ERROR were performed", commit_performed);
+      if (commit_lost > 0) begin
+        fail($sformatf("%0d of %0d table writes ended OKAY and lost their entry to a core reset", commit_lost,
+                       commit_trials));
+      end
+      if (commit_okay == 0) begin
+        fail("no table write ended OKAY with the core reset inside its data phase");
+      end
+    endtask
+
+    // TEST MODE WITHOUT SHIFT
+    // With test_mode at 1 and scan_en at 0 the block works as in functional
+    // operation, with every reset straight from its pin
+    task automatic run_test_mode_views();
+      int tiles_before;
+      longint beats_before;
+
+      test_mode_level = 1'b1;
+      core_cycles(4);
+      core_reset_level = 1'b0;
+      fabric_reset_level = 1'b0;
+      test_reset_level = 1'b0;
+      #(4 * TCK_PERIOD_NS);
+      test_reset_level = 1'b1;
+      fabric_reset_level = 1'b1;
+      core_reset_level = 1'b1;
+      wait (trst_n && hresetn && core_rst_n);
+      wait_core_access();
+      tap_check_idcode("test mode");
+
+      // Every table entry, then two views of 4 and 2 tiles
+      random_tables();
+      configure(2, 4);
+      load_tables(64, 32);
+      table_read_back("test mode");
+      expect_from_model = 1'b1;
+      sink_mode = 0;
+      write_expect(ADDR_CTRL, 32'h1, 1'b0, "RUN set in test mode");
+      tiles_before = tiles_taken;
+      beats_before = output_beats;
+      queue_random_view(4);
+      queue_random_view(2);
+      wait_drained("two views in test mode", 20000);
+      if (tiles_taken - tiles_before != 6 || output_beats - beats_before != 6 * 16 * 2) begin
+        fail($sformatf("two views in test mode: %0d tiles taken and %0d beats out, expected 6 and 192",
+                       tiles_taken - tiles_before, output_beats - beats_before));
+      end
+      check_frame_error(1'b0, "FRAME_ERR after two views in test mode");
+      write_expect(ADDR_CTRL, 32'h0, 1'b0, "RUN clear in test mode");
+      wait_idle("views in test mode");
+    endtask
+
+    // Every entry of both tables against the bench's copy, as one check. The
+    // copy then takes what was read, so that the streams that follow are
+    // judged apart from the table writes.
+    task automatic table_read_back(input string label);
+      logic [31:0] low;
+      logic [31:0] high;
+      logic [63:0] word;
+      logic [15:0] address;
+      int wrong;
+
+      wrong = 0;
+      for (int i = 0; i < 64 + 1024; i++) begin
+        address = (i < 64) ? COEF_BASE + 16'(8 * i) : CHAN_BASE + 16'(8 * (i - 64));
+        word = (i < 64) ? coef_table[i] : chan_table[i - 64];
+        read_register(address, low);
+        read_register(address + 16'd4, high);
+        if ({high, low} !== word) begin
+          wrong++;
+          if (wrong <= 4) begin
+            $display("%s: %s[%0d] reads low %08h high %08h, written low %08h high %08h", label,
+                     (i < 64) ? "COEF" : "CHAN", (i < 64) ? i : i - 64, low, high, word[31:0], word[63:32]);
+          end
+        end
+        if (i < 64) begin
+          coef_table[i] = {high, low};
+        end else begin
+          chan_table[i - 64] = {high, low};
+        end
+      end
+      if (wrong > 0) begin
+        fail($sformatf("%s: %0d of %0d table entries read back other than written", label, wrong, 64 + 1024));
+      end
+    endtask
+
+    // MBIST_STATUS AGAINST A CORE RESET
+    // Each trial completes a run with the planted fault, selects MBIST_STATUS
+    // and lets core_rst_n fall a lead before the rising tck edge in
+    // Capture-DR. The capture must give the run's status or the cleared one,
+    // never done with other fail bits.
+    task automatic bist_failing_run(input logic [STATUS_BITS-1:0] done_status, input string label);
+      logic [STATUS_BITS-1:0] status;
+      int polls;
+
+      tap_start(1'b1);
+      wait_bist_active(1'b1, label);
+      core_cycles(BIST_RUN_CYCLES - 4 * BIST_POLL_CYCLES);
+      wait_bist_active(1'b0, label);
+      tap_start(1'b0);
+      polls = 0;
+      tap_status(status);
+      while (status[0] !== 1'b1 && polls < 40) begin
+        tap_status(status);
+        polls++;
+      end
+      if (status !== done_status) begin
+        fail($sformatf("%s: MBIST_STATUS %b, expected %b", label, status, done_status));
+      end
+    endtask
+
+    task automatic status_reset_sweep(input logic [STATUS_BITS-1:0] done_status);
+      logic [63:0] captured;
+      logic [STATUS_BITS-1:0] status;
+      real lead_ns;
+      int falls;
+      int kept;
+      int cleared;
+      string text;
+
+      kept = 0;
+      cleared = 0;
+      text = "";
+      for (int step = 1; step <= BIST_SWEEP_STEPS; step++) begin
+        lead_ns = real'(step) * BIST_SWEEP_STEP_NS;
+        bist_failing_run(done_status, $sformatf("failing run before a reset %0.1f ns ahead of capture", lead_ns));
+        tap_instruction(IR_MBIST_STATUS);
+        falls = core_reset_falls;
+        tap_reset_lead_ns = lead_ns;
+        tap_data(STATUS_BITS, 64'h0, captured);
+        status = captured[STATUS_BITS-1:0];
+        wait_reset_pulse(falls);
+        if (status === done_status) begin
+          kept++;
+          text = {text, "r"};
+        end else if (status === '0) begin
+          cleared++;
+          text = {text, "0"};
+        end else begin
+          text = {text, "x"};
+          fail($sformatf("MBIST_STATUS %b with core_rst_n falling %0.1f ns before its capture edge, expected %b or 0",
+                         status, lead_ns, done_status));
+        end
+      end
+      $display("MBIST_STATUS with core_rst_n falling %0.1f to %0.1f ns before capture: %s (r the run's status, 0 cleared)",
+               BIST_SWEEP_STEP_NS, BIST_SWEEP_STEPS * BIST_SWEEP_STEP_NS, text);
+      if (kept == 0 || cleared == 0) begin
+        fail($sformatf("the reset sweep of MBIST_STATUS gave %0d captures of the run's status and %0d cleared", kept,
+                       cleared));
+      end
+    endtask
+
     // MEMORY BIST
     task automatic run_mbist();
       logic [63:0] captured;
@@ -2575,6 +2976,15 @@ module tb_batken_tpr;
         fail($sformatf("MBIST_STATUS %b after the start bit fell", status));
       end
 
+      // With a planted fault, core resets just before the status capture
+      if ($test$plusargs("bist_reset_sweep")) begin
+        if (fail_expected == '0) begin
+          fail("+bist_reset_sweep needs a planted fault named by +bist_fault");
+        end else begin
+          status_reset_sweep(done_status);
+        end
+      end
+
       // Core reset stops a run and clears the status
       tap_start(1'b1);
       wait_bist_active(1'b1, "second BIST start");
@@ -2679,6 +3089,10 @@ module tb_batken_tpr;
       core_reset_level = 1'b0;
       core_rst_n = 1'b0;
     end
+    if (ahb_request_reset_ns > 0.0) begin
+      pulse_delay_ns = HCLK_PERIOD_NS / 2.0 + ahb_request_reset_ns;
+      -> pulse_request;
+    end
 
     // Data phase
     @(negedge hclk);
@@ -2754,6 +3168,8 @@ module tb_batken_tpr;
     ahb_result_error = (ahb_hresp === 1'b1);
     ahb_result_rdata = ahb_hrdata;
     ahb_result_waits = waited;
+    ahb_result_address_ns = address_ns;
+    ahb_result_end_ns = $realtime + HCLK_PERIOD_NS / 2.0;
     if (!ahb_result_error && ahb_request_trans[1]) begin
       steps.wait_access(ahb_request_write, ahb_request_address, ahb_request_wdata, ahb_hrdata, address_ns,
                         $realtime);
@@ -2787,6 +3203,11 @@ module tb_batken_tpr;
       @(negedge tck);
       trst_n = test_reset_level;
       if (tap_tms_queue.size() > 0) begin
+        if (tap_reset_lead_ns > 0.0) begin
+          pulse_delay_ns = 2.5 * TCK_PERIOD_NS - tap_reset_lead_ns;
+          tap_reset_lead_ns = 0.0;
+          -> pulse_request;
+        end
         tms = tap_tms_queue.pop_front();
         tdi = tap_tdi_queue.pop_front();
         tap_tdo_queue.push_back(tdo);
@@ -2902,8 +3323,22 @@ module tb_batken_tpr;
     hclk_edges++;
   end
 
+  // The pulse ends at the falling core edge after pulse_low_ns
+  initial begin
+    forever begin
+      @(pulse_request);
+      #(pulse_delay_ns);
+      core_reset_level = 1'b0;
+      core_rst_n = 1'b0;
+      #(pulse_low_ns);
+      core_reset_level = 1'b1;
+    end
+  end
+
   // A core reset clears OUT_WAIT and the wait register behind it
   always @(negedge core_rst_n) begin
+    core_reset_falls++;
+    core_reset_fall_ns = $realtime;
     held_previous = 1'b0;
     hold_run_from_ns = -1.0;
     steps.wait_floor(0, $realtime);
@@ -2937,7 +3372,11 @@ module tb_batken_tpr;
     join_none
 
     // Watchdog
-    watchdog_ns = (test_name == "helical") ? 3.0e6 : (test_name == "mbist" || test_name == "reset_test") ? 2.0e6 : 1.5e6;
+    watchdog_ns = (test_name == "helical" || test_name == "corner_cases") ? 3.0e6
+                : (test_name == "mbist" || test_name == "reset_test") ? 2.0e6 : 1.5e6;
+    if (test_name == "mbist" && $test$plusargs("bist_reset_sweep")) begin
+      watchdog_ns += BIST_SWEEP_STEPS * 0.2e6;
+    end
     fork
       begin
         #(watchdog_ns);
@@ -2986,6 +3425,10 @@ module tb_batken_tpr;
       steps.run_reset_test();
     end else if (test_name == "mbist") begin
       steps.run_mbist();
+    end else if (test_name == "corner_cases") begin
+      steps.run_tap_pause();
+      steps.run_commit_sweep();
+      steps.run_test_mode_views();
     end else begin
       steps.fail({"unknown test ", test_name});
     end
