@@ -2,6 +2,8 @@
 # Runs +test=mbist in poppy once for each macro with tb/bist_fault.sv planting
 # a stuck read data bit in it (on port A and on port B of every bank), and
 # requires the bench to pass while it expects that macro's fail bit alone.
+# One more run with a fault in bank 0 sweeps a core reset over the capture of
+# MBIST_STATUS after the failing run.
 # With --self-test it also plants a fault that the bench is not told of, and
 # one in another macro than it expects, which must both fail. --design FILE
 # picks the level (design.json by default), at its own core period.
@@ -84,6 +86,14 @@ for index in "${!instances[@]}"; do
     fi
   done
 done
+
+# CORE RESET BEFORE THE STATUS CAPTURE
+if line=$(plant status_reset u_bank_0 A +bist_fault=0 +bist_reset_sweep); then
+  echo "pass status reset sweep, $(grep -m 1 '^MBIST_STATUS with core_rst_n' $build/status_reset.log)"
+else
+  echo "FAIL status reset sweep: $line"
+  failed=1
+fi
 
 # SELF-TEST
 if [ $self_test -eq 1 ]; then
