@@ -301,9 +301,15 @@ foreach net [concat $branch_nets [[[$block findBTerm hclk] getNet] getName] [[[$
 }
 puts "cts: [llength $tree_nets] nets for the tree builder"
 # No buffer distance: the lanes' flops spread over most of the die, and
-# repeaters at 200 um made their trees twice as late.
+# repeaters at 200 um made their trees twice as late. A level whose
+# clusters spread too far for the leaf cells bounds their span.
+set cluster_span {}
+if {[info exists ::env(CTS_CLUSTER_DIAMETER)]} {
+  set cluster_span [list -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)]
+}
 clock_tree_synthesis -clk_nets $tree_nets \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  {*}$cluster_span \
   -max_skew $::env(CTS_MAX_SKEW) \
   -max_slew $::env(CTS_MAX_SLEW) \
   -buf_list $::env(CTS_BUF_LIST) \

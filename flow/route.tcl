@@ -61,6 +61,17 @@ detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer Metal1 \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 check_antennas -report_file $reports/antenna.rpt
 
+# HOLD ON EXTRACTED WIRES
+# The sign-off's extraction reads hold at the fast corner up to 0.05 ns
+# worse than the estimates above, on scan hops behind the balanced trees, so
+# hold is repaired once more on extracted wires with a wider margin.
+if {[llength [info commands routed_hold_repair]]} {
+  routed_hold_repair $::env(ROUTED_HOLD_SLACK_MARGIN)
+  check_antennas -report_file $reports/antenna.rpt
+} else {
+  puts "route: no hold repair on extracted wires in this tool"
+}
+
 # SPARE FIELD
 # Every spare must come through repair, antenna diodes and fill with its own cell
 if {[spare_census] ne $spare_cells} {

@@ -133,6 +133,9 @@ export MACRO_HOLD_EXTRA = 0.07
 # may sit deep in a gated tree, 0.2 ns after the mean arrival
 export PORT_HOLD_PORTS = scan_in* fm_* bp_tready ahb_* tms tdi
 export PORT_HOLD_EXTRA = 0.05
+# Hold margin of the repair on extracted wires after routing, above the
+# gap between the flow's fast corner and the sign-off's
+export ROUTED_HOLD_SLACK_MARGIN = 0.08
 
 # ROUTING
 # Metal1 is left to the rails and pin access

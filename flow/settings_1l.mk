@@ -36,6 +36,12 @@ export CORE_PERIOD = 8.68
 export DIE_WIDTH = 2325
 export BANK_COLUMNS = 2
 
+# CLOCK TREE
+# The lane's 1,100 flops spread wider than the two-lane block's, and leaf
+# clusters of up to 200 um left 163 ps of slew at the registers at the
+# typical corner
+export CTS_CLUSTER_DIAMETER = 80
+
 # SPARE CELLS
 # The bank reader stands where the crossbar was, and there is one lane
 export SPARE_DENSE_UNITS = u_lane_0.* u_bank_reader.* u_tile_writer.*
