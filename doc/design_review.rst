@@ -401,9 +401,13 @@ RTL of the register file, TAP, output packer and both tops, the records of
 releases 1.2, 2.1 and 3.0, the patch, fill, GDS and spare scripts, and the
 sign-off configurations. It worked cases in operation, at limits and mode
 changes, and against the budgets (R), and found no serious fault. The fixes
-are in the plan and in the Batken-TPR specification, section Revision 2. The
-last column names the runs and tests that cover each finding and what
-release 3.1's release run gave (``runs/release_3_1.rst``).
+are in the plan and in the Batken-TPR specification, sections Revision 2 and
+Spare cells. The last column names the runs and tests that cover each
+finding and what release 3.1's release run gave (``runs/release_3_1.rst``).
+Release 3.1 made revision 2 as a metal-only patch. Both parts now ship as new
+layouts of the whole flow that take no spares, so the patch's reports, the
+GDS comparison and the bench runs on the released RTL named below run only
+at commit ``f869b0c``.
 
 .. list-table::
    :header-rows: 1
@@ -610,13 +614,13 @@ release 4.0's release run gave.
        netlists. By the sign-off's power by instance at 8.68 ns, the
        registers of both lanes fell from 15.45 mW in release 3.1's release
        run to 11.88 mW in release 4.0's, and those of the intake from 1.25
-       to 0.92 mW. The bench passed its eleven runs at both grades on the
-       RTL and both netlists, with the helical rate (0.9181) and the peak
-       window (1,271 cycles) unchanged. The peak probe in CI found the
-       bench's window at both grades. The sign-off's ``equiv`` and ``rtl``
-       checks passed at both grades (277 of 19,287 compare points on random
-       cycles), and CI's equivalence job proved the placed netlist. The
-       mutants check fails at both grades (25 of 30 against 26), and
+       to 0.92 mW. The bench passed all eleven runs that it then had at both
+       grades on the RTL and both netlists, with the helical rate (0.9181)
+       and the peak window (1,271 cycles) unchanged. The peak probe in CI
+       found the bench's window at both grades. The sign-off's ``equiv`` and
+       ``rtl`` checks passed at both grades (277 of 19,287 compare points on
+       random cycles), and CI's equivalence job proved the placed netlist.
+       The mutants check failed at both grades (25 of 30 against 26), and
        survivor 15 lies in a weight queue. ``make mutant-proof`` proves
        that it changes no output.
 

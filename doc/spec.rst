@@ -17,11 +17,12 @@ default 2) sets the number of interpolation lanes and with it the size of the
 block. What is seen at the ports and in the registers is specified in the
 Batken-TPR interface. A derivative with one lane and four wider sample banks,
 ``batken_tpr_1l``, is a hardened level of its own and is described in section
-One-lane derivative. Revision 2 of both levels, made with new metal and via
-masks only, adds a status flag for beats held at the east port and a revision
-field (section Revision 2). Revision 3 of ``batken_tpr`` is a new layout with
-the same function, made to lower its peak power, and the derivative stays at
-revision 2 (section Revision 3).
+One-lane derivative. Revision 2 of both levels adds a status flag for beats
+held at the east port and a revision field (section Revision 2). Revision 3
+of ``batken_tpr`` has the same function and a lower peak power, and the
+derivative stays at revision 2 (section Revision 3). Each level ships as a new
+layout of its whole flow that keeps the outline, pins and top-metal grid of
+its earlier releases.
 
 Data flow
 ---------
@@ -537,11 +538,15 @@ A metal-only change uses the spares as follows:
   net on metal, and its ``RESET_B`` from the reset net where the register
   needs one. The clock tree is not rebuilt, so the new sink's clock arrival,
   setup and hold must be timed in the change's own sign-off.
+- That clock net keeps its wires and gains only the new branch, on Metal2 to
+  Metal4, so that no other sink moves.
+- An added register that samples a port takes a spare flop beside that
+  port's register, so that the port net gains only a short branch.
+- The metal fill around every rerouted net is cleared and made again by the
+  fill stage's rules.
 
 A used spare fails the spare check, which holds the base layout to an unused
-field, so the change lists the spares that it took. Revision 2 adds rules for
-the spare that an added register takes and for the wiring of its clock
-(section Revision 2).
+field, so the change lists the spares that it took.
 
 Floorplan
 ---------
@@ -697,6 +702,11 @@ macros, which have slack to spare. The read paths have no hold risk because of
 the macros' access time. The hold cells that remain are carried in the cell and
 area budgets.
 
+After detailed routing the flow repairs hold once more on the extracted wires,
+with a margin of 0.08 ns. The sign-off's extraction read fast-corner hold up
+to about 0.05 ns worse than the flow's estimate on scan hops behind the
+balanced trees, and this repair covers that gap.
+
 Cells
 ~~~~~
 
@@ -834,8 +844,18 @@ sample banks in place of the eight 512x16 banks, and an outline of its own.
 Its ports, clocks, modes, port budgets, registers, table map and ray function
 are those of the two-lane block. For the same tiles and tables it sends the
 same beats as the two-lane RTL built with ``LANES = 1`` (section Ray order).
-It is a hardened level of its own, signed off at 115.2 MHz only. The two-lane
-block keeps its RTL configuration, netlist and layout.
+It is a hardened level of its own, signed off at 115.2 MHz only, and has the
+function of revision 2.
+
+The derivative is built from modules of its own in ``rtl_1l/`` and from the
+modules that it shares with the two-lane block in ``rtl/``. Its own are the
+top, the wide bank wrapper, the bank reader, the lane with its sequencer,
+geometry unit and interpolation lane, the BIST controller, the table
+wrappers, the stream input and the tile writer. It shares the package, the
+synchronizers, the clock gate, the FIFO, the coefficient reader, the output
+packer, the AHB slave, the bridge, the register file and the TAP. Its layout
+is a new one of the whole flow in the place of its first release (section
+Revision 3).
 
 .. table:: What differs from the two-lane block
 
@@ -1063,12 +1083,9 @@ stage with the same keep-outs and must pass the kit's density rules.
 Revision 2
 ----------
 
-From release 3.0 on, both parts are treated as taped out, so a change of
-function is made with new metal and via masks only. Revision 2 is such a
-change. The same patch is made on both released, filled layouts: the two-lane
-block's (releases 2.0 to 3.0, one layout for both grades, DEF sha256
-``ee72533ae335...``) and the derivative's (release 3.0, DEF sha256
-``0f0089058b46...``).
+Revision 2 adds a flag for beats held at the east port and a revision field
+at both levels. The derivative ships at revision 2, and revision 3 of the
+two-lane block keeps its function.
 
 What changes
 ~~~~~~~~~~~~
@@ -1082,10 +1099,10 @@ What changes
   read 0.
 
 Nothing else changes. The other registers, the ports, the timing of both
-streams, the BIST results, the pins, the outline and every cell and its place
-are those of the first revision. The Batken-TPR interface gives the fields,
-the values of each level and revision, the cycle timing of ``OUT_WAIT`` and
-its outcome when a set and a clear meet.
+streams, the BIST results, the pins and the outline are those of the first
+revision. The Batken-TPR interface gives the fields, the values of each level
+and revision, the cycle timing of ``OUT_WAIT`` and its outcome when a set and
+a clear meet.
 
 ``OUT_WAIT`` tells software that a beat waited at the east port at least once
 since the bit was cleared. It is not a measure of rate. One held beat in a
@@ -1100,94 +1117,36 @@ reads ``CONFIG.REVISION`` instead.
 The wait register
 ~~~~~~~~~~~~~~~~~
 
-The wait condition is registered first, in a spare flop beside the output
-register and within about 150 um of the ``bp_*`` pins
-(``u_output_packer.out_wait``). The sticky bit in the register file
+The output packer registers the wait condition first, beside the output
+register (``u_output_packer.out_wait``). The sticky bit in the register file
 (``u_regs.out_wait_seen``) is set from that register, so ``OUT_WAIT`` rises
 one core cycle later than a set straight from the port would make it.
 
-We register the condition at the port because of the load on ``bp_tready``.
-Release 1.2's patch put an added register on the spare flop nearest its own
-module's flops and tapped a port input on the port net itself. A sticky bit
-made that way would have its set gate about 0.55 mm from the ``bp_*`` pins
-and would add about 95 fF to ``bp_tready``, whose load is 3.97 fF today. That
-net feeds the block's worst path at 7.5 ns (+0.461 ns, +0.447 ns with the
-fill), and the port's driver model and first buffer would lose about 0.2 ns
-of it.
+We register the condition at the port because of the load on ``bp_tready``,
+which drives the output register's load enable directly and has 3.34 ns left
+inside the block at 7.5 ns. Set straight from the port, the sticky bit in the
+register file, which sits in the south band, would add a long wire to that
+net, while the wait register adds one short branch beside the pins.
 
 How it is made
 ~~~~~~~~~~~~~~
 
-The method is that of release 1.2, with rules added for registers, clock nets
-and fill.
-
-- The released RTL and scripts stay as they are, so ``make base`` rebuilds
-  each level's released database and filled GDS at release 3.0's commit and
-  checks the DEF against the release run's hash.
-- Make applies ``eco/revision2.patch`` to a copy of the RTL in
-  ``build/revision2/rtl``, which both levels read. The design files
-  ``design_r2.json``, ``design_133_r2.json`` and ``design_1l_r2.json`` name
-  that copy and give the bench the IDCODE and ``CONFIG`` of revision 2.
-- The copy is synthesized with the released script and settings. The patch
-  script compares that netlist with the base's routed netlist, maps the
-  difference onto the nearest unused spares (section Spare cells) and
-  reroutes only the nets that it touches.
-- The patch names an anchor for each added register, which takes the unused
-  spare flop nearest to that anchor. The wait register is anchored at the output register.
-  Before routing, the patch reports the load that it adds to each port net
-  and the slack of that port's paths at 7.5 ns.
-- A spare flop takes its clock from the nearest ungated ``core_clk`` net,
-  without a rebuilt tree, and joins the nearest core scan chain. That clock
-  net keeps its wires and gains only the new branch, on Metal2 to Metal4. The
-  whole net is not rerouted, because that would move the wires of every sink
-  and could take Metal5, where the frozen TopMetal1 fill must keep 2 um from
-  clock wires. The setup and hold of every sink of the net are reported
-  before and after.
-- Metal fill on Metal1 to Metal5 is cleared and refilled around every
-  rerouted net, with the neighbours that the router moved, by the fill
-  stage's rules. Fill keeps 1 um from signal wires and 3 um from clock
-  wires on their own layer, and 2 um from clock wires on the layers above and
-  below.
-
-Only Metal1 to Metal5, Via1 to Via4 and their fill may change. Every other
-layer of the GDS stays as released, shape for shape: Activ, GatPoly, the
-wells, implants, Cont and the cells, the grid's TopMetal1, TopMetal2, TopVia1
-and TopVia2, and the fill on Activ and the top metals.
-
-Each configuration's sign-off (``batken_tpr`` at both grades and
-``batken_tpr_1l``) holds the base layers, ports, pins, pin order, outline and
-the top metals against its base DEF. The fill exists only in the GDS, where
-that check cannot see it. We therefore compare the released and the revised
-GDS layer by layer. The difference must be empty on every layer except Metal1
-to Metal5 and Via1 to Via4, and lie around the patch's nets on those. The
-density rules run on the revised GDS. The revised GDS is written without date
-records, so that its bytes repeat from build to build and the hand-off
-manifest can give its hash.
+Release 3.1 made revision 2 as a metal-only patch on the released, filled
+layouts of both levels, from their spare fields. The parts now ship as new
+layouts of the whole flow, built from RTL that contains the change (the
+derivative's own modules and the shared output packer, register file and
+TAP), and they take no spares. The patch's scripts stay in the tree and build
+release 3.1's layouts at commit ``f869b0c`` (release 4.0), where ``make
+revision`` and ``make gds-compare`` were run. The run record "Release 3.1",
+under Runs, holds its figures.
 
 Budgets
 ~~~~~~~
 
 ``bp_tready`` is held at 1 in both peak windows, so the wait register loads 0
-in every cycle and the sticky bit does not change. Revision 2 then adds mostly
-the clock power of its two flops, about 6 uW each, on ungated clock nets.
-
-.. table:: Budgets of revision 2
-
-   ==========================================  =============================================================  ================================
-   Budget                                      Left on the first revision                                     Revision 2 adds
-   ==========================================  =============================================================  ================================
-   Peak power of ``batken_tpr`` at 8.68 ns     0.28 mW with the fill (81.72 of 82.0 mW)                       about 12 uW
-   Peak power of ``batken_tpr`` at 7.5 ns      0.37 mW with the fill (94.53 of 94.9 mW)                       about 12 uW
-   Peak power of ``batken_tpr_1l``             14.2 mW with the fill (49.83 of 64 mW)                         about 12 uW
-   ``bp_tready`` at 7.5 ns                     3.6 ns after the 3.9 ns input delay, before uncertainty and    one short branch beside the pins
-                                               derate, worst path +0.461 ns (+0.447 ns with the fill)
-   Hold at the fast corner, with the fill      +0.040 ns on ``batken_tpr``, +0.028 ns on ``batken_tpr_1l``    a new branch on each clock net
-                                                                                                              that gains a flop
-   ==========================================  =============================================================  ================================
-
-Peak power and hold are checked again with the fill at both grades of the
-block and on the derivative. The two new registers add two flops to the core
-scan chains in all.
+in every cycle and the sticky bit does not change. Revision 2 then adds
+mostly the clock power of its two flops, about 6 uW each, and two flops to
+the core scan chains.
 
 Revision 3
 ----------
@@ -1195,14 +1154,15 @@ Revision 3
 Revision 3 is a new layout of ``batken_tpr`` from its whole flow, made to
 bring the block's peak power under the specification's goals (82.0 mW at
 8.68 ns and 94.9 mW at 7.5 ns), which release 3.1 missed once each macro was
-charged for its counted accesses. It drops into the place of release 3.1.
-The outline, ports, pin shapes and places, pin order, supply taps, the
-TopMetal1 and TopMetal2 grid and the macro places stay, while the cells and
-Metal1 to Metal5 are new. The function at the ports and in the registers is
-that of revision 2, ``OUT_WAIT`` included. Only the identification changes.
-The IDCODE version reads 3 (0x3B7E_0001) and ``CONFIG.REVISION`` reads 3
-(``CONFIG`` 0x0000_0302). The derivative stays at revision 2, built from
-release 3.0's RTL as before.
+charged for its counted accesses. It drops into the place of the earlier
+releases. The outline, ports, pin shapes and places, pin order, supply taps,
+the TopMetal1 and TopMetal2 grid and the macro places are those of release
+3.0, while the cells and Metal1 to Metal5 are new. The function at the ports
+and in the registers is that of revision 2, ``OUT_WAIT`` included. Only the
+identification changes. The IDCODE version reads 3 (0x3B7E_0001) and
+``CONFIG.REVISION`` reads 3 (``CONFIG`` 0x0000_0302). The derivative stays at
+revision 2, and its new layout drops into the place of its release 3.0 layout
+in the same way.
 
 The power is recovered inside the block, where no port can see it:
 
@@ -1229,7 +1189,10 @@ The power is recovered inside the block, where no port can see it:
   the tree builder's pair of inverters. The clock trees are built of
   inverters of drive 8 at most, aimed at 150 ps of slew at the registers,
   and no clock net drives more than 8 loads, the kit's fanout limit. The
-  macro clock lead and the trunk are planned as before.
+  macro clock lead and the trunk are planned as before. The derivative's
+  tree is built by the same rules, and it also bounds the span of each leaf
+  cluster to 80 um, because the lane's 1,100 flops spread wider than in the
+  block.
 
 Tag queues
 ~~~~~~~~~~
@@ -1323,9 +1286,10 @@ One-lane derivative (after release 2.1)
 Revision 2 (after release 3.0)
   ``STATUS.OUT_WAIT`` (bit 4), sticky and cleared by writing 1, set when a beat
   offered on the east port is held by ``bp_tready``. ``CONFIG.REVISION``
-  (bits 11:8) reads 2, and the IDCODE version goes from 1 to 2. The change is
-  made at both levels on the released, filled layouts from their spare fields,
-  so only the Metal1 to Metal5 and Via1 to Via4 masks and their fill are new.
+  (bits 11:8) reads 2, and the IDCODE version goes from 1 to 2. Release 3.1
+  made the change at both levels on the released, filled layouts from their
+  spare fields, so only the Metal1 to Metal5 and Via1 to Via4 masks and their
+  fill were new.
   The ports, the other registers, the reset value of ``STATUS``, the timing of
   the streams, the BIST results, the pins and the outline are unchanged. Its
   review findings (R1 to R4) are in the Batken-TPR design review.

@@ -43,8 +43,8 @@ In every cycle of every run the bench checks:
   core reset, and the framing flags low until the first beat after it,
 - that AHB answers OKAY with no transfer pending and ends ERROR in two cycles.
 
-A watchdog ends every run. The runs are those listed in ``design.json``, and
-``design_1l.json`` lists the same runs for the derivative.
+A watchdog ends every run. The bench has twelve runs, listed in
+``design.json`` and, for the derivative, in ``design_1l.json``.
 
 .. list-table::
    :header-rows: 1
@@ -99,7 +99,12 @@ A watchdog ends every run. The runs are those listed in ``design.json``, and
      - IDCODE, BYPASS and shifts with pauses, a start refused while running, a
        whole run of 16,006 cycles with table accesses, ``RUN`` and intake
        refused, its pass status, a core reset during a run, a start held across
-       it and a run stopped by the start bit.
+       it and a run stopped by the start bit. With ``+bist_reset_sweep`` and a
+       planted fault, a core reset before the capture of ``MBIST_STATUS``
+       (below).
+   * - ``+test=corner_cases``
+     - TAP scans that rest in Pause-IR and Pause-DR, a table write against a
+       core reset, and test mode with ``scan_en`` at 0 (below).
 
 The bench sees the block only at its ports, so ``+test=tlast`` finds the core
 cycle of a STATUS access from them. Each of its four sweeps has 16 trials. A
@@ -131,6 +136,44 @@ per lane per cycle and a peak window of 1,271 cycles. With ``+test=tlast`` it
 passed all eleven runs on commit f48627c in 12 s, with the same rate and peak
 window, and coverage stayed at 807 of 817 lines and 412 of 418 branches.
 
+``+test=corner_cases`` and a sweep in ``+test=mbist`` test four mends of the
+RTL. The three parts of ``+test=corner_cases`` share one run, because the
+sign-off takes at most twelve runs a design file. Each test failed on the RTL
+before its mend, at both levels, and passes after it.
+
+- TAP pause states. Instruction and data scans rest in Pause-IR or Pause-DR
+  after 1, 2 and 3 bits and must resume with the next bit of their own
+  register. Before the mend, an instruction scan that rested after two bits
+  gave ``tdo`` 101000000000 for 100000000000.
+- Table write against a core reset. The high half of ``COEF[1]`` is written
+  with ``core_rst_n`` falling in its data phase. The address phase is swept
+  over 8 phases of ``core_clk`` against ``hclk``, and the reset in 0.5 ns
+  steps over the core period after the ``hclk`` edge at which the fabric
+  takes the acknowledge, 168 trials on the mended RTL. A write that ends OKAY
+  must hold the new 64 bits, and one that ends in ERROR the old or the new
+  entry whole (Batken-TPR interface, section Resets at the ports). Before the
+  mend, 10 of 160 writes ended OKAY and lost their entry, and none did at
+  7.5 ns, where that window does not open.
+- Test mode with ``scan_en`` at 0. With ``test_mode`` at 1 and every reset
+  from its pin, every table entry is written and read back, and two views of
+  4 and 2 tiles are checked beat by beat against the reference model, with
+  ``FRAME_ERR`` at 0. Before the mend, all 1,088 entries read back with the
+  high word in both halves, and the block's stream carried the tags of
+  tile 15.
+
+The sweep in ``+test=mbist`` is selected by ``+bist_reset_sweep`` and needs
+a planted fault, so only the BIST fault script runs it (``ci-bist-faults``,
+with the fault in bank 0). After each failing run, ``core_rst_n`` falls 6 to
+120 ns before the ``tck`` edge that captures ``MBIST_STATUS``. Every
+capture must be the run's status or the cleared one, and both must be seen.
+Before the mend, a reset 6 to 96 ns ahead gave done with no fail bit, which
+reads as a pass.
+
+With these tests the sign-off's design and bench checks passed all twelve
+runs on the three configurations on commit b28f22b (17 of 17 items each), and
+``+test=corner_cases`` takes under a second in Verilator. The sweep of the
+BIST fault script passed at both levels on commit ee8663e.
+
 Release 2.0 runs the testbench, which is held fixed for it, at both grades.
 The sign-off configuration of each grade runs every bench run at the core
 period of its design file: 8.68 ns in ``design.json`` and 7.5 ns in
@@ -141,8 +184,9 @@ one-lane runs and the two probes below also run at both periods.
 
 ``tools/bench_lanes1.sh`` runs the same bench on a copy of the top with
 ``LANES`` at 1, against the model's one-lane beats. CI runs it for
-``+test=helical``, ``+test=backpressure``, ``+test=rows`` and
-``+test=reset_core`` at both periods.
+``+test=helical``, ``+test=backpressure``, ``+test=rows``,
+``+test=reset_core`` and ``+test=corner_cases`` at both periods. On commit
+b28f22b it passed all twelve runs at both periods.
 
 The power window of the peak run rests on two lags that the bench cannot see
 inside the block. The tile writer takes a beat one cycle after the input port
@@ -160,11 +204,11 @@ macro pins, where the bench cannot look and the kit's behavioural model does not
 check them. The probe ``tb/macro_probe.sv`` is bound into every SRAM wrapper and
 checks them at each macro on every clock edge, with an ``$error`` for each
 violation and a count per macro at the end. The CI step ``ci-macro-pins``
-(``tools/macro_probe.sh --self-test``) runs it on all ten runs and requires
-``BENCH PASS`` and no violation. On commit ae36ce2 every run was clean, with 114
-changes of ``BIST_EN`` (counted per macro port) in ``+test=mbist`` and 38 in
-``+test=reset_test``, and the self-test caught survivor 106 (105 in release 1.0) as listed under
-Mutants.
+(``tools/macro_probe.sh --self-test``) runs it on every run of the design
+file and requires ``BENCH PASS`` and no violation. On commit ae36ce2 every
+run was clean, with 114 changes of ``BIST_EN`` (counted per macro port) in
+``+test=mbist`` and 38 in ``+test=reset_test``, and the self-test caught
+survivor 106 (105 in release 1.0) as listed under Mutants.
 
 Own checks and CI
 -----------------
@@ -236,11 +280,7 @@ ecf4f39.
      - The 133 MHz grade's design file against ``design.json``, with its
        stale case
    * - ``ci-bench``
-     - The sign-off checks lock, design and bench of both grades, on
-       revision 3 and on revision 2
-   * - ``ci-revision``
-     - The design files of revision 2 against those that make writes, with
-       the stale case
+     - The sign-off checks lock, design and bench of both grades
    * - ``ci-peak-window``
      - The peak-window probe with its self-test
    * - ``ci-macro-pins``
@@ -252,12 +292,13 @@ ecf4f39.
      - The added macro power of each configuration against the count, and
        its bad cases
    * - ``ci-bist-faults``
-     - A stuck read bit in each macro in turn, at both levels
+     - A stuck read bit in each macro in turn, and the core reset sweep over
+       the capture of ``MBIST_STATUS``, at both levels
    * - ``ci-mutants``
      - The sign-off mutants check of the specification's grade, after
        ``ci-bench``
    * - ``ci-lanes1``
-     - Four bench runs on the one-lane copy
+     - Five bench runs on the one-lane copy
    * - ``ci-place``
      - The flow through global placement
    * - ``ci-equivalence``
@@ -271,6 +312,9 @@ ecf4f39.
    * - ``ci-fill``
      - The bad cases of the density report, the fill extraction, the fill
        timing and power, and the fill probe
+   * - ``ci-bench-1l`` to ``ci-checks-1l``
+     - The bench, mutants, placement, equivalence, early, floorplan and own
+       checks of the derivative, on ``design_1l.json``
 
 Every step runs even after another has failed, and any failure fails CI.
 
@@ -284,10 +328,10 @@ when a run fails or hangs. The bar is 26 of 30 and 14 of 20. A mutant that a
 proof shows to change no output is replaced.
 
 The draw follows the RTL, so the read-data enables of release 1.1 changed it.
-Our last run was the whole sign-off with ``--record`` on commit 3b3080b. It
-caught 27 of 30 (90%) and 18 of 20 (90%), and set aside 16 mutants by rule
-(each changes only a RAM's idle pins, unused reads, the order of words or scan
-mode) and drew others in their place. The survivors are 8, 14 and 20 of the
+The whole sign-off with ``--record`` on commit 3b3080b caught 27 of 30 (90%)
+and 18 of 20 (90%), and set aside 16 mutants by rule (each changes only a
+RAM's idle pins, unused reads, the order of words or scan mode) and drew
+others in their place. The survivors are 8, 14 and 20 of the
 first draw and 104 and 106 of the control draw. With ``+test=tlast`` added,
 the check on commit f48627c caught 27 of 30 and 18 of 20 again, with the same
 survivors. No mutant of that draw lies in the ``TLAST_ERR`` logic, which the
@@ -367,13 +411,14 @@ One-lane derivative
 -------------------
 
 One testbench checks both levels. ``design_1l.json`` names the top
-``batken_tpr_1l`` with its own file list, and the same bench top, files and
-runs as ``design.json``. Its bench defines select the design under test
-(``TPR_DUT``) and give the expected IDCODE (``TPR_IDCODE``, 0x1B7E_1001), the
-expected ``CONFIG`` word (``TPR_CONFIG``, 0x0000_0011) and the bank count of
-the ``MBIST_STATUS`` layout (``TPR_BANKS``, 4). Without those defines the
-bench is release 2.1's and checks the two-lane block as before, so the
-two-lane runs keep their results. On either level the bench sets no parameter
+``batken_tpr_1l`` with its sources, the modules in ``rtl_1l/`` and those that
+it shares in ``rtl/``, and the same bench top, files and runs as
+``design.json``. Its bench defines select the design under test
+(``TPR_DUT``) and give the expected IDCODE (``TPR_IDCODE``, 0x2B7E_1001), the
+expected ``CONFIG`` word (``TPR_CONFIG``, 0x0000_0211), the revision
+(``TPR_REVISION``, 2) and the bank count of the ``MBIST_STATUS`` layout
+(``TPR_BANKS``, 4). Without these defines the bench checks the first
+revision of the two-lane block. On either level the bench sets no parameter
 of the top and does not look inside it.
 
 The derivative sends the beats of the two-lane RTL built with ``LANES = 1``.
@@ -396,16 +441,16 @@ Most runs are the same on both levels. These differ on the derivative:
        section One-lane derivative, and must last at least 1,000 cycles. The
        run prints the window's ends and the share of rays on odd rows.
    * - ``+test=mbist``
-     - IDCODE 0x1B7E_1001 and the 10-bit ``MBIST_STATUS``. The fault-free run
-       must end with every fail bit at 0. A fault is also planted from outside
-       the bench in each of the seven macros in turn, and the run, told the
-       macro's index with ``+bist_fault=N`` (0 to 3 for the banks, 4 and 5
-       for the even and odd table, 6 for the coefficient table), must find
-       its fail bit set and no other.
+     - The derivative's IDCODE and the 10-bit ``MBIST_STATUS``. The
+       fault-free run must end with every fail bit at 0. A fault is also
+       planted from outside the bench in each of the seven macros in turn,
+       and the run, told the macro's index with ``+bist_fault=N`` (0 to 3
+       for the banks, 4 and 5 for the even and odd table, 6 for the
+       coefficient table), must find its fail bit set and no other.
    * - ``+test=ahb``
-     - ``CONFIG`` reads 0x0000_0011 and ignores writes.
+     - ``CONFIG`` reads the derivative's value and ignores writes.
    * - ``+test=reset_test``
-     - IDCODE 0x1B7E_1001 after a test reset.
+     - The derivative's IDCODE after a test reset.
 
 The peak probe is bound into the derivative for the peak run as into the
 two-lane block. It takes the grant from ``u_bank_reader``, finds the window
@@ -416,10 +461,12 @@ and the bench's differ. The sign-off configuration
 netlists at 8.68 ns, and its power check averages over the peak window.
 
 The sign-off's mutant check draws its own mutants from the derivative's RTL.
-The whole run with ``--record`` on the derivative's fixed outline (and CI's
-``ci-mutants-1l``) caught 28 of 30 (93%) and 18 of 20 (90%), with line and
-branch coverage of 98.8% and 98.6%. The four survivors match survivors of the
-two-lane block or change no port:
+On the current sources, with the mends, ``ci-mutants-1l`` catches
+TBD-FIGURE of 30 and TBD-FIGURE of 20, with line and branch coverage of
+TBD-FIGURE and TBD-FIGURE. The whole run with ``--record`` on the
+derivative's fixed outline, on the first revision, caught 28 of 30 (93%) and
+18 of 20 (90%), with line and branch coverage of 98.8% and 98.6%. Its four
+survivors match survivors of the two-lane block or change no port:
 
 .. list-table::
    :header-rows: 1
@@ -453,15 +500,18 @@ two-lane block or change no port:
 Revision 2
 ----------
 
-The bench checks both revisions. The design files of revision 2
+The bench takes the revision from the design file. ``design_1l.json`` adds
+``TPR_REVISION=2`` with the IDCODE and ``CONFIG`` of revision 2, and the
+block's design files give revision 3 (section Revision 3). A design file
+without a revision gives the first, and ``STATUS[4]`` and ``CONFIG[11:8]``
+must then read 0. At start the bench checks that the IDCODE's version field
+and ``CONFIG.REVISION`` from the defines agree with the revision.
+
+Release 3.1 made revision 2 as a metal-only patch, and its design files
 (``design_r2.json``, ``design_133_r2.json``, ``design_1l_r2.json``) list the
-patched copy of the RTL and add ``TPR_REVISION=2`` with the IDCODE and
-``CONFIG`` of revision 2. The released design files define no revision, and
-the bench then takes the first: ``STATUS[4]`` and ``CONFIG[11:8]`` must read 0.
-At start the bench checks that the IDCODE's version field and
-``CONFIG.REVISION`` from the defines agree with the revision. Each sign-off
-configuration runs revision 2 by default, and CI runs every bench run on both
-revisions of the three configurations.
+patched copy of release 3.0's RTL. They stay in the tree with the patch and
+run at commit ``f869b0c``. The build and CI no longer read them, and CI runs
+no bench on the first revision.
 
 The bench keeps a model of ``OUT_WAIT`` from the ports alone: a cycle with a
 beat on offer and ``bp_tready`` low sets it from two cycles later, a write of 1
@@ -499,10 +549,11 @@ window either value is taken. The runs add these cases:
        as the wait register adds a cycle.
 
 IDCODE is read through the TAP in ``+test=mbist`` and ``+test=reset_test``, and
-``CONFIG`` in ``+test=ahb``. The bench still has eleven runs, which took 0.5 to
-0.8 s of simulation a configuration. All passed on the revision-2 and released
-design files of the three configurations, with the helical rate (0.9181, and
-0.9925 on the derivative) and peak window (1,271 cycles) unchanged.
+``CONFIG`` in ``+test=ahb``. At release 3.1 the bench had eleven runs, which
+took 0.5 to 0.8 s of simulation a configuration. All passed on the revision-2
+and released design files of the three configurations, with the helical rate
+(0.9181, and 0.9925 on the derivative) and peak window (1,271 cycles)
+unchanged.
 
 We applied one fault at a time to copies of the revision-2 RTL, at both
 levels: a set without ``bp_tvalid`` (caught by ``backpressure``,
@@ -511,20 +562,21 @@ alone), no reset of the sticky bit or of the wait register (``reset_core``),
 a clear by bit 3 instead of bit 4 (``backpressure``, ``tlast``, ``ahb``) and
 ``REVISION`` at 0 (every run).
 
-Coverage and mutants on revision 2, default draw: 98.8% of lines (819 of 829)
-and 98.6% of branches (417 of 423) on ``batken_tpr`` with 27 of 30 and 18 of
-20 mutants caught; 98.8% and 98.6% on ``batken_tpr_1l`` with 28 of 30 and 18
-of 20. The survivors are those listed above for each level. No mutant of the
-default draw lands in the new logic; a draw with ``--seed 2`` on the block also
-passed, and its survivors lie outside the change.
+Coverage and mutants on revision 2 at release 3.1, default draw: 98.8% of
+lines (819 of 829) and 98.6% of branches (417 of 423) on ``batken_tpr`` with
+27 of 30 and 18 of 20 mutants caught; 98.8% and 98.6% on ``batken_tpr_1l``
+with 28 of 30 and 18 of 20. The survivors are those listed above for each
+level. No mutant of the default draw lands in the new logic; a draw with
+``--seed 2`` on the block also passed, and its survivors lie outside the
+change.
 
 The four-state bench now also reads STATUS after each reset phase, so a
 register of the register file that keeps no reset shows as an unknown read.
 ``tools/xcheck.sh --self-test`` (in ``checks-cases``) runs it on two copies of
 the RTL, one without the reset of ``bp_tvalid`` and one without that of
-``FRAME_ERR``, and both must fail. The scan-shift run reads the chains that the
-patch left, including the two that took a spare flop (898 flops each on the
-block).
+``FRAME_ERR``, and both must fail. The scan-shift run reads the chains of the
+level's layout, in which the flow stitched revision 2's two registers like
+every other flop.
 
 Revision 3
 ----------
@@ -535,18 +587,16 @@ block (Batken-TPR specification, section Revision 3). We verify it at the
 ports as before, and the probes look at the macro pins, where most of the
 changes act.
 
-``design.json`` and ``design_133.json`` now list revision 3's RTL and
-define ``TPR_REVISION=3`` with the IDCODE 0x3B7E_0001 and ``CONFIG``
+``design.json`` and ``design_133.json`` list revision 3's RTL in ``rtl/``
+and define ``TPR_REVISION=3`` with the IDCODE 0x3B7E_0001 and ``CONFIG``
 0x0000_0302. The locked bench takes revision 3 as it takes revision 2, with
-every ``OUT_WAIT`` case, and at start both values must give revision 3. The
-design files of revision 2 now list the patched copy of release 3.0's RTL,
-which make takes from that release's commit with the base. Both block
-configurations run revision 3 by default. ``ci-bench`` runs the lock, design
-and bench checks of each grade on revision 3, and the design and bench checks
-on revision 2 (``-D design_file=design_r2.json`` and ``design_133_r2.json``).
-The expected beats come from the model and the bench's own arithmetic, the
-same for both revisions, so a pass on both shows the same function at the
-ports. The derivative's runs stay on revision 2 and its first revision.
+every ``OUT_WAIT`` case, and at start both values must give revision 3.
+``ci-bench`` runs the lock, design and bench checks of each grade on
+revision 3, and ``ci-bench-1l`` those of the derivative on revision 2. The
+expected beats come from the model and the bench's own arithmetic, the same
+for every revision. Until commit dffbf1c CI also ran the design and bench
+checks of each grade on revision 2 of the block, and a pass on both showed
+the same function at the ports.
 
 CI on the release commit ``f869b0c`` passed ``ci-bench``. All eleven runs
 passed at both grades on revision 3 and on revision 2, each with a helical
@@ -580,7 +630,9 @@ and on ``design_1l.json`` for the derivative, with its self-test.
 - The BIST fault runs (``ci-bist-faults``) plant a stuck read bit in each
   macro in turn and require its own fail bit alone. The BIST write enable
   now rises only inside the march, so these runs show that the march still
-  writes every macro.
+  writes every macro. One more run a level plants the fault in bank 0 and
+  sweeps a core reset over the capture of ``MBIST_STATUS``
+  (``+bist_reset_sweep``, section Testbench).
 - The macro access count (``ci-macro-access``) counts the peak window's
   accesses at every macro's pins. Every ray must read four bank words, one
   beat a cycle must be written into the banks of one view, and every ray must
@@ -599,7 +651,7 @@ The probes on revision 3, in CI on ``f869b0c``:
   as on revision 2, never next to an access and in no other run. The
   self-test caught the banks' port B BIST enable held at 1 in both runs
   (22,880 and 1,680 violations). The step failed on the derivative's
-  self-test, whose mutant copy left unchanged the sources that make now takes
+  self-test, whose mutant copy left unchanged the sources that make then took
   from release 3.0's commit. The probe script was changed afterwards to
   take every source by its name.
 - ``ci-bist-faults`` passed. A stuck read bit in each of the 19 BIST ports
@@ -631,9 +683,9 @@ period. It fails on:
 
 ``make check-macro-mw`` counts and checks the three configurations:
 ``batken_tpr`` and ``batken_tpr_133`` on revision 3 at 8.68 and 7.5 ns, and
-``batken_tpr_1l`` on revision 2 at 8.68 ns. ``make macro-mw-cases`` runs the
-check on the cases in ``tests/cases/macro_mw`` against a count of the
-derivative's revision 2, and each must fail for its own reason:
+``batken_tpr_1l`` on revision 2 (``design_1l.json``) at 8.68 ns. ``make
+macro-mw-cases`` runs the check on the cases in ``tests/cases/macro_mw``
+against a count of ``design_1l.json``, and each must fail for its own reason:
 
 .. list-table::
    :header-rows: 1
@@ -655,8 +707,11 @@ window whose accesses were counted from another start than the power
 report's, which the power summary must refuse (``make power-cases``).
 
 The check on revision 3 passed on all three configurations in CI on
-``f869b0c``, and each case failed for its own reason. The counts below
-match those of ``make power-figures`` in release 4.0's release run.
+``f869b0c``, and each case failed for its own reason. The counts below are
+those of that commit and match those of ``make power-figures`` in release
+4.0's release run. With the mends and the derivative's sources in
+``rtl_1l/``, ``make check-macro-mw`` and ``make macro-mw-cases`` passed again
+on commit dffbf1c with the same values.
 
 .. table:: Added macro power an instance in mW, value and count
 
@@ -680,8 +735,8 @@ check (the routed netlist against its synthesis) and its ``rtl`` check
 (against the RTL), and CI's equivalence job proves the placed netlist. No
 proof ties revision 3's RTL to revision 2's. The port A registers split by
 view, like the other registers that revision 3 replaces, hold other state
-than revision 2's, so the two revisions are compared at the ports, by the
-bench on both.
+than revision 2's, so the two revisions were compared at the ports, by the
+bench on both, until commit dffbf1c.
 
 Equivalence on revision 3, in release 4.0's release run: the ``equiv``
 check passed at both grades, with 103 of 103 outputs, every one of the 5,622
@@ -693,7 +748,9 @@ same outputs, clocks, resets and macro inputs proved equal to the RTL, and
 revision 3), and found no difference in 64 random runs. The points are the
 products of both lanes' geometry and interpolation multipliers and one bit
 of a result FIFO's head. CI's equivalence job proved the placed netlist
-equal to the RTL on ``f869b0c``.
+equal to the RTL on ``f869b0c``. On the new layouts with the mends, the
+``rtl`` check leaves TBD-FIGURE compare points to random cycles on the block
+and TBD-FIGURE on the derivative.
 
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
@@ -701,25 +758,30 @@ Mutants and coverage
 The sign-off draws its mutants from the RTL of the design file that a
 configuration runs, so ``ci-mutants`` now draws from revision 3.
 
-Coverage on revision 3, in release 4.0's release run at both grades, is
-98.8% of lines (818 of 828) and 98.6% of branches (421 of 427).
+Coverage on revision 3, in release 4.0's release run at both grades, was
+98.8% of lines (818 of 828) and 98.6% of branches (421 of 427). On the
+current RTL, with the mends, it is TBD-FIGURE of lines and TBD-FIGURE of
+branches.
 
 The draw follows the text of each expression, so revision 3's new and
-changed lines drew a new set. The first draw caught 25 of 30 against the bar
-of 26, and one more mutant of it was proved equivalent and replaced. The
-control draw caught 18 of 20 against 14. The mutants check therefore fails,
-and each block configuration ends SIGNOFF FAIL on it alone, with its row in
-``signoff/pending`` starting with ``tool:``. ``ci-mutants`` on ``f869b0c``
-drew the same set with the same verdicts. A run of the check alone with the
-sign-off's ``patience`` raised to 4 also caught 25 of 30, since its proofs
-stop at a count of frames and not at a time. The two proofs named below,
-``make mutant-proof`` and ``make coef-order``, were added after the release
-commit.
+changed lines drew a new set. In release 4.0 the first draw caught 25 of 30
+against the bar of 26, and one more mutant of it was proved equivalent and
+replaced. The control draw caught 18 of 20 against 14. The mutants check
+therefore failed, and each block configuration ended SIGNOFF FAIL on it
+alone, with its row in ``signoff/pending`` starting with ``tool:``.
+``ci-mutants`` on ``f869b0c`` drew the same set with the same verdicts. A run
+of the check alone with the sign-off's ``patience`` raised to 4 also caught
+25 of 30, since its proofs stop at a count of frames and not at a time. The
+two proofs named below, ``make mutant-proof`` and ``make coef-order``, were
+added after the release commit. The mends changed lines of the register
+file, the TAP, the BIST controller and the top, so the draw on the current
+RTL can differ from release 4.0's. It catches TBD-FIGURE of 30 and
+TBD-FIGURE of 20.
 
 Survivors 105 and 107 of the control draw are 104 and 106 of revision 2's
 draw (the odd table's read flag and the banks' port B BIST enable, both
 stuck at 1), and stay for the reasons given under Mutants. ``ci-macro-pins``
-catches 107. The survivors of the first draw:
+catches 107. The survivors of release 4.0's first draw:
 
 .. list-table::
    :header-rows: 1
@@ -800,3 +862,6 @@ Known weaknesses
   no port and break no rule of the pin probe. A fault that undoes one of
   them passes every bench run and probe, and can show only as a change of
   the counted macro power and of the power figures.
+- ``+test=corner_cases`` rests in Pause-DR only with IDCODE selected, and it
+  sweeps the table write against a core reset on one entry of the
+  coefficient table alone. The channel tables' commit is not swept.

@@ -176,6 +176,14 @@ counts standard cells and macros.
      - 0 (global route)
      - 0, density rules included
      - 1,683,519 (51.8%) and 1,347,469 (52.0%)
+   * - `derivative_power_estimate <derivative_power_estimate.rst>`_, the derivative's peak-window macro accesses counted and priced
+     - simulation of the peak run, no layout
+     - as release 3.0
+     - 0.000
+     - as release 3.0
+     - as release 3.0
+     - as release 3.0
+     - 1,347,469 (52.0%)
    * - `release_3_1 <release_3_1.rst>`_, revision 2, release run of ``8d8a714`` in a fresh clone, three configurations
      - bases rebuilt, metal-only patch and refill, sign-off (``--release``) of both levels, own and fill checks, hand-off of both levels; block fails its power goal alone (pending)
      - +0.254 at 7.5 ns and +1.434 at 8.68 ns (block), +1.073 (derivative)
@@ -184,3 +192,27 @@ counts standard cells and macros.
      - 0 (patch route)
      - 0, density rules included
      - 1,683,519 (51.8%) and 1,347,469 (52.0%)
+   * - `revision_3_power <revision_3_power.rst>`_, revision 3's levers, each step through the whole flow at 7.5 ns
+     - routed database of each step, sign-off power only
+     - not in the record (step 3 as release 4.0)
+     - not in the record
+     - not in the record
+     - not in the record
+     - not in the record
+     - 1,672,117 (51.4%) to 1,704,395 (52.4%) over the four steps
+   * - `release_4_0 <release_4_0.rst>`_, revision 3 of the block, release run of ``f869b0c`` in a fresh clone, three configurations
+     - sign-off (``--release``) of both levels, own and fill checks, hand-off of both levels; block fails its mutants check alone (pending)
+     - +0.185 at 7.5 ns and +1.365 at 8.68 ns (block), +1.073 (derivative)
+     - 0.000
+     - +0.046 and +0.0295 (fast), every mode
+     - not in the record (block), 0 (patch route, derivative)
+     - 0, density rules included
+     - 1,704,395 (52.4%) and 1,347,469 (52.0%)
+   * - New layouts of both levels from the whole flow, with the four mends of the RTL, three configurations
+     - TBD-FIGURE
+     - TBD-FIGURE
+     - TBD-FIGURE
+     - TBD-FIGURE
+     - TBD-FIGURE
+     - TBD-FIGURE
+     - TBD-FIGURE
