@@ -157,7 +157,7 @@ checks-cases: spares-cases
 	grep -q '^FAIL strict antenna: 1 markers in 1 of 2 rules' $(CHECKS_BUILD)/cases/antenna_marker.log
 	-python3 checks/clock_gates.py --netlist tests/cases/clock_gates_tied.v --liberty $(STDCELL_LIB) \
 	  --scan-enable scan_en > $(CHECKS_BUILD)/cases/clock_gates_tied.log
-	grep -q '^FAIL clock gates: 2 faults' $(CHECKS_BUILD)/cases/clock_gates_tied.log
+	grep -q '^FAIL clock gates: 3 faults' $(CHECKS_BUILD)/cases/clock_gates_tied.log
 	sed '/^ *- u_bank_0\.u_macro /s/ N ;$$/ FS ;/' $(PLACE_DEF) > $(CHECKS_BUILD)/cases/bank_flipped.def
 	-python3 checks/floorplan_check.py --def $(CHECKS_BUILD)/cases/bank_flipped.def > $(CHECKS_BUILD)/cases/bank_flipped.log
 	grep -q '^FAIL  macro bank_0 .*, FS, pins north$$' $(CHECKS_BUILD)/cases/bank_flipped.log

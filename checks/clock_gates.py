@@ -63,7 +63,7 @@ def main():
                         help="instance names of spare cells, whose flops have their clocks tied off")
     parser.add_argument("--taken", help="file with the spares that a change took and that are counted as flops")
     parser.add_argument("--scan-enable",
-                        help="after scan: the RTL's gates share one SCE source, and inferred gates take this port")
+                        help="after scan: every gate, the RTL's and the inferred, takes SCE from this port")
     args = parser.parse_args()
 
     try:
@@ -84,15 +84,12 @@ def main():
             if root not in args.clocks:
                 faults.append(f"gate {name} is clocked from {root}, not a clock port")
 
+        # With test_mode at 1 and scan_en at 0 a gate whose SCE also follows
+        # test_mode would load its registers in every cycle
         if args.scan_enable:
-            sources = {graph.trace(gates[name]["SCE"][0])[0] for name in rtl}
-            if len(sources) != 1:
-                raise Failed(f"the RTL's gates take SCE from {len(sources)} sources")
-            if sources & set(args.clocks) or not graph.source(sources.pop()) in graph.drivers:
-                raise Failed("the RTL's gates take SCE from no logic")
             for name, pins in sorted(gates.items()):
                 source, _ = graph.trace(pins["SCE"][0])
-                if name not in rtl and source != args.scan_enable:
+                if source != args.scan_enable:
                     faults.append(f"gate {name} takes SCE from {source}, not {args.scan_enable}")
 
         taken = set()

@@ -1,4 +1,5 @@
-// An inferred gate whose scan enable is tied low, and one that clocks nothing
+// An RTL gate whose scan enable also follows test_mode, an inferred gate whose
+// scan enable is tied low, and one that clocks nothing
 module batken_tpr (core_clk, test_mode, scan_en, d, q);
   input core_clk;
   input test_mode;
