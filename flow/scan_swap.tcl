@@ -42,7 +42,7 @@ puts "scan: $swapped flops swapped to scan flops"
 # Gates that synthesis inferred come with SCE tied low. They take the scan
 # enable, so they are open in shift and keep their registers' enables in
 # capture and in test mode, where the core must work as in functional
-# operation. The RTL's gates keep the test enable, test_mode | scan_en.
+# operation. The RTL's gates take scan_en from the RTL.
 proc driver_cell {net} {
   if {$net eq "NULL"} {
     return ""
