@@ -221,7 +221,7 @@ counts by region differ from one layout to the next.
 
 The spare check requires every point of the rows to lie within 320 um
 (Manhattan) of a spare of each type. In the block's layout that ships every
-point lies within TBD-FIGURE um. The placed cell count and utilization of the
+point lies within 291 um. The placed cell count and utilization of the
 release, with and without the field, are in the release record.
 
 .. figure:: spares.png
@@ -474,7 +474,7 @@ the chip must not combine them with the views of release 3.0 or 3.1.
   south edge, and ``VSS`` has the edges swapped (``W`` is 2,325 um). The taps
   and the straps that leave them keep the two-lane block's sizes, 24 um taps
   and 10 um straps. At 1.25 times the derivative's own peak the busiest tap
-  carries TBD-FIGURE mA, which loads its 25 TopVia2 cuts to TBD-FIGURE% of
+  carries 13.4 mA, which loads its 25 TopVia2 cuts to 9.0% of
   the derated limit, so the sizes are set by the straps of the pair that each
   tap must cover, not by current. The figures in section Supply are not its
   figures.
@@ -580,29 +580,30 @@ antenna check reads the new abstract.
    =================================================  ==========================================
    Figure                                             Revision 3
    =================================================  ==========================================
-   Peak power at 115.2 MHz, with the fill             TBD-FIGURE mW (goal 82.0 mW)
-   Peak power at 133.3 MHz, with the fill             TBD-FIGURE mW (goal 94.9 mW)
-   Current a rail at 1.25 times the higher peak       TBD-FIGURE mA (TBD-FIGURE mA at peak)
-   Busiest tap at 1.25 times the higher peak          TBD-FIGURE mA, TBD-FIGURE
-   Static drop at 1.25 times peak, worst rail         TBD-FIGURE mV on TBD-FIGURE at 133.3 MHz
-                                                      (TBD-FIGURE mV at 115.2 MHz), limit 24 mV
-   ``core_clk`` insertion delay, slow / typ / fast    TBD-FIGURE / TBD-FIGURE / TBD-FIGURE ns
-   ``hclk`` insertion delay, slow / typ / fast        TBD-FIGURE / TBD-FIGURE / TBD-FIGURE ns
-   ``tck`` insertion delay, slow / typ / fast         TBD-FIGURE / TBD-FIGURE / TBD-FIGURE ns
-   Flops in scan chains 0 to 5, 6 and 7               TBD-FIGURE, TBD-FIGURE and TBD-FIGURE
-   Spare cells and clusters                           TBD-FIGURE in TBD-FIGURE clusters,
-                                                      TBD-FIGURE cells with ties
-   Emptiest 800 um window, by layer                   Activ TBD-FIGURE, GatPoly TBD-FIGURE,
-                                                      Metal1 TBD-FIGURE, Metal2 TBD-FIGURE,
-                                                      Metal3 TBD-FIGURE, Metal4 TBD-FIGURE,
-                                                      Metal5 TBD-FIGURE, TopMetal1 TBD-FIGURE,
-                                                      TopMetal2 TBD-FIGURE (percent)
+   Peak power at 115.2 MHz, with the fill             80.57 mW (goal 82.0 mW)
+   Peak power at 133.3 MHz, with the fill             93.16 mW (goal 94.9 mW)
+   Current a rail at 1.25 times the higher peak       96.9 mA (77.5 mA at peak)
+   Busiest tap at 1.25 times the higher peak          21.9 mA, ``VDD`` north at ``x`` = 2,165 um
+   Static drop at 1.25 times peak, worst rail         7.1 mV on ``VSS`` at 133.3 MHz
+                                                      (6.1 mV at 115.2 MHz), limit 24 mV
+   ``core_clk`` insertion delay, slow / typ / fast    1.997 / 1.277 / 0.861 ns
+   ``hclk`` insertion delay, slow / typ / fast        0.900 / 0.548 / 0.348 ns
+   ``tck`` insertion delay, slow / typ / fast         0.693 / 0.430 / 0.287 ns
+   Flops in scan chains 0 to 5, 6 and 7               913 or 914 (913 in chains 0 and 3), 88
+                                                      and 54
+   Spare cells and clusters                           392 in 56 clusters,
+                                                      560 cells with ties
+   Emptiest 800 um window, by layer                   Activ 35.5, GatPoly 17.6,
+                                                      Metal1 37.3, Metal2 27.0,
+                                                      Metal3 29.4, Metal4 30.4,
+                                                      Metal5 34.2, TopMetal1 30.7,
+                                                      TopMetal2 31.3 (percent)
    =================================================  ==========================================
 
 The figures come from the release run of this layout, recorded under Runs.
 The insertion delays are the mean clock arrival at the registers in mode
 ``func``, as in section Clocks, and are the same at both grades. They differ
-from those of section Clocks (``core_clk`` by TBD-FIGURE ns at the slow
+from those of section Clocks (``core_clk`` 0.442 ns later at the slow
 corner), so the chip's clock tree must be balanced against the new figures,
 which the Liberty views of revision 3 carry.
 

@@ -461,9 +461,9 @@ and the bench's differ. The sign-off configuration
 netlists at 8.68 ns, and its power check averages over the peak window.
 
 The sign-off's mutant check draws its own mutants from the derivative's RTL.
-On the current sources, with the mends, ``ci-mutants-1l`` catches
-TBD-FIGURE of 30 and TBD-FIGURE of 20, with line and branch coverage of
-TBD-FIGURE and TBD-FIGURE. The whole run with ``--record`` on the
+On the current sources, with the mends, the sign-off's run with
+``--record`` on ``bb193be`` caught 28 of 30 and 18 of 20, with line and branch
+coverage of 98.8% and 98.6%. The whole run with ``--record`` on the
 derivative's fixed outline, on the first revision, caught 28 of 30 (93%) and
 18 of 20 (90%), with line and branch coverage of 98.8% and 98.6%. Its four
 survivors match survivors of the two-lane block or change no port:
@@ -749,8 +749,8 @@ revision 3), and found no difference in 64 random runs. The points are the
 products of both lanes' geometry and interpolation multipliers and one bit
 of a result FIFO's head. CI's equivalence job proved the placed netlist
 equal to the RTL on ``f869b0c``. On the new layouts with the mends, the
-``rtl`` check leaves TBD-FIGURE compare points to random cycles on the block
-and TBD-FIGURE on the derivative.
+``rtl`` check leaves 274 compare points to random cycles on the block
+and 129 on the derivative (run with ``--record`` on ``bb193be``).
 
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
@@ -760,8 +760,8 @@ configuration runs, so ``ci-mutants`` now draws from revision 3.
 
 Coverage on revision 3, in release 4.0's release run at both grades, was
 98.8% of lines (818 of 828) and 98.6% of branches (421 of 427). On the
-current RTL, with the mends, it is TBD-FIGURE of lines and TBD-FIGURE of
-branches.
+current RTL, with the mends, it is 98.8% of lines and 98.6% of branches at
+8.68 ns and 99.0% and 98.8% at 7.5 ns (run with ``--record`` on ``bb193be``).
 
 The draw follows the text of each expression, so revision 3's new and
 changed lines drew a new set. In release 4.0 the first draw caught 25 of 30
@@ -775,8 +775,9 @@ of the check alone with the sign-off's ``patience`` raised to 4 also caught
 two proofs named below, ``make mutant-proof`` and ``make coef-order``, were
 added after the release commit. The mends changed lines of the register
 file, the TAP, the BIST controller and the top, so the draw on the current
-RTL can differ from release 4.0's. It catches TBD-FIGURE of 30 and
-TBD-FIGURE of 20.
+RTL can differ from release 4.0's. It drew the same five survivors of 30
+(25 caught) and caught 18 of 20 in the run with ``--record`` on ``bb193be``,
+at both grades.
 
 Survivors 105 and 107 of the control draw are 104 and 106 of revision 2's
 draw (the odd table's read flag and the banks' port B BIST enable, both

@@ -208,11 +208,11 @@ counts standard cells and macros.
      - not in the record (block), 0 (patch route, derivative)
      - 0, density rules included
      - 1,704,395 (52.4%) and 1,347,469 (52.0%)
-   * - New layouts of both levels from the whole flow, with the four mends of the RTL, three configurations
-     - TBD-FIGURE
-     - TBD-FIGURE
-     - TBD-FIGURE
-     - TBD-FIGURE
-     - TBD-FIGURE
-     - TBD-FIGURE
-     - TBD-FIGURE
+   * - `release_4_1 <release_4_1.rst>`_, new layouts of both levels from the whole flow, with the four mends of the RTL, three configurations
+     - sign-off of both levels, own and fill checks; block open on its mutants check alone (pending), derivative SIGNOFF PASS
+     - +0.101 at 7.5 ns and +1.281 at 8.68 ns (block), +0.609 (derivative)
+     - 0.000
+     - +0.024 and +0.058 (fast), every mode
+     - not in the record; router violations 0 at both levels
+     - 0, density rules included
+     - 1,703,883 (52.4%) and 1,342,039 (51.8%)
