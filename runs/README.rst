@@ -209,7 +209,7 @@ counts standard cells and macros.
      - 0, density rules included
      - 1,704,395 (52.4%) and 1,347,469 (52.0%)
    * - `release_4_1 <release_4_1.rst>`_, new layouts of both levels from the whole flow, with the four mends of the RTL, three configurations
-     - sign-off of both levels, own and fill checks; block open on its mutants check alone (pending), derivative SIGNOFF PASS
+     - sign-off of both levels, own and fill checks, hand-off of both levels (record run of ``bb193be``, release run of ``2544156``); block open on its mutants check alone (pending), derivative SIGNOFF PASS; the hand-off stops at its view value check at both levels (open)
      - +0.101 at 7.5 ns and +1.281 at 8.68 ns (block), +0.609 (derivative)
      - 0.000
      - +0.024 and +0.058 (fast), every mode

@@ -133,6 +133,77 @@ um on the root buffer at 56.6% of the derated limit, against 23.2% before,
 within the bar. The derivative's peak power fell from 58.69 to 57.28 mW and
 its setup from +1.073 to +0.609 ns at 8.68 ns, both with wide margins.
 
+Release run
+-----------
+
+Release 4.1 is commit ``2544156``. The release run went from a fresh clone
+with an empty build folder and an empty HOME, on this project's 15-core
+machine, while CI ran on the same commit beside it for its first 12 minutes
+(CI passed, 23 steps, 719 s):
+
+.. code-block:: text
+
+   make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release    74 min, both levels, exit 2 (mutants)
+   make handoff NUM_CORES=8                             2 min, exit 2 (view values)
+   make LEVEL=1l handoff NUM_CORES=8                    1 min, exit 2 (view values)
+   make check-antenna-strict NUM_CORES=8                9 min, 0 markers in 31 rules
+   make LEVEL=1l check-antenna-strict NUM_CORES=8       6 min, 0 markers in 31 rules
+   make power-figures NUM_CORES=8                       4 min
+   make LEVEL=1l power-figures NUM_CORES=8              2 min
+   total                                                97 min
+
+The block's DEF (sha256 ``831879c03be2...``) equals that of the development
+build, and the record check passed against the records of the record run
+(19 of 19 at each grade of the block, 20 of 20 on the derivative). The
+verdicts are those of the record run, with the block's open mutants row
+failing under ``--release``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL batken_tpr (not signed off): 29 passed; failed: mutants; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF FAIL batken_tpr_133 (not signed off): 29 passed; failed: mutants; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS batken_tpr_1l: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The ``lock`` check is not applicable in a clone outside the working
+repository's folder; it passed in the record run.
+
+The hand-off of each level stopped at its view value check, which requires
+that no port of the timing models read better than the sign-off by more than
+5 ps:
+
+.. code-block:: text
+
+   batken_tpr (both grades)  FAIL views values: 2 faults
+     typ: scan_in[7] hold reads 0.2874 ns in the model and 0.2806 at sign-off, 6.8 ps better
+     fast: scan_in[7] hold reads 0.1683 ns in the model and 0.1566 at sign-off, 11.6 ps better
+   batken_tpr_1l             FAIL views values: 5 faults
+     typ: tdi hold reads 0.3965 ns in the model and 0.3875 at sign-off, 8.9 ps better
+     typ: tms hold reads 0.4656 ns in the model and 0.4567 at sign-off, 8.9 ps better
+     fast: scan_in[7] hold reads 0.1436 ns in the model and 0.1367 at sign-off, 6.9 ps better
+     fast: tdi hold reads 0.2385 ns in the model and 0.2245 at sign-off, 14.1 ps better
+     fast: tms hold reads 0.2883 ns in the model and 0.2743 at sign-off, 14.0 ps better
+
+All of them are hold arcs of inputs captured on ``tck``. The ``tck`` pin's
+net carries 173 fF at the fast corner on the block and 245 fF on the
+derivative, and the sign-off reads the port driver's delay into it at 0.103
+to 0.114 ns and 0.109 to 0.135 ns there, where the model session's clock
+report reads 0.040 to 0.045 ns and 0.057 to 0.064 ns. The check takes the
+latter, so the capture clock arrives later at sign-off than the model
+implies. Every other port check passes, and the models, abstracts, SPEFs and constraints were written,
+but the manifest was not, so the hand-off is not complete. A buffer at the
+``tck`` pin in the tree stage, which would shorten the net that the port
+drives, was not tried in this release.
+
+The power figures of the project's own runs (typical corner, not
+sign-off), with each configuration's added macro power:
+
+.. code-block:: text
+
+                          idle      helical
+   batken_tpr 8.68 ns     3.11 mW   61.41 mW
+   batken_tpr 7.5 ns      3.57 mW   71.03 mW
+   batken_tpr_1l          4.03 mW   39.45 mW
+
 Not run
 -------
 

@@ -2,26 +2,26 @@
 
 Batken-TPR is the helical tilted-plane rebinner of the baggage-inspection CT reconstruction chip. It takes fan-beam detector tiles from the frame-memory controller on a 64-bit AXI4-Stream, finds for every ray where each tilted reconstruction plane crosses the detector rows, interpolates across rows and then across the two bracketing fan views, and streams two rays per beat to the backprojector. Tables are loaded over AHB-Lite. It is built in IHP SG13G2 as two hardened levels, each one flat layout from one RTL:
 
-- `batken_tpr`, the block: two lanes and 11 SRAM macros on a 2,598 by 1,299 um outline. One layout serves two grades, the specification's 115.2 MHz and a 133 MHz grade (slow corner, 1.08 V, 125 C).
-- `batken_tpr_1l`, the one-lane derivative for the lower-cost scanner line: one lane, four two-port 512x32 sample banks in place of eight 512x16, 7 macros in all, on a 2,325 by 1,162.5 um outline, at 115.2 MHz. Ports, clocks, modes, port budgets, the table map and the ray function are the block's.
+- `batken_tpr`, the block: two lanes and 11 SRAM macros on a 2,598 by 1,299 um outline, from `rtl/`. One layout serves two grades, the specification's 115.2 MHz and a 133 MHz grade (slow corner, 1.08 V, 125 C).
+- `batken_tpr_1l`, the one-lane derivative for the lower-cost scanner line: one lane, four two-port 512x32 sample banks in place of eight 512x16, 7 macros in all, on a 2,325 by 1,162.5 um outline, at 115.2 MHz, from its own modules in `rtl_1l/` and the modules that it shares with `rtl/`. Ports, clocks, modes, port budgets, the table map and the ray function are the block's.
 
-The block is in revision 3 (release 4.0), a new layout from the whole flow that keeps release 3.1's outline, ports, pins, pin order, supply taps, top-metal grid and macro places, so it drops into the same place. Its function is revision 2's. Inside, the macro pins rest between accesses, registers load only when needed, the lanes' tags ride in queues and the clock tree is rebuilt, which brings its peak power under the goals at both grades. It reads IDCODE 0x3B7E_0001 and `CONFIG` 0x0000_0302. The derivative is in revision 2, a metal-only change on its released, filled layout (IDCODE 0x2B7E_1001, `CONFIG` 0x0000_0211). Revision 2 added `STATUS.OUT_WAIT`, which tells software that a beat waited at the east port, and `CONFIG.REVISION`. Both parts ship filled: their GDS passes the kit's density rules as delivered.
+Release 4.1 mends four faults at both levels: a table write that ended in OKAY could be lost to a core reset, test mode with `scan_en` at 0 did not work as in functional operation, the first bit shifted out after Pause-IR was wrong, and `MBIST_STATUS` read just after a core reset could show a pass that no run gave. Both levels are laid out again from the whole flow, and each drops into the released place: outline, ports, pin shapes, pin order, supply taps and top-metal grid are release 3.0's, which every later release kept. The block keeps revision 3's function and identity (IDCODE 0x3B7E_0001, `CONFIG` 0x0000_0302) and the derivative revision 2's (IDCODE 0x2B7E_1001, `CONFIG` 0x0000_0211). Both parts ship filled: their GDS passes the kit's density rules as delivered. The faults, mends, layout rounds and figures are in `runs/release_4_1.rst`.
 
 ![Routed layout of the block](doc/layout.png)
 
-The picture is revision 3's routed layout. The derivative's is in `doc/layout_1l.png`, and revision 2's patch of each level in `doc/eco_r2.png` and `doc/eco_r2_1l.png` (taken spares yellow, new registers red, patch nets green).
+The picture is the block's routed layout of release 4.1; the derivative's is in `doc/layout_1l.png`.
 
 ## Levels and grades
 
-Revision 3 of the block and revision 2 of the derivative, release 4.0, from its release run (`runs/release_4_0.rst`):
+Release 4.1, from the sign-off run with `--record` on the development build of `bb193be` (`runs/release_4_1.rst`); the release run of `2544156` from a fresh clone is reported under Status:
 
 | Level and grade | Core clock | Sign-off configuration | Power goal in the peak window | Setup, `func` and `mbist`, slow / typical / fast | Hold, every mode, slow / typical / fast | Power | Static drop, VDD / VSS | Verdict |
 |---|---|---|---|---|---|---|---|---|
-| `batken_tpr`, specification's | 8.68 ns (115.2 MHz) | `signoff/batken_tpr.toml`, design file `design.json` | 82.0 mW | +1.365 / +1.967 / +2.292 ns; with the fill +1.365 ns slow | +0.134 / +0.104 / +0.046 ns; with the fill +0.046 ns fast | 80.43 mW; with the fill 80.60 mW | 0.41% / 0.45% | not signed off: mutants 25 of 30 against 26 (pending), every other check passes |
-| `batken_tpr`, 133 MHz | 7.5 ns (133.3 MHz) | `signoff/batken_tpr_133.toml`, design file `design_133.json` | 94.9 mW | +0.185 / +0.787 / +1.112 ns; with the fill +0.180 ns slow | as at 8.68 ns | 93.01 mW; with the fill 93.21 mW | 0.48% / 0.52% | not signed off: mutants 25 of 30 against 26 (pending), every other check passes |
-| `batken_tpr_1l`, one lane | 8.68 ns (115.2 MHz) | `signoff/batken_tpr_1l.toml`, design file `design_1l_r2.json` | 64.0 mW | +1.073 / +2.195 / +2.405 ns; with the fill +0.985 ns slow | +0.115 / +0.066 / +0.0295 ns; with the fill +0.030 ns fast | 58.69 mW; with the fill 58.76 mW | 0.32% / 0.33% | SIGNOFF PASS (`--release`) |
+| `batken_tpr`, specification's | 8.68 ns (115.2 MHz) | `signoff/batken_tpr.toml`, design file `design.json` | 82.0 mW | +1.281 / +2.014 / +2.306 ns; with the fill +1.262 ns slow | +0.207 / +0.124 / +0.024 ns; with the fill +0.023 ns fast | 80.44 mW; with the fill 80.57 mW | 0.39% / 0.41% | not signed off: mutants 25 of 30 against 26 (pending), every other check passes |
+| `batken_tpr`, 133 MHz | 7.5 ns (133.3 MHz) | `signoff/batken_tpr_133.toml`, design file `design_133.json` | 94.9 mW | +0.101 / +0.834 / +1.126 ns; with the fill +0.082 ns slow | as at 8.68 ns | 93.02 mW; with the fill 93.16 mW | 0.46% / 0.47% | not signed off: mutants 25 of 30 against 26 (pending), every other check passes |
+| `batken_tpr_1l`, one lane | 8.68 ns (115.2 MHz) | `signoff/batken_tpr_1l.toml`, design file `design_1l.json` | 64.0 mW | +0.609 / +2.151 / +2.385 ns; with the fill +0.583 ns slow | +0.253 / +0.143 / +0.059 ns; with the fill +0.059 ns fast | 57.28 mW; with the fill 57.36 mW | 0.29% / 0.29% | SIGNOFF PASS |
 
-The block's configurations take revision 3's design files by default; `-D design_file=design_r2.json` (or `design_133_r2.json`) runs revision 2, as CI does for its bench. The derivative's takes revision 2's, and `-D design_file=design_1l.json` runs its released RTL. The two configurations of `batken_tpr` include the layout's shared settings (`signoff/batken_tpr_layout.toml`) and read the same constraint files, with the core period as the mode variable `CORE_PERIOD`. The block's `[frozen]` table holds ports, pins, pin order, outline, TopMetal1, TopVia1, TopMetal2 and TopVia2 against release 3.1's revised DEF, whose hash `make layout-start` checks. Cells and Metal1 to Metal5 are free, and the macros keep their places. The derivative (`signoff/batken_tpr_1l_layout.toml`) holds its base layers as well against release 3.0's DEF. Each configuration adds to each macro instance the power that the sign-off's pricing of independent enables leaves out of the counted accesses (`[power] macro_mw`). The values are counted for revision 3 at each grade from its own accesses (`make macro-access`), and `make check-macro-mw` fails on a difference over 0.01 mW (CI runs it).
+Both configurations of `batken_tpr` include the layout's shared settings (`signoff/batken_tpr_layout.toml`) and read the same constraint files, with the core period as the mode variable `CORE_PERIOD`; the derivative's include `signoff/batken_tpr_1l_layout.toml`. Each level's `[frozen]` table holds ports, pins, pin order, outline, TopMetal1, TopVia1, TopMetal2 and TopVia2 against release 3.0's DEF of the level, which `make base` rebuilds from its commit and `make layout-start` checks by hash. Cells and Metal1 to Metal5 are free, and the macros keep their places. Each configuration adds to each macro instance the power that the sign-off's pricing of independent enables leaves out of the counted accesses (`[power] macro_mw`), counted at each grade from the design's own accesses (`make macro-access`); `make check-macro-mw` fails on a difference over 0.01 mW (CI runs it).
 
 The sign-off's extraction reads the routed database, which holds no fill, so its timing, power, IR and EM figures are those of the unfilled layout. The figures "with the fill" come from the project's own extraction of the filled GDS with the sign-off's rules and corners, timed endpoint by endpoint in every mode, and from the sign-off's peak power plus the switching power that the fill adds (`make fill-checks`, which `make signoff` runs). The fill is floating and carries no current, so the drop and EM figures stand.
 
@@ -29,8 +29,9 @@ The sign-off's extraction reads the routed database, which holds no fill, so its
 
 | Release | Commit | What it is | How to rebuild |
 |---|---|---|---|
-| 4.0 | `f869b0c` | Revision 3 of the block: a new layout from the whole flow that drops into release 3.1's place, with its peak power under the goals at both grades; the derivative at revision 2 as in release 3.1 | `make signoff NUM_CORES=8` at that commit or at main (the block's layout alone: `make final fill NUM_CORES=8`) |
-| 3.1 | `8d8a714` | Revision 2 of both levels (`STATUS.OUT_WAIT`, `CONFIG.REVISION`, IDCODE version 2) as a metal-only patch on the released, filled layouts: Metal1 to Metal5 and Via1 to Via4 and their fill changed, every other layer as released; GDS without dates | `make revision NUM_CORES=8` and `make LEVEL=1l revision NUM_CORES=8` at that commit or at main (in `build/flow/eco/` and `build/flow/revision_fill/`) |
+| 4.1 | `2544156` | Four mends of the RTL at both levels (table commit answered with the macro write, clock gates on `scan_en` alone, Shift-IR after Pause-IR, BIST fail bits kept through a core reset) and new layouts of both levels from the whole flow in the released place; the derivative built from `rtl_1l/` | `make signoff NUM_CORES=8` at that commit or at main (a level's layout alone: `make final fill NUM_CORES=8`, `make LEVEL=1l final fill NUM_CORES=8`) |
+| 4.0 | `f869b0c` | Revision 3 of the block: a new layout from the whole flow that drops into release 3.1's place, with its peak power under the goals at both grades; the derivative at revision 2 as in release 3.1 | `make signoff NUM_CORES=8` at that commit |
+| 3.1 | `8d8a714` | Revision 2 of both levels (`STATUS.OUT_WAIT`, `CONFIG.REVISION`, IDCODE version 2) as a metal-only patch on the released, filled layouts: Metal1 to Metal5 and Via1 to Via4 and their fill changed, every other layer as released; GDS without dates | `make revision NUM_CORES=8` and `make LEVEL=1l revision NUM_CORES=8` at that commit or at `f869b0c` (in `build/flow/eco/` and `build/flow/revision_fill/`); the patch's scripts stay in the tree but are not part of main's build |
 | 3.0 | `4d39d61` | The one-lane derivative `batken_tpr_1l` as a second hardened level, filled and signed off; `batken_tpr` unchanged from release 2.1 (the same netlist and DEF) and signed off again at both grades | `make base` and `make LEVEL=1l base` at main (in `build/base/`), or `make final fill NUM_CORES=8` at that commit |
 | 2.1 | `1f9193d` | Release 2.0's layout with Activ and metal fill and no-fill markers, passing the kit's density rules at both grades | `make final fill NUM_CORES=8` at that commit |
 | 2.0 | `75b7968` | The 133 MHz grade: one new layout from the whole flow of release 1.2's RTL, closed at 7.5 ns and signed off at both grades | `make final NUM_CORES=8` at that commit, or `make base` at main (the same DEF) |
@@ -38,40 +39,57 @@ The sign-off's extraction reads the routed database, which holds no fill, so its
 | 1.1 | `b61d309` | Clock gating throughout, the spare field, timing models with the sign-off's derates | `make frozen-start` at main (in `build/frozen_start/`), or `make final` in a checkout of `b61d309` |
 | 1.0 | `d58e06d` | First release | `make final` in a checkout of `d58e06d` |
 
-A fresh clone of main may hold no tags, so the commits above name the releases (tags `v1.0` to `v4.0` were set on them in the working repository). Every release layout is built with `NUM_CORES=8`, since the tools repeat a layout exactly at a fixed thread count. Releases 2.0, 2.1 and 3.0 share the DEF `ee72533ae335...` for `batken_tpr`, and release 3.0's derivative has `0f0089058b46...`; release 3.1's release run rebuilt both from release 3.0's commit and found those hashes. From release 4.0, main's own `make final` builds revision 3 of the block from `rtl/`. Release 4.0's block DEF has sha256 `a68f4aa2d21e...`.
+A fresh clone of main may hold no tags, so the commits above name the releases (tags `v1.0` to `v4.1` were set on them in the working repository). Every release layout is built with `NUM_CORES=8`, since the tools repeat a layout exactly at a fixed thread count. Releases 2.0, 2.1 and 3.0 share the DEF `ee72533ae335...` for `batken_tpr`, and release 3.0's derivative has `0f0089058b46...`; `make base` rebuilds both from release 3.0's commit and checks those hashes, and they are the start of each level's frozen check. From release 4.1, main's own `make final` builds each level from `rtl/` (and `rtl_1l/`).
 
 ## Targets and results
 
-Release 4.0's figures come from its release run in a fresh clone of `f869b0c` with an empty build folder and an empty HOME (`runs/release_4_0.rst`): `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`, which builds revision 3 of the block from the whole flow, checks release 3.1's revised DEF by its hash, runs the sign-off of both grades, the own checks and the fill checks, and then rebuilds and signs off the derivative's revision 2 as in release 3.1. `make handoff`, `make check-antenna-strict` and `make power-figures` followed at each level. The records in `runs/signoff.csv` were renewed on the development build of the same commit, whose block DEF is the same file, and the release run compared and passed them. The power by lever is in `runs/revision_3_power.rst`.
+Release 4.1's figures come from `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` on the development build of `bb193be`, which built both levels from the whole flow, checked release 3.0's DEFs by hash, ran the sign-off of the three configurations one at a time, the own checks and the fill checks, and renewed `runs/signoff.csv` (`runs/release_4_1.rst`). The release run of `2544156` from a fresh clone, with an empty build folder and an empty HOME, then ran `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`, `make handoff`, `make check-antenna-strict` and `make power-figures` at each level; its results are under Status.
 
-### `batken_tpr` revision 3
+### `batken_tpr`, release 4.1
 
-| Target | Bar | Release 4.0 | Source |
+| Target | Bar | Release 4.1 | Source |
 |---|---|---|---|
-| Peak power in the locked window, with the fill, macros at their counted accesses | at most 82.0 mW at 8.68 ns, 94.9 mW at 7.5 ns | 80.60 / 93.21 mW (80.43 / 93.01 mW signed off) | sign-off power, `make fill-power` |
-| of which macros / registers / clock network / logic | | 45.50 / 18.47 / 7.72 / 8.74 mW at 8.68 ns; 52.63 / 21.35 / 8.92 / 10.11 mW at 7.5 ns | sign-off power |
-| Setup and hold, every mode, slow / typical / fast, with the fill | slack >= 0 | every figure >= 0; least setup +0.180 ns (7.5 ns, `func`, slow), least hold +0.046 ns (`scan_shift`, fast) | sign-off slack, `make fill-timing` |
-| Clock drivers | at most 8 sinks, at both grades | worst 8; clock slew at the registers 139 ps typical (at most 150) | sign-off electrical, clocks |
-| Frozen against release 3.1 | 0 changes in every kept item | 0 in each of 8 items (ports, pins, pin order, outline, TopMetal1, TopVia1, TopMetal2, TopVia2) at both grades | sign-off frozen |
-| Utilization | 51.2% to 53% | 52.42% | `make check-utilization` |
-| Cells | about 33,000 placed, within the ceiling | 35,051 placed (ceiling 62,000), 540 of them the spare field; 25,696 synthesized | routed database, sign-off size |
+| Peak power in the locked window, with the fill, macros at their counted accesses | at most 82.0 mW at 8.68 ns, 94.9 mW at 7.5 ns | 80.57 / 93.16 mW (80.44 / 93.02 mW signed off) | sign-off power, `make fill-power` |
+| of which macros / registers / clock network / logic | | 45.50 / 18.33 / 7.65 / 8.97 mW at 8.68 ns; 52.63 / 21.19 / 8.83 / 10.37 mW at 7.5 ns | sign-off power |
+| Setup and hold, every mode, slow / typical / fast, with the fill | slack >= 0 | every figure >= 0; least setup +0.082 ns (7.5 ns, `func`, slow), least hold +0.023 ns (`scan_shift` and `func`, fast) | sign-off slack, `make fill-timing` |
+| Clock drivers and slew | at most 8 sinks; at most 150 ps at the registers, typical | pass at both grades; clock slew at the registers 107.6 ps typical | sign-off electrical, clocks |
+| Frozen against release 3.0 | 0 changes in every kept item | 0 in each of 8 items (ports, pins, pin order, outline, TopMetal1, TopVia1, TopMetal2, TopVia2) at both grades | sign-off frozen |
+| Utilization | 51.2% to 53% | 52.41% | `make check-utilization` |
+| Cells | about 31,000 placed, within the ceiling | 35,056 placed (ceiling 62,000), 560 of them the spare field; 25,719 synthesized | routed database, sign-off size |
 | Throughput, helical | 0.918, as released | 0.918 at both grades | bench `+test=helical` |
-| IR at peak; EM at 1.25 times peak; trunk | 1.6%; 60% of the derated limit; passes | drop 0.52% worst rail at 7.5 ns; EM worst 52.3% (VDD Metal1) at the 133 MHz grade's currents; trunk passes, worst 23.2% | sign-off ir, `make check-em`, `make check-clock-trunk` |
-| Density | the kit's rules, globally and in every 800 um window | every layer passes; Metal1 to Metal5 38.1 to 40.4%, Activ 39.7%, TopMetal 32.0%; tightest window Metal2 26.6% | sign-off drc, `make density` |
-| DRC, LVS, antennas (the strict deck too), equivalence, gate-level runs | clean or passing | pass at both grades; strict deck 0 markers in 31 rules | sign-off, `make check-antenna-strict` |
+| IR at peak; EM at 1.25 times peak; trunk | 1.6%; 60% of the derated limit; passes | drop 0.47% worst rail at 7.5 ns; EM worst 49.4% (VDD Metal1) at the 133 MHz grade's currents; trunk passes, worst 56.6% (a 0.16 um Metal1 pin access of the root buffer) | sign-off ir, `make check-em`, `make check-clock-trunk` |
+| Density | the kit's rules, globally and in every 800 um window | every layer passes; Metal1 to Metal5 38.3 to 40.4%, Activ 39.7%, TopMetal 32.0%; tightest window Metal2 27.0% | sign-off drc, `make density` |
+| DRC, LVS, antennas, equivalence, gate-level runs | clean or passing | pass at both grades | sign-off |
 | Scan shift through every chain, four-state run, BIST on the final netlist | passes | 8 chains (913 or 914 flops on chains 0 to 5, 88 and 54); four-state passes on RTL and netlist; BIST passes in gatesim | `make check-scan-shift`, `make check-xcheck-netlist`, sign-off gatesim |
-| Clock gates | clock gating throughout | 561 gates, 5,238 of 5,622 flops behind one | `make check-clock-gates` |
-| Spare field | as released, within the spare rules | 378 spares of 7 types in 54 clusters, each type within 291 um of every row (limit 320) | `make check-spares` |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 98.8% / 98.6%; 25 of 30, missed (pending), and 18 of 20 | sign-off coverage, mutants |
-| Hand-off view checks | no port better than sign-off by more than 5 ps | pass at both grades (463 port checks a corner) | `make handoff` |
-| Power, idle / helical (project figures, not sign-off) | | 2.90 / 61.35 mW at 8.68 ns, 3.33 / 70.96 mW at 7.5 ns | `make power-figures` |
-| Capacitance that the fill adds, typical corner | | clock nets +0.176 pF (0.73%), data nets +11.73 pF (3.70%), 1.09 pF switched a cycle | `make fill-rc` |
+| Clock gates | clock gating throughout, every gate on `scan_en` | 561 gates, 5,238 of 5,624 flops behind one | `make check-clock-gates` |
+| Spare field | within the spare rules | 392 spares of 7 types in 56 clusters, each type within 291 um of every row (limit 320) | `make check-spares` |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 98.8% / 98.6% (99.0% / 98.8% at 7.5 ns); 25 of 30, missed (pending), and 18 of 20 | sign-off coverage, mutants |
+| Hand-off view checks | no port better than sign-off by more than 5 ps | missed (open): `scan_in[7]` hold 6.8 / 11.6 ps better at typ / fast; every other port passes | `make handoff` |
+| Power, idle / helical (project figures, not sign-off) | | 3.11 / 61.41 mW at 8.68 ns, 3.57 / 71.03 mW at 7.5 ns | `make power-figures` |
+| Capacitance that the fill adds, typical corner | | clock nets +0.143 pF (0.54%), data nets +11.34 pF (3.24%), 0.82 pF switched a cycle | `make fill-rc` |
 
-Of the five surviving mutants, four are of kinds that the check says it proves or sets aside but leaves undecided at this size (a stored bit of the six-entry weight queue, which `make mutant-proof` proves changes no output; port B's read data register of a bank loading after BIST writes, which the BIST never compares; an address bit of the coefficient table inverted at every access; the lane clock gate held open). The fifth gives lane 1 the coefficient table whenever both lanes wait, a real difference that no run of the locked bench shows; `make coef-order` proves that the reader serves the lanes in turn and fails on that mutant (CI runs it). A run with the sign-off's `patience` raised to 4 gave the same result. The reasons are in `runs/release_4_0.rst`.
+The mutants check draws the same five survivors as in release 4.0. Four are of kinds that the check says it proves or sets aside but leaves undecided at this size (a stored bit of the six-entry weight queue, which `make mutant-proof` proves changes no output; port B's read data register of a bank loading after BIST writes, which the BIST never compares; an address bit of the coefficient table inverted at every access; the lane clock gate held open). The fifth gives lane 1 the coefficient table whenever both lanes wait, a real difference that no run of the locked bench shows; `make coef-order` proves that the reader serves the lanes in turn and fails on that mutant (CI runs it). The reasons are in `runs/release_4_0.rst`.
+
+### `batken_tpr_1l`, release 4.1
+
+| Target | Bar | Release 4.1 | Source |
+|---|---|---|---|
+| Peak power, with the fill | at most 64 mW | 57.36 mW (57.28 mW signed off); macros / registers / clock / logic 35.87 / 13.15 / 5.08 / 3.17 mW | sign-off power, `make LEVEL=1l fill-power` |
+| Setup and hold, every mode, slow / typical / fast, with the fill | slack >= 0 | every figure >= 0; least setup +0.583 ns (`func`, slow), least hold +0.059 ns (fast) | sign-off slack, `make LEVEL=1l fill-timing` |
+| Clock slew at the registers | at most 150 ps typical | 99.9 ps | sign-off clocks |
+| Frozen against release 3.0 | 0 changes in every kept item | 0 in each of 8 items | sign-off frozen |
+| Utilization, cells | 52% +/- 1, under 44,000 | 51.75%, 20,336 placed (460 the spare field), 14,352 synthesized | `make LEVEL=1l check-utilization` |
+| Throughput, helical | at least 0.6 | 0.9925 | bench `+test=helical` |
+| IR at peak; EM at 1.25 times peak; trunk | 1.6%; 60% of the derated limit; passes | drop 0.29% worst rail; EM worst 43.9% (VSS Metal1); trunk worst 42.4% | sign-off ir, `make LEVEL=1l check-em`, `make LEVEL=1l check-clock-trunk` |
+| Density, DRC, LVS, antennas, equivalence, gate-level runs | clean or passing | pass; tightest window Metal2 31.1% | sign-off, `make LEVEL=1l density` |
+| Scan chains, four-state, spares | passes | 8 chains, longest 568 flops; four-state passes; 322 spares in 46 clusters within 290 um | `make LEVEL=1l checks` |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 98.8% / 98.6%; 28 of 30 and 18 of 20 | sign-off coverage, mutants |
+| Power, idle / helical (project figures, not sign-off) | | 4.03 / 39.45 mW, with its added macro power | `make LEVEL=1l power-figures` |
+| Hand-off view checks | no port better than sign-off by more than 5 ps | missed (open): `tdi`, `tms`, `scan_in[7]` hold 6.9 to 14.1 ps better at typ / fast | `make LEVEL=1l handoff` |
 
 ### Revision 2, release 3.1
 
-Release 3.1's figures come from its release run in a fresh clone of `8d8a714` (`runs/release_3_1.rst`). The derivative's figures are unchanged in release 4.0.
+Release 3.1's figures come from its release run in a fresh clone of `8d8a714` (`runs/release_3_1.rst`). Release 4.0's figures of the block's revision 3 are in `runs/release_4_0.rst`.
 
 | Target | Bar | `batken_tpr` | `batken_tpr_1l` | Source |
 |---|---|---|---|---|
@@ -111,41 +129,24 @@ The patch of each level: two registers added (the wait register `u_output_packer
 | Memory BIST and every bench run on the final netlist | passes | passes, all 11 macros | passes at 7.5 ns | passes | sign-off gatesim |
 | Power, idle / helical (project figures, not sign-off) | | 5.14 / 61.14 mW | 5.91 / 70.72 mW | 5.12 / 61.12 mW at 8.68 ns | `make power-figures` |
 
-### `batken_tpr_1l`
-
-Release 4.0 rebuilt and signed off the derivative's revision 2 with the same figures as release 3.1, apart from the `rtl` check's count below.
-
-| Target | Specification or limit | Release 3.1 | Release 3.0 | Source |
-|---|---|---|---|---|
-| Throughput, helical workload | at least 0.6 rays per lane per cycle | 0.9925 | 0.9925 | bench `+test=helical` |
-| Setup, `scan_shift`, slow / typical / fast | slack >= 0 | +7.289 / +7.806 / +8.121 ns | +7.289 / +7.806 / +8.121 ns | sign-off slack |
-| Power in the peak window | at most 64 mW | 58.69 mW; with the fill 58.76 mW | 49.76 mW, without the correlated macro states | sign-off power, `+test=peak` on `tests/cases/peak_1l` |
-| of which macros / registers / clock network / logic | | 35.87 / 13.27 / 6.32 / 3.23 mW | 26.97 / 13.26 / 6.30 / 3.23 mW | sign-off power |
-| Density, over the die and in every 800 um window | the kit's rules, as delivered | every layer passes; Metal1 to Metal5 39.3 to 42.1%, Activ 39.7%, TopMetal 32.0 and 32.1%; tightest window Metal2 30.1% | Metal2 30.2% tightest | sign-off drc, `make LEVEL=1l density` |
-| Supply EM at 1.25 times peak | within 60% of the LEF DC limits | worst 42.1% (VSS Metal1) | 41.5% | `make LEVEL=1l check-em` |
-| Core clock trunk | twice minimum width, current within the derated limit | passes, worst 16.4% | 16.4% | `make LEVEL=1l check-clock-trunk` |
-| Utilization, cells | 52% +/- 1, under 44,000 | 51.96%, 20,388 placed (14,341 synthesized, revision 2) | 51.96%, 20,388 | `make LEVEL=1l check-utilization` |
-| Scan chains | full scan, 8 chains, balanced | 568 flops on chains 3 and 5, 567 on 1, 566 on 0, 2 and 4, 88 and 54 | 567 and 566 | `make LEVEL=1l check-scan-shift` |
-| Power, idle / helical (project figures, not sign-off) | | 4.36 / 32.15 mW | 4.35 / 32.13 mW | `make LEVEL=1l power-figures` |
-
 ## Status
 
-Figures and verdicts are from release 4.0's release run of `f869b0c`. The commits after it add `make mutant-proof` and `make coef-order`, mend two CI scripts and renew documents and records, with no change to the RTL, the flow or the constraints. CI passed on `d1b8d19` in 546 s and on `3cc2084` in 656 s (24 steps). Release 3.1's revision 2 of the block still builds at the release commit (`make revision`, `make gds-compare` passed after the release run).
+Figures are from the sign-off run with `--record` of `bb193be` (the tree of release commit `2544156` but for its records and pictures). The release run of `2544156` from a fresh clone with an empty build folder and an empty HOME (`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`, 74 min on this project's 15-core machine, then the hand-off, the strict antenna deck and the power figures at each level) built the same block DEF (sha256 `831879c03be2...`), passed the record check against these figures, and gave the same verdicts: `batken_tpr` and `batken_tpr_133` SIGNOFF FAIL on the mutants check alone, `batken_tpr_1l` SIGNOFF PASS. The strict antenna deck found 0 markers in 31 rules at each level. CI passed on `2544156` (23 steps, 719 s).
 
-- Release 4.0 ran from a fresh clone with an empty build folder and an empty HOME on this project's machine (15 cores, 8 threads a run): `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` took 81 min, and with the hand-off, the strict antenna deck and the power figures at both levels 103 min. A rebuild of release 3.1 from a fresh clone on another 15-core machine took 152 min for the sign-off alone, so plan a release run for up to two and a half hours. The block's DEF (sha256 `a68f4aa2d21e...`) equals that of the development build.
-- Closed in release 4.0: revision 3 of the block with its power goals met at both grades, with the fill too (80.60 and 93.21 mW); timing, frozen, supply, density, DRC, LVS, antennas, equivalence, gate-level runs, scan, BIST and hand-off as the targets above; `macro_mw` counted for revision 3 and held by `make check-macro-mw`; idle and helical figures with the same pricing; the derivative signed off at revision 2 (SIGNOFF PASS, 31 checks).
+- Closed in release 4.1: the four faults, mended at both levels, each with a test of the bench that fails on the RTL before the mend and passes after (`+test=corner_cases` and the BIST fault script's reset sweep); six gaps of the interface and the specification closed with the design's bounds (an AHB transfer ends within 12 `hclk` cycles, `IDLE` rises within one core cycle, `BIST_ACTIVE` falls within 9 core cycles); new layouts of both levels in the released place, with the derivative's leaf clusters bounded and a hold repair on extracted wires after routing; the derivative SIGNOFF PASS; the block's power goals met at both grades, with the fill too; the strict antenna deck clean at both levels.
 - Open:
-  - `batken_tpr` and `batken_tpr_133` are not signed off: SIGNOFF FAIL on the mutants check alone, 25 of 30 against 26 (both rows in `signoff/pending`, a fault of the check for four survivors and a gap of the locked bench for one, which `make coef-order` now catches, above). 30 checks pass in each.
-  - The `rtl` check leaves 129 to 158 of the derivative's 12,826 compare points to random cycles (129 in release 4.0's run) and 258 to 277 of the block's 19,287 (277).
-  - Not done: a power recovery stage on the routed database (not needed for the goals), and a measurement of each lever alone on top of revision 3 (they were measured cumulatively).
-  - Carried over from release 3.1: the derivative's taps not redrawn, the fill counted to ground, OUT_WAIT's exact cycle not visible at the ports, the avoided spare list kept by hand.
+  - `batken_tpr` and `batken_tpr_133` are not signed off: the mutants check alone fails, 25 of 30 against 26, with the five survivors of release 4.0 (both rows in `signoff/pending`, a fault of the check for four survivors and a gap of the locked bench for one, which `make coef-order` catches). Every other check passes in each.
+  - The hand-off is not complete at either level: `make handoff` stops at its view value check, which finds the timing models' hold arcs of `tck` inputs better than the sign-off by more than its 5 ps bound (`scan_in[7]` by 6.8 and 11.6 ps at typ and fast on the block; `tdi`, `tms` and `scan_in[7]` by 6.9 to 14.1 ps on the derivative). The `tck` pin drives a net of 173 fF (block) and 245 fF (derivative), whose driver delay the sign-off reads 0.06 to 0.07 ns slower than the model session does. Models, abstracts, SPEFs and constraints were written, the manifest was not. A buffer at the `tck` pin was not tried (`runs/release_4_1.rst`).
+  - The `rtl` check leaves 274 of the block's 19,293 compare points and 129 of the derivative's 12,832 to random cycles (no difference in 64 runs of 20,000 cycles).
+  - The interface bounds were measured in scratch benches that are not committed; the table commit's sweep covers the coefficient table, not the channel tables.
+  - Not done: a power recovery stage on the routed database (not needed for the goals); a measurement of each revision 3 lever alone.
+  - Carried over: the derivative's taps not redrawn, the fill counted to ground, `OUT_WAIT`'s exact cycle not visible at the ports.
+- The revision 2 metal-only patch (`flow/revision.mk`, `flow/eco.mk`, `flow/revision_fill.mk`, `eco/`, the `_r2` design files) stays in the tree outside the build and CI; `make revision` and `make gds-compare` run it at `f869b0c`.
 
 ## Use
 
-- `make final fill NUM_CORES=8` builds revision 3 of the block from `rtl/` through the whole flow (`build/flow/`), the layout that `make signoff` signs off. `make clock-report` summarizes its clock tree, `make paths` times the paths listed in `runs/paths_7_5.txt`, `make mutant-proof` runs the tag queue's proof and `make coef-order` the coefficient reader's.
-- `make revision` builds revision 2 of each level under `build/`: `make base` (release 3.0's commit in `build/base/`, its routed database and filled GDS, the DEF's hash checked), `make revision-rtl` (the patched copy in `build/revision2/`), `make revision-synth`, `make eco` (the patch, in `build/flow/eco/`, with its record `patch.json` and `patch.log`) and `make refill` (the filled GDS in `build/flow/revision_fill/`). `make gds-compare` compares it with the released GDS, and `make picture-eco` draws the patch. Give `NUM_CORES=8` for the release layout.
-- `make LEVEL=1l TARGET` runs any stage, check, fill step or hand-off for the one-lane derivative, in `build/flow_1l/`.
-- `make signoff` runs, for the block, `make final fill` and `make layout-start` (release 3.1's revised DEF, the start of the frozen check), and for the derivative `make revision`, then the sign-off of each configuration (the block's specification's grade first, one whole run at a time), the own checks (EM and trunk on the 133 MHz grade's currents for the block) and the fill checks, then the same for the derivative. A release runs `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`, `make check-antenna-strict` and `make power-figures` at each level. Records are renewed in runs of their own (`SIGNOFF_FLAGS=--record`).
+- `make final fill NUM_CORES=8` builds the block from `rtl/` through the whole flow (`build/flow/`), and `make LEVEL=1l final fill NUM_CORES=8` the derivative from `rtl_1l/` and `rtl/` (`build/flow_1l/`). `make LEVEL=1l TARGET` runs any stage, check, fill step or hand-off for the derivative. `make clock-report` summarizes a clock tree, `make paths` times the paths listed in `runs/paths_7_5.txt`, `make mutant-proof` runs the tag queue's proof and `make coef-order` the coefficient reader's.
+- `make signoff` runs, for the block, `make final fill` and `make layout-start` (release 3.0's DEF, the start of the frozen check, built by `make base`), the sign-off of each grade (the specification's first, one whole run at a time), the own checks (EM and trunk on the 133 MHz grade's currents) and the fill checks, then the same for the derivative. A release runs `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`, `make check-antenna-strict` and `make power-figures` at each level. Records are renewed in runs of their own (`SIGNOFF_FLAGS=--record`).
 - `make base` builds release 3.0's layouts, and `make frozen-start` release 1.1's. `make macro-access` counts the peak window's macro accesses, and `make check-macro-mw` compares each configuration's `macro_mw` with the count at its own grade.
 - `bash .ci/run` (which calls `make ci`) is the test command of CI.
 - Required tools: the sign-off command `signoff`, the four tools listed with their versions and steps in `tools/README.rst`, and OpenROAD, KLayout, Yosys with SymbiYosys, z3, Verilator and patch.
