@@ -131,7 +131,7 @@ The patch of each level: two registers added (the wait register `u_output_packer
 
 ## Status
 
-Figures are from the sign-off run with `--record` of `bb193be` (the tree of release commit `2544156` but for its records and pictures). The release run of `2544156` from a fresh clone with an empty build folder and an empty HOME (`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`, 74 min on this project's 15-core machine, then the hand-off, the strict antenna deck and the power figures at each level) built the same block DEF (sha256 `831879c03be2...`), passed the record check against these figures, and gave the same verdicts: `batken_tpr` and `batken_tpr_133` SIGNOFF FAIL on the mutants check alone, `batken_tpr_1l` SIGNOFF PASS. The strict antenna deck found 0 markers in 31 rules at each level. CI passed on `2544156` (23 steps, 719 s).
+Figures are from the sign-off run with `--record` of `bb193be` (the tree of release commit `2544156` but for its records and pictures). The release run of `2544156` from a fresh clone with an empty build folder and an empty HOME (`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`, 74 min on this project's 15-core machine, then the hand-off, the strict antenna deck and the power figures at each level) built the same block DEF (sha256 `831879c03be2...`), passed the record check against these figures, and gave the same verdicts: `batken_tpr` and `batken_tpr_133` SIGNOFF FAIL on the mutants check alone, `batken_tpr_1l` SIGNOFF PASS. The strict antenna deck found 0 markers in 31 rules at each level. CI passed on `2544156` (23 steps, 719 s) and on `d03f0d1`, which adds records and documents only (711 s).
 
 - Closed in release 4.1: the four faults, mended at both levels, each with a test of the bench that fails on the RTL before the mend and passes after (`+test=corner_cases` and the BIST fault script's reset sweep); six gaps of the interface and the specification closed with the design's bounds (an AHB transfer ends within 12 `hclk` cycles, `IDLE` rises within one core cycle, `BIST_ACTIVE` falls within 9 core cycles); new layouts of both levels in the released place, with the derivative's leaf clusters bounded and a hold repair on extracted wires after routing; the derivative SIGNOFF PASS; the block's power goals met at both grades, with the fill too; the strict antenna deck clean at both levels.
 - Open:
