@@ -19,7 +19,7 @@ CLOCK_TRUNK_VOLTS = 1.32
 CLOCK_TRUNK_SPEF ?= $(LAYOUT_FINAL)/$(DESIGN).spef
 CLOCK_TRUNK_FLAGS ?=
 CHECK_TARGETS = check-database check-utilization check-em check-clock-trunk check-table-inputs check-clock-gates check-xcheck \
-  check-xcheck-netlist check-scan-shift check-spares
+  check-xcheck-netlist check-scan-shift check-spares check-recommended
 
 # LEVELS
 ifeq ($(DESIGN),batken_tpr_1l)
@@ -45,7 +45,7 @@ SIMULATION_ENV = DESIGN_FILE=$(SIMULATION_DESIGN_FILE) CHECKS_BUILD=$(CHECKS_BUI
 
 .PHONY: checks checks-placed checks-cases check-database check-utilization check-em check-clock-trunk \
   check-table-inputs check-clock-gates check-xcheck check-xcheck-netlist check-scan-shift check-antenna-strict \
-  check-spares spares-cases
+  check-spares spares-cases check-recommended
 
 checks: $(CHECK_TARGETS)
 
@@ -97,6 +97,19 @@ check-antenna-strict:
 	  || { tail -n 20 $(ANTENNA_DIR)/antenna.log; exit 1; }
 	python3 checks/antenna_strict.py --report $(ANTENNA_DIR)/antenna.lyrdb
 
+# RECOMMENDED RULES
+# The kit's rules that its deck runs only with its recommended switch on,
+# which the sign-off's DRC leaves out, on the GDS as delivered: the kit's
+# tables that hold them, and TopMetal2's space beside a wide line as the
+# kit states the rule (checks/tm2_wide_space.drc), since the deck's form of
+# it passes two wide lines.
+KIT_DRC_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+RECOMMENDED_DIR = $(CHECKS_BUILD)/recommended
+RECOMMENDED_TOP = $(DESIGN)
+check-recommended:
+	python3 checks/recommended_rules.py --drc-dir $(KIT_DRC_DIR) --python $(PYTHON_EXE) --gds $(CHECK_GDS) \
+	  --topcell $(RECOMMENDED_TOP) --run-dir $(RECOMMENDED_DIR) --mp $(NUM_CORES) --own-deck checks/tm2_wide_space.drc
+
 # SPARE FIELD
 # Each type must lie within SPARES_REACH of every point of the rows. The
 # pitch of 260 um alone gives 260 um from a tile's corner to its centre, and
@@ -135,6 +148,11 @@ check-scan-shift:
 # flipped.
 checks-cases: spares-cases
 	@mkdir -p $(CHECKS_BUILD)/cases
+	$(PYTHON_EXE) tests/cases/recommended/make_case.py $(CHECKS_BUILD)/cases/tm2_pair.gds
+	-$(MAKE) -s --no-print-directory check-recommended CHECK_GDS=$(CHECKS_BUILD)/cases/tm2_pair.gds RECOMMENDED_TOP=tm2_pair \
+	  RECOMMENDED_DIR=$(CHECKS_BUILD)/cases/recommended > $(CHECKS_BUILD)/cases/recommended.log
+	grep -q '^FAIL recommended rules: 1 markers (own deck TM2.bR 1)' $(CHECKS_BUILD)/cases/recommended.log
+	grep -q '^  own deck TM2.bR: 1 markers at (40.00, 12.00)$$' $(CHECKS_BUILD)/cases/recommended.log
 	$(SIMULATION_ENV) tools/xcheck.sh --self-test
 	-$(MAKE) -s --no-print-directory check-database DATABASE_DEF=tests/cases/clock_trunk_narrow.def \
 	  > $(CHECKS_BUILD)/cases/database_other.log
