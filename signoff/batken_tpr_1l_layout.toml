@@ -95,10 +95,12 @@ names = ["ahb_htrans[0]"]
 reason = "an AHB-Lite slave tells an active transfer from IDLE and BUSY by HTRANS[1] alone; NONSEQ and SEQ are served alike"
 
 # DROP-IN
+# The grid's top metals differ from the start's (the TopMetal2 pairs stand
+# 5 um apart, flow/settings.mk), so of them only TopVia1 is held.
 # The start is release 3.0's DEF, which make LEVEL=1l base rebuilds from
 # its commit and make LEVEL=1l layout-start checks by its hash.
 [frozen]
 start = "build/base/src/build/flow_1l/final/batken_tpr_1l.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-reason = "the layout is a new one of the whole flow that drops into the released place: the ports, pin shapes, pin order, outline and the supply grid's top metals stay as in release 3.0, which release 3.1 kept, while the cells and Metal1 to Metal5 are free"
+layers = ["TopVia1"]
+reason = "the layout is a new one of the whole flow that drops into the released place: the ports, pin shapes (the supply taps among them), pin order, outline and the TopVia1 cuts stay as in release 3.0, while the cells and Metal1 to Metal5 are free. TopMetal1, TopMetal2 and TopVia2 are not held: each pair of TopMetal2 straps now stands 5 um apart, as the kit's rule TM2.bR asks beside lines wider than 5 um, where release 3.0's stood 4 um apart, so each strap lies 0.5 um further from its pair's centre line and the TopVia2 arrays and their TopMetal1 enclosures moved with it"
