@@ -227,9 +227,24 @@ takes the list of spares that the change took, requires each of them in use
 and holds every other spare to its ties). ``tools/xcheck.sh`` runs the short four-state simulation
 in which no control output may be unknown after reset, on the RTL and on a
 netlist, and ``tools/scan_shift.sh`` shifts through all eight stitched chains.
+``checks/recommended_rules.py`` (``make check-recommended``, one of ``make
+checks``) runs the kit's DRC rules that its deck runs only with its
+recommended switch on, which the sign-off's DRC leaves out, on the filled GDS
+as delivered: the kit's tables that hold them (``mim``, ``npnsubstratetie``,
+``pad`` and ``topmetal2``, found in the kit's decks at each run) through the
+kit's ``run_drc.py``, and TM2.bR as the kit states it (5 um beside a
+TopMetal2 line wider than 5 um over a run of more than 50 um) in an own
+KLayout script, ``checks/tm2_wide_space.drc``. The own script is needed
+because the deck takes that space from each line to the wide parts as a
+second layer, which reports nothing between two lines that are both wide;
+any marker of either fails the check. On release 3.0's filled GDS of each
+level, whose TopMetal2 pairs stood 4 um apart, the check finds 17 TM2.bR
+markers, one along each pair, all from the own script.
 Bad inputs in ``tests/cases/`` show the clock trunk, EM (also with a sign-off
 report that gives no period), scan shift, view, clock gate, spare (also with
-a list of taken spares) and power report checks failing. The CI step
+a list of taken spares), recommended rule (a GDS of four TopMetal2 pairs
+that ``tests/cases/recommended/make_case.py`` writes, of which one breaks
+TM2.bR) and power report checks failing. The CI step
 ``ci-grades`` requires ``design_133.json`` to be ``design.json`` with the core
 clock at 7.5 ns, and must find the stale case in ``tests/cases/grades``
 different.
