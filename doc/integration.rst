@@ -140,13 +140,13 @@ Each tap is 24 by 10 um, centred at its ``x`` and reaching the edge.
   They may cross it on TopMetal1 and TopMetal2 only where the chip's grid
   leaves room between the block's straps.
 - The block's TopMetal2 straps run east-west in VSS/VDD pairs of 10 um
-  straps 5 um apart, at a pitch of 77.14 um (68.64 um on the derivative), so
-  25 um of each pitch is the pair and 52.14 um (43.64 um) lies between pairs.
-  Each strap lies 0.5 um further from its pair's centre line than in
-  releases up to 4.1, whose straps stood 4 um apart; the centre lines, the
-  TopMetal1 straps and the taps are unchanged. A chip wire on TopMetal2 that
-  runs beside a strap for more than 50 um keeps 5 um from it (the kit's rule
-  TM2.bR).
+  straps 5 um apart, at a pitch of 77.08 um (68.58 um on the derivative), so
+  25 um of each pitch is the pair and 52.08 um (43.58 um) lies between pairs.
+  Against releases up to 4.1, whose straps stood 4 um apart at a pitch of
+  77.14 um (68.64 um), the south pair's VSS strap is in place and no strap
+  lies more than 1 um from its earlier place; the TopMetal1 straps and the
+  taps are unchanged. A chip wire on TopMetal2 that runs beside a strap for
+  more than 50 um keeps 5 um from it (the kit's rule TM2.bR).
 - The block ships filled, with no-fill markers over its outline (section
   Fill).
 
@@ -552,9 +552,9 @@ What stays as in release 3.0, which releases 3.1 and 4.0 kept:
 
 - the outline of 2,598 by 1,299 um, the ports, pin shapes and places, and
   the pin order,
-- the five TopMetal2 taps of each rail, the TopMetal1 straps and the centre
-  lines of the TopMetal2 pairs, whose straps stand 5 um apart from release
-  4.2 (section Supply),
+- the five TopMetal2 taps of each rail and the TopMetal1 straps; from
+  release 4.2 the TopMetal2 pairs have their straps 5 um apart, at a
+  slightly smaller pitch (section Supply),
 - the macro places and orientations,
 - the port budgets, drivers and loads, the clocks and modes of both grades,
   and the no-fill markers and fill rules of section Fill.
@@ -563,8 +563,8 @@ At each level the sign-off's frozen check holds the ports, pin shapes, pin
 order, outline and TopVia1 against release 3.0's DEF of that level (sha256
 ``ee72533ae335...`` for the block and ``0f0089058b46...`` for the
 derivative). TopMetal1, TopMetal2 and TopVia2 are not held, because the
-wider TopMetal2 pairs move the straps and the TopVia2 arrays with their
-TopMetal1 enclosures. ``make base`` rebuilds that DEF from
+wider TopMetal2 pairs move the straps, and with them the TopVia2 arrays and
+their TopMetal1 enclosures. ``make base`` rebuilds that DEF from
 release 3.0's commit and checks it by this hash. The hand-off compares the
 abstract's pins and outline with release 3.0's.
 

@@ -22,8 +22,8 @@ held at the east port and a revision field (section Revision 2). Revision 3
 of ``batken_tpr`` has the same function and a lower peak power, and the
 derivative stays at revision 2 (section Revision 3). Each level ships as a new
 layout of its whole flow that keeps the outline, pins, supply taps and
-TopMetal1 straps of its earlier releases, and the TopMetal2 pairs on their
-earlier centre lines with their straps 5 um apart (section Grid sizes).
+TopMetal1 straps of its earlier releases; its TopMetal2 pairs have their
+straps 5 um apart (section Grid sizes).
 
 Data flow
 ---------
@@ -802,10 +802,11 @@ The solved currents set the grid as follows. Each rail's five taps carry 13 to
   and one pair every 86.6 um (W/30), so that a pair lies under every tap. The
   strap leaving a tap carries 24% of its limit. At 4 um the straps took the tap
   current down to the first TopMetal2 strap with most of the drop.
-- TopMetal2. Straps of 10 um in VSS/VDD pairs at a pitch of 77.14 um, with a
-  pair at each core edge, so that every tap has a strap of its rail within
-  31 um. The straps of a pair stand 5 um apart, the kit's space beside a
-  TopMetal2 line wider than 5 um over a run of more than 50 um (rule TM2.bR).
+- TopMetal2. Straps of 10 um in VSS/VDD pairs at a pitch of 77.08 um, with a
+  pair 4 um from each core edge, so that every tap has a strap of its rail
+  within 31 um. The straps of a pair stand 5 um apart, the kit's space beside
+  a TopMetal2 line wider than 5 um over a run of more than 50 um (rule
+  TM2.bR).
   A crossing with TopMetal1 has 25 TopVia2 cuts.
 - Metal5. Straps of 2 um every 20 um over the SRAMs only, joined to their
   Metal4 pins and to TopMetal1 through 11 TopVia1 cuts. The worst strap carries
@@ -1161,8 +1162,8 @@ charged for its counted accesses. It drops into the place of the earlier
 releases. The outline, ports, pin shapes and places, pin order, supply taps,
 the TopMetal1 and TopMetal2 grid and the macro places are those of release
 3.0, while the cells and Metal1 to Metal5 are new; from release 4.2 the
-straps of each TopMetal2 pair stand 0.5 um further from the pair's centre
-line (section Release 4.2). The function at the ports
+TopMetal2 pairs stand at a pitch of 77.08 um with their straps 5 um apart
+(section Release 4.2). The function at the ports
 and in the registers is that of revision 2, ``OUT_WAIT`` included. Only the
 identification changes. The IDCODE version reads 3 (0x3B7E_0001) and
 ``CONFIG.REVISION`` reads 3 (``CONFIG`` 0x0000_0302). The derivative stays at
@@ -1316,9 +1317,11 @@ Release 4.2
   Each pair of TopMetal2 straps stands 5 um apart, at both levels, where it
   stood 4 um apart before: the kit's recommended rule TM2.bR asks for 5 um
   beside a TopMetal2 line wider than 5 um over a run of more than 50 um, and
-  the 10 um straps of a pair run side by side across the core. Each strap
-  lies 0.5 um further from its pair's centre line, so the pitch, the pairs'
-  centre lines, the TopMetal1 straps, the supply taps, the outline, the pins
-  and the pin order are as before, and the TopVia2 arrays move with the
-  straps. Both levels are laid out again from their whole flows, with the
-  RTL, function and identification of release 4.1.
+  the 10 um straps of a pair run side by side across the core. The pairs
+  keep 4 um from the core's edges, so their pitch is 77.08 um on the block
+  (77.14 before) and 68.58 um on the derivative (68.64 before). The south
+  pair's VSS strap stays in place, and no strap moves by more than 1 um.
+  The TopMetal1 straps, the supply taps, the outline, the pins and the pin
+  order are as before, and the TopVia2 arrays move with the straps. Both
+  levels are laid out again from their whole flows, with the RTL, function
+  and identification of release 4.1.

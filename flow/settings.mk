@@ -75,11 +75,12 @@ export PDN_TM1_TAP_OFFSET = 6.0
 export PDN_RAIL_STACK_CUTS = 10
 # TopMetal2 pairs: the kit's rule TM2.bR asks for 5 um beside a line wider
 # than 5 um over a run of more than 50 um, which each pair's straps have
-# along the whole core. With the edge at 3.5 um the pitch and each pair's
-# centre line are those of a 4 um gap at a 4 um edge.
+# along the whole core. The edge stays at 4 um: at 3.5 um the south VSS
+# strap comes within 3.62 um of the south taps, and the grid generator then
+# drops it over 163 um around each tap, with five of its TopVia2 arrays.
 export PDN_TM2_WIDTH = 10.0
 export PDN_TM2_GAP = 5.0
-export PDN_TM2_EDGE = 3.5
+export PDN_TM2_EDGE = 4.0
 export PDN_TM2_PAIRS = 17
 export SUPPLY_TAP_WIDTH = 24.0
 export SUPPLY_TAP_DEPTH = 10.0

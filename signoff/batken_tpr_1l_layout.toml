@@ -103,4 +103,4 @@ reason = "an AHB-Lite slave tells an active transfer from IDLE and BUSY by HTRAN
 start = "build/base/src/build/flow_1l/final/batken_tpr_1l.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["TopVia1"]
-reason = "the layout is a new one of the whole flow that drops into the released place: the ports, pin shapes (the supply taps among them), pin order, outline and the TopVia1 cuts stay as in release 3.0, while the cells and Metal1 to Metal5 are free. TopMetal1, TopMetal2 and TopVia2 are not held: each pair of TopMetal2 straps now stands 5 um apart, as the kit's rule TM2.bR asks beside lines wider than 5 um, where release 3.0's stood 4 um apart, so each strap lies 0.5 um further from its pair's centre line and the TopVia2 arrays and their TopMetal1 enclosures moved with it"
+reason = "the layout is a new one of the whole flow that drops into the released place: the ports, pin shapes (the supply taps among them), pin order, outline and the TopVia1 cuts stay as in release 3.0, while the cells and Metal1 to Metal5 are free. TopMetal1, TopMetal2 and TopVia2 are not held: each pair of TopMetal2 straps now stands 5 um apart, as the kit's rule TM2.bR asks beside lines wider than 5 um, where release 3.0's stood 4 um apart, and the pairs keep 4 um from the core's edges at a slightly smaller pitch, so the straps lie up to 1 um from release 3.0's and the TopVia2 arrays and their TopMetal1 enclosures moved with them"
