@@ -8,14 +8,14 @@ batken_tpr,core_area_um2,3.25125e+06
 batken_tpr,die_area_um2,3.3748e+06
 batken_tpr,excepted_endpoints,628
 batken_tpr,exceptions,21
-batken_tpr,hold_slack_ns,0.023926
+batken_tpr,hold_slack_ns,0.024143
 batken_tpr,max_delays_ns,8.68
 batken_tpr,period_ns,8.68
-batken_tpr,power_mw,80.4418
-batken_tpr,setup_slack_ns,1.28119
+batken_tpr,power_mw,80.4417
+batken_tpr,setup_slack_ns,1.28117
 batken_tpr,synth_cells,25719
 batken_tpr,timed_endpoints,46854
-batken_tpr,wire_length_um,2.58568e+06
+batken_tpr,wire_length_um,2.58567e+06
 batken_tpr_133,bench_helical_rays_per_lane_cycle,0.9181
 batken_tpr_133,bench_peak_cycles,1271
 batken_tpr_133,bench_peak_end_ns,88541.2
@@ -25,14 +25,14 @@ batken_tpr_133,core_area_um2,3.25125e+06
 batken_tpr_133,die_area_um2,3.3748e+06
 batken_tpr_133,excepted_endpoints,628
 batken_tpr_133,exceptions,21
-batken_tpr_133,hold_slack_ns,0.023926
+batken_tpr_133,hold_slack_ns,0.024143
 batken_tpr_133,max_delays_ns,7.5
 batken_tpr_133,period_ns,7.5
-batken_tpr_133,power_mw,93.0178
-batken_tpr_133,setup_slack_ns,0.101187
+batken_tpr_133,power_mw,93.0177
+batken_tpr_133,setup_slack_ns,0.101171
 batken_tpr_133,synth_cells,25719
 batken_tpr_133,timed_endpoints,46854
-batken_tpr_133,wire_length_um,2.58568e+06
+batken_tpr_133,wire_length_um,2.58567e+06
 batken_tpr_1l,bench_helical_rays_per_lane_cycle,0.9925
 batken_tpr_1l,bench_peak_cycles,1271
 batken_tpr_1l,bench_peak_end_ns,87976.1
@@ -43,11 +43,11 @@ batken_tpr_1l,core_area_um2,2.59318e+06
 batken_tpr_1l,die_area_um2,2.70281e+06
 batken_tpr_1l,excepted_endpoints,604
 batken_tpr_1l,exceptions,21
-batken_tpr_1l,hold_slack_ns,0.058497
+batken_tpr_1l,hold_slack_ns,0.058499
 batken_tpr_1l,max_delays_ns,8.68
 batken_tpr_1l,period_ns,8.68
 batken_tpr_1l,power_mw,57.2769
-batken_tpr_1l,setup_slack_ns,0.608601
+batken_tpr_1l,setup_slack_ns,0.609472
 batken_tpr_1l,synth_cells,14352
 batken_tpr_1l,timed_endpoints,30247
 batken_tpr_1l,wire_length_um,1.52035e+06
