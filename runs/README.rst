@@ -216,3 +216,11 @@ counts standard cells and macros.
      - not in the record; router violations 0 at both levels
      - 0, density rules included
      - 1,703,883 (52.4%) and 1,342,039 (51.8%)
+   * - `release_4_2 <release_4_2.rst>`_, the TopMetal2 pairs 5 um apart (kit rule TM2.bR), new layouts of both levels from the whole flow, three configurations
+     - sign-off of both levels, own checks (the recommended-rule check among them) and fill checks (record run of ``f4dcac6``); block open on its mutants check alone (pending), derivative SIGNOFF PASS
+     - +0.101 at 7.5 ns and +1.281 at 8.68 ns (block), +0.609 (derivative)
+     - 0.000
+     - +0.024 and +0.058 (fast), every mode
+     - not in the record; router violations 0 at both levels
+     - 0, density rules included; recommended rules 0 markers
+     - 1,703,883 (52.4%) and 1,342,039 (51.8%)

@@ -5,23 +5,23 @@ Batken-TPR is the helical tilted-plane rebinner of the baggage-inspection CT rec
 - `batken_tpr`, the block: two lanes and 11 SRAM macros on a 2,598 by 1,299 um outline, from `rtl/`. One layout serves two grades, the specification's 115.2 MHz and a 133 MHz grade (slow corner, 1.08 V, 125 C).
 - `batken_tpr_1l`, the one-lane derivative for the lower-cost scanner line: one lane, four two-port 512x32 sample banks in place of eight 512x16, 7 macros in all, on a 2,325 by 1,162.5 um outline, at 115.2 MHz, from its own modules in `rtl_1l/` and the modules that it shares with `rtl/`. Ports, clocks, modes, port budgets, the table map and the ray function are the block's.
 
-Release 4.1 mends four faults at both levels: a table write that ended in OKAY could be lost to a core reset, test mode with `scan_en` at 0 did not work as in functional operation, the first bit shifted out after Pause-IR was wrong, and `MBIST_STATUS` read just after a core reset could show a pass that no run gave. Both levels are laid out again from the whole flow, and each drops into the released place: outline, ports, pin shapes, pin order, supply taps and top-metal grid are release 3.0's, which every later release kept. The block keeps revision 3's function and identity (IDCODE 0x3B7E_0001, `CONFIG` 0x0000_0302) and the derivative revision 2's (IDCODE 0x2B7E_1001, `CONFIG` 0x0000_0211). Both parts ship filled: their GDS passes the kit's density rules as delivered. The faults, mends, layout rounds and figures are in `runs/release_4_1.rst`.
+Release 4.2 spaces the straps of each TopMetal2 pair of the power grid 5 um apart at both levels, as the kit's recommended rule TM2.bR asks beside lines wider than 5 um over a run of more than 50 um, and adds an own check of the kit's recommended rules on the delivered GDS (`make check-recommended`), which the sign-off's DRC leaves out. The pairs keep 4 um from the core's edges, so their pitch is 77.08 um on the block and 68.58 um on the derivative, and no strap moves by more than 1 um. Both levels are laid out again from the whole flow and drop into the released place: outline, ports, pin shapes, pin order, supply taps and the TopMetal1 straps are release 3.0's, which every later release kept. The RTL is release 4.1's, which mended four faults at both levels (`runs/release_4_1.rst`): the block keeps revision 3's function and identity (IDCODE 0x3B7E_0001, `CONFIG` 0x0000_0302) and the derivative revision 2's (IDCODE 0x2B7E_1001, `CONFIG` 0x0000_0211). Both parts ship filled: their GDS passes the kit's density rules as delivered. The rule, the grid and the layout rounds are in `runs/release_4_2.rst`.
 
 ![Routed layout of the block](doc/layout.png)
 
-The picture is the block's routed layout of release 4.1; the derivative's is in `doc/layout_1l.png`.
+The picture is the block's routed layout of release 4.2 (its cells stand in release 4.1's places); the derivative's is in `doc/layout_1l.png`, drawn from release 4.1's layout. The grid's straps are in `doc/grid.png`.
 
 ## Levels and grades
 
-Release 4.1, from the sign-off run with `--record` on the development build of `bb193be` (`runs/release_4_1.rst`); the release run of `2544156` from a fresh clone is reported under Status:
+Release 4.2, from the sign-off run with `--record` on the development build of `f4dcac6` (`runs/release_4_2.rst`); the release run of `22cb5fd` from a fresh clone is reported under Status:
 
 | Level and grade | Core clock | Sign-off configuration | Power goal in the peak window | Setup, `func` and `mbist`, slow / typical / fast | Hold, every mode, slow / typical / fast | Power | Static drop, VDD / VSS | Verdict |
 |---|---|---|---|---|---|---|---|---|
-| `batken_tpr`, specification's | 8.68 ns (115.2 MHz) | `signoff/batken_tpr.toml`, design file `design.json` | 82.0 mW | +1.281 / +2.014 / +2.306 ns; with the fill +1.262 ns slow | +0.207 / +0.124 / +0.024 ns; with the fill +0.023 ns fast | 80.44 mW; with the fill 80.57 mW | 0.39% / 0.41% | not signed off: mutants 25 of 30 against 26 (pending), every other check passes |
-| `batken_tpr`, 133 MHz | 7.5 ns (133.3 MHz) | `signoff/batken_tpr_133.toml`, design file `design_133.json` | 94.9 mW | +0.101 / +0.834 / +1.126 ns; with the fill +0.082 ns slow | as at 8.68 ns | 93.02 mW; with the fill 93.16 mW | 0.46% / 0.47% | not signed off: mutants 25 of 30 against 26 (pending), every other check passes |
-| `batken_tpr_1l`, one lane | 8.68 ns (115.2 MHz) | `signoff/batken_tpr_1l.toml`, design file `design_1l.json` | 64.0 mW | +0.609 / +2.151 / +2.385 ns; with the fill +0.583 ns slow | +0.253 / +0.143 / +0.059 ns; with the fill +0.059 ns fast | 57.28 mW; with the fill 57.36 mW | 0.29% / 0.29% | SIGNOFF PASS |
+| `batken_tpr`, specification's | 8.68 ns (115.2 MHz) | `signoff/batken_tpr.toml`, design file `design.json` | 82.0 mW | +1.281 / +2.015 / +2.306 ns; with the fill +1.262 ns slow | +0.208 / +0.124 / +0.024 ns; with the fill +0.024 ns fast | 80.44 mW; with the fill 80.57 mW | 0.39% / 0.41% | not signed off: mutants 25 of 30 against 26 (pending), every other check passes |
+| `batken_tpr`, 133 MHz | 7.5 ns (133.3 MHz) | `signoff/batken_tpr_133.toml`, design file `design_133.json` | 94.9 mW | +0.101 / +0.835 / +1.126 ns; with the fill +0.082 ns slow | as at 8.68 ns | 93.02 mW; with the fill 93.16 mW | 0.46% / 0.47% | not signed off: mutants 25 of 30 against 26 (pending), every other check passes |
+| `batken_tpr_1l`, one lane | 8.68 ns (115.2 MHz) | `signoff/batken_tpr_1l.toml`, design file `design_1l.json` | 64.0 mW | +0.609 / +2.151 / +2.385 ns; with the fill +0.584 ns slow | +0.254 / +0.143 / +0.058 ns; with the fill +0.059 ns fast | 57.28 mW; with the fill 57.36 mW | 0.29% / 0.29% | SIGNOFF PASS |
 
-Both configurations of `batken_tpr` include the layout's shared settings (`signoff/batken_tpr_layout.toml`) and read the same constraint files, with the core period as the mode variable `CORE_PERIOD`; the derivative's include `signoff/batken_tpr_1l_layout.toml`. Each level's `[frozen]` table holds ports, pins, pin order, outline, TopMetal1, TopVia1, TopMetal2 and TopVia2 against release 3.0's DEF of the level, which `make base` rebuilds from its commit and `make layout-start` checks by hash. Cells and Metal1 to Metal5 are free, and the macros keep their places. Each configuration adds to each macro instance the power that the sign-off's pricing of independent enables leaves out of the counted accesses (`[power] macro_mw`), counted at each grade from the design's own accesses (`make macro-access`); `make check-macro-mw` fails on a difference over 0.01 mW (CI runs it).
+Both configurations of `batken_tpr` include the layout's shared settings (`signoff/batken_tpr_layout.toml`) and read the same constraint files, with the core period as the mode variable `CORE_PERIOD`; the derivative's include `signoff/batken_tpr_1l_layout.toml`. Each level's `[frozen]` table holds ports, pins (the supply taps among them), pin order, outline and TopVia1 against release 3.0's DEF of the level; TopMetal1, TopMetal2 and TopVia2 are not held, since the TopMetal2 straps and with them the TopVia2 arrays moved by up to 1 um. That DEF is the one that `make base` rebuilds from its commit and `make layout-start` checks by hash. Cells and Metal1 to Metal5 are free, and the macros keep their places. Each configuration adds to each macro instance the power that the sign-off's pricing of independent enables leaves out of the counted accesses (`[power] macro_mw`), counted at each grade from the design's own accesses (`make macro-access`); `make check-macro-mw` fails on a difference over 0.01 mW (CI runs it).
 
 The sign-off's extraction reads the routed database, which holds no fill, so its timing, power, IR and EM figures are those of the unfilled layout. The figures "with the fill" come from the project's own extraction of the filled GDS with the sign-off's rules and corners, timed endpoint by endpoint in every mode, and from the sign-off's peak power plus the switching power that the fill adds (`make fill-checks`, which `make signoff` runs). The fill is floating and carries no current, so the drop and EM figures stand.
 
@@ -29,7 +29,8 @@ The sign-off's extraction reads the routed database, which holds no fill, so its
 
 | Release | Commit | What it is | How to rebuild |
 |---|---|---|---|
-| 4.1 | `2544156` | Four mends of the RTL at both levels (table commit answered with the macro write, clock gates on `scan_en` alone, Shift-IR after Pause-IR, BIST fail bits kept through a core reset) and new layouts of both levels from the whole flow in the released place; the derivative built from `rtl_1l/` | `make signoff NUM_CORES=8` at that commit or at main (a level's layout alone: `make final fill NUM_CORES=8`, `make LEVEL=1l final fill NUM_CORES=8`) |
+| 4.2 | `22cb5fd` | The straps of each TopMetal2 pair 5 um apart at both levels (the kit's rule TM2.bR), with new layouts of both levels from the whole flow in the released place; the RTL of release 4.1 | `make signoff NUM_CORES=8` at that commit or at main (a level's layout alone: `make final fill NUM_CORES=8`, `make LEVEL=1l final fill NUM_CORES=8`) |
+| 4.1 | `2544156` | Four mends of the RTL at both levels (table commit answered with the macro write, clock gates on `scan_en` alone, Shift-IR after Pause-IR, BIST fail bits kept through a core reset) and new layouts of both levels from the whole flow in the released place; the derivative built from `rtl_1l/` | `make signoff NUM_CORES=8` at that commit |
 | 4.0 | `f869b0c` | Revision 3 of the block: a new layout from the whole flow that drops into release 3.1's place, with its peak power under the goals at both grades; the derivative at revision 2 as in release 3.1 | `make signoff NUM_CORES=8` at that commit |
 | 3.1 | `8d8a714` | Revision 2 of both levels (`STATUS.OUT_WAIT`, `CONFIG.REVISION`, IDCODE version 2) as a metal-only patch on the released, filled layouts: Metal1 to Metal5 and Via1 to Via4 and their fill changed, every other layer as released; GDS without dates | `make revision NUM_CORES=8` and `make LEVEL=1l revision NUM_CORES=8` at that commit or at `f869b0c` (in `build/flow/eco/` and `build/flow/revision_fill/`); the patch's scripts stay in the tree but are not part of main's build |
 | 3.0 | `4d39d61` | The one-lane derivative `batken_tpr_1l` as a second hardened level, filled and signed off; `batken_tpr` unchanged from release 2.1 (the same netlist and DEF) and signed off again at both grades | `make base` and `make LEVEL=1l base` at main (in `build/base/`), or `make final fill NUM_CORES=8` at that commit |
@@ -39,25 +40,26 @@ The sign-off's extraction reads the routed database, which holds no fill, so its
 | 1.1 | `b61d309` | Clock gating throughout, the spare field, timing models with the sign-off's derates | `make frozen-start` at main (in `build/frozen_start/`), or `make final` in a checkout of `b61d309` |
 | 1.0 | `d58e06d` | First release | `make final` in a checkout of `d58e06d` |
 
-A fresh clone of main may hold no tags, so the commits above name the releases (tags `v1.0` to `v4.1` were set on them in the working repository). Every release layout is built with `NUM_CORES=8`, since the tools repeat a layout exactly at a fixed thread count. Releases 2.0, 2.1 and 3.0 share the DEF `ee72533ae335...` for `batken_tpr`, and release 3.0's derivative has `0f0089058b46...`; `make base` rebuilds both from release 3.0's commit and checks those hashes, and they are the start of each level's frozen check. From release 4.1, main's own `make final` builds each level from `rtl/` (and `rtl_1l/`).
+A fresh clone of main may hold no tags, so the commits above name the releases (tags `v1.0` to `v4.2` were set on them in the working repository). Every release layout is built with `NUM_CORES=8`, since the tools repeat a layout exactly at a fixed thread count. Releases 2.0, 2.1 and 3.0 share the DEF `ee72533ae335...` for `batken_tpr`, and release 3.0's derivative has `0f0089058b46...`; `make base` rebuilds both from release 3.0's commit and checks those hashes, and they are the start of each level's frozen check. From release 4.1, main's own `make final` builds each level from `rtl/` (and `rtl_1l/`).
 
 ## Targets and results
 
-Release 4.1's figures come from `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` on the development build of `bb193be`, which built both levels from the whole flow, checked release 3.0's DEFs by hash, ran the sign-off of the three configurations one at a time, the own checks and the fill checks, and renewed `runs/signoff.csv` (`runs/release_4_1.rst`). The release run of `2544156` from a fresh clone, with an empty build folder and an empty HOME, then ran `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`, `make handoff`, `make check-antenna-strict` and `make power-figures` at each level; its results are under Status.
+Release 4.2's figures come from `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` on the development build of `f4dcac6`, which built both levels from the whole flow, checked release 3.0's DEFs by hash, ran the sign-off of the three configurations one at a time, the own checks and the fill checks, and renewed `runs/signoff.csv` (`runs/release_4_2.rst`). The release run of `22cb5fd` from a fresh clone, with an empty build folder and an empty HOME, then ran `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`, `make handoff`, `make check-antenna-strict` and `make power-figures` at each level; its results are under Status.
 
-### `batken_tpr`, release 4.1
+### `batken_tpr`, release 4.2
 
-| Target | Bar | Release 4.1 | Source |
+| Target | Bar | Release 4.2 | Source |
 |---|---|---|---|
 | Peak power in the locked window, with the fill, macros at their counted accesses | at most 82.0 mW at 8.68 ns, 94.9 mW at 7.5 ns | 80.57 / 93.16 mW (80.44 / 93.02 mW signed off) | sign-off power, `make fill-power` |
 | of which macros / registers / clock network / logic | | 45.50 / 18.33 / 7.65 / 8.97 mW at 8.68 ns; 52.63 / 21.19 / 8.83 / 10.37 mW at 7.5 ns | sign-off power |
-| Setup and hold, every mode, slow / typical / fast, with the fill | slack >= 0 | every figure >= 0; least setup +0.082 ns (7.5 ns, `func`, slow), least hold +0.023 ns (`scan_shift` and `func`, fast) | sign-off slack, `make fill-timing` |
+| Setup and hold, every mode, slow / typical / fast, with the fill | slack >= 0 | every figure >= 0; least setup +0.082 ns (7.5 ns, `func`, slow), least hold +0.024 ns (`scan_shift` and `func`, fast) | sign-off slack, `make fill-timing` |
 | Clock drivers and slew | at most 8 sinks; at most 150 ps at the registers, typical | pass at both grades; clock slew at the registers 107.6 ps typical | sign-off electrical, clocks |
-| Frozen against release 3.0 | 0 changes in every kept item | 0 in each of 8 items (ports, pins, pin order, outline, TopMetal1, TopVia1, TopMetal2, TopVia2) at both grades | sign-off frozen |
+| Frozen against release 3.0 | 0 changes in every kept item | 0 in each of 5 items (ports, pins, pin order, outline, TopVia1) at both grades | sign-off frozen |
+| The kit's recommended DRC rules (TM2.bR: 5 um beside a TopMetal2 line wider than 5 um over more than 50 um) | no marker | 0 markers on the filled GDS (17 TM2.bR markers on release 3.0's to 4.1's grid) | `make check-recommended` |
 | Utilization | 51.2% to 53% | 52.41% | `make check-utilization` |
 | Cells | about 31,000 placed, within the ceiling | 35,056 placed (ceiling 62,000), 560 of them the spare field; 25,719 synthesized | routed database, sign-off size |
 | Throughput, helical | 0.918, as released | 0.918 at both grades | bench `+test=helical` |
-| IR at peak; EM at 1.25 times peak; trunk | 1.6%; 60% of the derated limit; passes | drop 0.47% worst rail at 7.5 ns; EM worst 49.4% (VDD Metal1) at the 133 MHz grade's currents; trunk passes, worst 56.6% (a 0.16 um Metal1 pin access of the root buffer) | sign-off ir, `make check-em`, `make check-clock-trunk` |
+| IR at peak; EM at 1.25 times peak; trunk | 1.6%; 60% of the derated limit; passes | drop 0.47% worst rail at 7.5 ns; EM worst 47.4% (VDD Metal1) at the 133 MHz grade's currents; trunk passes, worst 56.6% (a 0.16 um Metal1 pin access of the root buffer) | sign-off ir, `make check-em`, `make check-clock-trunk` |
 | Density | the kit's rules, globally and in every 800 um window | every layer passes; Metal1 to Metal5 38.3 to 40.4%, Activ 39.7%, TopMetal 32.0%; tightest window Metal2 27.0% | sign-off drc, `make density` |
 | DRC, LVS, antennas, equivalence, gate-level runs | clean or passing | pass at both grades | sign-off |
 | Scan shift through every chain, four-state run, BIST on the final netlist | passes | 8 chains (913 or 914 flops on chains 0 to 5, 88 and 54); four-state passes on RTL and netlist; BIST passes in gatesim | `make check-scan-shift`, `make check-xcheck-netlist`, sign-off gatesim |
@@ -70,14 +72,15 @@ Release 4.1's figures come from `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record
 
 The mutants check draws the same five survivors as in release 4.0. Four are of kinds that the check says it proves or sets aside but leaves undecided at this size (a stored bit of the six-entry weight queue, which `make mutant-proof` proves changes no output; port B's read data register of a bank loading after BIST writes, which the BIST never compares; an address bit of the coefficient table inverted at every access; the lane clock gate held open). The fifth gives lane 1 the coefficient table whenever both lanes wait, a real difference that no run of the locked bench shows; `make coef-order` proves that the reader serves the lanes in turn and fails on that mutant (CI runs it). The reasons are in `runs/release_4_0.rst`.
 
-### `batken_tpr_1l`, release 4.1
+### `batken_tpr_1l`, release 4.2
 
-| Target | Bar | Release 4.1 | Source |
+| Target | Bar | Release 4.2 | Source |
 |---|---|---|---|
 | Peak power, with the fill | at most 64 mW | 57.36 mW (57.28 mW signed off); macros / registers / clock / logic 35.87 / 13.15 / 5.08 / 3.17 mW | sign-off power, `make LEVEL=1l fill-power` |
-| Setup and hold, every mode, slow / typical / fast, with the fill | slack >= 0 | every figure >= 0; least setup +0.583 ns (`func`, slow), least hold +0.059 ns (fast) | sign-off slack, `make LEVEL=1l fill-timing` |
+| Setup and hold, every mode, slow / typical / fast, with the fill | slack >= 0 | every figure >= 0; least setup +0.584 ns (`func`, slow), least hold +0.059 ns (fast) | sign-off slack, `make LEVEL=1l fill-timing` |
 | Clock slew at the registers | at most 150 ps typical | 99.9 ps | sign-off clocks |
-| Frozen against release 3.0 | 0 changes in every kept item | 0 in each of 8 items | sign-off frozen |
+| Frozen against release 3.0 | 0 changes in every kept item | 0 in each of 5 items | sign-off frozen |
+| The kit's recommended DRC rules | no marker | 0 markers on the filled GDS (17 TM2.bR markers on release 3.0's to 4.1's grid) | `make LEVEL=1l check-recommended` |
 | Utilization, cells | 52% +/- 1, under 44,000 | 51.75%, 20,336 placed (460 the spare field), 14,352 synthesized | `make LEVEL=1l check-utilization` |
 | Throughput, helical | at least 0.6 | 0.9925 | bench `+test=helical` |
 | IR at peak; EM at 1.25 times peak; trunk | 1.6%; 60% of the derated limit; passes | drop 0.29% worst rail; EM worst 43.9% (VSS Metal1); trunk worst 42.4% | sign-off ir, `make LEVEL=1l check-em`, `make LEVEL=1l check-clock-trunk` |
@@ -131,10 +134,12 @@ The patch of each level: two registers added (the wait register `u_output_packer
 
 ## Status
 
-Figures are from the sign-off run with `--record` of `bb193be` (the tree of release commit `2544156` but for its records and pictures). The release run of `2544156` from a fresh clone with an empty build folder and an empty HOME (`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`, 74 min on this project's 15-core machine, then the hand-off, the strict antenna deck and the power figures at each level) built the same block DEF (sha256 `831879c03be2...`), passed the record check against these figures, and gave the same verdicts: `batken_tpr` and `batken_tpr_133` SIGNOFF FAIL on the mutants check alone, `batken_tpr_1l` SIGNOFF PASS. The strict antenna deck found 0 markers in 31 rules at each level. CI passed on `2544156` (23 steps, 719 s) and on `d03f0d1`, which adds records and documents only (711 s).
+Figures are from the sign-off run with `--record` of `f4dcac6` (the tree of release commit `22cb5fd` but for its records and picture), which gave `batken_tpr` and `batken_tpr_133` SIGNOFF OPEN on the mutants check alone and `batken_tpr_1l` SIGNOFF PASS, with every own check and fill check passing at both levels. The release run of `22cb5fd` from a fresh clone with an empty build folder and an empty HOME was started after that commit; until its results stand here, the hand-off, strict antenna and power-figure rows above are those of release 4.1's release run of `2544156`, whose cells and signal wires release 4.2 keeps. CI passed on `f4dcac6` (781 s).
 
+- Closed in release 4.2: the TopMetal2 pairs' space at both levels (17 TM2.bR markers a level on the grid of releases 3.0 to 4.1, 0 now), with an own check of the kit's recommended rules that the sign-off's DRC leaves out (`make check-recommended`, one of `make checks`, with its bad case in CI).
 - Closed in release 4.1: the four faults, mended at both levels, each with a test of the bench that fails on the RTL before the mend and passes after (`+test=corner_cases` and the BIST fault script's reset sweep); six gaps of the interface and the specification closed with the design's bounds (an AHB transfer ends within 12 `hclk` cycles, `IDLE` rises within one core cycle, `BIST_ACTIVE` falls within 9 core cycles); new layouts of both levels in the released place, with the derivative's leaf clusters bounded and a hold repair on extracted wires after routing; the derivative SIGNOFF PASS; the block's power goals met at both grades, with the fill too; the strict antenna deck clean at both levels.
 - Open:
+  - The drop-in is narrower than in releases 3.1 to 4.1: the frozen check no longer holds TopMetal1, TopMetal2 and TopVia2 against release 3.0, since the TopMetal2 straps moved by up to 1 um (integration notes, Supply).
   - `batken_tpr` and `batken_tpr_133` are not signed off: the mutants check alone fails, 25 of 30 against 26, with the five survivors of release 4.0 (both rows in `signoff/pending`, a fault of the check for four survivors and a gap of the locked bench for one, which `make coef-order` catches). Every other check passes in each.
   - The hand-off is not complete at either level: `make handoff` stops at its view value check, which finds the timing models' hold arcs of `tck` inputs better than the sign-off by more than its 5 ps bound (`scan_in[7]` by 6.8 and 11.6 ps at typ and fast on the block; `tdi`, `tms` and `scan_in[7]` by 6.9 to 14.1 ps on the derivative). The `tck` pin drives a net of 173 fF (block) and 245 fF (derivative), whose driver delay the sign-off reads 0.06 to 0.07 ns slower than the model session does. Models, abstracts, SPEFs and constraints were written, the manifest was not. A buffer at the `tck` pin was not tried (`runs/release_4_1.rst`).
   - The `rtl` check leaves 274 of the block's 19,293 compare points and 129 of the derivative's 12,832 to random cycles (no difference in 64 runs of 20,000 cycles).
@@ -147,6 +152,7 @@ Figures are from the sign-off run with `--record` of `bb193be` (the tree of rele
 
 - `make final fill NUM_CORES=8` builds the block from `rtl/` through the whole flow (`build/flow/`), and `make LEVEL=1l final fill NUM_CORES=8` the derivative from `rtl_1l/` and `rtl/` (`build/flow_1l/`). `make LEVEL=1l TARGET` runs any stage, check, fill step or hand-off for the derivative. `make clock-report` summarizes a clock tree, `make paths` times the paths listed in `runs/paths_7_5.txt`, `make mutant-proof` runs the tag queue's proof and `make coef-order` the coefficient reader's.
 - `make signoff` runs, for the block, `make final fill` and `make layout-start` (release 3.0's DEF, the start of the frozen check, built by `make base`), the sign-off of each grade (the specification's first, one whole run at a time), the own checks (EM and trunk on the 133 MHz grade's currents) and the fill checks, then the same for the derivative. A release runs `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`, `make check-antenna-strict` and `make power-figures` at each level. Records are renewed in runs of their own (`SIGNOFF_FLAGS=--record`).
+- `make checks` runs the own checks on a level's signed-off layout, `make check-recommended` among them (the kit's recommended DRC rules on the filled GDS, about two minutes).
 - `make base` builds release 3.0's layouts, and `make frozen-start` release 1.1's. `make macro-access` counts the peak window's macro accesses, and `make check-macro-mw` compares each configuration's `macro_mw` with the count at its own grade.
 - `bash .ci/run` (which calls `make ci`) is the test command of CI.
 - Required tools: the sign-off command `signoff`, the four tools listed with their versions and steps in `tools/README.rst`, and OpenROAD, KLayout, Yosys with SymbiYosys, z3, Verilator and patch.
