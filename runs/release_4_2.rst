@@ -127,6 +127,57 @@ currents fell from 49.4% to 47.4% (``VDD`` Metal1, a 0.26 um piece at
 (916.61, 18.90) near the south edge); the other figures moved by less than
 the digits shown, but hold at the fast corner, +0.0241 ns against +0.0239.
 
+Release run
+-----------
+
+Release 4.2 is commit ``22cb5fd``. The release run went from a fresh clone
+with an empty build folder and an empty HOME, on this project's 15-core
+machine, while CI ran on the same commit beside it for its first 14 minutes
+(CI passed, 863 s):
+
+.. code-block:: text
+
+   make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release    85 min, both levels, exit 2 (mutants)
+   make handoff NUM_CORES=8                             1 min, exit 2 (view values)
+   make LEVEL=1l handoff NUM_CORES=8                    1 min, exit 2 (view values)
+   make check-antenna-strict NUM_CORES=8                12 min, 0 markers in 31 rules
+   make LEVEL=1l check-antenna-strict NUM_CORES=8       9 min, 0 markers in 31 rules
+   make power-figures NUM_CORES=8                       4 min
+   make LEVEL=1l power-figures NUM_CORES=8              2 min
+   total                                                117 min
+
+The DEFs equal those of the development build (block sha256
+``2864f732f157...``, derivative ``bb156d89894b...``), and the record check
+passed against the records of the record run (19 of 19 at each grade of the
+block, 20 of 20 on the derivative). The verdicts are those of the record
+run, with the block's open mutants row failing under ``--release``; the
+mutants check was run again and drew the same five survivors:
+
+.. code-block:: text
+
+   SIGNOFF FAIL batken_tpr (not signed off): 29 passed; failed: mutants; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF FAIL batken_tpr_133 (not signed off): 29 passed; failed: mutants; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS batken_tpr_1l: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+``make check-recommended`` found 0 markers at each level, and the frozen
+check passed 5 of 5 items in each configuration. The hand-off of each level
+stopped at its view value check with release 4.1's faults, within 0.1 ps:
+``scan_in[7]`` hold 6.8 and 11.6 ps better in the block's models at typ and
+fast, and ``tdi``, ``tms`` and ``scan_in[7]`` 6.9 to 14.1 ps better in the
+derivative's (``runs/release_4_1.rst``, section Release run, gives the
+cause). Models, abstracts, SPEFs and constraints were written, the manifest
+was not.
+
+The power figures of the project's own runs (typical corner, not
+sign-off), with each configuration's added macro power, are release 4.1's:
+
+.. code-block:: text
+
+                          idle      helical
+   batken_tpr 8.68 ns     3.11 mW   61.41 mW
+   batken_tpr 7.5 ns      3.57 mW   71.03 mW
+   batken_tpr_1l          4.03 mW   39.45 mW
+
 Not run
 -------
 

@@ -134,14 +134,14 @@ The patch of each level: two registers added (the wait register `u_output_packer
 
 ## Status
 
-Figures are from the sign-off run with `--record` of `f4dcac6` (the tree of release commit `22cb5fd` but for its records and picture), which gave `batken_tpr` and `batken_tpr_133` SIGNOFF OPEN on the mutants check alone and `batken_tpr_1l` SIGNOFF PASS, with every own check and fill check passing at both levels. The release run of `22cb5fd` from a fresh clone with an empty build folder and an empty HOME was started after that commit; until its results stand here, the hand-off, strict antenna and power-figure rows above are those of release 4.1's release run of `2544156`, whose cells and signal wires release 4.2 keeps. CI passed on `f4dcac6` (781 s).
+Figures are from the sign-off run with `--record` of `f4dcac6` (the tree of release commit `22cb5fd` but for its records and picture). The release run of `22cb5fd` from a fresh clone with an empty build folder and an empty HOME (`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`, 85 min on this project's 15-core machine with CI beside it for its first 14 minutes, then the hand-off, the strict antenna deck and the power figures at each level, 117 min in all) built the same DEFs as the record run (block sha256 `2864f732f157...`, derivative `bb156d89894b...`), passed the record check against these figures (19 of 19 at each grade of the block, 20 of 20 on the derivative), and gave the same verdicts: `batken_tpr` and `batken_tpr_133` SIGNOFF FAIL on the mutants check alone, `batken_tpr_1l` SIGNOFF PASS. `make check-recommended` found 0 markers at each level in that run. The hand-off stopped at its view value check at both levels with the figures of release 4.1 (below). The strict antenna deck found 0 markers in 31 rules at each level, and the power figures (idle and helical) are release 4.1's. CI passed on `f4dcac6` (781 s) and on the release commit `22cb5fd` (863 s).
 
 - Closed in release 4.2: the TopMetal2 pairs' space at both levels (17 TM2.bR markers a level on the grid of releases 3.0 to 4.1, 0 now), with an own check of the kit's recommended rules that the sign-off's DRC leaves out (`make check-recommended`, one of `make checks`, with its bad case in CI).
 - Closed in release 4.1: the four faults, mended at both levels, each with a test of the bench that fails on the RTL before the mend and passes after (`+test=corner_cases` and the BIST fault script's reset sweep); six gaps of the interface and the specification closed with the design's bounds (an AHB transfer ends within 12 `hclk` cycles, `IDLE` rises within one core cycle, `BIST_ACTIVE` falls within 9 core cycles); new layouts of both levels in the released place, with the derivative's leaf clusters bounded and a hold repair on extracted wires after routing; the derivative SIGNOFF PASS; the block's power goals met at both grades, with the fill too; the strict antenna deck clean at both levels.
 - Open:
   - The drop-in is narrower than in releases 3.1 to 4.1: the frozen check no longer holds TopMetal1, TopMetal2 and TopVia2 against release 3.0, since the TopMetal2 straps moved by up to 1 um (integration notes, Supply).
   - `batken_tpr` and `batken_tpr_133` are not signed off: the mutants check alone fails, 25 of 30 against 26, with the five survivors of release 4.0 (both rows in `signoff/pending`, a fault of the check for four survivors and a gap of the locked bench for one, which `make coef-order` catches). Every other check passes in each.
-  - The hand-off is not complete at either level: `make handoff` stops at its view value check, which finds the timing models' hold arcs of `tck` inputs better than the sign-off by more than its 5 ps bound (`scan_in[7]` by 6.8 and 11.6 ps at typ and fast on the block; `tdi`, `tms` and `scan_in[7]` by 6.9 to 14.1 ps on the derivative). The `tck` pin drives a net of 173 fF (block) and 245 fF (derivative), whose driver delay the sign-off reads 0.06 to 0.07 ns slower than the model session does. Models, abstracts, SPEFs and constraints were written, the manifest was not. A buffer at the `tck` pin was not tried (`runs/release_4_1.rst`).
+  - The hand-off is not complete at either level: `make handoff` stops at its view value check, which finds the timing models' hold arcs of `tck` inputs better than the sign-off by more than its 5 ps bound (`scan_in[7]` by 6.8 and 11.6 ps at typ and fast on the block; `tdi`, `tms` and `scan_in[7]` by 6.9 to 14.1 ps on the derivative). The `tck` pin drives a net of 173 fF (block) and 245 fF (derivative), whose driver delay the sign-off reads 0.06 to 0.07 ns slower than the model session does. Models, abstracts, SPEFs and constraints were written, the manifest was not. Release 4.2's release run gave the same faults within 0.1 ps. A buffer at the `tck` pin was not tried (`runs/release_4_1.rst`).
   - The `rtl` check leaves 274 of the block's 19,293 compare points and 129 of the derivative's 12,832 to random cycles (no difference in 64 runs of 20,000 cycles).
   - The interface bounds were measured in scratch benches that are not committed; the table commit's sweep covers the coefficient table, not the channel tables.
   - Not done: a power recovery stage on the routed database (not needed for the goals); a measurement of each revision 3 lever alone.
