@@ -460,10 +460,11 @@ Everything above applies to it except what this section gives.
 
 The derivative has the function of revision 2 and ships as a new layout of
 its whole flow. As for the block (section Revision 3), the outline, ports,
-pin shapes, pin order, supply taps and top-metal grid are those of its
-release 3.0 layout, which release 3.1 kept, while the cells, Metal1 to Metal5
-and the fill are new. Every hand-off view is a new file of this layout, and
-the chip must not combine them with the views of release 3.0 or 3.1.
+pin shapes, pin order, supply taps and TopMetal1 straps are those of its
+release 3.0 layout, while its TopMetal2 pairs (section Supply), the cells,
+Metal1 to Metal5 and the fill are new. Every hand-off view is a new file of
+this layout, and the chip must not combine them with the views of release 3.0
+or 3.1.
 
 - Ports and pins. The ports, their budgets, drivers and loads are the two-lane
   block's. Every interface is on the same edge: ``fm_*``, ``core_clk`` and
