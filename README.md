@@ -136,6 +136,7 @@ The patch of each level: two registers added (the wait register `u_output_packer
 
 Figures are from the sign-off run with `--record` of `f4dcac6` (the tree of release commit `22cb5fd` but for its records and picture). The release run of `22cb5fd` from a fresh clone with an empty build folder and an empty HOME (`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`, 85 min on this project's 15-core machine with CI beside it for its first 14 minutes, then the hand-off, the strict antenna deck and the power figures at each level, 117 min in all) built the same DEFs as the record run (block sha256 `2864f732f157...`, derivative `bb156d89894b...`), passed the record check against these figures (19 of 19 at each grade of the block, 20 of 20 on the derivative), and gave the same verdicts: `batken_tpr` and `batken_tpr_133` SIGNOFF FAIL on the mutants check alone, `batken_tpr_1l` SIGNOFF PASS. `make check-recommended` found 0 markers at each level in that run. The hand-off stopped at its view value check at both levels with the figures of release 4.1 (below). The strict antenna deck found 0 markers in 31 rules at each level, and the power figures (idle and helical) are release 4.1's. CI passed on `f4dcac6` (781 s) and on the release commit `22cb5fd` (863 s).
 
+- Closed after release 4.2, in the documents alone (`ba5d96b`): the integration notes' section on the derivative names its TopMetal2 pairs as new and holds only its TopMetal1 straps to release 3.0, as section Supply and the drop-in list do.
 - Closed in release 4.2: the TopMetal2 pairs' space at both levels (17 TM2.bR markers a level on the grid of releases 3.0 to 4.1, 0 now), with an own check of the kit's recommended rules that the sign-off's DRC leaves out (`make check-recommended`, one of `make checks`, with its bad case in CI).
 - Closed in release 4.1: the four faults, mended at both levels, each with a test of the bench that fails on the RTL before the mend and passes after (`+test=corner_cases` and the BIST fault script's reset sweep); six gaps of the interface and the specification closed with the design's bounds (an AHB transfer ends within 12 `hclk` cycles, `IDLE` rises within one core cycle, `BIST_ACTIVE` falls within 9 core cycles); new layouts of both levels in the released place, with the derivative's leaf clusters bounded and a hold repair on extracted wires after routing; the derivative SIGNOFF PASS; the block's power goals met at both grades, with the fill too; the strict antenna deck clean at both levels.
 - Open:
