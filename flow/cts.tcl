@@ -266,9 +266,26 @@ foreach inst [$block getInsts] {
 puts "cts: $gate_buffers small gates drive their flops through one buffer, $direct_gates directly,\
   [llength $::spread_gates] through a tree"
 
+# PORT ROOTS
+# The fabric and test clocks enter on the south edge, and their flops lie
+# far from the pins. A root buffer stands just inside the core at each pin,
+# so that the pin drives a short net of a few femtofarads, which the level
+# above times as the same lumped load that the timing model gives, and the
+# tree builder starts from the buffer.
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set port_roots {}
+foreach port {hclk tck} {
+  set net [[$block findBTerm $port] getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  lassign [centre [[$block findBTerm $port] getBPins]] x y
+  set root [clock_buffer [$net getName] $loads sg13g2_buf_8 ${port}_root $x [expr {$core_y0 + 2 * $row_height}]]
+  lappend port_roots [[[$root findITerm X] getNet] getName]
+  puts "cts: root of $port at x = [format %.1f $x] um drives [llength $loads] pins"
+}
+
 # TREES
 # The tree builder works on the listed nets alone: the flop branches of the
-# core clock, the fabric and test clocks from their pins, and the output of
+# core clock, the fabric and test clocks from their root buffers, and the output of
 # every clock gate below them.
 # A gate net with more loads than the fanout limit, or spread too far for
 # one buffer, gets a tree.
@@ -296,7 +313,7 @@ foreach gate $trunk_gates {
   set gated [[[$gate findITerm GCLK] getNet] getName]
   lappend tree_nets $gated {*}[gated_nets $gated]
 }
-foreach net [concat $branch_nets [[[$block findBTerm hclk] getNet] getName] [[[$block findBTerm tck] getNet] getName]] {
+foreach net [concat $branch_nets $port_roots] {
   lappend tree_nets $net {*}[gated_nets $net]
 }
 puts "cts: [llength $tree_nets] nets for the tree builder"

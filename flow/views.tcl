@@ -69,10 +69,11 @@ if {[info exists ::env(VIEW_LEF)]} {
   file delete $model.margins.sdc $model.unmargined.lib
 
   # CLOCK PORT DRIVERS
-  # The view check times the ports with sign-off's drivers. The clock ports'
-  # nets are long enough that a driver's delay depends on their resistance,
-  # which the model's lumped pin capacitance hides. The worst path of each
-  # clock shows that delay as this timer splits it from the model's arcs.
+  # The view check times the ports with sign-off's drivers. The worst path
+  # of each clock shows the delay and slew that its driver gives the clock
+  # port on the extracted net, as this timer splits them from the model's
+  # arcs. Each clock pin drives only its root buffer on a short net, so the
+  # lumped pin capacitance of the model is the load that the driver sees.
   foreach driver $::port_drivers {
     set_driving_cell_of_ports {*}$driver
   }
