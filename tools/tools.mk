@@ -107,3 +107,17 @@ macro-mw-cases:
 	  elif echo "$$out" | grep -qF "$$reason"; then echo "PASS macro_mw cases: $$out"; \
 	  else echo "FAIL macro_mw cases: $$config failed for another reason: $$out"; failed=1; fi; \
 	done; exit $$failed
+
+# INTERFACE BOUNDS
+# tb/bounds_probe.sv in every bench run and in the back-to-back bench, at
+# both grades of the block and at the derivative's period, then the bad cases,
+# each of which must fail on its own bound. BOUNDS_JOBS runs go side by side.
+BOUNDS_PROBE = tools/bounds_probe.sh
+export BOUNDS_JOBS ?= 4
+
+.PHONY: check-bounds bounds-cases
+check-bounds:
+	$(BOUNDS_PROBE) --design design.json --design design_1l.json
+
+bounds-cases:
+	$(BOUNDS_PROBE) --cases tests/cases/bounds/cases.txt
