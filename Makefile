@@ -115,7 +115,7 @@ lint:
 # Every step runs even after another has failed, and any failure fails ci.
 # The steps of the one-lane derivative (ci-*-1l) run its bench, probes,
 # mutants and placement under LEVEL=1l.
-CI_STEPS = ci-model ci-grades ci-bench ci-peak-window ci-macro-pins ci-macro-access ci-macro-mw ci-bist-faults ci-mutants ci-lanes1 ci-place \
+CI_STEPS = ci-model ci-grades ci-bench ci-peak-window ci-macro-pins ci-macro-access ci-macro-mw ci-bist-faults ci-bounds ci-mutants ci-lanes1 ci-place \
   ci-equivalence ci-early ci-floorplan ci-checks ci-fill \
   ci-bench-1l ci-mutants-1l ci-place-1l ci-equivalence-1l ci-early-1l ci-floorplan-1l ci-checks-1l
 DERIVATIVE_CONFIG = signoff/batken_tpr_1l.toml
@@ -126,7 +126,7 @@ ci:
 	  else failed=$$((failed + 1)); echo "ci step $$step: FAIL"; fi; \
 	done; echo "ci: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-.PHONY: ci-model ci-grades ci-peak-window ci-macro-pins ci-macro-access ci-macro-mw ci-bist-faults ci-lanes1 ci-checks ci-bench ci-mutants ci-place \
+.PHONY: ci-model ci-grades ci-peak-window ci-macro-pins ci-macro-access ci-macro-mw ci-bist-faults ci-bounds ci-lanes1 ci-checks ci-bench ci-mutants ci-place \
   ci-equivalence ci-early ci-floorplan ci-fill ci-bench-1l ci-mutants-1l ci-place-1l ci-equivalence-1l ci-early-1l \
   ci-floorplan-1l ci-checks-1l
 ci-model:
@@ -161,6 +161,11 @@ ci-macro-mw:
 ci-bist-faults:
 	tools/bist_faults.sh --self-test
 	tools/bist_faults.sh --design design_1l.json --self-test
+
+# Three bounds of the interface timed in every bench run of both levels and
+# in the back-to-back bench, and the bad cases that must fail on them
+ci-bounds:
+	$(MAKE) --no-print-directory check-bounds bounds-cases
 
 ci-lanes1:
 	bash tools/bench_lanes1.sh "+test=helical +test=backpressure +test=rows +test=reset_core +test=corner_cases"
