@@ -309,6 +309,9 @@ ecf4f39.
    * - ``ci-bist-faults``
      - A stuck read bit in each macro in turn, and the core reset sweep over
        the capture of ``MBIST_STATUS``, at both levels
+   * - ``ci-bounds``
+     - The interface bounds probe in every bench run at both levels and
+       grades and in the back-to-back bench, with its bad cases
    * - ``ci-mutants``
      - The sign-off mutants check of the specification's grade, after
        ``ci-bench``
@@ -676,6 +679,75 @@ The probes on revision 3, in CI on ``f869b0c``:
   words, each bank was written in half of the cycles, each channel table
   was read in every cycle and the coefficient table in 0.124 of them. The
   self-test's window of 15 bank reads for 4 rays failed.
+
+Interface bounds
+~~~~~~~~~~~~~~~~
+
+The interface and the specification state three bounds in cycles, which the
+bench cannot time from the ports alone. The probe ``tb/bounds_probe.sv`` is
+bound into the top of either level and times them from the design's own
+signals:
+
+- An AHB transfer ends within 12 ``hclk`` cycles of the edge of its address
+  phase, also when it follows another at once, and within 14 when a core
+  reset ends it in ERROR (Batken-TPR interface, section AHB-Lite slave). The
+  count runs to the edge at which ``ahb_hreadyout`` is 1, the second cycle of
+  an ERROR response. Only transfers at the rated clocks are timed, so those
+  of ``+test=reset_fabric`` on its 100 ns core clock are left out, as are
+  transfers that a fabric reset abandons.
+- ``STATUS.IDLE`` rises within one core cycle after the last beat of the
+  last tile begun has left (Batken-TPR specification, section Run and
+  idle). The probe takes a last beat to be that one when every tile that the
+  writer has filled has been sent and no tile is begun in the next cycle.
+- ``STATUS.BIST_ACTIVE`` falls within 9 core cycles of the rising ``tck``
+  edge that leaves Update-DR with the start bit cleared, or of ``trst_n``
+  falling (Batken-TPR interface, section Test access port).
+
+A value past its bound stops the run with ``$fatal``, and every run ends
+with one line a bound giving its events and largest value. ``make
+check-bounds`` runs the probe in every bench run of ``design.json`` at 8.68
+and 7.5 ns and of ``design_1l.json`` at 8.68 ns. The bench never starts an
+AHB transfer in the cycle that ends the one before, so a short bench of its
+own, ``tb/tb_ahb_back_to_back.sv``, does that in 200 sequences of two to
+eight accesses of every kind, OKAY and ERROR, and in 160 trials with a core
+reset moved in 3.3 ns steps across three back-to-back reads. A run also
+fails when it gives no event of a bound that it is there to exercise: every
+run the AHB transfer, ``+test=reset_core``, ``+test=corner_cases`` and the
+back-to-back bench the core reset, the seven runs that send tiles and drain
+them the IDLE bound, ``+test=mbist`` the cleared start bit and
+``+test=reset_test`` the test reset.
+
+.. table:: Largest value and events of each bound, on commit f108c44
+
+   ==========================  =====  ===============  ===============  ===============
+   Bound                       Limit  Block, 8.68 ns   Block, 7.5 ns    Derivative
+   ==========================  =====  ===============  ===============  ===============
+   AHB transfer                12     10 (12,601)      9 (11,840)       10 (12,569)
+   of these back to back       12     10 (1,465)       9 (1,473)        10 (1,465)
+   AHB ERROR by a core reset   14     9 (320)          9 (275)          9 (319)
+   IDLE after the last beat    1      1 (46)           1 (46)           1 (46)
+   BIST_ACTIVE, start cleared  9      8 (1)            8 (1)            8 (1)
+   BIST_ACTIVE, ``trst_n``     9      8 (1)            8 (1)            8 (1)
+   ==========================  =====  ===============  ===============  ===============
+
+Only the IDLE bound is reached. The back-to-back transfer stays two cycles
+under its bound at 8.68 ns and three at 7.5 ns, and the transfer ended by a
+core reset stays five under its own. The BIST stop takes 8 cycles in every run, two in the start
+synchronizer and six in the controller's drain, leave and quiet states, and
+the bench gives one stop of each kind. The simulator's synchronizers always
+take two edges, so no run shows the extra cycle that a metastable first flop
+can add in silicon.
+
+``make bounds-cases`` runs the cases in ``tests/cases/bounds``, and each
+must fail on its own bound. Every bound is tightened to one below the
+largest value above, which for IDLE is one cycle below the stated bound, on
+the run that gives it. Three patches plant a delay in a copy of the RTL:
+``IDLE`` registered once more (2 cycles, at both levels), a four-flop BIST
+start synchronizer (10 cycles, by the start bit and by ``trst_n``) and a
+four-flop acknowledge synchronizer in the AHB slave (past 12 cycles back to
+back). On commit f108c44 all twelve failed on their bound, and the check and
+the cases took 23 s together on four cores from an empty build folder. CI
+runs both in ``ci-bounds``.
 
 Added macro power
 ~~~~~~~~~~~~~~~~~
