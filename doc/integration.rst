@@ -391,11 +391,10 @@ the model was timed with, and records it in the library's ``comment``.
   safe but pessimistic.
 - The insertion delays stay nominal, because the chip's clock tree balances
   against them.
-- The models give the total capacitance of each pin. The ``tck`` net inside the
-  block holds 55 fF, and a chip timer that drives it as a lumped load from
-  ``sg13g2_buf_4`` finds about 6 ps more driver delay than sign-off did on the
-  extracted net. The setup of ``tms``, ``tdi`` and ``scan_in[7]`` and the
-  output hold of ``tdo`` then read up to 6 ps better than sign-off.
+- The models give the total capacitance of each pin. Each clock pin drives
+  only the root buffer beside it, on a net of 21 fF (``core_clk``) or 11 fF
+  (``hclk``, ``tck``) at both levels, so a chip timer that drives a clock pin
+  as a lumped load sees the load that sign-off saw on the extracted net.
 
 ``views_check.txt`` times every budgeted port of the functional mode through
 each model as the level above would, with sign-off's drivers, loads, derates
@@ -407,22 +406,22 @@ difference between the model writer's timer and sign-off's. A model without
 the uncertainty reads at least 50 ps better and fails.
 
 The least margin of the models against sign-off (sign-off slack less model
-slack) is below, from ``make handoff`` in the release run of release 2.1. It
+slack) is below, from ``make handoff`` in the record run of release 4.3. It
 is the same for both grades' models. A negative margin is a model that reads
 better.
 
 .. table:: Least margin of the models against sign-off (ps)
 
-   =======  =======================  ==================  =========================  ===========================
-   Corner   Input setup              Input hold          Output setup               Output hold
-   =======  =======================  ==================  =========================  ===========================
-   Slow     -0.4 (``fm_tdata[27]``)  -1.4 (``hresetn``)  +57.8 (``ahb_hresp``)      +45.3 (``ahb_hrdata[12]``)
-   Typical  -0.7 (``fm_tdata[34]``)  -0.5 (``hresetn``)  +37.1 (``ahb_hresp``)      +30.1 (``ahb_hrdata[16]``)
-   Fast     -0.4 (``fm_tdata[27]``)  -0.1 (``hresetn``)  +26.7 (``ahb_hresp``)      +22.0 (``ahb_hresp``)
-   =======  =======================  ==================  =========================  ===========================
+   =======  =======================  =======================  =====================  =======================
+   Corner   Input setup              Input hold               Output setup           Output hold
+   =======  =======================  =======================  =====================  =======================
+   Slow     -1.0 (``fm_tdata[24]``)  +0.5 (``fm_tdata[63]``)  +85.3 (``ahb_hresp``)  +53.8 (``tdo``)
+   Typical  -1.0 (``fm_tdata[24]``)  +0.7 (``fm_tdata[63]``)  +53.0 (``ahb_hresp``)  +34.2 (``scan_out[7]``)
+   Fast     -0.3 (``fm_tvalid``)     +0.4 (``fm_tdata[63]``)  +35.3 (``ahb_hresp``)  +23.0 (``scan_out[7]``)
+   =======  =======================  =======================  =====================  =======================
 
-Output setup has about 12 ps more margin than at release 2.0 at the slow
-corner, because the late clock-to-output arcs carry the fill.
+The derivative's models read within the same bounds (least margins -1.1 ps
+for input setup and +0.2 ps for input hold, at ``fm_tdata[28]`` and ``tdi``).
 
 The output margins are positive mainly because sign-off credits the clock path
 that the launching register shares with the reference register, which a
@@ -483,7 +482,7 @@ or 3.1.
   south edge, and ``VSS`` has the edges swapped (``W`` is 2,325 um). The taps
   and the straps that leave them keep the two-lane block's sizes, 24 um taps
   and 10 um straps. At 1.25 times the derivative's own peak the busiest tap
-  carries 13.4 mA, which loads its 25 TopVia2 cuts to 9.0% of
+  carries 13.4 mA, which loads its 25 TopVia2 cuts to 8.9% of
   the derated limit, so the sizes are set by the straps of the pair that each
   tap must cover, not by current. The figures in section Supply are not its
   figures.
@@ -593,30 +592,30 @@ antenna check reads the new abstract.
    =================================================  ==========================================
    Figure                                             Revision 3
    =================================================  ==========================================
-   Peak power at 115.2 MHz, with the fill             80.57 mW (goal 82.0 mW)
-   Peak power at 133.3 MHz, with the fill             93.16 mW (goal 94.9 mW)
+   Peak power at 115.2 MHz, with the fill             80.54 mW (goal 82.0 mW)
+   Peak power at 133.3 MHz, with the fill             93.13 mW (goal 94.9 mW)
    Current a rail at 1.25 times the higher peak       96.9 mA (77.5 mA at peak)
-   Busiest tap at 1.25 times the higher peak          21.9 mA, ``VDD`` north at ``x`` = 2,165 um
-   Static drop at 1.25 times peak, worst rail         7.1 mV on ``VSS`` at 133.3 MHz
+   Busiest tap at 1.25 times the higher peak          21.7 mA, ``VDD`` north at ``x`` = 2,165 um
+   Static drop at 1.25 times peak, worst rail         7.0 mV on ``VSS`` at 133.3 MHz
                                                       (6.1 mV at 115.2 MHz), limit 24 mV
-   ``core_clk`` insertion delay, slow / typ / fast    1.997 / 1.277 / 0.861 ns
-   ``hclk`` insertion delay, slow / typ / fast        0.900 / 0.548 / 0.348 ns
-   ``tck`` insertion delay, slow / typ / fast         0.693 / 0.430 / 0.287 ns
+   ``core_clk`` insertion delay, slow / typ / fast    2.018 / 1.296 / 0.878 ns
+   ``hclk`` insertion delay, slow / typ / fast        0.698 / 0.440 / 0.299 ns
+   ``tck`` insertion delay, slow / typ / fast         0.546 / 0.346 / 0.233 ns
    Flops in scan chains 0 to 5, 6 and 7               913 or 914 (913 in chains 0 and 3), 88
                                                       and 54
    Spare cells and clusters                           392 in 56 clusters,
                                                       560 cells with ties
    Emptiest 800 um window, by layer                   Activ 35.5, GatPoly 17.6,
-                                                      Metal1 37.3, Metal2 27.0,
-                                                      Metal3 29.4, Metal4 30.4,
-                                                      Metal5 34.2, TopMetal1 30.7,
+                                                      Metal1 37.4, Metal2 26.9,
+                                                      Metal3 29.5, Metal4 30.2,
+                                                      Metal5 33.9, TopMetal1 30.6,
                                                       TopMetal2 31.3 (percent)
    =================================================  ==========================================
 
-The figures come from the release run of this layout, recorded under Runs.
-The insertion delays are the mean clock arrival at the registers in mode
+The figures come from the sign-off and hand-off of this layout in the record
+run of release 4.3, recorded under Runs. The insertion delays are the mean clock arrival at the registers in mode
 ``func``, as in section Clocks, and are the same at both grades. They differ
-from those of section Clocks (``core_clk`` 0.442 ns later at the slow
+from those of section Clocks (``core_clk`` 0.463 ns later at the slow
 corner), so the chip's clock tree must be balanced against the new figures,
 which the Liberty views of revision 3 carry.
 

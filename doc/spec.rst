@@ -634,6 +634,11 @@ The core clock enters at the west edge in the channel. Its trunk runs east along
 the channel on Metal4 and Metal5 at twice the minimum width and spacing, clear of
 the Metal5 straps over the banks, to the first branch buffers. The macro clock
 pins are planned about 0.5 ns ahead of the flops (see Sizes and margins).
+The fabric clock ``hclk`` and the test clock ``tck`` enter on the south edge,
+far from their flops. Each drives a root buffer just inside the core beside
+its pin, and its tree starts there, so that each clock pin drives a short net
+of about 11 fF and the lumped pin capacitance of the timing models is the
+load that the layout presents to the chip's driver.
 
 Sizes and margins
 -----------------
@@ -1325,3 +1330,15 @@ Release 4.2
   order are as before, and the TopVia2 arrays move with the straps. Both
   levels are laid out again from their whole flows, with the RTL, function
   and identification of release 4.1.
+
+Release 4.3
+  The fabric clock ``hclk`` and the test clock ``tck`` each enter through a
+  root buffer beside the pin, at both levels (section Floorplan). Before, the
+  ``tck`` pin drove tree inverters across a net of 173 fF on the block and 245
+  fF on the derivative, and the ``hclk`` pin a net of 99 and 96 fF, whose
+  resistance the timing models' lumped pin capacitance hides; the models then
+  read the hold of the ``tck`` inputs up to 14 ps better than sign-off, over
+  the 5 ps that the hand-off allows. Each clock pin now drives about 11 fF.
+  Both levels are laid out again from the clock tree stage on, in the released
+  place, with the RTL, function, identification, floorplan, grid and placement
+  stage of release 4.2.
