@@ -475,7 +475,11 @@ or 3.1.
 - Clocks and constraints. The derivative has one grade, with ``core_clk`` at
   115.2 MHz. It reads the same constraint files as the two-lane block, with the
   core period at 8.68 ns only, and its hand-off has no 133 MHz models or
-  constraints. Its insertion delays come from its own sign-off.
+  constraints. Its insertion delays come from its own sign-off: ``core_clk``
+  1.630, 1.050 and 0.713 ns, ``hclk`` 0.988, 0.599 and 0.392 ns, and ``tck``
+  0.501, 0.331 and 0.241 ns at the slow, typical and fast corners, as the
+  mean clock arrival at the registers in mode ``func`` in the record run of
+  release 4.3.
 - Supply. Each rail enters at five TopMetal2 taps on the north and south edges
   at sixths of the derivative's own width ``W``. ``VDD`` is at ``W/6``,
   ``W/2`` and ``5W/6`` on the north edge and at ``W/3`` and ``2W/3`` on the
