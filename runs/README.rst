@@ -225,7 +225,7 @@ counts standard cells and macros.
      - 0, density rules included; recommended rules 0 markers
      - 1,703,883 (52.4%) and 1,342,039 (51.8%)
    * - `release_4_3 <release_4_3.rst>`_, a root buffer at the ``hclk`` and ``tck`` pins, both levels laid out again from the clock tree stage, three configurations
-     - sign-off of both levels, own and fill checks, hand-off of both levels (record run of ``1361afb``); block open on its mutants check alone (pending), derivative SIGNOFF PASS; the hand-off completes at both levels
+     - sign-off of both levels, own and fill checks, hand-off of both levels (record run of ``1361afb``, release run of ``d0501f7``); block open on its mutants check alone (pending), derivative SIGNOFF PASS; the hand-off completes at both levels
      - +0.216 at 7.5 ns and +1.396 at 8.68 ns (block), +0.580 (derivative)
      - 0.000
      - +0.015 and +0.065 (fast), every mode

@@ -132,6 +132,54 @@ corner lost 0.009 ns on the block (+0.0148 against +0.0241 ns, on a scan
 path into ``u_table_odd.dout_q[4]``); on the derivative setup lost 0.029 ns
 and hold gained 0.007 ns. Power moved by less than 0.05 mW at every level.
 
+Release run
+-----------
+
+Release 4.3 is commit ``d0501f7``. The release run went from a fresh clone
+with an empty build folder and an empty HOME, on this project's 15-core
+machine, while CI ran on the same commit beside it for its first 13 minutes
+(CI passed, 738 s):
+
+.. code-block:: text
+
+   make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release    70 min, both levels, exit 2 (mutants)
+   make handoff NUM_CORES=8                             1 min, exit 0
+   make LEVEL=1l handoff NUM_CORES=8                    1 min, exit 0
+   make check-antenna-strict NUM_CORES=8                9 min, 0 markers in 31 rules
+   make LEVEL=1l check-antenna-strict NUM_CORES=8       5 min, 0 markers in 31 rules
+   make power-figures NUM_CORES=8                       3 min
+   make LEVEL=1l power-figures NUM_CORES=8              1 min
+   total                                                92 min
+
+The DEFs equal those of the development build (block sha256
+``ca62680affda...``, derivative ``a1d6a16d16e1...``), and the record check
+passed against the records of the record run (19 of 19 at each grade of the
+block, 20 of 20 on the derivative). The verdicts are those of the record
+run, with the block's open mutants row failing under ``--release``; the
+mutants check was run again and drew the same five survivors:
+
+.. code-block:: text
+
+   SIGNOFF FAIL batken_tpr (not signed off): 29 passed; failed: mutants; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF FAIL batken_tpr_133 (not signed off): 29 passed; failed: mutants; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS batken_tpr_1l: 30 passed; not applicable: lock, rebuilt, levels, faults
+   handoff: 29 files in build/handoff/MANIFEST.tsv, commit d0501f7c098a, tree clean, sign-off batken_tpr FAIL, batken_tpr_133 FAIL
+   handoff: 23 files in build/handoff_1l/MANIFEST.tsv, commit d0501f7c098a, tree clean, sign-off batken_tpr_1l PASS
+
+The ``lock`` check is not applicable in a clone outside the working
+repository's folder; it passed in the record run. The view value check
+passed at every grade with the counts of the record run.
+
+The power figures of the project's own runs (typical corner, not
+sign-off), with each configuration's added macro power:
+
+.. code-block:: text
+
+                          idle      helical
+   batken_tpr 8.68 ns     3.09 mW   61.39 mW
+   batken_tpr 7.5 ns      3.55 mW   71.01 mW
+   batken_tpr_1l          4.04 mW   39.48 mW
+
 Not run
 -------
 

@@ -13,7 +13,7 @@ The picture is the block's routed layout of release 4.3; the derivative's, of th
 
 ## Levels and grades
 
-Release 4.3, from the sign-off run with `--record` on the development build of `1361afb` (`runs/release_4_3.rst`); the release run of `d0501f7` from a fresh clone is reported under Status:
+Release 4.3, from the sign-off run with `--record` on the development build of `1361afb` (`runs/release_4_3.rst`); the release run of `d0501f7` from a fresh clone built the same DEFs and passed the record check against these figures (Status):
 
 | Level and grade | Core clock | Sign-off configuration | Power goal in the peak window | Setup, `func` and `mbist`, slow / typical / fast | Hold, every mode, slow / typical / fast | Power | Static drop, VDD / VSS | Verdict |
 |---|---|---|---|---|---|---|---|---|
@@ -69,7 +69,7 @@ Release 4.3's figures come from `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record
 | Spare field | within the spare rules | 392 spares of 7 types in 56 clusters, each type within 291 um of every row (limit 320) | `make check-spares` |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 98.8% / 98.6% (99.0% / 98.8% at 7.5 ns); 25 of 30, missed (pending), and 18 of 20 | sign-off coverage, mutants |
 | Hand-off view checks | no port better than sign-off by more than 5 ps | pass at both grades, 458 to 461 port checks a corner; least margin -1.0 ps (input setup) | `make handoff` |
-| Power, idle / helical (project figures, not sign-off) | | 3.11 / 61.41 mW at 8.68 ns, 3.57 / 71.03 mW at 7.5 ns (release 4.2's release run; release 4.3's is under way) | `make power-figures` |
+| Power, idle / helical (project figures, not sign-off) | | 3.09 / 61.39 mW at 8.68 ns, 3.55 / 71.01 mW at 7.5 ns (release run) | `make power-figures` |
 | Capacitance that the fill adds, typical corner | | clock nets +0.146 pF (0.56%), data nets +11.40 pF (3.26%), 0.82 pF switched a cycle | `make fill-rc` |
 | Interface bounds (AHB transfer end, `IDLE`, `BIST_ACTIVE`) | 12 and 14 `hclk` cycles, 1 and 9 core cycles | largest 10 (9 at 7.5 ns), 9, 1 and 8 | `make check-bounds` |
 
@@ -90,7 +90,7 @@ The mutants check draws the same five survivors as in release 4.0. Four are of k
 | Density, DRC, LVS, antennas, equivalence, gate-level runs | clean or passing | pass; tightest window Metal2 31.2% | sign-off, `make LEVEL=1l density` |
 | Scan chains, four-state, spares | passes | 8 chains, longest 568 flops; four-state passes; 322 spares in 46 clusters within 290 um | `make LEVEL=1l checks` |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 98.8% / 98.6%; 28 of 30 and 18 of 20 | sign-off coverage, mutants |
-| Power, idle / helical (project figures, not sign-off) | | 4.03 / 39.45 mW, with its added macro power (release 4.2's release run; release 4.3's is under way) | `make LEVEL=1l power-figures` |
+| Power, idle / helical (project figures, not sign-off) | | 4.04 / 39.48 mW, with its added macro power (release run) | `make LEVEL=1l power-figures` |
 | Hand-off view checks | no port better than sign-off by more than 5 ps | pass, 460 to 462 port checks a corner; least margin -1.1 ps (input setup) | `make LEVEL=1l handoff` |
 
 ### Revision 2, release 3.1
@@ -137,7 +137,7 @@ The patch of each level: two registers added (the wait register `u_output_packer
 
 ## Status
 
-Figures are from the sign-off run with `--record` of `1361afb` (the tree of release commit `d0501f7` but for its documents, records and pictures), followed by `make handoff` at each level. The release run of `d0501f7` from a fresh clone with an empty build folder and an empty HOME is under way and not yet reported here; until it is, the power figures (idle and helical) and the strict antenna deck's result are release 4.2's. CI passed on `ba5d96b` and `49bd711`; its result on `d0501f7` and later is reported with the release run.
+Figures are from the sign-off run with `--record` of `1361afb` (the tree of release commit `d0501f7` but for its documents, records and pictures), followed by `make handoff` at each level. The release run of `d0501f7` from a fresh clone with an empty build folder and an empty HOME (`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`, 70 min on this project's 15-core machine with CI beside it for its first 13 minutes, then the hand-off, the strict antenna deck and the power figures at each level, 92 min in all) built the same DEFs as the record run (block sha256 `ca62680affda...`, derivative `a1d6a16d16e1...`), passed the record check against these figures (19 of 19 at each grade of the block, 20 of 20 on the derivative), and gave the same verdicts: `batken_tpr` and `batken_tpr_133` SIGNOFF FAIL on the mutants check alone, `batken_tpr_1l` SIGNOFF PASS. `make check-recommended` found 0 markers and the frozen check passed 5 of 5 items at each level. `make handoff` completed at both levels with its manifest (commit `d0501f7`, tree clean), every view value check passing. The strict antenna deck found 0 markers in 31 rules at each level. CI passed on `d0501f7` (738 s) and `dda8011` (757 s).
 
 - Closed in release 4.3: the hand-off at both levels. A root buffer at the `hclk` and `tck` pins makes each clock pin drive 11.3 fF, and the view value check passes at every port and corner (least margin -1.0 ps on the block, -1.1 ps on the derivative, against the 5 ps bound); `make handoff` writes its manifest at both levels. A probe of three interface bounds (an AHB transfer ends within 12 `hclk` cycles, or 14 when a core reset ends it; `IDLE` within one core cycle of the last beat; `BIST_ACTIVE` within 9 core cycles of a stop) runs in every bench run of both levels and in a back-to-back AHB bench (`make check-bounds`, with planted-delay cases, in CI).
 - Closed after release 4.2, in the documents alone (`ba5d96b`): the integration notes' section on the derivative names its TopMetal2 pairs as new and holds only its TopMetal1 straps to release 3.0, as section Supply and the drop-in list do.
