@@ -1,28 +1,30 @@
 // Timing of three interface bounds, bound into the top for the bounds runs.
 module tpr_bounds_probe (
-  input logic       core_clk,
-  input logic       core_rst_n,        // after the core's reset synchronizer
-  input logic       hclk,
-  input logic       hresetn,
-  input logic       tck,
-  input logic       trst_n,
-  input logic       test_rst_n,        // after the TAP's reset synchronizer
-  input logic       ahb_hsel,
-  input logic       ahb_hready,
-  input logic [1:0] ahb_htrans,
-  input logic       ahb_hreadyout,
-  input logic       ahb_hresp,
-  input logic       core_in_reset,     // the fabric side's view of the core reset
-  input logic       bp_tvalid,
-  input logic       bp_tready,
-  input logic       bp_tlast,
-  input logic [3:0] slot_full,
-  input logic       writer_busy,
-  input logic       idle,
-  input logic       start_update,      // Update-DR with MBIST_CTRL selected
-  input logic       start_shifted,     // the start bit that Update-DR loads
-  input logic       bist_start,
-  input logic       bist_active
+  input logic        core_clk,
+  input logic        core_rst_n,        // after the core's reset synchronizer
+  input logic        hclk,
+  input logic        hresetn,
+  input logic        tck,
+  input logic        trst_n,
+  input logic        test_rst_n,        // after the TAP's reset synchronizer
+  input logic        ahb_hsel,
+  input logic        ahb_hready,
+  input logic [1:0]  ahb_htrans,
+  input logic        ahb_hwrite,
+  input logic [15:0] ahb_haddr,
+  input logic        ahb_hreadyout,
+  input logic        ahb_hresp,
+  input logic        core_in_reset,     // the fabric side's view of the core reset
+  input logic        bp_tvalid,
+  input logic        bp_tready,
+  input logic        bp_tlast,
+  input logic [3:0]  slot_full,
+  input logic        writer_busy,
+  input logic        idle,
+  input logic        start_update,      // Update-DR with MBIST_CTRL selected
+  input logic        start_shifted,     // the start bit that Update-DR loads
+  input logic        bist_start,
+  input logic        bist_active
 );
 
   timeunit 1ns;
@@ -56,15 +58,99 @@ module tpr_bounds_probe (
   real hclk_last_ns = -1.0;
   real hclk_period_ns = 0.0;
 
+  // WORST CASES
+  // The first event of each largest value, with the phase of the edge or
+  // reset that started it after the last core_clk edge, and the phases of
+  // every event of that value in picoseconds
+  typedef struct {
+    int    value;
+    int    count;
+    real   at_ns;
+    real   phase_ns;
+    string detail;
+  } worst_t;
+
+  worst_t ahb_worst = '{0, 0, 0.0, 0.0, ""};
+  worst_t back_to_back_worst = '{0, 0, 0.0, 0.0, ""};
+  worst_t reset_worst = '{0, 0, 0.0, 0.0, ""};
+  worst_t bist_clear_worst = '{0, 0, 0.0, 0.0, ""};
+  worst_t bist_reset_worst = '{0, 0, 0.0, 0.0, ""};
+  bit     ahb_phases [int];
+  bit     back_to_back_phases [int];
+  bit     reset_phases [int];
+  bit     bist_clear_phases [int];
+  bit     bist_reset_phases [int];
+
+  function automatic void note_worst(inout worst_t worst, ref bit phases [int], input int value,
+                                     input real at_ns, input real phase_ns, input string detail);
+    if (value > worst.value) begin
+      worst = '{value, 1, at_ns, phase_ns, detail};
+      phases.delete();
+    end else if (value == worst.value) begin
+      worst.count++;
+    end
+    if (value == worst.value) begin
+      phases[int'(phase_ns * 1000.0)] = 1'b1;
+    end
+  endfunction
+
+  // Phases 20 ps or less apart are joined into one range
+  function automatic string phase_ranges(ref bit phases [int]);
+    string text;
+    int first;
+    int last;
+    bit open;
+    text = "";
+    open = 1'b0;
+    foreach (phases[ps]) begin
+      if (open && ps - last > 20) begin
+        text = {text, (first == last) ? $sformatf(" %0.3f", first / 1000.0)
+                                      : $sformatf(" %0.3f-%0.3f", first / 1000.0, last / 1000.0)};
+        open = 1'b0;
+      end
+      if (!open) begin
+        first = ps;
+        open = 1'b1;
+      end
+      last = ps;
+    end
+    if (open) begin
+      text = {text, (first == last) ? $sformatf(" %0.3f", first / 1000.0)
+                                    : $sformatf(" %0.3f-%0.3f", first / 1000.0, last / 1000.0)};
+    end
+    return text;
+  endfunction
+
+  // An edge at the same time as a core_clk edge may be seen before or after
+  // the core_clk block has run, so a phase of a whole period is taken as 0.
+  function automatic real core_phase(input real at_ns);
+    real phase;
+    phase = at_ns - core_last_ns;
+    if (core_period_ns > 0.0 && phase > core_period_ns - 0.0005) begin
+      phase -= core_period_ns;
+    end
+    return phase;
+  endfunction
+
+  function automatic void print_worst(input string kind, input worst_t worst, ref bit phases [int]);
+    $display("PROBE worst %s %0d count %0d at %0.3f ns phase %0.3f ns %s", kind, worst.value,
+             worst.count, worst.at_ns, worst.phase_ns, worst.detail);
+    $display("PROBE phases %s %0d:%s", kind, worst.value, phase_ranges(phases));
+  endfunction
+
   // AHB TRANSFERS
-  bit     transfer_open = 1'b0;
-  int     transfer_cycles = 0;
-  bit     transfer_back_to_back = 1'b0;
-  bit     transfer_reset_seen = 1'b0;
-  bit     transfer_rated = 1'b1;
-  real    transfer_start_ns = 0.0;
-  longint hclk_edge = 0;
-  longint last_end_edge = -1;
+  bit          transfer_open = 1'b0;
+  int          transfer_cycles = 0;
+  bit          transfer_back_to_back = 1'b0;
+  bit          transfer_reset_seen = 1'b0;
+  bit          transfer_rated = 1'b1;
+  real         transfer_start_ns = 0.0;
+  real         transfer_phase_ns = 0.0;
+  bit          transfer_write = 1'b0;
+  logic [15:0] transfer_address = '0;
+  real         reset_fall_ns = 0.0;
+  longint      hclk_edge = 0;
+  longint      last_end_edge = -1;
 
   int ahb_events = 0;
   int ahb_largest = 0;
@@ -95,6 +181,7 @@ module tpr_bounds_probe (
   bit    bist_pending = 1'b0;
   real   bist_event_ns = 0.0;
   bit    bist_by_reset = 1'b0;
+  real   bist_event_phase_ns = 0.0;
   int    bist_edges = 0;
 
   int bist_clear_events = 0;
@@ -164,9 +251,13 @@ module tpr_bounds_probe (
         if (bist_by_reset) begin
           bist_reset_events++;
           bist_reset_largest = (bist_edges > bist_reset_largest) ? bist_edges : bist_reset_largest;
+          note_worst(bist_reset_worst, bist_reset_phases, bist_edges, bist_event_ns, bist_event_phase_ns,
+                     "trst_n fell");
         end else begin
           bist_clear_events++;
           bist_clear_largest = (bist_edges > bist_clear_largest) ? bist_edges : bist_clear_largest;
+          note_worst(bist_clear_worst, bist_clear_phases, bist_edges, bist_event_ns, bist_event_phase_ns,
+                     "tck edge leaving Update-DR");
         end
       end else if (bist_edges >= bist_limit) begin
         $fatal(1, "bound exceeded: STATUS.BIST_ACTIVE did not fall within %0d core cycles of %s at %0.3f ns",
@@ -186,6 +277,7 @@ module tpr_bounds_probe (
       bist_pending = 1'b1;
       bist_by_reset = 1'b0;
       bist_event_ns = $realtime;
+      bist_event_phase_ns = core_phase($realtime);
       bist_edges = 0;
     end
   end
@@ -195,8 +287,14 @@ module tpr_bounds_probe (
       bist_pending = 1'b1;
       bist_by_reset = 1'b1;
       bist_event_ns = $realtime;
+      bist_event_phase_ns = core_phase($realtime);
       bist_edges = 0;
     end
+  end
+
+  // CORE RESET
+  always @(negedge core_rst_n) begin
+    reset_fall_ns = $realtime;
   end
 
   // FABRIC CLOCK
@@ -208,6 +306,7 @@ module tpr_bounds_probe (
     bit    reset_error;
     int    limit;
     string outcome;
+    string detail;
 
     if (hclk_last_ns >= 0.0) begin
       hclk_period_ns = $realtime - hclk_last_ns;
@@ -237,19 +336,28 @@ module tpr_bounds_probe (
           reset_error = error && transfer_reset_seen;
           limit = reset_error ? ahb_reset_limit : ahb_limit;
           outcome = reset_error ? "in ERROR by a core reset" : error ? "in ERROR" : "OKAY";
+          detail = $sformatf("%s 0x%04h%s ended %s", transfer_write ? "write" : "read", transfer_address,
+                             transfer_back_to_back ? " back to back" : "", outcome);
           if (!transfer_rated) begin
             unrated++;
           end else begin
             if (reset_error) begin
               reset_events++;
               reset_largest = (transfer_cycles > reset_largest) ? transfer_cycles : reset_largest;
+              note_worst(reset_worst, reset_phases, transfer_cycles, transfer_start_ns, transfer_phase_ns,
+                         $sformatf("%s, core reset %0.3f ns after the address phase", detail,
+                                   reset_fall_ns - transfer_start_ns));
             end else begin
               ahb_events++;
               ahb_largest = (transfer_cycles > ahb_largest) ? transfer_cycles : ahb_largest;
+              note_worst(ahb_worst, ahb_phases, transfer_cycles, transfer_start_ns, transfer_phase_ns,
+                         detail);
               if (transfer_back_to_back) begin
                 back_to_back_events++;
                 back_to_back_largest = (transfer_cycles > back_to_back_largest) ? transfer_cycles
                                                                                : back_to_back_largest;
+                note_worst(back_to_back_worst, back_to_back_phases, transfer_cycles, transfer_start_ns,
+                           transfer_phase_ns, detail);
               end
             end
             if (transfer_cycles > limit) begin
@@ -279,6 +387,9 @@ module tpr_bounds_probe (
         transfer_rated = (core_period_ns <= core_rated_ns * CLOCK_TOLERANCE)
                          && (hclk_period_ns <= HCLK_RATED_NS * CLOCK_TOLERANCE);
         transfer_start_ns = $realtime;
+        transfer_phase_ns = core_phase($realtime);
+        transfer_write = ahb_hwrite;
+        transfer_address = ahb_haddr;
       end
     end
   end
@@ -295,6 +406,11 @@ module tpr_bounds_probe (
              bist_limit, bist_clear_events + bist_reset_events,
              (bist_clear_largest > bist_reset_largest) ? bist_clear_largest : bist_reset_largest,
              bist_clear_events, bist_clear_largest, bist_reset_events, bist_reset_largest);
+    print_worst("ahb_transfer", ahb_worst, ahb_phases);
+    print_worst("back_to_back", back_to_back_worst, back_to_back_phases);
+    print_worst("ahb_reset_error", reset_worst, reset_phases);
+    print_worst("start_cleared", bist_clear_worst, bist_clear_phases);
+    print_worst("trst_n", bist_reset_worst, bist_reset_phases);
   end
 
 endmodule
@@ -312,6 +428,8 @@ bind batken_tpr tpr_bounds_probe u_bounds_probe (
   .ahb_hsel      (ahb_hsel),
   .ahb_hready    (ahb_hready),
   .ahb_htrans    (ahb_htrans),
+  .ahb_hwrite    (ahb_hwrite),
+  .ahb_haddr     (ahb_haddr),
   .ahb_hreadyout (ahb_hreadyout),
   .ahb_hresp     (ahb_hresp),
   .core_in_reset (u_ahb_slave.core_in_reset),
@@ -338,6 +456,8 @@ bind batken_tpr_1l tpr_bounds_probe u_bounds_probe (
   .ahb_hsel      (ahb_hsel),
   .ahb_hready    (ahb_hready),
   .ahb_htrans    (ahb_htrans),
+  .ahb_hwrite    (ahb_hwrite),
+  .ahb_haddr     (ahb_haddr),
   .ahb_hreadyout (ahb_hreadyout),
   .ahb_hresp     (ahb_hresp),
   .core_in_reset (u_ahb_slave.core_in_reset),
