@@ -33,7 +33,14 @@ module tb_ahb_back_to_back;
   localparam real RESET_STEP_NS = 3.3;      // a divisor of neither clock period
   localparam real RESET_LOW_NS = 80.0;      // at least three hclk periods
   localparam int RESPONSE_LIMIT = 100;
-  localparam real WATCHDOG_NS = 2.0e6;
+  localparam real WATCHDOG_NS = 5.0e7;
+
+  // PHASE SWEEPS
+  // Steps of 20 ps land on every coincidence of the two clocks' edges (a
+  // multiple of 40 ps at 8.68 ns and of 2.5 ns at 7.5 ns) and halfway between.
+  localparam real PHASE_STEP_NS = 0.02;
+  localparam real RESET_OFFSET_STEP_NS = 5.0;
+  localparam real RESET_SPAN_NS = 230.0;    // past the longest transfer
 
   // PORTS
   logic        core_clk = 1'b0;
@@ -151,6 +158,40 @@ module tb_ahb_back_to_back;
     queue.push_back(t);
   endfunction
 
+  // FABRIC CLOCK
+  // The sweeps stop hclk low while the bus is idle and start it again at a
+  // chosen time after a core_clk edge, the first rising edge at that time.
+  bit hclk_running = 1'b1;
+  bit hclk_stopped = 1'b0;
+
+  initial begin
+    #(HCLK_PERIOD_NS / 2.0);
+    forever begin
+      if (!hclk_running) begin
+        hclk_stopped = 1'b1;
+        wait (hclk_running);
+        hclk_stopped = 1'b0;
+      end
+      hclk = 1'b1;
+      #(HCLK_PERIOD_NS / 2.0);
+      hclk = 1'b0;
+      #(HCLK_PERIOD_NS / 2.0);
+    end
+  end
+
+  // The probe takes the first period after a restart as slow, so no address
+  // phase comes before the third rising edge.
+  task automatic restart_hclk(input real phase_ns);
+    hclk_running = 1'b0;
+    wait (hclk_stopped);
+    @(posedge core_clk);
+    if (phase_ns > 0.0) begin
+      #(phase_ns);
+    end
+    hclk_running = 1'b1;
+    repeat (2) @(posedge hclk);
+  endtask
+
   // REGISTER AND TABLE SHADOWS
   // Updated as transfers are queued, since they complete in queue order
   int          planes_value = RESET_PLANES;
@@ -196,7 +237,7 @@ module tb_ahb_back_to_back;
     end
   endfunction
 
-  function automatic void queue_table_read(input logic [15:0] address);
+  function automatic void queue_table_read(input logic [15:0] address, input outcome_t outcome = OKAY);
     int index;
     bit known;
     logic [63:0] entry;
@@ -209,7 +250,7 @@ module tb_ahb_back_to_back;
       known = coef_value.exists(index);
       entry = known ? coef_value[index] : '0;
     end
-    queue_read(address, OKAY, known, address[2] ? entry[63:32] : entry[31:0]);
+    queue_read(address, outcome, known, address[2] ? entry[63:32] : entry[31:0]);
   endfunction
 
   // One transfer drawn from every kind the port takes, with its outcome
@@ -243,6 +284,104 @@ module tb_ahb_back_to_back;
       10: queue_write(ADDR_PLANES, $urandom, ERROR, 3'd1);
       default: queue_table_low(entry);
     endcase
+  endfunction
+
+  // ACCESS KINDS
+  // Every path through the slave and the register file. Size and alignment
+  // errors are answered by the fabric side alone, the other two errors by the
+  // core, and a table read is the longest of the core's responses.
+  typedef enum int {
+    REGISTER_READ,
+    REGISTER_WRITE,
+    TABLE_LOW,
+    TABLE_HIGH,
+    TABLE_READ,
+    SIZE_ERROR,
+    UNMAPPED_ERROR,
+    UNSTAGED_ERROR
+  } access_t;
+
+  localparam int ACCESS_KINDS = 8;
+  int access_count = 0;                     // rotates registers and error forms
+
+  function automatic logic [15:0] random_entry();
+    return ($urandom_range(1) == 0) ? COEF_BASE + 16'(8 * $urandom_range(63))
+                                    : CHAN_BASE + 16'(8 * $urandom_range(1023));
+  endfunction
+
+  function automatic void queue_access(input access_t kind);
+    logic [15:0] entry;
+    int value;
+    access_count++;
+    entry = random_entry();
+    case (kind)
+      REGISTER_READ: begin
+        case (access_count % 4)
+          0: queue_read(ADDR_CONFIG, OKAY, 1'b1, CONFIG_VALUE);
+          1: queue_read(ADDR_STATUS, OKAY, 1'b1, STATUS_IDLE);
+          2: queue_read(ADDR_PLANES, OKAY, 1'b1, 32'(planes_value));
+          default: queue_read(ADDR_TILES, OKAY, 1'b1, 32'(tiles_value));
+        endcase
+      end
+      REGISTER_WRITE: begin
+        case (access_count % 3)
+          0: begin
+            value = $urandom_range(127);
+            queue_write(ADDR_PLANES, 32'(value), OKAY);
+            planes_value = value;
+          end
+          1: begin
+            value = $urandom_range(63);
+            queue_write(ADDR_TILES, 32'(value), OKAY);
+            tiles_value = value;
+          end
+          default: queue_write(ADDR_STATUS, 32'h0000_001A, OKAY);
+        endcase
+      end
+      TABLE_LOW: queue_table_low(entry);
+      TABLE_HIGH: queue_table_high(staged_valid ? staged_address + 16'd4 : entry + 16'd4);
+      TABLE_READ: queue_table_read(entry + 16'(4 * $urandom_range(1)));
+      SIZE_ERROR: begin
+        if (access_count % 2 == 0) begin
+          queue_write(ADDR_PLANES, $urandom, ERROR, 3'd1);
+        end else begin
+          queue_read(ADDR_STATUS + 16'd2, ERROR);
+        end
+      end
+      UNMAPPED_ERROR: begin
+        if (access_count % 2 == 0) begin
+          queue_read(ADDR_UNMAPPED, ERROR);
+        end else begin
+          queue_write(16'h2000, $urandom, ERROR);
+        end
+      end
+      default: begin
+        while (staged_valid && entry == staged_address) begin
+          entry = random_entry();
+        end
+        queue_table_high(entry + 16'd4);
+      end
+    endcase
+  endfunction
+
+  // Every ordered pair of kinds, back to back. A high half that should
+  // commit gets a low half staged before the pair unless its first access
+  // stages one. Two commits in a row cannot both succeed, so the second of
+  // that pair ends in ERROR.
+  function automatic void queue_pairs();
+    access_t first;
+    access_t second;
+    for (int i = 0; i < ACCESS_KINDS; i++) begin
+      for (int j = 0; j < ACCESS_KINDS; j++) begin
+        first = access_t'(i);
+        second = access_t'(j);
+        if (!staged_valid && (first == TABLE_HIGH || (second == TABLE_HIGH && first != TABLE_LOW))) begin
+          queue_access(TABLE_LOW);
+        end
+        queue_access(first);
+        queue_access(second);
+      end
+    end
   endfunction
 
   // AHB-LITE MASTER
@@ -342,15 +481,69 @@ module tb_ahb_back_to_back;
     repeat (gap) @(posedge hclk);
   endtask
 
+  // PHASE SWEEPS
+  // Every ordered pair of kinds with hclk started at each step of a whole
+  // core period after a core_clk edge
+  task automatic sweep_pairs();
+    int steps;
+    steps = int'(period_ns / PHASE_STEP_NS);
+    for (int step = 0; step < steps; step++) begin
+      restart_hclk(PHASE_STEP_NS * step);
+      queue_pairs();
+      run_queue(3);
+    end
+  endtask
+
+  // A register read and a table read back to back, with core_rst_n low for
+  // RESET_LOW_NS from a time after the table read's address phase. The time
+  // moves across the whole transfer, half a step off every hclk edge, and
+  // hclk is started again at the same phase for every trial.
+  bit pulse_done;
+
+  task automatic reset_trial(input real phase_ns, input real offset_ns);
+    restart_hclk(phase_ns);
+    queue_read(ADDR_CONFIG, EITHER, 1'b1, CONFIG_VALUE);
+    queue_table_read(random_entry() + 16'(4 * $urandom_range(1)), EITHER);
+    pulse_done = 1'b0;
+    fork
+      begin
+        repeat (2) @(address_taken);
+        #(offset_ns);
+        core_rst_n = 1'b0;
+        #(RESET_LOW_NS);
+        core_rst_n = 1'b1;
+        pulse_done = 1'b1;
+      end
+    join_none
+    run_queue(0);
+    wait (pulse_done);
+    repeat (6) @(posedge hclk);
+    reset_shadows();
+    queue_read(ADDR_PLANES, OKAY, 1'b1, 32'(planes_value));
+    queue_read(ADDR_TILES, OKAY, 1'b1, 32'(tiles_value));
+    queue_read(ADDR_STATUS, OKAY, 1'b1, STATUS_IDLE);
+    run_queue(3);
+  endtask
+
+  task automatic sweep_reset();
+    int phases;
+    int offsets;
+    phases = int'(period_ns / PHASE_STEP_NS);
+    offsets = int'(RESET_SPAN_NS / RESET_OFFSET_STEP_NS);
+    for (int phase = 0; phase < phases; phase++) begin
+      for (int offset = 0; offset < offsets; offset++) begin
+        reset_trial(PHASE_STEP_NS * phase, RESET_OFFSET_STEP_NS * (real'(offset) + 0.5));
+      end
+    end
+  endtask
+
   // MAIN
   initial begin
     int length;
-    bit pulse_done;
 
     void'($value$plusargs("period_ns=%f", period_ns));
     fork
       forever #(period_ns / 2.0) core_clk = ~core_clk;
-      forever #(HCLK_PERIOD_NS / 2.0) hclk = ~hclk;
       forever #(TCK_PERIOD_NS / 2.0) tck = ~tck;
     join_none
     fork
@@ -372,8 +565,9 @@ module tb_ahb_back_to_back;
 
     // Back to back
     // Sequences of two to eight transfers of every kind, OKAY and ERROR, with
-    // gaps of zero to three idle cycles between them. Fabric and core clocks
-    // drift against each other, so every phase of hclk against core_clk is met.
+    // gaps of zero to three idle cycles between them. hclk edges move against
+    // core_clk by 20 ns modulo the core period, which meets 217 phases at
+    // 8.68 ns but only three at 7.5 ns, so the phase sweeps follow.
     for (int run = 0; run < SEQUENCES; run++) begin
       length = $urandom_range(8, 2);
       repeat (length) queue_random();
@@ -410,6 +604,10 @@ module tb_ahb_back_to_back;
       queue_read(ADDR_STATUS, OKAY, 1'b1, STATUS_IDLE);
       run_queue($urandom_range(3));
     end
+
+    // Phase sweeps
+    sweep_pairs();
+    sweep_reset();
 
     $display("%0d transfers, %0d back to back, %0d ERROR responses", completed, back_to_back, error_responses);
     if (back_to_back == 0) begin
