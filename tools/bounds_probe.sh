@@ -2,9 +2,10 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# --design FILE (repeated) runs every bench run of each level, and the
-# back-to-back bench, with tb/bounds_probe.sv bound in. --cases FILE runs
-# the bad cases listed there instead, each of which must fail on its own bound.
+# --design FILE (repeated) runs every bench run of each level, the
+# back-to-back bench and the BIST stop bench, with tb/bounds_probe.sv bound
+# in. --cases FILE runs the bad cases listed there instead, each of which must
+# fail on its own bound.
 designs=()
 cases=""
 jobs=${BOUNDS_JOBS:-4}
@@ -43,6 +44,10 @@ simulate() {
   if [ "$run" = back_to_back ]; then
     top=tb_ahb_back_to_back
     bench=tb/tb_ahb_back_to_back.sv
+    runargs=()
+  elif [ "$run" = bist_stop ]; then
+    top=tb_bist_stop
+    bench=tb/tb_bist_stop.sv
     runargs=()
   else
     top=$(field "$design_file" "d['bench']['top']")
@@ -94,7 +99,7 @@ if [ ${#designs[@]} -gt 0 ]; then
     fi
     read -r -a periods <<< "${BENCH_PERIODS:-$default_periods}"
     mapfile -t runs < <(field "$design_file" "'\n'.join(d['bench']['plusargs'])")
-    runs+=(back_to_back)
+    runs+=(back_to_back bist_stop)
     for period in "${periods[@]}"; do
       configurations+=("$design_file $period")
       for run in "${runs[@]}"; do
@@ -114,11 +119,12 @@ import json, os, re, sys
 design_file, period, folder = sys.argv[1:4]
 design = json.load(open(design_file))
 top = design["top"]
-runs = design["bench"]["plusargs"] + ["back_to_back"]
+runs = design["bench"]["plusargs"] + ["back_to_back", "bist_stop"]
 
 # What each run is there to exercise, beyond the AHB transfers of every run
 MEANT = {
     "back_to_back": ["back_to_back", "ahb_reset_error"],
+    "bist_stop": ["start_cleared", "trst_n"],
     "+test=reset_core": ["ahb_reset_error"],
     "+test=corner_cases": ["ahb_reset_error"],
     "+test=helical": ["idle_after_last_beat"],
@@ -132,8 +138,12 @@ MEANT = {
     "+test=reset_test": ["trst_n"],
 }
 LINE = re.compile(r"^PROBE bound (\S+) limit (\d+) events (\d+) largest (\d+)(.*)$", re.M)
+WORST = re.compile(r"^PROBE worst (\S+) (\d+) count (\d+) at (\S+) ns phase (\S+) ns ?(.*)$", re.M)
+PHASES = re.compile(r"^PROBE phases (\S+) (\d+):(.*)$", re.M)
+WORST_KINDS = ("ahb_transfer", "back_to_back", "ahb_reset_error", "start_cleared", "trst_n")
 
 totals = {}
+worst = {}
 problems = []
 for run in runs:
     name = run.removeprefix("+test=").replace(" ", "_").replace("+", ".").replace("=", "_")
@@ -161,6 +171,20 @@ for run in runs:
     for bound in ("ahb_transfer", "ahb_reset_error", "idle_after_last_beat", "bist_stop"):
         if bound not in found:
             issues.append(f"no line for {bound}")
+    phases = {kind: (int(value), ranges.strip()) for kind, value, ranges in PHASES.findall(text)}
+    for kind, value, count, at, phase, detail in WORST.findall(text):
+        value = int(value)
+        if phases.get(kind, (None,))[0] != value:
+            issues.append(f"no phases of the largest {kind}")
+        elif value > 0:
+            best = worst.setdefault(kind, [value, []])
+            if value > best[0]:
+                best[:] = [value, []]
+            if value == best[0]:
+                best[1].append((run, int(count), at, phases[kind][1], detail))
+    for kind in WORST_KINDS:
+        if not re.search(rf"^PROBE worst {kind} ", text, re.M):
+            issues.append(f"no worst case of {kind}")
     for kind in ["ahb_transfer"] + MEANT.get(run, []):
         if kind in found and found[kind][1] == 0:
             issues.append(f"no {kind} event, which this run is meant to give")
@@ -186,6 +210,10 @@ for kind in ("ahb_transfer", "back_to_back", "ahb_reset_error", "idle_after_last
     if events == 0:
         problems.append(kind)
         print(f"FAIL {top} at {period} ns: no {kind} event in any run")
+    value, cases = worst.get(kind, [0, []])
+    for run, count, at, ranges, detail in cases:
+        print(f"WORST {top} {period} ns {kind} {value} in {run}: {count} events at phases {ranges} ns"
+              f" after core_clk, first at {at} ns ({detail})")
 sys.exit(1 if problems else 0)
 PY
   done
