@@ -703,51 +703,101 @@ signals:
   edge that leaves Update-DR with the start bit cleared, or of ``trst_n``
   falling (Batken-TPR interface, section Test access port).
 
-A value past its bound stops the run with ``$fatal``, and every run ends
-with one line a bound giving its events and largest value. ``make
-check-bounds`` runs the probe in every bench run of ``design.json`` at 8.68
-and 7.5 ns and of ``design_1l.json`` at 8.68 ns. The bench never starts an
-AHB transfer in the cycle that ends the one before, so a short bench of its
-own, ``tb/tb_ahb_back_to_back.sv``, does that in 200 sequences of two to
-eight accesses of every kind, OKAY and ERROR, and in 160 trials with a core
-reset moved in 3.3 ns steps across three back-to-back reads. A run also
-fails when it gives no event of a bound that it is there to exercise: every
-run the AHB transfer, ``+test=reset_core``, ``+test=corner_cases`` and the
-back-to-back bench the core reset, the seven runs that send tiles and drain
-them the IDLE bound, ``+test=mbist`` the cleared start bit and
-``+test=reset_test`` the test reset.
+A value past its bound stops the run with ``$fatal``. Every run ends with
+one line a bound giving its events and largest value, and with the first
+event of each largest value (its time, its phase after the last
+``core_clk`` edge and its transfer) and every phase at which that value was
+seen. ``make check-bounds`` runs the probe in every bench run of
+``design.json`` at 8.68 and 7.5 ns and of ``design_1l.json`` at 8.68 ns. The
+bench runs each clock at one fixed phase and never starts an AHB transfer in
+the cycle that ends the one before, so two short benches of its own follow:
 
-.. table:: Largest value and events of each bound, on commit f108c44
+- ``tb/tb_ahb_back_to_back.sv`` runs 200 random sequences of two to eight
+  accesses and 160 trials with a core reset moved in 3.3 ns steps across
+  three back-to-back reads. It then sweeps the phase of ``hclk``. While the
+  bus is idle it stops ``hclk`` and starts it again 0 to one core period
+  after a ``core_clk`` edge in 20 ps steps, which lands on every coincidence
+  of the two clocks' edges (every 40 ps at 8.68 ns, every 2.5 ns at 7.5 ns)
+  and halfway between. At each step every ordered pair of eight access kinds
+  runs back to back: register read, register write, low and high half of a
+  table write, table read, a size or alignment ERROR, an unmapped address
+  and a high half without its staged low half. At each step 46 trials also
+  hold ``core_rst_n`` low for 80 ns from 2.5 to 227.5 ns after the address
+  phase of a table read that follows a register read at once.
+- ``tb/tb_bist_stop.sv`` starts a March C- run through the TAP and stops it
+  at each 20 ps step of the core period, once by the Update-DR edge that
+  clears the start bit and once by ``trst_n`` falling at that phase. For the
+  first, ``tck`` is held low in Update-DR and started again at the phase
+  after a ``core_clk`` edge. Late stops follow, one in each March phase and
+  one in every cycle across the end of a run. After each stop
+  MBIST_STATUS must show the run stopped and ``STATUS.BIST_ACTIVE`` must read
+  0 over AHB.
+
+A run also fails when it gives no event of a bound that it is there to
+exercise: every run the AHB transfer, ``+test=reset_core``,
+``+test=corner_cases`` and the back-to-back bench the core reset, the seven
+runs that send tiles and drain them the IDLE bound, ``+test=mbist`` the
+cleared start bit, ``+test=reset_test`` the test reset and the BIST stop
+bench both stops.
+
+.. table:: Largest value and events of each bound, on commit 685f7f5
 
    ==========================  =====  ===============  ===============  ===============
    Bound                       Limit  Block, 8.68 ns   Block, 7.5 ns    Derivative
    ==========================  =====  ===============  ===============  ===============
-   AHB transfer                12     10 (12,601)      9 (11,840)       10 (12,569)
-   of these back to back       12     10 (1,465)       9 (1,473)        10 (1,465)
-   AHB ERROR by a core reset   14     9 (320)          9 (275)          9 (319)
+   AHB transfer                12     10 (160,670)     10 (141,815)     10 (160,638)
+   of these back to back       12     10 (107,413)     10 (95,049)      10 (107,413)
+   AHB ERROR by a core reset   14     11 (11,950)      11 (8,287)       11 (11,949)
    IDLE after the last beat    1      1 (46)           1 (46)           1 (46)
-   BIST_ACTIVE, start cleared  9      8 (1)            8 (1)            8 (1)
-   BIST_ACTIVE, ``trst_n``     9      8 (1)            8 (1)            8 (1)
+   BIST_ACTIVE, start cleared  9      8 (452)          8 (393)          8 (452)
+   BIST_ACTIVE, ``trst_n``     9      8 (435)          8 (376)          8 (435)
    ==========================  =====  ===============  ===============  ===============
 
-Only the IDLE bound is reached. The back-to-back transfer stays two cycles
-under its bound at 8.68 ns and three at 7.5 ns, and the transfer ended by a
-core reset stays five under its own. The BIST stop takes 8 cycles in every run, two in the start
-synchronizer and six in the controller's drain, leave and quiet states, and
-the bench gives one stop of each kind. The simulator's synchronizers always
-take two edges, so no run shows the extra cycle that a metastable first flop
-can add in silicon.
+.. table:: Phase of the largest values after the last ``core_clk`` edge, on commit 685f7f5
+
+   ==========================  ===============================  ==============  ===========================================
+   Bound                       8.68 ns (block and derivative)   7.5 ns          Edge whose phase is given
+   ==========================  ===============================  ==============  ===========================================
+   AHB transfer, back to back  0 and 2.64 to 8.66 ns            0 only          ``hclk``, address phase of a table read
+   AHB ERROR by a core reset   0 and 2.64 to 8.66 ns            0 only          ``hclk``, address phase of a table read
+   BIST_ACTIVE, start cleared  every step, 0 to 8.66 ns         0 to 7.48 ns    ``tck``, leaving Update-DR
+   BIST_ACTIVE, ``trst_n``     every step, 0 to 8.66 ns         0 to 7.48 ns    ``trst_n`` falling
+   ==========================  ===============================  ==============  ===========================================
+
+Only the IDLE bound is reached, and no bound is exceeded. The longest
+transfer is a table read that follows a bridged transfer that ended OKAY.
+The fabric side waits for the last acknowledge to fall and cross into
+``hclk`` before it raises the request, the request crosses into
+``core_clk``, the core acknowledges the read seven cycles after the first
+synchronizer flop takes the request, and the acknowledge crosses back. This
+takes 10 ``hclk`` cycles at both grades, two under the bound. At 8.68 ns it
+happens over most of the period. At 7.5 ns it happens only when the address
+phase coincides with a ``core_clk`` edge, so that each synchronizer samples
+its input as it changes and takes the next edge. The fixed phase of the
+bench runs never met that case, and 9 was the largest value at 7.5 ns before
+the sweep. A core reset that falls just before the fabric side would take
+that acknowledge (122.5 ns after the address phase in the first such trial)
+ends the transfer in ERROR one cycle later, at 11, three under its bound.
+The BIST stop takes 8 cycles at every phase and wherever it meets the March,
+two in the start synchronizer and six in the controller's drain, leave and
+quiet states. Only a stop that meets the end of a run sees ``BIST_ACTIVE``
+fall sooner. The simulator's synchronizers always take two edges, so no run
+shows the extra cycle that a metastable first flop can add in silicon.
 
 ``make bounds-cases`` runs the cases in ``tests/cases/bounds``, and each
 must fail on its own bound. Every bound is tightened to one below the
 largest value above, which for IDLE is one cycle below the stated bound, on
-the run that gives it. Three patches plant a delay in a copy of the RTL:
-``IDLE`` registered once more (2 cycles, at both levels), a four-flop BIST
-start synchronizer (10 cycles, by the start bit and by ``trst_n``) and a
-four-flop acknowledge synchronizer in the AHB slave (past 12 cycles back to
-back). On commit f108c44 all twelve failed on their bound, and the check and
-the cases took 23 s together on four cores from an empty build folder. CI
-runs both in ``ci-bounds``.
+the run that gives it. Two of them run at 7.5 ns on ``design_133.json``
+(the back-to-back bound at 9 and the reset bound at 10), where the largest
+values occur only at the coincident phase, so they fail only if the sweep
+reaches it. Three patches plant a delay in a copy of the RTL: ``IDLE``
+registered once more (2 cycles, at both levels), a four-flop BIST start
+synchronizer (10 cycles, by the start bit and by ``trst_n``, and on the
+derivative also in the BIST stop bench) and a four-flop acknowledge
+synchronizer in the AHB slave (past 12 cycles back to back). On commit
+685f7f5 all fifteen failed on their bound, and ``make ci-bounds``, which
+runs the check and the cases, took 60 s on four cores from an empty build
+folder (23 s before the sweeps).
 
 Added macro power
 ~~~~~~~~~~~~~~~~~
