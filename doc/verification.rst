@@ -311,7 +311,9 @@ ecf4f39.
        the capture of ``MBIST_STATUS``, at both levels
    * - ``ci-bounds``
      - The interface bounds probe in every bench run at both levels and
-       grades and in the back-to-back bench, with its bad cases
+       grades and in the back-to-back and BIST stop benches, which sweep
+       the phase of ``hclk`` and ``tck`` against ``core_clk``, with its bad
+       cases
    * - ``ci-mutants``
      - The sign-off mutants check of the specification's grade, after
        ``ci-bench``

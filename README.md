@@ -147,7 +147,7 @@ Figures are from the sign-off run with `--record` of `1361afb` (the tree of rele
   - The drop-in is narrower than in releases 3.1 to 4.1: the frozen check no longer holds TopMetal1, TopMetal2 and TopVia2 against release 3.0, since the TopMetal2 straps moved by up to 1 um (integration notes, Supply).
   - `batken_tpr` and `batken_tpr_133` are not signed off: the mutants check alone fails, 25 of 30 against 26, with the five survivors of release 4.0 (both rows in `signoff/pending`, a fault of the check for four survivors and a gap of the locked bench for one, which `make coef-order` catches). Every other check passes in each.
   - The `rtl` check leaves 275 of the block's 19,293 compare points and 129 of the derivative's 12,832 to random cycles (no difference in 64 runs of 20,000 cycles).
-  - The interface bounds probe reaches only the `IDLE` bound; the AHB transfer stays 2 cycles under its bound at 8.68 ns (3 at 7.5 ns), 5 under it when a core reset ends it, and the BIST stop 1 under it, with one stop of each kind a run. The simulator's synchronizers never show the extra cycle of a metastable first flop. The table commit's sweep covers the coefficient table, not the channel tables.
+  - The interface bounds probe reaches only the `IDLE` bound. With the phase of `hclk` and `tck` swept over a whole core period, the back-to-back AHB transfer reaches 10 of its 12 `hclk` cycles at both grades (at 7.5 ns only with coincident clock edges), a transfer ended by a core reset 11 of 14, and the BIST stop 8 of 9 core cycles at every phase. The simulator's synchronizers never show the extra cycle of a metastable first flop. The table commit's sweep covers the coefficient table, not the channel tables.
   - Not done: a power recovery stage on the routed database (not needed for the goals); a measurement of each revision 3 lever alone.
   - Carried over: the derivative's taps not redrawn, the fill counted to ground, `OUT_WAIT`'s exact cycle not visible at the ports.
 - The revision 2 metal-only patch (`flow/revision.mk`, `flow/eco.mk`, `flow/revision_fill.mk`, `eco/`, the `_r2` design files) stays in the tree outside the build and CI; `make revision` and `make gds-compare` run it at `f869b0c`.
