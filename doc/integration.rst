@@ -10,10 +10,11 @@ one-lane derivative ``batken_tpr_1l`` is a separate hard block with the same
 ports, described in section One-lane derivative. ``batken_tpr`` ships at
 revision 3 and the derivative at revision 2 (sections Revision 2 and
 Revision 3). Each level is a new layout of its whole flow that drops into the
-place of its earlier releases. The figures in the sections before section
-Revision 3 were measured on the block's layout of releases 2.0 to 3.1, and
-those of the layouts that ship are given in sections One-lane derivative and
-Revision 3.
+place of its earlier releases. The insertion delays of section Clocks are
+those of the layout that ships. The other figures in the sections before
+section Revision 3 were measured on the block's layout of releases 2.0 to
+3.1, and those of the layouts that ship are given in sections One-lane
+derivative and Revision 3.
 
 Clocks
 ------
@@ -36,17 +37,19 @@ the 133 MHz grade's timing models and constraints (``batken_tpr_133_*``), and
 one at 115.2 MHz those of the specification's grade (``batken_tpr_*``).
 
 The insertion delay from each clock pin to the registers is given below, as
-the sign-off reports the clock arrival at the registers in mode ``func``. It
-is the same at both grades.
+the sign-off reports the mean clock arrival at the registers in mode
+``func`` in the record run of release 4.3. It is the same at both grades, and
+the Liberty views carry it. The derivative's is in section One-lane
+derivative.
 
 .. table:: Insertion delay (ns)
 
    =============  ======  =======  ======
    Clock pin      Slow    Typical  Fast
    =============  ======  =======  ======
-   ``core_clk``   1.555   1.040    0.741
-   ``hclk``       0.561   0.369    0.263
-   ``tck``        0.590   0.376    0.259
+   ``core_clk``   2.018   1.296    0.878
+   ``hclk``       0.698   0.440    0.299
+   ``tck``        0.546   0.346    0.233
    =============  ======  =======  ======
 
 Resets
@@ -602,9 +605,6 @@ antenna check reads the new abstract.
    Busiest tap at 1.25 times the higher peak          21.7 mA, ``VDD`` north at ``x`` = 2,165 um
    Static drop at 1.25 times peak, worst rail         7.0 mV on ``VSS`` at 133.3 MHz
                                                       (6.1 mV at 115.2 MHz), limit 24 mV
-   ``core_clk`` insertion delay, slow / typ / fast    2.018 / 1.296 / 0.878 ns
-   ``hclk`` insertion delay, slow / typ / fast        0.698 / 0.440 / 0.299 ns
-   ``tck`` insertion delay, slow / typ / fast         0.546 / 0.346 / 0.233 ns
    Flops in scan chains 0 to 5, 6 and 7               913 or 914 (913 in chains 0 and 3), 88
                                                       and 54
    Spare cells and clusters                           392 in 56 clusters,
@@ -617,11 +617,8 @@ antenna check reads the new abstract.
    =================================================  ==========================================
 
 The figures come from the sign-off and hand-off of this layout in the record
-run of release 4.3, recorded under Runs. The insertion delays are the mean clock arrival at the registers in mode
-``func``, as in section Clocks, and are the same at both grades. They differ
-from those of section Clocks (``core_clk`` 0.463 ns later at the slow
-corner), so the chip's clock tree must be balanced against the new figures,
-which the Liberty views of revision 3 carry.
+run of release 4.3, recorded under Runs. The insertion delays are in section
+Clocks.
 
 BIST and clock gates
 ~~~~~~~~~~~~~~~~~~~~
