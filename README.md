@@ -5,7 +5,7 @@ Batken-TPR is the helical tilted-plane rebinner of the baggage-inspection CT rec
 - `batken_tpr`, the block: two lanes and 11 SRAM macros on a 2,598 by 1,299 um outline, from `rtl/`. One layout serves two grades, the specification's 115.2 MHz and a 133 MHz grade (slow corner, 1.08 V, 125 C).
 - `batken_tpr_1l`, the one-lane derivative for the lower-cost scanner line: one lane, four two-port 512x32 sample banks in place of eight 512x16, 7 macros in all, on a 2,325 by 1,162.5 um outline, at 115.2 MHz, from its own modules in `rtl_1l/` and the modules that it shares with `rtl/`. Ports, clocks, modes, port budgets, the table map and the ray function are the block's.
 
-Release 4.3 puts a root buffer beside the `hclk` and `tck` pins of both levels, so that each clock pin drives about 11 fF (the `tck` pin drove 173 fF on the block and 245 fF on the derivative) and the hand-off's timing models read no port better than sign-off: `make handoff` now completes at both levels. Both levels are laid out again from the clock tree stage on and drop into the released place: outline, ports, pin shapes, pin order, supply taps and the TopMetal1 straps are release 3.0's, and the TopMetal2 pairs stand 5 um apart as in release 4.2 (the kit's recommended rule TM2.bR, checked by `make check-recommended`). The RTL is release 4.1's (`runs/release_4_1.rst`): the block keeps revision 3's function and identity (IDCODE 0x3B7E_0001, `CONFIG` 0x0000_0302) and the derivative revision 2's (IDCODE 0x2B7E_1001, `CONFIG` 0x0000_0211). CI now also times three interface bounds in every bench run (`make check-bounds`). Both parts ship filled: their GDS passes the kit's density rules as delivered. The cause and the fix are in `runs/release_4_3.rst`.
+Release 4.3 puts a root buffer beside the `hclk` and `tck` pins of both levels, so that each clock pin drives about 11 fF (the `tck` pin drove 173 fF on the block and 245 fF on the derivative) and the hand-off's timing models read no port better than sign-off by more than the 5 ps that the view check allows: `make handoff` now completes at both levels. Both levels are laid out again from the clock tree stage on and drop into the released place: outline, ports, pin shapes, pin order, supply taps and the TopMetal1 straps are release 3.0's, and the TopMetal2 pairs stand 5 um apart as in release 4.2 (the kit's recommended rule TM2.bR, checked by `make check-recommended`). The RTL is release 4.1's (`runs/release_4_1.rst`): the block keeps revision 3's function and identity (IDCODE 0x3B7E_0001, `CONFIG` 0x0000_0302) and the derivative revision 2's (IDCODE 0x2B7E_1001, `CONFIG` 0x0000_0211). CI now also times three interface bounds in every bench run (`make check-bounds`). Both parts ship filled: their GDS passes the kit's density rules as delivered. The cause and the fix are in `runs/release_4_3.rst`.
 
 ![Routed layout of the block](doc/layout.png)
 
